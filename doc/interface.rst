@@ -1,0 +1,486 @@
+Interface
+=========
+
+seaspray-lfe takes eight A-PHY lanes on the west edge and sends one AXI4-Stream of completed packets and
+status records east. This document gives everything that can be seen at the ports and through the
+configuration port: signals, word formats, commands, replies, counters, and the outcome wherever two requests
+can meet on one address or resource. The rules behind the outcomes are in the plan, under Reassembly rules.
+
+Bit numbers are little-endian. A byte stream maps onto a 64-bit word with byte 0 in bits 7:0, and onto a
+128-bit beat with byte 0 in bits 7:0. Times are nanoseconds of the gPTP timebase.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.35 GHz in ``func``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``laneN_clk``
+     - in
+     - 1
+     -
+     - Recovered clock of lane N (N = 0 to 7), 250 MHz
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     - async
+     - Lane reset, active low. Must be held while ``laneN_clk`` is absent
+   * - ``laneN_valid``
+     - in
+     - 1
+     - ``laneN_clk``
+     - ``laneN_data`` holds a word
+   * - ``laneN_data``
+     - in
+     - 64
+     - ``laneN_clk``
+     - Lane word (see Lane stream)
+   * - ``ptp_time``
+     - in
+     - 64
+     - ``core_clk``
+     - gPTP timebase in ns, monotonic
+   * - ``cfg_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - Configuration word valid
+   * - ``cfg_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - Configuration word accepted when ``cfg_valid`` and ``cfg_ready``
+   * - ``cfg_data``
+     - in
+     - 32
+     - ``core_clk``
+     - Configuration word
+   * - ``cfg_last``
+     - in
+     - 1
+     - ``core_clk``
+     - Last word of a command
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - Output beat accepted when both are high
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``core_clk``
+     - Output beat
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - ``core_clk``
+     - Byte enables; always contiguous from byte 0
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of a record
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - First beat of a record (the record header)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in ``func``; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 44
+     - each chain's clock
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 44
+     - each chain's clock
+     - Scan chain outputs
+
+The output stream follows AXI4-Stream. Once ``m_axis_tvalid`` is high it stays high, with the beat unchanged,
+until the beat is taken, except when a core reset takes effect (see Resets).
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[8b+7:8b]``, b = 0 to 3
+     - ``core_clk``
+     - Bank b (instance ``u_bank[b]``), eight chains
+   * - ``scan_in[35:32]``
+     - ``core_clk``
+     - The top's core-domain flops
+   * - ``scan_in[36+N]``
+     - ``laneN_clk``
+     - Lane N's write-side flops
+
+``scan_out`` mirrors ``scan_in``. In ``shift`` mode every clock runs at 100 MHz from its own port and
+``scan_en`` and ``test_mode`` are 1. Chains never mix clock domains.
+
+Resets
+------
+
+Every reset input is synchronized into each domain that it clears, for assertion and release alike, by two
+flops of that domain's clock. Logic behind a synchronizer resets synchronously. In ``test_mode`` the
+synchronizers are bypassed and the port reset is used directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 4 ``laneN_clk`` cycles of every running lane
+     - Every core-domain register of both levels, the tunnel map's valid bits, every bank, the read side of
+       every lane, and, through a synchronizer in each lane domain, every lane's write side
+   * - ``laneN_rst_n``
+     - 8 ``laneN_clk`` cycles
+     - Lane N's write side, its CDC RAM's read side and its decoder
+
+A core reset takes effect at the ports on the second rising ``core_clk`` edge after ``core_rst_n`` falls.
+From that edge until two edges after it rises, ``cfg_ready`` and ``m_axis_tvalid`` are 0. A configuration
+command that had not been fully accepted is discarded without a reply, and an output record that had begun
+ends without ``tlast``. The receiver must discard a partial record when it sees the core reset.
+
+A lane reset drops every word of lane N that has not yet been passed to the crossbar. A fragment that was
+partly passed reaches its bank as an aborted fragment and is dropped there. After a lane reset every stream
+of the lane re-anchors (see Reassembly rules). Lane resets never disturb other lanes or the output stream.
+
+The read side of a lane leaves reset only after its write side has been seen in reset and then out of it,
+through a two-flop synchronizer. A lane whose clock stopped during a core reset therefore stays flushed until
+its own reset is asserted and released with its clock running.
+
+Lane stream
+-----------
+
+Each lane carries fragments back to back. ``laneN_valid`` may drop between words at any time. A fragment is a
+header word, 1 to 16 payload words and one trailer word.
+
+Header word
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:56
+     - sync
+     - 0xA5
+   * - 55:48
+     - check
+     - CRC-8 (polynomial 0x07, initial value 0, no reflection, no final XOR) of bits 47:0, taken as six
+       bytes, byte 0 (bits 7:0) first
+   * - 47:38
+     - reserved
+     - 0
+   * - 37:32
+     - stream
+     - Stream number on this lane, 0 to 63
+   * - 31:16
+     - sequence
+     - Fragment sequence number of the tunnel, modulo 2^16
+   * - 15
+     - start
+     - First fragment of a packet
+   * - 14
+     - end
+     - Last fragment of a packet
+   * - 13:8
+     - reserved
+     - 0
+   * - 7:0
+     - length
+     - Payload bytes, 1 to 128
+
+A header is good when sync is 0xA5, the check matches, the reserved bits are 0, the length is 1 to 128, and
+a fragment without the end flag has length 128. The fragment then holds ceil(length/8) payload words; bytes
+beyond the length in the last word are sent as 0 and ignored.
+
+Trailer word: bits 31:0 hold the CRC-32 of the fragment, bits 63:32 are 0. The CRC-32 is the Ethernet one
+(polynomial 0x04C11DB7 reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the header word's eight
+bytes and then every byte of every payload word, padding included, in byte order. A fragment whose trailer
+bits 63:32 are not 0 fails its CRC.
+
+A tunnel is one stream of one lane. Its map index is ``lane * 64 + stream``.
+
+Framing
+~~~~~~~
+
+The decoder searches for a good header after a reset, after a bad header, after a bad CRC, and after an
+overflow. While searching it drops every word that is not a good header. A word that follows a fragment's
+trailer must be a good header, or searching starts with it.
+
+Overflow
+~~~~~~~~
+
+Each lane has a 64-word CDC RAM. A word that arrives while the RAM is full is dropped, and so is every word
+after it until the RAM has been read empty. The decoder then aborts the fragment in progress, counts one
+overflow, and searches for the next good header. Only the fragments that lost words are lost.
+
+Output stream
+-------------
+
+The output carries records. A record is a header beat (``m_axis_tuser`` = 1, ``m_axis_tkeep`` = 0xFFFF)
+followed by payload beats for a packet record, or the header beat alone (with ``m_axis_tlast`` = 1) for a
+status record. Bits 127:126 of the header beat give the kind: 01 for a packet, 10 for a status record.
+
+Packet record header
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:0
+     - capture_time
+     - ``ptp_time`` when the decoder read the header of the packet's first stored fragment
+   * - 95:64
+     - completion_time
+     - Low 32 bits of ``ptp_time`` when the packet entered its bank's completion queue
+   * - 111:96
+     - length
+     - Payload bytes of the record, 1 to 8192
+   * - 120:112
+     - tunnel
+     - Tunnel number given when the context was set up
+   * - 122:121
+     - type
+     - Packet type given when the context was set up (0 CSI-2 line, 1 Ethernet frame, 2 and 3 free)
+   * - 123
+     - loss
+     - 1 when fragments of the packet were lost (see Reassembly rules)
+   * - 125:124
+     - bank
+     - Bank that held the packet
+   * - 127:126
+     - kind
+     - 01
+
+The payload follows in ceil(length/16) beats, packed, with ``m_axis_tkeep`` set for the bytes present and
+``m_axis_tlast`` on the last beat. A packet record with loss 1 holds the fragments that were stored, in
+sequence order, packed as received.
+
+Packet records appear in order of completion time. Completion times never decrease along the stream, with
+records of equal completion time in increasing bank order. Within one tunnel, packets appear in sequence
+order. The full completion time can be rebuilt from the capture time, since a packet completes less than 2^31
+ns after its capture.
+
+Status record header
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - data
+     - Reply value
+   * - 39:32
+     - tag
+     - Tag of the command
+   * - 47:40
+     - opcode
+     - Opcode of the command
+   * - 55:48
+     - result
+     - 0 done, 1 refused (quota), 2 refused (context busy), 3 bad command
+   * - 63:56
+     - reserved
+     - 0
+   * - 95:64
+     - time
+     - Low 32 bits of ``ptp_time`` when the reply was queued
+   * - 125:96
+     - reserved
+     - 0
+   * - 127:126
+     - kind
+     - 10
+
+Status records are placed between packet records, never inside one, in the order of their commands. A status
+record waits at most for the packet record in progress.
+
+Configuration port
+------------------
+
+A command is one or two 32-bit words with ``cfg_last`` on its last word. Word 0 holds the opcode in bits 31:24,
+a tag in bits 23:16 and argument A in bits 15:0. A second word, where the command has one, is argument B.
+Every command gets exactly one status record. A command with an unknown opcode or the wrong number of words
+gets result 3 and changes nothing. Commands are executed one at a time in order. ``cfg_ready`` stays low while
+a command executes or while the reply queue (four records) is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Words
+     - Argument A
+     - Argument B
+     - Reply data
+   * - 0x01
+     - MAP_WRITE
+     - 2
+     - 8:0 map index
+     - 15 valid, 9:8 bank, 5:0 context
+     - The entry as written
+   * - 0x02
+     - MAP_READ
+     - 1
+     - 8:0 map index
+     -
+     - The entry
+   * - 0x10
+     - CTX_SETUP
+     - 2
+     - 7:6 bank, 5:0 context
+     - 29:28 type, 24:16 tunnel, 8:0 quota
+     - 3:0 new generation
+   * - 0x11
+     - CTX_FLUSH
+     - 1
+     - 7:6 bank, 5:0 context
+     -
+     - 0
+   * - 0x12
+     - CTX_DISABLE
+     - 1
+     - 7:6 bank, 5:0 context
+     -
+     - 0
+   * - 0x20
+     - SET_TIMEOUT
+     - 2
+     -
+     - 23:0 reassembly timeout in ns
+     - The timeout
+   * - 0x30
+     - COUNTER_READ
+     - 1
+     - 7:0 counter index
+     -
+     - Counter value
+
+Map entry, as written and read: bit 31 valid, bits 11:8 generation, bits 7:6 bank, bits 5:0 context. The
+generation is not given by MAP_WRITE: the configuration port fills in the context's current generation.
+
+CTX_SETUP is refused with result 2 if the context is enabled, and with result 1 if the bank's quotas would
+then add up to more than 256 segments or the quota is 0. A context index of ``CONTEXTS`` or more gets
+result 3. Otherwise the context's generation advances by one (modulo 16), the context is enabled with the
+given type, tunnel and quota, it will anchor on its next fragment, and the reply carries the new generation.
+CTX_FLUSH closes the context's window (see Reassembly rules) and returns when that is done. CTX_DISABLE does the
+same, then disables the context and releases its quota. Flush and disable of a disabled context are done at
+once. After reset every context is disabled with generation 0, every map entry is invalid, and the timeout is
+8,388,608 ns.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits, wrap, and are cleared only by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Counter
+   * - 8N + 0
+     - Lane N: fragments passed to the crossbar
+   * - 8N + 1
+     - Lane N: bad headers (a word that starts a search)
+   * - 8N + 2
+     - Lane N: CRC errors
+   * - 8N + 3
+     - Lane N: overflows
+   * - 8N + 4
+     - Lane N: fragments of unmapped streams
+   * - 64 + 8b + 0
+     - Bank b: packet records with loss 0
+   * - 64 + 8b + 1
+     - Bank b: packet records with loss 1
+   * - 64 + 8b + 2
+     - Bank b: duplicates (behind the window, slot already full, or full at commit)
+   * - 64 + 8b + 3
+     - Bank b: fragments dropped by generation mismatch, a disabled context, or a flush
+   * - 64 + 8b + 4
+     - Bank b: fragments over quota
+   * - 64 + 8b + 5
+     - Bank b: fragments that found no free segment
+   * - 64 + 8b + 6
+     - Bank b: reassembly timeouts
+   * - 64 + 8b + 7
+     - Bank b: fragments declared lost
+   * - 96 + b
+     - Bank b: largest merger read latency seen, in cycles
+
+Every other index reads 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A map write and a lookup of the same entry
+     - A configuration access has priority on its map RAM in its cycle and the lookup waits a cycle. A lookup
+       returns the entry as it stood when its RAM read took place. Whether a header that is in flight when a
+       map write is accepted uses the old or the new entry is free; a fragment that uses an old entry of a
+       context that was set up again carries an old generation and is dropped.
+   * - Two lanes' lookups on one map RAM
+     - Round robin among the four lanes of that RAM. Order is free.
+   * - A context command and fragments in flight
+     - The command enters the bank's ingress pipeline between beats. Fragments whose header the bank took
+       before the command are dropped at commit if the command was a flush, disable or setup of their
+       context, and counted as generation drops. Fragments whose header comes after it see the new state.
+       Which beats of the crossbar pass the command is free.
+   * - A merger read and a payload write on one RAM
+     - The read goes first; the write waits in the write buffer. A read never waits.
+   * - Two lanes on one bank
+     - The crossbar takes one beat a cycle for each bank, round robin over the lanes. Beats of different lanes
+       interleave; each lane's beats stay in order.
+   * - Two fragments of one context
+     - Handled one after the other in the order their headers reach the bank; the second sees every update of
+       the first. Their commit order follows their last beats.
+   * - Two copies of one sequence number
+     - The first to commit with a good CRC is stored; the other is counted as a duplicate.
+   * - Heads of equal completion time in two banks
+     - The lower bank number goes first.
