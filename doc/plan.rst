@@ -28,6 +28,258 @@ payload word) is 3 words and 2 beats, which gives 8 x 2 / 16.2 = 0.99 beats a cy
 The merger reads one beat a cycle and the output moves one beat a cycle. A record costs one header beat more
 than its payload, so the output keeps up with the ingress for packets of two or more payload beats.
 
+Units
+-----
+
+The top contains every unit but the banks. Each unit is one module in its own file. Macros, library cells and
+synchronizers are instantiated only inside the wrappers listed under Memories and in ``clock_gate``,
+``sync_cell`` and ``reset_sync``.
+
+.. list-table:: Units of ``seaspray_lfe``
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Count
+     - Contents
+   * - ``lane_ingress``
+     - 8
+     - Lane port register, the CDC RAM's write side (binary and Gray pointers, full detection, overflow drop)
+       and its read side in the core domain, with the alive flag and the overflow toggle crossing to the core
+   * - ``lane_decoder``
+     - 8
+     - Header search and framing, CRC-8 and CRC-32 checks, the capture time stamp, 64 per-stream anchor bits
+       set by the lane's reset, the tunnel lookup, and the lane's counter events
+   * - ``tunnel_map``
+     - 1
+     - Two 256x32 RAMs (RAM 0 for lanes 0 to 3, RAM 1 for lanes 4 to 7), 512 valid bits in flops, a four-lane
+       round-robin lookup arbiter for each RAM, and the configuration access
+   * - ``fragment_crossbar``
+     - 1
+     - Packs each lane's words into beats and switches them to the banks, one beat a cycle for each bank,
+       round robin over the lanes, with registered outputs
+   * - ``stream_merger``
+     - 1
+     - A four-entry head FIFO for each bank, the pick by completion time and watermark, the reads, an
+       eight-beat return buffer, record headers, status records and the output register
+   * - ``config_port``
+     - 1
+     - Command decoding, map commands, context commands to the banks, the lane counters, and a reply queue of
+       four records
+
+.. list-table:: Units of ``reassembly_bank``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``bank_ingress``
+     - Write port register, a write buffer of four beats, and an open-fragment record for each lane (context,
+       segment, generation, slot, verdict, beat count, flags, length, low 32 bits of the capture time)
+   * - ``context_file``
+     - The context records in flops, the 32-way read mux and the write-back
+   * - ``window_tracker``
+     - Header check, commit, the retire scan, skipping and the timeout scan
+   * - ``segment_allocator``
+     - Free bitmap of the 256 segments with a prefetched free segment, and each segment's start flag, end flag
+       and byte count
+   * - ``payload_store``
+     - The eight 256x128 RAMs and the 8:1 read select. A read has priority, and a write that meets it waits in
+       the write buffer
+   * - ``link_store``
+     - The 256x32 link RAM. Capture times are written at commit and links at retire. The reader goes first,
+       then the retire scan, then commit
+   * - ``completion_queue``
+     - 16 entries with write, send and free pointers, and the watermark
+   * - ``bank_reader``
+     - Read cursor that follows the segment chain at the fixed latency
+   * - ``bank_control``
+     - Context commands, the bank's eight counters and the status replies
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every interface below is in the core clock domain and uses the constants of ``seaspray_pkg``.
+
+**Decoder to crossbar**, one for each lane, one 64-bit word a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``dec_valid``, ``dec_ready``
+     - 1, 1
+     - Word handshake
+   * - ``dec_kind``
+     - 2
+     - ``BEAT_HEADER``, ``BEAT_PAYLOAD``, ``BEAT_LAST`` or ``BEAT_ABORT``
+   * - ``dec_bank``
+     - 2
+     - Target bank, valid with header words
+   * - ``dec_crc_ok``
+     - 1
+     - CRC-32 result, valid with ``BEAT_LAST``
+   * - ``dec_data``
+     - 64
+     - The word
+
+A fragment is passed as two header words (the header information, then the 64-bit capture time), its payload
+words, and a last payload word of kind ``BEAT_LAST``, which the decoder holds back until it has checked the
+trailer. ``BEAT_ABORT`` carries no data and ends a fragment whose header was passed, on a lane reset or an
+overflow. The header information word has these fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - sequence
+     - Fragment sequence number
+   * - 16
+     - start
+     - First fragment of a packet
+   * - 17
+     - end
+     - Last fragment of a packet
+   * - 18
+     - anchor
+     - First fragment of its stream since the lane's reset
+   * - 27:20
+     - length
+     - Payload bytes, 1 to 128
+   * - 31:28
+     - generation
+     - Generation of the map entry
+   * - 37:32
+     - context
+     - Context in the target bank
+
+**Crossbar to bank**, one port for each bank: ``wr_valid``, ``wr_ready``, ``wr_lane`` (3), ``wr_kind`` (2),
+``wr_crc_ok`` and ``wr_data`` (128). Every beat carries its lane, so beats of different lanes interleave while
+each lane's beats stay in order. The crossbar packs the words as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Words
+     - Beat
+     - ``wr_data``
+   * - Header information, capture time
+     - ``BEAT_HEADER``
+     - Information in 63:0, capture time in 127:64
+   * - Two payload words
+     - ``BEAT_PAYLOAD``
+     - First word in 63:0
+   * - A pending word, then the last word
+     - ``BEAT_LAST``
+     - Pending word in 63:0, last word in 127:64
+   * - The last word with none pending
+     - ``BEAT_LAST``
+     - Last word in 63:0
+   * - Abort
+     - ``BEAT_ABORT``
+     - No data. A pending half beat is dropped
+
+A fragment of L bytes therefore reaches its bank as one header beat and ceil(L/16) payload beats, the last of
+which is ``BEAT_LAST``, or it ends early with ``BEAT_ABORT``.
+
+**Tunnel map lookups**, one for each lane. The decoder raises ``map_request`` with ``map_stream`` (6) until
+``map_grant``. A fixed number of cycles after the grant, ``map_result_valid`` comes with ``map_result_hit`` (the
+entry's valid bit), ``map_result_bank`` (2), ``map_result_context`` (6) and ``map_result_generation`` (4). RAM 0
+is addressed by {lane[1:0], stream} for lanes 0 to 3, and RAM 1 likewise for lanes 4 to 7.
+
+**Configuration port to tunnel map**: ``map_cfg_valid``, ``map_cfg_write``, ``map_cfg_index`` (9),
+``map_cfg_valid_bit``, ``map_cfg_bank`` (2), ``map_cfg_context`` (6) and ``map_cfg_generation`` (4). The map
+answers with a ``map_cfg_done`` pulse and ``map_cfg_read_entry`` (32, in the entry format of the interface
+document). A configuration access has priority on its RAM in its cycle.
+
+**Configuration port to banks**, one at a time for each bank. ``cmd_valid`` is held until ``cmd_ready``, with
+``cmd_op`` (3), ``cmd_context`` (6) and ``cmd_argument`` (32). Every command is answered by exactly one
+``sts_valid`` pulse with ``sts_data`` (32) when it is done. A command takes a slot in the bank's ingress
+pipeline between beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - ``cmd_op``
+     - ``cmd_argument``
+     - ``sts_data``
+   * - ``CMD_SETUP``
+     - 29:28 type, 24:16 tunnel, 15:12 generation, 8:0 quota
+     - 0
+   * - ``CMD_FLUSH``
+     -
+     - 0, after the window is closed
+   * - ``CMD_DISABLE``
+     -
+     - 0, after the window is closed
+   * - ``CMD_TIMEOUT``
+     - 23:0 timeout in ns, for every context
+     - 0
+   * - ``CMD_COUNTER``
+     - 2:0 bank counter index
+     - Counter value
+
+**Merger and banks.** Reads and heads run between the merger and each bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - ``rd_request``
+     - 1
+     - merger
+     - Next beat of the current packet
+   * - ``rd_valid``, ``rd_data``
+     - 1, 128
+     - bank
+     - The beat, 4 cycles after the request at the bank's ports
+   * - ``head_valid``
+     - 1
+     - bank
+     - One cycle for each completion entry, sent only with a credit
+   * - ``head_completion_time``
+     - 32
+     - bank
+     - Low 32 bits of the completion time
+   * - ``head_capture_time``
+     - 64
+     - bank
+     - Rebuilt capture time
+   * - ``head_length``, ``head_tunnel``, ``head_type``, ``head_loss``
+     - 16, 9, 2, 1
+     - bank
+     - Record header fields
+   * - ``head_watermark``
+     - 32
+     - bank
+     - Every cycle, from the same output stage as the entries
+   * - ``head_credit``
+     - 1
+     - merger
+     - Returns one of the bank's ``HEAD_FIFO_DEPTH`` (4) credits
+
+A bank serves reads in the order of the entries it sent, ceil(length/16) reads for each packet.
+
+**Other connections.** Each decoder sends one-cycle counter events to the configuration port
+(``event_fragment``, ``event_bad_header``, ``event_crc_error``, ``event_overflow``, ``event_unmapped``). The
+configuration port hands each status record header to the merger as ``reply_valid``, ``reply_ready`` and
+``reply_data`` (128). The merger reports each bank's largest read latency as ``read_latency_max`` (4 bits a
+bank) for counters 96 to 99. The top registers ``ptp_time`` once and gives that copy to the decoders and banks,
+and each bank registers it again at its input.
+
 Reassembly rules
 ----------------
 
@@ -63,7 +315,8 @@ Header check
 A fragment's header beat is checked against its context in this order. d = (sequence - E) mod 2^16.
 
 1. The context is disabled, or the generation differs: drop, counted as a generation drop.
-2. The anchor flag is set: if the context holds anything (bitmap not empty or a packet open), the window is
+2. The context's anchor flag is set, or the header carries the anchor bit (the first header of each stream
+   after a lane reset): if the context holds anything (bitmap not empty or a packet open), the window is
    closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag
    is cleared, and the fragment is in the window.
 3. d >= 2^15: behind the window, a duplicate.
@@ -73,7 +326,7 @@ A fragment's header beat is checked against its context in this order. d = (sequ
 6. In the window: the fragment takes a segment if d = 0 and count < quota, or if d > 0 and count < quota - 1.
    The last segment of the quota is kept for the expected fragment, so that a context at its quota still
    takes the fragment that lets it retire. Otherwise the fragment is dropped as over quota. A fragment that
-   finds no free segment is dropped and counted; with correct quotas this does not happen.
+   finds no free segment is dropped and counted. With correct quotas this does not happen.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
@@ -82,7 +335,7 @@ Commit
 
 The last payload beat carries the CRC result. The fragment is committed if the CRC is good, the generation
 still equals the context's, the context was not flushed or set up since the header, and its slot is still
-empty: the slot's bit and pointer are set and the segment's flags are written. Otherwise the segment is freed
+empty. The slot's bit and pointer are then set and the segment's flags are written. Otherwise the segment is freed
 and the fragment counted (a full slot as a duplicate, a flush or generation change as a generation drop, a bad
 CRC only at the lane). An aborted fragment (lane reset or overflow) frees its segment and is not counted at
 the bank.
@@ -135,9 +388,9 @@ Merger and output order
 -----------------------
 
 Each bank sends its completion entries to the merger in queue order, under credits, into a four-entry head
-FIFO per bank at the merger. With each entry, and in every cycle, it also sends a watermark: the completion
-time of its oldest entry not yet sent, or its current time if it has none. Entries and watermark travel the
-same registers, so every entry that a bank has not yet shown completed at or after its watermark.
+FIFO per bank at the merger. With each entry, and in every cycle, it also sends a watermark, which is the
+completion time of its oldest entry not yet sent, or its current time if it has none. Entries and watermark travel the
+same registers, so every entry that a bank has not yet shown has completed at or after its watermark.
 
 The merger takes the head with the smallest completion time, lower bank first on a tie, but only when that time
 is below the watermark of every bank whose head FIFO is empty. The output is therefore in completion-time
@@ -179,7 +432,7 @@ at 6 cycles from the merger's request register to its return register.
      - center
 
 At the bank's ports, a request seen in cycle n is answered in cycle n + 4. The bank reads the next link of a
-segment at the segment's first beat, so it is known before the segment's eighth beat; the last segment of a
+segment at the segment's first beat, so it is known before the segment's eighth beat. The last segment of a
 packet is followed by the next packet's first segment, which its completion entry gives. The merger holds a
 return buffer of eight beats and sends a read only with a free place in it, so it never stalls a bank.
 
@@ -213,7 +466,7 @@ control state is reset. The minimum reset lengths (interface document, Resets) c
 in every domain, the lane write side's two-cycle alive delay, and the crossing of the alive flag back to the
 core.
 
-Lane reset sequence: the write side's reset drops its alive flag at once and clears its write pointer two lane
+In a lane reset, the write side drops its alive flag at once and clears its write pointer two lane
 cycles later, after the read side has stopped. On release the pointer is released first and the alive flag
 last. The read side is held in reset from a core reset, or while the synchronized alive flag is 0, and leaves
 it only after it has seen the flag at 0 and then at 1.
@@ -256,9 +509,671 @@ Memories
 Each macro has a model of our own with a plain write, and its read data changes only on a read. Each RAM's
 clock is gated with its enable through ``clock_gate``.
 
+Size
+----
+
+``CONTEXTS``, the number of contexts in a bank, sets the size of the design. It is 32 as planned, and any value
+from 8 to 40 is accepted once the first synthesis has been counted. It is a constant of ``seaspray_pkg``,
+because the bank is instantiated without a parameter override.
+
+Most of a bank is its context file. One context record holds these fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Field
+     - Bits
+   * - Enable
+     - 1
+   * - Type
+     - 2
+   * - Tunnel
+     - 9
+   * - Generation
+     - 4
+   * - Segment quota
+     - 9
+   * - Segment count
+     - 9
+   * - Expected sequence E
+     - 16
+   * - Bitmap of full slots
+     - 64
+   * - Anchor flag
+     - 1
+   * - Slot segment pointers, 64 x 8
+     - 512
+   * - Skip state (active, to next full slot, 16-bit end sequence, close at end)
+     - 19
+   * - Time of last progress
+     - 24
+   * - Packet open, packet loss
+     - 2
+   * - First and last segment of the packet
+     - 16
+   * - Packet length
+     - 16
+   * - Packet segment count
+     - 7
+   * - Packet capture time
+     - 64
+   * - Total
+     - 775
+
+The bank's flops follow from the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Part
+     - Arithmetic
+     - Flops
+   * - Context file
+     - 32 x 775
+     - 24,800
+   * - Segment flags
+     - 256 x (start, end, byte count less one in 7 bits)
+     - 2,304
+   * - Free bitmap
+     - 256 x 1
+     - 256
+   * - Completion queue
+     - 16 x 138
+     - 2,208
+   * - Open-fragment records
+     - 8 x 72
+     - 576
+   * - Write buffer
+     - 4 x 139
+     - 556
+   * - Ports, read pipeline, counters, timeout
+     -
+     - about 1,000
+   * - Total
+     -
+     - about 31,700
+
+The top's largest flop groups are the merger's head FIFOs (16 x 124 = 1,984), its return buffer (8 x 128 =
+1,024), the lane counters (40 x 32 = 1,280), the map's valid bits (512), the reply queue (4 x 128 = 512), and the
+lanes' ingress and decoders (about 8 x 500 = 4,000). With the crossbar and the rest that comes to about
+11,000.
+
+For area we count a scan flop at 0.365 um2 (``SDFHx1``) and every other cell at an average of 0.10 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 20 30
+
+   * - Level
+     - Cells
+     - Flops
+     - Standard-cell area
+     - Macro area
+   * - ``reassembly_bank``
+     - 58,000
+     - 31,700
+     - 14,200 um2
+     - 11,587 um2 (8 x 1,404.5 + 351.1)
+   * - ``seaspray_lfe``, own
+     - 33,000
+     - 11,000
+     - 6,200 um2
+     - 2,575 um2 (8 x 234.1 + 2 x 351.1)
+   * - Whole block, four banks
+     - 265,000
+     - 138,000
+     - 63,000 um2
+     - 48,923 um2
+
+Every figure in this section is an estimate. Each context adds its 775 flops and its share of the read mux and
+write logic, about 1,300 cells, so 8 contexts would give a bank of about 27,000 cells and 40 contexts one of
+about 68,000. The counts of the first synthesis replace these estimates, and ``CONTEXTS`` is then set to the
+value that comes nearest to 58,000 cells a bank.
+
+Only control state is reset (valid and enable bits, bitmaps, pointers, counters and state machines). An ASAP7
+scan flop has no reset pin, so every reset costs a gate in front of the flop, and slot pointers, times and data
+registers do without one.
+
+Floorplan
+---------
+
+The data flow runs west to east, and the die is cut the same way. Port corners are marked ``*`` below.
+
+::
+
+   x = 0     24               210  220               406 um
+   +---------+-----------------+--+-----------------+  y = 444
+   | lane 0  |                 |  |                 |
+   | lane 1  |  u_bank[0]  R0  |  |  u_bank[1]  MY  |
+   | lane 2  |                 |  |                 |
+   | lane 3  |                *|  |*                |
+   +---------+-----------------+--+-----------------+  y = 244
+   | map RAMs|  band: crossbar, merger, config port |  east pins
+   +---------+-----------------+--+-----------------+  y = 200
+   | lane 4  |                *|  |*                |
+   | lane 5  |  u_bank[2]  MX  |  |  u_bank[3] R180 |
+   | lane 6  |                 |  |                 |
+   | lane 7  |                 |  |                 |
+   +---------+-----------------+--+-----------------+  y = 0
+
+Top
+~~~
+
+The top has three kinds of region.
+
+- The lane column, 24 um wide, along the west edge. Each lane has a slice of 50 um, lanes 0 to 3 north of the
+  band and lanes 4 to 7 south of it. A slice holds the lane's pins, its input register, its CDC RAM (placed MY
+  against the west edge, so that its pins face east), its write logic and its decoder. The lane's 67 pins take
+  the 22 um of the slice's west edge beside the RAM. The two tunnel-map RAMs stand side by side in
+  the column beside the band, both placed MY with their pins facing east, and the 7.3 um between them is the
+  first RAM's channel. The map's valid bits and arbiters sit at the west end of the band.
+- The band, 44 um tall, across the die from the lane column to the east edge. It carries the lanes' word buses
+  east, holds the crossbar and the merger at its center, and the configuration port, the ``ptp_time`` register
+  and the output register at its east end.
+- Four banks, two north of the band and two south of it, with a plain 10 um channel between the west and east
+  pairs. Each bank's port corner faces the center of the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Port corner
+   * - ``u_bank[0]``
+     - north-west
+     - R0
+     - south-east
+   * - ``u_bank[1]``
+     - north-east
+     - MY
+     - south-west
+   * - ``u_bank[2]``
+     - south-west
+     - MX
+     - north-east
+   * - ``u_bank[3]``
+     - south-east
+     - R180
+     - north-west
+
+The die size follows from the bank's size (derived under Bank below).
+
+- Width: 24 (lane column) + 186 + 10 (channel) + 186 = 406 um.
+- Height: 200 + 44 (band) + 200 = 444 um.
+
+That is 180,264 um2, with an aspect ratio of 1.09. The outline and the bank's size are frozen at RTL freeze,
+from the utilization measured in the first placements of both partitions, and then join the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``laneN_clk``, ``laneN_rst_n``, ``laneN_valid``, ``laneN_data``, in lane N's slice
+     - 8 x 67 = 536
+   * - East, within the band
+     - Output stream, configuration port, ``ptp_time``, ``core_clk``, ``core_rst_n``
+     - 249
+   * - North and south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 90
+
+The east pins must all fit beside the band, because the top has no horizontal layer over the banks. 249 pins
+in 44 um is one every 0.18 um, which M4 (0.048 um pitch) and M6 (0.064 um) take easily. Each bank's scan pins
+stand on its outer edge, next to the die edge, and the lane and top chains use the ends of the lane column.
+
+Over the banks the top routes only vertical M7, so every wire between the lane column and the center runs
+through the band. At its west end these are about 750.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires
+     - Count
+   * - Decoder words to the crossbar (data 64, kind 2, bank 2, CRC, valid, ready)
+     - 8 x 71 = 568
+   * - Counter events
+     - 8 x 5 = 40
+   * - Map configuration access and reply
+     - 24 + 33 = 57
+   * - ``ptp_time`` copy to the decoders
+     - 64
+   * - Resets, scan enable and the rest
+     - about 20
+   * - Total
+     - about 750
+
+The band's 44 um holds 1,222 horizontal tracks on M2 (0.036 um pitch), 916 on M4 and 687 on M6. We leave M2 to
+the cells' own wiring and count M4 and M6 only: 1,603 tracks, less 48 for the power straps (see Power), is
+1,555, and the router's 25% adjustment leaves about 1,160. The 750 wires use 65% of them. For comparison, a
+42 um map RAM in the band would block M1 to M4 and leave 656 M6 tracks over it and about 127 in the 2 um
+beside it, about 780 raw and 585 after the adjustment, too few for 750 wires (review finding R8). In the lane
+column, each half sends about 400 wires to the band, over 500 M5 and 375 M7 tracks in 24 um (about 650 after
+the adjustment).
+
+Bank
+~~~~
+
+Drawn as the north-west instance (R0), the bank has three parts from south to north.
+
+- A port strip 10 um tall along the south edge, with the port registers, the write buffer, the read select and
+  the read data register. The ports stand on the south edge within about 60 um of the south-east corner (569
+  signal pins at two M5 tracks each take 569 x 0.096 = 55 um).
+- The RAM row, 84 um tall. The eight payload RAMs stand as four back-to-back pairs, the west RAM of each pair
+  placed R0 and the east one MY, so that both pin edges of a pair face outward. Five channels of 10.45 um, each
+  facing one or two pin edges, separate the pairs and the bank's edges.
+- The region above, 106 um tall, with the context file, window tracker, allocator, completion queue and
+  control. The link RAM stands at its east end on top of the RAM row, pins west, close to the port corner
+  because the reader reads it.
+
+The row sets the bank's width. Four pairs are 4 x 2 x 16.72 = 133.76 um, and five channels of 10.45 um add
+52.24 um, which gives 186.0 um. The height is 10 + 84 + 106 = 200 um.
+
+The region above holds all of the bank's logic except the port logic, about 13,000 of its 14,200 um2. It
+offers 186 x 106 - 351 (link RAM) = 19,365 um2, so it starts at 13,000 / 19,365 = 67%, close to the planned 66%. The
+whole bank is at 14,200 / (37,200 - 11,587) = 55%, lower because the RAM channels (4,388 um2) are mostly
+wiring for the RAM pins. Every RAM pin is wired to the port strip, 8 x 267 = 2,136 wires, and about 400 more
+run between the region above and the strip. M5 crosses the whole row (3,875 tracks) and M3 the channels (1,451
+tracks), about 3,800 after the power straps and the router's adjustment, so about two thirds are used.
+
+Read path
+~~~~~~~~~
+
+The far RAM is the west RAM of the west pair, with its pin edge at x = 10.45 um. Its highest address pin lies
+80.4 um above the RAM's base and its highest read data pin 36.6 um above it, and the port corner is at
+(186, 0).
+
+- Address pins: (186 - 10.45) + (10 + 80.4) = 266 um of wire from the port corner.
+- Read data: (186 - 10.45) + (10 + 36.6) = 222 um back to the port corner.
+
+Each is one clock hop (edges 2 to 3 and 3 to 4 under Merger read). The read stage is the tighter one at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Edges 3 to 4, slow corner
+     - ps
+   * - RAM clock to output, 218 in the typical view plus 10%
+     - 240
+   * - Wire, 222 um repeated at about 0.73 ps/um
+     - 160
+   * - 8:1 read select
+     - 80
+   * - Setup of the read data register
+     - 25
+   * - OCV, 5% of 480
+     - 24
+   * - Setup uncertainty
+     - 22
+   * - Total, against 740.7
+     - 551
+
+That leaves about 190 ps. The address stage takes about 50 ps of clock to output, 194 ps of wire for 266 um and
+55 ps of RAM setup with its derate, and leaves about 400 ps. The port stages (edges 0 to 1 and 5 to 6) cover
+27 um from the center of the band to a port corner, plus up to about 40 um of spread in the merger, and leave
+about 590 ps. Note that each RAM clock passes through its clock gate, one cell more than the registers around
+it. The clock tree must balance that, or the difference comes off the read stage. All these figures are
+estimates until flat timing gives the real ones.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``reassembly_bank``
+     - M1 to M6
+     - Rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal), supply pins on M6
+   * - ``seaspray_lfe``
+     - M1 to M7
+     - Rails on M1 and M2 and straps on M5 and M6 in the lane column and the band, a grid on M8 and M9 over the
+       whole die, and via stacks from it down to the banks' M6 straps and to the top's own straps
+
+The RAMs block M1 to M4 and bring their supply out on M4, so the M5 straps cross them. In the band the M6
+straps are kept to one pair every 10.8 um. Four pairs take about 48 of its 687 M6 tracks, which the band's
+track count above allows for.
+
+Static IR drop is shared between the levels, 1.5% of the supply in each bank and 1.5% at the top, against 3%
+for each rail, because a cell inside a bank sees the drop of both. The RAMs are counted at these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 24 24
+
+   * - RAM
+     - Count
+     - Figure
+     - Clock running every cycle
+     - Gated, full rate (estimate)
+   * - Payload, ``fakeram_256x128``
+     - 32
+     - 4 mW
+     - 3.8 mW
+     - 0.9 mW
+   * - Links, ``fakeram7_256x32``
+     - 4
+     - 2 mW
+     - 3.8 mW
+     - 1.0 mW
+   * - Tunnel map, ``fakeram7_256x32``
+     - 2
+     - 2 mW
+     - 3.8 mW
+     - 0.3 mW
+   * - Lane CDC, ``fakeregfile_64x64``
+     - 8
+     - 1.5 mW
+     - 4.4 mW
+     - 1.5 mW
+
+The kit's Liberty charges 1.345 pJ for each edge of a RAM clock, rising and falling, and 0.129 mW of leakage. A
+RAM clock that runs every core cycle therefore costs 2 x 1.345 pJ x 1.35 GHz = 3.63 mW, or 3.76 mW with
+leakage, well above the 2 mW of a 256x32 (review finding m5). A CDC RAM has both clocks, 3.63 + 0.67 + 0.13 =
+4.4 mW. This is why each RAM clock is gated with its enable (see Memories), so that it runs only in cycles
+with an access.
+
+The gated figures assume full-rate traffic of full fragments into one bank. A payload RAM then sees at most
+0.74 / 8 writes and 1 / 8 reads a cycle, a clock duty of 0.22. A link RAM sees about three accesses for each
+fragment (the capture time written at commit, a read or a link write at retire, and the reader's read) at 8
+fragments in 97.2 cycles, a duty of 0.25. A map RAM sees one lookup for each fragment of its four lanes.
+
+Two RAMs are close to their figures. A CDC RAM at full lane rate writes every word once on the lane clock and
+reads it once on the core clock, 2 x 2 x 1.345 pJ x 250 MHz + 0.13 mW = 1.47 mW before its data pins, so it
+sits at its 1.5 mW. A bank fed only one-word fragments by all eight lanes (0.49 fragments a cycle) touches its
+link RAM about twice for each fragment, in almost every cycle, which is about 3.7 mW. These figures rest on the
+RAMs' typical-only view and are estimates. The workload run's power of each instance decides.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Corner
+     - Process, supply, temperature
+     - Used for
+   * - Slow
+     - SS, 0.63 V, 100 C
+     - Setup and hold
+   * - Fast
+     - FF, 0.77 V, 0 C
+     - Hold, with setup also reported
+   * - Typical
+     - TT, 0.70 V, 25 C
+     - Clock slew at register clock pins (60 ps at most), power
+
+Every mode and corner has 5% OCV, early and late, on cells and nets. The RAMs have only a typical view, so they
+carry a 10% derate, and every figure that rests on them is an estimate. Every clock has 22 ps of setup and 8 ps
+of hold uncertainty. Cells are LVT, with SLVT on at most 28% of them.
+
+The lane clocks are asynchronous to the core. The paths that cross (Gray pointers, the alive flag, the
+overflow toggle and the inputs of the reset synchronizers) are bounded by a maximum delay of one core period,
+740.7 ps, without clock latency, and their hold checks are removed. The bits of a Gray pointer then never
+arrive more than one core cycle apart. No clock group or full false path is used on them.
+
+Top ports
+~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Every port is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left inside, after uncertainty
+   * - ``laneN_data``, ``laneN_valid``
+     - ``laneN_clk``
+     - 0 to 2.0 ns
+     -
+     - 1.978 ns
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - 0 to 0.30 ns
+     -
+     - 419 ps
+   * - ``m_axis_t*`` outputs
+     - ``core_clk``
+     -
+     - 0 to 0.33 ns
+     - 389 ps
+   * - ``cfg_*``, ``ptp_time``
+     - ``core_clk``
+     - 0 to 0.40 ns
+     - 0 to 0.40 ns
+     - 319 ps
+   * - Scan ports and ``test_mode``, and every port in ``shift``
+     - its chain's clock
+     - 0 to 40%
+     - 0 to 40%
+     -
+
+The core-clock ports leave between 319 and 419 ps inside, while the merger at the center is about 190 um
+(about 140 ps) from the east edge. The output register with its ``m_axis_tready`` logic, the configuration
+port and the ``ptp_time`` register are therefore placed at the east end of the band.
+
+Bank ports
+~~~~~~~~~~
+
+Every bank port is registered in the bank's port strip, within about 60 um of its pin. The flat path through a
+port therefore runs from a register at the top to a register in the bank, or back, and nearly all of it lies
+at the top. We derive each budget as follows.
+
+1. Take the top's end of the path (the crossbar, the merger, or the configuration port and the ``ptp_time`` and
+   reset registers at the east end) and its distance to the farthest of the four port corners.
+2. Estimate the top's part of the path at the slow corner, with 50 ps of clock to output, about 0.73 ps/um of
+   repeated wire, any logic at the top's end, and 25 ps of setup.
+3. Add about 100 ps of margin and round up to 0.05 ns. That is the bank's input or output delay, against the
+   mean clock arrival.
+4. Check that what is left to the bank (740.7 ps less 22 ps of uncertainty and the budget) covers its pin, up
+   to 60 um of wire and its port register.
+5. Once the first placed flat timing is in, set each budget to the top's measured part plus the same margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 24 10 14 14
+
+   * - Ports
+     - Dir
+     - Top end
+     - Distance
+     - Top part
+     - Budget
+   * - ``wr_*`` except ``wr_ready``
+     - in
+     - crossbar output register
+     - 70 um
+     - 100 ps
+     - 0.20 ns
+   * - ``rd_request``, ``head_credit``
+     - in
+     - merger
+     - 70 um
+     - 100 ps
+     - 0.20 ns
+   * - ``cmd_*`` except ``cmd_ready``, ``ptp_time``, ``rst_n``
+     - in
+     - east end of the band
+     - 200 um
+     - 200 ps
+     - 0.30 ns
+   * - ``rd_valid``, ``rd_data``, ``head_*``
+     - out
+     - merger registers
+     - 70 um
+     - 80 ps
+     - 0.20 ns
+   * - ``wr_ready``
+     - out
+     - crossbar grant, then its output register
+     - 70 um
+     - 230 ps
+     - 0.35 ns
+   * - ``sts_*``
+     - out
+     - configuration port
+     - 200 um
+     - 170 ps
+     - 0.30 ns
+   * - ``cmd_ready``
+     - out
+     - configuration port control
+     - 200 um
+     - 270 ps
+     - 0.40 ns
+
+These budgets are estimates from the floorplan distances. The largest leaves the bank 740.7 - 22 - 400 = 319
+ps, which is far more than a port register 60 um from its pin needs. Flat timing with the extracted parasitics of
+both levels then checks every path through the bank ports, and each bank's read path edge by edge.
+
 Test
 ----
 
 Every flop is on a scan chain except the synchronizers' first stages and the reset synchronizers, which are
 bypassed in ``test_mode``. Chains stay inside one clock domain. Clock gates are ASAP7 ICGs behind
 ``clock_gate``, with ``scan_en`` on their test pin.
+
+Verification
+------------
+
+The reference model and the top-level testbench are written from this plan and the interface document by
+someone other than the RTL's author. The model takes the lane words, configuration commands and ``ptp_time``
+that the testbench drives and gives the records, replies and counter values expected at the output. The
+testbench drives and watches the ports only. It checks each record as it leaves and accepts either outcome
+wherever the interface document leaves the order free.
+
+Every run checks the following.
+
+- Each packet record matches the model's, with its header fields, payload, ``m_axis_tkeep`` and ``m_axis_tlast``.
+- Completion times never decrease along the stream, equal ones in increasing bank order, and the packets of a
+  tunnel leave in sequence order.
+- Every command gets exactly one status record, in command order and never inside a packet record.
+- A beat stays unchanged while ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
+- At the end, every counter read with COUNTER_READ equals the model's.
+- At the end, a segment probe disables every context, sets up four contexts in each bank with a quota of 64,
+  and sends one 64-fragment packet to each, interleaved so that all 256 segments of a bank are held at once. No
+  fragment may find the free list empty (counter 64 + 8b + 5 stays 0), and all four packets must arrive whole.
+
+The runs are these. Together they take under 40 seconds, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Run
+     - Traffic
+     - Further checks and figures
+   * - ``+test=workload``
+     - All eight lanes at full rate, tunnels over all four banks, with retransmissions, duplicates and
+       reordering within the window
+     - ``FIGURE ingress_gbps``, at least 128.0. ``FIGURE read_latency_bankN`` (N = 0 to 3) from counters 96
+       to 99, equal to 6. The activity for power
+   * - ``+test=one_bank``
+     - As the workload, with every tunnel on bank 0
+     - ``FIGURE ingress_gbps``, at least 128.0. No word is written into a full CDC RAM (an RTL assertion)
+   * - ``+test=resets``
+     - Core and lane resets, alone and together, at their minimum lengths, from a random start state, in
+       mid-traffic, in each cycle of a CDC transfer, a configuration transfer and an output record. An access
+       in the first cycle after each reset. A lane clock stopped through a core reset and restarted at several
+       phases. The map configured, the core reset, the map configured differently. A lane reset followed by a
+       sequence jump of 41,700
+     - No transfer is accepted while the logic behind a port is in reset, a record cut by a core reset ends
+       without ``tlast``, no stale word is read, nothing follows the old map, every stream of a reset lane
+       re-anchors
+   * - ``+test=window``
+     - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
+       fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
+     - Length, ``tlast``, both times and the loss flag of each record, the duplicate and lost counters
+   * - ``+test=quota``
+     - Eight 45-fragment lines in step on one bank, a context at its quota whose expected fragment is
+       retransmitted, a lane held in reset mid-packet with a short timeout, setups beyond 256 segments
+     - No loss or a refused setup, the retransmission taken, the other lanes' lines whole after the timeout,
+       the timeout counter
+   * - ``+test=remap``
+     - A context set up for another tunnel while an old fragment is held in each stage in turn (CDC RAM,
+       decoder, crossbar, write buffer, between header and trailer). A map write racing a lookup of the same
+       entry. Flush and disable under traffic
+     - Generation drops counted, no old payload at the output
+   * - ``+test=order``
+     - A 64 B frame captured at 100 ns completing before a 2 KB line captured at 0 in one bank. A bank's next
+       head in flight after a pop while another bank holds a later one. Equal completion times. Status records
+       among packets. ``m_axis_tready`` stalls
+     - Order and placement of every record
+   * - ``+test=framing``
+     - Bad sync, check, reserved bits and length, a bit error in a length field, bad CRCs, a trailer with high
+       bits set, unmapped streams, an overflow mid-fragment
+     - The next good header is found, only the fragments hit are lost, the lane counters
+   * - ``+test=time``
+     - ``ptp_time`` crossing 2^32 boundaries, a fragment held in the window more than 2^24 ns with the largest
+       timeout, completion times that wrap
+     - Capture times rebuilt, order kept across the wrap
+
+``ingress_gbps`` counts the lane bits that the output accounts for, delivered or dropped by a rule, over the
+measuring window.
+
+The rest of the verification is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Check
+     - What it does
+     - Where it runs
+   * - Message model (Murphi)
+     - The receive window at the smallest size at which requests collide (two lanes and a window of 4), with
+       fragments in order, reordered, duplicated and lost, quotas, the timeout, and a remap racing a fragment.
+       An unexpected message in a state is an error. It checks data, order, segment ownership, that every open
+       packet completes or is reported lost, and deadlock
+     - ``make model``
+   * - Pipeline model (Murphi)
+     - The bank's ingress and context pipeline cycle by cycle, with all its tables, two interleaved lanes, the
+       beyond-window wait with a jump of twice the window, and the rule between back-to-back headers of one
+       context. Same checks
+     - ``make model``
+   * - Mutants
+     - 30 mutants over all modules and 20 more in control logic, against every run above
+     - CI, from the first landing whose testbench passes
+   * - Coverage
+     - Lines and branches of the RTL over all runs
+     - CI, from RTL freeze
+   * - Gate-level runs
+     - Every run on the synthesized and the final netlist of each level
+     - ``make signoff``
+   * - Scan shift simulation
+     - In ``shift`` mode, a pattern through each of the 44 chains of the stitched netlist, seen at
+       ``scan_out`` after the chain's length
+     - ``make signoff``
+   * - Four-state run
+     - From an unknown state, with every lane sending from the first cycle after reset. No control output is
+       unknown once the reset has taken effect
+     - ``make signoff``
+   * - Flat timing
+     - Both levels' routed netlists and extracted parasitics, in each mode and corner. Every bank port path,
+       and each bank's read path edge by edge, which shows the read latency of each bank
+     - ``make signoff``
+   * - Equivalence
+     - The last netlist of each level against its RTL, with the RAMs compared at their pins, ``scan_en`` held
+       at 0 and the scan outputs left out
+     - CI after the flow, and ``make signoff``
+
+Each model must finish within five minutes. Where a size has to be cut for that, the cut is recorded here. Each
+counterexample that a model finds becomes a directed case in one of the runs above.

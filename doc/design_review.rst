@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. Findings R1 to R8 (serious) and m1 to m6
+(minor) come from that review of the original plan. S1 to S5 are further cases found by reading the plan, and
+the plan was fixed for each of them as well.
+
+The last column names the testbench run (the plan, Verification) or the layout run that covers each finding.
+None of these is in place yet, so every one of them is open until it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Every tunnel on bank 0 and all eight lanes at full rate. A lane gives one 64-bit word a cycle, so a
+       crossbar that grants whole fragments holds a bank port for 18 cycles to pass 9 beats. Eight lanes then
+       need 144 port cycles in every 97.2, the bank takes about 86 Gb/s, and each CDC RAM overflows within
+       about 0.8 us with no way to stop the PHY.
+     - Serious
+     - The crossbar grants beat by beat and every beat carries its lane. ``bank_ingress`` keeps an
+       open-fragment record for each lane. A full CDC RAM drops words, and the decoder aborts and counts the
+       fragment (plan, Data flow and rates).
+     - ``+test=one_bank`` reaches an ``ingress_gbps`` of 128.0, and the RTL assertion against a write into a
+       full CDC RAM never fires. Open.
+   * - R2
+     - Eight 45-fragment lines arriving in step on one bank take all 256 segments at fragment 32, before any
+       line is complete, and every line is lost. A lane held in reset mid-packet keeps its contexts' segments
+       for good and starves the bank's other tunnels.
+     - Serious
+     - A segment quota for each context, with setups beyond 256 segments in a bank refused, and a reassembly
+       timeout on ``ptp_time`` that skips a context that makes no progress (plan, Contexts, Header check and
+       Skipping). The over-quota rule was changed again by S2.
+     - In ``+test=quota`` the eight-line case ends with no loss or a refused setup, and in the lane-down case
+       the other lanes' lines arrive whole after the timeout. The segment probe at the end of every run. The
+       message model's property that every open packet completes or is reported lost. Open.
+   * - R3
+     - Bank 0 completes a 64 B frame captured at 100 ns before a 2 KB line captured at 0 ns. Ordering the
+       merger by capture time over completion-ordered queues puts 100 ahead of 0 at the output.
+     - Serious
+     - The output is ordered by completion time, stamped as a packet enters its bank's completion queue, so
+       every queue is sorted. The record header carries both times (Interface, Output stream).
+     - The order check in every run, and the case above in ``+test=order``. Open.
+   * - R4
+     - Fragment 105 of a frame that ends at 111 is retransmitted after 106 to 112 have arrived. At retire the
+       scan cannot tell that 111 ended the frame with 92 bytes, or that 112 starts the next one with its own
+       capture time, so the two frames merge. One capture time per context is overwritten once the window
+       spans two packets.
+     - Serious
+     - Each segment keeps its start flag, end flag and byte count in flops, and the low bits of its capture
+       time in its link entry until it retires (plan, Segments and Retire scan). The context keeps only the
+       capture time of the packet at the retire point. S5 widened the stored time to 32 bits.
+     - ``+test=window`` sends an end fragment, and the next packet's start, ahead of a retransmitted middle
+       fragment, and checks length, ``tlast`` and both times. The pipeline model. Open.
+   * - R5
+     - Context 5 moves from tunnel A to tunnel B while a fragment of A waits in the crossbar. Beyond B's window
+       it drives B forward and B's own fragments are dropped for milliseconds. Inside the window, A's payload
+       leaves as B's. A fragment checked before a flush can commit after it and leak its segment.
+     - Serious
+     - A generation in every map entry and context, advanced by each setup and carried by every fragment. A
+       mismatch drops the fragment at the header and again at commit, and frees its segment. Context commands
+       pass through the ingress pipeline in order with the beats (plan, Header check and Commit).
+     - ``+test=remap`` holds an old fragment in each stage in turn (CDC RAM, decoder, crossbar, write buffer,
+       between header and trailer) and checks that it is counted as a generation drop and that no old payload
+       leaves. The message model's remap race. Open.
+   * - R6
+     - After power-up or a core reset the map RAMs hold random or stale words, and the first fragments go
+       wherever those words point. The kit's RAM models OR each write into the old word, so zero bits stay
+       unknown in four-state simulation and reused segments are corrupted.
+     - Serious
+     - A valid bit for each map entry in flops, cleared by the core reset, with unmapped streams dropped and
+       counted. Our own models of all three macros with a plain write (plan, Memories).
+     - The four-state run with every lane sending from the first cycle after reset. In ``+test=resets`` the
+       map is configured, the core reset and the map configured differently, and nothing may follow the old
+       map. Open.
+   * - R7
+     - Fragments 101 to 163 wait behind a lost 100 and 227 arrives. Moving the window takes about 64 scan
+       cycles, but 227 would commit about 18 cycles after its header, into slot 35 while 163 still holds it.
+     - Serious
+     - A header beyond the window waits, and the bank's write port with it, until the scan has moved E to
+       sequence - 63. That is at most 64 cycles, about 12 lane words of CDC RAM (plan, Header check).
+     - The case above in ``+test=window``. The pipeline model with a jump of twice its window. Open.
+   * - R8
+     - A 42 um tall map RAM in the 44 um band leaves about 780 raw horizontal tracks, 585 after the router's
+       adjustment, for about 750 wires between the lane column and the center. Over the banks the top has
+       only vertical M7.
+     - Serious
+     - Both map RAMs stand in the lane column beside the band with their pins east, and the band keeps its
+       full height (plan, Floorplan).
+     - The top's global route with no overflow at the west end of the band, and the floorplan check that no
+       macro lies in the band. Open, the top is not placed yet.
+   * - m1
+     - ``cfg_ready`` and ``m_axis_tvalid`` stay high for one edge after the core reset is asserted. A
+       configuration word is accepted and lost, and a record ends without ``tlast``.
+     - Minor
+     - The first fix gated both outputs with the raw asynchronous reset. S4 replaces it.
+     - As for S4. Open.
+   * - m2
+     - With a lane clock stopped, a core reset cannot clear that lane's write pointer, and stale words are
+       read again once the clock returns.
+     - Minor
+     - The read side leaves reset only after it has seen the write side's alive flag at 0 and then at 1. A
+       lane's reset must be held while its clock is absent (Interface, Resets).
+     - In ``+test=resets`` a lane clock is stopped through a core reset and restarted at several phases, and
+       no stale word may reach the output. Open.
+   * - m3
+     - After a long outage a fragment 41,700 ahead of E reads as behind the window, and the tunnel is dropped
+       as duplicates for about 1.7 ms.
+     - Minor
+     - The first fragment after a lane reset, a setup or a closed window sets E (plan, Header check, the
+       anchor rule).
+     - In ``+test=resets`` a lane reset is followed by a sequence jump of 41,700, and the packet must be
+       delivered. Open.
+   * - m4
+     - The plan understated the far RAM's wire distance (about 265 um to its address pins) and left out the
+       10% derate on the RAMs' typical-only view.
+     - Minor
+     - Distances and derates corrected. The read stage still leaves about 190 ps at the slow corner, an
+       estimate (plan, Floorplan, Read path).
+     - Flat timing at the slow corner through each bank's far RAM. Open.
+   * - m5
+     - The kit charges 1.345 pJ for each RAM clock edge, so a 256x32 clocked every cycle at 1.35 GHz draws
+       about 3.8 mW against its 2 mW figure, and the top's share of IR drop was sized on the figures.
+     - Minor
+     - Each RAM clock is gated with its enable (plan, Power). The estimates put the CDC RAMs at about their
+       1.5 mW at full lane rate.
+     - Power of each RAM instance in the workload run, at or below its figure. Open.
+   * - m6
+     - Reset gates were not counted. ASAP7 scan flops have no reset pin, so resetting every bank flop adds as
+       many gates and takes the bank to about 72% utilization.
+     - Minor
+     - Only control state is reset (plan, Size).
+     - The first synthesis's counts against the size table, and the four-state run. Open.
+   * - S1
+     - A decoder that loses framing, through a bit error in a length field, a reset mid-fragment or an
+       overflow mid-fragment, takes a payload word for the next header and has no way to find the real one.
+     - Serious
+     - The header carries a sync byte and a CRC-8 check. The decoder searches for a good header after a reset,
+       a bad header, a bad CRC or an overflow. An overflow drops words until the CDC RAM has been read empty
+       and then signals the decoder (Interface, Lane stream, Framing and Overflow).
+     - ``+test=framing`` runs each error case and checks that the next good header is found, that only the
+       fragments hit are lost, and the lane counters. Open.
+   * - S2
+     - A context at its quota, missing its expected fragment, rejects the retransmission of that fragment as
+       over quota. It can then retire nothing until the timeout.
+     - Serious
+     - The last segment of a quota is kept for the expected fragment (d = 0). The timeout now skips to the next
+       stored fragment (plan, Header check and Skipping).
+     - In ``+test=quota`` a context at its quota gets its expected fragment retransmitted, and the packet must
+       be delivered. Open.
+   * - S3
+     - After the merger takes a bank's head, that bank's next entry is still on its way. Another bank's later
+       head can be taken first, and records leave out of completion-time order.
+     - Serious
+     - A four-entry head FIFO for each bank at the merger under credits, and a watermark that travels with the
+       entries. The merger takes a head only below the watermark of every bank whose FIFO is empty (plan,
+       Merger and output order).
+     - The order check in every run, and the case in ``+test=order`` of a bank's next head in flight after a
+       pop while another bank holds a later one. Open.
+   * - S4
+     - An asynchronously asserted reset reaches the registers of a synchronous domain in different cycles, and
+       handshake outputs gated by the raw reset have untimed paths to the ports.
+     - Serious
+     - Assertion as well as release is synchronized in every domain. ``cfg_ready`` and ``m_axis_tvalid`` are
+       gated by the synchronized reset, from the second edge after ``core_rst_n`` falls until two edges after
+       it rises (Interface, Resets). This replaces the fix of m1.
+     - In ``+test=resets`` the core reset is asserted in each cycle of a configuration transfer and of an
+       output record, and no transfer may be accepted in reset. The four-state run. Open.
+   * - S5
+     - With 24 stored bits the capture time wraps every 16.8 ms. A fragment can wait in the window for up to
+       64 timeouts, and is then given a time that is a whole wrap off.
+     - Serious
+     - The link entry keeps the low 32 bits, and the time is rebuilt from the current ``ptp_time``. That holds
+       while a fragment retires within 2^32 ns (4.29 s) of its capture (plan, Retire scan).
+     - ``+test=time`` holds a fragment in the window for more than 2^24 ns and takes ``ptp_time`` across a
+       2^32 boundary, and the capture times must be right. Open.
