@@ -270,7 +270,8 @@ Packet record header
      - Description
    * - 63:0
      - capture_time
-     - ``ptp_time`` when the decoder read the header of the packet's first stored fragment
+     - ``ptp_time`` (as registered at the port) in the cycle the decoder took the header word of the packet's
+       first stored fragment from the CDC RAM
    * - 95:64
      - completion_time
      - Low 32 bits of ``ptp_time`` when the packet entered its bank's completion queue
@@ -400,7 +401,8 @@ a command executes or while the reply queue (four records) is full.
      - Counter value
 
 Map entry, as written and read: bit 31 valid, bits 11:8 generation, bits 7:6 bank, bits 5:0 context. The
-generation is not given by MAP_WRITE: the configuration port fills in the context's current generation.
+generation is not given by MAP_WRITE: the configuration port fills in the context's current generation. An
+entry whose valid bit is 0 reads as 0, and MAP_WRITE with valid 0 replies 0.
 
 CTX_SETUP is refused with result 2 if the context is enabled, and with result 1 if the bank's quotas would
 then add up to more than 256 segments or the quota is 0. A context index of ``CONTEXTS`` or more gets
@@ -422,11 +424,11 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
    * - Index
      - Counter
    * - 8N + 0
-     - Lane N: fragments passed to the crossbar
+     - Lane N: fragments whose header was passed to the crossbar (aborted ones and CRC errors included)
    * - 8N + 1
      - Lane N: bad headers (a word that starts a search)
    * - 8N + 2
-     - Lane N: CRC errors
+     - Lane N: CRC errors (fragments of unmapped streams included)
    * - 8N + 3
      - Lane N: overflows
    * - 8N + 4
