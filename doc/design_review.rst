@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. Findings R1 to R8 (serious) and m1 to m6
 (minor) come from that review of the original plan. S1 to S5 are further cases found by reading the plan, and
-the plan was fixed for each of them as well.
+the plan was fixed for each of them as well. V1 to V9 come from a second review of the changed plan by a
+reviewer who had no part in it and was given only the requirements and the plan.
 
 The last column names the testbench run (the plan, Verification) or the layout run that covers each finding.
 None of these is in place yet, so every one of them is open until it has passed.
@@ -181,3 +182,71 @@ None of these is in place yet, so every one of them is open until it has passed.
        while a fragment retires within 2^32 ns (4.29 s) of its capture (plan, Retire scan).
      - ``+test=time`` holds a fragment in the window for more than 2^24 ns and takes ``ptp_time`` across a
        2^32 boundary, and the capture times must be right. Open.
+   * - V1
+     - The tunnel-map RAMs beside the band block M1 to M4 at the band's mouth, where every wire from the lane
+       column enters it. About 940 wires (the lookups and the first RAM's pins included) meet about 735 raw
+       tracks, so the R8 fault only moved.
+     - Serious
+     - The map RAMs stand between the slices of lanes 1 and 2 and of lanes 5 and 6, where the column's vertical
+       layers pass them (plan, Floorplan).
+     - The top's global route with no overflow at the band's west end, and the floorplan check that no macro
+       lies in the band's rows of the lane column. Open.
+   * - V2
+     - A stream that jumps 5,000 sequence numbers while unmapped stalls its bank's write port for 4,937 cycles
+       at one skipped slot a cycle, and every lane on that bank overflows after 346. A jump of 2^15 or more is
+       read as behind the window for good. Seven re-anchors after a lane reset under full one-bank load
+       overflow the other lanes too.
+     - Serious
+     - A skip over an empty bitmap moves E in one step, so every stall of the write port is at most one cycle
+       for each stored fragment plus one and never more than 64. A context that holds nothing re-anchors on a
+       fragment beyond the window or more than 64 behind it (plan, Header check and Retire scan).
+     - A directed case with an unmapped pause of 5,000 fragments under one-bank load, and a lane reset with
+       eight open streams, with the other lanes' overflow counters at 0. Open.
+   * - V3
+     - A 64-fragment packet with quota 64: fragment 63 arrives while 62 is committed but not retired, so
+       d = 1, the reserve does not apply, and the end fragment is dropped as over quota.
+     - Serious
+     - The reserve goes to the next needed fragment, the one whose slots from E up to its own are all full
+       (plan, Header check, step 6).
+     - A directed case at count = quota - 1 with the next header arriving before the retire. Open.
+   * - V4
+     - CTX_DISABLE released the quota while the context's packets were still unread, so new setups could
+       commit all 256 segments while fewer were free.
+     - Serious
+     - A disable is answered, and its quota released, only when the context's segment count is back to 0
+       (plan, Completion). A new setup starts from 0.
+     - A directed case that disables a context with packets held behind a stalled output and sets up others
+       up to 256 segments. Open.
+   * - V5
+     - The 4-bit generation wraps after 16 setups of one context, so a map entry left valid matches again and
+       an old stream's fragments enter another tunnel's packets.
+     - Serious
+     - CTX_DISABLE clears every map entry that names the context (Interface, Configuration port).
+     - A directed case with 17 disable and setup rounds of one context and its old entry left written. Open.
+   * - V6
+     - A lane reset while the crossbar is stalled clears the decoder before it can send the abort, so the bank
+       keeps the lane's open-fragment record and its segment.
+     - Serious
+     - The decoder's output to the crossbar is not cleared by the lane reset, so the abort is always
+       delivered (Interface, Resets).
+     - A lane reset during a bank stall, with the segment probe at the end of the run. Open.
+   * - V7
+     - With ``ptp_time`` held still, a head equal to an idle bank's watermark never goes, and the output stops.
+     - Serious
+     - The timebase must advance at least once every 8 cycles (Interface, Ports), and a head equal to an empty
+       bank's watermark goes when that bank has the higher number (plan, Merger and output order).
+     - A directed case with the timebase held for a few cycles. Open.
+   * - V8
+     - Runs of one-beat packets read payload RAM 0 every cycle, so a buffered write to it can wait long enough
+       for a later read to return stale data.
+     - Serious
+     - The merger never reads one payload RAM of a bank in two successive cycles, so a write waits at most one
+       cycle, and the bank asserts that no read meets a buffered write to the same address (plan, Merger read).
+     - The bank's assertion in every run, and a run of one-beat packets in ``+test=one_bank``. Open.
+   * - V9
+     - A 24-bit age compared with a timeout near 2^24 ns is at or above it for only a few ns in each wrap, so
+       a scan can miss it.
+     - Minor
+     - The timeout is at most 2^23 ns (Interface, Configuration port), so an expired age stays visible for at
+       least 2^23 ns.
+     - SET_TIMEOUT with 2^23 + 1 gets result 3, and a timeout case at the largest value. Open.

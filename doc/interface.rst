@@ -54,7 +54,7 @@ Ports
      - in
      - 64
      - ``core_clk``
-     - gPTP timebase in ns, monotonic
+     - gPTP timebase in ns. It must increase, at least once every 8 ``core_clk`` cycles
    * - ``cfg_valid``
      - in
      - 1
@@ -140,7 +140,7 @@ Scan chains
      - Contents
    * - ``scan_in[8b+7:8b]``, b = 0 to 3
      - ``core_clk``
-     - Bank b (instance ``u_bank[b]``), eight chains
+     - Bank b (instance ``u_bank_b``), eight chains
    * - ``scan_in[35:32]``
      - ``core_clk``
      - The top's core-domain flops
@@ -178,7 +178,8 @@ command that had not been fully accepted is discarded without a reply, and an ou
 ends without ``tlast``. The receiver must discard a partial record when it sees the core reset.
 
 A lane reset drops every word of lane N that has not yet been passed to the crossbar. A fragment that was
-partly passed reaches its bank as an aborted fragment and is dropped there. After a lane reset every stream
+partly passed reaches its bank as an aborted fragment and is dropped there. The decoder's output to the crossbar
+is not cleared by the lane reset, so the abort is delivered even when the crossbar is stalled at that moment. After a lane reset every stream
 of the lane re-anchors (see Reassembly rules). Lane resets never disturb other lanes or the output stream.
 
 The read side of a lane leaves reset only after its write side has been seen in reset and then out of it,
@@ -391,7 +392,7 @@ a command executes or while the reply queue (four records) is full.
      - SET_TIMEOUT
      - 2
      -
-     - 23:0 reassembly timeout in ns
+     - 23:0 reassembly timeout in ns, 1 to 8,388,608 (result 3 otherwise)
      - The timeout
    * - 0x30
      - COUNTER_READ
@@ -409,7 +410,9 @@ then add up to more than 256 segments or the quota is 0. A context index of ``CO
 result 3. Otherwise the context's generation advances by one (modulo 16), the context is enabled with the
 given type, tunnel and quota, it will anchor on its next fragment, and the reply carries the new generation.
 CTX_FLUSH closes the context's window (see Reassembly rules) and returns when that is done. CTX_DISABLE does the
-same, then disables the context and releases its quota. Flush and disable of a disabled context are done at
+same, then disables the context, clears the valid bit of every map entry that names it, and releases its quota
+once the merger has read every segment that the context held; it returns when all that is done. A context can
+therefore be set up again any number of times without an old map entry matching its new generation. Flush and disable of a disabled context are done at
 once. After reset every context is disabled with generation 0, every map entry is invalid, and the timeout is
 8,388,608 ns.
 

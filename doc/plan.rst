@@ -319,13 +319,17 @@ A fragment's header beat is checked against its context in this order. d = (sequ
    after a lane reset): if the context holds anything (bitmap not empty or a packet open), the window is
    closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag
    is cleared, and the fragment is in the window.
-3. d >= 2^15: behind the window, a duplicate.
+3. d >= 2^15: behind the window, a duplicate. When the context holds nothing and the fragment is more than 64
+   behind (d < 2^16 - 64), the context re-anchors on it instead, as in step 2, because such a sequence number
+   comes from a stream that jumped while it was unmapped, not from a retransmission.
 4. d < 64 and the slot is full: a duplicate.
 5. 64 <= d < 2^15: beyond the window. The header waits, and with it the bank's whole write port, until the
-   retire scan has moved E to sequence - 63 (see Retire scan). The fragment is then in the window.
-6. In the window: the fragment takes a segment if d = 0 and count < quota, or if d > 0 and count < quota - 1.
-   The last segment of the quota is kept for the expected fragment, so that a context at its quota still
-   takes the fragment that lets it retire. Otherwise the fragment is dropped as over quota. A fragment that
+   retire scan has moved E to sequence - 63 (see Retire scan). The fragment is then in the window. A context
+   that holds nothing re-anchors on it instead.
+6. In the window: the fragment takes a segment if count < quota and every slot from E up to its own is full
+   (it is the next fragment the context needs), or if count < quota - 1. The last segment of the quota is
+   kept for the next needed fragment, so that a context at its quota still takes the fragment that lets it
+   retire, even while the fragments before it are committed but not yet retired. Otherwise the fragment is dropped as over quota. A fragment that
    finds no free segment is dropped and counted. With correct quotas this does not happen.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
@@ -359,6 +363,9 @@ Retiring slot E, which holds segment s:
 - E advances by one and the slot is cleared.
 
 Skipping slot E (empty) while skipping marks the open packet lost, counts one lost fragment, and advances E.
+When the bitmap is empty, a skip moves E to its target in one step and counts every skipped slot as lost. A
+skip therefore takes at most one cycle for each full slot plus one, and never more than 64 cycles, which bounds
+every wait of the bank's write port.
 
 The capture time is rebuilt as the latest time not after the current ``ptp_time`` whose low 32 bits match the
 stored ones. It is right while a fragment retires within 2^32 ns (4.29 s) of its capture, which the timeout
@@ -372,13 +379,19 @@ A context skips in three cases.
 - Beyond the window: it skips until E = sequence - 63, retiring full slots on the way.
 - Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
   next full slot. If its bitmap is empty it completes its open packet with loss 1 and sets its anchor flag.
-  Progress is a retire, and the first fragment committed into a context that held nothing.
+  Progress is a retire, and the first fragment committed into a context that held nothing. The timeout is 1 to
+  2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
+  least 2^23 ns before the 24-bit age wraps.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.
 
 Completion
 ~~~~~~~~~~
+
+A disabled context's quota is released, and CTX_DISABLE answered, only when its segment count has come back
+to 0, that is once the merger has read every packet it held. A context that is set up again therefore starts
+with a count of 0.
 
 A completed packet enters the bank's completion queue (16 entries) with its completion time (the bank's copy
 of ``ptp_time`` in that cycle), capture time, tunnel, type, length, loss, context and first segment. The retire
@@ -392,8 +405,9 @@ FIFO per bank at the merger. With each entry, and in every cycle, it also sends 
 completion time of its oldest entry not yet sent, or its current time if it has none. Entries and watermark travel the
 same registers, so every entry that a bank has not yet shown has completed at or after its watermark.
 
-The merger takes the head with the smallest completion time, lower bank first on a tie, but only when that time
-is below the watermark of every bank whose head FIFO is empty. The output is therefore in completion-time
+The merger takes the head with the smallest completion time, lower bank first on a tie, but only when, for every
+bank whose head FIFO is empty, that time is below the bank's watermark, or equal to it and the empty bank has the
+higher number. The timebase must advance (interface document, Ports), so a waiting head always goes in the end. The output is therefore in completion-time
 order. Completion times are compared on their low 32 bits, modulo 2^32.
 
 Merger read
@@ -435,6 +449,12 @@ At the bank's ports, a request seen in cycle n is answered in cycle n + 4. The b
 segment at the segment's first beat, so it is known before the segment's eighth beat. The last segment of a
 packet is followed by the next packet's first segment, which its completion entry gives. The merger holds a
 return buffer of eight beats and sends a read only with a free place in it, so it never stalls a bank.
+
+A read never waits, so a payload write that meets a read on the same RAM waits in the bank's write buffer. The
+merger never sends reads to one payload RAM of a bank in two successive cycles (it knows each beat's RAM from the
+packet's length), so a write waits at most one cycle. This costs nothing in throughput, because a packet record
+needs a header beat as well as its payload. The bank asserts that no read meets a write still in its buffer to
+the same RAM and address.
 
 Clocks, resets and modes
 ------------------------
@@ -646,14 +666,14 @@ The data flow runs west to east, and the die is cut the same way. Port corners a
    x = 0     24               210  220               406 um
    +---------+-----------------+--+-----------------+  y = 444
    | lane 0  |                 |  |                 |
-   | lane 1  |  u_bank[0]  R0  |  |  u_bank[1]  MY  |
+   | lane 1  |  u_bank_0  R0  |  |  u_bank_1  MY  |
    | lane 2  |                 |  |                 |
    | lane 3  |                *|  |*                |
    +---------+-----------------+--+-----------------+  y = 244
    | map RAMs|  band: crossbar, merger, config port |  east pins
    +---------+-----------------+--+-----------------+  y = 200
    | lane 4  |                *|  |*                |
-   | lane 5  |  u_bank[2]  MX  |  |  u_bank[3] R180 |
+   | lane 5  |  u_bank_2  MX  |  |  u_bank_3 R180 |
    | lane 6  |                 |  |                 |
    | lane 7  |                 |  |                 |
    +---------+-----------------+--+-----------------+  y = 0
@@ -666,9 +686,9 @@ The top has three kinds of region.
 - The lane column, 24 um wide, along the west edge. Each lane has a slice of 50 um, lanes 0 to 3 north of the
   band and lanes 4 to 7 south of it. A slice holds the lane's pins, its input register, its CDC RAM (placed MY
   against the west edge, so that its pins face east), its write logic and its decoder. The lane's 67 pins take
-  the 22 um of the slice's west edge beside the RAM. The two tunnel-map RAMs stand side by side in
-  the column beside the band, both placed MY with their pins facing east, and the 7.3 um between them is the
-  first RAM's channel. The map's valid bits and arbiters sit at the west end of the band.
+  the 22 um of the slice's west edge beside the RAM. The two tunnel-map RAMs stand in the column
+  away from the band, RAM 0 between the slices of lanes 1 and 2 and RAM 1 between those of lanes 5 and 6, both
+  placed MY with their pins facing east. The map's valid bits and arbiters sit beside them in the column.
 - The band, 44 um tall, across the die from the lane column to the east edge. It carries the lanes' word buses
   east, holds the crossbar and the merger at its center, and the configuration port, the ``ptp_time`` register
   and the output register at its east end.
@@ -682,19 +702,19 @@ The top has three kinds of region.
      - Place
      - Orientation
      - Port corner
-   * - ``u_bank[0]``
+   * - ``u_bank_0``
      - north-west
      - R0
      - south-east
-   * - ``u_bank[1]``
+   * - ``u_bank_1``
      - north-east
      - MY
      - south-west
-   * - ``u_bank[2]``
+   * - ``u_bank_2``
      - south-west
      - MX
      - north-east
-   * - ``u_bank[3]``
+   * - ``u_bank_3``
      - south-east
      - R180
      - north-west
@@ -754,7 +774,10 @@ The band's 44 um holds 1,222 horizontal tracks on M2 (0.036 um pitch), 916 on M4
 the cells' own wiring and count M4 and M6 only: 1,603 tracks, less 48 for the power straps (see Power), is
 1,555, and the router's 25% adjustment leaves about 1,160. The 750 wires use 65% of them. For comparison, a
 42 um map RAM in the band would block M1 to M4 and leave 656 M6 tracks over it and about 127 in the 2 um
-beside it, about 780 raw and 585 after the adjustment, too few for 750 wires (review finding R8). In the lane
+beside it, about 780 raw and 585 after the adjustment, too few for 750 wires (review finding R8). The map RAMs stood
+beside the band in the first version of this plan, which only moved the same blockage to the band's mouth, where
+every wire from the column enters it (second review, V1), so they now stand between lane slices, where the
+column's vertical layers pass them on 15.6 um of free width. In the lane
 column, each half sends about 400 wires to the band, over 500 M5 and 375 M7 tracks in 24 um (about 650 after
 the adjustment).
 
