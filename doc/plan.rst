@@ -386,6 +386,29 @@ A context skips in three cases.
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.
 
+Bank pipeline
+~~~~~~~~~~~~~
+
+Headers, commits and context commands share one pipeline into the context file. An operation on a context waits
+at issue while an earlier one on the same context is in the select or read stage, or while the retire scan
+holds that context, so a later header always sees every update of an earlier one (a stall, not forwarding). A
+commit also waits while a header of its own lane is in the pipeline. A header that must wait for a skip (beyond
+the window, or an anchoring close) starts the skip and waits at issue, and so do later headers of a skipping
+context. These waits hold the bank's whole write port, and every one is bounded by the skip rule above.
+
+The retire scan picks a context round robin and keeps it for a run of slots, one a cycle, until the context has
+no work left or the ingress needs it. The timeout scan visits one context a cycle. The link RAM serves the
+reader first, then the retire scan, then commits.
+
+A close (flush, disable, anchor or timeout) stops as soon as the bitmap is empty. Empty slots before the last
+full one count as lost, trailing empty slots do not. Setup, flush, disable and an anchoring close cancel the
+context's fragments in flight, which are counted as generation drops at commit. A fragment found behind the
+window at commit is a duplicate. The bank drops a header whose context number is ``CONTEXTS`` or more, as a
+generation drop; the configuration port never sends one.
+
+A command is taken with a one-cycle ``cmd_ready`` pulse, and the next only after ``sts_valid`` has answered it.
+The bank's packet counters count at entry into the completion queue.
+
 Completion
 ~~~~~~~~~~
 
@@ -445,7 +468,8 @@ at 6 cycles from the merger's request register to its return register.
      - merger return register
      - center
 
-At the bank's ports, a request seen in cycle n is answered in cycle n + 4. The bank reads the next link of a
+At the bank's pins, a request present in cycle n is answered in cycle n + 5: the bank's input port register
+takes it at edge 1 and its output port register holds the data from edge 5. The bank reads the next link of a
 segment at the segment's first beat, so it is known before the segment's eighth beat. The last segment of a
 packet is followed by the next packet's first segment, which its completion entry gives. The merger holds a
 return buffer of eight beats and sends a read only with a free place in it, so it never stalls a bank.

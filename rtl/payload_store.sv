@@ -1,0 +1,152 @@
+// Payload RAMs of the bank, their write buffer and the read data select
+module payload_store
+  import seaspray_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // payload writes from the ingress pipeline
+  input  logic                    push,
+  input  logic [2:0]              push_beat,
+  input  logic [SEGMENT_BITS-1:0] push_segment,
+  input  logic [127:0]            push_data,
+  output logic                    full,
+
+  // reads from the read address register
+  input  logic                    read_valid,
+  input  logic [2:0]              read_beat,
+  input  logic [SEGMENT_BITS-1:0] read_segment,
+  output logic                    data_valid,
+  output logic [127:0]            data
+);
+
+  localparam int DEPTH = 4;
+  localparam int RAMS = 8;
+
+  // write buffer
+  logic [2:0]              entry_beat    [DEPTH];
+  logic [SEGMENT_BITS-1:0] entry_segment [DEPTH];
+  logic [127:0]            entry_data    [DEPTH];
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [2:0]              occupancy;
+  logic                    pending;
+  logic                    drain;
+
+  assign full    = occupancy == 3'(DEPTH);
+  assign pending = occupancy != '0;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [2:0] entry_beat_r;
+    logic [SEGMENT_BITS-1:0] entry_segment_r;
+    logic [127:0] entry_data_r;
+
+    assign entry_beat[e] = entry_beat_r;
+    assign entry_segment[e] = entry_segment_r;
+    assign entry_data[e] = entry_data_r;
+
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_beat_r    <= push_beat;
+      entry_segment_r <= push_segment;
+      entry_data_r    <= push_data;
+    end
+  end
+
+  // reads take the RAM, a write that meets one waits a cycle
+  logic [2:0]              head_beat;
+  logic [SEGMENT_BITS-1:0] head_segment;
+
+  assign head_beat    = entry_beat[read_pointer];
+  assign head_segment = entry_segment[read_pointer];
+  assign drain        = pending && !(read_valid && read_beat == head_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      occupancy     <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (drain) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      occupancy <= occupancy + 3'(push) - 3'(drain);
+    end
+  end
+
+  // RAMs
+  logic [127:0] ram_data [RAMS];
+
+  for (genvar b = 0; b < RAMS; b++) begin : g_ram
+    logic ram_read;
+    logic ram_write;
+
+    assign ram_read  = read_valid && read_beat == 3'(b);
+    assign ram_write = drain && head_beat == 3'(b);
+
+    sram_256x128 u_payload_ram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (ram_read || ram_write),
+      .write      (ram_write),
+      .address    (ram_read ? read_segment : head_segment),
+      .write_data (entry_data[read_pointer]),
+      .read_data  (ram_data[b])
+    );
+  end
+
+  // read data select
+  logic       ram_valid_q;
+  logic [2:0] ram_beat_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_valid_q <= 1'b0;
+      data_valid  <= 1'b0;
+    end else begin
+      ram_valid_q <= read_valid;
+      data_valid  <= ram_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_beat_q <= read_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ram_valid_q) begin
+      data <= ram_data[ram_beat_q];
+    end
+  end
+
+  // buffer checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full))
+      else $error("payload write into a full write buffer");
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_hazard
+    always_ff @(posedge clk) begin
+      if (rst_n && read_valid && 3'(e) < occupancy) begin
+        assert (!(entry_beat[2'(read_pointer + 2'(e))] == read_beat
+                  && entry_segment[2'(read_pointer + 2'(e))] == read_segment))
+        else $error("read of segment %0d beat %0d before its write left the buffer", read_segment, read_beat);
+      end
+    end
+  end
+
+endmodule

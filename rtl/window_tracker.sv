@@ -1,0 +1,647 @@
+// Header check, commit and context commands: the ingress side of the receive window.
+// Entries from the ingress queue pass three stages: select (I1), context read (I2) and verdict (I3), where
+// every write to the context, the lane's open-fragment record, the free list and the payload RAMs happens.
+// Two operations on one context are never in flight together: an operation waits at issue while an earlier
+// one on the same context is in I1 or I2, or while the retire scan holds the context, so every header sees
+// the full result of the one before it (a stall, no forwarding). A header that must wait for the retire scan
+// (beyond the window, or an anchor on a context that still holds fragments) starts the skip, sends the queue
+// back to itself and waits at issue until the skip is over.
+module window_tracker
+  import seaspray_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic [23:0]                now,
+
+  // ingress queue
+  input  logic                       issue_valid,
+  input  logic                       issue_command,
+  input  logic [1:0]                 issue_kind,
+  input  logic [2:0]                 issue_lane,
+  input  logic                       issue_crc_ok,
+  input  logic [95:0]                issue_data,
+  output logic                       issue_accept,
+  output logic                       rewind,
+  output logic                       pop,
+  input  logic [127:0]               oldest_data,
+
+  // context file read
+  output logic [CONTEXT_BITS-1:0]    read_context,
+  output logic [5:0]                 read_slot,
+  input  logic                       read_enable,
+  input  logic [GENERATION_BITS-1:0] read_generation,
+  input  logic                       read_anchor,
+  input  logic [15:0]                read_expected,
+  input  logic [QUOTA_BITS-1:0]      read_quota,
+  input  logic [QUOTA_BITS-1:0]      read_count,
+  input  logic                       read_holds,
+  input  logic                       read_slot_full,
+  input  logic [CONTEXTS-1:0]        skip_active,
+
+  // context file write
+  output logic [CONTEXT_BITS-1:0]    write_context,
+  output logic                       write_setup,
+  output logic [1:0]                 setup_type,
+  output logic [TUNNEL_BITS-1:0]     setup_tunnel,
+  output logic [GENERATION_BITS-1:0] setup_generation,
+  output logic [QUOTA_BITS-1:0]      setup_quota,
+  output logic                       write_anchor,
+  output logic [15:0]                anchor_expected,
+  output logic                       write_skip,
+  output logic                       skip_until_mode,
+  output logic                       skip_close_mode,
+  output logic                       skip_disable,
+  output logic [15:0]                skip_until,
+  output logic                       write_commit,
+  output logic [5:0]                 commit_slot,
+  output logic [SEGMENT_BITS-1:0]    commit_segment,
+  output logic                       commit_head,
+  output logic                       commit_progress,
+  output logic [23:0]                progress_time,
+  output logic                       count_increment,
+  output logic                       count_decrement,
+
+  // retire scan
+  input  logic                       retire_busy,
+  input  logic [CONTEXT_BITS-1:0]    retire_context,
+  output logic                       yield,
+  output logic [CONTEXTS-1:0]        busy_contexts,
+  output logic [CONTEXTS-1:0]        pipeline_contexts,
+
+  // free list and segment flags
+  input  logic                       free_valid,
+  input  logic [SEGMENT_BITS-1:0]    free_segment,
+  output logic                       allocate,
+  output logic                       release_segment,
+  output logic [SEGMENT_BITS-1:0]    released_segment,
+  output logic                       flag_write,
+  output logic                       flag_start,
+  output logic                       flag_end,
+  output logic [6:0]                 flag_bytes_less_one,
+
+  // payload writes
+  output logic                       push,
+  output logic [2:0]                 push_beat,
+  output logic [SEGMENT_BITS-1:0]    push_segment,
+  output logic [127:0]               push_data,
+  input  logic                       push_full,
+
+  // capture time into the link RAM
+  input  logic                       link_grant,
+  output logic                       link_write,
+  output logic [31:0]                link_data,
+
+  // events
+  output logic                       event_duplicate,
+  output logic                       event_generation,
+  output logic                       event_quota,
+  output logic                       event_no_free,
+  output logic                       command_done,
+  output logic                       command_closing
+);
+
+  localparam int INDEX_BITS = $clog2(CONTEXTS);
+
+  // open-fragment record of each lane
+  logic                       lane_taken      [LANES];
+  logic                       lane_cancelled  [LANES];
+  logic [CONTEXT_BITS-1:0]    lane_context    [LANES];
+  logic [SEGMENT_BITS-1:0]    lane_segment    [LANES];
+  logic [15:0]                lane_sequence   [LANES];
+  logic [GENERATION_BITS-1:0] lane_generation [LANES];
+  logic                       lane_start      [LANES];
+  logic                       lane_end        [LANES];
+  logic [6:0]                 lane_bytes      [LANES];
+  logic [2:0]                 lane_beats      [LANES];
+  logic [31:0]                lane_capture    [LANES];
+
+  // issue decode
+  logic                    issue_header;
+  logic                    issue_last;
+  logic                    issue_context_op;
+  logic [CONTEXT_BITS-1:0] issue_context;
+  logic [5:0]              issue_slot;
+  logic                    issue_in_range;
+  logic                    issue_skipping;
+  logic                    issue_blocked;
+  logic                    issue_retire_held;
+  logic                    advance;
+
+  assign issue_header = !issue_command && issue_kind == BEAT_HEADER;
+  assign issue_last   = !issue_command && issue_kind == BEAT_LAST;
+
+  always_comb begin
+    if (issue_command) begin
+      issue_context = issue_data[37:32];
+      issue_slot    = '0;
+    end else if (issue_header) begin
+      issue_context = issue_data[HB_CONTEXT_LSB +: CONTEXT_BITS];
+      issue_slot    = issue_data[HB_SEQUENCE_LSB +: 6];
+    end else begin
+      issue_context = lane_context[issue_lane];
+      issue_slot    = lane_sequence[issue_lane][5:0];
+    end
+  end
+
+  assign issue_in_range    = issue_context < CONTEXT_BITS'(CONTEXTS);
+  assign issue_context_op  = issue_in_range && (issue_command || issue_header || (issue_last && lane_taken[issue_lane]));
+  assign issue_skipping    = issue_header && issue_in_range && skip_active[issue_context[INDEX_BITS-1:0]];
+  assign issue_retire_held = retire_busy && retire_context == issue_context;
+
+  // pipeline registers
+  logic                       i1_valid;
+  logic                       i1_command;
+  logic [1:0]                 i1_kind;
+  logic [2:0]                 i1_lane;
+  logic                       i1_crc_ok;
+  logic                       i1_context_op;
+  logic                       i1_in_range;
+  logic [CONTEXT_BITS-1:0]    i1_context;
+  logic [5:0]                 i1_slot;
+  logic [95:0]                i1_data;
+
+  logic                       i2_valid;
+  logic                       i2_command;
+  logic [1:0]                 i2_kind;
+  logic [2:0]                 i2_lane;
+  logic                       i2_crc_ok;
+  logic                       i2_context_op;
+  logic                       i2_in_range;
+  logic [CONTEXT_BITS-1:0]    i2_context;
+  logic [95:0]                i2_data;
+  logic                       i2_enable;
+  logic [GENERATION_BITS-1:0] i2_generation;
+  logic                       i2_anchor;
+  logic [15:0]                i2_expected;
+  logic [QUOTA_BITS-1:0]      i2_quota;
+  logic [QUOTA_BITS-1:0]      i2_count;
+  logic                       i2_holds;
+  logic                       i2_slot_full;
+
+  logic                       i3_valid;
+  logic                       i3_context_op;
+  logic [1:0]                 i3_kind;
+  logic                       i3_command;
+  logic [2:0]                 i3_lane;
+  logic [CONTEXT_BITS-1:0]    i3_context;
+  logic [95:0]                i3_data;
+  logic                       i3_take;
+  logic                       i3_anchor;
+  logic                       i3_close;
+  logic                       i3_disable;
+  logic                       i3_until;
+  logic                       i3_wait;
+  logic                       i3_duplicate;
+  logic                       i3_generation;
+  logic                       i3_quota;
+  logic                       i3_commit;
+  logic                       i3_head;
+  logic                       i3_progress;
+  logic                       i3_release;
+  logic                       i3_payload;
+  logic                       i3_abort;
+  logic                       i3_setup;
+  logic                       i3_cancel;
+  logic                       i3_done;
+  logic                       i3_closing;
+
+  // same context in I1 or I2, or the lane's header not yet recorded
+  logic same_context;
+  logic same_lane_header;
+
+  assign same_context = (i1_valid && i1_context_op && i1_context == issue_context)
+                     || (i2_valid && i2_context_op && i2_context == issue_context);
+  assign same_lane_header = issue_last && (
+                            (i1_valid && !i1_command && i1_kind == BEAT_HEADER && i1_lane == issue_lane)
+                         || (i2_valid && !i2_command && i2_kind == BEAT_HEADER && i2_lane == issue_lane)
+                         || (i3_valid && !i3_command && i3_kind == BEAT_HEADER && i3_lane == issue_lane));
+
+  assign issue_blocked = same_lane_header
+                      || (issue_context_op && (same_context || issue_retire_held || issue_skipping));
+
+  // I3 completion, with payload beats and aborts taking the lane record as it stands in I3
+  logic i3_taken;
+  logic pushing;
+  logic releasing;
+  logic i3_stall;
+
+  assign i3_taken  = lane_taken[i3_lane];
+  assign pushing   = i3_commit || (i3_payload && i3_taken);
+  assign releasing = i3_release || (i3_abort && i3_taken);
+  assign i3_stall  = i3_valid && !i3_wait && ((pushing && push_full) || (i3_commit && !link_grant));
+  assign advance  = !i3_stall;
+  assign rewind   = i3_valid && i3_wait;
+  assign pop      = i3_valid && !i3_wait && !i3_stall;
+
+  assign issue_accept = issue_valid && advance && !rewind && !issue_blocked;
+
+  // ask the retire scan to let go of a context that an operation waits for
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      yield <= 1'b0;
+    end else begin
+      yield <= issue_valid && issue_context_op && issue_retire_held && !issue_skipping;
+    end
+  end
+
+  // contexts the retire scan must leave alone: those in I1 to I3 now, and a registered copy that also
+  // holds the one at issue, for the scan's pick
+  logic [CONTEXTS-1:0] claimed;
+
+  always_comb begin
+    pipeline_contexts = '0;
+    if (i1_valid && i1_context_op) begin
+      pipeline_contexts[i1_context[INDEX_BITS-1:0]] = 1'b1;
+    end
+    if (i2_valid && i2_context_op) begin
+      pipeline_contexts[i2_context[INDEX_BITS-1:0]] = 1'b1;
+    end
+    if (i3_valid && i3_context_op) begin
+      pipeline_contexts[i3_context[INDEX_BITS-1:0]] = 1'b1;
+    end
+    claimed = pipeline_contexts;
+    if (issue_valid && issue_context_op && !issue_skipping) begin
+      claimed[issue_context[INDEX_BITS-1:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_contexts <= '0;
+    end else begin
+      busy_contexts <= claimed;
+    end
+  end
+
+  // I1: context select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_valid <= 1'b0;
+    end else if (rewind) begin
+      i1_valid <= 1'b0;
+    end else if (advance) begin
+      i1_valid <= issue_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && issue_accept) begin
+      i1_command    <= issue_command;
+      i1_kind       <= issue_kind;
+      i1_lane       <= issue_lane;
+      i1_crc_ok     <= issue_crc_ok;
+      i1_context_op <= issue_context_op;
+      i1_in_range   <= issue_in_range;
+      i1_context    <= issue_context;
+      i1_slot       <= issue_slot;
+      i1_data       <= issue_data;
+    end
+  end
+
+  assign read_context = i1_context;
+  assign read_slot    = i1_slot;
+
+  // I2: context record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i2_valid <= 1'b0;
+    end else if (rewind) begin
+      i2_valid <= 1'b0;
+    end else if (advance) begin
+      i2_valid <= i1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      i2_command    <= i1_command;
+      i2_kind       <= i1_kind;
+      i2_lane       <= i1_lane;
+      i2_crc_ok     <= i1_crc_ok;
+      i2_context_op <= i1_context_op;
+      i2_in_range   <= i1_in_range;
+      i2_context    <= i1_context;
+      i2_data       <= i1_data;
+      i2_enable     <= read_enable;
+      i2_generation <= read_generation;
+      i2_anchor     <= read_anchor;
+      i2_expected   <= read_expected;
+      i2_quota      <= read_quota;
+      i2_count      <= read_count;
+      i2_holds      <= read_holds;
+      i2_slot_full  <= read_slot_full;
+    end
+  end
+
+  // header fields
+  logic [15:0]                header_sequence;
+  logic                       header_anchor;
+  logic [GENERATION_BITS-1:0] header_generation;
+  logic [2:0]                 command_op;
+
+  assign header_sequence   = i2_data[HB_SEQUENCE_LSB +: 16];
+  assign header_anchor     = i2_data[HB_ANCHOR];
+  assign header_generation = i2_data[HB_GENERATION_LSB +: GENERATION_BITS];
+  assign command_op        = i2_data[42:40];
+
+  // verdict
+  logic                    verdict_take;
+  logic                    verdict_anchor;
+  logic                    verdict_close;
+  logic                    verdict_disable;
+  logic                    verdict_until;
+  logic                    verdict_wait;
+  logic                    verdict_duplicate;
+  logic                    verdict_generation;
+  logic                    verdict_quota;
+  logic                    verdict_commit;
+  logic                    verdict_head;
+  logic                    verdict_progress;
+  logic                    verdict_release;
+  logic                    verdict_payload;
+  logic                    verdict_abort;
+  logic                    verdict_setup;
+  logic                    verdict_cancel;
+  logic                    verdict_done;
+  logic                    verdict_closing;
+  logic [15:0]             distance;
+  logic [15:0]             commit_distance;
+  logic                    generation_ok;
+  logic                    quota_ok;
+  logic [QUOTA_BITS:0]     count_after;
+
+  assign distance        = header_sequence - i2_expected;
+  assign commit_distance = lane_sequence[i2_lane] - i2_expected;
+  assign generation_ok   = i2_in_range && i2_enable && header_generation == i2_generation;
+  assign count_after     = {1'b0, i2_count} + (QUOTA_BITS+1)'(distance != '0 && !(i2_anchor || header_anchor));
+  assign quota_ok        = count_after < {1'b0, i2_quota};
+
+  always_comb begin
+    verdict_take       = 1'b0;
+    verdict_anchor     = 1'b0;
+    verdict_close      = 1'b0;
+    verdict_disable    = 1'b0;
+    verdict_until      = 1'b0;
+    verdict_wait       = 1'b0;
+    verdict_duplicate  = 1'b0;
+    verdict_generation = 1'b0;
+    verdict_quota      = 1'b0;
+    verdict_commit     = 1'b0;
+    verdict_head       = 1'b0;
+    verdict_progress   = 1'b0;
+    verdict_release    = 1'b0;
+    verdict_payload    = 1'b0;
+    verdict_abort      = 1'b0;
+    verdict_setup      = 1'b0;
+    verdict_cancel     = 1'b0;
+    verdict_done       = 1'b0;
+    verdict_closing    = 1'b0;
+
+    if (i2_command) begin
+      if (!i2_in_range) begin
+        verdict_done = 1'b1;
+      end else if (command_op == CMD_SETUP) begin
+        verdict_setup  = 1'b1;
+        verdict_cancel = 1'b1;
+        verdict_done   = 1'b1;
+      end else if (i2_enable) begin
+        verdict_close   = 1'b1;
+        verdict_disable = command_op == CMD_DISABLE;
+        verdict_cancel  = 1'b1;
+        verdict_closing = 1'b1;
+      end else begin
+        verdict_done = 1'b1;
+      end
+    end else begin
+      case (i2_kind)
+        BEAT_HEADER: begin
+          if (!generation_ok) begin
+            verdict_generation = 1'b1;
+          end else if (i2_anchor || header_anchor) begin
+            if (i2_holds) begin
+              verdict_close = 1'b1;
+              verdict_wait  = 1'b1;
+            end else begin
+              verdict_anchor = 1'b1;
+              verdict_take   = quota_ok;
+              verdict_quota  = !quota_ok;
+            end
+          end else if (distance[15]) begin
+            verdict_duplicate = 1'b1;
+          end else if (distance < 16'(WINDOW)) begin
+            verdict_duplicate = i2_slot_full;
+            verdict_take      = !i2_slot_full && quota_ok;
+            verdict_quota     = !i2_slot_full && !quota_ok;
+          end else begin
+            verdict_until = 1'b1;
+            verdict_wait  = 1'b1;
+          end
+        end
+        BEAT_PAYLOAD: begin
+          verdict_payload = 1'b1;
+        end
+        BEAT_LAST: begin
+          if (lane_taken[i2_lane]) begin
+            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation || i2_anchor) begin
+              verdict_generation = 1'b1;
+              verdict_release    = 1'b1;
+            end else if (!i2_crc_ok) begin
+              verdict_release = 1'b1;
+            end else if (commit_distance >= 16'(WINDOW) || i2_slot_full) begin
+              verdict_duplicate = 1'b1;
+              verdict_release   = 1'b1;
+            end else begin
+              verdict_commit   = 1'b1;
+              verdict_head     = commit_distance == '0;
+              verdict_progress = !i2_holds;
+            end
+          end
+        end
+        default: begin
+          verdict_abort = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // I3: verdict
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i3_valid <= 1'b0;
+    end else if (rewind) begin
+      i3_valid <= 1'b0;
+    end else if (advance) begin
+      i3_valid <= i2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      i3_context_op <= i2_context_op;
+      i3_kind       <= i2_kind;
+      i3_command    <= i2_command;
+      i3_lane       <= i2_lane;
+      i3_context    <= i2_command || i2_kind == BEAT_HEADER ? i2_context : lane_context[i2_lane];
+      i3_data       <= i2_data;
+      i3_take       <= verdict_take;
+      i3_anchor     <= verdict_anchor;
+      i3_close      <= verdict_close;
+      i3_disable    <= verdict_disable;
+      i3_until      <= verdict_until;
+      i3_wait       <= verdict_wait;
+      i3_duplicate  <= verdict_duplicate;
+      i3_generation <= verdict_generation;
+      i3_quota      <= verdict_quota;
+      i3_commit     <= verdict_commit;
+      i3_head       <= verdict_head;
+      i3_progress   <= verdict_progress;
+      i3_release    <= verdict_release;
+      i3_payload    <= verdict_payload;
+      i3_abort      <= verdict_abort;
+      i3_setup      <= verdict_setup;
+      i3_cancel     <= verdict_cancel;
+      i3_done       <= verdict_done;
+      i3_closing    <= verdict_closing;
+    end
+  end
+
+  // I3 actions take effect only in the cycle the entry leaves
+  logic act;
+  logic allocated;
+
+  assign act       = i3_valid && !i3_stall;
+  assign allocated = act && i3_take && free_valid;
+
+  // context writes
+  logic [15:0] i3_sequence;
+
+  assign i3_sequence = i3_data[HB_SEQUENCE_LSB +: 16];
+
+  assign write_context    = i3_context;
+  assign write_setup      = act && i3_setup;
+  assign setup_type       = i3_data[29:28];
+  assign setup_tunnel     = i3_data[24:16];
+  assign setup_generation = i3_data[15:12];
+  assign setup_quota      = i3_data[8:0];
+  assign write_anchor     = act && i3_anchor;
+  assign anchor_expected  = i3_sequence;
+  assign write_skip       = act && (i3_close || i3_until);
+  assign skip_until_mode  = i3_until;
+  assign skip_close_mode  = i3_close;
+  assign skip_disable     = i3_disable;
+  assign skip_until       = i3_sequence - 16'(WINDOW - 1);
+  assign write_commit     = act && i3_commit;
+  assign commit_slot      = lane_sequence[i3_lane][5:0];
+  assign commit_segment   = lane_segment[i3_lane];
+  assign commit_head      = i3_head;
+  assign commit_progress  = i3_progress;
+  assign progress_time    = now;
+  assign count_increment  = allocated;
+  assign count_decrement  = act && releasing;
+
+  // free list and flags
+  assign allocate            = allocated;
+  assign release_segment     = act && releasing;
+  assign released_segment    = lane_segment[i3_lane];
+  assign flag_write          = act && i3_commit;
+  assign flag_start          = lane_start[i3_lane];
+  assign flag_end            = lane_end[i3_lane];
+  assign flag_bytes_less_one = lane_bytes[i3_lane];
+
+  // payload and link writes
+  assign push         = act && pushing;
+  assign push_beat    = lane_beats[i3_lane];
+  assign push_segment = lane_segment[i3_lane];
+  assign push_data    = oldest_data;
+  assign link_write   = act && i3_commit;
+  assign link_data    = lane_capture[i3_lane];
+
+  // counted drops
+  assign event_duplicate  = act && i3_duplicate;
+  assign event_generation = act && i3_generation;
+  assign event_quota      = act && i3_quota;
+  assign event_no_free    = act && i3_take && !free_valid;
+  assign command_done     = act && i3_done;
+  assign command_closing  = act && i3_closing;
+
+  // lane records
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_hit;
+    logic header_hit;
+    logic [CONTEXT_BITS-1:0] lane_context_r;
+    logic [SEGMENT_BITS-1:0] lane_segment_r;
+    logic [15:0] lane_sequence_r;
+    logic [GENERATION_BITS-1:0] lane_generation_r;
+    logic lane_start_r;
+    logic lane_end_r;
+    logic [6:0] lane_bytes_r;
+    logic [31:0] lane_capture_r;
+
+    assign lane_context[l] = lane_context_r;
+    assign lane_segment[l] = lane_segment_r;
+    assign lane_sequence[l] = lane_sequence_r;
+    assign lane_generation[l] = lane_generation_r;
+    assign lane_start[l] = lane_start_r;
+    assign lane_end[l] = lane_end_r;
+    assign lane_bytes[l] = lane_bytes_r;
+    assign lane_capture[l] = lane_capture_r;
+
+    logic record_clk;
+
+    assign lane_hit   = act && !i3_command && i3_lane == 3'(l);
+    assign header_hit = lane_hit && i3_kind == BEAT_HEADER;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_taken[l]     <= 1'b0;
+        lane_cancelled[l] <= 1'b0;
+        lane_beats[l]     <= '0;
+      end else begin
+        if (header_hit) begin
+          lane_taken[l]     <= allocated;
+          lane_cancelled[l] <= 1'b0;
+          lane_beats[l]     <= '0;
+        end else if (lane_hit && (i3_kind == BEAT_LAST || i3_kind == BEAT_ABORT)) begin
+          lane_taken[l] <= 1'b0;
+        end else if (lane_hit && pushing) begin
+          lane_beats[l] <= lane_beats[l] + 3'd1;
+        end
+        if (act && i3_cancel && lane_taken[l] && lane_context[l] == i3_context) begin
+          lane_cancelled[l] <= 1'b1;
+        end
+      end
+    end
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (header_hit && allocated),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      lane_context_r    <= i3_context;
+      lane_segment_r    <= free_segment;
+      lane_sequence_r   <= i3_sequence;
+      lane_generation_r <= i3_data[HB_GENERATION_LSB +: GENERATION_BITS];
+      lane_start_r      <= i3_data[HB_START];
+      lane_end_r        <= i3_data[HB_END];
+      lane_bytes_r      <= 7'(i3_data[HB_LENGTH_LSB +: 8] - 8'd1);
+      lane_capture_r    <= i3_data[HB_CAPTURE_LSB +: 32];
+    end
+  end
+
+  // pipeline checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(act && !i3_command && i3_kind == BEAT_HEADER && i3_taken))
+      else $error("header on lane %0d before its previous fragment ended", i3_lane);
+      assert (!(act && i3_commit && !lane_taken[i3_lane]))
+      else $error("commit of lane %0d with no open fragment", i3_lane);
+      assert (!(act && i3_payload && lane_beats[i3_lane] == 3'd7 && i3_kind == BEAT_PAYLOAD))
+      else $error("lane %0d sent more payload beats than a segment holds", i3_lane);
+    end
+  end
+
+endmodule
