@@ -24,6 +24,7 @@ module bank_control
   input  logic                    command_closing,
   input  logic                    close_done,
   input  logic [CONTEXT_BITS-1:0] close_context,
+  input  logic [CONTEXTS-1:0]     context_empty,
 
   output logic [23:0]             timeout,
 
@@ -44,8 +45,11 @@ module bank_control
     ACCEPT,
     INSERT,
     EXECUTE,
-    CLOSE
+    CLOSE,
+    DRAIN
   } state_t;
+
+  localparam int INDEX_BITS = $clog2(CONTEXTS);
 
   state_t state;
 
@@ -62,6 +66,14 @@ module bank_control
 
   assign direct = command_op != CMD_SETUP && command_op != CMD_FLUSH && command_op != CMD_DISABLE;
   assign command_pending = state == INSERT;
+
+  // A disable is answered only once the merger has read every segment of the context, because its quota
+  // is given back with the reply. The count only falls after the close, so a registered copy is safe.
+  logic drained;
+
+  always_ff @(posedge clk) begin
+    drained <= context_empty[command_context[INDEX_BITS-1:0]];
+  end
 
   // counters
   logic [31:0] counter [8];
@@ -126,8 +138,18 @@ module bank_control
             state <= CLOSE;
           end
         end
-        default: begin
+        CLOSE: begin
           if (close_done && close_context == command_context) begin
+            if (command_op == CMD_DISABLE) begin
+              state <= DRAIN;
+            end else begin
+              state     <= IDLE;
+              sts_valid <= 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (drained) begin
             state     <= IDLE;
             sts_valid <= 1'b1;
           end

@@ -1,6 +1,6 @@
 // Context records of one bank: configuration, receive window, packet at the retire point and slot pointers.
-// Every record lives in flops. The ingress pipeline and the retire scan each have their own 32-way read port,
-// and both callers register the select before the mux and the mux output after it. A context is written by
+// Every record lives in flops. The ingress pipeline and the retire scan each have their own CONTEXTS-way read
+// port, and both callers register the select before the mux and the mux output after it. A context is written by
 // the ingress pipeline or by the retire scan, never by both in one cycle, because the two never hold the same
 // context at once. The segment count alone has several writers and is updated in place.
 module context_file
@@ -21,6 +21,7 @@ module context_file
   output logic [QUOTA_BITS-1:0]      read_count,
   output logic                       read_holds,
   output logic                       read_slot_full,
+  output logic [WINDOW-1:0]          read_bitmap,
 
   // ingress writes
   input  logic [CONTEXT_BITS-1:0]    write_context,
@@ -104,7 +105,8 @@ module context_file
 
   // per-context summaries
   output logic [CONTEXTS-1:0]        skip_active,
-  output logic [CONTEXTS-1:0]        work
+  output logic [CONTEXTS-1:0]        work,
+  output logic [CONTEXTS-1:0]        empty
 );
 
   localparam int INDEX_BITS = $clog2(CONTEXTS);
@@ -182,6 +184,7 @@ module context_file
     assign holds[c] = (bitmap_q[c] != '0) || open_q[c];
     assign skip_active[c] = until_mode_q[c] || full_mode_q[c] || close_mode_q[c];
     assign work[c] = skip_active[c] || timeout_q[c] || head_full_q[c];
+    assign empty[c] = count_q[c] == '0;
 
     // single-bit flags
     always_ff @(posedge clk) begin
@@ -420,9 +423,11 @@ module context_file
       end
     end
 
-    // the count must never wrap below zero
+    // the count must never wrap below zero, and a setup starts from zero
     always_ff @(posedge clk) begin
       if (rst_n) begin
+        assert (!setup_hit || count_q[c] == '0)
+        else $error("context %0d set up while it holds %0d segments", c, count_q[c]);
         assert ({1'b0, count_q[c]} + (QUOTA_BITS+1)'(count_up) >= (QUOTA_BITS+1)'(count_down) + (QUOTA_BITS+1)'(reader_down))
         else $error("context %0d segment count below zero", c);
       end
@@ -446,6 +451,7 @@ module context_file
   assign read_count      = count_q[read_index];
   assign read_holds      = holds[read_index];
   assign read_slot_full  = bitmap_q[read_index][read_slot];
+  assign read_bitmap     = bitmap_q[read_index];
 
   // retire scan read port
   assign retire_pointer  = pointer_q[{retire_index, retire_slot}];

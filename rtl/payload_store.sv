@@ -131,11 +131,25 @@ module payload_store
     end
   end
 
+  // With the merger never reading one RAM in two successive cycles, a buffered write waits a cycle at
+  // most, so a buffer that stays full for more than 8 cycles shows reads that broke that spacing.
+  logic [3:0] full_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !full) begin
+      full_cycles <= '0;
+    end else if (full_cycles != 4'd8) begin
+      full_cycles <= full_cycles + 4'd1;
+    end
+  end
+
   // buffer checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && full))
       else $error("payload write into a full write buffer");
+      assert (!(full && full_cycles == 4'd8))
+      else $error("payload write buffer full for more than 8 cycles, reads too close on RAM %0d", head_beat);
     end
   end
 

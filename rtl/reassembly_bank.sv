@@ -94,7 +94,6 @@ module reassembly_bank
 
   // context file
   logic [CONTEXT_BITS-1:0]    read_context;
-  logic [5:0]                 read_slot;
   logic                       read_enable;
   logic [GENERATION_BITS-1:0] read_generation;
   logic                       read_anchor;
@@ -102,7 +101,9 @@ module reassembly_bank
   logic [QUOTA_BITS-1:0]      read_quota;
   logic [QUOTA_BITS-1:0]      read_count;
   logic                       read_holds;
+  logic [5:0]                 read_slot;
   logic                       read_slot_full;
+  logic [WINDOW-1:0]          read_bitmap;
   logic [CONTEXT_BITS-1:0]    write_context;
   logic                       write_setup;
   logic [1:0]                 setup_type;
@@ -176,6 +177,7 @@ module reassembly_bank
   logic [CONTEXT_BITS-1:0]    timeout_set_context;
   logic [CONTEXTS-1:0]        skip_active;
   logic [CONTEXTS-1:0]        work;
+  logic [CONTEXTS-1:0]        context_empty;
 
   context_file u_contexts (
     .clk                 (clk),
@@ -191,6 +193,7 @@ module reassembly_bank
     .read_count          (read_count),
     .read_holds          (read_holds),
     .read_slot_full      (read_slot_full),
+    .read_bitmap         (read_bitmap),
     .write_context       (write_context),
     .write_setup         (write_setup),
     .setup_type          (setup_type),
@@ -262,7 +265,8 @@ module reassembly_bank
     .timeout_set         (timeout_set),
     .timeout_set_context (timeout_set_context),
     .skip_active         (skip_active),
-    .work                (work)
+    .work                (work),
+    .empty               (context_empty)
   );
 
   // header check and commit
@@ -319,6 +323,7 @@ module reassembly_bank
     .read_count          (read_count),
     .read_holds          (read_holds),
     .read_slot_full      (read_slot_full),
+    .read_bitmap         (read_bitmap),
     .skip_active         (skip_active),
     .write_context       (write_context),
     .write_setup         (write_setup),
@@ -647,6 +652,7 @@ module reassembly_bank
     .command_closing   (command_closing),
     .close_done        (close_done),
     .close_context     (close_context),
+    .context_empty     (context_empty),
     .timeout           (timeout),
     .event_packet      (completion_push),
     .event_packet_loss (completion_loss),

@@ -2,7 +2,7 @@
 package seaspray_pkg;
 
   // sizing
-  localparam int CONTEXTS = 32;
+  localparam int CONTEXTS = 19;
   localparam int CONTEXT_BITS = 6;
   localparam int GENERATION_BITS = 4;
   localparam int LANES = 8;

@@ -37,6 +37,7 @@ module window_tracker
   input  logic [QUOTA_BITS-1:0]      read_count,
   input  logic                       read_holds,
   input  logic                       read_slot_full,
+  input  logic [WINDOW-1:0]          read_bitmap,
   input  logic [CONTEXTS-1:0]        skip_active,
 
   // context file write
@@ -169,6 +170,7 @@ module window_tracker
   logic                       i2_context_op;
   logic                       i2_in_range;
   logic [CONTEXT_BITS-1:0]    i2_context;
+  logic [5:0]                 i2_slot;
   logic [95:0]                i2_data;
   logic                       i2_enable;
   logic [GENERATION_BITS-1:0] i2_generation;
@@ -178,6 +180,8 @@ module window_tracker
   logic [QUOTA_BITS-1:0]      i2_count;
   logic                       i2_holds;
   logic                       i2_slot_full;
+  logic [WINDOW-1:0]          i2_bitmap;
+  logic [WINDOW-1:0]          i2_from_slot;
 
   logic                       i3_valid;
   logic                       i3_context_op;
@@ -187,6 +191,8 @@ module window_tracker
   logic [CONTEXT_BITS-1:0]    i3_context;
   logic [95:0]                i3_data;
   logic                       i3_take;
+  logic                       i3_reserve;
+  logic                       i3_run_full;
   logic                       i3_anchor;
   logic                       i3_close;
   logic                       i3_disable;
@@ -322,6 +328,8 @@ module window_tracker
       i2_context_op <= i1_context_op;
       i2_in_range   <= i1_in_range;
       i2_context    <= i1_context;
+      i2_slot       <= i1_slot;
+      i2_from_slot  <= {WINDOW{1'b1}} << i1_slot;
       i2_data       <= i1_data;
       i2_enable     <= read_enable;
       i2_generation <= read_generation;
@@ -331,6 +339,7 @@ module window_tracker
       i2_count      <= read_count;
       i2_holds      <= read_holds;
       i2_slot_full  <= read_slot_full;
+      i2_bitmap     <= read_bitmap;
     end
   end
 
@@ -347,6 +356,7 @@ module window_tracker
 
   // verdict
   logic                    verdict_take;
+  logic                    verdict_reserve;
   logic                    verdict_anchor;
   logic                    verdict_close;
   logic                    verdict_disable;
@@ -365,20 +375,52 @@ module window_tracker
   logic                    verdict_cancel;
   logic                    verdict_done;
   logic                    verdict_closing;
-  logic [15:0]             distance;
+  logic [15:6]             distance;
   logic [15:0]             commit_distance;
   logic                    generation_ok;
-  logic                    quota_ok;
-  logic [QUOTA_BITS:0]     count_after;
+  logic                    behind;
+  logic                    beyond;
+  logic                    far_behind;
+  logic                    reanchor;
+  logic [WINDOW-1:0]       from_expected;
+  logic                    run_straight;
+  logic                    run_wrapped;
+  logic                    run_full;
+  logic                    below_quota;
+  logic                    below_reserve;
+  logic                    quota_now;
+  logic                    quota_reserve;
 
-  assign distance        = header_sequence - i2_expected;
+  // bits 15:6 of sequence - E, the low bits are not needed
+  assign distance        = header_sequence[15:6] - i2_expected[15:6] - 10'(header_sequence[5:0] < i2_expected[5:0]);
   assign commit_distance = lane_sequence[i2_lane] - i2_expected;
   assign generation_ok   = i2_in_range && i2_enable && header_generation == i2_generation;
-  assign count_after     = {1'b0, i2_count} + (QUOTA_BITS+1)'(distance != '0 && !(i2_anchor || header_anchor));
-  assign quota_ok        = count_after < {1'b0, i2_quota};
+  assign behind          = distance[15];
+  assign beyond          = !distance[15] && distance[14:6] != '0;
+  assign far_behind      = behind && distance[14:6] != '1;
+
+  // A context that holds nothing takes a far sequence as its new E, because such a jump comes from a
+  // stream that moved on while unmapped. Waiting for a skip there would stall the write port for nothing.
+  assign reanchor        = !i2_holds && (beyond || far_behind);
+
+  // every slot from E up to the header's own full, with and without a wrap past slot 63
+  assign from_expected = {WINDOW{1'b1}} << i2_expected[5:0];
+  assign run_straight  = (i2_bitmap | ~from_expected | i2_from_slot) == '1;
+  assign run_wrapped   = (i2_bitmap | (~from_expected & i2_from_slot)) == '1;
+  assign run_full      = i2_expected[5:0] > i2_slot ? run_wrapped : run_straight;
+
+  // The last segment of the quota is kept for the next fragment the context needs, so that a context at
+  // its quota can still retire while the fragments before it wait for the scan. A header that would take
+  // that segment is settled in I3 against the run of full slots, registered there, to keep the mask and
+  // its 64-input AND off the verdict path.
+  assign below_quota   = i2_count < i2_quota;
+  assign below_reserve = {1'b0, i2_count} + 1'b1 < {1'b0, i2_quota};
+  assign quota_now     = below_quota && (i2_anchor || header_anchor || reanchor || below_reserve);
+  assign quota_reserve = below_quota && !quota_now;
 
   always_comb begin
     verdict_take       = 1'b0;
+    verdict_reserve    = 1'b0;
     verdict_anchor     = 1'b0;
     verdict_close      = 1'b0;
     verdict_disable    = 1'b0;
@@ -424,15 +466,20 @@ module window_tracker
               verdict_wait  = 1'b1;
             end else begin
               verdict_anchor = 1'b1;
-              verdict_take   = quota_ok;
-              verdict_quota  = !quota_ok;
+              verdict_take   = quota_now;
+              verdict_quota  = !quota_now;
             end
-          end else if (distance[15]) begin
+          end else if (reanchor) begin
+            verdict_anchor = 1'b1;
+            verdict_take   = quota_now;
+            verdict_quota  = !quota_now;
+          end else if (behind) begin
             verdict_duplicate = 1'b1;
-          end else if (distance < 16'(WINDOW)) begin
+          end else if (!beyond) begin
             verdict_duplicate = i2_slot_full;
-            verdict_take      = !i2_slot_full && quota_ok;
-            verdict_quota     = !i2_slot_full && !quota_ok;
+            verdict_take      = !i2_slot_full && quota_now;
+            verdict_reserve   = !i2_slot_full && quota_reserve;
+            verdict_quota     = !i2_slot_full && !below_quota;
           end else begin
             verdict_until = 1'b1;
             verdict_wait  = 1'b1;
@@ -485,6 +532,8 @@ module window_tracker
       i3_context    <= i2_command || i2_kind == BEAT_HEADER ? i2_context : lane_context[i2_lane];
       i3_data       <= i2_data;
       i3_take       <= verdict_take;
+      i3_reserve    <= verdict_reserve;
+      i3_run_full   <= run_full;
       i3_anchor     <= verdict_anchor;
       i3_close      <= verdict_close;
       i3_disable    <= verdict_disable;
@@ -508,10 +557,12 @@ module window_tracker
 
   // I3 actions take effect only in the cycle the entry leaves
   logic act;
+  logic taking;
   logic allocated;
 
   assign act       = i3_valid && !i3_stall;
-  assign allocated = act && i3_take && free_valid;
+  assign taking    = i3_take || (i3_reserve && i3_run_full);
+  assign allocated = act && taking && free_valid;
 
   // context writes
   logic [15:0] i3_sequence;
@@ -560,8 +611,8 @@ module window_tracker
   // counted drops
   assign event_duplicate  = act && i3_duplicate;
   assign event_generation = act && i3_generation;
-  assign event_quota      = act && i3_quota;
-  assign event_no_free    = act && i3_take && !free_valid;
+  assign event_quota      = act && (i3_quota || (i3_reserve && !i3_run_full));
+  assign event_no_free    = act && taking && !free_valid;
   assign command_done     = act && i3_done;
   assign command_closing  = act && i3_closing;
 
