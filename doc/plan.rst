@@ -77,7 +77,7 @@ synchronizers are instantiated only inside the wrappers listed under Memories an
      - Write port register, a write buffer of four beats, and an open-fragment record for each lane (context,
        segment, generation, slot, verdict, beat count, flags, length, low 32 bits of the capture time)
    * - ``context_file``
-     - The context records in flops, the 32-way read mux and the write-back
+     - The context records in flops, the read mux over all contexts and the write-back
    * - ``window_tracker``
      - Header check, commit, the retire scan, skipping and the timeout scan
    * - ``segment_allocator``
@@ -286,7 +286,7 @@ Reassembly rules
 Contexts
 ~~~~~~~~
 
-Each bank has ``CONTEXTS`` contexts (32). A context is set up for one tunnel with a type, a tunnel number, a
+Each bank has ``CONTEXTS`` contexts (19, see Size). A context is set up for one tunnel with a type, a tunnel number, a
 segment quota and a generation. A map entry names bank, context and generation, and every fragment carries the
 generation of the entry it was looked up in. Each context has a 64-slot receive window that starts at its
 expected sequence number E. Slot k of the window holds sequence number s where s mod 64 = k.
@@ -556,9 +556,15 @@ clock is gated with its enable through ``clock_gate``.
 Size
 ----
 
-``CONTEXTS``, the number of contexts in a bank, sets the size of the design. It is 32 as planned, and any value
+``CONTEXTS``, the number of contexts in a bank, sets the size of the design. It was 32 as planned, and any value
 from 8 to 40 is accepted once the first synthesis has been counted. It is a constant of ``seaspray_pkg``,
 because the bank is instantiated without a parameter override.
+
+The first synthesis of the bank at 32 contexts gave 82,841 cells and 32,649 flops, 43% over the 58,000 cells
+planned, because the slot pointers and their read mux cost more than estimated. Synthesis at 16 to 32 contexts
+(run record: Sizing the bank by its contexts) gave about 1,850 cells a context below 24 and 2,200 above, and
+``CONTEXTS`` = 19 gives 58,056 cells and 23,073 flops, the nearest to 58,000. The block then carries up to
+76 tunnels at once. The record below is the plan's estimate at 32 contexts and is kept for the arithmetic.
 
 Most of a bank is its context file. One context record holds these fields.
 
