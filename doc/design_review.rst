@@ -250,3 +250,48 @@ None of these is in place yet, so every one of them is open until it has passed.
      - The timeout is at most 2^23 ns (Interface, Configuration port), so an expired age stays visible for at
        least 2^23 ns.
      - SET_TIMEOUT with 2^23 + 1 gets result 3, and a timeout case at the largest value. Open.
+   * - P1
+     - Protocol model of the messages: two copies of one sequence number on two lanes. The first commits and
+       retires, the second then finds its slot empty and is stored as the sequence number 64 later.
+     - Serious
+     - Commit also requires the fragment to lie in the window (plan, Bank pipeline).
+     - The counterexample in ``make model-faults``, and the testbench case of two copies in flight. Open.
+   * - P2
+     - Protocol model: a timeout with an empty bitmap sets the anchor flag while a fragment is in flight. It
+       commits, a later copy re-anchors the context, and the fragment is delivered twice.
+     - Serious
+     - Setting the anchor flag cancels the context's fragments in flight, as a flush does (plan, Bank pipeline).
+     - ``make model-faults``, and a timeout case with a fragment held in the write buffer. Open.
+   * - P3
+     - Protocol model: one retire that both ends an open packet and completes a start-and-end fragment pushes
+       two entries into a completion queue with one free place.
+     - Serious
+     - The retire takes two cycles in that case and checks for a free place before each push.
+     - ``make model-faults``, and the bank's assertion against a push into a full queue. Open.
+   * - P4
+     - Protocol model: CTX_DISABLE released the quota while the context still held segments (the same fault as
+       V4, found independently).
+     - Serious
+     - As V4.
+     - As V4.
+   * - P5
+     - Protocol model: a copy that arrives more than one reassembly timeout after its first transmission
+       re-anchors the context and is delivered again, out of order.
+     - Minor
+     - No fix in the bank, which cannot tell such a copy from a new fragment. The interface document states
+       the rule that copies arrive within one timeout (Interface, Output stream).
+     - None: outside the stated rules.
+   * - P6
+     - Pipeline model: a header and last beat followed at once by a copy of both let both last beats commit
+       into one slot, and a segment is lost.
+     - Serious
+     - The stall of a later operation on a busy context covers headers, last beats and commands alike (plan,
+       Bank pipeline).
+     - ``make model-faults``, and the testbench's back-to-back duplicates. Open.
+   * - P7
+     - Pipeline model: the retire or timeout scan acts on a context between a beat's read and its write-back.
+     - Serious
+     - The scans leave a context alone while any of its operations is in the pipeline; a header that waits for
+       a skip does not count, or the skip could never run (plan, Bank pipeline).
+     - ``make model-faults``, and the bank's assertion that the scan and the ingress never share a context.
+       Open.

@@ -299,9 +299,13 @@ The payload follows in ceil(length/16) beats, packed, with ``m_axis_tkeep`` set 
 ``m_axis_tlast`` on the last beat. A packet record with loss 1 holds the fragments that were stored, in
 sequence order, packed as received.
 
+A fragment, and every copy of it, must reach its bank within one reassembly timeout of its first transmission.
+The bank cannot tell a copy that arrives later from a new fragment, so such a copy can re-anchor the context and
+be delivered again.
+
 Packet records appear in order of completion time. Completion times never decrease along the stream, with
 records of equal completion time in increasing bank order. Within one tunnel, packets appear in sequence
-order. The full completion time can be rebuilt from the capture time, since a packet completes less than 2^31
+order between two closes of its window (a flush, disable, timeout or re-anchor). The full completion time can be rebuilt from the capture time, since a packet completes less than 2^31
 ns after its capture.
 
 Status record header
