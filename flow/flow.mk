@@ -1,0 +1,104 @@
+# Flow of both levels: synthesis, then one layout script a stage, each on the database of the
+# stage before. The commands come from tools/tools.mk, which the Makefile includes first.
+#
+# A stage reruns when the content of its inputs changes, not their dates. Each stage has a
+# stamp with the sha256 of its inputs, rewritten only when a sum differs, and the stage's
+# outputs depend on that stamp alone.
+
+FLOW_BUILD ?= build
+BANK := $(FLOW_BUILD)/reassembly_bank
+TOP := $(FLOW_BUILD)/seaspray_lfe
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+CELL_SETTINGS := flow/cells.tcl flow/load.tcl
+
+.PHONY: FORCE
+FORCE:
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Layout stages of one level. $(1) is the level, $(2) its build folder, $(3) its settings
+# folder under flow/, $(4) more inputs of its floorplan.
+define layout_stages
+
+$(2)/floorplan.stamp: $(2)/synth.v $(CELL_SETTINGS) flow/$(3)/settings.tcl flow/$(3)/floorplan.tcl $(4) FORCE
+	$$(stamp)
+$(2)/floorplan.odb: $(2)/floorplan.stamp
+	$$(call run_pnr,$(1),$(2),flow/$(3)/floorplan.tcl,$(2)/floorplan.log)
+
+$(2)/pdn.stamp: $(2)/floorplan.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl flow/$(3)/pdn.tcl FORCE
+	$$(stamp)
+$(2)/pdn.odb: $(2)/pdn.stamp
+	$$(call run_pnr,$(1),$(2),flow/$(3)/pdn.tcl,$(2)/pdn.log)
+
+$(2)/scan.stamp: $(2)/pdn.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl flow/scan_swap.tcl FORCE
+	$$(stamp)
+$(2)/scan.odb: $(2)/scan.stamp
+	$$(call run_pnr,$(1),$(2),flow/scan_swap.tcl,$(2)/scan.log)
+
+$(2)/place.stamp: $(2)/scan.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
+		flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
+	$$(stamp)
+$(2)/place.odb: $(2)/place.stamp
+	$$(call run_pnr,$(1),$(2),flow/place.tcl,$(2)/place.log)
+
+$(2)/place.png: $(2)/place.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(2) FLOW_DIR=flow STAGE=place \
+	    openroad -no_init -exit -threads $(TOOL_THREADS) flow/picture.tcl > $(2)/picture.log 2>&1
+
+endef
+
+# reassembly_bank
+
+$(BANK)/synth.stamp: $(RTL_FILES) constraints/reassembly_bank.func.sdc flow/cells.tcl tools/synth.tcl FORCE
+	$(stamp)
+$(BANK)/synth.v: $(BANK)/synth.stamp
+	$(call run_synth,reassembly_bank,$(BANK))
+
+$(eval $(call layout_stages,reassembly_bank,$(BANK),bank,))
+
+# The abstract for the top: the LEF and one Liberty a corner, each from its own session.
+BANK_VIEWS := $(BANK)/reassembly_bank.lef $(BANK)/reassembly_bank.ss.lib \
+	$(BANK)/reassembly_bank.tt.lib $(BANK)/reassembly_bank.ff.lib
+$(BANK)/abstract.stamp: $(BANK)/place.odb $(CELL_SETTINGS) flow/bank/settings.tcl \
+		constraints/reassembly_bank.func.sdc flow/abstract.tcl FORCE
+	$(stamp)
+$(BANK_VIEWS) &: $(BANK)/abstract.stamp
+	grep -v '^set_driving_cell' constraints/reassembly_bank.func.sdc > $(BANK)/views.sdc
+	$(call run_pnr,reassembly_bank,$(BANK),flow/abstract.tcl,$(BANK)/abstract_lef.log,VIEW=lef)
+	$(call run_pnr,reassembly_bank,$(BANK),flow/abstract.tcl,$(BANK)/abstract_ss.log,VIEW=lib CORNER=SS)
+	$(call run_pnr,reassembly_bank,$(BANK),flow/abstract.tcl,$(BANK)/abstract_tt.log,VIEW=lib CORNER=TT)
+	$(call run_pnr,reassembly_bank,$(BANK),flow/abstract.tcl,$(BANK)/abstract_ff.log,VIEW=lib CORNER=FF)
+
+# seaspray_lfe, with the bank as a black box timed by its placed abstract
+
+$(TOP)/synth.stamp: $(RTL_FILES) constraints/seaspray_lfe.func.sdc flow/cells.tcl tools/synth.tcl \
+		$(BANK)/reassembly_bank.ss.lib FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_synth,seaspray_lfe,$(TOP),$(BANK)/reassembly_bank.ss.lib)
+
+$(eval $(call layout_stages,seaspray_lfe,$(TOP),top,$(BANK_VIEWS)))
+
+# stage targets
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-picture bank
+bank-synth: $(BANK)/synth.v
+bank-floorplan: $(BANK)/floorplan.odb
+bank-pdn: $(BANK)/pdn.odb
+bank-scan: $(BANK)/scan.odb
+bank-place: $(BANK)/place.odb
+bank-abstract: $(BANK_VIEWS)
+bank-picture: $(BANK)/place.png
+bank: bank-abstract bank-picture
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/place.odb
+top-picture: $(TOP)/place.png

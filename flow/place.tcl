@@ -1,0 +1,36 @@
+# Placement: timing-driven global placement, scan stitch, repair, detailed placement
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $build_dir/scan.odb
+read_sdc $sdc_func
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(PLACE_HOOK)]} {
+    source $::env(PLACE_HOOK)
+}
+
+# first pass, to give the chains their order
+global_placement -timing_driven -density $place_density
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair buffers the ports, the scan enable and the other wide nets, then sizes for setup.
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup -repair_tns 100
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set stage place
+source $::env(FLOW_DIR)/report.tcl
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run that decided something, newest last. Times are at the slow corner in ``func`` with 5% OCV and the
+uncertainty of the constraints, on ideal clocks until the clock tree is built. Placed figures use estimated
+wires. Overflow is the placer's density overflow until the design is routed, and a DRC count needs a route.
+Areas are standard cells, then macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 9 8 9 8 23
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``bank-synth-1`` (medium effort)
+     - synthesis
+     - -29 (estimate)
+     -
+     -
+     -
+     -
+     - 15,116 + 11,352
+   * - ``bank-synth-2`` (high effort)
+     - synthesis
+     - -9 (estimate)
+     -
+     -
+     -
+     -
+     - 15,071 + 11,352
+   * - ``bank-floorplan-1`` (186 x 200 um)
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 73.7% of the free area
+   * - ``bank-place-1`` (186 x 215 um)
+     - placement
+     - -54.2
+     - -1,198
+     - 7.0
+     - 0.099
+     - not routed
+     - 18,180 + 11,587
+   * - ``bank-place-2``
+     - placement
+     - 0 (+4.6)
+     - 0
+     - 7.0
+     - 0.099
+     - not routed
+     - 18,260 + 11,587
+   * - ``bank-place-3``
+     - placement, abstract
+     - 0 (+9.4)
+     - 0
+     - 7.2
+     - 0.099
+     - not routed
+     - 18,426 + 11,587
+   * - ``bank-place-4``
+     - placement, abstract
+     - 0 (+8.4)
+     - 0
+     - 7.2
+     - 0.100
+     - not routed
+     - 18,380 + 11,587
+   * - ``bank-synth-3`` (19 contexts)
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 10,677 + 11,352
+   * - ``bank-floorplan-2`` (186 x 215 um)
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 46.7% of the free area
+   * - ``bank-place-5`` (186 x 173 um, abstract for the top)
+     - placement, abstract
+     - 0 (+26.7)
+     - 0
+     - 7.1
+     - 0.099 (trial global route: 22 edges over)
+     - not routed
+     - 12,963 + 11,587
+   * - ``top-synth-1`` (banks as black boxes)
+     - synthesis
+     - -13 (estimate)
+     -
+     -
+     -
+     -
+     - 8,398 + RAMs and banks
+   * - ``top-synth-2``
+     - synthesis
+     - -9 (estimate)
+     -
+     -
+     -
+     -
+     - 7,420 + RAMs and banks
+
+Records
+-------
+
+- ``bank_outline.rst``: the bank's size from its synthesis (``bank-synth-1`` to ``bank-floorplan-2``, ``bank-place-5``).
+- ``bank_placement.rst``: placed timing of the bank and its long RTL paths (``bank-place-1`` to ``bank-place-5``).
+- ``top_synthesis.rst``: the top's synthesis against the placed bank (``top-synth-1``, ``top-synth-2``).
