@@ -1,0 +1,76 @@
+include = "signoff/reassembly_bank.limits.toml"
+design = "designs/reassembly_bank.json"
+
+[files]
+synth = "build/reassembly_bank/synth.v"
+def = "build/reassembly_bank/final.def"
+gds = "build/reassembly_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/reassembly_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reassembly_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+# bank ports, from the merger read pipeline and the floorplan (plan, Timing)
+[[timing.port]]
+name = ["wr_valid", "wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*", "rd_request", "head_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_op*", "cmd_context*", "cmd_argument*", "ptp_time*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["rd_valid", "rd_data*", "head_*"]
+modes = ["func"]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = ["wr_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["cmd_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
