@@ -46,8 +46,8 @@
    "rtl/sync_cell.sv",
    "rtl/tunnel_map.sv",
    "model/seaspray_model_pkg.sv",
-   "tb/seaspray_bench_pkg.sv",
    "tb/seaspray_bench_if.sv",
+   "tb/seaspray_bench_pkg.sv",
    "tb/seaspray_tb.sv"
   ],
   "instance": "dut.u_bank_0",
@@ -56,7 +56,8 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/seaspray_model_pkg.sv",

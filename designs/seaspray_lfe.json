@@ -128,8 +128,8 @@
   "top": "seaspray_tb",
   "files": [
    "model/seaspray_model_pkg.sv",
-   "tb/seaspray_bench_pkg.sv",
    "tb/seaspray_bench_if.sv",
+   "tb/seaspray_bench_pkg.sv",
    "tb/seaspray_tb.sv"
   ],
   "inc": [],
@@ -138,8 +138,15 @@
   "plusargs": [
    "+test=workload",
    "+test=one_bank",
-   "+test=resets"
-  ]
+   "+test=resets",
+   "+test=window",
+   "+test=quota",
+   "+test=remap",
+   "+test=order",
+   "+test=framing",
+   "+test=time"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/seaspray_model_pkg.sv",

@@ -1,0 +1,2057 @@
+`timescale 1ns/1ps
+// Bench sequences: configuration, lane traffic, resets and the directed cases
+package seaspray_bench_pkg;
+
+  import seaspray_pkg::*;
+  import seaspray_model_pkg::*;
+
+  // lane traffic profiles
+  localparam int PROFILE_CSI = 0;
+  localparam int PROFILE_ETHERNET = 1;
+  localparam int PROFILE_MIXED = 2;
+
+  class seaspray_bench;
+
+    virtual seaspray_bench_if bus;
+    string test_name;
+    int seed;
+    realtime core_period;
+    longint ptp_base;
+    seaspray_model model;
+    random_source source;
+    int tag_counter;
+    realtime lane_period [LANES];
+
+    // lane drivers and figures
+    lane_item lane_queue [LANES][$];
+    realtime window_start;
+    realtime window_end;
+    longint lane_idle_in_window [LANES];
+    int ptp_hold;
+    longint window_beats;
+    longint window_cycles;
+    longint run_cycles;
+
+    function new(virtual seaspray_bench_if bus, string test_name, int seed, realtime core_period);
+      this.bus = bus;
+      this.test_name = test_name;
+      this.seed = seed;
+      this.core_period = core_period;
+      lane_period = '{4.000, 3.998, 4.002, 3.999, 4.001, 3.997, 4.003, 4.000};
+      case (test_name)
+        "workload": ptp_base = 64'h0000_0000_FFFF_C000;
+        "time": ptp_base = 64'h0000_0000_FFFF_F830;
+        default: ptp_base = 64'd1_000_000;
+      endcase
+      source = new(64'(seed));
+      model = new(ptp_base);
+      tag_counter = 0;
+      window_start = 0.0;
+      window_end = 0.0;
+      window_beats = 0;
+      window_cycles = 0;
+      run_cycles = 0;
+      ptp_hold = 0;
+      keep_fragments = 1'b0;
+      perturb_percent = 10;
+      lane_pause = '0;
+      lane_running = '0;
+      lane_restart = '0;
+      foreach (lane_profile[n]) begin
+        lane_profile[n] = PROFILE_MIXED;
+        lane_stream_a[n] = 0;
+        lane_stream_b[n] = 0;
+        lane_next_a[n] = 16'd0;
+        lane_next_b[n] = 16'd0;
+        lane_stop[n] = 0.0;
+        lane_uncertain_from[n] = 1.0e12;
+        lane_idle_in_window[n] = 0;
+      end
+    endfunction
+
+    function bit in_window(realtime moment);
+      return moment >= window_start && moment < window_end;
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // Configuration port
+
+    function bit [7:0] next_tag();
+      tag_counter++;
+      return tag_counter[7:0];
+    endfunction
+
+    // Sends one command; a core reset that takes effect meanwhile abandons it, and it then gets no expectation.
+    task command(input bit [31:0] words[$], output expected_reply reply, input int gap = 0);
+      int waited;
+      int resets;
+      reply = null;
+      resets = bus.resets_seen;
+      foreach (words[i]) begin
+        if (i != 0 && gap != 0) begin
+          bus.cfg_valid <= 1'b0;
+          repeat (gap) @(posedge bus.core_clk);
+        end
+        bus.cfg_valid <= 1'b1;
+        bus.cfg_data <= words[i];
+        bus.cfg_last <= (i == words.size() - 1);
+        waited = 0;
+        do begin
+          @(posedge bus.core_clk);
+          if (bus.resets_seen != resets) begin
+            bus.cfg_valid <= 1'b0;
+            bus.cfg_last <= 1'b0;
+            return;
+          end
+          waited++;
+          if (waited == 40000) begin
+            fail($sformatf("configuration port did not take word %0d of opcode %02x in 40000 cycles", i,
+                           words[0][31:24]));
+            finish_run();
+          end
+        end while (bus.cfg_ready !== 1'b1);
+      end
+      bus.cfg_valid <= 1'b0;
+      bus.cfg_last <= 1'b0;
+      bus.cfg_data <= 32'hDEAD_BEEF;
+      reply = model.command(words, $realtime);
+    endtask
+
+    task wait_reply(expected_reply reply, realtime limit = 20000.0);
+      realtime deadline;
+      int resets;
+      deadline = $realtime + limit;
+      resets = bus.resets_seen;
+      while (reply != null && !reply.matched && $realtime < deadline && bus.resets_seen == resets) begin
+        @(posedge bus.core_clk);
+      end
+      if (reply != null && !reply.matched && bus.resets_seen == resets) begin
+        fail($sformatf("no status record for opcode %02x tag %0d", reply.opcode, reply.tag));
+        model.describe_pending();
+        model.abandon();
+      end
+    endtask
+
+    task run_command(input bit [31:0] words[$], output expected_reply reply, input int result = -1);
+      command(words, reply);
+      if (reply != null && result >= 0 && int'(reply.result) != result) begin
+        fail($sformatf("bench: model gives result %0d for opcode %02x, the test expects %0d", reply.result,
+                       reply.opcode, result));
+      end
+      wait_reply(reply);
+    endtask
+
+    task setup_context(int bank, int number, int packet_type, int tunnel, int quota, int result = 0);
+      expected_reply reply;
+      run_command('{command_word(OP_CTX_SETUP, next_tag(), context_argument(bank, number)),
+                    setup_argument(packet_type, tunnel, quota)}, reply, result);
+    endtask
+
+    task map_stream(int lane, int stream, bit valid, int bank, int number);
+      expected_reply reply;
+      run_command('{command_word(OP_MAP_WRITE, next_tag(), 16'(lane * 64 + stream)), map_argument(valid, bank, number)},
+                  reply, 0);
+    endtask
+
+    task open_tunnel(int lane, int stream, int bank, int number, int packet_type, int tunnel, int quota);
+      setup_context(bank, number, packet_type, tunnel, quota);
+      map_stream(lane, stream, 1'b1, bank, number);
+    endtask
+
+    task context_command(bit [7:0] opcode, int bank, int number, int result = 0);
+      expected_reply reply;
+      run_command('{command_word(opcode, next_tag(), context_argument(bank, number))}, reply, result);
+    endtask
+
+    task set_timeout(int nanoseconds);
+      expected_reply reply;
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'(nanoseconds)}, reply, 0);
+    endtask
+
+    task read_counter(int index, output bit [31:0] value);
+      expected_reply reply;
+      run_command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))}, reply, 0);
+      value = (reply != null) ? reply.actual : 32'd0;
+    endtask
+
+    // Every counter index that exists, and a few that read 0.
+    task check_counters();
+      expected_reply reply;
+      expected_reply last;
+      for (int index = 0; index < 104; index++) begin
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))}, reply);
+        if (reply != null) last = reply;
+      end
+      command('{command_word(OP_COUNTER_READ, next_tag(), 16'd200)}, reply);
+      if (reply != null) last = reply;
+      wait_reply(last);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Fragments
+
+    function fragment make_fragment(int lane, int stream, int sequence_number, bit start_flag, bit end_flag,
+                                    int length);
+      fragment item;
+      item = new(lane, stream, 16'(sequence_number), start_flag, end_flag);
+      item.fill(length, source);
+      item.build();
+      return item;
+    endfunction
+
+    // 128-byte fragments, the last one holding the rest
+    function fragment_queue make_packet(int lane, int stream, int first, int length);
+      fragment_queue list;
+      int count;
+      count = (length + 127) / 128;
+      for (int i = 0; i < count; i++) begin
+        list.push_back(make_fragment(lane, stream, first + i, i == 0, i == count - 1,
+                                     (i == count - 1) ? length - 128 * (count - 1) : 128));
+      end
+      return list;
+    endfunction
+
+    function void enqueue(fragment item);
+      lane_item word;
+      foreach (item.words[i]) begin
+        word = new;
+        word.valid = 1'b1;
+        word.data = item.words[i];
+        word.owner = item;
+        word.index = i;
+        lane_queue[item.lane].push_back(word);
+      end
+    endfunction
+
+    function void enqueue_gap(int lane, int cycles);
+      lane_item word;
+      for (int i = 0; i < cycles; i++) begin
+        word = new;
+        word.valid = 1'b0;
+        lane_queue[lane].push_back(word);
+      end
+    endfunction
+
+    bit keep_fragments;
+    fragment sent_fragments[$];
+
+    function void send(fragment item, bit uncertain = 1'b0);
+      model.lane_send(item, uncertain);
+      enqueue(item);
+      if (keep_fragments) sent_fragments.push_back(item);
+    endfunction
+
+    function void send_list(fragment_queue list);
+      foreach (list[i]) send(list[i]);
+    endfunction
+
+    function void send_word(int lane, bit [63:0] data);
+      lane_item word;
+      model.lane_word(lane, data, null, 1'b0);
+      word = new;
+      word.valid = 1'b1;
+      word.data = data;
+      lane_queue[lane].push_back(word);
+    endfunction
+
+    task wait_lanes();
+      bit busy;
+      do begin
+        @(posedge bus.core_clk);
+        busy = 1'b0;
+        for (int n = 0; n < LANES; n++) if (lane_queue[n].size() != 0) busy = 1'b1;
+      end while (busy);
+      repeat (60) @(posedge bus.core_clk);
+    endtask
+
+    task wait_lane(int lane);
+      while (lane_queue[lane].size() != 0) @(posedge bus.core_clk);
+    endtask
+
+    task wait_ns(realtime duration);
+      realtime deadline;
+      deadline = $realtime + duration;
+      while ($realtime < deadline) @(posedge bus.core_clk);
+    endtask
+
+    // Waits until every expected record and reply has been seen, then for a quiet spell in which nothing more may come.
+    task drain(realtime limit = 30000.0, bit settle = 1'b1);
+      realtime deadline;
+      wait_lanes();
+      deadline = $realtime + limit;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+      if (model.pending()) begin
+        fail("expected output did not arrive");
+        model.describe_pending();
+        model.abandon();
+      end
+      repeat (400) @(posedge bus.core_clk);
+      if (settle) model.settle_optional();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Lane traffic
+
+    int lane_profile [LANES];
+    int lane_stream_a [LANES];
+    int lane_stream_b [LANES];
+    bit [15:0] lane_next_a [LANES];
+    bit [15:0] lane_next_b [LANES];
+    logic [LANES-1:0] lane_pause;
+    logic [LANES-1:0] lane_running;
+    logic [LANES-1:0] lane_restart;
+    realtime lane_stop [LANES];
+    realtime lane_uncertain_from [LANES];
+    int perturb_percent;
+
+    function int line_length(random_source draw);
+      case (draw.range(0, 3))
+        0: return 1600;
+        1: return 1920;
+        2: return 2048;
+        default: return 2400;
+      endcase
+    endfunction
+
+    function int frame_length(random_source draw);
+      int choice;
+      choice = draw.range(0, 9);
+      if (choice < 3) return draw.range(64, 128);
+      if (choice < 6) return 1500;
+      return draw.range(129, 1499);
+    endfunction
+
+    // One single-fragment frame on a lane's second stream.
+    function fragment single_frame(int lane, random_source draw);
+      fragment item;
+      item = make_fragment(lane, lane_stream_b[lane], lane_next_b[lane], 1'b1, 1'b1, draw.range(64, 128));
+      lane_next_b[lane]++;
+      return item;
+    endfunction
+
+    // Keeps a lane busy until its stop time. The workload profiles send one stream with fragments out of order,
+    // retransmitted after a corrupted copy, and duplicated; the mixed profile interleaves multi-fragment packets
+    // with single-fragment frames and sends only frames once a reset is near.
+    task lane_generator(int lane);
+      random_source draw;
+      fragment_queue ordered;
+      fragment_queue more;
+      fragment held[$];
+      int held_wait[$];
+      fragment item;
+      fragment other;
+      int sent;
+      int choice;
+      int found;
+      bit uncertain;
+      realtime sample;
+      draw = new(64'(seed) * 64'd7919 + 64'(lane) * 64'd104729);
+      sent = 0;
+      lane_running[lane] = 1'b1;
+      forever begin
+        while (lane_pause[lane] || lane_queue[lane].size() > 36) @(posedge bus.core_clk);
+        if (lane_restart[lane]) begin
+          ordered.delete();
+          held.delete();
+          held_wait.delete();
+          sent = 0;
+          lane_restart[lane] = 1'b0;
+        end
+        sample = $realtime + real'(lane_queue[lane].size() + 1) * lane_period[lane];
+
+        if (lane_profile[lane] == PROFILE_MIXED) begin
+          if ($realtime >= lane_stop[lane] && ordered.size() == 0) break;
+          uncertain = sample >= lane_uncertain_from[lane];
+          if (uncertain || ordered.size() == 0 && $realtime >= lane_stop[lane] || draw.chance(45)) begin
+            if ($realtime >= lane_stop[lane]) begin
+              item = ordered.pop_front();
+            end else begin
+              item = single_frame(lane, draw);
+            end
+          end else begin
+            if (ordered.size() == 0) begin
+              ordered = make_packet(lane, lane_stream_a[lane], lane_next_a[lane], draw.range(300, 2048));
+              lane_next_a[lane] += 16'(ordered.size());
+            end
+            item = ordered.pop_front();
+            uncertain = 1'b0;
+          end
+          send(item, uncertain);
+          continue;
+        end
+
+        if (ordered.size() < 2 && $realtime < lane_stop[lane]) begin
+          more = make_packet(lane, lane_stream_a[lane], lane_next_a[lane],
+                             (lane_profile[lane] == PROFILE_CSI) ? line_length(draw) : frame_length(draw));
+          lane_next_a[lane] += 16'(more.size());
+          foreach (more[i]) ordered.push_back(more[i]);
+        end
+        if (ordered.size() == 0 && held.size() == 0) break;
+        found = -1;
+        foreach (held_wait[i]) if (found < 0 && (held_wait[i] <= 0 || ordered.size() == 0)) found = i;
+        if (found >= 0) begin
+          item = held[found];
+          held.delete(found);
+          held_wait.delete(found);
+        end else begin
+          item = ordered.pop_front();
+          if (sent >= 2) begin
+            choice = draw.range(0, 99);
+            if (choice < perturb_percent * 4 / 10 && ordered.size() != 0) begin
+              other = ordered.pop_front();
+              ordered.push_front(item);
+              item = other;
+            end else if (choice < perturb_percent * 7 / 10) begin
+              held.push_back(item);
+              held_wait.push_back(draw.range(1, 3));
+              item = item.copy();
+              item.corrupt_payload(draw.range(0, 1023));
+            end else if (choice < perturb_percent) begin
+              held.push_back(item.copy());
+              held_wait.push_back(draw.range(0, 4));
+            end
+          end
+        end
+        send(item);
+        sent++;
+        foreach (held_wait[i]) held_wait[i]--;
+      end
+      lane_running[lane] = 1'b0;
+    endtask
+
+    task start_lanes(realtime duration, logic [LANES-1:0] lanes = '1);
+      for (int n = 0; n < LANES; n++) begin
+        if (!lanes[n]) continue;
+        lane_stop[n] = $realtime + duration;
+        if (!lane_running[n]) begin
+          automatic int lane = n;
+          fork
+            lane_generator(lane);
+          join_none
+        end
+      end
+      #0;
+    endtask
+
+    task wait_generators();
+      while (lane_running != 0) @(posedge bus.core_clk);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Resets
+
+    // The core reset is asserted at a phase of the core clock and kept for the given number of rising edges. Lane
+    // traffic stops with it, since every lane's write side is cleared as well.
+    task core_reset(realtime assert_phase, int cycles, realtime release_phase);
+      @(posedge bus.core_clk);
+      #(assert_phase);
+      bus.core_rst_n = 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        lane_pause[n] = 1'b1;
+        lane_queue[n].delete();
+      end
+      repeat (cycles) @(posedge bus.core_clk);
+      #(release_phase);
+      bus.core_rst_n = 1'b1;
+    endtask
+
+    task wait_core_ready();
+      while (!bus.core_rst_n || bus.reset_effect) @(posedge bus.core_clk);
+    endtask
+
+    task lane_reset(int lane, int cycles, realtime release_phase);
+      bus.lane_rst_n[lane] = 1'b0;
+      lane_pause[lane] = 1'b1;
+      lane_queue[lane].delete();
+      model.lane_reset(lane);
+      repeat (cycles) @(posedge bus.lane_clk[lane]);
+      #(release_phase);
+      bus.lane_rst_n[lane] = 1'b1;
+    endtask
+
+    // The frame is queued just after an edge, so that the driver puts its header out at the next one, the last
+    // edge of the reset, and the lane samples it at the first edge after the release.
+    task lane_reset_then_frame(int lane, int cycles, realtime release_phase, random_source draw);
+      bus.lane_rst_n[lane] = 1'b0;
+      lane_pause[lane] = 1'b1;
+      lane_queue[lane].delete();
+      model.lane_reset(lane);
+      repeat (cycles) @(posedge bus.lane_clk[lane]);
+      #(0.01);
+      send(single_frame(lane, draw), 1'b1);
+      @(posedge bus.lane_clk[lane]);
+      #(release_phase);
+      bus.lane_rst_n[lane] = 1'b1;
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Workload: eight lanes at full rate, one tunnel each, on four banks or on one
+
+    task run_workload(bit one_bank, realtime window);
+      int bank;
+      int number;
+      int csi;
+      realtime begin_time;
+      real accounted;
+      real gbps;
+      int counter_errors;
+      int lost_fragments;
+      int peak;
+      for (int n = 0; n < LANES; n++) begin
+        csi = n < 4;
+        bank = one_bank ? 0 : n % 4;
+        number = n;
+        lane_profile[n] = csi ? PROFILE_CSI : PROFILE_ETHERNET;
+        lane_stream_a[n] = 3 + 7 * n;
+        lane_next_a[n] = 16'(source.next());
+        open_tunnel(n, lane_stream_a[n], bank, number, csi ? 0 : 1, 64 + 17 * n, csi ? 40 : 24);
+      end
+      keep_fragments = 1'b1;
+      begin_time = $realtime;
+      window_start = begin_time + 2000.0;
+      window_end = window_start + window;
+      start_lanes(window + 2600.0);
+      wait_generators();
+      drain();
+      counter_errors = error_count;
+      check_counters();
+      counter_errors = error_count - counter_errors;
+
+      // lane bits the output accounts for: delivered in a record, or dropped by rule and counted
+      accounted = 0.0;
+      lost_fragments = 0;
+      foreach (sent_fragments[i]) begin
+        fragment item;
+        int words;
+        item = sent_fragments[i];
+        words = 0;
+        for (int k = 0; k < item.words.size(); k++) begin
+          if (in_window(item.first_time + real'(k) * lane_period[item.lane])) words++;
+        end
+        if (item.fate == FATE_STORED && item.deliveries == 1 ||
+            (item.fate == FATE_DUPLICATE || item.fate == FATE_BAD_CRC) && counter_errors == 0) begin
+          accounted += real'(words);
+        end else if (words != 0) begin
+          lost_fragments++;
+        end
+      end
+      if (lost_fragments != 0) fail($sformatf("%0d fragments in the window are not accounted for", lost_fragments));
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_idle_in_window[n] != 0) fail($sformatf("bench: lane %0d idle for %0d cycles in the window", n,
+                                                        lane_idle_in_window[n]));
+      end
+      peak = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < CONTEXTS; c++) if (model.contexts[b][c].peak_count > peak) peak = model.contexts[b][c].peak_count;
+      end
+      gbps = accounted * 64.0 / (window_end - window_start);
+      note($sformatf("window %0.1f ns, %0d fragment copies sent, %0d packet records, peak segments of a context %0d",
+                     window_end - window_start, sent_fragments.size(), model.packet_records, peak));
+      $display("FIGURE ingress_gbps %0.1f", gbps);
+      $display("FIGURE out_beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
+      if (gbps < 127.95) fail($sformatf("ingress %0.2f Gb/s is below 128.0", gbps));
+      for (int b = 0; b < BANKS; b++) begin
+        bit [31:0] value;
+        read_counter(latency_counter(b), value);
+        $display("FIGURE read_latency_bank%0d %0d", b, value);
+      end
+      keep_fragments = 1'b0;
+      sent_fragments.delete();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Directed cases of the reassembly rules
+
+    task rule_in_order();
+      fragment_queue list;
+      model.current_label = 1;
+      open_tunnel(0, 1, 0, 1, 1, 11, 64);
+      send_list(make_packet(0, 1, 65530, 100));
+      send_list(make_packet(0, 1, 65531, 600));
+      send_list(make_packet(0, 1, 65536, 2048));
+      drain();
+      send_list(make_packet(0, 1, 16, 8192));
+      drain();
+      send_list(make_packet(0, 1, 80, 129));
+      drain();
+    endtask
+
+    // An end fragment and the next packet's start both come before a retransmitted middle fragment.
+    task rule_out_of_order();
+      fragment_queue first;
+      fragment_queue second;
+      fragment_queue third;
+      model.current_label = 2;
+      open_tunnel(1, 2, 1, 2, 1, 12, 32);
+      first = make_packet(1, 2, 10, 5 * 128 + 92);
+      second = make_packet(1, 2, 16, 300);
+      third = make_packet(1, 2, 19, 8 * 128);
+      send(first[0]);
+      send(first[2]);
+      send(first[1]);
+      send(first[3]);
+      send(first[5]);
+      send(second[0]);
+      send(second[1]);
+      send(second[2]);
+      send(first[4]);
+      send(third[0]);
+      for (int i = 7; i >= 1; i--) send(third[i]);
+      drain();
+    endtask
+
+    task rule_duplicates();
+      fragment_queue list;
+      fragment item;
+      fragment copy;
+      model.current_label = 3;
+      open_tunnel(2, 3, 2, 3, 1, 13, 32);
+      map_stream(3, 3, 1'b1, 2, 3);
+
+      // behind the window
+      item = make_fragment(2, 3, 30, 1, 1, 100);
+      send(item);
+      wait_lanes();
+      send(item.copy());
+      wait_lanes();
+
+      // slot already full
+      list = make_packet(2, 3, 31, 300);
+      send(list[0]);
+      send(list[2]);
+      send(list[2].copy());
+      wait_lanes();
+      send(list[1]);
+      drain();
+
+      // both copies in flight, from two lanes mapped to one context
+      list = make_packet(3, 3, 34, 384);
+      send(list[0]);
+      wait_lanes();
+      copy = list[1].copy();
+      copy.lane = 2;
+      send(list[1]);
+      send(copy);
+      enqueue_gap(2, 20);
+      wait_lanes();
+      send(list[2]);
+      drain();
+
+      // in flight, one copy with a bad CRC: whether that copy also counts as a duplicate depends on which commits first
+      list = make_packet(2, 3, 37, 384);
+      send(list[0]);
+      wait_lanes();
+      copy = list[1].copy();
+      copy.corrupt_payload(77);
+      list[1].lane = 3;
+      send(copy);
+      send(list[1]);
+      model.widen(bank_counter(2, BANK_DUPLICATE), 1);
+      wait_lanes();
+      send(list[2]);
+      drain();
+    endtask
+
+    // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
+    task rule_quota();
+      fragment_queue list;
+      fragment single;
+      model.current_label = 5;
+      model.quota_exact = 1;
+      open_tunnel(4, 5, 0, 5, 1, 15, 8);
+      send(make_fragment(4, 5, 65535, 1, 1, 100));
+      drain();
+      list = make_packet(4, 5, 0, 1024);
+      single = make_fragment(4, 5, 8, 1, 1, 100);
+      for (int i = 1; i < 8; i++) send(list[i]);
+      send(single);
+      wait_lanes();
+      send(list[0]);
+      if (model.tunnel_queue[15].size() != 1 || model.tunnel_queue[15][0].length != 1024 ||
+          model.tunnel_queue[15][0].loss) begin
+        fail("bench: the model does not deliver fragments 0 to 7 whole");
+      end
+      drain();
+      send(single.copy());
+      drain();
+      model.quota_exact = 0;
+    endtask
+
+    task rule_flush_disable();
+      fragment_queue list;
+      model.current_label = 8;
+      open_tunnel(7, 13, 3, 6, 0, 23, 32);
+      list = make_packet(7, 13, 0, 5 * 128);
+      send(list[0]);
+      send(list[1]);
+      send(list[3]);
+      send(list[4]);
+      drain();
+      context_command(OP_CTX_FLUSH, 3, 6);
+      drain();
+      send_list(make_packet(7, 13, 100, 300));
+      drain();
+      list = make_packet(7, 13, 103, 4 * 128);
+      send(list[0]);
+      send(list[1]);
+      drain();
+      context_command(OP_CTX_DISABLE, 3, 6);
+      drain();
+      send(make_fragment(7, 13, 105, 1, 1, 60));
+      drain();
+      context_command(OP_CTX_FLUSH, 3, 6);
+      context_command(OP_CTX_DISABLE, 3, 6);
+      drain();
+    endtask
+
+    task rule_unmapped_and_crc();
+      fragment item;
+      fragment_queue list;
+      model.current_label = 9;
+      send(make_fragment(0, 63, 1, 1, 1, 100));
+      send(make_fragment(0, 63, 2, 1, 1, 100));
+      map_stream(1, 2, 1'b0, 1, 2);
+      send(make_fragment(1, 2, 50, 1, 1, 100));
+      drain();
+
+      open_tunnel(1, 14, 0, 5, 1, 24, 16);
+      list = make_packet(1, 14, 0, 3 * 128);
+      send(list[0]);
+      item = list[1].copy();
+      item.corrupt_payload(300);
+      send(item);
+      item = list[1].copy();
+      item.words[item.words.size() - 1][40] = 1'b1;
+      send(item);
+      send(list[1]);
+      send(list[2]);
+      drain();
+    endtask
+
+    // A header bit error, a header that understates its length, a word where a header belongs, and each header rule.
+    task rule_framing();
+      fragment_queue list;
+      fragment item;
+      bit [63:0] header;
+      model.current_label = 10;
+      open_tunnel(2, 15, 1, 0, 0, 25, 32);
+      list = make_packet(2, 15, 0, 10 * 128);
+      send(list[0]);
+
+      item = list[1].copy();
+      item.words[0][7:6] = 2'b01;
+      send(item);
+      send(list[1]);
+
+      item = list[2].copy();
+      item.words[0] = header_word(15, 2, 1'b0, 1'b1, 64);
+      send(item);
+      send(list[2]);
+
+      send_word(2, 64'h0123_4567_89AB_CDEF);
+      send_word(2, 64'h1111_2222_3333_4444);
+      send(list[3]);
+
+      for (int rule = 0; rule < 5; rule++) begin
+        item = list[4 + rule].copy();
+        header = item.words[0];
+        case (rule)
+          0: header[63:56] = 8'h5A;
+          1: header[40] = 1'b1;
+          2: header[9] = 1'b1;
+          3: header[7:0] = 8'd0;
+          default: header[7:0] = 8'd100;
+        endcase
+        if (rule != 0) header[55:48] = header_check(header[47:0]);
+        item.words[0] = header;
+        send(item);
+        send(list[4 + rule]);
+      end
+      send(list[9]);
+      drain();
+    endtask
+
+    // A quiet lane reset re-anchors the lane's streams; the open packet completes with its loss.
+    task rule_lane_reset_anchor();
+      fragment_queue list;
+      model.current_label = 11;
+      open_tunnel(3, 16, 2, 7, 0, 26, 32);
+      list = make_packet(3, 16, 0, 10 * 128);
+      for (int i = 0; i < 5; i++) send(list[i]);
+      drain();
+      lane_reset(3, 8, 1.3);
+      lane_pause[3] = 1'b0;
+      repeat (4) @(posedge bus.lane_clk[3]);
+      send_list(make_packet(3, 16, 20, 3 * 128));
+      drain();
+    endtask
+
+    // Two lanes feed one context; their fragments interleave and still retire in sequence. The first fragment of
+    // each lane's stream since reset re-anchors the context, so each lane first sends one alone.
+    task rule_two_lanes();
+      fragment_queue list;
+      model.current_label = 12;
+      open_tunnel(4, 17, 3, 5, 0, 27, 64);
+      map_stream(5, 17, 1'b1, 3, 5);
+      send(make_fragment(4, 17, 0, 1, 1, 64));
+      wait_lanes();
+      send(make_fragment(5, 17, 1, 1, 1, 64));
+      wait_lanes();
+      for (int packet = 0; packet < 2; packet++) begin
+        list = make_packet(4, 17, 2 + 16 * packet, 2048);
+        send(list[0]);
+        wait_lanes();
+        for (int i = 1; i < 16; i++) begin
+          list[i].lane = 4 + (i % 2);
+          send(list[i]);
+        end
+      end
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Configuration commands, counters, merger order and read latency
+
+    task config_results();
+      expected_reply reply;
+      model.current_label = 20;
+      for (int index = 0; index < 256; index++) begin
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))}, reply);
+      end
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'd0)}, reply, 0);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'd300)}, reply, 0);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'd511)}, reply, 0);
+
+      setup_context(0, 5, 1, 100, 100, 0);
+      setup_context(0, 5, 1, 100, 100, 2);
+      setup_context(0, 6, 1, 101, 0, 1);
+      setup_context(0, 6, 1, 101, 157, 1);
+      setup_context(0, 6, 1, 101, 156, 0);
+      setup_context(1, 7, 1, 102, 300, 1);
+      setup_context(1, CONTEXTS, 1, 103, 10, 3);
+      setup_context(1, CONTEXTS - 1, 1, 103, 10, 0);
+      context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
+      setup_context(1, 40, 1, 103, 10, 3);
+      setup_context(2, 63, 1, 103, 10, 3);
+      context_command(OP_CTX_FLUSH, 2, CONTEXTS, 3);
+      context_command(OP_CTX_DISABLE, 2, 63, 3);
+      context_command(OP_CTX_FLUSH, 2, 3, 0);
+      context_command(OP_CTX_DISABLE, 2, 3, 0);
+      run_command('{command_word(8'h77, next_tag(), 16'd0)}, reply, 3);
+      run_command('{command_word(8'h00, next_tag(), 16'd0)}, reply, 3);
+      run_command('{command_word(OP_MAP_WRITE, next_tag(), 16'd5)}, reply, 3);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'd5), 32'd0}, reply, 3);
+      run_command('{command_word(OP_CTX_SETUP, next_tag(), 16'd0)}, reply, 3);
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0)}, reply, 3);
+      run_command('{command_word(OP_COUNTER_READ, next_tag(), 16'd1), 32'd0}, reply, 3);
+      run_command('{command_word(OP_CTX_FLUSH, next_tag(), 16'd1), 32'd0}, reply, 3);
+      run_command('{command_word(OP_CTX_SETUP, next_tag(), context_argument(3, 1)), setup_argument(2, 104, 20),
+                    32'd0}, reply, 3);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'd5)}, reply, 0);
+
+      // the disable releases the quota
+      context_command(OP_CTX_DISABLE, 0, 5, 0);
+      setup_context(0, 7, 1, 105, 100, 0);
+      context_command(OP_CTX_DISABLE, 0, 6, 0);
+      context_command(OP_CTX_DISABLE, 0, 7, 0);
+
+      // generation of one context through its wrap, as written into the map
+      for (int k = 0; k < 17; k++) begin
+        setup_context(3, CONTEXTS - 1, 0, 106, 4, 0);
+        map_stream(7, 60, 1'b1, 3, CONTEXTS - 1);
+        run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 60))}, reply, 0);
+        context_command(OP_CTX_DISABLE, 3, CONTEXTS - 1, 0);
+      end
+      map_stream(7, 61, 1'b0, 3, CONTEXTS - 1);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 61))}, reply, 0);
+
+      // an entry written once and left alone through 17 setups of its context no longer matches
+      setup_context(3, CONTEXTS - 2, 0, 107, 4, 0);
+      map_stream(7, 62, 1'b1, 3, CONTEXTS - 2);
+      for (int k = 0; k < 17; k++) begin
+        context_command(OP_CTX_DISABLE, 3, CONTEXTS - 2, 0);
+        setup_context(3, CONTEXTS - 2, 0, 107, 4, 0);
+      end
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 62))}, reply, 0);
+      send(make_fragment(7, 62, 0, 1, 1, 40));
+      drain();
+      context_command(OP_CTX_DISABLE, 3, CONTEXTS - 2, 0);
+
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h00FF_FFFF}, reply, 3);
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h0080_0001}, reply, 3);
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h0000_0000}, reply, 3);
+      set_timeout(1);
+      run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h0012_3456}, reply, 0);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      drain();
+    endtask
+
+    // Bank 0 completes short packets at about 100 and 110 ns and bank 1 one at about 200 ns, while the output is
+    // held; the output must follow completion times. Later rounds run with the output free and the three packets
+    // closer together, so that a bank's next head is still on its way while another bank shows a later one.
+    task order_merger();
+      fragment first;
+      fragment second;
+      fragment third;
+      realtime start;
+      realtime gap;
+      model.current_label = 21;
+      open_tunnel(0, 21, 0, 0, 1, 41, 8);
+      open_tunnel(1, 22, 0, 1, 1, 42, 8);
+      open_tunnel(2, 23, 1, 0, 1, 43, 8);
+      for (int round = 0; round < 10; round++) begin
+        first = make_fragment(0, 21, round, 1, 1, 64);
+        second = make_fragment(1, 22, round, 1, 1, 64);
+        third = make_fragment(2, 23, round, 1, 1, 64);
+        gap = (round < 2) ? 10.0 : real'(round - 1);
+        wait_lanes();
+        if (round < 2) bus.m_axis_tready <= 1'b0;
+        start = $realtime;
+        send(first);
+        while ($realtime < start + gap) @(posedge bus.core_clk);
+        send(second);
+        while ($realtime < start + ((round < 2) ? 100.0 : 2.0 * gap + 0.7)) @(posedge bus.core_clk);
+        send(third);
+        wait_ns(400.0);
+        bus.m_axis_tready <= 1'b1;
+        drain();
+        if (!(first.deliveries == 1 && second.deliveries == 1 && third.deliveries == 1)) begin
+          fail("merger order case: a packet is missing");
+        end else if (round < 2 && !(first.delivered_time < second.delivered_time &&
+                                    second.delivered_time < third.delivered_time)) begin
+          fail("merger order case: the records are not in completion order");
+        end
+      end
+    endtask
+
+    // A 2 KB line captured at 0 and a 64 B frame captured at 100 ns in one bank: the frame completes first, so it
+    // leaves first, with the later capture time.
+    task order_capture();
+      fragment_queue line;
+      fragment frame;
+      realtime start;
+      model.current_label = 27;
+      open_tunnel(3, 26, 0, 2, 0, 230, 32);
+      open_tunnel(4, 27, 0, 3, 1, 231, 8);
+      line = make_packet(3, 26, 0, 2048);
+      frame = make_fragment(4, 27, 0, 1, 1, 64);
+      wait_lanes();
+      start = $realtime;
+      send_list(line);
+      while ($realtime < start + 100.0) @(posedge bus.core_clk);
+      send(frame);
+      drain();
+      if (!(frame.deliveries == 1 && line[0].deliveries == 1 && frame.delivered_time < line[0].delivered_time)) begin
+        fail("the 64 B frame did not leave before the 2 KB line that completed after it");
+      end
+    endtask
+
+    // A map write while its stream is busy: each fragment goes to the old or the new context, exactly once.
+    task config_map_race();
+      random_source draw;
+      fragment item;
+      fragment_queue racing;
+      expected_reply reply;
+      model.current_label = 22;
+      draw = new(64'(seed) + 64'd55);
+      lane_stream_b[3] = 5;
+      lane_next_b[3] = 16'd1000;
+      open_tunnel(3, 5, 2, 2, 1, 44, 64);
+      setup_context(3, 2, 1, 45, 64);
+      for (int i = 0; i < 20; i++) send(single_frame(3, draw));
+      wait_lane(3);
+      wait_ns(200.0);
+      for (int i = 0; i < 14; i++) begin
+        item = single_frame(3, draw);
+        send(item, 1'b1);
+        void'(model.expect_elsewhere(item, 3, 2));
+        racing.push_back(item);
+      end
+      command('{command_word(OP_MAP_WRITE, next_tag(), 16'(3 * 64 + 5)), map_argument(1'b1, 3, 2)}, reply);
+      for (int i = 0; i < 14; i++) begin
+        item = single_frame(3, draw);
+        send(item, 1'b1);
+        void'(model.expect_elsewhere(item, 2, 2));
+        racing.push_back(item);
+      end
+      for (int i = 0; i < 20; i++) send(single_frame(3, draw));
+      drain();
+      foreach (racing[i]) begin
+        if (racing[i].deliveries != 1) begin
+          fail($sformatf("map race: fragment %0d delivered %0d times", racing[i].sequence_number, racing[i].deliveries));
+        end
+      end
+      model.settle(lane_counter(3, LANE_PASSED));
+    endtask
+
+    // With the output held, the reply queue fills and the configuration port stops taking commands.
+    task config_reply_queue();
+      expected_reply replies [8];
+      int accepted;
+      model.current_label = 23;
+      bus.m_axis_tready <= 1'b0;
+      fork
+        begin
+          for (int i = 0; i < 8; i++) command('{command_word(OP_COUNTER_READ, next_tag(), 16'(64 + i))}, replies[i]);
+        end
+        begin
+          wait_ns(600.0);
+          accepted = model.replies.size();
+          if (accepted >= 8) fail("configuration port took 8 commands while the output was held");
+          bus.m_axis_tready <= 1'b1;
+        end
+      join
+      drain();
+    endtask
+
+    // Replies meet long packet records while the output stalls now and then: each waits at most for the record
+    // in progress.
+    task config_reply_between_records();
+      expected_reply reply;
+      random_source draw;
+      bit stalling;
+      draw = new(64'(seed) + 64'd77);
+      model.current_label = 24;
+      open_tunnel(4, 24, 2, 5, 0, 46, 128);
+      open_tunnel(5, 25, 3, 5, 0, 47, 128);
+      send_list(make_packet(4, 24, 0, 8192));
+      send_list(make_packet(5, 25, 0, 8192));
+      send_list(make_packet(4, 24, 64, 8192));
+      stalling = 1'b1;
+      fork
+        while (stalling) begin
+          @(posedge bus.core_clk);
+          bus.m_axis_tready <= draw.chance(85);
+        end
+      join_none
+      for (int i = 0; i < 40; i++) begin
+        wait_ns(20.0 * real'(i % 7) + 30.0);
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(200 + (i % 8)))}, reply);
+      end
+      wait_lanes();
+      wait_ns(3000.0);
+      stalling = 1'b0;
+      @(posedge bus.core_clk);
+      bus.m_axis_tready <= 1'b1;
+      drain();
+    endtask
+
+    // Short frames on four lanes into four banks at once, so that heads of equal completion time occur. On odd
+    // rounds ptp_time stands still for six cycles in every eight, and a head equal to an idle bank's watermark
+    // must still leave.
+    task config_equal_times();
+      bit holding;
+      bit odd;
+      model.current_label = 26;
+      for (int b = 0; b < BANKS; b++) open_tunnel(b + 4, 50, b, 4, 1, 70 + b, 32);
+      holding = 1'b1;
+      odd = 1'b0;
+      fork
+        while (holding) begin
+          repeat (8) @(posedge bus.core_clk);
+          if (odd) ptp_hold = 6;
+        end
+      join_none
+      for (int round = 0; round < 30; round++) begin
+        wait_lanes();
+        odd = round % 2;
+        if (round % 4 == 0) bus.m_axis_tready <= 1'b0;
+        for (int b = 0; b < BANKS; b++) send(make_fragment(b + 4, 50, round, 1, 1, 16));
+        wait_ns(120.0);
+        bus.m_axis_tready <= 1'b1;
+      end
+      drain();
+      holding = 1'b0;
+      note($sformatf("records with equal completion times so far: %0d", model.equal_completions));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Overflow: the output is held until the completion queue of bank 0 is full, so the retire scan waits and a
+    // fragment beyond the window holds the bank's write port. Lane 0 then fills its CDC RAM and overflows.
+
+    task framing_overflow();
+      fragment_queue fillers;
+      fragment jump;
+      fragment victims[$];
+      random_source draw;
+      realtime raised;
+      realtime header_time;
+      int first_missing;
+      int last_missing;
+      int missing;
+      int limit;
+      int counted;
+      draw = new(64'(seed) + 64'd99);
+      model.current_label = 30;
+      open_tunnel(0, 1, 0, 1, 1, 31, 64);
+      open_tunnel(0, 2, 0, 2, 1, 32, 64);
+      open_tunnel(0, 4, 0, 4, 1, 35, 32);
+      open_tunnel(2, 3, 1, 3, 1, 34, 64);
+      model.capture_slack = 4000.0;
+
+      // Filler 1 is left out, so the context holds the others whether or not the scan has reached them yet.
+      bus.m_axis_tready <= 1'b0;
+      for (int s = 0; s < 49; s++) if (s != 1) send(make_fragment(0, 1, s, 1, 1, 16));
+      for (int s = 0; s < 12; s++) send(make_fragment(2, 3, s, 1, 1, 128));
+      jump = make_fragment(0, 1, 147, 1, 1, 16);
+      send(jump);
+
+      // victims: the first three fit in the RAM behind the waiting header, the rest may be lost
+      for (int s = 0; s < 36; s++) begin
+        fragment item;
+        item = make_fragment(0, 2, s, 1, 1, 128);
+        send(item, s >= 3);
+        victims.push_back(item);
+      end
+      while (!jump.sent_first) @(posedge bus.core_clk);
+      header_time = jump.first_time;
+      wait_ns(1500.0);
+      raised = $realtime;
+      bus.m_axis_tready <= 1'b1;
+      wait_lanes();
+      model.bump(lane_counter(0, LANE_OVERFLOW), 1'b0);
+      model.lane_overflow(0);
+
+      // after the RAM was read empty the lane works again
+      wait_ns(400.0);
+      for (int s = 0; s < 10; s++) send(make_fragment(0, 4, 200 + s, 1, 1, 100));
+      for (int s = 12; s < 30; s++) send(make_fragment(2, 3, s, 1, 1, 128));
+      drain(30000.0, 1'b0);
+
+      // the flush retires what waits behind the lost ones
+      context_command(OP_CTX_FLUSH, 0, 2);
+      context_command(OP_CTX_FLUSH, 0, 1);
+      drain();
+
+      first_missing = -1;
+      last_missing = -1;
+      missing = 0;
+      foreach (victims[i]) begin
+        if (victims[i].deliveries > 1) fail($sformatf("victim %0d delivered twice", i));
+        if (victims[i].deliveries == 0) begin
+          missing++;
+          if (first_missing < 0) first_missing = i;
+          last_missing = i;
+        end
+      end
+      limit = int'((raised + 600.0 - header_time - 240.0) / 72.0) + 2;
+      note($sformatf("overflow: fragments %0d to %0d of 36 lost, %0d in all", first_missing, last_missing, missing));
+      if (missing == 0) fail("overflow case: no fragment was lost, so the RAM never overflowed");
+      if (missing != 0 && missing != last_missing - first_missing + 1) fail("overflow case: the lost fragments are not one run");
+      if (missing > limit) fail($sformatf("overflow case: %0d fragments lost, at most %0d lost words' worth", missing,
+                                          limit));
+
+      // The model saw every victim stored. The flush counts as lost the missing ones before the last delivered one.
+      counted = 0;
+      foreach (victims[i]) begin
+        if (victims[i].deliveries == 0) begin
+          for (int k = i + 1; k < victims.size(); k++) begin
+            if (victims[k].deliveries != 0) begin
+              counted++;
+              break;
+            end
+          end
+        end
+      end
+      model.adjust(bank_counter(0, BANK_LOST), counted, counted);
+      model.capture_slack = 500.0;
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Resets
+
+    task open_mixed_tunnels(int lanes_mask);
+      for (int n = 0; n < LANES; n++) begin
+        if (!lanes_mask[n]) continue;
+        lane_profile[n] = PROFILE_MIXED;
+        lane_stream_a[n] = 8 + n;
+        lane_stream_b[n] = 20 + n;
+        lane_next_a[n] = 16'(source.next());
+        lane_next_b[n] = 16'(source.next());
+        open_tunnel(n, lane_stream_a[n], n % 4, n / 4, 0, 100 + n, 32);
+        open_tunnel(n, lane_stream_b[n], (n + 1) % 4, 2 + n / 4, 1, 110 + n, 24);
+      end
+    endtask
+
+    task resume_lanes(int lanes_mask);
+      for (int n = 0; n < LANES; n++) begin
+        if (!lanes_mask[n]) continue;
+        lane_restart[n] = 1'b1;
+        lane_pause[n] = 1'b0;
+      end
+    endtask
+
+    // Each lane reset alone in mid-traffic: frames sent within 500 ns of the reset may be lost, the frame sent in the
+    // first cycle after it may be dropped, and the lane's open packet completes with its loss when its stream
+    // re-anchors.
+    task reset_lanes_alone(random_source draw);
+      realtime reset_time;
+      for (int n = 0; n < LANES; n++) begin
+        model.current_label = 40 + n;
+        reset_time = $realtime + 700.0 + real'(draw.range(0, 400)) / 100.0;
+        lane_uncertain_from[n] = reset_time - 500.0;
+        while ($realtime < reset_time) @(posedge bus.core_clk);
+        lane_reset_then_frame(n, (n % 3 == 0) ? 8 : 8 + n, 0.2 + 0.45 * real'(n), draw);
+        lane_uncertain_from[n] = 1.0e12;
+        lane_pause[n] = 1'b0;
+        wait_ns(400.0);
+      end
+    endtask
+
+    // The core reset in mid-traffic; a configuration command is presented from the release on, and every lane sends
+    // a frame in its first cycle after the release, which finds the map empty.
+    task reset_core_mid_traffic(realtime assert_phase, int cycles, realtime release_phase, random_source draw);
+      expected_reply reply;
+      core_reset(assert_phase, cycles, release_phase);
+      fork
+        command('{command_word(OP_MAP_READ, next_tag(), 16'd7)}, reply);
+        for (int n = 0; n < LANES; n++) begin
+          automatic int lane = n;
+          fork
+            begin
+              @(posedge bus.lane_clk[lane]);
+              send(single_frame(lane, draw), 1'b1);
+            end
+          join_none
+        end
+      join
+      wait_reply(reply);
+      drain();
+      open_mixed_tunnels(8'hFF);
+      resume_lanes(8'hFF);
+    endtask
+
+    // The core reset at each cycle of a configuration command, whose words are three cycles apart.
+    task reset_during_command();
+      expected_reply reply;
+      for (int k = 0; k < 12; k++) begin
+        model.current_label = 60 + k;
+        fork
+          command('{command_word(OP_CTX_SETUP, next_tag(), context_argument(1, 7)), setup_argument(1, 3, 9)}, reply, 3);
+          begin
+            repeat (k) @(posedge bus.core_clk);
+            core_reset(0.1 + 0.05 * real'(k), 32, 0.3);
+          end
+        join
+        wait_core_ready();
+        run_command('{command_word(OP_MAP_READ, next_tag(), 16'd9)}, reply, 0);
+        drain();
+      end
+    endtask
+
+    // The core reset at several beats of a long record, with the output stalling now and then. Four lanes share
+    // the record's context, so that it fills in a quarter of the time.
+    task reset_during_record(random_source draw);
+      int beats [6] = '{0, 1, 2, 17, 200, 511};
+      fragment_queue list;
+      realtime deadline;
+      for (int k = 0; k < 6; k++) begin
+        model.current_label = 80 + k;
+        open_tunnel(4, 33, 2, 5, 0, 90, 68);
+        for (int n = 5; n < 8; n++) map_stream(n, 33, 1'b1, 2, 5);
+        for (int n = 4; n < 8; n++) begin
+          send(make_fragment(n, 33, n - 4, 1, 1, 32));
+          wait_lanes();
+        end
+        drain();
+        list = make_packet(4, 33, 4, 8192);
+        send(list[0]);
+        wait_lanes();
+        for (int i = 1; i < list.size(); i++) begin
+          list[i].lane = 4 + (i % 4);
+          send(list[i]);
+        end
+        fork
+          begin
+            deadline = $realtime + 20000.0;
+            while (!(bus.record_open && bus.record_beats_seen >= beats[k]) && $realtime < deadline) begin
+              @(posedge bus.core_clk);
+              bus.m_axis_tready <= draw.chance(80);
+            end
+            if ($realtime >= deadline) fail($sformatf("record of 8192 bytes did not reach beat %0d", beats[k]));
+            core_reset(0.2 + 0.1 * real'(k), 32, 0.4);
+            bus.m_axis_tready <= 1'b1;
+          end
+        join
+        wait_core_ready();
+        drain();
+      end
+    endtask
+
+    // Every reset together at its minimum length, at several phases; then the lanes work again.
+    task reset_all_together(realtime phase, random_source draw);
+      @(posedge bus.core_clk);
+      #(phase);
+      bus.core_rst_n = 1'b0;
+      bus.lane_rst_n = '0;
+      for (int n = 0; n < LANES; n++) begin
+        automatic int lane = n;
+        lane_pause[n] = 1'b1;
+        lane_queue[n].delete();
+        model.lane_reset(n);
+        fork
+          begin
+            repeat (8) @(posedge bus.lane_clk[lane]);
+            #(0.5);
+            bus.lane_rst_n[lane] = 1'b1;
+          end
+        join_none
+      end
+      repeat (32) @(posedge bus.core_clk);
+      #(0.35);
+      bus.core_rst_n = 1'b1;
+      while (bus.lane_rst_n != '1) @(posedge bus.core_clk);
+      wait_core_ready();
+      drain();
+    endtask
+
+    // A lane reset, then a core reset, at each core cycle after a frame's last word is written.
+    task reset_transfer_phases(random_source draw);
+      fragment item;
+      for (int k = 0; k < 8; k++) begin
+        model.current_label = 90 + k;
+        item = single_frame(0, draw);
+        send(item, 1'b1);
+        while (!item.sent_last) @(posedge bus.core_clk);
+        while ($realtime < item.last_time + core_period * real'(k) + 0.1) #(0.05);
+        lane_reset_then_frame(0, 8, 1.1, draw);
+        send(single_frame(0, draw));
+        drain();
+      end
+      for (int k = 0; k < 8; k++) begin
+        model.current_label = 100 + k;
+        item = single_frame(1, draw);
+        send(item, 1'b1);
+        while (!item.sent_last) @(posedge bus.core_clk);
+        while ($realtime < item.last_time + core_period * real'(k)) #(0.05);
+        core_reset(0.15, 32, 0.25);
+        wait_core_ready();
+        drain();
+        open_mixed_tunnels(8'h02);
+        lane_pause[1] = 1'b0;
+        send(single_frame(1, draw));
+        drain();
+      end
+    endtask
+
+    // A lane clock stops during a core reset. Held in its own reset, the lane works once that reset ends. Without
+    // its own reset it stays flushed until one comes.
+    task reset_stopped_clock(random_source draw);
+      fragment item;
+      fragment_queue flushed;
+      realtime restart [3] = '{5.0, 31.3, 77.7};
+      for (int k = 0; k < 3; k++) begin
+        model.current_label = 110 + k;
+        bus.lane_rst_n[5] = 1'b0;
+        model.lane_reset(5);
+        lane_queue[5].delete();
+        repeat (8) @(posedge bus.lane_clk[5]);
+        bus.lane_clock_run[5] = 1'b0;
+        bus.lane_restart_delay[5] = restart[k];
+        wait_ns(10.0);
+        bus.lane_clock_run[5] = 1'b1;
+        core_reset(0.3, 32, 0.2);
+        wait_core_ready();
+        open_mixed_tunnels(8'h20);
+        repeat (8) @(posedge bus.lane_clk[5]);
+        bus.lane_rst_n[5] = 1'b1;
+        repeat (4) @(posedge bus.lane_clk[5]);
+        lane_pause[5] = 1'b0;
+        send(single_frame(5, draw));
+        drain();
+      end
+
+      for (int k = 0; k < 3; k++) begin
+        model.current_label = 120 + k;
+        lane_queue[5].delete();
+        lane_pause[5] = 1'b1;
+        bus.lane_clock_run[5] = 1'b0;
+        bus.lane_restart_delay[5] = restart[k] + 30.0;
+        wait_ns(5.0);
+        bus.lane_clock_run[5] = 1'b1;
+        core_reset(0.45, 32, 0.15);
+        wait_core_ready();
+        open_mixed_tunnels(8'h20);
+        repeat (20) @(posedge bus.lane_clk[5]);
+        for (int i = 0; i < 4; i++) begin
+          item = single_frame(5, draw);
+          enqueue(item);
+          flushed.push_back(item);
+        end
+        drain();
+        lane_reset(5, 8, 0.7);
+        repeat (4) @(posedge bus.lane_clk[5]);
+        send(single_frame(5, draw));
+        drain();
+        foreach (flushed[i]) if (flushed[i].deliveries != 0) fail("a frame of a flushed lane was delivered");
+        check_counters();
+      end
+    endtask
+
+    task run_resets();
+      random_source draw;
+      draw = new(64'(seed) + 64'd1234);
+      open_mixed_tunnels(8'hFF);
+      start_lanes(1.0e12);
+      wait_ns(1500.0);
+      note("each lane reset alone in mid-traffic");
+      reset_lanes_alone(draw);
+      wait_ns(800.0);
+      note("core reset in mid-traffic");
+      for (int k = 0; k < 3; k++) begin
+        model.current_label = 50 + k;
+        reset_core_mid_traffic(0.12 + 0.25 * real'(k), (k == 1) ? 100 : 32, 0.6 - 0.2 * real'(k), draw);
+        wait_ns(1200.0);
+      end
+      for (int n = 0; n < LANES; n++) lane_stop[n] = $realtime;
+      wait_generators();
+      drain();
+      check_counters();
+      note("core reset during a command");
+      reset_during_command();
+      note("core reset during a record");
+      reset_during_record(draw);
+      note("every reset together");
+      for (int k = 0; k < 3; k++) reset_all_together(0.1 + 0.23 * real'(k), draw);
+      open_mixed_tunnels(8'hFF);
+      note("resets during a transfer between clocks");
+      reset_transfer_phases(draw);
+      note("lane clock stopped during a core reset");
+      reset_stopped_clock(draw);
+      note("the map after a core reset, and a sequence jump after a lane reset");
+      reset_old_map();
+      reset_sequence_jump();
+      rule_lane_reset_anchor();
+    endtask
+
+    // Map configured, core reset, map configured differently: nothing follows the old map.
+    task reset_old_map();
+      model.current_label = 130;
+      open_tunnel(2, 50, 0, 3, 1, 300, 16);
+      open_tunnel(3, 51, 1, 4, 1, 301, 16);
+      send(make_fragment(2, 50, 0, 1, 1, 90));
+      send(make_fragment(3, 51, 0, 1, 1, 90));
+      drain();
+      core_reset(0.33, 32, 0.5);
+      wait_core_ready();
+      open_tunnel(2, 50, 3, 7, 0, 302, 16);
+      send(make_fragment(2, 50, 1, 1, 1, 90));
+      send(make_fragment(3, 51, 1, 1, 1, 90));
+      drain();
+    endtask
+
+    // A lane reset followed by a jump of 41,700 in the stream's sequence, then the same jump without a reset.
+    task reset_sequence_jump();
+      model.current_label = 131;
+      open_tunnel(4, 52, 2, 6, 1, 303, 16);
+      send_list(make_packet(4, 52, 100, 300));
+      drain();
+      lane_reset(4, 8, 1.7);
+      repeat (4) @(posedge bus.lane_clk[4]);
+      send_list(make_packet(4, 52, 100 + 41700, 300));
+      drain();
+      send_list(make_packet(4, 52, (100 + 2 * 41700) % 65536, 300));
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Window
+
+    // Fragments 101 to 163 wait behind a lost 100, and 227 arrives: a jump of twice the window. Another lane
+    // keeps the bank busy while the write port waits.
+    task window_beyond();
+      fragment_queue list;
+      model.current_label = 4;
+      open_tunnel(3, 4, 3, 4, 0, 14, 70);
+      open_tunnel(7, 9, 3, 3, 0, 19, 32);
+      send(make_fragment(3, 4, 99, 1, 1, 64));
+      drain();
+      list = make_packet(3, 4, 100, 5 * 128);
+      for (int i = 1; i < list.size(); i++) send(list[i]);
+      send_list(make_packet(3, 4, 105, 16 * 128));
+      send_list(make_packet(3, 4, 121, 20 * 128));
+      send_list(make_packet(3, 4, 141, 22 * 128 + 17));
+      wait_lanes();
+      send(make_fragment(3, 4, 227, 1, 1, 64));
+      send_list(make_packet(7, 9, 500, 2048));
+      drain();
+      context_command(OP_CTX_FLUSH, 3, 4);
+      drain();
+    endtask
+
+    task run_window();
+      note("in order, out of order, duplicates");
+      rule_in_order();
+      rule_out_of_order();
+      rule_duplicates();
+      note("beyond the window");
+      window_beyond();
+      note("two lanes on one context, flush and disable");
+      rule_two_lanes();
+      rule_flush_disable();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Quota
+
+    // Eight 45-fragment lines in step on one bank: setups beyond 256 segments are refused, and the lines whose
+    // setup was taken arrive whole.
+    task quota_eight_lines();
+      fragment_queue lines [LANES];
+      model.current_label = 13;
+      for (int n = 0; n < LANES; n++) begin
+        setup_context(0, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
+        if (n < 5) map_stream(n, 50, 1'b1, 0, n);
+        lines[n] = make_packet(n, 50, 7 * n, 45 * 128);
+      end
+      for (int f = 0; f < 45; f++) begin
+        for (int n = 0; n < LANES; n++) send(lines[n][f]);
+      end
+      drain();
+      for (int n = 0; n < 5; n++) context_command(OP_CTX_DISABLE, 0, n);
+    endtask
+
+    // A lane held in reset mid-packet with a short timeout, while two other lanes of the bank keep sending.
+    task quota_lane_down();
+      fragment_queue list;
+      model.current_label = 6;
+      set_timeout(2000);
+      open_tunnel(5, 6, 1, 0, 0, 16, 32);
+      open_tunnel(6, 7, 1, 1, 0, 17, 32);
+      open_tunnel(7, 8, 1, 2, 1, 18, 32);
+      list = make_packet(5, 6, 0, 1280);
+      for (int i = 0; i < 5; i++) send(list[i]);
+      wait_lane(5);
+      wait_ns(100.0);
+      bus.lane_rst_n[5] = 1'b0;
+      lane_pause[5] = 1'b1;
+      model.lane_reset(5);
+      void'(model.expire(1, 0, model.ptp_at(list[4].last_time) + 2000));
+      for (int k = 0; k < 4; k++) begin
+        send_list(make_packet(6, 7, 15 * k, 1920));
+        send_list(make_packet(7, 8, 13 * k, 1500));
+        send_list(make_packet(7, 8, 13 * k + 12, 64));
+        wait_ns(1500.0);
+      end
+      wait_ns(1000.0);
+      bus.lane_rst_n[5] = 1'b1;
+      repeat (6) @(posedge bus.lane_clk[5]);
+      for (int i = 5; i < 10; i++) send(list[i]);
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // A disable whose context still holds packets behind a stalled output is answered only once the merger has
+    // read them, and the port takes no other command meanwhile. Setups up to 256 segments follow.
+    task quota_disable_stalled();
+      expected_reply reply;
+      model.current_label = 14;
+      open_tunnel(2, 55, 3, 0, 1, 160, 100);
+      bus.m_axis_tready <= 1'b0;
+      for (int i = 0; i < 6; i++) send(make_fragment(2, 55, i, 1, 1, 100));
+      wait_lanes();
+      wait_ns(200.0);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(3, 0))}, reply);
+      fork
+        setup_context(3, 1, 1, 161, 156);
+        begin
+          wait_ns(1000.0);
+          if (reply.matched || model.replies.size() != 1) begin
+            fail("a command was taken while a disable waited for its context's packets to be read");
+          end
+          bus.m_axis_tready <= 1'b1;
+        end
+      join
+      setup_context(3, 2, 1, 162, 100);
+      setup_context(3, 3, 1, 163, 1, 1);
+      drain();
+      context_command(OP_CTX_DISABLE, 3, 1);
+      context_command(OP_CTX_DISABLE, 3, 2);
+    endtask
+
+    task run_quota();
+      note("configuration commands and their results");
+      config_results();
+      note("a disable behind a stalled output");
+      quota_disable_stalled();
+      note("eight lines in step on one bank");
+      quota_eight_lines();
+      note("a context at its quota");
+      rule_quota();
+      note("a lane held in reset mid-packet");
+      quota_lane_down();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Remap
+
+    // A fragment looked up under the old mapping is held between header and trailer. The disable that follows
+    // may answer only once that fragment has left the context, which then drops it as a generation drop.
+    task remap_held();
+      fragment item;
+      expected_reply reply;
+      model.current_label = 7;
+      open_tunnel(6, 10, 2, 0, 1, 20, 16);
+      send(make_fragment(6, 10, 7, 1, 1, 80));
+      drain();
+      item = make_fragment(6, 10, 8, 1, 0, 128);
+      for (int i = 0; i < item.words.size(); i++) begin
+        lane_item word;
+        if (i == item.words.size() - 1) begin
+          wait_lanes();
+          command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 0))}, reply);
+          wait_ns(600.0);
+          if (reply != null && reply.matched) fail("disable answered while a fragment of its context was held");
+        end
+        model.lane_word(6, item.words[i], item, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = item.words[i];
+        word.owner = item;
+        word.index = i;
+        lane_queue[6].push_back(word);
+      end
+      wait_reply(reply);
+      setup_context(2, 0, 1, 21, 16);
+      map_stream(6, 11, 1'b1, 2, 0);
+      send_list(make_packet(6, 11, 300, 700));
+      send(make_fragment(6, 10, 9, 1, 1, 90));
+      drain();
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(6 * 64 + 10))}, reply, 0);
+    endtask
+
+    // A context disabled and set up for another tunnel while an old fragment is on its way, at delays that put
+    // it in the CDC RAM, the decoder, the crossbar, the bank's write buffer or between its header and trailer.
+    // The old fragment is delivered under its own tunnel, or dropped at the bank or as unmapped, never more.
+    task remap_stages();
+      fragment item;
+      int delivered;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      bit [31:0] unmapped_before;
+      bit [31:0] unmapped_after;
+      bit [31:0] passed;
+      model.current_label = 8;
+      read_counter(bank_counter(2, BANK_GENERATION), drops_before);
+      read_counter(lane_counter(6, LANE_UNMAPPED), unmapped_before);
+      delivered = 0;
+      for (int k = 0; k < 10; k++) begin
+        open_tunnel(6, 12, 2, 1, 1, 22, 8);
+        item = make_fragment(6, 12, 40 + k, 1, 1, 128);
+        send(item, 1'b1);
+        model.widen(bank_counter(2, BANK_GENERATION), 1);
+        model.widen(lane_counter(6, LANE_UNMAPPED), 1);
+        while (!item.sent_first) @(posedge bus.core_clk);
+        repeat (12 * k) @(posedge bus.core_clk);
+        context_command(OP_CTX_DISABLE, 2, 1);
+        setup_context(2, 1, 1, 23, 8);
+        map_stream(6, 13, 1'b1, 2, 1);
+        send(make_fragment(6, 13, k, 1, 1, 60));
+        drain();
+        context_command(OP_CTX_DISABLE, 2, 1);
+        delivered += item.deliveries;
+      end
+      settle_counter(bank_counter(2, BANK_GENERATION), drops_after);
+      settle_counter(lane_counter(6, LANE_UNMAPPED), unmapped_after);
+      settle_counter(lane_counter(6, LANE_PASSED), passed);
+      if (delivered + int'(drops_after - drops_before) + int'(unmapped_after - unmapped_before) != 10) begin
+        fail($sformatf("remap: of 10 old fragments %0d delivered, %0d generation drops, %0d unmapped", delivered,
+                       drops_after - drops_before, unmapped_after - unmapped_before));
+      end
+    endtask
+
+    // A stream of single-fragment frames, flushed and then disabled while it runs. Frames near each command may
+    // be cancelled, and after the disable they find no map entry.
+    task remap_under_traffic();
+      random_source draw;
+      fragment racing[$];
+      expected_reply reply;
+      int outcomes;
+      bit [31:0] drops_before;
+      bit [31:0] drops_after;
+      bit [31:0] unmapped_before;
+      bit [31:0] unmapped_after;
+      bit [31:0] passed;
+      model.current_label = 9;
+      draw = new(64'(seed) + 64'd31);
+      lane_stream_b[1] = 44;
+      lane_next_b[1] = 16'd2000;
+      read_counter(bank_counter(1, BANK_GENERATION), drops_before);
+      read_counter(lane_counter(1, LANE_UNMAPPED), unmapped_before);
+      open_tunnel(1, 44, 1, 0, 1, 140, 32);
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int i = 0; i < 12; i++) send(single_frame(1, draw));
+        wait_lane(1);
+        wait_ns(200.0);
+        for (int i = 0; i < 10; i++) begin
+          racing.push_back(single_frame(1, draw));
+          send(racing[racing.size() - 1], 1'b1);
+          model.widen(bank_counter(1, BANK_GENERATION), 1);
+          model.widen(lane_counter(1, LANE_UNMAPPED), 1);
+        end
+        wait_ns(80.0);
+        run_command('{command_word((phase == 0) ? OP_CTX_FLUSH : OP_CTX_DISABLE, next_tag(),
+                                   context_argument(1, 0))}, reply, 0);
+        wait_lane(1);
+        wait_ns(300.0);
+      end
+      for (int i = 0; i < 12; i++) send(single_frame(1, draw));
+      drain();
+      settle_counter(bank_counter(1, BANK_GENERATION), drops_after);
+      settle_counter(lane_counter(1, LANE_UNMAPPED), unmapped_after);
+      settle_counter(lane_counter(1, LANE_PASSED), passed);
+      outcomes = int'(drops_after - drops_before) + int'(unmapped_after - unmapped_before) - 12;
+      foreach (racing[i]) begin
+        if (racing[i].deliveries > 1) fail($sformatf("frame %0d delivered twice", racing[i].sequence_number));
+        outcomes += racing[i].deliveries;
+      end
+      if (outcomes != racing.size()) begin
+        fail($sformatf("flush and disable under traffic: %0d outcomes for %0d frames near the commands", outcomes,
+                       racing.size()));
+      end
+    endtask
+
+    task run_remap();
+      note("a fragment held between header and trailer");
+      remap_held();
+      note("remap with an old fragment on its way");
+      remap_stages();
+      note("a map write racing a lookup");
+      config_map_race();
+      note("flush and disable under traffic");
+      remap_under_traffic();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Order
+
+    task run_order();
+      note("merger order");
+      order_merger();
+      order_capture();
+      note("equal completion times");
+      config_equal_times();
+      note("status records among packets");
+      config_reply_between_records();
+      config_reply_queue();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Framing
+
+    // The bank's write port waits behind a full completion queue while lane 0's fragment is partly passed, and
+    // lane 0 is reset then. The abort must still reach the bank, or the segment probe finds a segment missing.
+    task framing_reset_in_stall();
+      fragment item;
+      model.current_label = 33;
+      bus.m_axis_tready <= 1'b0;
+      for (int s = 0; s < 49; s++) if (s != 1) send(make_fragment(0, 1, 600 + s, 1, 1, 16));
+      item = make_fragment(0, 1, 600 + 48 + 100, 1, 1, 16);
+      for (int i = 0; i < item.words.size() - 1; i++) begin
+        lane_item word;
+        model.lane_word(0, item.words[i], item, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = item.words[i];
+        word.owner = item;
+        word.index = i;
+        lane_queue[0].push_back(word);
+      end
+      wait_lanes();
+      wait_ns(300.0);
+      lane_reset(0, 8, 0.6);
+      wait_ns(200.0);
+      bus.m_axis_tready <= 1'b1;
+      lane_pause[0] = 1'b0;
+      drain();
+      context_command(OP_CTX_FLUSH, 0, 1);
+      drain();
+    endtask
+
+    task run_framing();
+      note("header errors and framing");
+      rule_framing();
+      note("unmapped streams and CRC errors");
+      rule_unmapped_and_crc();
+      note("overflow mid-fragment");
+      framing_overflow();
+      note("a lane reset while its bank's write port waits");
+      framing_reset_in_stall();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Time
+
+    // Traffic across ptp_time's 2^32 boundary, then jumps of 2^30 ns with the block idle up to just below 2^33,
+    // and traffic across that boundary too. A record between jumps keeps the stream's completion times within
+    // half the 32-bit range of each other.
+    task time_wrap();
+      model.current_label = 140;
+      open_mixed_tunnels(8'hFF);
+      start_lanes(3500.0);
+      wait_generators();
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        model.jump($realtime, (k < 3) ? 64'h4000_0000 : 64'h2_0000_0000 - 64'd3000 - model.ptp_at($realtime));
+        send(single_frame(k, source));
+        drain();
+      end
+      resume_lanes(8'hFF);
+      start_lanes(3500.0);
+      wait_generators();
+      drain();
+    endtask
+
+    // The largest timeout, with fragment 1 of a packet missing while ptp_time runs fast, 2^16 ns a cycle, until
+    // the packet has waited longer than 2^24 ns: the timeout must still fire.
+    task time_long_hold();
+      fragment_queue list;
+      model.current_label = 141;
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      open_tunnel(2, 30, 2, 4, 0, 220, 16);
+      list = make_packet(2, 30, 0, 3 * 128);
+      send(list[0]);
+      send(list[2]);
+      wait_lanes();
+      void'(model.expire(2, 4, model.ptp_at(list[0].last_time) + longint'(DEFAULT_TIMEOUT_NS)));
+      for (int i = 0; i < 300; i++) begin
+        @(posedge bus.core_clk);
+        model.jump($realtime, 64'd65536);
+      end
+      drain();
+      send(list[1]);
+      drain();
+    endtask
+
+    // A stored fragment whose predecessor comes after the timeout.
+    task time_late_predecessor();
+      fragment_queue late;
+      model.current_label = 142;
+      set_timeout(2000);
+      open_tunnel(5, 31, 1, 4, 0, 221, 16);
+      send(make_fragment(5, 31, 9, 1, 1, 50));
+      drain();
+      late = make_packet(5, 31, 10, 2 * 128 + 50);
+      send(late[0]);
+      send(late[2]);
+      wait_lane(5);
+      void'(model.expire(1, 4, model.ptp_at(late[0].last_time) + 2000));
+      wait_ns(7000.0);
+      send(late[1]);
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // Runs of one-beat packets from every lane into bank 0, so that the merger reads short records back to back.
+    task one_bank_short_packets();
+      model.current_label = 160;
+      for (int burst = 0; burst < 3; burst++) begin
+        for (int i = 0; i < 20; i++) begin
+          for (int n = 0; n < LANES; n++) begin
+            send(make_fragment(n, lane_stream_a[n], lane_next_a[n], 1, 1, 16));
+            lane_next_a[n]++;
+          end
+        end
+        drain();
+      end
+    endtask
+
+    // Under load from the other seven lanes, lane 7's stream jumps 5,000 while unmapped, with a packet open. The
+    // skip over the empty bitmap takes one step, so no lane overflows.
+    task one_bank_jump();
+      fragment_queue list;
+      model.current_label = 161;
+      start_lanes(3000.0, 8'h7F);
+      wait_ns(500.0);
+      list = make_packet(7, lane_stream_a[7], lane_next_a[7], 5 * 128);
+      send(list[0]);
+      send(list[1]);
+      wait_lane(7);
+      wait_ns(100.0);
+      map_stream(7, lane_stream_a[7], 1'b0, 0, 7);
+      map_stream(7, lane_stream_a[7], 1'b1, 0, 7);
+      lane_next_a[7] += 16'(5000 + 5);
+      send_list(make_packet(7, lane_stream_a[7], lane_next_a[7], 3 * 128));
+      lane_next_a[7] += 16'd3;
+      wait_generators();
+      drain();
+
+      // the jumped packet waits at the far end of the window; the flush retires it
+      context_command(OP_CTX_FLUSH, 0, 7);
+      drain();
+    endtask
+
+    // Under the same load, lane 7 is reset with eight streams each in the middle of a packet; every stream
+    // re-anchors and no other lane overflows.
+    task one_bank_eight_open_streams();
+      int streams;
+      model.current_label = 162;
+      streams = (CONTEXTS - 7 < 8) ? CONTEXTS - 7 : 8;
+      context_command(OP_CTX_DISABLE, 0, 7);
+      for (int k = 0; k < streams; k++) open_tunnel(7, 10 + k, 0, 7 + k, 1, 170 + k, 3);
+      start_lanes(3000.0, 8'h7F);
+      wait_ns(500.0);
+      for (int k = 0; k < streams; k++) begin
+        send(make_fragment(7, 10 + k, 0, 1, 0, 128));
+        send(make_fragment(7, 10 + k, 1, 0, 0, 128));
+      end
+      wait_lane(7);
+      wait_ns(100.0);
+      lane_reset(7, 8, 0.9);
+      lane_pause[7] = 1'b0;
+      repeat (4) @(posedge bus.lane_clk[7]);
+      for (int k = 0; k < streams; k++) send(make_fragment(7, 10 + k, 2, 0, 1, 40));
+      wait_generators();
+      drain();
+    endtask
+
+    task run_time();
+      note("ptp_time across 2^32 boundaries");
+      time_wrap();
+      note("the largest timeout with time running fast");
+      time_long_hold();
+      note("a predecessor after the timeout");
+      time_late_predecessor();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Checks at the end of every run
+
+    // Reads a counter that the rules leave within a range, checks it against the range, and takes its value.
+    task settle_counter(int index, output bit [31:0] value);
+      read_counter(index, value);
+      model.set_counter(index, longint'(value));
+    endtask
+
+    // Every context disabled, then four contexts a bank with a quota of 64. Each context gets 63 single-fragment
+    // packets out of order and then the one it needs next, so that all 256 segments of every bank are held at once.
+    // This holds the segments as 64-fragment packets would, with a twelfth of the lane time.
+    task segment_probe();
+      fragment_queue needed;
+      int lane;
+      int stream;
+      model.current_label = 150;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (model.contexts[b][c].enabled) context_command(OP_CTX_DISABLE, b, c);
+        end
+      end
+      drain();
+      for (int index = 0; index < 16; index++) begin
+        lane = index % LANES;
+        stream = 40 + index / LANES;
+        open_tunnel(lane, stream, index / 4, index % 4, 1, 400 + index, 64);
+        send(make_fragment(lane, stream, 0, 1, 1, 8));
+      end
+      drain();
+      for (int s = 2; s <= 64; s++) begin
+        for (int index = 0; index < 16; index++) send(make_fragment(index % LANES, 40 + index / LANES, s, 1, 1, 8));
+      end
+      for (int index = 0; index < 16; index++) needed.push_back(make_fragment(index % LANES, 40 + index / LANES, 1, 1, 1, 8));
+      wait_lanes();
+      wait_ns(200.0);
+      foreach (needed[index]) send(needed[index]);
+      drain();
+      foreach (needed[index]) begin
+        if (needed[index].deliveries != 1) fail($sformatf("segment probe: context %0d of bank %0d did not retire",
+                                                            index % 4, index / 4));
+      end
+    endtask
+
+    // The bank counters again, after the probe.
+    task check_bank_counters();
+      expected_reply reply;
+      expected_reply last;
+      for (int index = 64; index < 96; index++) begin
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))}, reply);
+        if (reply != null) last = reply;
+      end
+      wait_reply(last);
+    endtask
+
+    task finish_checks();
+      note("counters and the segment probe");
+      for (int n = 0; n < LANES; n++) lane_stop[n] = $realtime;
+      wait_generators();
+      drain();
+      check_counters();
+      segment_probe();
+      check_bank_counters();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Run control
+
+    task finish_run();
+      if (model.pending()) begin
+        fail("records or replies still expected at the end of the run");
+        model.describe_pending();
+      end
+      model.settle_optional();
+      note($sformatf("%0d packet records (%0d with loss), %0d status records, %0d optional records not seen",
+                     model.packet_records, model.loss_records, model.status_records, model.skipped_records));
+      $display("FIGURE cycles %0d", run_cycles);
+      if (error_count != 0) begin
+        $display("BENCH FAIL (%0d errors)", error_count);
+        $display("BENCH FAIL");
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    task self_test();
+      if (crc32_text("123456789") != 32'hCBF4_3926) fail("model: CRC-32 of 123456789 is not CBF43926");
+      if (crc8_text("123456789") != 8'hF4) fail("model: CRC-8 of 123456789 is not F4");
+    endtask
+
+    // Every reset together at its minimum length, from whatever state the design starts in, then the test.
+    task run();
+      self_test();
+      note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+      bus.lane_rst_n = '0;
+      bus.core_rst_n = 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        automatic int lane = n;
+        fork
+          begin
+            repeat (8) @(posedge bus.lane_clk[lane]);
+            #(0.3);
+            bus.lane_rst_n[lane] = 1'b1;
+          end
+        join_none
+      end
+      repeat (32) @(posedge bus.core_clk);
+      #(0.2);
+      bus.core_rst_n = 1'b1;
+      while (bus.lane_rst_n != '1) @(posedge bus.core_clk);
+      wait_core_ready();
+      repeat (4) @(posedge bus.core_clk);
+
+      case (test_name)
+        "workload": run_workload(1'b0, 20000.0);
+        "one_bank": begin
+          run_workload(1'b1, 20000.0);
+          note("runs of one-beat packets");
+          one_bank_short_packets();
+          note("a jump of 5,000 under load");
+          one_bank_jump();
+          note("a lane reset with eight open streams under load");
+          one_bank_eight_open_streams();
+        end
+        "resets": run_resets();
+        "window": run_window();
+        "quota": run_quota();
+        "remap": run_remap();
+        "order": run_order();
+        "framing": run_framing();
+        "time": run_time();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_checks();
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
