@@ -46,10 +46,6 @@ $(2)/place.stamp: $(2)/scan.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constrai
 $(2)/place.odb: $(2)/place.stamp
 	$$(call run_pnr,$(1),$(2),flow/place.tcl,$(2)/place.log)
 
-$(2)/place.png: $(2)/place.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(2) FLOW_DIR=flow STAGE=place \
-	    openroad -no_init -exit -threads $(TOOL_THREADS) flow/picture.tcl > $(2)/picture.log 2>&1
-
 endef
 
 # reassembly_bank
@@ -60,6 +56,10 @@ $(BANK)/synth.v: $(BANK)/synth.stamp
 	$(call run_synth,reassembly_bank,$(BANK))
 
 $(eval $(call layout_stages,reassembly_bank,$(BANK),bank,))
+
+$(BANK)/place.png: $(BANK)/place.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BANK) FLOW_DIR=flow STAGE=place \
+	    openroad -no_init -exit -threads $(TOOL_THREADS) flow/picture.tcl > $(BANK)/picture.log 2>&1
 
 # The abstract for the top: the LEF and one Liberty a corner, each from its own session.
 BANK_VIEWS := $(BANK)/reassembly_bank.lef $(BANK)/reassembly_bank.ss.lib \
@@ -84,6 +84,14 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 $(eval $(call layout_stages,seaspray_lfe,$(TOP),top,$(BANK_VIEWS)))
 
+# The top's picture for the README. Cells show only when drawn at 0.2 um a pixel or finer, so
+# the picture is drawn at that scale and then cut down to 800 pixels.
+$(TOP)/place.png: $(TOP)/place.odb scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=seaspray_lfe BUILD_DIR=$(TOP) FLOW_DIR=flow \
+	    PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place_full.png \
+	    openroad -no_init -exit -threads $(TOOL_THREADS) scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
+	convert $(TOP)/place_full.png -resize 800x800 -colors 64 -strip $(TOP)/place.png
+
 # stage targets
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-picture bank
 bank-synth: $(BANK)/synth.v
@@ -95,10 +103,22 @@ bank-abstract: $(BANK_VIEWS)
 bank-picture: $(BANK)/place.png
 bank: bank-abstract bank-picture
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture top
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top: top-place top-picture
+
+# Floorplan and scan targets of each placed level, and the check's own cases
+.PHONY: check-targets-bank check-targets-top check-targets-cases
+check-targets-bank: $(BANK)/place.odb
+	@$(call run_pnr,reassembly_bank,$(BANK),scripts/check_targets.tcl,$(BANK)/check_targets.log); \
+	    status=$$?; sed -n '/^check_targets/,$$p' $(BANK)/check_targets.log; exit $$status
+check-targets-top: $(TOP)/place.odb
+	@$(call run_pnr,seaspray_lfe,$(TOP),scripts/check_targets.tcl,$(TOP)/check_targets.log); \
+	    status=$$?; sed -n '/^check_targets/,$$p' $(TOP)/check_targets.log; exit $$status
+check-targets-cases: $(BANK)/place.odb $(TOP)/place.odb
+	PNR_TOOL=$(PNR_TOOL) FLOW_BUILD=$(FLOW_BUILD) tests/cases/targets/run.sh

@@ -4,7 +4,8 @@
 # The scan flops of that clock are sorted by x and cut into as many stripes as there are chains,
 # each with the same number of flops. A chain runs down the west half of its stripe and back up
 # the east half, in bands two microns tall that it crosses alternately east and west, so both its
-# ends are at the north edge where its pins are. SDFH has only QN, so every link inverts.
+# ends are at the north edge where its pins are. A chain whose pins are on the south edge runs
+# the other way round. SDFH has only QN, so every link inverts.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -78,6 +79,7 @@ proc chain_order {flops} {
     return $ordered
 }
 
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set chain_report {}
 foreach group $scan_groups {
     lassign $group clock inputs outputs
@@ -100,9 +102,14 @@ foreach group $scan_groups {
         set last [expr {$total * ($chain + 1) / $chains - 1}]
         set stripe [lrange $flops $first $last]
         set half [expr {[llength $stripe] / 2}]
-        set down [lreverse [chain_order [lrange $stripe 0 [expr {$half - 1}]]]]
-        set up [chain_order [lrange $stripe $half end]]
-        set order [concat $down $up]
+        set west [chain_order [lrange $stripe 0 [expr {$half - 1}]]]
+        set east [chain_order [lrange $stripe $half end]]
+        set pin [[lindex [[$block findBTerm [lindex $inputs $chain]] getBPins] 0] getBBox]
+        if {[$pin yMin] > $die_middle} {
+            set order [concat [lreverse $west] $east]
+        } else {
+            set order [concat $west [lreverse $east]]
+        }
 
         set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
         foreach flop $order {

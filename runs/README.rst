@@ -114,6 +114,22 @@ Areas are standard cells, then macros, in um2.
      -
      -
      - 7,420 + RAMs and banks
+   * - ``top-place-1`` (netlist of ``top-synth-2``)
+     - placement
+     - 0 (+40.4)
+     - 0
+     - 3.2
+     - 0.098
+     - not routed
+     - 9,080 + RAMs and banks
+   * - ``top-place-2`` (406.0 x 392.9 um die)
+     - placement
+     - 0 (+14.6)
+     - 0
+     - 2.6
+     - 0.099
+     - not routed
+     - 9,220 + RAMs and banks
 
 Records
 -------
@@ -121,3 +137,4 @@ Records
 - ``bank_outline.rst``: the bank's size from its synthesis (``bank-synth-1`` to ``bank-floorplan-2``, ``bank-place-5``).
 - ``bank_placement.rst``: placed timing of the bank and its long RTL paths (``bank-place-1`` to ``bank-place-5``).
 - ``top_synthesis.rst``: the top's synthesis against the placed bank (``top-synth-1``, ``top-synth-2``).
+- ``top_placement.rst``: the top's floorplan, grid, scan and placement (``top-place-1``, ``top-place-2``).
