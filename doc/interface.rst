@@ -341,17 +341,21 @@ Status record header
      - kind
      - 10
 
-Status records are placed between packet records, never inside one, in the order of their commands. A status
-record waits at most for the packet record in progress.
+Status records are placed between packet records, never inside one, in the order of their commands. Once a
+reply is queued, the merger begins no further packet record until that status record is placed. The status
+record therefore follows only the packet records that the merger had begun when the reply was queued, and at
+most one of these is still being read from its bank at that moment.
 
 Configuration port
 ------------------
 
 A command is one or two 32-bit words with ``cfg_last`` on its last word. Word 0 holds the opcode in bits 31:24,
 a tag in bits 23:16 and argument A in bits 15:0. A second word, where the command has one, is argument B.
-Every command gets exactly one status record. A command with an unknown opcode or the wrong number of words
-gets result 3 and changes nothing. Commands are executed one at a time in order. ``cfg_ready`` stays low while
-a command executes or while the reply queue (four records) is full.
+Bits of A and B outside the fields in the table below are ignored. Every command gets exactly one status
+record. A command with an unknown opcode or the wrong number of words gets result 3, and so does a CTX_SETUP,
+CTX_FLUSH or CTX_DISABLE that names a context of ``CONTEXTS`` (19) or more. A refused command (result 1, 2
+or 3) changes nothing and replies with data 0. Commands are executed one at a time in order. ``cfg_ready``
+stays low while a command executes or while the reply queue (four records) is full.
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +413,10 @@ Map entry, as written and read: bit 31 valid, bits 11:8 generation, bits 7:6 ban
 generation is not given by MAP_WRITE: the configuration port fills in the context's current generation. An
 entry whose valid bit is 0 reads as 0, and MAP_WRITE with valid 0 replies 0.
 
-CTX_SETUP is refused with result 2 if the context is enabled, and with result 1 if the bank's quotas would
-then add up to more than 256 segments or the quota is 0. A context index of ``CONTEXTS`` or more gets
-result 3. Otherwise the context's generation advances by one (modulo 16), the context is enabled with the
-given type, tunnel and quota, it will anchor on its next fragment, and the reply carries the new generation.
+CTX_SETUP is refused with result 2 if the context is enabled, and otherwise with result 1 if the bank's quotas
+would then add up to more than 256 segments or the quota is 0. Otherwise the context's generation advances by
+one (modulo 16), the context is enabled with the given type, tunnel and quota, it will anchor on its next
+fragment, and the reply carries the new generation.
 CTX_FLUSH closes the context's window (see Reassembly rules) and returns when that is done. CTX_DISABLE does the
 same, then disables the context, clears the valid bit of every map entry that names it, and releases its quota
 once the merger has read every segment that the context held; it returns when all that is done. A context can
@@ -433,7 +437,8 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
    * - 8N + 0
      - Lane N: fragments whose header was passed to the crossbar (aborted ones and CRC errors included)
    * - 8N + 1
-     - Lane N: bad headers (a word that starts a search)
+     - Lane N: bad headers. One for each word that directly follows the trailer of a fragment with a good CRC
+       and is not a good header. Words dropped while the decoder searches are not counted
    * - 8N + 2
      - Lane N: CRC errors (fragments of unmapped streams included)
    * - 8N + 3

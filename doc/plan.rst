@@ -48,16 +48,16 @@ synchronizers are instantiated only inside the wrappers listed under Memories an
        and its read side in the core domain, with the alive flag and the overflow toggle crossing to the core
    * - ``lane_decoder``
      - 8
-     - Header search and framing, CRC-8 and CRC-32 checks, the capture time stamp, 64 per-stream anchor bits
-       set by the lane's reset, the tunnel lookup, and the lane's counter events
+     - Header search and framing, CRC-8 and CRC-32 checks, the capture time stamp, 64 per-stream anchor bits,
+       the tunnel lookup, and the lane's counter events
    * - ``tunnel_map``
      - 1
      - Two 256x32 RAMs (RAM 0 for lanes 0 to 3, RAM 1 for lanes 4 to 7), 512 valid bits in flops, a four-lane
        round-robin lookup arbiter for each RAM, and the configuration access
    * - ``fragment_crossbar``
      - 1
-     - Packs each lane's words into beats and switches them to the banks, one beat a cycle for each bank,
-       round robin over the lanes, with registered outputs
+     - Packs each lane's words into beats in a one-beat buffer for each lane, and switches the beats to the
+       banks, one beat a cycle for each bank, round robin over the lanes, with registered outputs
    * - ``stream_merger``
      - 1
      - A four-entry head FIFO for each bank, the pick by completion time and watermark, the reads, an
@@ -149,7 +149,8 @@ overflow. The header information word has these fields.
      - Last fragment of a packet
    * - 18
      - anchor
-     - First fragment of its stream since the lane's reset
+     - First fragment of its stream passed to the crossbar since the lane's read side left reset, after a
+       lane reset or a core reset (power-up included). An unmapped fragment leaves the bit set
    * - 27:20
      - length
      - Payload bytes, 1 to 128
@@ -353,8 +354,8 @@ context has work when slot E is full, or when it is skipping.
 Retiring slot E, which holds segment s:
 
 - If s has the start flag and a packet is open, the open packet completes with loss 1 (it never saw its end).
-- If s has the start flag, a packet opens with s as its first segment, loss 0, and the capture time rebuilt
-  from s's 32 stored bits and the current time.
+- If s has the start flag, a packet opens with s as its first segment, loss 0, and s's 32 stored bits of
+  capture time.
 - If s has no start flag and a packet is open, s is linked after the last segment.
 - If s has no start flag and no packet is open, a packet opens with loss 1 (its start was lost), with s's
   capture time.
@@ -367,9 +368,9 @@ When the bitmap is empty, a skip moves E to its target in one step and counts ev
 skip therefore takes at most one cycle for each full slot plus one, and never more than 64 cycles, which bounds
 every wait of the bank's write port.
 
-The capture time is rebuilt as the latest time not after the current ``ptp_time`` whose low 32 bits match the
-stored ones. It is right while a fragment retires within 2^32 ns (4.29 s) of its capture, which the timeout
-guarantees with a wide margin.
+The context keeps only these 32 bits. The 64-bit capture time is rebuilt when the packet completes, as the
+latest time not after the bank's current ``ptp_time`` whose low 32 bits match the stored ones. It is right while
+a packet completes within 2^32 ns (4.29 s) of its capture, which the timeout guarantees with a wide margin.
 
 Skipping
 ~~~~~~~~
@@ -564,7 +565,7 @@ The first synthesis of the bank at 32 contexts gave 82,841 cells and 32,649 flop
 planned, because the slot pointers and their read mux cost more than estimated. Synthesis at 16 to 32 contexts
 (run record: Sizing the bank by its contexts) gave about 1,850 cells a context below 24 and 2,200 above, and
 ``CONTEXTS`` = 19 gives 58,056 cells and 23,073 flops, the nearest to 58,000. The block then carries up to
-76 tunnels at once. The record below is the plan's estimate at 32 contexts and is kept for the arithmetic.
+76 tunnels at once. The flop count below is estimated at 19 contexts.
 
 Most of a bank is its context file. One context record holds these fields.
 
@@ -606,10 +607,10 @@ Most of a bank is its context file. One context record holds these fields.
      - 16
    * - Packet segment count
      - 7
-   * - Packet capture time
-     - 64
+   * - Packet capture time, low 32 bits
+     - 32
    * - Total
-     - 775
+     - 743
 
 The bank's flops follow from the record.
 
@@ -621,8 +622,8 @@ The bank's flops follow from the record.
      - Arithmetic
      - Flops
    * - Context file
-     - 32 x 775
-     - 24,800
+     - 19 x 743
+     - 14,117
    * - Segment flags
      - 256 x (start, end, byte count less one in 7 bits)
      - 2,304
@@ -643,7 +644,7 @@ The bank's flops follow from the record.
      - about 1,000
    * - Total
      -
-     - about 31,700
+     - about 21,000
 
 The top's largest flop groups are the merger's head FIFOs (16 x 124 = 1,984), its return buffer (8 x 128 =
 1,024), the lane counters (40 x 32 = 1,280), the map's valid bits (512), the reply queue (4 x 128 = 512), and the
@@ -663,8 +664,8 @@ For area we count a scan flop at 0.365 um2 (``SDFHx1``) and every other cell at 
      - Macro area
    * - ``reassembly_bank``
      - 58,000
-     - 31,700
-     - 14,200 um2
+     - 21,000
+     - 11,400 um2
      - 11,587 um2 (8 x 1,404.5 + 351.1)
    * - ``seaspray_lfe``, own
      - 33,000
@@ -673,14 +674,13 @@ For area we count a scan flop at 0.365 um2 (``SDFHx1``) and every other cell at 
      - 2,575 um2 (8 x 234.1 + 2 x 351.1)
    * - Whole block, four banks
      - 265,000
-     - 138,000
-     - 63,000 um2
+     - 95,000
+     - 51,800 um2
      - 48,923 um2
 
-Every figure in this section is an estimate. Each context adds its 775 flops and its share of the read mux and
-write logic, about 1,300 cells, so 8 contexts would give a bank of about 27,000 cells and 40 contexts one of
-about 68,000. The counts of the first synthesis replace these estimates, and ``CONTEXTS`` is then set to the
-value that comes nearest to 58,000 cells a bank.
+Apart from the synthesis counts, every figure in this section is an estimate. The floorplan below was drawn
+from the earlier estimate at 32 contexts and a 775-bit record, which gave a bank 31,700 flops and 14,200 um2 of
+standard cells.
 
 Only control state is reset (valid and enable bits, bitmaps, pointers, counters and state machines). An ASAP7
 scan flop has no reset pin, so every reset costs a gate in front of the flop, and slot pointers, times and data
@@ -1023,12 +1023,17 @@ The core-clock ports leave between 319 and 419 ps inside, while the merger at th
 (about 140 ps) from the east edge. The output register with its ``m_axis_tready`` logic, the configuration
 port and the ``ptp_time`` register are therefore placed at the east end of the band.
 
+The configuration inputs (``cfg_valid``, ``cfg_data`` and ``cfg_last``) are not registered at the port.
+``cfg_valid`` and ``cfg_last`` go straight into the command state machine and the clock gates of the word
+registers, and ``cfg_data`` into those registers, so the 319 ps left inside must cover the wire from the pins
+as well as that logic.
+
 Bank ports
 ~~~~~~~~~~
 
-Every bank port is registered in the bank's port strip, within about 60 um of its pin. The flat path through a
-port therefore runs from a register at the top to a register in the bank, or back, and nearly all of it lies
-at the top. We derive each budget as follows.
+Every bank port except ``rst_n`` is registered in the bank's port strip, within about 60 um of its pin. The
+flat path through a port therefore runs from a register at the top to a register in the bank, or back, and
+nearly all of it lies at the top. We derive each budget as follows.
 
 1. Take the top's end of the path (the crossbar, the merger, or the configuration port and the ``ptp_time`` and
    reset registers at the east end) and its distance to the farthest of the four port corners.
@@ -1096,6 +1101,11 @@ at the top. We derive each budget as follows.
 These budgets are estimates from the floorplan distances. The largest leaves the bank 740.7 - 22 - 400 = 319
 ps, which is far more than a port register 60 um from its pin needs. Flat timing with the extracted parasitics of
 both levels then checks every path through the bank ports, and each bank's read path edge by edge.
+
+The bank's ``rst_n`` comes straight from the top's core reset synchronizer at the east end of the band and is
+not registered at the bank port, so that the banks enter and leave reset at the same edge as the top. Its
+0.30 ns budget leaves 740.7 - 22 - 300 = 419 ps inside the bank for the buffer tree from the pin to the reset
+gate of every control flop.
 
 Test
 ----
