@@ -418,7 +418,7 @@ would then add up to more than 256 segments or the quota is 0. Otherwise the con
 one (modulo 16), the context is enabled with the given type, tunnel and quota, it will anchor on its next
 fragment, and the reply carries the new generation.
 CTX_FLUSH closes the context's window (see Reassembly rules) and returns when that is done. CTX_DISABLE does the
-same, then disables the context, clears the valid bit of every map entry that names it, and releases its quota
+same, disables the context in its bank, then clears the valid bit of every map entry that names it, and releases its quota
 once the merger has read every segment that the context held; it returns when all that is done. A context can
 therefore be set up again any number of times without an old map entry matching its new generation. Flush and disable of a disabled context are done at
 once. After reset every context is disabled with generation 0, every map entry is invalid, and the timeout is
@@ -486,6 +486,12 @@ Where requests meet
        before the command are dropped at commit if the command was a flush, disable or setup of their
        context, and counted as generation drops. Fragments whose header comes after it see the new state.
        Which beats of the crossbar pass the command is free.
+   * - A CTX_DISABLE and lookups of a map entry that names its context
+     - The bank disables the context first, and the map entries are cleared after that, before the reply. A
+       fragment looked up while its entry is still valid is dropped at its bank as a generation drop (counter
+       64 + 8b + 3), and one looked up after the entry was cleared is counted as unmapped at its lane
+       (counter 8N + 4). Which of the two a fragment near the command meets is free. A fragment looked up
+       after the command was accepted is never delivered.
    * - A merger read and a payload write on one RAM
      - The read goes first; the write waits in the write buffer. A read never waits.
    * - Two lanes on one bank

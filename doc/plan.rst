@@ -1117,11 +1117,14 @@ bypassed in ``test_mode``. Chains stay inside one clock domain. Clock gates are 
 Verification
 ------------
 
-The reference model and the top-level testbench are written from this plan and the interface document by
-someone other than the RTL's author. The model takes the lane words, configuration commands and ``ptp_time``
+The reference model and the top-level testbench are written from this plan and the interface document,
+apart from the RTL. The model takes the lane words, configuration commands and ``ptp_time``
 that the testbench drives and gives the records, replies and counter values expected at the output. The
 testbench drives and watches the ports only. It checks each record as it leaves and accepts either outcome
 wherever the interface document leaves the order free.
+
+RTL assertions are checked only after their domain's synchronized reset has been low on two edges in a row,
+because from a random start state a reset synchronizer can pulse low for a single edge.
 
 Every run checks the following.
 

@@ -159,9 +159,21 @@ module bank_ingress
   assign issue_data    = entry_data[issue_index][95:0];
   assign oldest_data   = entry_data[pop_index];
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && occupancy == (POINTER_BITS+1)'(DEPTH)))
       else $error("ingress queue overrun");
       assert (!pop || pop_pointer != issue_pointer)

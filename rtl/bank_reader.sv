@@ -156,9 +156,21 @@ module bank_reader
     rd_data <= data;
   end
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a read is only requested for a packet that has been sent, and the link arrives in time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!request_q || loaded)
       else $error("read request with no sent packet");
       assert (!(request_q && beat == 3'd7 && beats_left > 10'd1 && link_pending))

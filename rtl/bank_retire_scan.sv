@@ -526,9 +526,21 @@ module bank_retire_scan
                     && now[23:0] - t2_progress >= timeout;
   assign timeout_set_context = CONTEXT_BITS'(t2_index);
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // step checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(running && f3_valid) || f3_slot == expected_w[5:0])
       else $error("retire scan fetch out of step with the expected sequence");
       assert (!(f3_valid && f3_full) || bitmap_w[f3_slot])

@@ -164,9 +164,21 @@ module completion_queue
   assign next_length     = entry_length[next_free_pointer[POINTER_BITS-1:0]];
   assign next_context    = entry_context[next_free_pointer[POINTER_BITS-1:0]];
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && occupancy == 5'(DEPTH)))
       else $error("completion into a full queue");
       assert (!finish || current_valid)

@@ -368,9 +368,10 @@ module config_port
     endcase
   end
 
-  // A disable goes to its bank only after the map holds no entry that names the context.
-  assign bank_issue = (state == EXECUTE && bank_work && opcode != OP_CTX_DISABLE)
-                      || (scan_next && scan_index == 9'h1FF);
+  // A disable goes to its bank first and scans the map afterwards, so that the bank cancels the
+  // fragments that were looked up before the command. Scanning first would give such a fragment
+  // the whole scan of 512 entries to commit and be delivered under the old tunnel.
+  assign bank_issue = state == EXECUTE && bank_work;
 
   always_comb begin
     case (opcode)
@@ -523,8 +524,6 @@ module config_port
       EXECUTE: begin
         if (map_command) begin
           state_next = MAP_WAIT;
-        end else if (opcode == OP_CTX_DISABLE && selected_enabled) begin
-          state_next = CLEAR_READ;
         end else if (bank_work) begin
           state_next = BANK_WAIT;
         end else begin
@@ -539,12 +538,12 @@ module config_port
       CLEAR_READ: state_next = CLEAR_WAIT;
       CLEAR_WAIT: begin
         if (scan_next) begin
-          state_next = (scan_index == 9'h1FF) ? BANK_WAIT : CLEAR_READ;
+          state_next = (scan_index == 9'h1FF) ? REPLY : CLEAR_READ;
         end
       end
       BANK_WAIT: begin
         if (status_done) begin
-          state_next = REPLY;
+          state_next = (opcode == OP_CTX_DISABLE) ? CLEAR_READ : REPLY;
         end
       end
       REPLY: begin

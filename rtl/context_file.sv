@@ -155,6 +155,18 @@ module context_file
   assign timeout_set_index = timeout_set_context[INDEX_BITS-1:0];
   assign read_in_range = read_context < CONTEXT_BITS'(CONTEXTS);
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // bit set by a commit
   logic [WINDOW-1:0] commit_mask;
 
@@ -425,7 +437,7 @@ module context_file
 
     // the count must never wrap below zero, and a setup starts from zero
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!setup_hit || count_q[c] == '0)
         else $error("context %0d set up while it holds %0d segments", c, count_q[c]);
         assert ({1'b0, count_q[c]} + (QUOTA_BITS+1)'(count_up) >= (QUOTA_BITS+1)'(count_down) + (QUOTA_BITS+1)'(reader_down))
@@ -435,7 +447,7 @@ module context_file
 
     // head_full mirrors the bitmap bit at the expected sequence
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (bitmap_r == '0 ? !head_full_q[c] : head_full_q[c] == bitmap_r[expected_r[5:0]])
         else $error("context %0d head flag out of step with its bitmap", c);
       end
@@ -482,7 +494,7 @@ module context_file
 
   // the two pipelines never write one context in the same cycle
   always_ff @(posedge clk) begin
-    if (rst_n && retire_write) begin
+    if (rst_n && reset_seen && retire_write) begin
       assert (!(write_index == retire_index && (write_setup || write_anchor || write_skip || write_commit)))
       else $error("ingress and retire scan wrote context %0d together", retire_index);
     end

@@ -70,6 +70,18 @@ module fragment_crossbar
     end
   end
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lane packing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -157,11 +169,11 @@ module fragment_crossbar
 
     // decoder protocol
     always_ff @(posedge clk) begin
-      if (rst_n && word_accept && (is_payload || is_last)) begin
+      if (rst_n && reset_seen && word_accept && (is_payload || is_last)) begin
         assert (fragment_open)
         else $error("lane %0d: payload word outside a fragment", lane);
       end
-      if (rst_n && word_accept && is_header && !half_pending) begin
+      if (rst_n && reset_seen && word_accept && is_header && !half_pending) begin
         assert (!fragment_open)
         else $error("lane %0d: header before the previous fragment ended", lane);
       end

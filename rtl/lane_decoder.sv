@@ -527,35 +527,47 @@ module lane_decoder
     end
   end
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   output_held: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(dec_valid && !dec_ready) ||
     (dec_valid && dec_kind == $past(dec_kind) && dec_data == $past(dec_data))
   ) else $error("word to the crossbar changed before it was taken");
 
   payload_inside_fragment: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !(load_payload || load_last) || (open && !time_owed)
   ) else $error("payload word outside a fragment");
 
   info_between_fragments: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !load_info || (!open && !abort_owed)
   ) else $error("header passed while a fragment is still open");
 
   last_word_waiting: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !release_last || last_held
   ) else $error("trailer checked with no last word held");
 
   result_awaited: assert property (
-    @(posedge clk) disable iff (!active)
+    @(posedge clk) disable iff (!active || !reset_seen)
     !map_result_valid || (state == LOOKUP && !map_request)
   ) else $error("tunnel map result that no lookup waits for");
 
   payload_counted: assert property (
-    @(posedge clk) disable iff (!active)
+    @(posedge clk) disable iff (!active || !reset_seen)
     state != PAYLOAD || words_left != '0
   ) else $error("payload state with no words left");
 

@@ -246,6 +246,27 @@ module lane_ingress (
   assign word_valid = ram_valid | overflow_pending;
   assign word_overflow = ~ram_valid;
 
+  // Checks start once each side's reset has been low on two edges in a row, since from a random
+  // start a reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit write_reset_was_low;
+  bit write_reset_seen;
+  bit read_reset_was_low;
+  bit read_reset_seen;
+
+  always_ff @(posedge lane_clk) begin
+    write_reset_was_low <= !pointer_rst_n;
+    if (write_reset_was_low && !pointer_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_reset_was_low <= !rst_n;
+    if (read_reset_was_low && !rst_n) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
     logic [6:0] binary;
@@ -257,27 +278,27 @@ module lane_ingress (
   endfunction
 
   write_gray_one_step: assert property (
-    @(posedge lane_clk) disable iff (!pointer_rst_n)
+    @(posedge lane_clk) disable iff (!pointer_rst_n || !write_reset_seen)
     $countones(write_gray ^ $past(write_gray)) <= 1
   ) else $error("write Gray pointer moved by more than one bit");
 
   write_never_full: assert property (
-    @(posedge lane_clk) disable iff (!write_rst_n)
+    @(posedge lane_clk) disable iff (!write_rst_n || !write_reset_seen)
     !(write_enable && full)
   ) else $error("write into a full CDC RAM");
 
   read_within_ram: assert property (
-    @(posedge core_clk) disable iff (!read_active)
+    @(posedge core_clk) disable iff (!read_active || !read_reset_seen)
     7'(gray_to_binary(write_gray_sync) - read_pointer) <= 7'd64
   ) else $error("CDC RAM read beyond its write pointer");
 
   read_gray_one_step: assert property (
-    @(posedge core_clk) disable iff (!read_active)
+    @(posedge core_clk) disable iff (!read_active || !read_reset_seen)
     $countones(read_gray ^ $past(read_gray)) <= 1
   ) else $error("read Gray pointer moved by more than one bit");
 
   overflow_marker_alone: assert property (
-    @(posedge core_clk) disable iff (!read_active)
+    @(posedge core_clk) disable iff (!read_active || !read_reset_seen)
     !(overflow_pending && read_enable)
   ) else $error("CDC RAM read while an overflow marker waits");
 

@@ -64,9 +64,21 @@ module link_store
     .read_data  (read_data)
   );
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the reader never waits for the link RAM
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(reader_read && (retire_access || commit_write)))
       else $error("link RAM given to another unit in a reader cycle");
       assert (!(retire_access && commit_write))

@@ -143,9 +143,21 @@ module payload_store
     end
   end
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // buffer checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full))
       else $error("payload write into a full write buffer");
       assert (!(full && full_cycles == 4'd8))
@@ -155,7 +167,7 @@ module payload_store
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_hazard
     always_ff @(posedge clk) begin
-      if (rst_n && read_valid && 3'(e) < occupancy) begin
+      if (rst_n && reset_seen && read_valid && 3'(e) < occupancy) begin
         assert (!(entry_beat[2'(read_pointer + 2'(e))] == read_beat
                   && entry_segment[2'(read_pointer + 2'(e))] == read_segment))
         else $error("read of segment %0d beat %0d before its write left the buffer", read_segment, read_beat);

@@ -124,9 +124,21 @@ module segment_allocator
   assign read_end            = end_q[read_segment];
   assign read_bytes_less_one = bytes_q[read_segment];
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // free list checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!allocate || free_valid)
       else $error("allocation from an empty free list");
       assert (!allocate || free_q[free_segment])

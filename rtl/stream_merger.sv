@@ -56,6 +56,18 @@ module stream_merger
   logic [BANKS-1:0][31:0]        watermark;
   logic [BANKS-1:0]              head_pop;
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // head FIFOs
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_head
 
@@ -123,7 +135,7 @@ module stream_merger
     assign head_oldest[bank] = entries[read_pointer];
 
     always_ff @(posedge clk) begin
-      if (rst_n && head_valid[bank]) begin
+      if (rst_n && reset_seen && head_valid[bank]) begin
         assert (count != 3'(HEAD_FIFO_DEPTH))
         else $error("bank %0d: completion entry sent without a credit", bank);
       end
@@ -256,7 +268,7 @@ module stream_merger
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && issue && previous_issue) begin
+    if (rst_n && reset_seen && issue && previous_issue) begin
       assert (previous_bank != read_bank || previous_ram != read_ram)
       else $error("bank %0d: payload RAM %0d read in two successive cycles", read_bank, read_ram);
     end
@@ -360,7 +372,7 @@ module stream_merger
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && returning) begin
+    if (rst_n && reset_seen && returning) begin
       assert ((rd_valid & (rd_valid - BANKS'(1))) == '0)
       else $error("read data from two banks in one cycle");
       assert (outstanding != '0 && rd_valid[bank_of[pop_pointer]])

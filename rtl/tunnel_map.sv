@@ -43,6 +43,18 @@ module tunnel_map
 
   assign cfg_fields = {map_cfg_generation, map_cfg_bank, map_cfg_context};
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
     logic [RAM_LANES-1:0]  request;
     logic [RAM_LANES-1:0]  grant;
@@ -194,7 +206,7 @@ module tunnel_map
     assign config_fields[ram] = answer_write ? answer_fields_written : read_data[FIELD_BITS-1:0];
 
     one_grant: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       (grant & (grant - 1'b1)) == '0 && !(config_here && |grant)
     ) else $error("tunnel map RAM granted twice in one cycle");
   end
@@ -221,7 +233,7 @@ module tunnel_map
   assign map_cfg_read_entry = {entry_valid, {(31 - FIELD_BITS){1'b0}}, entry_fields};
 
   config_alone: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !(config_done[0] && config_done[1])
   ) else $error("two configuration answers in one cycle");
 

@@ -683,9 +683,21 @@ module window_tracker
     end
   end
 
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pipeline checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(act && !i3_command && i3_kind == BEAT_HEADER && i3_taken))
       else $error("header on lane %0d before its previous fragment ended", i3_lane);
       assert (!(act && i3_commit && !lane_taken[i3_lane]))
