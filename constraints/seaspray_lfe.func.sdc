@@ -109,9 +109,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
 # The resets are asserted asynchronously at the ports. Each one feeds the first stage of its
-# reset synchronizers in every domain that it clears, and core_rst_n also gates cfg_ready and
-# m_axis_tvalid directly. One core cycle keeps every synchronizer of a domain within one edge
-# of the others.
+# reset synchronizers in every domain that it clears. cfg_ready and m_axis_tvalid are gated by
+# the synchronized core reset, not by the port. One core cycle keeps every
+# synchronizer of a domain within one edge of the others.
 set reset_ports [get_ports {core_rst_n lane*_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
