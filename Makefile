@@ -1,0 +1,97 @@
+# seaspray-lfe
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include protocol/model.mk
+include tools/equiv.mk
+
+PACKAGE := rtl/seaspray_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_RUNS = $(shell sed -n 's/^ *"\(+test=[^"]*\)",\?$$/\1/p' designs/seaspray_lfe.json)
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help lint sim synth place check-targets early \
+	signoff-quick signoff-mutants signoff ci clean
+
+help:
+	@echo "make lint           lint the RTL"
+	@echo "make sim            build the testbench in Verilator and run every bench run"
+	@echo "make synth          synthesize both levels"
+	@echo "make place          floorplan, power grid, scan and placement of both levels"
+	@echo "make check-targets  hold the placed levels to the floorplan and scan targets"
+	@echo "make early          sign-off's early checks on each placed level"
+	@echo "make equivalence    equivalence of each level's last netlist with the RTL"
+	@echo "make model          the protocol models (outside CI)"
+	@echo "make ci             what CI runs"
+	@echo "make signoff        the whole sign-off of both levels (outside CI)"
+
+# lint
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module seaspray_lfe \
+	    $(RTL) $(MACRO_MODELS)
+
+# simulation
+
+build/sim/bench: $(RTL) $(MACRO_MODELS) $(BENCH)
+	@mkdir -p build/sim
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	    --x-assign unique -j $(TOOL_THREADS) --Mdir build/sim/obj --top-module seaspray_tb -o ../bench \
+	    $(RTL) $(MACRO_MODELS) $(BENCH) > build/sim/build.log 2>&1
+
+sim: build/sim/bench
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$${run//+/}; name=$${name// /_}; \
+	    if ./build/sim/bench $$run +period_ns=0.7407 > build/sim/$$name.log 2>&1 \
+	        && [ "$$(tail -n 1 build/sim/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "pass  $$run"; else echo "FAIL  $$run (build/sim/$$name.log)"; status=1; fi; \
+	done; exit $$status
+
+# flow of both levels (flow/flow.mk)
+
+synth: bank-synth top-synth
+
+place: bank top-place top-picture
+
+# sign-off, one output folder a run
+
+SIGNOFF_JOBS ?= 8
+
+signoff-quick:
+	signoff run signoff/reassembly_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/bank_quick
+	signoff run signoff/seaspray_lfe.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/top_quick
+
+signoff-mutants:
+	signoff run signoff/seaspray_lfe.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_mutants
+
+# early checks of each placed level: constraints, exceptions and taps in every mode and corner
+early: build/reassembly_bank/place.def build/seaspray_lfe/place.def
+	signoff run signoff/reassembly_bank.toml --early build/reassembly_bank/place.def
+	signoff run signoff/seaspray_lfe.toml --early build/seaspray_lfe/place.def
+
+build/reassembly_bank/place.def: build/reassembly_bank/place.odb
+build/seaspray_lfe/place.def: build/seaspray_lfe/place.odb
+
+check-targets: check-targets-bank check-targets-top check-targets-cases
+
+signoff:
+	signoff run signoff/reassembly_bank.toml --out $(SIGNOFF_OUT)/reassembly_bank
+	signoff run signoff/seaspray_lfe.toml --out $(SIGNOFF_OUT)/seaspray_lfe
+
+# continuous integration: function, then the flow as far as it goes, then the checks on its results
+ci:
+	$(MAKE) signoff-quick
+	$(MAKE) bank top-place top-picture
+	$(MAKE) check-targets
+	$(MAKE) early
+	$(MAKE) equivalence
+
+clean:
+	rm -rf build/sim build/signoff build/equiv
