@@ -114,6 +114,14 @@ Areas are standard cells, then macros, in um2.
      -
      -
      - 7,420 + RAMs and banks
+   * - ``top-synth-3`` (commit 8c4f415)
+     - synthesis
+     - -12 (estimate)
+     -
+     -
+     -
+     -
+     - 7,526 + RAMs and banks
    * - ``top-place-1`` (netlist of ``top-synth-2``)
      - placement
      - 0 (+40.4)
@@ -136,5 +144,5 @@ Records
 
 - ``bank_outline.rst``: the bank's size from its synthesis (``bank-synth-1`` to ``bank-floorplan-2``, ``bank-place-5``).
 - ``bank_placement.rst``: placed timing of the bank and its long RTL paths (``bank-place-1`` to ``bank-place-5``).
-- ``top_synthesis.rst``: the top's synthesis against the placed bank (``top-synth-1``, ``top-synth-2``).
+- ``top_synthesis.rst``: the top's synthesis against the placed bank (``top-synth-1`` to ``top-synth-3``).
 - ``top_placement.rst``: the top's floorplan, grid, scan and placement (``top-place-1``, ``top-place-2``).

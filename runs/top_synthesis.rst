@@ -26,6 +26,12 @@ own port timing.
      - 7,420
      - 6.2%
      - 33,000
+   * - ``seaspray_lfe``, own logic (``top-synth-3``, disable before map scan)
+     - 47,437
+     - 13,396
+     - 7,526
+     - 6.3%
+     - 33,000
    * - ``reassembly_bank`` (``bank-synth-3``)
      - 55,187
      - 23,075
@@ -45,9 +51,15 @@ the depth of the clock tree off the 400 ps budget, while the budget counts from 
 registers. After the tree the constraints give the port its full budget. The deepest path inside was the
 CRC of the lane decoder (``g_lane[7].u_decoder.in_word`` to ``crc[16]``, 19 ps to spare) in ``top-synth-1``
 and the merger's head compare (``u_merger.g_head[0].read_pointer`` to ``candidate``, 49 ps) in
-``top-synth-2``. ``top-synth-2`` is the netlist in ``build/seaspray_lfe`` for the top's floorplan.
+``top-synth-2``.
+
+``top-synth-3`` is the RTL of commit 8c4f415, in which the configuration port sends a context disable to its
+bank before the map scan and the assertions wait for their domain's reset. It gave 2,211 cells more than
+``top-synth-2`` (47,437), and misses the clock by 12 ps by the estimate of the layout, at the same ``cfg_ready`` output. Where those cells come from has not been traced yet.
+With four banks of 55,187 cells the block has 268,185 synthesized cells, 1.2% over the plan's 265,000, and
+``CONTEXTS`` stays at 19. ``top-synth-3`` is the netlist of ``top-place-2``.
 
 The early sign-off run on this netlist, with the bank's placed views, passed its sdc, constrained and
 exceptions checks, with 2,286 endpoints under the crossing and reset bounds.
 
-Not checked: placement of the top, which waits for its floorplan.
+The placement of the top is in the top placement record.

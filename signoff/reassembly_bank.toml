@@ -22,6 +22,11 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+# only the top's bench instantiates the CDC RAMs, around the bank under test
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
 # bank ports, from the merger read pipeline and the floorplan (plan, Timing)
 [[timing.port]]
 name = ["wr_valid", "wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*", "rd_request", "head_credit"]
