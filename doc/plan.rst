@@ -678,9 +678,8 @@ For area we count a scan flop at 0.365 um2 (``SDFHx1``) and every other cell at 
      - 51,800 um2
      - 48,923 um2
 
-Apart from the synthesis counts, every figure in this section is an estimate. The floorplan below was drawn
-from the earlier estimate at 32 contexts and a 775-bit record, which gave a bank 31,700 flops and 14,200 um2 of
-standard cells.
+Apart from the synthesis counts, every figure in this section is an estimate. The floorplan below is sized
+from the synthesized bank at 19 contexts, not from these estimates.
 
 Only control state is reset (valid and enable bits, bitmaps, pointers, counters and state machines). An ASAP7
 scan flop has no reset pin, so every reset costs a gate in front of the flop, and slot pointers, times and data
@@ -689,41 +688,50 @@ registers do without one.
 Floorplan
 ---------
 
-The data flow runs west to east, and the die is cut the same way. Port corners are marked ``*`` below.
+The data flow runs west to east, and the die is cut the same way. Port corners are marked ``*`` below. The
+strips between the banks and the north and south edges are 1.35 um tall.
 
 ::
 
    x = 0     24               210  220               406 um
-   +---------+-----------------+--+-----------------+  y = 444
-   | lane 0  |                 |  |                 |
-   | lane 1  |  u_bank_0  R0  |  |  u_bank_1  MY  |
+   +---------+--------------------------------------+  y = 392.85
+   | lane 0  +-----------------+  +-----------------+  y = 391.50
+   | lane 1  |                 |  |                 |
+   | map 0   |   u_bank_0  R0  |  |   u_bank_1  MY  |
    | lane 2  |                 |  |                 |
    | lane 3  |                *|  |*                |
-   +---------+-----------------+--+-----------------+  y = 244
-   | map RAMs|  band: crossbar, merger, config port |  east pins
-   +---------+-----------------+--+-----------------+  y = 200
+   +---------+-----------------+--+-----------------+  y = 218.50
+   |         |  band: crossbar, merger, config port |  east pins
+   +---------+-----------------+--+-----------------+  y = 174.35
    | lane 4  |                *|  |*                |
-   | lane 5  |  u_bank_2  MX  |  |  u_bank_3 R180 |
+   | lane 5  |                 |  |                 |
+   | map 1   |   u_bank_2  MX  |  |  u_bank_3  R180 |
    | lane 6  |                 |  |                 |
-   | lane 7  |                 |  |                 |
-   +---------+-----------------+--+-----------------+  y = 0
+   | lane 7  +-----------------+  +-----------------+  y = 1.35
+   +---------+--------------------------------------+  y = 0
 
 Top
 ~~~
 
 The top has three kinds of region.
 
-- The lane column, 24 um wide, along the west edge. Each lane has a slice of 50 um, lanes 0 to 3 north of the
-  band and lanes 4 to 7 south of it. A slice holds the lane's pins, its input register, its CDC RAM (placed MY
-  against the west edge, so that its pins face east), its write logic and its decoder. The lane's 67 pins take
-  the 22 um of the slice's west edge beside the RAM. The two tunnel-map RAMs stand in the column
-  away from the band, RAM 0 between the slices of lanes 1 and 2 and RAM 1 between those of lanes 5 and 6, both
-  placed MY with their pins facing east. The map's valid bits and arbiters sit beside them in the column.
-- The band, 44 um tall, across the die from the lane column to the east edge. It carries the lanes' word buses
-  east, holds the crossbar and the merger at its center, and the configuration port, the ``ptp_time`` register
-  and the output register at its east end.
-- Four banks, two north of the band and two south of it, with a plain 10 um channel between the west and east
-  pairs. Each bank's port corner faces the center of the band.
+- The lane column, 24 um wide, along the west edge, with lanes 0 to 3 north of the band and lanes 4 to 7
+  south of it. Each lane has a slice of 32.59 um that holds its pins and its CDC RAM. The RAM stands in the
+  middle of the slice, one keep-out (1 um) off the west edge, and is placed MY so that its pins face east. The
+  lane's 67 pins take the slice's whole west edge on M4 and M6, one every 0.47 um. A RAM flush with the edge
+  would close the edge to pins on every layer and leave the lane only the 2.6 um of its slice beside the RAM,
+  which is why it stands off. The two tunnel-map RAMs stand in 44 um slots of the column away from the band,
+  RAM 0 between the slices of lanes 1 and 2 and RAM 1 between those of lanes 5 and 6, also one keep-out off
+  the west edge and placed MY with their pins east.
+- The band, 44 um tall, across the die from the lane column to the east edge. It carries the lanes' word
+  buses east and holds the crossbar, the merger and the configuration port.
+- Four banks, two north of the band and two south of it, with a plain channel of at most 10 um between the
+  west and east pairs. Each bank's port corner faces the center of the band. The east banks are snapped onto
+  the M5 pin tracks and then step one track west, so the channels are 9.96 um.
+
+The channels and the strips along the banks' outer edges are kept for wires, port buffers and repair buffers.
+No unit has a region of its own, so the placer puts the logic of every unit in the lane column and the band
+where its nets pull it.
 
 .. list-table::
    :header-rows: 1
@@ -732,51 +740,73 @@ The top has three kinds of region.
      - Place
      - Orientation
      - Port corner
+     - Lower-left corner (um)
    * - ``u_bank_0``
      - north-west
      - R0
      - south-east
+     - (24.00, 218.50)
    * - ``u_bank_1``
      - north-east
      - MY
      - south-west
+     - (219.96, 218.50)
    * - ``u_bank_2``
      - south-west
      - MX
      - north-east
+     - (24.00, 1.35)
    * - ``u_bank_3``
      - south-east
      - R180
      - north-west
+     - (219.96, 1.35)
 
-The die size follows from the bank's size (derived under Bank below).
+The die size follows from the bank's size of 186 x 173 um (derived under Bank below). Across, the die holds
+the lane column, two banks and the channel, 24 + 2 x 186 + 10 = 406 um, which becomes 406.026 um in whole
+0.054 um sites. Up, it holds two banks, the band and a strip between each bank's outer edge and the die edge,
+2 x (173 + 1.35) + 44 = 392.70 um, which becomes 392.850 um in whole 0.27 um rows. The rounding goes to the
+band, which lies between y = 174.35 and 218.50 um. Each strip holds one keep-out and one free row of cells.
+Each bank has its ``scan_en``, ``test_mode`` and scan pins on its outer edge, and the strip lets the top reach
+them, which no top wire could do with the bank flush with the die edge.
 
-- Width: 24 (lane column) + 186 + 10 (channel) + 186 = 406 um.
-- Height: 200 + 44 (band) + 200 = 444 um.
-
-That is 180,264 um2, with an aspect ratio of 1.09. The outline and the bank's size are frozen at RTL freeze,
-from the utilization measured in the first placements of both partitions, and then join the locked limits.
+The die is then 406.026 x 392.850 um, 159,507 um2, with an aspect ratio of 1.03. Each half of the lane column
+runs 174.35 um from the die edge to the band. Its map-RAM slot takes 44 um (the 42 um RAM and a keep-out
+above and below it), which leaves (174.35 - 44) / 4 = 32.59 um for each of its four lane slices. The outline
+and the bank's size are frozen at RTL freeze, from the utilization measured in the first placements of both
+partitions, and then join the locked limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 16 12 56 16
 
    * - Edge
+     - Layers
      - Pins
      - Count
    * - West
+     - M4, M6
      - ``laneN_clk``, ``laneN_rst_n``, ``laneN_valid``, ``laneN_data``, in lane N's slice
      - 8 x 67 = 536
    * - East, within the band
+     - M4, M6
      - Output stream, configuration port, ``ptp_time``, ``core_clk``, ``core_rst_n``
      - 249
    * - North and south
+     - M5
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 90
 
-The east pins must all fit beside the band, because the top has no horizontal layer over the banks. 249 pins
-in 44 um is one every 0.18 um, which M4 (0.048 um pitch) and M6 (0.064 um) take easily. Each bank's scan pins
-stand on its outer edge, next to the die edge, and the lane and top chains use the ends of the lane column.
+The east pins must all fit beside the band, because the top has no horizontal signal layer over the banks.
+They keep 1 um clear at each end of the band, so 249 pins share 42 um, one every 0.17 um, which M4 (0.048 um
+pitch) and M6 (0.064 um) take easily.
+
+Each bank's scan pins face the die edge across its strip, and the top's ports of that bank's eight chains
+stand on the die edge right over them. The top's own chains and the lane chains use the ends of the lane
+column. Chains 32 and 33 and the chains of lanes 0 to 3 (36 to 39) have their ports at the north end, and
+chains 34 and 35 and those of lanes 4 to 7 (40 to 43) at the south end. ``scan_en`` and ``test_mode`` stand
+at the north end of the channel, between the pins of the two north banks, and reach the south banks through
+the channel.
 
 Over the banks the top routes only vertical M7, so every wire between the lane column and the center runs
 through the band. At its west end these are about 750.
@@ -801,50 +831,64 @@ through the band. At its west end these are about 750.
      - about 750
 
 The band's 44 um holds 1,222 horizontal tracks on M2 (0.036 um pitch), 916 on M4 and 687 on M6. We leave M2 to
-the cells' own wiring and count M4 and M6 only: 1,603 tracks, less 48 for the power straps (see Power), is
-1,555, and the router's 25% adjustment leaves about 1,160. The 750 wires use 65% of them. For comparison, a
-42 um map RAM in the band would block M1 to M4 and leave 656 M6 tracks over it and about 127 in the 2 um
-beside it, about 780 raw and 585 after the adjustment, too few for 750 wires (review finding R8). The map RAMs stood
-beside the band in the first version of this plan, which only moved the same blockage to the band's mouth, where
-every wire from the column enters it (second review, V1), so they now stand between lane slices, where the
-column's vertical layers pass them on 15.6 um of free width. In the lane
-column, each half sends about 400 wires to the band, over 500 M5 and 375 M7 tracks in 24 um (about 650 after
-the adjustment).
+the cells' own wiring and count M4 and M6 only, 1,603 tracks, and the router's 25% adjustment leaves about
+1,200. The 750 wires use 62% of them. The top has no straps below M8 (see Power), but the via stacks from M9
+down to the cell rails take a few M4 and M6 tracks at every rail, so this share is an estimate until the
+top's global route. For comparison, a 42 um map RAM in the band would block M1 to M4 and leave 656 M6 tracks
+over it and about 127 in the 2 um beside it, about 780 raw and 585 after the adjustment, too few for 750 wires
+(review finding R8). The map RAMs stood beside the band in the first version of this plan, which only moved
+the same blockage to the band's mouth, where every wire from the column enters it (second review, V1). They
+now stand between lane slices, where M5 and M7 cross them and M3 passes them on the 13.6 um of free width
+east of their keep-outs. In the lane column, each half sends about 400 wires to the band, over 500 M5 and 375
+M7 tracks in 24 um (about 650 after the adjustment).
 
 Bank
 ~~~~
 
-Drawn as the north-west instance (R0), the bank has three parts from south to north.
+Drawn as the north-west instance (R0), the bank has three parts from south to north, inside a core margin of
+1.08 um on every side.
 
 - A port strip 10 um tall along the south edge, with the port registers, the write buffer, the read select and
-  the read data register. The ports stand on the south edge within about 60 um of the south-east corner (569
-  signal pins at two M5 tracks each take 569 x 0.096 = 55 um).
+  the read data register. The ports stand on the south edge from the south-east corner, with the read path
+  nearest it. Their 566 pins at two M5 tracks each take 566 x 0.096 = 54.3 um, and with a gap between groups
+  they end 59 um from the corner.
 - The RAM row, 84 um tall. The eight payload RAMs stand as four back-to-back pairs, the west RAM of each pair
-  placed R0 and the east one MY, so that both pin edges of a pair face outward. Five channels of 10.45 um, each
-  facing one or two pin edges, separate the pairs and the bank's edges.
-- The region above, 106 um tall, with the context file, window tracker, allocator, completion queue and
+  placed R0 and the east one MY, so that both pin edges of a pair face outward. Five equal channels, each
+  facing one or two pin edges, separate the pairs and the core's edges, and payload RAM 0 is nearest the port
+  corner.
+- The region above, about 76 um tall, with the context file, window tracker, allocator, completion queue and
   control. The link RAM stands at its east end on top of the RAM row, pins west, close to the port corner
   because the reader reads it.
 
-The row sets the bank's width. Four pairs are 4 x 2 x 16.72 = 133.76 um, and five channels of 10.45 um add
-52.24 um, which gives 186.0 um. The height is 10 + 84 + 106 = 200 um.
+The scan pins stand on the north edge. Each chain is stitched in its own eighth of the width, with its
+``scan_in`` and ``scan_out`` at the quarter points of that stripe, and ``scan_en`` and ``test_mode`` stand at
+the middle.
 
-The region above holds all of the bank's logic except the port logic, about 13,000 of its 14,200 um2. It
-offers 186 x 106 - 351 (link RAM) = 19,365 um2, so it starts at 13,000 / 19,365 = 67%, close to the planned 66%. The
-whole bank is at 14,200 / (37,200 - 11,587) = 55%, lower because the RAM channels (4,388 um2) are mostly
-wiring for the RAM pins. Every RAM pin is wired to the port strip, 8 x 267 = 2,136 wires, and about 400 more
-run between the region above and the strip. M5 crosses the whole row (3,875 tracks) and M3 the channels (1,451
-tracks), about 3,800 after the power straps and the router's adjustment, so about two thirds are used.
+The row sets the bank's width of 186 um. The core is 183.8 um wide inside the margins, and four pairs take
+4 x 2 x 16.72 = 133.76 um of it, which leaves five channels of 10.01 um.
+
+The height follows from the cells. Synthesis at 19 contexts gives 10,677 um2 of standard cells, or 12,359 um2
+with every flop counted as its scan twin, which is what the bank holds once its chains are stitched. The
+free area is the core less the RAMs and their 1 um keep-outs. The payload row blocks 141.8 x 86 = 12,191 um2
+and the link RAM 10.4 x 44 = 456 um2, 12,647 um2 in all. For the cells to fill 66% of the free area, the core
+needs 12,359 / 0.66 + 12,647 = 31,373 um2, which is 170.7 um of height across 183.8 um, and with the margins
+172.8 um. The bank is therefore 186 x 173 um. Its free area is 18,719 um2 in whole rows, and the cells start
+at 66.0% of it. Placement adds taps, ties and repair buffers, and a placed bank must stay within 6 points of
+66% (60% to 72% of the free area).
+
+Every RAM pin is wired to the port strip, 8 x 267 = 2,136 wires, and about 400 more run between the region
+above and the strip. M5 crosses the whole row (3,830 tracks) and M3 the channels (1,390 tracks), about 3,700
+after the M5 straps and the router's adjustment, so about two thirds are used.
 
 Read path
 ~~~~~~~~~
 
-The far RAM is the west RAM of the west pair, with its pin edge at x = 10.45 um. Its highest address pin lies
-80.4 um above the RAM's base and its highest read data pin 36.6 um above it, and the port corner is at
-(186, 0).
+The far RAM is the west RAM of the west pair, with its pin edge at x = 11.1 um and its base at y = 11.1 um.
+Its highest address pin lies 80.4 um above the RAM's base and its highest read data pin 36.6 um above it, and
+the read pins at the port corner start at x = 184.4 um on the south edge.
 
-- Address pins: (186 - 10.45) + (10 + 80.4) = 266 um of wire from the port corner.
-- Read data: (186 - 10.45) + (10 + 36.6) = 222 um back to the port corner.
+- Address pins: (184.4 - 11.1) + (11.1 + 80.4) = 265 um of wire from the port corner.
+- Read data: (184.4 - 11.1) + (11.1 + 36.6) = 221 um back to the port corner.
 
 Each is one clock hop (edges 2 to 3 and 3 to 4 under Merger read). The read stage is the tighter one at the
 slow corner.
@@ -857,20 +901,20 @@ slow corner.
      - ps
    * - RAM clock to output, 218 in the typical view plus 10%
      - 240
-   * - Wire, 222 um repeated at about 0.73 ps/um
-     - 160
+   * - Wire, 221 um repeated at about 0.73 ps/um
+     - 161
    * - 8:1 read select
      - 80
    * - Setup of the read data register
      - 25
-   * - OCV, 5% of 480
+   * - OCV, 5% of 481
      - 24
    * - Setup uncertainty
      - 22
    * - Total, against 740.7
-     - 551
+     - 552
 
-That leaves about 190 ps. The address stage takes about 50 ps of clock to output, 194 ps of wire for 266 um and
+That leaves about 190 ps. The address stage takes about 50 ps of clock to output, 193 ps of wire for 265 um and
 55 ps of RAM setup with its derate, and leaves about 400 ps. The port stages (edges 0 to 1 and 5 to 6) cover
 27 um from the center of the band to a port corner, plus up to about 40 um of spread in the merger, and leave
 about 590 ps. Note that each RAM clock passes through its clock gate, one cell more than the registers around
@@ -888,19 +932,28 @@ Power
      - Signal layers
      - Supply
    * - ``reassembly_bank``
-     - M1 to M6
-     - Rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal), supply pins on M6
+     - M2 to M6
+     - Rails on M1 and M2. Straps on M5 (vertical, 0.12 um) and M6 (horizontal, 0.288 um), a VDD and VSS
+       pair every 5.4 um on each layer. The M6 straps are the supply pins
    * - ``seaspray_lfe``
-     - M1 to M7
-     - Rails on M1 and M2 and straps on M5 and M6 in the lane column and the band, a grid on M8 and M9 over the
-       whole die, and via stacks from it down to the banks' M6 straps and to the top's own straps
+     - M2 to M7
+     - Rails on M1 and M2. Straps on M9 (vertical, 1.2 um, 5.4 um pitch for each net) over the whole die and
+       on M8 (horizontal, 1.0 um, 10.8 um pitch for each net) over the banks only. Via stacks from M9 to the M2
+       rails, the RAMs' M4 rails and the banks' M6 straps
 
-The RAMs block M1 to M4 and bring their supply out on M4, so the M5 straps cross them. In the band the M6
-straps are kept to one pair every 10.8 um. Four pairs take about 48 of its 687 M6 tracks, which the band's
-track count above allows for.
+In the bank, the RAMs block M1 to M4 and carry their supply on M4 rails across the whole macro, so the M5
+straps cross them and take the rails down through V4.
+
+The top has no straps between M2 and M8, so the lane column and the band keep their M3 to M7 tracks for
+signals. Everything is fed from M9 through via stacks, held to two columns of cuts at a rail and four at a
+RAM or a bank, so that the rail stacks block few signal tracks. The M8 straps lie in the gaps between the
+banks' M6 strap pairs, where they clear the stacks down to those straps. Outside the banks every M8 strap
+would meet the rail stacks, so the lane column and the band have none.
 
 Static IR drop is shared between the levels, 1.5% of the supply in each bank and 1.5% at the top, against 3%
-for each rail, because a cell inside a bank sees the drop of both. The RAMs are counted at these figures.
+for each rail, because a cell inside a bank sees the drop of both. The straps above are not sized from these
+shares, so whether each level keeps to its share is an estimate until the static IR analysis of the routed
+design. The RAMs are counted at these figures.
 
 .. list-table::
    :header-rows: 1
