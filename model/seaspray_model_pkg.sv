@@ -929,6 +929,14 @@ package seaspray_model_pkg;
                 reply.result = RESULT_QUOTA;
                 reply.mask = 32'd0;
               end else begin
+                // The records of a tunnel are matched in order, so no two enabled contexts may share one.
+                for (int b = 0; b < BANKS; b++) begin
+                  for (int c = 0; c < CONTEXTS; c++) begin
+                    if (contexts[b][c].enabled && contexts[b][c].tunnel == second[24:16]) begin
+                      fail($sformatf("bench: tunnel %0d set up in bank %0d context %0d as well", second[24:16], b, c));
+                    end
+                  end
+                end
                 cancel_in_flight(state);
                 state.generation = state.generation + 4'd1;
                 state.enabled = 1;
@@ -994,6 +1002,14 @@ package seaspray_model_pkg;
 
     function bit pending();
       return required_records != 0 || replies.size() != 0;
+    endfunction
+
+    // Records that may still come, or may never come.
+    function bit optional_waiting();
+      foreach (tunnel_queue[t]) begin
+        foreach (tunnel_queue[t][i]) if (tunnel_queue[t][i].optional) return 1;
+      end
+      return 0;
     endfunction
 
     function void describe_pending();

@@ -7,6 +7,7 @@ interface seaspray_bench_if;
   // clocks
   logic core_clk = 1'b0;
   logic [LANES-1:0] lane_clk = '0;
+  realtime lane_period [LANES];
   logic [LANES-1:0] lane_clock_run = '1;
   realtime lane_restart_delay [LANES] = '{default: 0.0};
 

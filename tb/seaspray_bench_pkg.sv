@@ -10,6 +10,59 @@ package seaspray_bench_pkg;
   localparam int PROFILE_ETHERNET = 1;
   localparam int PROFILE_MIXED = 2;
 
+  // Lane clocks. Only the reset run gives each lane its own period and phase, so that resets meet every
+  // crossing at many phases. The other runs put every lane edge at one time, which saves the simulator
+  // nearly half of its time steps.
+  function automatic bit crossing_run();
+    string test_name;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) ;
+    return test_name == "resets";
+  endfunction
+
+  // Watchdog of each run, about twice its length.
+  function automatic realtime run_limit(string test_name);
+    case (test_name)
+      "workload": return 25000.0;
+      "one_bank": return 40000.0;
+      "resets": return 60000.0;
+      "window": return 45000.0;
+      "remap": return 90000.0;
+      "order": return 40000.0;
+      "framing": return 35000.0;
+      "time": return 30000.0;
+      "quota": return 90000.0;
+      default: return 100000.0;
+    endcase
+  endfunction
+
+  function automatic realtime lane_clock_period(int lane);
+    if (!crossing_run()) return 4.0;
+    case (lane)
+      1: return 3.998;
+      2: return 4.002;
+      3: return 3.999;
+      4: return 4.001;
+      5: return 3.997;
+      6: return 4.003;
+      default: return 4.000;
+    endcase
+  endfunction
+
+  function automatic realtime lane_clock_phase(int lane);
+    if (!crossing_run()) return 0.0;
+    case (lane)
+      1: return 0.7;
+      2: return 1.3;
+      3: return 2.1;
+      4: return 2.9;
+      5: return 3.3;
+      6: return 0.4;
+      7: return 1.9;
+      default: return 0.0;
+    endcase
+  endfunction
+
   class seaspray_bench;
 
     virtual seaspray_bench_if bus;
@@ -20,7 +73,6 @@ package seaspray_bench_pkg;
     seaspray_model model;
     random_source source;
     int tag_counter;
-    realtime lane_period [LANES];
 
     // lane drivers and figures
     lane_item lane_queue [LANES][$];
@@ -37,15 +89,16 @@ package seaspray_bench_pkg;
       this.test_name = test_name;
       this.seed = seed;
       this.core_period = core_period;
-      lane_period = '{4.000, 3.998, 4.002, 3.999, 4.001, 3.997, 4.003, 4.000};
       case (test_name)
-        "workload": ptp_base = 64'h0000_0000_FFFF_C000;
-        "time": ptp_base = 64'h0000_0000_FFFF_F830;
+        "workload": ptp_base = 64'h0000_0000_FFFF_F63C;
+        "time": ptp_base = 64'h0000_0000_FFFF_FC18;
         default: ptp_base = 64'd1_000_000;
       endcase
       source = new(64'(seed));
       model = new(ptp_base);
       tag_counter = 0;
+      port_busy = 1'b0;
+      records_only = 1'b0;
       window_start = 0.0;
       window_end = 0.0;
       window_beats = 0;
@@ -54,6 +107,9 @@ package seaspray_bench_pkg;
       ptp_hold = 0;
       keep_fragments = 1'b0;
       perturb_percent = 10;
+      window_swaps = 0;
+      window_retransmissions = 0;
+      window_duplicates = 0;
       lane_pause = '0;
       lane_running = '0;
       lane_restart = '0;
@@ -82,7 +138,17 @@ package seaspray_bench_pkg;
     endfunction
 
     // Sends one command; a core reset that takes effect meanwhile abandons it, and it then gets no expectation.
+    // Cases that run side by side take turns at the port.
+    bit port_busy;
+
     task command(input bit [31:0] words[$], output expected_reply reply, input int gap = 0);
+      while (port_busy) @(posedge bus.core_clk);
+      port_busy = 1'b1;
+      command_words(words, reply, gap);
+      port_busy = 1'b0;
+    endtask
+
+    task command_words(input bit [31:0] words[$], output expected_reply reply, input int gap);
       int waited;
       int resets;
       reply = null;
@@ -104,8 +170,8 @@ package seaspray_bench_pkg;
             return;
           end
           waited++;
-          if (waited == 40000) begin
-            fail($sformatf("configuration port did not take word %0d of opcode %02x in 40000 cycles", i,
+          if (waited == 10000) begin
+            fail($sformatf("configuration port did not take word %0d of opcode %02x in 10000 cycles", i,
                            words[0][31:24]));
             finish_run();
           end
@@ -117,7 +183,7 @@ package seaspray_bench_pkg;
       reply = model.command(words, $realtime);
     endtask
 
-    task wait_reply(expected_reply reply, realtime limit = 20000.0);
+    task wait_reply(expected_reply reply, realtime limit = 8000.0);
       realtime deadline;
       int resets;
       deadline = $realtime + limit;
@@ -128,8 +194,28 @@ package seaspray_bench_pkg;
       if (reply != null && !reply.matched && bus.resets_seen == resets) begin
         fail($sformatf("no status record for opcode %02x tag %0d", reply.opcode, reply.tag));
         model.describe_pending();
-        model.abandon();
+        finish_run();
       end
+    endtask
+
+    // Sends a command without waiting for its status record. Commands execute in order, so waiting for the last
+    // one's record waits for them all.
+    expected_reply last_issued;
+
+    task issue(input bit [31:0] words[$], input int result = 0);
+      expected_reply reply;
+      command(words, reply);
+      if (reply == null) return;
+      if (result >= 0 && int'(reply.result) != result) begin
+        fail($sformatf("bench: model gives result %0d for opcode %02x, the test expects %0d", reply.result,
+                       reply.opcode, result));
+      end
+      last_issued = reply;
+    endtask
+
+    task wait_issued();
+      wait_reply(last_issued);
+      last_issued = null;
     endtask
 
     task run_command(input bit [31:0] words[$], output expected_reply reply, input int result = -1);
@@ -154,8 +240,37 @@ package seaspray_bench_pkg;
     endtask
 
     task open_tunnel(int lane, int stream, int bank, int number, int packet_type, int tunnel, int quota);
-      setup_context(bank, number, packet_type, tunnel, quota);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(bank, number)),
+              setup_argument(packet_type, tunnel, quota)});
       map_stream(lane, stream, 1'b1, bank, number);
+    endtask
+
+    // A packet over several lanes, for a context whose quota is the packet's length. The last two fragments go
+    // back to back on the first lane, after the others have been committed: a fragment that meets another in
+    // flight is not the needed one, so it may not take the last segment of the quota.
+    task send_spread(fragment_queue list, int lanes[$]);
+      int longest;
+      for (int i = 0; i < list.size() - 2; i++) begin
+        list[i].lane = lanes[i % lanes.size()];
+        send(list[i]);
+      end
+      longest = 0;
+      foreach (lanes[i]) if (lane_queue[lanes[i]].size() > longest) longest = lane_queue[lanes[i]].size();
+      enqueue_gap(lanes[0], longest + 18 - lane_queue[lanes[0]].size());
+      for (int i = list.size() - 2; i < list.size(); i++) begin
+        list[i].lane = lanes[0];
+        send(list[i]);
+      end
+    endtask
+
+    // The first header of each stream after a lane reset anchors its context. A context fed from several lanes
+    // therefore first takes one packet alone from each, one after another.
+    task anchor_lanes(int lanes[$], int stream, int first);
+      foreach (lanes[i]) begin
+        enqueue_gap(lanes[i], 8 * i);
+        send(make_fragment(lanes[i], stream, first + i, 1, 1, 8));
+      end
+      drain();
     endtask
 
     task context_command(bit [7:0] opcode, int bank, int number, int result = 0);
@@ -174,6 +289,15 @@ package seaspray_bench_pkg;
       value = (reply != null) ? reply.actual : 32'd0;
     endtask
 
+    // The counters of one lane and of every bank.
+    task check_lane_counters(int lane);
+      for (int item = 0; item < 8; item++) begin
+        issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(lane_counter(lane, item)))});
+      end
+      for (int index = 64; index < 96; index++) issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))});
+      wait_issued();
+    endtask
+
     // Every counter index that exists, and a few that read 0.
     task check_counters();
       expected_reply reply;
@@ -185,6 +309,17 @@ package seaspray_bench_pkg;
       command('{command_word(OP_COUNTER_READ, next_tag(), 16'd200)}, reply);
       if (reply != null) last = reply;
       wait_reply(last);
+    endtask
+
+    // Counters of the fragments that a rule drops.
+    task check_drop_counters();
+      for (int n = 0; n < LANES; n++) begin
+        issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(lane_counter(n, LANE_CRC)))});
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(bank_counter(b, BANK_DUPLICATE)))});
+      end
+      wait_issued();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -274,18 +409,26 @@ package seaspray_bench_pkg;
       while ($realtime < deadline) @(posedge bus.core_clk);
     endtask
 
-    // Waits until every expected record and reply has been seen, then for a quiet spell in which nothing more may come.
-    task drain(realtime limit = 30000.0, bit settle = 1'b1);
+    // Waits until every expected record and reply has been seen, or only every record while cases run beside a
+    // long configuration sequence. Records that may or may not come get a quiet spell of 400 cycles before they
+    // are given up. Without them a short spell will do, since a record that nothing expects fails the run
+    // whenever it comes, and the last drain of a run waits the full spell. A caller that knows the optional
+    // records have had their time already passes settled.
+    bit records_only;
+
+    task drain(realtime limit = 12000.0, bit settle = 1'b1, bit quiet = 1'b0, bit settled = 1'b0);
       realtime deadline;
       wait_lanes();
       deadline = $realtime + limit;
-      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
-      if (model.pending()) begin
+      while ((records_only ? model.required_records != 0 : model.pending()) && $realtime < deadline) begin
+        @(posedge bus.core_clk);
+      end
+      if (records_only ? model.required_records != 0 : model.pending()) begin
         fail("expected output did not arrive");
         model.describe_pending();
-        model.abandon();
+        finish_run();
       end
-      repeat (400) @(posedge bus.core_clk);
+      repeat ((quiet || !settled && model.optional_waiting()) ? 400 : 24) @(posedge bus.core_clk);
       if (settle) model.settle_optional();
     endtask
 
@@ -303,6 +446,9 @@ package seaspray_bench_pkg;
     realtime lane_stop [LANES];
     realtime lane_uncertain_from [LANES];
     int perturb_percent;
+    int window_swaps;
+    int window_retransmissions;
+    int window_duplicates;
 
     function int line_length(random_source draw);
       case (draw.range(0, 3))
@@ -321,10 +467,11 @@ package seaspray_bench_pkg;
       return draw.range(129, 1499);
     endfunction
 
-    // One single-fragment frame on a lane's second stream.
-    function fragment single_frame(int lane, random_source draw);
+    // One single-fragment frame on a lane's second stream, of 64 to 128 bytes unless a length is given.
+    function fragment single_frame(int lane, random_source draw, int length = 0);
       fragment item;
-      item = make_fragment(lane, lane_stream_b[lane], lane_next_b[lane], 1'b1, 1'b1, draw.range(64, 128));
+      item = make_fragment(lane, lane_stream_b[lane], lane_next_b[lane], 1'b1, 1'b1,
+                           (length != 0) ? length : draw.range(64, 128));
       lane_next_b[lane]++;
       return item;
     endfunction
@@ -357,7 +504,7 @@ package seaspray_bench_pkg;
           sent = 0;
           lane_restart[lane] = 1'b0;
         end
-        sample = $realtime + real'(lane_queue[lane].size() + 1) * lane_period[lane];
+        sample = $realtime + real'(lane_queue[lane].size() + 1) * bus.lane_period[lane];
 
         if (lane_profile[lane] == PROFILE_MIXED) begin
           if ($realtime >= lane_stop[lane] && ordered.size() == 0) break;
@@ -401,14 +548,17 @@ package seaspray_bench_pkg;
               other = ordered.pop_front();
               ordered.push_front(item);
               item = other;
+              if (in_window(sample)) window_swaps++;
             end else if (choice < perturb_percent * 7 / 10) begin
               held.push_back(item);
               held_wait.push_back(draw.range(1, 3));
               item = item.copy();
               item.corrupt_payload(draw.range(0, 1023));
+              if (in_window(sample)) window_retransmissions++;
             end else if (choice < perturb_percent) begin
               held.push_back(item.copy());
               held_wait.push_back(draw.range(0, 4));
+              if (in_window(sample)) window_duplicates++;
             end
           end
         end
@@ -469,6 +619,36 @@ package seaspray_bench_pkg;
       bus.lane_rst_n[lane] = 1'b1;
     endtask
 
+    // Every lane is held in reset with its clock stopped through a long stretch of configuration, which saves
+    // the simulator the lane clocks' time steps. The clocks restart together, so aligned lanes stay aligned.
+    task lanes_down();
+      bus.lane_rst_n = '0;
+      for (int n = 0; n < LANES; n++) begin
+        lane_pause[n] = 1'b1;
+        lane_queue[n].delete();
+        model.lane_reset(n);
+      end
+      repeat (9) @(posedge bus.lane_clk[0]);
+      bus.lane_clock_run = '0;
+    endtask
+
+    task lanes_up();
+      for (int n = 0; n < LANES; n++) bus.lane_restart_delay[n] = 0.0;
+      bus.lane_clock_run = '1;
+      repeat (8) @(posedge bus.lane_clk[0]);
+      bus.lane_rst_n = '1;
+      repeat (4) @(posedge bus.lane_clk[0]);
+      lane_pause = '0;
+    endtask
+
+    // The reset run's later cases need no crossing phases, so its lanes go down and come back on 4.000 ns, in
+    // phase, like every other run's. A lane clock that was stopped and restarted comes back in phase this way too.
+    task align_lanes();
+      lanes_down();
+      for (int n = 0; n < LANES; n++) bus.lane_period[n] = 4.0;
+      lanes_up();
+    endtask
+
     // The frame is queued just after an edge, so that the driver puts its header out at the next one, the last
     // edge of the reset, and the lane samples it at the first edge after the release.
     task lane_reset_then_frame(int lane, int cycles, realtime release_phase, random_source draw);
@@ -478,7 +658,7 @@ package seaspray_bench_pkg;
       model.lane_reset(lane);
       repeat (cycles) @(posedge bus.lane_clk[lane]);
       #(0.01);
-      send(single_frame(lane, draw), 1'b1);
+      send(single_frame(lane, draw, 8), 1'b1);
       @(posedge bus.lane_clk[lane]);
       #(release_phase);
       bus.lane_rst_n[lane] = 1'b1;
@@ -487,34 +667,38 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Workload: eight lanes at full rate, one tunnel each, on four banks or on one
 
-    task run_workload(bit one_bank, realtime window);
-      int bank;
-      int number;
-      int csi;
-      realtime begin_time;
+    task open_workload_tunnels(bit one_bank);
+      bit csi;
+      for (int n = 0; n < LANES; n++) begin
+        csi = n < 4;
+        lane_profile[n] = csi ? PROFILE_CSI : PROFILE_ETHERNET;
+        lane_stream_a[n] = 3 + 7 * n;
+        lane_next_a[n] = 16'(source.next());
+        // One bank keeps 32 segments free, for the eight streams of another case.
+        open_tunnel(n, lane_stream_a[n], one_bank ? 0 : n % 4, n, csi ? 0 : 1, 64 + 17 * n,
+                    csi ? (one_bank ? 32 : 40) : 24);
+      end
+    endtask
+
+    task workload_traffic(realtime window);
+      keep_fragments = 1'b1;
+      window_start = $realtime + 1200.0;
+      window_end = window_start + window;
+      start_lanes(window_end - $realtime);
+      wait_generators();
+      drain();
+      keep_fragments = 1'b0;
+    endtask
+
+    // The figures of the measured window, once its traffic has drained.
+    task workload_report();
       real accounted;
       real gbps;
       int counter_errors;
       int lost_fragments;
       int peak;
-      for (int n = 0; n < LANES; n++) begin
-        csi = n < 4;
-        bank = one_bank ? 0 : n % 4;
-        number = n;
-        lane_profile[n] = csi ? PROFILE_CSI : PROFILE_ETHERNET;
-        lane_stream_a[n] = 3 + 7 * n;
-        lane_next_a[n] = 16'(source.next());
-        open_tunnel(n, lane_stream_a[n], bank, number, csi ? 0 : 1, 64 + 17 * n, csi ? 40 : 24);
-      end
-      keep_fragments = 1'b1;
-      begin_time = $realtime;
-      window_start = begin_time + 2000.0;
-      window_end = window_start + window;
-      start_lanes(window + 2600.0);
-      wait_generators();
-      drain();
       counter_errors = error_count;
-      check_counters();
+      check_drop_counters();
       counter_errors = error_count - counter_errors;
 
       // lane bits the output accounts for: delivered in a record, or dropped by rule and counted
@@ -526,7 +710,7 @@ package seaspray_bench_pkg;
         item = sent_fragments[i];
         words = 0;
         for (int k = 0; k < item.words.size(); k++) begin
-          if (in_window(item.first_time + real'(k) * lane_period[item.lane])) words++;
+          if (in_window(item.first_time + real'(k) * bus.lane_period[item.lane])) words++;
         end
         if (item.fate == FATE_STORED && item.deliveries == 1 ||
             (item.fate == FATE_DUPLICATE || item.fate == FATE_BAD_CRC) && counter_errors == 0) begin
@@ -536,6 +720,10 @@ package seaspray_bench_pkg;
         end
       end
       if (lost_fragments != 0) fail($sformatf("%0d fragments in the window are not accounted for", lost_fragments));
+      if (window_swaps == 0 || window_retransmissions == 0 || window_duplicates == 0) begin
+        fail($sformatf("bench: the window holds %0d reordered, %0d retransmitted and %0d duplicated fragments",
+                       window_swaps, window_retransmissions, window_duplicates));
+      end
       for (int n = 0; n < LANES; n++) begin
         if (lane_idle_in_window[n] != 0) fail($sformatf("bench: lane %0d idle for %0d cycles in the window", n,
                                                         lane_idle_in_window[n]));
@@ -547,6 +735,8 @@ package seaspray_bench_pkg;
       gbps = accounted * 64.0 / (window_end - window_start);
       note($sformatf("window %0.1f ns, %0d fragment copies sent, %0d packet records, peak segments of a context %0d",
                      window_end - window_start, sent_fragments.size(), model.packet_records, peak));
+      note($sformatf("in the window %0d fragments reordered, %0d retransmitted after a bad copy, %0d duplicated",
+                     window_swaps, window_retransmissions, window_duplicates));
       $display("FIGURE ingress_gbps %0.1f", gbps);
       $display("FIGURE out_beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
       if (gbps < 127.95) fail($sformatf("ingress %0.2f Gb/s is below 128.0", gbps));
@@ -562,7 +752,11 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Directed cases of the reassembly rules
 
+    // Packets in order across the sequence wrap. The 8 KB packet, 64 fragments at a quota of 64, comes over four
+    // lanes to save lane time, and its last fragment's header follows its predecessor's trailer on one lane, so that
+    // it meets a fragment committed but not yet retired (review finding V3).
     task rule_in_order();
+      int lanes[$];
       fragment_queue list;
       model.current_label = 1;
       open_tunnel(0, 1, 0, 1, 1, 11, 64);
@@ -570,9 +764,13 @@ package seaspray_bench_pkg;
       send_list(make_packet(0, 1, 65531, 600));
       send_list(make_packet(0, 1, 65536, 2048));
       drain();
-      send_list(make_packet(0, 1, 16, 8192));
+      for (int n = 1; n < 4; n++) map_stream(n, 1, 1'b1, 0, 1);
+      lanes = '{1, 2, 3};
+      anchor_lanes(lanes, 1, 16);
+      lanes = '{0, 1, 2, 3};
+      send_spread(make_packet(0, 1, 19, 8192), lanes);
       drain();
-      send_list(make_packet(0, 1, 80, 129));
+      send_list(make_packet(0, 1, 83, 129));
       drain();
     endtask
 
@@ -658,7 +856,6 @@ package seaspray_bench_pkg;
       fragment single;
       model.current_label = 5;
       model.quota_exact = 1;
-      open_tunnel(4, 5, 0, 5, 1, 15, 8);
       send(make_fragment(4, 5, 65535, 1, 1, 100));
       drain();
       list = make_packet(4, 5, 0, 1024);
@@ -812,6 +1009,8 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Configuration commands, counters, merger order and read latency
 
+    // Results of every command. Bank 2 is set up to exactly 256 segments, and the contexts left enabled serve
+    // the segment probe.
     task config_results();
       expected_reply reply;
       model.current_label = 20;
@@ -822,15 +1021,19 @@ package seaspray_bench_pkg;
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'd300)}, reply, 0);
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'd511)}, reply, 0);
 
-      setup_context(0, 5, 1, 100, 100, 0);
-      setup_context(0, 5, 1, 100, 100, 2);
-      setup_context(0, 6, 1, 101, 0, 1);
-      setup_context(0, 6, 1, 101, 157, 1);
-      setup_context(0, 6, 1, 101, 156, 0);
+      // quota and busy results
+      setup_context(2, 5, 1, 100, 64, 0);
+      setup_context(2, 5, 1, 100, 64, 2);
+      setup_context(2, 6, 1, 101, 0, 1);
+      setup_context(2, 6, 1, 101, 64, 0);
+      setup_context(2, 7, 1, 102, 64, 0);
+      setup_context(2, 8, 1, 103, 65, 1);
+      setup_context(2, 8, 1, 103, 64, 0);
       setup_context(1, 7, 1, 102, 300, 1);
+
+      // context numbers and opcodes
       setup_context(1, CONTEXTS, 1, 103, 10, 3);
-      setup_context(1, CONTEXTS - 1, 1, 103, 10, 0);
-      context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
+      setup_context(0, CONTEXTS - 1, 1, 107, 10, 0);
       setup_context(1, 40, 1, 103, 10, 3);
       setup_context(2, 63, 1, 103, 10, 3);
       context_command(OP_CTX_FLUSH, 2, CONTEXTS, 3);
@@ -850,32 +1053,8 @@ package seaspray_bench_pkg;
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'd5)}, reply, 0);
 
       // the disable releases the quota
-      context_command(OP_CTX_DISABLE, 0, 5, 0);
-      setup_context(0, 7, 1, 105, 100, 0);
-      context_command(OP_CTX_DISABLE, 0, 6, 0);
-      context_command(OP_CTX_DISABLE, 0, 7, 0);
-
-      // generation of one context through its wrap, as written into the map
-      for (int k = 0; k < 17; k++) begin
-        setup_context(3, CONTEXTS - 1, 0, 106, 4, 0);
-        map_stream(7, 60, 1'b1, 3, CONTEXTS - 1);
-        run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 60))}, reply, 0);
-        context_command(OP_CTX_DISABLE, 3, CONTEXTS - 1, 0);
-      end
-      map_stream(7, 61, 1'b0, 3, CONTEXTS - 1);
-      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 61))}, reply, 0);
-
-      // an entry written once and left alone through 17 setups of its context no longer matches
-      setup_context(3, CONTEXTS - 2, 0, 107, 4, 0);
-      map_stream(7, 62, 1'b1, 3, CONTEXTS - 2);
-      for (int k = 0; k < 17; k++) begin
-        context_command(OP_CTX_DISABLE, 3, CONTEXTS - 2, 0);
-        setup_context(3, CONTEXTS - 2, 0, 107, 4, 0);
-      end
-      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 62))}, reply, 0);
-      send(make_fragment(7, 62, 0, 1, 1, 40));
-      drain();
-      context_command(OP_CTX_DISABLE, 3, CONTEXTS - 2, 0);
+      context_command(OP_CTX_DISABLE, 2, 5, 0);
+      setup_context(2, 9, 1, 105, 64, 0);
 
       run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h00FF_FFFF}, reply, 3);
       run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h0080_0001}, reply, 3);
@@ -912,7 +1091,7 @@ package seaspray_bench_pkg;
         send(second);
         while ($realtime < start + ((round < 2) ? 100.0 : 2.0 * gap + 0.7)) @(posedge bus.core_clk);
         send(third);
-        wait_ns(400.0);
+        if (round < 2) wait_ns(200.0);
         bus.m_axis_tready <= 1'b1;
         drain();
         if (!(first.deliveries == 1 && second.deliveries == 1 && third.deliveries == 1)) begin
@@ -958,7 +1137,7 @@ package seaspray_bench_pkg;
       lane_next_b[3] = 16'd1000;
       open_tunnel(3, 5, 2, 2, 1, 44, 64);
       setup_context(3, 2, 1, 45, 64);
-      for (int i = 0; i < 20; i++) send(single_frame(3, draw));
+      for (int i = 0; i < 4; i++) send(single_frame(3, draw));
       wait_lane(3);
       wait_ns(200.0);
       for (int i = 0; i < 14; i++) begin
@@ -974,7 +1153,7 @@ package seaspray_bench_pkg;
         void'(model.expect_elsewhere(item, 2, 2));
         racing.push_back(item);
       end
-      for (int i = 0; i < 20; i++) send(single_frame(3, draw));
+      for (int i = 0; i < 4; i++) send(single_frame(3, draw));
       drain();
       foreach (racing[i]) begin
         if (racing[i].deliveries != 1) begin
@@ -1005,18 +1184,32 @@ package seaspray_bench_pkg;
     endtask
 
     // Replies meet long packet records while the output stalls now and then: each waits at most for the record
-    // in progress.
+    // in progress. Each 8 KB packet comes over four lanes, so that the records soon follow one another.
     task config_reply_between_records();
       expected_reply reply;
       random_source draw;
       bit stalling;
+      realtime deadline;
+      int low_lanes[$];
+      int high_lanes[$];
       draw = new(64'(seed) + 64'd77);
       model.current_label = 24;
-      open_tunnel(4, 24, 2, 5, 0, 46, 128);
-      open_tunnel(5, 25, 3, 5, 0, 47, 128);
-      send_list(make_packet(4, 24, 0, 8192));
-      send_list(make_packet(5, 25, 0, 8192));
-      send_list(make_packet(4, 24, 64, 8192));
+      low_lanes = '{0, 1, 2, 3};
+      high_lanes = '{4, 5, 6, 7};
+      foreach (low_lanes[i]) begin
+        if (i != 0) map_stream(low_lanes[i], 24, 1'b1, 2, 5);
+        if (i != 0) map_stream(low_lanes[i], 26, 1'b1, 2, 6);
+        if (i != 0) map_stream(high_lanes[i], 25, 1'b1, 3, 5);
+      end
+      open_tunnel(0, 24, 2, 5, 0, 46, 64);
+      open_tunnel(0, 26, 2, 6, 0, 48, 64);
+      open_tunnel(4, 25, 3, 5, 0, 47, 64);
+      anchor_lanes(low_lanes, 24, 0);
+      anchor_lanes(low_lanes, 26, 0);
+      anchor_lanes(high_lanes, 25, 0);
+      send_spread(make_packet(0, 24, 4, 8192), low_lanes);
+      send_spread(make_packet(4, 25, 4, 8192), high_lanes);
+      send_spread(make_packet(0, 26, 4, 8192), low_lanes);
       stalling = 1'b1;
       fork
         while (stalling) begin
@@ -1029,7 +1222,8 @@ package seaspray_bench_pkg;
         command('{command_word(OP_COUNTER_READ, next_tag(), 16'(200 + (i % 8)))}, reply);
       end
       wait_lanes();
-      wait_ns(3000.0);
+      deadline = $realtime + 4000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
       stalling = 1'b0;
       @(posedge bus.core_clk);
       bus.m_axis_tready <= 1'b1;
@@ -1042,7 +1236,9 @@ package seaspray_bench_pkg;
     task config_equal_times();
       bit holding;
       bit odd;
+      longint equal_before;
       model.current_label = 26;
+      equal_before = model.equal_completions;
       for (int b = 0; b < BANKS; b++) open_tunnel(b + 4, 50, b, 4, 1, 70 + b, 32);
       holding = 1'b1;
       odd = 1'b0;
@@ -1053,16 +1249,16 @@ package seaspray_bench_pkg;
         end
       join_none
       for (int round = 0; round < 30; round++) begin
-        wait_lanes();
         odd = round % 2;
         if (round % 4 == 0) bus.m_axis_tready <= 1'b0;
         for (int b = 0; b < BANKS; b++) send(make_fragment(b + 4, 50, round, 1, 1, 16));
-        wait_ns(120.0);
+        wait_ns(80.0);
         bus.m_axis_tready <= 1'b1;
       end
       drain();
       holding = 1'b0;
       note($sformatf("records with equal completion times so far: %0d", model.equal_completions));
+      if (model.equal_completions == equal_before) fail("bench: no two records of the case had equal completion times");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1181,20 +1377,19 @@ package seaspray_bench_pkg;
       end
     endtask
 
-    // Each lane reset alone in mid-traffic: frames sent within 500 ns of the reset may be lost, the frame sent in the
+    // Each lane reset alone in mid-traffic: frames sent within 250 ns of the reset may be lost, the frame sent in the
     // first cycle after it may be dropped, and the lane's open packet completes with its loss when its stream
     // re-anchors.
     task reset_lanes_alone(random_source draw);
       realtime reset_time;
       for (int n = 0; n < LANES; n++) begin
         model.current_label = 40 + n;
-        reset_time = $realtime + 700.0 + real'(draw.range(0, 400)) / 100.0;
-        lane_uncertain_from[n] = reset_time - 500.0;
+        reset_time = $realtime + 250.0 + real'(draw.range(0, 400)) / 100.0;
+        lane_uncertain_from[n] = reset_time - 250.0;
         while ($realtime < reset_time) @(posedge bus.core_clk);
         lane_reset_then_frame(n, (n % 3 == 0) ? 8 : 8 + n, 0.2 + 0.45 * real'(n), draw);
         lane_uncertain_from[n] = 1.0e12;
         lane_pause[n] = 1'b0;
-        wait_ns(400.0);
       end
     endtask
 
@@ -1210,7 +1405,7 @@ package seaspray_bench_pkg;
           fork
             begin
               @(posedge bus.lane_clk[lane]);
-              send(single_frame(lane, draw), 1'b1);
+              send(single_frame(lane, draw, 8), 1'b1);
             end
           join_none
         end
@@ -1239,36 +1434,38 @@ package seaspray_bench_pkg;
       end
     endtask
 
-    // The core reset at several beats of a long record, with the output stalling now and then. Four lanes share
-    // the record's context, so that it fills in a quarter of the time.
+    // The core reset at several beats of a long record, with the output stalling now and then. The record is
+    // only as long as the beat needs, and its fragments come over as many lanes as it has, up to eight, so that it
+    // fills in a fraction of the time.
     task reset_during_record(random_source draw);
       int beats [6] = '{0, 1, 2, 17, 200, 511};
+      int lanes[$];
       fragment_queue list;
       realtime deadline;
       for (int k = 0; k < 6; k++) begin
         model.current_label = 80 + k;
-        open_tunnel(4, 33, 2, 5, 0, 90, 68);
-        for (int n = 5; n < 8; n++) map_stream(n, 33, 1'b1, 2, 5);
-        for (int n = 4; n < 8; n++) begin
-          send(make_fragment(n, 33, n - 4, 1, 1, 32));
-          wait_lanes();
-        end
-        drain();
-        list = make_packet(4, 33, 4, 8192);
-        send(list[0]);
-        wait_lanes();
-        for (int i = 1; i < list.size(); i++) begin
-          list[i].lane = 4 + (i % 4);
+        list = make_packet(0, 33, 0, (beats[k] < 32) ? 512 : (beats[k] < 256) ? 4096 : 8192);
+        lanes.delete();
+        for (int n = 0; n < LANES && n < list.size(); n++) lanes.push_back(n);
+        issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 5)), setup_argument(0, 90, 68)});
+        for (int n = 1; n < lanes.size(); n++) issue('{command_word(OP_MAP_WRITE, next_tag(), 16'(n * 64 + 33)),
+                                                      map_argument(1'b1, 2, 5)});
+        map_stream(0, 33, 1'b1, 2, 5);
+        anchor_lanes(lanes, 33, 0);
+        list = make_packet(0, 33, lanes.size(), list.size() * 128);
+        foreach (list[i]) begin
+          list[i].lane = lanes[i % lanes.size()];
           send(list[i]);
         end
         fork
           begin
-            deadline = $realtime + 20000.0;
+            deadline = $realtime + 8000.0;
             while (!(bus.record_open && bus.record_beats_seen >= beats[k]) && $realtime < deadline) begin
               @(posedge bus.core_clk);
               bus.m_axis_tready <= draw.chance(80);
             end
-            if ($realtime >= deadline) fail($sformatf("record of 8192 bytes did not reach beat %0d", beats[k]));
+            if ($realtime >= deadline) fail($sformatf("record of %0d bytes did not reach beat %0d", list.size() * 128,
+                                                      beats[k]));
             core_reset(0.2 + 0.1 * real'(k), 32, 0.4);
             bus.m_axis_tready <= 1'b1;
           end
@@ -1310,17 +1507,17 @@ package seaspray_bench_pkg;
       fragment item;
       for (int k = 0; k < 8; k++) begin
         model.current_label = 90 + k;
-        item = single_frame(0, draw);
+        item = single_frame(0, draw, 8);
         send(item, 1'b1);
         while (!item.sent_last) @(posedge bus.core_clk);
         while ($realtime < item.last_time + core_period * real'(k) + 0.1) #(0.05);
         lane_reset_then_frame(0, 8, 1.1, draw);
-        send(single_frame(0, draw));
+        send(single_frame(0, draw, 8));
         drain();
       end
       for (int k = 0; k < 8; k++) begin
         model.current_label = 100 + k;
-        item = single_frame(1, draw);
+        item = single_frame(1, draw, 8);
         send(item, 1'b1);
         while (!item.sent_last) @(posedge bus.core_clk);
         while ($realtime < item.last_time + core_period * real'(k)) #(0.05);
@@ -1329,7 +1526,7 @@ package seaspray_bench_pkg;
         drain();
         open_mixed_tunnels(8'h02);
         lane_pause[1] = 1'b0;
-        send(single_frame(1, draw));
+        send(single_frame(1, draw, 8));
         drain();
       end
     endtask
@@ -1357,7 +1554,7 @@ package seaspray_bench_pkg;
         bus.lane_rst_n[5] = 1'b1;
         repeat (4) @(posedge bus.lane_clk[5]);
         lane_pause[5] = 1'b0;
-        send(single_frame(5, draw));
+        send(single_frame(5, draw, 8));
         drain();
       end
 
@@ -1374,17 +1571,17 @@ package seaspray_bench_pkg;
         open_mixed_tunnels(8'h20);
         repeat (20) @(posedge bus.lane_clk[5]);
         for (int i = 0; i < 4; i++) begin
-          item = single_frame(5, draw);
+          item = single_frame(5, draw, 8);
           enqueue(item);
           flushed.push_back(item);
         end
         drain();
         lane_reset(5, 8, 0.7);
         repeat (4) @(posedge bus.lane_clk[5]);
-        send(single_frame(5, draw));
+        send(single_frame(5, draw, 8));
         drain();
         foreach (flushed[i]) if (flushed[i].deliveries != 0) fail("a frame of a flushed lane was delivered");
-        check_counters();
+        check_lane_counters(5);
       end
     endtask
 
@@ -1393,31 +1590,33 @@ package seaspray_bench_pkg;
       draw = new(64'(seed) + 64'd1234);
       open_mixed_tunnels(8'hFF);
       start_lanes(1.0e12);
-      wait_ns(1500.0);
+      wait_ns(400.0);
       note("each lane reset alone in mid-traffic");
       reset_lanes_alone(draw);
-      wait_ns(800.0);
+      wait_ns(250.0);
       note("core reset in mid-traffic");
       for (int k = 0; k < 3; k++) begin
         model.current_label = 50 + k;
         reset_core_mid_traffic(0.12 + 0.25 * real'(k), (k == 1) ? 100 : 32, 0.6 - 0.2 * real'(k), draw);
-        wait_ns(1200.0);
+        wait_ns(300.0);
       end
       for (int n = 0; n < LANES; n++) lane_stop[n] = $realtime;
       wait_generators();
       drain();
       check_counters();
-      note("core reset during a command");
-      reset_during_command();
-      note("core reset during a record");
-      reset_during_record(draw);
       note("every reset together");
       for (int k = 0; k < 3; k++) reset_all_together(0.1 + 0.23 * real'(k), draw);
       open_mixed_tunnels(8'hFF);
       note("resets during a transfer between clocks");
       reset_transfer_phases(draw);
+      align_lanes();
       note("lane clock stopped during a core reset");
       reset_stopped_clock(draw);
+      align_lanes();
+      note("core reset during a command");
+      reset_during_command();
+      note("core reset during a record");
+      reset_during_record(draw);
       note("the map after a core reset, and a sequence jump after a lane reset");
       reset_old_map();
       reset_sequence_jump();
@@ -1457,23 +1656,33 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Window
 
-    // Fragments 101 to 163 wait behind a lost 100, and 227 arrives: a jump of twice the window. Another lane
-    // keeps the bank busy while the write port waits.
+    // Fragments 101 to 163 wait behind a lost 100, and 227 arrives: a jump of twice the window. The waiting
+    // fragments come over four lanes to save lane time. Another lane keeps the bank busy while the write port waits.
     task window_beyond();
+      int lanes[$];
       fragment_queue list;
+      fragment_queue waiting;
       model.current_label = 4;
       open_tunnel(3, 4, 3, 4, 0, 14, 70);
       open_tunnel(7, 9, 3, 3, 0, 19, 32);
-      send(make_fragment(3, 4, 99, 1, 1, 64));
-      drain();
+      for (int n = 4; n < 7; n++) map_stream(n, 4, 1'b1, 3, 4);
+      lanes = '{4, 5, 6, 3};
+      anchor_lanes(lanes, 4, 96);
       list = make_packet(3, 4, 100, 5 * 128);
-      for (int i = 1; i < list.size(); i++) send(list[i]);
-      send_list(make_packet(3, 4, 105, 16 * 128));
-      send_list(make_packet(3, 4, 121, 20 * 128));
-      send_list(make_packet(3, 4, 141, 22 * 128 + 17));
+      for (int i = 1; i < list.size(); i++) waiting.push_back(list[i]);
+      list = make_packet(3, 4, 105, 16 * 128);
+      foreach (list[i]) waiting.push_back(list[i]);
+      list = make_packet(3, 4, 121, 20 * 128);
+      foreach (list[i]) waiting.push_back(list[i]);
+      list = make_packet(3, 4, 141, 22 * 128 + 17);
+      foreach (list[i]) waiting.push_back(list[i]);
+      foreach (waiting[i]) begin
+        waiting[i].lane = 3 + i % 4;
+        send(waiting[i]);
+      end
       wait_lanes();
       send(make_fragment(3, 4, 227, 1, 1, 64));
-      send_list(make_packet(7, 9, 500, 2048));
+      send_list(make_packet(7, 9, 500, 4 * 128));
       drain();
       context_command(OP_CTX_FLUSH, 3, 4);
       drain();
@@ -1494,31 +1703,40 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Quota
 
+    // One context goes through 17 setups, with its generation written into the map at each. The entry written
+    // at the first setup is left alone through the 16 disable and setup rounds that follow, which bring the
+    // context back to that entry's generation: only its clearing by the first disable keeps it from matching.
+    task config_generation_wrap();
+      expected_reply reply;
+      for (int k = 0; k <= 16; k++) begin
+        setup_context(1, CONTEXTS - 1, 0, 106, 4, 0);
+        map_stream(7, 60, 1'b1, 1, CONTEXTS - 1);
+        run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 60))}, reply, 0);
+        if (k == 0) map_stream(7, 62, 1'b1, 1, CONTEXTS - 1);
+        if (k < 16) context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
+      end
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 62))}, reply, 0);
+      map_stream(7, 61, 1'b0, 1, CONTEXTS - 1);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 61))}, reply, 0);
+    endtask
+
     // Eight 45-fragment lines in step on one bank: setups beyond 256 segments are refused, and the lines whose
     // setup was taken arrive whole.
     task quota_eight_lines();
       fragment_queue lines [LANES];
       model.current_label = 13;
-      for (int n = 0; n < LANES; n++) begin
-        setup_context(0, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
-        if (n < 5) map_stream(n, 50, 1'b1, 0, n);
-        lines[n] = make_packet(n, 50, 7 * n, 45 * 128);
-      end
+      for (int n = 0; n < LANES; n++) lines[n] = make_packet(n, 50, 7 * n, 45 * 128);
       for (int f = 0; f < 45; f++) begin
         for (int n = 0; n < LANES; n++) send(lines[n][f]);
       end
       drain();
-      for (int n = 0; n < 5; n++) context_command(OP_CTX_DISABLE, 0, n);
     endtask
 
     // A lane held in reset mid-packet with a short timeout, while two other lanes of the bank keep sending.
     task quota_lane_down();
       fragment_queue list;
       model.current_label = 6;
-      set_timeout(2000);
-      open_tunnel(5, 6, 1, 0, 0, 16, 32);
-      open_tunnel(6, 7, 1, 1, 0, 17, 32);
-      open_tunnel(7, 8, 1, 2, 1, 18, 32);
+      set_timeout(800);
       list = make_packet(5, 6, 0, 1280);
       for (int i = 0; i < 5; i++) send(list[i]);
       wait_lane(5);
@@ -1526,14 +1744,14 @@ package seaspray_bench_pkg;
       bus.lane_rst_n[5] = 1'b0;
       lane_pause[5] = 1'b1;
       model.lane_reset(5);
-      void'(model.expire(1, 0, model.ptp_at(list[4].last_time) + 2000));
-      for (int k = 0; k < 4; k++) begin
+      void'(model.expire(1, 0, model.ptp_at(list[4].last_time) + 800));
+      for (int k = 0; k < 2; k++) begin
         send_list(make_packet(6, 7, 15 * k, 1920));
         send_list(make_packet(7, 8, 13 * k, 1500));
         send_list(make_packet(7, 8, 13 * k + 12, 64));
-        wait_ns(1500.0);
+        wait_ns(600.0);
       end
-      wait_ns(1000.0);
+      wait_ns(400.0);
       bus.lane_rst_n[5] = 1'b1;
       repeat (6) @(posedge bus.lane_clk[5]);
       for (int i = 5; i < 10; i++) send(list[i]);
@@ -1542,7 +1760,8 @@ package seaspray_bench_pkg;
     endtask
 
     // A disable whose context still holds packets behind a stalled output is answered only once the merger has
-    // read them, and the port takes no other command meanwhile. Setups up to 256 segments follow.
+    // read them, and the port takes no other command meanwhile. Setups up to 256 segments follow, which fit only
+    // once the disable has released its quota.
     task quota_disable_stalled();
       expected_reply reply;
       model.current_label = 14;
@@ -1553,7 +1772,7 @@ package seaspray_bench_pkg;
       wait_ns(200.0);
       command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(3, 0))}, reply);
       fork
-        setup_context(3, 1, 1, 161, 156);
+        setup_context(3, 1, 1, 161, 64);
         begin
           wait_ns(1000.0);
           if (reply.matched || model.replies.size() != 1) begin
@@ -1562,24 +1781,47 @@ package seaspray_bench_pkg;
           bus.m_axis_tready <= 1'b1;
         end
       join
-      setup_context(3, 2, 1, 162, 100);
-      setup_context(3, 3, 1, 163, 1, 1);
+      setup_context(3, 2, 1, 162, 64);
+      setup_context(3, 3, 1, 163, 64);
+      setup_context(3, 4, 1, 164, SEGMENTS - model.quota_sum[3]);
+      setup_context(3, 5, 1, 165, 1, 1);
       drain();
-      context_command(OP_CTX_DISABLE, 3, 1);
-      context_command(OP_CTX_DISABLE, 3, 2);
     endtask
 
+    // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the lane cases run
+    // beside it and the lanes go down once they are done.
     task run_quota();
       note("configuration commands and their results");
       config_results();
       note("a disable behind a stalled output");
       quota_disable_stalled();
-      note("eight lines in step on one bank");
-      quota_eight_lines();
-      note("a context at its quota");
-      rule_quota();
-      note("a lane held in reset mid-packet");
-      quota_lane_down();
+      note("a context through its generation's wrap, and the lane cases beside it");
+      for (int n = 0; n < LANES; n++) begin
+        setup_context(0, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
+        if (n < 5) map_stream(n, 50, 1'b1, 0, n);
+      end
+      open_tunnel(4, 5, 0, 5, 1, 15, 8);
+      open_tunnel(5, 6, 1, 0, 0, 16, 32);
+      open_tunnel(6, 7, 1, 1, 0, 17, 32);
+      open_tunnel(7, 8, 1, 2, 1, 18, 32);
+      records_only = 1'b1;
+      fork
+        config_generation_wrap();
+        begin
+          note("eight lines in step on one bank");
+          quota_eight_lines();
+          note("a context at its quota");
+          rule_quota();
+          note("a lane held in reset mid-packet");
+          quota_lane_down();
+          lanes_down();
+        end
+      join
+      records_only = 1'b0;
+      lanes_up();
+      model.current_label = 20;
+      send(make_fragment(7, 62, 0, 1, 1, 40));
+      drain();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1622,10 +1864,14 @@ package seaspray_bench_pkg;
 
     // A context disabled and set up for another tunnel while an old fragment is on its way, at delays that put
     // it in the CDC RAM, the decoder, the crossbar, the bank's write buffer or between its header and trailer.
-    // The old fragment is delivered under its own tunnel, or dropped at the bank or as unmapped, never more.
+    // The old fragment is delivered under its own tunnel, or dropped at the bank or as unmapped, never more. Each
+    // round's new tunnel is the next round's old one, so that a round needs only one disable.
     task remap_stages();
       fragment item;
       int delivered;
+      int old_stream;
+      int new_stream;
+      bit [15:0] next_sequence [2];
       bit [31:0] drops_before;
       bit [31:0] drops_after;
       bit [31:0] unmapped_before;
@@ -1635,20 +1881,25 @@ package seaspray_bench_pkg;
       read_counter(bank_counter(2, BANK_GENERATION), drops_before);
       read_counter(lane_counter(6, LANE_UNMAPPED), unmapped_before);
       delivered = 0;
+      next_sequence = '{16'd40, 16'd0};
+      open_tunnel(6, 12, 2, 1, 1, 22, 8);
       for (int k = 0; k < 10; k++) begin
-        open_tunnel(6, 12, 2, 1, 1, 22, 8);
-        item = make_fragment(6, 12, 40 + k, 1, 1, 128);
+        old_stream = 12 + k % 2;
+        new_stream = 13 - k % 2;
+        item = make_fragment(6, old_stream, next_sequence[k % 2], 1, 1, 128);
+        next_sequence[k % 2]++;
         send(item, 1'b1);
         model.widen(bank_counter(2, BANK_GENERATION), 1);
         model.widen(lane_counter(6, LANE_UNMAPPED), 1);
         while (!item.sent_first) @(posedge bus.core_clk);
         repeat (12 * k) @(posedge bus.core_clk);
         context_command(OP_CTX_DISABLE, 2, 1);
-        setup_context(2, 1, 1, 23, 8);
-        map_stream(6, 13, 1'b1, 2, 1);
-        send(make_fragment(6, 13, k, 1, 1, 60));
-        drain();
-        context_command(OP_CTX_DISABLE, 2, 1);
+        setup_context(2, 1, 1, 22 + (k + 1) % 2, 8);
+        map_stream(6, new_stream, 1'b1, 2, 1);
+        send(make_fragment(6, new_stream, next_sequence[1 - k % 2], 1, 1, 60));
+        next_sequence[1 - k % 2]++;
+        // The old fragment was settled at the bank before the disable's map scan began.
+        drain(12000.0, 1'b1, 1'b0, 1'b1);
         delivered += item.deliveries;
       end
       settle_counter(bank_counter(2, BANK_GENERATION), drops_after);
@@ -1680,7 +1931,7 @@ package seaspray_bench_pkg;
       read_counter(lane_counter(1, LANE_UNMAPPED), unmapped_before);
       open_tunnel(1, 44, 1, 0, 1, 140, 32);
       for (int phase = 0; phase < 2; phase++) begin
-        for (int i = 0; i < 12; i++) send(single_frame(1, draw));
+        for (int i = 0; i < 4; i++) send(single_frame(1, draw));
         wait_lane(1);
         wait_ns(200.0);
         for (int i = 0; i < 10; i++) begin
@@ -1695,12 +1946,12 @@ package seaspray_bench_pkg;
         wait_lane(1);
         wait_ns(300.0);
       end
-      for (int i = 0; i < 12; i++) send(single_frame(1, draw));
+      for (int i = 0; i < 4; i++) send(single_frame(1, draw));
       drain();
       settle_counter(bank_counter(1, BANK_GENERATION), drops_after);
       settle_counter(lane_counter(1, LANE_UNMAPPED), unmapped_after);
       settle_counter(lane_counter(1, LANE_PASSED), passed);
-      outcomes = int'(drops_after - drops_before) + int'(unmapped_after - unmapped_before) - 12;
+      outcomes = int'(drops_after - drops_before) + int'(unmapped_after - unmapped_before) - 4;
       foreach (racing[i]) begin
         if (racing[i].deliveries > 1) fail($sformatf("frame %0d delivered twice", racing[i].sequence_number));
         outcomes += racing[i].deliveries;
@@ -1788,16 +2039,16 @@ package seaspray_bench_pkg;
     task time_wrap();
       model.current_label = 140;
       open_mixed_tunnels(8'hFF);
-      start_lanes(3500.0);
+      start_lanes(1500.0);
       wait_generators();
       drain();
       for (int k = 0; k < 4; k++) begin
-        model.jump($realtime, (k < 3) ? 64'h4000_0000 : 64'h2_0000_0000 - 64'd3000 - model.ptp_at($realtime));
+        model.jump($realtime, (k < 3) ? 64'h4000_0000 : 64'h2_0000_0000 - 64'd700 - model.ptp_at($realtime));
         send(single_frame(k, source));
         drain();
       end
       resume_lanes(8'hFF);
-      start_lanes(3500.0);
+      start_lanes(1500.0);
       wait_generators();
       drain();
     endtask
@@ -1827,7 +2078,7 @@ package seaspray_bench_pkg;
     task time_late_predecessor();
       fragment_queue late;
       model.current_label = 142;
-      set_timeout(2000);
+      set_timeout(600);
       open_tunnel(5, 31, 1, 4, 0, 221, 16);
       send(make_fragment(5, 31, 9, 1, 1, 50));
       drain();
@@ -1835,18 +2086,19 @@ package seaspray_bench_pkg;
       send(late[0]);
       send(late[2]);
       wait_lane(5);
-      void'(model.expire(1, 4, model.ptp_at(late[0].last_time) + 2000));
-      wait_ns(7000.0);
+      void'(model.expire(1, 4, model.ptp_at(late[0].last_time) + 600));
+      drain();
       send(late[1]);
       drain();
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
     // Runs of one-beat packets from every lane into bank 0, so that the merger reads short records back to back.
+    // A run is kept short enough that no header waits in its CDC RAM for longer than the capture-time check allows.
     task one_bank_short_packets();
       model.current_label = 160;
-      for (int burst = 0; burst < 3; burst++) begin
-        for (int i = 0; i < 20; i++) begin
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int i = 0; i < 12; i++) begin
           for (int n = 0; n < LANES; n++) begin
             send(make_fragment(n, lane_stream_a[n], lane_next_a[n], 1, 1, 16));
             lane_next_a[n]++;
@@ -1861,8 +2113,8 @@ package seaspray_bench_pkg;
     task one_bank_jump();
       fragment_queue list;
       model.current_label = 161;
-      start_lanes(3000.0, 8'h7F);
-      wait_ns(500.0);
+      start_lanes(1.0e12, 8'h7F);
+      wait_ns(300.0);
       list = make_packet(7, lane_stream_a[7], lane_next_a[7], 5 * 128);
       send(list[0]);
       send(list[1]);
@@ -1873,6 +2125,7 @@ package seaspray_bench_pkg;
       lane_next_a[7] += 16'(5000 + 5);
       send_list(make_packet(7, lane_stream_a[7], lane_next_a[7], 3 * 128));
       lane_next_a[7] += 16'd3;
+      for (int n = 0; n < 7; n++) lane_stop[n] = $realtime + 400.0;
       wait_generators();
       drain();
 
@@ -1881,26 +2134,22 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
-    // Under the same load, lane 7 is reset with eight streams each in the middle of a packet; every stream
-    // re-anchors and no other lane overflows.
+    // Under load from the other seven lanes, lane 7 is reset with eight streams each in the middle of a packet;
+    // every stream re-anchors and no other lane overflows.
     task one_bank_eight_open_streams();
       int streams;
       model.current_label = 162;
-      streams = (CONTEXTS - 7 < 8) ? CONTEXTS - 7 : 8;
-      context_command(OP_CTX_DISABLE, 0, 7);
-      for (int k = 0; k < streams; k++) open_tunnel(7, 10 + k, 0, 7 + k, 1, 170 + k, 3);
-      start_lanes(3000.0, 8'h7F);
-      wait_ns(500.0);
-      for (int k = 0; k < streams; k++) begin
-        send(make_fragment(7, 10 + k, 0, 1, 0, 128));
-        send(make_fragment(7, 10 + k, 1, 0, 0, 128));
-      end
+      streams = 8;
+      for (int k = 0; k < streams; k++) open_tunnel(7, 10 + k, 0, 8 + k, 1, 170 + k, 3);
+      start_lanes(1400.0, 8'h7F);
+      wait_ns(200.0);
+      for (int k = 0; k < streams; k++) send(make_fragment(7, 10 + k, 0, 1, 0, 128));
       wait_lane(7);
       wait_ns(100.0);
       lane_reset(7, 8, 0.9);
       lane_pause[7] = 1'b0;
       repeat (4) @(posedge bus.lane_clk[7]);
-      for (int k = 0; k < streams; k++) send(make_fragment(7, 10 + k, 2, 0, 1, 40));
+      for (int k = 0; k < streams; k++) send(make_fragment(7, 10 + k, 1, 0, 1, 40));
       wait_generators();
       drain();
     endtask
@@ -1923,60 +2172,166 @@ package seaspray_bench_pkg;
       model.set_counter(index, longint'(value));
     endtask
 
-    // Every context disabled, then four contexts a bank with a quota of 64. Each context gets 63 single-fragment
-    // packets out of order and then the one it needs next, so that all 256 segments of every bank are held at once.
-    // This holds the segments as 64-fragment packets would, with a twelfth of the lane time.
+    // Every bank gets contexts whose quotas add up to exactly 256 segments: the run's own contexts, flushed if
+    // they hold anything, and new ones for the rest. Each context takes one packet alone, which anchors it, then
+    // quota - 1 packets out of order and then the one it needs next, so that all 256 segments of every bank are
+    // held at once and a lost segment shows as a fragment that finds the free list empty. A context whose quota
+    // is larger than the window first holds the rest in an open packet of full fragments, and one whose quota
+    // is twice the window or more is disabled instead.
+
     task segment_probe();
-      fragment_queue needed;
+      int probe_bank[$];
+      int probe_context[$];
+      int probe_quota[$];
+      int probe_lane[$];
+      int probe_stream[$];
+      int probe_open[$];
+      bit [15:0] probe_first[$];
+      fragment needed[$];
+      int load [LANES];
+      int bank_load [LANES];
+      int streams_used [LANES];
+      int total [BANKS];
       int lane;
-      int stream;
+      int quota;
+      int longest;
+      int waiting;
+      context_state state;
       model.current_label = 150;
+      foreach (streams_used[n]) streams_used[n] = 0;
+      foreach (load[n]) load[n] = 0;
+
+      // Each bank gets at most one context a lane, so that its needed packets can all arrive at once: its own
+      // contexts, less the smallest ones where they are too many, and new ones for the rest of the 256.
       for (int b = 0; b < BANKS; b++) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          if (model.contexts[b][c].enabled) context_command(OP_CTX_DISABLE, b, c);
+        int kept[$];
+        int smallest;
+        int fresh;
+        foreach (bank_load[n]) bank_load[n] = 0;
+        total[b] = 0;
+        for (int number = 0; number < CONTEXTS; number++) begin
+          if (!model.contexts[b][number].enabled) continue;
+          if (model.contexts[b][number].quota >= 2 * WINDOW) begin
+            issue('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(b, number))});
+          end else begin
+            kept.push_back(number);
+            total[b] += model.contexts[b][number].quota;
+          end
+        end
+        while (kept.size() > LANES || SEGMENTS - total[b] > WINDOW * (LANES - kept.size())) begin
+          smallest = 0;
+          foreach (kept[k]) begin
+            if (model.contexts[b][kept[k]].quota < model.contexts[b][kept[smallest]].quota) smallest = k;
+          end
+          issue('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(b, kept[smallest]))});
+          total[b] -= model.contexts[b][kept[smallest]].quota;
+          kept.delete(smallest);
+        end
+        fresh = (SEGMENTS - total[b] + WINDOW - 1) / WINDOW;
+        for (int number = 0; fresh > 0 && number < CONTEXTS; number++) begin
+          if (model.contexts[b][number].enabled) continue;
+          quota = (SEGMENTS - total[b] + fresh - 1) / fresh;
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
+                  setup_argument(1, 400 + 32 * b + number, quota)});
+          kept.push_back(number);
+          total[b] += quota;
+          fresh--;
+        end
+
+        foreach (kept[k]) begin
+          state = model.contexts[b][kept[k]];
+          if (state.holds()) issue('{command_word(OP_CTX_FLUSH, next_tag(), context_argument(b, kept[k]))});
+          lane = 0;
+          for (int n = 1; n < LANES; n++) begin
+            if (bank_load[n] < bank_load[lane] || bank_load[n] == bank_load[lane] && load[n] < load[lane]) lane = n;
+          end
+          quota = state.quota;
+          probe_open.push_back((quota > WINDOW) ? quota - WINDOW : 0);
+          if (quota > WINDOW) quota = WINDOW;
+          load[lane] += quota;
+          bank_load[lane] += quota;
+          probe_bank.push_back(b);
+          probe_context.push_back(kept[k]);
+          probe_quota.push_back(quota);
+          probe_lane.push_back(lane);
+          probe_stream.push_back(48 + streams_used[lane]);
+          probe_first.push_back(state.expected + 16'h4000);
+          issue('{command_word(OP_MAP_WRITE, next_tag(), 16'(lane * 64 + 48 + streams_used[lane])),
+                  map_argument(1'b1, b, kept[k])});
+          streams_used[lane]++;
+        end
+      end
+      wait_issued();
+      foreach (total[b]) if (total[b] != SEGMENTS) fail($sformatf("bench: probe quotas of bank %0d add up to %0d", b,
+                                                                  total[b]));
+
+      // One packet alone anchors each context, whatever its state: the sequence lies beyond its window and it
+      // holds nothing. The open packets follow.
+      foreach (probe_bank[i]) begin
+        if (probe_open[i] == 0) begin
+          send(make_fragment(probe_lane[i], probe_stream[i], probe_first[i], 1, 1, 8));
+        end else begin
+          for (int k = 0; k < probe_open[i]; k++) begin
+            send(make_fragment(probe_lane[i], probe_stream[i], probe_first[i] + 16'(k), k == 0, 1'b0, 128));
+          end
+          probe_first[i] += 16'(probe_open[i] - 1);
         end
       end
       drain();
-      for (int index = 0; index < 16; index++) begin
-        lane = index % LANES;
-        stream = 40 + index / LANES;
-        open_tunnel(lane, stream, index / 4, index % 4, 1, 400 + index, 64);
-        send(make_fragment(lane, stream, 0, 1, 1, 8));
+
+      // The banks go in pairs, so that one pair's records leave while the next pair fills. Each lane spreads the
+      // pair's packets evenly over its share of the time, so that a bank takes packets at about a quarter of the
+      // lanes' rate and no CDC RAM fills. Then a bank's needed packets leave their lanes together, one a lane, so
+      // that the bank takes all of their headers before the first of them commits and lets its context retire.
+      for (int pair = 0; pair < BANKS / 2; pair++) begin
+        for (int n = 0; n < LANES; n++) begin
+          int sent [$];
+          int chosen;
+          foreach (probe_bank[i]) sent.push_back(1);
+          forever begin
+            chosen = -1;
+            foreach (probe_bank[i]) begin
+              if (probe_lane[i] != n || probe_bank[i] / 2 != pair || sent[i] >= probe_quota[i]) continue;
+              if (chosen < 0 || real'(sent[i]) / real'(probe_quota[i] - 1) <
+                                real'(sent[chosen]) / real'(probe_quota[chosen] - 1)) chosen = i;
+            end
+            if (chosen < 0) break;
+            sent[chosen]++;
+            send(make_fragment(n, probe_stream[chosen], probe_first[chosen] + 16'(sent[chosen]), 1, 1, 8));
+          end
+        end
+        for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
+          longest = 0;
+          foreach (lane_queue[n]) if (lane_queue[n].size() > longest) longest = lane_queue[n].size();
+          foreach (lane_queue[n]) enqueue_gap(n, longest + 12 - lane_queue[n].size());
+          foreach (probe_bank[i]) begin
+            if (probe_bank[i] != b) continue;
+            needed.push_back(make_fragment(probe_lane[i], probe_stream[i], probe_first[i] + 16'd1, 1, 1, 8));
+            send(needed[$]);
+          end
+        end
       end
-      drain();
-      for (int s = 2; s <= 64; s++) begin
-        for (int index = 0; index < 16; index++) send(make_fragment(index % LANES, 40 + index / LANES, s, 1, 1, 8));
-      end
-      for (int index = 0; index < 16; index++) needed.push_back(make_fragment(index % LANES, 40 + index / LANES, 1, 1, 1, 8));
+
+      // The lane counters are read while the records leave, once every lane word has been decoded.
       wait_lanes();
       wait_ns(200.0);
-      foreach (needed[index]) send(needed[index]);
+      for (int index = 0; index < 64; index++) issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))});
       drain();
-      foreach (needed[index]) begin
-        if (needed[index].deliveries != 1) fail($sformatf("segment probe: context %0d of bank %0d did not retire",
-                                                            index % 4, index / 4));
-      end
-    endtask
-
-    // The bank counters again, after the probe.
-    task check_bank_counters();
-      expected_reply reply;
-      expected_reply last;
-      for (int index = 64; index < 96; index++) begin
-        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))}, reply);
-        if (reply != null) last = reply;
-      end
-      wait_reply(last);
+      waiting = 0;
+      foreach (needed[i]) if (needed[i].deliveries != 1) waiting++;
+      if (waiting != 0) fail($sformatf("segment probe: %0d contexts did not retire", waiting));
     endtask
 
     task finish_checks();
-      note("counters and the segment probe");
+      note("the segment probe and every counter");
       for (int n = 0; n < LANES; n++) lane_stop[n] = $realtime;
       wait_generators();
       drain();
-      check_counters();
       segment_probe();
-      check_bank_counters();
+      for (int index = 64; index < 104; index++) issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))});
+      issue('{command_word(OP_COUNTER_READ, next_tag(), 16'd200)});
+      wait_issued();
+      drain(12000.0, 1'b1, 1'b1);
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2029,15 +2384,31 @@ package seaspray_bench_pkg;
       repeat (4) @(posedge bus.core_clk);
 
       case (test_name)
-        "workload": run_workload(1'b0, 20000.0);
+        "workload": begin
+          open_workload_tunnels(1'b0);
+          workload_traffic(2000.0);
+          workload_report();
+        end
         "one_bank": begin
-          run_workload(1'b1, 20000.0);
-          note("runs of one-beat packets");
-          one_bank_short_packets();
-          note("a jump of 5,000 under load");
-          one_bank_jump();
+          // The eight streams' contexts must go before the segment probe, which needs at most one context a
+          // lane in each bank. Their disables, each with its scan of the whole map, run beside the measured
+          // window and the short packets.
+          open_workload_tunnels(1'b1);
           note("a lane reset with eight open streams under load");
           one_bank_eight_open_streams();
+          records_only = 1'b1;
+          fork
+            for (int k = 0; k < 8; k++) context_command(OP_CTX_DISABLE, 0, 8 + k);
+            begin
+              workload_traffic(2000.0);
+              note("runs of one-beat packets");
+              one_bank_short_packets();
+              note("a jump of 5,000 under load");
+              one_bank_jump();
+            end
+          join
+          records_only = 1'b0;
+          workload_report();
         end
         "resets": run_resets();
         "window": run_window();

@@ -9,8 +9,6 @@ module seaspray_tb;
   seaspray_bench_if bus ();
   seaspray_bench bench;
   realtime core_period = 0.7407;
-  realtime lane_period [LANES] = '{4.000, 3.998, 4.002, 3.999, 4.001, 3.997, 4.003, 4.000};
-  realtime lane_phase [LANES] = '{0.0, 0.7, 1.3, 2.1, 2.9, 3.3, 0.4, 1.9};
   logic [SCAN_CHAINS-1:0] scan_out;
 
   seaspray_lfe dut (
@@ -80,14 +78,15 @@ module seaspray_tb;
   // A stopped lane clock restarts after its restart delay, which sets its new phase.
   for (genvar n = 0; n < LANES; n++) begin : lane_clock
     initial begin
-      #(lane_phase[n]);
+      bus.lane_period[n] = lane_clock_period(n);
+      #(lane_clock_phase(n));
       forever begin
         if (!bus.lane_clock_run[n]) begin
           wait (bus.lane_clock_run[n]);
           #(bus.lane_restart_delay[n]);
         end
-        #(lane_period[n] / 2.0) bus.lane_clk[n] = 1'b1;
-        #(lane_period[n] / 2.0) bus.lane_clk[n] = 1'b0;
+        #(bus.lane_period[n] / 2.0) bus.lane_clk[n] = 1'b1;
+        #(bus.lane_period[n] / 2.0) bus.lane_clk[n] = 1'b0;
       end
     end
   end
@@ -107,7 +106,7 @@ module seaspray_tb;
     always @(posedge bus.lane_clk[n]) begin
       lane_item item;
       realtime sample;
-      sample = $realtime + lane_period[n];
+      sample = $realtime + bus.lane_period[n];
       if (bench != null && bench.lane_queue[n].size() != 0) begin
         item = bench.lane_queue[n].pop_front();
         bus.lane_valid[n] <= item.valid;
@@ -209,8 +208,14 @@ module seaspray_tb;
   // Run control
 
   initial begin : watchdog
+    string test_name;
     realtime limit;
-    limit = 400000.0;
+    real period;
+    test_name = "workload";
+    period = 0.7407;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("period_ns=%f", period)) ;
+    limit = run_limit(test_name) * period / 0.7407;
     if ($value$plusargs("watchdog_ns=%f", limit)) ;
     #(limit);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
