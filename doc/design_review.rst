@@ -10,12 +10,12 @@ Faults found). The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator,
-on commit 8c4f415. All nine runs passed there, and ``+test=workload`` and ``+test=one_bank`` gave an
-``ingress_gbps`` of 128.0, 0.62 output beats a cycle and a read latency of 6 cycles in every bank (limit 7).
-The nine runs take about 900 s of CPU in all against the 40 s that the plan asks, which is still open. Layout
-results are those of the top's placement ``top-place-2`` and the target checks on it (run record: Top
-placement). Model results are those recorded with the protocol models (Protocol models, Results and Faults
-found). Open means that the run named has not yet been made or has not yet passed.
+on commit 6fa78d7. All nine runs passed there, ``+test=workload`` and ``+test=one_bank`` both gave an
+``ingress_gbps`` of 128.0, and the workload gave 0.653 output beats a cycle and a read latency of 6 cycles in
+every bank (limit 7). The nine runs take 197 s of CPU in all against the 40 s that the plan asks, which is
+still open. Layout results are those of the top's placement ``top-place-2`` and the target checks on it (run
+record: Top placement). Model results are those recorded with the protocol models (Protocol models, Results
+and Faults found). Open means that the run named has not yet been made or has not yet passed.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        open-fragment record for each lane. A full CDC RAM drops words, and the decoder aborts and counts the
        fragment (plan, Data flow and rates).
      - ``+test=one_bank`` reaches an ``ingress_gbps`` of 128.0, and the RTL assertion against a write into a full
-       CDC RAM never fires. Passes (commit 8c4f415).
+       CDC RAM never fires. Passes (commit 6fa78d7).
    * - R2
      - Eight 45-fragment lines arriving in step on one bank take all 256 segments at fragment 32, before any
        line is complete, and every line is lost. A lane held in reset mid-packet keeps its contexts' segments
@@ -48,14 +48,14 @@ found). Open means that the run named has not yet been made or has not yet passe
      - In ``+test=quota`` the eight-line case ends with no loss or a refused setup, and in the lane-down case the
        other lanes' lines arrive whole after the timeout. The segment probe at the end of every run. The message
        model's property that every open packet completes or is reported lost. The quota run and the segment probe
-       pass (commit 8c4f415), and the message model finds no error (Protocol models, Results).
+       pass (commit 6fa78d7), and the message model finds no error (Protocol models, Results).
    * - R3
      - Bank 0 completes a 64 B frame captured at 100 ns before a 2 KB line captured at 0 ns. Ordering the
        merger by capture time over completion-ordered queues puts 100 ahead of 0 at the output.
      - Serious
      - The output is ordered by completion time, stamped as a packet enters its bank's completion queue, so
        every queue is sorted. The record header carries both times (Interface, Output stream).
-     - The order check in every run, and the case above in ``+test=order``. Passes (commit 8c4f415).
+     - The order check in every run, and the case above in ``+test=order``. Passes (commit 6fa78d7).
    * - R4
      - Fragment 105 of a frame that ends at 111 is retransmitted after 106 to 112 have arrived. At retire the
        scan cannot tell that 111 ended the frame with 92 bytes, or that 112 starts the next one with its own
@@ -67,7 +67,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        capture time of the packet at the retire point. S5 widened the stored time to 32 bits.
      - ``+test=window`` sends an end fragment, and the next packet's start, ahead of a retransmitted middle
        fragment, and checks length, ``tlast`` and both times. The pipeline model. The window run passes (commit
-       8c4f415), and the pipeline model finds no error (Protocol models, Results).
+       6fa78d7), and the pipeline model finds no error (Protocol models, Results).
    * - R5
      - Context 5 moves from tunnel A to tunnel B while a fragment of A waits in the crossbar. Beyond B's window
        it drives B forward and B's own fragments are dropped for milliseconds. Inside the window, A's payload
@@ -80,7 +80,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        catch it in each stage in turn (CDC RAM, decoder, crossbar, write buffer, between header and trailer), and
        checks that it has exactly one outcome (delivered under its old tunnel, a generation drop, or unmapped once
        the disable has cleared its map entry) and that no old payload leaves. A case of its own holds the fragment
-       between header and trailer. The message model's remap race. The remap run passes (commit 8c4f415), and the
+       between header and trailer. The message model's remap race. The remap run passes (commit 6fa78d7), and the
        message model finds no error. Open: the run does not yet show which stage holds the fragment at each delay,
        so the crossbar and write-buffer cases may not be met.
    * - R6
@@ -92,7 +92,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        counted. Our own models of all three macros with a plain write (plan, Memories).
      - The four-state run with every lane sending from the first cycle after reset. In ``+test=resets`` the map is
        configured, the core reset and the map configured differently, and nothing may follow the old map.
-       ``+test=resets`` passes (commit 8c4f415). Open: the four-state run.
+       ``+test=resets`` passes (commit 6fa78d7). Open: the four-state run.
    * - R7
      - Fragments 101 to 163 wait behind a lost 100 and 227 arrives. Moving the window takes about 64 scan
        cycles, but 227 would commit about 18 cycles after its header, into slot 35 while 163 still holds it.
@@ -100,7 +100,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - A header beyond the window waits, and the bank's write port with it, until the scan has moved E to
        sequence - 63. That is at most 64 cycles, about 12 lane words of CDC RAM (plan, Header check).
      - The case above in ``+test=window``. The pipeline model with a jump of twice its window. The window run
-       passes (commit 8c4f415), and the pipeline model finds no error.
+       passes (commit 6fa78d7), and the pipeline model finds no error.
    * - R8
      - A 42 um tall map RAM in the 44 um band leaves about 780 raw horizontal tracks, 585 after the router's
        adjustment, for about 750 wires between the lane column and the center. Over the banks the top has
@@ -126,7 +126,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The read side leaves reset only after it has seen the write side's alive flag at 0 and then at 1. A
        lane's reset must be held while its clock is absent (Interface, Resets).
      - In ``+test=resets`` a lane clock is stopped through a core reset and restarted at several phases, and no
-       stale word may reach the output. Passes (commit 8c4f415).
+       stale word may reach the output. Passes (commit 6fa78d7).
    * - m3
      - After a long outage a fragment 41,700 ahead of E reads as behind the window, and the tunnel is dropped
        as duplicates for about 1.7 ms.
@@ -134,7 +134,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The first fragment after a lane reset, a setup or a closed window sets E (plan, Header check, the
        anchor rule).
      - In ``+test=resets`` a lane reset is followed by a sequence jump of 41,700, and the packet must be delivered.
-       Passes (commit 8c4f415).
+       Passes (commit 6fa78d7).
    * - m4
      - The plan understated the far RAM's wire distance (about 265 um to its address pins) and left out the
        10% derate on the RAMs' typical-only view.
@@ -167,7 +167,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        a bad header, a bad CRC or an overflow. An overflow drops words until the CDC RAM has been read empty
        and then signals the decoder (Interface, Lane stream, Framing and Overflow).
      - ``+test=framing`` runs each error case and checks that the next good header is found, that only the
-       fragments hit are lost, and the lane counters. Passes (commit 8c4f415).
+       fragments hit are lost, and the lane counters. Passes (commit 6fa78d7).
    * - S2
      - A context at its quota, missing its expected fragment, rejects the retransmission of that fragment as
        over quota. It can then retire nothing until the timeout.
@@ -175,7 +175,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The last segment of a quota is kept for the expected fragment (d = 0). The timeout now skips to the next
        stored fragment (plan, Header check and Skipping).
      - In ``+test=quota`` a context at its quota gets its expected fragment retransmitted, and the packet must be
-       delivered. Passes (commit 8c4f415).
+       delivered. Passes (commit 6fa78d7).
    * - S3
      - After the merger takes a bank's head, that bank's next entry is still on its way. Another bank's later
        head can be taken first, and records leave out of completion-time order.
@@ -184,7 +184,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        entries. The merger takes a head only below the watermark of every bank whose FIFO is empty (plan,
        Merger and output order).
      - The order check in every run, and the case in ``+test=order`` of a bank's next head in flight after a pop
-       while another bank holds a later one. Passes (commit 8c4f415).
+       while another bank holds a later one. Passes (commit 6fa78d7).
    * - S4
      - An asynchronously asserted reset reaches the registers of a synchronous domain in different cycles, and
        handshake outputs gated by the raw reset have untimed paths to the ports.
@@ -194,7 +194,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        it rises (Interface, Resets). This replaces the fix of m1.
      - In ``+test=resets`` the core reset is asserted in each cycle of a configuration transfer and of an output
        record, and no transfer may be accepted in reset. The four-state run. ``+test=resets`` passes (commit
-       8c4f415), with the reset in each of the first 12 cycles of a two-word command whose words are three cycles
+       6fa78d7), with the reset in each of the first 12 cycles of a two-word command whose words are three cycles
        apart. Open: the run does not yet assert the reset in each cycle of an output record, only at six points of
        one (after its header and after 1, 2, 17, 200 and 511 of its 512 payload beats), and the four-state run is
        missing.
@@ -205,7 +205,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The link entry keeps the low 32 bits, and the time is rebuilt from the current ``ptp_time``. That holds
        while a fragment retires within 2^32 ns (4.29 s) of its capture (plan, Retire scan).
      - ``+test=time`` holds a fragment in the window for more than 2^24 ns and takes ``ptp_time`` across a 2^32
-       boundary, and the capture times must be right. Passes (commit 8c4f415).
+       boundary, and the capture times must be right. Passes (commit 6fa78d7).
    * - V1
      - The tunnel-map RAMs beside the band block M1 to M4 at the band's mouth, where every wire from the lane
        column enters it. About 940 wires (the lookups and the first RAM's pins included) meet about 735 raw
@@ -226,7 +226,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        for each stored fragment plus one and never more than 64. A context that holds nothing re-anchors on a
        fragment beyond the window or more than 64 behind it (plan, Header check and Retire scan).
      - A directed case in ``+test=one_bank`` with an unmapped pause of 5,000 fragments under one-bank load, and a
-       lane reset with eight open streams, with the other lanes' overflow counters at 0. Passes (commit 8c4f415).
+       lane reset with eight open streams, with the other lanes' overflow counters at 0. Passes (commit 6fa78d7).
    * - V3
      - A 64-fragment packet with quota 64: fragment 63 arrives while 62 is committed but not retired, so
        d = 1, the reserve does not apply, and the end fragment is dropped as over quota.
@@ -235,7 +235,7 @@ found). Open means that the run named has not yet been made or has not yet passe
        (plan, Header check, step 6).
      - A directed case at count = quota - 1 with the next header arriving before the retire. Open: the run does not
        yet hold the retire back so that the next header arrives first. The 64-fragment packet at quota 64 in
-       ``+test=window`` passes (commit 8c4f415), but it meets the case only if the timing falls that way, and the
+       ``+test=window`` passes (commit 6fa78d7), but it meets the case only if the timing falls that way, and the
        run does not check that it did.
    * - V4
      - CTX_DISABLE released the quota while the context's packets were still unread, so new setups could
@@ -244,14 +244,15 @@ found). Open means that the run named has not yet been made or has not yet passe
      - A disable is answered, and its quota released, only when the context's segment count is back to 0
        (plan, Completion). A new setup starts from 0.
      - A directed case in ``+test=quota`` that disables a context with packets held behind a stalled output and
-       sets up others up to 256 segments. Passes (commit 8c4f415).
+       sets up others up to 256 segments. Passes (commit 6fa78d7).
    * - V5
      - The 4-bit generation wraps after 16 setups of one context, so a map entry left valid matches again and
        an old stream's fragments enter another tunnel's packets.
      - Serious
      - CTX_DISABLE clears every map entry that names the context (Interface, Configuration port).
-     - A directed case in ``+test=quota`` with 17 disable and setup rounds of one context and its old entry left
-       written. Passes (commit 8c4f415).
+     - A directed case in ``+test=quota`` with 17 setups of one context, 16 of them after a disable. The map
+       entry written at the first setup is left alone, and the 16 rounds bring the context back to that entry's
+       generation, so only its clearing by the first disable keeps it from matching. Passes (commit 6fa78d7).
    * - V6
      - A lane reset while the crossbar is stalled clears the decoder before it can send the abort, so the bank
        keeps the lane's open-fragment record and its segment.
@@ -259,13 +260,13 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The decoder's output to the crossbar is not cleared by the lane reset, so the abort is always
        delivered (Interface, Resets).
      - A lane reset during a bank stall in ``+test=framing``, with the segment probe at the end of the run. Passes
-       (commit 8c4f415).
+       (commit 6fa78d7).
    * - V7
      - With ``ptp_time`` held still, a head equal to an idle bank's watermark never goes, and the output stops.
      - Serious
      - The timebase must advance at least once every 8 cycles (Interface, Ports), and a head equal to an empty
        bank's watermark goes when that bank has the higher number (plan, Merger and output order).
-     - A directed case in ``+test=order`` with the timebase held for a few cycles. Passes (commit 8c4f415).
+     - A directed case in ``+test=order`` with the timebase held for a few cycles. Passes (commit 6fa78d7).
    * - V8
      - Runs of one-beat packets read payload RAM 0 every cycle, so a buffered write to it can wait long enough
        for a later read to return stale data.
@@ -273,7 +274,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The merger never reads one payload RAM of a bank in two successive cycles, so a write waits at most one
        cycle, and the bank asserts that no read meets a buffered write to the same address (plan, Merger read).
      - The bank's assertion in every run, and a run of one-beat packets in ``+test=one_bank``. Passes (commit
-       8c4f415). No assertion fired in any of the nine runs.
+       6fa78d7). No assertion fired in any of the nine runs.
    * - V9
      - A 24-bit age compared with a timeout near 2^24 ns is at or above it for only a few ns in each wrap, so
        a scan can miss it.
@@ -281,7 +282,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The timeout is at most 2^23 ns (Interface, Configuration port), so an expired age stays visible for at
        least 2^23 ns.
      - SET_TIMEOUT with 2^23 + 1 gets result 3 (``+test=quota``), and a timeout case at the largest value
-       (``+test=time``). Passes (commit 8c4f415).
+       (``+test=time``). Passes (commit 6fa78d7).
    * - P1
      - Protocol model of the messages: two copies of one sequence number on two lanes. The first commits and
        retires, the second then finds its slot empty and is stored as the sequence number 64 later.
@@ -289,7 +290,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - Commit also requires the fragment to lie in the window (plan, Bank pipeline).
      - The counterexample in ``make model-faults``, and the testbench case of two copies in flight in
        ``+test=window``. The model gives the counterexample (Protocol models, Faults found, F1), and the window run
-       passes (commit 8c4f415).
+       passes (commit 6fa78d7).
    * - P2
      - Protocol model: a timeout with an empty bitmap sets the anchor flag while a fragment is in flight. It
        commits, a later copy re-anchors the context, and the fragment is delivered twice.
@@ -304,7 +305,7 @@ found). Open means that the run named has not yet been made or has not yet passe
      - Serious
      - The retire takes two cycles in that case and checks for a free place before each push.
      - ``make model-faults``, and the bank's assertion against a push into a full queue. The model gives the
-       counterexample (F3), and the assertion did not fire in the nine runs (commit 8c4f415).
+       counterexample (F3), and the assertion did not fire in the nine runs (commit 6fa78d7).
    * - P4
      - Protocol model: CTX_DISABLE released the quota while the context still held segments (the same fault as
        V4, found independently).
@@ -325,11 +326,11 @@ found). Open means that the run named has not yet been made or has not yet passe
      - The stall of a later operation on a busy context covers headers, last beats and commands alike (plan,
        Bank pipeline).
      - ``make model-faults``, and the testbench's back-to-back duplicates in ``+test=window``. The model gives the
-       counterexample (F6), and the window run passes (commit 8c4f415).
+       counterexample (F6), and the window run passes (commit 6fa78d7).
    * - P7
      - Pipeline model: the retire or timeout scan acts on a context between a beat's read and its write-back.
      - Serious
      - The scans leave a context alone while any of its operations is in the pipeline; a header that waits for
        a skip does not count, or the skip could never run (plan, Bank pipeline).
      - ``make model-faults``, and the bank's assertion that the scan and the ingress never share a context. The
-       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 8c4f415).
+       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7).

@@ -417,12 +417,23 @@ CTX_SETUP is refused with result 2 if the context is enabled, and otherwise with
 would then add up to more than 256 segments or the quota is 0. Otherwise the context's generation advances by
 one (modulo 16), the context is enabled with the given type, tunnel and quota, it will anchor on its next
 fragment, and the reply carries the new generation.
+
+The management core must not enable two contexts with the same tunnel number, in one bank or in two. The block
+does not check this. The records of both contexts then carry that tunnel number, and their order relative to each
+other is not specified.
+
 CTX_FLUSH closes the context's window (see Reassembly rules) and returns when that is done. CTX_DISABLE does the
-same, disables the context in its bank, then clears the valid bit of every map entry that names it, and releases its quota
-once the merger has read every segment that the context held; it returns when all that is done. A context can
-therefore be set up again any number of times without an old map entry matching its new generation. Flush and disable of a disabled context are done at
-once. After reset every context is disabled with generation 0, every map entry is invalid, and the timeout is
-8,388,608 ns.
+same, disables the context in its bank, then clears the valid bit of every map entry that names it, and releases
+its quota once the merger has read every segment that the context held; it returns when all that is done. A
+context can therefore be set up again any number of times without an old map entry matching its new generation.
+Flush and disable of a disabled context are done at once. After reset every context is disabled with generation 0,
+every map entry is invalid, and the timeout is 8,388,608 ns.
+
+A CTX_DISABLE of an enabled context that holds nothing takes about 2,580 core cycles (1.9 us), nearly all of
+it in the scan of the map. The configuration port reads each of the 512 entries and waits for the answer
+before it clears the entry or moves on, which takes 5 cycles an entry and 4 more for each entry that it
+clears, so the scan alone takes at least 2,560 cycles. Each read holds its map RAM for one cycle in five, so
+lookups go on between them. A context that still holds packets adds the time the merger takes to read them.
 
 Counters
 ~~~~~~~~

@@ -161,6 +161,13 @@ overflow. The header information word has these fields.
      - context
      - Context in the target bank
 
+The capture time is the decoder's copy of ``ptp_time`` in the cycle it takes the header word from the CDC RAM,
+not the time the word reached the lane port. Under back-pressure it is therefore late, which is a known limit
+of the design. With the output held, the completion queue fills and the retire scan waits with the link RAM
+claimed, so commits stall, the bank's write port stops, and the crossbar and then the decoders back up while
+headers wait in their CDC RAMs. In the testbench's cases with the output held, capture times came out 390 to
+560 ns late.
+
 **Crossbar to bank**, one port for each bank: ``wr_valid``, ``wr_ready``, ``wr_lane`` (3), ``wr_kind`` (2),
 ``wr_crc_ok`` and ``wr_data`` (128). Every beat carries its lane, so beats of different lanes interleave while
 each lane's beats stay in order. The crossbar packs the words as follows.
@@ -330,8 +337,15 @@ A fragment's header beat is checked against its context in this order. d = (sequ
 6. In the window: the fragment takes a segment if count < quota and every slot from E up to its own is full
    (it is the next fragment the context needs), or if count < quota - 1. The last segment of the quota is
    kept for the next needed fragment, so that a context at its quota still takes the fragment that lets it
-   retire, even while the fragments before it are committed but not yet retired. Otherwise the fragment is dropped as over quota. A fragment that
-   finds no free segment is dropped and counted. With correct quotas this does not happen.
+   retire, even while the fragments before it are committed but not yet retired. Otherwise the fragment is
+   dropped as over quota. A fragment that finds no free segment is dropped and counted. With correct quotas
+   this does not happen.
+
+The reserve has a known limit. A slot is marked full only at commit, so a fragment of the same context that is
+still between its header and its commit leaves its slot empty, and a later fragment that meets it is not the
+needed one. A packet whose fragment count equals the quota, sent over several lanes at once, can therefore
+lose a fragment as over quota: the header that finds count = quota - 1 while a fragment before it is still in
+flight gets no segment. A retransmission of that fragment is taken, because by then it is the needed one.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
@@ -1072,9 +1086,10 @@ Budgets count from the mean clock arrival at the port registers. Every port is d
      - 0 to 40%
      -
 
-The core-clock ports leave between 319 and 419 ps inside, while the merger at the center is about 190 um
-(about 140 ps) from the east edge. The output register with its ``m_axis_tready`` logic, the configuration
-port and the ``ptp_time`` register are therefore placed at the east end of the band.
+The core-clock ports leave between 319 and 419 ps inside. No unit has a placement region. In ``top-place-2``
+the placer put the output register and the ``ptp_time`` register about 47 um from the east edge and the
+configuration port's flops around x = 228 um, and every port path met. The tightest is ``cfg_valid`` into the
+configuration port's ready register, with 14.6 ps (run record: Top placement).
 
 The configuration inputs (``cfg_valid``, ``cfg_data`` and ``cfg_last``) are not registered at the port.
 ``cfg_valid`` and ``cfg_last`` go straight into the command state machine and the clock gates of the word
@@ -1086,10 +1101,11 @@ Bank ports
 
 Every bank port except ``rst_n`` is registered in the bank's port strip, within about 60 um of its pin. The
 flat path through a port therefore runs from a register at the top to a register in the bank, or back, and
-nearly all of it lies at the top. We derive each budget as follows.
+nearly all of it lies at the top. We derived each budget from the floorplan as follows.
 
-1. Take the top's end of the path (the crossbar, the merger, or the configuration port and the ``ptp_time`` and
-   reset registers at the east end) and its distance to the farthest of the four port corners.
+1. Take the top's end of the path and its distance to the farthest of the four port corners, with the
+   crossbar and the merger at the center of the band (70 um) and the configuration port and the ``ptp_time``
+   and reset registers at its east end (200 um).
 2. Estimate the top's part of the path at the slow corner, with 50 ps of clock to output, about 0.73 ps/um of
    repeated wire, any logic at the top's end, and 25 ps of setup.
 3. Add about 100 ps of margin and round up to 0.05 ns. That is the bank's input or output delay, against the
@@ -1098,67 +1114,111 @@ nearly all of it lies at the top. We derive each budget as follows.
    to 60 um of wire and its port register.
 5. Once the first placed flat timing is in, set each budget to the top's measured part plus the same margin.
 
+The last two columns are the top's part as measured in ``top-place-2`` (the worst of the four banks, on
+estimated wires and ideal clocks) and the worst slack of the flat path through the bank's abstract.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 24 10 14 14
+   :widths: 24 6 20 10 9 9 10 12
 
    * - Ports
      - Dir
      - Top end
-     - Distance
-     - Top part
+     - Planned distance
+     - Estimated top part
      - Budget
+     - Top part placed
+     - Flat slack placed
    * - ``wr_*`` except ``wr_ready``
      - in
      - crossbar output register
      - 70 um
      - 100 ps
      - 0.20 ns
+     - 293 ps
+     - +177.3 ps
    * - ``rd_request``, ``head_credit``
      - in
      - merger
      - 70 um
      - 100 ps
      - 0.20 ns
-   * - ``cmd_*`` except ``cmd_ready``, ``ptp_time``, ``rst_n``
+     - 258 ps
+     - +211.4 ps
+   * - ``cmd_*`` except ``cmd_ready``
      - in
-     - east end of the band
+     - configuration port
      - 200 um
      - 200 ps
      - 0.30 ns
+     - 205 ps
+     - +293.7 ps
+   * - ``ptp_time``
+     - in
+     - ``ptp_time`` register
+     - 200 um
+     - 200 ps
+     - 0.30 ns
+     - 371 ps
+     - +263.3 ps
+   * - ``rst_n``
+     - in
+     - core reset synchronizer
+     - 200 um
+     - 200 ps
+     - 0.30 ns
+     - 315 ps
+     - +17.0 ps
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - merger registers
      - 70 um
      - 80 ps
      - 0.20 ns
+     - 480 ps
+     - +118.4 ps
    * - ``wr_ready``
      - out
      - crossbar grant, then its output register
      - 70 um
      - 230 ps
      - 0.35 ns
+     - 371 ps
+     - +108.9 ps
    * - ``sts_*``
      - out
      - configuration port
      - 200 um
      - 170 ps
      - 0.30 ns
+     - 427 ps
+     - +63.2 ps
    * - ``cmd_ready``
      - out
      - configuration port control
      - 200 um
      - 270 ps
      - 0.40 ns
+     - 87 ps
+     - +535.9 ps
 
-These budgets are estimates from the floorplan distances. The largest leaves the bank 740.7 - 22 - 400 = 319
-ps, which is far more than a port register 60 um from its pin needs. Flat timing with the extracted parasitics of
-both levels then checks every path through the bank ports, and each bank's read path edge by edge.
+The budgets are the bank's input and output delays. The largest leaves the bank 740.7 - 22 - 400 = 319 ps,
+which is far more than a port register 60 um from its pin needs.
 
-The bank's ``rst_n`` comes straight from the top's core reset synchronizer at the east end of the band and is
-not registered at the bank port, so that the banks enter and leave reset at the same edge as the top. Its
-0.30 ns budget leaves 740.7 - 22 - 300 = 419 ps inside the bank for the buffer tree from the pin to the reset
-gate of every control flop.
+Because no unit has a placement region, the top's ends stand where the placer put them, farther from the
+banks than step 1 assumes. In ``top-place-2`` the crossbar's output registers center 60 to 140 um from their
+bank's pins, the merger's registers 20 to 160 um, the configuration port's up to 150 um, and the ``ptp_time``
+register and the core reset synchronizer 90 to 230 um. The top's part then exceeds its budget in every group
+except ``cmd_*`` and ``cmd_ready``. Every flat path through the bank ports still met at placement, because
+each bank's own side of a port is much shorter than its budget allows. Step 5 has not been done. With its
+100 ps margin, the measured parts of ``rd_valid``, ``wr_ready``, ``sts_*`` and ``rst_n`` would leave the bank
+less than its own side takes now. Flat timing with the extracted parasitics of both levels checks every path
+through the bank ports, and each bank's read path edge by edge.
+
+The bank's ``rst_n`` comes straight from the top's core reset synchronizer and is not registered at the bank
+port, so that the banks enter and leave reset at the same edge as the top. Its 0.30 ns budget leaves
+740.7 - 22 - 300 = 419 ps inside the bank for the buffer tree from the pin to the reset gate of every control
+flop.
 
 Test
 ----
@@ -1187,9 +1247,22 @@ Every run checks the following.
 - Every command gets exactly one status record, in command order and never inside a packet record.
 - A beat stays unchanged while ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
 - At the end, every counter read with COUNTER_READ equals the model's.
-- At the end, a segment probe disables every context, sets up four contexts in each bank with a quota of 64,
-  and sends one 64-fragment packet to each, interleaved so that all 256 segments of a bank are held at once. No
-  fragment may find the free list empty (counter 64 + 8b + 5 stays 0), and all four packets must arrive whole.
+- At the end, a segment probe shows that no segment of any bank has leaked, by holding all 256 segments of
+  each bank at once and then releasing them. It keeps the run's own contexts, flushed where they hold
+  anything, with at most one context for each lane in a bank. Where a bank has more, or too few lanes are left
+  for new contexts of at most 64 segments to make up the rest, its smallest contexts are disabled, and so is
+  any context of 128 segments or more. New contexts take the rest, and the probe fails unless each bank's
+  quotas add up to exactly 256. Each context is mapped to a stream of its own lane and anchored by a packet of
+  one fragment. It then gets quota - 1 one-fragment packets out of order, which wait for the packet it needs
+  next (a context with a quota above 64 first holds the rest in an open packet of full fragments). The needed
+  packets of a bank leave their lanes together, so the bank takes all their headers before the first one
+  commits. The banks are filled in pairs, so that one pair's records drain while the next pair fills. No
+  fragment may find the free list empty (counter 64 + 8b + 5 stays 0), and every needed packet must arrive
+  exactly once.
+
+Every lane clock runs at 4.000 ns, in phase with the others, except in ``+test=resets``. Its clock-crossing
+cases give the lanes periods of 3.997 to 4.003 ns and phases of 0 to 3.3 ns. Its later cases bring every lane
+back to 4.000 ns in phase, apart from the lane clock that is stopped and restarted at several phases.
 
 The runs are these. Together they take under 40 seconds, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
