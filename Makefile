@@ -61,6 +61,7 @@ place: bank top-place top-picture
 # sign-off, one output folder a run
 
 SIGNOFF_JOBS ?= 8
+MUTANT_JOBS ?= 12
 
 signoff-quick:
 	signoff run signoff/reassembly_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
@@ -69,7 +70,7 @@ signoff-quick:
 	    --out $(SIGNOFF_OUT)/top_quick
 
 signoff-mutants:
-	signoff run signoff/seaspray_lfe.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_mutants
+	signoff run signoff/seaspray_lfe.toml --only mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/top_mutants
 
 # early checks of each placed level: constraints, exceptions and taps in every mode and corner
 early: build/reassembly_bank/place.def build/seaspray_lfe/place.def
@@ -88,6 +89,7 @@ signoff:
 # continuous integration: function, then the flow as far as it goes, then the checks on its results
 ci:
 	$(MAKE) signoff-quick
+	$(MAKE) signoff-mutants
 	$(MAKE) bank top-place top-picture
 	$(MAKE) check-targets
 	$(MAKE) early
