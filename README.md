@@ -59,9 +59,15 @@ Open, each listed in `signoff/pending` with its figure where the project measure
   document lists them.
 - The clock trees, routing, GDS, the whole sign-off run, coverage, the four-state run, the scan shift
   simulation, flat timing and IR drop belong to the next stage and have not run.
+- As placed, the top's part of most bank-port paths is over its budget (read data and heads 480 ps against
+  200 ps), though every flat path still has slack. Placement regions or new budgets are needed before the
+  bank's views are final.
 - A weakness found by reasoning and not yet run: under back-to-back one-beat fragments of one context, the
   ingress pipeline takes the context back from the retire scan every few cycles, so that context retires
   slowly while the traffic lasts.
+- Two limits that the specification states: a packet exactly as long as its context's quota, sent over
+  several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
+  the output is held and back-pressure reaches the decoders.
 
 ## Building and testing
 
@@ -76,7 +82,7 @@ models, and `make signoff` the whole sign-off of both levels; both run outside C
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level
 is signed off. Synthesis, layout, four-state simulation and equivalence use the team's four tools, whose
-commands, versions and steps are in `tools/` (see `tools/README.rst`). Verilator, OpenROAD, Yosys, KLayout,
+commands, versions and steps are in `tools/`. Verilator, OpenROAD, Yosys, KLayout,
 Rumur and ImageMagick do the rest. Every result rebuilds from the committed files: each flow stage reruns
 when the content of its inputs changes.
 
