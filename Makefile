@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include protocol/model.mk
 include tools/equiv.mk
+include tools/four_state.mk
 
 PACKAGE := rtl/seaspray_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -20,6 +21,7 @@ SIGNOFF_OUT := build/signoff
 help:
 	@echo "make lint           lint the RTL"
 	@echo "make sim            build the testbench in Verilator and run every bench run"
+	@echo "make four-state     four-state run of the top: no control output unknown after reset"
 	@echo "make synth          synthesize both levels"
 	@echo "make place          floorplan, power grid, scan and placement of both levels"
 	@echo "make check-targets  hold the placed levels to the floorplan and scan targets"
@@ -85,11 +87,13 @@ check-targets: check-targets-bank check-targets-top check-targets-cases
 signoff:
 	signoff run signoff/reassembly_bank.toml --out $(SIGNOFF_OUT)/reassembly_bank
 	signoff run signoff/seaspray_lfe.toml --out $(SIGNOFF_OUT)/seaspray_lfe
+	$(MAKE) four-state four-state-case check-targets
 
 # continuous integration: function, then the flow as far as it goes, then the checks on its results
 ci:
 	$(MAKE) signoff-quick
 	$(MAKE) signoff-mutants
+	$(MAKE) four-state four-state-case
 	$(MAKE) bank top-place top-picture
 	$(MAKE) check-targets
 	$(MAKE) early
