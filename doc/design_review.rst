@@ -92,7 +92,9 @@ and Faults found). Open means that the run named has not yet been made or has no
        counted. Our own models of all three macros with a plain write (plan, Memories).
      - The four-state run with every lane sending from the first cycle after reset. In ``+test=resets`` the map is
        configured, the core reset and the map configured differently, and nothing may follow the old map.
-       ``+test=resets`` passes (commit 6fa78d7). Open: the four-state run.
+       ``+test=resets`` passes (commit 6fa78d7). The four-state run (``make four-state``), with every lane
+       sending and configuration starting in the first cycle after reset, passes with no control output
+       unknown.
    * - R7
      - Fragments 101 to 163 wait behind a lost 100 and 227 arrives. Moving the window takes about 64 scan
        cycles, but 227 would commit about 18 cycles after its header, into slot 35 while 163 still holds it.
@@ -158,7 +160,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Only control state is reset (plan, Size).
      - The first synthesis's counts against the size table, and the four-state run. The counts are in (plan, Size),
        and the bank's synthesized cells fill 66% of its outline's free area at the start (run record: Bank outline
-       from its synthesis). Open: the four-state run.
+       from its synthesis). The four-state run passes with no control output unknown after reset.
    * - S1
      - A decoder that loses framing, through a bit error in a length field, a reset mid-fragment or an
        overflow mid-fragment, takes a payload word for the next header and has no way to find the real one.
@@ -196,8 +198,8 @@ and Faults found). Open means that the run named has not yet been made or has no
        record, and no transfer may be accepted in reset. The four-state run. ``+test=resets`` passes (commit
        6fa78d7), with the reset in each of the first 12 cycles of a two-word command whose words are three cycles
        apart. Open: the run does not yet assert the reset in each cycle of an output record, only at six points of
-       one (after its header and after 1, 2, 17, 200 and 511 of its 512 payload beats), and the four-state run is
-       missing.
+       one (after its header and after 1, 2, 17, 200 and 511 of its 512 payload beats). The four-state run
+       passes, with ``cfg_ready`` and ``m_axis_tvalid`` low from the second edge of the core reset.
    * - S5
      - With 24 stored bits the capture time wraps every 16.8 ms. A fragment can wait in the window for up to
        64 timeouts, and is then given a time that is a whole wrap off.

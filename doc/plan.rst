@@ -1356,8 +1356,10 @@ The rest of the verification is listed below.
      - ``make signoff``
    * - Four-state run
      - From an unknown state, with every lane sending from the first cycle after reset. No control output is
-       unknown once the reset has taken effect
-     - ``make signoff``
+       unknown once the reset has taken effect. ``cfg_ready`` and ``m_axis_tvalid`` count in every cycle, and
+       ``m_axis_tlast``, ``m_axis_tuser`` and ``m_axis_tkeep`` only while ``m_axis_tvalid`` is high, because
+       they are data registers without a reset
+     - ``make four-state``, in CI
    * - Flat timing
      - Both levels' routed netlists and extracted parasitics, in each mode and corner. Every bank port path,
        and each bank's read path edge by edge, which shows the read latency of each bank

@@ -38,7 +38,8 @@ every top-level path rests on the bank's placed abstract, and the RAMs on their 
 | Equivalence of the placed netlists with the RTL | proved | both levels proved | `make equivalence` | 83e1d25 |
 | Bench run time | all runs under 40 s | 197 s of CPU | sign-off bench | 6fa78d7 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 21 of 30 (open); 14 of 20 in control logic | sign-off mutants | 6fa78d7 |
-| Coverage, four-state run, scan shift, flat timing, IR drop, routing, DRC, LVS | as the specification | not run yet | | |
+| Control outputs after reset, four-state | none unknown | none unknown in 2,731 samples | `make four-state` | e9b73c8 |
+| Coverage, scan shift, flat timing, IR drop, routing, DRC, LVS | as the specification | not run yet | | |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record.
 
@@ -47,7 +48,8 @@ The run names are those of the run table in `runs/`, where each decisive run has
 Closed at this stage: the specification, the protocol models, the RTL of both levels at full size, the
 reference model and the self-checking testbench (every run passes at both levels), the constraints of both
 modes, synthesis and placement of both levels on designed floorplans, the floorplan and scan target checks,
-the early sign-off checks of both placed levels, and the equivalence of both placed netlists.
+the early sign-off checks of both placed levels, the equivalence of both placed netlists, and the four-state
+run of the top.
 
 Open, each listed in `signoff/pending` with its figure where the project measures it:
 
@@ -57,7 +59,7 @@ Open, each listed in `signoff/pending` with its figure where the project measure
   every context index, every lane's overflow and an exactly set timeout.
 - Four review rows whose run does not yet reach the case (R5, S4 with m1, V3, P2), as the design review
   document lists them.
-- The clock trees, routing, GDS, the whole sign-off run, coverage, the four-state run, the scan shift
+- The clock trees, routing, GDS, the whole sign-off run, coverage, the scan shift
   simulation, flat timing and IR drop belong to the next stage and have not run.
 - As placed, the top's part of most bank-port paths is over its budget (read data and heads 480 ps against
   200 ps), though every flat path still has slack. Placement regions or new budgets are needed before the
@@ -75,10 +77,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the flow of both levels to
-placement, the target checks with their bad cases, the early sign-off on each placed DEF and the
-equivalence of each placed netlist. `make help` lists the other targets. `make model` runs the protocol
-models, and `make signoff` the whole sign-off of both levels; both run outside CI.
+It runs the sign-off command's lock, design and bench checks at both levels and its mutants check, the
+four-state run with its bad case, the flow of both levels to placement, the target checks with their bad
+cases, the early sign-off on each placed DEF and the equivalence of each placed netlist. `make help` lists
+the other targets. `make model` runs the protocol models, and `make signoff` the whole sign-off of both
+levels; both run outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level
 is signed off. Synthesis, layout, four-state simulation and equivalence use the team's four tools, whose
