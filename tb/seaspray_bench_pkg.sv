@@ -650,15 +650,17 @@ package seaspray_bench_pkg;
     endtask
 
     // The frame is queued just after an edge, so that the driver puts its header out at the next one, the last
-    // edge of the reset, and the lane samples it at the first edge after the release.
-    task lane_reset_then_frame(int lane, int cycles, realtime release_phase, random_source draw);
+    // edge of the reset, and the lane samples it at the first edge after the release. The write side is still
+    // in reset for two more edges behind its synchronizer, so the header is dropped and the lane searches past
+    // the rest. The model never sees the frame, and its sequence number is used again by the next frame.
+    task lane_reset_then_frame(int lane, int cycles, realtime release_phase);
       bus.lane_rst_n[lane] = 1'b0;
       lane_pause[lane] = 1'b1;
       lane_queue[lane].delete();
       model.lane_reset(lane);
       repeat (cycles) @(posedge bus.lane_clk[lane]);
       #(0.01);
-      send(single_frame(lane, draw, 8), 1'b1);
+      enqueue(make_fragment(lane, lane_stream_b[lane], lane_next_b[lane], 1'b1, 1'b1, 8));
       @(posedge bus.lane_clk[lane]);
       #(release_phase);
       bus.lane_rst_n[lane] = 1'b1;
@@ -1263,9 +1265,11 @@ package seaspray_bench_pkg;
 
     // ---------------------------------------------------------------------------------------------
     // Overflow: the output is held until the completion queue of bank 0 is full, so the retire scan waits and a
-    // fragment beyond the window holds the bank's write port. Lane 0 then fills its CDC RAM and overflows.
+    // fragment beyond the window holds the bank's write port. The lane then fills its CDC RAM and overflows. The
+    // case runs on two lanes with the same contexts. Contexts 1 and 2 are flushed at its end, so they anchor again,
+    // and the other two continue their sequences.
 
-    task framing_overflow();
+    task framing_overflow(int lane, int round);
       fragment_queue fillers;
       fragment jump;
       fragment victims[$];
@@ -1278,24 +1282,30 @@ package seaspray_bench_pkg;
       int limit;
       int counted;
       draw = new(64'(seed) + 64'd99);
-      model.current_label = 30;
-      open_tunnel(0, 1, 0, 1, 1, 31, 64);
-      open_tunnel(0, 2, 0, 2, 1, 32, 64);
-      open_tunnel(0, 4, 0, 4, 1, 35, 32);
-      open_tunnel(2, 3, 1, 3, 1, 34, 64);
+      model.current_label = 30 + round;
+      if (round == 0) begin
+        open_tunnel(lane, 1, 0, 1, 1, 31, 64);
+        open_tunnel(lane, 2, 0, 2, 1, 32, 64);
+        open_tunnel(lane, 4, 0, 4, 1, 35, 32);
+        open_tunnel(2, 3, 1, 3, 1, 34, 64);
+      end else begin
+        map_stream(lane, 1, 1'b1, 0, 1);
+        map_stream(lane, 2, 1'b1, 0, 2);
+        map_stream(lane, 4, 1'b1, 0, 4);
+      end
       model.capture_slack = 4000.0;
 
       // Filler 1 is left out, so the context holds the others whether or not the scan has reached them yet.
       bus.m_axis_tready <= 1'b0;
-      for (int s = 0; s < 49; s++) if (s != 1) send(make_fragment(0, 1, s, 1, 1, 16));
-      for (int s = 0; s < 12; s++) send(make_fragment(2, 3, s, 1, 1, 128));
-      jump = make_fragment(0, 1, 147, 1, 1, 16);
+      for (int s = 0; s < 49; s++) if (s != 1) send(make_fragment(lane, 1, s, 1, 1, 16));
+      for (int s = 0; s < 12; s++) send(make_fragment(2, 3, 30 * round + s, 1, 1, 128));
+      jump = make_fragment(lane, 1, 147, 1, 1, 16);
       send(jump);
 
       // victims: the first three fit in the RAM behind the waiting header, the rest may be lost
       for (int s = 0; s < 36; s++) begin
         fragment item;
-        item = make_fragment(0, 2, s, 1, 1, 128);
+        item = make_fragment(lane, 2, s, 1, 1, 128);
         send(item, s >= 3);
         victims.push_back(item);
       end
@@ -1305,13 +1315,13 @@ package seaspray_bench_pkg;
       raised = $realtime;
       bus.m_axis_tready <= 1'b1;
       wait_lanes();
-      model.bump(lane_counter(0, LANE_OVERFLOW), 1'b0);
-      model.lane_overflow(0);
+      model.bump(lane_counter(lane, LANE_OVERFLOW), 1'b0);
+      model.lane_overflow(lane);
 
       // after the RAM was read empty the lane works again
       wait_ns(400.0);
-      for (int s = 0; s < 10; s++) send(make_fragment(0, 4, 200 + s, 1, 1, 100));
-      for (int s = 12; s < 30; s++) send(make_fragment(2, 3, s, 1, 1, 128));
+      for (int s = 0; s < 10; s++) send(make_fragment(lane, 4, 200 + 10 * round + s, 1, 1, 100));
+      for (int s = 12; s < 30; s++) send(make_fragment(2, 3, 30 * round + s, 1, 1, 128));
       drain(30000.0, 1'b0);
 
       // the flush retires what waits behind the lost ones
@@ -1331,7 +1341,8 @@ package seaspray_bench_pkg;
         end
       end
       limit = int'((raised + 600.0 - header_time - 240.0) / 72.0) + 2;
-      note($sformatf("overflow: fragments %0d to %0d of 36 lost, %0d in all", first_missing, last_missing, missing));
+      note($sformatf("overflow on lane %0d: fragments %0d to %0d of 36 lost, %0d in all", lane, first_missing,
+                     last_missing, missing));
       if (missing == 0) fail("overflow case: no fragment was lost, so the RAM never overflowed");
       if (missing != 0 && missing != last_missing - first_missing + 1) fail("overflow case: the lost fragments are not one run");
       if (missing > limit) fail($sformatf("overflow case: %0d fragments lost, at most %0d lost words' worth", missing,
@@ -1378,7 +1389,7 @@ package seaspray_bench_pkg;
     endtask
 
     // Each lane reset alone in mid-traffic: frames sent within 250 ns of the reset may be lost, the frame sent in the
-    // first cycle after it may be dropped, and the lane's open packet completes with its loss when its stream
+    // first cycle after it is dropped, and the lane's open packet completes with its loss when its stream
     // re-anchors.
     task reset_lanes_alone(random_source draw);
       realtime reset_time;
@@ -1387,7 +1398,7 @@ package seaspray_bench_pkg;
         reset_time = $realtime + 250.0 + real'(draw.range(0, 400)) / 100.0;
         lane_uncertain_from[n] = reset_time - 250.0;
         while ($realtime < reset_time) @(posedge bus.core_clk);
-        lane_reset_then_frame(n, (n % 3 == 0) ? 8 : 8 + n, 0.2 + 0.45 * real'(n), draw);
+        lane_reset_then_frame(n, (n % 3 == 0) ? 8 : 8 + n, 0.2 + 0.45 * real'(n));
         lane_uncertain_from[n] = 1.0e12;
         lane_pause[n] = 1'b0;
       end
@@ -1511,7 +1522,7 @@ package seaspray_bench_pkg;
         send(item, 1'b1);
         while (!item.sent_last) @(posedge bus.core_clk);
         while ($realtime < item.last_time + core_period * real'(k) + 0.1) #(0.05);
-        lane_reset_then_frame(0, 8, 1.1, draw);
+        lane_reset_then_frame(0, 8, 1.1);
         send(single_frame(0, draw, 8));
         drain();
       end
@@ -1623,6 +1634,56 @@ package seaspray_bench_pkg;
       rule_lane_reset_anchor();
     endtask
 
+    // A tunnel number that no enabled context uses
+    function int unused_tunnel();
+      bit used [512];
+      for (int b = 0; b < BANKS; b++) begin
+        for (int number = 0; number < CONTEXTS; number++) begin
+          if (model.contexts[b][number].enabled) used[model.contexts[b][number].tunnel] = 1'b1;
+        end
+      end
+      for (int tunnel = 511; tunnel >= 0; tunnel--) if (!used[tunnel]) return tunnel;
+      return 0;
+    endfunction
+
+    // Every context of every bank is set up, set up again and flushed, and the last context of each bank takes a
+    // whole packet of two fragments and then one with a lost middle fragment. The core reset that follows
+    // disables them all, which costs far less than a disable each with its scan of the map.
+    task every_context();
+      bit fresh [BANKS][CONTEXTS];
+      fragment_queue list;
+      model.current_label = 132;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int number = 0; number < CONTEXTS; number++) begin
+          fresh[b][number] = !model.contexts[b][number].enabled;
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
+                  setup_argument(1, unused_tunnel(), (number == CONTEXTS - 1) ? 8 : 1)}, -1);
+          fresh[b][number] = fresh[b][number] && model.contexts[b][number].enabled;
+          if (!fresh[b][number]) continue;
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
+                  setup_argument(1, unused_tunnel(), 1)}, 2);
+          issue('{command_word(OP_CTX_FLUSH, next_tag(), context_argument(b, number))});
+        end
+      end
+      wait_issued();
+
+      for (int b = 0; b < BANKS; b++) begin
+        if (!fresh[b][CONTEXTS - 1]) continue;
+        map_stream(5, 40 + b, 1'b1, b, CONTEXTS - 1);
+        send_list(make_packet(5, 40 + b, 0, 128 + 50));
+        list = make_packet(5, 40 + b, 2, 2 * 128 + 40);
+        send(list[0]);
+        send(list[2]);
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++) begin
+        if (!fresh[b][CONTEXTS - 1]) continue;
+        issue('{command_word(OP_CTX_FLUSH, next_tag(), context_argument(b, CONTEXTS - 1))});
+      end
+      wait_issued();
+      drain();
+    endtask
+
     // Map configured, core reset, map configured differently: nothing follows the old map.
     task reset_old_map();
       model.current_label = 130;
@@ -1631,6 +1692,7 @@ package seaspray_bench_pkg;
       send(make_fragment(2, 50, 0, 1, 1, 90));
       send(make_fragment(3, 51, 0, 1, 1, 90));
       drain();
+      every_context();
       core_reset(0.33, 32, 0.5);
       wait_core_ready();
       open_tunnel(2, 50, 3, 7, 0, 302, 16);
@@ -2025,7 +2087,8 @@ package seaspray_bench_pkg;
       note("unmapped streams and CRC errors");
       rule_unmapped_and_crc();
       note("overflow mid-fragment");
-      framing_overflow();
+      framing_overflow(0, 0);
+      framing_overflow(6, 1);
       note("a lane reset while its bank's write port waits");
       framing_reset_in_stall();
     endtask
@@ -2283,6 +2346,8 @@ package seaspray_bench_pkg;
       // pair's packets evenly over its share of the time, so that a bank takes packets at about a quarter of the
       // lanes' rate and no CDC RAM fills. Then a bank's needed packets leave their lanes together, one a lane, so
       // that the bank takes all of their headers before the first of them commits and lets its context retire.
+      // The held packets are 1 to 8 bytes long, so that flags of one segment written over by another's show in
+      // the length of a record.
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         for (int n = 0; n < LANES; n++) begin
           int sent [$];
@@ -2297,7 +2362,8 @@ package seaspray_bench_pkg;
             end
             if (chosen < 0) break;
             sent[chosen]++;
-            send(make_fragment(n, probe_stream[chosen], probe_first[chosen] + 16'(sent[chosen]), 1, 1, 8));
+            send(make_fragment(n, probe_stream[chosen], probe_first[chosen] + 16'(sent[chosen]), 1, 1,
+                               8 - sent[chosen] % 8));
           end
         end
         for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
