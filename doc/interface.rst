@@ -177,6 +177,10 @@ From that edge until two edges after it rises, ``cfg_ready`` and ``m_axis_tvalid
 command that had not been fully accepted is discarded without a reply, and an output record that had begun
 ends without ``tlast``. The receiver must discard a partial record when it sees the core reset.
 
+The write side of lane N stays in reset for two ``laneN_clk`` edges after ``laneN_rst_n`` rises, through its
+synchronizer, so words sampled on those two edges are dropped. The first word that can be taken is the one
+sampled on the third edge.
+
 A lane reset drops every word of lane N that has not yet been passed to the crossbar. A fragment that was
 partly passed reaches its bank as an aborted fragment and is dropped there. The decoder's output to the crossbar
 is not cleared by the lane reset, so the abort is delivered even when the crossbar is stalled at that moment. After a lane reset every stream

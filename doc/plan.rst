@@ -1253,7 +1253,7 @@ Every run checks the following.
   for new contexts of at most 64 segments to make up the rest, its smallest contexts are disabled, and so is
   any context of 128 segments or more. New contexts take the rest, and the probe fails unless each bank's
   quotas add up to exactly 256. Each context is mapped to a stream of its own lane and anchored by a packet of
-  one fragment. It then gets quota - 1 one-fragment packets out of order, which wait for the packet it needs
+  one fragment. It then gets quota - 1 one-fragment packets of 1 to 8 bytes out of order, which wait for the packet it needs
   next (a context with a quota above 64 first holds the rest in an open packet of full fragments). The needed
   packets of a bank leave their lanes together, so the bank takes all their headers before the first one
   commits. The banks are filled in pairs, so that one pair's records drain while the next pair fills. No
@@ -1286,10 +1286,12 @@ The runs are these. Together they take under 40 seconds, and each ends with ``BE
        mid-traffic, in each cycle of a CDC transfer, a configuration transfer and an output record. An access
        in the first cycle after each reset. A lane clock stopped through a core reset and restarted at several
        phases. The map configured, the core reset, the map configured differently. A lane reset followed by a
-       sequence jump of 41,700
+       sequence jump of 41,700. The first frame after a lane reset, sampled on the first edge after the
+       release. Every context of every bank set up, set up again and flushed, and context 18 of each bank
+       given a whole and a lossy packet
      - No transfer is accepted while the logic behind a port is in reset, a record cut by a core reset ends
        without ``tlast``, no stale word is read, nothing follows the old map, every stream of a reset lane
-       re-anchors
+       re-anchors, the frame after a lane reset dropped, the result of every command
    * - ``+test=window``
      - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
        fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
@@ -1311,7 +1313,7 @@ The runs are these. Together they take under 40 seconds, and each ends with ``BE
      - Order and placement of every record
    * - ``+test=framing``
      - Bad sync, check, reserved bits and length, a bit error in a length field, bad CRCs, a trailer with high
-       bits set, unmapped streams, an overflow mid-fragment
+       bits set, unmapped streams, an overflow mid-fragment on lane 0 and on lane 6
      - The next good header is found, only the fragments hit are lost, the lane counters
    * - ``+test=time``
      - ``ptp_time`` crossing 2^32 boundaries, a fragment held in the window more than 2^24 ns with the largest
