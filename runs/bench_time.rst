@@ -85,6 +85,7 @@ that fill every bank).
 Still open
 ----------
 
-197 s is five times the 40 s that the sign-off asks, and the item stays in the pending list. About 70 s of
+197 s is five times the 40 s that the sign-off asks, and the item stays in the pending list. The tests
+added for surviving mutants (8baaa58) brought the bench to 209 s. About 70 s of
 it is map scans of CTX_DISABLE that the V5 and remap cases need. The first mutants run on this bench
 (``--only mutants``, 12 jobs) took 33 minutes.

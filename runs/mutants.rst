@@ -1,0 +1,50 @@
+Mutants
+=======
+
+The sign-off's mutants check draws 30 mutants over all modules (26 must fail a run) and 20 more in control
+logic (14 must fail), and runs the nine bench runs on each. Both runs below used ``--only mutants`` with 12
+and 14 jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All modules
+     - Control logic
+     - Time
+   * - ``mutants-1``
+     - 6fa78d7
+     - 21 of 30
+     - 14 of 20
+     - 33 min
+   * - ``mutants-2``
+     - 8baaa58
+     - 26 of 30
+     - 15 of 20 (one proved equivalent and replaced)
+     - 28 min
+
+``mutants-1`` left nine survivors in the draw over all modules. Five of them sat in places that the runs
+never reached: the loss flag of context 18 (the highest index) in bank 0, the enabled flag of context 17 in
+bank 2 at the configuration port, the overflow path of lane 6, the flag gate of one segment in bank 1, and
+the test-mode bypass of lane 7's write-side reset synchronizer::
+
+    survivor 1 (all): rtl/context_file.sv:408: u_bank_0.u_contexts.g_context[18].loss_r inverted
+    survivor 6 (all): rtl/lane_ingress.sv:135: g_lane[6].u_ingress.dropping stuck at 0 ...
+
+The bench now sets up every context of every bank twice and flushes it in the resets run, gives context 18
+of each bank a whole and a lossy packet, requires the frame sampled on the first lane edge after a lane reset
+to be dropped, runs the overflow case on lanes 0 and 6, and holds packets of 1 to 8 bytes in the segment
+probe, so that a segment flag written by the wrong segment shows in a record's length. Each of the five
+mutants, and mutant 98 of the control draw, then failed a run.
+
+Four survivors remain in the draw over all modules, and none shows at the ports under the specification:
+
+- 2: the bank takes a command's context one cycle late, and nothing reads it in that cycle.
+- 11: the crossbar's round robin on bank 2 changes order only. The interface states no fairness bound.
+- 23: the read enable of lane 3's CDC RAM stuck at 1 at the RAM pin, which the same enable's clock gate
+  already covers.
+- 28: bit 4 of bank 1's timeout stuck at 1 (16 ns later). The specification bounds only how early a timeout
+  may come.
+
+The bench took 209 s of CPU in all after these tests, against 197 s before (run record: Bench run time).

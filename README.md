@@ -36,8 +36,8 @@ every top-level path rests on the bank's placed abstract, and the RAMs on their 
 | Channels between partitions | at most 10 um | 9.96 um | `top-place-2` | 83e1d25 |
 | Outline | near-square, lanes west, output east | 406.026 x 392.850 um | `top-place-2` | 83e1d25 |
 | Equivalence of the placed netlists with the RTL | proved | both levels proved | `make equivalence` | 83e1d25 |
-| Bench run time | all runs under 40 s | 197 s of CPU | sign-off bench | 6fa78d7 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 21 of 30 (open); 14 of 20 in control logic | sign-off mutants | 6fa78d7 |
+| Bench run time | all runs under 40 s | 209 s of CPU | sign-off bench | 8baaa58 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 15 of 20 in control logic | sign-off mutants | 8baaa58 |
 | Control outputs after reset, four-state | none unknown | none unknown in 2,731 samples | `make four-state` | e9b73c8 |
 | Coverage, scan shift, flat timing, IR drop, routing, DRC, LVS | as the specification | not run yet | | |
 
@@ -48,15 +48,13 @@ The run names are those of the run table in `runs/`, where each decisive run has
 Closed at this stage: the specification, the protocol models, the RTL of both levels at full size, the
 reference model and the self-checking testbench (every run passes at both levels), the constraints of both
 modes, synthesis and placement of both levels on designed floorplans, the floorplan and scan target checks,
-the early sign-off checks of both placed levels, the equivalence of both placed netlists, and the four-state
-run of the top.
+the early sign-off checks of both placed levels, the equivalence of both placed netlists, the mutants check
+(26 of 30 and 15 of 20), and the four-state run of the top.
 
 Open, each listed in `signoff/pending` with its figure where the project measures it:
 
-- The bench takes 197 s of CPU of CPU against the 40 s that the sign-off asks, because the four banks' clock
+- The bench takes 209 s of CPU against the 40 s that the sign-off asks, because the four banks' clock
   gates and combinational logic are evaluated at every simulation time step.
-- The mutants check catches 21 of the 30 drawn mutants against 26. The survivors need runs that reach
-  every context index, every lane's overflow and an exactly set timeout.
 - Four review rows whose run does not yet reach the case (R5, S4 with m1, V3, P2), as the design review
   document lists them.
 - The clock trees, routing, GDS, the whole sign-off run, coverage, the scan shift
