@@ -148,3 +148,4 @@ Records
 - ``top_placement.rst``: the top's floorplan, grid, scan and placement (``top-place-1``, ``top-place-2``).
 - ``bench_time.rst``: the bench's CPU time in the sign-off, its cause and the shorter runs (599cf75 to 6fa78d7).
 - ``mutants.rst``: the mutants check before and after the tests for its survivors (``mutants-1``, ``mutants-2``).
+- ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
