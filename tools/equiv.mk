@@ -1,8 +1,8 @@
 # Equivalence of each level's last netlist with its RTL. Included after tools.mk and flow/flow.mk.
 
 EQUIV_BUILD ?= $(FLOW_BUILD)/equiv
-EQUIV_BANK_SOURCE ?= $(BANK)/place.odb
-EQUIV_TOP_SOURCE ?= $(TOP)/place.odb
+EQUIV_BANK_SOURCE ?= $(BANK)/route.odb
+EQUIV_TOP_SOURCE ?= $(TOP)/route.odb
 EQUIV_SCRIPTS := tools/equiv/netlist.tcl tools/equiv/reference.tcl
 
 # One check. $(1) is the level, $(2) its build folder, $(3) its last database or netlist, $(4) the

@@ -11,8 +11,11 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1
 # settings for placement
 PNR_TOOL ?= laypnr
 PLACE_HOOK_FILE := tools/place_hook.tcl
+# and its repair on extracted parasitics after detailed routing
+ROUTE_HOOK_FILE := tools/route_hook.tcl
 # $(call run_pnr,LEVEL,BUILD_DIR,SCRIPT,LOG,MORE_ENVIRONMENT)
-run_pnr = env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=flow PLACE_HOOK=$(PLACE_HOOK_FILE) $(5) \
+run_pnr = env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=flow PLACE_HOOK=$(PLACE_HOOK_FILE) \
+    ROUTE_HOOK=$(ROUTE_HOOK_FILE) $(5) \
     $(PNR_TOOL) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(4) $(3) > /dev/null
 
 # simulation: Poppy, four-state, exits 1 on $error or a failed assertion
