@@ -15,7 +15,7 @@ BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_RUNS = $(shell sed -n 's/^ *"\(+test=[^"]*\)",\?$$/\1/p' designs/seaspray_lfe.json)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint sim synth place check-targets early \
+.PHONY: help lint sim synth layout check-targets check-route early \
 	signoff-quick signoff-mutants signoff ci clean
 
 help:
@@ -23,8 +23,9 @@ help:
 	@echo "make sim            build the testbench in Verilator and run every bench run"
 	@echo "make four-state     four-state run of the top: no control output unknown after reset"
 	@echo "make synth          synthesize both levels"
-	@echo "make place          floorplan, power grid, scan and placement of both levels"
+	@echo "make layout         both levels from synthesis to GDS, the bank's views and pictures"
 	@echo "make check-targets  hold the placed levels to the floorplan and scan targets"
+	@echo "make check-route    every net routed, no router DRC marker, slack met or listed"
 	@echo "make early          sign-off's early checks on each placed level"
 	@echo "make equivalence    equivalence of each level's last netlist with the RTL"
 	@echo "make model          the protocol models (outside CI)"
@@ -58,11 +59,12 @@ sim: build/sim/bench
 
 synth: bank-synth top-synth
 
-place: bank top-place top-picture
+layout: bank top
 
 # sign-off, one output folder a run
 
 SIGNOFF_JOBS ?= 8
+FULL_SIGNOFF_JOBS ?= 4
 MUTANT_JOBS ?= 12
 
 signoff-quick:
@@ -84,9 +86,11 @@ build/seaspray_lfe/place.def: build/seaspray_lfe/place.odb
 
 check-targets: check-targets-bank check-targets-top check-targets-cases
 
+check-route: check-route-bank check-route-top check-route-cases
+
 signoff:
-	signoff run signoff/reassembly_bank.toml --out $(SIGNOFF_OUT)/reassembly_bank
-	signoff run signoff/seaspray_lfe.toml --out $(SIGNOFF_OUT)/seaspray_lfe
+	signoff run signoff/reassembly_bank.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/reassembly_bank
+	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe
 	$(MAKE) four-state four-state-case check-targets
 
 # continuous integration: function, then the flow as far as it goes, then the checks on its results
@@ -94,8 +98,9 @@ ci:
 	$(MAKE) signoff-quick
 	$(MAKE) signoff-mutants
 	$(MAKE) four-state four-state-case
-	$(MAKE) bank top-place top-picture
+	$(MAKE) layout
 	$(MAKE) check-targets
+	$(MAKE) check-route
 	$(MAKE) early
 	$(MAKE) equivalence
 

@@ -52,3 +52,6 @@ set tap_distance 25
 set track_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# fillers after routing, both Vts, without decaps
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -15,6 +15,11 @@ CELL_SETTINGS := flow/cells.tcl flow/load.tcl
 .PHONY: FORCE
 FORCE:
 
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+# Python with the layout viewer's module
+PYTHON ?= $(firstword $(PYTHON_EXE) $(wildcard /opt/eda/bin/python3) python3)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -22,7 +27,8 @@ define stamp
 endef
 
 # Layout stages of one level. $(1) is the level, $(2) its build folder, $(3) its settings
-# folder under flow/, $(4) more inputs of its floorplan.
+# folder under flow/, $(4) more inputs of its floorplan, $(5) the GDS of its blocks and $(6) their
+# LEF views.
 define layout_stages
 
 $(2)/floorplan.stamp: $(2)/synth.v $(CELL_SETTINGS) flow/$(3)/settings.tcl flow/$(3)/floorplan.tcl $(4) FORCE
@@ -46,6 +52,34 @@ $(2)/place.stamp: $(2)/scan.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constrai
 $(2)/place.odb: $(2)/place.stamp
 	$$(call run_pnr,$(1),$(2),flow/place.tcl,$(2)/place.log)
 
+$(2)/cts.stamp: $(2)/place.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
+		flow/cts.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
+	$$(stamp)
+$(2)/cts.odb: $(2)/cts.stamp
+	$$(call run_pnr,$(1),$(2),flow/cts.tcl,$(2)/cts.log,CORNERS="SS FF")
+
+$(2)/groute.stamp: $(2)/cts.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
+		flow/groute.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
+	$$(stamp)
+$(2)/groute.odb: $(2)/groute.stamp
+	$$(call run_pnr,$(1),$(2),flow/groute.tcl,$(2)/groute.log,CORNERS="SS FF")
+
+$(2)/route.stamp: $(2)/groute.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
+		flow/droute.tcl flow/report.tcl $(PLACE_HOOK_FILE) $(ROUTE_HOOK_FILE) FORCE
+	$$(stamp)
+$(2)/route.odb $(2)/final.def $(2)/final.v &: $(2)/route.stamp
+	$$(call run_pnr,$(1),$(2),flow/droute.tcl,$(2)/route.log,CORNERS="SS FF")
+
+$(2)/gds.stamp: $(2)/final.def scripts/gds_merge.py $(5) FORCE
+	$$(stamp)
+$(2)/final.gds: $(2)/gds.stamp
+	$$(PYTHON) scripts/gds_merge.py --def $(2)/final.def --top $(1) --out $$@ \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fakeram.*|fakeregfile.*' \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(6) \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(5) \
+	    > $(2)/gds.log 2>&1
+
 endef
 
 # reassembly_bank
@@ -55,16 +89,27 @@ $(BANK)/synth.stamp: $(RTL_FILES) constraints/reassembly_bank.func.sdc flow/cell
 $(BANK)/synth.v: $(BANK)/synth.stamp
 	$(call run_synth,reassembly_bank,$(BANK))
 
-$(eval $(call layout_stages,reassembly_bank,$(BANK),bank,))
+$(eval $(call layout_stages,reassembly_bank,$(BANK),bank,,,))
 
-$(BANK)/place.png: $(BANK)/place.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BANK) FLOW_DIR=flow STAGE=place \
-	    openroad -no_init -exit -threads $(TOOL_THREADS) flow/picture.tcl > $(BANK)/picture.log 2>&1
+# Pictures of each routed level for the README. Cells show only when drawn at 0.2 um a pixel or
+# finer, so the picture is drawn at that scale and then cut down to 800 pixels.
+define picture
+$(2)/picture.stamp: $(2)/final.def scripts/layout_picture.tcl $(3) FORCE
+	$$(stamp)
+$(2)/layout.png: $(2)/picture.stamp
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=flow \
+	    PICTURE_DEF=$(2)/final.def PICTURE_PNG=$(2)/layout_full.png \
+	    openroad -no_init -exit -threads $(TOOL_THREADS) scripts/layout_picture.tcl > $(2)/picture.log 2>&1
+	convert $(2)/layout_full.png -resize 800x800 -colors 64 -strip $(2)/layout.png
+endef
+$(eval $(call picture,reassembly_bank,$(BANK),))
+$(eval $(call picture,seaspray_lfe,$(TOP),$(BANK)/reassembly_bank.lef))
 
-# The abstract for the top: the LEF and one Liberty a corner, each from its own session.
+# The abstract of the routed bank for the top: the LEF and one Liberty a corner, each from its
+# own session.
 BANK_VIEWS := $(BANK)/reassembly_bank.lef $(BANK)/reassembly_bank.ss.lib \
 	$(BANK)/reassembly_bank.tt.lib $(BANK)/reassembly_bank.ff.lib
-$(BANK)/abstract.stamp: $(BANK)/place.odb $(CELL_SETTINGS) flow/bank/settings.tcl \
+$(BANK)/abstract.stamp: $(BANK)/route.odb $(CELL_SETTINGS) flow/bank/settings.tcl \
 		constraints/reassembly_bank.func.sdc flow/abstract.tcl FORCE
 	$(stamp)
 $(BANK_VIEWS) &: $(BANK)/abstract.stamp
@@ -82,35 +127,35 @@ $(TOP)/synth.stamp: $(RTL_FILES) constraints/seaspray_lfe.func.sdc flow/cells.tc
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run_synth,seaspray_lfe,$(TOP),$(BANK)/reassembly_bank.ss.lib)
 
-$(eval $(call layout_stages,seaspray_lfe,$(TOP),top,$(BANK_VIEWS)))
-
-# The top's picture for the README. Cells show only when drawn at 0.2 um a pixel or finer, so
-# the picture is drawn at that scale and then cut down to 800 pixels.
-$(TOP)/place.png: $(TOP)/place.odb scripts/layout_picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEVEL=seaspray_lfe BUILD_DIR=$(TOP) FLOW_DIR=flow \
-	    PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place_full.png \
-	    openroad -no_init -exit -threads $(TOOL_THREADS) scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
-	convert $(TOP)/place_full.png -resize 800x800 -colors 64 -strip $(TOP)/place.png
+$(eval $(call layout_stages,seaspray_lfe,$(TOP),top,$(BANK_VIEWS),$(BANK)/final.gds,$(BANK)/reassembly_bank.lef))
 
 # stage targets
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-picture bank
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-cts bank-groute bank-route bank-gds bank-abstract bank-picture bank
 bank-synth: $(BANK)/synth.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-pdn: $(BANK)/pdn.odb
 bank-scan: $(BANK)/scan.odb
 bank-place: $(BANK)/place.odb
+bank-cts: $(BANK)/cts.odb
+bank-groute: $(BANK)/groute.odb
+bank-route: $(BANK)/route.odb
+bank-gds: $(BANK)/final.gds
 bank-abstract: $(BANK_VIEWS)
-bank-picture: $(BANK)/place.png
-bank: bank-abstract bank-picture
+bank-picture: $(BANK)/layout.png
+bank: bank-gds bank-abstract bank-picture
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture top
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-groute top-route top-gds top-picture top
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/place.odb
-top-picture: $(TOP)/place.png
-top: top-place top-picture
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-gds: $(TOP)/final.gds
+top-picture: $(TOP)/layout.png
+top: top-gds top-picture
 
 # Floorplan and scan targets of each placed level, and the check's own cases
 .PHONY: check-targets-bank check-targets-top check-targets-cases
@@ -122,3 +167,14 @@ check-targets-top: $(TOP)/place.odb
 	    status=$$?; sed -n '/^check_targets/,$$p' $(TOP)/check_targets.log; exit $$status
 check-targets-cases: $(BANK)/place.odb $(TOP)/place.odb
 	PNR_TOOL=$(PNR_TOOL) FLOW_BUILD=$(FLOW_BUILD) tests/cases/targets/run.sh
+
+# Each routed level: wired, clean and timed
+.PHONY: check-route-bank check-route-top check-route-cases
+check-route-bank: $(BANK)/route.odb
+	@$(call run_pnr,reassembly_bank,$(BANK),scripts/check_route.tcl,$(BANK)/check_route.log); \
+	    status=$$?; sed -n '/^check_route/,$$p' $(BANK)/check_route.log; exit $$status
+check-route-top: $(TOP)/route.odb
+	@$(call run_pnr,seaspray_lfe,$(TOP),scripts/check_route.tcl,$(TOP)/check_route.log); \
+	    status=$$?; sed -n '/^check_route/,$$p' $(TOP)/check_route.log; exit $$status
+check-route-cases: $(BANK)/route.odb $(TOP)/route.odb
+	PNR_TOOL=$(PNR_TOOL) FLOW_BUILD=$(FLOW_BUILD) tests/cases/route/run.sh

@@ -79,3 +79,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has only synchronous resets and no clock divider, so nothing in it needs a test bypass; the pin stays so that every partition of the plan has the same scan interface"

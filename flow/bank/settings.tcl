@@ -19,6 +19,7 @@ set strap_pitch 5.4
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25
 
 # scan: one group of eight chains on the core clock
 set scan_groups {
@@ -31,3 +32,12 @@ set scan_exclude {*.first_stage *.stage}
 # placement
 set place_density 0.72
 set max_fanout 24
+
+# clock tree
+# Clock pins must see at most 60 ps of slew at TT, about 75 at SS. Registers on port paths must
+# arrive within 30 ps of the mean, and the tree holds all skew below that.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_slew 55
+set cts_max_skew 25
+set hold_margin 10

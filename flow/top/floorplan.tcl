@@ -216,9 +216,23 @@ foreach name [ports_matching {scan_in* scan_out*}] {
         lappend south_ports $name
     }
 }
-set column_end [expr {$lane_column_width - $macro_halo}]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:0.5-%.3f" $column_end]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:0.5-%.3f" $column_end]
+#
+# The grid drops a via stack from M9 onto every rail under each strap, and the stacks in the edge
+# rows leave M5 pads at the die edge. These pins stand in pairs between two strap columns,
+# 0.9 um from either.
+set column_pitch [expr {$strap_pitch / 2.0}]
+foreach ports [list $north_ports $south_ports] y [list $die_height 0] {
+    set gap 0
+    foreach name [lsort -dictionary $ports] {
+        set middle [expr {$strap_pitch / 4.0 + ($gap / 2 + 0.5) * $column_pitch}]
+        set x [expr {$middle + ($gap % 2 ? 0.45 : -0.45)}]
+        if {$x > $lane_column_width - $macro_halo} {
+            error "floorplan: no room for $name at the end of the lane column"
+        }
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
+        incr gap
+    }
+}
 set channel_left [expr {$lane_column_width + $bank_width}]
 set_io_pin_constraint -pin_names [ports_matching {scan_en test_mode}] \
     -region [format "top:%.3f-%.3f" [expr {$channel_left + 2.0}] [expr {$east_column - 2.0}]]

@@ -35,6 +35,7 @@ set bank_supply_layer M6
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
 
 # scan: chains 0 to 31 pass through the banks and are wired in the netlist
 set scan_groups {
@@ -55,3 +56,12 @@ set scan_exclude {*.first_stage *.stage}
 # placement
 set place_density 0.60
 set max_fanout 24
+
+# clock tree
+# As in the bank: at most 60 ps of clock slew at TT, and port registers within 30 ps of the mean.
+# The banks' own insertion delay comes with their timing views.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_slew 55
+set cts_max_skew 25
+set hold_margin 10
