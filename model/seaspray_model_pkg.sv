@@ -190,6 +190,8 @@ package seaspray_model_pkg;
     bit sent_last = '0;
     int deliveries = 0;
     realtime delivered_time = 0.0;
+    longint capture_time = 0;
+    longint completion_time = 0;
     int fate = 0;
 
     function new(int lane, int stream, bit [15:0] sequence_number, bit start_flag, bit end_flag);
@@ -826,6 +828,7 @@ package seaspray_model_pkg;
         bump(bank_counter(bank, BANK_TIMEOUT), 0);
         if (state.window_empty()) begin
           complete(state, 1);
+          cancel_in_flight(state);
           state.anchor = 1;
         end else begin
           while (!state.full[state.expected % WINDOW]) step(state, 1);
@@ -1228,6 +1231,10 @@ package seaspray_model_pkg;
       foreach (record.parts[i]) if (record.parts[i].owner != null) begin
         record.parts[i].owner.deliveries++;
         record.parts[i].owner.delivered_time = moment;
+      end
+      if (record.parts[0].owner != null) begin
+        record.parts[0].owner.capture_time = capture;
+        record.parts[0].owner.completion_time = completion;
       end
 
       // capture and completion times

@@ -1,4 +1,4 @@
-include = "signoff/reassembly_bank.limits.toml"
+include = ["signoff/reassembly_bank.limits.toml", "signoff/reassembly_bank.coverage.toml"]
 design = "designs/reassembly_bank.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/seaspray_lfe.limits.toml"
+include = ["signoff/seaspray_lfe.limits.toml", "signoff/seaspray_lfe.coverage.toml"]
 design = "designs/seaspray_lfe.json"
 patience = 4
 

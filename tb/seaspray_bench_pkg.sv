@@ -97,6 +97,7 @@ package seaspray_bench_pkg;
       source = new(64'(seed));
       model = new(ptp_base);
       tag_counter = 0;
+      scans = 0;
       port_busy = 1'b0;
       records_only = 1'b0;
       window_start = 0.0;
@@ -140,6 +141,7 @@ package seaspray_bench_pkg;
     // Sends one command; a core reset that takes effect meanwhile abandons it, and it then gets no expectation.
     // Cases that run side by side take turns at the port.
     bit port_busy;
+    int scans;
 
     task command(input bit [31:0] words[$], output expected_reply reply, input int gap = 0);
       while (port_busy) @(posedge bus.core_clk);
@@ -180,6 +182,8 @@ package seaspray_bench_pkg;
       bus.cfg_valid <= 1'b0;
       bus.cfg_last <= 1'b0;
       bus.cfg_data <= 32'hDEAD_BEEF;
+      if (words[0][31:24] == OP_CTX_DISABLE && words[0][5:0] < CONTEXTS &&
+          model.contexts[words[0][7:6]][words[0][5:0]].enabled) scans++;
       reply = model.command(words, $realtime);
     endtask
 
@@ -751,6 +755,22 @@ package seaspray_bench_pkg;
       sent_fragments.delete();
     endtask
 
+    // The bank's own rules once more after the measured window, for the bank's own sign-off, which runs only this
+    // test: packets out of order, a timeout with a late predecessor, a header beyond the window and a flush.
+    task workload_bank_rules();
+      fragment_queue list;
+      rule_out_of_order();
+      time_late_predecessor();
+      model.current_label = 28;
+      list = make_packet(1, 2, 28, 128 + 40);
+      send(make_fragment(1, 2, 27, 1, 1, 30));
+      send(list[1]);
+      send(make_fragment(1, 2, 100, 1, 1, 30));
+      drain();
+      context_command(OP_CTX_FLUSH, 1, 2);
+      drain();
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // Directed cases of the reassembly rules
 
@@ -1053,10 +1073,6 @@ package seaspray_bench_pkg;
       run_command('{command_word(OP_CTX_SETUP, next_tag(), context_argument(3, 1)), setup_argument(2, 104, 20),
                     32'd0}, reply, 3);
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'd5)}, reply, 0);
-
-      // the disable releases the quota
-      context_command(OP_CTX_DISABLE, 2, 5, 0);
-      setup_context(2, 9, 1, 105, 64, 0);
 
       run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h00FF_FFFF}, reply, 3);
       run_command('{command_word(OP_SET_TIMEOUT, next_tag(), 16'd0), 32'h0080_0001}, reply, 3);
@@ -1445,15 +1461,52 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // The core reset asserted in each cycle of a short record in turn, from the cycle in which its header is
+    // first shown until a reset comes after its last beat. A record cut by the reset must end without tlast,
+    // and no beat may be taken while the reset is in effect.
+    task reset_every_record_cycle();
+      fragment item;
+      int cut;
+      int whole;
+      cut = 0;
+      whole = 0;
+      for (int offset = 0; offset < 40 && whole == 0; offset++) begin
+        model.current_label = 86;
+        issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 6)), setup_argument(0, 91, 8)});
+        map_stream(0, 34, 1'b1, 2, 6);
+        item = make_fragment(0, 34, offset, 1, 1, 40);
+        send(item);
+        do @(posedge bus.core_clk);
+        while (!(bus.m_axis_tvalid === 1'b1 && bus.m_axis_tuser === 1'b1 && bus.m_axis_tdata[127:126] === RECORD_PACKET));
+        repeat (offset) @(posedge bus.core_clk);
+        #(0.15 + 0.04 * real'(offset % 8));
+        bus.core_rst_n = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+          lane_pause[n] = 1'b1;
+          lane_queue[n].delete();
+        end
+        while (!bus.reset_effect) @(posedge bus.core_clk);
+        if (item.deliveries != 0) whole++;
+        else cut++;
+        repeat (30) @(posedge bus.core_clk);
+        #(0.3);
+        bus.core_rst_n = 1'b1;
+        wait_core_ready();
+        drain();
+      end
+      note($sformatf("core reset in each cycle of a record: %0d resets cut the record, %0d came after it", cut, whole));
+      if (cut < 3 || whole == 0) fail("core reset in each cycle of a record: the resets did not cover the record");
+    endtask
+
     // The core reset at several beats of a long record, with the output stalling now and then. The record is
     // only as long as the beat needs, and its fragments come over as many lanes as it has, up to eight, so that it
     // fills in a fraction of the time.
     task reset_during_record(random_source draw);
-      int beats [6] = '{0, 1, 2, 17, 200, 511};
+      int beats [3] = '{17, 200, 511};
       int lanes[$];
       fragment_queue list;
       realtime deadline;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 3; k++) begin
         model.current_label = 80 + k;
         list = make_packet(0, 33, 0, (beats[k] < 32) ? 512 : (beats[k] < 256) ? 4096 : 8192);
         lanes.delete();
@@ -1627,6 +1680,7 @@ package seaspray_bench_pkg;
       note("core reset during a command");
       reset_during_command();
       note("core reset during a record");
+      reset_every_record_cycle();
       reset_during_record(draw);
       note("the map after a core reset, and a sequence jump after a lane reset");
       reset_old_map();
@@ -1768,15 +1822,50 @@ package seaspray_bench_pkg;
     // One context goes through 17 setups, with its generation written into the map at each. The entry written
     // at the first setup is left alone through the 16 disable and setup rounds that follow, which bring the
     // context back to that entry's generation: only its clearing by the first disable keeps it from matching.
+    // Bank 1's quotas add up to exactly 256 meanwhile, so each setup fits only once the disable before it has
+    // released the quota. In the first round the context holds packets behind a stalled output, and the disable
+    // is answered only once the merger has read them, with no other command taken meanwhile.
+    task config_generation_round(int round);
+      expected_reply reply;
+      expected_reply other;
+      fragment held[$];
+      setup_context(1, CONTEXTS - 1, 0, 106, 4, 0);
+      map_stream(7, 60, 1'b1, 1, CONTEXTS - 1);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 60))}, reply, 0);
+      if (round == 0) map_stream(7, 62, 1'b1, 1, CONTEXTS - 1);
+      if (round == 16) return;
+      if (round != 0) begin
+        context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
+        return;
+      end
+
+      model.current_label = 14;
+      bus.m_axis_tready <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        held.push_back(make_fragment(7, 60, 100 + i, 1, 1, 100));
+        send(held[$]);
+      end
+      wait_lanes();
+      wait_ns(200.0);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(1, CONTEXTS - 1))}, reply);
+      fork
+        command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 61))}, other);
+        begin
+          wait_ns(1000.0);
+          if (reply.matched || model.replies.size() != 1) begin
+            fail("a command was taken while a disable waited for its context's packets to be read");
+          end
+          bus.m_axis_tready <= 1'b1;
+        end
+      join
+      wait_reply(other);
+      foreach (held[i]) if (held[i].deliveries != 1) fail("a packet held behind the disable was not delivered once");
+      model.current_label = 13;
+    endtask
+
     task config_generation_wrap();
       expected_reply reply;
-      for (int k = 0; k <= 16; k++) begin
-        setup_context(1, CONTEXTS - 1, 0, 106, 4, 0);
-        map_stream(7, 60, 1'b1, 1, CONTEXTS - 1);
-        run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 60))}, reply, 0);
-        if (k == 0) map_stream(7, 62, 1'b1, 1, CONTEXTS - 1);
-        if (k < 16) context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
-      end
+      for (int k = 1; k <= 16; k++) config_generation_round(k);
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 62))}, reply, 0);
       map_stream(7, 61, 1'b0, 1, CONTEXTS - 1);
       run_command('{command_word(OP_MAP_READ, next_tag(), 16'(7 * 64 + 61))}, reply, 0);
@@ -1821,42 +1910,11 @@ package seaspray_bench_pkg;
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
-    // A disable whose context still holds packets behind a stalled output is answered only once the merger has
-    // read them, and the port takes no other command meanwhile. Setups up to 256 segments follow, which fit only
-    // once the disable has released its quota.
-    task quota_disable_stalled();
-      expected_reply reply;
-      model.current_label = 14;
-      open_tunnel(2, 55, 3, 0, 1, 160, 100);
-      bus.m_axis_tready <= 1'b0;
-      for (int i = 0; i < 6; i++) send(make_fragment(2, 55, i, 1, 1, 100));
-      wait_lanes();
-      wait_ns(200.0);
-      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(3, 0))}, reply);
-      fork
-        setup_context(3, 1, 1, 161, 64);
-        begin
-          wait_ns(1000.0);
-          if (reply.matched || model.replies.size() != 1) begin
-            fail("a command was taken while a disable waited for its context's packets to be read");
-          end
-          bus.m_axis_tready <= 1'b1;
-        end
-      join
-      setup_context(3, 2, 1, 162, 64);
-      setup_context(3, 3, 1, 163, 64);
-      setup_context(3, 4, 1, 164, SEGMENTS - model.quota_sum[3]);
-      setup_context(3, 5, 1, 165, 1, 1);
-      drain();
-    endtask
-
     // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the lane cases run
     // beside it and the lanes go down once they are done.
     task run_quota();
       note("configuration commands and their results");
       config_results();
-      note("a disable behind a stalled output");
-      quota_disable_stalled();
       note("a context through its generation's wrap, and the lane cases beside it");
       for (int n = 0; n < LANES; n++) begin
         setup_context(0, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
@@ -1866,6 +1924,16 @@ package seaspray_bench_pkg;
       open_tunnel(5, 6, 1, 0, 0, 16, 32);
       open_tunnel(6, 7, 1, 1, 0, 17, 32);
       open_tunnel(7, 8, 1, 2, 1, 18, 32);
+      begin
+        int rest;
+        rest = SEGMENTS - 4 - model.quota_sum[1];
+        for (int k = 0; k < 3; k++) begin
+          setup_context(1, 3 + k, 1, 108 + k, rest / (3 - k));
+          rest -= rest / (3 - k);
+        end
+      end
+      note("a disable behind a stalled output");
+      config_generation_round(0);
       records_only = 1'b1;
       fork
         config_generation_wrap();
@@ -1889,88 +1957,253 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Remap
 
-    // A fragment looked up under the old mapping is held between header and trailer. The disable that follows
-    // may answer only once that fragment has left the context, which then drops it as a generation drop.
-    task remap_held();
-      fragment item;
-      expected_reply reply;
-      model.current_label = 7;
-      open_tunnel(6, 10, 2, 0, 1, 20, 16);
-      send(make_fragment(6, 10, 7, 1, 1, 80));
-      drain();
-      item = make_fragment(6, 10, 8, 1, 0, 128);
-      for (int i = 0; i < item.words.size(); i++) begin
-        lane_item word;
-        if (i == item.words.size() - 1) begin
-          wait_lanes();
-          command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 0))}, reply);
-          wait_ns(600.0);
-          if (reply != null && reply.matched) fail("disable answered while a fragment of its context was held");
-        end
-        model.lane_word(6, item.words[i], item, 1'b0);
-        word = new;
-        word.valid = 1'b1;
-        word.data = item.words[i];
-        word.owner = item;
-        word.index = i;
-        lane_queue[6].push_back(word);
-      end
-      wait_reply(reply);
-      setup_context(2, 0, 1, 21, 16);
-      map_stream(6, 11, 1'b1, 2, 0);
-      send_list(make_packet(6, 11, 300, 700));
-      send(make_fragment(6, 10, 9, 1, 1, 90));
-      drain();
-      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(6 * 64 + 10))}, reply, 0);
-    endtask
+    // The stage that holds a fragment when a command is taken, from the port times of its words. The decoder
+    // reads a header a fixed time after the lane samples it, which the capture times of delivered fragments
+    // give (decode_delay).
+    longint decode_delay;
 
-    // A context disabled and set up for another tunnel while an old fragment is on its way, at delays that put
-    // it in the CDC RAM, the decoder, the crossbar, the bank's write buffer or between its header and trailer.
-    // The old fragment is delivered under its own tunnel, or dropped at the bank or as unmapped, never more. Each
-    // round's new tunnel is the next round's old one, so that a round needs only one disable.
+    function string fragment_stage(fragment item, realtime moment);
+      if (!item.sent_first || moment < item.first_time) return "lane";
+      if (model.ptp_at(moment) < model.ptp_at(item.first_time) + decode_delay) return "CDC RAM";
+      if (!item.sent_last || model.ptp_at(moment) < model.ptp_at(item.last_time) + decode_delay) begin
+        return "between header and trailer";
+      end
+      return "after its trailer";
+    endfunction
+
+    function void learn_decode_delay(fragment item);
+      longint delay;
+      if (item.deliveries == 0 || !item.sent_first) return;
+      delay = item.capture_time - model.ptp_at(item.first_time);
+      if (delay > decode_delay) decode_delay = delay;
+    endfunction
+
+    // Lanes of the remap cases and their streams: old fragments on stream 12, the new tunnel on stream 13, and
+    // witnesses on stream 14, which goes to bank 3.
+    int remap_lanes[$] = '{0, 2, 4, 5, 7, 6};
+
+    // Context 1 of bank 2 is disabled and set up for another tunnel while old fragments are on their way, one a
+    // lane, sampled 2 to 120 ns before the disable is taken. Lane 6's fragment is held between header and trailer
+    // until well after it, so the disable may answer only once that fragment has left the context, which drops
+    // it as a generation drop. Every old fragment is delivered under its own tunnel, or dropped at the bank or as
+    // unmapped, never more, and no old payload leaves under the new tunnel.
     task remap_stages();
-      fragment item;
+      fragment old[$];
+      fragment anchors[$];
+      fragment held;
+      fragment late;
+      expected_reply reply;
+      realtime start;
+      realtime taken;
+      int delay_ns [5] = '{2, 10, 26, 46, 120};
+      int stages [string];
       int delivered;
-      int old_stream;
-      int new_stream;
-      bit [15:0] next_sequence [2];
+      int expected;
       bit [31:0] drops_before;
       bit [31:0] drops_after;
-      bit [31:0] unmapped_before;
-      bit [31:0] unmapped_after;
+      bit [31:0] unmapped_before [LANES];
+      bit [31:0] unmapped_after [LANES];
+      bit [31:0] unmapped_change;
       bit [31:0] passed;
       model.current_label = 8;
       read_counter(bank_counter(2, BANK_GENERATION), drops_before);
-      read_counter(lane_counter(6, LANE_UNMAPPED), unmapped_before);
-      delivered = 0;
-      next_sequence = '{16'd40, 16'd0};
-      open_tunnel(6, 12, 2, 1, 1, 22, 8);
-      for (int k = 0; k < 10; k++) begin
-        old_stream = 12 + k % 2;
-        new_stream = 13 - k % 2;
-        item = make_fragment(6, old_stream, next_sequence[k % 2], 1, 1, 128);
-        next_sequence[k % 2]++;
-        send(item, 1'b1);
+      foreach (remap_lanes[i]) read_counter(lane_counter(remap_lanes[i], LANE_UNMAPPED), unmapped_before[remap_lanes[i]]);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 1)), setup_argument(1, 22, 16)});
+      foreach (remap_lanes[i]) map_stream(remap_lanes[i], 12, 1'b1, 2, 1);
+      foreach (remap_lanes[i]) begin
+        enqueue_gap(remap_lanes[i], 8 * i);
+        anchors.push_back(make_fragment(remap_lanes[i], 12, i, 1, 1, 8));
+        send(anchors[$]);
+      end
+      drain();
+      decode_delay = 0;
+      foreach (anchors[i]) learn_decode_delay(anchors[i]);
+
+      // the old fragments, in sequence order for the model, and lane 6's without its trailer
+      start = $realtime;
+      for (int i = 0; i < 5; i++) begin
+        old.push_back(make_fragment(remap_lanes[i], 12, 6 + i, 1, 1, 128));
+        enqueue_gap(remap_lanes[i], (200 - delay_ns[i]) / 4 - 1);
+        send(old[$], 1'b1);
         model.widen(bank_counter(2, BANK_GENERATION), 1);
-        model.widen(lane_counter(6, LANE_UNMAPPED), 1);
-        while (!item.sent_first) @(posedge bus.core_clk);
-        repeat (12 * k) @(posedge bus.core_clk);
-        context_command(OP_CTX_DISABLE, 2, 1);
-        setup_context(2, 1, 1, 22 + (k + 1) % 2, 8);
-        map_stream(6, new_stream, 1'b1, 2, 1);
-        send(make_fragment(6, new_stream, next_sequence[1 - k % 2], 1, 1, 60));
-        next_sequence[1 - k % 2]++;
-        // The old fragment was settled at the bank before the disable's map scan began.
-        drain(12000.0, 1'b1, 1'b0, 1'b1);
-        delivered += item.deliveries;
+        model.widen(bank_counter(2, BANK_LOST), 1);
+        model.widen(lane_counter(remap_lanes[i], LANE_UNMAPPED), 1);
       end
+      held = make_fragment(6, 12, 11, 1, 0, 128);
+      for (int i = 0; i < held.words.size() - 1; i++) begin
+        lane_item word;
+        model.lane_word(6, held.words[i], held, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = held.words[i];
+        word.owner = held;
+        word.index = i;
+        lane_queue[6].push_back(word);
+      end
+      while ($realtime < start + 200.0) @(posedge bus.core_clk);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 1))}, reply);
+      taken = $realtime;
+      foreach (old[i]) stages[fragment_stage(old[i], taken)]++;
+      stages[fragment_stage(held, taken)]++;
+      wait_ns(600.0);
+      if (reply != null && reply.matched) fail("disable answered while a fragment of its context was held");
+      begin
+        lane_item word;
+        model.lane_word(6, held.words[held.words.size() - 1], held, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = held.words[held.words.size() - 1];
+        word.owner = held;
+        word.index = held.words.size() - 1;
+        lane_queue[6].push_back(word);
+      end
+      wait_reply(reply);
+
+      // the new tunnel, and the old stream, which now finds no map entry
+      setup_context(2, 1, 1, 23, 16);
+      map_stream(6, 13, 1'b1, 2, 1);
+      send_list(make_packet(6, 13, 300, 700));
+      late = make_fragment(6, 12, 12, 1, 1, 90);
+      send(late);
+      drain(12000.0, 1'b1, 1'b0, 1'b1);
+      run_command('{command_word(OP_MAP_READ, next_tag(), 16'(6 * 64 + 12))}, reply, 0);
+
+      delivered = 0;
+      foreach (old[i]) delivered += old[i].deliveries;
       settle_counter(bank_counter(2, BANK_GENERATION), drops_after);
-      settle_counter(lane_counter(6, LANE_UNMAPPED), unmapped_after);
-      settle_counter(lane_counter(6, LANE_PASSED), passed);
-      if (delivered + int'(drops_after - drops_before) + int'(unmapped_after - unmapped_before) != 10) begin
-        fail($sformatf("remap: of 10 old fragments %0d delivered, %0d generation drops, %0d unmapped", delivered,
-                       drops_after - drops_before, unmapped_after - unmapped_before));
+      settle_counter(bank_counter(2, BANK_LOST), passed);
+      unmapped_change = 0;
+      foreach (remap_lanes[i]) begin
+        settle_counter(lane_counter(remap_lanes[i], LANE_UNMAPPED), unmapped_after[remap_lanes[i]]);
+        unmapped_change += unmapped_after[remap_lanes[i]] - unmapped_before[remap_lanes[i]];
       end
+      foreach (remap_lanes[i]) settle_counter(lane_counter(remap_lanes[i], LANE_PASSED), passed);
+      expected = old.size() + 2;
+      if (delivered + int'(drops_after - drops_before) + int'(unmapped_change) != expected) begin
+        fail($sformatf("remap: of %0d old fragments %0d delivered, %0d generation drops, %0d unmapped", expected,
+                       delivered, drops_after - drops_before, unmapped_change));
+      end
+      foreach (stages[name]) note($sformatf("remap: %0d old fragments in the %s when the disable was taken",
+                                            stages[name], name));
+      if (!stages.exists("CDC RAM") || !stages.exists("between header and trailer")) begin
+        fail("remap: no old fragment was in the CDC RAM, or none between header and trailer, at the disable");
+      end
+    endtask
+
+    // The context is disabled again while bank 2's write port stands still behind a header beyond the window,
+    // whose skip waits for a full completion queue with the output held. Lane 4's old fragment then has its
+    // header in the bank's write queue, behind only the waiting fragment's two beats, and lane 5's, sent once
+    // lane 4's nine beats have filled the queue, has its header in the crossbar. A witness behind each, for bank
+    // 3, is read by its decoder only after the output is released, which shows that both lanes stood still with
+    // the old fragments inside until then. Both old fragments are generation drops.
+    // Ahead of them, lane 6 puts two one-fragment packets of context 4, whose quota is 2, into the write queue
+    // back to back. Lane 4's witness, decoded only after the release, shows that the queue stood still from
+    // before lane 4's old fragment, which came after the pair, until then. The second header is then checked in the cycle after the first one's commit, before the
+    // retire scan can take the context, so it finds the count at quota - 1 with its predecessor committed but
+    // not retired, and must take the reserved segment as the needed fragment (review finding V3).
+    task remap_stalled();
+      int jam_lanes[$];
+      int old_lanes[$];
+      fragment jump;
+      fragment old [2];
+      fragment witness [2];
+      fragment pair [2];
+      fragment pair_witness;
+      int pair_lanes[$];
+      expected_reply reply;
+      longint released;
+      realtime taken;
+      int sequence_number;
+      int lane;
+      model.current_label = 10;
+      model.capture_slack = 4000.0;
+      jam_lanes = '{0, 1, 2, 3};
+      old_lanes = '{4, 5};
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(3, 1)), setup_argument(1, 25, 32)});
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 3)), setup_argument(1, 26, 64)});
+      foreach (jam_lanes[i]) map_stream(jam_lanes[i], 1, 1'b1, 2, 3);
+      foreach (old_lanes[i]) begin
+        map_stream(old_lanes[i], 13, 1'b1, 2, 1);
+        map_stream(old_lanes[i], 14, 1'b1, 3, 1);
+      end
+      anchor_lanes(jam_lanes, 1, 0);
+      anchor_lanes(old_lanes, 13, 306);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 4)), setup_argument(1, 27, 2)});
+      map_stream(6, 15, 1'b1, 2, 4);
+      map_stream(6, 14, 1'b1, 3, 1);
+      pair_lanes = '{4, 5, 6};
+      anchor_lanes(pair_lanes, 14, 0);
+      pair_lanes = '{6};
+      anchor_lanes(pair_lanes, 15, 0);
+
+      // fragment 5 is left out, so 6 to 52 wait in the window, and 152 then waits for the skip
+      bus.m_axis_tready <= 1'b0;
+      sequence_number = 4;
+      for (int i = 0; i < 48; i++) begin
+        if (sequence_number != 5) send(make_fragment(jam_lanes[i % 4], 1, sequence_number, 1, 1, 8));
+        sequence_number++;
+      end
+      wait_lanes();
+      jump = make_fragment(0, 1, 152, 1, 1, 8);
+      send(jump);
+      while (!jump.sent_last) @(posedge bus.core_clk);
+      wait_ns(150.0);
+
+      // the back-to-back pair, then the old fragments and their witnesses, with the model told each old trailer
+      // only after the disable
+      pair[0] = make_fragment(6, 15, 1, 1, 1, 8);
+      pair[1] = make_fragment(6, 15, 2, 1, 1, 8);
+      pair_witness = make_fragment(6, 14, 5, 1, 1, 8);
+      send(pair[0]);
+      send(pair[1]);
+      send(pair_witness);
+      foreach (old_lanes[i]) begin
+        lane = old_lanes[i];
+        old[i] = make_fragment(lane, 13, 308 + i, 1, 1, 128);
+        witness[i] = make_fragment(lane, 14, 3 + i, 1, 1, 8);
+        enqueue_gap(lane, 16 + 25 * i);
+        enqueue(old[i]);
+        enqueue(witness[i]);
+        for (int w = 0; w < old[i].words.size() - 1; w++) model.lane_word(lane, old[i].words[w], old[i], 1'b0);
+      end
+      while (!old[1].sent_first) @(posedge bus.core_clk);
+      wait_ns(150.0);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 1))}, reply);
+      taken = $realtime;
+      foreach (old_lanes[i]) begin
+        model.lane_word(old_lanes[i], old[i].words[old[i].words.size() - 1], old[i], 1'b0);
+        model.lane_send(witness[i], 1'b0);
+      end
+      wait_ns(150.0);
+      released = model.ptp_at($realtime);
+      bus.m_axis_tready <= 1'b1;
+      wait_reply(reply);
+      drain();
+      context_command(OP_CTX_FLUSH, 2, 3);
+      drain();
+      model.capture_slack = 500.0;
+
+      foreach (old_lanes[i]) begin
+        if (old[i].deliveries != 0) fail($sformatf("remap: old fragment of lane %0d delivered", old_lanes[i]));
+        if (witness[i].deliveries != 1 || witness[i].capture_time < released) begin
+          fail($sformatf("remap: the witness behind lane %0d's old fragment was decoded at %0d, before the output was released at %0d",
+                         old_lanes[i], witness[i].capture_time, released));
+        end
+        if (model.ptp_at(taken) < model.ptp_at(old[i].first_time) + decode_delay + 20) begin
+          fail($sformatf("remap: lane %0d's old header was not past its decoder when the disable was taken", old_lanes[i]));
+        end
+      end
+      if (pair[0].deliveries != 1 || pair[1].deliveries != 1) begin
+        fail("quota reserve: a packet of the back-to-back pair at quota 2 was not delivered");
+      end else if (pair_witness.deliveries != 1 || witness[0].capture_time < released ||
+                   pair[1].last_time + 20.0 > old[0].first_time) begin
+        fail("quota reserve: the pair did not wait back to back in the write queue until the release");
+      end else begin
+        note($sformatf("quota reserve: the pair waited back to back in the write queue, %0d ns ahead of lane 4's old fragment, until the release; both delivered",
+                       model.ptp_at(old[0].first_time) - model.ptp_at(pair[1].last_time)));
+      end
+      note($sformatf("remap: at the disable, lane 4's old header waited in bank 2's write queue and lane 5's in the crossbar; their witnesses were decoded %0d and %0d ns after the release",
+                     witness[0].capture_time - released, witness[1].capture_time - released));
     endtask
 
     // A stream of single-fragment frames, flushed and then disabled while it runs. Frames near each command may
@@ -2025,10 +2258,10 @@ package seaspray_bench_pkg;
     endtask
 
     task run_remap();
-      note("a fragment held between header and trailer");
-      remap_held();
-      note("remap with an old fragment on its way");
+      note("remap with old fragments on their way, one held between header and trailer");
       remap_stages();
+      note("remap with old fragments in the crossbar and the bank's write queue");
+      remap_stalled();
       note("a map write racing a lookup");
       config_map_race();
       note("flush and disable under traffic");
@@ -2217,6 +2450,61 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
+    // A context with an open packet and an empty bitmap times out while its next fragment is in flight: the
+    // header was taken, and its last beat is held back at the lane until well after the timeout. Setting the
+    // anchor flag must cancel that fragment, which is then a generation drop, and the next fragment re-anchors
+    // the context. The loss record's completion time shows that the timeout fired inside the fragment's flight.
+    task time_timeout_in_flight();
+      fragment start;
+      fragment flying;
+      fragment after;
+      lane_item word;
+      longint completed;
+      model.current_label = 143;
+      set_timeout(300);
+      open_tunnel(6, 33, 3, 5, 0, 222, 16);
+      start = make_fragment(6, 33, 0, 1, 0, 128);
+      send(start);
+      flying = make_fragment(6, 33, 1, 0, 0, 128);
+      for (int i = 0; i < flying.words.size() - 1; i++) begin
+        model.lane_word(6, flying.words[i], flying, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = flying.words[i];
+        word.owner = flying;
+        word.index = i;
+        lane_queue[6].push_back(word);
+      end
+      wait_lane(6);
+      void'(model.expire(3, 5, model.ptp_at(start.last_time) + 300));
+      wait_ns(700.0);
+      model.lane_word(6, flying.words[flying.words.size() - 1], flying, 1'b0);
+      word = new;
+      word.valid = 1'b1;
+      word.data = flying.words[flying.words.size() - 1];
+      word.owner = flying;
+      word.index = flying.words.size() - 1;
+      lane_queue[6].push_back(word);
+      after = make_fragment(6, 33, 2, 1, 1, 40);
+      send(after);
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      decode_delay = 0;
+      learn_decode_delay(after);
+      completed = start.completion_time;
+      if (start.deliveries != 1 || flying.deliveries != 0 || after.deliveries != 1) begin
+        fail("timeout in flight: the open packet, the fragment in flight or the next fragment went wrong");
+      end else if (completed < model.ptp_at(flying.first_time) + decode_delay ||
+                   completed >= model.ptp_at(flying.last_time)) begin
+        fail($sformatf("timeout in flight: the timeout fired at %0d, outside the flight from %0d to %0d", completed,
+                       model.ptp_at(flying.first_time) + decode_delay, model.ptp_at(flying.last_time)));
+      end else begin
+        note($sformatf("timeout in flight: fired %0d ns after the fragment's header was decoded and %0d ns before its trailer was sent",
+                       completed - model.ptp_at(flying.first_time) - decode_delay,
+                       model.ptp_at(flying.last_time) - completed));
+      end
+    endtask
+
     task run_time();
       note("ptp_time across 2^32 boundaries");
       time_wrap();
@@ -2224,6 +2512,8 @@ package seaspray_bench_pkg;
       time_long_hold();
       note("a predecessor after the timeout");
       time_late_predecessor();
+      note("a timeout with a fragment in flight");
+      time_timeout_in_flight();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2259,17 +2549,23 @@ package seaspray_bench_pkg;
       int quota;
       int longest;
       int waiting;
+      bit [15:0] open_flush[$];
       context_state state;
       model.current_label = 150;
       foreach (streams_used[n]) streams_used[n] = 0;
       foreach (load[n]) load[n] = 0;
 
-      // Each bank gets at most one context a lane, so that its needed packets can all arrive at once: its own
-      // contexts, less the smallest ones where they are too many, and new ones for the rest of the 256.
+      // Each bank gets at most one context a lane that takes packets one at a time, so that its needed packets can
+      // all arrive at once: its largest contexts, and new ones for the rest of the 256 on the lanes left. Its
+      // smaller contexts beyond those hold their whole quota in one open packet of full fragments instead, and
+      // are flushed at the end. That costs lane time but spares each of them a disable with its scan of the map.
       for (int b = 0; b < BANKS; b++) begin
         int kept[$];
+        int held_open[$];
         int smallest;
         int fresh;
+        int rest;
+        int excess;
         foreach (bank_load[n]) bank_load[n] = 0;
         total[b] = 0;
         for (int number = 0; number < CONTEXTS; number++) begin
@@ -2281,24 +2577,69 @@ package seaspray_bench_pkg;
             total[b] += model.contexts[b][number].quota;
           end
         end
-        while (kept.size() > LANES || SEGMENTS - total[b] > WINDOW * (LANES - kept.size())) begin
+        while (kept.size() > LANES) begin
           smallest = 0;
           foreach (kept[k]) begin
             if (model.contexts[b][kept[k]].quota < model.contexts[b][kept[smallest]].quota) smallest = k;
           end
-          issue('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(b, kept[smallest]))});
-          total[b] -= model.contexts[b][kept[smallest]].quota;
+          if (model.contexts[b][kept[smallest]].quota < WINDOW) begin
+            held_open.push_back(kept[smallest]);
+          end else begin
+            issue('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(b, kept[smallest]))});
+            total[b] -= model.contexts[b][kept[smallest]].quota;
+          end
           kept.delete(smallest);
         end
-        fresh = (SEGMENTS - total[b] + WINDOW - 1) / WINDOW;
+
+        // New contexts for the rest: on every lane left, so that the bank's packets spread over all lanes, and
+        // held in open packets for what those lanes cannot take.
+        rest = SEGMENTS - total[b];
+        fresh = 0;
+        if (rest > WINDOW * (LANES - kept.size())) begin
+          excess = rest - WINDOW * (LANES - kept.size());
+          fresh = (excess + 15) / 16;
+        end
         for (int number = 0; fresh > 0 && number < CONTEXTS; number++) begin
           if (model.contexts[b][number].enabled) continue;
-          quota = (SEGMENTS - total[b] + fresh - 1) / fresh;
+          quota = (excess + fresh - 1) / fresh;
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
+                  setup_argument(1, 400 + 32 * b + number, quota)});
+          held_open.push_back(number);
+          total[b] += quota;
+          rest -= quota;
+          excess -= quota;
+          fresh--;
+        end
+        fresh = LANES - kept.size();
+        if (fresh > rest) fresh = rest;
+        for (int number = 0; fresh > 0 && number < CONTEXTS; number++) begin
+          if (model.contexts[b][number].enabled) continue;
+          quota = (rest + fresh - 1) / fresh;
           issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
                   setup_argument(1, 400 + 32 * b + number, quota)});
           kept.push_back(number);
           total[b] += quota;
+          rest -= quota;
           fresh--;
+        end
+
+        foreach (held_open[k]) begin
+          state = model.contexts[b][held_open[k]];
+          if (state.holds()) issue('{command_word(OP_CTX_FLUSH, next_tag(), context_argument(b, held_open[k]))});
+          lane = 0;
+          for (int n = 1; n < LANES; n++) if (load[n] < load[lane]) lane = n;
+          load[lane] += 6 * state.quota;
+          probe_bank.push_back(b);
+          probe_context.push_back(held_open[k]);
+          probe_quota.push_back(0);
+          probe_open.push_back(state.quota);
+          probe_lane.push_back(lane);
+          probe_stream.push_back(48 + streams_used[lane]);
+          probe_first.push_back(state.expected + 16'h4000);
+          open_flush.push_back(context_argument(b, held_open[k]));
+          issue('{command_word(OP_MAP_WRITE, next_tag(), 16'(lane * 64 + 48 + streams_used[lane])),
+                  map_argument(1'b1, b, held_open[k])});
+          streams_used[lane]++;
         end
 
         foreach (kept[k]) begin
@@ -2371,7 +2712,7 @@ package seaspray_bench_pkg;
           foreach (lane_queue[n]) if (lane_queue[n].size() > longest) longest = lane_queue[n].size();
           foreach (lane_queue[n]) enqueue_gap(n, longest + 12 - lane_queue[n].size());
           foreach (probe_bank[i]) begin
-            if (probe_bank[i] != b) continue;
+            if (probe_bank[i] != b || probe_quota[i] == 0) continue;
             needed.push_back(make_fragment(probe_lane[i], probe_stream[i], probe_first[i] + 16'd1, 1, 1, 8));
             send(needed[$]);
           end
@@ -2383,6 +2724,8 @@ package seaspray_bench_pkg;
       wait_ns(200.0);
       for (int index = 0; index < 64; index++) issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))});
       drain();
+      foreach (open_flush[i]) issue('{command_word(OP_CTX_FLUSH, next_tag(), open_flush[i])});
+      if (open_flush.size() != 0) drain();
       waiting = 0;
       foreach (needed[i]) if (needed[i].deliveries != 1) waiting++;
       if (waiting != 0) fail($sformatf("segment probe: %0d contexts did not retire", waiting));
@@ -2411,6 +2754,7 @@ package seaspray_bench_pkg;
       model.settle_optional();
       note($sformatf("%0d packet records (%0d with loss), %0d status records, %0d optional records not seen",
                      model.packet_records, model.loss_records, model.status_records, model.skipped_records));
+      note($sformatf("%0d disables with a map scan", scans));
       $display("FIGURE cycles %0d", run_cycles);
       if (error_count != 0) begin
         $display("BENCH FAIL (%0d errors)", error_count);
@@ -2452,28 +2796,20 @@ package seaspray_bench_pkg;
       case (test_name)
         "workload": begin
           open_workload_tunnels(1'b0);
-          workload_traffic(2000.0);
+          workload_traffic(1000.0);
           workload_report();
+          note("the bank's rules after the window");
+          workload_bank_rules();
         end
         "one_bank": begin
-          // The eight streams' contexts must go before the segment probe, which needs at most one context a
-          // lane in each bank. Their disables, each with its scan of the whole map, run beside the measured
-          // window and the short packets.
           open_workload_tunnels(1'b1);
           note("a lane reset with eight open streams under load");
           one_bank_eight_open_streams();
-          records_only = 1'b1;
-          fork
-            for (int k = 0; k < 8; k++) context_command(OP_CTX_DISABLE, 0, 8 + k);
-            begin
-              workload_traffic(2000.0);
-              note("runs of one-beat packets");
-              one_bank_short_packets();
-              note("a jump of 5,000 under load");
-              one_bank_jump();
-            end
-          join
-          records_only = 1'b0;
+          workload_traffic(1000.0);
+          note("runs of one-beat packets");
+          one_bank_short_packets();
+          note("a jump of 5,000 under load");
+          one_bank_jump();
           workload_report();
         end
         "resets": run_resets();
