@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, newest last. Times are at the slow corner in ``func`` with 5% OCV and the
 uncertainty of the constraints, on ideal clocks until the clock tree is built. Placed figures use estimated
-wires. Overflow is the placer's density overflow until the design is routed, and a DRC count needs a route.
+wires. Overflow is the placer's density overflow until the design is routed, then global routing's, and a
+DRC count needs a route. Routed figures come from extracted parasitics, setup at SS and hold at FF.
 Areas are standard cells, then macros, in um2.
 
 .. list-table::
@@ -138,6 +139,30 @@ Areas are standard cells, then macros, in um2.
      - 0.099
      - not routed
      - 9,220 + RAMs and banks
+   * - ``bank-route-1`` (commit 1afcab9)
+     - clock tree, routing, GDS
+     - 0 (+27.4)
+     - 0
+     - 10.2
+     - 0 (69 gcell edges over the adjusted capacity)
+     - 0
+     - 15,005 + 11,587
+   * - ``top-route-1``
+     - detailed routing
+     - 0 (+49.6)
+     - 0
+     - 10.1
+     - 0
+     - 6 (scan pins shorted to via stacks)
+     - about 10,600 + RAMs and banks
+   * - ``top-route-2`` (commit 1afcab9)
+     - clock tree, routing, GDS
+     - 0 (+44.3)
+     - 0
+     - 10.2
+     - 0 (2,130 gcell edges over the adjusted capacity)
+     - 0
+     - 10,604 + RAMs and banks
 
 Records
 -------
@@ -148,4 +173,5 @@ Records
 - ``top_placement.rst``: the top's floorplan, grid, scan and placement (``top-place-1``, ``top-place-2``).
 - ``bench_time.rst``: the bench's CPU time in the sign-off, its cause and the shorter runs (599cf75 to 6fa78d7).
 - ``mutants.rst``: the mutants check before and after the tests for its survivors (``mutants-1``, ``mutants-2``).
+- ``routing.rst``: clock trees, routing and GDS of both levels (``bank-route-1``, ``top-route-1``, ``top-route-2``).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
