@@ -10,11 +10,12 @@ Faults found). The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator,
-on commit 6fa78d7. All nine runs passed there, ``+test=workload`` and ``+test=one_bank`` both gave an
-``ingress_gbps`` of 128.0, and the workload gave 0.653 output beats a cycle and a read latency of 6 cycles in
-every bank (limit 7). The nine runs take 197 s of CPU in all against the 40 s that the plan asks, which is
-still open. Layout results are those of the top's placement ``top-place-2`` and the target checks on it (run
-record: Top placement). Model results are those recorded with the protocol models (Protocol models, Results
+on commit 1468456 (run ``top_bench``), unless a row names an older commit for a case that has not changed
+since. All nine runs passed there, ``+test=workload`` and ``+test=one_bank`` both gave an ``ingress_gbps`` of
+128.0, and the workload gave 0.64 output beats a cycle and a read latency of 6 cycles in every bank (limit 7).
+The nine runs take 202 s of CPU in all against the 40 s that the plan asks, which is still open.
+Layout results are those of the top's placement ``top-place-2`` and the target checks on it (run record: Top
+placement), or of the routed levels where a row says so. Model results are those recorded with the protocol models (Protocol models, Results
 and Faults found). Open means that the run named has not yet been made or has not yet passed.
 
 .. list-table::
@@ -81,8 +82,12 @@ and Faults found). Open means that the run named has not yet been made or has no
        checks that it has exactly one outcome (delivered under its old tunnel, a generation drop, or unmapped once
        the disable has cleared its map entry) and that no old payload leaves. A case of its own holds the fragment
        between header and trailer. The message model's remap race. The remap run passes (commit 6fa78d7), and the
-       message model finds no error. Open: the run does not yet show which stage holds the fragment at each delay,
-       so the crossbar and write-buffer cases may not be met.
+       message model finds no error. Since commit 1468456 the run counts the old fragments by the stage that
+       held each one when the disable was taken (one in the CDC RAM, four between header and trailer and one
+       after its trailer in the last bench run), and a second disable, taken while bank 2's write port is held,
+       finds one old fragment in the bank's ingress queue and one in the crossbar. A witness fragment behind
+       each, decoded only after the port is released, shows that both were held, and both must leave as
+       generation drops.
    * - R6
      - After power-up or a core reset the map RAMs hold random or stale words, and the first fragments go
        wherever those words point. The kit's RAM models OR each write into the old word, so zero bits stay
@@ -197,9 +202,11 @@ and Faults found). Open means that the run named has not yet been made or has no
      - In ``+test=resets`` the core reset is asserted in each cycle of a configuration transfer and of an output
        record, and no transfer may be accepted in reset. The four-state run. ``+test=resets`` passes (commit
        6fa78d7), with the reset in each of the first 12 cycles of a two-word command whose words are three cycles
-       apart. Open: the run does not yet assert the reset in each cycle of an output record, only at six points of
-       one (after its header and after 1, 2, 17, 200 and 511 of its 512 payload beats). The four-state run
-       passes, with ``cfg_ready`` and ``m_axis_tvalid`` low from the second edge of the core reset.
+       apart. Since commit 1468456 the core reset is also asserted in each cycle of an output record in turn
+       (header and two payload beats), from the cycle its header appears until one reset falls after the
+       record, and the run fails unless at least three resets cut the record and one falls after it. Points 17,
+       200 and 511 of a 512-beat record, with output stalls, are kept. The four-state run passes, with
+       ``cfg_ready`` and ``m_axis_tvalid`` low from the second edge of the core reset.
    * - S5
      - With 24 stored bits the capture time wraps every 16.8 ms. A fragment can wait in the window for up to
        64 timeouts, and is then given a time that is a whole wrap off.
@@ -235,10 +242,11 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The reserve goes to the next needed fragment, the one whose slots from E up to its own are all full
        (plan, Header check, step 6).
-     - A directed case at count = quota - 1 with the next header arriving before the retire. Open: the run does not
-       yet hold the retire back so that the next header arrives first. The 64-fragment packet at quota 64 in
-       ``+test=window`` passes (commit 6fa78d7), but it meets the case only if the timing falls that way, and the
-       run does not check that it did.
+     - A directed case in ``+test=remap`` (commit 1468456): with the bank's write port held, two one-fragment
+       packets of a context with quota 2 wait back to back in the ingress queue, so the second header is
+       checked at count = quota - 1 with its predecessor committed and not retired. Both must be delivered, and
+       the run checks that the case was met. The 64-fragment packet at quota 64 in ``+test=window`` also
+       passes.
    * - V4
      - CTX_DISABLE released the quota while the context's packets were still unread, so new setups could
        commit all 256 segments while fewer were free.
@@ -298,9 +306,11 @@ and Faults found). Open means that the run named has not yet been made or has no
        commits, a later copy re-anchors the context, and the fragment is delivered twice.
      - Serious
      - Setting the anchor flag cancels the context's fragments in flight, as a flush does (plan, Bank pipeline).
-     - ``make model-faults``, and a timeout case with a fragment held in the write buffer. The model gives the
-       counterexample (F2). Open: the run does not yet time out a context while one of its fragments is held in the
-       write buffer.
+     - ``make model-faults``, and a timeout case in ``+test=time`` (commit 1468456): a context with an open packet
+       and an empty bitmap times out while its next fragment is in flight (header taken, trailer held at the
+       lane for 700 ns). The fragment must be dropped as a generation drop, and the loss record's completion
+       time must fall inside its flight. In the last bench run the timeout fired 308 ns into the flight. The
+       model gives the counterexample (F2).
    * - P3
      - Protocol model: one retire that both ends an open packet and completes a start-and-end fragment pushes
        two entries into a completion queue with one free place.

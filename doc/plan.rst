@@ -74,7 +74,8 @@ synchronizers are instantiated only inside the wrappers listed under Memories an
    * - Unit
      - Contents
    * - ``bank_ingress``
-     - Write port register, a write buffer of four beats, and an open-fragment record for each lane (context,
+     - Write port register, an ingress queue of eight entries (beats and context commands), and an
+       open-fragment record for each lane (context,
        segment, generation, slot, verdict, beat count, flags, length, low 32 bits of the capture time)
    * - ``context_file``
      - The context records in flops, the read mux over all contexts and the write-back
@@ -1249,16 +1250,16 @@ Every run checks the following.
 - At the end, every counter read with COUNTER_READ equals the model's.
 - At the end, a segment probe shows that no segment of any bank has leaked, by holding all 256 segments of
   each bank at once and then releasing them. It keeps the run's own contexts, flushed where they hold
-  anything, with at most one context for each lane in a bank. Where a bank has more, or too few lanes are left
-  for new contexts of at most 64 segments to make up the rest, its smallest contexts are disabled, and so is
-  any context of 128 segments or more. New contexts take the rest, and the probe fails unless each bank's
-  quotas add up to exactly 256. Each context is mapped to a stream of its own lane and anchored by a packet of
-  one fragment. It then gets quota - 1 one-fragment packets of 1 to 8 bytes out of order, which wait for the packet it needs
-  next (a context with a quota above 64 first holds the rest in an open packet of full fragments). The needed
-  packets of a bank leave their lanes together, so the bank takes all their headers before the first one
-  commits. The banks are filled in pairs, so that one pair's records drain while the next pair fills. No
-  fragment may find the free list empty (counter 64 + 8b + 5 stays 0), and every needed packet must arrive
-  exactly once.
+  anything, with at most one context for each lane in a bank. Where a bank has more, its smaller contexts
+  hold their whole quota in one open packet and are flushed at the end, so that the probe needs no
+  CTX_DISABLE and no map scan. Any context of 128 segments or more is disabled. New contexts take the rest,
+  spread over the free lanes, and the probe fails unless each bank's quotas add up to exactly 256. Each
+  context is mapped to a stream of its own lane and anchored by a packet of one fragment. It then gets
+  quota - 1 one-fragment packets of 1 to 8 bytes out of order, which wait for the packet it needs next (a
+  context with a quota above 64 first holds the rest in an open packet of full fragments). The needed packets
+  of a bank leave their lanes together, so the bank takes all their headers before the first one commits.
+  The banks are filled in pairs, so that one pair's records drain while the next pair fills. No fragment may
+  find the free list empty (counter 64 + 8b + 5 stays 0), and every needed packet must arrive exactly once.
 
 Every lane clock runs at 4.000 ns, in phase with the others, except in ``+test=resets``. Its clock-crossing
 cases give the lanes periods of 3.997 to 4.003 ns and phases of 0 to 3.3 ns. Its later cases bring every lane
