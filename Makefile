@@ -3,10 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/scan_shift.mk
 include flow/flow.mk
 include protocol/model.mk
 include tools/equiv.mk
 include tools/four_state.mk
+include tests/scan_shift/scan_shift.mk
 
 PACKAGE := rtl/seaspray_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -26,6 +28,7 @@ help:
 	@echo "make layout         both levels from synthesis to GDS, the bank's views and pictures"
 	@echo "make check-targets  hold the placed levels to the floorplan and scan targets"
 	@echo "make check-route    every net routed, no router DRC marker, slack met or listed"
+	@echo "make scan-shift     shift a pattern through every scan chain of both routed levels"
 	@echo "make early          sign-off's early checks on each placed level"
 	@echo "make equivalence    equivalence of each level's last netlist with the RTL"
 	@echo "make model          the protocol models (outside CI)"
@@ -101,6 +104,7 @@ ci:
 	$(MAKE) layout
 	$(MAKE) check-targets
 	$(MAKE) check-route
+	$(MAKE) scan-shift scan-shift-case
 	$(MAKE) early
 	$(MAKE) equivalence
 
