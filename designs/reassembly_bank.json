@@ -55,7 +55,15 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=one_bank",
+   "+test=resets",
+   "+test=window",
+   "+test=quota",
+   "+test=remap",
+   "+test=order",
+   "+test=framing",
+   "+test=time"
   ],
   "timescale": "1ns/1ps"
  },
