@@ -39,3 +39,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_ingress.overflow_toggle", "g_lane[*].u_ingress.read_gray", "g_lane[*].u_ingress.write_gray"]
+reason = "the CDC RAM's Gray-coded pointers and the overflow toggle, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_ingress.alive"]
+reason = "the lane write side's alive flag, which the core read side synchronizes and uses as its reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized for assertion and release in every domain that it resets"
