@@ -23,6 +23,11 @@ and 14 jobs.
      - 26 of 30
      - 15 of 20 (one proved equivalent and replaced)
      - 28 min
+   * - ``mutants-3``
+     - 1468456
+     - 27 of 30
+     - 15 of 20
+     - 43 min (6 jobs)
 
 ``mutants-1`` left nine survivors in the draw over all modules. Five of them sat in places that the runs
 never reached: the loss flag of context 18 (the highest index) in bank 0, the enabled flag of context 17 in
@@ -48,3 +53,18 @@ Four survivors remain in the draw over all modules, and none shows at the ports 
   may come.
 
 The bench took 209 s of CPU in all after these tests, against 197 s before (run record: Bench run time).
+
+``mutants-3`` ran after the bench gained the review cases and lost half of its map scans. Survivor 11 of
+the draw over all modules is now caught, and survivors 2, 23 and 28 remain as above. Five mutants of the
+control draw survive, and each is open until a test catches it or a proof shows it invisible at the ports:
+
+- 90: ``fragment_crossbar.sv`` line 116, a lane's high half written on every accepted word
+  (``half_pending || is_last`` stuck at 1).
+- 94: ``context_file.sv`` line 188, the setup hit of context 14 in bank 2 inverted.
+- 103: ``segment_allocator.sv`` line 111, the flag gate of segment 101 in bank 2 always enabled.
+- 107: ``lane_ingress.sv`` line 238, lane 4's synchronized overflow flag stuck at 1 in the overflow update.
+- 108: ``bank_retire_scan.sv`` line 517, bank 0's retire conflict stuck at 1.
+
+The bank's own mutants check ran with the workload run alone, as the bank's sign-off configuration then
+named it, and caught 17 of 30 and 12 of 20 (bank sign-off run of commit 1468456). The bank's configuration
+now takes all nine runs of the top's bench.
