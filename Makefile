@@ -71,9 +71,9 @@ FULL_SIGNOFF_JOBS ?= 4
 MUTANT_JOBS ?= 12
 
 signoff-quick:
-	signoff run signoff/reassembly_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/reassembly_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/bank_quick
-	signoff run signoff/seaspray_lfe.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/seaspray_lfe.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/top_quick
 
 signoff-mutants:

@@ -1374,3 +1374,39 @@ The rest of the verification is listed below.
 
 Each model must finish within five minutes. Where a size has to be cut for that, the cut is recorded here. Each
 counterexample that a model finds becomes a directed case in one of the runs above.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 8c4f415, its last change. From here on a change to ``rtl/`` needs a reason
+from a report, a review row or a failing test, which its commit message gives, and CI runs the coverage
+check with the bench at both levels.
+
+The outline is frozen with it. Both levels routed clean inside it with no overflow, so the outline that the
+plan derived from 66% starting utilization stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Cells in the free area, floorplan
+     - Placed
+     - Routed
+   * - ``reassembly_bank``
+     - 186.000 x 173.000
+     - 32,178
+     - 66.0%
+     - 69.2%
+     - 80.2% (15,005 of 18,719 um2)
+   * - ``seaspray_lfe``
+     - 406.026 x 392.850
+     - 159,507
+     - 34.7%
+     - 36.7%
+     - 43.3% (10,604 of 24,509 um2)
+
+The routed bank holds 2,286 um2 more than at placement, mostly the 11,504 hold buffers on the scan inputs
+after the clock tree (run record: Clock trees and routing). The top's free area is the band, the lane
+column and the strips, and its utilization stays low because the band's width is set by the four banks.
