@@ -9,6 +9,7 @@ include protocol/model.mk
 include tools/equiv.mk
 include tools/four_state.mk
 include tests/scan_shift/scan_shift.mk
+include scripts/flat_timing.mk
 
 PACKAGE := rtl/seaspray_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -33,7 +34,8 @@ help:
 	@echo "make equivalence    equivalence of each level's last netlist with the RTL"
 	@echo "make model          the protocol models (outside CI)"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        the whole sign-off of both levels (outside CI)"
+	@echo "make signoff        the whole sign-off of both levels, then flat timing and the own checks (outside CI)"
+	@echo "make flat-timing    both routed levels linked, with their extracted parasitics, in each mode and corner"
 
 # lint
 
@@ -91,10 +93,17 @@ check-targets: check-targets-bank check-targets-top check-targets-cases
 
 check-route: check-route-bank check-route-top check-route-cases
 
+# The whole sign-off of both levels, then the project's own checks on its results. Every check runs,
+# and the target fails at the end if any of them failed.
 signoff:
-	signoff run signoff/reassembly_bank.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/reassembly_bank
-	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe
-	$(MAKE) four-state four-state-case check-targets
+	@status=0; \
+	signoff run signoff/reassembly_bank.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/reassembly_bank || status=1; \
+	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe || status=1; \
+	for check in flat-timing flat-timing-case check-signoff-targets check-signoff-targets-case \
+	        scan-shift scan-shift-case four-state four-state-case check-targets check-route; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  make $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # continuous integration: function, then the flow as far as it goes, then the checks on its results
 ci:
@@ -105,6 +114,7 @@ ci:
 	$(MAKE) check-targets
 	$(MAKE) check-route
 	$(MAKE) scan-shift scan-shift-case
+	$(MAKE) check-signoff-targets-case
 	$(MAKE) early
 	$(MAKE) equivalence
 
