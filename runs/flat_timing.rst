@@ -1,0 +1,56 @@
+Flat timing of the routed levels
+================================
+
+``make flat-timing`` links the routed netlists of both levels as the sign-off runs of commit ef85736 wrote
+them, with the bank in all four places, and reads each level's extracted parasitics (the bank's under the
+path of each instance). Each mode is timed at SS and FF in a session of its own, with the top's
+constraints and propagated clocks. A session takes about a minute on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Read latency, banks 0 to 3
+   * - ``func`` SS
+     - -145.8
+     - +28.5
+     - 6, 6, 6, 6
+   * - ``func`` FF
+     - +223.0
+     - -11.5
+     - 6, 6, 6, 6
+   * - ``shift`` SS
+     - +9113.5
+     - +28.5
+     - 6, 6, 6, 6
+   * - ``shift`` FF
+     - +9482.3
+     - -11.5
+     - 6, 6, 6, 6
+
+The worst setup path at SS runs from each bank's ``sts_valid`` register through its port to the
+configuration port's ``cfg_ready_q``::
+
+    setup  registers      -145.8  FAIL      u_bank_2/u_control.sts_valid$_SDFF_PP0_/QN -> u_config.cfg_ready_q$_DFF_P_/D
+
+Banks 0, 1 and 3 miss on the same path by 123.5, 91.7 and 81.0 ps. On the read path only the last hop
+misses, in bank 0, where the wire from the bank's ``rd_valid`` register to the merger's slots takes 435 ps::
+
+    5-6  response             153.9     -21.9     307.9  u_bank_0/u_reader.rd_valid$_SDFF_PP0_/QN -> fanout7105/A
+    5-6  return               435.0     -21.9     307.9  fanout7105/A -> u_merger.g_slot[0].stored[52]$_DFF_P_/D
+
+The hold miss at FF is on the crossbar's ``main_beat`` into ``u_bank_0``'s ``port_data``.
+
+The top's own sign-off passes setup and hold at every corner, because it times each bank by the bank's SS
+view. That view's clock tree path is 186 to 223 ps, while the bank's own sign-off reads a clock latency of
+272 ps, so the top's tree was balanced against a bank clock that the view shows up to about 85 ps earlier than the
+bank's registers see it. The
+view is the first suspect, with the bank's port budgets (the plan's Bank ports section) second. Neither has
+been changed yet, and the misses stand in ``signoff/pending``.
+
+The read latency, counted in register stages from the merger's request register to its return register,
+is 6 cycles in every bank, as in simulation and the plan. Paths at the top's own ports are printed but not
+judged here, because in a flat session the port budgets count from a mean clock arrival that takes in the
+banks' registers.
