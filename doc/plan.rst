@@ -1354,9 +1354,10 @@ The rest of the verification is listed below.
      - Every run on the synthesized and the final netlist of each level
      - ``make signoff``
    * - Scan shift simulation
-     - In ``shift`` mode, a pattern through each of the 44 chains of the stitched netlist, seen at
-       ``scan_out`` after the chain's length
-     - ``make signoff``
+     - In ``shift`` mode, a pattern through each of the 44 chains of the top's routed netlist (32 of them
+       through the banks' own chains) and each of the bank's 8, seen at ``scan_out`` after the chain's
+       length with its polarity
+     - ``make scan-shift``, in CI
    * - Four-state run
      - From an unknown state, with every lane sending from the first cycle after reset. No control output is
        unknown once the reset has taken effect. ``cfg_ready`` and ``m_axis_tvalid`` count in every cycle, and
