@@ -2505,6 +2505,55 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // Contexts that the other cases leave alone, each with a slot or rule of its own. In bank 0, context 7 is
+    // mapped but never set up, so its fragment is a generation drop. Context 16 carries slot 31 and context 9
+    // slot 36. Context 11 takes slot 27 ahead of slot 26 and then times out. The quotas fill bank 0 to exactly
+    // 256 segments, which keeps the segment probe from adding contexts of its own there.
+    task spare_contexts();
+      fragment_queue list;
+      model.current_label = 144;
+      if (model.contexts[0][7].enabled) fail("bench: bank 0 context 7 is already set up");
+
+      // map to a context never set up
+      map_stream(1, 40, 1'b1, 0, 7);
+      send(make_fragment(1, 40, 0, 1, 1, 40));
+      drain();
+      map_stream(1, 40, 1'b0, 0, 7);
+
+      // slots 31 and 36
+      open_tunnel(1, 41, 0, 16, 0, 230, 50);
+      send_list(make_packet(1, 41, 29, 2 * 128 + 60));
+      open_tunnel(1, 44, 0, 9, 0, 233, 47);
+      send(make_fragment(1, 44, 36, 1, 1, 50));
+      drain();
+
+      // slot 27 before slot 26
+      open_tunnel(1, 42, 0, 11, 0, 231, 47);
+      send(make_fragment(1, 42, 25, 1, 1, 40));
+      list = make_packet(1, 42, 26, 2 * 128 + 60);
+      send(list[1]);
+      send(list[0]);
+      send(list[2]);
+      drain();
+
+      // timeout in bank 0
+      set_timeout(600);
+      list = make_packet(1, 42, 29, 2 * 128 + 50);
+      send(list[0]);
+      send(list[2]);
+      wait_lane(1);
+      void'(model.expire(0, 11, model.ptp_at(list[0].last_time) + 600));
+      drain();
+      send(list[1]);
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+
+      // bank 2 context 14
+      open_tunnel(1, 45, 2, 14, 0, 234, 16);
+      send_list(make_packet(1, 45, 0, 128 + 40));
+      drain();
+    endtask
+
     task run_time();
       note("ptp_time across 2^32 boundaries");
       time_wrap();
@@ -2514,6 +2563,8 @@ package seaspray_bench_pkg;
       time_late_predecessor();
       note("a timeout with a fragment in flight");
       time_timeout_in_flight();
+      note("contexts left idle by the other cases");
+      spare_contexts();
     endtask
 
     // ---------------------------------------------------------------------------------------------
