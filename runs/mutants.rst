@@ -68,3 +68,18 @@ control draw survive, and each is open until a test catches it or a proof shows 
 The bank's own mutants check ran with the workload run alone, as the bank's sign-off configuration then
 named it, and caught 17 of 30 and 12 of 20 (bank sign-off run of commit 1468456). The bank's configuration
 now takes all nine runs of the top's bench.
+
+Commit 3b17065 adds a case at the end of the time run for contexts that the other cases leave idle. Each
+mutant was rebuilt from the sign-off's own recipe with the new bench and run alone on ``+test=time``. Bank
+mutants 20, 26 and 29 of the draw over all modules and 100 and 107 of the control draw now fail, and so do
+top mutants 94 and 108 of the control draw. By that count the bank would catch 24 of 30 and 19 of 20, and
+the top 17 of 20 in control logic, but no whole mutants run has been made on this bench yet. The bank's
+remaining survivors are:
+
+- 3, 15 and 30: they change only when the ingress queue pushes back or which context the scan claims, not
+  what leaves the bank.
+- 14: bit 1 of the bitmap is inverted on each stall cycle of I2, so it shows only with a quota-reserve header
+  held in I2 for an odd number of cycles.
+- 16: it changes the window test only while slot E is full and not yet retired, a few cycles at a time.
+- 21: it moves the reset clear of context 8's timeout flag to a context that does not exist, and shows only if
+  that flag is set when the reset comes.
