@@ -1365,9 +1365,11 @@ The rest of the verification is listed below.
        they are data registers without a reset
      - ``make four-state``, in CI
    * - Flat timing
-     - Both levels' routed netlists and extracted parasitics, in each mode and corner. Every bank port path,
-       and each bank's read path edge by edge, which shows the read latency of each bank
-     - ``make signoff``
+     - Both levels' routed netlists and extracted parasitics, in each mode at SS and FF. Every bank port path,
+       and each bank's read path stage by stage: request out, bank port, cursor, address, RAM, data,
+       response register, response and return. The wire across the bank's edge counts to the top. The read
+       latency is counted in register stages from the merger's request register to its return register
+     - ``make flat-timing``, in ``make signoff``
    * - Equivalence
      - The last netlist of each level against its RTL, with the RAMs compared at their pins, ``scan_en`` held
        at 0 and the scan outputs left out

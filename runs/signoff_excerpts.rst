@@ -1,8 +1,60 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. None
-of these is a whole run: each names the checks it ran.
+Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
+names the commit and the checks it ran. Paths of the logs are shortened.
+
+Whole run, bank level (commit ef85736, ``make signoff`` first half, ``--record``)::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  crossings    2 of 2 items passed, 200 s
+    PASS  equiv        6 of 6 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 344 s
+    PASS  rtl          6 of 6 items passed, 1051 s
+    PASS  parasitics   3 of 3 items passed, 1383 s
+    PASS  electrical   13 of 13 items passed, 1383 s
+    PASS  slack        36 of 36 items passed, 1387 s
+    PASS  corners      11 of 11 items passed, 1387 s
+    PASS  macros       11 of 11 items passed, 1580 s
+    PASS  coverage     5 of 5 items passed, 1586 s
+    PASS  routing      6 of 6 items passed, 1758 s
+    PASS  power        3 of 3 items passed, 1970 s
+    PASS  ir           2 of 2 items passed, 2164 s
+    PASS  bench        12 of 12 items passed, 2232 s
+    PASS  exceptions   3 of 3 items passed, 3096 s
+    PASS  constrained  19 of 19 items passed, 3097 s
+    PASS  clocks       10 of 10 items passed, 3097 s
+    PASS  sdc          20 of 20 items passed, 3098 s
+    PASS  gatesim      18 of 18 items passed, 3101 s
+    PASS  drc          3 of 3 items passed, 3368 s
+    FAIL  mutants      1 of 2 items passed, 4641 s
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent, 1 set aside); see build/signoff/reassembly_bank/mutants/mutants.csv
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=55187 die_area_um2=32178 core_area_um2=31366 cell_area_um2=15005 wire_length_um=5.6712e+05 power_mw=54.617 period_ns=0.7407 setup_slack_ns=0.029678 hold_slack_ns=0.010241 timed_endpoints=98554 exceptions=4 excepted_endpoints=0
+    SIGNOFF FAIL reassembly_bank (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Crossings, top level (routed top of commit 513f63a with the crossing entries added, ``--only crossings``)::
+
+    FAIL  crossings    4 of 5 items passed, 116 s
+            fail reset/core_rst_n: core_rst_n reaches g_lane[0].u_decoder.u_out_gate.u_icg.ENA, which is no flip-flop, [...] and 551 more
+            note: mode shift only shifts scan chains, and was not searched
+
+TOP_EXCERPT
+
+Earlier runs
+------------
 
 Function, bank level (commit f6e7c23, ``--only lock,design,bench``)::
 
