@@ -118,6 +118,18 @@ The placed slack is worse than in ``top-place-2`` (+14.6 ps), since the top now 
 views. The repair after the tree added 8,251 hold buffers and global routing 1,713 more. These figures are
 the flow's own; sign-off's timing of the same layouts is in the sign-off excerpts.
 
+GDS of the top
+--------------
+
+The top's first GDS was streamed before the stream script named the bank's LEF by its full path. The
+layout reader found no LEF for the bank, made an empty stand-in of no size, and so placed the three mirrored
+banks (MY, MX, R180) one bank's width or height off. The top's sign-off LVS found it::
+
+    fail gds/cells: 6 cells differ between the GDS and the database: u_bank_1 (reassembly_bank) is not at its place in the GDS, [...]
+
+Streamed again by the committed script, every bank lies at its DEF place (for example ``u_bank_3`` at
+219.96, 1.35 to 405.96, 174.35 um, R180).
+
 Not yet done
 ------------
 

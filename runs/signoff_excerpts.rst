@@ -51,7 +51,62 @@ Crossings, top level (routed top of commit 513f63a with the crossing entries add
             fail reset/core_rst_n: core_rst_n reaches g_lane[0].u_decoder.u_out_gate.u_icg.ENA, which is no flip-flop, [...] and 551 more
             note: mode shift only shifts scan chains, and was not searched
 
-TOP_EXCERPT
+Whole run, top level (commit ef85736, ``make signoff`` second half). It was started while the bank's run of
+the same commit was still going, so power and IR found no bank report, and its GDS was the first one,
+with the mirrored banks out of place (run record: Clock trees and routing). It was stopped in its DRC after
+two and a half hours, so it wrote no record::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 51 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  placement    4 of 4 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 511 s
+    PASS  electrical   13 of 13 items passed, 774 s
+    PASS  parasitics   3 of 3 items passed, 776 s
+    FAIL  slack        33 of 36 items passed, 782 s
+            fail hold/shift/SS: -0.35943 ns (at least 0), lane7_rst_n to g_lane[7].u_ingress.u_read_lane_reset_sync.stage[0]$_DFF_P_/D; 32 of 28386 endpoints miss, by 6.935 ns in all
+            fail hold/shift/TT: -0.27361 ns (at least 0), lane7_rst_n to g_lane[7].u_ingress.u_read_lane_reset_sync.stage[0]$_DFF_P_/D; 32 of 28386 endpoints miss, by 5.387 ns in all
+            fail hold/shift/FF: -0.22579 ns (at least 0), lane7_rst_n to g_lane[7].u_ingress.u_read_lane_reset_sync.stage[0]$_DFF_P_/D; 32 of 28386 endpoints miss, by 4.483 ns in all
+    PASS  corners      11 of 11 items passed, 782 s
+    FAIL  lvs          1 of 3 items passed, 807 s
+            fail gds/cells: 6 cells differ between the GDS and the database: u_bank_1 (reassembly_bank) is not at its place in the GDS, u_bank_2 (reassembly_bank) is not at its place in the GDS, u_bank_3 (reassembly_bank) is not at its place in the GDS, only the GDS has a reassembly_bank at 219.960 1.350 um, only the GDS has a reassembly_bank at 24.000 1.350 um and 1 more
+            error run: the connections were not traced, since the cells differ
+    PASS  coverage     8 of 8 items passed, 1148 s
+    FAIL  crossings    1 of 2 items passed, 1204 s
+            fail unlisted/func: 877 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to g_lane[0].u_ingress.write_pointer[6] (lane0_clk), core_rst_n (asynchronous) to g_lane[1].u_ingress.write_pointer[6] (lane1_clk), core_rst_n (asynchronous) to g_lane[2].u_ingress.write_pointer[6] (lane2_clk) and 33 more. Mend the design, or list them (drafts in build/signoff/seaspray_lfe/crossings/unlisted.toml)
+    ERROR power        0 of 1 items passed, 1786 s
+            error run: macro.report: there is no file build/signoff/reassembly_bank/report.json
+    ERROR ir           0 of 1 items passed, 1786 s
+            error run: macro.report: there is no file build/signoff/reassembly_bank/report.json
+    PASS  clocks       58 of 58 items passed, 1891 s
+    PASS  exceptions   3 of 3 items passed, 1891 s
+    PASS  constrained  19 of 19 items passed, 1891 s
+    PASS  sdc          28 of 28 items passed, 1892 s
+    PASS  bench        20 of 20 items passed, 1909 s
+    PASS  macros       15 of 15 items passed, 1910 s
+    PASS  routing      6 of 6 items passed, 2103 s
+    PASS  rtl          7 of 7 items passed, 2217 s
+    PASS  gatesim      18 of 18 items passed, 3094 s
+    PASS  mutants      2 of 2 items passed, 8881 s
+
+Power and IR drop, top level, after the bank's run had ended (``--only power,ir``, run ``top_power``)::
+
+    PASS  power        11 of 11 items passed, 619 s
+    PASS  ir           2 of 2 items passed, 922 s
+            note: static, with ideal supplies: VDD over its 75 pin shapes on M9; VSS over its 75 pin shapes on M9
+    figures: power_mw=36.789
+
+LVS, top level, on the GDS streamed again (``--only lvs``, run ``top_lvs``)::
+
+    PASS  lvs          7 of 7 items passed, 857 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: reassembly_bank
 
 Earlier runs
 ------------
