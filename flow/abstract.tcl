@@ -13,7 +13,10 @@ if {$::env(VIEW) eq "lef"} {
     set ::clock_tree_built 1
     read_sdc $build_dir/views.sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $rcx_rules
+
+    # Without -for_timing the extracted wires reach timing only through a SPEF, and the
+    # view would be written from bare cells, some 90 ps short in clock insertion delay.
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
     write_timing_model -library_name ${design}_[string tolower $corner] \
         $build_dir/$design.[string tolower $corner].lib
 }

@@ -30,6 +30,6 @@ write_db $build_dir/route.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 set stage route
 source $::env(FLOW_DIR)/report.tcl
