@@ -32,6 +32,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The reset synchronizers stay modules of their own, so that their test-mode bypass
+# stays a mux at the synchronizer's output and case analysis on test_mode cuts it.
+if {$level eq "seaspray_lfe"} {
+    set_keep_hierarchy reset_sync
+}
+
 # sources, the package first
 set sources [list rtl/seaspray_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
