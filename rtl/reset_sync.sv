@@ -12,6 +12,13 @@ module reset_sync (
     stage <= {stage[0], rst_n_in};
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // Both arms of the bypass stay separate nets, so that synthesis can't add a consensus term
+  // that passes rst_n_in with test_mode at 0, where the port must reach only the first stage.
+  (* keep *) logic bypass_arm;
+  (* keep *) logic sync_arm;
+
+  assign bypass_arm = test_mode & rst_n_in;
+  assign sync_arm   = ~test_mode & stage[1];
+  assign rst_n_out  = bypass_arm | sync_arm;
 
 endmodule

@@ -81,7 +81,7 @@ set payload_rams fakeram_256x128
 set link_rams fakeram7_256x32
 set payload_ram_count 8
 set max_back_gap 4.0
-set scan_exclude {*.first_stage *.stage}
+set scan_exclude {*.first_stage *.stage */stage}
 
 # The bank's outline is sized so that its synthesized cells, every flop counted as its scan
 # twin, fill 66% of the core left free by the RAMs. Placement adds taps, ties and repair

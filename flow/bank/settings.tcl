@@ -27,7 +27,7 @@ set scan_groups {
          {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}}
 }
 set scan_enable scan_en
-set scan_exclude {*.first_stage *.stage}
+set scan_exclude {*.first_stage *.stage */stage}
 
 # placement
 set place_density 0.72

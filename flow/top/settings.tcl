@@ -51,7 +51,7 @@ set scan_groups {
     {lane7_clk {scan_in[43]} {scan_out[43]}}
 }
 set scan_enable scan_en
-set scan_exclude {*.first_stage *.stage}
+set scan_exclude {*.first_stage *.stage */stage}
 
 # placement
 set place_density 0.60
