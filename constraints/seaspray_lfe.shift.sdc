@@ -80,3 +80,15 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # Gray read pointer from the core into each lane's write side, with the same bound
 set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+
+# Resets into other domains
+#
+# A lane's reset also clears the core side of its CDC RAM, and the core reset clears the write
+# side of every lane, each through a reset synchronizer of the other clock. Every scan flop
+# takes its scan input here, so what remains of such a path ends on a synchronizer's stage,
+# whose output test mode bypasses. The two clocks have no phase relation, so these paths keep
+# their setup check of one period and lose their hold check, as in func.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set_false_path -hold -from [get_ports lane${lane}_rst_n] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks lane${lane}_clk]
+}

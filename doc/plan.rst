@@ -1045,6 +1045,10 @@ The lane clocks are asynchronous to the core. The paths that cross (Gray pointer
 overflow toggle and the inputs of the reset synchronizers) are bounded by a maximum delay of one core period,
 740.7 ps, without clock latency, and their hold checks are removed. The bits of a Gray pointer then never
 arrive more than one core cycle apart. No clock group or full false path is used on them.
+In ``shift`` every scan flop takes its scan input, so a reset port reaches the registers of another clock
+only at the first stage of that clock's reset synchronizer, whose output ``test_mode`` bypasses. These
+paths keep their setup check at the 10 ns shift period and lose their hold check, as the synchronizer
+inputs do in ``func``.
 
 Top ports
 ~~~~~~~~~
