@@ -105,7 +105,8 @@ and Faults found). Open means that the run named has not yet been made or has no
        cycles, but 227 would commit about 18 cycles after its header, into slot 35 while 163 still holds it.
      - Serious
      - A header beyond the window waits, and the bank's write port with it, until the scan has moved E to
-       sequence - 63. That is at most 64 cycles, about 12 lane words of CDC RAM (plan, Header check).
+       sequence - 63. That is at most 128 cycles, two for each slot whose start completes an open packet,
+       about 24 of the CDC RAM's 64 lane words (plan, Header check and Retire scan).
      - The case above in ``+test=window``. The pipeline model with a jump of twice its window. The window run
        passes (commit 6fa78d7), and the pipeline model finds no error.
    * - R8

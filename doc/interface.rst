@@ -276,7 +276,8 @@ Packet record header
    * - 63:0
      - capture_time
      - ``ptp_time`` (as registered at the port) in the cycle the decoder took the header word of the packet's
-       first stored fragment from the CDC RAM
+       first stored fragment from the CDC RAM. While the bank's write port holds no lane back, this lags the
+       lane's sampling of the header word by a fixed decode delay, within 20 ns
    * - 95:64
      - completion_time
      - Low 32 bits of ``ptp_time`` when the packet entered its bank's completion queue

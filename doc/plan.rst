@@ -25,6 +25,12 @@ header beat and 8 payload beats, the last of which carries the CRC result. Eight
 one bank need 8 x 9 = 72 beats in 97.2 cycles, 0.74 of the bank's one beat a cycle. The shortest fragment (one
 payload word) is 3 words and 2 beats, which gives 8 x 2 / 16.2 = 0.99 beats a cycle into one bank.
 
+The frozen bank does not reach that rate for every fragment size. In a bench probe of eight lanes of 24-byte
+fragments into one bank (0.89 beats a cycle), headers were taken up to 520 ns late after 20 fragments a lane,
+because the issue stage of the context pipeline waited for the retire scan to release the context in 425 of 676
+cycles. Full fragments, and the workload's mix over four banks, keep up. The bank's sustained rate for short
+fragments at full lane rate is therefore open, and no check holds the design to it.
+
 The merger reads one beat a cycle and the output moves one beat a cycle. A record costs one header beat more
 than its payload, so the output keeps up with the ingress for packets of two or more payload beats.
 
@@ -378,9 +384,12 @@ Retiring slot E, which holds segment s:
   completes, with loss 1 in the second case.
 - E advances by one and the slot is cleared.
 
+A full slot whose start flag completes an open packet takes the scan two cycles, one for each record's step.
+
 Skipping slot E (empty) while skipping marks the open packet lost, counts one lost fragment, and advances E.
 When the bitmap is empty, a skip moves E to its target in one step and counts every skipped slot as lost. A
-skip therefore takes at most one cycle for each full slot plus one, and never more than 64 cycles, which bounds
+skip therefore takes at most one cycle for each full slot, two for one that completes an open packet at its
+start, plus one, and never more than 128 cycles, which bounds
 every wait of the bank's write port.
 
 The context keeps only these 32 bits. The 64-bit capture time is rebuilt when the packet completes, as the

@@ -1804,6 +1804,61 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
+    // The header for slot E + 24 meets the last segment of the quota just after the commit that fills slot E, before
+    // the retire scan has moved E. Slots E to E + 22 are full and E + 23 is empty, so it is not the needed fragment
+    // and is dropped as over quota. Its header word goes out on lane 3 with the trailer of the fragment for slot E
+    // on lane 2, which brings it to the bank a few cycles after that commit.
+    task window_reserve_unretired();
+      int lanes[$];
+      model.current_label = 15;
+      model.quota_exact = 1;
+      open_tunnel(2, 40, 3, 10, 1, 28, 24);
+      map_stream(3, 40, 1'b1, 3, 10);
+      lanes = '{2, 3};
+      anchor_lanes(lanes, 40, 62);
+      for (int s = 65; s < 87; s++) send(make_fragment(2, 40, s, 1, 1, 8));
+      wait_lanes();
+      send(make_fragment(2, 40, 64, 1, 1, 8));
+      enqueue_gap(3, 2);
+      send(make_fragment(3, 40, 88, 1, 1, 8));
+      drain();
+      send(make_fragment(2, 40, 87, 1, 1, 8));
+      drain();
+      model.quota_exact = 0;
+    endtask
+
+    // Start fragments of packets that lost every later fragment. Each one completes the open packet with loss 1
+    // and opens its own. The retire scan takes one slot a cycle, and one cycle more where a start completes an open
+    // packet, so the loss records of one run complete about two cycles apart. We allow four.
+    task window_lost_ends();
+      fragment starts[$];
+      longint span;
+      realtime limit;
+      model.current_label = 16;
+      open_tunnel(6, 41, 1, 11, 1, 29, 20);
+      send(make_fragment(6, 41, 127, 1, 1, 8));
+      drain();
+      for (int s = 129; s < 136; s++) begin
+        starts.push_back(make_fragment(6, 41, s, 1, 0, 128));
+        send(starts[$]);
+      end
+      wait_lanes();
+      starts.push_front(make_fragment(6, 41, 128, 1, 0, 128));
+      send(starts[0]);
+      drain();
+      context_command(OP_CTX_FLUSH, 1, 11);
+      drain();
+
+      // the last start stays open until the flush
+      span = starts[starts.size() - 2].completion_time - starts[0].completion_time;
+      limit = 4.0 * core_period * real'(starts.size() - 2);
+      note($sformatf("lost ends: %0d loss records of one retire run completed over %0d ns", starts.size() - 1, span));
+      if (real'(span) > limit + 1.0) begin
+        fail($sformatf("lost ends: %0d loss records of one retire run took %0d ns, more than %0.1f ns",
+                       starts.size() - 1, span, limit));
+      end
+    endtask
+
     task run_window();
       note("in order, out of order, duplicates");
       rule_in_order();
@@ -1814,6 +1869,9 @@ package seaspray_bench_pkg;
       note("two lanes on one context, flush and disable");
       rule_two_lanes();
       rule_flush_disable();
+      note("the quota reserve before the retire scan, and starts that complete open packets");
+      window_reserve_unretired();
+      window_lost_ends();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2404,6 +2462,42 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // Eight lanes of 128-byte frames into bank 0 at full rate, with every byte after the payload's tag 0, as in a
+    // line of black pixels. Full fragments need 0.74 of the bank's beat a cycle, so the write port never holds the
+    // lanes back, and every header leaves its CDC RAM within a few cycles of the same delay, whatever the payload.
+    task one_bank_blank_frames();
+      fragment frames[$];
+      longint lateness;
+      longint least;
+      longint most;
+      model.current_label = 163;
+      for (int round = 0; round < 6; round++) begin
+        for (int n = 0; n < LANES; n++) begin
+          fragment item;
+          item = make_fragment(n, lane_stream_a[n], lane_next_a[n], 1, 1, 128);
+          for (int i = 3; i < item.payload.size(); i++) item.payload[i] = 8'd0;
+          item.build();
+          lane_next_a[n]++;
+          send(item);
+          frames.push_back(item);
+        end
+      end
+      drain();
+      least = 64'h7FFF_FFFF_FFFF_FFFF;
+      most = -least;
+      foreach (frames[i]) begin
+        if (frames[i].deliveries != 1) continue;
+        lateness = frames[i].capture_time - model.ptp_at(frames[i].first_time);
+        if (lateness < least) least = lateness;
+        if (lateness > most) most = lateness;
+      end
+      note($sformatf("blank frames: headers taken %0d to %0d ns after the lane sampled them", least, most));
+      if (most - least > 20) begin
+        fail($sformatf("blank frames: the header delay grew from %0d to %0d ns at 0.74 of the bank's rate", least,
+                       most));
+      end
+    endtask
+
     // Under load from the other seven lanes, lane 7's stream jumps 5,000 while unmapped, with a packet open. The
     // skip over the empty bitmap takes one step, so no lane overflows.
     task one_bank_jump();
@@ -2859,6 +2953,8 @@ package seaspray_bench_pkg;
           workload_traffic(1000.0);
           note("runs of one-beat packets");
           one_bank_short_packets();
+          note("blank frames at full rate");
+          one_bank_blank_frames();
           note("a jump of 5,000 under load");
           one_bank_jump();
           workload_report();
