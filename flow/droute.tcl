@@ -23,12 +23,7 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $report_dir/route_drc.rpt
-
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/route.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/droute.odb
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set stage route

@@ -65,3 +65,8 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set cts_max_slew 55
 set cts_max_skew 25
 set hold_margin 10
+
+# ECO after routing
+# Shift times each reset port into its own domain's reset synchronizer, which func leaves
+# unclocked, so hold is repaired in shift too.
+set eco_constraints [list constraints/seaspray_lfe.shift.sdc]
