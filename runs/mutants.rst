@@ -83,3 +83,34 @@ remaining survivors are:
 - 16: it changes the window test only while slot E is full and not yet retired, a few cycles at a time.
 - 21: it moves the reset clear of context 8's timeout flag to a context that does not exist, and shows only if
   that flag is set when the reset comes.
+
+``mutants-4`` is the bank's mutants check with the bench of commit 84ea0ae (bank sign-off run ``bank_mut8``,
+``--only design,bench,coverage,mutants``). It catches 27 of 30 over all modules (bar 26) and 19 of 20 in
+control logic (bar 14), so the pending row for the bank's mutants goes. The three new cases catch mutants 15,
+16 and 30, and the idle-context cases of 3b17065 catch 20, 26 and 29, as the single rebuilds had shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - Bank sign-off of ef85736
+     - nine runs, before 3b17065
+     - 21
+     - 17
+   * - ``mutants-4`` (``bank_mut8``)
+     - nine runs of 84ea0ae
+     - 27
+     - 19
+
+The survivors are 3, 14 and 21 over all modules and 92 in control logic:
+
+- 3: the ingress queue reads one entry fuller whenever its pop pointer is odd. It changes only how early the
+  write port pushes back, and bursts of 8 and 128 bytes into one bank gave the same header delays with it.
+- 14: bit 1 of the bitmap flips on each cycle that a header is held in the read stage of the context
+  pipeline, which the whole ``one_bank`` run does only twice.
+- 21: context 8's timeout flag keeps its start value through reset. A set flag is cleared by the retire scan's
+  first visit, within about 7 cycles, before any command can reach the bank.
+- 92: ``i2_command`` stuck at 1 in the window verdict, which has not been analysed yet.
