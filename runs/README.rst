@@ -163,6 +163,14 @@ Areas are standard cells, then macros, in um2.
      - 0 (2,130 gcell edges over the adjusted capacity)
      - 0
      - 10,604 + RAMs and banks
+   * - ``top-route-3`` (commit de0d5b1), with the ECO stage
+     - clock tree, routing, ECO, GDS
+     - 0 (+26.2 before the ECO, +4.6 in sign-off)
+     - 0
+     - 10.0 (func and shift)
+     - 0 (3,863 gcell edges over the adjusted capacity)
+     - 0
+     - 10,489 + RAMs and banks
 
 Records
 -------
@@ -175,4 +183,6 @@ Records
 - ``mutants.rst``: the mutants check before and after the tests for its survivors (``mutants-1``, ``mutants-2``).
 - ``routing.rst``: clock trees, routing and GDS of both levels (``bank-route-1``, ``top-route-1``, ``top-route-2``).
 - ``flat_timing.rst``: flat timing of both routed levels from their sign-off runs.
+- ``views_and_eco.rst``: the bank's views written on extracted wires, the reset synchronizer's bypass and the
+  ECO stage for hold in ``shift`` (``flat-routed-8``, ``top_xing8``, ``top_slack8``, ``top-route-3``).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
