@@ -54,3 +54,44 @@ The read latency, counted in register stages from the merger's request register 
 is 6 cycles in every bank, as in simulation and the plan. Paths at the top's own ports are printed but not
 judged here, because in a flat session the port budgets count from a mean clock arrival that takes in the
 banks' registers.
+
+After the view fix (``flat-8``)
+-------------------------------
+
+The bank's views were written from bare cells (runs record: Bank views, reset crossings and the shift ECO).
+With views written on extracted wires, the top was routed again (``top-route-3``) and signed off at commit
+de0d5b1. ``make flat-timing`` on that sign-off run, with the bank's sign-off run of ef85736 (whose DEF and
+netlist are unchanged), passes every session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Read latency (cycles)
+   * - ``func`` SS
+     - +40.1
+     - +22.2
+     - 6, 6, 6, 6
+   * - ``func`` FF
+     - +226.7
+     - +9.5
+     - 6, 6, 6, 6
+   * - ``shift`` SS
+     - +9299.4
+     - +22.2
+     - 6, 6, 6, 6
+   * - ``shift`` FF
+     - +9486.0
+     - +9.5
+     - 6, 6, 6, 6
+
+The worst setup path is now inside bank 2, and the read path's last hop, which missed by 21.9 ps, has
+110 ps or more in every bank::
+
+    setup  registers        40.1  pass      u_bank_2/u_retire.until_w[6]$_DFFE_PP_/QN -> u_bank_2/u_links.u_link_ram.u_macro/wd_in[14]
+    5-6  return               426.8     110.2     144.8  fanout6934/A -> u_merger.g_slot[5].stored[97]$_DFF_P_/D
+
+The worst hold at FF is inside bank 0, on a payload RAM's write data, at +9.5 ps. The bank's own sign-off reads
++10.2 ps as its worst hold, so the flat session takes under 1 ps from the block.
