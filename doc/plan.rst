@@ -1398,6 +1398,11 @@ The RTL is frozen as of commit 8c4f415, its last change. From here on a change t
 from a report, a review row or a failing test, which its commit message gives, and CI runs the coverage
 check with the bench at both levels.
 
+One change has been made since, with its reason from a report. The crossings check of the top found the
+core reset reaching registers through the reset synchronizer's test-mode bypass, which synthesis had built
+with a consensus term that passes the port whatever ``test_mode`` is. The synchronizer now keeps the two arms
+of its bypass as nets (commit 2d2abb4), and its function is unchanged.
+
 The outline is frozen with it. Both levels routed clean inside it with no overflow, so the outline that the
 plan derived from 66% starting utilization stands.
 
