@@ -18,3 +18,23 @@ reassembly_bank,setup_slack_ns,0.029678
 reassembly_bank,synth_cells,55187
 reassembly_bank,timed_endpoints,98554
 reassembly_bank,wire_length_um,567121
+seaspray_lfe,bench_cycles,14486
+seaspray_lfe,bench_ingress_gbps,128
+seaspray_lfe,bench_out_beats_per_cycle,0.64
+seaspray_lfe,bench_read_latency_bank0,6
+seaspray_lfe,bench_read_latency_bank1,6
+seaspray_lfe,bench_read_latency_bank2,6
+seaspray_lfe,bench_read_latency_bank3,6
+seaspray_lfe,cell_area_um2,10488.8
+seaspray_lfe,core_area_um2,159507
+seaspray_lfe,die_area_um2,159507
+seaspray_lfe,excepted_endpoints,796
+seaspray_lfe,exceptions,16
+seaspray_lfe,hold_slack_ns,0.009481
+seaspray_lfe,max_delays_ns,10.7407
+seaspray_lfe,period_ns,0.7407
+seaspray_lfe,power_mw,36.7842
+seaspray_lfe,setup_slack_ns,0.004627
+seaspray_lfe,synth_cells,44773
+seaspray_lfe,timed_endpoints,57437
+seaspray_lfe,wire_length_um,673788

@@ -4,6 +4,96 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
 names the commit and the checks it ran. Paths of the logs are shortened.
 
+Whole run, top level (commit de0d5b1, ``--record``). It ran ahead of the bank's whole run on the same bank
+layout, against the bank's report of ef85736, whose run had judged an earlier stream of that layout, so the
+levels check failed. Every other check passed::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 57 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  crossings    5 of 5 items passed, 171 s
+    PASS  placement    4 of 4 items passed, 223 s
+    PASS  grid         7 of 7 items passed, 259 s
+    PASS  equiv        6 of 6 items passed, 262 s
+    PASS  parasitics   3 of 3 items passed, 1094 s
+    PASS  electrical   13 of 13 items passed, 1095 s
+    PASS  slack        36 of 36 items passed, 1101 s
+    PASS  corners      11 of 11 items passed, 1104 s
+    PASS  lvs          7 of 7 items passed, 1322 s
+    PASS  power        11 of 11 items passed, 1620 s
+    PASS  bench        20 of 20 items passed, 2195 s
+    PASS  ir           2 of 2 items passed, 2289 s
+    PASS  macros       15 of 15 items passed, 2604 s
+    PASS  coverage     8 of 8 items passed, 2619 s
+    PASS  exceptions   3 of 3 items passed, 2849 s
+    PASS  constrained  19 of 19 items passed, 2849 s
+    PASS  clocks       58 of 58 items passed, 2849 s
+    PASS  sdc          28 of 28 items passed, 2850 s
+    PASS  rtl          7 of 7 items passed, 2988 s
+    PASS  routing      6 of 6 items passed, 3463 s
+    PASS  gatesim      18 of 18 items passed, 4024 s
+    PASS  mutants      2 of 2 items passed, 8655 s
+    PASS  drc          3 of 3 items passed, 9943 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail reassembly_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=44773 die_area_um2=1.5951e+05 core_area_um2=1.5951e+05 cell_area_um2=10489 wire_length_um=6.7379e+05 power_mw=36.784 period_ns=0.7407 setup_slack_ns=0.004627 hold_slack_ns=0.009481 timed_endpoints=57437 exceptions=16 excepted_endpoints=796 max_delays_ns=10.741
+    SIGNOFF FAIL seaspray_lfe (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Whole run, bank level (commit fd9ab3c, ``--record``), after the top's run above::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  design       14 of 14 items passed, 74 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  crossings    2 of 2 items passed, 257 s
+    PASS  lvs          7 of 7 items passed, 322 s
+    PASS  rtl          6 of 6 items passed, 622 s
+    PASS  parasitics   3 of 3 items passed, 1128 s
+    PASS  electrical   13 of 13 items passed, 1128 s
+    PASS  slack        36 of 36 items passed, 1133 s
+    PASS  corners      11 of 11 items passed, 1133 s
+    PASS  macros       11 of 11 items passed, 1274 s
+    PASS  routing      6 of 6 items passed, 1397 s
+    PASS  bench        12 of 12 items passed, 2084 s
+    PASS  exceptions   3 of 3 items passed, 2259 s
+    PASS  constrained  19 of 19 items passed, 2261 s
+    PASS  clocks       10 of 10 items passed, 2261 s
+    PASS  sdc          20 of 20 items passed, 2261 s
+    PASS  coverage     5 of 5 items passed, 2318 s
+    PASS  power        3 of 3 items passed, 2732 s
+    PASS  ir           2 of 2 items passed, 2892 s
+    PASS  gatesim      18 of 18 items passed, 3273 s
+    PASS  drc          3 of 3 items passed, 3548 s
+    PASS  mutants      2 of 2 items passed, 4189 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=55187 die_area_um2=32178 core_area_um2=31366 cell_area_um2=15005 wire_length_um=5.6712e+05 power_mw=54.617 period_ns=0.7407 setup_slack_ns=0.029678 hold_slack_ns=0.010241 timed_endpoints=98554 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS reassembly_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's levels check alone, after that bank run (``--only levels``, run ``top_levels8``)::
+
+    PASS  levels       1 of 1 items passed, 20 s
+
+Runs of ef85736
+---------------
+
 Whole run, bank level (commit ef85736, ``make signoff`` first half, ``--record``)::
 
     signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank

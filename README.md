@@ -9,46 +9,46 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-2`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-3`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: not signed off.** Both levels go from RTL to GDS. The bank has been through a whole sign-off run
-and fails only its mutants check. The top's whole run was stopped in its DRC, after every other check had
-run, and power, IR drop and LVS were run again on their own. The RTL is frozen (commit 8c4f415) with the
-outline given in the plan. The open items are listed below and in `signoff/pending`.
+**Status: the bank is signed off, the top is not.** Both levels go from RTL to GDS. The bank's whole sign-off run of commit fd9ab3c ends in SIGNOFF PASS. The top's whole run of commit de0d5b1 passed 28 checks and failed only `levels`, because it ran ahead of that bank run and found the bank's GDS judged by no run of its own; run alone after the bank's run, `levels` passes (run `top_levels8`). A whole top run on the signed-off bank is the next step. The RTL is frozen (commit 8c4f415,
+changed since only in the reset synchronizer's bypass, for the crossings check) with the outline given in the
+plan. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
 FF. Paths through the RAMs rest on their typical view only, and the top times the banks by their Liberty
-views, so those figures are estimates.
+views, so those figures are estimates. Flat timing (`make flat-timing`) times both levels together.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps | bank sign-off | ef85736 |
-| Core clock, top | setup and hold met at every corner | `func`: setup +132.8 ps (SS), hold +11.9 ps (FF), every corner met, with the banks timed by their views; `shift`: hold misses by 359 ps at 32 reset-synchronizer endpoints | top sign-off | ef85736 |
-| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | 1468456 |
-| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=one_bank` | 1468456 |
-| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | 1468456 |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload` | 1468456 |
-| Size of the block | about 265,000 cells | 268,185 synthesized (4 x 55,187 + 47,437), 1.2% over; 384,277 routed with tree, repair and hold buffers (4 x 78,835 + 68,937) | `bank-synth-3`, `top-synth-3`, `bank-route-1`, `top-route-2` | 83e1d25, 1afcab9 |
+| Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | fd9ab3c |
+| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps | top sign-off | de0d5b1 |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | de0d5b1 |
+| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | de0d5b1 |
+| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=one_bank` | de0d5b1 |
+| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | de0d5b1 |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | de0d5b1 |
+| Size of the block | about 265,000 cells | 265,521 synthesized (4 x 55,187 + 44,773), 0.2% over; 381,647 routed with tree, repair and hold buffers (4 x 78,835 + 66,307) | `bank-synth-3`, `bank-route-1`, `top-route-3` | 83e1d25, de0d5b1 |
 | Partition utilization | 66% at the start | 66.0% of the free area at the floorplan, 69.2% placed, 80.2% routed | `bank-route-1` | 1afcab9 |
-| SLVT share of cells | at most 28% | bank 10.1%, top 4.4% (routed) | `bank-route-1`, `top-route-2` | 1afcab9 |
-| Channels between partitions | at most 10 um | 9.96 um | `top-route-2` | 1afcab9 |
-| Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-2` | 1afcab9 |
-| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | ef85736 |
-| DRC and LVS | clean | bank passes both; top LVS passes on the corrected GDS, top DRC not run on it | both sign-offs | ef85736 |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.92%, top 0.70%; per rail together 0.68% (VDD) and 0.92% (VSS) | both sign-offs, top run `top_power` | ef85736 |
-| Power of the workload | | bank 54.6 mW (35.9 mW of it in the RAMs); top 36.8 mW, the banks counted by their views only | both sign-offs | ef85736 |
-| Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | 1afcab9 |
-| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | 513f63a |
-| Bench run time | all runs under 40 s | 202 s of CPU | sign-off bench | 1468456 |
-| Coverage | 90% of lines and branches | bank 95.6% and 94.6%, top 99.6% and 99.6% | sign-off coverage | 1468456 |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 15 of 20 | sign-off mutants (`mutants-3`) | 1468456 |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 21 of 30, 17 of 20 | bank sign-off | ef85736 |
-| Control outputs after reset, four-state | none unknown | none unknown in 2,731 samples | `make four-state` | e9b73c8 |
+| SLVT share of cells | at most 28% | bank 10.1%, top 5.4% (routed) | `bank-route-1`, `top-route-3` | de0d5b1 |
+| Channels between partitions | at most 10 um | 9.96 um | `make check-targets` | de0d5b1 |
+| Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-3` | de0d5b1 |
+| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | de0d5b1, fd9ab3c |
+| DRC and LVS | clean | both pass at both levels | both sign-offs | de0d5b1, fd9ab3c |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.70% and 0.70%; per rail together 0.68% and 0.92% (`make check-signoff-targets`) | both sign-offs | de0d5b1, fd9ab3c |
+| Power of the workload | | bank 54.6 mW; top 36.8 mW, the banks counted by their views only | both sign-offs | de0d5b1, fd9ab3c |
+| Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | de0d5b1 |
+| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | de0d5b1 |
+| Bench run time | all runs under 40 s | 183 s | top sign-off bench | de0d5b1 |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | de0d5b1, fd9ab3c |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | de0d5b1 |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | bank sign-off | fd9ab3c |
+| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | de0d5b1 |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record, and
 `runs/signoff_excerpts.rst` quotes the sign-off reports.
@@ -56,31 +56,23 @@ The run names are those of the run table in `runs/`, where each decisive run has
 ## What is closed and what is open
 
 Closed: the specification, the protocol models, the RTL of both levels at full size (frozen), the reference
-model and the self-checking testbench (every run passes at both levels, on RTL and on both netlists of the
-bank), coverage, the constraints of both modes, synthesis, placement, clock trees, routing and GDS of both
-levels inside the frozen outline, the bank's views from its routed layout, the floorplan, scan and routing
-target checks, the scan shift simulation, the equivalence of both routed netlists, and the four-state run.
+model and the self-checking testbench (every run passes at both levels, on RTL and on both netlists of each
+level), coverage, mutants, the constraints of both modes, synthesis, placement, clock trees, routing, the ECO
+stage and GDS of both levels inside the frozen outline, the bank's views from its routed layout, flat timing
+across both levels, the floorplan and scan target checks, the scan shift simulation, the equivalence of both
+routed netlists, and the four-state run.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The bank's mutants check catches 21 of 30 mutants, against 26. Most survivors change one context or slot
-  of bank 0 that no run uses in that bank. The top's check passes, with five survivors in control logic
-  (`runs/mutants.rst`).
-- Flat timing of both routed levels misses where the top's own sign-off, which times the banks by their
-  views, passes: -145.8 ps at SS from a bank's `sts_valid` register to the configuration port's
-  `cfg_ready_q`, -21.9 ps on the last hop of bank 0's read path, and -11.5 ps of hold at FF from the
-  crossbar into bank 0. The bank's SS view gives its clock tree as 186 to 223 ps, while the bank's own
-  sign-off reads 272 ps (`runs/flat_timing.rst`).
-- The top's crossings check: the synthesized top folds each reset synchronizer's test-mode bypass into the
-  reset logic behind it, so `core_rst_n` reaches registers through gates that case analysis does not cut.
-  Keeping `reset_sync` as its own module in synthesis is the planned fix.
-- In `shift`, the top misses hold by up to 359 ps at 32 reset-synchronizer endpoints, because the shift
-  constraints time the reset ports as data into synchronizers of other clock domains.
-- The top's DRC has not run on its corrected GDS (see below), and the top's mutants check has not yet run on
-  the bench of commit 3b17065, whose new cases catch two more top survivors and five of the bank's.
-- The bench takes 202 s of CPU against the 40 s that the sign-off asks. About 98% of it is the design
+- The top's whole sign-off on the signed-off bank: its run of de0d5b1 failed only `levels`, which passes
+  when run again after the bank's run (see the status above).
+- The bench takes 183 s against the 40 s that the sign-off asks. About 98% of it is the design
   itself, and the V5 case alone needs 16 map scans.
-- The top's part of most bank-port paths is over the bank's port budget, though every flat path has slack.
+- The plan's port budgets were set from estimates and not reset from measurement. As placed, the top's part
+  of most bank-port paths was over its budget. Every flat path through the bank ports has slack.
+- The bank's sustained rate for short fragments at full lane rate. A bench probe of eight lanes of 24-byte
+  fragments into one bank fell behind, because the context pipeline waits for the retire scan; the plan
+  lists it as open and no check holds the design to it.
 - A weakness found by reasoning and not yet run: under back-to-back one-beat fragments of one context, the
   ingress pipeline takes the context back from the retire scan every few cycles, so that context retires
   slowly while the traffic lasts.
@@ -89,6 +81,9 @@ Open, each listed in `signoff/pending` with its figure:
   the output is held and back-pressure reaches the decoders.
 - The scan chains are stitched before the clock tree, and the repair after the tree adds 11,504 hold buffers
   in each bank, nearly all on scan inputs. Reordering the chains along the tree would save most of them.
+- Mutants that survive: at the top 2, 22, 23 and 28, and 90, 103 and 107 in control logic (22 shows only in
+  test mode, which the bench does not run); in the bank 3, 14 and 21, and 92 in control logic
+  (`runs/mutants.rst`).
 
 ## Building and testing
 
