@@ -10,6 +10,7 @@ include tools/equiv.mk
 include tools/four_state.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/flat_timing.mk
+include flow/handoff.mk
 
 PACKAGE := rtl/seaspray_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -36,6 +37,7 @@ help:
 	@echo "make ci             what CI runs"
 	@echo "make signoff        the whole sign-off of both levels, then flat timing and the own checks (outside CI)"
 	@echo "make flat-timing    both routed levels linked, with their extracted parasitics, in each mode and corner"
+	@echo "make handoff        the hand-off views of both routed levels in build/handoff"
 
 # lint
 
