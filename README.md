@@ -98,6 +98,11 @@ both levels with its bad cases, the early sign-off on each placed DEF and the eq
 netlist. `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
 
+`make handoff` gathers the views that chip integration takes, for both routed levels, in `build/handoff`: GDS,
+LEF, Liberty at SS, TT and FF, the routed netlist, its SPEF, and the constraints of both modes with each port
+budget bound to its reference register. The integration notes in `doc/` give the block's pins, supply,
+clocks, port budgets and scan chains.
+
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every level
 is signed off. Synthesis, layout, four-state simulation and equivalence use the team's four tools, whose
 commands, versions and steps are in `tools/`. Verilator, OpenROAD, Yosys, KLayout,
@@ -108,7 +113,7 @@ when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | The specification (plan, interface) and the design review table |
+| `doc/` | The specification (plan, interface), the integration notes and the design review table |
 | `rtl/`, `macros/` | The RTL of both levels, and simulation models of the RAM macros and the clock gate |
 | `model/`, `tb/` | The reference model and the top-level testbench |
 | `protocol/` | The Murphi models of the window rules and the bank pipeline |
