@@ -1128,12 +1128,14 @@ nearly all of it lies at the top. We derived each budget from the floorplan as f
    to 60 um of wire and its port register.
 5. Once the first placed flat timing is in, set each budget to the top's measured part plus the same margin.
 
-The last two columns are the top's part as measured in ``top-place-2`` (the worst of the four banks, on
-estimated wires and ideal clocks) and the worst slack of the flat path through the bank's abstract.
+The last three columns are the top's part as measured in ``top-place-2`` (the worst of the four banks, on
+estimated wires and ideal clocks), the worst slack of the flat path through the bank's abstract there, and
+the top's part on the worst flat path of the group in the routed design (the worst of the four banks, at SS
+with extracted parasitics and propagated clocks, as ``make flat-timing`` shows it).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 6 20 10 9 9 10 12
+   :widths: 22 5 18 9 9 8 9 10 10
 
    * - Ports
      - Dir
@@ -1143,6 +1145,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - Budget
      - Top part placed
      - Flat slack placed
+     - Top part routed
    * - ``wr_*`` except ``wr_ready``
      - in
      - crossbar output register
@@ -1151,6 +1154,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.20 ns
      - 293 ps
      - +177.3 ps
+     - 231 ps
    * - ``rd_request``, ``head_credit``
      - in
      - merger
@@ -1159,6 +1163,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.20 ns
      - 258 ps
      - +211.4 ps
+     - 327 ps
    * - ``cmd_*`` except ``cmd_ready``
      - in
      - configuration port
@@ -1167,6 +1172,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.30 ns
      - 205 ps
      - +293.7 ps
+     - 385 ps
    * - ``ptp_time``
      - in
      - ``ptp_time`` register
@@ -1175,6 +1181,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.30 ns
      - 371 ps
      - +263.3 ps
+     - 455 ps
    * - ``rst_n``
      - in
      - core reset synchronizer
@@ -1183,6 +1190,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.30 ns
      - 315 ps
      - +17.0 ps
+     - 289 ps
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - merger registers
@@ -1191,6 +1199,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.20 ns
      - 480 ps
      - +118.4 ps
+     - 470 ps
    * - ``wr_ready``
      - out
      - crossbar grant, then its output register
@@ -1199,6 +1208,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.35 ns
      - 371 ps
      - +108.9 ps
+     - 361 ps
    * - ``sts_*``
      - out
      - configuration port
@@ -1207,6 +1217,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.30 ns
      - 427 ps
      - +63.2 ps
+     - 345 ps
    * - ``cmd_ready``
      - out
      - configuration port control
@@ -1215,6 +1226,7 @@ estimated wires and ideal clocks) and the worst slack of the flat path through t
      - 0.40 ns
      - 87 ps
      - +535.9 ps
+     - 150 ps
 
 The budgets are the bank's input and output delays. The largest leaves the bank 740.7 - 22 - 400 = 319 ps,
 which is far more than a port register 60 um from its pin needs.
@@ -1224,7 +1236,9 @@ banks than step 1 assumes. In ``top-place-2`` the crossbar's output registers ce
 bank's pins, the merger's registers 20 to 160 um, the configuration port's up to 150 um, and the ``ptp_time``
 register and the core reset synchronizer 90 to 230 um. The top's part then exceeds its budget in every group
 except ``cmd_*`` and ``cmd_ready``. Every flat path through the bank ports still met at placement, because
-each bank's own side of a port is much shorter than its budget allows. Step 5 has not been done. With its
+each bank's own side of a port is much shorter than its budget allows. The routed design shows the same. Its
+top part is over the budget in seven groups and within it only for ``rst_n`` and ``cmd_ready``, while the
+worst flat path of each group has between 63 and 422 ps of slack at SS. Step 5 has not been done. With its
 100 ps margin, the measured parts of ``rd_valid``, ``wr_ready``, ``sts_*`` and ``rst_n`` would leave the bank
 less than its own side takes now. Flat timing with the extracted parasitics of both levels checks every path
 through the bank ports, and each bank's read path edge by edge.

@@ -95,3 +95,74 @@ The worst setup path is now inside bank 2, and the read path's last hop, which m
 
 The worst hold at FF is inside bank 0, on a payload RAM's write data, at +9.5 ps. The bank's own sign-off reads
 +10.2 ps as its worst hold, so the flat session takes under 1 ps from the block.
+
+Port budgets on the routed design
+---------------------------------
+
+Each session at SS in ``func`` now also shows, for every bank and port group, the top's part of the worst
+flat path through the group's pins, counted from the mean clock arrival of the bank's registers as the bank's
+constraints count its budgets. It is shown and not judged. We ran that session alone on the routed exports of
+the ``top-route-3`` layout (``FLAT_SOURCE=routed``, commit 8f43ea7 with this change), so its parasitics come
+from the flow's extraction and not from the sign-off runs. The worst of the four banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget (ps)
+     - Top part placed (ps)
+     - Top part routed (ps)
+     - Worst flat slack routed (ps)
+   * - ``wr_*`` but ``wr_ready``
+     - 200
+     - 293
+     - 231
+     - +72.5
+   * - ``rd_request``, ``head_credit``
+     - 200
+     - 258
+     - 327
+     - +94.4
+   * - ``cmd_*`` but ``cmd_ready``
+     - 300
+     - 205
+     - 385
+     - +135.0
+   * - ``ptp_time``
+     - 300
+     - 371
+     - 455
+     - +69.3
+   * - ``rst_n``
+     - 300
+     - 315
+     - 289
+     - +63.1
+   * - ``rd_valid``, ``rd_data``, ``head_*``
+     - 200
+     - 480
+     - 470
+     - +84.1
+   * - ``wr_ready``
+     - 350
+     - 371
+     - 361
+     - +109.2
+   * - ``sts_*``
+     - 300
+     - 427
+     - 345
+     - +81.7
+   * - ``cmd_ready``
+     - 400
+     - 87
+     - 150
+     - +422.3
+
+The top's part is over its budget in seven groups, as it was at placement, and every flat path through the
+ports meets. The placed figures are from ``top-place-2`` on estimated wires and ideal clocks, so the two
+columns differ in method as well as in layout.
+
+A first version of this section searched one path through each pin. In bank 1 the path object's points
+stopped answering the property query after several hundred searches, although the same path read in a session
+of its own gave all its points, so the section now takes one path a group.

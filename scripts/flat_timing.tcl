@@ -191,6 +191,15 @@ if {$clocking eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# The setup uncertainty of core_clk, for the port budgets below
+set setup_uncertainty ""
+set sdc_file [open $sdc]
+regexp -line {^set_clock_uncertainty -setup ([0-9.]+)} [read $sdc_file] -> setup_uncertainty
+close $sdc_file
+if {$setup_uncertainty eq ""} {
+    stop "no setup uncertainty in $sdc"
+}
+
 # whole design
 line
 line "Whole design"
@@ -476,6 +485,66 @@ foreach bank $banks {
         lassign [ends_of $path] start end
         line "  all port paths, $check: [ps $slack] ps, $verdict ($start -> $end)"
         fact ports $bank $check [ps $slack] $start $end
+    }
+
+    # The top's part of the worst path through each port group, against the plan's budget, at the slow
+    # corner in func. A budget counts from the mean clock arrival of the bank's registers, midway between
+    # early and late, as the bank's constraints take it. For an input the top's part ends where the path
+    # enters the bank. For an output it is what the flat path leaves after the bank's own part. Shown, not
+    # judged.
+    if {$mode eq "func" && $corner eq "SS" && $clocking eq "propagated"} {
+        set total 0.0
+        set sinks 0
+        foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
+            if {![string match $bank/* [get_full_name $pin]] || [get_property [get_property $pin instance] is_macro]} {
+                continue
+            }
+            set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+            incr sinks
+        }
+        if {$sinks == 0} {
+            stop "$bank: no register on core_clk"
+        }
+        set mean [expr {$total / $sinks}]
+        line "  port budgets: mean clock arrival [ps $mean] ps over $sinks registers"
+        line [format "  %-32s %4s %9s %12s %9s  %s" "port group" dir "budget ps" "top part ps" "slack ps" "crossing"]
+        set setup_room [expr {[get_property [get_clocks core_clk] period] - $setup_uncertainty}]
+        foreach {group direction budget patterns} {
+            "wr_* but wr_ready" in 200 {wr_valid wr_lane* wr_kind* wr_crc_ok wr_data*}
+            "rd_request, head_credit" in 200 {rd_request head_credit}
+            "cmd_* but cmd_ready" in 300 {cmd_valid cmd_op* cmd_context* cmd_argument*}
+            "ptp_time" in 300 {ptp_time*}
+            "rst_n" in 300 {rst_n}
+            "rd_valid, rd_data, head_*" out 200 {rd_valid rd_data* head_valid head_completion_time* head_capture_time* head_length* head_tunnel* head_type* head_loss head_watermark*}
+            "wr_ready" out 350 {wr_ready}
+            "sts_*" out 300 {sts_valid sts_data*}
+            "cmd_ready" out 400 {cmd_ready}
+        } {
+            set pins {}
+            foreach pattern $patterns {
+                set pins [concat $pins [get_pins -quiet $bank/$pattern]]
+            }
+            set worst_part ""
+            set path [worst_path max -from $registers -through $pins -to $registers]
+            if {$path ne ""} {
+                lassign [boundary_arrival $path $bank] crossing crossing_pin
+                if {$crossing ne ""} {
+                    set worst_slack [get_property $path slack]
+                    if {$direction eq "in"} {
+                        set worst_part [expr {$crossing - $mean}]
+                    } else {
+                        set worst_part [expr {$setup_room - $worst_slack - ($crossing - $mean)}]
+                    }
+                    set worst_pin $crossing_pin
+                }
+            }
+            if {$worst_part eq ""} {
+                stop "$bank: no timed path through its $group pins"
+            }
+            line [format "  %-32s %4s %9s %12s %9s  %s" $group $direction $budget [ps $worst_part] [ps $worst_slack] \
+                $worst_pin]
+            fact budget $bank $group $direction $budget [ps $worst_part] [ps $worst_slack] $worst_pin
+        }
     }
 }
 
