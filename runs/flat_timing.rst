@@ -102,7 +102,7 @@ Port budgets on the routed design
 Each session at SS in ``func`` now also shows, for every bank and port group, the top's part of the worst
 flat path through the group's pins, counted from the mean clock arrival of the bank's registers as the bank's
 constraints count its budgets. It is shown and not judged. We ran that session alone on the routed exports of
-the ``top-route-3`` layout (``FLAT_SOURCE=routed``, commit 8f43ea7 with this change), so its parasitics come
+the ``top-route-3`` layout (``FLAT_SOURCE=routed``, the script of commit 02e59f2), so its parasitics come
 from the flow's extraction and not from the sign-off runs. The worst of the four banks:
 
 .. list-table::
