@@ -95,17 +95,17 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Value
      - Run
    * - Static IR drop at the top, each rail
-     - 0.70% (VDD), 0.70% (VSS), against a 1.5% share
-     - Top sign-off, de0d5b1
+     - 0.78% (VDD), 0.91% (VSS), against a 1.5% share
+     - Top sign-off, ce262ea
    * - Static IR drop in a bank, each rail
      - 0.68% (VDD), 0.92% (VSS), against a 1.5% share
      - Bank sign-off, fd9ab3c
-   * - Power in the workload, top logic
-     - 36.8 mW
-     - Top sign-off, de0d5b1
-   * - Power in the workload, each bank
-     - 54.6 mW
-     - Bank sign-off, fd9ab3c
+   * - Static IR drop from the straps to a bank's cells, each rail
+     - 1.47% (VDD), 1.82% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs
+   * - Power in the workload, whole block
+     - 255.3 mW, of which each bank 54.6 mW
+     - Top sign-off, ce262ea, with the banks from their own run of fd9ab3c
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -120,7 +120,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of de0d5b1.
+the top's sign-off run of ce262ea.
 
 .. list-table::
    :header-rows: 1

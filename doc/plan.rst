@@ -1131,7 +1131,7 @@ nearly all of it lies at the top. We derived each budget from the floorplan as f
 The last three columns are the top's part as measured in ``top-place-2`` (the worst of the four banks, on
 estimated wires and ideal clocks), the worst slack of the flat path through the bank's abstract there, and
 the top's part on the worst flat path of the group in the routed design (the worst of the four banks, at SS
-with extracted parasitics and propagated clocks, as ``make flat-timing`` shows it).
+with the sign-off runs' parasitics and propagated clocks, as ``make flat-timing`` shows it).
 
 .. list-table::
    :header-rows: 1
@@ -1154,7 +1154,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.20 ns
      - 293 ps
      - +177.3 ps
-     - 231 ps
+     - 239 ps
    * - ``rd_request``, ``head_credit``
      - in
      - merger
@@ -1163,7 +1163,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.20 ns
      - 258 ps
      - +211.4 ps
-     - 327 ps
+     - 317 ps
    * - ``cmd_*`` except ``cmd_ready``
      - in
      - configuration port
@@ -1172,7 +1172,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.30 ns
      - 205 ps
      - +293.7 ps
-     - 385 ps
+     - 370 ps
    * - ``ptp_time``
      - in
      - ``ptp_time`` register
@@ -1181,7 +1181,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.30 ns
      - 371 ps
      - +263.3 ps
-     - 455 ps
+     - 440 ps
    * - ``rst_n``
      - in
      - core reset synchronizer
@@ -1190,7 +1190,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.30 ns
      - 315 ps
      - +17.0 ps
-     - 289 ps
+     - 290 ps
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - merger registers
@@ -1199,7 +1199,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.20 ns
      - 480 ps
      - +118.4 ps
-     - 470 ps
+     - 449 ps
    * - ``wr_ready``
      - out
      - crossbar grant, then its output register
@@ -1208,7 +1208,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.35 ns
      - 371 ps
      - +108.9 ps
-     - 361 ps
+     - 332 ps
    * - ``sts_*``
      - out
      - configuration port
@@ -1217,7 +1217,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.30 ns
      - 427 ps
      - +63.2 ps
-     - 345 ps
+     - 330 ps
    * - ``cmd_ready``
      - out
      - configuration port control
@@ -1226,7 +1226,7 @@ with extracted parasitics and propagated clocks, as ``make flat-timing`` shows i
      - 0.40 ns
      - 87 ps
      - +535.9 ps
-     - 150 ps
+     - 143 ps
 
 The budgets are the bank's input and output delays. The largest leaves the bank 740.7 - 22 - 400 = 319 ps,
 which is far more than a port register 60 um from its pin needs.
@@ -1237,8 +1237,8 @@ bank's pins, the merger's registers 20 to 160 um, the configuration port's up to
 register and the core reset synchronizer 90 to 230 um. The top's part then exceeds its budget in every group
 except ``cmd_*`` and ``cmd_ready``. Every flat path through the bank ports still met at placement, because
 each bank's own side of a port is much shorter than its budget allows. The routed design shows the same. Its
-top part is over the budget in seven groups and within it only for ``rst_n`` and ``cmd_ready``, while the
-worst flat path of each group has between 63 and 422 ps of slack at SS. Step 5 has not been done. With its
+top part is over the budget in six groups and within it for ``rst_n``, ``wr_ready`` and ``cmd_ready``, while
+the worst flat path of each group has between 69 and 432 ps of slack at SS. Step 5 has not been done. With its
 100 ps margin, the measured parts of ``rd_valid``, ``wr_ready``, ``sts_*`` and ``rst_n`` would leave the bank
 less than its own side takes now. Flat timing with the extracted parasitics of both levels checks every path
 through the bank ports, and each bank's read path edge by edge.

@@ -101,9 +101,11 @@ Port budgets on the routed design
 
 Each session at SS in ``func`` now also shows, for every bank and port group, the top's part of the worst
 flat path through the group's pins, counted from the mean clock arrival of the bank's registers as the bank's
-constraints count its budgets. It is shown and not judged. We ran that session alone on the routed exports of
-the ``top-route-3`` layout (``FLAT_SOURCE=routed``, the script of commit 02e59f2), so its parasitics come
-from the flow's extraction and not from the sign-off runs. The worst of the four banks:
+constraints count its budgets. It is shown and not judged. The figures below are from ``make flat-timing`` on
+the top's sign-off run of ce262ea and the bank's of fd9ab3c (script of commit 02e59f2). A session of its own
+on the flow's routed exports of the same layout (``FLAT_SOURCE=routed``), whose parasitics come from the
+flow's extraction, gave top parts within 30 ps of these and a worst port path of +63.1 ps. The worst of the
+four banks:
 
 .. list-table::
    :header-rows: 1
@@ -116,52 +118,53 @@ from the flow's extraction and not from the sign-off runs. The worst of the four
    * - ``wr_*`` but ``wr_ready``
      - 200
      - 293
-     - 231
-     - +72.5
+     - 239
+     - +73.1
    * - ``rd_request``, ``head_credit``
      - 200
      - 258
-     - 327
-     - +94.4
+     - 317
+     - +112.1
    * - ``cmd_*`` but ``cmd_ready``
      - 300
      - 205
-     - 385
-     - +135.0
+     - 370
+     - +152.0
    * - ``ptp_time``
      - 300
      - 371
-     - 455
-     - +69.3
+     - 440
+     - +84.1
    * - ``rst_n``
      - 300
      - 315
-     - 289
-     - +63.1
+     - 290
+     - +69.1
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - 200
      - 480
-     - 470
-     - +84.1
+     - 449
+     - +110.2
    * - ``wr_ready``
      - 350
      - 371
-     - 361
-     - +109.2
+     - 332
+     - +149.5
    * - ``sts_*``
      - 300
      - 427
-     - 345
-     - +81.7
+     - 330
+     - +112.5
    * - ``cmd_ready``
      - 400
      - 87
-     - 150
-     - +422.3
+     - 143
+     - +431.9
 
-The top's part is over its budget in seven groups, as it was at placement, and every flat path through the
-ports meets. The placed figures are from ``top-place-2`` on estimated wires and ideal clocks, so the two
-columns differ in method as well as in layout.
+The top's part is over its budget in six groups, and every flat path through the ports meets. The placed
+figures are from ``top-place-2`` on estimated wires and ideal clocks, so the two columns differ in method as
+well as in layout. The rest of the four sessions gave the same figures as before: ``func`` setup +40.1 ps at
+SS and hold +9.5 ps at FF, ``shift`` met, and a read latency of 6 cycles in every bank.
 
 A first version of this section searched one path through each pin. In bank 1 the path object's points
 stopped answering the property query after several hundred searches, although the same path read in a session

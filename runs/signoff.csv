@@ -33,7 +33,7 @@ seaspray_lfe,exceptions,16
 seaspray_lfe,hold_slack_ns,0.009481
 seaspray_lfe,max_delays_ns,10.7407
 seaspray_lfe,period_ns,0.7407
-seaspray_lfe,power_mw,36.7842
+seaspray_lfe,power_mw,255.252
 seaspray_lfe,setup_slack_ns,0.004627
 seaspray_lfe,synth_cells,44773
 seaspray_lfe,timed_endpoints,57437

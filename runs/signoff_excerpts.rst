@@ -4,6 +4,64 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
 names the commit and the checks it ran. Paths of the logs are shortened.
 
+Whole run, top level (commit ce262ea, ``--record``), after the bank's whole run of fd9ab3c on the same bank
+layout. It ran with eight jobs and ends in SIGNOFF PASS::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/top_whole9
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  crossings    5 of 5 items passed, 112 s
+    PASS  grid         7 of 7 items passed, 332 s
+    PASS  bench        20 of 20 items passed, 392 s
+            note: the runs took 144 s in all; over 40 s makes gatesim and mutants slow
+    PASS  parasitics   3 of 3 items passed, 569 s
+    PASS  electrical   13 of 13 items passed, 570 s
+    PASS  slack        36 of 36 items passed, 575 s
+    PASS  corners      11 of 11 items passed, 578 s
+    PASS  coverage     8 of 8 items passed, 621 s
+    PASS  rtl          7 of 7 items passed, 789 s
+    PASS  power        11 of 11 items passed, 931 s
+            note: each reassembly_bank counts with the 54.62 mW of its own run
+    PASS  lvs          7 of 7 items passed, 975 s
+    PASS  macros       15 of 15 items passed, 1011 s
+    PASS  constrained  19 of 19 items passed, 1448 s
+    PASS  exceptions   3 of 3 items passed, 1448 s
+    PASS  clocks       58 of 58 items passed, 1449 s
+    PASS  sdc          28 of 28 items passed, 1449 s
+    PASS  gatesim      18 of 18 items passed, 1463 s
+    PASS  ir           2 of 2 items passed, 1511 s
+            note: static, with ideal supplies: VDD over its 75 pin shapes on M9; VSS over its 75 pin shapes on M9
+    PASS  routing      6 of 6 items passed, 1516 s
+    PASS  mutants      2 of 2 items passed, 4286 s
+    PASS  drc          3 of 3 items passed, 4628 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=44773 die_area_um2=1.5951e+05 core_area_um2=1.5951e+05 cell_area_um2=10489 wire_length_um=6.7379e+05 power_mw=255.25 period_ns=0.7407 setup_slack_ns=0.004627 hold_slack_ns=0.009481 timed_endpoints=57437 exceptions=16 excepted_endpoints=796 max_delays_ns=10.741
+    SIGNOFF PASS seaspray_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items of that run's report (``report.json``)::
+
+    mutants  all | 86.667 % (at least 85), 26 of 30 caught
+    mutants  control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    ir  drop/VDD | 0.78457 % (at most 1.5), 5.49 mV at u_bank_1 (312.972, 304.177)
+    ir  drop/VSS | 0.90514 % (at most 1.5), 6.34 mV at u_bank_0 (116.988, 303.793)
+    slack  setup/func/SS | 0.004627 ns (at least 0), m_axis_tready to u_merger.slot_count[3]$_SDFF_PP0_/D
+    power  total | 255.3 mW on the run test=workload, mode func, corner TT
+    levels  reassembly_bank | build/signoff/reassembly_bank/report.json says PASS
+
+The power check now counts each bank with the 54.6 mW of its own run, so the total of 255.3 mW covers the
+whole block. The top's static IR drop rose from 0.70% on both rails in the run of de0d5b1 to 0.78% (VDD) and
+0.91% (VSS), with its worst points now over the banks.
+
 Whole run, top level (commit de0d5b1, ``--record``). It ran ahead of the bank's whole run on the same bank
 layout, against the bank's report of ef85736, whose run had judged an earlier stream of that layout, so the
 levels check failed. Every other check passed::

@@ -14,7 +14,12 @@ at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration 
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: the bank is signed off, the top is not.** Both levels go from RTL to GDS. The bank's whole sign-off run of commit fd9ab3c ends in SIGNOFF PASS. The top's whole run of commit de0d5b1 passed 28 checks and failed only `levels`, because it ran ahead of that bank run and found the bank's GDS judged by no run of its own; run alone after the bank's run, `levels` passes (run `top_levels8`). A whole top run on the signed-off bank is the next step. The RTL is frozen (commit 8c4f415,
+**Status: both levels are signed off.** Both go from RTL to GDS. The bank's whole sign-off run of commit
+fd9ab3c and the top's whole run of commit ce262ea each end in SIGNOFF PASS. The commits between them change
+only documents and run records, so the two runs judged the same RTL, constraints and layout, and the top's
+`levels` check took the bank's run as its partition's sign-off. The project's own checks pass on those runs
+and that layout: flat timing, the targets that the command does not measure, scan shift, the four-state run,
+and the floorplan and routing checks. The RTL is frozen (commit 8c4f415,
 changed since only in the reset synchronizer's bypass, for the crossings check) with the outline given in the
 plan. The open items are listed below and in `signoff/pending`.
 
@@ -27,8 +32,8 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | fd9ab3c |
-| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps | top sign-off | de0d5b1 |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | de0d5b1 |
+| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps, latency 487 ps | top sign-off | ce262ea |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | ce262ea, fd9ab3c |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | de0d5b1 |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=one_bank` | de0d5b1 |
 | Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | de0d5b1 |
@@ -38,17 +43,17 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 | SLVT share of cells | at most 28% | bank 10.1%, top 5.4% (routed) | `bank-route-1`, `top-route-3` | de0d5b1 |
 | Channels between partitions | at most 10 um | 9.96 um | `make check-targets` | de0d5b1 |
 | Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-3` | de0d5b1 |
-| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | de0d5b1, fd9ab3c |
-| DRC and LVS | clean | both pass at both levels | both sign-offs | de0d5b1, fd9ab3c |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.70% and 0.70%; per rail together 0.68% and 0.92% (`make check-signoff-targets`) | both sign-offs | de0d5b1, fd9ab3c |
-| Power of the workload | | bank 54.6 mW; top 36.8 mW, the banks counted by their views only | both sign-offs | de0d5b1, fd9ab3c |
+| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | ce262ea, fd9ab3c |
+| DRC and LVS | clean | both pass at both levels | both sign-offs | ce262ea, fd9ab3c |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.78% and 0.91%; from the straps to a bank's cells 1.47% and 1.82% (`make check-signoff-targets`) | both sign-offs | ce262ea, fd9ab3c |
+| Power of the workload | | 255.3 mW for the block, of which 54.6 mW in each bank | both sign-offs | ce262ea, fd9ab3c |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | de0d5b1 |
-| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | de0d5b1 |
-| Bench run time | all runs under 40 s | 183 s | top sign-off bench | de0d5b1 |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | de0d5b1, fd9ab3c |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | de0d5b1 |
+| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | 974346a |
+| Bench run time | all runs under 40 s | 144 s | top sign-off bench | ce262ea |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | ce262ea, fd9ab3c |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | ce262ea |
 | Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | bank sign-off | fd9ab3c |
-| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | de0d5b1 |
+| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | 24591a9 |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record, and
 `runs/signoff_excerpts.rst` quotes the sign-off reports.
@@ -64,12 +69,12 @@ routed netlists, and the four-state run.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's whole sign-off on the signed-off bank: its run of de0d5b1 failed only `levels`, which passes
-  when run again after the bank's run (see the status above).
-- The bench takes 183 s against the 40 s that the sign-off asks. About 98% of it is the design
-  itself, and the V5 case alone needs 16 map scans.
-- The plan's port budgets were set from estimates and not reset from measurement. As placed, the top's part
-  of most bank-port paths was over its budget. Every flat path through the bank ports has slack.
+- The bench takes 144 s (top sign-off of ce262ea) against the 40 s that the sign-off asks. Nearly all of it
+  is the design's own evaluation, about 0.6 ms a core cycle with 1,652 clock gates in each bank, and the V5
+  case alone needs 16 map scans of 2,560 cycles each.
+- The plan's port budgets were set from estimates and not reset from measurement. In the routed design the
+  top's part of the worst path is over its budget in six of the nine port groups. Every flat path through
+  the bank ports has slack (worst +69.1 ps at SS).
 - The bank's sustained rate for short fragments at full lane rate. A bench probe of eight lanes of 24-byte
   fragments into one bank fell behind, because the context pipeline waits for the retire scan; the plan
   lists it as open and no check holds the design to it.
