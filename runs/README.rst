@@ -182,7 +182,8 @@ Records
 - ``bench_time.rst``: the bench's CPU time in the sign-off, its cause and the shorter runs (599cf75 to 6fa78d7).
 - ``mutants.rst``: the mutants check before and after the tests for its survivors (``mutants-1``, ``mutants-2``).
 - ``routing.rst``: clock trees, routing and GDS of both levels (``bank-route-1``, ``top-route-1``, ``top-route-2``).
-- ``flat_timing.rst``: flat timing of both routed levels from their sign-off runs.
+- ``flat_timing.rst``: flat timing of both routed levels from their sign-off runs, and the top's part of each
+  bank port group.
 - ``views_and_eco.rst``: the bank's views written on extracted wires, the reset synchronizer's bypass and the
   ECO stage for hold in ``shift`` (``flat-routed-8``, ``top_xing8``, ``top_slack8``, ``top-route-3``).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
