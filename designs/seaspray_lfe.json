@@ -137,14 +137,10 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=one_bank",
-   "+test=resets",
-   "+test=window",
-   "+test=quota",
-   "+test=remap",
-   "+test=order",
-   "+test=framing",
-   "+test=time"
+   "+test=resets+order",
+   "+test=window+framing",
+   "+test=quota+one_bank",
+   "+test=time+remap"
   ],
   "timescale": "1ns/1ps"
  },

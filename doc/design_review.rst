@@ -9,11 +9,13 @@ changed plan on the same terms. P1 to P7 are the counterexamples of the protocol
 Faults found). The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
-its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator,
-on commit 1468456 (run ``top_bench``), unless a row names an older commit for a case that has not changed
-since. All nine runs passed there, ``+test=workload`` and ``+test=one_bank`` both gave an ``ingress_gbps`` of
-128.0, and the workload gave 0.64 output beats a cycle and a read latency of 6 cycles in every bank (limit 7).
-The nine runs take 202 s of CPU in all against the 40 s that the plan asks, which is still open.
+its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
+The bench now has five runs, each holding the cases of one or two of the nine runs it had before. A row that
+names a commit gives the first commit at which its case passed, in the run that then held it, and every case
+passes again in the five runs of commit BENCHCOMMIT (runs ``bench_merge2_top`` and ``bench_merge2_bank``).
+There ``+test=workload`` and ``+test=quota+one_bank`` both gave an ``ingress_gbps`` of 128.0, and the workload
+gave 0.64 output beats a cycle and a read latency of 6 cycles in every bank (limit 7). The five runs take
+131 s of CPU in all against the 40 s that the plan asks, which is still open.
 Layout results are those of the top's placement ``top-place-2`` and the target checks on it (run record: Top
 placement), or of the routed levels where a row says so. Model results are those recorded with the protocol models (Protocol models, Results
 and Faults found). Open means that the run named has not yet been made or has not yet passed.
@@ -36,7 +38,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The crossbar grants beat by beat and every beat carries its lane. ``bank_ingress`` keeps an
        open-fragment record for each lane. A full CDC RAM drops words, and the decoder aborts and counts the
        fragment (plan, Data flow and rates).
-     - ``+test=one_bank`` reaches an ``ingress_gbps`` of 128.0, and the RTL assertion against a write into a full
+     - ``+test=quota+one_bank`` reaches an ``ingress_gbps`` of 128.0, and the RTL assertion against a write into a full
        CDC RAM never fires. Passes (commit 6fa78d7).
    * - R2
      - Eight 45-fragment lines arriving in step on one bank take all 256 segments at fragment 32, before any
@@ -46,7 +48,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A segment quota for each context, with setups beyond 256 segments in a bank refused, and a reassembly
        timeout on ``ptp_time`` that skips a context that makes no progress (plan, Contexts, Header check and
        Skipping). The over-quota rule was changed again by S2.
-     - In ``+test=quota`` the eight-line case ends with no loss or a refused setup, and in the lane-down case the
+     - In ``+test=quota+one_bank`` the eight-line case ends with no loss or a refused setup, and in the lane-down case the
        other lanes' lines arrive whole after the timeout. The segment probe at the end of every run. The message
        model's property that every open packet completes or is reported lost. The quota run and the segment probe
        pass (commit 6fa78d7), and the message model finds no error (Protocol models, Results).
@@ -56,7 +58,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The output is ordered by completion time, stamped as a packet enters its bank's completion queue, so
        every queue is sorted. The record header carries both times (Interface, Output stream).
-     - The order check in every run, and the case above in ``+test=order``. Passes (commit 6fa78d7).
+     - The order check in every run, and the case above in ``+test=resets+order``. Passes (commit 6fa78d7).
    * - R4
      - Fragment 105 of a frame that ends at 111 is retransmitted after 106 to 112 have arrived. At retire the
        scan cannot tell that 111 ended the frame with 92 bytes, or that 112 starts the next one with its own
@@ -66,7 +68,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Each segment keeps its start flag, end flag and byte count in flops, and the low bits of its capture
        time in its link entry until it retires (plan, Segments and Retire scan). The context keeps only the
        capture time of the packet at the retire point. S5 widened the stored time to 32 bits.
-     - ``+test=window`` sends an end fragment, and the next packet's start, ahead of a retransmitted middle
+     - ``+test=window+framing`` sends an end fragment, and the next packet's start, ahead of a retransmitted middle
        fragment, and checks length, ``tlast`` and both times. The pipeline model. The window run passes (commit
        6fa78d7), and the pipeline model finds no error (Protocol models, Results).
    * - R5
@@ -77,7 +79,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A generation in every map entry and context, advanced by each setup and carried by every fragment. A
        mismatch drops the fragment at the header and again at commit, and frees its segment. Context commands
        pass through the ingress pipeline in order with the beats (plan, Header check and Commit).
-     - ``+test=remap`` disables and sets up the context at ten delays after an old fragment's first word, meant to
+     - ``+test=time+remap`` disables and sets up the context at ten delays after an old fragment's first word, meant to
        catch it in each stage in turn (CDC RAM, decoder, crossbar, write buffer, between header and trailer), and
        checks that it has exactly one outcome (delivered under its old tunnel, a generation drop, or unmapped once
        the disable has cleared its map entry) and that no old payload leaves. A case of its own holds the fragment
@@ -95,9 +97,9 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - A valid bit for each map entry in flops, cleared by the core reset, with unmapped streams dropped and
        counted. Our own models of all three macros with a plain write (plan, Memories).
-     - The four-state run with every lane sending from the first cycle after reset. In ``+test=resets`` the map is
+     - The four-state run with every lane sending from the first cycle after reset. In ``+test=resets+order`` the map is
        configured, the core reset and the map configured differently, and nothing may follow the old map.
-       ``+test=resets`` passes (commit 6fa78d7). The four-state run (``make four-state``), with every lane
+       ``+test=resets+order`` passes (commit 6fa78d7). The four-state run (``make four-state``), with every lane
        sending and configuration starting in the first cycle after reset, passes with no control output
        unknown.
    * - R7
@@ -107,7 +109,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A header beyond the window waits, and the bank's write port with it, until the scan has moved E to
        sequence - 63. That is at most 128 cycles, two for each slot whose start completes an open packet,
        about 24 of the CDC RAM's 64 lane words (plan, Header check and Retire scan).
-     - The case above in ``+test=window``. The pipeline model with a jump of twice its window. The window run
+     - The case above in ``+test=window+framing``. The pipeline model with a jump of twice its window. The window run
        passes (commit 6fa78d7), and the pipeline model finds no error.
    * - R8
      - A 42 um tall map RAM in the 44 um band leaves about 780 raw horizontal tracks, 585 after the router's
@@ -133,7 +135,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Minor
      - The read side leaves reset only after it has seen the write side's alive flag at 0 and then at 1. A
        lane's reset must be held while its clock is absent (Interface, Resets).
-     - In ``+test=resets`` a lane clock is stopped through a core reset and restarted at several phases, and no
+     - In ``+test=resets+order`` a lane clock is stopped through a core reset and restarted at several phases, and no
        stale word may reach the output. Passes (commit 6fa78d7).
    * - m3
      - After a long outage a fragment 41,700 ahead of E reads as behind the window, and the tunnel is dropped
@@ -141,7 +143,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Minor
      - The first fragment after a lane reset, a setup or a closed window sets E (plan, Header check, the
        anchor rule).
-     - In ``+test=resets`` a lane reset is followed by a sequence jump of 41,700, and the packet must be delivered.
+     - In ``+test=resets+order`` a lane reset is followed by a sequence jump of 41,700, and the packet must be delivered.
        Passes (commit 6fa78d7).
    * - m4
      - The plan understated the far RAM's wire distance (about 265 um to its address pins) and left out the
@@ -174,7 +176,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The header carries a sync byte and a CRC-8 check. The decoder searches for a good header after a reset,
        a bad header, a bad CRC or an overflow. An overflow drops words until the CDC RAM has been read empty
        and then signals the decoder (Interface, Lane stream, Framing and Overflow).
-     - ``+test=framing`` runs each error case and checks that the next good header is found, that only the
+     - ``+test=window+framing`` runs each error case and checks that the next good header is found, that only the
        fragments hit are lost, and the lane counters. Passes (commit 6fa78d7).
    * - S2
      - A context at its quota, missing its expected fragment, rejects the retransmission of that fragment as
@@ -182,7 +184,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The last segment of a quota is kept for the expected fragment (d = 0). The timeout now skips to the next
        stored fragment (plan, Header check and Skipping).
-     - In ``+test=quota`` a context at its quota gets its expected fragment retransmitted, and the packet must be
+     - In ``+test=quota+one_bank`` a context at its quota gets its expected fragment retransmitted, and the packet must be
        delivered. Passes (commit 6fa78d7).
    * - S3
      - After the merger takes a bank's head, that bank's next entry is still on its way. Another bank's later
@@ -191,7 +193,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A four-entry head FIFO for each bank at the merger under credits, and a watermark that travels with the
        entries. The merger takes a head only below the watermark of every bank whose FIFO is empty (plan,
        Merger and output order).
-     - The order check in every run, and the case in ``+test=order`` of a bank's next head in flight after a pop
+     - The order check in every run, and the case in ``+test=resets+order`` of a bank's next head in flight after a pop
        while another bank holds a later one. Passes (commit 6fa78d7).
    * - S4
      - An asynchronously asserted reset reaches the registers of a synchronous domain in different cycles, and
@@ -200,8 +202,8 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Assertion as well as release is synchronized in every domain. ``cfg_ready`` and ``m_axis_tvalid`` are
        gated by the synchronized reset, from the second edge after ``core_rst_n`` falls until two edges after
        it rises (Interface, Resets). This replaces the fix of m1.
-     - In ``+test=resets`` the core reset is asserted in each cycle of a configuration transfer and of an output
-       record, and no transfer may be accepted in reset. The four-state run. ``+test=resets`` passes (commit
+     - In ``+test=resets+order`` the core reset is asserted in each cycle of a configuration transfer and of an output
+       record, and no transfer may be accepted in reset. The four-state run. ``+test=resets+order`` passes (commit
        6fa78d7), with the reset in each of the first 12 cycles of a two-word command whose words are three cycles
        apart. Since commit 1468456 the core reset is also asserted in each cycle of an output record in turn
        (header and two payload beats), from the cycle its header appears until one reset falls after the
@@ -214,7 +216,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The link entry keeps the low 32 bits, and the time is rebuilt from the current ``ptp_time``. That holds
        while a fragment retires within 2^32 ns (4.29 s) of its capture (plan, Retire scan).
-     - ``+test=time`` holds a fragment in the window for more than 2^24 ns and takes ``ptp_time`` across a 2^32
+     - ``+test=time+remap`` holds a fragment in the window for more than 2^24 ns and takes ``ptp_time`` across a 2^32
        boundary, and the capture times must be right. Passes (commit 6fa78d7).
    * - V1
      - The tunnel-map RAMs beside the band block M1 to M4 at the band's mouth, where every wire from the lane
@@ -235,7 +237,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A skip over an empty bitmap moves E in one step, so every stall of the write port is at most one cycle
        for each stored fragment plus one and never more than 64. A context that holds nothing re-anchors on a
        fragment beyond the window or more than 64 behind it (plan, Header check and Retire scan).
-     - A directed case in ``+test=one_bank`` with an unmapped pause of 5,000 fragments under one-bank load, and a
+     - A directed case in ``+test=quota+one_bank`` with an unmapped pause of 5,000 fragments under one-bank load, and a
        lane reset with eight open streams, with the other lanes' overflow counters at 0. Passes (commit 6fa78d7).
    * - V3
      - A 64-fragment packet with quota 64: fragment 63 arrives while 62 is committed but not retired, so
@@ -243,10 +245,10 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The reserve goes to the next needed fragment, the one whose slots from E up to its own are all full
        (plan, Header check, step 6).
-     - A directed case in ``+test=remap`` (commit 1468456): with the bank's write port held, two one-fragment
+     - A directed case in ``+test=time+remap`` (commit 1468456): with the bank's write port held, two one-fragment
        packets of a context with quota 2 wait back to back in the ingress queue, so the second header is
        checked at count = quota - 1 with its predecessor committed and not retired. Both must be delivered, and
-       the run checks that the case was met. The 64-fragment packet at quota 64 in ``+test=window`` also
+       the run checks that the case was met. The 64-fragment packet at quota 64 in ``+test=window+framing`` also
        passes.
    * - V4
      - CTX_DISABLE released the quota while the context's packets were still unread, so new setups could
@@ -254,14 +256,14 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - A disable is answered, and its quota released, only when the context's segment count is back to 0
        (plan, Completion). A new setup starts from 0.
-     - A directed case in ``+test=quota`` that disables a context with packets held behind a stalled output and
+     - A directed case in ``+test=quota+one_bank`` that disables a context with packets held behind a stalled output and
        sets up others up to 256 segments. Passes (commit 6fa78d7).
    * - V5
      - The 4-bit generation wraps after 16 setups of one context, so a map entry left valid matches again and
        an old stream's fragments enter another tunnel's packets.
      - Serious
      - CTX_DISABLE clears every map entry that names the context (Interface, Configuration port).
-     - A directed case in ``+test=quota`` with 17 setups of one context, 16 of them after a disable. The map
+     - A directed case in ``+test=quota+one_bank`` with 17 setups of one context, 16 of them after a disable. The map
        entry written at the first setup is left alone, and the 16 rounds bring the context back to that entry's
        generation, so only its clearing by the first disable keeps it from matching. Passes (commit 6fa78d7).
    * - V6
@@ -270,44 +272,44 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The decoder's output to the crossbar is not cleared by the lane reset, so the abort is always
        delivered (Interface, Resets).
-     - A lane reset during a bank stall in ``+test=framing``, with the segment probe at the end of the run. Passes
+     - A lane reset during a bank stall in ``+test=window+framing``, with the segment probe at the end of the run. Passes
        (commit 6fa78d7).
    * - V7
      - With ``ptp_time`` held still, a head equal to an idle bank's watermark never goes, and the output stops.
      - Serious
      - The timebase must advance at least once every 8 cycles (Interface, Ports), and a head equal to an empty
        bank's watermark goes when that bank has the higher number (plan, Merger and output order).
-     - A directed case in ``+test=order`` with the timebase held for a few cycles. Passes (commit 6fa78d7).
+     - A directed case in ``+test=resets+order`` with the timebase held for a few cycles. Passes (commit 6fa78d7).
    * - V8
      - Runs of one-beat packets read payload RAM 0 every cycle, so a buffered write to it can wait long enough
        for a later read to return stale data.
      - Serious
      - The merger never reads one payload RAM of a bank in two successive cycles, so a write waits at most one
        cycle, and the bank asserts that no read meets a buffered write to the same address (plan, Merger read).
-     - The bank's assertion in every run, and a run of one-beat packets in ``+test=one_bank``. Passes (commit
-       6fa78d7). No assertion fired in any of the nine runs.
+     - The bank's assertion in every run, and a run of one-beat packets in ``+test=quota+one_bank``. Passes (commit
+       6fa78d7). No assertion fired in any of the nine runs, nor in the five that hold their cases now.
    * - V9
      - A 24-bit age compared with a timeout near 2^24 ns is at or above it for only a few ns in each wrap, so
        a scan can miss it.
      - Minor
      - The timeout is at most 2^23 ns (Interface, Configuration port), so an expired age stays visible for at
        least 2^23 ns.
-     - SET_TIMEOUT with 2^23 + 1 gets result 3 (``+test=quota``), and a timeout case at the largest value
-       (``+test=time``). Passes (commit 6fa78d7).
+     - SET_TIMEOUT with 2^23 + 1 gets result 3 (``+test=quota+one_bank``), and a timeout case at the largest value
+       (``+test=time+remap``). Passes (commit 6fa78d7).
    * - P1
      - Protocol model of the messages: two copies of one sequence number on two lanes. The first commits and
        retires, the second then finds its slot empty and is stored as the sequence number 64 later.
      - Serious
      - Commit also requires the fragment to lie in the window (plan, Bank pipeline).
      - The counterexample in ``make model-faults``, and the testbench case of two copies in flight in
-       ``+test=window``. The model gives the counterexample (Protocol models, Faults found, F1), and the window run
+       ``+test=window+framing``. The model gives the counterexample (Protocol models, Faults found, F1), and the window run
        passes (commit 6fa78d7).
    * - P2
      - Protocol model: a timeout with an empty bitmap sets the anchor flag while a fragment is in flight. It
        commits, a later copy re-anchors the context, and the fragment is delivered twice.
      - Serious
      - Setting the anchor flag cancels the context's fragments in flight, as a flush does (plan, Bank pipeline).
-     - ``make model-faults``, and a timeout case in ``+test=time`` (commit 1468456): a context with an open packet
+     - ``make model-faults``, and a timeout case in ``+test=time+remap`` (commit 1468456): a context with an open packet
        and an empty bitmap times out while its next fragment is in flight (header taken, trailer held at the
        lane for 700 ns). The fragment must be dropped as a generation drop, and the loss record's completion
        time must fall inside its flight. In the last bench run the timeout fired 308 ns into the flight. The
@@ -318,7 +320,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The retire takes two cycles in that case and checks for a free place before each push.
      - ``make model-faults``, and the bank's assertion against a push into a full queue. The model gives the
-       counterexample (F3), and the assertion did not fire in the nine runs (commit 6fa78d7).
+       counterexample (F3), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit BENCHCOMMIT.
    * - P4
      - Protocol model: CTX_DISABLE released the quota while the context still held segments (the same fault as
        V4, found independently).
@@ -338,7 +340,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The stall of a later operation on a busy context covers headers, last beats and commands alike (plan,
        Bank pipeline).
-     - ``make model-faults``, and the testbench's back-to-back duplicates in ``+test=window``. The model gives the
+     - ``make model-faults``, and the testbench's back-to-back duplicates in ``+test=window+framing``. The model gives the
        counterexample (F6), and the window run passes (commit 6fa78d7).
    * - P7
      - Pipeline model: the retire or timeout scan acts on a context between a beat's read and its write-back.
@@ -346,4 +348,4 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The scans leave a context alone while any of its operations is in the pipeline; a header that waits for
        a skip does not count, or the skip could never run (plan, Bank pipeline).
      - ``make model-faults``, and the bank's assertion that the scan and the ingress never share a context. The
-       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7).
+       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit BENCHCOMMIT.

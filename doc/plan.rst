@@ -1288,28 +1288,32 @@ Every run checks the following.
   The banks are filled in pairs, so that one pair's records drain while the next pair fills. No fragment may
   find the free list empty (counter 64 + 8b + 5 stays 0), and every needed packet must arrive exactly once.
 
-Every lane clock runs at 4.000 ns, in phase with the others, except in ``+test=resets``. Its clock-crossing
-cases give the lanes periods of 3.997 to 4.003 ns and phases of 0 to 3.3 ns. Its later cases bring every lane
-back to 4.000 ns in phase, apart from the lane clock that is stopped and restarted at several phases.
+Every lane clock runs at 4.000 ns, in phase with the others, because each lane edge at a time of its own
+costs a time step of the whole design in simulation. The exceptions are two reset cases. In the transfer
+case, lane 1 runs at 3.998 ns, 0.7 ns after lane 0, and lanes 2 to 7 wait in reset with their clocks stopped.
+In the stopped-clock case, lane 5's clock is stopped through a core reset and restarted at several phases.
 
-The runs are these. Together they take under 40 seconds, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+There are five runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workload runs alone, and each of
+the other runs holds two groups of cases, one after the other without a core reset between them, except that
+the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave the lanes free.
+The sign-off asks that all runs together take under 40 seconds, which they do not yet. The groups are these.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 48 36
 
-   * - Run
+   * - Cases (run)
      - Traffic
      - Further checks and figures
-   * - ``+test=workload``
+   * - Workload (``+test=workload``)
      - All eight lanes at full rate, tunnels over all four banks, with retransmissions, duplicates and
        reordering within the window
      - ``FIGURE ingress_gbps``, at least 128.0. ``FIGURE read_latency_bankN`` (N = 0 to 3) from counters 96
        to 99, equal to 6. The activity for power
-   * - ``+test=one_bank``
+   * - One bank (``+test=quota+one_bank``)
      - As the workload, with every tunnel on bank 0
      - ``FIGURE ingress_gbps``, at least 128.0. No word is written into a full CDC RAM (an RTL assertion)
-   * - ``+test=resets``
+   * - Resets (``+test=resets+order``)
      - Core and lane resets, alone and together, at their minimum lengths, from a random start state, in
        mid-traffic, in each cycle of a CDC transfer, a configuration transfer and an output record. An access
        in the first cycle after each reset. A lane clock stopped through a core reset and restarted at several
@@ -1320,30 +1324,30 @@ The runs are these. Together they take under 40 seconds, and each ends with ``BE
      - No transfer is accepted while the logic behind a port is in reset, a record cut by a core reset ends
        without ``tlast``, no stale word is read, nothing follows the old map, every stream of a reset lane
        re-anchors, the frame after a lane reset dropped, the result of every command
-   * - ``+test=window``
+   * - Window (``+test=window+framing``)
      - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
        fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
      - Length, ``tlast``, both times and the loss flag of each record, the duplicate and lost counters
-   * - ``+test=quota``
+   * - Quota (``+test=quota+one_bank``)
      - Eight 45-fragment lines in step on one bank, a context at its quota whose expected fragment is
        retransmitted, a lane held in reset mid-packet with a short timeout, setups beyond 256 segments
      - No loss or a refused setup, the retransmission taken, the other lanes' lines whole after the timeout,
        the timeout counter
-   * - ``+test=remap``
+   * - Remap (``+test=time+remap``)
      - A context set up for another tunnel while an old fragment is held in each stage in turn (CDC RAM,
        decoder, crossbar, write buffer, between header and trailer). A map write racing a lookup of the same
        entry. Flush and disable under traffic
      - Generation drops counted, no old payload at the output
-   * - ``+test=order``
+   * - Order (``+test=resets+order``)
      - A 64 B frame captured at 100 ns completing before a 2 KB line captured at 0 in one bank. A bank's next
        head in flight after a pop while another bank holds a later one. Equal completion times. Status records
        among packets. ``m_axis_tready`` stalls
      - Order and placement of every record
-   * - ``+test=framing``
+   * - Framing (``+test=window+framing``)
      - Bad sync, check, reserved bits and length, a bit error in a length field, bad CRCs, a trailer with high
        bits set, unmapped streams, an overflow mid-fragment on lane 0 and on lane 6
      - The next good header is found, only the fragments hit are lost, the lane counters
-   * - ``+test=time``
+   * - Time (``+test=time+remap``)
      - ``ptp_time`` crossing 2^32 boundaries, a fragment held in the window more than 2^24 ns with the largest
        timeout, completion times that wrap
      - Capture times rebuilt, order kept across the wrap

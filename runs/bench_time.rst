@@ -89,3 +89,156 @@ Still open
 added for surviving mutants (8baaa58) brought the bench to 209 s. About 70 s of
 it is map scans of CTX_DISABLE that the V5 and remap cases need. The first mutants run on this bench
 (``--only mutants``, 12 jobs) took 33 minutes.
+
+Second reduction
+----------------
+
+The bench of de0d5b1 still took 183 s in the sign-off of that commit, and 164 s to 181 s in our own runs of
+the same bench. With the lanes in phase a core cycle costs 0.55 to 0.75 ms whatever the bench does, so the
+time follows the cycles, and three things made more of them than the cases need.
+
+- The reset run kept its eight lanes at their own periods and phases for its first 14,500 cycles, although
+  only the transfer case needs them. Each lane edge at a time of its own is a time step of the whole design,
+  and the run took 40 to 43 s for 37,716 cycles.
+- Every run ends with the segment probe and the counter reads, 5,400 to 6,700 cycles, or about 50,000 cycles
+  over the nine runs.
+- The generation wrap in the quota run takes 16 map scans, about 41,000 cycles, and the lane cases beside it
+  were done by 16 us, so the wrap ran alone for its last 19 us (26,000 cycles). The configuration port is
+  the wrap's bottleneck, so only cases that are mostly lane traffic gain by running beside it (putting the
+  command results beside it gained nothing).
+
+Fix
+~~~
+
+Every lane now runs at 4.000 ns in phase, also at the start of the reset run. Only the transfer case gives
+lane 1 its own clock (3.998 ns, 0.7 ns after lane 0), and lanes 2 to 7, which it does not use, wait in reset
+with their clocks stopped meanwhile. The stopped-clock case keeps its restart phases on lane 5. Built as the
+sign-off builds it and run alone, the reset run then took 23.9 s instead of 39.6 s, at 37,493 cycles.
+
+The nine runs became five, so that four probes go. The one-bank cases run beside the generation wrap, after
+the quota run's own lane cases. The wrap starts each scan only once the cases beside it have left the
+configuration port alone for 200 cycles, so a burst of their commands waits for one scan at most. The quota
+cases moved from bank 0 to bank 3 for this, since the one-bank cases need bank 0 to themselves. The other
+runs follow one another without a core reset between them, with contexts renumbered where two of them met.
+
+.. list-table:: Runs and the cases they hold
+   :header-rows: 1
+
+   * - Run
+     - Cases, in order
+     - Contexts renumbered
+   * - ``+test=workload``
+     - unchanged
+     -
+   * - ``+test=resets+order``
+     - reset cases, then order cases after the last core reset
+     - order's status case, bank 2 context 6 to 8
+   * - ``+test=window+framing``
+     - window cases, then framing cases
+     - in-order case, bank 0 context 1 to 0
+   * - ``+test=quota+one_bank``
+     - command results, then the wrap with the quota and one-bank cases beside it
+     - quota cases, bank 0 to bank 3
+   * - ``+test=time+remap``
+     - time cases, then remap cases (time first, so that its traffic meets the first 2^32 boundary)
+     - remap cases, bank 2 contexts 1, 3 and 4 to 5, 6 and 7, bank 3 context 1 to 6, bank 2 context 2 to
+       bank 1 context 5, bank 3 context 2 to 7, bank 1 context 0 to 6
+
+Two cases were longer than their conditions need. The overflow case sent 36 victims behind a 1,500 ns hold
+of the output, and lost 20 of them. It now sends 24 behind 1,000 ns and loses 13 (4 to 16). A new check
+fails the run if the last victim is lost, because the lane must be seen to take fragments again after the
+loss. The time wrap ran two windows of 1,500 ns of traffic, and now runs 1,000 ns. A new check fails the
+run unless some packet is captured before each boundary (2^32 and 2^33) and completes after it, and 11 do
+at each. Each new check failed once on a bad input in a bench built for the purpose: 16 victims gave ::
+
+    overflow on lane 0: fragments 4 to 15 of 16 lost, 12 in all
+    BENCH ERROR overflow case: the lane lost its last fragment, so it never took one again
+
+and traffic started 1,000 ns later, past the boundary, gave ::
+
+    0 packets captured before ptp_time 100000000 and completed after it
+    BENCH ERROR ptp_time wrap: no packet was on its way across 100000000
+
+We also balanced the probe's lanes per pair of banks, which saved up to 0.7 us in a run. It changed the
+workload run's probe, and with it that run's cycle count and activity, so we left it out. The workload run
+is the same as before, at 14,486 cycles.
+
+Load on the machine moves the CPU time of one run by 10% or more from hour to hour, so we ran the bench of
+de0d5b1 and the new one side by side, each with two jobs (``bench_pair_base_top`` and
+``bench_pair_after_top``). The cycle counts do not depend on the load.
+
+.. list-table:: CPU time (s) and cycles of each run, top-level sign-off bench, runs made side by side
+   :header-rows: 1
+
+   * - Run
+     - Runs before
+     - CPU before
+     - Cycles before
+     - CPU after
+     - Cycles after
+   * - workload
+     - workload
+     - 8.8
+     - 14,486
+     - 9.9
+     - 14,486
+   * - resets+order
+     - resets, order
+     - 41.3 + 14.0
+     - 37,716 + 21,729
+     - 38.6
+     - 53,899
+   * - window+framing
+     - window, framing
+     - 16.9 + 17.0
+     - 26,723 + 25,767
+     - 27.7
+     - 44,280
+   * - quota+one_bank
+     - quota, one_bank
+     - 30.3 + 14.7
+     - 53,420 + 22,866
+     - 35.7
+     - 57,796
+   * - time+remap
+     - time, remap
+     - 12.7 + 16.4
+     - 19,917 + 25,408
+     - 25.7
+     - 40,306
+   * - All
+     - nine runs
+     - 172
+     - 248,032
+     - 138
+     - 210,767
+
+Run one at a time, the top's sign-off of the new bench (``bench_merge2_top``) measured 131 s, against
+164 s and 181 s for the old bench (``bench_base_top``, ``bench_base2_top``), and the bank's
+(``bench_merge2_bank``) 139 s against 158 s (``bench_base2_bank``). Coverage is unchanged, 99.6% of lines
+and 99.7% of branches at the top and 100% of both in the bank, and every run ends in ``BENCH PASS``.
+
+Still open
+~~~~~~~~~~
+
+131 to 138 s is still more than three times the 40 s that the sign-off asks, and the item stays in the
+pending list. What remains is mostly fixed by the design and the cases.
+
+- The generation wrap holds the ``quota+one_bank`` run at about 50,000 cycles before its probe. Its cases
+  beside it end at 29.5 us and the wrap at 37.4 us, so about 8 us could take more lane traffic, but every
+  bank is full there.
+- The five probes and counter reads take about 30,000 cycles.
+- The remap and window cases still make four map scans of their own, about 10,000 cycles.
+
+At 0.55 to 0.75 ms a core cycle, 40 s holds 53,000 to 73,000 cycles for every run together. The sixteen
+map scans of the generation wrap take 41,000 of them, and one segment probe about 6,000, so the bench cannot
+reach 40 s with every case it holds while the design costs what it does in simulation. Two changes to the
+frozen RTL would lower that cost: a map scan that does not wait for each read's answer before the next read
+(the scan takes 5 cycles an entry, Interface, Configuration port), and fewer clock gates in the context file,
+whose slot pointers have one gate each (1,216 of each bank's 1,652). Neither is made.
+
+The mutants check has not been run on this bench. The mutants that the nine runs caught on named instances
+(for example context 14 of bank 2, lane 6's overflow path, bank 0's retire conflict, lane 5's restart) are
+in cases that keep their lanes, banks and contexts. The lane-alone, core-reset and all-resets cases now
+meet the lane clocks in phase, so a mutant of a crossing that only their old phases showed would now
+survive.

@@ -10,56 +10,15 @@ package seaspray_bench_pkg;
   localparam int PROFILE_ETHERNET = 1;
   localparam int PROFILE_MIXED = 2;
 
-  // Lane clocks. Only the reset run gives each lane its own period and phase, so that resets meet every
-  // crossing at many phases. The other runs put every lane edge at one time, which saves the simulator
-  // nearly half of its time steps.
-  function automatic bit crossing_run();
-    string test_name;
-    test_name = "workload";
-    if ($value$plusargs("test=%s", test_name)) ;
-    return test_name == "resets";
-  endfunction
-
   // Watchdog of each run, about twice its length.
   function automatic realtime run_limit(string test_name);
     case (test_name)
       "workload": return 25000.0;
-      "one_bank": return 40000.0;
-      "resets": return 60000.0;
-      "window": return 45000.0;
-      "remap": return 90000.0;
-      "order": return 40000.0;
-      "framing": return 35000.0;
-      "time": return 30000.0;
-      "quota": return 90000.0;
+      "resets+order": return 80000.0;
+      "window+framing": return 70000.0;
+      "time+remap": return 60000.0;
+      "quota+one_bank": return 90000.0;
       default: return 100000.0;
-    endcase
-  endfunction
-
-  function automatic realtime lane_clock_period(int lane);
-    if (!crossing_run()) return 4.0;
-    case (lane)
-      1: return 3.998;
-      2: return 4.002;
-      3: return 3.999;
-      4: return 4.001;
-      5: return 3.997;
-      6: return 4.003;
-      default: return 4.000;
-    endcase
-  endfunction
-
-  function automatic realtime lane_clock_phase(int lane);
-    if (!crossing_run()) return 0.0;
-    case (lane)
-      1: return 0.7;
-      2: return 1.3;
-      3: return 2.1;
-      4: return 2.9;
-      5: return 3.3;
-      6: return 0.4;
-      7: return 1.9;
-      default: return 0.0;
     endcase
   endfunction
 
@@ -91,13 +50,15 @@ package seaspray_bench_pkg;
       this.core_period = core_period;
       case (test_name)
         "workload": ptp_base = 64'h0000_0000_FFFF_F63C;
-        "time": ptp_base = 64'h0000_0000_FFFF_FC18;
+        "time+remap": ptp_base = 64'h0000_0000_FFFF_FC18;
         default: ptp_base = 64'd1_000_000;
       endcase
       source = new(64'(seed));
       model = new(ptp_base);
       tag_counter = 0;
       scans = 0;
+      commands_taken = 0;
+      beside_wrap = 1'b0;
       port_busy = 1'b0;
       records_only = 1'b0;
       window_start = 0.0;
@@ -142,6 +103,7 @@ package seaspray_bench_pkg;
     // Cases that run side by side take turns at the port.
     bit port_busy;
     int scans;
+    int commands_taken;
 
     task command(input bit [31:0] words[$], output expected_reply reply, input int gap = 0);
       while (port_busy) @(posedge bus.core_clk);
@@ -182,6 +144,7 @@ package seaspray_bench_pkg;
       bus.cfg_valid <= 1'b0;
       bus.cfg_last <= 1'b0;
       bus.cfg_data <= 32'hDEAD_BEEF;
+      commands_taken++;
       if (words[0][31:24] == OP_CTX_DISABLE && words[0][5:0] < CONTEXTS &&
           model.contexts[words[0][7:6]][words[0][5:0]].enabled) scans++;
       reply = model.command(words, $realtime);
@@ -645,8 +608,23 @@ package seaspray_bench_pkg;
       lane_pause = '0;
     endtask
 
-    // The reset run's later cases need no crossing phases, so its lanes go down and come back on 4.000 ns, in
-    // phase, like every other run's. A lane clock that was stopped and restarted comes back in phase this way too.
+    // Lanes 0 and 1 carry the transfer case on clocks of their own: lane 1 runs at 3.998 ns, 0.7 ns after lane 0,
+    // so that its words cross at a slowly moving phase of the core clock. The other lanes wait in reset with their
+    // clocks stopped, because every lane edge at a time of its own costs the simulator a time step of the whole
+    // design.
+    task cross_lanes();
+      lanes_down();
+      bus.lane_period[1] = 3.998;
+      bus.lane_restart_delay[1] = 0.7;
+      bus.lane_clock_run = 8'h03;
+      repeat (8) @(posedge bus.lane_clk[0]);
+      bus.lane_rst_n = 8'h03;
+      repeat (4) @(posedge bus.lane_clk[0]);
+      lane_pause[1:0] = 2'b00;
+    endtask
+
+    // Every lane back on 4.000 ns, in phase. A lane clock that was stopped and restarted comes back in phase this
+    // way too.
     task align_lanes();
       lanes_down();
       for (int n = 0; n < LANES; n++) bus.lane_period[n] = 4.0;
@@ -781,12 +759,12 @@ package seaspray_bench_pkg;
       int lanes[$];
       fragment_queue list;
       model.current_label = 1;
-      open_tunnel(0, 1, 0, 1, 1, 11, 64);
+      open_tunnel(0, 1, 0, 0, 1, 11, 64);
       send_list(make_packet(0, 1, 65530, 100));
       send_list(make_packet(0, 1, 65531, 600));
       send_list(make_packet(0, 1, 65536, 2048));
       drain();
-      for (int n = 1; n < 4; n++) map_stream(n, 1, 1'b1, 0, 1);
+      for (int n = 1; n < 4; n++) map_stream(n, 1, 1'b1, 0, 0);
       lanes = '{1, 2, 3};
       anchor_lanes(lanes, 1, 16);
       lanes = '{0, 1, 2, 3};
@@ -1055,7 +1033,7 @@ package seaspray_bench_pkg;
 
       // context numbers and opcodes
       setup_context(1, CONTEXTS, 1, 103, 10, 3);
-      setup_context(0, CONTEXTS - 1, 1, 107, 10, 0);
+      setup_context(3, CONTEXTS - 1, 1, 107, 10, 0);
       setup_context(1, 40, 1, 103, 10, 3);
       setup_context(2, 63, 1, 103, 10, 3);
       context_command(OP_CTX_FLUSH, 2, CONTEXTS, 3);
@@ -1153,22 +1131,22 @@ package seaspray_bench_pkg;
       draw = new(64'(seed) + 64'd55);
       lane_stream_b[3] = 5;
       lane_next_b[3] = 16'd1000;
-      open_tunnel(3, 5, 2, 2, 1, 44, 64);
-      setup_context(3, 2, 1, 45, 64);
+      open_tunnel(3, 5, 1, 5, 1, 44, 64);
+      setup_context(3, 7, 1, 45, 64);
       for (int i = 0; i < 4; i++) send(single_frame(3, draw));
       wait_lane(3);
       wait_ns(200.0);
       for (int i = 0; i < 14; i++) begin
         item = single_frame(3, draw);
         send(item, 1'b1);
-        void'(model.expect_elsewhere(item, 3, 2));
+        void'(model.expect_elsewhere(item, 3, 7));
         racing.push_back(item);
       end
-      command('{command_word(OP_MAP_WRITE, next_tag(), 16'(3 * 64 + 5)), map_argument(1'b1, 3, 2)}, reply);
+      command('{command_word(OP_MAP_WRITE, next_tag(), 16'(3 * 64 + 5)), map_argument(1'b1, 3, 7)}, reply);
       for (int i = 0; i < 14; i++) begin
         item = single_frame(3, draw);
         send(item, 1'b1);
-        void'(model.expect_elsewhere(item, 2, 2));
+        void'(model.expect_elsewhere(item, 1, 5));
         racing.push_back(item);
       end
       for (int i = 0; i < 4; i++) send(single_frame(3, draw));
@@ -1216,11 +1194,11 @@ package seaspray_bench_pkg;
       high_lanes = '{4, 5, 6, 7};
       foreach (low_lanes[i]) begin
         if (i != 0) map_stream(low_lanes[i], 24, 1'b1, 2, 5);
-        if (i != 0) map_stream(low_lanes[i], 26, 1'b1, 2, 6);
+        if (i != 0) map_stream(low_lanes[i], 26, 1'b1, 2, 8);
         if (i != 0) map_stream(high_lanes[i], 25, 1'b1, 3, 5);
       end
       open_tunnel(0, 24, 2, 5, 0, 46, 64);
-      open_tunnel(0, 26, 2, 6, 0, 48, 64);
+      open_tunnel(0, 26, 2, 8, 0, 48, 64);
       open_tunnel(4, 25, 3, 5, 0, 47, 64);
       anchor_lanes(low_lanes, 24, 0);
       anchor_lanes(low_lanes, 26, 0);
@@ -1319,7 +1297,7 @@ package seaspray_bench_pkg;
       send(jump);
 
       // victims: the first three fit in the RAM behind the waiting header, the rest may be lost
-      for (int s = 0; s < 36; s++) begin
+      for (int s = 0; s < 24; s++) begin
         fragment item;
         item = make_fragment(lane, 2, s, 1, 1, 128);
         send(item, s >= 3);
@@ -1327,7 +1305,7 @@ package seaspray_bench_pkg;
       end
       while (!jump.sent_first) @(posedge bus.core_clk);
       header_time = jump.first_time;
-      wait_ns(1500.0);
+      wait_ns(1000.0);
       raised = $realtime;
       bus.m_axis_tready <= 1'b1;
       wait_lanes();
@@ -1357,9 +1335,12 @@ package seaspray_bench_pkg;
         end
       end
       limit = int'((raised + 600.0 - header_time - 240.0) / 72.0) + 2;
-      note($sformatf("overflow on lane %0d: fragments %0d to %0d of 36 lost, %0d in all", lane, first_missing,
-                     last_missing, missing));
+      note($sformatf("overflow on lane %0d: fragments %0d to %0d of %0d lost, %0d in all", lane, first_missing,
+                     last_missing, victims.size(), missing));
       if (missing == 0) fail("overflow case: no fragment was lost, so the RAM never overflowed");
+      if (last_missing == victims.size() - 1) begin
+        fail("overflow case: the lane lost its last fragment, so it never took one again");
+      end
       if (missing != 0 && missing != last_missing - first_missing + 1) fail("overflow case: the lost fragments are not one run");
       if (missing > limit) fail($sformatf("overflow case: %0d fragments lost, at most %0d lost words' worth", missing,
                                           limit));
@@ -1670,8 +1651,9 @@ package seaspray_bench_pkg;
       check_counters();
       note("every reset together");
       for (int k = 0; k < 3; k++) reset_all_together(0.1 + 0.23 * real'(k), draw);
-      open_mixed_tunnels(8'hFF);
       note("resets during a transfer between clocks");
+      cross_lanes();
+      open_mixed_tunnels(8'h03);
       reset_transfer_phases(draw);
       align_lanes();
       note("lane clock stopped during a core reset");
@@ -1893,6 +1875,7 @@ package seaspray_bench_pkg;
       if (round == 0) map_stream(7, 62, 1'b1, 1, CONTEXTS - 1);
       if (round == 16) return;
       if (round != 0) begin
+        if (beside_wrap) wait_port_quiet(200);
         context_command(OP_CTX_DISABLE, 1, CONTEXTS - 1, 0);
         return;
       end
@@ -1919,6 +1902,19 @@ package seaspray_bench_pkg;
       wait_reply(other);
       foreach (held[i]) if (held[i].deliveries != 1) fail("a packet held behind the disable was not delivered once");
       model.current_label = 13;
+    endtask
+
+    // A disable holds the configuration port for its whole scan, so the wrap starts one only once the cases beside
+    // it have left the port alone for a while. Their bursts of setups and counter reads then wait for at most one
+    // scan, not for one after each command.
+    bit beside_wrap;
+
+    task wait_port_quiet(int cycles);
+      int seen;
+      do begin
+        seen = commands_taken;
+        repeat (cycles) @(posedge bus.core_clk);
+      end while (commands_taken != seen && beside_wrap);
     endtask
 
     task config_generation_wrap();
@@ -1963,22 +1959,24 @@ package seaspray_bench_pkg;
       wait_ns(400.0);
       bus.lane_rst_n[5] = 1'b1;
       repeat (6) @(posedge bus.lane_clk[5]);
+      lane_pause[5] = 1'b0;
       for (int i = 5; i < 10; i++) send(list[i]);
       drain();
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
-    // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the lane cases run
-    // beside it and the lanes go down once they are done.
+    // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the quota run's lane
+    // cases and then the one-bank cases run beside it, and the lanes go down once they are done. The quota cases
+    // use bank 3, because the one-bank cases need bank 0 to themselves.
     task run_quota();
       note("configuration commands and their results");
       config_results();
       note("a context through its generation's wrap, and the lane cases beside it");
       for (int n = 0; n < LANES; n++) begin
-        setup_context(0, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
-        if (n < 5) map_stream(n, 50, 1'b1, 0, n);
+        setup_context(3, n, 0, 150 + n, 45, (n < 5) ? 0 : 1);
+        if (n < 5) map_stream(n, 50, 1'b1, 3, n);
       end
-      open_tunnel(4, 5, 0, 5, 1, 15, 8);
+      open_tunnel(4, 5, 3, 5, 1, 15, 8);
       open_tunnel(5, 6, 1, 0, 0, 16, 32);
       open_tunnel(6, 7, 1, 1, 0, 17, 32);
       open_tunnel(7, 8, 1, 2, 1, 18, 32);
@@ -1993,6 +1991,7 @@ package seaspray_bench_pkg;
       note("a disable behind a stalled output");
       config_generation_round(0);
       records_only = 1'b1;
+      beside_wrap = 1'b1;
       fork
         config_generation_wrap();
         begin
@@ -2002,6 +2001,9 @@ package seaspray_bench_pkg;
           rule_quota();
           note("a lane held in reset mid-packet");
           quota_lane_down();
+          run_one_bank();
+          beside_wrap = 1'b0;
+          note("lane cases done, the lanes wait in reset for the rest of the wrap");
           lanes_down();
         end
       join
@@ -2040,7 +2042,7 @@ package seaspray_bench_pkg;
     // witnesses on stream 14, which goes to bank 3.
     int remap_lanes[$] = '{0, 2, 4, 5, 7, 6};
 
-    // Context 1 of bank 2 is disabled and set up for another tunnel while old fragments are on their way, one a
+    // Context 5 of bank 2 is disabled and set up for another tunnel while old fragments are on their way, one a
     // lane, sampled 2 to 120 ns before the disable is taken. Lane 6's fragment is held between header and trailer
     // until well after it, so the disable may answer only once that fragment has left the context, which drops
     // it as a generation drop. Every old fragment is delivered under its own tunnel, or dropped at the bank or as
@@ -2066,8 +2068,8 @@ package seaspray_bench_pkg;
       model.current_label = 8;
       read_counter(bank_counter(2, BANK_GENERATION), drops_before);
       foreach (remap_lanes[i]) read_counter(lane_counter(remap_lanes[i], LANE_UNMAPPED), unmapped_before[remap_lanes[i]]);
-      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 1)), setup_argument(1, 22, 16)});
-      foreach (remap_lanes[i]) map_stream(remap_lanes[i], 12, 1'b1, 2, 1);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 5)), setup_argument(1, 22, 16)});
+      foreach (remap_lanes[i]) map_stream(remap_lanes[i], 12, 1'b1, 2, 5);
       foreach (remap_lanes[i]) begin
         enqueue_gap(remap_lanes[i], 8 * i);
         anchors.push_back(make_fragment(remap_lanes[i], 12, i, 1, 1, 8));
@@ -2099,7 +2101,7 @@ package seaspray_bench_pkg;
         lane_queue[6].push_back(word);
       end
       while ($realtime < start + 200.0) @(posedge bus.core_clk);
-      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 1))}, reply);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 5))}, reply);
       taken = $realtime;
       foreach (old[i]) stages[fragment_stage(old[i], taken)]++;
       stages[fragment_stage(held, taken)]++;
@@ -2118,8 +2120,8 @@ package seaspray_bench_pkg;
       wait_reply(reply);
 
       // the new tunnel, and the old stream, which now finds no map entry
-      setup_context(2, 1, 1, 23, 16);
-      map_stream(6, 13, 1'b1, 2, 1);
+      setup_context(2, 5, 1, 23, 16);
+      map_stream(6, 13, 1'b1, 2, 5);
       send_list(make_packet(6, 13, 300, 700));
       late = make_fragment(6, 12, 12, 1, 1, 90);
       send(late);
@@ -2154,7 +2156,7 @@ package seaspray_bench_pkg;
     // lane 4's nine beats have filled the queue, has its header in the crossbar. A witness behind each, for bank
     // 3, is read by its decoder only after the output is released, which shows that both lanes stood still with
     // the old fragments inside until then. Both old fragments are generation drops.
-    // Ahead of them, lane 6 puts two one-fragment packets of context 4, whose quota is 2, into the write queue
+    // Ahead of them, lane 6 puts two one-fragment packets of context 7, whose quota is 2, into the write queue
     // back to back. Lane 4's witness, decoded only after the release, shows that the queue stood still from
     // before lane 4's old fragment, which came after the pair, until then. The second header is then checked in the cycle after the first one's commit, before the
     // retire scan can take the context, so it finds the count at quota - 1 with its predecessor committed but
@@ -2177,18 +2179,18 @@ package seaspray_bench_pkg;
       model.capture_slack = 4000.0;
       jam_lanes = '{0, 1, 2, 3};
       old_lanes = '{4, 5};
-      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(3, 1)), setup_argument(1, 25, 32)});
-      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 3)), setup_argument(1, 26, 64)});
-      foreach (jam_lanes[i]) map_stream(jam_lanes[i], 1, 1'b1, 2, 3);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(3, 6)), setup_argument(1, 25, 32)});
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 6)), setup_argument(1, 26, 64)});
+      foreach (jam_lanes[i]) map_stream(jam_lanes[i], 1, 1'b1, 2, 6);
       foreach (old_lanes[i]) begin
-        map_stream(old_lanes[i], 13, 1'b1, 2, 1);
-        map_stream(old_lanes[i], 14, 1'b1, 3, 1);
+        map_stream(old_lanes[i], 13, 1'b1, 2, 5);
+        map_stream(old_lanes[i], 14, 1'b1, 3, 6);
       end
       anchor_lanes(jam_lanes, 1, 0);
       anchor_lanes(old_lanes, 13, 306);
-      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 4)), setup_argument(1, 27, 2)});
-      map_stream(6, 15, 1'b1, 2, 4);
-      map_stream(6, 14, 1'b1, 3, 1);
+      issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(2, 7)), setup_argument(1, 27, 2)});
+      map_stream(6, 15, 1'b1, 2, 7);
+      map_stream(6, 14, 1'b1, 3, 6);
       pair_lanes = '{4, 5, 6};
       anchor_lanes(pair_lanes, 14, 0);
       pair_lanes = '{6};
@@ -2226,7 +2228,7 @@ package seaspray_bench_pkg;
       end
       while (!old[1].sent_first) @(posedge bus.core_clk);
       wait_ns(150.0);
-      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 1))}, reply);
+      command('{command_word(OP_CTX_DISABLE, next_tag(), context_argument(2, 5))}, reply);
       taken = $realtime;
       foreach (old_lanes[i]) begin
         model.lane_word(old_lanes[i], old[i].words[old[i].words.size() - 1], old[i], 1'b0);
@@ -2237,7 +2239,7 @@ package seaspray_bench_pkg;
       bus.m_axis_tready <= 1'b1;
       wait_reply(reply);
       drain();
-      context_command(OP_CTX_FLUSH, 2, 3);
+      context_command(OP_CTX_FLUSH, 2, 6);
       drain();
       model.capture_slack = 500.0;
 
@@ -2282,7 +2284,7 @@ package seaspray_bench_pkg;
       lane_next_b[1] = 16'd2000;
       read_counter(bank_counter(1, BANK_GENERATION), drops_before);
       read_counter(lane_counter(1, LANE_UNMAPPED), unmapped_before);
-      open_tunnel(1, 44, 1, 0, 1, 140, 32);
+      open_tunnel(1, 44, 1, 6, 1, 140, 32);
       for (int phase = 0; phase < 2; phase++) begin
         for (int i = 0; i < 4; i++) send(single_frame(1, draw));
         wait_lane(1);
@@ -2295,7 +2297,7 @@ package seaspray_bench_pkg;
         end
         wait_ns(80.0);
         run_command('{command_word((phase == 0) ? OP_CTX_FLUSH : OP_CTX_DISABLE, next_tag(),
-                                   context_argument(1, 0))}, reply, 0);
+                                   context_argument(1, 6))}, reply, 0);
         wait_lane(1);
         wait_ns(300.0);
       end
@@ -2392,20 +2394,38 @@ package seaspray_bench_pkg;
     // half the 32-bit range of each other.
     task time_wrap();
       model.current_label = 140;
+      keep_fragments = 1'b1;
       open_mixed_tunnels(8'hFF);
-      start_lanes(1500.0);
+      start_lanes(1000.0);
       wait_generators();
       drain();
+      check_straddling(64'h1_0000_0000);
       for (int k = 0; k < 4; k++) begin
         model.jump($realtime, (k < 3) ? 64'h4000_0000 : 64'h2_0000_0000 - 64'd700 - model.ptp_at($realtime));
         send(single_frame(k, source));
         drain();
       end
       resume_lanes(8'hFF);
-      start_lanes(1500.0);
+      start_lanes(1000.0);
       wait_generators();
       drain();
+      check_straddling(64'h2_0000_0000);
+      keep_fragments = 1'b0;
     endtask
+
+    // The traffic must still be on its way when ptp_time crosses the boundary: some packet is captured before it
+    // and completes after it, so that its capture time is rebuilt across the carry.
+    function void check_straddling(longint boundary);
+      int count;
+      count = 0;
+      foreach (sent_fragments[i]) begin
+        if (sent_fragments[i].deliveries != 0 && sent_fragments[i].capture_time < boundary &&
+            sent_fragments[i].completion_time >= boundary) count++;
+      end
+      note($sformatf("%0d packets captured before ptp_time %0h and completed after it", count, boundary));
+      if (count == 0) fail($sformatf("ptp_time wrap: no packet was on its way across %0h", boundary));
+      sent_fragments.delete();
+    endfunction
 
     // The largest timeout, with fragment 1 of a packet missing while ptp_time runs fast, 2^16 ns a cycle, until
     // the packet has waited longer than 2^24 ns: the timeout must still fire.
@@ -2659,6 +2679,20 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("contexts left idle by the other cases");
       spare_contexts();
+    endtask
+
+    task run_one_bank();
+      open_workload_tunnels(1'b1);
+      note("a lane reset with eight open streams under load");
+      one_bank_eight_open_streams();
+      workload_traffic(1000.0);
+      note("runs of one-beat packets");
+      one_bank_short_packets();
+      note("blank frames at full rate");
+      one_bank_blank_frames();
+      note("a jump of 5,000 under load");
+      one_bank_jump();
+      workload_report();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2946,26 +2980,19 @@ package seaspray_bench_pkg;
           note("the bank's rules after the window");
           workload_bank_rules();
         end
-        "one_bank": begin
-          open_workload_tunnels(1'b1);
-          note("a lane reset with eight open streams under load");
-          one_bank_eight_open_streams();
-          workload_traffic(1000.0);
-          note("runs of one-beat packets");
-          one_bank_short_packets();
-          note("blank frames at full rate");
-          one_bank_blank_frames();
-          note("a jump of 5,000 under load");
-          one_bank_jump();
-          workload_report();
+        "resets+order": begin
+          run_resets();
+          run_order();
         end
-        "resets": run_resets();
-        "window": run_window();
-        "quota": run_quota();
-        "remap": run_remap();
-        "order": run_order();
-        "framing": run_framing();
-        "time": run_time();
+        "window+framing": begin
+          run_window();
+          run_framing();
+        end
+        "quota+one_bank": run_quota();
+        "time+remap": begin
+          run_time();
+          run_remap();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_checks();

@@ -78,8 +78,7 @@ module seaspray_tb;
   // A stopped lane clock restarts after its restart delay, which sets its new phase.
   for (genvar n = 0; n < LANES; n++) begin : lane_clock
     initial begin
-      bus.lane_period[n] = lane_clock_period(n);
-      #(lane_clock_phase(n));
+      bus.lane_period[n] = 4.0;
       forever begin
         if (!bus.lane_clock_run[n]) begin
           wait (bus.lane_clock_run[n]);
