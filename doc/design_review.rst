@@ -12,7 +12,7 @@ The last column names the testbench run (plan, Verification) or the layout run t
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
 The bench now has five runs, each holding the cases of one or two of the nine runs it had before. A row that
 names a commit gives the first commit at which its case passed, in the run that then held it, and every case
-passes again in the five runs of commit BENCHCOMMIT (runs ``bench_merge2_top`` and ``bench_merge2_bank``).
+passes again in the five runs of commit 4881a46 (runs ``bench_merge2_top`` and ``bench_merge2_bank``).
 There ``+test=workload`` and ``+test=quota+one_bank`` both gave an ``ingress_gbps`` of 128.0, and the workload
 gave 0.64 output beats a cycle and a read latency of 6 cycles in every bank (limit 7). The five runs take
 131 s of CPU in all against the 40 s that the plan asks, which is still open.
@@ -320,7 +320,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The retire takes two cycles in that case and checks for a free place before each push.
      - ``make model-faults``, and the bank's assertion against a push into a full queue. The model gives the
-       counterexample (F3), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit BENCHCOMMIT.
+       counterexample (F3), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit 4881a46.
    * - P4
      - Protocol model: CTX_DISABLE released the quota while the context still held segments (the same fault as
        V4, found independently).
@@ -348,4 +348,4 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The scans leave a context alone while any of its operations is in the pipeline; a header that waits for
        a skip does not count, or the skip could never run (plan, Bank pipeline).
      - ``make model-faults``, and the bank's assertion that the scan and the ingress never share a context. The
-       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit BENCHCOMMIT.
+       model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit 4881a46.

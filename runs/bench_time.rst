@@ -237,8 +237,9 @@ frozen RTL would lower that cost: a map scan that does not wait for each read's 
 (the scan takes 5 cycles an entry, Interface, Configuration port), and fewer clock gates in the context file,
 whose slot pointers have one gate each (1,216 of each bank's 1,652). Neither is made.
 
-The mutants check has not been run on this bench. The mutants that the nine runs caught on named instances
-(for example context 14 of bank 2, lane 6's overflow path, bank 0's retire conflict, lane 5's restart) are
-in cases that keep their lanes, banks and contexts. The lane-alone, core-reset and all-resets cases now
-meet the lane clocks in phase, so a mutant of a crossing that only their old phases showed would now
-survive.
+The mutants check was run on this bench at both levels with eight and six jobs (``mut_top_new`` and
+``mut_bank_new``, ``--only mutants``, bench of commit 4881a46). At the top it catches 26 of 30 and 17 of 20
+in control logic, with the same survivors as in the top's sign-off of ce262ea (2, 22, 23, 28, 90, 103 and
+107), in 1,641 s against 2,770 s there with the same eight jobs. The bank catches 27 of 30 and now all 20 in
+control logic, since mutant 92 fails a run of the new bench, in 645 s. No crossing mutant of the draw that
+the nine runs caught survives the runs with lanes in phase. Mutants outside the draw were not tried.
