@@ -4,6 +4,111 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
 names the commit and the checks it ran. Paths of the logs are shortened.
 
+Runs of b01ba55
+---------------
+
+Both levels were signed off again at commit b01ba55, whose bench has five runs instead of nine (run record:
+Bench run time, Second reduction). The commits since ce262ea change the bench, the documents, the records and
+scripts outside the flow (hand-off views, flat timing), so the layout is the same as in the runs below.
+
+Whole run, bank level (commit b01ba55, ``--record``, eight jobs)::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  crossings    2 of 2 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 102 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  macros       11 of 11 items passed, 265 s
+    PASS  bench        8 of 8 items passed, 286 s
+            note: the runs took 115 s in all; over 40 s makes gatesim and mutants slow
+    PASS  parasitics   3 of 3 items passed, 318 s
+    PASS  electrical   13 of 13 items passed, 319 s
+    PASS  slack        36 of 36 items passed, 321 s
+    PASS  corners      11 of 11 items passed, 321 s
+    PASS  rtl          6 of 6 items passed, 427 s
+    PASS  coverage     5 of 5 items passed, 547 s
+    PASS  routing      6 of 6 items passed, 984 s
+    PASS  exceptions   3 of 3 items passed, 1209 s
+    PASS  constrained  19 of 19 items passed, 1209 s
+    PASS  clocks       10 of 10 items passed, 1210 s
+    PASS  sdc          20 of 20 items passed, 1210 s
+    PASS  gatesim      10 of 10 items passed, 1275 s
+    PASS  power        3 of 3 items passed, 1337 s
+    PASS  ir           2 of 2 items passed, 1439 s
+    PASS  drc          3 of 3 items passed, 1491 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=55187 die_area_um2=32178 core_area_um2=31366 cell_area_um2=15005 wire_length_um=5.6712e+05 power_mw=54.617 period_ns=0.7407 setup_slack_ns=0.029678 hold_slack_ns=0.010241 timed_endpoints=98554 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS reassembly_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    mutants  all | 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants  control | 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Whole run, top level (commit b01ba55, ``--record``, eight jobs), after the bank's run above::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 36 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  crossings    5 of 5 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 144 s
+    PASS  bench        16 of 16 items passed, 295 s
+            note: the runs took 116 s in all; over 40 s makes gatesim and mutants slow
+    PASS  parasitics   3 of 3 items passed, 577 s
+    PASS  electrical   13 of 13 items passed, 583 s
+    PASS  slack        36 of 36 items passed, 589 s
+    PASS  corners      11 of 11 items passed, 592 s
+    PASS  coverage     8 of 8 items passed, 718 s
+    PASS  macros       15 of 15 items passed, 787 s
+    PASS  rtl          7 of 7 items passed, 814 s
+    PASS  lvs          7 of 7 items passed, 997 s
+    PASS  power        11 of 11 items passed, 1073 s
+            note: each reassembly_bank counts with the 54.62 mW of its own run
+    PASS  routing      6 of 6 items passed, 1292 s
+    PASS  clocks       58 of 58 items passed, 1471 s
+    PASS  constrained  19 of 19 items passed, 1471 s
+    PASS  exceptions   3 of 3 items passed, 1471 s
+    PASS  sdc          28 of 28 items passed, 1472 s
+    PASS  ir           2 of 2 items passed, 1538 s
+    PASS  gatesim      10 of 10 items passed, 1714 s
+    PASS  mutants      2 of 2 items passed, 3508 s
+    PASS  drc          3 of 3 items passed, 4223 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=44773 die_area_um2=1.5951e+05 core_area_um2=1.5951e+05 cell_area_um2=10489 wire_length_um=6.7379e+05 power_mw=255.25 period_ns=0.7407 setup_slack_ns=0.004627 hold_slack_ns=0.009481 timed_endpoints=57437 exceptions=16 excepted_endpoints=796 max_delays_ns=10.741
+    SIGNOFF PASS seaspray_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    mutants  all | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants  control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    ir  drop/VDD | 0.78457 % (at most 1.5), 5.49 mV at u_bank_1 (312.972, 304.177)
+    ir  drop/VSS | 0.90514 % (at most 1.5), 6.34 mV at u_bank_0 (116.988, 303.793)
+    levels  reassembly_bank | build/signoff/reassembly_bank/report.json says PASS
+
+Every figure of the layout (slack, power, IR drop, routing, DRC) is the same as in the run of ce262ea below.
+The bench took 116 s here against 144 s there, and the mutants check 1,794 s against 2,770 s.
+
+Runs of ce262ea and before
+--------------------------
+
 Whole run, top level (commit ce262ea, ``--record``), after the bank's whole run of fd9ab3c on the same bank
 layout. It ran with eight jobs and ends in SIGNOFF PASS::
 

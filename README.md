@@ -14,12 +14,12 @@ at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration 
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: both levels are signed off.** Both go from RTL to GDS. The bank's whole sign-off run of commit
-fd9ab3c and the top's whole run of commit ce262ea each end in SIGNOFF PASS. The commits between them change
-only documents and run records, so the two runs judged the same RTL, constraints and layout, and the top's
-`levels` check took the bank's run as its partition's sign-off. The project's own checks pass on those runs
-and that layout: flat timing, the targets that the command does not measure, scan shift, the four-state run,
-and the floorplan and routing checks. The RTL is frozen (commit 8c4f415,
+**Status: both levels are signed off.** Both go from RTL to GDS. At commit b01ba55 the bank's whole
+sign-off run and then the top's, as `make signoff` runs them, each end in SIGNOFF PASS, and the top's
+`levels` check takes that bank run as its partition's sign-off. The project's own checks pass on those runs
+and on the same layout: flat timing, the targets that the command does not measure, scan shift, the
+four-state run, and the floorplan and routing checks. The same layout had passed in the whole runs of
+fd9ab3c (bank) and ce262ea (top) with the bench of nine runs that came before. The RTL is frozen (commit 8c4f415,
 changed since only in the reset synchronizer's bypass, for the crossings check) with the outline given in the
 plan. The open items are listed below and in `signoff/pending`.
 
@@ -31,28 +31,28 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | fd9ab3c |
-| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps, latency 487 ps | top sign-off | ce262ea |
+| Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | b01ba55 |
+| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps, latency 487 ps | top sign-off | b01ba55 |
 | Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | ce262ea, fd9ab3c |
-| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | de0d5b1 |
-| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=one_bank` | de0d5b1 |
-| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | de0d5b1 |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | de0d5b1 |
+| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | b01ba55 |
+| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` | b01ba55 |
+| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | b01ba55 |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | b01ba55 |
 | Size of the block | about 265,000 cells | 265,521 synthesized (4 x 55,187 + 44,773), 0.2% over; 381,647 routed with tree, repair and hold buffers (4 x 78,835 + 66,307) | `bank-synth-3`, `bank-route-1`, `top-route-3` | 83e1d25, de0d5b1 |
 | Partition utilization | 66% at the start | 66.0% of the free area at the floorplan, 69.2% placed, 80.2% routed | `bank-route-1` | 1afcab9 |
 | SLVT share of cells | at most 28% | bank 10.1%, top 5.4% (routed) | `bank-route-1`, `top-route-3` | de0d5b1 |
 | Channels between partitions | at most 10 um | 9.96 um | `make check-targets` | de0d5b1 |
 | Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-3` | de0d5b1 |
-| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | ce262ea, fd9ab3c |
-| DRC and LVS | clean | both pass at both levels | both sign-offs | ce262ea, fd9ab3c |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.78% and 0.91%; from the straps to a bank's cells 1.47% and 1.82% (`make check-signoff-targets`) | both sign-offs | ce262ea, fd9ab3c |
-| Power of the workload | | 255.3 mW for the block, of which 54.6 mW in each bank | both sign-offs | ce262ea, fd9ab3c |
+| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | b01ba55 |
+| DRC and LVS | clean | both pass at both levels | both sign-offs | b01ba55 |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.78% and 0.91%; from the straps to a bank's cells 1.47% and 1.82% (`make check-signoff-targets`) | both sign-offs | b01ba55 |
+| Power of the workload | | 255.3 mW for the block, of which 54.6 mW in each bank | both sign-offs | b01ba55 |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | de0d5b1 |
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | 974346a |
-| Bench run time | all runs under 40 s | 144 s | top sign-off bench | ce262ea |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | ce262ea, fd9ab3c |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | ce262ea |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | bank sign-off | fd9ab3c |
+| Bench run time | all runs under 40 s | 116 s at the top, 115 s in the bank (five runs) | both sign-off benches | b01ba55 |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | b01ba55 |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | b01ba55 |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | bank sign-off | b01ba55 |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | 24591a9 |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record, and
@@ -69,9 +69,11 @@ routed netlists, and the four-state run.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The bench takes 144 s (top sign-off of ce262ea) against the 40 s that the sign-off asks. Nearly all of it
+- The bench takes 116 s (top sign-off of b01ba55) against the 40 s that the sign-off asks. Nearly all of it
   is the design's own evaluation, about 0.6 ms a core cycle with 1,652 clock gates in each bank, and the V5
-  case alone needs 16 map scans of 2,560 cycles each.
+  case alone needs 16 map scans of 2,560 cycles each. Merging the nine runs into five and running the lanes
+  in phase took it from 164 s to 131 s in runs of our own. 40 s needs a faster map scan or fewer clock gates
+  in the frozen RTL (run record: Bench run time).
 - The plan's port budgets were set from estimates and not reset from measurement. In the routed design the
   top's part of the worst path is over its budget in six of the nine port groups. Every flat path through
   the bank ports has slack (worst +69.1 ps at SS).
@@ -87,8 +89,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The scan chains are stitched before the clock tree, and the repair after the tree adds 11,504 hold buffers
   in each bank, nearly all on scan inputs. Reordering the chains along the tree would save most of them.
 - Mutants that survive: at the top 2, 22, 23 and 28, and 90, 103 and 107 in control logic (22 shows only in
-  test mode, which the bench does not run); in the bank 3, 14 and 21, and 92 in control logic
-  (`runs/mutants.rst`).
+  test mode, which the bench does not run); in the bank 3, 14 and 21, while 92 is caught by the five-run
+  bench (`runs/mutants.rst`, `runs/bench_time.rst`).
 
 ## Building and testing
 
