@@ -33,7 +33,7 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 |---|---|---|---|---|
 | Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | b01ba55 |
 | Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps, latency 487 ps | top sign-off | b01ba55 |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | ce262ea, fd9ab3c |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | b01ba55 |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | b01ba55 |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` | b01ba55 |
 | Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | b01ba55 |
