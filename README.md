@@ -65,9 +65,9 @@ model and the self-checking testbench (every run passes at both levels, on RTL a
 level), coverage, mutants, the constraints of both modes, synthesis, placement, clock trees, routing, the ECO
 stage and GDS of both levels inside the frozen outline, the bank's views from its routed layout, flat timing
 across both levels, the floorplan and scan target checks, the scan shift simulation, the equivalence of both
-routed netlists, and the four-state run.
+routed netlists, the four-state run, and the hand-off views with their integration notes.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first two stand in `signoff/pending` with their figures):
 
 - The bench takes 116 s (top sign-off of b01ba55) against the 40 s that the sign-off asks. Nearly all of it
   is the design's own evaluation, about 0.6 ms a core cycle with 1,652 clock gates in each bank, and the V5
