@@ -415,23 +415,17 @@ module context_file
       capture_r  <= store_capture;
     end
 
-    // slot pointers, one clock gate each so that the commit bus needs no hold mux
+    // Slot pointers. Synthesis gives each pointer a clock gate of its own from this enable, so that
+    // the commit bus needs no hold mux, and the scan step puts the scan enable on its test pin.
     for (genvar k = 0; k < WINDOW; k++) begin : g_slot
       logic [SEGMENT_BITS-1:0] pointer_r;
 
       assign pointer_q[c*WINDOW+k] = pointer_r;
 
-      logic pointer_clk;
-
-      clock_gate u_pointer_gate (
-        .clk         (clk),
-        .enable      (commit_hit && commit_slot == 6'(k)),
-        .test_enable (scan_en),
-        .gated_clk   (pointer_clk)
-      );
-
-      always_ff @(posedge pointer_clk) begin
-        pointer_r <= commit_segment;
+      always_ff @(posedge clk) begin
+        if (commit_hit && commit_slot == 6'(k)) begin
+          pointer_r <= commit_segment;
+        end
       end
     end
 

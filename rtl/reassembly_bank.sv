@@ -492,7 +492,6 @@ module reassembly_bank
   segment_allocator u_segments (
     .clk                     (clk),
     .rst_n                   (rst_n),
-    .scan_en                 (scan_en),
     .free_valid              (free_valid),
     .free_segment            (free_segment),
     .allocate                (allocate),

@@ -4,7 +4,6 @@ module segment_allocator
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    scan_en,
 
   // allocation at a header
   output logic                    free_valid,
@@ -90,7 +89,8 @@ module segment_allocator
     free_segment <= next_segment;
   end
 
-  // per-segment flags
+  // Per-segment flags. As with the context file's slot pointers, synthesis gates each segment's
+  // flags from the write enable, and the scan step puts the scan enable on the gate's test pin.
   logic                    start_q [SEGMENTS];
   logic                    end_q   [SEGMENTS];
   logic [6:0]              bytes_q [SEGMENTS];
@@ -104,19 +104,12 @@ module segment_allocator
     assign end_q[s] = end_r;
     assign bytes_q[s] = bytes_r;
 
-    logic flag_clk;
-
-    clock_gate u_flag_gate (
-      .clk         (clk),
-      .enable      (flag_write && flag_segment == SEGMENT_BITS'(s)),
-      .test_enable (scan_en),
-      .gated_clk   (flag_clk)
-    );
-
-    always_ff @(posedge flag_clk) begin
-      start_r <= flag_start;
-      end_r   <= flag_end;
-      bytes_r <= flag_bytes_less_one;
+    always_ff @(posedge clk) begin
+      if (flag_write && flag_segment == SEGMENT_BITS'(s)) begin
+        start_r <= flag_start;
+        end_r   <= flag_end;
+        bytes_r <= flag_bytes_less_one;
+      end
     end
   end
 
