@@ -38,6 +38,14 @@ if {$level eq "seaspray_lfe"} {
     set_keep_hierarchy reset_sync
 }
 
+# The register files of the bank (slot pointers, segment flags) are written with enables, and
+# each entry gets a clock gate of its own here. Their test pins go to the scan enable in the
+# scan swap after the floorplan.
+if {$level eq "reassembly_bank"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 9 \
+        {u_contexts.g_context*.g_slot*.pointer_r* u_segments.g_segment*}
+}
+
 # sources, the package first
 set sources [list rtl/seaspray_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
