@@ -50,9 +50,60 @@ foreach inst [$block getInsts] {
     [$flop findITerm SE] connect $enable_net
     incr swapped
 }
+
+# Clock gates that synthesis made from register enables come with their test pin on a tie-low
+# tree. The pin goes to the scan enable, so that their registers shift, and the tree goes.
+set hooked 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $enable_net} {
+        continue
+    }
+    if {$net ne "NULL" && $net ni $ties} {
+        lappend ties $net
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr hooked
+}
+
+set removed 0
+while {[llength $ties] > 0} {
+    set net [lindex $ties 0]
+    set ties [lrange $ties 1 end]
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    if {$driver ne "NULL"} {
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && $input ni $ties} {
+                lappend ties $input
+            }
+        }
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
 global_connect
 
 puts "scan swap: $swapped flops swapped, [llength $kept] kept off the chains"
+puts "scan swap: $hooked inferred clock gates put on the scan enable, $removed tie cells and buffers removed"
 set record [open $build_dir/scan_kept.txt w]
 puts $record [join $kept \n]
 close $record
