@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Clock gates that synthesis made from register enables come with their test pin on a tie-low
-# tree. The pin goes to the scan enable, so that their registers shift, and the tree goes.
+# Clock gates that synthesis made from register enables come with their test pin tied low. The pin
+# goes to the scan enable, so that their registers shift, and ties and buffers left unloaded go.
 set hooked 0
 set ties {}
 foreach inst [$block getInsts] {
