@@ -1252,8 +1252,21 @@ Test
 ----
 
 Every flop is on a scan chain except the synchronizers' first stages and the reset synchronizers, which are
-bypassed in ``test_mode``. Chains stay inside one clock domain. Clock gates are ASAP7 ICGs behind
-``clock_gate``, with ``scan_en`` on their test pin.
+bypassed in ``test_mode``. Chains stay inside one clock domain. Clock gates are ASAP7 ICGs with ``scan_en``
+on their test pin.
+
+Most clock gates are instantiated behind ``clock_gate``. The bank's two register files are the exception.
+The context file's slot pointers (19 x 64 entries of 8 bits) and the segment allocator's flags (256 entries
+of 9 bits) are written as registers that load under a write enable, and synthesis gives each entry a gate of
+its own, 1,216 and 256 in each bank. These are the same gates, on the same enables, that the RTL instantiated
+until commit 1d739ff, and no entry has a hold mux. Synthesis ties their test pins low, and the scan swap
+after the floorplan connects them to ``scan_en`` and removes any tie cell or buffer left without a load. The
+scan shift simulation shows that the registers behind them shift.
+
+The register files changed for simulation speed. Verilator evaluates every gated clock as a trigger of its
+own at each time step, and with 1,652 instantiated gates in each bank a core cycle cost 0.55 to 0.75 ms, so
+that the bench could not finish in 40 s (run record Bench run time). With 180 instantiated gates left in
+each bank, the same run takes about a quarter of the time.
 
 Verification
 ------------
@@ -1420,6 +1433,11 @@ One change has been made since, with its reason from a report. The crossings che
 core reset reaching registers through the reset synchronizer's test-mode bypass, which synthesis had built
 with a consensus term that passes the port whatever ``test_mode`` is. The synchronizer now keeps the two arms
 of its bypass as nets (commit 2d2abb4), and its function is unchanged.
+
+A second change has its reason from the bench run time report. The slot pointers and segment flags lost
+their instantiated clock gates and are written with write enables (commit 1d739ff, see Test). Synthesis
+gates them as before, so the netlist holds the same gates and registers. Both levels were implemented again
+from synthesis.
 
 The outline is frozen with it. Both levels routed clean inside it with no overflow, so the outline that the
 plan derived from 66% starting utilization stands.
