@@ -243,3 +243,64 @@ in control logic, with the same survivors as in the top's sign-off of ce262ea (2
 107), in 1,641 s against 2,770 s there with the same eight jobs. The bank catches 27 of 30 and now all 20 in
 control logic, since mutant 92 fails a run of the new bench, in 645 s. No crossing mutant of the draw that
 the nine runs caught survives the runs with lanes in phase. Mutants outside the draw were not tried.
+
+Third reduction
+---------------
+
+The runs could not lose enough cycles, so the cost of a cycle had to come down. Of the 1,652 clock gates in
+each bank, 1,472 sat on two register files, one gate for each of the context file's 1,216 slot pointers and
+one for each of the segment allocator's 256 segment flags. In Verilator each gate's output is a clock of its
+own, and every such clock is a trigger that is evaluated at each time step, whether it toggles or not.
+
+Fix
+~~~
+
+The two register files are now written as registers that load under their write enable (commit 1d739ff),
+and synthesis puts in one gate for each entry from that enable (``SEQ-011: 1472 clock gates for 12032
+bits, of which 0 keep a multiplexer``). The netlist therefore holds the same gates on the same enables as
+before, and the bank's synthesized cell count went from 55,187 to 55,026. Synthesis ties the test pins of
+these gates low, and the scan swap connects them to ``scan_en``::
+
+    scan swap: 23075 flops swapped, 0 kept off the chains
+    scan swap: 1472 inferred clock gates put on the scan enable, 0 tie cells and buffers removed
+
+No tie cell went, because the bank's tie cell also holds ``scan_out`` low until the chains are stitched.
+
+The bench did not change, and every run kept its cycle count. The ``window+framing`` run of the new build
+took 5.7 s of CPU against 23.8 s for the sign-off build of b01ba55, run side by side
+(``speed_pair_wf``). With only the slot pointers changed it took 8.9 s.
+
+.. list-table:: CPU time of each run in the top's sign-off bench (s)
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Sign-off of b01ba55
+     - ``top_quick_cg``
+   * - workload
+     - 14,486
+     - 7.9
+     - 2.0
+   * - resets+order
+     - 53,899
+     - 32.7
+     - 8.0
+   * - window+framing
+     - 44,280
+     - 22.5
+     - 5.9
+   * - quota+one_bank
+     - 57,796
+     - 31.3
+     - 7.9
+   * - time+remap
+     - 40,306
+     - 21.8
+     - 5.5
+   * - All
+     - 210,767
+     - 116.2
+     - 29.4
+
+A core cycle now costs about 0.14 ms. ``top_quick_cg`` is ``signoff run --only lock,design,bench,coverage``
+of the top at commit 1864b2a, with four jobs. Coverage is 99.6% of lines and 99.7% of branches, as before.
