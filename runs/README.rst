@@ -171,6 +171,22 @@ Areas are standard cells, then macros, in um2.
      - 0 (3,863 gcell edges over the adjusted capacity)
      - 0
      - 10,489 + RAMs and banks
+   * - ``bank-route-2`` (commit 1864b2a), register files gated by synthesis
+     - clock tree, routing, ECO, GDS
+     - 0 (+31.9)
+     - 0
+     - 10.2
+     - 0 (144 gcell edges over the adjusted capacity)
+     - 0
+     - 15,079 + 11,587
+   * - ``top-route-4`` (commit 1864b2a), on ``bank-route-2``
+     - clock tree, routing, ECO, GDS
+     - 0 (+24.0 before the ECO)
+     - 0
+     - 10.2 (func and shift)
+     - 0 (872 gcell edges over the adjusted capacity)
+     - 0
+     - 10,381 + RAMs and banks
 
 Records
 -------
@@ -179,7 +195,8 @@ Records
 - ``bank_placement.rst``: placed timing of the bank and its long RTL paths (``bank-place-1`` to ``bank-place-5``).
 - ``top_synthesis.rst``: the top's synthesis against the placed bank (``top-synth-1`` to ``top-synth-3``).
 - ``top_placement.rst``: the top's floorplan, grid, scan and placement (``top-place-1``, ``top-place-2``).
-- ``bench_time.rst``: the bench's CPU time in the sign-off, its cause and the shorter runs (599cf75 to 6fa78d7).
+- ``bench_time.rst``: the bench's CPU time in the sign-off, its cause, the shorter runs (599cf75 to b01ba55) and
+  the register files gated by synthesis (``top_quick_cg``).
 - ``mutants.rst``: the mutants check before and after the tests for its survivors (``mutants-1``, ``mutants-2``).
 - ``routing.rst``: clock trees, routing and GDS of both levels (``bank-route-1``, ``top-route-1``, ``top-route-2``).
 - ``flat_timing.rst``: flat timing of both routed levels from their sign-off runs, and the top's part of each

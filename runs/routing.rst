@@ -135,3 +135,47 @@ Not yet done
 
 - The chains are not reordered after the tree, which would save most of the hold buffers.
 - The flow's own figures above are not a sign-off result.
+
+Register files gated by synthesis (``bank-route-2``, ``top-route-4``)
+-----------------------------------------------------------------------
+
+Commit 1d739ff wrote the bank's slot pointers and segment flags with write enables, and synthesis now puts
+in their 1,472 clock gates (run record Bench run time). Both levels were built again from synthesis with
+every script and setting as before. The tree builder reported for the bank::
+
+    [INFO CTS-0901]  Latency 303.0 - 315.7 ps, skew 12.7 ps, largest slew at a register 51.4 ps, wire 60034 um
+
+against 291.2 to 306.8 ps and 15.6 ps in ``bank-route-1``. Both levels routed clean with no overflow.
+The flow of both levels, from synthesis to GDS with the bank's views, took 7 min 25 s.
+
+.. list-table:: Slack at SS (setup) and FF (hold), before and after, in ps
+   :header-rows: 1
+
+   * - Stage
+     - Bank, b01ba55
+     - ``bank-route-2``
+     - Top, b01ba55
+     - ``top-route-4``
+   * - placement
+     - +26.7 / +7.1
+     - +23.7 / +7.3
+     - -45.3 / +7.2
+     - -46.1 / +7.0
+   * - clock tree
+     - +1.1 / +10.0
+     - +23.8 / +9.9
+     - -89.5 / +10.0
+     - -91.6 / +10.0
+   * - global route
+     - +18.1 / +8.5
+     - +24.3 / +9.4
+     - +24.0 / +9.5
+     - +3.9 / +2.6
+   * - detailed route
+     - +27.4 / +10.2
+     - +31.9 / +10.2
+     - +26.2 / +10.0
+     - +24.0 / +10.2
+
+The bank has 79,587 cells after routing against 78,835. These are the flow's own figures; the sign-off's
+are in the sign-off excerpts.
