@@ -438,21 +438,46 @@ def break_chain(arguments):
                 order[chain] = []
             elif line.strip():
                 order[chain].append(line.strip())
-    flop = order[arguments.chain][arguments.position]
+    position = arguments.position
+    while arguments.contains and arguments.contains not in order[arguments.chain][position]:
+        position += 1
+    flop = order[arguments.chain][position]
     with open(arguments.netlist) as handle:
         text = handle.read()
+    target, pin = flop, arguments.pin
+    if pin == "gate":
+        target, pin = clock_gate_of(text, flop), "SE"
+    start = re.search(r"\s" + re.escape(target) + r"\s*\(", text)
+    if start is None:
+        sys.exit(f"scan_chains: no instance {target}")
+    end = text.index(";", start.end())
+    statement, count = re.subn(r"\." + pin + r"\([^)]*\)", f".{pin}(1'b0)", text[start.start():end])
+    if count != 1:
+        sys.exit(f"scan_chains: {target} has no pin {pin}")
+    with open(arguments.output, "w") as handle:
+        handle.write(text[:start.start()] + statement + text[end:])
+    print(f"break: {pin} of {target}, for flop {position} of chain {arguments.chain}, tied low")
+    return 0
+
+
+def clock_gate_of(text, flop):
+    """The clock gate that clocks a flop, back through clock buffers."""
     start = re.search(r"\s" + re.escape(flop) + r"\s*\(", text)
     if start is None:
         sys.exit(f"scan_chains: no instance {flop}")
-    end = text.index(";", start.end())
-    statement, count = re.subn(r"\." + arguments.pin + r"\([^)]*\)", f".{arguments.pin}(1'b0)",
-                               text[start.start():end])
-    if count != 1:
-        sys.exit(f"scan_chains: {flop} has no pin {arguments.pin}")
-    with open(arguments.output, "w") as handle:
-        handle.write(text[:start.start()] + statement + text[end:])
-    print(f"break: {arguments.pin} of {flop}, flop {arguments.position} of chain {arguments.chain}, tied low")
-    return 0
+    net = re.search(r"\.CLK\(([^)]*)\)", text[start.end():text.index(";", start.end())]).group(1).strip()
+    for _ in range(40):
+        driver = re.search(r"(\w+)\s+(\\\S+|\S+)\s*\(([^;]*?)\.(GCLK|Y)\(" + re.escape(net) + r"\)", text)
+        if driver is None:
+            break
+        master, name = driver.group(1), driver.group(2)
+        statement = text[driver.start():text.index(";", driver.start())]
+        if master.startswith("ICG"):
+            return name
+        if not BUFFER.match(master) and not re.match(r"^CKBUF", master):
+            break
+        net = re.search(r"\.A\(([^)]*)\)", statement).group(1).strip()
+    sys.exit(f"scan_chains: no clock gate clocks {flop}")
 
 
 def main():
@@ -480,12 +505,14 @@ def main():
     command.add_argument("--report")
     command.set_defaults(run=check)
 
-    command = commands.add_parser("break", help="tie one pin of one chained flop low")
+    command = commands.add_parser("break", help="tie one pin of one chained flop, or of its clock gate, low")
     command.add_argument("netlist")
     command.add_argument("order")
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--position", type=int, required=True)
-    command.add_argument("--pin", choices=("SE", "SI"), required=True)
+    command.add_argument("--pin", choices=("SE", "SI", "gate"), required=True,
+                         help="gate: the test pin of the clock gate that clocks the flop")
+    command.add_argument("--contains", help="the first flop from --position on whose name holds this")
     command.add_argument("-o", "--output", required=True)
     command.set_defaults(run=break_chain)
 

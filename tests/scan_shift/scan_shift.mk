@@ -55,10 +55,11 @@ scan-shift-bank: $(SCAN_BANK_NETLIST)
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
 	$(call scan_shift,seaspray_lfe,$(SCAN_TOP_NETLIST),$(SCAN_BANK_NETLIST))
 
-# Two copies of the bank's netlist, each with one pin of flop 1000 of a chain tied low. With its
+# Three copies of the bank's netlist, each with one pin tied low near flop 1000 of a chain. With its
 # scan enable low, that flop of chain 5 takes its functional input, which only the simulation can
-# see. With its scan input low, chain 2 is open, which the trace finds first. Each case passes
-# only when its run fails on that chain alone.
+# see. With its scan input low, chain 2 is open, which the trace finds first. With the test pin of
+# the clock gate of a slot pointer in chain 3 low, that pointer holds while the chain shifts. Each
+# case passes only when its run fails on that chain alone.
 SCAN_SHIFT_CASES := $(SCAN_SHIFT_BANK)/scan_shift/cases
 
 scan-shift-case: $(SCAN_BANK_NETLIST)
@@ -70,8 +71,11 @@ scan-shift-case: $(SCAN_BANK_NETLIST)
 	    --chain 5 --position 1000 --pin SE -o $(SCAN_SHIFT_CASES)/scan_enable.v
 	python3 tests/scan_shift/scan_chains.py break $(SCAN_BANK_NETLIST) $(SCAN_SHIFT_CASES)/order.txt \
 	    --chain 2 --position 1000 --pin SI -o $(SCAN_SHIFT_CASES)/scan_input.v
+	python3 tests/scan_shift/scan_chains.py break $(SCAN_BANK_NETLIST) $(SCAN_SHIFT_CASES)/order.txt \
+	    --chain 3 --position 1000 --contains pointer_r --pin gate -o $(SCAN_SHIFT_CASES)/gate_test_pin.v
 	$(call scan_shift,reassembly_bank,$(SCAN_SHIFT_CASES)/scan_enable.v,,|| true)
 	$(call scan_shift,reassembly_bank,$(SCAN_SHIFT_CASES)/scan_input.v,,|| true)
+	$(call scan_shift,reassembly_bank,$(SCAN_SHIFT_CASES)/gate_test_pin.v,,|| true)
 	@report=$(SCAN_SHIFT_CASES)/scan_enable/report.txt; \
 	grep -Eq '^ +5  scan_in\[5\] .* FAIL, [0-9]+ bits differ' $$report \
 	    && grep -q '^SCAN SHIFT FAIL: 7 of 8 chains' $$report \
@@ -83,3 +87,8 @@ scan-shift-case: $(SCAN_BANK_NETLIST)
 	    && grep -q '^SCAN SHIFT FAIL: 7 of 8 chains' $$report \
 	    && echo "scan-shift-case scan_input: failed on chain 2 as expected" \
 	    || { echo "scan-shift-case scan_input: the run did not fail on chain 2 alone ($$report)"; exit 1; }
+	@report=$(SCAN_SHIFT_CASES)/gate_test_pin/report.txt; \
+	grep -Eq '^ +3  scan_in\[3\] .* FAIL, [0-9]+ bits differ' $$report \
+	    && grep -q '^SCAN SHIFT FAIL: 7 of 8 chains' $$report \
+	    && echo "scan-shift-case gate_test_pin: failed on chain 3 as expected" \
+	    || { echo "scan-shift-case gate_test_pin: the run did not fail on chain 3 alone ($$report)"; exit 1; }
