@@ -1019,6 +1019,123 @@ run_check scan_settings {
         "[dict size $stitched] chains stitched in the level, each on its own clock"]
 }
 
+# Clock gates
+#
+# Every gate's test pin comes from the scan enable port, through buffers and an even number of
+# inverters. In the bank, each entry of the two register files that synthesis gates has a gate
+# of its own, which clocks that entry alone.
+set scan_enable_port scan_en
+set gated_register_files [dict get {
+    reassembly_bank {u_contexts.g_context*.g_slot*.pointer_r* 1216 u_segments.g_segment* 256}
+    seaspray_lfe {}
+} $level]
+
+proc test_pin_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 60} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $::scan_enable_port} {
+                return [expr {$inverted ? "the inverted scan enable" : "scan enable"}]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "an undriven net"
+        }
+        set master [[$driver getMaster] getName]
+        if {![passes_scan [$driver getMaster]]} {
+            return "a net driven by $master"
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "an open buffer input"
+        }
+    }
+    return "a chain of buffers too long to follow"
+}
+
+proc clock_gate_of {inst} {
+    set iterm [$inst findITerm CLK]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|CKBUF|HB)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+run_check clock_gates {
+    set misses {}
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr gates
+        set pin [$inst findITerm SE]
+        set source [expr {[$pin getNet] eq "NULL" ? "nothing" : [test_pin_source [$pin getNet]]}]
+        if {$source ne "scan enable"} {
+            lappend misses "test pin of [$inst getName] comes from $source"
+        }
+    }
+
+    set summary {}
+    foreach {pattern expected} $gated_register_files {
+        set gate_of_entry {}
+        set entry_of_gate {}
+        foreach inst [$block getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {![is_flop [$inst getMaster]] || ![string match $pattern $name]} {
+                continue
+            }
+            regsub {\.[^.]*$} $name {} entry
+            set gate [clock_gate_of $inst]
+            if {$gate eq ""} {
+                lappend misses "$name has no clock gate"
+                continue
+            }
+            set gate_name [$gate getName]
+            if {[dict exists $gate_of_entry $entry] && [dict get $gate_of_entry $entry] ne $gate_name} {
+                lappend misses "entry $entry has two clock gates"
+            }
+            if {[dict exists $entry_of_gate $gate_name] && [dict get $entry_of_gate $gate_name] ne $entry} {
+                lappend misses "$gate_name clocks entries $entry and [dict get $entry_of_gate $gate_name]"
+            }
+            dict set gate_of_entry $entry $gate_name
+            dict set entry_of_gate $gate_name $entry
+        }
+        if {[dict size $gate_of_entry] != $expected} {
+            lappend misses "[dict size $gate_of_entry] entries of $pattern have a gate, not $expected"
+        }
+        lappend summary "[dict size $entry_of_gate] gates for the entries of $pattern"
+    }
+    verdict clock_gates [expr {[llength $misses] == 0}] [outcome $misses \
+        [join [concat [list "$gates gates, every test pin on $scan_enable_port"] $summary] ", "]]
+}
+
 # Constraints
 #
 # Every query of the functional constraints must find something (-quiet marks the ones that
