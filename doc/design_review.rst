@@ -6,7 +6,10 @@ concrete cases through it step by step, recomputed its budgets, and kept only fa
 could show. Findings R1 to R8 (serious) and m1 to m6 (minor) come from that review of the original plan. S1
 to S5 are a second set of cases worked through the changed plan, and V1 to V9 come from a review of the
 changed plan on the same terms. P1 to P7 are the counterexamples of the protocol models (Protocol models,
-Faults found). The plan was fixed for each finding that has a fix.
+Faults found). G1 to G5 come from a review of the plan after the bank's register files were changed to be
+gated by synthesis (plan, Test), from the requirements and the changed plan, with scratch syntheses,
+netlist queries and simulations of the new implementation (``bank-route-2``, ``top-route-4``). The plan was
+fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -351,3 +354,46 @@ and Faults found). Open means that the run named has not yet been made or has no
        a skip does not count, or the skip could never run (plan, Bank pipeline).
      - ``make model-faults``, and the bank's assertion that the scan and the ingress never share a context. The
        model gives the counterexample (F7), and the assertion did not fire in the nine runs (commit 6fa78d7), nor in the five of commit 4881a46.
+   * - G1
+     - Synthesis is held to the register-file gates only by name patterns in its script. After a rename, a
+       pattern that no longer matches gives a warning and synthesis still succeeds. With the flag pattern
+       broken, a scratch synthesis gave 59,845 cells with 2,304 flag bits behind hold muxes and no gate, and
+       the placed utilization would still have been inside the target band.
+     - Minor
+     - The target check gained ``clock_gates``, which fails unless every entry of both register files in the
+       bank has a clock gate of its own (1,216 and 256), clocking that entry alone.
+     - ``make check-targets``: ``clock_gates`` passes on ``bank-route-2`` with 1,652 gates and fails on the bad
+       cases ``bank_gate_ungated`` (a segment flag on the bank clock) and ``bank_gate_shared`` (two slots on one
+       gate) (commit 3e42721).
+   * - G2
+     - Synthesis ties the test pins of the new gates low, and the scan swap moves them to ``scan_en``. With
+       one of them tied low again in the routed bank, equivalence (``scan_en`` held at 0) and every target
+       check still passed. Only the scan shift simulation failed, and no bad case of the project showed that.
+     - Minor
+     - A bad case of the scan shift simulation ties the test pin of one slot pointer's gate low. The target
+       check traces every gate's test pin back to ``scan_en``.
+     - ``make scan-shift-case``: the case fails on chain 3 alone, 2,950 bits differ (commit 450b067).
+       ``make check-targets``: bad case ``bank_gate_test_pin`` fails in ``clock_gates`` (commit 3e42721).
+   * - G3
+     - The plan's Verification section, the pending list and the README still gave the bench 116 s, after the
+       change had brought it to about 29 s.
+     - Minor
+     - Each now gives the figure of the sign-off run that made it, and the pending row is gone.
+     - The bench time of the whole sign-off of both levels after the change (run record: Bench run time).
+   * - G4
+     - The plan's RTL freeze section still gave the routed figures of ``bank-route-1`` and ``top-route-2``
+       (bank 80.2%, 11,504 hold buffers, top 10,604 um2).
+     - Minor
+     - The table now gives ``bank-route-2`` and ``top-route-4``: bank 80.6% with 12,398 hold buffers, top
+       10,381 um2.
+     - The route summaries of those runs (run record: Clock trees and routing).
+   * - G5
+     - The requirements put clock gates behind wrappers. 1,472 of the bank's 1,652 gates now come from
+       synthesis, not from ``clock_gate``.
+     - Minor
+     - Kept, and stated in the plan (Test) as the one exception, with its reason. The RTL of these registers
+       instantiates no gate and no cell, so no cell stands outside a wrapper. The netlist holds the same
+       gates on the same enables as before, each with ``scan_en`` on its test pin, and G1 and G2 hold the
+       flow to that.
+     - The checks of G1 and G2, and the equivalence of both routed netlists with the RTL (``make
+       equivalence``, EQUIVALENT at both levels on ``bank-route-2`` and ``top-route-4``).

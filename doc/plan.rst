@@ -1309,7 +1309,8 @@ In the stopped-clock case, lane 5's clock is stopped through a core reset and re
 There are five runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workload runs alone, and each of
 the other runs holds two groups of cases, one after the other without a core reset between them, except that
 the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave the lanes free.
-The sign-off asks that all runs together take under 40 seconds, which they do not yet. The groups are these.
+The sign-off asks that all runs together take under 40 seconds of CPU, and they take about 29 s since the
+bank's register files lost their instantiated clock gates (see Test). The groups are these.
 
 .. list-table::
    :header-rows: 1
@@ -1429,7 +1430,7 @@ The RTL is frozen as of commit 8c4f415, its last change. From here on a change t
 from a report, a review row or a failing test, which its commit message gives, and CI runs the coverage
 check with the bench at both levels.
 
-One change has been made since, with its reason from a report. The crossings check of the top found the
+Two changes have been made since, each with its reason from a report. The crossings check of the top found the
 core reset reaching registers through the reset synchronizer's test-mode bypass, which synthesis had built
 with a consensus term that passes the port whatever ``test_mode`` is. The synchronizer now keeps the two arms
 of its bypass as nets (commit 2d2abb4), and its function is unchanged.
@@ -1440,7 +1441,8 @@ gates them as before, so the netlist holds the same gates and registers. Both le
 from synthesis.
 
 The outline is frozen with it. Both levels routed clean inside it with no overflow, so the outline that the
-plan derived from 66% starting utilization stands.
+plan derived from 66% starting utilization stands. The table gives the implementation of commit 1864b2a
+(``bank-route-2`` and ``top-route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -1454,16 +1456,16 @@ plan derived from 66% starting utilization stands.
    * - ``reassembly_bank``
      - 186.000 x 173.000
      - 32,178
-     - 66.0%
+     - 65.9%
      - 69.2%
-     - 80.2% (15,005 of 18,719 um2)
+     - 80.6% (15,079 of 18,719 um2)
    * - ``seaspray_lfe``
      - 406.026 x 392.850
      - 159,507
-     - 34.7%
-     - 36.7%
-     - 43.3% (10,604 of 24,509 um2)
+     - 34.1%
+     - 36.2%
+     - 42.4% (10,381 of 24,509 um2)
 
-The routed bank holds 2,286 um2 more than at placement, mostly the 11,504 hold buffers on the scan inputs
+The routed bank holds 2,123 um2 more than at placement, mostly the 12,398 hold buffers on the scan inputs
 after the clock tree (run record: Clock trees and routing). The top's free area is the band, the lane
 column and the strips, and its utilization stays low because the band's width is set by the four banks.
