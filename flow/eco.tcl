@@ -1,4 +1,5 @@
-# Repairs of the routed database in the other modes, then fillers and the final files
+# Repairs of the routed database in the other modes, then fillers and the final files of a level
+# that has no other mode to repair
 
 source $::env(FLOW_DIR)/load.tcl
 read_db $build_dir/droute.odb
@@ -30,6 +31,16 @@ foreach sdc $eco_constraints {
     global_connect
 }
 
+# The hold buffers of the other modes can lengthen func paths that end on the same register, so
+# func setup is repaired once more in a session of its own (eco_func.tcl).
+if {[llength $eco_constraints] > 0} {
+    write_db $build_dir/eco_modes.odb
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set stage eco_modes
+    source $::env(FLOW_DIR)/report.tcl
+    exit
+}
+
 check_placement -verbose
 drt::check_drc -output_file $report_dir/route_drc.rpt
 
@@ -38,8 +49,3 @@ write_db $build_dir/route.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-if {[llength $eco_constraints] > 0} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
-    set stage eco
-    source $::env(FLOW_DIR)/report.tcl
-}

@@ -71,10 +71,12 @@ $(2)/droute.odb: $(2)/route.stamp
 	$$(call run_pnr,$(1),$(2),flow/droute.tcl,$(2)/route.log,CORNERS="SS FF")
 
 $(2)/eco.stamp: $(2)/droute.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl $(wildcard constraints/$(1).*.sdc) \
-		flow/eco.tcl flow/report.tcl $(PLACE_HOOK_FILE) $(ECO_HOOK_FILE) FORCE
+		flow/eco.tcl flow/eco_func.tcl flow/report.tcl $(PLACE_HOOK_FILE) $(ECO_HOOK_FILE) \
+		$(ECO_SETUP_HOOK_FILE) FORCE
 	$$(stamp)
 $(2)/route.odb $(2)/final.def $(2)/final.v &: $(2)/eco.stamp
 	$$(call run_pnr,$(1),$(2),flow/eco.tcl,$(2)/eco.log,CORNERS="SS FF")
+	$$(call run_pnr,$(1),$(2),flow/eco_func.tcl,$(2)/eco_func.log,CORNERS="SS FF")
 
 $(2)/gds.stamp: $(2)/final.def scripts/gds_merge.py $(5) FORCE
 	$$(stamp)

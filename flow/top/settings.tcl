@@ -70,3 +70,8 @@ set hold_margin 10
 # Shift times each reset port into its own domain's reset synchronizer, which func leaves
 # unclocked, so hold is repaired in shift too.
 set eco_constraints [list constraints/seaspray_lfe.shift.sdc]
+
+# Its hold buffers can lengthen func paths into the same registers (cfg_valid to cfg_ready_q went
+# from +42.7 to -8.8 ps in top-route-4), so func setup is repaired after them with 20 ps in hand
+# for the sign-off's own timing of the port paths, which came out 4 ps lower on that path.
+set eco_setup_margin 20
