@@ -15,9 +15,11 @@ PLACE_HOOK_FILE := tools/place_hook.tcl
 ROUTE_HOOK_FILE := tools/route_hook.tcl
 # and its hold repair in the other modes, on the routed database
 ECO_HOOK_FILE := tools/eco_hook.tcl
+# and its setup repair in func after them
+ECO_SETUP_HOOK_FILE := tools/eco_setup_hook.tcl
 # $(call run_pnr,LEVEL,BUILD_DIR,SCRIPT,LOG,MORE_ENVIRONMENT)
 run_pnr = env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=flow PLACE_HOOK=$(PLACE_HOOK_FILE) \
-    ROUTE_HOOK=$(ROUTE_HOOK_FILE) ECO_HOOK=$(ECO_HOOK_FILE) $(5) \
+    ROUTE_HOOK=$(ROUTE_HOOK_FILE) ECO_HOOK=$(ECO_HOOK_FILE) ECO_SETUP_HOOK=$(ECO_SETUP_HOOK_FILE) $(5) \
     $(PNR_TOOL) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(4) $(3) > /dev/null
 
 # simulation: Poppy, four-state, exits 1 on $error or a failed assertion
