@@ -15,7 +15,7 @@ package seaspray_bench_pkg;
     case (test_name)
       "workload": return 25000.0;
       "resets+order": return 80000.0;
-      "window+framing": return 70000.0;
+      "window+framing": return 100000.0;
       "time+remap": return 60000.0;
       "quota+one_bank": return 90000.0;
       default: return 100000.0;
@@ -1752,6 +1752,274 @@ package seaspray_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------------------------
+    // Register files
+
+    // Every slot pointer of the context file and every segment's flags, in all four banks. Each context fills each
+    // of its 64 slots once ahead of the slot before it, and then commits other fragments, into other segments,
+    // before that slot retires. A pointer that misses its write, or takes a later one, names the wrong segment in a
+    // checked record. We take the contexts eight a bank at a time (0 to 7, 8 to 15, then the rest) and free their
+    // quotas between shifts with a core reset, which costs far less than a disable with its scan of the map.
+    //
+    // In a shift of eight, each bank has one context of 32 segments on each lane, and each of a context's two runs
+    // of 32 slots is a fill: 31 fragments of 1 to 7 bytes wait ahead, then the fragment for the first slot of every
+    // context of the bank leaves its lane at once, and the bank holds all 256 segments. The waiting fragments are
+    // tails without a start flag in the first fill and whole packets in the second. A 128-byte packet head
+    // releases the first fill and an 8-byte tail the second. Each differs from the fragments waiting on it in start
+    // flag and byte count, and the head in end flag too.
+    //
+    // The last segment a bank hands out in a fill always goes to a releasing fragment, because the quota keeps a
+    // context's last segment for the fragment it needs next. That fragment retires as soon as it commits, so on
+    // those segments only a missing write shows. The two fills give them fragments that differ in every flag.
+    int sweep_bank[$];
+    int sweep_number[$];
+    int sweep_lane[$];
+    int sweep_stream[$];
+    bit [15:0] sweep_first[$];
+    bit [15:0] sweep_expected[$];
+
+    // what the case reached
+    fragment ahead_fragments[$];
+    int ahead_bank[$];
+    int ahead_number[$];
+    fragment fill_fragments[$];
+    int fill_bank[$];
+    int fill_number[$];
+    int fills;
+
+    function fragment sweep_send(int index, bit [15:0] sequence_number, bit start_flag, bit end_flag, int length,
+                                 bit ahead);
+      fragment item;
+      item = make_fragment(sweep_lane[index], sweep_stream[index], sequence_number, start_flag, end_flag, length);
+      send(item);
+      if (ahead) begin
+        ahead_fragments.push_back(item);
+        ahead_bank.push_back(sweep_bank[index]);
+        ahead_number.push_back(sweep_number[index]);
+      end
+      return item;
+    endfunction
+
+    // Contexts first to first + count - 1 of every bank, each on a stream of its own. In a shift of eight, bank b's
+    // context first + k goes to lane k + 2b, so each lane carries one context of every bank.
+    task registers_setup(int first, int count);
+      int quota;
+      int lane;
+      int on_lane [LANES];
+      sweep_bank.delete();
+      sweep_number.delete();
+      sweep_lane.delete();
+      sweep_stream.delete();
+      sweep_first.delete();
+      sweep_expected.delete();
+      foreach (on_lane[n]) on_lane[n] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < count; k++) begin
+          quota = (SEGMENTS + k) / count;
+          lane = (count == LANES) ? (k + 2 * b) % LANES : (count * b + k) % LANES;
+          sweep_bank.push_back(b);
+          sweep_number.push_back(first + k);
+          sweep_lane.push_back(lane);
+          sweep_stream.push_back(40 + on_lane[lane]);
+          sweep_first.push_back(16'(source.next()));
+          sweep_expected.push_back(sweep_first[$] + 16'd1);
+          on_lane[lane]++;
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, first + k)),
+                  setup_argument(k % 2, 256 + CONTEXTS * b + first + k, quota)});
+          issue('{command_word(OP_MAP_WRITE, next_tag(), 16'(lane * 64 + sweep_stream[$])),
+                  map_argument(1'b1, b, first + k)});
+        end
+      end
+      wait_issued();
+
+      // anchors
+      foreach (sweep_bank[i]) void'(sweep_send(i, sweep_first[i], 1'b1, 1'b1, 8, 1'b0));
+      drain();
+    endtask
+
+    // Waits until the contexts of banks 2p and 2p + 1 hold no segment. The model frees a segment only once its
+    // record has been seen, so its count is never below the bank's.
+    task registers_wait_empty(int pair);
+      realtime deadline;
+      bit busy;
+      deadline = $realtime + 20000.0;
+      do begin
+        busy = 1'b0;
+        foreach (sweep_bank[i]) begin
+          if (sweep_bank[i] / 2 == pair && model.contexts[sweep_bank[i]][sweep_number[i]].count != 0) busy = 1'b1;
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy && $realtime < deadline);
+      if (busy) begin
+        fail($sformatf("register files: the contexts of banks %0d and %0d still hold segments", 2 * pair,
+                       2 * pair + 1));
+        model.describe_pending();
+        finish_run();
+      end
+    endtask
+
+    // Run 0 fills slots E + 1 to E + 31 with tails and then E with a packet head, run 1 the next 32 slots with whole
+    // packets and then a tail. The banks go in pairs, and one pair's records leave while the other pair fills. Each
+    // lane alternates between the pair's two contexts, which keeps either bank at half the lanes' rate.
+    task registers_fill(int run);
+      fragment item;
+      int longest;
+      for (int pair = 0; pair < BANKS / 2; pair++) begin
+        registers_wait_empty(pair);
+        for (int offset = WINDOW / 2 - 1; offset >= 1; offset--) begin
+          foreach (sweep_bank[i]) begin
+            if (sweep_bank[i] / 2 != pair) continue;
+            item = sweep_send(i, sweep_expected[i] + 16'(offset), 1'(run), 1'b1, 1 + (offset + i) % 7, 1'b1);
+            fill_fragments.push_back(item);
+            fill_bank.push_back(sweep_bank[i]);
+            fill_number.push_back(fills + run);
+          end
+        end
+
+        // the releasing fragments of one bank leave their lanes together
+        for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
+          longest = 0;
+          foreach (lane_queue[n]) if (lane_queue[n].size() > longest) longest = lane_queue[n].size();
+          foreach (lane_queue[n]) enqueue_gap(n, longest + 12 - lane_queue[n].size());
+          foreach (sweep_bank[i]) begin
+            if (sweep_bank[i] != b) continue;
+            item = sweep_send(i, sweep_expected[i], 1'(run == 0), 1'(run), (run == 0) ? 128 : 8, 1'b0);
+            fill_fragments.push_back(item);
+            fill_bank.push_back(b);
+            fill_number.push_back(fills + run);
+          end
+        end
+      end
+      foreach (sweep_expected[i]) sweep_expected[i] += 16'(WINDOW / 2);
+    endtask
+
+    // With fewer than eight contexts a bank, each context's quota exceeds the window, and one run covers it: 63
+    // fragments ahead, alternately tails and whole packets, then the packet head for slot E.
+    task registers_lap();
+      foreach (sweep_bank[i]) begin
+        if (model.contexts[sweep_bank[i]][sweep_number[i]].quota <= WINDOW) begin
+          fail($sformatf("bench: register sweep context %0d of bank %0d has a quota of %0d, too small for its lap",
+                         sweep_number[i], sweep_bank[i], model.contexts[sweep_bank[i]][sweep_number[i]].quota));
+        end
+      end
+      for (int offset = WINDOW - 1; offset >= 1; offset--) begin
+        foreach (sweep_bank[i]) begin
+          void'(sweep_send(i, sweep_expected[i] + 16'(offset), 1'(offset % 2), 1'b1, 1 + (offset + i) % 7, 1'b1));
+        end
+      end
+      foreach (sweep_bank[i]) void'(sweep_send(i, sweep_expected[i], 1'b1, 1'b0, 128, 1'b0));
+      foreach (sweep_expected[i]) sweep_expected[i] += 16'(WINDOW);
+    endtask
+
+    // The first slot of a run is taken by the fragment that releases it, never ahead. Once the contexts hold
+    // nothing, a sequence number 64 to 127 beyond E re-anchors each one two slots before that slot, which is then
+    // filled ahead of the slot before it.
+    task registers_first_slots(int offset);
+      bit [15:0] jump [$];
+      bit [5:0] distance;
+      drain();
+      foreach (sweep_bank[i]) begin
+        distance = 6'(sweep_first[i] + 16'(offset) - 16'd2 - sweep_expected[i]);
+        jump.push_back(sweep_expected[i] + 16'(WINDOW) + 16'(distance));
+        void'(sweep_send(i, jump[i], 1'b1, 1'b1, 8, 1'b0));
+      end
+      foreach (sweep_bank[i]) void'(sweep_send(i, jump[i] + 16'd2, 1'b0, 1'b1, 1 + i % 7, 1'b1));
+      foreach (sweep_bank[i]) void'(sweep_send(i, jump[i] + 16'd1, 1'b1, 1'b1, 8, 1'b0));
+      foreach (sweep_expected[i]) sweep_expected[i] = jump[i] + 16'd3;
+    endtask
+
+    task registers_shift(int first, int count);
+      registers_setup(first, count);
+      if (count == LANES) begin
+        registers_fill(0);
+        registers_fill(1);
+        fills += 2;
+        registers_first_slots(1);
+        registers_first_slots(WINDOW / 2 + 1);
+      end else begin
+        registers_lap();
+        registers_first_slots(1);
+      end
+      drain();
+      for (int index = 64; index < 96; index++) issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(index))});
+      wait_issued();
+    endtask
+
+    // What the case reached, from the fragments it sent and the records that held them.
+    task registers_report();
+      bit covered [BANKS][CONTEXTS][WINDOW];
+      int held [$];
+      int slots;
+      int missing;
+      string first_missing;
+      foreach (ahead_fragments[i]) begin
+        if (ahead_fragments[i].deliveries == 1) begin
+          covered[ahead_bank[i]][ahead_number[i]][ahead_fragments[i].sequence_number % WINDOW] = 1'b1;
+        end
+      end
+      slots = 0;
+      missing = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          for (int k = 0; k < WINDOW; k++) begin
+            if (covered[b][c][k]) begin
+              slots++;
+            end else begin
+              if (missing == 0) first_missing = $sformatf("bank %0d context %0d slot %0d", b, c, k);
+              missing++;
+            end
+          end
+        end
+      end
+      note($sformatf("register files: %0d of %0d slots filled ahead of the slot before them and delivered", slots,
+                     BANKS * CONTEXTS * WINDOW));
+      if (missing != 0) begin
+        fail($sformatf("register files: %0d slots never filled ahead and delivered, the first %s", missing,
+                       first_missing));
+      end
+
+      for (int k = 0; k < fills * BANKS; k++) held.push_back(0);
+      foreach (fill_fragments[i]) if (fill_fragments[i].deliveries == 1) held[fill_number[i] * BANKS + fill_bank[i]]++;
+      for (int f = 0; f < fills; f++) begin
+        note($sformatf("register files: fill %0d held %0d, %0d, %0d and %0d segments in banks 0 to 3", f,
+                       held[f * BANKS], held[f * BANKS + 1], held[f * BANKS + 2], held[f * BANKS + 3]));
+        for (int b = 0; b < BANKS; b++) begin
+          if (held[f * BANKS + b] != SEGMENTS) begin
+            fail($sformatf("register files: fill %0d of bank %0d held %0d segments, not %0d", f, b,
+                           held[f * BANKS + b], SEGMENTS));
+          end
+        end
+      end
+      if (fills < 2) fail($sformatf("register files: %0d fills, at least two are needed", fills));
+      ahead_fragments.delete();
+      ahead_bank.delete();
+      ahead_number.delete();
+      fill_fragments.delete();
+      fill_bank.delete();
+      fill_number.delete();
+    endtask
+
+    task registers_reset();
+      core_reset(0.2, 32, 0.3);
+      wait_core_ready();
+      lane_pause = '0;
+    endtask
+
+    task run_registers();
+      int count;
+      note("every slot pointer and segment flag of every bank");
+      model.current_label = 170;
+      fills = 0;
+      for (int first = 0; first < CONTEXTS; first += LANES) begin
+        count = (CONTEXTS - first < LANES) ? CONTEXTS - first : LANES;
+        note($sformatf("contexts %0d to %0d of every bank", first, first + count - 1));
+        registers_shift(first, count);
+        if (first + count < CONTEXTS) registers_reset();
+      end
+      registers_report();
+      registers_reset();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
     // Window
 
     // Fragments 101 to 163 wait behind a lost 100, and 227 arrives: a jump of twice the window. The waiting
@@ -2985,6 +3253,7 @@ package seaspray_bench_pkg;
           run_order();
         end
         "window+framing": begin
+          run_registers();
           run_window();
           run_framing();
         end
