@@ -6,7 +6,7 @@ concrete cases through it step by step, recomputed its budgets, and kept only fa
 could show. Findings R1 to R8 (serious) and m1 to m6 (minor) come from that review of the original plan. S1
 to S5 are a second set of cases worked through the changed plan, and V1 to V9 come from a review of the
 changed plan on the same terms. P1 to P7 are the counterexamples of the protocol models (Protocol models,
-Faults found). G1 to G5 come from a review of the plan after the bank's register files were changed to be
+Faults found). G1 to G6 come from a review of the plan after the bank's register files were changed to be
 gated by synthesis (plan, Test), from the requirements and the changed plan, with scratch syntheses,
 netlist queries and simulations of the new implementation (``bank-route-2``, ``top-route-4``). The plan was
 fixed for each finding that has a fix.
@@ -397,3 +397,18 @@ and Faults found). Open means that the run named has not yet been made or has no
        flow to that.
      - The checks of G1 and G2, and the equivalence of both routed netlists with the RTL (``make
        equivalence``, EQUIVALENT at both levels on ``bank-route-2`` and ``top-route-4``).
+   * - G6
+     - The mutants check of the change drew the new write enables at both levels, and both mutants survived
+       the five runs: at the top, the enable of the slot pointer of bank 1, context 11, slot 33 inverted
+       (mutant 100 of the top's whole run of 1864b2a); in the bank, the enable of the end flag of segment 101
+       inverted (mutant 107 of the bank's). No run used that slot, or gave that segment a fragment whose end
+       flag differed from the write before.
+     - Minor
+     - A register-file group at the start of ``+test=window+framing`` fills every slot of every context in
+       every bank ahead of the slot before it, and holds all 256 segments of every bank in four fills with
+       flags and lengths that differ from the write before. The segment that a bank hands out last in a
+       fill goes to a fragment that retires at once, so there a write that should not happen does not show.
+     - ``+test=window+framing`` (commit 629e79c). Built by hand on copies of the RTL, mutants 100 and 107 and
+       eight more slot-pointer and flag mutants each fail that run. An inverted start flag enable of
+       segment 255 of bank 2, the last of its fill, survives. The sign-off's own draw on this bench is in the
+       run record Mutants.

@@ -1309,8 +1309,9 @@ In the stopped-clock case, lane 5's clock is stopped through a core reset and re
 There are five runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workload runs alone, and each of
 the other runs holds two groups of cases, one after the other without a core reset between them, except that
 the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave the lanes free.
-The sign-off asks that all runs together take under 40 seconds of CPU, and they take about 29 s since the
-bank's register files lost their instantiated clock gates (see Test). The groups are these.
+The window run starts with a third group, the register files, which ends with a core reset. The sign-off asks
+that all runs together take under 40 seconds of CPU. They took about 29 s once the bank's register files lost
+their instantiated clock gates (see Test), and the register-file group adds about 2.4 s. The groups are these.
 
 .. list-table::
    :header-rows: 1
@@ -1338,6 +1339,17 @@ bank's register files lost their instantiated clock gates (see Test). The groups
      - No transfer is accepted while the logic behind a port is in reset, a record cut by a core reset ends
        without ``tlast``, no stale word is read, nothing follows the old map, every stream of a reset lane
        re-anchors, the frame after a lane reset dropped, the result of every command
+   * - Register files (``+test=window+framing``, first)
+     - Contexts 0 to 7, 8 to 15 and 16 to 18 of every bank in three shifts, with a core reset between shifts.
+       Each context fills each of its 64 slots once while the slot before it is still empty. In the first two
+       shifts, each half of a context's window is a fill of 31 waiting fragments of 1 to 7 bytes and one
+       releasing fragment, so that every bank holds all 256 segments at once. The waiting fragments are tails
+       in the first fill and whole packets in the second, released by a 128-byte head and an 8-byte tail
+     - Every record checked. All 4,864 slots of the four banks filled ahead of the slot before them and
+       delivered, and every bank holding 256 segments in each of the four fills. A slot pointer or segment
+       flag that misses its write or takes a later one gives a wrong record. The segment that a bank hands
+       out last in a fill goes to the releasing fragment, which retires as soon as it commits, so there only
+       a missing write shows
    * - Window (``+test=window+framing``)
      - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
        fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
