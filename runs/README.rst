@@ -187,6 +187,14 @@ Areas are standard cells, then macros, in um2.
      - 0 (872 gcell edges over the adjusted capacity)
      - 0
      - 10,381 + RAMs and banks
+   * - ``top-route-5`` (commit 4b90cb0), func repaired again after the ECO in shift
+     - ECO, GDS
+     - 0 (+21.8)
+     - 0
+     - 10.2 (func and shift)
+     - 0
+     - 0
+     - 10,400 + RAMs and banks
 
 Records
 -------

@@ -304,3 +304,10 @@ took 5.7 s of CPU against 23.8 s for the sign-off build of b01ba55, run side by 
 
 A core cycle now costs about 0.14 ms. ``top_quick_cg`` is ``signoff run --only lock,design,bench,coverage``
 of the top at commit 1864b2a, with four jobs. Coverage is 99.6% of lines and 99.7% of branches, as before.
+
+The register-file group that the window run gained afterwards (commit 629e79c, plan, Verification) takes the
+run from 44,280 to 64,442 cycles. In the bank's whole sign-off of that commit the five runs took 28.2 s of
+CPU (workload 1.7 s, resets+order 7.1 s, window+framing 7.7 s, quota+one_bank 6.9 s, time+remap 4.8 s).
+In the top's whole sign-off of the same commit they took 28.1 s (workload 1.7 s, resets+order 6.9 s,
+window+framing 7.9 s, quota+one_bank 6.8 s, time+remap 4.7 s), and neither level's bench check notes the
+runs as over 40 s any more.

@@ -169,3 +169,64 @@ SS and hold +9.5 ps at FF, ``shift`` met, and a read latency of 6 cycles in ever
 A first version of this section searched one path through each pin. In bank 1 the path object's points
 stopped answering the property query after several hundred searches, although the same path read in a session
 of its own gave all its points, so the section now takes one path a group.
+
+After the register-file change (``flat-12``)
+---------------------------------------------
+
+``make flat-timing`` on the whole sign-off runs of commit 629e79c (``bank-route-2`` and ``top-route-5``)
+passes in every session::
+
+    mode   corner   setup ps    hold ps  read latency   result
+    func   FF          224.9        9.2  6 6 6 6        PASS 0 negative items allowed
+    func   SS           35.3       21.9  6 6 6 6        PASS 0 negative items allowed
+    shift  FF         9484.2        9.2  6 6 6 6        PASS 0 negative items allowed
+    shift  SS         9296.2       21.9  6 6 6 6        PASS 0 negative items allowed
+
+The worst setup path at SS runs from the core reset synchronizer into the configuration port's
+``cmd_valid``, and the worst bank-port path has +70.6 ps (bank 2). The top's part of each port group, the
+largest over the four banks, is over its budget in six groups, as before, though not the same six: the
+``wr_*`` inputs are now within theirs and ``wr_ready`` is over.
+
+.. list-table:: Port groups in ``flat-12``, func at SS, worst over the four banks
+   :header-rows: 1
+
+   * - Group
+     - Budget (ps)
+     - Top's part (ps)
+     - Worst flat slack (ps)
+   * - ``wr_*`` but ``wr_ready``
+     - 200
+     - 183
+     - +95.0
+   * - ``rd_request``, ``head_credit``
+     - 200
+     - 293
+     - +152.5
+   * - ``cmd_*`` but ``cmd_ready``
+     - 300
+     - 406
+     - +70.6
+   * - ``ptp_time``
+     - 300
+     - 443
+     - +109.1
+   * - ``rst_n``
+     - 300
+     - 296
+     - +77.8
+   * - ``rd_valid``, ``rd_data``, ``head_*``
+     - 200
+     - 434
+     - +114.5
+   * - ``wr_ready``
+     - 350
+     - 367
+     - +110.0
+   * - ``sts_*``
+     - 300
+     - 423
+     - +89.5
+   * - ``cmd_ready``
+     - 400
+     - 208
+     - +352.8

@@ -114,3 +114,52 @@ The survivors are 3, 14 and 21 over all modules and 92 in control logic:
 - 21: context 8's timeout flag keeps its start value through reset. A set flag is cleared by the retire scan's
   first visit, within about 7 cycles, before any command can reach the bank.
 - 92: ``i2_command`` stuck at 1 in the window verdict, which has not been analysed yet.
+
+Register files gated by synthesis
+---------------------------------
+
+Commit 1d739ff wrote the bank's slot pointers and segment flags with write enables, and the draw, which
+comes from each expression's text, took in the new enables. In the whole sign-off runs of commit 1864b2a
+one of them survived at each level: at the top mutant 100, the enable of the slot pointer of bank 1,
+context 11, slot 33 inverted, and in the bank mutant 107, the enable of segment 101's end flag inverted. No
+run used that slot, or gave that segment a fragment whose end flag differed from the flag write before it.
+The register-file group of ``+test=window+framing`` (commit 629e79c, plan, Verification) fills every slot
+of every context in every bank and holds all 256 segments of every bank in four fills. Built by hand on
+copies of the RTL, both mutants and eight more on other slots and segments fail that run; an inverted enable
+of the start flag of segment 255 of bank 2, the last segment of its fill, survives, as the plan says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole sign-off run
+     - Bench
+     - All modules (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - Bank, 1864b2a
+     - five runs of b01ba55
+     - 26
+     - 19
+     - 4, 14, 21, 22; 107
+   * - Bank, 629e79c
+     - five runs with the register-file group
+     - 26
+     - 20
+     - 4, 14, 21, 22
+   * - Top, 1864b2a
+     - five runs of b01ba55
+     - 26
+     - 16
+     - 2, 22, 23, 28; 91, 93, 100, 107
+   * - Top, 629e79c
+     - five runs with the register-file group
+     - 26
+     - 17
+     - 2, 22, 23, 28; 91, 93, 107
+
+Numbers before the semicolon are over all modules, after it in control logic. The other survivors were not
+analysed by runs for this change, only read from their text. Bank mutant 4 (the ingress queue's pop pointer bit 0 stuck at 0 in its
+occupancy) changes only how early the write port pushes back, as mutant 3 did before; 22 moves a reset write
+of the timeout flags to a context that does not exist. At the top, 91 (the crossbar's high half written on
+every accepted word of lane 0), 93 (lane 0's cancelled flag kept through its lane reset) and 107 (lane 4's
+overflow flag always seen as changed) are new in the draw and have no test yet.

@@ -179,3 +179,16 @@ The flow of both levels, from synthesis to GDS with the bank's views, took 7 min
 
 The bank has 79,587 cells after routing against 78,835. These are the flow's own figures; the sign-off's
 are in the sign-off excerpts.
+
+The top's whole sign-off of commit 1864b2a then failed in setup at SS by 13.0 ps, on ``cfg_valid`` to
+``u_config.cfg_ready_q``::
+
+    fail setup/func/SS: -0.012991 ns (at least 0), cfg_valid to u_config.cfg_ready_q$_SDFF_PP0_/D; 2 of 28539 endpoints miss
+
+The flow had timed that path at +42.7 ps after routing. The ECO stage then repaired hold in ``shift``, where
+the core reset port is timed as data, and put a hold buffer (``hold26353``, 21 ps) in front of the register's
+D pin, which the func paths share. The ECO stage timed only ``shift`` afterwards, so nothing saw func fall to
+-8.8 ps. It now repairs func again in a session of its own after the other modes, setup with 20 ps in hand
+and hold (``flow/eco_func.tcl``, commit 4dad35d). In ``top-route-5`` that pass inserted 243 hold buffers and
+ended at +21.8 ps setup and +10.2 ps hold in func, and a separate timing session gave +10.2 ps hold in
+``shift``. The bank has no other mode, and its final files stayed the same byte for byte.

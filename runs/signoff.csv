@@ -6,18 +6,18 @@ reassembly_bank,bench_read_latency_bank0,6
 reassembly_bank,bench_read_latency_bank1,6
 reassembly_bank,bench_read_latency_bank2,6
 reassembly_bank,bench_read_latency_bank3,6
-reassembly_bank,cell_area_um2,15005.3
+reassembly_bank,cell_area_um2,15079
 reassembly_bank,core_area_um2,31366.4
 reassembly_bank,die_area_um2,32178
 reassembly_bank,excepted_endpoints,0
 reassembly_bank,exceptions,4
-reassembly_bank,hold_slack_ns,0.010241
+reassembly_bank,hold_slack_ns,0.009208
 reassembly_bank,period_ns,0.7407
-reassembly_bank,power_mw,54.617
-reassembly_bank,setup_slack_ns,0.029678
-reassembly_bank,synth_cells,55187
+reassembly_bank,power_mw,54.6307
+reassembly_bank,setup_slack_ns,0.03769
+reassembly_bank,synth_cells,55026
 reassembly_bank,timed_endpoints,98554
-reassembly_bank,wire_length_um,567121
+reassembly_bank,wire_length_um,578404
 seaspray_lfe,bench_cycles,14486
 seaspray_lfe,bench_ingress_gbps,128
 seaspray_lfe,bench_out_beats_per_cycle,0.64
@@ -25,16 +25,16 @@ seaspray_lfe,bench_read_latency_bank0,6
 seaspray_lfe,bench_read_latency_bank1,6
 seaspray_lfe,bench_read_latency_bank2,6
 seaspray_lfe,bench_read_latency_bank3,6
-seaspray_lfe,cell_area_um2,10488.8
+seaspray_lfe,cell_area_um2,10400
 seaspray_lfe,core_area_um2,159507
 seaspray_lfe,die_area_um2,159507
 seaspray_lfe,excepted_endpoints,796
 seaspray_lfe,exceptions,16
-seaspray_lfe,hold_slack_ns,0.009481
+seaspray_lfe,hold_slack_ns,0.009525
 seaspray_lfe,max_delays_ns,10.7407
 seaspray_lfe,period_ns,0.7407
-seaspray_lfe,power_mw,255.252
-seaspray_lfe,setup_slack_ns,0.004627
-seaspray_lfe,synth_cells,44773
+seaspray_lfe,power_mw,255.091
+seaspray_lfe,setup_slack_ns,0.017132
+seaspray_lfe,synth_cells,44776
 seaspray_lfe,timed_endpoints,57437
-seaspray_lfe,wire_length_um,673788
+seaspray_lfe,wire_length_um,653807

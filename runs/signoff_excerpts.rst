@@ -4,6 +4,121 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
 names the commit and the checks it ran. Paths of the logs are shortened.
 
+Runs of 629e79c
+---------------
+
+Both levels were implemented again after the bank's register files were changed to be gated by synthesis
+(commit 1d739ff), and signed off at commit 629e79c, whose bench has the register-file group in its window run.
+The layouts are ``bank-route-2`` and ``top-route-5``. Only documents changed in the commits after 629e79c
+while the runs went on.
+
+Whole run, bank level (commit 629e79c, ``--record``, eight jobs)::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  crossings    2 of 2 items passed, 97 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  lvs          7 of 7 items passed, 195 s
+    PASS  parasitics   3 of 3 items passed, 1030 s
+    PASS  electrical   13 of 13 items passed, 1030 s
+    PASS  slack        36 of 36 items passed, 1032 s
+    PASS  corners      11 of 11 items passed, 1032 s
+    PASS  bench        8 of 8 items passed, 1335 s
+    PASS  macros       11 of 11 items passed, 1335 s
+    PASS  rtl          6 of 6 items passed, 1399 s
+    PASS  routing      6 of 6 items passed, 1537 s
+    PASS  coverage     5 of 5 items passed, 1657 s
+    PASS  gatesim      10 of 10 items passed, 2031 s
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  exceptions   3 of 3 items passed, 2141 s
+    PASS  constrained  19 of 19 items passed, 2142 s
+    PASS  clocks       10 of 10 items passed, 2142 s
+    PASS  sdc          20 of 20 items passed, 2142 s
+    PASS  mutants      2 of 2 items passed, 2286 s
+    PASS  power        3 of 3 items passed, 2399 s
+    PASS  ir           2 of 2 items passed, 2473 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=55026 die_area_um2=32178 core_area_um2=31366 cell_area_um2=15079 wire_length_um=5.784e+05 power_mw=54.631 period_ns=0.7407 setup_slack_ns=0.03769 hold_slack_ns=0.009208 timed_endpoints=98554 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS reassembly_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    mutants  all | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants  control | 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    ir  drop/VDD | 0.89229 % (at most 1.5), 6.25 mV at clkbuf_leaf_1_clk (139.806, 54.81)
+    ir  drop/VSS | 0.90771 % (at most 1.5), 6.35 mV at clkbuf_leaf_1_clk (139.806, 54.54)
+
+Whole run, top level (commit 629e79c, ``--record``, eight jobs), after the bank's run above::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 30 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  crossings    5 of 5 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 361 s
+    PASS  grid         7 of 7 items passed, 434 s
+    PASS  lvs          7 of 7 items passed, 905 s
+    PASS  bench        16 of 16 items passed, 963 s
+    PASS  electrical   13 of 13 items passed, 1227 s
+    PASS  parasitics   3 of 3 items passed, 1230 s
+    PASS  corners      11 of 11 items passed, 1234 s
+    PASS  slack        36 of 36 items passed, 1234 s
+    PASS  rtl          7 of 7 items passed, 1275 s
+    PASS  macros       15 of 15 items passed, 1290 s
+    PASS  coverage     8 of 8 items passed, 1401 s
+    PASS  routing      6 of 6 items passed, 1751 s
+    PASS  power        11 of 11 items passed, 1896 s
+    PASS  gatesim      10 of 10 items passed, 1964 s
+    PASS  ir           2 of 2 items passed, 2081 s
+    PASS  exceptions   3 of 3 items passed, 2194 s
+    PASS  constrained  19 of 19 items passed, 2195 s
+    PASS  clocks       58 of 58 items passed, 2195 s
+    PASS  sdc          28 of 28 items passed, 2196 s
+    PASS  mutants      2 of 2 items passed, 3448 s
+    PASS  drc          3 of 3 items passed, 4109 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    figures: bench_ingress_gbps=128 bench_out_beats_per_cycle=0.64 bench_read_latency_bank0=6 bench_read_latency_bank1=6 bench_read_latency_bank2=6 bench_read_latency_bank3=6 bench_cycles=14486 synth_cells=44776 die_area_um2=1.5951e+05 core_area_um2=1.5951e+05 cell_area_um2=10400 wire_length_um=6.5381e+05 power_mw=255.09 period_ns=0.7407 setup_slack_ns=0.017132 hold_slack_ns=0.009525 timed_endpoints=57437 exceptions=16 excepted_endpoints=796 max_delays_ns=10.741
+    SIGNOFF PASS seaspray_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    mutants  all | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants  control | 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    ir  drop/VDD | 0.78486 % (at most 1.5), 5.49 mV at u_bank_1 (312.972, 304.177)
+    ir  drop/VSS | 0.90543 % (at most 1.5), 6.34 mV at u_bank_0 (116.988, 303.793)
+    levels  reassembly_bank | build/signoff/reassembly_bank/report.json says PASS
+    slack  setup/func/SS | 0.017132 ns (at least 0), cfg_data[18] to u_config.argument_b[18]$_DFF_P_/D
+
+The five bench runs took 28.1 s of CPU at the top and 28.2 s in the bank, so the bench check no longer
+notes them as over 40 s.
+
+Two runs before these did not end in a pass. The top's whole run of 1864b2a failed in setup at SS, on
+``cfg_valid`` to ``u_config.cfg_ready_q``, after the ECO stage's hold repair in ``shift`` (run record: Clock
+trees and routing)::
+
+    FAIL  slack        35 of 36 items passed, 556 s
+            fail setup/func/SS: -0.012991 ns (at least 0), cfg_valid to u_config.cfg_ready_q$_SDFF_PP0_/D; 2 of 28539 endpoints miss, by 0.02106 ns in all
+    SIGNOFF FAIL seaspray_lfe (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's whole run of 4b90cb0, on the repaired layout, was stopped during its DRC check, once the bench had
+changed, with every check before it passing (slack among them). The bank's whole run of 1864b2a, on the bench
+before the register-file group, ended in SIGNOFF PASS with the same layout figures as above.
+
 Runs of b01ba55
 ---------------
 
