@@ -19,8 +19,10 @@ passes again in the five runs of commit 4881a46, both in our own sign-off runs o
 (``bench_merge2_top`` and ``bench_merge2_bank``) and in the whole sign-off of both levels at commit b01ba55,
 on RTL and on both netlists of each level. There ``+test=workload`` and ``+test=quota+one_bank`` both gave an
 ``ingress_gbps`` of 128.0, and the workload gave 0.64 output beats a cycle and a read latency of 6 cycles in
-every bank (limit 7). The five runs take 116 s of CPU in all in the top's sign-off of b01ba55, against the
-40 s that the plan asks, which is still open.
+every bank (limit 7). The five runs took 116 s of CPU in all in the top's sign-off of b01ba55, against the
+40 s that the plan asks. Since the bank's register files are gated by synthesis they take 28.1 s, and every
+case passes again, with the register-file group added, in the whole sign-off of both levels at commit
+629e79c, on RTL and on both netlists of each level.
 Layout results are those of the top's placement ``top-place-2`` and the target checks on it (run record: Top
 placement), or of the routed levels where a row says so. Model results are those recorded with the protocol models (Protocol models, Results
 and Faults found). Open means that the run named has not yet been made or has not yet passed.

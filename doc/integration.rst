@@ -96,16 +96,16 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Run
    * - Static IR drop at the top, each rail
      - 0.78% (VDD), 0.91% (VSS), against a 1.5% share
-     - Top sign-off, ce262ea
+     - Top sign-off, 629e79c
    * - Static IR drop in a bank, each rail
-     - 0.68% (VDD), 0.92% (VSS), against a 1.5% share
-     - Bank sign-off, fd9ab3c
+     - 0.89% (VDD), 0.91% (VSS), against a 1.5% share
+     - Bank sign-off, 629e79c
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.47% (VDD), 1.82% (VSS), against 3%
+     - 1.68% (VDD), 1.81% (VSS), against 3%
      - ``make check-signoff-targets`` on both sign-off runs
    * - Power in the workload, whole block
-     - 255.3 mW, of which each bank 54.6 mW
-     - Top sign-off, ce262ea, with the banks from their own run of fd9ab3c
+     - 255.1 mW, of which each bank 54.6 mW
+     - Top sign-off, 629e79c, with the banks from their own run of the same commit
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -120,7 +120,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of ce262ea.
+the top's sign-off run of 629e79c.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,17 @@ the top's sign-off run of ce262ea.
      - TT
      - FF
    * - ``core_clk``
-     - 487 ps
-     - 361 ps
-     - 289 ps
+     - 480 ps
+     - 362 ps
+     - 294 ps
    * - ``lane0_clk``
-     - 267 ps
-     - 210 ps
-     - 178 ps
+     - 190 ps
+     - 144 ps
+     - 119 ps
+   * - ``lane1_clk`` to ``lane7_clk``
+     - 75 to 189 ps
+     - 56 to 145 ps
+     - 46 to 119 ps
 
 The Liberty models carry this delay in their arcs, so a chip that times the block by its models needs no
 latency of its own for it. A chip that balances its own registers against the block's port registers should
@@ -185,7 +189,7 @@ Test
 ----
 
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
-inversions below are as ``make scan-shift`` traced them in the routed netlists of commit 974346a, where a
+inversions below are as ``make scan-shift`` traced them in the routed netlists of commit 4b90cb0, where a
 pattern shifted through every chain came out intact.
 
 .. list-table::

@@ -1237,10 +1237,11 @@ bank's pins, the merger's registers 20 to 160 um, the configuration port's up to
 register and the core reset synchronizer 90 to 230 um. The top's part then exceeds its budget in every group
 except ``cmd_*`` and ``cmd_ready``. Every flat path through the bank ports still met at placement, because
 each bank's own side of a port is much shorter than its budget allows. The routed design shows the same. Its
-top part is over the budget in six groups and within it for ``rst_n``, ``wr_ready`` and ``cmd_ready``, while
-the worst flat path of each group has between 69 and 432 ps of slack at SS. Step 5 has not been done. With its
-100 ps margin, the measured parts of ``rd_valid``, ``wr_ready``, ``sts_*`` and ``rst_n`` would leave the bank
-less than its own side takes now. Flat timing with the extracted parasitics of both levels checks every path
+top part is over the budget in six groups and within it for the ``wr_*`` inputs, ``rst_n`` and ``cmd_ready``,
+while the worst flat path of each group has between 70 and 353 ps of slack at SS (``flat-12``). Step 5 has
+not been done. With its 100 ps margin, the parts measured in the routed design of ce262ea for ``rd_valid``,
+``wr_ready``, ``sts_*`` and ``rst_n`` would have left the bank less than its own side took, and this was not
+worked out again for ``flat-12``. Flat timing with the extracted parasitics of both levels checks every path
 through the bank ports, and each bank's read path edge by edge.
 
 The bank's ``rst_n`` comes straight from the top's core reset synchronizer and is not registered at the bank
@@ -1450,7 +1451,7 @@ of its bypass as nets (commit 2d2abb4), and its function is unchanged.
 A second change has its reason from the bench run time report. The slot pointers and segment flags lost
 their instantiated clock gates and are written with write enables (commit 1d739ff, see Test). Synthesis
 gates them as before, so the netlist holds the same gates and registers. Both levels were implemented again
-from synthesis.
+from synthesis and signed off at commit 629e79c.
 
 The outline is frozen with it. Both levels routed clean inside it with no overflow, so the outline that the
 plan derived from 66% starting utilization stands. The table gives the implementation of commit 1864b2a

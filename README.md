@@ -9,19 +9,20 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-3`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-5`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: both levels are signed off.** Both go from RTL to GDS. At commit b01ba55 the bank's whole
+**Status: both levels are signed off.** Both go from RTL to GDS. At commit 629e79c the bank's whole
 sign-off run and then the top's, as `make signoff` runs them, each end in SIGNOFF PASS, and the top's
 `levels` check takes that bank run as its partition's sign-off. The project's own checks pass on those runs
 and on the same layout: flat timing, the targets that the command does not measure, scan shift, the
-four-state run, and the floorplan and routing checks. The same layout had passed in the whole runs of
-fd9ab3c (bank) and ce262ea (top) with the bench of nine runs that came before. The RTL is frozen (commit 8c4f415,
-changed since only in the reset synchronizer's bypass, for the crossings check) with the outline given in the
-plan. The open items are listed below and in `signoff/pending`.
+four-state run, and the floorplan and routing checks. The RTL is frozen (commit 8c4f415) with the outline
+given in the plan, and has changed twice since, each time for a report: the reset synchronizer's bypass, for
+the crossings check, and the bank's two register files, which are now written with write enables and gated
+by synthesis, so that the testbench runs in 28 s instead of 116 s. Both levels were implemented again and
+signed off after that change. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,29 +32,29 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +29.7 ps (SS), hold +10.2 ps (FF), clock skew 19.6 ps, latency 272 ps | bank sign-off | b01ba55 |
-| Core clock, top | setup and hold met at every corner | setup +4.6 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 32.3 ps, latency 487 ps | top sign-off | b01ba55 |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +40.1 ps (SS), hold +9.5 ps (FF); `shift` met; worst bank-port path +69.1 ps | `make flat-timing` on both sign-off runs | b01ba55 |
-| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | b01ba55 |
-| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` | b01ba55 |
-| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | b01ba55 |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | b01ba55 |
-| Size of the block | about 265,000 cells | 265,521 synthesized (4 x 55,187 + 44,773), 0.2% over; 381,647 routed with tree, repair and hold buffers (4 x 78,835 + 66,307) | `bank-synth-3`, `bank-route-1`, `top-route-3` | 83e1d25, de0d5b1 |
-| Partition utilization | 66% at the start | 66.0% of the free area at the floorplan, 69.2% placed, 80.2% routed | `bank-route-1` | 1afcab9 |
-| SLVT share of cells | at most 28% | bank 10.1%, top 5.4% (routed) | `bank-route-1`, `top-route-3` | de0d5b1 |
-| Channels between partitions | at most 10 um | 9.96 um | `make check-targets` | de0d5b1 |
-| Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-3` | de0d5b1 |
-| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | b01ba55 |
-| DRC and LVS | clean | both pass at both levels | both sign-offs | b01ba55 |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68% (VDD) and 0.92% (VSS), top 0.78% and 0.91%; from the straps to a bank's cells 1.47% and 1.82% (`make check-signoff-targets`) | both sign-offs | b01ba55 |
-| Power of the workload | | 255.3 mW for the block, of which 54.6 mW in each bank | both sign-offs | b01ba55 |
-| Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | de0d5b1 |
-| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | 974346a |
-| Bench run time | all runs under 40 s | 116 s at the top, 115 s in the bank (five runs) | both sign-off benches | b01ba55 |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | b01ba55 |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | b01ba55 |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | bank sign-off | b01ba55 |
-| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | 24591a9 |
+| Core clock, bank | setup and hold met at every corner | setup +37.7 ps (SS), hold +9.2 ps (FF), clock skew 18.1 ps, latency 280 ps | bank sign-off | 629e79c |
+| Core clock, top | setup and hold met at every corner | setup +17.1 ps (SS), hold +9.5 ps (FF), both modes met at every corner, with the banks timed by their views; clock skew 24.2 ps, latency 480 ps | top sign-off | 629e79c |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +35.3 ps (SS), hold +9.2 ps (FF); `shift` met; worst bank-port path +70.6 ps | `make flat-timing` on both sign-off runs (`flat-12`) | 629e79c |
+| Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | 629e79c |
+| The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` | 629e79c |
+| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | 629e79c |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | 629e79c |
+| Size of the block | about 265,000 cells | 264,880 synthesized (4 x 55,026 + 44,776), 0.05% under; 384,257 routed with tree, repair and hold buffers (4 x 79,587 + 65,909) | `bank-route-2`, `top-route-5` | 1864b2a, 4b90cb0 |
+| Partition utilization | 66% at the start | 65.9% of the free area at the floorplan, 69.2% placed, 80.6% routed | `bank-route-2` | 1864b2a |
+| SLVT share of cells | at most 28% | bank 6.9%, top 5.3% (routed) | `bank-route-2`, `top-route-5` | 1864b2a, 4b90cb0 |
+| Channels between partitions | at most 10 um | 9.96 um | `make check-targets` | 4b90cb0 |
+| Outline (frozen) | near-square, lanes west, output east | top 406.026 x 392.850 um, bank 186 x 173 um | `top-route-5` | 4b90cb0 |
+| Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs | 629e79c |
+| DRC and LVS | clean | both pass at both levels | both sign-offs | 629e79c |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.89% (VDD) and 0.91% (VSS), top 0.78% and 0.91%; from the straps to a bank's cells 1.68% and 1.81% (`make check-signoff-targets`) | both sign-offs | 629e79c |
+| Power of the workload | | 255.1 mW for the block, of which 54.6 mW in each bank | both sign-offs | 629e79c |
+| Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence` | 4b90cb0 |
+| Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass; every scan flop on a chain | `make scan-shift` | 4b90cb0 |
+| Bench run time | all runs under 40 s | 28.1 s at the top, 28.2 s in the bank (five runs, CPU) | both sign-off benches | 629e79c |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage | 629e79c |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | top sign-off | 629e79c |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | bank sign-off | 629e79c |
+| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` | 1d739ff |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record, and
 `runs/signoff_excerpts.rst` quotes the sign-off reports.
@@ -62,21 +63,16 @@ The run names are those of the run table in `runs/`, where each decisive run has
 
 Closed: the specification, the protocol models, the RTL of both levels at full size (frozen), the reference
 model and the self-checking testbench (every run passes at both levels, on RTL and on both netlists of each
-level), coverage, mutants, the constraints of both modes, synthesis, placement, clock trees, routing, the ECO
+level, in 28 s of CPU against the 40 s limit), coverage, mutants, the constraints of both modes, synthesis, placement, clock trees, routing, the ECO
 stage and GDS of both levels inside the frozen outline, the bank's views from its routed layout, flat timing
 across both levels, the floorplan and scan target checks, the scan shift simulation, the equivalence of both
 routed netlists, the four-state run, and the hand-off views with their integration notes.
 
-Open (the first two stand in `signoff/pending` with their figures):
+Open (the first stands in `signoff/pending` with its figures):
 
-- The bench takes 116 s (top sign-off of b01ba55) against the 40 s that the sign-off asks. Nearly all of it
-  is the design's own evaluation, about 0.6 ms a core cycle with 1,652 clock gates in each bank, and the V5
-  case alone needs 16 map scans of 2,560 cycles each. Merging the nine runs into five and running the lanes
-  in phase took it from 164 s to 131 s in runs of our own. 40 s needs a faster map scan or fewer clock gates
-  in the frozen RTL (run record: Bench run time).
 - The plan's port budgets were set from estimates and not reset from measurement. In the routed design the
   top's part of the worst path is over its budget in six of the nine port groups. Every flat path through
-  the bank ports has slack (worst +69.1 ps at SS).
+  the bank ports has slack (worst +70.6 ps at SS, `flat-12`).
 - The bank's sustained rate for short fragments at full lane rate. A bench probe of eight lanes of 24-byte
   fragments into one bank fell behind, because the context pipeline waits for the retire scan; the plan
   lists it as open and no check holds the design to it.
@@ -86,11 +82,16 @@ Open (the first two stand in `signoff/pending` with their figures):
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
-- The scan chains are stitched before the clock tree, and the repair after the tree adds 11,504 hold buffers
+- The scan chains are stitched before the clock tree, and the repair after the tree adds 12,390 hold buffers
   in each bank, nearly all on scan inputs. Reordering the chains along the tree would save most of them.
-- Mutants that survive: at the top 2, 22, 23 and 28, and 90, 103 and 107 in control logic (22 shows only in
-  test mode, which the bench does not run); in the bank 3, 14 and 21, while 92 is caught by the five-run
-  bench (`runs/mutants.rst`, `runs/bench_time.rst`).
+- Mutants that survive (`runs/mutants.rst`): at the top 2, 22, 23 and 28, and 91, 93 and 107 in control
+  logic (22 shows only in test mode, which the bench does not run; 91, 93 and 107 are new in the draw since
+  the register-file change and have no test yet); in the bank 4, 14, 21 and 22. The register-file group of
+  the window run leaves one weakness: a flag write that should not happen, on the last segment that a bank
+  hands out in a fill, does not show.
+- The bank's two register files are gated by synthesis from their write enables rather than by the
+  `clock_gate` wrapper, the one exception to the wrapper rule, stated in the plan (Test) with its reason and
+  held by the target check (`clock_gates`) and the scan shift bad case (review rows G1 to G6).
 
 ## Building and testing
 
