@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# outline frozen at RTL freeze: 186.0 x 173.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 32178.5

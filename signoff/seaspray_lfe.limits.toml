@@ -77,3 +77,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 128.0
+
+# outline frozen at RTL freeze: 406.026 x 392.850 um
+[[goal]]
+figure = "die_area_um2"
+max = 159508.0
