@@ -16,10 +16,10 @@ view, passed with +96.2 ps on that same path. The two reports differ in the bank
     flat:  239.4 ^ u_bank_2/clk ... 529.4 ^ u_bank_2/u_control.sts_valid$_SDFF_PP0_/CLK ... 762.6 v u_bank_2/output10873/Y
     view:  239.4 ^ u_bank_2/clk (reassembly_bank)   283.4   522.7 v u_bank_2/sts_valid (reassembly_bank)
 
-A session on the routed bank, set up as the view session is, showed why. After ``extract_parasitics``
-laypnr says that "Timing and power see no wires until write_spef and read_spef bring them this extraction;
--for_timing brings it at once", and the view was then written from bare cells. The same session with
-``-for_timing`` gives the bank's real figures:
+A session on the routed bank, set up as the view session is, showed why. The layout tool's
+``extract_parasitics`` leaves the extracted wires out of timing unless they pass through a SPEF or the
+command is given ``-for_timing`` (its own message is quoted in the tools notes, Log excerpts), so the view
+was written from bare cells. The same session with ``-for_timing`` gives the bank's real figures:
 
 .. list-table::
    :header-rows: 1
