@@ -127,9 +127,11 @@ and Faults found). Open means that the run named has not yet been made or has no
        Floorplan). V1 moved them from beside the band to between lane slices.
      - The top's global route with no overflow at the west end of the band, and the floorplan check that no macro
        lies in the band. The target check passes on ``top-place-2`` (no macro in the band, 174.3 < y < 218.5).
-       Open: the top's global route. A trial route outside the flow ended 1,159 tracks over the adjusted capacity,
-       all within the full capacity, the tightest at the band's south edge by the south-east bank's port corner. It
-       is checked again at routing.
+       The top's global route in ``top-route-5`` (commit 4b90cb0) ends with 872 gcell edges above the adjusted
+       capacity, every one with free tracks, so there is no overflow. Of the 639 spots in its congestion report,
+       52 lie in the band west of x = 120 um and most of the rest at the center (x = 200 to 250 um). The
+       detailed route has no violation and the sign-off routing check passes (whole sign-off of 629e79c).
+       Passes.
    * - m1
      - ``cfg_ready`` and ``m_axis_tvalid`` stay high for one edge after the core reset is asserted. A
        configuration word is accepted and lost, and a record ends without ``tlast``.
@@ -158,16 +160,20 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Minor
      - Distances and derates corrected. The read stage still leaves about 190 ps at the slow corner, an
        estimate (plan, Floorplan, Read path).
-     - Flat timing at the slow corner through each bank's far RAM. Open: flat timing needs both levels routed and
-       extracted.
+     - Flat timing at the slow corner through each bank's far RAM. ``make flat-timing`` on the whole sign-off runs
+       of 629e79c (``flat-12``, ``func`` at SS): in every bank the address stage into the far payload RAM
+       (``g_ram[7]``) has 160.0 ps of setup slack and the RAM and data stage 181.8 ps, with the 10% derate.
+       Passes.
    * - m5
      - The kit charges 1.345 pJ for each RAM clock edge, so a 256x32 clocked every cycle at 1.35 GHz draws
        about 3.8 mW against its 2 mW figure, and the top's share of IR drop was sized on the figures.
      - Minor
      - Each RAM clock is gated with its enable (plan, Power). The estimates put the CDC RAMs at about their
        1.5 mW at full lane rate.
-     - Power of each RAM instance in the workload run, at or below its figure. Open: the power analysis of the
-       final netlist with its parasitics on the workload's activity.
+     - Power of each RAM instance in the workload run, at or below its figure. The power checks of the whole
+       sign-off runs of 629e79c, on each level's routed netlist with its parasitics and the workload's activity,
+       give at most 0.85 mW for a CDC RAM (lane 1, against 1.5 mW), 0.32 mW for a map RAM and 0.33 mW for a
+       link RAM (against 2 mW), and 0.31 mW for a payload RAM (against 4 mW). Passes.
    * - m6
      - Reset gates were not counted. ASAP7 scan flops have no reset pin, so resetting every bank flop adds as
        many gates and takes the bank to about 72% utilization.
@@ -234,7 +240,8 @@ and Faults found). Open means that the run named has not yet been made or has no
        layers pass them (plan, Floorplan).
      - The top's global route with no overflow at the band's west end, and the floorplan check that no macro lies
        in the band's rows of the lane column. The target check passes on ``top-place-2`` (no macro in the band's
-       rows, map RAMs between lanes 1 and 2 and between lanes 5 and 6). Open: the top's global route, as for R8.
+       rows, map RAMs between lanes 1 and 2 and between lanes 5 and 6). The top's global route has no overflow,
+       as for R8. Passes.
    * - V2
      - A stream that jumps 5,000 sequence numbers while unmapped stalls its bank's write port for 4,937 cycles
        at one skipped slot a cycle, and every lane on that bank overflows after 346. A jump of 2^15 or more is
