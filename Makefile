@@ -19,12 +19,13 @@ BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_RUNS = $(shell sed -n 's/^ *"\(+test=[^"]*\)",\?$$/\1/p' designs/seaspray_lfe.json)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint sim synth layout check-targets check-route early \
+.PHONY: help lint sim sim-output-case synth layout check-targets check-route early \
 	signoff-quick signoff-mutants signoff ci clean
 
 help:
 	@echo "make lint           lint the RTL"
 	@echo "make sim            build the testbench in Verilator and run every bench run"
+	@echo "make sim-output-case the workload's output check, seen to fail on a throttled output"
 	@echo "make four-state     four-state run of the top: no control output unknown after reset"
 	@echo "make synth          synthesize both levels"
 	@echo "make layout         both levels from synthesis to GDS, the bank's views and pictures"
@@ -61,6 +62,14 @@ sim: build/sim/bench
 	        && [ "$$(tail -n 1 build/sim/$$name.log)" = "BENCH PASS" ]; then \
 	        echo "pass  $$run"; else echo "FAIL  $$run (build/sim/$$name.log)"; status=1; fi; \
 	done; exit $$status
+
+# The workload's output check on a storage side that takes too few beats: the run must fail on it.
+sim-output-case: build/sim/bench
+	@./build/sim/bench +test=workload +period_ns=0.7407 +output_ready_percent=55 > build/sim/output_case.log 2>&1; \
+	if grep -qx "BENCH FAIL" build/sim/output_case.log \
+	    && grep -q "beats a cycle is below the 0.60" build/sim/output_case.log; then \
+	    echo "pass  the output check fails on a throttled output (build/sim/output_case.log)"; \
+	else echo "FAIL  the output check did not fail on a throttled output"; exit 1; fi
 
 # flow of both levels (flow/flow.mk)
 
@@ -102,7 +111,8 @@ signoff:
 	signoff run signoff/reassembly_bank.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/reassembly_bank || status=1; \
 	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe || status=1; \
 	for check in flat-timing flat-timing-case check-signoff-targets check-signoff-targets-case \
-	        scan-shift scan-shift-case four-state four-state-case check-targets check-route; do \
+	        scan-shift scan-shift-case four-state four-state-case check-targets check-route \
+	        equivalence sim-output-case; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  make $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -111,7 +121,7 @@ signoff:
 ci:
 	$(MAKE) signoff-quick
 	$(MAKE) signoff-mutants
-	$(MAKE) four-state four-state-case
+	$(MAKE) four-state four-state-case sim-output-case
 	$(MAKE) layout
 	$(MAKE) check-targets
 	$(MAKE) check-route

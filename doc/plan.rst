@@ -34,6 +34,21 @@ fragments at full lane rate is therefore open, and no check holds the design to 
 The merger reads one beat a cycle and the output moves one beat a cycle. A record costs one header beat more
 than its payload, so the output keeps up with the ingress for packets of two or more payload beats.
 
+The output rate that a workload needs follows from its mix. A packet of L bytes leaves as one record header
+beat and ceil(L/16) payload beats. It arrives as ceil(L/128) fragments, each with a header word and a trailer
+word around its payload words, and a fragment sent twice (a corrupted copy ahead of its retransmission, or a
+duplicate) leaves nothing for its second copy. A lane moves 0.25 words a ns, which is 0.185 words a core cycle.
+In the bench's workload, 6% of fragments are sent twice. Its CSI-2 lanes carry lines of 1,600, 1,920, 2,048
+and 2,400 bytes, equally often, which is 125.5 output beats for every 297.3 lane words on average. Its
+Ethernet lanes carry frames of 64 to 128 bytes, 1,500 bytes and 129 to 1,499 bytes in the ratio 3:3:4, which
+is 51.7 beats for 121.2 words. With four lanes of each, the output must move 4 x 0.185 x (125.5 / 297.3 +
+51.7 / 121.2) = 0.63 beats a cycle. The workload run measures a 1,000 ns window that holds about 36 records,
+so the bench requires at least 0.60 there, 5% under the rate of the mix. With ``m_axis_tready`` high in
+only 55% of the window's cycles the run gives 0.557 and fails (``make sim-output-case``). The requirements' figure of about 0.74
+output beats a cycle is the ingress counted in beats. With headers and trailers stripped, long packets of full
+fragments leave 8 beats for every 9 that arrive, about 0.66 beats a cycle, and the workload's mix with its
+copies gives the 0.63 above.
+
 Units
 -----
 
@@ -1324,8 +1339,9 @@ their instantiated clock gates (see Test), and the register-file group adds abou
    * - Workload (``+test=workload``)
      - All eight lanes at full rate, tunnels over all four banks, with retransmissions, duplicates and
        reordering within the window
-     - ``FIGURE ingress_gbps``, at least 128.0. ``FIGURE read_latency_bankN`` (N = 0 to 3) from counters 96
-       to 99, equal to 6. The activity for power
+     - ``FIGURE ingress_gbps``, at least 128.0. ``FIGURE out_beats_per_cycle``, at least 0.60 (Data flow and
+       rates). ``FIGURE read_latency_bankN`` (N = 0 to 3) from counters 96 to 99, equal to 6. The activity for
+       power
    * - One bank (``+test=quota+one_bank``)
      - As the workload, with every tunnel on bank 0
      - ``FIGURE ingress_gbps``, at least 128.0. No word is written into a full CDC RAM (an RTL assertion)

@@ -664,10 +664,29 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // A storage side that takes fewer beats than the workload needs, for the output check's own bad case
+    // (+output_ready_percent=N holds m_axis_tready low in the other cycles).
+    task throttle_output(realtime stop_time);
+      random_source draw;
+      int percent;
+      if (!$value$plusargs("output_ready_percent=%d", percent)) return;
+      draw = new(64'(seed) * 64'd31 + 64'd5);
+      fork
+        begin
+          while ($realtime < stop_time) begin
+            @(posedge bus.core_clk);
+            bus.m_axis_tready <= draw.chance(percent);
+          end
+          bus.m_axis_tready <= 1'b1;
+        end
+      join_none
+    endtask
+
     task workload_traffic(realtime window);
       keep_fragments = 1'b1;
       window_start = $realtime + 1200.0;
       window_end = window_start + window;
+      throttle_output(window_end);
       start_lanes(window_end - $realtime);
       wait_generators();
       drain();
@@ -724,6 +743,10 @@ package seaspray_bench_pkg;
       $display("FIGURE ingress_gbps %0.1f", gbps);
       $display("FIGURE out_beats_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
       if (gbps < 127.95) fail($sformatf("ingress %0.2f Gb/s is below 128.0", gbps));
+      if (real'(window_beats) / real'(window_cycles) < 0.60) begin
+        fail($sformatf("output %0.3f beats a cycle is below the 0.60 that the workload's mix needs",
+                       real'(window_beats) / real'(window_cycles)));
+      end
       for (int b = 0; b < BANKS; b++) begin
         bit [31:0] value;
         read_counter(latency_counter(b), value);

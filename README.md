@@ -37,7 +37,7 @@ views, so those figures are estimates. Flat timing (`make flat-timing`) times bo
 | Core clock, flat across both levels | setup and hold met | `func`: setup +35.3 ps (SS), hold +9.2 ps (FF); `shift` met; worst bank-port path +70.6 ps | `make flat-timing` on both sign-off runs (`flat-12`) | 629e79c |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` | 629e79c |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` | 629e79c |
-| Output beats per cycle in the workload | | 0.64 | bench `+test=workload` | 629e79c |
+| Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.640 | bench `+test=workload` | 629e79c |
 | Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `make flat-timing` | 629e79c |
 | Size of the block | about 265,000 cells | 264,880 synthesized (4 x 55,026 + 44,776), 0.05% under; 384,257 routed with tree, repair and hold buffers (4 x 79,587 + 65,909) | `bank-route-2`, `top-route-5` | 1864b2a, 4b90cb0 |
 | Partition utilization | 66% at the start | 65.9% of the free area at the floorplan, 69.2% placed, 80.6% routed | `bank-route-2` | 1864b2a |
