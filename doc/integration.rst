@@ -13,42 +13,157 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-.. list-table::
+The views below come from ``top-route-5`` and ``bank-route-2``, the layouts signed off at commit 629e79c.
+The flow stamps every layout stage and view with the SHA-256 of each script, constraint and RTL file that
+went into it, and every one of them equals its file at 629e79c. They also equal those of 4b90cb0, the commit
+that the run table gives for ``top-route-5``, because 629e79c changed only the testbench. The sign-off
+reports of 629e79c list the same GDS and final DEF of each level, and the log of the flow's export gives the
+netlists the same sums as here.
+
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-5`` at commit 629e79c
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 52 18
 
    * - File
      - Content
+     - SHA-256 (first 12 digits)
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
+     - 3efe37260068
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-   * - ``seaspray_lfe.ss.lib``, ``.tt.lib``, ``.ff.lib``
-     - Timing models at the three corners, each written in a session of its own, with the clock insertion
-       delay inside the arcs
+     - 8bbf13bd7dde
+   * - ``seaspray_lfe.ss.lib``
+     - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
+       insertion delay inside the arcs
+     - 3c293012f3e7
+   * - ``seaspray_lfe.tt.lib``
+     - Timing model at TT, 0.70 V, 25 C
+     - 36ab04e248ac
+   * - ``seaspray_lfe.ff.lib``
+     - Timing model at FF, 0.77 V, 0 C
+     - 5ff171e29c0c
    * - ``seaspray_lfe.v``
-     - Routed netlist, with ``reassembly_bank`` as a module instantiated four times. Taps and fillers are left
-       out
+     - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
+     - 3829f7042286
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-   * - ``seaspray_lfe.func.sdc``, ``.shift.sdc``
-     - Constraints of each mode as the sign-off reads them, with each port budget bound to the register whose
+     - 1f4d8fd119ee
+   * - ``seaspray_lfe.func.sdc``
+     - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-   * - ``reassembly_bank.*``
-     - The same views of the partition, for flat timing (netlist and SPEF) and for reference
+     - 5f4dfdcd7a36
+   * - ``seaspray_lfe.shift.sdc``
+     - Constraints of ``shift``, written the same way
+     - 317929b7afea
+
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-2`` at commit 629e79c, for flat timing
+   (netlist and SPEF) and for reference
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - File
+     - Content
+     - SHA-256 (first 12 digits)
+   * - ``reassembly_bank.gds``
+     - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
+     - a20cc20c5f02
+   * - ``reassembly_bank.lef``
+     - Abstract, as read by the top's floorplan
+     - 4309383722e9
+   * - ``reassembly_bank.ss.lib``
+     - Timing model at SS
+     - 0d842e63c9c4
+   * - ``reassembly_bank.tt.lib``
+     - Timing model at TT
+     - 8aef349413fc
+   * - ``reassembly_bank.ff.lib``
+     - Timing model at FF
+     - 54c6da92cff8
+   * - ``reassembly_bank.v``
+     - Routed netlist
+     - 5d2195e2808a
+   * - ``reassembly_bank.spef``
+     - Extracted parasitics
+     - 32c8822480a0
+   * - ``reassembly_bank.func.sdc``
+     - Constraints of ``func``
+     - d2ad089dcc9c
+   * - ``reassembly_bank.shift.sdc``
+     - Constraints of ``shift``
+     - fdc72a7acfd9
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,
 with a 10% derate, at every corner.
+
+Opening the views
+~~~~~~~~~~~~~~~~~
+
+We opened both GDS files and both LEF files with KLayout's Python module (0.30.12), as the chip team will,
+and read the pin names of each netlist and SS Liberty beside the LEF. The banks stand where the floorplan note
+puts them, and both LEF sizes equal the frozen outlines. The one surprise is at the top's north and south
+edges, where its M9 straps and the obstructions of its LEF on every layer reach 0.040 um past the outline
+that the LEF declares, so the chip must leave that much room there. The rows run to the die edge, so the
+rails of the first and last rows lie on it, half outside, and the via stacks from M9 to those rails stand
+0.040 um past it. This is listed in the README as open. The Liberty, SPEF and constraint files
+were checked here only by their sums and headers, and the SS Liberty also by its pin names. Note that the netlists and SPEF in
+``build/handoff`` are the flow's own export of the final DEFs, while the sign-off and ``flat-12`` wrote and
+extracted their own from the same DEFs, so these two files were not themselves timed.
+
+.. list-table:: What the hand-off views of 629e79c showed when opened
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Result
+   * - Sums
+     - All 18 files match ``SHA256SUMS``
+   * - Top cells of the GDS files
+     - ``seaspray_lfe`` (253 cells) and ``reassembly_bank`` (197 cells), one top cell in each
+   * - Bounding boxes in the GDS
+     - Bank (0, 0) to (186.000, 173.000). Top (0, -0.040) to (406.026, 392.890), because the M9 straps stand
+       past the north and south edges, and shapes of lower layers along those edges by up to 0.027 um
+   * - Banks in the top GDS
+     - Four instances at (24.000, 218.500) R0, (219.960, 218.500) MY, (24.000, 1.350) MX and
+       (219.960, 1.350) R180, each 186.000 x 173.000 um, as in the floorplan note. GDS instances carry no
+       names and are matched to ``u_bank_0`` to ``u_bank_3`` by position
+   * - Bank cell in the top GDS
+     - The same 196 child cells as ``reassembly_bank.gds``, and no difference on any of the 49 layers
+       (XOR of the flattened cells)
+   * - RAM cells in the GDS
+     - ``fakeram_256x128`` (8 in each bank), ``fakeram7_256x32`` (1 in each bank, 2 in the top) and
+       ``fakeregfile_64x64`` (8 in the top) are empty cells
+   * - LEF size against the frozen outline
+     - Top 406.026 x 392.850 um and bank 186.000 x 173.000 um, both equal
+   * - LEF obstructions
+     - Bank: M1 to M6 and the threshold-voltage layers over the whole outline. Top: M1 to M9 and the
+       threshold-voltage layers from y = -0.040 to 392.890 um
+   * - Top LEF signal pins (875)
+     - West: 317 on M4, 219 on M6. East: 146 on M4, 103 on M6. North: 46 on M5. South: 44 on M5
+   * - Bank LEF signal pins (584)
+     - South: 566 on M5. North: 18 on M5
+   * - Supply pins
+     - Top: 75 M9 straps of each net over the full height, the ends of the M1 and M2 rails at the east and
+       west edges, the ends of the M8 straps at the east edge, and 24 M8 via pads of VSS at the west edge.
+       Bank: 32 M6 straps of each net, 183.816 um long, inside the outline
+   * - Pin names
+     - Every signal pin of each LEF is a port of its netlist and a pin of its SS Liberty, and the other way
+       round
+   * - Not checked here
+     - DRC and LVS of the GDS (the sign-off of 629e79c ran them), text labels in the GDS, the LEF in a chip
+       router (pin access and antenna data), the TT and FF Liberty and the constraints beyond their
+       headers, and the SPEF
 
 Placement and pins
 ------------------
 
 The block was placed and signed off in orientation R0 only. The lane ports are on the west edge, the core
 clock, core reset, timebase, configuration port and output stream on the east edge, and the scan ports on the
-north and south edges.
+north and south edges. The floorplan note gives the regions inside the block, the place of each bank and RAM,
+and the measured read latency of each bank.
 
 .. list-table::
    :header-rows: 1
