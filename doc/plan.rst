@@ -25,14 +25,54 @@ header beat and 8 payload beats, the last of which carries the CRC result. Eight
 one bank need 8 x 9 = 72 beats in 97.2 cycles, 0.74 of the bank's one beat a cycle. The shortest fragment (one
 payload word) is 3 words and 2 beats, which gives 8 x 2 / 16.2 = 0.99 beats a cycle into one bank.
 
-The frozen bank does not reach that rate for every fragment size. In a bench probe of eight lanes of 24-byte
-fragments into one bank (0.89 beats a cycle), headers were taken up to 520 ns late after 20 fragments a lane,
-because the issue stage of the context pipeline waited for the retire scan to release the context in 425 of 676
-cycles. Full fragments, and the workload's mix over four banks, keep up. The bank's sustained rate for short
-fragments at full lane rate is therefore open, and no check holds the design to it.
+The bank takes these rates for every fragment size. We measured it with a bench probe of eight lanes sending
+back to back into bank 0, each fragment a whole packet, once with every lane on a context of its own and once
+with all eight lanes on one context (lane n sending sequence numbers 8i + n). The rate below is the beats that
+the bank took a cycle while the lanes were sending, and the delay is the worst time from a lane sampling a
+header to the decoder taking it from the CDC RAM, which is 5 to 6 ns when nothing holds the lane back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Probe (bank 0)
+     - Offered
+     - Before (13cc417)
+     - With forwarding
+   * - 8-byte fragments, own contexts, 28 a lane
+     - 0.99
+     - 0.31 a cycle, 863 ns
+     - 0.99 a cycle, 14 ns
+   * - 8-byte fragments, one context, 28 a lane
+     - 0.99
+     - 0.30 a cycle, 853 ns
+     - 0.99 a cycle, 14 ns
+   * - 24-byte fragments, own contexts, 20 a lane
+     - 0.89
+     - 0.41 a cycle, 521 ns
+     - 0.89 a cycle, 6 ns
+   * - 24-byte fragments, one context, 20 a lane
+     - 0.89
+     - 0.39 a cycle, 600 ns
+     - 0.89 a cycle, 5 ns
+
+The bank before this change fell behind for two reasons. On contexts of their own, the issue stage waited for
+the retire scan to let go of the context in 348 of 513 cycles. The scan spends a pick, a load, three cycles of
+slot fetch and a write-back on every visit, which is far more than one short fragment a lane every 16.2 cycles
+allows, and an operation waiting at issue made it give the context back before it had retired anything. On one
+context, an operation waited while an earlier one on that context was in the select or read stage, which let
+one operation into the context every three cycles against the one a cycle that the lanes offer (258 stalled
+cycles of 511, with 93 more for the scan). The bank now retires such fragments at commit and forwards each
+context write to the operations behind it (see Bank pipeline). In these probes the scan never ran, no lane
+overflowed and every fragment was delivered. Full fragments, and the workload's mix over four banks, keep up as
+before. Out of order on one context the retire scan is still the limit. With every round of eight sequence
+numbers sent in reverse lane order, the bank took 0.59 beats a cycle of one-word fragments and headers were up
+to 251 ns late, though no lane overflowed. No bench run yet holds the design to the short-fragment rate.
 
 The merger reads one beat a cycle and the output moves one beat a cycle. A record costs one header beat more
-than its payload, so the output keeps up with the ingress for packets of two or more payload beats.
+than its payload, so the output keeps up with the ingress for packets of two or more payload beats. One-beat
+packets from eight lanes into one bank need 0.99 output beats a cycle, and in the probes above the bank's
+completion queue never held more than 14 entries.
 
 The output rate that a workload needs follows from its mix. A packet of L bytes leaves as one record header
 beat and ceil(L/16) payload beats. It arrives as ceil(L/128) fragments, each with a header word and a trailer
@@ -384,6 +424,9 @@ the bank.
 Retire scan
 ~~~~~~~~~~~
 
+A commit that ends a packet at E, with no packet open and no skip running, is retired at once (see Bank
+pipeline). Every other stored fragment is retired by the retire scan.
+
 The retire scan handles one slot of one context a cycle, round robin over the contexts that have work. A
 context has work when slot E is full, or when it is skipping.
 
@@ -429,12 +472,39 @@ A context skips in three cases.
 Bank pipeline
 ~~~~~~~~~~~~~
 
-Headers, commits and context commands share one pipeline into the context file. An operation on a context waits
-at issue while an earlier one on the same context is in the select or read stage, or while the retire scan
-holds that context, so a later header always sees every update of an earlier one (a stall, not forwarding). A
-commit also waits while a header of its own lane is in the pipeline. A header that must wait for a skip (beyond
-the window, or an anchoring close) starts the skip and waits at issue, and so do later headers of a skipping
-context. These waits hold the bank's whole write port, and every one is bounded by the skip rule above.
+Headers, commits and context commands share one pipeline into the context file: issue, select (I1), read (I2)
+and verdict (I3). Every write that the pipeline makes to the context, the lane's open-fragment record, the free
+list, the payload RAMs and the link RAM happens in I3. Headers and commits of one context can follow each other
+in consecutive cycles, because the context write of I3 is forwarded twice. It is merged into the record that I1
+hands to I2, and into the verdict of the operation in I2 when that one is on the same context. The forwarded
+fields are E, the anchor flag, the bitmap (with the slot's full bit and whether the context holds anything) and
+the segment count, which are all that a header or commit changes. A later operation therefore sees every update
+of an earlier one, as if they ran one at a time. The segment count of a header in I3 counts as taken only if
+the free list had a segment for it.
+
+An operation waits at issue in these cases.
+
+- A context command waits while any other operation on its context is in I1 or I2, and any operation waits
+  while a command on its context is there. Commands change fields that are not forwarded.
+- A commit waits while a header of its own lane is in I1, I2 or I3, because the lane record is written in I3.
+- An operation waits while the retire scan holds its context.
+- A header that must wait for a skip (beyond the window, or an anchoring close) starts the skip and waits at
+  issue, and so do later headers of a skipping context.
+
+These waits hold the bank's whole write port, and every one is bounded by the skip rule above.
+
+A commit retires at once in I3 when its fragment is the one at E, carries the end flag, and finds no packet
+open and no skip running. It completes a packet of one segment, with loss 0 if the fragment has the start
+flag and 1 if not, and pushes the completion entry with the capture time from the lane's record. E advances
+by one and the context records progress. The slot is never marked full and no link entry is written. Such a
+commit waits in I3, with the write port, while the completion queue is full or the retire scan pushes an
+entry in that cycle. While it waits the scan takes no step that completes a packet, so the two never push
+together. Every other commit marks its slot full for the retire scan. For example, eight lanes of one-word
+packets on one context, in sequence order, reach the context on consecutive cycles and are all retired at
+commit. A commit that arrives ahead of a missing fragment is left to the scan, which takes a context only in a
+cycle in which none of its operations is at issue or in the pipeline. With fragments out of order on a context
+that the lanes keep busy, such slots therefore wait for a gap in its traffic, or for a header beyond the window
+that stops the write port until the scan has moved E.
 
 The retire scan picks a context round robin and keeps it for a run of slots, one a cycle, until the context has
 no work left or the ingress needs it. The timeout scan visits one context a cycle. The link RAM serves the
@@ -456,9 +526,10 @@ A disabled context's quota is released, and CTX_DISABLE answered, only when its 
 to 0, that is once the merger has read every packet it held. A context that is set up again therefore starts
 with a count of 0.
 
-A completed packet enters the bank's completion queue (16 entries) with its completion time (the bank's copy
-of ``ptp_time`` in that cycle), capture time, tunnel, type, length, loss, context and first segment. The retire
-scan waits while the queue is full. Segments are freed as the merger reads them, loss records included.
+A completed packet enters the bank's completion queue (16 entries) with its completion time (the bank's copy of
+``ptp_time`` in that cycle), capture time, tunnel, type, length, loss, context and first segment. The retire
+scan, and a commit that retires at once, wait while the queue is full. Segments are freed as the merger reads
+them, loss records included.
 
 Merger and output order
 -----------------------
@@ -1415,8 +1486,8 @@ The rest of the verification is listed below.
      - ``make model``
    * - Pipeline model (Murphi)
      - The bank's ingress and context pipeline cycle by cycle, with all its tables, two interleaved lanes, the
-       beyond-window wait with a jump of twice the window, and the rule between back-to-back headers of one
-       context. Same checks
+       beyond-window wait with a jump of twice the window, the forwarding between back-to-back beats of one
+       context and the retire at commit. Same checks
      - ``make model``
    * - Mutants
      - 30 mutants over all modules and 20 more in control logic, against every run above
@@ -1459,10 +1530,10 @@ The RTL is frozen as of commit 8c4f415, its last change. From here on a change t
 from a report, a review row or a failing test, which its commit message gives, and CI runs the coverage
 check with the bench at both levels.
 
-Two changes have been made since, each with its reason from a report. The crossings check of the top found the
-core reset reaching registers through the reset synchronizer's test-mode bypass, which synthesis had built
-with a consensus term that passes the port whatever ``test_mode`` is. The synchronizer now keeps the two arms
-of its bypass as nets (commit 2d2abb4), and its function is unchanged.
+Three changes have been made since, each with its reason from a report or a failing case. The crossings check
+of the top found the core reset reaching registers through the reset synchronizer's test-mode bypass, which
+synthesis had built with a consensus term that passes the port whatever ``test_mode`` is. The synchronizer now
+keeps the two arms of its bypass as nets (commit 2d2abb4), and its function is unchanged.
 
 A second change has its reason from the bench run time report. The slot pointers and segment flags lost
 their instantiated clock gates and are written with write enables (commit 1d739ff, see Test). Synthesis
@@ -1498,3 +1569,14 @@ plan derived from 66% starting utilization stands. The table gives the implement
 The routed bank holds 2,123 um2 more than at placement, mostly the 12,398 hold buffers on the scan inputs
 after the clock tree (run record: Clock trees and routing). The top's free area is the band, the lane
 column and the strips, and its utilization stays low because the band's width is set by the four banks.
+
+A third change has its reason from a failing rate case. The requirements ask each bank to take one beat a
+cycle, and eight lanes of one-word fragments into one bank offer 0.99. The frozen bank took 0.31 and left
+headers up to 863 ns late in their CDC RAMs (see Data flow and rates). The context pipeline now forwards its
+context writes to the operations behind it and retires a commit that ends a packet at E at once (see Bank
+pipeline), and the pipeline model checks both. The read path is unchanged. Synthesis of the bank gives 56,547
+cells and 23,101 flops, against 55,026 and 23,075 before, so 1,521 cells more. Placement in the frozen outline
+meets setup at the slow corner with 18.3 ps of slack (23.7 ps before), and the cells fill 70.1% of the free
+area (69.2% before). The five bench runs took 34.2 s of CPU, against 30.7 s for the frozen bank on the same
+machine and load, which scales to about 31 s against the 28.1 s of the last sign-off. Neither level has been
+routed or signed off with this change.

@@ -17,8 +17,12 @@ const
   COMMIT_CHECKS_WINDOW : true;
   ANCHOR_KILLS_FRAGMENTS : true;
   RETIRE_NEEDS_TWO_ENTRIES : true;
-  ALL_BEATS_STALL : true;
   RETIRE_WAITS_FOR_PIPELINE : true;
+
+  -- A beat on the context does not wait for the one ahead of it. The check
+  -- stage sees the write-back of the beats ahead of it in the check and
+  -- write-back stages (forwarding), as if they had finished.
+  WRITE_BACK_FORWARDED : true;
 
   -- The far end never sends a copy of a fragment later than one reassembly
   -- timeout after the fragment itself.
@@ -40,7 +44,8 @@ type
 
   owner_t : enum { FREE, WRITING, STORED, RETIRED };
   beat_t : enum { EMPTY, HEADER, LAST, FLUSH };
-  verdict_t : enum { DROP, TAKE, ANCHOR_TAKE, WAIT_BEYOND, WAIT_CLOSE, START_CLOSE, REREAD, COMMIT, REFUSE };
+  verdict_t : enum { DROP, TAKE, ANCHOR_TAKE, WAIT_BEYOND, WAIT_CLOSE, START_CLOSE, REREAD, COMMIT, COMMIT_HEAD,
+                     REFUSE };
   offer_t : enum { NOTHING, HEADER_OFFERED, LAST_OFFERED };
   record_t : enum { NO_FRAGMENT, TAKEN, DROPPED };
   skip_t : enum { NO_SKIP, BEYOND, TIMEOUT, CLOSE };
@@ -171,14 +176,19 @@ begin
 end;
 
 
+-- Only a command stalls a beat, and a command waits for every beat ahead of
+-- it. A last beat also waits while the header of its own lane is in the
+-- check or write-back stage, because its lane record is written there.
+
 function later_beat_stalls() : boolean;
 begin
-  return (read_stage.kind = HEADER
-          & (check_stage.kind = HEADER | check_stage.kind = FLUSH
-             | write_stage.kind = HEADER | write_stage.kind = FLUSH))
-         | (ALL_BEATS_STALL
-            & read_stage.kind != EMPTY
-            & (check_stage.kind != EMPTY | write_stage.kind != EMPTY));
+  return (read_stage.kind = FLUSH
+          & (check_stage.kind != EMPTY | write_stage.kind != EMPTY))
+         | (read_stage.kind != EMPTY
+            & (check_stage.kind = FLUSH | write_stage.kind = FLUSH))
+         | (read_stage.kind = LAST
+            & ((check_stage.kind = HEADER & check_stage.lane = read_stage.lane)
+               | (write_stage.kind = HEADER & write_stage.lane = read_stage.lane)));
 end;
 
 function check_holds() : boolean;
@@ -466,12 +476,14 @@ begin
   end;
 end;
 
-function last_verdict(sequence : source_t) : verdict_t;
+function last_verdict(sequence : source_t; end_flag : boolean) : verdict_t;
 begin
   if context.full[slot_of(sequence)] then
     return REFUSE;
   elsif COMMIT_CHECKS_WINDOW & distance(sequence) >= SLOTS then
     return REFUSE;
+  elsif distance(sequence) = 0 & end_flag & !context.open & context.skip = NO_SKIP then
+    return COMMIT_HEAD;
   else
     return COMMIT;
   end;
@@ -486,7 +498,7 @@ begin
       stage.distance := distance(stage.fragment.sequence);
     end;
   case LAST:
-    stage.verdict := last_verdict(stage.fragment.sequence);
+    stage.verdict := last_verdict(stage.fragment.sequence, stage.fragment.end_flag);
   else
   end;
 end;
@@ -536,7 +548,8 @@ begin
     case TAKEN:
       s := bank_lane[l].segment;
       k := slot_of(bank_lane[l].sequence);
-      commit := stage.verdict = COMMIT & stage.crc_good & !bank_lane[l].killed;
+      commit := (stage.verdict = COMMIT | stage.verdict = COMMIT_HEAD)
+                & stage.crc_good & !bank_lane[l].killed;
       if commit then
         was_empty := !holds_anything();
         context.full[k] := true;
@@ -544,6 +557,13 @@ begin
         segment[s].owner := STORED;
         if was_empty then
           progress();
+        end;
+        -- retire at commit
+        if stage.verdict = COMMIT_HEAD then
+          assert context.expected = bank_lane[l].sequence "retire at commit away from the head";
+          assert queue_count < QUEUE_DEPTH "retire at commit into a full queue";
+          retire_slot();
+          context.expected := (context.expected + 1) % SEQUENCE_SPACE;
         end;
       else
         release(s);
@@ -565,6 +585,54 @@ end;
 -- the cycle. The retire scan writes before the write-back, so a commit wins
 -- when both write one slot in the same cycle.
 
+-- The check stage's verdict on the context as the write-back of the beats
+-- ahead of it will leave it: the one in write-back now and the one moving
+-- there. The whole state is put back afterwards.
+
+procedure forwarded_verdict(var stage : stage_record; ahead : stage_record);
+var
+  saved_segment : array[segment_t] of segment_record;
+  saved_free_count : count_t;
+  saved_context : context_record;
+  saved_lane : array[lane_t] of lane_record;
+  saved_queue : array[queue_index_t] of completion_record;
+  saved_queue_count : queue_t;
+  saved_fresh_from : source_next_t;
+  saved_delivered : source_t;
+  delivered_known : boolean;
+  saved_skipped : 0..SEQUENCE_SPACE;
+begin
+  saved_segment := segment;
+  saved_free_count := free_count;
+  saved_context := context;
+  saved_lane := bank_lane;
+  saved_queue := queue;
+  saved_queue_count := queue_count;
+  saved_fresh_from := fresh_from;
+  delivered_known := !isundefined(delivered_sequence);
+  if delivered_known then
+    saved_delivered := delivered_sequence;
+  end;
+  saved_skipped := skipped;
+
+  write_back(ahead);
+  read_context(stage);
+
+  segment := saved_segment;
+  free_count := saved_free_count;
+  context := saved_context;
+  bank_lane := saved_lane;
+  queue := saved_queue;
+  queue_count := saved_queue_count;
+  fresh_from := saved_fresh_from;
+  if delivered_known then
+    delivered_sequence := saved_delivered;
+  else
+    undefine delivered_sequence;
+  end;
+  skipped := saved_skipped;
+end;
+
 procedure clock(input : stage_record; fire : boolean);
 var
   waiting : boolean;
@@ -579,7 +647,8 @@ begin
   -- The check stage keeps a waiting header, reads its context again every
   -- cycle and stalls everything behind it. Once the wait is over the header
   -- spends one more cycle there to read the context with the retire scan
-  -- held off. A later beat waits in the read stage for an earlier one.
+  -- held off. A beat that moves on to the check stage gets its verdict once
+  -- this cycle's write-back is done, through forwarding.
   waiting := header_waiting();
   holding := check_holds();
   if holding then
@@ -596,7 +665,9 @@ begin
 
   if !read_stalls then
     next_check := read_stage;
-    read_context(next_check);
+    if !WRITE_BACK_FORWARDED then
+      read_context(next_check);
+    end;
     next_read := input;
   else
     if !holding then
@@ -624,6 +695,9 @@ begin
 
   -- Write-back
   write_back(write_stage);
+  if !read_stalls & WRITE_BACK_FORWARDED then
+    forwarded_verdict(next_check, next_write);
+  end;
 
   -- A waiting header asks the retire scan for its skip
   if waiting then

@@ -3,6 +3,7 @@
 // registers, and then retires or skips one slot a cycle until the context has no more work or the ingress
 // pipeline asks for it back. Slot pointers and segment flags are fetched three slots ahead, so consecutive
 // slots of one context retire back to back. The working state is written back once, when the scan lets go.
+// A step that completes a packet waits while a commit that retires by itself holds the completion queue.
 // A separate scan visits one context a cycle and marks those that have held fragments without progress for
 // the reassembly timeout.
 module bank_retire_scan
@@ -81,6 +82,7 @@ module bank_retire_scan
 
   // completion queue
   input  logic [4:0]                 queue_occupancy,
+  input  logic                       queue_reserved,
   output logic                       push,
   output logic [63:0]                push_capture_time,
   output logic [LENGTH_BITS-1:0]     push_length,
@@ -213,7 +215,8 @@ module bank_retire_scan
   assign running        = state == RUN;
   assign bitmap_empty   = bitmap_w == '0;
   assign at_until       = expected_w == until_w;
-  assign room           = {1'b0, queue_occupancy} + 6'(e_valid && e_complete) < 6'(COMPLETION_DEPTH);
+  assign room           = {1'b0, queue_occupancy} + 6'(e_valid && e_complete) < 6'(COMPLETION_DEPTH)
+                       && !queue_reserved;
   assign skipping       = until_mode_w || full_mode_w || close_mode_w;
   assign new_packet     = f3_start || !open_w;
   assign segments_next  = new_packet ? 7'd1 : segments_w + 7'd1;

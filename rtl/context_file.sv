@@ -2,7 +2,8 @@
 // Every record lives in flops. The ingress pipeline and the retire scan each have their own CONTEXTS-way read
 // port, and both callers register the select before the mux and the mux output after it. A context is written by
 // the ingress pipeline or by the retire scan, never by both in one cycle, because the two never hold the same
-// context at once. The segment count alone has several writers and is updated in place.
+// context at once. A retire at commit moves E by one from the ingress side. The segment count alone has several
+// writers and is updated in place.
 module context_file
   import seaspray_pkg::*;
 (
@@ -22,6 +23,9 @@ module context_file
   output logic                       read_holds,
   output logic                       read_slot_full,
   output logic [WINDOW-1:0]          read_bitmap,
+  output logic                       read_open,
+  output logic [TUNNEL_BITS-1:0]     read_tunnel,
+  output logic [1:0]                 read_type,
 
   // ingress writes
   input  logic [CONTEXT_BITS-1:0]    write_context,
@@ -45,6 +49,9 @@ module context_file
   input  logic [23:0]                progress_time,
   input  logic                       count_increment,
   input  logic                       count_decrement,
+  input  logic                       write_retire,
+  input  logic [15:0]                retire_expected,
+  input  logic                       retire_head_full,
 
   // segment freed by the reader
   input  logic                       reader_decrement,
@@ -179,6 +186,7 @@ module context_file
     logic anchor_hit;
     logic skip_hit;
     logic commit_hit;
+    logic commit_retire_hit;
     logic count_up;
     logic count_down;
     logic reader_down;
@@ -189,6 +197,7 @@ module context_file
     assign anchor_hit  = ingress_hit && write_anchor;
     assign skip_hit    = ingress_hit && write_skip;
     assign commit_hit  = ingress_hit && write_commit;
+    assign commit_retire_hit = ingress_hit && write_retire;
     assign count_up    = ingress_hit && count_increment;
     assign count_down  = ingress_hit && count_decrement;
     assign reader_down = reader_decrement && reader_index == INDEX_BITS'(c);
@@ -220,7 +229,7 @@ module context_file
           anchor_q[c] <= 1'b0;
         end
 
-        if (retire_hit) begin
+        if (retire_hit || commit_retire_hit) begin
           timeout_q[c] <= 1'b0;
         end else if (timeout_set && timeout_set_index == INDEX_BITS'(c)) begin
           timeout_q[c] <= 1'b1;
@@ -230,6 +239,8 @@ module context_file
           head_full_q[c] <= store_head_full;
         end else if (anchor_hit) begin
           head_full_q[c] <= 1'b0;
+        end else if (commit_retire_hit) begin
+          head_full_q[c] <= retire_head_full;
         end else if (commit_hit && commit_head) begin
           head_full_q[c] <= 1'b1;
         end
@@ -304,13 +315,19 @@ module context_file
 
     clock_gate u_expected_gate (
       .clk         (clk),
-      .enable      (retire_hit || anchor_hit),
+      .enable      (retire_hit || anchor_hit || commit_retire_hit),
       .test_enable (scan_en),
       .gated_clk   (expected_clk)
     );
 
     always_ff @(posedge expected_clk) begin
-      expected_r <= retire_hit ? store_expected : anchor_expected;
+      if (retire_hit) begin
+        expected_r <= store_expected;
+      end else if (commit_retire_hit) begin
+        expected_r <= retire_expected;
+      end else begin
+        expected_r <= anchor_expected;
+      end
     end
 
     // receive bitmap
@@ -368,7 +385,7 @@ module context_file
 
     clock_gate u_progress_gate (
       .clk         (clk),
-      .enable      (retire_hit || (commit_hit && commit_progress)),
+      .enable      (retire_hit || commit_retire_hit || (commit_hit && commit_progress)),
       .test_enable (scan_en),
       .gated_clk   (progress_clk)
     );
@@ -439,6 +456,15 @@ module context_file
       end
     end
 
+    // a retire at commit takes slot E, with no packet open and no skip
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!commit_retire_hit || (expected_r + 16'd1 == retire_expected && !bitmap_r[expected_r[5:0]] && !open_r
+                              && !skip_active[c]))
+        else $error("context %0d retired at commit away from its head", c);
+      end
+    end
+
     // head_full mirrors the bitmap bit at the expected sequence
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
@@ -458,6 +484,9 @@ module context_file
   assign read_holds      = holds[read_index];
   assign read_slot_full  = bitmap_q[read_index][read_slot];
   assign read_bitmap     = bitmap_q[read_index];
+  assign read_open       = open_q[read_index];
+  assign read_tunnel     = tunnel_q[read_index];
+  assign read_type       = type_q[read_index];
 
   // retire scan read port
   assign retire_pointer  = pointer_q[{retire_index, retire_slot}];
@@ -489,7 +518,7 @@ module context_file
   // the two pipelines never write one context in the same cycle
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && retire_write) begin
-      assert (!(write_index == retire_index && (write_setup || write_anchor || write_skip || write_commit)))
+      assert (!(write_index == retire_index && (write_setup || write_anchor || write_skip || write_commit || write_retire)))
       else $error("ingress and retire scan wrote context %0d together", retire_index);
     end
   end

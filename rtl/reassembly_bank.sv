@@ -104,6 +104,9 @@ module reassembly_bank
   logic [5:0]                 read_slot;
   logic                       read_slot_full;
   logic [WINDOW-1:0]          read_bitmap;
+  logic                       read_open;
+  logic [TUNNEL_BITS-1:0]     read_tunnel;
+  logic [1:0]                 read_type;
   logic [CONTEXT_BITS-1:0]    write_context;
   logic                       write_setup;
   logic [1:0]                 setup_type;
@@ -125,6 +128,9 @@ module reassembly_bank
   logic [23:0]                progress_time;
   logic                       count_increment;
   logic                       count_decrement;
+  logic                       write_retire;
+  logic [15:0]                retire_expected;
+  logic                       retire_head_full;
   logic                       reader_release;
   logic [SEGMENT_BITS-1:0]    reader_segment;
   logic [CONTEXT_BITS-1:0]    reader_context;
@@ -194,6 +200,9 @@ module reassembly_bank
     .read_holds          (read_holds),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
+    .read_open           (read_open),
+    .read_tunnel         (read_tunnel),
+    .read_type           (read_type),
     .write_context       (write_context),
     .write_setup         (write_setup),
     .setup_type          (setup_type),
@@ -215,6 +224,9 @@ module reassembly_bank
     .progress_time       (progress_time),
     .count_increment     (count_increment),
     .count_decrement     (count_decrement),
+    .write_retire        (write_retire),
+    .retire_expected     (retire_expected),
+    .retire_head_full    (retire_head_full),
     .reader_decrement    (reader_release),
     .reader_context      (reader_context),
     .retire_context      (retire_context),
@@ -297,6 +309,16 @@ module reassembly_bank
   logic                    event_no_free;
   logic                    command_done;
   logic                    command_closing;
+  logic                    scan_push;
+  logic [4:0]              queue_occupancy;
+  logic                    queue_reserved;
+  logic                    commit_push;
+  logic [31:0]             commit_capture;
+  logic [LENGTH_BITS-1:0]  commit_length;
+  logic [TUNNEL_BITS-1:0]  commit_tunnel;
+  logic [1:0]              commit_type;
+  logic                    commit_loss;
+  logic [SEGMENT_BITS-1:0] commit_first;
 
   window_tracker u_window (
     .clk                 (clk),
@@ -324,6 +346,9 @@ module reassembly_bank
     .read_holds          (read_holds),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
+    .read_open           (read_open),
+    .read_tunnel         (read_tunnel),
+    .read_type           (read_type),
     .skip_active         (skip_active),
     .write_context       (write_context),
     .write_setup         (write_setup),
@@ -346,11 +371,24 @@ module reassembly_bank
     .progress_time       (progress_time),
     .count_increment     (count_increment),
     .count_decrement     (count_decrement),
+    .write_retire        (write_retire),
+    .retire_expected     (retire_expected),
+    .retire_head_full    (retire_head_full),
     .retire_busy         (retire_busy),
     .retire_context      (retire_context),
     .yield               (yield),
     .busy_contexts       (busy_contexts),
     .pipeline_contexts   (pipeline_contexts),
+    .completion_busy     (scan_push),
+    .queue_occupancy     (queue_occupancy),
+    .completion_reserve  (queue_reserved),
+    .completion_push     (commit_push),
+    .completion_capture  (commit_capture),
+    .completion_length   (commit_length),
+    .completion_tunnel   (commit_tunnel),
+    .completion_type     (commit_type),
+    .completion_loss     (commit_loss),
+    .completion_first    (commit_first),
     .free_valid          (free_valid),
     .free_segment        (free_segment),
     .allocate            (allocate),
@@ -388,7 +426,6 @@ module reassembly_bank
   logic [SEGMENT_BITS-1:0] retire_link_segment;
   logic [31:0]             retire_link_data;
   logic [31:0]             link_read_data;
-  logic [4:0]              queue_occupancy;
   logic                    completion_push;
   logic [63:0]             completion_capture_time;
   logic [LENGTH_BITS-1:0]  completion_length;
@@ -397,6 +434,13 @@ module reassembly_bank
   logic                    completion_loss;
   logic [CONTEXT_BITS-1:0] completion_context;
   logic [SEGMENT_BITS-1:0] completion_first;
+  logic [63:0]             scan_capture_time;
+  logic [LENGTH_BITS-1:0]  scan_length;
+  logic [TUNNEL_BITS-1:0]  scan_tunnel;
+  logic [1:0]              scan_type;
+  logic                    scan_loss;
+  logic [CONTEXT_BITS-1:0] scan_context;
+  logic [SEGMENT_BITS-1:0] scan_first;
   logic [23:0]             timeout;
   logic                    event_timeout;
   logic                    event_lost;
@@ -468,14 +512,15 @@ module reassembly_bank
     .link_data           (retire_link_data),
     .link_read_data      (link_read_data),
     .queue_occupancy     (queue_occupancy),
-    .push                (completion_push),
-    .push_capture_time   (completion_capture_time),
-    .push_length         (completion_length),
-    .push_tunnel         (completion_tunnel),
-    .push_type           (completion_type),
-    .push_loss           (completion_loss),
-    .push_context        (completion_context),
-    .push_first          (completion_first),
+    .queue_reserved      (queue_reserved),
+    .push                (scan_push),
+    .push_capture_time   (scan_capture_time),
+    .push_length         (scan_length),
+    .push_tunnel         (scan_tunnel),
+    .push_type           (scan_type),
+    .push_loss           (scan_loss),
+    .push_context        (scan_context),
+    .push_first          (scan_first),
     .timeout_context     (timeout_context),
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
@@ -487,6 +532,32 @@ module reassembly_bank
     .close_done          (close_done),
     .close_context       (close_context)
   );
+
+  // completion entries from the scan, or from a retire at commit, never both in one cycle
+  logic [31:0] commit_capture_high;
+
+  assign commit_capture_high = now[63:32] - 32'(commit_capture > now[31:0]);
+
+  always_comb begin
+    completion_push = scan_push || commit_push;
+    if (scan_push) begin
+      completion_capture_time = scan_capture_time;
+      completion_length       = scan_length;
+      completion_tunnel       = scan_tunnel;
+      completion_type         = scan_type;
+      completion_loss         = scan_loss;
+      completion_context      = scan_context;
+      completion_first        = scan_first;
+    end else begin
+      completion_capture_time = {commit_capture_high, commit_capture};
+      completion_length       = commit_length;
+      completion_tunnel       = commit_tunnel;
+      completion_type         = commit_type;
+      completion_loss         = commit_loss;
+      completion_context      = write_context;
+      completion_first        = commit_first;
+    end
+  end
 
   // free list and segment flags
   segment_allocator u_segments (
@@ -666,5 +737,24 @@ module reassembly_bank
 
   // scan chains are stitched in layout
   assign scan_out = '0;
+
+  // Checks start once the reset has been low on two edges in a row, since from a random start
+  // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
+  bit reset_was_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_was_low <= !rst_n;
+    if (reset_was_low && !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(scan_push && commit_push))
+      else $error("retire scan and a retire at commit pushed in one cycle");
+    end
+  end
 
 endmodule

@@ -1,11 +1,10 @@
 // Header check, commit and context commands: the ingress side of the receive window.
-// Entries from the ingress queue pass three stages: select (I1), context read (I2) and verdict (I3), where
-// every write to the context, the lane's open-fragment record, the free list and the payload RAMs happens.
-// Two operations on one context are never in flight together: an operation waits at issue while an earlier
-// one on the same context is in I1 or I2, or while the retire scan holds the context, so every header sees
-// the full result of the one before it (a stall, no forwarding). A header that must wait for the retire scan
-// (beyond the window, or an anchor on a context that still holds fragments) starts the skip, sends the queue
-// back to itself and waits at issue until the skip is over.
+// Entries from the ingress queue pass select (I1), context read (I2) and verdict (I3), where every write to
+// the context, the lane records, the free list and the payload RAMs happens. The context write of I3 is
+// forwarded into the record that I1 loads and into the verdict in I2, so operations on one context can run
+// back to back, and only context commands still wait for the operations around them. A commit at E that
+// ends a packet, with none open and no skip, retires in I3 and pushes its own completion entry. A header
+// that must wait for a skip starts it and sends the queue back to itself until the skip is over.
 module window_tracker
   import seaspray_pkg::*;
 (
@@ -38,6 +37,9 @@ module window_tracker
   input  logic                       read_holds,
   input  logic                       read_slot_full,
   input  logic [WINDOW-1:0]          read_bitmap,
+  input  logic                       read_open,
+  input  logic [TUNNEL_BITS-1:0]     read_tunnel,
+  input  logic [1:0]                 read_type,
   input  logic [CONTEXTS-1:0]        skip_active,
 
   // context file write
@@ -62,6 +64,9 @@ module window_tracker
   output logic [23:0]                progress_time,
   output logic                       count_increment,
   output logic                       count_decrement,
+  output logic                       write_retire,
+  output logic [15:0]                retire_expected,
+  output logic                       retire_head_full,
 
   // retire scan
   input  logic                       retire_busy,
@@ -69,6 +74,18 @@ module window_tracker
   output logic                       yield,
   output logic [CONTEXTS-1:0]        busy_contexts,
   output logic [CONTEXTS-1:0]        pipeline_contexts,
+
+  // completion of a packet retired at commit
+  input  logic                       completion_busy,
+  input  logic [4:0]                 queue_occupancy,
+  output logic                       completion_reserve,
+  output logic                       completion_push,
+  output logic [31:0]                completion_capture,
+  output logic [LENGTH_BITS-1:0]     completion_length,
+  output logic [TUNNEL_BITS-1:0]     completion_tunnel,
+  output logic [1:0]                 completion_type,
+  output logic                       completion_loss,
+  output logic [SEGMENT_BITS-1:0]    completion_first,
 
   // free list and segment flags
   input  logic                       free_valid,
@@ -182,6 +199,10 @@ module window_tracker
   logic                       i2_slot_full;
   logic [WINDOW-1:0]          i2_bitmap;
   logic [WINDOW-1:0]          i2_from_slot;
+  logic                       i2_open;
+  logic                       i2_skipping;
+  logic [TUNNEL_BITS-1:0]     i2_tunnel;
+  logic [1:0]                 i2_type;
 
   logic                       i3_valid;
   logic                       i3_context_op;
@@ -203,6 +224,10 @@ module window_tracker
   logic                       i3_quota;
   logic                       i3_commit;
   logic                       i3_head;
+  logic                       i3_retire;
+  logic                       i3_next_full;
+  logic [TUNNEL_BITS-1:0]     i3_tunnel;
+  logic [1:0]                 i3_type;
   logic                       i3_progress;
   logic                       i3_release;
   logic                       i3_payload;
@@ -211,13 +236,17 @@ module window_tracker
   logic                       i3_cancel;
   logic                       i3_done;
   logic                       i3_closing;
+  logic [15:0]                i3_sequence;
+  logic                       act;
+  logic                       taking;
+  logic                       allocated;
 
-  // same context in I1 or I2, or the lane's header not yet recorded
+  // a command and another operation on one context in I1 or I2, or the lane's header not yet recorded
   logic same_context;
   logic same_lane_header;
 
-  assign same_context = (i1_valid && i1_context_op && i1_context == issue_context)
-                     || (i2_valid && i2_context_op && i2_context == issue_context);
+  assign same_context = (i1_valid && i1_context_op && i1_context == issue_context && (i1_command || issue_command))
+                     || (i2_valid && i2_context_op && i2_context == issue_context && (i2_command || issue_command));
   assign same_lane_header = issue_last && (
                             (i1_valid && !i1_command && i1_kind == BEAT_HEADER && i1_lane == issue_lane)
                          || (i2_valid && !i2_command && i2_kind == BEAT_HEADER && i2_lane == issue_lane)
@@ -235,7 +264,8 @@ module window_tracker
   assign i3_taken  = lane_taken[i3_lane];
   assign pushing   = i3_commit || (i3_payload && i3_taken);
   assign releasing = i3_release || (i3_abort && i3_taken);
-  assign i3_stall  = i3_valid && !i3_wait && ((pushing && push_full) || (i3_commit && !link_grant));
+  assign i3_stall  = i3_valid && !i3_wait && ((pushing && push_full) || (i3_commit && !i3_retire && !link_grant)
+                                            || (i3_commit && i3_retire && (completion_busy || queue_occupancy == 5'(COMPLETION_DEPTH))));
   assign advance  = !i3_stall;
   assign rewind   = i3_valid && i3_wait;
   assign pop      = i3_valid && !i3_wait && !i3_stall;
@@ -308,6 +338,24 @@ module window_tracker
   assign read_context = i1_context;
   assign read_slot    = i1_slot;
 
+  // I2: context record, with the write of I3 in this cycle on the same context
+  logic              load_hit;
+  logic [15:0]       load_expected;
+  logic [WINDOW-1:0] commit_mask;
+
+  assign load_hit    = i1_valid && i3_valid && i3_context == i1_context;
+  assign commit_mask = WINDOW'(1) << commit_slot;
+
+  always_comb begin
+    if (load_hit && write_anchor) begin
+      load_expected = anchor_expected;
+    end else if (load_hit && write_retire) begin
+      load_expected = retire_expected;
+    end else begin
+      load_expected = read_expected;
+    end
+  end
+
   // I2: context record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,13 +381,49 @@ module window_tracker
       i2_data       <= i1_data;
       i2_enable     <= read_enable;
       i2_generation <= read_generation;
-      i2_anchor     <= read_anchor;
-      i2_expected   <= read_expected;
+      i2_anchor     <= read_anchor && !(load_hit && write_anchor);
+      i2_expected   <= load_expected;
       i2_quota      <= read_quota;
-      i2_count      <= read_count;
-      i2_holds      <= read_holds;
-      i2_slot_full  <= read_slot_full;
-      i2_bitmap     <= read_bitmap;
+      i2_count      <= read_count + QUOTA_BITS'(load_hit && count_increment) - QUOTA_BITS'(load_hit && count_decrement);
+      i2_holds      <= read_holds || (load_hit && write_commit);
+      i2_slot_full  <= read_slot_full || (load_hit && write_commit && commit_slot == i1_slot);
+      i2_bitmap     <= read_bitmap | (load_hit && write_commit ? commit_mask : '0);
+      i2_open       <= read_open;
+      i2_skipping   <= i1_in_range && skip_active[i1_context[INDEX_BITS-1:0]];
+      i2_tunnel     <= read_tunnel;
+      i2_type       <= read_type;
+    end
+  end
+
+  // the record as the entry in I3 leaves it, if it acts on the same context
+  logic                    ahead;
+  logic                    ahead_anchor;
+  logic                    ahead_retire;
+  logic                    ahead_commit;
+  logic                    seen_anchor;
+  logic [15:0]             seen_expected;
+  logic [QUOTA_BITS-1:0]   seen_count;
+  logic                    seen_holds;
+  logic                    seen_slot_full;
+  logic [WINDOW-1:0]       seen_bitmap;
+
+  assign ahead        = i2_valid && i3_valid && i3_context == i2_context;
+  assign ahead_anchor = ahead && i3_anchor;
+  assign ahead_retire = ahead && i3_commit && i3_retire;
+  assign ahead_commit = ahead && i3_commit && !i3_retire;
+  assign seen_anchor  = i2_anchor && !ahead_anchor;
+  assign seen_count   = i2_count + QUOTA_BITS'(ahead && taking && free_valid) - QUOTA_BITS'(ahead && releasing);
+  assign seen_holds   = i2_holds || ahead_commit;
+  assign seen_slot_full = i2_slot_full || (ahead_commit && commit_slot == i2_slot);
+  assign seen_bitmap  = i2_bitmap | (ahead_commit ? commit_mask : '0);
+
+  always_comb begin
+    if (ahead_anchor) begin
+      seen_expected = i3_sequence;
+    end else if (ahead_retire) begin
+      seen_expected = retire_expected;
+    end else begin
+      seen_expected = i2_expected;
     end
   end
 
@@ -367,6 +451,7 @@ module window_tracker
   logic                    verdict_quota;
   logic                    verdict_commit;
   logic                    verdict_head;
+  logic                    verdict_retire;
   logic                    verdict_progress;
   logic                    verdict_release;
   logic                    verdict_payload;
@@ -392,8 +477,8 @@ module window_tracker
   logic                    quota_reserve;
 
   // bits 15:6 of sequence - E, the low bits are not needed
-  assign distance        = header_sequence[15:6] - i2_expected[15:6] - 10'(header_sequence[5:0] < i2_expected[5:0]);
-  assign commit_distance = lane_sequence[i2_lane] - i2_expected;
+  assign distance        = header_sequence[15:6] - seen_expected[15:6] - 10'(header_sequence[5:0] < seen_expected[5:0]);
+  assign commit_distance = lane_sequence[i2_lane] - seen_expected;
   assign generation_ok   = i2_in_range && i2_enable && header_generation == i2_generation;
   assign behind          = distance[15];
   assign beyond          = !distance[15] && distance[14:6] != '0;
@@ -401,21 +486,21 @@ module window_tracker
 
   // A context that holds nothing takes a far sequence as its new E, because such a jump comes from a
   // stream that moved on while unmapped. Waiting for a skip there would stall the write port for nothing.
-  assign reanchor        = !i2_holds && (beyond || far_behind);
+  assign reanchor        = !seen_holds && (beyond || far_behind);
 
   // every slot from E up to the header's own full, with and without a wrap past slot 63
-  assign from_expected = {WINDOW{1'b1}} << i2_expected[5:0];
-  assign run_straight  = (i2_bitmap | ~from_expected | i2_from_slot) == '1;
-  assign run_wrapped   = (i2_bitmap | (~from_expected & i2_from_slot)) == '1;
-  assign run_full      = i2_expected[5:0] > i2_slot ? run_wrapped : run_straight;
+  assign from_expected = {WINDOW{1'b1}} << seen_expected[5:0];
+  assign run_straight  = (seen_bitmap | ~from_expected | i2_from_slot) == '1;
+  assign run_wrapped   = (seen_bitmap | (~from_expected & i2_from_slot)) == '1;
+  assign run_full      = seen_expected[5:0] > i2_slot ? run_wrapped : run_straight;
 
   // The last segment of the quota is kept for the next fragment the context needs, so that a context at
   // its quota can still retire while the fragments before it wait for the scan. A header that would take
   // that segment is settled in I3 against the run of full slots, registered there, to keep the mask and
   // its 64-input AND off the verdict path.
-  assign below_quota   = i2_count < i2_quota;
-  assign below_reserve = {1'b0, i2_count} + 1'b1 < {1'b0, i2_quota};
-  assign quota_now     = below_quota && (i2_anchor || header_anchor || reanchor || below_reserve);
+  assign below_quota   = seen_count < i2_quota;
+  assign below_reserve = {1'b0, seen_count} + 1'b1 < {1'b0, i2_quota};
+  assign quota_now     = below_quota && (seen_anchor || header_anchor || reanchor || below_reserve);
   assign quota_reserve = below_quota && !quota_now;
 
   always_comb begin
@@ -431,6 +516,7 @@ module window_tracker
     verdict_quota      = 1'b0;
     verdict_commit     = 1'b0;
     verdict_head       = 1'b0;
+    verdict_retire     = 1'b0;
     verdict_progress   = 1'b0;
     verdict_release    = 1'b0;
     verdict_payload    = 1'b0;
@@ -460,8 +546,8 @@ module window_tracker
         BEAT_HEADER: begin
           if (!generation_ok) begin
             verdict_generation = 1'b1;
-          end else if (i2_anchor || header_anchor) begin
-            if (i2_holds) begin
+          end else if (seen_anchor || header_anchor) begin
+            if (seen_holds) begin
               verdict_close = 1'b1;
               verdict_wait  = 1'b1;
             end else begin
@@ -476,10 +562,10 @@ module window_tracker
           end else if (behind) begin
             verdict_duplicate = 1'b1;
           end else if (!beyond) begin
-            verdict_duplicate = i2_slot_full;
-            verdict_take      = !i2_slot_full && quota_now;
-            verdict_reserve   = !i2_slot_full && quota_reserve;
-            verdict_quota     = !i2_slot_full && !below_quota;
+            verdict_duplicate = seen_slot_full;
+            verdict_take      = !seen_slot_full && quota_now;
+            verdict_reserve   = !seen_slot_full && quota_reserve;
+            verdict_quota     = !seen_slot_full && !below_quota;
           end else begin
             verdict_until = 1'b1;
             verdict_wait  = 1'b1;
@@ -490,18 +576,19 @@ module window_tracker
         end
         BEAT_LAST: begin
           if (lane_taken[i2_lane]) begin
-            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation || i2_anchor) begin
+            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation || seen_anchor) begin
               verdict_generation = 1'b1;
               verdict_release    = 1'b1;
             end else if (!i2_crc_ok) begin
               verdict_release = 1'b1;
-            end else if (commit_distance >= 16'(WINDOW) || i2_slot_full) begin
+            end else if (commit_distance >= 16'(WINDOW) || seen_slot_full) begin
               verdict_duplicate = 1'b1;
               verdict_release   = 1'b1;
             end else begin
               verdict_commit   = 1'b1;
               verdict_head     = commit_distance == '0;
-              verdict_progress = !i2_holds;
+              verdict_retire   = commit_distance == '0 && lane_end[i2_lane] && !i2_open && !i2_skipping;
+              verdict_progress = !seen_holds;
             end
           end
         end
@@ -544,6 +631,10 @@ module window_tracker
       i3_quota      <= verdict_quota;
       i3_commit     <= verdict_commit;
       i3_head       <= verdict_head;
+      i3_retire     <= verdict_retire;
+      i3_next_full  <= seen_bitmap[i2_slot + 6'd1];
+      i3_tunnel     <= i2_tunnel;
+      i3_type       <= i2_type;
       i3_progress   <= verdict_progress;
       i3_release    <= verdict_release;
       i3_payload    <= verdict_payload;
@@ -556,17 +647,18 @@ module window_tracker
   end
 
   // I3 actions take effect only in the cycle the entry leaves
-  logic act;
-  logic taking;
-  logic allocated;
-
   assign act       = i3_valid && !i3_stall;
   assign taking    = i3_take || (i3_reserve && i3_run_full);
   assign allocated = act && taking && free_valid;
 
-  // context writes
-  logic [15:0] i3_sequence;
+  // The scan completes nothing while a retire at commit waits in I3, so that it never pushes in the cycle
+  // in which the retire does.
+  logic retiring;
 
+  assign retiring           = act && i3_commit && i3_retire;
+  assign completion_reserve = i3_valid && i3_commit && i3_retire;
+
+  // context writes
   assign i3_sequence = i3_data[HB_SEQUENCE_LSB +: 16];
 
   assign write_context    = i3_context;
@@ -582,7 +674,7 @@ module window_tracker
   assign skip_close_mode  = i3_close;
   assign skip_disable     = i3_disable;
   assign skip_until       = i3_sequence - 16'(WINDOW - 1);
-  assign write_commit     = act && i3_commit;
+  assign write_commit     = act && i3_commit && !retiring;
   assign commit_slot      = lane_sequence[i3_lane][5:0];
   assign commit_segment   = lane_segment[i3_lane];
   assign commit_head      = i3_head;
@@ -590,6 +682,18 @@ module window_tracker
   assign progress_time    = now;
   assign count_increment  = allocated;
   assign count_decrement  = act && releasing;
+  assign write_retire     = retiring;
+  assign retire_expected  = lane_sequence[i3_lane] + 16'd1;
+  assign retire_head_full = i3_next_full;
+
+  // completion entry of a retire at commit
+  assign completion_push    = retiring;
+  assign completion_capture = lane_capture[i3_lane];
+  assign completion_length  = LENGTH_BITS'(lane_bytes[i3_lane]) + LENGTH_BITS'(1);
+  assign completion_tunnel  = i3_tunnel;
+  assign completion_type    = i3_type;
+  assign completion_loss    = !lane_start[i3_lane];
+  assign completion_first   = lane_segment[i3_lane];
 
   // free list and flags
   assign allocate            = allocated;
@@ -605,7 +709,7 @@ module window_tracker
   assign push_beat    = lane_beats[i3_lane];
   assign push_segment = lane_segment[i3_lane];
   assign push_data    = oldest_data;
-  assign link_write   = act && i3_commit;
+  assign link_write   = act && i3_commit && !i3_retire;
   assign link_data    = lane_capture[i3_lane];
 
   // counted drops
