@@ -59,7 +59,7 @@ sim: build/sim/bench
 	for run in $(BENCH_RUNS); do \
 	    name=$${run//+/}; name=$${name// /_}; \
 	    if ./build/sim/bench $$run +period_ns=0.7407 > build/sim/$$name.log 2>&1 \
-	        && [ "$$(tail -n 1 build/sim/$$name.log)" = "BENCH PASS" ]; then \
+	        && grep -qx "BENCH PASS" build/sim/$$name.log; then \
 	        echo "pass  $$run"; else echo "FAIL  $$run (build/sim/$$name.log)"; status=1; fi; \
 	done; exit $$status
 

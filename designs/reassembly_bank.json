@@ -59,7 +59,8 @@
    "+test=resets+order",
    "+test=window+framing",
    "+test=quota+one_bank",
-   "+test=time+remap"
+   "+test=time+remap",
+   "+test=rate"
   ],
   "timescale": "1ns/1ps"
  },

@@ -67,7 +67,9 @@ context write to the operations behind it (see Bank pipeline). In these probes t
 overflowed and every fragment was delivered. Full fragments, and the workload's mix over four banks, keep up as
 before. Out of order on one context the retire scan is still the limit. With every round of eight sequence
 numbers sent in reverse lane order, the bank took 0.59 beats a cycle of one-word fragments and headers were up
-to 251 ns late, though no lane overflowed. No bench run yet holds the design to the short-fragment rate.
+to 251 ns late, though no lane overflowed. The rate run (see Verification) holds the design to these rates. On the frozen bank it measured 0.25 of
+the 0.99 beats a cycle offered by one-word fragments and 0.35 of the 0.89 offered by 24-byte ones, with
+headers taken up to 934 and 614 ns late, and every lane's CDC RAM overflowed in the 24-byte case.
 
 The merger reads one beat a cycle and the output moves one beat a cycle. A record costs one header beat more
 than its payload, so the output keeps up with the ingress for packets of two or more payload beats. One-beat
@@ -1393,12 +1395,34 @@ costs a time step of the whole design in simulation. The exceptions are two rese
 case, lane 1 runs at 3.998 ns, 0.7 ns after lane 0, and lanes 2 to 7 wait in reset with their clocks stopped.
 In the stopped-clock case, lane 5's clock is stopped through a core reset and restarted at several phases.
 
-There are five runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workload runs alone, and each of
-the other runs holds two groups of cases, one after the other without a core reset between them, except that
-the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave the lanes free.
-The window run starts with a third group, the register files, which ends with a core reset. The sign-off asks
-that all runs together take under 40 seconds of CPU. They took about 29 s once the bank's register files lost
-their instantiated clock gates (see Test), and the register-file group adds about 2.4 s. The groups are these.
+There are six runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workload and the rate run each hold
+one group of cases. Each of the other runs holds two groups, one after the other without a core reset between
+them, except that the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave
+the lanes free. The window run starts with a third group, the register files, which ends with a core reset. The
+sign-off asks that all runs together take under 40 seconds of CPU. The figures below were measured with
+``/usr/bin/time`` in Verilator, one run at a time on a machine loaded with twelve other jobs, on the RTL with
+the forwarding context pipeline (see RTL freeze). They add up to 38.6 s. The sign-off's own bench time, on its
+build of the bench, is given in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU (s)
+   * - ``+test=workload``
+     - 2.2
+   * - ``+test=resets+order``
+     - 9.2
+   * - ``+test=window+framing``
+     - 10.9
+   * - ``+test=quota+one_bank``
+     - 8.6
+   * - ``+test=time+remap``
+     - 6.4
+   * - ``+test=rate``
+     - 1.3
+
+The groups are these.
 
 .. list-table::
    :header-rows: 1
@@ -1418,26 +1442,33 @@ their instantiated clock gates (see Test), and the register-file group adds abou
      - ``FIGURE ingress_gbps``, at least 128.0. No word is written into a full CDC RAM (an RTL assertion)
    * - Resets (``+test=resets+order``)
      - Core and lane resets, alone and together, at their minimum lengths, from a random start state, in
-       mid-traffic, in each cycle of a CDC transfer, a configuration transfer and an output record. An access
-       in the first cycle after each reset. A lane clock stopped through a core reset and restarted at several
-       phases. The map configured, the core reset, the map configured differently. A lane reset followed by a
-       sequence jump of 41,700. The first frame after a lane reset, sampled on the first edge after the
-       release. Every context of every bank set up, set up again and flushed, and context 18 of each bank
-       given a whole and a lossy packet
+       mid-traffic and in each cycle of a CDC transfer. The core reset asserted in every cycle of a
+       configuration command in turn, from its first word until the reset comes after its status record,
+       and likewise in every cycle of a short output record until the reset comes after its last beat. An
+       access in the first cycle after each reset, which after the per-cycle resets is a command presented
+       from the release on. A lane clock stopped through a core reset and restarted at several phases. The
+       map configured, the core reset, the map configured differently. A fragment for every context of every
+       bank, mapped while the context is disabled. A lane reset followed by a sequence jump of 41,700. The
+       first frame after a lane reset, sampled on the first edge after the release. Every context of every
+       bank set up, set up again and flushed, and context 18 of each bank given a whole and a lossy packet
      - No transfer is accepted while the logic behind a port is in reset, a record cut by a core reset ends
-       without ``tlast``, no stale word is read, nothing follows the old map, every stream of a reset lane
-       re-anchors, the frame after a lane reset dropped, the result of every command
+       without ``tlast``, no stale word is read, nothing follows the old map, the fragments for disabled
+       contexts counted as generation drops, every stream of a reset lane re-anchors, the frame after a lane
+       reset dropped, the result of every command
    * - Register files (``+test=window+framing``, first)
      - Contexts 0 to 7, 8 to 15 and 16 to 18 of every bank in three shifts, with a core reset between shifts.
        Each context fills each of its 64 slots once while the slot before it is still empty. In the first two
        shifts, each half of a context's window is a fill of 31 waiting fragments of 1 to 7 bytes and one
        releasing fragment, so that every bank holds all 256 segments at once. The waiting fragments are tails
-       in the first fill and whole packets in the second, released by a 128-byte head and an 8-byte tail
+       in the first fill and whole packets in the second, released by a 128-byte head and an 8-byte tail.
+       The last context of each bank releases 8 lane cycles after the others and with the other kind of
+       fragment (a tail in the first fill, a head in the second), so that it takes segment 255
      - Every record checked. All 4,864 slots of the four banks filled ahead of the slot before them and
        delivered, and every bank holding 256 segments in each of the four fills. A slot pointer or segment
-       flag that misses its write or takes a later one gives a wrong record. The segment that a bank hands
-       out last in a fill goes to the releasing fragment, which retires as soon as it commits, so there only
-       a missing write shows
+       flag that misses its write or takes a later one gives a wrong record. Segment 255 goes to a releasing
+       fragment, which retires as soon as it commits. In the first fill the other lanes' heads, with the
+       opposite start flag, are still passing then, so a stray write to it between the commit and the
+       retire gives a wrong record as well
    * - Window (``+test=window+framing``)
      - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
        fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
@@ -1459,15 +1490,39 @@ their instantiated clock gates (see Test), and the register-file group adds abou
      - Order and placement of every record
    * - Framing (``+test=window+framing``)
      - Bad sync, check, reserved bits and length, a bit error in a length field, bad CRCs, a trailer with high
-       bits set, unmapped streams, an overflow mid-fragment on lane 0 and on lane 6
-     - The next good header is found, only the fragments hit are lost, the lane counters
+       bits set, unmapped streams, an overflow mid-fragment on lane 4, on lane 6 and again on lane 4
+     - The next good header is found, only the fragments hit are lost, the lane counters, and lane 4 works
+       again after its second overflow
    * - Time (``+test=time+remap``)
      - ``ptp_time`` crossing 2^32 boundaries, a fragment held in the window more than 2^24 ns with the largest
-       timeout, completion times that wrap
-     - Capture times rebuilt, order kept across the wrap
+       timeout, completion times that wrap. Every context of every bank timing out (520 ns), with the same
+       traffic in the same cycles in banks 0 and 1 (lanes 0 and 4) and in banks 2 and 3 (lanes 1 and 5), one
+       fragment every four lane cycles
+     - Capture times rebuilt, order kept across the wrap. Each context's timeout record within
+       ``CONTEXTS`` + 2 cycles (15.6 ns) of the same context's in the other bank of its pair, because the
+       timeout scan visits one context a cycle
+   * - Rate (``+test=rate``)
+     - Bank 0 alone, with one context for each lane, context 0 at a quota of 64 and the others at 27. Eight
+       lanes of one-word fragments at full lane rate (0.99 of the bank's beat a cycle, 26 fragments a lane),
+       then eight lanes of 24-byte fragments (0.89, 26 a lane), then context 0 fed one-word fragments by all
+       eight lanes in turn, in sequence order (0.99, 7 a lane), so that its headers and commits reach the
+       bank in consecutive cycles. A case that loses words ends with a core reset
+     - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
+       delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
+       ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
+       ``8byte``, ``24byte`` and ``8byte_one_context``. On the frozen bank (commit 13cc417) the three cases
+       took 0.250, 0.348 and 0.396 beats a cycle, with headers up to 792, 614 and 103 ns late, and every lane
+       overflowed in the 24-byte case
 
 ``ingress_gbps`` counts the lane bits that the output accounts for, delivered or dropped by a rule, over the
 measuring window.
+
+In the rate run, a header must be taken by its decoder at most 32 ns after its lane sampled it. While the bank
+keeps up, the decode delay through the CDC RAM, its pointer synchronizer and the decoder is within 20 ns
+(interface document, Output stream), and at most two beats of the header's own lane wait ahead of it at the
+crossbar, each behind one beat of every other lane, which adds 16 cycles (11.9 ns). The rate that a bank takes
+is measured at the decoders, as the beats of each lane's fifth to last fragment (second to last in the shared
+case, which sends seven a lane) over the time between their capture times, summed over the lanes.
 
 The rest of the verification is listed below.
 

@@ -163,3 +163,135 @@ occupancy) changes only how early the write port pushes back, as mutant 3 did be
 of the timeout flags to a context that does not exist. At the top, 91 (the crossbar's high half written on
 every accepted word of lane 0), 93 (lane 0's cancelled flag kept through its lane reset) and 107 (lane 4's
 overflow flag always seen as changed) are new in the draw and have no test yet.
+
+Survivors of the sign-off of 629e79c
+------------------------------------
+
+The whole sign-off runs of commit 629e79c left seven survivors at the top (2, 22, 23 and 28 over all
+modules, 91, 93 and 107 in control logic) and four in the bank (4, 14, 21 and 22, all over all modules). We
+applied each one by hand to a copy of the RTL, only in the instance that the draw names, and built the bench
+on that copy as both sign-off configurations build it. Where we claim a mutant cannot be seen, the copy also
+holds the original register beside the mutated one and counts every cycle in which a reader of the mutated
+signal would see another value. The copy's own assertions keep their original signals, because the sign-off
+runs its mutants without assertions.
+
+Three survivors and the register-file case now fail a run, and the same runs pass on the unchanged RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - New case, and how it failed on the mutant
+   * - Top 28
+     - Bit 4 of bank 1's timeout stuck at 1 when ``SET_TIMEOUT`` loads it (16 ns late)
+     - ``+test=time+remap``, the same timeouts in every bank. Context 9's timeout record in bank 1 came
+       28 ns after bank 0's, against a bound of 15.6 ns. Unchanged, the pairs are 0 ns apart
+   * - Top 107
+     - Lane 4's synchronized overflow toggle taken as 1 at each overflow
+     - ``+test=window+framing``, the third overflow round (lane 4 again). The lane stops reading after its
+       second overflow: ``expected output did not arrive``
+   * - Bank 21
+     - Context 13's enable set in every cycle without a retire write
+     - ``+test=resets+order``, a fragment for every disabled context. Counter 67 read 18 against 19 and
+       counter 68 read 1 against 0, because context 13 took its fragment as over quota instead of dropping
+       it as disabled
+   * - Register files
+     - The start flag of segment 255 of bank 2 written with an inverted enable, which the register-file group used to miss
+     - ``+test=window+framing``, the register-file group. Records of tunnels 301 and 309 did not match, and
+       fills 0 and 2 of bank 2 held 255 segments
+
+The new cases cost 1.2 s of CPU over the five runs, measured with ``/usr/bin/time`` for both benches in one
+session, four runs at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench of 629e79c (s)
+     - With the new cases (s)
+   * - ``+test=workload``
+     - 1.95
+     - 1.91
+   * - ``+test=resets+order``
+     - 7.61
+     - 8.03
+   * - ``+test=window+framing``
+     - 8.57
+     - 9.24
+   * - ``+test=quota+one_bank``
+     - 7.52
+     - 7.42
+   * - ``+test=time+remap``
+     - 5.21
+     - 5.42
+   * - All
+     - 30.86
+     - 32.02
+
+Six survivors cannot be seen at the ports, and the counts below come from all five runs on the mutant:
+
+- Top 2 (bank 0 loads ``command_context`` in every cycle except the one in which it takes the command). The
+  configuration port holds ``cmd_context`` from ``cmd_valid`` until the bank's ``sts_valid`` and sends the
+  next command only after it (plan, Unit interfaces). The register therefore differs only in ``ACCEPT``, and
+  the bank reads it from ``INSERT`` on. No cycle read a different value.
+- Top 23 (lane 3's CDC RAM read enable stuck at 1 at the macro pin). The same enable gates the RAM's read
+  clock, so with ``scan_en`` at 0 the macro sees a clock edge only when the enable is high. No edge came
+  with the enable low. With ``scan_en`` at 1 only the RAM's read data changes, which no scan flop captures
+  in shift.
+- Top 91 (lane 0's high half written on every accepted word). The high half takes zero on the first word of
+  a pair and its value on the second, before the beat is complete. Only an abort beat, whose data the bank
+  never uses (plan, Unit interfaces), leaves with another high half: once each in two runs.
+- Top 93 (bank 0's cancelled flags kept through a core reset; we removed the reset of all eight lanes, which
+  covers the one drawn). The flag is read only while the lane's ``lane_taken`` is set, and the header that
+  sets ``lane_taken`` clears the flag in the same cycle. No cycle read a different value.
+- Bank 4 (the ingress queue counts its pop pointer as even). The queue then reads one entry fuller while
+  the pop pointer is odd, which changes only when the write port pushes back. The specification fixes no
+  cycle for that, and the capture time, which moves with it, is checked only within the back-pressure that
+  the plan allows. The write port did push back earlier (table below), and every record still matched.
+- Bank 22 (a reset clear of the timeout flags writes a context that does not exist; we removed the reset
+  clear of every context). A flag set at the reset is cleared by the retire scan's first visit, and the
+  bitmap and open flag are reset, so that visit takes no timeout. No context left reset with its flag set.
+
+Two survivors remain without a test:
+
+- Top 22 (``test_mode`` stuck at 0 in lane 3's write-side lane reset synchronizer) shows only with
+  ``test_mode`` high and ``scan_en`` low. A bench case that raised ``test_mode`` with every reset released
+  was written, but with ``test_mode`` driven from the bench instead of tied to 0 Verilator stopped at time 0
+  with ``NBA region did not converge after '--converge-limit' of 100 tries`` in every run, so it was taken
+  out. The scan shift simulation cannot show it either, because a shift ignores the synchronous reset.
+- Bank 14 (bit 1 of the bitmap in I2 inverted on each stall cycle). It shows only when a header or last beat
+  of a fragment in slot 1 waits in I2 for an odd number of cycles, or when such a header is settled against
+  the reserve. Stalls are common (25 cycles in the workload run, 226 in ``quota+one_bank`` and 461 in
+  ``window+framing``), but none met a slot-1 fragment in I2, and the length of a stall is set by the
+  pipeline, which is being changed. We tried a case in the time run that held the output while bank 0 took
+  records and then fragments for slot 1 of eleven contexts. The run counted 55 stall cycles of I2 with 24
+  records ahead and 56 with 48, so the held output did not stall the commits that the fragments were to wait
+  behind, and the case was taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs passed
+     - Cycles in which the mutant's value was read
+   * - Top 2
+     - 5 of 5
+     - 0
+   * - Top 23
+     - 5 of 5
+     - 0 of 12,694 reads of lane 3's RAM
+   * - Top 91
+     - 5 of 5
+     - 0 on header and payload beats, 2 on abort beats
+   * - Top 93
+     - 5 of 5
+     - 0
+   * - Bank 4
+     - 5 of 5
+     - ``wr_ready`` low where the original is high in 726 cycles of ``quota+one_bank`` and 14 of
+       ``window+framing``. ``ingress_gbps`` stays 128.0 in the one-bank run
+   * - Bank 22
+     - 5 of 5
+     - 0 (no flag was set at a reset)

@@ -18,6 +18,7 @@ package seaspray_bench_pkg;
       "window+framing": return 100000.0;
       "time+remap": return 60000.0;
       "quota+one_bank": return 90000.0;
+      "rate": return 20000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -1283,8 +1284,9 @@ package seaspray_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // Overflow: the output is held until the completion queue of bank 0 is full, so the retire scan waits and a
     // fragment beyond the window holds the bank's write port. The lane then fills its CDC RAM and overflows. The
-    // case runs on two lanes with the same contexts. Contexts 1 and 2 are flushed at its end, so they anchor again,
-    // and the other two continue their sequences.
+    // case runs on lane 4, on lane 6 and on lane 4 again with the same contexts, because a lane's second overflow
+    // returns its overflow toggle to the value it left reset with. Contexts 1 and 2 are flushed at its end, so they
+    // anchor again, and the other two continue their sequences.
 
     task framing_overflow(int lane, int round);
       fragment_queue fillers;
@@ -1447,22 +1449,39 @@ package seaspray_bench_pkg;
       resume_lanes(8'hFF);
     endtask
 
-    // The core reset at each cycle of a configuration command, whose words are three cycles apart.
+    // The first access after a core reset: a command presented from the first cycle after the release.
+    task first_command_after_reset();
+      expected_reply reply;
+      command('{command_word(OP_MAP_READ, next_tag(), 16'd9)}, reply);
+      if (reply == null) fail("the command presented at the release of the core reset was never taken");
+      wait_reply(reply);
+    endtask
+
+    // The core reset asserted in each cycle of a configuration command in turn, from its first word (the words are
+    // three cycles apart) until a reset comes after its status record has left.
     task reset_during_command();
       expected_reply reply;
-      for (int k = 0; k < 12; k++) begin
-        model.current_label = 60 + k;
+      int cut;
+      bit answered;
+      cut = 0;
+      answered = 1'b0;
+      model.current_label = 60;
+      for (int k = 0; k < 64 && !answered; k++) begin
+        reply = null;
         fork
           command('{command_word(OP_CTX_SETUP, next_tag(), context_argument(1, 7)), setup_argument(1, 3, 9)}, reply, 3);
           begin
             repeat (k) @(posedge bus.core_clk);
-            core_reset(0.1 + 0.05 * real'(k), 32, 0.3);
+            core_reset(0.1 + 0.05 * real'(k % 8), 32, 0.3);
           end
         join
-        wait_core_ready();
-        run_command('{command_word(OP_MAP_READ, next_tag(), 16'd9)}, reply, 0);
+        if (reply != null && reply.matched) answered = 1'b1;
+        else cut++;
+        first_command_after_reset();
         drain();
       end
+      note($sformatf("core reset in each cycle of a command: %0d resets cut it, the next came after its record", cut));
+      if (!answered || cut < 8) fail("core reset in each cycle of a command: the resets did not cover the command");
     endtask
 
     // The core reset asserted in each cycle of a short record in turn, from the cycle in which its header is
@@ -1495,7 +1514,7 @@ package seaspray_bench_pkg;
         repeat (30) @(posedge bus.core_clk);
         #(0.3);
         bus.core_rst_n = 1'b1;
-        wait_core_ready();
+        first_command_after_reset();
         drain();
       end
       note($sformatf("core reset in each cycle of a record: %0d resets cut the record, %0d came after it", cut, whole));
@@ -1693,6 +1712,24 @@ package seaspray_bench_pkg;
       rule_lane_reset_anchor();
     endtask
 
+    // A fragment for every context of every bank, each mapped while disabled, is a generation drop.
+    task disabled_contexts();
+      int index;
+      model.current_label = 133;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int number = 0; number < CONTEXTS; number++) begin
+          index = b * CONTEXTS + number;
+          issue('{command_word(OP_MAP_WRITE, next_tag(), 16'((index % LANES) * 64 + 53 + index / LANES)),
+                  map_argument(1'b1, b, number)});
+        end
+      end
+      wait_issued();
+      for (int index = 0; index < BANKS * CONTEXTS; index++) begin
+        send(make_fragment(index % LANES, 53 + index / LANES, index, 1, 1, 8));
+      end
+      drain();
+    endtask
+
     // A tunnel number that no enabled context uses
     function int unused_tunnel();
       bit used [512];
@@ -1754,6 +1791,7 @@ package seaspray_bench_pkg;
       every_context();
       core_reset(0.33, 32, 0.5);
       wait_core_ready();
+      disabled_contexts();
       open_tunnel(2, 50, 3, 7, 0, 302, 16);
       send(make_fragment(2, 50, 1, 1, 1, 90));
       send(make_fragment(3, 51, 1, 1, 1, 90));
@@ -1791,8 +1829,12 @@ package seaspray_bench_pkg;
     // flag and byte count, and the head in end flag too.
     //
     // The last segment a bank hands out in a fill always goes to a releasing fragment, because the quota keeps a
-    // context's last segment for the fragment it needs next. That fragment retires as soon as it commits, so on
-    // those segments only a missing write shows. The two fills give them fragments that differ in every flag.
+    // context's last segment for the fragment it needs next. That fragment retires as soon as it commits, so a
+    // stray write to that segment shows only if it comes between the commit and the retire. The bank's last
+    // context therefore releases late and with the other kind of fragment (an 8-byte tail in the first fill, a
+    // head in the second). In the first fill it then takes segment 255 while the other lanes' heads, with the
+    // opposite start flag, are still passing. Across the two fills segment 255 gets fragments that differ in
+    // every flag.
     int sweep_bank[$];
     int sweep_number[$];
     int sweep_lane[$];
@@ -1886,6 +1928,8 @@ package seaspray_bench_pkg;
     task registers_fill(int run);
       fragment item;
       int longest;
+      int last;
+      bit head;
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         registers_wait_empty(pair);
         for (int offset = WINDOW / 2 - 1; offset >= 1; offset--) begin
@@ -1898,14 +1942,19 @@ package seaspray_bench_pkg;
           end
         end
 
-        // the releasing fragments of one bank leave their lanes together
+        // The releasing fragments of one bank leave their lanes together, except the bank's last context, which
+        // goes 8 lane cycles later with the other kind of releasing fragment, so that segment 255 holds it.
         for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
+          last = -1;
+          foreach (sweep_bank[i]) if (sweep_bank[i] == b) last = i;
           longest = 0;
           foreach (lane_queue[n]) if (lane_queue[n].size() > longest) longest = lane_queue[n].size();
           foreach (lane_queue[n]) enqueue_gap(n, longest + 12 - lane_queue[n].size());
+          enqueue_gap(sweep_lane[last], 8);
           foreach (sweep_bank[i]) begin
             if (sweep_bank[i] != b) continue;
-            item = sweep_send(i, sweep_expected[i], 1'(run == 0), 1'(run), (run == 0) ? 128 : 8, 1'b0);
+            head = (run == 0) != (i == last);
+            item = sweep_send(i, sweep_expected[i], head, !head, head ? 128 : 8, 1'b0);
             fill_fragments.push_back(item);
             fill_bank.push_back(b);
             fill_number.push_back(fills + run);
@@ -2641,6 +2690,7 @@ package seaspray_bench_pkg;
     task framing_reset_in_stall();
       fragment item;
       model.current_label = 33;
+      map_stream(0, 1, 1'b1, 0, 1);
       bus.m_axis_tready <= 1'b0;
       for (int s = 0; s < 49; s++) if (s != 1) send(make_fragment(0, 1, 600 + s, 1, 1, 16));
       item = make_fragment(0, 1, 600 + 48 + 100, 1, 1, 16);
@@ -2671,8 +2721,9 @@ package seaspray_bench_pkg;
       note("unmapped streams and CRC errors");
       rule_unmapped_and_crc();
       note("overflow mid-fragment");
-      framing_overflow(0, 0);
+      framing_overflow(4, 0);
       framing_overflow(6, 1);
+      framing_overflow(4, 2);
       note("a lane reset while its bank's write port waits");
       framing_reset_in_stall();
     endtask
@@ -2910,6 +2961,63 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // Every context of every bank holds one fragment ahead of its expected one and times out. Lanes 0, 4, 1 and 5
+    // carry banks 0 to 3, context by context, so that banks 0 and 1, and banks 2 and 3, get the same traffic in the
+    // same cycles from lanes in the same place of the two map RAMs. The timeout scan visits one context a cycle, so
+    // a context's timeout must come within CONTEXTS cycles of the same context's in the other bank of its pair.
+    // The fragments are four lane cycles apart, 1.6 core cycles off the scan's step from one context to the next,
+    // so over all contexts they meet the scan at every phase, and a timeout that comes late by more than a few
+    // nanoseconds misses the bound for some of them.
+    task time_timeout_banks();
+      int lanes [BANKS] = '{0, 4, 1, 5};
+      fragment held [BANKS][CONTEXTS];
+      longint spread;
+      longint widest;
+      registers_reset();
+      model.current_label = 145;
+      set_timeout(520);
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(b, number)),
+                  setup_argument(0, 400 + CONTEXTS * b + number, 2)});
+          issue('{command_word(OP_MAP_WRITE, next_tag(), 16'(lanes[b] * 64 + number)), map_argument(1'b1, b, number)});
+        end
+      end
+      wait_issued();
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int b = 0; b < BANKS; b++) send(make_fragment(lanes[b], number, 0, 1, 1, 8));
+      end
+      drain();
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          held[b][number] = make_fragment(lanes[b], number, 2, 1, 1, 8);
+          send(held[b][number]);
+          enqueue_gap(lanes[b], 1);
+        end
+      end
+      foreach (lanes[b]) wait_lane(lanes[b]);
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int b = 0; b < BANKS; b++) void'(model.expire(b, number, model.ptp_at(held[b][number].last_time) + 520));
+      end
+      drain();
+
+      widest = 0;
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int pair = 0; pair < BANKS; pair += 2) begin
+          spread = held[pair + 1][number].completion_time - held[pair][number].completion_time;
+          if (spread < 0) spread = -spread;
+          if (spread > widest) widest = spread;
+          if (real'(spread) > real'(CONTEXTS + 2) * core_period) begin
+            fail($sformatf("timeouts of context %0d: bank %0d completed at %0d and bank %0d at %0d", number, pair,
+                           held[pair][number].completion_time, pair + 1, held[pair + 1][number].completion_time));
+          end
+        end
+      end
+      note($sformatf("the same timeouts in every bank: at most %0d ns apart within a pair", widest));
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      registers_reset();
+    endtask
+
     // Contexts that the other cases leave alone, each with a slot or rule of its own. In bank 0, context 7 is
     // mapped but never set up, so its fragment is a generation drop. Context 16 carries slot 31 and context 9
     // slot 36. Context 11 takes slot 27 ahead of slot 26 and then times out. The quotas fill bank 0 to exactly
@@ -2970,6 +3078,8 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("contexts left idle by the other cases");
       spare_contexts();
+      note("the same timeouts in every bank");
+      time_timeout_banks();
     endtask
 
     task run_one_bank();
@@ -2984,6 +3094,233 @@ package seaspray_bench_pkg;
       note("a jump of 5,000 under load");
       one_bank_jump();
       workload_report();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Bank ingress rate: short fragments from every lane into bank 0
+
+    // largest capture delay while the bank keeps up
+    realtime capture_bound = 32.0;
+
+    // Fragments of one length, back to back on the given lanes into bank 0. Each lane feeds its own context on its
+    // first stream, or, when shared, the lanes take turns in sequence order on one stream of one context. A lane is
+    // kept at most two fragments ahead of its driver, so that the model's segment counts stay near the bank's.
+    fragment rate_sent [LANES][$];
+
+    task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first);
+      int next [LANES];
+      int words;
+      int beats;
+      bit busy;
+      words = 2 + (length + 7) / 8;
+      beats = 1 + (length + 15) / 16;
+      foreach (lanes[i]) begin
+        rate_sent[lanes[i]].delete();
+        for (int k = 0; k < per_lane; k++) begin
+          if (shared) begin
+            rate_sent[lanes[i]].push_back(make_fragment(lanes[i], stream, first + 16'(k * lanes.size() + i), 1, 1,
+                                                        length));
+          end else begin
+            rate_sent[lanes[i]].push_back(make_fragment(lanes[i], lane_stream_a[lanes[i]],
+                                                        lane_next_a[lanes[i]] + 16'(k), 1, 1, length));
+          end
+        end
+        if (!shared) lane_next_a[lanes[i]] += 16'(per_lane);
+        next[lanes[i]] = 0;
+      end
+
+      window_start = $realtime;
+      window_end = 1.0e12;
+      window_beats = 0;
+      window_cycles = 0;
+      do begin
+        busy = 1'b0;
+        foreach (lanes[i]) begin
+          if (next[lanes[i]] < per_lane && lane_queue[lanes[i]].size() < words) begin
+            send(rate_sent[lanes[i]][next[lanes[i]]]);
+            next[lanes[i]]++;
+          end
+          if (next[lanes[i]] < per_lane) busy = 1'b1;
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy);
+
+      rate_settle(name);
+      rate_report(name, lanes, words, beats);
+    endtask
+
+    // The overflow and drop counters are read once the output is quiet, and only then the rest is drained. A lane
+    // that lost words leaves the model expecting records that never come, so the core is reset instead and the
+    // next case starts from scratch.
+    bit rate_clean;
+
+    task rate_settle(string name);
+      realtime deadline;
+      int errors_before;
+      wait_lanes();
+      deadline = $realtime + 2000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+      window_end = $realtime;
+      errors_before = error_count;
+      rate_counters(name);
+      if (!model.pending() && error_count == errors_before) begin
+        drain();
+        return;
+      end
+      note($sformatf("%s: %0d fragments lost or held, core reset before the next case", name,
+                     model.required_records));
+      model.abandon();
+      registers_reset();
+      rate_clean = 1'b0;
+    endtask
+
+    // Reads each lane's overflow counter and bank 0's drop counters, every one of which must stay 0 here. The model
+    // takes the value read, so the counters at the end of the run are checked against the same values.
+    task rate_counters(string name);
+      expected_reply reply[$];
+      int index[$];
+      string what[$];
+      expected_reply last;
+      for (int n = 0; n < LANES; n++) begin
+        index.push_back(lane_counter(n, LANE_OVERFLOW));
+        what.push_back($sformatf("lane %0d overflowed its CDC RAM", n));
+      end
+      index.push_back(bank_counter(0, BANK_LOSS));
+      what.push_back("bank 0 sent packet records with loss");
+      index.push_back(bank_counter(0, BANK_DUPLICATE));
+      what.push_back("bank 0 dropped fragments as duplicates");
+      index.push_back(bank_counter(0, BANK_GENERATION));
+      what.push_back("bank 0 dropped fragments by generation");
+      index.push_back(bank_counter(0, BANK_QUOTA));
+      what.push_back("bank 0 dropped fragments over quota");
+      index.push_back(bank_counter(0, BANK_NO_SEGMENT));
+      what.push_back("bank 0 found no free segment");
+      index.push_back(bank_counter(0, BANK_LOST));
+      what.push_back("bank 0 declared fragments lost");
+      foreach (index[i]) begin
+        model.widen(index[i], 32'h7FFF_FFFF);
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index[i]))}, last);
+        reply.push_back(last);
+      end
+      wait_reply(last);
+      foreach (reply[i]) begin
+        if (reply[i] == null) continue;
+        model.set_counter(index[i], longint'(reply[i].actual));
+        if (reply[i].actual != 0) begin
+          fail($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
+        end
+      end
+    endtask
+
+    // The rate is taken at the decoders, from the capture times: a decoder takes a header only as fast as the
+    // bank takes its lane's beats. Each lane gives its beats from its fifth delivered fragment to its last, over
+    // the time between their capture times, and the lanes add up. The capture delay of every fragment is held to
+    // the bound.
+    task rate_report(string name, int lanes[$], int words, int beats);
+      real accepted;
+      real offered;
+      longint delay;
+      longint worst;
+      int late;
+      int missing;
+      int idle;
+      int count;
+      worst = 0;
+      late = 0;
+      missing = 0;
+      idle = 0;
+      count = 0;
+      accepted = 0.0;
+      foreach (lanes[i]) begin
+        fragment list[$];
+        int first;
+        int last;
+        list = rate_sent[lanes[i]];
+        first = -1;
+        last = -1;
+        count += list.size();
+        foreach (list[k]) begin
+          if (k != 0 && list[k].first_time - list[k - 1].last_time > 1.5 * bus.lane_period[lanes[i]]) idle++;
+          if (list[k].deliveries != 1) begin
+            missing++;
+          end else begin
+            delay = list[k].capture_time - model.ptp_at(list[k].first_time);
+            if (delay > worst) worst = delay;
+            if (real'(delay) > capture_bound) late++;
+            if (k >= (list.size() > 8 ? 4 : 1) && first < 0) first = k;
+            last = k;
+          end
+        end
+        if (first >= 0 && last > first && list[last].capture_time > list[first].capture_time) begin
+          accepted += real'((last - first) * beats) /
+                      (real'(list[last].capture_time - list[first].capture_time) / core_period);
+        end
+      end
+      offered = real'(lanes.size() * beats) / (real'(words) * bus.lane_period[0] / core_period);
+
+      note($sformatf("%s: %0d fragments, %0d not delivered, %0d late, %0.3f beats a cycle offered, %0.3f taken",
+                     name, count, missing, late, offered, accepted));
+      note($sformatf("%s: output %0.3f beats a cycle until the last record", name,
+                     real'(window_beats) / real'(window_cycles)));
+      $display("FIGURE bank_ingress_beats_per_cycle_%s %0.3f", name, accepted);
+      $display("FIGURE capture_delay_max_ns_%s %0d", name, worst);
+      if (idle != 0) fail($sformatf("bench: %s: %0d fragments did not follow the one before on their lane", name,
+                                    idle));
+      if (missing != 0) fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing,
+                                       count));
+      if (late != 0) begin
+        fail($sformatf("%s: %0d of %0d headers taken more than %0.0f ns after the lane sampled them, up to %0d ns",
+                       name, late, count, capture_bound, worst));
+      end
+      if (accepted < 0.96 * offered) begin
+        fail($sformatf("%s: bank 0 took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
+      end
+    endtask
+
+    // Eight contexts of bank 0, one for each lane, fill the bank: context 0 with a quota of 64 for the shared case
+    // and the others with 27. No context gets more fragments in one case than its quota less one, because the
+    // model frees a segment only when it sees the record, so fragments held back in a CDC RAM count against the
+    // quota in the model but not in the bank.
+    task rate_tunnels();
+      if (rate_clean) return;
+      for (int n = 0; n < LANES; n++) begin
+        lane_stream_a[n] = 5 + n;
+        lane_next_a[n] = 16'(1000 * n);
+        open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, n == 0 ? 64 : 27);
+      end
+      for (int n = 0; n < LANES; n++) map_stream(n, 20, 1'b1, 0, 0);
+      rate_clean = 1'b1;
+    endtask
+
+    // The shared case runs on context 0 from all eight lanes, so that its headers and commits reach the bank in
+    // consecutive cycles.
+    task run_rate();
+      int every[$];
+      for (int n = 0; n < LANES; n++) every.push_back(n);
+      rate_clean = 1'b0;
+
+      // The model's own capture check is widened, so that a bank that falls behind gives one message a case
+      // instead of one a record.
+      model.capture_slack = 4000.0;
+
+      note("eight lanes of one-word fragments into bank 0");
+      model.current_label = 180;
+      rate_tunnels();
+      rate_case("8byte", every, 8, 26, 1'b0, 0, 16'd0);
+
+      note("eight lanes of 24-byte fragments into bank 0");
+      model.current_label = 181;
+      rate_tunnels();
+      rate_case("24byte", every, 24, 26, 1'b0, 0, 16'd0);
+
+      // Eight lanes keep about 35 fragments of one context between the bench and the merger, so context 0 has the
+      // largest quota.
+      note("one context fed one-word fragments by eight lanes in turn");
+      model.current_label = 182;
+      rate_tunnels();
+      anchor_lanes(every, 20, 16'h8000);
+      rate_case("8byte_one_context", every, 8, 7, 1'b1, 20, 16'h8008);
+      model.capture_slack = 500.0;
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3281,6 +3618,7 @@ package seaspray_bench_pkg;
           run_framing();
         end
         "quota+one_bank": run_quota();
+        "rate": run_rate();
         "time+remap": begin
           run_time();
           run_remap();
