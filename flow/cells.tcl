@@ -45,6 +45,14 @@ set dont_use_cells {
 }
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# hold delay cells, in both Vts, for the hold repair after the clock tree
+set hold_cells {}
+foreach vt {L SL} {
+    foreach size {1 2 3 4} {
+        lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+    }
+}
+
 # rows, taps and tracks
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

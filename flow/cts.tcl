@@ -18,6 +18,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -max_slew $cts_max_slew -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1
@@ -27,7 +29,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# The kit bars its delay cells with its other small cells. They are freed for this repair alone,
+# where they buy the most delay for their area, and barred again for every later step.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose
 

@@ -53,7 +53,7 @@ $(2)/place.odb: $(2)/place.stamp
 	$$(call run_pnr,$(1),$(2),flow/place.tcl,$(2)/place.log)
 
 $(2)/cts.stamp: $(2)/place.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
-		flow/cts.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
+		flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
 	$$(stamp)
 $(2)/cts.odb: $(2)/cts.stamp
 	$$(call run_pnr,$(1),$(2),flow/cts.tcl,$(2)/cts.log,CORNERS="SS FF")

@@ -5,7 +5,8 @@
 # each with the same number of flops. A chain runs down the west half of its stripe and back up
 # the east half, in bands two microns tall that it crosses alternately east and west, so both its
 # ends are at the north edge where its pins are. A chain whose pins are on the south edge runs
-# the other way round. SDFH has only QN, so every link inverts.
+# the other way round. SDFH has only QN, so every link inverts. The clock tree stage orders each
+# chain again along the tree's leaves (scan_order.tcl) and keeps the lengths set here.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
