@@ -28,38 +28,53 @@ set_load 4 [all_outputs]
 
 # Port budgets
 #
-# Every bank port but rst_n is registered in the port strip, close to its pin, so nearly all of
-# a path through a port lies at the top. Each budget is the top's part at the slow corner (50 ps of
-# clock to output, 0.73 ps/um of repeated wire to the farthest port corner, any logic at the
-# top's end, 25 ps of setup) plus about 100 ps of margin, rounded up to 50 ps. The largest,
-# 400 ps, still leaves the bank 319 ps for a pin, 60 um of wire and a register.
+# A budget is the top's share of a flat path through the port, counted from the mean clock arrival
+# of the bank's registers, and the bank keeps the rest of the cycle (718.7 ps less the budget).
+# Each is set from flat timing of the routed levels, midway between the top's measured part and
+# what the bank's measured part leaves, so that both sides keep the same margin. The write and
+# command valids and sts_valid have groups of their own, because logic on one side makes their
+# paths much longer than those of their data.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# crossbar write port, 70 um from the crossbar (wr_ready goes through its grant logic)
-set write_inputs [get_ports {wr_valid wr_lane* wr_kind* wr_crc_ok wr_data*}]
-set_input_delay {*}$outside -max 200 $write_inputs
+# crossbar write port
+set_input_delay {*}$outside -max 220 [get_ports wr_valid]
+set_input_delay {*}$outside -min 0 [get_ports wr_valid]
+set write_inputs [get_ports {wr_lane* wr_kind* wr_crc_ok wr_data*}]
+set_input_delay {*}$outside -max 400 $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
-set_output_delay {*}$outside -max 350 [get_ports wr_ready]
+set_output_delay {*}$outside -max 410 [get_ports wr_ready]
 set_output_delay {*}$outside -min 0 [get_ports wr_ready]
 
-# merger read port and completion head, 70 um from the merger
+# merger read port and completion head
 set merger_inputs [get_ports {rd_request head_credit}]
-set_input_delay {*}$outside -max 200 $merger_inputs
+set_input_delay {*}$outside -max 310 $merger_inputs
 set_input_delay {*}$outside -min 0 $merger_inputs
 set merger_outputs [get_ports {rd_valid rd_data* head_valid head_completion_time* head_capture_time*
     head_length* head_tunnel* head_type* head_loss head_watermark*}]
-set_output_delay {*}$outside -max 200 $merger_outputs
+set_output_delay {*}$outside -max 350 $merger_outputs
 set_output_delay {*}$outside -min 0 $merger_outputs
 
-# configuration port, timebase and reset, 200 um away at the east end of the band
-set east_inputs [get_ports {cmd_valid cmd_op* cmd_context* cmd_argument* ptp_time* rst_n}]
-set_input_delay {*}$outside -max 300 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 300 [get_ports sts_*]
-set_output_delay {*}$outside -min 0 [get_ports sts_*]
+# configuration port
+set_input_delay {*}$outside -max 330 [get_ports cmd_valid]
+set_input_delay {*}$outside -min 0 [get_ports cmd_valid]
+set command_inputs [get_ports {cmd_op* cmd_context* cmd_argument*}]
+set_input_delay {*}$outside -max 420 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set_output_delay {*}$outside -max 470 [get_ports sts_valid]
+set_output_delay {*}$outside -min 0 [get_ports sts_valid]
+set_output_delay {*}$outside -max 390 [get_ports sts_data*]
+set_output_delay {*}$outside -min 0 [get_ports sts_data*]
 set_output_delay {*}$outside -max 400 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+# timebase, from the top's copy of its ptp_time register for this bank
+set_input_delay {*}$outside -max 340 [get_ports ptp_time*]
+set_input_delay {*}$outside -min 0 [get_ports ptp_time*]
+
+# reset, straight from the top's core reset synchronizer and not registered at the port
+set_input_delay {*}$outside -max 310 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]

@@ -578,7 +578,10 @@ at 6 cycles from the merger's request register to its return register.
      - bank read response port
      - bank port corner
    * - 6
-     - merger return register
+     - merger return register, one for each bank
+     - beside the bank's read pins
+   * - 7
+     - return buffer slot, or the output register
      - center
 
 At the bank's pins, a request present in cycle n is answered in cycle n + 5: the bank's input port register
@@ -586,6 +589,24 @@ takes it at edge 1 and its output port register holds the data from edge 5. The 
 segment at the segment's first beat, so it is known before the segment's eighth beat. The last segment of a
 packet is followed by the next packet's first segment, which its completion entry gives. The merger holds a
 return buffer of eight beats and sends a read only with a free place in it, so it never stalls a bank.
+
+Each bank's ``rd_valid`` and ``rd_data`` go straight into a return register of that bank's own (129 flops,
+the data behind a clock gate enabled by ``rd_valid``), which the placer puts within about 10 um of the bank's
+read pins. Everything else in the merger works from these registers: the queue of outstanding reads, the
+latency count and the slots. The latency count starts in the cycle in which the request register holds the
+read, so it still gives 6, and ``read_latency_max`` reports 6 as before.
+
+The return registers were added because the slots used to load straight from the banks' pins. Each returned
+bit went through the AND with its bank's ``rd_valid``, an OR over the four banks and a 2:1 mux into each of the
+eight slots, so every ``rd_valid`` drove 128 gates and every data bit eight slot loads. The placer put the
+slots about 85 um east of the port corners, between the head FIFOs and the output register, and the top's part
+of the path came to about 430 ps against a budget of 200 ps (run record: Port budgets). From the return
+register the same logic has a whole cycle.
+
+The extra stage would hold a slot for one more cycle, from its read to its drain, and eight slots would then
+carry only eight reads in nine cycles. So a return whose slot is the next to drain goes straight from the
+return register to the output register in the same edge, and the slot is left empty. A slot is then held for
+7 cycles, as before, and the output still moves one beat a cycle.
 
 A read never waits, so a payload write that meets a read on the same RAM waits in the bank's write buffer. The
 merger never sends reads to one payload RAM of a bank in two successive cycles (it knows each beat's RAM from the
@@ -1138,6 +1159,12 @@ Every mode and corner has 5% OCV, early and late, on cells and nets. The RAMs ha
 carry a 10% derate, and every figure that rests on them is an estimate. Every clock has 22 ps of setup and 8 ps
 of hold uncertainty. Cells are LVT, with SLVT on at most 28% of them.
 
+The flow repairs hold at FF to a margin of 10 ps beyond the 8 ps uncertainty, in every stage from the clock
+tree on. The margin covers what can change after a repair. The clock tree stage repairs on estimated wires,
+and on the scan links of ``bank-route-2`` 99.9% lost at most 4.6 ps of hold slack from that estimate to the
+extracted wires. Sign-off then read the bank's worst hold 1.0 ps below the flow (+9.2 against +10.2 ps).
+Each later stage repairs again on its own wires, so 10 ps keeps nearly twice what these two take.
+
 The lane clocks are asynchronous to the core. The paths that cross (Gray pointers, the alive flag, the
 overflow toggle and the inputs of the reset synchronizers) are bounded by a maximum delay of one core period,
 740.7 ps, without clock latency, and their hold checks are removed. The bits of a Gray pointer then never
@@ -1202,139 +1229,218 @@ Bank ports
 ~~~~~~~~~~
 
 Every bank port except ``rst_n`` is registered in the bank's port strip, within about 60 um of its pin. The
-flat path through a port therefore runs from a register at the top to a register in the bank, or back, and
-nearly all of it lies at the top. We derived each budget from the floorplan as follows.
+flat path through a port therefore runs from a register at the top to a register in the bank, or back. A
+budget is the top's share of that path, counted from the mean clock arrival of the bank's registers, and it is
+the bank's input or output delay. The bank keeps the rest of the cycle, 740.7 ps less 22 ps of uncertainty
+and the budget. The wire across the bank's edge counts to the top.
+
+The first budgets came from the floorplan, before anything was placed.
 
 1. Take the top's end of the path and its distance to the farthest of the four port corners, with the
    crossbar and the merger at the center of the band (70 um) and the configuration port and the ``ptp_time``
    and reset registers at its east end (200 um).
 2. Estimate the top's part of the path at the slow corner, with 50 ps of clock to output, about 0.73 ps/um of
    repeated wire, any logic at the top's end, and 25 ps of setup.
-3. Add about 100 ps of margin and round up to 0.05 ns. That is the bank's input or output delay, against the
-   mean clock arrival.
-4. Check that what is left to the bank (740.7 ps less 22 ps of uncertainty and the budget) covers its pin, up
-   to 60 um of wire and its port register.
-5. Once the first placed flat timing is in, set each budget to the top's measured part plus the same margin.
-
-The last three columns are the top's part as measured in ``top-place-2`` (the worst of the four banks, on
-estimated wires and ideal clocks), the worst slack of the flat path through the bank's abstract there, and
-the top's part on the worst flat path of the group in the routed design (the worst of the four banks, at SS
-with the sign-off runs' parasitics and propagated clocks, as ``make flat-timing`` shows it).
+3. Add about 100 ps of margin and round up to 0.05 ns.
+4. Check that what is left to the bank covers its pin, up to 60 um of wire and its port register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 5 18 9 9 8 9 10 10
+   :widths: 28 6 30 12 12 12
 
    * - Ports
      - Dir
      - Top end
      - Planned distance
      - Estimated top part
-     - Budget
-     - Top part placed
-     - Flat slack placed
-     - Top part routed
+     - First budget
    * - ``wr_*`` except ``wr_ready``
      - in
      - crossbar output register
      - 70 um
      - 100 ps
      - 0.20 ns
-     - 293 ps
-     - +177.3 ps
-     - 239 ps
    * - ``rd_request``, ``head_credit``
      - in
      - merger
      - 70 um
      - 100 ps
      - 0.20 ns
-     - 258 ps
-     - +211.4 ps
-     - 317 ps
    * - ``cmd_*`` except ``cmd_ready``
      - in
      - configuration port
      - 200 um
      - 200 ps
      - 0.30 ns
-     - 205 ps
-     - +293.7 ps
-     - 370 ps
    * - ``ptp_time``
      - in
      - ``ptp_time`` register
      - 200 um
      - 200 ps
      - 0.30 ns
-     - 371 ps
-     - +263.3 ps
-     - 440 ps
    * - ``rst_n``
      - in
      - core reset synchronizer
      - 200 um
      - 200 ps
      - 0.30 ns
-     - 315 ps
-     - +17.0 ps
-     - 290 ps
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - merger registers
      - 70 um
      - 80 ps
      - 0.20 ns
-     - 480 ps
-     - +118.4 ps
-     - 449 ps
    * - ``wr_ready``
      - out
      - crossbar grant, then its output register
      - 70 um
      - 230 ps
      - 0.35 ns
-     - 371 ps
-     - +108.9 ps
-     - 332 ps
    * - ``sts_*``
      - out
      - configuration port
      - 200 um
      - 170 ps
      - 0.30 ns
-     - 427 ps
-     - +63.2 ps
-     - 330 ps
    * - ``cmd_ready``
      - out
      - configuration port control
      - 200 um
      - 270 ps
      - 0.40 ns
-     - 87 ps
-     - +535.9 ps
-     - 143 ps
 
-The budgets are the bank's input and output delays. The largest leaves the bank 740.7 - 22 - 400 = 319 ps,
-which is far more than a port register 60 um from its pin needs.
+No unit has a placement region, so the top's ends stand where the placer puts them, and in the routed design
+the top's part exceeded these budgets in six groups (``flat-12``), while every flat path met. The read return
+was the worst, at 434 ps against 200, and the timebase next, at 443 ps against 300. Both were faults of the
+structure and are mended (see Merger read for the return registers). The ``ptp_time`` register that fed the
+decoders and all four banks stood east of the band and reached the west banks' pins through about 150 um of
+repeaters, so the top now keeps one copy of that register for each bank, loaded from the port in the same
+edge, and the placer puts each copy beside its bank's pins.
 
-Because no unit has a placement region, the top's ends stand where the placer put them, farther from the
-banks than step 1 assumes. In ``top-place-2`` the crossbar's output registers center 60 to 140 um from their
-bank's pins, the merger's registers 20 to 160 um, the configuration port's up to 150 um, and the ``ptp_time``
-register and the core reset synchronizer 90 to 230 um. The top's part then exceeds its budget in every group
-except ``cmd_*`` and ``cmd_ready``. Every flat path through the bank ports still met at placement, because
-each bank's own side of a port is much shorter than its budget allows. The routed design shows the same. Its
-top part is over the budget in six groups and within it for the ``wr_*`` inputs, ``rst_n`` and ``cmd_ready``,
-while the worst flat path of each group has between 70 and 353 ps of slack at SS (``flat-12``). Step 5 has
-not been done. With its 100 ps margin, the parts measured in the routed design of ce262ea for ``rd_valid``,
-``wr_ready``, ``sts_*`` and ``rst_n`` would have left the bank less than its own side took, and this was not
-worked out again for ``flat-12``. Flat timing with the extracted parasitics of both levels checks every path
-through the bank ports, and each bank's read path edge by edge.
+We now set every budget from measurement. Flat timing (``make flat-timing``) gives, for each port group at
+SS in ``func``, the top's part and the bank's part, each the worst over the group's pins and the four banks.
+For an input the top's part is the latest arrival at the bank's port buffer, and the bank's part is what its
+registers need from there. For an output it is the other way round. With T the top's part, B the bank's
+and 718.7 ps to share, the budget is T + (718.7 - T - B) / 2, rounded to 10 ps, so that both sides keep
+the same margin. No budget goes below its first budget, because the bank's sign-off holds each input and
+output delay to at least that, so ``cmd_ready`` keeps 400 ps where the rule gives 380. A group whose two parts come from different pins can leave less than nothing to share. That
+happened with the valids of the write and command ports and ``sts_valid``, which the bank takes into its
+handshake logic before a register, or which the top takes into its own, so each of them now has a group of
+its own. The parts below are from ``flat-14`` (``top-route-7`` on ``bank-route-2``, the flow's own
+extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 12 12 10 10 10
+
+   * - Ports
+     - Dir
+     - Top part (ps)
+     - Bank part (ps)
+     - Budget (ps)
+     - Top margin (ps)
+     - Bank margin (ps)
+   * - ``wr_valid``
+     - in
+     - 179.7
+     - 462.1
+     - 220
+     - 40.3
+     - 36.6
+   * - ``wr_lane``, ``wr_kind``, ``wr_crc_ok``, ``wr_data``
+     - in
+     - 329.8
+     - 253.9
+     - 400
+     - 70.2
+     - 64.8
+   * - ``wr_ready``
+     - out
+     - 386.9
+     - 287.8
+     - 410
+     - 23.1
+     - 20.9
+   * - ``rd_request``, ``head_credit``
+     - in
+     - 182.5
+     - 282.2
+     - 310
+     - 127.5
+     - 126.5
+   * - ``rd_valid``, ``rd_data``, ``head_*``
+     - out
+     - 275.9
+     - 293.0
+     - 350
+     - 74.1
+     - 75.7
+   * - ``cmd_valid``
+     - in
+     - 291.8
+     - 360.4
+     - 330
+     - 38.2
+     - 28.3
+   * - ``cmd_op``, ``cmd_context``, ``cmd_argument``
+     - in
+     - 369.8
+     - 240.3
+     - 420
+     - 50.2
+     - 58.4
+   * - ``sts_valid``
+     - out
+     - 441.1
+     - 210.5
+     - 470
+     - 28.9
+     - 38.2
+   * - ``sts_data``
+     - out
+     - 322.2
+     - 252.4
+     - 390
+     - 67.8
+     - 76.3
+   * - ``cmd_ready``
+     - out
+     - 226.6
+     - 181.4
+     - 400
+     - 173.4
+     - 137.3
+   * - ``ptp_time``
+     - in
+     - 193.8
+     - 228.4
+     - 340
+     - 146.2
+     - 150.3
+   * - ``rst_n``
+     - in
+     - 259.7
+     - 354.2
+     - 310
+     - 50.3
+     - 54.5
+
+In the read group, ``rd_valid`` and ``rd_data`` now take at most 162 ps at the top and 164 ps in the bank, and
+``head_valid``, which the head FIFO takes into its entry clock gates, sets the top's part. The margins of
+``wr_ready``, ``sts_valid`` and ``cmd_valid`` are small, because logic on both sides meets at the port. The
+top's parts also move from one placement to the next by more than 100 ps in the groups whose top end has no
+fixed place (the crossbar's output registers stood 40 to 140 um from their banks' pins in the runs so far),
+so a budget is only as good as the run it came from. Flat timing therefore judges each side of every group
+against its share in every run, and fails on a miss.
+
+With the bank implemented against these budgets (``bank-route-3``) and the top routed again on it
+(``flat-15``), the bank keeps its share in every group, with 11 ps or more. The top misses its share for the
+write data (by up to 41 ps), ``wr_ready`` (6 ps) and ``sts_valid`` (3 ps), while every flat path meets (run
+record: Port budgets). These three stay open until their top ends have a fixed place.
 
 The bank's ``rst_n`` comes straight from the top's core reset synchronizer and is not registered at the bank
-port, so that the banks enter and leave reset at the same edge as the top. Its 0.30 ns budget leaves
-740.7 - 22 - 300 = 419 ps inside the bank for the buffer tree from the pin to the reset gate of every control
+port, so that the banks enter and leave reset at the same edge as the top. Its 310 ps budget leaves
+740.7 - 22 - 310 = 408.7 ps inside the bank for the buffer tree from the pin to the reset gate of every control
 flop.
 
 Test
@@ -1343,6 +1449,25 @@ Test
 Every flop is on a scan chain except the synchronizers' first stages and the reset synchronizers, which are
 bypassed in ``test_mode``. Chains stay inside one clock domain. Clock gates are ASAP7 ICGs with ``scan_en``
 on their test pin.
+
+The chains are stitched by location after the first global placement and ordered again once the clock tree
+stands, before hold is repaired. A chain keeps its flops and its ports, so its length and polarity stay as
+stitched and the chains of a clock stay balanced. No synchronizer flop is on a chain, so none can end one.
+The flops of a chain are sorted by the clock net that drives them, with the tree's leaves taken depth first,
+and keep the stitch's order within a leaf. The sequence is then cut at a leaf boundary and run in the
+direction that puts its ends nearest the chain's scan pins.
+
+The order matters for hold. Two neighbours on one leaf share their whole clock path, so the 5% OCV on it
+cancels, and at FF the scan input meets hold with about 15 ps to spare (28 ps from clock to QN, against
+about 5 ps of hold time and the 8 ps uncertainty). Between two leaves only the path above their branch
+point is shared, and a link can need up to 32 ps of delay. The order by location put 16,630 of the bank's
+23,067 links between leaves, and the hold repair added about 12,400 buffers for them. Along the tree, 2,900
+links are left between leaves (run record: Scan chain order after the clock tree).
+
+What delay is still needed comes from the kit's hold cells (``HB1xp67`` to ``HB4xp67``, LVT and SLVT). The
+kit bars them along with its other small cells, and the clock tree stage lifts that bar for its hold repair
+alone. The later stages keep the bar and repair with buffers what their wires move, about 1,400 of the
+bank's 2,150 hold cells.
 
 Most clock gates are instantiated behind ``clock_gate``. The bank's two register files are the exception.
 The context file's slot pointers (19 x 64 entries of 8 bits) and the segment allocator's flags (256 entries

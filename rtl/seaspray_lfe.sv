@@ -60,6 +60,7 @@ module seaspray_lfe
   // core reset and timebase
   logic        rst_n;
   logic [63:0] time_now;
+  logic [BANKS-1:0][63:0] bank_time;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -68,8 +69,14 @@ module seaspray_lfe
     .rst_n_out (rst_n)
   );
 
+  // Each bank takes a copy of the port register of its own, with the same value in every cycle, which
+  // is placed at the bank's pins. One register for the decoders and all four banks stood east of the
+  // band and reached the west banks' pins, 120 um from the east banks', through a chain of repeaters.
   always_ff @(posedge core_clk) begin
     time_now <= ptp_time;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_time[bank] <= ptp_time;
+    end
   end
 
   // lane ports as arrays
@@ -247,7 +254,7 @@ module seaspray_lfe
   reassembly_bank u_bank_0 (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .ptp_time             (time_now),
+    .ptp_time             (bank_time[0]),
     .wr_valid             (wr_valid[0]),
     .wr_ready             (wr_ready[0]),
     .wr_lane              (wr_lane[0]),
@@ -282,7 +289,7 @@ module seaspray_lfe
   reassembly_bank u_bank_1 (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .ptp_time             (time_now),
+    .ptp_time             (bank_time[1]),
     .wr_valid             (wr_valid[1]),
     .wr_ready             (wr_ready[1]),
     .wr_lane              (wr_lane[1]),
@@ -317,7 +324,7 @@ module seaspray_lfe
   reassembly_bank u_bank_2 (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .ptp_time             (time_now),
+    .ptp_time             (bank_time[2]),
     .wr_valid             (wr_valid[2]),
     .wr_ready             (wr_ready[2]),
     .wr_lane              (wr_lane[2]),
@@ -352,7 +359,7 @@ module seaspray_lfe
   reassembly_bank u_bank_3 (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .ptp_time             (time_now),
+    .ptp_time             (bank_time[3]),
     .wr_valid             (wr_valid[3]),
     .wr_ready             (wr_ready[3]),
     .wr_lane              (wr_lane[3]),

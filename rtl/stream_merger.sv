@@ -3,7 +3,8 @@
 // the head with the smallest completion time (lower bank on a tie), provided it is earlier than the
 // watermark of every bank whose FIFO is empty, or equal to it when that bank has the higher number. A picked
 // record takes a slot of the eight-beat return buffer for its header beat and then one slot per read
-// request, so reads come back into slots that were reserved for them and drain in order to the output.
+// request, and reads come back through a return register for each bank, beside the bank's pins, into the
+// slots reserved for them and drain in order to the output.
 module stream_merger
   import seaspray_pkg::*;
 (
@@ -311,6 +312,40 @@ module stream_merger
     end
   end
 
+  // return registers
+  // Each bank's beat is registered as it arrives, with no logic in front, so that the wire from the
+  // bank's pins ends at one flop. The slots, the read tracking and the latency count all work from here.
+  logic [BANKS-1:0]        returned_valid;
+  logic [BANKS-1:0][127:0] returned_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_return
+    logic         data_clk;
+    logic         valid;
+    logic [127:0] data;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (rd_valid[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= rd_data[bank];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= rd_valid[bank];
+      end
+    end
+
+    assign returned_valid[bank] = valid;
+    assign returned_data[bank] = data;
+  end
+
   // read return tracking
   // Reads of all banks return in the order they were sent, because every bank answers after the same
   // fixed latency, so one queue of outstanding reads gives each return its slot and its issue cycle.
@@ -326,7 +361,7 @@ module stream_merger
   logic [3:0]            return_latency;
   logic [127:0]          return_data;
 
-  assign returning = rd_valid != '0;
+  assign returning = returned_valid != '0;
   assign return_slot = slot_of[pop_pointer];
   assign return_latency = cycle - issued_at[pop_pointer];
 
@@ -348,15 +383,16 @@ module stream_merger
     if (issue) begin
       bank_of[push_pointer] <= read_bank;
       slot_of[push_pointer] <= allocate_pointer;
-      issued_at[push_pointer] <= cycle;
+      // counted from the cycle in which the request register holds the read
+      issued_at[push_pointer] <= cycle + 4'd1;
     end
   end
 
   always_comb begin
     return_data = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (rd_valid[bank]) begin
-        return_data = return_data | rd_data[bank];
+      if (returned_valid[bank]) begin
+        return_data = return_data | returned_data[bank];
       end
     end
   end
@@ -365,7 +401,7 @@ module stream_merger
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_latency_max[bank] <= '0;
-      end else if (rd_valid[bank] && return_latency > read_latency_max[bank]) begin
+      end else if (returned_valid[bank] && return_latency > read_latency_max[bank]) begin
         read_latency_max[bank] <= return_latency;
       end
     end
@@ -373,9 +409,9 @@ module stream_merger
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && returning) begin
-      assert ((rd_valid & (rd_valid - BANKS'(1))) == '0)
+      assert ((returned_valid & (returned_valid - BANKS'(1))) == '0)
       else $error("read data from two banks in one cycle");
-      assert (outstanding != '0 && rd_valid[bank_of[pop_pointer]])
+      assert (outstanding != '0 && returned_valid[bank_of[pop_pointer]])
       else $error("read data from a bank that was not read next");
       assert (return_latency == 4'(READ_LATENCY))
       else $error("bank %0d: read returned after %0d cycles, not %0d", bank_of[pop_pointer], return_latency,
@@ -415,10 +451,10 @@ module stream_merger
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_filled[slot] <= 1'b0;
-      end else if (header_here || return_here) begin
-        slot_filled[slot] <= 1'b1;
       end else if (drain && drain_pointer == 3'(slot)) begin
         slot_filled[slot] <= 1'b0;
+      end else if (header_here || return_here) begin
+        slot_filled[slot] <= 1'b1;
       end
     end
 
@@ -432,16 +468,21 @@ module stream_merger
   end
 
   // output register
+  // A return into the slot that drains next goes to the output in the same edge. Without this bypass a
+  // read would hold its slot one cycle longer than before the return registers, and eight slots would
+  // no longer cover a read every cycle.
   logic         out_valid;
   logic         out_clk;
+  logic         bypass;
 
-  assign drain = (!out_valid || m_axis_tready) && slot_filled[drain_pointer];
+  assign bypass = returning && return_slot == drain_pointer;
+  assign drain = (!out_valid || m_axis_tready) && (slot_filled[drain_pointer] || bypass);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (!out_valid || m_axis_tready) begin
-      out_valid <= slot_filled[drain_pointer];
+      out_valid <= slot_filled[drain_pointer] || bypass;
     end
   end
 
@@ -453,7 +494,7 @@ module stream_merger
   );
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= slot_data[drain_pointer];
+    m_axis_tdata <= bypass ? return_data : slot_data[drain_pointer];
     m_axis_tkeep <= keep_mask(slot_tail[drain_pointer]);
     m_axis_tlast <= slot_last[drain_pointer];
     m_axis_tuser <= slot_user[drain_pointer];

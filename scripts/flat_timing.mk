@@ -26,7 +26,8 @@ FLAT_CORNERS ?= SS $(if $(CLOCK_SLEW_LIMITED),TT) FF
 
 # Patterns of MODE/CORNER/ITEM whose negative slack is accepted, for example "func/FF/hold" or
 # "shift/*/bank_2/ports/hold". The items are setup and hold of the whole design, bank_N/hopA-B/setup
-# and hold for each hop of a bank's read path, and bank_N/ports/setup and hold.
+# and hold for each hop of a bank's read path, bank_N/ports/setup and hold, and bank_N/budget/PORT/top
+# and bank for each port group's two shares of its budget, PORT being the group's first port.
 FLAT_ALLOW ?=
 
 ifeq ($(FLAT_SOURCE),signoff)
@@ -46,9 +47,11 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST)
 endif
 
 # $(call flat_session,MODE,CORNER,SDC,OUTPUT_FOLDER,MORE_ENVIRONMENT): one session, which writes
-# MODE_CORNER.txt, .tsv and .clock_slew.tsv, and summary.txt, in the output folder
+# MODE_CORNER.txt, .tsv and .clock_slew.tsv, and summary.txt, in the output folder. The bank's port
+# budgets come from its func constraints, and are judged in func at SS.
 flat_session = $(call run_pnr,seaspray_lfe,$(TOP),scripts/flat_timing.tcl,$(4)/$(1)_$(2).log, \
-    MODE=$(1) CORNER=$(2) FLAT_OUT=$(4) FLAT_SDC=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+    MODE=$(1) CORNER=$(2) FLAT_OUT=$(4) FLAT_SDC=$(3) FLAT_BANK_SDC=constraints/reassembly_bank.func.sdc \
+    FLAT_CLOCKS=$(FLAT_CLOCKS) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
     FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(2)) \
     FLAT_READ_LATENCY=$(READ_LATENCY_CYCLES) FLAT_ALLOW="$(FLAT_ALLOW)" $(5))

@@ -200,6 +200,83 @@ if {$setup_uncertainty eq ""} {
     stop "no setup uncertainty in $sdc"
 }
 
+# Port budgets of the bank, from its own constraints: every -max input and output delay but the scan
+# ports', with the ports it names. The file runs in an interpreter of its own in which the commands
+# below record and every other command does nothing, so its variables and expressions count as in
+# the bank's own run and no budget is typed here a second time.
+set bank_sdc $::env(FLAT_BANK_SDC)
+if {![file isfile $bank_sdc]} {
+    stop "missing bank constraints: $bank_sdc"
+}
+set reader [interp create]
+$reader eval {
+    set budgets {}
+    proc unknown {args} {}
+    proc source {args} {}
+    proc get_ports {patterns} {
+        list ports $patterns
+    }
+    proc at_mean_arrival {clock} {
+        list -clock $clock
+    }
+    proc record {direction words} {
+        set ports [lindex $words end]
+        set at [lsearch -exact $words -max]
+        if {$at < 0 || [lindex $ports 0] ne "ports"} {
+            return
+        }
+        lappend ::budgets [list $direction [lindex $words $at+1] [lindex $ports 1]]
+    }
+    proc set_input_delay {args} {
+        record in $args
+    }
+    proc set_output_delay {args} {
+        record out $args
+    }
+}
+set sdc_file [open $bank_sdc]
+set bank_sdc_text [read $sdc_file]
+close $sdc_file
+if {[catch {$reader eval $bank_sdc_text} message]} {
+    stop "$bank_sdc was not read: $message"
+}
+set bank_budgets {}
+foreach group [$reader eval {set budgets}] {
+    lassign $group direction budget patterns
+    if {[llength [lsearch -all -inline -not -regexp $patterns {^(scan_|test_mode)}]] == 0} {
+        continue
+    }
+    if {![string is double -strict $budget]} {
+        stop "$bank_sdc: the budget of $patterns is not a number: $budget"
+    }
+    lappend bank_budgets $group
+}
+interp delete $reader
+if {[llength $bank_budgets] == 0} {
+    stop "$bank_sdc sets no port budget"
+}
+
+proc group_name {patterns} {
+    set name [join $patterns " "]
+    if {[string length $name] > 30} {
+        set name "[string range $name 0 25] ..."
+    }
+    return $name
+}
+
+# The leaf pins inside a bank port, where the flat path crosses the bank's edge: the port buffer's
+# input for an input, and its output for an output.
+proc port_buffer_pins {pin direction} {
+    set wanted [expr {$direction eq "in" ? "input" : "output"}]
+    set found {}
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[get_property $leaf direction] eq $wanted && ![get_property $leaf is_hierarchical]} {
+            lappend found $leaf
+        }
+    }
+    return $found
+}
+
 # whole design
 line
 line "Whole design"
@@ -329,7 +406,7 @@ foreach bank $banks {
     set read_data [cells [list "$bank/u_payload.data\[*" "$bank/u_payload.data_valid*"]]
     set response_port [cells [list "$bank/u_reader.rd_data*" "$bank/u_reader.rd_valid*" \
         "$bank/u_reader.u_response_gate.*"]]
-    set return_register [cells [list "u_merger.g_slot*.stored*"]]
+    set return_register [cells [list "u_merger.g_return\[$index\].data*" "u_merger.g_return\[$index\].valid*"]]
     foreach {what found} [list "merger read request register" $request "read request port register" \
             $request_port "read address register" $address_register "payload RAMs" $rams \
             "read data register" $read_data "read response port register" $response_port \
@@ -487,11 +564,14 @@ foreach bank $banks {
         fact ports $bank $check [ps $slack] $start $end
     }
 
-    # The top's part of the worst path through each port group, against the plan's budget, at the slow
-    # corner in func. A budget counts from the mean clock arrival of the bank's registers, midway between
-    # early and late, as the bank's constraints take it. For an input the top's part ends where the path
-    # enters the bank. For an output it is what the flat path leaves after the bank's own part. Shown, not
-    # judged.
+    # Port budgets, at the slow corner in func
+    #
+    # Each group's budget is the bank's input or output delay, counted from the mean clock arrival of
+    # the bank's registers, as the bank's constraints take it. The wire across the bank's edge counts to
+    # the top. For an input the top's part is the latest arrival at the bank's port buffer, and the
+    # bank's part is what its registers need from there. For an output the bank's part is the latest
+    # arrival at its port buffer's output and the top's part what the top needs from there. Each side
+    # is judged against its own share: the top's is the budget, the bank's the rest of the cycle.
     if {$mode eq "func" && $corner eq "SS" && $clocking eq "propagated"} {
         set total 0.0
         set sinks 0
@@ -506,44 +586,61 @@ foreach bank $banks {
             stop "$bank: no register on core_clk"
         }
         set mean [expr {$total / $sinks}]
-        line "  port budgets: mean clock arrival [ps $mean] ps over $sinks registers"
-        line [format "  %-32s %4s %9s %12s %9s  %s" "port group" dir "budget ps" "top part ps" "slack ps" "crossing"]
         set setup_room [expr {[get_property [get_clocks core_clk] period] - $setup_uncertainty}]
-        foreach {group direction budget patterns} {
-            "wr_* but wr_ready" in 200 {wr_valid wr_lane* wr_kind* wr_crc_ok wr_data*}
-            "rd_request, head_credit" in 200 {rd_request head_credit}
-            "cmd_* but cmd_ready" in 300 {cmd_valid cmd_op* cmd_context* cmd_argument*}
-            "ptp_time" in 300 {ptp_time*}
-            "rst_n" in 300 {rst_n}
-            "rd_valid, rd_data, head_*" out 200 {rd_valid rd_data* head_valid head_completion_time* head_capture_time* head_length* head_tunnel* head_type* head_loss head_watermark*}
-            "wr_ready" out 350 {wr_ready}
-            "sts_*" out 300 {sts_valid sts_data*}
-            "cmd_ready" out 400 {cmd_ready}
-        } {
+        line "  port budgets: mean clock arrival [ps $mean] ps over $sinks registers, [ps $setup_room] ps to share"
+        line [format "  %-30s %4s %7s %9s %7s %-7s %9s %7s %-7s  %s" "port group" dir budget "top part" margin \
+            verdict "bank part" margin verdict "worst pins (top, bank)"]
+        foreach group $bank_budgets {
+            lassign $group direction budget patterns
             set pins {}
             foreach pattern $patterns {
                 set pins [concat $pins [get_pins -quiet $bank/$pattern]]
             }
-            set worst_part ""
-            set path [worst_path max -from $registers -through $pins -to $registers]
-            if {$path ne ""} {
-                lassign [boundary_arrival $path $bank] crossing crossing_pin
-                if {$crossing ne ""} {
-                    set worst_slack [get_property $path slack]
-                    if {$direction eq "in"} {
-                        set worst_part [expr {$crossing - $mean}]
-                    } else {
-                        set worst_part [expr {$setup_room - $worst_slack - ($crossing - $mean)}]
+            if {[llength $pins] == 0} {
+                stop "$bank: no pins match the budget group $patterns"
+            }
+            set top_part ""
+            set bank_part ""
+            foreach pin $pins {
+                foreach edge_pin [port_buffer_pins $pin $direction] {
+                    foreach transition {rise fall} {
+                        set arrival [get_property $edge_pin arrival_max_$transition]
+                        set slack [get_property $edge_pin slack_max_$transition]
+                        if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6 || abs($arrival) > 1e6} {
+                            continue
+                        }
+                        set before [expr {$arrival - $mean}]
+                        set after [expr {$setup_room + $mean - $arrival - $slack}]
+                        if {$direction eq "in"} {
+                            lassign [list $before $after] top bank_side
+                        } else {
+                            lassign [list $after $before] top bank_side
+                        }
+                        if {$top_part eq "" || $top > $top_part} {
+                            set top_part $top
+                            set top_pin [get_full_name $pin]
+                        }
+                        if {$bank_part eq "" || $bank_side > $bank_part} {
+                            set bank_part $bank_side
+                            set bank_pin [get_full_name $pin]
+                        }
                     }
-                    set worst_pin $crossing_pin
                 }
             }
-            if {$worst_part eq ""} {
-                stop "$bank: no timed path through its $group pins"
+            if {$top_part eq ""} {
+                stop "$bank: no timed path through its [group_name $patterns] pins"
             }
-            line [format "  %-32s %4s %9s %12s %9s  %s" $group $direction $budget [ps $worst_part] [ps $worst_slack] \
-                $worst_pin]
-            fact budget $bank $group $direction $budget [ps $worst_part] [ps $worst_slack] $worst_pin
+            set bank_budget [expr {$setup_room - $budget}]
+            set top_margin [expr {$budget - $top_part}]
+            set bank_margin [expr {$bank_budget - $bank_part}]
+            set key [string map {u_ {}} $bank]/budget/[string map {* {}} [lindex $patterns 0]]
+            set top_verdict [judge $key/top $top_margin]
+            set bank_verdict [judge $key/bank $bank_margin]
+            line [format "  %-30s %4s %7s %9s %7s %-7s %9s %7s %-7s  %s, %s" [group_name $patterns] $direction \
+                [ps $budget] [ps $top_part] [ps $top_margin] $top_verdict [ps $bank_part] [ps $bank_margin] \
+                $bank_verdict [string map [list $bank/ {}] $top_pin] [string map [list $bank/ {}] $bank_pin]]
+            fact budget $bank [group_name $patterns] $direction [ps $budget] [ps $top_part] [ps $top_margin] \
+                $top_verdict [ps $bank_part] [ps $bank_margin] $bank_verdict
         }
     }
 }

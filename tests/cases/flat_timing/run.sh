@@ -14,6 +14,7 @@ session() {
     shift
     mkdir -p "$work/$name"
     env FLOW_DIR=flow MODE=func CORNER=SS FLAT_OUT="$work/$name" FLAT_SDC=constraints/seaspray_lfe.func.sdc \
+        FLAT_BANK_SDC=constraints/reassembly_bank.func.sdc \
         FLAT_TOP_NETLIST="$FLAT_TOP_NETLIST" FLAT_BANK_NETLIST="$FLAT_BANK_NETLIST" \
         FLAT_TOP_SPEF="$FLAT_TOP_SPEF" FLAT_BANK_SPEF="$FLAT_BANK_SPEF" FLAT_CLOCKS="$FLAT_CLOCKS" \
         FLAT_READ_LATENCY="$FLAT_READ_LATENCY" FLAT_ALLOW= "$@" \
@@ -67,6 +68,25 @@ if [[ $result -ne 0 ]] && grep -q '(plan: 5), FAIL' "$work/plan_latency/func_SS.
     echo "pass  plan_latency: $(grep -m1 'read latency' "$work/plan_latency/func_SS.txt" | sed 's/^ *//')"
 else
     echo "FAIL  plan_latency: expected the read latency to fail against a plan of 5 cycles, exit $result"
+    status=1
+fi
+
+# The bank's read request budget cut to 20 ps, less than the top's own wire takes, and its read
+# data budget raised to 700 ps, more than the bank can give: the top's side fails on the first and
+# the bank's side on the second, while every path still meets.
+sed -e '/set merger_inputs/,/-min/ s/-max [0-9.]\+/-max 20/' \
+    -e '/set merger_outputs/,/-min/ s/-max [0-9.]\+/-max 700/' \
+    constraints/reassembly_bank.func.sdc > "$work/tight_budgets.sdc"
+grep -q -- '-max 20 \$merger_inputs' "$work/tight_budgets.sdc" && grep -q -- '-max 700 \$merger_outputs' "$work/tight_budgets.sdc" \
+    || echo "note: tight_budgets edit found nothing"
+session tight_budgets FLAT_BANK_SDC="$work/tight_budgets.sdc"
+result=$?
+if [[ $result -ne 0 ]] && grep -q -E "budget/rd_request/top.*FAIL" "$work/tight_budgets/func_SS.tsv" \
+        && grep -q -E "budget/rd_valid/bank.*FAIL" "$work/tight_budgets/func_SS.tsv" \
+        && ! grep -q -E "budget/rd_request/bank.*FAIL|budget/rd_valid/top.*FAIL" "$work/tight_budgets/func_SS.tsv"; then
+    echo "pass  tight_budgets: $(grep -c 'budget/.*FAIL' "$work/tight_budgets/func_SS.tsv") budget shares fail, the top's on rd_request and the bank's on rd_valid"
+else
+    echo "FAIL  tight_budgets: expected the top's share of rd_request and the bank's of rd_valid to fail, exit $result"
     status=1
 fi
 
