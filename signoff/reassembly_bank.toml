@@ -27,36 +27,66 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
-# bank ports, from the merger read pipeline and the floorplan (plan, Timing)
+# bank port budgets, one entry a group as the bank's constraints set them (plan, Bank ports)
 [[timing.port]]
-name = ["wr_valid", "wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*", "rd_request", "head_credit"]
+name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.20]
+input_ns = [0.0, 0.22]
 
 [[timing.port]]
-name = ["cmd_valid", "cmd_op*", "cmd_context*", "cmd_argument*", "ptp_time*", "rst_n"]
+name = ["wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
-
-[[timing.port]]
-name = ["rd_valid", "rd_data*", "head_*"]
-modes = ["func"]
-output_ns = [0.0, 0.20]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["wr_ready"]
 modes = ["func"]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["rd_request", "head_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = ["rd_valid", "rd_data*", "head_*"]
+modes = ["func"]
 output_ns = [0.0, 0.35]
 
 [[timing.port]]
-name = ["sts_*"]
+name = ["cmd_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["cmd_op*", "cmd_context*", "cmd_argument*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["sts_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["sts_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.39]
 
 [[timing.port]]
 name = ["cmd_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["ptp_time*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
