@@ -492,8 +492,33 @@ An operation waits at issue in these cases.
 - An operation waits while the retire scan holds its context.
 - A header that must wait for a skip (beyond the window, or an anchoring close) starts the skip and waits at
   issue, and so do later headers of a skipping context.
+- A commit waits while slot E of its context is full. The issue stage reads the context file's registered
+  copy of that bit (``head_full``). The waiting commit does not count as claiming the context and does not
+  ask the retire scan to let go, so the operations ahead of it leave the pipeline, the scan takes the
+  context, retires its run of full slots and writes it back, and the commit then issues. It is taken as it
+  would have been, only later. Because the copy is registered, operations that passed issue before slot E
+  filled still go through.
 
-These waits hold the bank's whole write port, and every one is bounded by the skip rule above.
+Headers and commands do not wait for slot E. Every fragment ends in a commit, and the first commit to wait
+stops the write port, so only the operations already ahead of it can still reach the context. A header
+therefore still meets the quota reserve against the slots as they stand committed (see Header check).
+
+These waits hold the bank's whole write port. The skip waits are bounded by the skip rule above. A commit's
+wait for slot E ends when the scan has retired the run. For a run of n full slots that is about n + 10
+cycles when the scan is idle: up to three for the pipeline to empty, one for the scan's registered copy of
+the claimed contexts, one each to pick and load, three for the slot fetch, one a slot (two for a slot whose
+start completes an open packet), and the write-back. An operation ahead that waits in I3, and a scan step
+that waits for the completion queue or the link RAM, add their cycles. In the rate run's swapped case (see
+Verification) the one wait lasted 14 cycles for a run of one slot. If the scan is serving another context,
+it finishes that one first and may serve each other context with work once, in round robin, before this
+one. Every such visit is bounded like a skip.
+
+This wait cannot deadlock. The scan needs neither the write port nor the waiting commit, only the
+completion queue, which the merger empties, and the link RAM, which the reader gives up between reads. The
+operations ahead in the pipeline finish without the scan: a commit that retires at once in I3 finds slot E
+empty, and waits only for the completion queue. A command ahead of the commit runs as before, and a close
+that it starts retires the run itself. The scan's check in its load cycle (no operation of the context in
+I1 to I3) always passes here, because nothing issues while the commit waits.
 
 A commit retires at once in I3 when its fragment is the one at E, carries the end flag, and finds no packet
 open and no skip running. It completes a packet of one segment, with loss 0 if the fragment has the start
@@ -504,9 +529,12 @@ entry in that cycle. While it waits the scan takes no step that completes a pack
 together. Every other commit marks its slot full for the retire scan. For example, eight lanes of one-word
 packets on one context, in sequence order, reach the context on consecutive cycles and are all retired at
 commit. A commit that arrives ahead of a missing fragment is left to the scan, which takes a context only in a
-cycle in which none of its operations is at issue or in the pipeline. With fragments out of order on a context
-that the lanes keep busy, such slots therefore wait for a gap in its traffic, or for a header beyond the window
-that stops the write port until the scan has moved E.
+cycle in which none of its operations is at issue or in the pipeline. The wait for slot E gives it that
+cycle. For example, when lane 1's commit of sequence 1 reaches the bank before lane 0's commit of 0, commit 1
+marks slot 1 full and commit 0 retires at once, which leaves slot E (now 1) full. Lane 2's commit of 2 then
+waits at issue while the scan retires slot 1, and afterwards retires at once itself. Without the wait, every
+later commit would land away from E, nothing would retire while the lanes kept the context busy, and the
+context would reach its quota and drop fragments although none was lost.
 
 The retire scan picks a context round robin and keeps it for a run of slots, one a cycle, until the context has
 no work left or the ingress needs it. The timeout scan visits one context a cycle. The link RAM serves the
@@ -1526,7 +1554,8 @@ them, except that the one-bank cases run beside the quota group's generation wra
 the lanes free. The window run starts with a third group, the register files, which ends with a core reset. The
 sign-off asks that all runs together take under 40 seconds of CPU. The figures below were measured with
 ``/usr/bin/time`` in Verilator, one run at a time on a machine loaded with twelve other jobs, on the RTL with
-the forwarding context pipeline (see RTL freeze). They add up to 38.6 s. The sign-off's own bench time, on its
+the forwarding context pipeline (see RTL freeze), and the rate run with its swapped case on the bank with the
+wait for slot E. They add up to 38.7 s. The sign-off's own bench time, on its
 build of the bench, is given in the README.
 
 .. list-table::
@@ -1545,7 +1574,7 @@ build of the bench, is given in the README.
    * - ``+test=time+remap``
      - 6.4
    * - ``+test=rate``
-     - 1.3
+     - 1.4
 
 The groups are these.
 
@@ -1631,13 +1660,18 @@ The groups are these.
        lanes of one-word fragments at full lane rate (0.99 of the bank's beat a cycle, 26 fragments a lane),
        then eight lanes of 24-byte fragments (0.89, 26 a lane), then context 0 fed one-word fragments by all
        eight lanes in turn, in sequence order (0.99, 7 a lane), so that its headers and commits reach the
-       bank in consecutive cycles. A case that loses words ends with a core reset
+       bank in consecutive cycles. Last, the same on context 0 with 12 a lane, except that lanes 0 and 1 swap
+       their sequence numbers in the second round, so that commit 8i + 1 reaches the bank before 8i and
+       leaves slot E full. A case that loses words ends with a core reset
      - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
        delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
        ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
-       ``8byte``, ``24byte`` and ``8byte_one_context``. On the frozen bank (commit 13cc417) the three cases
-       took 0.250, 0.348 and 0.396 beats a cycle, with headers up to 792, 614 and 103 ns late, and every lane
-       overflowed in the 24-byte case
+       ``8byte``, ``24byte``, ``8byte_one_context`` and ``8byte_one_context_swapped``. On the frozen bank
+       (commit 13cc417) the first three cases took 0.250, 0.348 and 0.396 beats a cycle, with headers up to
+       792, 614 and 103 ns late, and every lane overflowed in the 24-byte case. Without the wait for slot E
+       (Bank pipeline) the swapped case fails: the retire scan does not get the context until the lanes
+       stop, and 23 of its 96 fragments are not delivered once. With it the case takes 0.948 of the 0.988
+       beats a cycle offered, with headers up to 14 ns late
 
 ``ingress_gbps`` counts the lane bits that the output accounts for, delivered or dropped by a rule, over the
 measuring window.
@@ -1646,8 +1680,9 @@ In the rate run, a header must be taken by its decoder at most 32 ns after its l
 keeps up, the decode delay through the CDC RAM, its pointer synchronizer and the decoder is within 20 ns
 (interface document, Output stream), and at most two beats of the header's own lane wait ahead of it at the
 crossbar, each behind one beat of every other lane, which adds 16 cycles (11.9 ns). The rate that a bank takes
-is measured at the decoders, as the beats of each lane's fifth to last fragment (second to last in the shared
-case, which sends seven a lane) over the time between their capture times, summed over the lanes.
+is measured at the decoders, as the beats of each lane's fifth to last fragment (second to last in the
+in-order shared case, which sends seven a lane) over the time between their capture times, summed over the
+lanes.
 
 The rest of the verification is listed below.
 

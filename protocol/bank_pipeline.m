@@ -28,6 +28,11 @@ const
   -- timeout after the fragment itself.
   COPIES_WITHIN_TIMEOUT : true;
 
+  -- A last beat waits in the read stage while slot E is full, so the retire
+  -- scan gets the context after the beats ahead of it have left.
+  SCAN_NOT_STARVED : true;
+  HEAD_WAIT_LIMIT : 2;
+
 type
   sequence_t : 0..SEQUENCE_SPACE-1;
   source_t : 0..TOP_SEQUENCE;
@@ -129,6 +134,7 @@ var
   flushes_left : 0..1;
   delivered_sequence : source_t;
   skipped : 0..SEQUENCE_SPACE;
+  head_held : 0..HEAD_WAIT_LIMIT;
   resting : boolean;
 
 -- Window arithmetic
@@ -178,11 +184,16 @@ end;
 
 -- Only a command stalls a beat, and a command waits for every beat ahead of
 -- it. A last beat also waits while the header of its own lane is in the
--- check or write-back stage, because its lane record is written there.
+-- check or write-back stage, because its lane record is written there. A last
+-- beat waits while slot E is full, so that the retire scan is not kept off a
+-- context that the lanes keep busy.
 
 function later_beat_stalls() : boolean;
 begin
-  return (read_stage.kind = FLUSH
+  return (SCAN_NOT_STARVED
+          & read_stage.kind = LAST
+          & context.full[slot_of(context.expected)])
+         | (read_stage.kind = FLUSH
           & (check_stage.kind != EMPTY | write_stage.kind != EMPTY))
          | (read_stage.kind != EMPTY
             & (check_stage.kind = FLUSH | write_stage.kind = FLUSH))
@@ -206,6 +217,13 @@ begin
          & ((read_stage.kind != EMPTY & !check_holds() & !later_beat_stalls())
             | (check_stage.kind != EMPTY & !header_waiting())
             | write_stage.kind != EMPTY);
+end;
+
+function last_in_pipeline() : boolean;
+begin
+  return (read_stage.kind = LAST & !check_holds() & !later_beat_stalls())
+         | check_stage.kind = LAST
+         | write_stage.kind = LAST;
 end;
 
 -- Segment pool
@@ -685,6 +703,14 @@ begin
   end;
 
   -- Retire scan or timeout
+  -- Only the last beats that were past the read stage when slot E filled may
+  -- keep the scan off it.
+  if context.full[slot_of(context.expected)] & queue_room() & pipeline_busy() & last_in_pipeline() then
+    assert head_held < HEAD_WAIT_LIMIT "retire scan kept off a full slot E";
+    head_held := head_held + 1;
+  else
+    head_held := 0;
+  end;
   retiring := retire_work() & queue_room() & !pipeline_busy();
   if retiring then
     assert !fire "timeout while the retire scan has work";
@@ -932,6 +958,7 @@ begin
   flushes_left := 1;
   undefine delivered_sequence;
   skipped := 0;
+  head_held := 0;
   resting := false;
 end;
 

@@ -112,6 +112,7 @@ module context_file
 
   // per-context summaries
   output logic [CONTEXTS-1:0]        skip_active,
+  output logic [CONTEXTS-1:0]        head_full,
   output logic [CONTEXTS-1:0]        work,
   output logic [CONTEXTS-1:0]        empty
 );
@@ -204,6 +205,7 @@ module context_file
 
     assign holds[c] = (bitmap_q[c] != '0) || open_q[c];
     assign skip_active[c] = until_mode_q[c] || full_mode_q[c] || close_mode_q[c];
+    assign head_full[c] = head_full_q[c];
     assign work[c] = skip_active[c] || timeout_q[c] || head_full_q[c];
     assign empty[c] = count_q[c] == '0;
 

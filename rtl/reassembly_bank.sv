@@ -182,6 +182,7 @@ module reassembly_bank
   logic                       timeout_set;
   logic [CONTEXT_BITS-1:0]    timeout_set_context;
   logic [CONTEXTS-1:0]        skip_active;
+  logic [CONTEXTS-1:0]        head_full;
   logic [CONTEXTS-1:0]        work;
   logic [CONTEXTS-1:0]        context_empty;
 
@@ -277,6 +278,7 @@ module reassembly_bank
     .timeout_set         (timeout_set),
     .timeout_set_context (timeout_set_context),
     .skip_active         (skip_active),
+    .head_full           (head_full),
     .work                (work),
     .empty               (context_empty)
   );
@@ -350,6 +352,7 @@ module reassembly_bank
     .read_tunnel         (read_tunnel),
     .read_type           (read_type),
     .skip_active         (skip_active),
+    .head_full           (head_full),
     .write_context       (write_context),
     .write_setup         (write_setup),
     .setup_type          (setup_type),

@@ -4,7 +4,8 @@
 // forwarded into the record that I1 loads and into the verdict in I2, so operations on one context can run
 // back to back, and only context commands still wait for the operations around them. A commit at E that
 // ends a packet, with none open and no skip, retires in I3 and pushes its own completion entry. A header
-// that must wait for a skip starts it and sends the queue back to itself until the skip is over.
+// that must wait for a skip starts it and sends the queue back to itself until the skip is over. A commit
+// on a context with slot E full waits at issue until the retire scan has cleared it.
 module window_tracker
   import seaspray_pkg::*;
 (
@@ -41,6 +42,7 @@ module window_tracker
   input  logic [TUNNEL_BITS-1:0]     read_tunnel,
   input  logic [1:0]                 read_type,
   input  logic [CONTEXTS-1:0]        skip_active,
+  input  logic [CONTEXTS-1:0]        head_full,
 
   // context file write
   output logic [CONTEXT_BITS-1:0]    write_context,
@@ -142,6 +144,7 @@ module window_tracker
   logic [5:0]              issue_slot;
   logic                    issue_in_range;
   logic                    issue_skipping;
+  logic                    issue_head_full;
   logic                    issue_blocked;
   logic                    issue_retire_held;
   logic                    advance;
@@ -166,6 +169,11 @@ module window_tracker
   assign issue_context_op  = issue_in_range && (issue_command || issue_header || (issue_last && lane_taken[issue_lane]));
   assign issue_skipping    = issue_header && issue_in_range && skip_active[issue_context[INDEX_BITS-1:0]];
   assign issue_retire_held = retire_busy && retire_context == issue_context;
+
+  // A commit on a context whose slot E is full waits here, unclaimed, so that the pipeline drains and the
+  // retire scan can take the context. Otherwise back-to-back commits keep the scan off it for good. Headers
+  // do not wait, so that a header still meets the quota reserve against the slots as committed.
+  assign issue_head_full   = issue_last && issue_in_range && head_full[issue_context[INDEX_BITS-1:0]];
 
   // pipeline registers
   logic                       i1_valid;
@@ -253,7 +261,7 @@ module window_tracker
                          || (i3_valid && !i3_command && i3_kind == BEAT_HEADER && i3_lane == issue_lane));
 
   assign issue_blocked = same_lane_header
-                      || (issue_context_op && (same_context || issue_retire_held || issue_skipping));
+                      || (issue_context_op && (same_context || issue_retire_held || issue_skipping || issue_head_full));
 
   // I3 completion, with payload beats and aborts taking the lane record as it stands in I3
   logic i3_taken;
@@ -277,7 +285,7 @@ module window_tracker
     if (!rst_n) begin
       yield <= 1'b0;
     end else begin
-      yield <= issue_valid && issue_context_op && issue_retire_held && !issue_skipping;
+      yield <= issue_valid && issue_context_op && issue_retire_held && !issue_skipping && !issue_head_full;
     end
   end
 
@@ -297,7 +305,7 @@ module window_tracker
       pipeline_contexts[i3_context[INDEX_BITS-1:0]] = 1'b1;
     end
     claimed = pipeline_contexts;
-    if (issue_valid && issue_context_op && !issue_skipping) begin
+    if (issue_valid && issue_context_op && !issue_skipping && !issue_head_full) begin
       claimed[issue_context[INDEX_BITS-1:0]] = 1'b1;
     end
   end

@@ -3103,14 +3103,17 @@ package seaspray_bench_pkg;
     realtime capture_bound = 32.0;
 
     // Fragments of one length, back to back on the given lanes into bank 0. Each lane feeds its own context on its
-    // first stream, or, when shared, the lanes take turns in sequence order on one stream of one context. A lane is
-    // kept at most two fragments ahead of its driver, so that the model's segment counts stay near the bank's.
+    // first stream, or, when shared, the lanes take turns in sequence order on one stream of one context. In the
+    // swapped round of a shared case the first two lanes trade sequence numbers. A lane is kept at most two fragments
+    // ahead of its driver, so that the model's segment counts stay near the bank's.
     fragment rate_sent [LANES][$];
 
-    task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first);
+    task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first,
+                   int swapped_round = -1);
       int next [LANES];
       int words;
       int beats;
+      int turn;
       bit busy;
       words = 2 + (length + 7) / 8;
       beats = 1 + (length + 15) / 16;
@@ -3118,8 +3121,9 @@ package seaspray_bench_pkg;
         rate_sent[lanes[i]].delete();
         for (int k = 0; k < per_lane; k++) begin
           if (shared) begin
-            rate_sent[lanes[i]].push_back(make_fragment(lanes[i], stream, first + 16'(k * lanes.size() + i), 1, 1,
-                                                        length));
+            turn = k == swapped_round && i < 2 ? 1 - i : i;
+            rate_sent[lanes[i]].push_back(make_fragment(lanes[i], stream, first + 16'(k * lanes.size() + turn), 1,
+                                                        1, length));
           end else begin
             rate_sent[lanes[i]].push_back(make_fragment(lanes[i], lane_stream_a[lanes[i]],
                                                         lane_next_a[lanes[i]] + 16'(k), 1, 1, length));
@@ -3278,9 +3282,9 @@ package seaspray_bench_pkg;
     endtask
 
     // Eight contexts of bank 0, one for each lane, fill the bank: context 0 with a quota of 64 for the shared case
-    // and the others with 27. No context gets more fragments in one case than its quota less one, because the
-    // model frees a segment only when it sees the record, so fragments held back in a CDC RAM count against the
-    // quota in the model but not in the bank.
+    // and the others with 27. No context has more fragments between the bench and the merger than its quota less
+    // one, because the model frees a segment only when it sees the record, so fragments held back in a CDC RAM
+    // count against the quota in the model but not in the bank.
     task rate_tunnels();
       if (rate_clean) return;
       for (int n = 0; n < LANES; n++) begin
@@ -3320,6 +3324,16 @@ package seaspray_bench_pkg;
       rate_tunnels();
       anchor_lanes(every, 20, 16'h8000);
       rate_case("8byte_one_context", every, 8, 7, 1'b1, 20, 16'h8008);
+
+      // Lane 0 carries 8i + 1 and lane 1 carries 8i in the second round, so the commit at E retires with slot E + 1
+      // already full. From there every commit lands away from E, and unless the retire scan gets the context
+      // between the lanes' beats nothing retires until the lanes stop, and the 96 fragments run into the quota
+      // of 64.
+      note("one context fed one-word fragments by eight lanes in turn, lanes 0 and 1 swapped in one round");
+      model.current_label = 183;
+      rate_tunnels();
+      anchor_lanes(every, 20, 16'h8040);
+      rate_case("8byte_one_context_swapped", every, 8, 12, 1'b1, 20, 16'h8048, 1);
       model.capture_slack = 500.0;
     endtask
 
