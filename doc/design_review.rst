@@ -8,8 +8,10 @@ to S5 are a second set of cases worked through the changed plan, and V1 to V9 co
 changed plan on the same terms. P1 to P7 are the counterexamples of the protocol models (Protocol models,
 Faults found). G1 to G6 come from a review of the plan after the bank's register files were changed to be
 gated by synthesis (plan, Test), from the requirements and the changed plan, with scratch syntheses,
-netlist queries and simulations of the new implementation (``bank-route-2``, ``top-route-4``). The plan was
-fixed for each finding that has a fix.
+netlist queries and simulations of the new implementation (``bank-route-2``, ``top-route-4``). H1 to H7 come
+from a review of the plan after the bank's context pipeline was changed to forward its context writes and to
+retire at commit (plan, RTL freeze), from the requirements and the changed plan alone, with every case worked
+by hand. Each H row was then checked against the RTL. The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -418,6 +420,76 @@ and Faults found). Open means that the run named has not yet been made or has no
        flags and lengths that differ from the write before. The segment that a bank hands out last in a
        fill goes to a fragment that retires at once, so there a write that should not happen does not show.
      - ``+test=window+framing`` (commit 629e79c). Built by hand on copies of the RTL, mutants 100 and 107 and
-       eight more slot-pointer and flag mutants each fail that run. An inverted start flag enable of
-       segment 255 of bank 2, the last of its fill, survives. The sign-off's own draw on this bench is in the
-       run record Mutants.
+       eight more slot-pointer and flag mutants each fail that run. The last context of each bank now
+       releases 8 lane cycles after the others with the other kind of fragment, and an inverted start flag
+       enable of segment 255 of bank 2, the last of its fill, fails the run too (commit 0e40937, run record
+       Mutants). The sign-off's own draw on this bench is in the run record Mutants.
+   * - H1
+     - The plan said that the retire scan takes a context only when none of its operations is at issue. A
+       header that waits at issue for its own context's skip (beyond the window, or an anchoring close)
+       would then keep the scan away for good, and the write port would stop.
+     - Serious as written
+     - The RTL leaves a header that waits for its context's skip out of the contexts that the scan must avoid,
+       so the scan takes the context and runs the skip. The plan (Bank pipeline) now says so.
+     - ``+test=window+framing`` (a header 127 beyond E behind a lost fragment, and the jump to 227) and the
+       pipeline model's deadlock check with a beyond-window wait (``make model``), both passing on the
+       forwarding pipeline (commit 0e40937).
+   * - H2
+     - Eight lanes of one-word packets on one context, with one pair swapped so that the commit of 8i + 1
+       reaches the bank before that of 8i. Slot E then stays full while the context's operations fill the
+       pipeline in nearly every cycle, the scan never takes the context, and once the count reaches the quota
+       fragments are dropped as over quota although none was lost.
+     - Serious
+     - A commit at issue whose context has slot E full waits there, is left out of the contexts that the scan
+       must avoid and does not ask the scan to let go, so that the pipeline drains and the scan retires the
+       run of full slots (plan, Bank pipeline). Headers and commands do not wait, because a header held
+       until the scan had moved E would be judged against the wrong window. The pipeline model has the wait
+       and a switch ``SCAN_NOT_STARVED`` whose counterexample keeps the scan off a full slot E.
+     - ``8byte_one_context_swapped`` in ``+test=rate``: it fails on commit 8ef0c46 (23 of 96 fragments not
+       delivered once) and passes with the wait (0.948 of 0.988 beats a cycle, headers at most 14 ns late),
+       and ``make model-faults``.
+   * - H3
+     - The plan did not say where the beyond-window and anchoring-close decisions are taken. Read at issue,
+       the forwarded writes behind it would be missed and a skip could aim behind E.
+     - Moderate as written
+     - The decision is taken in I3. A header that must wait sends the ingress queue back to itself, and the
+       operations in I1 and I2 are dropped and issued again after it, so they see the skip. The plan (Bank
+       pipeline) now says so.
+     - ``+test=window+framing`` and ``+test=resets+order`` (anchors after lane resets under traffic), and the
+       pipeline model with its ``ANCHOR_KILLS_FRAGMENTS`` switch (``make model-faults``), passing on commit
+       0e40937.
+   * - H4
+     - The forwarded fields are not all that an operation writes. An anchoring close in I3 cancels fragments in
+       flight, and a commit of one of them in I2 would retire at once. Progress written back from a stale copy
+       could bring a false timeout.
+     - Moderate as written
+     - The close is one of the waits of H3, so the commit behind it is issued again and counted as a
+       generation drop. Progress, the skip state and the generation are written with enables of their own,
+       never from a copy of the whole record. The plan (Bank pipeline) lists the cancelling events once.
+     - ``+test=resets+order`` (every stream of a reset lane re-anchors, generation drops counted) and
+       ``+test=time+remap`` (timeouts of every context), passing on commit 0e40937.
+   * - H5
+     - The forwarded segment count could lose a decrement by the merger in the same cycle, leaving the count
+       one high, so that CTX_DISABLE would never be answered.
+     - Minor
+     - The context file applies every change of the count as an increment or decrement of the stored count,
+       so the stored count stays right. The copy that a verdict reads can be one high for a cycle, which can
+       only make a quota test stricter for that cycle. This was so before the change as well.
+     - ``+test=quota+one_bank`` (setups beyond 256 segments, a context at its quota) and the CTX_DISABLE
+       cases of ``+test=time+remap`` and ``+test=resets+order``, passing on commit 0e40937.
+   * - H6
+     - Only a commit waits for a header of its own lane. An abort right behind its header would read the
+       lane's record before the header's write.
+     - Minor as written
+     - Payload beats and aborts read the lane's record as it stands in I3, where the header before them has
+       already written it. The plan (Bank pipeline) now says so.
+     - ``+test=resets+order`` (lane resets mid-fragment, then the segment probe with every segment back),
+       passing on commit 0e40937.
+   * - H7
+     - The plan's bounds on the write port's waits were too low: a commit that waits for a full completion
+       queue waits as long as ``m_axis_tready`` is low, and a skip of 64 slots with a completing start takes
+       129 cycles, not 128.
+     - Minor
+     - The plan (Bank pipeline) gives the bounds again, with the queue wait tied to the output.
+     - The rate run's overflow checks (``+test=rate``) and the reset run's ``m_axis_tready`` stalls, passing on
+       commit 0e40937.
