@@ -417,8 +417,8 @@ Commit
 ~~~~~~
 
 The last payload beat carries the CRC result. The fragment is committed if the CRC is good, the generation
-still equals the context's, the context was not flushed or set up since the header, and its slot is still
-empty. The slot's bit and pointer are then set and the segment's flags are written. Otherwise the segment is freed
+still equals the context's, the context was not set up, flushed, disabled or closed by an anchor since the
+header (the cancelling events of Bank pipeline), and its slot is still empty. The slot's bit and pointer are then set and the segment's flags are written. Otherwise the segment is freed
 and the fragment counted (a full slot as a duplicate, a flush or generation change as a generation drop, a bad
 CRC only at the lane). An aborted fragment (lane reset or overflow) frees its segment and is not counted at
 the bank.
@@ -480,7 +480,12 @@ list, the payload RAMs and the link RAM happens in I3. Headers and commits of on
 in consecutive cycles, because the context write of I3 is forwarded twice. It is merged into the record that I1
 hands to I2, and into the verdict of the operation in I2 when that one is on the same context. The forwarded
 fields are E, the anchor flag, the bitmap (with the slot's full bit and whether the context holds anything) and
-the segment count, which are all that a header or commit changes. A later operation therefore sees every update
+the segment count, which are all that a header or commit changes. Progress, the skip state and the
+generation are written with write enables of their own, never from a copy of the whole record, and every
+change of the segment count reaches the context file as an increment or a decrement. The count that a verdict
+reads can therefore be one high for a cycle after the merger frees a segment, which only makes a quota test
+stricter for that cycle. Payload beats and aborts read their lane's record as it stands in I3, where the
+header ahead of them has already written it. A later operation therefore sees every update
 of an earlier one, as if they ran one at a time. The segment count of a header in I3 counts as taken only if
 the free list had a segment for it.
 
@@ -491,7 +496,10 @@ An operation waits at issue in these cases.
 - A commit waits while a header of its own lane is in I1, I2 or I3, because the lane record is written in I3.
 - An operation waits while the retire scan holds its context.
 - A header that must wait for a skip (beyond the window, or an anchoring close) starts the skip and waits at
-  issue, and so do later headers of a skipping context.
+  issue, and so do later headers of a skipping context. The decision is taken in I3, with every forwarded
+  write in view. The header then sends the ingress queue back to itself, and the operations in I1 and I2 are
+  dropped and issued again after it, so they see the skip and its cancellations. A header that waits for its
+  own context's skip does not count as claiming the context, so the scan can take it and run the skip.
 - A commit waits while slot E of its context is full. The issue stage reads the context file's registered
   copy of that bit (``head_full``). The waiting commit does not count as claiming the context and does not
   ask the retire scan to let go, so the operations ahead of it leave the pipeline, the scan takes the
@@ -503,7 +511,10 @@ Headers and commands do not wait for slot E. Every fragment ends in a commit, an
 stops the write port, so only the operations already ahead of it can still reach the context. A header
 therefore still meets the quota reserve against the slots as they stand committed (see Header check).
 
-These waits hold the bank's whole write port. The skip waits are bounded by the skip rule above. A commit's
+These waits hold the bank's whole write port. A skip takes one cycle a slot and two for a slot whose start
+completes an open packet, so at most 64 x 2 + 1 = 129 cycles of steps, plus the scan's pick, load and fetch,
+and the scan's visits to other contexts with work ahead of it in round robin. A wait for a full completion
+queue, in I3 or in the scan, lasts as long as the output holds ``m_axis_tready`` low. A commit's
 wait for slot E ends when the scan has retired the run. For a run of n full slots that is about n + 10
 cycles when the scan is idle: up to three for the pipeline to empty, one for the scan's registered copy of
 the claimed contexts, one each to pick and load, three for the slot fetch, one a slot (two for a slot whose
@@ -541,8 +552,8 @@ no work left or the ingress needs it. The timeout scan visits one context a cycl
 reader first, then the retire scan, then commits.
 
 A close (flush, disable, anchor or timeout) stops as soon as the bitmap is empty. Empty slots before the last
-full one count as lost, trailing empty slots do not. Setup, flush, disable and an anchoring close cancel the
-context's fragments in flight, which are counted as generation drops at commit. A fragment found behind the
+full one count as lost, trailing empty slots do not. Setup, flush, disable and an anchoring close, and no other
+event, cancel the context's fragments in flight, which are counted as generation drops at commit. A fragment found behind the
 window at commit is a duplicate. The bank drops a header whose context number is ``CONTEXTS`` or more, as a
 generation drop; the configuration port never sends one.
 
