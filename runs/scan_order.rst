@@ -5,7 +5,7 @@ In ``bank-route-2`` the hold repair after the clock tree put 12,465 buffers into
 ended with 16,370 hold cells, 14,708 of them on the links of its scan chains. That is 1,300 um2 of the bank's
 15,079 um2 of cells and most of the rise from 69.2% placed to 80.6% routed. The top (``top-route-5``) carried
 13,371 more. The chains are now ordered along the tree after it is built, and the layouts with that order
-are ``bank-route-3`` and ``top-route-6``.
+are ``bank-route-4`` and ``top-route-10``.
 
 Cause
 -----
@@ -147,7 +147,7 @@ the same netlist, so it is no basis for a comparison.
 
    * - 
      - ``bank-route-2``
-     - ``bank-route-3``
+     - ``bank-route-4``
    * - Hold cells
      - 16,370 (BUFx2 12,701, BUFx4 3,646, 23 SLVT buffers)
      - 2,150 (BUFx2 1,286, BUFx4 140, HB1 296, HB2 146, HB3 168, HB4 113, 1 SLVT buffer)
@@ -185,7 +185,7 @@ the same netlist, so it is no basis for a comparison.
    * - 
      - ``top-route-5``
      - Old tree stage, new placement
-     - ``top-route-6``
+     - ``top-route-10``
    * - Hold cells
      - 13,371 (BUFx2 9,227, BUFx4 4,134, 10 SLVT buffers)
      - 14,383 (BUFx2 9,857, BUFx4 4,526)
