@@ -195,6 +195,80 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 10,400 + RAMs and banks
+   * - ``top-route-6`` (port budgets), a return register per bank and one shared bank copy of ``ptp_time``
+     - routing
+     - 0 (+31.2)
+     - 0
+     - 10.0
+     - not recorded
+     - not recorded
+     -
+   * - ``top-route-7``, one ``ptp_time`` copy per bank (``flat-14``)
+     - routing
+     - 0 (+25.2)
+     - 0
+     - 10.0
+     - not recorded
+     - not recorded
+     -
+   * - ``bank-route-3``, the bank against the twelve measured budgets
+     - routing, views
+     - 0 (+18.8)
+     - 0
+     - 10.2
+     - 0
+     - 0
+     -
+   * - ``top-route-8``, on ``bank-route-3`` (``flat-15``)
+     - routing
+     - 0 (+23.2)
+     - 0
+     - 10.1
+     - 0
+     - 0
+     -
+   * - ``top-route-9``, a placement region for the crossbar's output registers, dropped (the scan swap
+       loses region membership)
+     - routing
+     - 0 (+22.0)
+     - 0
+     - 10.0
+     - not recorded
+     - not recorded
+     -
+   * - ``bank-route-4`` (scan order), chains reordered along the clock tree, HB delay cells for hold
+     - clock tree, routing, ECO, GDS
+     - 0 (+37.6)
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 14,016 + 11,587
+   * - ``top-route-10``, on ``bank-route-4``
+     - clock tree, routing, ECO, GDS
+     - 0 (+1.7)
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 9,622 + RAMs and banks
+   * - ``bank-route-5`` (commit f480862), forwarding context pipeline with the wait for slot E, scan order,
+       measured budgets
+     - synthesis to GDS, views
+     - 0 (+20.3)
+     - 0
+     - 12.0
+     - 0 (227 gcell edges over the adjusted capacity)
+     - 0
+     - 14,021 + 11,587
+   * - ``top-route-11`` (commit f480862), on ``bank-route-5``
+     - synthesis to GDS
+     - 0 (+19.2)
+     - 0
+     - 10.7 (func and shift)
+     - 0 (4,321 gcell edges over the adjusted capacity)
+     - 0
+     - 9,956 + RAMs and banks
 
 Records
 -------
@@ -212,3 +286,9 @@ Records
 - ``views_and_eco.rst``: the bank's views written on extracted wires, the reset synchronizer's bypass and the
   ECO stage for hold in ``shift`` (``flat-routed-8``, ``top_xing8``, ``top_slack8``, ``top-route-3``).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
+- ``bank_rate.rst``: the bank's ingress rate at every fragment size, from the failing rate run to the forwarding
+  context pipeline (``+test=rate``, ``bank-route-5``).
+- ``port_budgets.rst``: the read return and ``ptp_time`` at the top, and the budgets from measurement
+  (``top-route-6`` to ``top-route-9``, ``bank-route-3``, ``flat-14``, ``flat-15``).
+- ``scan_order.rst``: scan chains reordered along the clock tree and hold repaired with delay cells
+  (``bank-route-4``, ``top-route-10``).
