@@ -1797,12 +1797,16 @@ after the clock tree (run record: Clock trees and routing). The top's free area 
 column and the strips, and its utilization stays low because the band's width is set by the four banks.
 
 A third change has its reason from a failing rate case. The requirements ask each bank to take one beat a
-cycle, and eight lanes of one-word fragments into one bank offer 0.99. The frozen bank took 0.31 and left
-headers up to 863 ns late in their CDC RAMs (see Data flow and rates). The context pipeline now forwards its
-context writes to the operations behind it and retires a commit that ends a packet at E at once (see Bank
-pipeline), and the pipeline model checks both. The read path is unchanged. Synthesis of the bank gives 56,547
-cells and 23,101 flops, against 55,026 and 23,075 before, so 1,521 cells more. Placement in the frozen outline
-meets setup at the slow corner with 18.3 ps of slack (23.7 ps before), and the cells fill 70.1% of the free
-area (69.2% before). The five bench runs took 34.2 s of CPU, against 30.7 s for the frozen bank on the same
-machine and load, which scales to about 31 s against the 28.1 s of the last sign-off. Neither level has been
-routed or signed off with this change.
+cycle, and eight lanes of one-word fragments into one bank offer 0.99. The frozen bank took 0.25 of them in the
+rate run and left headers up to 792 ns late in their CDC RAMs (see Data flow and rates). The context pipeline
+now forwards its context writes to the operations behind it, retires a commit that ends a packet at E at once,
+and holds a commit whose context has slot E full until the retire scan has run (see Bank pipeline), and the
+pipeline model checks all three (commits 55e3274 and d54339a). The read path is unchanged. The change was
+reviewed from the requirements and the changed plan (review table, H1 to H7). Synthesis of the bank gives
+56,340 cells and 23,101 flops in ``bank-route-5``, against 55,026 and 23,075 before, so 1,314 cells more, less
+than one context's worth, and ``CONTEXTS`` stays at 19. Placement meets setup at SS with 16.0 ps of slack, and
+the routed bank with 20.3 ps.
+
+With the scan chains ordered along the clock tree (see Test) the hold buffers fell, and in ``bank-route-5``
+the routed bank's cells fill 74.9% of its free area (14,021 of 18,719 um2) and the top's 40.6% (9,956 of
+24,509 um2, ``top-route-11``), both inside the frozen outline.
