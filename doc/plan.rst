@@ -1673,7 +1673,10 @@ The groups are these.
        eight lanes in turn, in sequence order (0.99, 7 a lane), so that its headers and commits reach the
        bank in consecutive cycles. Last, the same on context 0 with 12 a lane, except that lanes 0 and 1 swap
        their sequence numbers in the second round, so that commit 8i + 1 reaches the bank before 8i and
-       leaves slot E full. A case that loses words ends with a core reset
+       leaves slot E full. Between the 24-byte case and the shared ones, eight lanes of one-word fragments
+       on their own contexts, with lanes 4 to 7 sending each pair of sequence numbers in reverse (12 a lane),
+       so that the retire scan and retires at commit push completion entries in the same cycles. A case that
+       loses words ends with a core reset
      - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
        delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
        ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
@@ -1682,7 +1685,10 @@ The groups are these.
        792, 614 and 103 ns late, and every lane overflowed in the 24-byte case. Without the wait for slot E
        (Bank pipeline) the swapped case fails: the retire scan does not get the context until the lanes
        stop, and 23 of its 96 fragments are not delivered once. With it the case takes 0.948 of the 0.988
-       beats a cycle offered, with headers up to 14 ns late
+       beats a cycle offered, with headers up to 14 ns late. The reversed-pairs case is held to delivery and
+       the counters only, because out of order at full lane rate the retire scan is the limit: it takes
+       0.492 of the 0.988 beats a cycle offered, with headers up to 94 ns late (``FIGURE
+       bank_ingress_beats_per_cycle_8byte_pairs_reversed``)
 
 ``ingress_gbps`` counts the lane bits that the output accounts for, delivered or dropped by a rule, over the
 measuring window.

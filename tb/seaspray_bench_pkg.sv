@@ -3109,7 +3109,7 @@ package seaspray_bench_pkg;
     fragment rate_sent [LANES][$];
 
     task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first,
-                   int swapped_round = -1);
+                   int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1);
       int next [LANES];
       int words;
       int beats;
@@ -3126,7 +3126,8 @@ package seaspray_bench_pkg;
                                                         1, length));
           end else begin
             rate_sent[lanes[i]].push_back(make_fragment(lanes[i], lane_stream_a[lanes[i]],
-                                                        lane_next_a[lanes[i]] + 16'(k), 1, 1, length));
+                                                        lane_next_a[lanes[i]] + 16'(pairs_swapped[lanes[i]] ? k ^ 1 : k),
+                                                        1, 1, length));
           end
         end
         if (!shared) lane_next_a[lanes[i]] += 16'(per_lane);
@@ -3150,7 +3151,9 @@ package seaspray_bench_pkg;
       end while (busy);
 
       rate_settle(name);
+      rate_judged = judged;
       rate_report(name, lanes, words, beats);
+      rate_judged = 1'b1;
     endtask
 
     // The overflow and drop counters are read once the output is quiet, and only then the rest is drained. A lane
@@ -3220,6 +3223,9 @@ package seaspray_bench_pkg;
     // bank takes its lane's beats. Each lane gives its beats from its fifth delivered fragment to its last, over
     // the time between their capture times, and the lanes add up. The capture delay of every fragment is held to
     // the bound.
+    // A case run for what it provokes rather than for its rate is not held to the bound or the rate.
+    bit rate_judged = 1'b1;
+
     task rate_report(string name, int lanes[$], int words, int beats);
       real accepted;
       real offered;
@@ -3272,11 +3278,11 @@ package seaspray_bench_pkg;
                                     idle));
       if (missing != 0) fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing,
                                        count));
-      if (late != 0) begin
+      if (late != 0 && rate_judged) begin
         fail($sformatf("%s: %0d of %0d headers taken more than %0.0f ns after the lane sampled them, up to %0d ns",
                        name, late, count, capture_bound, worst));
       end
-      if (accepted < 0.96 * offered) begin
+      if (accepted < 0.96 * offered && rate_judged) begin
         fail($sformatf("%s: bank 0 took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
       end
     endtask
@@ -3316,6 +3322,15 @@ package seaspray_bench_pkg;
       model.current_label = 181;
       rate_tunnels();
       rate_case("24byte", every, 24, 26, 1'b0, 0, 16'd0);
+
+      // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
+      // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
+      // order at full lane rate the scan is the limit (plan, Data flow and rates), so the case checks delivery
+      // and the counters but not the rate or the capture bound.
+      note("eight lanes of one-word fragments, lanes 4 to 7 with each pair reversed");
+      model.current_label = 184;
+      rate_tunnels();
+      rate_case("8byte_pairs_reversed", every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0);
 
       // Eight lanes keep about 35 fragments of one context between the bench and the merger, so context 0 has the
       // largest quota.
