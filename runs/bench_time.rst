@@ -311,3 +311,13 @@ CPU (workload 1.7 s, resets+order 7.1 s, window+framing 7.7 s, quota+one_bank 6.
 In the top's whole sign-off of the same commit they took 28.1 s (workload 1.7 s, resets+order 6.9 s,
 window+framing 7.9 s, quota+one_bank 6.8 s, time+remap 4.7 s), and neither level's bench check notes the
 runs as over 40 s any more.
+
+The rate run and the forwarding pipeline
+----------------------------------------
+
+The bench gained a sixth run, ``+test=rate`` (about 1.5 s), tests for the mutants' survivors (about 1.2 s),
+and the bank's context pipeline grew by its forwarding logic, which Verilator evaluates in every cycle. The
+bank's whole sign-off of commit 5b75a13 gives the six runs 33.5 s of CPU (``rtl_simulation_s``), against
+28.2 s for five runs at 629e79c and the limit of 40 s. Run one at a time under ``/usr/bin/time`` on a machine
+loaded with twelve other jobs, the same runs took 2.2, 9.2, 10.9, 8.6, 6.4 and 1.5 s, 38.8 s in all, so the
+margin is about 6 s in the sign-off's build and little on a busy machine.

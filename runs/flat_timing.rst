@@ -230,3 +230,43 @@ largest over the four banks, is over its budget in six groups, as before, though
      - 400
      - 208
      - +352.8
+
+Measured budgets (``flat-16``)
+------------------------------
+
+``make flat-timing`` on the whole sign-off runs of commit 5b75a13 (``bank-route-5`` and ``top-route-11``), with
+the bank's twelve budget groups judged on each side (run record Port budgets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Read latency (cycles)
+   * - ``func`` SS
+     - +26.3
+     - +28.1
+     - 6, 6, 6, 6
+   * - ``func`` FF
+     - +221.8
+     - +8.1
+     - 6, 6, 6, 6
+   * - ``shift`` SS
+     - +9285.6
+     - +28.1
+     - 6, 6, 6, 6
+   * - ``shift`` FF
+     - +9481.1
+     - +8.1
+     - 6, 6, 6, 6
+
+Every path meets, but the ``func`` SS session fails on four budget items. The top's part exceeds its share
+for ``rd_request`` and ``head_credit`` (333.3 and 320.7 ps against 310) and for the command data (438.1 and
+432.6 ps against 420), in two banks each. The bank keeps its share in all 48 items. With the return register
+beside each bank's read pins, the read path's last hop now ends there, and the response takes 270.9 ps::
+
+    5-6  response             270.9     399.0      41.3  u_bank_1/u_reader.rd_data[69]$_DFF_P_/QN -> u_merger.g_return[1].data[69]$_DFF_P_/D
+    cmd_op* cmd_context* cmd_a ...   in   420.0     438.1   -18.1 FAIL        259.6    39.1 pass     cmd_context[3], cmd_argument[10]
+
+The misses stand in ``signoff/pending``.

@@ -295,3 +295,24 @@ Two survivors remain without a test:
    * - Bank 22
      - 5 of 5
      - 0 (no flag was set at a reset)
+
+The forwarding context pipeline
+-------------------------------
+
+The bank's RTL changed in its context pipeline (run record Bank ingress rate), and the draw, which comes from
+each expression's text, took in the new lines. The bank's whole sign-off runs of commits f480862 and 5b75a13
+(same RTL, the second with the ``8byte_pairs_reversed`` case) both catch 25 of 30 over all modules, one short
+of the bar of 26, and 20 of 20 in control logic. The survivors:
+
+- 4: the ingress queue's pop pointer bit 0 stuck at 0 in its occupancy, as before. It changes only how early
+  the write port pushes back.
+- 14: ``issue_kind[0]`` stuck at 0 in the issue stage's header decode. Not analysed yet.
+- 15: bit 1 of the bitmap flips on each stall cycle of I2 (survivor 14 of the draw before).
+- 21: a reset write of the timeout flags moved to a context that does not exist (survivor 22 before).
+- 23: ``i3_commit`` inverted in ``completion_reserve``, so the retire scan is held back when I3 holds anything
+  but a retiring commit and is not held back when it does. Built by hand on a copy of the RTL, it fails
+  ``+test=rate`` in the ``8byte_pairs_reversed`` case on the completion queue's assertion (completion into
+  a full queue), but with the assertions turned off the run passes, and the mutants check runs the RTL
+  without assertions. No case has yet made the two pushes meet where a record is lost at the output.
+
+The bank's mutants check therefore fails, and the miss stands in ``signoff/pending``.

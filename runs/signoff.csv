@@ -1,23 +1,33 @@
 name,figure,value
-reassembly_bank,bench_cycles,14486
+reassembly_bank,bench_bank_ingress_beats_per_cycle_24byte,0.887
+reassembly_bank,bench_bank_ingress_beats_per_cycle_8byte,0.972
+reassembly_bank,bench_bank_ingress_beats_per_cycle_8byte_one_context,0.988
+reassembly_bank,bench_bank_ingress_beats_per_cycle_8byte_one_context_swapped,0.951
+reassembly_bank,bench_bank_ingress_beats_per_cycle_8byte_pairs_reversed,0.492
+reassembly_bank,bench_capture_delay_max_ns_24byte,6
+reassembly_bank,bench_capture_delay_max_ns_8byte,13
+reassembly_bank,bench_capture_delay_max_ns_8byte_one_context,6
+reassembly_bank,bench_capture_delay_max_ns_8byte_one_context_swapped,13
+reassembly_bank,bench_capture_delay_max_ns_8byte_pairs_reversed,94
+reassembly_bank,bench_cycles,14441
 reassembly_bank,bench_ingress_gbps,128
 reassembly_bank,bench_out_beats_per_cycle,0.64
 reassembly_bank,bench_read_latency_bank0,6
 reassembly_bank,bench_read_latency_bank1,6
 reassembly_bank,bench_read_latency_bank2,6
 reassembly_bank,bench_read_latency_bank3,6
-reassembly_bank,cell_area_um2,15079
+reassembly_bank,cell_area_um2,14021.4
 reassembly_bank,core_area_um2,31366.4
 reassembly_bank,die_area_um2,32178
 reassembly_bank,excepted_endpoints,0
 reassembly_bank,exceptions,4
-reassembly_bank,hold_slack_ns,0.009208
+reassembly_bank,hold_slack_ns,0.008081
 reassembly_bank,period_ns,0.7407
-reassembly_bank,power_mw,54.6307
-reassembly_bank,setup_slack_ns,0.03769
-reassembly_bank,synth_cells,55026
-reassembly_bank,timed_endpoints,98554
-reassembly_bank,wire_length_um,578404
+reassembly_bank,power_mw,55.3064
+reassembly_bank,setup_slack_ns,0.022988
+reassembly_bank,synth_cells,56331
+reassembly_bank,timed_endpoints,98658
+reassembly_bank,wire_length_um,618518
 seaspray_lfe,bench_cycles,14486
 seaspray_lfe,bench_ingress_gbps,128
 seaspray_lfe,bench_out_beats_per_cycle,0.64
