@@ -11,7 +11,8 @@ DEFs and abstracts of ``top-route-5`` and ``bank-route-2``, the layouts signed o
    :alt: Routed top level with the lane column, the four banks and the band between them
    :width: 100%
 
-   The routed top of ``top-route-5``, with the banks drawn as abstracts.
+   The routed top of ``top-route-11`` (commit f480862), with the banks drawn as abstracts. The positions and
+   slacks below are those of ``top-route-5`` and ``flat-12``.
 
 Regions
 -------

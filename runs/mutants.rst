@@ -316,3 +316,11 @@ of the bar of 26, and 20 of 20 in control logic. The survivors:
   without assertions. No case has yet made the two pushes meet where a record is lost at the output.
 
 The bank's mutants check therefore fails, and the miss stands in ``signoff/pending``.
+
+At the top, the whole sign-off run of 5b75a13 catches 24 of 30 over all modules (bar 26) and 18 of 20 in
+control logic. Survivors 2 (``verdict_retire`` with the lane-taken test's constant bit inverted, bank 1),
+28 (``!seen_slot_full`` stuck at 1 in the quota reserve, bank 2) and 105 (the quota verdict's term stuck at
+0, bank 0) are new lines of the forwarding pipeline and have no test yet. Survivors 3 (the command context
+taken a cycle late), 22 (test mode only), 23 (a CDC RAM's read enable at its pin) and 91 (the crossbar's
+high half on abort beats) were shown without effect at the ports or out of the bench's reach before (see
+above), and 10 changes only the crossbar's round robin on bank 2, whose order the interface leaves free.

@@ -28,23 +28,33 @@ reassembly_bank,setup_slack_ns,0.022988
 reassembly_bank,synth_cells,56331
 reassembly_bank,timed_endpoints,98658
 reassembly_bank,wire_length_um,618518
-seaspray_lfe,bench_cycles,14486
+seaspray_lfe,bench_bank_ingress_beats_per_cycle_24byte,0.887
+seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte,0.972
+seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte_one_context,0.988
+seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte_one_context_swapped,0.951
+seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte_pairs_reversed,0.492
+seaspray_lfe,bench_capture_delay_max_ns_24byte,6
+seaspray_lfe,bench_capture_delay_max_ns_8byte,13
+seaspray_lfe,bench_capture_delay_max_ns_8byte_one_context,6
+seaspray_lfe,bench_capture_delay_max_ns_8byte_one_context_swapped,13
+seaspray_lfe,bench_capture_delay_max_ns_8byte_pairs_reversed,94
+seaspray_lfe,bench_cycles,14441
 seaspray_lfe,bench_ingress_gbps,128
 seaspray_lfe,bench_out_beats_per_cycle,0.64
 seaspray_lfe,bench_read_latency_bank0,6
 seaspray_lfe,bench_read_latency_bank1,6
 seaspray_lfe,bench_read_latency_bank2,6
 seaspray_lfe,bench_read_latency_bank3,6
-seaspray_lfe,cell_area_um2,10400
+seaspray_lfe,cell_area_um2,9956.29
 seaspray_lfe,core_area_um2,159507
 seaspray_lfe,die_area_um2,159507
 seaspray_lfe,excepted_endpoints,796
 seaspray_lfe,exceptions,16
-seaspray_lfe,hold_slack_ns,0.009525
+seaspray_lfe,hold_slack_ns,0.010706
 seaspray_lfe,max_delays_ns,10.7407
 seaspray_lfe,period_ns,0.7407
-seaspray_lfe,power_mw,255.091
-seaspray_lfe,setup_slack_ns,0.017132
-seaspray_lfe,synth_cells,44776
-seaspray_lfe,timed_endpoints,57437
-seaspray_lfe,wire_length_um,653807
+seaspray_lfe,power_mw,258.823
+seaspray_lfe,setup_slack_ns,0.001877
+seaspray_lfe,synth_cells,46104
+seaspray_lfe,timed_endpoints,60533
+seaspray_lfe,wire_length_um,700493

@@ -4,6 +4,108 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, so that the results can be read without a rebuild. Each
 names the commit and the checks it ran. Paths of the logs are shortened.
 
+Runs of 5b75a13
+---------------
+
+Both levels were implemented again from synthesis after the bank's context pipeline, the scan order and the
+port budgets changed (``bank-route-5``, ``top-route-11``, commit f480862, whose layout 5b75a13 keeps). The
+bank's whole run of f480862 failed on mutants alone (25 of 30), and so does its run of 5b75a13, whose bench
+has the ``8byte_pairs_reversed`` case. The top then ran on 5b75a13.
+
+Whole run, bank level (commit 5b75a13, ``--record``, 14 jobs)::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  crossings    2 of 2 items passed, 89 s
+    PASS  lvs          7 of 7 items passed, 196 s
+    PASS  parasitics   3 of 3 items passed, 204 s
+    PASS  electrical   13 of 13 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  slack        36 of 36 items passed, 206 s
+    PASS  corners      11 of 11 items passed, 206 s
+    PASS  macros       11 of 11 items passed, 313 s
+    PASS  rtl          6 of 6 items passed, 398 s
+    PASS  routing      6 of 6 items passed, 729 s
+    PASS  bench        9 of 9 items passed, 779 s
+    PASS  exceptions   3 of 3 items passed, 963 s
+    PASS  constrained  19 of 19 items passed, 964 s
+    PASS  clocks       10 of 10 items passed, 964 s
+    PASS  sdc          20 of 20 items passed, 964 s
+    PASS  coverage     5 of 5 items passed, 1016 s
+    PASS  drc          3 of 3 items passed, 1100 s
+    PASS  gatesim      12 of 12 items passed, 1287 s
+    FAIL  mutants      1 of 2 items passed, 1348 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/reassembly_bank/mutants/mutants.csv
+            note: survivor 4 (all): rtl/bank_ingress.sv:77: u_ingress.pop_pointer[0] stuck at 0 in 'write_pointer - pop_pointer', in the logic of u_ingres
+            note: survivor 14 (all): rtl/window_tracker.sv:152: u_ingress.issue_kind[0] stuck at 0 in 'issue_kind == BEAT_HEADER', in the logic of u_windo
+            note: survivor 15 (all): rtl/window_tracker.sv:379: u_window.i2_bitmap[1] inverted in 'if (advance) begin', in the logic of u_window.i2_bitmap
+            note: survivor 21 (all): bit 4 of a constant inverted in 'memwr_v2', in the logic of u_contexts.timeout_q (Yosys's $memwr_v2, pin ADDR, bit 4 
+            note: survivor 23 (all): rtl/window_tracker.sv:667: u_window.i3_commit inverted in 'i3_valid && i3_commit', in the logic of u_window.completio
+    PASS  power        3 of 3 items passed, 1369 s
+    PASS  ir           2 of 2 items passed, 1441 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       29 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL reassembly_bank (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Whole run, top level (commit 5b75a13, ``--record``, 12 jobs), after the bank's run above::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 30 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  crossings    5 of 5 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  grid         7 of 7 items passed, 290 s
+    PASS  bench        17 of 17 items passed, 477 s
+    PASS  parasitics   3 of 3 items passed, 514 s
+    PASS  electrical   13 of 13 items passed, 516 s
+    PASS  slack        36 of 36 items passed, 519 s
+    PASS  corners      11 of 11 items passed, 522 s
+    PASS  rtl          7 of 7 items passed, 723 s
+    PASS  lvs          7 of 7 items passed, 855 s
+    PASS  routing      6 of 6 items passed, 1188 s
+    PASS  power        11 of 11 items passed, 1236 s
+    PASS  gatesim      12 of 12 items passed, 1319 s
+    PASS  clocks       58 of 58 items passed, 1320 s
+    PASS  exceptions   3 of 3 items passed, 1320 s
+    PASS  constrained  19 of 19 items passed, 1320 s
+    PASS  sdc          28 of 28 items passed, 1321 s
+    PASS  macros       15 of 15 items passed, 1335 s
+    PASS  coverage     8 of 8 items passed, 1436 s
+    PASS  ir           2 of 2 items passed, 1456 s
+    FAIL  mutants      1 of 2 items passed, 2497 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see build/signoff/seaspray_lfe/mutants/mutants.csv
+            note: survivor 2 (all): rtl/window_tracker.sv:586: bit 0 of a constant inverted in 'if (lane_taken[i2_lane]) begin', in the logic of u_bank_1.
+            note: survivor 3 (all): rtl/bank_control.sv:58: 'state == IDLE && cmd_valid' inverted as the condition of 'if (state == IDLE && cmd_valid) beg
+            note: survivor 10 (all): rtl/fragment_crossbar.sv:41: u_crossbar.g_bank[2].last_grant[1] stuck at 1 in '{1'b0, last} + 4'd1', in the logic of 
+            note: survivor 22 (all): rtl/reset_sync.sv:20: g_lane[0].u_ingress.u_read_lane_reset_sync.test_mode stuck at 0 in 'test_mode & rst_n_in', in t
+            note: survivor 23 (all): rtl/cdc_ram_64x64.sv:31: g_lane[3].u_ingress.u_ram.u_read_clock_gate.enable stuck at 1 at pin ren_in of g_lane[3].u_i
+            note: survivor 28 (all): rtl/window_tracker.sv:575: '!seen_slot_full' stuck at 1 in '!seen_slot_full && quota_reserve', in the logic of u_bank
+            note: survivor 91 (control): rtl/fragment_crossbar.sv:116: 'half_pending || is_last' stuck at 1 in 'word_accept && !is_abort && (half_pending 
+            note: survivor 105 (control): rtl/window_tracker.sv:576: '!seen_slot_full && !below_quota' stuck at 0, in the logic of u_bank_0.u_window.verdi
+    PASS  drc          3 of 3 items passed, 2722 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail reassembly_bank: build/signoff/reassembly_bank/report.json says FAIL
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       30 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL seaspray_lfe (not signed off): 27 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
 Runs of 629e79c
 ---------------
 
