@@ -1,6 +1,7 @@
 # Commands of the team tools. The flow's rules (flow/flow.mk) call these and name no tool.
 
-TOOL_THREADS ?= 4
+# Eight threads for every stage, pinned so that every build of a layout uses the same count
+TOOL_THREADS ?= 8
 
 # synthesis: gatesyn with the script beside this file
 SYNTH_TOOL ?= gatesyn
