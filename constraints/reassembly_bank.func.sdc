@@ -38,12 +38,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # crossbar write port
-set_input_delay {*}$outside -max 220 [get_ports wr_valid]
+set_input_delay {*}$outside -max 240 [get_ports wr_valid]
 set_input_delay {*}$outside -min 0 [get_ports wr_valid]
 set write_inputs [get_ports {wr_lane* wr_kind* wr_crc_ok wr_data*}]
-set_input_delay {*}$outside -max 400 $write_inputs
+set_input_delay {*}$outside -max 410 $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
-set_output_delay {*}$outside -max 410 [get_ports wr_ready]
+set_output_delay {*}$outside -max 460 [get_ports wr_ready]
 set_output_delay {*}$outside -min 0 [get_ports wr_ready]
 
 # merger read port and completion head
@@ -52,28 +52,28 @@ set_input_delay {*}$outside -max 310 $merger_inputs
 set_input_delay {*}$outside -min 0 $merger_inputs
 set merger_outputs [get_ports {rd_valid rd_data* head_valid head_completion_time* head_capture_time*
     head_length* head_tunnel* head_type* head_loss head_watermark*}]
-set_output_delay {*}$outside -max 350 $merger_outputs
+set_output_delay {*}$outside -max 380 $merger_outputs
 set_output_delay {*}$outside -min 0 $merger_outputs
 
 # configuration port
-set_input_delay {*}$outside -max 330 [get_ports cmd_valid]
+set_input_delay {*}$outside -max 300 [get_ports cmd_valid]
 set_input_delay {*}$outside -min 0 [get_ports cmd_valid]
 set command_inputs [get_ports {cmd_op* cmd_context* cmd_argument*}]
-set_input_delay {*}$outside -max 420 $command_inputs
+set_input_delay {*}$outside -max 400 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
-set_output_delay {*}$outside -max 470 [get_ports sts_valid]
+set_output_delay {*}$outside -max 500 [get_ports sts_valid]
 set_output_delay {*}$outside -min 0 [get_ports sts_valid]
-set_output_delay {*}$outside -max 390 [get_ports sts_data*]
+set_output_delay {*}$outside -max 400 [get_ports sts_data*]
 set_output_delay {*}$outside -min 0 [get_ports sts_data*]
 set_output_delay {*}$outside -max 400 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # timebase, from the top's copy of its ptp_time register for this bank
-set_input_delay {*}$outside -max 340 [get_ports ptp_time*]
+set_input_delay {*}$outside -max 330 [get_ports ptp_time*]
 set_input_delay {*}$outside -min 0 [get_ports ptp_time*]
 
 # reset, straight from the top's core reset synchronizer and not registered at the port
-set_input_delay {*}$outside -max 310 [get_ports rst_n]
+set_input_delay {*}$outside -max 320 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan

@@ -15,6 +15,9 @@ global_placement -timing_driven -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+if {[info exists port_register_pins]} {
+    source $::env(FLOW_DIR)/port_registers.tcl
+}
 
 # Repair buffers the ports, the scan enable and the other wide nets, then sizes for setup.
 # Hold waits for the clock tree.

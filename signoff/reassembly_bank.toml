@@ -31,17 +31,17 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[timing.port]]
 name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.22]
+input_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = ["wr_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.41]
+output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = ["rd_request", "head_credit"]
@@ -51,27 +51,27 @@ input_ns = [0.0, 0.31]
 [[timing.port]]
 name = ["rd_valid", "rd_data*", "head_*"]
 modes = ["func"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = ["cmd_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["cmd_op*", "cmd_context*", "cmd_argument*"]
 modes = ["func"]
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["sts_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = ["sts_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.39]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["cmd_ready"]
@@ -81,12 +81,12 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["ptp_time*"]
 modes = ["func"]
-input_ns = [0.0, 0.34]
+input_ns = [0.0, 0.33]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.31]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
