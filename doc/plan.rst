@@ -1348,138 +1348,148 @@ The first budgets came from the floorplan, before anything was placed.
      - 270 ps
      - 0.40 ns
 
-No unit has a placement region, so the top's ends stand where the placer puts them, and in the routed design
-the top's part exceeded these budgets in six groups (``flat-12``), while every flat path met. The read return
-was the worst, at 434 ps against 200, and the timebase next, at 443 ps against 300. Both were faults of the
-structure and are mended (see Merger read for the return registers). The ``ptp_time`` register that fed the
-decoders and all four banks stood east of the band and reached the west banks' pins through about 150 um of
-repeaters, so the top now keeps one copy of that register for each bank, loaded from the port in the same
-edge, and the placer puts each copy beside its bank's pins.
+No unit has a placement region, so at first the top's ends stood where the placer put them, and in the
+routed design the top's part exceeded these budgets in six groups (``flat-12``), while every flat path met.
+The read return was the worst, at 434 ps against 200, and the timebase next, at 443 ps against 300. Both
+were faults of the structure and are mended (see Merger read for the return registers). The ``ptp_time``
+register that fed the decoders and all four banks stood east of the band and reached the west banks' pins
+through about 150 um of repeaters, so the top now keeps one copy of that register for each bank, loaded from
+the port in the same edge, and the placer puts each copy beside its bank's pins.
 
-We now set every budget from measurement. Flat timing (``make flat-timing``) gives, for each port group at
-SS in ``func``, the top's part and the bank's part, each the worst over the group's pins and the four banks.
+The top's registers on the bank's input pins of the command data, ``rd_request``, ``head_credit`` and
+``rst_n`` are placed by the flow. Right after global placement, each such register, and every buffer or
+inverter between it and the pins, goes to the centre of the bank pins that it reaches, and a net that also
+feeds the top's own logic first gets a buffer of its own for the bank pins, so that repair does not hang
+them deep in the top's tree. The configuration port's one set of command registers for all four banks then
+stands in the middle of the band, about 70 um from every bank's pins instead of 100 to 130 um from the west
+banks'. The long wire now lies before the register, on a path inside the top that has the whole cycle.
+Repair still rebuilds the core reset's branch to the banks inside the top's reset tree, so ``rst_n`` gains
+little from its own buffer (306 ps at the top in ``flat-21``, against 321 ps in ``flat-19``).
+
+We set every budget from measurement. Flat timing (``make flat-timing``) gives, for each port group at SS
+in ``func``, the top's part and the bank's part, each the worst over the group's pins and the four banks.
 For an input the top's part is the latest arrival at the bank's port buffer, and the bank's part is what its
 registers need from there. For an output it is the other way round. With T the top's part, B the bank's
 and 718.7 ps to share, the budget is T + (718.7 - T - B) / 2, rounded to 10 ps, so that both sides keep
 the same margin. No budget goes below its first budget, because the bank's sign-off holds each input and
-output delay to at least that, so ``cmd_ready`` keeps 400 ps where the rule gives 380. A group whose two parts come from different pins can leave less than nothing to share. That
-happened with the valids of the write and command ports and ``sts_valid``, which the bank takes into its
-handshake logic before a register, or which the top takes into its own, so each of them now has a group of
-its own. The parts below are from ``flat-14`` (``top-route-7`` on ``bank-route-2``, the flow's own
-extraction).
+output delay to at least that, so ``cmd_valid`` keeps 300 ps and ``cmd_ready`` 400 ps. The write and
+command valids and ``sts_valid`` have groups of their own, because the bank takes them into its handshake
+logic before a register, or the top into its own, and with the worst of the other side they would leave
+less than nothing to share. The parts come from ``flat-18`` (``top-route-13`` on ``bank-route-6``, the
+flow's own extraction), and the bank was then implemented against the budgets (``bank-route-7``) and the
+top on its views (``top-route-16``), timed as ``flat-21``.
 
-.. list-table::
+.. list-table:: Budgets and the measured parts (ps)
    :header-rows: 1
-   :widths: 30 6 12 12 10 10 10
+   :widths: 30 6 10 10 8 10 10
 
    * - Ports
      - Dir
-     - Top part (ps)
-     - Bank part (ps)
-     - Budget (ps)
-     - Top margin (ps)
-     - Bank margin (ps)
+     - Top, ``flat-18``
+     - Bank, ``flat-18``
+     - Budget
+     - Top, ``flat-21``
+     - Bank, ``flat-21``
    * - ``wr_valid``
      - in
-     - 179.7
-     - 462.1
-     - 220
-     - 40.3
-     - 36.6
+     - 201.1
+     - 444.6
+     - 240
+     - 193.2
+     - 447.2
    * - ``wr_lane``, ``wr_kind``, ``wr_crc_ok``, ``wr_data``
      - in
-     - 329.8
-     - 253.9
-     - 400
-     - 70.2
-     - 64.8
+     - 365.4
+     - 267.9
+     - 410
+     - 351.3
+     - 276.3
    * - ``wr_ready``
      - out
-     - 386.9
-     - 287.8
-     - 410
-     - 23.1
-     - 20.9
+     - 433.7
+     - 233.0
+     - 460
+     - 432.4
+     - 231.8
    * - ``rd_request``, ``head_credit``
      - in
-     - 182.5
-     - 282.2
+     - 176.7
+     - 284.1
      - 310
-     - 127.5
-     - 126.5
+     - 204.8
+     - 298.4
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
-     - 275.9
-     - 293.0
-     - 350
-     - 74.1
-     - 75.7
+     - 355.7
+     - 319.9
+     - 380
+     - 266.4
+     - 305.5
    * - ``cmd_valid``
      - in
-     - 291.8
-     - 360.4
-     - 330
-     - 38.2
-     - 28.3
+     - 165.6
+     - 343.2
+     - 300
+     - 233.2
+     - 375.0
    * - ``cmd_op``, ``cmd_context``, ``cmd_argument``
      - in
-     - 369.8
-     - 240.3
-     - 420
-     - 50.2
-     - 58.4
+     - 345.2
+     - 266.6
+     - 400
+     - 340.2
+     - 258.4
    * - ``sts_valid``
      - out
-     - 441.1
-     - 210.5
-     - 470
-     - 28.9
-     - 38.2
+     - 461.7
+     - 186.8
+     - 500
+     - 425.3
+     - 209.8
    * - ``sts_data``
      - out
-     - 322.2
-     - 252.4
-     - 390
-     - 67.8
-     - 76.3
+     - 344.6
+     - 268.7
+     - 400
+     - 326.9
+     - 278.0
    * - ``cmd_ready``
      - out
-     - 226.6
-     - 181.4
+     - 114.0
+     - 182.4
      - 400
-     - 173.4
-     - 137.3
+     - 160.9
+     - 185.7
    * - ``ptp_time``
      - in
-     - 193.8
-     - 228.4
-     - 340
-     - 146.2
-     - 150.3
+     - 178.3
+     - 244.6
+     - 330
+     - 210.2
+     - 245.5
    * - ``rst_n``
      - in
-     - 259.7
-     - 354.2
-     - 310
-     - 50.3
-     - 54.5
+     - 284.0
+     - 358.1
+     - 320
+     - 305.6
+     - 344.4
 
-In the read group, ``rd_valid`` and ``rd_data`` now take at most 162 ps at the top and 164 ps in the bank, and
-``head_valid``, which the head FIFO takes into its entry clock gates, sets the top's part. The margins of
-``wr_ready``, ``sts_valid`` and ``cmd_valid`` are small, because logic on both sides meets at the port. The
-top's parts also move from one placement to the next by more than 100 ps in the groups whose top end has no
-fixed place (the crossbar's output registers stood 40 to 140 um from their banks' pins in the runs so far),
-so a budget is only as good as the run it came from. Flat timing therefore judges each side of every group
-against its share in every run, and fails on a miss.
+In ``flat-21`` both sides keep their share in every group and bank, with 8.9 ps the least (the bank's side
+of ``sts_valid``), and every flat path meets (``func`` +9.9 ps at SS, hold +9.2 ps at FF).
 
-With the bank implemented against these budgets (``bank-route-3``) and the top routed again on it
-(``flat-15``), the bank keeps its share in every group, with 11 ps or more. The top misses its share for the
-write data (by up to 41 ps), ``wr_ready`` (6 ps) and ``sts_valid`` (3 ps), while every flat path meets (run
-record: Port budgets). These three stay open until their top ends have a fixed place.
+The top ends of ``wr_ready``, ``sts_valid`` and the read group's ``head_valid`` are not registers but
+clock-gate enables and reply logic in the crossbar, the configuration port and the merger, whose clock
+pins sit high in the tree and see the clock some 130 ps before the mean. These parts still move by up to
+40 ps from one placement to the next (``wr_ready`` 348 to 459 ps at the top over ``flat-17`` to
+``flat-21``), so a budget is only as good as the run it came from, and flat timing judges each side of
+every group against its share in every run and fails on a miss. A second derivation that took the worst top
+part over four placements (``bank-route-8``) moved the bank's shares by 10 to 30 ps and cost the bank 20 ps
+of its own setup margin, and was dropped (run record: Port budgets).
 
 The bank's ``rst_n`` comes straight from the top's core reset synchronizer and is not registered at the bank
-port, so that the banks enter and leave reset at the same edge as the top. Its 310 ps budget leaves
-740.7 - 22 - 310 = 408.7 ps inside the bank for the buffer tree from the pin to the reset gate of every control
+port, so that the banks enter and leave reset at the same edge as the top. Its 320 ps budget leaves
+740.7 - 22 - 320 = 398.7 ps inside the bank for the buffer tree from the pin to the reset gate of every control
 flop.
 
 Test

@@ -269,6 +269,49 @@ Areas are standard cells, then macros, in um2.
      - 0 (4,321 gcell edges over the adjusted capacity)
      - 0
      - 9,956 + RAMs and banks
+   * - ``top-route-12`` (commit 07d9194 without the split buffers), port registers at the bank pins, on
+       ``bank-route-5`` (``flat-17``)
+     - floorplan to routing, ECO
+     - 0 (+24.0)
+     - 0
+     - 10.1
+     - 0
+     - 0
+     -
+   * - ``bank-route-6``, ``sts_valid`` budget 500 ps; ``top-route-13`` on it (``flat-18``)
+     - synthesis to views; synthesis to ECO
+     - 0 (top +23.4)
+     - 0
+     - 10.4 (top)
+     - 0
+     - 0
+     -
+   * - ``bank-route-7``, every budget by the rule from ``flat-18``; ``top-route-14`` on it (``flat-19``)
+     - synthesis to views; synthesis to ECO
+     - 0 (bank +14.8, top +20.8)
+     - 0
+     - 10.2 (bank), 10.7 (top)
+     - 0
+     - 0
+     - 14,007 + 11,587 (bank)
+   * - ``bank-route-8``, budgets from the worst top part of four runs; ``top-route-15`` on it, split buffers
+       (``flat-20``), dropped
+     - synthesis to views; synthesis to ECO
+     - 0 (bank +0.4, top +21.6)
+     - 0
+     - 11.3 (bank), 10.2 (top)
+     - 0
+     - 0
+     -
+   * - ``top-route-16`` (commit 07d9194), on ``bank-route-7`` rebuilt (same SHA-256), split buffers
+       (``flat-21``)
+     - synthesis to ECO
+     - 0 (+0.0; sign-off slack check +2.5)
+     - 0
+     - 10.4 (func and shift)
+     - 0
+     - 0
+     - 9,926 + RAMs and banks
 
 Records
 -------
@@ -288,7 +331,8 @@ Records
 - ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
 - ``bank_rate.rst``: the bank's ingress rate at every fragment size, from the failing rate run to the forwarding
   context pipeline (``+test=rate``, ``bank-route-5``).
-- ``port_budgets.rst``: the read return and ``ptp_time`` at the top, and the budgets from measurement
-  (``top-route-6`` to ``top-route-9``, ``bank-route-3``, ``flat-14``, ``flat-15``).
+- ``port_budgets.rst``: the read return and ``ptp_time`` at the top, the budgets from measurement, and the
+  fixed places of the top's port registers (``top-route-6`` to ``top-route-16``, ``bank-route-3`` to
+  ``bank-route-8``, ``flat-14`` to ``flat-21``).
 - ``scan_order.rst``: scan chains reordered along the clock tree and hold repaired with delay cells
   (``bank-route-4``, ``top-route-10``).

@@ -301,3 +301,95 @@ of each bank (+22.1 ps at least in ``flat-15``), not group by group. The budgets
 top, and the three groups that miss need their top ends fixed before the budgets can hold from run to run. A
 region for the crossbar's output registers needs the scan swap to keep region membership, and ``sts_valid``
 and ``wr_ready`` go through logic of the configuration port and the crossbar.
+
+Fixed places for the top's port registers
+-----------------------------------------
+
+In ``flat-16`` (the sign-off runs of 5b75a13) the top missed its share in four items: ``rd_request`` and
+``head_credit`` (up to 333.3 ps of 310) and the command data (438.1 ps of 420). Their top ends are single
+registers: one ``rd_request`` and one ``head_credit`` flop a bank in the merger, and one set of command
+registers in the configuration port for all four banks, which stood at x = 260 to 290 um, 100 to 130 um from
+the west banks' pins. None had a placement region, and the command part went from 370 to 450 ps between
+placements of the same netlist.
+
+``flow/port_registers.tcl`` now runs in the placement stage of the top, right after the incremental global
+placement. It follows each bank input pin of ``rd_request``, ``head_credit``, ``cmd_op``, ``cmd_context``,
+``cmd_argument`` and ``rst_n`` back through at most three buffers or inverters to its register, and puts the
+register and those cells at the centre of the pins that they reach. Repair and detailed placement then work
+on these places. A net that drives bank pins and also the top's own logic first gets a ``BUFx6f`` of its own
+for the bank pins (61 nets in ``top-route-15``). The script fails when it finds no register at all.
+
+.. code-block:: text
+
+    port registers: 61 nets with bank pins and other loads split
+    port registers: 248 cells, 49 of them registers, moved 37256 um in all
+
+The command registers now stand at about (214, 196) um, the middle of the band, and in ``flat-17`` (the
+fixed places alone, ``top-route-12`` on ``bank-route-5``) the two groups came down to 210.6 and 376.8 ps.
+That run missed on ``sts_valid`` instead (478.0 ps of 470, bank 2), whose top end is the configuration
+port's reply logic.
+
+Budgets again
+-------------
+
+The plan's rule (Bank ports) was applied again, first to ``sts_valid`` alone from ``flat-17``
+(``bank-route-6``, 500 ps) and then to every group from ``flat-18``. Each change of the bank's constraints
+gives a new bank layout and, through its views, a new top. The runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Flat run
+     - Layouts
+     - ``func`` SS setup (ps)
+     - Budget items that fail (top or bank side)
+   * - ``flat-17``
+     - ``top-route-12`` on ``bank-route-5``
+     - +16.7
+     - ``sts_valid`` top 478.0 of 470
+   * - ``flat-18``
+     - ``top-route-13`` on ``bank-route-6`` (``sts_valid`` 500)
+     - +38.1
+     - ``wr_ready`` top 433.7 of 410 (banks 1 and 3), read group top 355.7 of 350 (bank 2)
+   * - ``flat-19``
+     - ``top-route-14`` on ``bank-route-7`` (every group from ``flat-18``)
+     - +2.8
+     - ``rst_n`` top 320.9 of 320 (bank 0)
+   * - ``flat-20``
+     - ``top-route-15`` on ``bank-route-8`` (worst top part of four runs), split buffers
+     - -11.6 (inside bank 2)
+     - ``wr_ready`` bank 1.0 over, ``sts_valid`` bank 1.9 over
+   * - ``flat-21``
+     - ``top-route-16`` on ``bank-route-7``, split buffers
+     - +9.9
+     - none
+
+``bank-route-8`` tried the rule on the worst top part of ``flat-16`` to ``flat-19`` instead of one run. It
+moved nine budgets by 10 to 30 ps, and the bank's own setup slack after routing fell from +14.8 ps to +0.4 ps
+on internal paths (``u_completions.send_pointer`` to ``head_watermark``, ``u_retire.index`` to
+``u_control.counter``), which are 11.6 ps short in flat timing. It was dropped, and the bank went back to
+the budgets from ``flat-18``. Built again, its final DEF and views have the same SHA-256 as ``bank-route-7``,
+so the bank flow repeats exactly with the same thread count.
+
+In ``flat-21`` every item passes. The least margins are 8.9 ps on the bank's side of ``sts_valid`` and
+14.4 ps on the top's side of ``rst_n``. The split buffer did not shorten ``rst_n`` much, because repair
+rebuilt its branch inside the top's reset tree (305.6 ps, six buffers after the synchronizer).
+
+The top's flow ended ``top-route-16`` at 0.0 ps of setup in its own timing, on ``cfg_valid`` into
+``u_config.state[0]``, where the ECO round after the scan-mode hold repair was undone for too little gain.
+Repair with every gain counted and with levelling (``top-route-17``, ``top-route-18``) changed nothing and
+was taken out again. The sign-off command's slack check on these layouts gives:
+
+.. code-block:: text
+
+    top:  setup/func/SS 0.002547 ns (at least 0), cfg_valid to u_config.state[0]$_SDFF_PP0_/D
+          hold/func/FF 0.00965 ns (at least 0), lane5_data[48] to g_lane[5].u_ingress.input_data[48]$_DFF_P_/D
+    bank: setup/func/SS 0.020185 ns (at least 0), rst_n to u_contexts.g_context[6].u_bitmap_gate.u_icg/ENA
+          hold/func/FF 0.008557 ns (at least 0), u_payload.g_entry[0].entry_data_r[29]$_DFF_P_/QN to ...
+
+The configuration port's state register takes its clock 61 ps before the reference register of the input
+delays, and ``cfg_valid`` passes five gates and a hold buffer, which leaves the top 2.5 ps. This is the
+thinnest figure of the block and is listed in the README.
+
+Not run here: the whole sign-off (run later on the same layouts), and hold at FF group by group.
