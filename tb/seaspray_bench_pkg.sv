@@ -2181,6 +2181,42 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // Context 14 of every bank at a quota of 2. While 12 waits behind the missing 11, a copy of 12 finds its slot full
+    // with only the reserve segment left, and must count as a duplicate alone. Then 13 and 14 hold the whole quota in
+    // an open packet, and 15 is over quota inside the window. The counters are read before the flush, which would
+    // otherwise let a late 15 anchor the context.
+    task window_quota_edges();
+      fragment item;
+      model.current_label = 17;
+      model.quota_exact = 1;
+      for (int b = 0; b < BANKS; b++) open_tunnel(4 + b, 42, b, 14, 1, 36 + b, 2);
+      for (int b = 0; b < BANKS; b++) send(make_fragment(4 + b, 42, 10, 1, 1, 8));
+      drain();
+
+      for (int b = 0; b < BANKS; b++) begin
+        item = make_fragment(4 + b, 42, 12, 1, 1, 8);
+        send(item);
+        send(item.copy());
+        send(make_fragment(4 + b, 42, 11, 1, 1, 24));
+      end
+      drain();
+
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_fragment(4 + b, 42, 13, 1, 0, 128));
+        send(make_fragment(4 + b, 42, 14, 0, 0, 128));
+        send(make_fragment(4 + b, 42, 15, 0, 1, 40));
+      end
+      wait_lanes();
+      for (int b = 0; b < BANKS; b++) begin
+        issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(bank_counter(b, BANK_DUPLICATE)))});
+        issue('{command_word(OP_COUNTER_READ, next_tag(), 16'(bank_counter(b, BANK_QUOTA)))});
+      end
+      wait_issued();
+      for (int b = 0; b < BANKS; b++) issue('{command_word(OP_CTX_FLUSH, next_tag(), context_argument(b, 14))});
+      drain();
+      model.quota_exact = 0;
+    endtask
+
     task run_window();
       note("in order, out of order, duplicates");
       rule_in_order();
@@ -2194,6 +2230,8 @@ package seaspray_bench_pkg;
       note("the quota reserve before the retire scan, and starts that complete open packets");
       window_reserve_unretired();
       window_lost_ends();
+      note("a duplicate against the quota reserve, and a fragment over quota in the window");
+      window_quota_edges();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3283,7 +3321,7 @@ package seaspray_bench_pkg;
                        name, late, count, capture_bound, worst));
       end
       if (accepted < 0.96 * offered && rate_judged) begin
-        fail($sformatf("%s: bank 0 took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
+        fail($sformatf("%s: the bank took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
       end
     endtask
 
@@ -3300,6 +3338,39 @@ package seaspray_bench_pkg;
       end
       for (int n = 0; n < LANES; n++) map_stream(n, 20, 1'b1, 0, 0);
       rate_clean = 1'b1;
+    endtask
+
+    // The 8-byte case on contexts of bank 2. The capture bound holds only while the bank's crossbar port serves the
+    // lanes in turn, and no other case loads that port from every lane at once. The lanes' own streams are kept for
+    // the cases on bank 0.
+    task rate_own_contexts_bank2();
+      int every[$];
+      int streams [LANES];
+      bit [15:0] next [LANES];
+      for (int n = 0; n < LANES; n++) every.push_back(n);
+      streams = lane_stream_a;
+      next = lane_next_a;
+      for (int n = 0; n < LANES; n++) begin
+        if (!model.contexts[2][n].enabled) open_tunnel(n, 22, 2, n, 1, 320 + n, 27);
+        lane_stream_a[n] = 22;
+        lane_next_a[n] = 16'(2000 + 500 * n);
+      end
+      rate_case("8byte_bank2", every, 8, 26, 1'b0, 0, 16'd0);
+      lane_stream_a = streams;
+      lane_next_a = next;
+    endtask
+
+    // The in-order shared case on bank 1, from stream 21 of every lane. The bank-0 cases cannot show a bank 1 that
+    // leaves its commits at E to the retire scan.
+    task rate_one_context_bank1();
+      int every[$];
+      for (int n = 0; n < LANES; n++) every.push_back(n);
+      if (!model.contexts[1][0].enabled) begin
+        open_tunnel(0, 21, 1, 0, 1, 310, 64);
+        for (int n = 1; n < LANES; n++) map_stream(n, 21, 1'b1, 1, 0);
+      end
+      anchor_lanes(every, 21, 16'h9000);
+      rate_case("8byte_one_context_bank1", every, 8, 7, 1'b1, 21, 16'h9008);
     endtask
 
     // The shared case runs on context 0 from all eight lanes, so that its headers and commits reach the bank in
@@ -3349,6 +3420,14 @@ package seaspray_bench_pkg;
       rate_tunnels();
       anchor_lanes(every, 20, 16'h8040);
       rate_case("8byte_one_context_swapped", every, 8, 12, 1'b1, 20, 16'h8048, 1);
+
+      note("one context of bank 1 fed one-word fragments by eight lanes in turn");
+      model.current_label = 186;
+      rate_one_context_bank1();
+
+      note("eight lanes of one-word fragments into bank 2");
+      model.current_label = 187;
+      rate_own_contexts_bank2();
       model.capture_slack = 500.0;
     endtask
 
