@@ -1646,8 +1646,11 @@ The groups are these.
        retire gives a wrong record as well
    * - Window (``+test=window+framing``)
      - Out-of-order fragments, an end fragment and the next packet's start ahead of a retransmitted middle
-       fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind
-     - Length, ``tlast``, both times and the loss flag of each record, the duplicate and lost counters
+       fragment, fragments 101 to 163 behind a lost 100 and then 227, duplicates of every kind. In every
+       bank, context 14 at a quota of 2: a duplicate of a fragment held behind a gap at E while only the
+       reserve segment is left, then a fragment over quota inside the window of an open packet
+     - Length, ``tlast``, both times and the loss flag of each record, the duplicate and lost counters, and
+       each bank's duplicate and over-quota counters exactly
    * - Quota (``+test=quota+one_bank``)
      - Eight 45-fragment lines in step on one bank, a context at its quota whose expected fragment is
        retransmitted, a lane held in reset mid-packet with a short timeout, setups beyond 256 segments
@@ -1685,12 +1688,16 @@ The groups are these.
        their sequence numbers in the second round, so that commit 8i + 1 reaches the bank before 8i and
        leaves slot E full. Between the 24-byte case and the shared ones, eight lanes of one-word fragments
        on their own contexts, with lanes 4 to 7 sending each pair of sequence numbers in reverse (12 a lane),
-       so that the retire scan and retires at commit push completion entries in the same cycles. A case that
-       loses words ends with a core reset
+       so that the retire scan and retires at commit push completion entries in the same cycles. Then the
+       in-order shared case on context 0 of bank 1 (7 a lane) and the one-word case on eight contexts of
+       bank 2 (26 a lane, quota 27), so that the retire at commit and the crossbar's turns are held to the
+       rate in two more banks. A case that loses words ends with a core reset
      - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
        delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
        ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
-       ``8byte``, ``24byte``, ``8byte_one_context`` and ``8byte_one_context_swapped``. On the frozen bank
+       ``8byte``, ``24byte``, ``8byte_one_context``, ``8byte_one_context_swapped``,
+       ``8byte_one_context_bank1`` and ``8byte_bank2``. Banks 1 and 2 have their counters checked against
+       the model at the end of the run. On the frozen bank
        (commit 13cc417) the first three cases took 0.250, 0.348 and 0.396 beats a cycle, with headers up to
        792, 614 and 103 ns late, and every lane overflowed in the 24-byte case. Without the wait for slot E
        (Bank pipeline) the swapped case fails: the retire scan does not get the context until the lanes

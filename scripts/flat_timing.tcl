@@ -277,6 +277,16 @@ proc port_buffer_pins {pin direction} {
     return $found
 }
 
+# The worst slack of each port group, which the items above already judge as the bank's port paths
+proc port_group_slacks {check slacks} {
+    line "  port group $check slack, worst over the group's pins"
+    foreach entry $slacks {
+        lassign $entry name slack
+        line [format "    %-30s %9s ps" $name [ps $slack]]
+        fact group_$check $::bank $name [ps $slack]
+    }
+}
+
 # whole design
 line
 line "Whole design"
@@ -590,6 +600,7 @@ foreach bank $banks {
         line "  port budgets: mean clock arrival [ps $mean] ps over $sinks registers, [ps $setup_room] ps to share"
         line [format "  %-30s %4s %7s %9s %7s %-7s %9s %7s %-7s  %s" "port group" dir budget "top part" margin \
             verdict "bank part" margin verdict "worst pins (top, bank)"]
+        set group_slacks {}
         foreach group $bank_budgets {
             lassign $group direction budget patterns
             set pins {}
@@ -601,6 +612,7 @@ foreach bank $banks {
             }
             set top_part ""
             set bank_part ""
+            set group_slack ""
             foreach pin $pins {
                 foreach edge_pin [port_buffer_pins $pin $direction] {
                     foreach transition {rise fall} {
@@ -608,6 +620,9 @@ foreach bank $banks {
                         set slack [get_property $edge_pin slack_max_$transition]
                         if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6 || abs($arrival) > 1e6} {
                             continue
+                        }
+                        if {$group_slack eq "" || $slack < $group_slack} {
+                            set group_slack $slack
                         }
                         set before [expr {$arrival - $mean}]
                         set after [expr {$setup_room + $mean - $arrival - $slack}]
@@ -641,7 +656,35 @@ foreach bank $banks {
                 $bank_verdict [string map [list $bank/ {}] $top_pin] [string map [list $bank/ {}] $bank_pin]]
             fact budget $bank [group_name $patterns] $direction [ps $budget] [ps $top_part] [ps $top_margin] \
                 $top_verdict [ps $bank_part] [ps $bank_margin] $bank_verdict
+            lappend group_slacks [list [group_name $patterns] $group_slack]
         }
+        port_group_slacks setup $group_slacks
+    }
+
+    # hold of each group at the fast corner, shown beside the setup slacks for the integration notes
+    if {$mode eq "func" && $corner eq "FF" && $clocking eq "propagated"} {
+        set group_slacks {}
+        foreach group $bank_budgets {
+            lassign $group direction budget patterns
+            set group_slack ""
+            foreach pattern $patterns {
+                foreach pin [get_pins -quiet $bank/$pattern] {
+                    foreach edge_pin [port_buffer_pins $pin $direction] {
+                        foreach transition {rise fall} {
+                            set slack [get_property $edge_pin slack_min_$transition]
+                            if {$slack ne "" && abs($slack) < 1e6 && ($group_slack eq "" || $slack < $group_slack)} {
+                                set group_slack $slack
+                            }
+                        }
+                    }
+                }
+            }
+            if {$group_slack eq ""} {
+                stop "$bank: no timed hold path through its [group_name $patterns] pins"
+            }
+            lappend group_slacks [list [group_name $patterns] $group_slack]
+        }
+        port_group_slacks hold $group_slacks
     }
 }
 
