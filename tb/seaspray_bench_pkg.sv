@@ -3373,6 +3373,158 @@ package seaspray_bench_pkg;
       rate_case("8byte_one_context_bank1", every, 8, 7, 1'b1, 21, 16'h9008);
     endtask
 
+    // One-word fragments from all eight lanes while the output takes a beat in only the given percent of cycles, so
+    // that bank 0's completion queue stays full and the retire scan and the retires at commit both wait for room.
+    // Each entry that the merger frees must go to only one of them, and the records still waiting in the queue must
+    // come out unchanged. With reversed set, lanes 4 to 7 reverse each pair of sequence numbers, which keeps the
+    // scan pushing. Every lane first jumps to a new E, which its context takes as an anchor because it holds
+    // nothing, so that one pair of each lane falls on slots 1 and 0 in that order. The commit for slot 0 then
+    // retires at once with slot 1 already full, often while it waits behind a stalled commit, and slot 1 must still
+    // go to the scan. Twelve or thirteen fragments a lane stay within a lane's CDC RAM while the bank holds them
+    // back.
+    bit output_held;
+
+    task rate_held_output(string name, bit reversed, int percent);
+      fragment lane_list [LANES][$];
+      fragment sent[$];
+      int missing;
+      int swapped;
+      int offset;
+      bit busy;
+      bit [15:0] base;
+      realtime deadline;
+      random_source draw;
+
+      rate_tunnels();
+      for (int n = 0; n < LANES; n++) begin
+        if (n < 4 || !reversed) begin
+          swapped = 3 + n;
+          base = ((lane_next_a[n] + 16'(127 + swapped)) & ~16'd63) - 16'(swapped);
+          for (int k = 0; k < 12; k++) begin
+            offset = k == swapped ? k + 1 : k == swapped + 1 ? k - 1 : k;
+            lane_list[n].push_back(make_fragment(n, lane_stream_a[n], base + 16'(offset), 1, 1, 8));
+          end
+        end else begin
+          swapped = 1 + 2 * (n - 2);
+          base = ((lane_next_a[n] + 16'(127 + swapped)) & ~16'd63) - 16'(swapped);
+          lane_list[n].push_back(make_fragment(n, lane_stream_a[n], base, 1, 1, 8));
+          for (int k = 0; k < 12; k++) begin
+            lane_list[n].push_back(make_fragment(n, lane_stream_a[n], base + 16'(1 + (k ^ 1)), 1, 1, 8));
+          end
+        end
+        lane_next_a[n] = base + 16'(lane_list[n].size());
+        foreach (lane_list[n][k]) sent.push_back(lane_list[n][k]);
+      end
+
+      // output throttle
+      draw = new(64'(seed) * 64'd41 + 64'(percent));
+      output_held = 1'b1;
+      fork
+        begin
+          while (output_held) begin
+            @(posedge bus.core_clk);
+            bus.m_axis_tready <= draw.chance(percent);
+          end
+          bus.m_axis_tready <= 1'b1;
+        end
+      join_none
+
+      // lanes at full rate
+      do begin
+        busy = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+          if (lane_list[n].size() != 0 && lane_queue[n].size() < 3) send(lane_list[n].pop_front());
+          if (lane_list[n].size() != 0) busy = 1'b1;
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy);
+      deadline = $realtime + 2000.0;
+      while (model.required_records > 8 && $realtime < deadline) @(posedge bus.core_clk);
+      output_held = 1'b0;
+
+      rate_settle(name);
+      missing = 0;
+      foreach (sent[i]) if (sent[i].deliveries != 1) missing++;
+      note($sformatf("%s: %0d fragments, %0d not delivered", name, sent.size(), missing));
+      if (missing != 0) begin
+        fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing, sent.size()));
+      end
+    endtask
+
+    // Seven lanes send 24-byte fragments while context 1 is flushed with one fragment at the far end of its window,
+    // so that the close steps through 63 empty slots. Only headers of context 1 wait for a close, so the other lanes
+    // must keep the capture bound. Each payload beat carries 1 in the bits where a header beat holds its context,
+    // and the lanes start a word apart, so that such a beat reaches the bank every few cycles. Lane 0's context
+    // holds nothing and is far behind, so it anchors again on the first fragment. The close counts 63 lost
+    // fragments, which the other rate cases would take for a fault, so this case runs last.
+    task rate_flush_under_traffic();
+      fragment lane_list [LANES][$];
+      fragment sent[$];
+      int missing;
+      int late;
+      longint delay;
+      longint worst;
+      bit busy;
+      bit flushing;
+
+      rate_tunnels();
+      send(make_fragment(1, lane_stream_a[1], lane_next_a[1] + 16'd63, 1, 1, 8));
+      lane_next_a[1] += 16'd64;
+      wait_lanes();
+      for (int n = 0; n < LANES; n++) begin
+        if (n == 1) continue;
+        for (int k = 0; k < 10; k++) begin
+          lane_list[n].push_back(make_fragment(n, lane_stream_a[n], lane_next_a[n] + 16'(k), 1, 1, 24));
+          lane_list[n][k].payload[4] = 8'd1;
+          lane_list[n][k].build();
+          sent.push_back(lane_list[n][k]);
+        end
+        lane_next_a[n] += 16'd10;
+        enqueue_gap(n, n % 5);
+      end
+
+      // flush once the lanes are under way
+      flushing = 1'b0;
+      do begin
+        busy = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+          if (lane_list[n].size() != 0 && lane_queue[n].size() < 5) send(lane_list[n].pop_front());
+          if (lane_list[n].size() != 0) busy = 1'b1;
+        end
+        if (!flushing && lane_list[2].size() == 7) begin
+          flushing = 1'b1;
+          fork
+            context_command(OP_CTX_FLUSH, 0, 1);
+          join_none
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy);
+      drain();
+
+      missing = 0;
+      late = 0;
+      worst = 0;
+      foreach (sent[i]) begin
+        if (sent[i].deliveries != 1) begin
+          missing++;
+        end else begin
+          delay = sent[i].capture_time - model.ptp_at(sent[i].first_time);
+          if (delay > worst) worst = delay;
+          if (real'(delay) > capture_bound) late++;
+        end
+      end
+      note($sformatf("flush under traffic: %0d fragments, %0d not delivered, %0d late, up to %0d ns", sent.size(),
+                     missing, late, worst));
+      if (missing != 0) begin
+        fail($sformatf("flush under traffic: %0d of %0d fragments were not delivered exactly once", missing,
+                       sent.size()));
+      end
+      if (late != 0) begin
+        fail($sformatf("flush under traffic: %0d of %0d headers taken more than %0.0f ns after the lane sampled them",
+                       late, sent.size(), capture_bound));
+      end
+    endtask
+
     // The shared case runs on context 0 from all eight lanes, so that its headers and commits reach the bank in
     // consecutive cycles.
     task run_rate();
@@ -3403,6 +3555,17 @@ package seaspray_bench_pkg;
       rate_tunnels();
       rate_case("8byte_pairs_reversed", every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0);
 
+      note("eight lanes of one-word fragments with the output held back, lanes 4 to 7 with each pair reversed");
+      model.current_label = 185;
+      rate_held_output("8byte_held_output_pairs_reversed", 1'b1, 25);
+
+      // The slot 0 commits above wait behind stalled commits for as many cycles as the output takes to free an
+      // entry, so two more rounds in order, with other draws of the output, give them more waits of each length.
+      note("eight lanes of one-word fragments with the output held back, in order");
+      model.current_label = 186;
+      rate_held_output("8byte_held_output_25", 1'b0, 25);
+      rate_held_output("8byte_held_output_30", 1'b0, 30);
+
       // Eight lanes keep about 35 fragments of one context between the bench and the merger, so context 0 has the
       // largest quota.
       note("one context fed one-word fragments by eight lanes in turn");
@@ -3422,12 +3585,15 @@ package seaspray_bench_pkg;
       rate_case("8byte_one_context_swapped", every, 8, 12, 1'b1, 20, 16'h8048, 1);
 
       note("one context of bank 1 fed one-word fragments by eight lanes in turn");
-      model.current_label = 186;
+      model.current_label = 189;
       rate_one_context_bank1();
 
       note("eight lanes of one-word fragments into bank 2");
-      model.current_label = 187;
+      model.current_label = 190;
       rate_own_contexts_bank2();
+      note("context 1 flushed while seven lanes send 24-byte fragments");
+      model.current_label = 188;
+      rate_flush_under_traffic();
       model.capture_slack = 500.0;
     endtask
 
