@@ -1688,16 +1688,24 @@ The groups are these.
        their sequence numbers in the second round, so that commit 8i + 1 reaches the bank before 8i and
        leaves slot E full. Between the 24-byte case and the shared ones, eight lanes of one-word fragments
        on their own contexts, with lanes 4 to 7 sending each pair of sequence numbers in reverse (12 a lane),
-       so that the retire scan and retires at commit push completion entries in the same cycles. Then the
-       in-order shared case on context 0 of bank 1 (7 a lane) and the one-word case on eight contexts of
-       bank 2 (26 a lane, quota 27), so that the retire at commit and the crossbar's turns are held to the
-       rate in two more banks. A case that loses words ends with a core reset
+       so that the retire scan and retires at commit push completion entries in the same cycles. After it,
+       three rounds of one-word fragments with ``m_axis_tready`` high in only 25% or 30% of cycles, so that
+       bank 0's completion queue stays full while the scan (lanes 4 to 7 reversed in the first round) and
+       the retires at commit wait for room; each lane first jumps to a new E, so that one pair of its
+       sequence numbers lands on slots 1 and 0 in that order. Then the in-order shared case on context 0 of
+       bank 1 (7 a lane) and the one-word case on eight contexts of bank 2 (26 a lane, quota 27), so that
+       the retire at commit and the crossbar's turns are held to the rate in two more banks. Last, context 1
+       of bank 0 is flushed with one fragment at the far end of its window, so that its close steps through
+       63 empty slots, while seven lanes send 24-byte fragments whose payload words carry 1 where a header
+       carries its context number. A case that loses words ends with a core reset
      - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
        delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
        ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
        ``8byte``, ``24byte``, ``8byte_one_context``, ``8byte_one_context_swapped``,
        ``8byte_one_context_bank1`` and ``8byte_bank2``. Banks 1 and 2 have their counters checked against
-       the model at the end of the run. On the frozen bank
+       the model at the end of the run. The held-output rounds are held to delivery and bank 0's counters
+       only, and the flush to delivery and the capture bound, since only headers of the closing context may
+       wait for its close (Bank pipeline). On the frozen bank
        (commit 13cc417) the first three cases took 0.250, 0.348 and 0.396 beats a cycle, with headers up to
        792, 614 and 103 ns late, and every lane overflowed in the 24-byte case. Without the wait for slot E
        (Bank pipeline) the swapped case fails: the retire scan does not get the context until the lanes

@@ -324,3 +324,60 @@ control logic. Survivors 2 (``verdict_retire`` with the lane-taken test's consta
 taken a cycle late), 22 (test mode only), 23 (a CDC RAM's read enable at its pin) and 91 (the crossbar's
 high half on abort beats) were shown without effect at the ports or out of the bench's reach before (see
 above), and 10 changes only the crossbar's round robin on bank 2, whose order the interface leaves free.
+
+Survivors of the sign-off of 5b75a13
+------------------------------------
+
+Every mutant below was run alone on the sign-off's own mutant build (the Yosys netlist that holds the whole
+draw, built without assertions, with the bench of commit 9880b89), on the run named. The unmutated selection of
+that build is ``+signoff_mutant=150``, and it passes every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Mutant
+     - Change
+     - New case, and how it failed
+   * - Bank 23
+     - ``completion_reserve`` never set
+     - ``+test=rate``, the output held back to 25% of cycles with bank 0's completion queue full. When one
+       entry frees, the retire scan and a retire at commit both push, the queue reaches 17 entries, and the
+       stall test (``occupancy == 16``) no longer holds the retires at commit, which overwrite an entry that
+       was sent but not yet read. ``packet record of tunnel 302 does not match the model``
+   * - Bank 15
+     - bit 1 of the bitmap inverted on each stall cycle of I2
+     - The same held-output rounds, in order. A retire at commit of slot 0 that waits in I2 for an odd number
+       of cycles writes slot 1 back as empty, and the fragment there waits for a timeout.
+       ``8byte_held_output_25: 10 of 96 fragments were not delivered exactly once``
+   * - Bank 14
+     - ``issue_kind[0]`` stuck at 0 in ``issue_header``
+     - Context 1 flushed with its close stepping through 63 empty slots, while seven lanes send 24-byte
+       fragments whose payload carries 1 where a header names its context. A payload beat taken as a header
+       of context 1 waits for the close and holds the write port. ``flush under traffic: 15 of 70 headers
+       taken more than 32 ns after the lane sampled them``
+   * - Top 2
+     - no retire at commit in bank 1 (``BEAT_LAST`` read as ``BEAT_ABORT``)
+     - The in-order shared case on bank 1. ``8byte_one_context_bank1: 16 of 56 headers taken more than 32 ns
+       after the lane sampled them, up to 72 ns``, and 0.476 of 0.988 beats a cycle
+   * - Top 10
+     - ``last_grant[1]`` of bank 2's round robin stuck at 1
+     - Eight lanes of one-word fragments on eight contexts of bank 2. Some lanes wait several turns.
+       ``8byte_bank2: 28 of 208 headers taken more than 32 ns after the lane sampled them, up to 133 ns``
+   * - Top 28
+     - a duplicate at the quota reserve also reserves (bank 2)
+     - ``+test=window+framing``, context 14 of every bank at a quota of 2, a duplicate of a fragment held
+       behind a gap at E. ``counter 84 reads 2, expected 1 to 1`` (bank 2's over-quota counter)
+   * - Top 105
+     - a fragment over quota inside the window neither taken nor counted (bank 0)
+     - The same group, a third fragment of an open packet at a quota of 2. ``counter 68 reads 0, expected 1
+       to 1``
+
+The catch of bank mutant 15 depends on how long the slot-0 commits wait, which the output's pattern sets. A
+copy of the RTL that counted the waits showed about one odd wait in eight, and two of the three held-output
+rounds catch it with the present bench. Cases added to the rate run ahead of these rounds would move those
+waits, so the mutant must be checked again after such a change.
+
+The two mutant survivors that remain at the bank, 4 and 21, and at the top 3, 22, 23 and 91, are those
+described above. The new cases cost 0.46 s (bank) and 0.56 s (top) of CPU over the six runs, measured with
+``/usr/bin/time`` before and after on a loaded machine (37.5 s and 38.2 s for all runs there).
