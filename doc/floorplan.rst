@@ -5,14 +5,14 @@ seaspray-lfe floorplan
 the macros. It holds four copies of the partition ``reassembly_bank``, 186 x 173 um, whose rows cover
 183.816 x 170.640 um from 1.08 um inside its lower-left corner. Both outlines are frozen. Lane data enters on
 the west edge and packets leave on the east edge. Every position and pin count here is read from the routed
-DEFs and abstracts of ``top-route-5`` and ``bank-route-2``, the layouts signed off at commit 629e79c.
+DEFs and abstracts of ``top-route-16`` and ``bank-route-7``, the layouts signed off at commit c0ba021.
 
 .. figure:: images/seaspray_lfe_routed.png
    :alt: Routed top level with the lane column, the four banks and the band between them
    :width: 100%
 
-   The routed top of ``top-route-11`` (commit f480862), with the banks drawn as abstracts. The positions and
-   slacks below are those of ``top-route-5`` and ``flat-12``.
+   The routed top of ``top-route-16``, with the banks drawn as abstracts. The slacks below are those of
+   ``flat-21``.
 
 Regions
 -------
@@ -29,13 +29,17 @@ their port corners turned toward the middle of a horizontal band (y = 174.35 to 
 reach the bank's scan pins. Over the banks the top routes only vertical M7, and every wire between the lane
 column and the east edge runs through the band.
 
-No unit has a placement region, and the top's logic sits where its nets pulled it. The crossbar takes words
-from the decoders at the west end of the band and feeds the four write ports, and it landed just west of the
-port corners. The merger reads the four banks and drives the output stream, and it landed east of the
-channel toward the east pins. The configuration port serves the east pins, the banks' command ports and the
-map, and its cells spread along the band on both sides of the channel, mostly east of it.
+No unit has a placement region. The flow places the top's registers on the banks' command, read request,
+credit and reset pins at the centre of the pins that they drive, and the rest of the top's logic sits where
+its nets pulled it. The crossbar takes words from the decoders and feeds the four write ports, and it landed
+in the west half of the band, up to the west banks' write pins (x = 167 to 180). The merger reads the four
+banks and drives the output stream, and it spans the channel, with each bank's return register beside that
+bank's read pins. The configuration port serves the east pins, the banks' command ports and the map. Its
+command registers for all four banks stand in the middle of the band, and most of its other cells stand east
+of the merger. The tunnel map's logic landed at the band's west end, in and just east of the lane column
+between its two RAMs.
 
-.. list-table:: Placement in ``top-route-5``
+.. list-table:: Placement in ``top-route-16``
    :header-rows: 1
    :widths: 30 52 18
 
@@ -64,27 +68,31 @@ map, and its cells spread along the band on both sides of the channel, mostly ea
      - lower-left corners at x = 1.00, y = 284.688 and 66.192
      - MY
    * - ``u_crossbar``
-     - x = 81 to 147, y = 183 to 207
+     - x = 113 to 168, y = 185 to 210
      -
    * - ``u_merger``
-     - x = 238 to 316, y = 180 to 213
+     - x = 201 to 286, y = 180 to 213
      -
    * - ``u_config``
-     - x = 188 to 350, y = 182 to 209
+     - x = 262 to 370, y = 183 to 209
      -
    * - ``u_tunnel_map`` logic
-     - x = 68 to 171, y = 180 to 213
+     - x = 11 to 44, y = 125 to 251
      -
    * - Lane decoders
-     - from the lane column into the band, median x = 16 to 59
+     - from the lane column into the band, median x = 19 to 89
+     -
+   * - Port registers at the top
+     - command registers x = 207 to 225, y = 195 to 200. Return registers within 24 um of their bank's read
+       pins. ``ptp_time`` copies x = 155 to 186 (west banks) and 271 to 278 (east banks)
      -
 
 Pins and layers
 ---------------
 
-The 536 lane pins stand on the west edge inside their slices (317 on M4, 219 on M6). The 249 pins of the
+The 536 lane pins stand on the west edge inside their slices (321 on M4, 215 on M6). The 249 pins of the
 core clock and reset, the timebase, the configuration port and the output stream stand on the east edge
-beside the band (146 on M4, 103 on M6). The 90 scan pins are on M5, 46 on the north edge and 44 on the south
+beside the band (139 on M4, 110 on M6). The 90 scan pins are on M5, 46 on the north edge and 44 on the south
 edge. Drawn at R0, the bank has its 566 port pins on M5 along the south edge within 58.3 um of the south-east
 corner, read path nearest the corner, and its 18 scan and test pins on M5 along the north edge.
 
@@ -97,12 +105,14 @@ from M9 down to the rails, the RAMs' M4 rails and the banks' M6 straps.
 Read latency
 ------------
 
-A read request leaves the merger's request register and is registered at the bank's port corner. The bank's
-reader turns it into a payload RAM address, and the beat returns through the bank's response register to the
-merger's return register, 6 register stages in every bank against the specification's limit of 7 cycles.
-Flat timing gives one slack per hop, which the stages of that hop share. The hops inside a bank have the same
-slack in all four copies, and the worst address and RAM paths end at payload RAM 7, the farthest from the port
-corner. The bench's one-bank run prints 0 for bank 2, as no read of bank 2 is counted in that run.
+A read request leaves the merger's request register, which stands beside the bank's ``rd_request`` pin, and
+is registered in the bank's reader (``request_q``), about 30 um west and 97 um north of that pin in the bank's
+own frame. The reader turns it into a payload RAM address, and the beat returns through the bank's response
+register, which lies along the bank's port edge 42 to 87 um short of its read pins, to the merger's return
+register. That makes 6 register stages in every bank, against the specification's limit of 7 cycles. Flat
+timing gives one slack per hop, which the stages of that hop share. The hops inside a bank have the same
+slack in all four copies, and the worst address and RAM paths end at payload RAM 0, the one nearest the port
+corner.
 
 .. list-table:: Read path of each bank, in cycles and then in setup slack (ps, ``func`` at SS)
    :header-rows: 1
@@ -121,53 +131,53 @@ corner. The bench's one-bank run prints 0 for bank 2, as no read of bank 2 is co
      - 6
      - 6
      - 6
-     - Top sign-off of 629e79c, ``+test=workload``, on RTL and on the synthesized and routed netlists
+     - Bench ``+test=workload`` on the RTL of c0ba021, ``FIGURE read_latency_bankN``
    * - 0 to 6
      - Register stages
      - 6
      - 6
      - 6
      - 6
-     - ``flat-12``
+     - ``flat-21``
    * - 0 to 1
      - Request out, bank port
-     - +257.6
-     - +264.6
-     - +238.5
-     - +219.1
-     - ``flat-12``
+     - +366.4
+     - +376.1
+     - +346.9
+     - +373.7
+     - ``flat-21``
    * - 1 to 2
      - Cursor
-     - +451.7
-     - +451.7
-     - +451.7
-     - +451.7
-     - ``flat-12``
+     - +397.1
+     - +397.1
+     - +397.1
+     - +397.1
+     - ``flat-21``
    * - 2 to 3
      - Address
-     - +160.0
-     - +160.0
-     - +160.0
-     - +160.0
-     - ``flat-12``
+     - +99.1
+     - +99.1
+     - +99.1
+     - +99.1
+     - ``flat-21``
    * - 3 to 4
      - RAM, data (with the 8:1 select)
-     - +181.8
-     - +181.8
-     - +181.8
-     - +181.8
-     - ``flat-12``
+     - +129.8
+     - +129.8
+     - +129.8
+     - +129.8
+     - ``flat-21``
    * - 4 to 5
      - Response register
-     - +439.8
-     - +439.8
-     - +439.8
-     - +439.8
-     - ``flat-12``
+     - +419.4
+     - +419.4
+     - +419.4
+     - +419.4
+     - ``flat-21``
    * - 5 to 6
      - Response, return
-     - +153.8
-     - +131.3
-     - +146.1
-     - +114.5
-     - ``flat-12``
+     - +400.0
+     - +405.0
+     - +392.3
+     - +406.1
+     - ``flat-21``

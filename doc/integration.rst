@@ -13,14 +13,13 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-5`` and ``bank-route-2``, the layouts signed off at commit 629e79c.
-The flow stamps every layout stage and view with the SHA-256 of each script, constraint and RTL file that
-went into it, and every one of them equals its file at 629e79c. They also equal those of 4b90cb0, the commit
-that the run table gives for ``top-route-5``, because 629e79c changed only the testbench. The sign-off
-reports of 629e79c list the same GDS and final DEF of each level, and the log of the flow's export gives the
-netlists the same sums as here.
+The views below come from ``top-route-16`` and ``bank-route-7``, the layouts built for sign-off from a clean
+checkout of commit 07d9194. Every file that the flow stamps into them is the same at c0ba021, the commit
+signed off, so ``make handoff`` there gives the same views. The netlists and SPEF are the flow's export for flat timing, and they have the same
+SHA-256 as the files that ``flat-21`` timed. The bank's LEF is the same file as at commit 629e79c, so the
+bank's outline, pins and supply straps are as they were.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-5`` at commit 629e79c
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-16`` at commit 07d9194
    :header-rows: 1
    :widths: 30 52 18
 
@@ -30,36 +29,36 @@ netlists the same sums as here.
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - 3efe37260068
+     - 4959ec253dce
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - 8bbf13bd7dde
+     - eec29b6cdd65
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 3c293012f3e7
+     - 91ae4df4d384
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 36ab04e248ac
+     - 3a1417239d9e
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 5ff171e29c0c
+     - 522f97d6b150
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - 3829f7042286
+     - fa430aa2a950
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - 1f4d8fd119ee
+     - 714a0bcf63fb
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - 5f4dfdcd7a36
+     - 7f18bea8abfb
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - 317929b7afea
+     - f21902cb1eb8
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-2`` at commit 629e79c, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-7`` at commit 07d9194, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -69,31 +68,31 @@ netlists the same sums as here.
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - a20cc20c5f02
+     - cc53865f5433
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
    * - ``reassembly_bank.ss.lib``
      - Timing model at SS
-     - 0d842e63c9c4
+     - 23083fdc3bb3
    * - ``reassembly_bank.tt.lib``
      - Timing model at TT
-     - 8aef349413fc
+     - fa0902d93363
    * - ``reassembly_bank.ff.lib``
      - Timing model at FF
-     - 54c6da92cff8
+     - 83bb45880982
    * - ``reassembly_bank.v``
      - Routed netlist
-     - 5d2195e2808a
+     - 8a44c567e82d
    * - ``reassembly_bank.spef``
      - Extracted parasitics
-     - 32c8822480a0
+     - d99db73a5031
    * - ``reassembly_bank.func.sdc``
-     - Constraints of ``func``
-     - d2ad089dcc9c
+     - Constraints of ``func``, with the port budgets of the bank (see Partition budgets)
+     - 20b7410de04e
    * - ``reassembly_bank.shift.sdc``
      - Constraints of ``shift``
-     - fdc72a7acfd9
+     - ea91da031299
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,
@@ -102,37 +101,49 @@ with a 10% derate, at every corner.
 Opening the views
 ~~~~~~~~~~~~~~~~~
 
-We opened both GDS files and both LEF files with KLayout's Python module (0.30.12), as the chip team will,
-and read the pin names of each netlist and SS Liberty beside the LEF. The banks stand where the floorplan note
-puts them, and both LEF sizes equal the frozen outlines. The one surprise is at the top's north and south
-edges, where its M9 straps and the obstructions of its LEF on every layer reach 0.040 um past the outline
-that the LEF declares, so the chip must leave that much room there. The rows run to the die edge, so the
-rails of the first and last rows lie on it, half outside, and the via stacks from M9 to those rails stand
-0.040 um past it. This is listed in the README as open. The Liberty, SPEF and constraint files
-were checked here only by their sums and headers, and the SS Liberty also by its pin names. Note that the netlists and SPEF in
-``build/handoff`` are the flow's own export of the final DEFs, while the sign-off and ``flat-12`` wrote and
-extracted their own from the same DEFs, so these two files were not themselves timed.
+We opened both GDS files and both LEF files of the hand-off of 07d9194 with KLayout's Python module (0.30.12),
+as the chip team will, and read the pin names and directions of each netlist and SS Liberty beside the LEF.
+The banks stand where the floorplan note puts them, both LEF sizes equal the frozen outlines, and every
+signal pin carries a text label of its name in the GDS. The one surprise is still at the top's north and
+south edges, where its M9 straps and the obstructions of its LEF on every layer reach 0.040 um past the
+outline that the LEF declares, so the chip must leave that much room there. The rows run to the die edge, so
+the rails of the first and last rows lie on it, half outside, and the via stacks from M9 to those rails stand
+0.040 um past it. This is listed in the README as open. The TT and FF Liberty and the SPEF were checked here
+only by their sums and headers, and the constraints by their headers and, for the bank's ``func``, by the
+budget of every port.
 
-.. list-table:: What the hand-off views of 629e79c showed when opened
+Some lines of what the checking script printed for the top::
+
+    bounding box (0.000, -0.040) to (406.026, 392.890)
+    M9/0 outside the outline: 300 pieces, 3.6864 um2, box (0.75,-0.04;404.25,392.89)
+    instance r0 *1 24,218.5: box (24.000, 218.500) to (210.000, 391.500), 186.000 x 173.000
+    instance m0 *1 24,174.35: box (24.000, 1.350) to (210.000, 174.350), 186.000 x 173.000
+    instance m90 *1 405.96,218.5: box (219.960, 218.500) to (405.960, 391.500), 186.000 x 173.000
+    instance r180 *1 405.96,174.35: box (219.960, 1.350) to (405.960, 174.350), 186.000 x 173.000
+    MACRO seaspray_lfe, SIZE 406.026 x 392.85, frozen 406.026 x 392.85, equal True
+    signal pins 875: east M4 139, east M6 110, north M5 46, south M5 44, west M4 321, west M6 215
+
+.. list-table:: What the hand-off views of ``top-route-16`` and ``bank-route-7`` showed when opened
    :header-rows: 1
    :widths: 28 72
 
    * - Check
      - Result
    * - Sums
-     - All 18 files match ``SHA256SUMS``
+     - All 18 files match ``SHA256SUMS``, and it lists every file of the hand-off
    * - Top cells of the GDS files
-     - ``seaspray_lfe`` (253 cells) and ``reassembly_bank`` (197 cells), one top cell in each
+     - ``seaspray_lfe`` (259 cells) and ``reassembly_bank`` (201 cells), one top cell in each
    * - Bounding boxes in the GDS
      - Bank (0, 0) to (186.000, 173.000). Top (0, -0.040) to (406.026, 392.890), because the M9 straps stand
-       past the north and south edges, and shapes of lower layers along those edges by up to 0.027 um
+       past the north and south edges, and shapes of other layers along those edges by up to 0.027 um.
+       Nothing stands past the east or west edge
    * - Banks in the top GDS
      - Four instances at (24.000, 218.500) R0, (219.960, 218.500) MY, (24.000, 1.350) MX and
        (219.960, 1.350) R180, each 186.000 x 173.000 um, as in the floorplan note. GDS instances carry no
-       names and are matched to ``u_bank_0`` to ``u_bank_3`` by position
+       names and are matched to ``u_bank_0`` to ``u_bank_3`` by the positions that the routed DEF gives
    * - Bank cell in the top GDS
-     - The same 196 child cells as ``reassembly_bank.gds``, and no difference on any of the 49 layers
-       (XOR of the flattened cells)
+     - The same 200 child cells as ``reassembly_bank.gds``, and no difference on any of its 35 layers (XOR of
+       the two cells). The other 14 layers of the top file are empty in the bank cell
    * - RAM cells in the GDS
      - ``fakeram_256x128`` (8 in each bank), ``fakeram7_256x32`` (1 in each bank, 2 in the top) and
        ``fakeregfile_64x64`` (8 in the top) are empty cells
@@ -142,20 +153,26 @@ extracted their own from the same DEFs, so these two files were not themselves t
      - Bank: M1 to M6 and the threshold-voltage layers over the whole outline. Top: M1 to M9 and the
        threshold-voltage layers from y = -0.040 to 392.890 um
    * - Top LEF signal pins (875)
-     - West: 317 on M4, 219 on M6. East: 146 on M4, 103 on M6. North: 46 on M5. South: 44 on M5
+     - West: 321 on M4, 215 on M6. East: 139 on M4, 110 on M6. North: 46 on M5. South: 44 on M5
    * - Bank LEF signal pins (584)
      - South: 566 on M5. North: 18 on M5
    * - Supply pins
      - Top: 75 M9 straps of each net over the full height, the ends of the M1 and M2 rails at the east and
-       west edges, the ends of the M8 straps at the east edge, and 24 M8 via pads of VSS at the west edge.
+       west edges, 32 M8 pads of each net at the east edge, and 24 M8 via pads of VSS at the west edge.
        Bank: 32 M6 straps of each net, 183.816 um long, inside the outline
    * - Pin names
-     - Every signal pin of each LEF is a port of its netlist and a pin of its SS Liberty, and the other way
-       round
+     - Every signal pin of each LEF is a port of its netlist and a pin of its SS Liberty with the same
+       direction, and the other way round (top 683 inputs and 192 outputs, bank 255 and 329). The top
+       netlist instantiates ``u_bank_0`` to ``u_bank_3``
+   * - Text labels in the GDS
+     - Each signal pin has one label on the label layer of its pin layer (top 460 on M4, 325 on M6, 90 on M5,
+       bank 584 on M5), and ``VDD`` and ``VSS`` are labelled on the supply pin layers
+   * - Bank constraints
+     - ``reassembly_bank.func.sdc`` gives all 583 ports other than ``clk`` the budgets of the table in
+       Partition budgets
    * - Not checked here
-     - DRC and LVS of the GDS (the sign-off of 629e79c ran them), text labels in the GDS, the LEF in a chip
-       router (pin access and antenna data), the TT and FF Liberty and the constraints beyond their
-       headers, and the SPEF
+     - DRC and LVS of the GDS (left to the sign-off of c0ba021), the LEF in a chip router (pin access and
+       antenna data), the TT and FF Liberty, the SPEF, and the top's constraints beyond their headers
 
 Placement and pins
 ------------------
@@ -299,6 +316,127 @@ each path must fit within the budget.
 The reset ports are asynchronous. Each is synchronized inside the block into every domain that it clears, and
 its minimum length is given in the interface document (Resets). ``laneN_rst_n`` must be held while
 ``laneN_clk`` is absent.
+
+Partition budgets
+-----------------
+
+The bank was implemented against budgets on its own ports, which the chip needs only to time a bank on its
+own. A budget is the top's share of the flat path through a bank port, counted from the mean clock arrival at
+the bank's registers, and it is the bank's input or output delay. The bank keeps the rest of 718.7 ps, which
+is the period less the setup uncertainty. The budgets were set by the plan's rule (Bank ports) from the parts
+measured in ``flat-18``, which gives the top and the bank the same margin in each group, except that no
+budget goes below its first budget from the floorplan (``cmd_valid`` and ``cmd_ready`` keep theirs). ``make
+handoff`` delivers them in ``reassembly_bank.func.sdc``, where each port's delay is bound to a bank register
+by ``-reference_pin``.
+
+For an input the top's part runs from the top's register to the bank's port buffer, and the bank's part from
+there to the bank's register, and for an output the other way round. The setup and hold slacks are those of
+the whole flat path through the group's pins.
+
+.. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
+   from ``flat-21``
+   :header-rows: 1
+   :widths: 40 6 9 9 9 13 14
+
+   * - Bank ports
+     - Dir
+     - Budget
+     - Top part
+     - Bank part
+     - Setup slack, SS
+     - Hold slack, FF
+   * - ``wr_valid``
+     - in
+     - 240
+     - 193.2
+     - 447.2
+     - +84.1
+     - +90.4
+   * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
+     - in
+     - 410
+     - 351.3
+     - 276.3
+     - +144.5
+     - +65.5
+   * - ``wr_ready``
+     - out
+     - 460
+     - 432.4
+     - 231.8
+     - +62.8
+     - +104.9
+   * - ``rd_request``, ``head_credit``
+     - in
+     - 310
+     - 204.8
+     - 298.4
+     - +216.6
+     - +66.6
+   * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
+       ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
+     - out
+     - 380
+     - 266.4
+     - 305.5
+     - +264.4
+     - +17.3
+   * - ``cmd_valid``
+     - in
+     - 300
+     - 233.2
+     - 375.0
+     - +112.3
+     - +76.4
+   * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
+     - in
+     - 400
+     - 340.2
+     - 258.4
+     - +145.1
+     - +120.6
+   * - ``sts_valid``
+     - out
+     - 500
+     - 425.3
+     - 209.8
+     - +83.6
+     - +48.0
+   * - ``sts_data*``
+     - out
+     - 400
+     - 326.9
+     - 278.0
+     - +152.8
+     - +51.5
+   * - ``cmd_ready``
+     - out
+     - 400
+     - 160.9
+     - 185.7
+     - +373.4
+     - +18.1
+   * - ``ptp_time*``
+     - in
+     - 330
+     - 210.2
+     - 245.5
+     - +289.9
+     - +65.8
+   * - ``rst_n``
+     - in
+     - 320
+     - 305.6
+     - 344.4
+     - +70.2
+     - +148.2
+
+The figures come from ``flat-21`` (``make flat-timing FLAT_SOURCE=routed``), which timed the netlists and SPEF
+of the hand-off, that is on the flow's own extraction rather than the sign-off's. Each column takes its
+worst bank on its own, so one row can mix banks. The least margins are 8.9 ps on the bank's side of
+``sts_valid`` (bank 2) and 14.4 ps on the top's side of ``rst_n`` (bank 1). The scan ports (``scan_in*``,
+``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
+group in flat timing. Every minimum input and output delay is 0.
 
 Test
 ----

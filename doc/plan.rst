@@ -1267,8 +1267,12 @@ as well as that logic.
 Bank ports
 ~~~~~~~~~~
 
-Every bank port except ``rst_n`` is registered in the bank's port strip, within about 60 um of its pin. The
-flat path through a port therefore runs from a register at the top to a register in the bank, or back. A
+Every bank port except ``rst_n`` starts or ends at a register inside the bank, after at most the handshake
+logic that ``wr_valid`` and ``cmd_valid`` pass through. The bank has no placement region for these registers,
+and its placer puts them where the logic pulls them: in ``bank-route-7`` the ``rd_request`` register
+(``u_reader.request_q``) stands about 100 um from its pin and the response registers 42 to 87 um from the
+read pins. The bank's part of each budget covers that wire. The flat path through a port therefore runs from
+a register at the top to a register in the bank, or back. A
 budget is the top's share of that path, counted from the mean clock arrival of the bank's registers, and it is
 the bank's input or output delay. The bank keeps the rest of the cycle, 740.7 ps less 22 ps of uncertainty
 and the budget. The wire across the bank's edge counts to the top.
