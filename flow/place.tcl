@@ -23,6 +23,12 @@ if {[info exists port_register_pins]} {
 # Hold waits for the clock tree.
 estimate_parasitics -placement
 buffer_ports
+if {[info exists keep_port_buffers]} {
+    # Setup repair removed the buffer on cfg_last, whose path is the top's tightest, and left the port
+    # driving logic, which the sign-off's electrical check fails. The nets between each port and its
+    # buffer stay as they are, so every later stage repairs behind the buffer.
+    set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+}
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -repair_tns 100

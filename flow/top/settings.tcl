@@ -58,6 +58,7 @@ set place_density 0.60
 set max_fanout 24
 # registers placed at the bank pins that they drive (flow/port_registers.tcl)
 set port_register_pins {rd_request head_credit cmd_op* cmd_context* cmd_argument* rst_n}
+set keep_port_buffers 1
 
 # clock tree
 # As in the bank: at most 60 ps of clock slew at TT, and port registers within 30 ps of the mean.
