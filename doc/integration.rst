@@ -29,34 +29,34 @@ bank's outline, pins and supply straps are as they were.
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - 4959ec253dce
+     - 2da2ae798409
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
      - eec29b6cdd65
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 91ae4df4d384
+     - a0540d3a8e3c
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 3a1417239d9e
+     - d54bd9841f2f
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 522f97d6b150
+     - 67cc59578db5
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - fa430aa2a950
+     - fcf4f2cc68c3
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - 714a0bcf63fb
+     - 5346a7e1eadf
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - 7f18bea8abfb
+     - 5fe46ba65198
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - f21902cb1eb8
+     - e0e713ad8563
 
 .. list-table:: Views of ``reassembly_bank``, from ``bank-route-7`` at commit 07d9194, for flat timing
    (netlist and SPEF) and for reference

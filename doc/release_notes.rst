@@ -1,0 +1,102 @@
+seaspray-lfe release 1.0
+========================
+
+Release 1.0 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
+406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
+is signed off at commit 16687a1, on the layouts ``top-route-19`` and ``bank-route-7``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Where
+   * - Specification
+     - The plan, the interface document and the design review table in ``doc/``
+   * - RTL of both levels, RAM and clock-gate models
+     - ``rtl/``, ``macros/``
+   * - Reference model and testbench (six runs)
+     - ``model/``, ``tb/``
+   * - Protocol models of the window rules and the bank pipeline
+     - ``protocol/``
+   * - Constraints of both levels in ``func`` and ``shift``, with the bank's port budgets
+     - ``constraints/``
+   * - Synthesis, layout flow and the project's own checks
+     - ``tools/``, ``flow/``, ``scripts/``, ``tests/``
+   * - Sign-off configuration and locked limits
+     - ``designs/``, ``signoff/``
+   * - Integration notes (hand-off views, pins, supply, clocks, port timing, partition budgets, scan) and
+       floorplan note (regions, layers, read latency of each bank)
+     - ``doc/``
+   * - Run table, run records and sign-off excerpts
+     - ``runs/``
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF and the constraints of both
+modes, for both levels) are not committed. ``make layout`` and then ``make handoff`` build them from the
+committed files, and the integration notes list each with its SHA-256.
+
+What was run
+------------
+
+The figures below come from these runs. The README's targets table gives every figure with its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Run
+     - Commit
+     - Result
+   * - ``make layout`` from a clean checkout and an empty build folder
+     - 07d9194, 16687a1
+     - Both levels to GDS. The bank's DEF and views are the same files at both commits, and the top's DEF
+       and GDS built in the working tree and in the clean checkout have the same SHA-256
+   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
+     - c0ba021
+     - SIGNOFF PASS. The bank's inputs at c0ba021 equal those at 16687a1
+   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
+     - 16687a1
+     - RESULT_TOP
+   * - The project's own checks of ``make signoff`` (flat timing, target, scan shift, four-state, routing
+       and equivalence checks, each with its bad case)
+     - 16687a1
+     - RESULT_CHECKS
+   * - ``signoff run --release`` at both levels
+     - 16687a1
+     - RESULT_RELEASE
+   * - ``make handoff``, and the views opened with KLayout's Python module
+     - 16687a1
+     - See the integration notes, Hand-off views
+
+What was not run
+----------------
+
+- Gate-level simulation with cell and wire delays. The sign-off's gate-level runs use the kit's cell models
+  without delays, and timing rests on static timing alone.
+- A DRC deck beyond the kit's, metal fill and density rules, antenna rules (the kit has none) and LVS with
+  device extraction (the kit has no LVS deck, so the sign-off traces metal and vias to the cells' pins).
+- Dynamic IR drop and electromigration. Static IR drop and workload power were run, with the RAMs at the
+  figures that the plan gives where their views have no power data.
+- The block inside a chip: its pins were checked in the LEF and GDS, not in a chip router.
+
+Known limits and open points
+----------------------------
+
+- Out-of-order fragments on one context at full lane rate go through the retire scan, which takes 0.492 of
+  the 0.988 beats a cycle offered (bench ``+test=rate``, stated in the plan).
+- Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
+  lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
+  is held and back-pressure reaches the decoders.
+- Mutant survivors without a test: bank 4 and 21, top 3, 22, 23 and 91 (run record Mutants). Both levels
+  are above the bars.
+- The block's size: 271,431 synthesized cells, 2.4% over the 265,000 of the requirements.
+- The top's first and last rows run to the die edge, so their rails and via stacks stand 0.040 um past the
+  north and south edges (integration notes, Opening the views).
+- The port budgets are set from one placement, and the top's ends of ``wr_ready``, ``sts_valid`` and
+  ``head_valid`` move by up to 40 ps between placements. Flat timing judges both sides of every group in
+  every run. The least margin in the release run is given in the integration notes.
+- The kit's delay cells are freed only for the clock tree stage's hold repair, and later stages still use
+  buffers for hold.
