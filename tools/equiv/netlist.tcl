@@ -28,6 +28,8 @@ write_verilog -remove_cells $physical $out_dir/$::env(LEVEL).v
 # out, as the reference does. Its drivers stay behind as unread logic.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        # The layout flow marks port nets dont_touch, which forbids taking their ports away.
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
     }
 }
