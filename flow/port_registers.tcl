@@ -73,6 +73,7 @@ foreach net $port_nets {
         $iterm connect $branch
     }
 }
+global_connect
 puts "port registers: $split_nets nets with bank pins and other loads split"
 
 # follow each pin back to its register, through at most three buffers or inverters
