@@ -5,6 +5,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The flow keeps every port net as its port buffer left it, and an edit may rewire one of them.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
 proc instances_of {master_name} {
     set names {}
     foreach inst [$::block getInsts] {
