@@ -5,14 +5,15 @@ seaspray-lfe floorplan
 the macros. It holds four copies of the partition ``reassembly_bank``, 186 x 173 um, whose rows cover
 183.816 x 170.640 um from 1.08 um inside its lower-left corner. Both outlines are frozen. Lane data enters on
 the west edge and packets leave on the east edge. Every position and pin count here is read from the routed
-DEFs and abstracts of ``top-route-16`` and ``bank-route-7``, the layouts signed off at commit c0ba021.
+DEFs and abstracts of ``top-route-19`` and ``bank-route-7``, the layouts signed off at commits 16687a1 (top)
+and c0ba021 (bank).
 
 .. figure:: images/seaspray_lfe_routed.png
    :alt: Routed top level with the lane column, the four banks and the band between them
    :width: 100%
 
-   The routed top of ``top-route-16``, with the banks drawn as abstracts. The slacks below are those of
-   ``flat-21``.
+   The routed top of ``top-route-19``, with the banks drawn as abstracts. The slacks below are those of
+   ``flat-23``, the flat timing of the sign-off runs.
 
 Regions
 -------
@@ -39,7 +40,7 @@ command registers for all four banks stand in the middle of the band, and most o
 of the merger. The tunnel map's logic landed at the band's west end, in and just east of the lane column
 between its two RAMs.
 
-.. list-table:: Placement in ``top-route-16``
+.. list-table:: Placement in ``top-route-19``
    :header-rows: 1
    :widths: 30 52 18
 
@@ -83,7 +84,7 @@ between its two RAMs.
      - from the lane column into the band, median x = 19 to 89
      -
    * - Port registers at the top
-     - command registers x = 207 to 225, y = 195 to 200. Return registers within 24 um of their bank's read
+     - command registers x = 210 to 223, y = 195 to 200. Return registers within 24 um of their bank's read
        pins. ``ptp_time`` copies x = 155 to 186 (west banks) and 271 to 278 (east banks)
      -
 
@@ -138,46 +139,46 @@ corner.
      - 6
      - 6
      - 6
-     - ``flat-21``
+     - ``flat-23``
    * - 0 to 1
      - Request out, bank port
-     - +366.4
-     - +376.1
-     - +346.9
-     - +373.7
-     - ``flat-21``
+     - +369.0
+     - +397.4
+     - +376.7
+     - +398.9
+     - ``flat-23``
    * - 1 to 2
      - Cursor
-     - +397.1
-     - +397.1
-     - +397.1
-     - +397.1
-     - ``flat-21``
+     - +402.5
+     - +402.5
+     - +402.5
+     - +402.5
+     - ``flat-23``
    * - 2 to 3
      - Address
-     - +99.1
-     - +99.1
-     - +99.1
-     - +99.1
-     - ``flat-21``
+     - +105.8
+     - +105.8
+     - +105.8
+     - +105.8
+     - ``flat-23``
    * - 3 to 4
      - RAM, data (with the 8:1 select)
-     - +129.8
-     - +129.8
-     - +129.8
-     - +129.8
-     - ``flat-21``
+     - +137.4
+     - +137.4
+     - +137.4
+     - +137.4
+     - ``flat-23``
    * - 4 to 5
      - Response register
-     - +419.4
-     - +419.4
-     - +419.4
-     - +419.4
-     - ``flat-21``
+     - +425.1
+     - +425.1
+     - +425.1
+     - +425.1
+     - ``flat-23``
    * - 5 to 6
      - Response, return
-     - +400.0
-     - +405.0
-     - +392.3
-     - +406.1
-     - ``flat-21``
+     - +385.2
+     - +392.8
+     - +388.5
+     - +399.5
+     - ``flat-23``

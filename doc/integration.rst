@@ -13,13 +13,15 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-16`` and ``bank-route-7``, the layouts built for sign-off from a clean
-checkout of commit 07d9194. Every file that the flow stamps into them is the same at c0ba021, the commit
-signed off, so ``make handoff`` there gives the same views. The netlists and SPEF are the flow's export for flat timing, and they have the same
-SHA-256 as the files that ``flat-21`` timed. The bank's LEF is the same file as at commit 629e79c, so the
-bank's outline, pins and supply straps are as they were.
+The views below come from ``top-route-19``, built from a clean checkout of commit 16687a1, and
+``bank-route-7``, built from one of commit 07d9194. Every file that the flow stamps into the bank's views is
+the same at 16687a1, so ``make handoff`` there gives the views below. The top was signed off at 16687a1 and
+the bank at c0ba021. The netlists and SPEF are the flow's export, which is not what ``flat-23`` timed,
+because that run read the sign-off's own netlists and extraction. The bank's netlist and SPEF have the same
+SHA-256 as the files that ``flat-21`` timed, and the top's are new in ``top-route-19``. The bank's LEF is the
+same file as at commit 629e79c, so the bank's outline, pins and supply straps are as they were.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-16`` at commit 07d9194
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-19`` at commit 16687a1
    :header-rows: 1
    :widths: 30 52 18
 
@@ -101,7 +103,7 @@ with a 10% derate, at every corner.
 Opening the views
 ~~~~~~~~~~~~~~~~~
 
-We opened both GDS files and both LEF files of the hand-off of 07d9194 with KLayout's Python module (0.30.12),
+We opened both GDS files and both LEF files of the hand-off of 16687a1 with KLayout's Python module (0.30.12),
 as the chip team will, and read the pin names and directions of each netlist and SS Liberty beside the LEF.
 The banks stand where the floorplan note puts them, both LEF sizes equal the frozen outlines, and every
 signal pin carries a text label of its name in the GDS. The one surprise is still at the top's north and
@@ -123,7 +125,7 @@ Some lines of what the checking script printed for the top::
     MACRO seaspray_lfe, SIZE 406.026 x 392.85, frozen 406.026 x 392.85, equal True
     signal pins 875: east M4 139, east M6 110, north M5 46, south M5 44, west M4 321, west M6 215
 
-.. list-table:: What the hand-off views of ``top-route-16`` and ``bank-route-7`` showed when opened
+.. list-table:: What the hand-off views of ``top-route-19`` and ``bank-route-7`` showed when opened
    :header-rows: 1
    :widths: 28 72
 
@@ -132,7 +134,7 @@ Some lines of what the checking script printed for the top::
    * - Sums
      - All 18 files match ``SHA256SUMS``, and it lists every file of the hand-off
    * - Top cells of the GDS files
-     - ``seaspray_lfe`` (259 cells) and ``reassembly_bank`` (201 cells), one top cell in each
+     - ``seaspray_lfe`` (255 cells) and ``reassembly_bank`` (201 cells), one top cell in each
    * - Bounding boxes in the GDS
      - Bank (0, 0) to (186.000, 173.000). Top (0, -0.040) to (406.026, 392.890), because the M9 straps stand
        past the north and south edges, and shapes of other layers along those edges by up to 0.027 um.
@@ -171,8 +173,8 @@ Some lines of what the checking script printed for the top::
      - ``reassembly_bank.func.sdc`` gives all 583 ports other than ``clk`` the budgets of the table in
        Partition budgets
    * - Not checked here
-     - DRC and LVS of the GDS (left to the sign-off of c0ba021), the LEF in a chip router (pin access and
-       antenna data), the TT and FF Liberty, the SPEF, and the top's constraints beyond their headers
+     - DRC and LVS of the GDS (left to the sign-offs of 16687a1 and c0ba021), the LEF in a chip router (pin
+       access and antenna data), the TT and FF Liberty, the SPEF, and the top's constraints beyond their headers
 
 Placement and pins
 ------------------
@@ -334,7 +336,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-21``
+   from ``flat-23``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -348,93 +350,93 @@ the whole flat path through the group's pins.
    * - ``wr_valid``
      - in
      - 240
-     - 193.2
-     - 447.2
-     - +84.1
-     - +90.4
+     - 180.8
+     - 434.7
+     - +104.0
+     - +77.1
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 351.3
-     - 276.3
-     - +144.5
-     - +65.5
+     - 351.4
+     - 268.7
+     - +141.4
+     - +51.3
    * - ``wr_ready``
      - out
      - 460
-     - 432.4
-     - 231.8
-     - +62.8
-     - +104.9
+     - 410.1
+     - 231.3
+     - +77.3
+     - +107.3
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 204.8
-     - 298.4
-     - +216.6
-     - +66.6
+     - 177.1
+     - 290.3
+     - +257.7
+     - +51.7
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 266.4
-     - 305.5
-     - +264.4
-     - +17.3
+     - 264.0
+     - 297.5
+     - +275.8
+     - +17.2
    * - ``cmd_valid``
      - in
      - 300
-     - 233.2
-     - 375.0
-     - +112.3
-     - +76.4
+     - 252.2
+     - 375.5
+     - +97.6
+     - +60.1
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 340.2
-     - 258.4
-     - +145.1
-     - +120.6
+     - 318.3
+     - 255.6
+     - +171.7
+     - +110.4
    * - ``sts_valid``
      - out
      - 500
-     - 425.3
-     - 209.8
-     - +83.6
-     - +48.0
+     - 409.1
+     - 208.4
+     - +112.7
+     - +63.5
    * - ``sts_data*``
      - out
      - 400
-     - 326.9
-     - 278.0
-     - +152.8
-     - +51.5
+     - 343.2
+     - 265.2
+     - +139.3
+     - +68.6
    * - ``cmd_ready``
      - out
      - 400
-     - 160.9
-     - 185.7
-     - +373.4
-     - +18.1
+     - 223.2
+     - 152.6
+     - +343.5
+     - +29.6
    * - ``ptp_time*``
      - in
      - 330
-     - 210.2
-     - 245.5
-     - +289.9
-     - +65.8
+     - 187.6
+     - 236.9
+     - +313.5
+     - +51.7
    * - ``rst_n``
      - in
      - 320
-     - 305.6
-     - 344.4
-     - +70.2
-     - +148.2
+     - 234.4
+     - 345.6
+     - +138.7
+     - +105.5
 
-The figures come from ``flat-21`` (``make flat-timing FLAT_SOURCE=routed``), which timed the netlists and SPEF
-of the hand-off, that is on the flow's own extraction rather than the sign-off's. Each column takes its
-worst bank on its own, so one row can mix banks. The least margins are 8.9 ps on the bank's side of
-``sts_valid`` (bank 2) and 14.4 ps on the top's side of ``rst_n`` (bank 1). The scan ports (``scan_in*``,
+The figures come from ``flat-23`` (``make flat-timing``), the flat timing of the two sign-off runs on the
+sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row can mix
+banks. The least margins are 10.3 ps on the bank's side of ``sts_valid`` (bank 2) and 47.8 ps on the top's
+side of ``cmd_valid`` (bank 0). The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
 

@@ -1381,7 +1381,8 @@ command valids and ``sts_valid`` have groups of their own, because the bank take
 logic before a register, or the top into its own, and with the worst of the other side they would leave
 less than nothing to share. The parts come from ``flat-18`` (``top-route-13`` on ``bank-route-6``, the
 flow's own extraction), and the bank was then implemented against the budgets (``bank-route-7``) and the
-top on its views (``top-route-16``), timed as ``flat-21``.
+top on its views (``top-route-16``, timed as ``flat-21``, and ``top-route-19`` with its port nets kept,
+the layout signed off). The table gives the parts of ``flat-23``, the flat timing of the two sign-off runs.
 
 .. list-table:: Budgets and the measured parts (ps)
    :header-rows: 1
@@ -1392,95 +1393,96 @@ top on its views (``top-route-16``), timed as ``flat-21``.
      - Top, ``flat-18``
      - Bank, ``flat-18``
      - Budget
-     - Top, ``flat-21``
-     - Bank, ``flat-21``
+     - Top, ``flat-23``
+     - Bank, ``flat-23``
    * - ``wr_valid``
      - in
      - 201.1
      - 444.6
      - 240
-     - 193.2
-     - 447.2
+     - 180.8
+     - 434.7
    * - ``wr_lane``, ``wr_kind``, ``wr_crc_ok``, ``wr_data``
      - in
      - 365.4
      - 267.9
      - 410
-     - 351.3
-     - 276.3
+     - 351.4
+     - 268.7
    * - ``wr_ready``
      - out
      - 433.7
      - 233.0
      - 460
-     - 432.4
-     - 231.8
+     - 410.1
+     - 231.3
    * - ``rd_request``, ``head_credit``
      - in
      - 176.7
      - 284.1
      - 310
-     - 204.8
-     - 298.4
+     - 177.1
+     - 290.3
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - 355.7
      - 319.9
      - 380
-     - 266.4
-     - 305.5
+     - 264.0
+     - 297.5
    * - ``cmd_valid``
      - in
      - 165.6
      - 343.2
      - 300
-     - 233.2
-     - 375.0
+     - 252.2
+     - 375.5
    * - ``cmd_op``, ``cmd_context``, ``cmd_argument``
      - in
      - 345.2
      - 266.6
      - 400
-     - 340.2
-     - 258.4
+     - 318.3
+     - 255.6
    * - ``sts_valid``
      - out
      - 461.7
      - 186.8
      - 500
-     - 425.3
-     - 209.8
+     - 409.1
+     - 208.4
    * - ``sts_data``
      - out
      - 344.6
      - 268.7
      - 400
-     - 326.9
-     - 278.0
+     - 343.2
+     - 265.2
    * - ``cmd_ready``
      - out
      - 114.0
      - 182.4
      - 400
-     - 160.9
-     - 185.7
+     - 223.2
+     - 152.6
    * - ``ptp_time``
      - in
      - 178.3
      - 244.6
      - 330
-     - 210.2
-     - 245.5
+     - 187.6
+     - 236.9
    * - ``rst_n``
      - in
      - 284.0
      - 358.1
      - 320
-     - 305.6
-     - 344.4
+     - 234.4
+     - 345.6
 
-In ``flat-21`` both sides keep their share in every group and bank, with 8.9 ps the least (the bank's side
-of ``sts_valid``), and every flat path meets (``func`` +9.9 ps at SS, hold +9.2 ps at FF).
+In ``flat-23``, the flat timing of the sign-off runs (``top-route-19`` on ``bank-route-7``), both sides keep
+their share in every group and bank, with 10.3 ps the least (the bank's side of ``sts_valid``), and every
+flat path meets (``func`` +19.4 ps at SS, hold +8.5 ps at FF).
 
 The top ends of ``wr_ready``, ``sts_valid`` and the read group's ``head_valid`` are not registers but
 clock-gate enables and reply logic in the crossbar, the configuration port and the merger, whose clock
