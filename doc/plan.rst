@@ -1579,11 +1579,9 @@ There are six runs, each ending with ``BENCH PASS`` or ``BENCH FAIL``. The workl
 one group of cases. Each of the other runs holds two groups, one after the other without a core reset between
 them, except that the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave
 the lanes free. The window run starts with a third group, the register files, which ends with a core reset. The
-sign-off asks that all runs together take under 40 seconds of CPU. The figures below were measured with
-``/usr/bin/time`` in Verilator, one run at a time on a machine loaded with twelve other jobs, on the RTL with
-the forwarding context pipeline (see RTL freeze), and the rate run with its swapped case on the bank with the
-wait for slot E. They add up to 38.7 s. The sign-off's own bench time, on its
-build of the bench, is given in the README.
+sign-off asks that all runs together take under 40 seconds of CPU. The figures below are the simulator's own
+CPU time in the top's whole sign-off run of commit 16687a1, on the sign-off's build of the bench. They add up
+to 33.6 s, and the bank's sign-off run of c0ba021 gives 33.5 s on the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -1591,17 +1589,17 @@ build of the bench, is given in the README.
    * - Run
      - CPU (s)
    * - ``+test=workload``
-     - 2.2
+     - 1.9
    * - ``+test=resets+order``
-     - 9.2
+     - 7.8
    * - ``+test=window+framing``
-     - 10.9
+     - 9.3
    * - ``+test=quota+one_bank``
-     - 8.6
+     - 7.3
    * - ``+test=time+remap``
-     - 6.4
+     - 5.4
    * - ``+test=rate``
-     - 1.4
+     - 2.1
 
 The groups are these.
 

@@ -312,6 +312,15 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 9,926 + RAMs and banks
+   * - ``top-route-19`` (commit 16687a1), port nets kept after ``buffer_ports`` (``flat-22``; the sign-off
+       runs of this layout and ``bank-route-7`` give ``flat-23``)
+     - synthesis to GDS
+     - 0 (+21.7; sign-off +19.7)
+     - 0
+     - 11.2 (flow), 11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 9,852 + RAMs and banks
 
 Records
 -------
@@ -332,7 +341,7 @@ Records
 - ``bank_rate.rst``: the bank's ingress rate at every fragment size, from the failing rate run to the forwarding
   context pipeline (``+test=rate``, ``bank-route-5``).
 - ``port_budgets.rst``: the read return and ``ptp_time`` at the top, the budgets from measurement, and the
-  fixed places of the top's port registers (``top-route-6`` to ``top-route-16``, ``bank-route-3`` to
-  ``bank-route-8``, ``flat-14`` to ``flat-21``).
+  fixed places of the top's port registers and the port buffers (``top-route-6`` to ``top-route-19``,
+  ``bank-route-3`` to ``bank-route-8``, ``flat-14`` to ``flat-23``).
 - ``scan_order.rst``: scan chains reordered along the clock tree and hold repaired with delay cells
   (``bank-route-4``, ``top-route-10``).

@@ -393,3 +393,55 @@ delays, and ``cfg_valid`` passes five gates and a hold buffer, which leaves the 
 thinnest figure of the block and is listed in the README.
 
 Not run here: the whole sign-off (run later on the same layouts), and hold at FF group by group.
+
+Port buffers and the signed-off top
+-----------------------------------
+
+The top's whole sign-off run on ``top-route-16`` failed one item of its electrical check::
+
+    FAIL  electrical   12 of 13 items passed, 535 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_last
+
+``buffer_ports`` had given ``cfg_last`` its buffer, and the setup repair of the placement stage took it out
+again, because ``cfg_last`` feeds the configuration port's state logic on the top's tightest path. The
+placement stage now marks the net between every port and its buffer dont_touch right after
+``buffer_ports``, at the top only, so every later repair works behind the buffer. The run was stopped, and
+the top was built again as ``top-route-19``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-16``
+     - ``top-route-19``
+   * - Flow's own setup after the ECO stage (ps)
+     - +0.0 (``cfg_valid`` to ``u_config.state[0]``)
+     - +21.7
+   * - Sign-off slack check, setup at SS (ps)
+     - +2.5
+     - +19.7
+   * - Sign-off slack check, hold at FF (ps)
+     - +9.7
+     - +11.9
+   * - Sign-off electrical check
+     - fails on ``cfg_last``
+     - passes
+   * - Flat timing (``flat-21``, ``flat-22``), ``func`` SS setup and FF hold (ps)
+     - +9.9, +9.2
+     - +9.9, +9.2
+   * - Least budget margin (ps)
+     - 8.9
+     - 4.8 (the bank's side of ``sts_valid``)
+
+With the buffer back on ``cfg_last``, the path to ``u_config.state[0]`` no longer sets the top's worst slack.
+Two more things then failed in the project's own checks and were mended without changing the layout. The
+equivalence check's copy of the netlist takes the scan outputs away, which the dont_touch nets refused, so
+it now clears the flag first. The target check found 66 supply pins open in the placed database, those of
+the buffers that ``flow/port_registers.tcl`` makes, which were connected only at routing; the script now
+connects them where it makes them, and the routed DEF came out with the same SHA-256. A bad case of the
+target check rewires ``scan_en`` and now clears the flag too.
+
+``flat-23`` is ``make flat-timing`` on the netlists and parasitics of the two whole sign-off runs (bank at
+c0ba021, top at 16687a1). Every item passes: ``func`` +19.4 ps at SS, hold +8.5 ps at FF, read latency 6 in
+every bank, and every group's two shares, the least 10.3 ps on the bank's side of ``sts_valid``. The
+integration notes give the budgets beside the parts.
