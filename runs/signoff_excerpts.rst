@@ -619,3 +619,92 @@ Early checks on the placed DEF of each level (commit 83e1d25, ``--early``, the C
 
 The mutants item ``all`` caught 26 of 30 and ``control`` 15 of 20 in that run. Its only failure was the
 pending row, which the next commit removed.
+
+Runs of c0ba021 and 16687a1
+---------------------------
+
+The bank's whole run at commit c0ba021 (``--record``, 12 jobs), on ``bank-route-7`` built from a clean checkout.
+Its inputs are the same files at 16687a1. Notes are left out::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff/reassembly_bank
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 179 s
+    PASS  parasitics   3 of 3 items passed, 199 s
+    PASS  electrical   13 of 13 items passed, 199 s
+    PASS  slack        36 of 36 items passed, 201 s
+    PASS  corners      11 of 11 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 362 s
+    PASS  crossings    2 of 2 items passed, 367 s
+    PASS  rtl          6 of 6 items passed, 608 s
+    PASS  macros       11 of 11 items passed, 618 s
+    PASS  coverage     5 of 5 items passed, 753 s
+    PASS  bench        9 of 9 items passed, 904 s
+    PASS  exceptions   3 of 3 items passed, 1001 s
+    PASS  clocks       10 of 10 items passed, 1002 s
+    PASS  constrained  19 of 19 items passed, 1002 s
+    PASS  sdc          20 of 20 items passed, 1003 s
+    PASS  routing      6 of 6 items passed, 1043 s
+    PASS  power        3 of 3 items passed, 1185 s
+    PASS  drc          3 of 3 items passed, 1277 s
+    PASS  ir           2 of 2 items passed, 1350 s
+    PASS  mutants      2 of 2 items passed, 1434 s
+            note: survivor 4 (all): rtl/bank_ingress.sv:77: u_ingress.pop_pointer[0] stuck at 0 in 'write_pointer - pop_pointer', in the logic of u_ingress.occupancy (Yosys's $sub, pin B, bit 0 of 4)
+            note: survivor 21 (all): bit 4 of a constant inverted in 'memwr_v2', in the logic of u_contexts.timeout_q (Yosys's $memwr_v2, pin ADDR, bit 4 of 5)
+    PASS  gatesim      12 of 12 items passed, 1435 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       33 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS reassembly_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole run at commit 16687a1 (``--record``, 12 jobs), on ``top-route-19``, with the bank's run above
+in the same build folder. The notes kept are the mutant survivors::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff/seaspray_lfe
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 29 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  crossings    5 of 5 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 308 s
+    PASS  grid         7 of 7 items passed, 315 s
+    PASS  bench        17 of 17 items passed, 449 s
+    PASS  parasitics   3 of 3 items passed, 508 s
+    PASS  electrical   13 of 13 items passed, 509 s
+    PASS  slack        36 of 36 items passed, 511 s
+    PASS  corners      11 of 11 items passed, 517 s
+    PASS  rtl          7 of 7 items passed, 708 s
+    PASS  lvs          7 of 7 items passed, 862 s
+    PASS  coverage     8 of 8 items passed, 916 s
+    PASS  power        11 of 11 items passed, 1054 s
+    PASS  macros       15 of 15 items passed, 1135 s
+    PASS  routing      6 of 6 items passed, 1220 s
+    PASS  exceptions   3 of 3 items passed, 1287 s
+    PASS  constrained  19 of 19 items passed, 1287 s
+    PASS  clocks       58 of 58 items passed, 1287 s
+    PASS  sdc          28 of 28 items passed, 1288 s
+    PASS  gatesim      12 of 12 items passed, 1397 s
+    PASS  ir           2 of 2 items passed, 1425 s
+    PASS  mutants      2 of 2 items passed, 2273 s
+            note: survivor 3 (all): rtl/bank_control.sv:58: 'state == IDLE && cmd_valid' inverted as the condition of 'if (state == IDLE && cmd_valid) begin', in the logic of u_bank_0.u_control.command_context
+            note: survivor 22 (all): rtl/reset_sync.sv:20: g_lane[0].u_ingress.u_read_lane_reset_sync.test_mode stuck at 0 in 'test_mode & rst_n_in', in the logic of g_lane[3].u_ingress.u_write_lane_reset_sync.bypass_arm
+            note: survivor 23 (all): rtl/cdc_ram_64x64.sv:31: g_lane[3].u_ingress.u_ram.u_read_clock_gate.enable stuck at 1 at pin ren_in of g_lane[3].u_ingress.u_ram.u_macro
+            note: survivor 91 (control): rtl/fragment_crossbar.sv:116: 'half_pending || is_last' stuck at 1 in 'word_accept && !is_abort && (half_pending || is_last)', in the logic of u_crossbar.g_lane[0].write_high
+    PASS  drc          3 of 3 items passed, 2609 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       34 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seaspray_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
