@@ -3,7 +3,9 @@ seaspray-lfe release 1.0
 
 Release 1.0 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-is signed off at commit 16687a1, on the layouts ``top-route-19`` and ``bank-route-7``.
+is signed off on the layouts ``top-route-19`` and ``bank-route-7``: the bank in its whole sign-off run at
+commit c0ba021 and the top in its run at 16687a1. The commits after 16687a1 change the records, the documents,
+two scripts of the project's own checks and one flow script, whose routed layout stayed the same file.
 
 Contents
 --------
@@ -50,8 +52,8 @@ The figures below come from these runs. The README's targets table gives every f
    * - Run
      - Commit
      - Result
-   * - ``make layout`` from a clean checkout and an empty build folder
-     - 07d9194, 16687a1
+   * - ``make layout`` from a clean checkout and an empty build folder, then again after each pull
+     - 07d9194, 16687a1, 7443658
      - Both levels to GDS. The bank's DEF and views are the same files at both commits, and the top's DEF
        and GDS built in the working tree and in the clean checkout have the same SHA-256
    * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
@@ -59,11 +61,14 @@ The figures below come from these runs. The README's targets table gives every f
      - SIGNOFF PASS. The bank's inputs at c0ba021 equal those at 16687a1
    * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
      - 16687a1
-     - RESULT_TOP
+     - SIGNOFF PASS, with the bank's run above in the same build folder for the levels check
    * - The project's own checks of ``make signoff`` (flat timing, target, scan shift, four-state, routing
        and equivalence checks, each with its bad case)
-     - 16687a1
-     - RESULT_CHECKS
+     - 16687a1, e71ac8b
+     - All pass. At 16687a1 the target check failed on 66 open supply pins of the placed top and the
+       equivalence check could not take the scan outputs off its netlist copy. Both were mended at 7443658,
+       429b732 and e71ac8b without changing the routed layout (same final DEF), and the two checks were run
+       again there and passed. Flat timing of the sign-off runs is ``flat-23``
    * - ``signoff run --release`` at both levels
      - 16687a1
      - RESULT_RELEASE
@@ -92,7 +97,7 @@ Known limits and open points
   is held and back-pressure reaches the decoders.
 - Mutant survivors without a test: bank 4 and 21, top 3, 22, 23 and 91 (run record Mutants). Both levels
   are above the bars.
-- The block's size: 271,431 synthesized cells, 2.4% over the 265,000 of the requirements.
+- The block's size: 271,756 synthesized cells, 2.5% over the 265,000 of the requirements.
 - The top's first and last rows run to the die edge, so their rails and via stacks stand 0.040 um past the
   north and south edges (integration notes, Opening the views).
 - The port budgets are set from one placement, and the top's ends of ``wr_ready``, ``sts_valid`` and
