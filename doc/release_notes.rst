@@ -69,9 +69,10 @@ The figures below come from these runs. The README's targets table gives every f
        equivalence check could not take the scan outputs off its netlist copy. Both were mended at 7443658,
        429b732 and e71ac8b without changing the routed layout (same final DEF), and the two checks were run
        again there and passed. Flat timing of the sign-off runs is ``flat-23``
-   * - ``signoff run --release`` at both levels
-     - 16687a1
-     - RESULT_RELEASE
+   * - ``signoff run --release`` at both levels, bank first (12 jobs)
+     - e71ac8b
+     - SIGNOFF PASS at both levels, with nothing pending: 29 checks passed at the bank and 30 at the top,
+       and the record check found all 35 and 36 figures within 2% of the recorded ones
    * - ``make handoff``, and the views opened with KLayout's Python module
      - 16687a1
      - See the integration notes, Hand-off views

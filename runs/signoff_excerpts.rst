@@ -708,3 +708,86 @@ in the same build folder. The notes kept are the mutant survivors::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       34 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS seaspray_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release runs of e71ac8b
+-----------------------
+
+``signoff run --release`` at both levels (12 jobs), bank first, on the same layouts and with the figures recorded
+above in ``runs/signoff.csv``. Notes are left out::
+
+    signoff 1.6d: reassembly_bank (block, asap7); logs in build/signoff_release/reassembly_bank
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  grid         7 of 7 items passed, 43 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  crossings    2 of 2 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 209 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    PASS  slack        36 of 36 items passed, 210 s
+    PASS  corners      11 of 11 items passed, 210 s
+    PASS  lvs          7 of 7 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  rtl          6 of 6 items passed, 313 s
+    PASS  macros       11 of 11 items passed, 603 s
+    PASS  bench        9 of 9 items passed, 609 s
+    PASS  exceptions   3 of 3 items passed, 977 s
+    PASS  constrained  19 of 19 items passed, 978 s
+    PASS  clocks       10 of 10 items passed, 978 s
+    PASS  sdc          20 of 20 items passed, 978 s
+    PASS  coverage     5 of 5 items passed, 1267 s
+    PASS  gatesim      12 of 12 items passed, 1326 s
+    PASS  drc          3 of 3 items passed, 1346 s
+    PASS  routing      6 of 6 items passed, 1367 s
+    PASS  power        3 of 3 items passed, 1370 s
+    PASS  ir           2 of 2 items passed, 1447 s
+    PASS  mutants      2 of 2 items passed, 1480 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS reassembly_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+
+Top level::
+
+    signoff 1.6d: seaspray_lfe (block, asap7); logs in build/signoff_release/seaspray_lfe
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  crossings    5 of 5 items passed, 101 s
+    PASS  grid         7 of 7 items passed, 394 s
+    PASS  bench        17 of 17 items passed, 450 s
+    PASS  parasitics   3 of 3 items passed, 512 s
+    PASS  electrical   13 of 13 items passed, 513 s
+    PASS  slack        36 of 36 items passed, 517 s
+    PASS  corners      11 of 11 items passed, 521 s
+    PASS  rtl          7 of 7 items passed, 718 s
+    PASS  lvs          7 of 7 items passed, 876 s
+    PASS  macros       15 of 15 items passed, 1216 s
+    PASS  coverage     8 of 8 items passed, 1228 s
+    PASS  clocks       58 of 58 items passed, 1314 s
+    PASS  constrained  19 of 19 items passed, 1314 s
+    PASS  exceptions   3 of 3 items passed, 1314 s
+    PASS  sdc          28 of 28 items passed, 1314 s
+    PASS  power        11 of 11 items passed, 1349 s
+    PASS  gatesim      12 of 12 items passed, 1396 s
+    PASS  routing      6 of 6 items passed, 1412 s
+    PASS  ir           2 of 2 items passed, 1522 s
+    PASS  mutants      2 of 2 items passed, 2315 s
+    PASS  drc          3 of 3 items passed, 2679 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS seaspray_lfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
