@@ -34,7 +34,8 @@ set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 [expr {$core_inset_rows * $row_height}] \
+        $die_width [expr {$die_height - $core_inset_rows * $row_height}]]
 source $track_script
 
 set band_bottom [expr {$bank_edge_strip + $bank_height}]

@@ -10,10 +10,13 @@ set lane_column_width 24.0
 set band_height 44.0
 set bank_channel 10.0
 set macro_halo 1.0
-# Each bank has its scan pins on its outer edge, so a strip of five rows, one halo and a row
-# for the port buffers, lies between that edge and the die edge. Flush with the die edge, the
-# bank's scan_en and test_mode pins could not be reached.
+# Each bank has its scan pins on its outer edge, so a strip of five rows lies between that edge
+# and the die edge for the halo and the wires to those pins. Flush with the die edge, the bank's
+# scan_en and test_mode pins could not be reached.
 set bank_edge_strip 1.35
+# The rows stop this many rows short of the north and south edges. Rows that reach the edge put
+# half of their rails, and the via stacks from M9 onto them, past the outline.
+set core_inset_rows 1
 set bank_places {north-west R0 north-east MY south-west MX south-east R180}
 set lane_rams fakeregfile_64x64
 set map_rams fakeram7_256x32
