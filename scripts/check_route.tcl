@@ -1,5 +1,5 @@
-# A routed level: every signal net wired, no router DRC marker, and no negative slack unless
-# signoff/pending lists it under route-slack-LEVEL
+# A routed level: every signal net wired, nothing past the outline, no router DRC marker, and no
+# negative slack unless signoff/pending lists it under route-slack-LEVEL
 
 source $::env(FLOW_DIR)/load.tcl
 set routed $build_dir/route.odb
@@ -35,6 +35,18 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 verdict [expr {[llength $unrouted] == 0}] wiring "[llength $unrouted] unrouted signal nets [lrange $unrouted 0 4]"
+
+# Every shape inside the outline: the block's box spans its cells, pins and wires, the supply
+# grid's too, and a chip places the block by its outline alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shapes [$block getBBox]
+set die [$block getDieArea]
+set outside [expr {max([$die xMin] - [$shapes xMin], [$die yMin] - [$shapes yMin], \
+    [$shapes xMax] - [$die xMax], [$shapes yMax] - [$die yMax], 0) / double($dbu)}]
+verdict [expr {$outside == 0}] outline [format "shapes reach %.3f um past the die (%.3f, %.3f) to (%.3f, %.3f)" \
+    $outside [expr {[$shapes xMin] / double($dbu)}] [expr {[$shapes yMin] / double($dbu)}] \
+    [expr {[$shapes xMax] / double($dbu)}] [expr {[$shapes yMax] / double($dbu)}]]
 
 # router DRC markers, from the stage's check of the finished route
 set drc_file $report_dir/route_drc.rpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# check_route on both routed levels, which must pass, and on three bad copies of the bank, each
+# check_route on both routed levels, which must pass, and on four bad copies of the bank, each
 # of which must fail in the named check. PNR_TOOL is the layout tool of tools/tools.mk.
 set -u
 cd "$(dirname "$0")/../../.."
@@ -52,6 +52,11 @@ work=$(prepare unrouted)
 env LEVEL=reassembly_bank BUILD_DIR="$bank" FLOW_DIR=flow CASE_DB="$work/route.odb" \
     "$PNR_TOOL" -exit -no_init -no_splash -threads 4 -log "$work/edit.log" $cases/unrouted.tcl > /dev/null 2>&1
 expect_fail unrouted wiring "$work"
+
+work=$(prepare outside)
+env LEVEL=reassembly_bank BUILD_DIR="$bank" FLOW_DIR=flow CASE_DB="$work/route.odb" \
+    "$PNR_TOOL" -exit -no_init -no_splash -threads 4 -log "$work/edit.log" $cases/outside.tcl > /dev/null 2>&1
+expect_fail outside outline "$work"
 
 work=$(prepare drc)
 ln -s "$(realpath "$bank/route.odb")" "$work/route.odb"
