@@ -20,7 +20,8 @@ BENCH_RUNS = $(shell sed -n 's/^ *"\(+test=[^"]*\)",\?$$/\1/p' designs/seaspray_
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help lint sim sim-output-case synth layout check-targets check-route early \
-	signoff-quick signoff-mutants signoff ci clean
+	signoff-quick signoff-quick-bank signoff-quick-top signoff-mutants signoff ci ci-simulation \
+	ci-flow clean
 
 help:
 	@echo "make lint           lint the RTL"
@@ -83,9 +84,13 @@ SIGNOFF_JOBS ?= 8
 FULL_SIGNOFF_JOBS ?= 4
 MUTANT_JOBS ?= 12
 
-signoff-quick:
+signoff-quick: signoff-quick-bank signoff-quick-top
+
+signoff-quick-bank:
 	signoff run signoff/reassembly_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/bank_quick
+
+signoff-quick-top:
 	signoff run signoff/seaspray_lfe.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/top_quick
 
@@ -117,18 +122,18 @@ signoff:
 	done; \
 	exit $$status
 
-# continuous integration: function, then the flow as far as it goes, then the checks on its results
+# continuous integration: the sign-off command's function checks, the simulations and the flow with the checks
+# on its results run side by side, each in output folders of its own
 ci:
-	$(MAKE) signoff-quick
-	$(MAKE) signoff-mutants
-	$(MAKE) four-state four-state-case sim-output-case
-	$(MAKE) layout
-	$(MAKE) check-targets
-	$(MAKE) check-route
-	$(MAKE) scan-shift scan-shift-case
-	$(MAKE) check-signoff-targets-case
-	$(MAKE) early
-	$(MAKE) equivalence
+	$(MAKE) -j 5 --output-sync=target SIGNOFF_JOBS=4 MUTANT_JOBS=8 \
+	    signoff-quick-bank signoff-quick-top signoff-mutants ci-simulation ci-flow
+
+ci-simulation:
+	$(MAKE) -j 1 four-state four-state-case sim-output-case
+
+ci-flow:
+	$(MAKE) -j 1 layout
+	$(MAKE) -j 1 check-targets check-route scan-shift scan-shift-case check-signoff-targets-case early equivalence
 
 clean:
 	rm -rf build/sim build/signoff build/equiv
