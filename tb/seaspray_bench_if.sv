@@ -28,6 +28,9 @@ interface seaspray_bench_if;
   logic m_axis_tlast;
   logic m_axis_tuser;
 
+  // test mode request, which the tb module takes at a core clock edge
+  bit test_mode_request = 1'b0;
+
   // output monitor state
   bit reset_effect = 1'b0;
   int resets_seen = 0;

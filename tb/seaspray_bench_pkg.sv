@@ -44,6 +44,11 @@ package seaspray_bench_pkg;
     longint window_cycles;
     longint run_cycles;
 
+    // test mode, counted by the tb module
+    longint test_mode_cycles;
+    realtime test_mode_rise;
+    realtime test_mode_fall;
+
     function new(virtual seaspray_bench_if bus, string test_name, int seed, realtime core_period);
       this.bus = bus;
       this.test_name = test_name;
@@ -67,6 +72,9 @@ package seaspray_bench_pkg;
       window_beats = 0;
       window_cycles = 0;
       run_cycles = 0;
+      test_mode_cycles = 0;
+      test_mode_rise = 0.0;
+      test_mode_fall = 0.0;
       ptp_hold = 0;
       keep_fragments = 1'b0;
       perturb_percent = 10;
@@ -692,6 +700,46 @@ package seaspray_bench_pkg;
       wait_generators();
       drain();
       keep_fragments = 1'b0;
+    endtask
+
+    // Test mode in the run-in before the measured window. With every reset released it only bypasses the reset
+    // synchronizers, so every fragment that the lanes sample meanwhile must be delivered as in function.
+    task test_mode_under_traffic(realtime rise, realtime fall);
+      fork
+        begin
+          wait_ns(rise);
+          bus.test_mode_request = 1'b1;
+          wait_ns(fall - rise);
+          bus.test_mode_request = 1'b0;
+        end
+      join_none
+    endtask
+
+    // Fragments sampled whole while test mode was high and delivered once, by lane
+    task test_mode_report();
+      int delivered [LANES];
+      string counts;
+      counts = "";
+      foreach (delivered[n]) delivered[n] = 0;
+      foreach (sent_fragments[i]) begin
+        fragment item;
+        item = sent_fragments[i];
+        if (item.sent_first && item.sent_last && item.first_time >= test_mode_rise &&
+            item.last_time < test_mode_fall && item.fate == FATE_STORED && item.deliveries == 1) begin
+          delivered[item.lane]++;
+        end
+      end
+      foreach (delivered[n]) counts = {counts, $sformatf(" %0d", delivered[n])};
+      note($sformatf("test mode high for %0d core cycles, fragments delivered from it by lane:%s", test_mode_cycles,
+                     counts));
+      if (test_mode_cycles < 1300) fail($sformatf("bench: test mode high for %0d core cycles, fewer than 1300",
+                                                   test_mode_cycles));
+      foreach (delivered[n]) begin
+        if (delivered[n] < 8) begin
+          fail($sformatf("bench: lane %0d delivered %0d fragments sampled in test mode, fewer than 8", n,
+                         delivered[n]));
+        end
+      end
     endtask
 
     // The figures of the measured window, once its traffic has drained.
@@ -3877,7 +3925,9 @@ package seaspray_bench_pkg;
       case (test_name)
         "workload": begin
           open_workload_tunnels(1'b0);
+          test_mode_under_traffic(100.0, 1100.0);
           workload_traffic(1000.0);
+          test_mode_report();
           workload_report();
           note("the bank's rules after the window");
           workload_bank_rules();

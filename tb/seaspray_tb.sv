@@ -10,6 +10,7 @@ module seaspray_tb;
   seaspray_bench bench;
   realtime core_period = 0.7407;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic test_mode = 1'b0;
 
   seaspray_lfe dut (
     .core_clk(bus.core_clk),
@@ -58,7 +59,7 @@ module seaspray_tb;
     .m_axis_tlast(bus.m_axis_tlast),
     .m_axis_tuser(bus.m_axis_tuser),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -94,6 +95,26 @@ module seaspray_tb;
     if (bench != null) begin
       bus.ptp_time <= bench.model.drive_ptp($realtime, bench.ptp_hold != 0);
       if (bench.ptp_hold != 0) bench.ptp_hold--;
+    end
+  end
+
+  // Test mode follows the bench's request at a core clock edge. Never change a core or lane reset while it is high,
+  // because the simulator computes the synchronizers' bypass arm only as it settles, and a core reset released under
+  // test mode never reached the block, which stayed in reset. Test mode is driven from an initial process, because
+  // with an always block the simulator's NBA region did not converge at the start of the run.
+  initial begin : test_mode_driver
+    forever begin
+      wait (bus.test_mode_request);
+      @(posedge bus.core_clk);
+      test_mode <= 1'b1;
+      bench.test_mode_rise = $realtime;
+      do begin
+        @(posedge bus.core_clk);
+        bench.test_mode_cycles++;
+        if (bus.core_rst_n !== 1'b1 || bus.lane_rst_n !== '1) fail("a reset input is low while test mode is high");
+      end while (bus.test_mode_request);
+      test_mode <= 1'b0;
+      bench.test_mode_fall = $realtime;
     end
   end
 
