@@ -55,6 +55,9 @@ for cell in final.each_cell():
         print(f"gds_merge: ERROR {cell.name} is not placed in {args.top}")
         errors += 1
 
-final.write(args.out)
+# Without timestamps, the same layout always streams to the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(args.out, save_options)
 print(f"gds_merge: {args.out}, {final.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
