@@ -321,6 +321,15 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 9,852 + RAMs and banks
+   * - ``top-route-20`` (commit d217ed7, built again at d55ed7c), rows one row inside the north and south
+       edges (the sign-off runs of d55ed7c give ``flat-24``)
+     - synthesis to GDS
+     - 0 (+6.7; sign-off +13.2)
+     - 0
+     - 11.2 (flow), 9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 9,785 + RAMs and banks
 
 Records
 -------
@@ -345,3 +354,5 @@ Records
   ``bank-route-3`` to ``bank-route-8``, ``flat-14`` to ``flat-23``).
 - ``scan_order.rst``: scan chains reordered along the clock tree and hold repaired with delay cells
   (``bank-route-4``, ``top-route-10``).
+- ``top_outline.rst``: the top's rows inside its outline, and the routing check on the outline
+  (``top-route-19``, ``top-route-20``).

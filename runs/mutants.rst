@@ -381,3 +381,34 @@ waits, so the mutant must be checked again after such a change.
 The two mutant survivors that remain at the bank, 4 and 21, and at the top 3, 22, 23 and 91, are those
 described above. The new cases cost 0.46 s (bank) and 0.56 s (top) of CPU over the six runs, measured with
 ``/usr/bin/time`` before and after on a loaded machine (37.5 s and 38.2 s for all runs there).
+
+Test mode in the workload run
+-----------------------------
+
+Top mutant 22 (``test_mode`` stuck at 0 in the bypass arm of lane 3's write-side lane reset synchronizer)
+holds that lane's write side in reset whenever ``test_mode`` is high, and the bench tied ``test_mode`` to 0.
+The earlier attempt stopped at time 0 because ``test_mode`` was driven from the bench's interface. We found a
+second hazard on the way: with ``test_mode`` raised before the core reset was released by the bench class,
+the simulator never carried the release through the bypass arm (the generated code computes that net only
+when the model settles), so the block stayed in reset. ``test_mode`` is now a variable of the testbench
+module, raised and lowered at a core clock edge by an initial process on the bench's request, with every
+reset input stable, and the driver fails the run if a reset input is low while it is high.
+
+The workload run holds ``test_mode`` high from 100 ns to 1,100 ns into its traffic, ahead of the measured
+window, and requires at least 1,300 core cycles in test mode and at least 8 fragments from each lane sampled
+whole in that stretch and delivered once. The run on the RTL prints::
+
+    test mode high for 1351 core cycles, fragments delivered from it by lane: 13 13 13 13 12 13 14 14
+
+Every figure of the run is unchanged (``FIGURE cycles`` too). On a copy of the RTL with the mutant written
+into lane 3 alone, the workload run fails first on ``packet record of tunnel 115 does not match the model``
+(lane 3's tunnel, received with loss) and then on ``bench: lane 3 delivered 0 fragments sampled in test
+mode, fewer than 8``. With ``test_mode`` never raised, the run fails on ``test mode high for 0 core cycles,
+fewer than 1300``, and with a lane reset pulsed in the stretch on ``a reset input is low while test mode is
+high``.
+
+The sign-off's mutants check on this bench (``--only mutants``, 6 jobs) caught 28 of 30 over all modules
+and 19 of 20 in control logic, mutant 22 by ``+test=workload``. The survivors are 3, 23 and 91, described
+above. The bench takes 35.9 s of CPU for the six runs on the sign-off's build, against 33.9 s before, because
+the reset synchronizers' outputs now depend on the reset ports in simulation and the simulator evaluates the
+logic behind them more often.

@@ -53,16 +53,16 @@ seaspray_lfe,bench_read_latency_bank0,6
 seaspray_lfe,bench_read_latency_bank1,6
 seaspray_lfe,bench_read_latency_bank2,6
 seaspray_lfe,bench_read_latency_bank3,6
-seaspray_lfe,cell_area_um2,9851.65
-seaspray_lfe,core_area_um2,159507
+seaspray_lfe,cell_area_um2,9784.87
+seaspray_lfe,core_area_um2,159288
 seaspray_lfe,die_area_um2,159507
 seaspray_lfe,excepted_endpoints,796
 seaspray_lfe,exceptions,16
-seaspray_lfe,hold_slack_ns,0.011895
+seaspray_lfe,hold_slack_ns,0.009869
 seaspray_lfe,max_delays_ns,10.7407
 seaspray_lfe,period_ns,0.7407
-seaspray_lfe,power_mw,254.523
-seaspray_lfe,setup_slack_ns,0.019711
+seaspray_lfe,power_mw,253.715
+seaspray_lfe,setup_slack_ns,0.013238
 seaspray_lfe,synth_cells,46220
 seaspray_lfe,timed_endpoints,60533
-seaspray_lfe,wire_length_um,685154
+seaspray_lfe,wire_length_um,682554
