@@ -1,19 +1,18 @@
 seaspray-lfe floorplan
 ======================
 
-``seaspray_lfe`` is a hard block of 406.026 x 392.850 um, with standard-cell rows over the whole die outside
-the macros. It holds four copies of the partition ``reassembly_bank``, 186 x 173 um, whose rows cover
+``seaspray_lfe`` is a hard block of 406.026 x 392.850 um, with standard-cell rows outside the macros from
+one row (0.27 um) inside its north and south edges, and from edge to edge across. It holds four copies of the partition ``reassembly_bank``, 186 x 173 um, whose rows cover
 183.816 x 170.640 um from 1.08 um inside its lower-left corner. Both outlines are frozen. Lane data enters on
 the west edge and packets leave on the east edge. Every position and pin count here is read from the routed
-DEFs and abstracts of ``top-route-19`` and ``bank-route-7``, the layouts signed off at commits 16687a1 (top)
-and c0ba021 (bank).
+DEFs and abstracts of ``top-route-20`` and ``bank-route-7``, the layouts signed off at commit d55ed7c.
 
 .. figure:: images/seaspray_lfe_routed.png
    :alt: Routed top level with the lane column, the four banks and the band between them
    :width: 100%
 
-   The routed top of ``top-route-19``, with the banks drawn as abstracts. The slacks below are those of
-   ``flat-23``, the flat timing of the sign-off runs.
+   The routed top of ``top-route-20``, with the banks drawn as abstracts. The slacks below are those of
+   ``flat-24``, the flat timing of the sign-off runs.
 
 Regions
 -------
@@ -27,20 +26,20 @@ facing east, which keeps the edge open for lane pins on every layer.
 Every fragment and every read passes through the center. The four banks therefore fill the corners with
 their port corners turned toward the middle of a horizontal band (y = 174.35 to 218.50 um). A plain channel of
 9.96 um separates the west and east banks, and a strip of 1.35 um along each bank's outer edge lets the top
-reach the bank's scan pins. Over the banks the top routes only vertical M7, and every wire between the lane
+reach the bank's scan pins. The strip holds wires only, since the rows stop 0.27 um short of the die edge and
+the bank's keep-out covers the rest, so that no rail or via stack stands past the outline. Over the banks the top routes only vertical M7, and every wire between the lane
 column and the east edge runs through the band.
 
 No unit has a placement region. The flow places the top's registers on the banks' command, read request,
 credit and reset pins at the centre of the pins that they drive, and the rest of the top's logic sits where
 its nets pulled it. The crossbar takes words from the decoders and feeds the four write ports, and it landed
-in the west half of the band, up to the west banks' write pins (x = 167 to 180). The merger reads the four
+in the west half of the band, up to the west banks' write pins. The merger reads the four
 banks and drives the output stream, and it spans the channel, with each bank's return register beside that
 bank's read pins. The configuration port serves the east pins, the banks' command ports and the map. Its
 command registers for all four banks stand in the middle of the band, and most of its other cells stand east
-of the merger. The tunnel map's logic landed at the band's west end, in and just east of the lane column
-between its two RAMs.
+of the merger. The tunnel map's logic landed in the lane column and just east of it, between its two RAMs.
 
-.. list-table:: Placement in ``top-route-19``
+.. list-table:: Placement in ``top-route-20``
    :header-rows: 1
    :widths: 30 52 18
 
@@ -69,31 +68,31 @@ between its two RAMs.
      - lower-left corners at x = 1.00, y = 284.688 and 66.192
      - MY
    * - ``u_crossbar``
-     - x = 113 to 168, y = 185 to 210
+     - x = 112 to 169, y = 185 to 210
      -
    * - ``u_merger``
      - x = 201 to 286, y = 180 to 213
      -
    * - ``u_config``
-     - x = 262 to 370, y = 183 to 209
+     - x = 262 to 370, y = 182 to 210
      -
    * - ``u_tunnel_map`` logic
-     - x = 11 to 44, y = 125 to 251
+     - x = 11 to 52, y = 126 to 283
      -
    * - Lane decoders
-     - from the lane column into the band, median x = 19 to 89
+     - from the lane column into the band, median x = 20 to 91
      -
    * - Port registers at the top
-     - command registers x = 210 to 223, y = 195 to 200. Return registers within 24 um of their bank's read
-       pins. ``ptp_time`` copies x = 155 to 186 (west banks) and 271 to 278 (east banks)
+     - registers on the banks' command pins x = 209 to 273, y = 184 to 215. Return registers within 21 um of
+       their bank's read pins. ``ptp_time`` copies x = 153 to 187 (west banks) and 269 to 281 (east banks)
      -
 
 Pins and layers
 ---------------
 
-The 536 lane pins stand on the west edge inside their slices (321 on M4, 215 on M6). The 249 pins of the
+The 536 lane pins stand on the west edge inside their slices (335 on M4, 201 on M6). The 249 pins of the
 core clock and reset, the timebase, the configuration port and the output stream stand on the east edge
-beside the band (139 on M4, 110 on M6). The 90 scan pins are on M5, 46 on the north edge and 44 on the south
+beside the band (140 on M4, 109 on M6). The 90 scan pins are on M5, 46 on the north edge and 44 on the south
 edge. Drawn at R0, the bank has its 566 port pins on M5 along the south edge within 58.3 um of the south-east
 corner, read path nearest the corner, and its 18 scan and test pins on M5 along the north edge.
 
@@ -132,53 +131,53 @@ corner.
      - 6
      - 6
      - 6
-     - Bench ``+test=workload`` on the RTL of c0ba021, ``FIGURE read_latency_bankN``
+     - Bench ``+test=workload`` in the sign-off runs of d55ed7c, ``FIGURE read_latency_bankN``
    * - 0 to 6
      - Register stages
      - 6
      - 6
      - 6
      - 6
-     - ``flat-23``
+     - ``flat-24``
    * - 0 to 1
      - Request out, bank port
-     - +369.0
-     - +397.4
-     - +376.7
-     - +398.9
-     - ``flat-23``
+     - +406.7
+     - +413.9
+     - +370.7
+     - +364.6
+     - ``flat-24``
    * - 1 to 2
      - Cursor
      - +402.5
      - +402.5
      - +402.5
      - +402.5
-     - ``flat-23``
+     - ``flat-24``
    * - 2 to 3
      - Address
      - +105.8
      - +105.8
      - +105.8
      - +105.8
-     - ``flat-23``
+     - ``flat-24``
    * - 3 to 4
      - RAM, data (with the 8:1 select)
      - +137.4
      - +137.4
      - +137.4
      - +137.4
-     - ``flat-23``
+     - ``flat-24``
    * - 4 to 5
      - Response register
      - +425.1
      - +425.1
      - +425.1
      - +425.1
-     - ``flat-23``
+     - ``flat-24``
    * - 5 to 6
      - Response, return
-     - +385.2
-     - +392.8
-     - +388.5
-     - +399.5
-     - ``flat-23``
+     - +381.4
+     - +399.6
+     - +388.6
+     - +399.9
+     - ``flat-24``

@@ -13,15 +13,14 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-19``, built from a clean checkout of commit 16687a1, and
-``bank-route-7``, built from one of commit 07d9194. Every file that the flow stamps into the bank's views is
-the same at 16687a1, so ``make handoff`` there gives the views below. The top was signed off at 16687a1 and
-the bank at c0ba021. The netlists and SPEF are the flow's export, which is not what ``flat-23`` timed,
-because that run read the sign-off's own netlists and extraction. The bank's netlist and SPEF have the same
-SHA-256 as the files that ``flat-21`` timed, and the top's are new in ``top-route-19``. The bank's LEF is the
-same file as at commit 629e79c, so the bank's outline, pins and supply straps are as they were.
+The views below come from ``top-route-20`` and ``bank-route-7``, built from a clean checkout of commit
+d55ed7c with an empty build folder, where both levels were signed off. The bank's routed DEF is the same file
+as in the earlier layouts of ``bank-route-7``. The netlists and SPEF are the flow's export, which is not what
+``flat-24`` timed, because that run read the sign-off's own netlists and extraction. The bank's LEF is the
+same file as at commit 629e79c, so the bank's outline, pins and supply straps are as they were. The GDS is
+streamed without timestamps, so a rebuild of the same layout gives the same sums.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-19`` at commit 16687a1
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-20`` at commit d55ed7c
    :header-rows: 1
    :widths: 30 52 18
 
@@ -31,36 +30,36 @@ same file as at commit 629e79c, so the bank's outline, pins and supply straps ar
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - 2da2ae798409
+     - df5d620d51bb
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - eec29b6cdd65
+     - 8edddf1f644d
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - a0540d3a8e3c
+     - 16b985f2e275
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - d54bd9841f2f
+     - 34bdf016cd94
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 67cc59578db5
+     - 4f20d34cae0a
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - fcf4f2cc68c3
+     - 2c2226d24c79
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - 5346a7e1eadf
+     - 66b8da3e5874
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - 5fe46ba65198
+     - f0d811462ff8
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - e0e713ad8563
+     - 4ceaefd1ef26
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-7`` at commit 07d9194, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-7`` at commit d55ed7c, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -70,7 +69,7 @@ same file as at commit 629e79c, so the bank's outline, pins and supply straps ar
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - cc53865f5433
+     - e67d8ea3eec4
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
@@ -103,29 +102,27 @@ with a 10% derate, at every corner.
 Opening the views
 ~~~~~~~~~~~~~~~~~
 
-We opened both GDS files and both LEF files of the hand-off of 16687a1 with KLayout's Python module (0.30.12),
+We opened both GDS files and both LEF files of the hand-off of d55ed7c with KLayout's Python module (0.30.12),
 as the chip team will, and read the pin names and directions of each netlist and SS Liberty beside the LEF.
-The banks stand where the floorplan note puts them, both LEF sizes equal the frozen outlines, and every
-signal pin carries a text label of its name in the GDS. The one surprise is still at the top's north and
-south edges, where its M9 straps and the obstructions of its LEF on every layer reach 0.040 um past the
-outline that the LEF declares, so the chip must leave that much room there. The rows run to the die edge, so
-the rails of the first and last rows lie on it, half outside, and the via stacks from M9 to those rails stand
-0.040 um past it. This is listed in the README as open. The TT and FF Liberty and the SPEF were checked here
-only by their sums and headers, and the constraints by their headers and, for the bank's ``func``, by the
-budget of every port.
+The banks stand where the floorplan note puts them, both LEF sizes equal the frozen outlines, every signal pin
+carries a text label of its name in the GDS, and nothing in either GDS stands past its outline. Up to
+``top-route-19`` the top's rows ran to the north and south edges, and the rails of the edge rows, the via
+stacks onto them and the M9 strap ends stood 0.040 um past the outline. The rows now stop one row short of
+those edges (run record: The top's rows inside its outline), and the routing check fails on any shape past a
+level's outline. The TT and FF Liberty and the SPEF were checked here only by their sums and headers, and the
+constraints by their headers and, for the bank's ``func``, by the budget of every port.
 
-Some lines of what the checking script printed for the top::
+Some lines of what the checking scripts printed for the top::
 
-    bounding box (0.000, -0.040) to (406.026, 392.890)
-    M9/0 outside the outline: 300 pieces, 3.6864 um2, box (0.75,-0.04;404.25,392.89)
-    instance r0 *1 24,218.5: box (24.000, 218.500) to (210.000, 391.500), 186.000 x 173.000
-    instance m0 *1 24,174.35: box (24.000, 1.350) to (210.000, 174.350), 186.000 x 173.000
-    instance m90 *1 405.96,218.5: box (219.960, 218.500) to (405.960, 391.500), 186.000 x 173.000
-    instance r180 *1 405.96,174.35: box (219.960, 1.350) to (405.960, 174.350), 186.000 x 173.000
-    MACRO seaspray_lfe, SIZE 406.026 x 392.85, frozen 406.026 x 392.85, equal True
-    signal pins 875: east M4 139, east M6 110, north M5 46, south M5 44, west M4 321, west M6 215
+    seaspray_lfe bounding box (0.000, 0.000) to (406.026, 392.850), 406.026 x 392.850 um
+    bank at (24.000, 218.500) R0 [r0 *1 24,218.5], 186.000 x 173.000 um
+    bank at (24.000, 1.350) MX [m0 *1 24,174.35], 186.000 x 173.000 um
+    bank at (219.960, 218.500) MY [m90 *1 405.96,218.5], 186.000 x 173.000 um
+    bank at (219.960, 1.350) R180 [r180 *1 405.96,174.35], 186.000 x 173.000 um
+    macro seaspray_lfe outline (0.000, 0.000) to (406.026, 392.850), 406.026 x 392.850 um, frozen outline 406.026 x 392.850: equal
+    seaspray_lfe M9.PIN VDD 75 widths [1.2] heights [392.328, 392.359] x 3.45 .. 404.25 y 0.261 .. 392.62
 
-.. list-table:: What the hand-off views of ``top-route-19`` and ``bank-route-7`` showed when opened
+.. list-table:: What the hand-off views of ``top-route-20`` and ``bank-route-7`` showed when opened
    :header-rows: 1
    :widths: 28 72
 
@@ -134,46 +131,46 @@ Some lines of what the checking script printed for the top::
    * - Sums
      - All 18 files match ``SHA256SUMS``, and it lists every file of the hand-off
    * - Top cells of the GDS files
-     - ``seaspray_lfe`` (255 cells) and ``reassembly_bank`` (201 cells), one top cell in each
+     - ``seaspray_lfe`` (259 cells) and ``reassembly_bank`` (201 cells), one top cell in each
    * - Bounding boxes in the GDS
-     - Bank (0, 0) to (186.000, 173.000). Top (0, -0.040) to (406.026, 392.890), because the M9 straps stand
-       past the north and south edges, and shapes of other layers along those edges by up to 0.027 um.
-       Nothing stands past the east or west edge
+     - Bank (0, 0) to (186.000, 173.000). Top (0, 0) to (406.026, 392.850). Nothing stands past either
+       outline
    * - Banks in the top GDS
      - Four instances at (24.000, 218.500) R0, (219.960, 218.500) MY, (24.000, 1.350) MX and
        (219.960, 1.350) R180, each 186.000 x 173.000 um, as in the floorplan note. GDS instances carry no
        names and are matched to ``u_bank_0`` to ``u_bank_3`` by the positions that the routed DEF gives
    * - Bank cell in the top GDS
-     - The same 200 child cells as ``reassembly_bank.gds``, and no difference on any of its 35 layers (XOR of
-       the two cells). The other 14 layers of the top file are empty in the bank cell
+     - The same 200 child cells as ``reassembly_bank.gds``, and no difference on any of the 49 layers of the
+       top file (XOR of the two cells)
    * - RAM cells in the GDS
      - ``fakeram_256x128`` (8 in each bank), ``fakeram7_256x32`` (1 in each bank, 2 in the top) and
        ``fakeregfile_64x64`` (8 in the top) are empty cells
    * - LEF size against the frozen outline
      - Top 406.026 x 392.850 um and bank 186.000 x 173.000 um, both equal
    * - LEF obstructions
-     - Bank: M1 to M6 and the threshold-voltage layers over the whole outline. Top: M1 to M9 and the
-       threshold-voltage layers from y = -0.040 to 392.890 um
+     - Both: every layer that the level uses (bank M1 to M6, top M1 to M9) and the threshold-voltage layers,
+       over the whole outline and no further
    * - Top LEF signal pins (875)
-     - West: 321 on M4, 215 on M6. East: 139 on M4, 110 on M6. North: 46 on M5. South: 44 on M5
+     - West: 335 on M4, 201 on M6. East: 140 on M4, 109 on M6. North: 46 on M5. South: 44 on M5
    * - Bank LEF signal pins (584)
      - South: 566 on M5. North: 18 on M5
    * - Supply pins
-     - Top: 75 M9 straps of each net over the full height, the ends of the M1 and M2 rails at the east and
-       west edges, 32 M8 pads of each net at the east edge, and 24 M8 via pads of VSS at the west edge.
+     - Top: 75 M9 straps of each net from y = 0.23 to 392.62 um, the ends of the M1 and M2 rails at the east
+       and west edges (194 of VDD and 193 of VSS on each layer), 32 M8 pads of each net at the east edge, and
+       26 M8 via pads of VSS at the west edge.
        Bank: 32 M6 straps of each net, 183.816 um long, inside the outline
    * - Pin names
      - Every signal pin of each LEF is a port of its netlist and a pin of its SS Liberty with the same
        direction, and the other way round (top 683 inputs and 192 outputs, bank 255 and 329). The top
        netlist instantiates ``u_bank_0`` to ``u_bank_3``
    * - Text labels in the GDS
-     - Each signal pin has one label on the label layer of its pin layer (top 460 on M4, 325 on M6, 90 on M5,
+     - Each signal pin has one label on the label layer of its pin layer (top 475 on M4, 310 on M6, 90 on M5,
        bank 584 on M5), and ``VDD`` and ``VSS`` are labelled on the supply pin layers
    * - Bank constraints
      - ``reassembly_bank.func.sdc`` gives all 583 ports other than ``clk`` the budgets of the table in
        Partition budgets
    * - Not checked here
-     - DRC and LVS of the GDS (left to the sign-offs of 16687a1 and c0ba021), the LEF in a chip router (pin
+     - DRC and LVS of the GDS (left to the sign-offs of d55ed7c), the LEF in a chip router (pin
        access and antenna data), the TT and FF Liberty, the SPEF, and the top's constraints beyond their headers
 
 Placement and pins
@@ -217,7 +214,7 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's M9 straps, 1.2 um wide, with 75 straps of each net at a pitch of 5.4 um
-between straps of one net, running the full height of the block. The chip connects to them from above. The
+between straps of one net, running from y = 0.23 to 392.62 um, the whole height of the rows. The chip connects to them from above. The
 block's static IR drop was analysed with every M9 strap held at the ideal supply, so the chip's grid must reach
 every strap, and its own drop to the straps comes on top of the block's.
 
@@ -229,17 +226,17 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Value
      - Run
    * - Static IR drop at the top, each rail
-     - 0.78% (VDD), 0.91% (VSS), against a 1.5% share
-     - Top sign-off, 629e79c
+     - 0.78% (VDD), 0.90% (VSS), against a 1.5% share
+     - Top sign-off, d55ed7c
    * - Static IR drop in a bank, each rail
-     - 0.89% (VDD), 0.91% (VSS), against a 1.5% share
-     - Bank sign-off, 629e79c
+     - 0.87% (VDD), 0.97% (VSS), against a 1.5% share
+     - Bank sign-off, d55ed7c
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.68% (VDD), 1.81% (VSS), against 3%
-     - ``make check-signoff-targets`` on both sign-off runs
+     - 1.65% (VDD), 1.87% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs of d55ed7c
    * - Power in the workload, whole block
-     - 255.1 mW, of which each bank 54.6 mW
-     - Top sign-off, 629e79c, with the banks from their own run of the same commit
+     - 253.7 mW, of which each bank 54.2 mW
+     - Top sign-off, d55ed7c, with the banks from their own run of the same commit
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -254,7 +251,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of 629e79c.
+the top's sign-off run of d55ed7c.
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +261,13 @@ the top's sign-off run of 629e79c.
      - TT
      - FF
    * - ``core_clk``
-     - 480 ps
-     - 362 ps
-     - 294 ps
-   * - ``lane0_clk``
-     - 190 ps
-     - 144 ps
-     - 119 ps
-   * - ``lane1_clk`` to ``lane7_clk``
-     - 75 to 189 ps
-     - 56 to 145 ps
-     - 46 to 119 ps
+     - 421 ps
+     - 314 ps
+     - 254 ps
+   * - ``lane0_clk`` to ``lane7_clk``
+     - 83 to 229 ps
+     - 62 to 176 ps
+     - 50 to 146 ps
 
 The Liberty models carry this delay in their arcs, so a chip that times the block by its models needs no
 latency of its own for it. A chip that balances its own registers against the block's port registers should
@@ -336,7 +329,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-23``
+   from ``flat-24``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -350,93 +343,93 @@ the whole flat path through the group's pins.
    * - ``wr_valid``
      - in
      - 240
-     - 180.8
-     - 434.7
-     - +104.0
-     - +77.1
+     - 211.1
+     - 437.3
+     - +71.3
+     - +73.2
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 351.4
-     - 268.7
-     - +141.4
-     - +51.3
+     - 339.1
+     - 265.4
+     - +153.1
+     - +48.0
    * - ``wr_ready``
      - out
      - 460
-     - 410.1
-     - 231.3
-     - +77.3
-     - +107.3
+     - 403.1
+     - 232.5
+     - +86.8
+     - +113.5
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 177.1
-     - 290.3
-     - +257.7
-     - +51.7
+     - 180.3
+     - 290.9
+     - +268.0
+     - +49.5
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 264.0
-     - 297.5
-     - +275.8
-     - +17.2
+     - 269.7
+     - 297.9
+     - +276.1
+     - +17.8
    * - ``cmd_valid``
      - in
      - 300
-     - 252.2
-     - 375.5
-     - +97.6
-     - +60.1
+     - 258.5
+     - 372.4
+     - +92.6
+     - +65.9
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 318.3
-     - 255.6
-     - +171.7
-     - +110.4
+     - 306.8
+     - 260.2
+     - +169.4
+     - +101.6
    * - ``sts_valid``
      - out
      - 500
-     - 409.1
-     - 208.4
-     - +112.7
-     - +63.5
+     - 432.2
+     - 208.3
+     - +88.8
+     - +65.1
    * - ``sts_data*``
      - out
      - 400
-     - 343.2
-     - 265.2
-     - +139.3
-     - +68.6
+     - 367.4
+     - 258.1
+     - +129.1
+     - +70.0
    * - ``cmd_ready``
      - out
      - 400
-     - 223.2
-     - 152.6
-     - +343.5
-     - +29.6
+     - 236.4
+     - 150.5
+     - +336.9
+     - +34.5
    * - ``ptp_time*``
      - in
      - 330
-     - 187.6
-     - 236.9
-     - +313.5
-     - +51.7
+     - 188.7
+     - 237.9
+     - +307.0
+     - +51.9
    * - ``rst_n``
      - in
      - 320
-     - 234.4
+     - 290.1
      - 345.6
-     - +138.7
-     - +105.5
+     - +86.8
+     - +99.1
 
-The figures come from ``flat-23`` (``make flat-timing``), the flat timing of the two sign-off runs on the
-sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row can mix
-banks. The least margins are 10.3 ps on the bank's side of ``sts_valid`` (bank 2) and 47.8 ps on the top's
-side of ``cmd_valid`` (bank 0). The scan ports (``scan_in*``,
+The figures come from ``flat-24`` (``make flat-timing``), the flat timing of the two sign-off runs of commit
+d55ed7c on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
+can mix banks. The least margins are 10.4 ps on the bank's side of ``sts_valid`` (bank 0) and 28.9 ps on the
+top's side of ``wr_valid`` (bank 1). The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
 
@@ -444,7 +437,7 @@ Test
 ----
 
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
-inversions below are as ``make scan-shift`` traced them in the routed netlists of commit 4b90cb0, where a
+inversions below are as ``make scan-shift`` traced them in the routed netlists of commit d55ed7c, where a
 pattern shifted through every chain came out intact.
 
 .. list-table::
@@ -456,12 +449,12 @@ pattern shifted through every chain came out intact.
      - Inverting
    * - ``scan_in[0]`` to ``scan_in[31]``, eight a bank
      - ``core_clk``
-     - 2,884 or 2,885
-     - 12 of the 32, those of 2,885 flops (chains 2, 5 and 7 of each bank)
+     - 2,887 or 2,888
+     - 12 of the 32, those of 2,887 flops (chains 0, 2 and 5 of each bank)
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``core_clk``
-     - 3,122 or 3,123
-     - ``scan_in[33]`` and ``scan_in[35]``
+     - 3,315 or 3,316
+     - ``scan_in[32]`` and ``scan_in[34]``, those of 3,315 flops
    * - ``scan_in[36]`` to ``scan_in[43]``
      - ``laneN_clk``
      - 91

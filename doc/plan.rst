@@ -938,9 +938,12 @@ The die size follows from the bank's size of 186 x 173 um (derived under Bank be
 the lane column, two banks and the channel, 24 + 2 x 186 + 10 = 406 um, which becomes 406.026 um in whole
 0.054 um sites. Up, it holds two banks, the band and a strip between each bank's outer edge and the die edge,
 2 x (173 + 1.35) + 44 = 392.70 um, which becomes 392.850 um in whole 0.27 um rows. The rounding goes to the
-band, which lies between y = 174.35 and 218.50 um. Each strip holds one keep-out and one free row of cells.
-Each bank has its ``scan_en``, ``test_mode`` and scan pins on its outer edge, and the strip lets the top reach
-them, which no top wire could do with the bank flush with the die edge.
+band, which lies between y = 174.35 and 218.50 um. Each bank has its ``scan_en``, ``test_mode`` and scan pins
+on its outer edge, and the strip lets the top reach them, which no top wire could do with the bank flush with
+the die edge. The strip holds the bank's keep-out and wires, and no row of cells, because the top's rows stop
+one row (0.27 um) short of the north and south edges. A row on the die edge would put half of its rails, and
+the via stacks from the M9 straps onto them, past the outline. The rows run to the east and west edges, where
+their rails end as supply pins.
 
 The die is then 406.026 x 392.850 um, 159,507 um2, with an aspect ratio of 1.03. Each half of the lane column
 runs 174.35 um from the die edge to the band. Its map-RAM slot takes 44 um (the 42 um RAM and a keep-out
@@ -1381,8 +1384,9 @@ command valids and ``sts_valid`` have groups of their own, because the bank take
 logic before a register, or the top into its own, and with the worst of the other side they would leave
 less than nothing to share. The parts come from ``flat-18`` (``top-route-13`` on ``bank-route-6``, the
 flow's own extraction), and the bank was then implemented against the budgets (``bank-route-7``) and the
-top on its views (``top-route-16``, timed as ``flat-21``, and ``top-route-19`` with its port nets kept,
-the layout signed off). The table gives the parts of ``flat-23``, the flat timing of the two sign-off runs.
+top on its views (``top-route-16``, timed as ``flat-21``, ``top-route-19`` with its port nets kept, and
+``top-route-20`` with its rows inside the outline, the layout signed off). The table gives the parts of
+``flat-24``, the flat timing of the two sign-off runs.
 
 .. list-table:: Budgets and the measured parts (ps)
    :header-rows: 1
@@ -1393,95 +1397,95 @@ the layout signed off). The table gives the parts of ``flat-23``, the flat timin
      - Top, ``flat-18``
      - Bank, ``flat-18``
      - Budget
-     - Top, ``flat-23``
-     - Bank, ``flat-23``
+     - Top, ``flat-24``
+     - Bank, ``flat-24``
    * - ``wr_valid``
      - in
      - 201.1
      - 444.6
      - 240
-     - 180.8
-     - 434.7
+     - 211.1
+     - 437.3
    * - ``wr_lane``, ``wr_kind``, ``wr_crc_ok``, ``wr_data``
      - in
      - 365.4
      - 267.9
      - 410
-     - 351.4
-     - 268.7
+     - 339.1
+     - 265.4
    * - ``wr_ready``
      - out
      - 433.7
      - 233.0
      - 460
-     - 410.1
-     - 231.3
+     - 403.1
+     - 232.5
    * - ``rd_request``, ``head_credit``
      - in
      - 176.7
      - 284.1
      - 310
-     - 177.1
-     - 290.3
+     - 180.3
+     - 290.9
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - 355.7
      - 319.9
      - 380
-     - 264.0
-     - 297.5
+     - 269.7
+     - 297.9
    * - ``cmd_valid``
      - in
      - 165.6
      - 343.2
      - 300
-     - 252.2
-     - 375.5
+     - 258.5
+     - 372.4
    * - ``cmd_op``, ``cmd_context``, ``cmd_argument``
      - in
      - 345.2
      - 266.6
      - 400
-     - 318.3
-     - 255.6
+     - 306.8
+     - 260.2
    * - ``sts_valid``
      - out
      - 461.7
      - 186.8
      - 500
-     - 409.1
-     - 208.4
+     - 432.2
+     - 208.3
    * - ``sts_data``
      - out
      - 344.6
      - 268.7
      - 400
-     - 343.2
-     - 265.2
+     - 367.4
+     - 258.1
    * - ``cmd_ready``
      - out
      - 114.0
      - 182.4
      - 400
-     - 223.2
-     - 152.6
+     - 236.4
+     - 150.5
    * - ``ptp_time``
      - in
      - 178.3
      - 244.6
      - 330
-     - 187.6
-     - 236.9
+     - 188.7
+     - 237.9
    * - ``rst_n``
      - in
      - 284.0
      - 358.1
      - 320
-     - 234.4
+     - 290.1
      - 345.6
 
-In ``flat-23``, the flat timing of the sign-off runs (``top-route-19`` on ``bank-route-7``), both sides keep
-their share in every group and bank, with 10.3 ps the least (the bank's side of ``sts_valid``), and every
+In ``flat-24``, the flat timing of the sign-off runs (``top-route-20`` on ``bank-route-7``), both sides keep
+their share in every group and bank, with 10.4 ps the least (the bank's side of ``sts_valid``), and every
 flat path meets (``func`` +19.4 ps at SS, hold +8.5 ps at FF).
 
 The top ends of ``wr_ready``, ``sts_valid`` and the read group's ``head_valid`` are not registers but
@@ -1580,8 +1584,10 @@ one group of cases. Each of the other runs holds two groups, one after the other
 them, except that the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave
 the lanes free. The window run starts with a third group, the register files, which ends with a core reset. The
 sign-off asks that all runs together take under 40 seconds of CPU. The figures below are the simulator's own
-CPU time in the top's whole sign-off run of commit 16687a1, on the sign-off's build of the bench. They add up
-to 33.6 s, and the bank's sign-off run of c0ba021 gives 33.5 s on the same bench.
+CPU time in the top's whole sign-off run of commit d55ed7c, on the sign-off's build of the bench. They add up
+to 36.7 s, and the bank's sign-off run of the same commit gives 36.0 s on the same bench. The test-mode stretch
+of the workload run adds about 2 s to the six runs, because the reset synchronizers' outputs then depend on
+the reset ports in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -1589,17 +1595,17 @@ to 33.6 s, and the bank's sign-off run of c0ba021 gives 33.5 s on the same bench
    * - Run
      - CPU (s)
    * - ``+test=workload``
-     - 1.9
-   * - ``+test=resets+order``
-     - 7.8
-   * - ``+test=window+framing``
-     - 9.3
-   * - ``+test=quota+one_bank``
-     - 7.3
-   * - ``+test=time+remap``
-     - 5.4
-   * - ``+test=rate``
      - 2.1
+   * - ``+test=resets+order``
+     - 8.3
+   * - ``+test=window+framing``
+     - 10.1
+   * - ``+test=quota+one_bank``
+     - 8.0
+   * - ``+test=time+remap``
+     - 5.9
+   * - ``+test=rate``
+     - 2.3
 
 The groups are these.
 
@@ -1612,10 +1618,15 @@ The groups are these.
      - Further checks and figures
    * - Workload (``+test=workload``)
      - All eight lanes at full rate, tunnels over all four banks, with retransmissions, duplicates and
-       reordering within the window
+       reordering within the window. Ahead of the measured window, ``test_mode`` is held high with
+       ``scan_en`` low and every reset released, from 100 ns to 1,100 ns into the traffic
      - ``FIGURE ingress_gbps``, at least 128.0. ``FIGURE out_beats_per_cycle``, at least 0.60 (Data flow and
        rates). ``FIGURE read_latency_bankN`` (N = 0 to 3) from counters 96 to 99, equal to 6. The activity for
-       power
+       power. In test mode the reset synchronizers are bypassed and nothing else changes, so every record
+       is checked as in function, ``test_mode`` must stay high for at least 1,300 core cycles, and each lane
+       must deliver at least 8 fragments sampled whole in that stretch. No reset input may change while
+       ``test_mode`` is high, because the simulator does not carry a reset that the bench changes through
+       the bypass
    * - One bank (``+test=quota+one_bank``)
      - As the workload, with every tunnel on bank 0
      - ``FIGURE ingress_gbps``, at least 128.0. No word is written into a full CDC RAM (an RTL assertion)
