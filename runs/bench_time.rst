@@ -321,3 +321,14 @@ bank's whole sign-off of commit 5b75a13 gives the six runs 33.5 s of CPU (``rtl_
 28.2 s for five runs at 629e79c and the limit of 40 s. Run one at a time under ``/usr/bin/time`` on a machine
 loaded with twelve other jobs, the same runs took 2.2, 9.2, 10.9, 8.6, 6.4 and 1.5 s, 38.8 s in all, so the
 margin is about 6 s in the sign-off's build and little on a busy machine.
+
+Test mode in the workload run
+-----------------------------
+
+The workload run now holds ``test_mode`` high for 1,352 core cycles of its traffic (run record: Mutants,
+Test mode in the workload run). The run takes no more simulated time, but once ``test_mode`` is a variable
+rather than a constant 0, each reset synchronizer's output depends on its reset port in simulation, and the
+simulator evaluates the logic behind those ports more often in every run. The six runs, one after another on
+the sign-off's build of the bench, took 33.93 s of CPU before the change and 35.88 s after. The whole sign-off
+runs of d55ed7c gave 36.0 s in the bank and 36.7 s at the top (``rtl_simulation_s``), against the limit of
+40 s.
