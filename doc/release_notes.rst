@@ -3,9 +3,12 @@ seaspray-lfe release 1.0
 
 Release 1.0 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-is signed off on the layouts ``top-route-19`` and ``bank-route-7``: the bank in its whole sign-off run at
-commit c0ba021 and the top in its run at 16687a1. The commits after 16687a1 change the records, the documents,
-two scripts of the project's own checks and one flow script, whose routed layout stayed the same file.
+is signed off on the layouts ``top-route-20`` and ``bank-route-7``, both built from a clean checkout of commit
+d55ed7c and signed off there, bank first. The commits after d55ed7c change only the records and documents.
+Since the first signed-off layouts of this release (``top-route-19`` at 16687a1), the top's rows stop one row
+inside its north and south edges, so that nothing of the block stands past its outline, the workload run holds
+``test_mode`` high for a stretch of traffic, the GDS streams without timestamps, and CI runs its jobs side by
+side.
 
 Contents
 --------
@@ -52,30 +55,32 @@ The figures below come from these runs. The README's targets table gives every f
    * - Run
      - Commit
      - Result
-   * - ``make layout`` from a clean checkout and an empty build folder, then again after each pull
-     - 07d9194, 16687a1, 7443658
-     - Both levels to GDS. The bank's DEF and views are the same files at both commits, and the top's DEF
-       and GDS built in the working tree and in the clean checkout have the same SHA-256
+   * - ``make layout`` from a clean checkout and an empty build folder
+     - d55ed7c
+     - Both levels to GDS in 6 minutes at 8 threads. The bank's routed DEF is the same file as in every
+       earlier build of ``bank-route-7``, and the top's is the same file as the working tree's build of
+       d217ed7, the commit that moved its rows
    * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
-     - c0ba021
-     - SIGNOFF PASS. The bank's inputs at c0ba021 equal those at 16687a1
+     - d55ed7c
+     - SIGNOFF PASS, 28 checks
    * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
-     - 16687a1
-     - SIGNOFF PASS, with the bank's run above in the same build folder for the levels check
+     - d55ed7c
+     - SIGNOFF PASS, 29 checks, with the bank's run above in the same build folder for the levels check
    * - The project's own checks of ``make signoff`` (flat timing, target, scan shift, four-state, routing
-       and equivalence checks, each with its bad case)
-     - 16687a1, e71ac8b
-     - All pass. At 16687a1 the target check failed on 66 open supply pins of the placed top and the
-       equivalence check could not take the scan outputs off its netlist copy. Both were mended at 7443658,
-       429b732 and e71ac8b without changing the routed layout (same final DEF), and the two checks were run
-       again there and passed. Flat timing of the sign-off runs is ``flat-23``
-   * - ``signoff run --release`` at both levels, bank first (12 jobs)
-     - e71ac8b
+       and equivalence checks, each with its bad case, and the workload's output check)
+     - d55ed7c
+     - All pass. Flat timing of the sign-off runs is ``flat-24``
+   * - ``signoff run --release`` at both levels, bank first (10 jobs), on the same build
+     - d55ed7c
      - SIGNOFF PASS at both levels, with nothing pending: 29 checks passed at the bank and 30 at the top,
        and the record check found all 35 and 36 figures within 2% of the recorded ones
    * - ``make handoff``, and the views opened with KLayout's Python module
-     - 16687a1
+     - d55ed7c
      - See the integration notes, Hand-off views
+   * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
+     - 886e263
+     - Passed in 851 s, with the top laid out again, against the aim of 30 minutes. CI of the release commit
+       281ed66, with its jobs one after another, took 2,932 s
 
 What was not run
 ----------------
@@ -96,11 +101,11 @@ Known limits and open points
 - Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
   lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
   is held and back-pressure reaches the decoders.
-- Mutant survivors without a test: bank 4 and 21, top 3, 22, 23 and 91 (run record Mutants). Both levels
-  are above the bars.
+- Mutant survivors without a test: bank 4 and 21, top 3, 23 and 91, each shown without effect at the ports
+  (run record Mutants). Both levels are above the bars.
+- No reset is asserted or released in simulation while ``test_mode`` is high, so a reset's path through the
+  synchronizers' bypass is checked by static timing alone.
 - The block's size: 271,756 synthesized cells, 2.5% over the 265,000 of the requirements.
-- The top's first and last rows run to the die edge, so their rails and via stacks stand 0.040 um past the
-  north and south edges (integration notes, Opening the views).
 - The port budgets are set from one placement, and the top's ends of ``wr_ready``, ``sts_valid`` and
   ``head_valid`` move by up to 40 ps between placements. Flat timing judges both sides of every group in
   every run. The least margin in the release run is given in the integration notes.

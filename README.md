@@ -9,49 +9,50 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-19`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-20`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: release 1.0, signed off at both levels.** The bank (`bank-route-7`) passed the whole sign-off with
-SIGNOFF PASS at commit c0ba021, and the top (`top-route-19`) at commit 16687a1, whose bank inputs are the same
-files, on the layouts built from a clean checkout. Every project check of `make signoff` passes on those runs
-(flat timing `flat-23`, the target checks, scan shift, four-state, routing and equivalence checks, each with its
-bad cases). The release bars (`signoff run --release`) then passed at both levels at commit e71ac8b, with every recorded figure within 2% of `runs/signoff.csv` (SIGNOFF PASS, 29 checks at the bank and 30 at the top). `signoff/pending` is empty.
+**Status: release 1.0, signed off at both levels.** From a clean checkout of commit d55ed7c with an empty
+build folder, `make layout` built the bank (`bank-route-7`) and the top (`top-route-20`), and `make signoff`
+gave SIGNOFF PASS at both levels, bank first, with every project check passing on those runs (flat timing
+`flat-24`, the target, scan shift, four-state, routing and equivalence checks, each with its bad cases). The
+release bars (`signoff run --release`) then passed at both levels on the same build (SIGNOFF PASS, 29 checks at
+the bank and 30 at the top, every recorded figure within 2% of `runs/signoff.csv`). `signoff/pending` is empty.
 `doc/release_notes.rst` lists what the release holds, what was run for it and what was not, and
 `runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
-FF, from the whole runs above (bank at c0ba021, top at 16687a1). Paths through the RAMs rest on their typical
-view only, and the top times the banks by their Liberty views, so those figures are estimates. Flat timing
+FF, from the whole runs of commit d55ed7c above. Paths through the RAMs rest on their typical view only, and
+the top times the banks by their Liberty views, so those figures are estimates. Flat timing
 (`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, bank | setup and hold met at every corner | setup +20.2 ps (SS), hold +8.6 ps (FF), clock skew 18.9 ps, latency 282 ps | bank sign-off |
-| Core clock, top | setup and hold met at every corner | setup +19.7 ps (SS), hold +11.9 ps (FF), with the banks timed by their views; clock skew 25.3 ps, latency 453 ps | top sign-off |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +19.4 ps (SS), hold +8.5 ps (FF); `shift` met; read latency 6 in every bank | `flat-23` |
-| Bank port budgets | each side within its share | both sides within their share in all 48 group-and-bank items, the least margin 10.3 ps (the bank's side of `sts_valid`); budgets and parts in the integration notes (Partition budgets) | `flat-23` |
+| Core clock, top | setup and hold met at every corner | setup +13.2 ps (SS), hold +9.9 ps (FF), with the banks timed by their views; clock skew 33.9 ps, latency 421 ps | top sign-off |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +19.4 ps (SS), hold +8.5 ps (FF); `shift` met; read latency 6 in every bank | `flat-24` |
+| Bank port budgets | each side within its share | both sides within their share in all 48 group-and-bank items, the least margin 10.4 ps (the bank's side of `sts_valid`); budgets and parts in the integration notes (Partition budgets) | `flat-24` |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
 | One beat a cycle into a bank, shortest fragments | at least 96% of the 0.988 offered, headers within 32 ns | 0.972 on eight contexts of bank 0 and 0.969 of bank 2, 0.988 on one context fed by eight lanes (bank 0, and bank 1), 0.949 with one pair swapped; 24-byte fragments 0.887 of 0.889; headers at most 13 ns late | bench `+test=rate`, bank sign-off |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-23` |
-| Size of the block | about 265,000 cells | 271,756 synthesized (4 x 56,384 + 46,220), 2.5% over; 320,071 placed with tree, repair and hold buffers (4 x 65,851 + 56,667) | both sign-offs |
-| Outline (frozen) | top at most 159,508 um2, bank at most 32,178.5 um2 | top 406.026 x 392.850 um, bank 186 x 173 um (`goals` passes at both levels) | both sign-offs |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-24` |
+| Size of the block | about 265,000 cells | 271,756 synthesized (4 x 56,384 + 46,220), 2.5% over; 319,940 placed with tree, repair and hold buffers (4 x 65,851 + 56,536) | both sign-offs |
+| Outline (frozen) | top at most 159,508 um2, bank at most 32,178.5 um2 | top 406.026 x 392.850 um, bank 186 x 173 um (`goals` passes at both levels); no shape of either GDS past its outline | both sign-offs, `make check-route` |
 | Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs |
 | DRC and LVS | clean | both pass at both levels | both sign-offs |
 | Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.97%, top 0.90%; from the straps to a bank's cells 1.65% (VDD) and 1.87% (VSS) (`make check-signoff-targets`) | both sign-offs |
-| Power of the workload | | 254.5 mW for the block, of which 54.2 mW in each bank | both sign-offs |
+| Power of the workload | | 253.7 mW for the block, of which 54.2 mW in each bank | both sign-offs |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence`, and the sign-off's `equiv` |
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass | `make scan-shift` |
-| Bench run time | all runs under 40 s | 33.5 s in the bank's sign-off (six runs, CPU), 33.6 s at the top | both sign-off benches |
+| Bench run time | all runs under 40 s | 36.0 s in the bank's sign-off (six runs, CPU), 36.7 s at the top | both sign-off benches |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage |
 | Mutants, bank | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | bank sign-off |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | top sign-off |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | top sign-off |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record.
@@ -76,17 +77,21 @@ Open, and stated as limits or weaknesses (none is on `signoff/pending`):
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
-- Surviving mutants with no test: bank 4 and 21 and top 3, 23 and 91 are shown without effect at the ports,
-  and top 22 shows only with `test_mode` high and `scan_en` low, which the Verilator bench cannot run
-  (`runs/mutants.rst`). Bank 15 is caught by a case whose waits depend on the output pattern, so a case added
-  ahead of it in the rate run must be checked against it again.
+- Surviving mutants with no test: bank 4 and 21 and top 3, 23 and 91, each shown without effect at the ports
+  (`runs/mutants.rst`). Top 22, which shows only in test mode, is caught since the workload run holds
+  `test_mode` high for a stretch of its traffic. Bank 15 is caught by a case whose waits depend on the output
+  pattern, so a case added ahead of it in the rate run must be checked against it again.
+- No reset is asserted or released in simulation while `test_mode` is high, because the simulator does not
+  carry a reset that the bench changes through the synchronizers' bypass. The bypass is simulated only with
+  every reset held released, and a reset's path through it is checked by static timing alone.
+- The top's worst setup path, from `cfg_valid` to a clock gate's enable in the configuration port, keeps
+  13.2 ps at SS in the sign-off, against 19.7 ps for the whole top before the rows moved in. Its slack moves
+  with the placement of the port's logic in the band.
 - The block's size: 271,756 synthesized cells, 2.5% over the 265,000 of the requirements, after the return
   registers and timebase copies at the top.
 - The top's ends of `wr_ready`, `sts_valid` and `head_valid` are clock-gate enables and reply logic whose
   parts move by up to 40 ps between placements, so the port budgets hold for the layouts that flat timing
-  judged. The least margin in `flat-23` is 10.3 ps.
-- The top's first and last rows run to the die edge, so their rails and the via stacks to them stand up to
-  0.040 um past the outline (integration notes, Opening the views).
+  judged. The least margin in `flat-24` is 10.4 ps.
 - The kit's delay cells are freed only for the clock tree stage's hold repair. The later stages still use
   buffers for hold.
 - The bank's two register files are gated by synthesis from their write enables rather than by the
@@ -103,7 +108,10 @@ It runs the sign-off command's lock, design, bench and coverage checks at both l
 at the top, the four-state run with its bad case, the flow of both levels to GDS with the bank's views, the
 floorplan and scan target checks and the routing checks with their bad cases, the scan shift simulation of
 both levels with its bad cases, the early sign-off on each placed DEF and the equivalence of each routed
-netlist. `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
+netlist. These run as five jobs side by side: the two function runs, the mutants run, the simulations, and
+the flow followed by its checks. CI aims at 30 minutes. Run one job after another, as it was until then, CI
+took 2,932 s (49 min) on the release commit 281ed66. `.ci/run` on a clean clone of commit 886e263, with an
+empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, with the top laid out again. `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
 
 `make handoff` gathers the views that chip integration takes, for both routed levels, in `build/handoff`: GDS,
