@@ -78,6 +78,14 @@ $(2)/route.odb $(2)/final.def $(2)/final.v &: $(2)/eco.stamp
 	$$(call run_pnr,$(1),$(2),flow/eco.tcl,$(2)/eco.log,CORNERS="SS FF")
 	$$(call run_pnr,$(1),$(2),flow/eco_func.tcl,$(2)/eco_func.log,CORNERS="SS FF")
 
+# timing of the final database, for the routing check: func, then shift, a session each
+$(2)/final_timing.stamp: $(2)/route.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl $(4) \
+		constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/final_timing.tcl FORCE
+	$$(stamp)
+$(2)/reports/final_func_summary.txt $(2)/reports/final_shift_summary.txt &: $(2)/final_timing.stamp
+	$$(call run_pnr,$(1),$(2),flow/final_timing.tcl,$(2)/final_func.log,CORNERS="SS FF" MODE=func)
+	$$(call run_pnr,$(1),$(2),flow/final_timing.tcl,$(2)/final_shift.log,CORNERS="SS FF" MODE=shift)
+
 $(2)/gds.stamp: $(2)/final.def scripts/gds_merge.py $(5) FORCE
 	$$(stamp)
 $(2)/final.gds: $(2)/gds.stamp
@@ -178,11 +186,12 @@ check-targets-cases: $(BANK)/place.odb $(TOP)/place.odb
 
 # Each routed level: wired, clean and timed
 .PHONY: check-route-bank check-route-top check-route-cases
-check-route-bank: $(BANK)/route.odb
+check-route-bank: $(BANK)/route.odb $(BANK)/reports/final_func_summary.txt $(BANK)/reports/final_shift_summary.txt
 	@$(call run_pnr,reassembly_bank,$(BANK),scripts/check_route.tcl,$(BANK)/check_route.log); \
 	    status=$$?; sed -n '/^check_route/,$$p' $(BANK)/check_route.log; exit $$status
-check-route-top: $(TOP)/route.odb
+check-route-top: $(TOP)/route.odb $(TOP)/reports/final_func_summary.txt $(TOP)/reports/final_shift_summary.txt
 	@$(call run_pnr,seaspray_lfe,$(TOP),scripts/check_route.tcl,$(TOP)/check_route.log); \
 	    status=$$?; sed -n '/^check_route/,$$p' $(TOP)/check_route.log; exit $$status
-check-route-cases: $(BANK)/route.odb $(TOP)/route.odb
+check-route-cases: $(BANK)/route.odb $(TOP)/route.odb $(BANK)/reports/final_func_summary.txt \
+		$(TOP)/reports/final_func_summary.txt
 	PNR_TOOL=$(PNR_TOOL) FLOW_BUILD=$(FLOW_BUILD) tests/cases/route/run.sh

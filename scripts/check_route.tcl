@@ -59,18 +59,9 @@ if {![file exists $drc_file]} {
     verdict [expr {$markers == 0}] drc "$markers markers in $drc_file"
 }
 
-# slack after routing, at SS for setup and FF for hold
-set summary_file $report_dir/route_summary.txt
-set figures {}
-if {[file exists $summary_file]} {
-    set handle [open $summary_file]
-    foreach line [split [read $handle] \n] {
-        if {[llength $line] == 2} {
-            dict set figures {*}$line
-        }
-    }
-    close $handle
-}
+# Slack of the final database, the one that goes on to GDS and hand-off, after every ECO: setup
+# at SS and hold at FF in func, and hold at FF in shift, each from a session of its own
+# (flow/final_timing.tcl)
 set pending_rows {}
 if {[file exists signoff/pending]} {
     set handle [open signoff/pending]
@@ -80,13 +71,27 @@ if {[file exists signoff/pending]} {
     close $handle
 }
 set listed [expr {"route-slack-$::env(LEVEL)" in $pending_rows}]
-foreach key {worst_setup_slack_ps worst_hold_slack_ps} {
-    if {![dict exists $figures $key]} {
-        verdict 0 $key "not in $summary_file"
-    } elseif {[dict get $figures $key] < 0 && $listed} {
-        puts "  open  $key: [dict get $figures $key] ps, listed in signoff/pending"
-    } else {
-        verdict [expr {[dict get $figures $key] >= 0}] $key "[dict get $figures $key] ps"
+foreach {mode keys} {func {worst_setup_slack_ps worst_hold_slack_ps} shift {worst_hold_slack_ps}} {
+    set summary_file $report_dir/final_${mode}_summary.txt
+    set figures {}
+    if {[file exists $summary_file]} {
+        set handle [open $summary_file]
+        foreach line [split [read $handle] \n] {
+            if {[llength $line] == 2} {
+                dict set figures {*}$line
+            }
+        }
+        close $handle
+    }
+    foreach key $keys {
+        set name "$mode $key"
+        if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+            verdict 0 $name "not in $summary_file"
+        } elseif {[dict get $figures $key] < 0 && $listed} {
+            puts "  open  $name: [dict get $figures $key] ps, listed in signoff/pending"
+        } else {
+            verdict [expr {[dict get $figures $key] >= 0}] $name "[dict get $figures $key] ps"
+        }
     }
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# check_route on both routed levels, which must pass, and on four bad copies of the bank, each
-# of which must fail in the named check. PNR_TOOL is the layout tool of tools/tools.mk.
+# check_route on both routed levels, which must pass, and on bad copies of either level, each of
+# which must fail in the named check. PNR_TOOL is the layout tool of tools/tools.mk.
 set -u
 cd "$(dirname "$0")/../../.."
 : "${PNR_TOOL:?set PNR_TOOL to the layout tool}"
@@ -26,11 +26,12 @@ for level in reassembly_bank seaspray_lfe; do
     fi
 done
 
-# bad cases, each in a folder of its own with a copy of the bank's reports
+# bad cases, each in a folder of its own with a copy of its level's reports
 bank=$build/reassembly_bank
+top=$build/seaspray_lfe
 expect_fail() {
-    local name=$1 item=$2 work=$3
-    if check reassembly_bank "$work/check.log" ROUTED_DB="$work/route.odb"; then
+    local name=$1 item=$2 work=$3 level=${4:-reassembly_bank}
+    if check $level "$work/check.log" ROUTED_DB="$work/route.odb"; then
         echo "FAIL  case $name: check_route passed"
         status=1
     elif grep -q "^  FAIL  $item:" "$work/check.log"; then
@@ -41,10 +42,12 @@ expect_fail() {
     fi
 }
 prepare() {
-    local work=$bank/route_cases/$1
+    local from=${2:-$bank}
+    local work=$from/route_cases/$1
     rm -rf "$work"
     mkdir -p "$work/reports"
-    cp "$bank/reports/route_drc.rpt" "$bank/reports/route_summary.txt" "$work/reports/"
+    cp "$from/reports/route_drc.rpt" "$from/reports/final_func_summary.txt" \
+        "$from/reports/final_shift_summary.txt" "$work/reports/"
     echo "$work"
 }
 
@@ -65,7 +68,24 @@ expect_fail drc drc "$work"
 
 work=$(prepare slack)
 ln -s "$(realpath "$bank/route.odb")" "$work/route.odb"
-sed -i 's/^worst_setup_slack_ps .*/worst_setup_slack_ps -3.0/' "$work/reports/route_summary.txt"
-expect_fail slack worst_setup_slack_ps "$work"
+sed -i 's/^worst_setup_slack_ps .*/worst_setup_slack_ps -3.0/' "$work/reports/final_func_summary.txt"
+expect_fail slack "func worst_setup_slack_ps" "$work"
+
+# the top's figures after its ECO stage: a func setup miss, then a shift hold miss
+work=$(prepare top-eco-setup "$top")
+ln -s "$(realpath "$top/route.odb")" "$work/route.odb"
+sed -i 's/^worst_setup_slack_ps .*/worst_setup_slack_ps -13.0/' "$work/reports/final_func_summary.txt"
+expect_fail top-eco-setup "func worst_setup_slack_ps" "$work" seaspray_lfe
+
+work=$(prepare top-eco-shift-hold "$top")
+ln -s "$(realpath "$top/route.odb")" "$work/route.odb"
+sed -i 's/^worst_hold_slack_ps .*/worst_hold_slack_ps -2.0/' "$work/reports/final_shift_summary.txt"
+expect_fail top-eco-shift-hold "shift worst_hold_slack_ps" "$work" seaspray_lfe
+
+# a summary that lacks its figure
+work=$(prepare missing-figure)
+ln -s "$(realpath "$bank/route.odb")" "$work/route.odb"
+: > "$work/reports/final_shift_summary.txt"
+expect_fail missing-figure "shift worst_hold_slack_ps" "$work"
 
 exit $status
