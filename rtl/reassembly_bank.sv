@@ -101,6 +101,8 @@ module reassembly_bank
   logic [QUOTA_BITS-1:0]      read_quota;
   logic [QUOTA_BITS-1:0]      read_count;
   logic                       read_holds;
+  logic                       read_stale;
+  logic                       read_timed_out;
   logic [5:0]                 read_slot;
   logic                       read_slot_full;
   logic [WINDOW-1:0]          read_bitmap;
@@ -179,7 +181,9 @@ module reassembly_bank
   logic [CONTEXT_BITS-1:0]    timeout_context;
   logic [23:0]                timeout_progress;
   logic                       timeout_holds;
+  logic                       timeout_empty;
   logic                       timeout_set;
+  logic                       stale_set;
   logic [CONTEXT_BITS-1:0]    timeout_set_context;
   logic [CONTEXTS-1:0]        skip_active;
   logic [CONTEXTS-1:0]        head_full;
@@ -199,6 +203,8 @@ module reassembly_bank
     .read_quota          (read_quota),
     .read_count          (read_count),
     .read_holds          (read_holds),
+    .read_stale          (read_stale),
+    .read_timed_out      (read_timed_out),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -275,7 +281,9 @@ module reassembly_bank
     .timeout_context     (timeout_context),
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
+    .timeout_empty       (timeout_empty),
     .timeout_set         (timeout_set),
+    .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
     .skip_active         (skip_active),
     .head_full           (head_full),
@@ -302,6 +310,7 @@ module reassembly_bank
   logic [SEGMENT_BITS-1:0] payload_segment;
   logic [127:0]            payload_data;
   logic                    payload_full;
+  logic                    payload_backlog;
   logic                    commit_grant;
   logic                    commit_link_write;
   logic [31:0]             commit_link_data;
@@ -346,6 +355,8 @@ module reassembly_bank
     .read_quota          (read_quota),
     .read_count          (read_count),
     .read_holds          (read_holds),
+    .read_stale          (read_stale),
+    .read_timed_out      (read_timed_out),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -527,7 +538,9 @@ module reassembly_bank
     .timeout_context     (timeout_context),
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
+    .timeout_empty       (timeout_empty),
     .timeout_set         (timeout_set),
+    .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
     .event_timeout       (event_timeout),
     .event_lost          (event_lost),
@@ -623,6 +636,7 @@ module reassembly_bank
     .push_segment (payload_segment),
     .push_data    (payload_data),
     .full         (payload_full),
+    .backlog      (payload_backlog),
     .read_valid   (read_valid),
     .read_beat    (read_beat),
     .read_segment (read_segment),
@@ -664,6 +678,7 @@ module reassembly_bank
     .head_loss            (head_loss),
     .head_watermark       (head_watermark),
     .head_credit          (head_credit),
+    .write_backlog        (payload_backlog),
     .current_valid        (current_valid),
     .current_first        (current_first),
     .current_length       (current_length),

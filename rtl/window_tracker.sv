@@ -36,6 +36,8 @@ module window_tracker
   input  logic [QUOTA_BITS-1:0]      read_quota,
   input  logic [QUOTA_BITS-1:0]      read_count,
   input  logic                       read_holds,
+  input  logic                       read_stale,
+  input  logic                       read_timed_out,
   input  logic                       read_slot_full,
   input  logic [WINDOW-1:0]          read_bitmap,
   input  logic                       read_open,
@@ -204,6 +206,8 @@ module window_tracker
   logic [QUOTA_BITS-1:0]      i2_quota;
   logic [QUOTA_BITS-1:0]      i2_count;
   logic                       i2_holds;
+  logic                       i2_stale;
+  logic                       i2_timed_out;
   logic                       i2_slot_full;
   logic [WINDOW-1:0]          i2_bitmap;
   logic [WINDOW-1:0]          i2_from_slot;
@@ -394,6 +398,8 @@ module window_tracker
       i2_quota      <= read_quota;
       i2_count      <= read_count + QUOTA_BITS'(load_hit && count_increment) - QUOTA_BITS'(load_hit && count_decrement);
       i2_holds      <= read_holds || (load_hit && write_commit);
+      i2_stale      <= read_stale && !(load_hit && (write_retire || (write_commit && commit_progress)));
+      i2_timed_out  <= read_timed_out && !(load_hit && (write_retire || write_anchor));
       i2_slot_full  <= read_slot_full || (load_hit && write_commit && commit_slot == i1_slot);
       i2_bitmap     <= read_bitmap | (load_hit && write_commit ? commit_mask : '0);
       i2_open       <= read_open;
@@ -406,22 +412,28 @@ module window_tracker
   // the record as the entry in I3 leaves it, if it acts on the same context
   logic                    ahead;
   logic                    ahead_anchor;
+  logic                    ahead_cancel;
   logic                    ahead_retire;
   logic                    ahead_commit;
   logic                    seen_anchor;
   logic [15:0]             seen_expected;
   logic [QUOTA_BITS-1:0]   seen_count;
   logic                    seen_holds;
+  logic                    seen_stale;
+  logic                    seen_timed_out;
   logic                    seen_slot_full;
   logic [WINDOW-1:0]       seen_bitmap;
 
   assign ahead        = i2_valid && i3_valid && i3_context == i2_context;
   assign ahead_anchor = ahead && i3_anchor;
+  assign ahead_cancel = ahead && i3_cancel;
   assign ahead_retire = ahead && i3_commit && i3_retire;
   assign ahead_commit = ahead && i3_commit && !i3_retire;
   assign seen_anchor  = i2_anchor && !ahead_anchor;
   assign seen_count   = i2_count + QUOTA_BITS'(ahead && taking && free_valid) - QUOTA_BITS'(ahead && releasing);
   assign seen_holds   = i2_holds || ahead_commit;
+  assign seen_timed_out = i2_timed_out && !ahead_anchor && !ahead_retire;
+  assign seen_stale   = i2_stale && !ahead_anchor && !(ahead && i3_commit && (i3_retire || i3_progress));
   assign seen_slot_full = i2_slot_full || (ahead_commit && commit_slot == i2_slot);
   assign seen_bitmap  = i2_bitmap | (ahead_commit ? commit_mask : '0);
 
@@ -494,7 +506,9 @@ module window_tracker
 
   // A context that holds nothing takes a far sequence as its new E, because such a jump comes from a
   // stream that moved on while unmapped. Waiting for a skip there would stall the write port for nothing.
-  assign reanchor        = !seen_holds && (beyond || far_behind);
+  // Far behind, it does so only once the context is stale, because a copy that arrives within the timeout
+  // must still drop as a duplicate.
+  assign reanchor        = !seen_holds && (beyond || (far_behind && seen_stale));
 
   // every slot from E up to the header's own full, with and without a wrap past slot 63
   assign from_expected = {WINDOW{1'b1}} << seen_expected[5:0];
@@ -556,15 +570,18 @@ module window_tracker
             verdict_generation = 1'b1;
           end else if (seen_anchor || header_anchor) begin
             if (seen_holds) begin
-              verdict_close = 1'b1;
-              verdict_wait  = 1'b1;
+              verdict_close  = 1'b1;
+              verdict_cancel = 1'b1;
+              verdict_wait   = 1'b1;
             end else begin
               verdict_anchor = 1'b1;
+              verdict_cancel = 1'b1;
               verdict_take   = quota_now;
               verdict_quota  = !quota_now;
             end
           end else if (reanchor) begin
             verdict_anchor = 1'b1;
+            verdict_cancel = 1'b1;
             verdict_take   = quota_now;
             verdict_quota  = !quota_now;
           end else if (behind) begin
@@ -584,7 +601,7 @@ module window_tracker
         end
         BEAT_LAST: begin
           if (lane_taken[i2_lane]) begin
-            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation || seen_anchor) begin
+            if (lane_cancelled[i2_lane] || ahead_cancel || !i2_enable || lane_generation[i2_lane] != i2_generation) begin
               verdict_generation = 1'b1;
               verdict_release    = 1'b1;
             end else if (!i2_crc_ok) begin
@@ -596,7 +613,7 @@ module window_tracker
               verdict_commit   = 1'b1;
               verdict_head     = commit_distance == '0;
               verdict_retire   = commit_distance == '0 && lane_end[i2_lane] && !i2_open && !i2_skipping;
-              verdict_progress = !seen_holds;
+              verdict_progress = !seen_holds && !(seen_timed_out && commit_distance != '0);
             end
           end
         end
