@@ -27,7 +27,11 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+# The scan enable is a constant in func, so its slew and load are hidden from the repair, though the
+# sign-off holds its pins to the slew limit too. The repair sees it as a switching net.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -repair_tns 100
 
 # The kit bars its delay cells with its other small cells. They are freed for this repair alone,

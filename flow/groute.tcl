@@ -19,7 +19,11 @@ file mkdir $report_dir
 global_route -congestion_report_file $report_dir/groute_congestion.rpt
 
 estimate_parasitics -global_routing
+# The scan enable is a constant in func, so its slew and load are hidden from the repair, though the
+# sign-off holds its pins to the slew limit too. The repair sees it as a switching net.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,7 +30,11 @@ if {[info exists keep_port_buffers]} {
     set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 }
 set_max_fanout $max_fanout [current_design]
+# The scan enable is a constant in func, so its slew and load are hidden from the repair, though the
+# sign-off holds its pins to the slew limit too. The repair sees it as a switching net.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -repair_tns 100
 
 detailed_placement
