@@ -324,6 +324,7 @@ package seaspray_model_pkg;
     bit [8:0] tunnel = '0;
     int quota = 0;
     bit anchor = '0;
+    bit stale = '0;
     bit [15:0] expected = '0;
     bit full[WINDOW] = '{default: 1'b0};
     arrival slot[WINDOW];
@@ -665,8 +666,8 @@ package seaspray_model_pkg;
       end
 
       distance = item.sequence_number - state.expected;
-      // far behind or beyond the window, a context that holds nothing re-anchors
-      if (!state.holds() && (distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
+      // beyond the window a context that holds nothing re-anchors, far behind it only once it is stale
+      if (!state.holds() && (state.stale && distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
                              distance >= WINDOW && distance < 16'h8000)) begin
         state.expected = item.sequence_number;
         distance = 16'd0;
@@ -742,6 +743,7 @@ package seaspray_model_pkg;
         fail($sformatf("bench: uncertain fragment %0d on lane %0d is not a whole packet at the retire point",
                        item.sequence_number, item.lane));
       end
+      if (!state.holds()) state.stale = 0;
       state.full[item.sequence_number % WINDOW] = 1;
       state.slot[item.sequence_number % WINDOW] = item;
       set_fate(item, FATE_STORED);
@@ -767,6 +769,7 @@ package seaspray_model_pkg;
       item = state.slot[slot];
       state.full[slot] = 0;
       state.slot[slot] = null;
+      state.stale = 0;
       if (item.start_flag && state.open) complete(state, 1);
       if (item.start_flag) begin
         state.open = 1;
@@ -816,7 +819,8 @@ package seaspray_model_pkg;
     endfunction
 
     // The timeouts that follow once a context gets no more fragments; floor is the earliest ptp_time they can
-    // complete a packet at.
+    // complete a packet at. A timeout cancels nothing and leaves E where it is. A context that it leaves empty
+    // has made no progress for the timeout, so the timeout scan marks it stale.
     function int expire(int bank, int context_number, longint floor);
       context_state state;
       int fired;
@@ -828,8 +832,7 @@ package seaspray_model_pkg;
         bump(bank_counter(bank, BANK_TIMEOUT), 0);
         if (state.window_empty()) begin
           complete(state, 1);
-          cancel_in_flight(state);
-          state.anchor = 1;
+          state.stale = 1;
         end else begin
           while (!state.full[state.expected % WINDOW]) step(state, 1);
           retire_scan(state);
@@ -837,6 +840,15 @@ package seaspray_model_pkg;
       end
       current_completion_floor = 0;
       return fired;
+    endfunction
+
+    // A context that has held nothing and made no progress for one reassembly timeout.
+    function void go_stale(int bank, int context_number);
+      if (contexts[bank][context_number].holds()) begin
+        fail($sformatf("bench: bank %0d context %0d holds fragments, so it times out instead of going stale", bank,
+                       context_number));
+      end
+      contexts[bank][context_number].stale = 1;
     endfunction
 
     // A whole single-fragment packet that a race may also deliver through another context.
@@ -947,6 +959,7 @@ package seaspray_model_pkg;
                 state.tunnel = second[24:16];
                 state.quota = int'(second[8:0]);
                 state.anchor = 1;
+                state.stale = 0;
                 quota_sum[bank] += state.quota;
                 reply.data = {28'd0, state.generation};
               end

@@ -1846,18 +1846,51 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
-    // A lane reset followed by a jump of 41,700 in the stream's sequence, then the same jump without a reset.
+    // A lane reset followed by a jump of 41,700 in the stream's sequence, which the anchor bit takes. Then the same
+    // jump while the stream is unmapped, which reads as more than 64 behind the window: its packet drops as
+    // duplicates, because the context made progress within the timeout (1,000 ns here), and the next packet,
+    // once the context has been stale for a while, re-anchors it. Last, the same jump with a flush when the
+    // stream is mapped again, which lets the next packet anchor at once.
     task reset_sequence_jump();
+      fragment_queue jumped;
+      fragment_queue dropped;
+      bit [15:0] next;
+      bit [31:0] value;
       model.current_label = 131;
+      set_timeout(1000);
       open_tunnel(4, 52, 2, 6, 1, 303, 16);
       send_list(make_packet(4, 52, 100, 300));
       drain();
       lane_reset(4, 8, 1.7);
       repeat (4) @(posedge bus.lane_clk[4]);
-      send_list(make_packet(4, 52, 100 + 41700, 300));
+      jumped = make_packet(4, 52, 100 + 41700, 300);
+      send_list(jumped);
       drain();
-      send_list(make_packet(4, 52, (100 + 2 * 41700) % 65536, 300));
+
+      // unmapped jump, dropped and then taken once stale
+      next = 16'((100 + 2 * 41700) % 65536);
+      map_stream(4, 52, 1'b0, 2, 6);
+      map_stream(4, 52, 1'b1, 2, 6);
+      dropped = make_packet(4, 52, next, 300);
+      send_list(dropped);
+      wait_lane(4);
+      if (dropped[2].first_time > jumped[2].last_time + 800.0) begin
+        fail("bench: sequence jump: the jumped packet left its lane too late to meet a context that is not stale");
+      end
+      wait_ns(jumped[2].last_time + 1150.0 - $realtime);
+      model.go_stale(2, 6);
+      send_list(make_packet(4, 52, next + 16'd3, 300));
       drain();
+      read_counter(bank_counter(2, BANK_DUPLICATE), value);
+      foreach (dropped[i]) if (dropped[i].deliveries != 0) fail("sequence jump: a fragment of the dropped packet was delivered");
+
+      // the same jump again, with a flush
+      map_stream(4, 52, 1'b0, 2, 6);
+      map_stream(4, 52, 1'b1, 2, 6);
+      context_command(OP_CTX_FLUSH, 2, 6);
+      send_list(make_packet(4, 52, next + 16'd6 + 16'd41700, 300));
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2993,15 +3026,17 @@ package seaspray_bench_pkg;
     endtask
 
     // A context with an open packet and an empty bitmap times out while its next fragment is in flight: the
-    // header was taken, and its last beat is held back at the lane until well after the timeout. Setting the
-    // anchor flag must cancel that fragment, which is then a generation drop, and the next fragment re-anchors
-    // the context. The loss record's completion time shows that the timeout fired inside the fragment's flight.
+    // header was taken, and its last beat is held back at the lane until well after the timeout. The timeout
+    // completes the open packet and cancels nothing, so the fragment still commits at E. It then leaves in a record
+    // of its own with loss 1, because its packet's start went out with the timeout, and the next packet is whole.
+    // The loss record's completion time shows that the timeout fired inside the fragment's flight.
     task time_timeout_in_flight();
       fragment start;
       fragment flying;
       fragment after;
       lane_item word;
       longint completed;
+      bit [31:0] drops;
       model.current_label = 143;
       set_timeout(300);
       open_tunnel(6, 33, 3, 5, 0, 222, 16);
@@ -3030,11 +3065,12 @@ package seaspray_bench_pkg;
       after = make_fragment(6, 33, 2, 1, 1, 40);
       send(after);
       drain();
+      read_counter(bank_counter(3, BANK_GENERATION), drops);
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
       decode_delay = 0;
       learn_decode_delay(after);
       completed = start.completion_time;
-      if (start.deliveries != 1 || flying.deliveries != 0 || after.deliveries != 1) begin
+      if (start.deliveries != 1 || flying.deliveries != 1 || after.deliveries != 1) begin
         fail("timeout in flight: the open packet, the fragment in flight or the next fragment went wrong");
       end else if (completed < model.ptp_at(flying.first_time) + decode_delay ||
                    completed >= model.ptp_at(flying.last_time)) begin
@@ -3503,8 +3539,9 @@ package seaspray_bench_pkg;
     // so that the close steps through 63 empty slots. Only headers of context 1 wait for a close, so the other lanes
     // must keep the capture bound. Each payload beat carries 1 in the bits where a header beat holds its context,
     // and the lanes start a word apart, so that such a beat reaches the bank every few cycles. Lane 0's context
-    // holds nothing and is far behind, so it anchors again on the first fragment. The close counts 63 lost
-    // fragments, which the other rate cases would take for a fault, so this case runs last.
+    // holds nothing, since the shared cases took it to another E, and lane 0's stream jumps beyond its window, so
+    // that it anchors again on the first fragment. The close counts 63 lost fragments, which the other rate cases
+    // would take for a fault, so this case runs last.
     task rate_flush_under_traffic();
       fragment lane_list [LANES][$];
       fragment sent[$];
@@ -3516,6 +3553,7 @@ package seaspray_bench_pkg;
       bit flushing;
 
       rate_tunnels();
+      lane_next_a[0] = model.contexts[0][0].expected + 16'd100;
       send(make_fragment(1, lane_stream_a[1], lane_next_a[1] + 16'd63, 1, 1, 8));
       lane_next_a[1] += 16'd64;
       wait_lanes();
