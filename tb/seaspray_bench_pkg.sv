@@ -3083,6 +3083,102 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // A new packet whose header reaches the bank about when the timeout of the context's open packet falls due.
+    // Sixteen contexts at a quota of 32, two on each lane and four in each bank, each take fragment S (a start of
+    // 128 bytes with no end) and then, about one timeout of 1,000 ns later, S + 1 (a whole packet of 64 to 120
+    // bytes). The sixteen S + 1 headers are sampled 4 ns apart, from 50 ns before the timeout is due to 10 ns
+    // after. The timeout completes S with loss 1 and cancels nothing, so every S + 1 commits at E and leaves
+    // whole, also those in flight across the timeout, which are counted from the loss records' completion times.
+    // A missing S + 1 is reported with its header time, and the case then gives up on it, so that the run goes on.
+    task time_timeout_header_times();
+      fragment start [16];
+      fragment next [16];
+      int flying;
+      int lost;
+      longint offset;
+      longint earliest;
+      longint latest;
+      bit [31:0] drops;
+      realtime due;
+      realtime deadline;
+      bit sent [16];
+      int left;
+      string missing;
+      registers_reset();
+      model.current_label = 146;
+      set_timeout(1000);
+      for (int k = 0; k < 16; k++) begin
+        issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(k % 4, 8 + k / 4)),
+                setup_argument(1, 240 + k, 32)});
+        issue('{command_word(OP_MAP_WRITE, next_tag(), 16'((k % 8) * 64 + 56 + k / 8)), map_argument(1'b1, k % 4, 8 + k / 4)});
+      end
+      wait_issued();
+      for (int k = 0; k < 16; k++) begin
+        start[k] = make_fragment(k % 8, 56 + k / 8, 16'(source.next()), 1, 0, 128);
+        send(start[k]);
+      end
+      foreach (start[k]) while (!start[k].sent_last) @(posedge bus.core_clk);
+      for (int k = 0; k < 16; k++) begin
+        void'(model.expire(k % 4, 8 + k / 4, model.ptp_at(start[k].last_time) + 1000));
+        next[k] = make_fragment(k % 8, 56 + k / 8, start[k].sequence_number + 16'd1, 1, 1, 64 + 8 * (k % 8));
+        sent[k] = 1'b0;
+      end
+
+      // Each S + 1 is handed to its lane two lane cycles before its header is to be sampled.
+      left = 16;
+      while (left != 0) begin
+        @(posedge bus.core_clk);
+        for (int k = 0; k < 16; k++) begin
+          due = start[k].last_time + 1020.0 - 50.0 + 4.0 * real'(k);
+          if (!sent[k] && $realtime >= due - 8.0) begin
+            send(next[k]);
+            sent[k] = 1'b1;
+            left--;
+          end
+        end
+      end
+      wait_lanes();
+      deadline = $realtime + 3000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+
+      // header and last word at the bank against the timeout
+      decode_delay = 0;
+      foreach (start[k]) learn_decode_delay(start[k]);
+      flying = 0;
+      lost = 0;
+      missing = "";
+      earliest = 64'h7FFF_FFFF;
+      latest = -earliest;
+      foreach (start[k]) begin
+        if (start[k].deliveries != 1) begin
+          fail($sformatf("timeout header times: S of context %0d of bank %0d not delivered once", 8 + k / 4, k % 4));
+          continue;
+        end
+        offset = model.ptp_at(next[k].first_time) + decode_delay - start[k].completion_time;
+        if (offset < earliest) earliest = offset;
+        if (offset > latest) latest = offset;
+        if (offset < 0 && model.ptp_at(next[k].last_time) + decode_delay > start[k].completion_time) flying++;
+        if (next[k].deliveries != 1) begin
+          lost++;
+          missing = {missing, $sformatf(" %0d", offset)};
+        end
+      end
+      note($sformatf("timeout header times: headers from %0d to %0d ns after the timeout, %0d of 16 in flight across it",
+                     earliest, latest, flying));
+      if (lost != 0) begin
+        fail($sformatf("timeout header times: %0d of 16 S + 1 not delivered, with headers at%s ns after the timeout",
+                       lost, missing));
+        model.abandon();
+      end
+      if (flying < 4 || earliest > -30 || latest < 0) begin
+        fail("bench: timeout header times: the headers do not cover the timeout");
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++) read_counter(bank_counter(b, BANK_GENERATION), drops);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      registers_reset();
+    endtask
+
     // Every context of every bank holds one fragment ahead of its expected one and times out. Lanes 0, 4, 1 and 5
     // carry banks 0 to 3, context by context, so that banks 0 and 1, and banks 2 and 3, get the same traffic in the
     // same cycles from lanes in the same place of the two map RAMs. The timeout scan visits one context a cycle, so
@@ -3200,6 +3296,8 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("contexts left idle by the other cases");
       spare_contexts();
+      note("new packets whose headers reach the bank around a timeout");
+      time_timeout_header_times();
       note("the same timeouts in every bank");
       time_timeout_banks();
     endtask
