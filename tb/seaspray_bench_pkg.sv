@@ -1758,6 +1758,8 @@ package seaspray_bench_pkg;
       reset_old_map();
       reset_sequence_jump();
       rule_lane_reset_anchor();
+      note("an anchoring close with a fragment of the context in flight");
+      reset_anchor_close();
     endtask
 
     // A fragment for every context of every bank, each mapped while disabled, is a generation drop.
@@ -1891,6 +1893,60 @@ package seaspray_bench_pkg;
       send_list(make_packet(4, 52, next + 16'd6 + 16'd41700, 300));
       drain();
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // Lane 6 opens a packet on a context that lane 5 feeds too, and lane 5 is reset. While lane 6's next fragment
+    // (S + 1, the packet's end) is between its header and its last beat, lane 5's first header after the reset
+    // reaches the bank, 20 ns after lane 6's, and closes the window, which completes lane 6's packet with loss 1.
+    // The close cancels S + 1, which is then a generation drop, and lane 5's packet stays open for its own next
+    // fragment. Lane 5 anchors first at S, where S + 1 would fit its window, and then far from it.
+    task reset_anchor_close();
+      fragment opening;
+      fragment closing;
+      fragment anchor;
+      fragment finish;
+      bit [31:0] drops;
+      bit [15:0] first;
+      model.current_label = 134;
+      open_tunnel(6, 30, 1, 10, 1, 320, 64);
+      map_stream(5, 30, 1'b1, 1, 10);
+      first = 16'd500;
+      for (int round = 0; round < 2; round++) begin
+        opening = make_fragment(6, 30, first, 1, 0, 128);
+        send(opening);
+        drain();
+        lane_reset(5, 8, 1.1);
+        lane_pause[5] = 1'b0;
+        repeat (4) @(posedge bus.lane_clk[5]);
+
+        // The lane words go out now. The model takes them in the order in which the bank takes them.
+        closing = make_fragment(6, 30, first + 16'd1, 0, 1, 128);
+        anchor = make_fragment(5, 30, (round == 0) ? first : first + 16'd1000, 1, 0, 128);
+        finish = make_fragment(5, 30, anchor.sequence_number + 16'd1, 0, 1, 40);
+        enqueue(closing);
+        enqueue_gap(5, 5);
+        enqueue(anchor);
+        for (int w = 0; w < closing.words.size() - 1; w++) model.lane_word(6, closing.words[w], closing, 1'b0);
+        for (int w = 0; w < anchor.words.size() - 1; w++) model.lane_word(5, anchor.words[w], anchor, 1'b0);
+        model.lane_word(6, closing.words[closing.words.size() - 1], closing, 1'b0);
+        model.lane_word(5, anchor.words[anchor.words.size() - 1], anchor, 1'b0);
+        send(finish);
+        drain();
+        read_counter(bank_counter(1, BANK_GENERATION), drops);
+
+        if (anchor.first_time < closing.first_time + 12.0 || anchor.first_time > closing.last_time - 24.0) begin
+          fail($sformatf("bench: anchoring close: lane 5's header sampled %0.1f ns after lane 6's, outside its flight",
+                         anchor.first_time - closing.first_time));
+        end
+        if (closing.deliveries != 0 || closing.fate != FATE_GENERATION) begin
+          fail($sformatf("anchoring close: lane 6's fragment in flight across the close delivered %0d times",
+                         closing.deliveries));
+        end
+        if (opening.deliveries != 1 || anchor.deliveries != 1 || finish.deliveries != 1) begin
+          fail("anchoring close: lane 6's lossy packet or lane 5's whole packet was not delivered once");
+        end
+        first = finish.sequence_number + 16'd1;
+      end
     endtask
 
     // ---------------------------------------------------------------------------------------------
