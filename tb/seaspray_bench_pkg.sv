@@ -922,6 +922,30 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
+    // Packets of one fragment, S to S + 69, all delivered, then a good copy of S about 1.5 us after S was sent,
+    // well within the timeout. The context holds nothing and S is 70 behind E, but the context has made progress
+    // within the timeout, so the copy must drop as a duplicate and not be delivered again.
+    task window_late_copy();
+      fragment first;
+      fragment copy;
+      bit [31:0] duplicates;
+      model.current_label = 18;
+      open_tunnel(6, 43, 2, 9, 1, 60, 64);
+      first = make_fragment(6, 43, 3000, 1, 1, 8);
+      send(first);
+      for (int s = 1; s < 70; s++) begin
+        while (lane_queue[6].size() >= 3) @(posedge bus.core_clk);
+        send(make_fragment(6, 43, 3000 + s, 1, 1, 8));
+      end
+      wait_ns(first.first_time + 1500.0 - 8.0 - $realtime);
+      copy = first.copy();
+      send(copy);
+      drain();
+      read_counter(bank_counter(2, BANK_DUPLICATE), duplicates);
+      note($sformatf("late copy: sampled %0.0f ns after S", copy.first_time - first.first_time));
+      if (copy.deliveries != 0 || first.deliveries != 1) fail("late copy: S was delivered again");
+    endtask
+
     // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
     task rule_quota();
       fragment_queue list;
@@ -2359,6 +2383,8 @@ package seaspray_bench_pkg;
       rule_in_order();
       rule_out_of_order();
       rule_duplicates();
+      note("a copy more than 64 behind, within the timeout");
+      window_late_copy();
       note("beyond the window");
       window_beyond();
       note("two lanes on one context, flush and disable");
