@@ -401,6 +401,11 @@ package seaspray_model_pkg;
     longint packet_header_times[$];
     realtime status_slack;
 
+    // A tunnel whose records the bench only watches, for a case that may lose fragments. Each record is matched to
+    // the fragment that its payload's tag names, in any order, and a lost fragment stays undelivered.
+    int watched_tunnel;
+    fragment watched[int];
+
     // output statistics
     longint packet_records;
     longint status_records;
@@ -412,6 +417,7 @@ package seaspray_model_pkg;
       this.ptp_base = ptp_base;
       capture_slack = 500.0;
       status_slack = 20.0;
+      watched_tunnel = -1;
       quota_exact = 0;
       current_label = 0;
       current_completion_floor = 0;
@@ -1215,6 +1221,11 @@ package seaspray_model_pkg;
       previous_completion = record_header[95:64];
       previous_bank = int'(record_header[125:124]);
 
+      if (tunnel == watched_tunnel) begin
+        watched_record(capture, completion, moment);
+        return;
+      end
+
       // the tunnel's next expected record; optional ones may be missing
       forever begin
         if (tunnel_queue[tunnel].size() == 0) begin
@@ -1271,6 +1282,35 @@ package seaspray_model_pkg;
         fail($sformatf("completion time %0d of tunnel %0d sequence %0d outside %0d to %0d", completion, tunnel,
                        record.parts[0].sequence_number, earliest, now_ptp));
       end
+    endfunction
+
+    // A record of the watched tunnel: one whole fragment, named by the sequence number in its payload's tag.
+    function void watched_record(longint capture, longint completion, realtime moment);
+      fragment item;
+      int key;
+      bit same;
+      if (record_payload.size() < 3) begin
+        fail($sformatf("watched tunnel %0d: record of %0d bytes", watched_tunnel, record_payload.size()));
+        return;
+      end
+      key = int'({record_payload[2], record_payload[1]});
+      if (!watched.exists(key)) begin
+        fail($sformatf("watched tunnel %0d: record of sequence %0d, which was never sent", watched_tunnel, key));
+        return;
+      end
+      item = watched[key];
+      same = !record_header[123] && record_payload.size() == item.payload.size();
+      for (int b = 0; same && b < record_payload.size(); b++) if (record_payload[b] != item.payload[b]) same = 0;
+      if (!same) begin
+        fail($sformatf("watched tunnel %0d: record of sequence %0d, loss %0d and %0d bytes, differs from the fragment",
+                       watched_tunnel, key, record_header[123], record_payload.size()));
+      end else if (item.deliveries != 0) begin
+        fail($sformatf("watched tunnel %0d: sequence %0d delivered twice", watched_tunnel, key));
+      end
+      item.deliveries++;
+      item.delivered_time = moment;
+      item.capture_time = capture;
+      item.completion_time = completion;
     endfunction
 
     function void status_done(realtime moment);

@@ -18,7 +18,7 @@ package seaspray_bench_pkg;
       "window+framing": return 100000.0;
       "time+remap": return 60000.0;
       "quota+one_bank": return 90000.0;
-      "rate": return 20000.0;
+      "rate": return 150000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -76,6 +76,7 @@ package seaspray_bench_pkg;
       test_mode_rise = 0.0;
       test_mode_fall = 0.0;
       ptp_hold = 0;
+      rate_setup = 0;
       keep_fragments = 1'b0;
       perturb_percent = 10;
       window_swaps = 0;
@@ -3399,24 +3400,117 @@ package seaspray_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------------------------
-    // Bank ingress rate: short fragments from every lane into bank 0
+    // Bank ingress rate: short fragments from every lane into one bank
 
     // largest capture delay while the bank keeps up
     realtime capture_bound = 32.0;
 
-    // Fragments of one length, back to back on the given lanes into bank 0. Each lane feeds its own context on its
-    // first stream, or, when shared, the lanes take turns in sequence order on one stream of one context. In the
-    // swapped round of a shared case the first two lanes trade sequence numbers. A lane is kept at most two fragments
-    // ahead of its driver, so that the model's segment counts stay near the bank's.
+    // Lane clock arrangements of the rate run. Each gives every lane's period, the time from the start of the
+    // first burst to the lane's next rising edge, and the time from the last core edge to that start. The first is
+    // the arrangement of the write buffer report, in which lanes 0 to 7 first rise at 3.129, 2.938, 3.185, 0.595,
+    // 3.357, 0.438, 3.108 and 1.026 ns and the core at 0.220 ns, all at their nominal periods, and the burst
+    // starts at 5,001.234 ns. The others spread the lanes over the period with offsets of up to 100 ppm.
+    localparam int ARRANGEMENTS = 3;
+
+    function real wrap(real value, real period);
+      return value - period * $floor(value / period);
+    endfunction
+
+    function string arrangement_name(int index);
+      case (index)
+        0: return "report";
+        1: return "spread";
+        default: return "skewed";
+      endcase
+    endfunction
+
+    function void arrangement(int index, output real period [LANES], output real first_edge [LANES],
+                              output real core_offset);
+      real report_edge [LANES] = '{3.129, 2.938, 3.185, 0.595, 3.357, 0.438, 3.108, 1.026};
+      int spread_ppm [LANES] = '{100, -100, 60, -60, 30, -30, 80, -80};
+      real skewed_edge [LANES] = '{0.05, 0.30, 2.00, 2.20, 1.10, 3.05, 3.40, 0.70};
+      int skewed_ppm [LANES] = '{-90, 40, 100, -60, 10, -30, 70, -100};
+      for (int n = 0; n < LANES; n++) begin
+        case (index)
+          0: begin
+            period[n] = 4.0;
+            first_edge[n] = wrap(report_edge[n] - 5001.234, 4.0);
+          end
+          1: begin
+            period[n] = 4.0 * (1.0 + real'(spread_ppm[n]) * 1.0e-6);
+            first_edge[n] = 0.25 + 0.5 * real'((3 * n) % 8);
+          end
+          default: begin
+            period[n] = 4.0 * (1.0 + real'(skewed_ppm[n]) * 1.0e-6);
+            first_edge[n] = skewed_edge[n];
+          end
+        endcase
+      end
+      case (index)
+        0: core_offset = wrap(5001.234 - 0.220, core_period);
+        1: core_offset = 0.10;
+        default: core_offset = 0.45;
+      endcase
+    endfunction
+
+    // A clock stops only at the end of its period, so the clocks are started again only once every one has stopped.
+    task restart_lanes(real period [LANES], real first_edge [LANES], realtime burst, realtime start);
+      for (int n = 0; n < LANES; n++) begin
+        bus.lane_period[n] = period[n];
+        bus.lane_restart_delay[n] = wrap(burst + first_edge[n] - start - period[n] / 2.0, period[n]);
+      end
+      bus.lane_clock_run = '1;
+      repeat (8) @(posedge bus.lane_clk[0]);
+      bus.lane_rst_n = '1;
+      repeat (4) @(posedge bus.lane_clk[0]);
+      lane_pause = '0;
+    endtask
+
+    // Puts the lane clocks into an arrangement, with every lane reset, and gives the start of its first burst.
+    task arrange_lanes(int index, output realtime burst);
+      real period [LANES];
+      real first_edge [LANES];
+      real core_offset;
+      realtime start;
+      arrangement(index, period, first_edge, core_offset);
+      lanes_down();
+      wait_ns(10.0);
+      @(posedge bus.core_clk);
+      start = $realtime;
+      burst = start + core_period * $floor(120.0 / core_period) + core_offset;
+      restart_lanes(period, first_edge, burst, start);
+    endtask
+
+    // Every lane back on 4.000 ns and in step with the others.
+    task lanes_in_step();
+      real period [LANES];
+      real first_edge [LANES];
+      lanes_down();
+      wait_ns(10.0);
+      @(posedge bus.core_clk);
+      foreach (period[n]) begin
+        period[n] = 4.0;
+        first_edge[n] = 0.0;
+      end
+      restart_lanes(period, first_edge, $realtime + 2.0, $realtime);
+    endtask
+
+    // Fragments of one length, back to back on the given lanes. Each lane feeds its own context on its first
+    // stream, or, when shared, the lanes take turns in sequence order on one stream of one context. In the swapped
+    // round of a shared case the first two lanes trade sequence numbers. A lane is kept at most two fragments ahead
+    // of its driver, so that the model's segment counts stay near the bank's. A case with a start time hands its
+    // first fragments to the lanes then.
     fragment rate_sent [LANES][$];
 
     task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first,
-                   int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1);
+                   int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1,
+                   realtime start = 0.0, bit figures = 1'b0);
       int next [LANES];
       int words;
       int beats;
       int turn;
       bit busy;
+      longint overflows;
       words = 2 + (length + 7) / 8;
       beats = 1 + (length + 15) / 16;
       foreach (lanes[i]) begin
@@ -3436,6 +3530,7 @@ package seaspray_bench_pkg;
         next[lanes[i]] = 0;
       end
 
+      if (start > $realtime) #(start - $realtime);
       window_start = $realtime;
       window_end = 1.0e12;
       window_beats = 0;
@@ -3452,18 +3547,18 @@ package seaspray_bench_pkg;
         if (busy) @(posedge bus.core_clk);
       end while (busy);
 
-      rate_settle(name);
+      rate_settle(name, overflows);
       rate_judged = judged;
-      rate_report(name, lanes, words, beats);
+      rate_report(name, lanes, words, beats, figures ? overflows : -1);
       rate_judged = 1'b1;
     endtask
 
     // The overflow and drop counters are read once the output is quiet, and only then the rest is drained. A lane
     // that lost words leaves the model expecting records that never come, so the core is reset instead and the
     // next case starts from scratch.
-    bit rate_clean;
+    int rate_setup;
 
-    task rate_settle(string name);
+    task rate_settle(string name, output longint overflows);
       realtime deadline;
       int errors_before;
       wait_lanes();
@@ -3471,7 +3566,7 @@ package seaspray_bench_pkg;
       while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
       window_end = $realtime;
       errors_before = error_count;
-      rate_counters(name);
+      rate_counters(name, 0, 1'b1, overflows);
       if (!model.pending() && error_count == errors_before) begin
         drain();
         return;
@@ -3480,12 +3575,13 @@ package seaspray_bench_pkg;
                      model.required_records));
       model.abandon();
       registers_reset();
-      rate_clean = 1'b0;
+      rate_setup = 0;
     endtask
 
-    // Reads each lane's overflow counter and bank 0's drop counters, every one of which must stay 0 here. The model
-    // takes the value read, so the counters at the end of the run are checked against the same values.
-    task rate_counters(string name);
+    // Reads each lane's overflow counter and the bank's drop counters, every one of which must stay 0 in a judged
+    // case, and gives the overflows of all lanes. The model takes the value read, so the counters at the end of
+    // the run are checked against the same values.
+    task rate_counters(string name, int bank, bit judged, output longint overflows);
       expected_reply reply[$];
       int index[$];
       string what[$];
@@ -3494,41 +3590,47 @@ package seaspray_bench_pkg;
         index.push_back(lane_counter(n, LANE_OVERFLOW));
         what.push_back($sformatf("lane %0d overflowed its CDC RAM", n));
       end
-      index.push_back(bank_counter(0, BANK_LOSS));
-      what.push_back("bank 0 sent packet records with loss");
-      index.push_back(bank_counter(0, BANK_DUPLICATE));
-      what.push_back("bank 0 dropped fragments as duplicates");
-      index.push_back(bank_counter(0, BANK_GENERATION));
-      what.push_back("bank 0 dropped fragments by generation");
-      index.push_back(bank_counter(0, BANK_QUOTA));
-      what.push_back("bank 0 dropped fragments over quota");
-      index.push_back(bank_counter(0, BANK_NO_SEGMENT));
-      what.push_back("bank 0 found no free segment");
-      index.push_back(bank_counter(0, BANK_LOST));
-      what.push_back("bank 0 declared fragments lost");
+      index.push_back(bank_counter(bank, BANK_LOSS));
+      what.push_back($sformatf("bank %0d sent packet records with loss", bank));
+      index.push_back(bank_counter(bank, BANK_DUPLICATE));
+      what.push_back($sformatf("bank %0d dropped fragments as duplicates", bank));
+      index.push_back(bank_counter(bank, BANK_GENERATION));
+      what.push_back($sformatf("bank %0d dropped fragments by generation", bank));
+      index.push_back(bank_counter(bank, BANK_QUOTA));
+      what.push_back($sformatf("bank %0d dropped fragments over quota", bank));
+      index.push_back(bank_counter(bank, BANK_NO_SEGMENT));
+      what.push_back($sformatf("bank %0d found no free segment", bank));
+      index.push_back(bank_counter(bank, BANK_LOST));
+      what.push_back($sformatf("bank %0d declared fragments lost", bank));
       foreach (index[i]) begin
         model.widen(index[i], 32'h7FFF_FFFF);
         command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index[i]))}, last);
         reply.push_back(last);
       end
       wait_reply(last);
+      overflows = 0;
       foreach (reply[i]) begin
         if (reply[i] == null) continue;
         model.set_counter(index[i], longint'(reply[i].actual));
+        if (i < LANES) overflows += longint'(reply[i].actual);
         if (reply[i].actual != 0) begin
-          fail($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
+          if (judged) fail($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
+          else note($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
         end
       end
     endtask
 
     // The rate is taken at the decoders, from the capture times: a decoder takes a header only as fast as the
-    // bank takes its lane's beats. Each lane gives its beats from its fifth delivered fragment to its last, over
-    // the time between their capture times, and the lanes add up. The capture delay of every fragment is held to
-    // the bound.
-    // A case run for what it provokes rather than for its rate is not held to the bound or the rate.
+    // bank takes its lane's beats. Each lane gives the beats of its delivered fragments after its fifth delivered
+    // one, over the time between their capture times, and the lanes add up. The capture delay of every fragment
+    // is held to the bound. A case run for what it provokes rather than for its rate is not held to the bound or
+    // the rate, and a watched case, which may lose fragments, not to delivery either. Given the lanes' overflows,
+    // the report prints them and the lost fragments too, each on a line of its own.
     bit rate_judged = 1'b1;
+    bit rate_watched = 1'b0;
 
-    task rate_report(string name, int lanes[$], int words, int beats);
+    task rate_report(string name, int lanes[$], int words, int beats, longint overflows = -1);
+      string verdict;
       real accepted;
       real offered;
       longint delay;
@@ -3543,13 +3645,16 @@ package seaspray_bench_pkg;
       idle = 0;
       count = 0;
       accepted = 0.0;
+      offered = 0.0;
       foreach (lanes[i]) begin
         fragment list[$];
         int first;
         int last;
+        int taken;
         list = rate_sent[lanes[i]];
         first = -1;
         last = -1;
+        taken = 0;
         count += list.size();
         foreach (list[k]) begin
           if (k != 0 && list[k].first_time - list[k - 1].last_time > 1.5 * bus.lane_period[lanes[i]]) idle++;
@@ -3559,32 +3664,41 @@ package seaspray_bench_pkg;
             delay = list[k].capture_time - model.ptp_at(list[k].first_time);
             if (delay > worst) worst = delay;
             if (real'(delay) > capture_bound) late++;
+            if (first >= 0) taken++;
             if (k >= (list.size() > 8 ? 4 : 1) && first < 0) first = k;
             last = k;
           end
         end
         if (first >= 0 && last > first && list[last].capture_time > list[first].capture_time) begin
-          accepted += real'((last - first) * beats) /
-                      (real'(list[last].capture_time - list[first].capture_time) / core_period);
+          accepted += real'(taken * beats) / (real'(list[last].capture_time - list[first].capture_time) / core_period);
         end
+        offered += real'(beats) / (real'(words) * bus.lane_period[lanes[i]] / core_period);
       end
-      offered = real'(lanes.size() * beats) / (real'(words) * bus.lane_period[0] / core_period);
 
-      note($sformatf("%s: %0d fragments, %0d not delivered, %0d late, %0.3f beats a cycle offered, %0.3f taken",
-                     name, count, missing, late, offered, accepted));
+      verdict = "";
+      if (rate_watched) verdict = ", not judged";
+      else if (!rate_judged) verdict = ", rate and delay not judged";
+      note($sformatf("%s: %0d fragments, %0d not delivered, %0d late, %0.3f beats a cycle offered, %0.3f taken%s",
+                     name, count, missing, late, offered, accepted, verdict));
       note($sformatf("%s: output %0.3f beats a cycle until the last record", name,
                      real'(window_beats) / real'(window_cycles)));
+      if (overflows >= 0) $display("FIGURE bank_ingress_offered_beats_per_cycle_%s %0.3f", name, offered);
       $display("FIGURE bank_ingress_beats_per_cycle_%s %0.3f", name, accepted);
       $display("FIGURE capture_delay_max_ns_%s %0d", name, worst);
+      if (overflows >= 0) begin
+        $display("FIGURE lane_overflows_%s %0d", name, overflows);
+        $display("FIGURE fragments_lost_%s %0d", name, missing);
+      end
       if (idle != 0) fail($sformatf("bench: %s: %0d fragments did not follow the one before on their lane", name,
                                     idle));
-      if (missing != 0) fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing,
-                                       count));
-      if (late != 0 && rate_judged) begin
+      if (missing != 0 && !rate_watched) begin
+        fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing, count));
+      end
+      if (late != 0 && rate_judged && !rate_watched) begin
         fail($sformatf("%s: %0d of %0d headers taken more than %0.0f ns after the lane sampled them, up to %0d ns",
                        name, late, count, capture_bound, worst));
       end
-      if (accepted < 0.96 * offered && rate_judged) begin
+      if (accepted < 0.96 * offered && rate_judged && !rate_watched) begin
         fail($sformatf("%s: the bank took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
       end
     endtask
@@ -3594,14 +3708,99 @@ package seaspray_bench_pkg;
     // one, because the model frees a segment only when it sees the record, so fragments held back in a CDC RAM
     // count against the quota in the model but not in the bank.
     task rate_tunnels();
-      if (rate_clean) return;
+      if (rate_setup == 1) return;
       for (int n = 0; n < LANES; n++) begin
         lane_stream_a[n] = 5 + n;
         lane_next_a[n] = 16'(1000 * n);
         open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, n == 0 ? 64 : 27);
       end
       for (int n = 0; n < LANES; n++) map_stream(n, 20, 1'b1, 0, 0);
-      rate_clean = 1'b1;
+      rate_setup = 1;
+    endtask
+
+    // The contexts of the cases with the lane clocks apart: eight of bank 0 at a quota of 32, one for each lane,
+    // and context 0 of bank 1 at 64 for the shared case, from stream 21 of every lane.
+    task rate_apart_tunnels();
+      if (rate_setup == 2) return;
+      for (int n = 0; n < LANES; n++) begin
+        lane_stream_a[n] = 5 + n;
+        lane_next_a[n] = 16'(1000 * n);
+        open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, 32);
+      end
+      open_tunnel(0, 21, 1, 0, 1, 310, 64);
+      for (int n = 1; n < LANES; n++) map_stream(n, 21, 1'b1, 1, 0);
+      rate_setup = 2;
+    endtask
+
+    // Frees the contexts of the rate cases with a core reset. This is a task of its own, because in run_rate the
+    // simulator kept the value of the setup state from the task's start across the calls that changed it.
+    task rate_reset();
+      if (rate_setup == 0) return;
+      registers_reset();
+      rate_setup = 0;
+    endtask
+
+    // One context of bank 1 fed one-word fragments by eight lanes in turn, in sequence order, with the lane clocks
+    // apart. The fragments reach the bank out of order, so the retire scan is the limit, and the lanes can overflow.
+    // The bench only watches the records: each must be a fragment sent, whole and once. Once the output is quiet, a
+    // flush retires what waits behind lost fragments, and the core is reset, since the model does not follow the
+    // context.
+    task rate_one_context_apart(string name, int per_lane);
+      int every[$];
+      int next [LANES];
+      bit busy;
+      longint overflows;
+      realtime deadline;
+      int delivered;
+      int seen;
+      for (int n = 0; n < LANES; n++) every.push_back(n);
+      anchor_lanes(every, 21, 16'h9000);
+      model.watched_tunnel = 310;
+      foreach (every[n]) begin
+        rate_sent[n].delete();
+        for (int k = 0; k < per_lane; k++) begin
+          rate_sent[n].push_back(make_fragment(n, 21, 16'h9008 + 16'(8 * k + n), 1, 1, 8));
+          model.watched[int'(rate_sent[n][k].sequence_number)] = rate_sent[n][k];
+        end
+        next[n] = 0;
+      end
+
+      window_start = $realtime;
+      window_end = 1.0e12;
+      window_beats = 0;
+      window_cycles = 0;
+      do begin
+        busy = 1'b0;
+        foreach (every[n]) begin
+          if (next[n] < per_lane && lane_queue[n].size() < 3) begin
+            enqueue(rate_sent[n][next[n]]);
+            next[n]++;
+          end
+          if (next[n] < per_lane) busy = 1'b1;
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy);
+      wait_lanes();
+      window_end = $realtime;
+      delivered = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) context_command(OP_CTX_FLUSH, 1, 0);
+        deadline = $realtime + 4000.0;
+        do begin
+          seen = delivered;
+          wait_ns(200.0);
+          delivered = 0;
+          foreach (every[n]) foreach (rate_sent[n][k]) delivered += rate_sent[n][k].deliveries;
+        end while (delivered != seen && $realtime < deadline);
+      end
+
+      rate_counters(name, 1, 1'b0, overflows);
+      rate_watched = 1'b1;
+      rate_report(name, every, 3, 2, overflows);
+      rate_watched = 1'b0;
+      model.watched_tunnel = -1;
+      model.watched.delete();
+      rate_reset();
     endtask
 
     // The 8-byte case on contexts of bank 2. The capture bound holds only while the bank's crossbar port serves the
@@ -3649,6 +3848,7 @@ package seaspray_bench_pkg;
     bit output_held;
 
     task rate_held_output(string name, bit reversed, int percent);
+      longint overflows;
       fragment lane_list [LANES][$];
       fragment sent[$];
       int missing;
@@ -3706,7 +3906,7 @@ package seaspray_bench_pkg;
       while (model.required_records > 8 && $realtime < deadline) @(posedge bus.core_clk);
       output_held = 1'b0;
 
-      rate_settle(name);
+      rate_settle(name, overflows);
       missing = 0;
       foreach (sent[i]) if (sent[i].deliveries != 1) missing++;
       note($sformatf("%s: %0d fragments, %0d not delivered", name, sent.size(), missing));
@@ -3791,35 +3991,59 @@ package seaspray_bench_pkg;
       end
     endtask
 
-    // The shared case runs on context 0 from all eight lanes, so that its headers and commits reach the bank in
-    // consecutive cycles.
+    // The rate cases run in each arrangement of the lane clocks, the first of them from the arrangement's burst.
+    // The cases that check the retire at commit and the wait for slot E follow with the lanes in step, because
+    // they are held to the rate only when the shared context's fragments reach the bank in sequence order.
+    //
+    // The long cases cost far more CPU than the six runs have to spare, so by default the arrangements run short
+    // bursts: eight lanes of 120 one-word fragments in every arrangement, and the other cases in the first one
+    // only. A bank that falls behind still misses the rate and the capture bound there. With +rate_long every case
+    // runs in every arrangement, with 600 one-word or shared fragments a lane and 360 of 24 bytes, so that such a
+    // bank also overflows its lanes.
     task run_rate();
       int every[$];
+      string name;
+      realtime burst;
+      bit long_run;
       for (int n = 0; n < LANES; n++) every.push_back(n);
-      rate_clean = 1'b0;
+      long_run = $test$plusargs("rate_long");
+      note($sformatf("rate cases with the lane clocks apart: %s", long_run ? "long" : "short"));
 
       // The model's own capture check is widened, so that a bank that falls behind gives one message a case
       // instead of one a record.
       model.capture_slack = 4000.0;
 
-      note("eight lanes of one-word fragments into bank 0");
-      model.current_label = 180;
-      rate_tunnels();
-      rate_case("8byte", every, 8, 26, 1'b0, 0, 16'd0);
+      for (int index = 0; index < ARRANGEMENTS; index++) begin
+        name = arrangement_name(index);
+        note($sformatf("lane clocks apart, arrangement %s: eight lanes of one-word fragments into bank 0", name));
+        model.current_label = 180;
+        rate_apart_tunnels();
+        arrange_lanes(index, burst);
+        rate_case({"8byte_", name}, every, 8, long_run ? 600 : 120, 1'b0, 0, 16'd0, -1, '0, 1'b1, burst, 1'b1);
+        if (long_run || index == 0) begin
+          note($sformatf("arrangement %s: eight lanes of 24-byte fragments into bank 0", name));
+          model.current_label = 181;
+          rate_apart_tunnels();
+          rate_case({"24byte_", name}, every, 24, long_run ? 360 : 40, 1'b0, 0, 16'd0, -1, '0, 1'b1, 0.0, 1'b1);
 
-      note("eight lanes of 24-byte fragments into bank 0");
-      model.current_label = 181;
-      rate_tunnels();
-      rate_case("24byte", every, 24, 26, 1'b0, 0, 16'd0);
+          // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
+          // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
+          // order at full lane rate the scan is the limit (plan, Data flow and rates), so the case checks delivery
+          // and the counters but not the rate or the capture bound.
+          note($sformatf("arrangement %s: eight lanes of one-word fragments, lanes 4 to 7 with each pair reversed",
+                         name));
+          model.current_label = 184;
+          rate_apart_tunnels();
+          rate_case({"8byte_pairs_reversed_", name}, every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0, 0.0, 1'b1);
 
-      // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
-      // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
-      // order at full lane rate the scan is the limit (plan, Data flow and rates), so the case checks delivery
-      // and the counters but not the rate or the capture bound.
-      note("eight lanes of one-word fragments, lanes 4 to 7 with each pair reversed");
-      model.current_label = 184;
-      rate_tunnels();
-      rate_case("8byte_pairs_reversed", every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0);
+          note($sformatf("arrangement %s: one context of bank 1 fed one-word fragments by eight lanes in turn", name));
+          model.current_label = 182;
+          rate_apart_tunnels();
+          rate_one_context_apart({"8byte_one_context_", name}, long_run ? 600 : 32);
+        end
+      end
+      rate_reset();
+      lanes_in_step();
 
       note("eight lanes of one-word fragments with the output held back, lanes 4 to 7 with each pair reversed");
       model.current_label = 185;
@@ -3834,7 +4058,7 @@ package seaspray_bench_pkg;
 
       // Eight lanes keep about 35 fragments of one context between the bench and the merger, so context 0 has the
       // largest quota.
-      note("one context fed one-word fragments by eight lanes in turn");
+      note("one context fed one-word fragments by eight lanes in turn, lanes in step");
       model.current_label = 182;
       rate_tunnels();
       anchor_lanes(every, 20, 16'h8000);
