@@ -29,6 +29,9 @@ module completion_queue
   output logic [31:0]             head_watermark,
   input  logic                    head_credit,
 
+  // payload writes still waiting in the write buffer
+  input  logic                    write_backlog,
+
   // packets for the reader, oldest first
   output logic                    current_valid,
   output logic [SEGMENT_BITS-1:0] current_first,
@@ -63,7 +66,7 @@ module completion_queue
   logic [POINTER_BITS:0] send_pointer_next;
 
   assign occupancy = write_pointer - free_pointer;
-  assign send = send_pointer != write_pointer && credits != '0;
+  assign send = send_pointer != write_pointer && credits != '0 && !write_backlog;
   assign send_pointer_next = send_pointer + (POINTER_BITS+1)'(send);
   assign next_free_pointer = free_pointer + 1'b1;
 

@@ -12,6 +12,7 @@ module payload_store
   input  logic [SEGMENT_BITS-1:0] push_segment,
   input  logic [127:0]            push_data,
   output logic                    full,
+  output logic                    backlog,
 
   // reads from the read address register
   input  logic                    read_valid,
@@ -21,21 +22,26 @@ module payload_store
   output logic [127:0]            data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
   localparam int RAMS = 8;
 
   // write buffer
   logic [2:0]              entry_beat    [DEPTH];
   logic [SEGMENT_BITS-1:0] entry_segment [DEPTH];
   logic [127:0]            entry_data    [DEPTH];
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
-  logic [2:0]              occupancy;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [3:0]              occupancy;
   logic                    pending;
   logic                    drain;
 
-  assign full    = occupancy == 3'(DEPTH);
+  assign full    = occupancy == 4'(DEPTH);
   assign pending = occupancy != '0;
+
+  // The completion queue sends nothing while more than four writes wait, so that no read can overtake a
+  // packet's last write. The first read of a completion sent now reaches the RAMs seven cycles later, after
+  // a cycle without reads, and by then the four oldest writes, each blocked for one cycle at most, are in.
+  assign backlog = occupancy > 4'd4;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [2:0] entry_beat_r;
@@ -50,7 +56,7 @@ module payload_store
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 2'(e)),
+      .enable      (push && write_pointer == 3'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -77,12 +83,12 @@ module payload_store
       occupancy     <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (drain) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
-      occupancy <= occupancy + 3'(push) - 3'(drain);
+      occupancy <= occupancy + 4'(push) - 4'(drain);
     end
   end
 
@@ -131,15 +137,16 @@ module payload_store
     end
   end
 
-  // With the merger never reading one RAM in two successive cycles, a buffered write waits a cycle at
-  // most, so a buffer that stays full for more than 8 cycles shows reads that broke that spacing.
-  logic [3:0] full_cycles;
+  // With the merger never reading one RAM in two successive cycles, the head write waits a cycle at most.
+  // A full buffer takes no write, so it stays full for two cycles at most, and a longer run shows reads
+  // that broke that spacing.
+  logic [1:0] full_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !full) begin
       full_cycles <= '0;
-    end else if (full_cycles != 4'd8) begin
-      full_cycles <= full_cycles + 4'd1;
+    end else if (full_cycles != 2'd2) begin
+      full_cycles <= full_cycles + 2'd1;
     end
   end
 
@@ -160,16 +167,16 @@ module payload_store
     if (rst_n && reset_seen) begin
       assert (!(push && full))
       else $error("payload write into a full write buffer");
-      assert (!(full && full_cycles == 4'd8))
-      else $error("payload write buffer full for more than 8 cycles, reads too close on RAM %0d", head_beat);
+      assert (!(full && full_cycles == 2'd2))
+      else $error("payload write buffer full for more than 2 cycles, reads too close on RAM %0d", head_beat);
     end
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_hazard
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen && read_valid && 3'(e) < occupancy) begin
-        assert (!(entry_beat[2'(read_pointer + 2'(e))] == read_beat
-                  && entry_segment[2'(read_pointer + 2'(e))] == read_segment))
+      if (rst_n && reset_seen && read_valid && 4'(e) < occupancy) begin
+        assert (!(entry_beat[3'(read_pointer + 3'(e))] == read_beat
+                  && entry_segment[3'(read_pointer + 3'(e))] == read_segment))
         else $error("read of segment %0d beat %0d before its write left the buffer", read_segment, read_beat);
       end
     end

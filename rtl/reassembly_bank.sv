@@ -302,6 +302,7 @@ module reassembly_bank
   logic [SEGMENT_BITS-1:0] payload_segment;
   logic [127:0]            payload_data;
   logic                    payload_full;
+  logic                    payload_backlog;
   logic                    commit_grant;
   logic                    commit_link_write;
   logic [31:0]             commit_link_data;
@@ -623,6 +624,7 @@ module reassembly_bank
     .push_segment (payload_segment),
     .push_data    (payload_data),
     .full         (payload_full),
+    .backlog      (payload_backlog),
     .read_valid   (read_valid),
     .read_beat    (read_beat),
     .read_segment (read_segment),
@@ -664,6 +666,7 @@ module reassembly_bank
     .head_loss            (head_loss),
     .head_watermark       (head_watermark),
     .head_credit          (head_credit),
+    .write_backlog        (payload_backlog),
     .current_valid        (current_valid),
     .current_first        (current_first),
     .current_length       (current_length),
