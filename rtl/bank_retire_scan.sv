@@ -346,12 +346,15 @@ module bank_retire_scan
         loss_w       <= loss_w || open_w;
       end
 
+      // a timeout leaves E and the anchor flag alone, so fragments in flight across it still commit
       if (do_finalize) begin
         open_w       <= 1'b0;
-        anchor_w     <= 1'b1;
         full_mode_w  <= 1'b0;
         close_mode_w <= 1'b0;
         disable_w    <= 1'b0;
+        if (close_mode_w) begin
+          anchor_w <= 1'b1;
+        end
         if (close_mode_w && disable_w) begin
           enable_w <= 1'b0;
         end

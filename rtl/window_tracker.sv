@@ -556,8 +556,9 @@ module window_tracker
             verdict_generation = 1'b1;
           end else if (seen_anchor || header_anchor) begin
             if (seen_holds) begin
-              verdict_close = 1'b1;
-              verdict_wait  = 1'b1;
+              verdict_close  = 1'b1;
+              verdict_cancel = 1'b1;
+              verdict_wait   = 1'b1;
             end else begin
               verdict_anchor = 1'b1;
               verdict_take   = quota_now;
@@ -584,7 +585,7 @@ module window_tracker
         end
         BEAT_LAST: begin
           if (lane_taken[i2_lane]) begin
-            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation || seen_anchor) begin
+            if (lane_cancelled[i2_lane] || !i2_enable || lane_generation[i2_lane] != i2_generation) begin
               verdict_generation = 1'b1;
               verdict_release    = 1'b1;
             end else if (!i2_crc_ok) begin
