@@ -4,8 +4,8 @@
 // pipeline asks for it back. Slot pointers and segment flags are fetched three slots ahead, so consecutive
 // slots of one context retire back to back. The working state is written back once, when the scan lets go.
 // A step that completes a packet waits while a commit that retires by itself holds the completion queue.
-// A separate scan visits one context a cycle and marks those that have held fragments without progress for
-// the reassembly timeout.
+// A separate scan visits one context a cycle and marks those that have made no progress for the reassembly
+// timeout: one that holds fragments times out, and an empty one becomes stale.
 module bank_retire_scan
   import seaspray_pkg::*;
 (
@@ -96,7 +96,9 @@ module bank_retire_scan
   output logic [CONTEXT_BITS-1:0]    timeout_context,
   input  logic [23:0]                timeout_progress,
   input  logic                       timeout_holds,
+  input  logic                       timeout_empty,
   output logic                       timeout_set,
+  output logic                       stale_set,
   output logic [CONTEXT_BITS-1:0]    timeout_set_context,
 
   // events
@@ -504,6 +506,8 @@ module bank_retire_scan
   logic [INDEX_BITS-1:0] t2_index;
   logic [23:0]           t2_progress;
   logic                  t2_holds;
+  logic                  t2_empty;
+  logic                  t2_due;
   logic                  t2_conflict;
   logic                  t1_conflict;
 
@@ -524,12 +528,16 @@ module bank_retire_scan
     t2_index    <= timeout_index;
     t2_progress <= timeout_progress;
     t2_holds    <= timeout_holds;
+    t2_empty    <= timeout_empty;
     t2_conflict <= t1_conflict;
   end
 
-  assign timeout_set = t2_valid && t2_holds && !t2_conflict
-                    && !busy_contexts[t2_index] && !(busy && index == t2_index)
+  // An enabled context that has made no progress for a timeout times out if it holds anything, and
+  // otherwise becomes stale.
+  assign t2_due      = t2_valid && !t2_conflict && !busy_contexts[t2_index] && !(busy && index == t2_index)
                     && now[23:0] - t2_progress >= timeout;
+  assign timeout_set = t2_due && t2_holds;
+  assign stale_set   = t2_due && t2_empty;
   assign timeout_set_context = CONTEXT_BITS'(t2_index);
 
   // Checks start once the reset has been low on two edges in a row, since from a random start

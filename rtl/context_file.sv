@@ -21,6 +21,7 @@ module context_file
   output logic [QUOTA_BITS-1:0]      read_quota,
   output logic [QUOTA_BITS-1:0]      read_count,
   output logic                       read_holds,
+  output logic                       read_stale,
   output logic                       read_slot_full,
   output logic [WINDOW-1:0]          read_bitmap,
   output logic                       read_open,
@@ -107,7 +108,9 @@ module context_file
   input  logic [CONTEXT_BITS-1:0]    timeout_context,
   output logic [23:0]                timeout_progress,
   output logic                       timeout_holds,
+  output logic                       timeout_empty,
   input  logic                       timeout_set,
+  input  logic                       stale_set,
   input  logic [CONTEXT_BITS-1:0]    timeout_set_context,
 
   // per-context summaries
@@ -123,6 +126,7 @@ module context_file
   logic                       enable_q     [CONTEXTS];
   logic                       anchor_q     [CONTEXTS];
   logic                       timeout_q    [CONTEXTS];
+  logic                       stale_q      [CONTEXTS];
   logic                       head_full_q  [CONTEXTS];
   logic [1:0]                 type_q       [CONTEXTS];
   logic [TUNNEL_BITS-1:0]     tunnel_q     [CONTEXTS];
@@ -188,6 +192,7 @@ module context_file
     logic skip_hit;
     logic commit_hit;
     logic commit_retire_hit;
+    logic progress_hit;
     logic count_up;
     logic count_down;
     logic reader_down;
@@ -199,6 +204,8 @@ module context_file
     assign skip_hit    = ingress_hit && write_skip;
     assign commit_hit  = ingress_hit && write_commit;
     assign commit_retire_hit = ingress_hit && write_retire;
+    // A setup restarts the progress time, so the stale flag that it clears stays clear for a timeout.
+    assign progress_hit = commit_retire_hit || (commit_hit && commit_progress) || setup_hit;
     assign count_up    = ingress_hit && count_increment;
     assign count_down  = ingress_hit && count_decrement;
     assign reader_down = reader_decrement && reader_index == INDEX_BITS'(c);
@@ -215,6 +222,7 @@ module context_file
         enable_q[c]    <= 1'b0;
         anchor_q[c]    <= 1'b1;
         timeout_q[c]   <= 1'b0;
+        stale_q[c]     <= 1'b0;
         head_full_q[c] <= 1'b0;
       end else begin
         if (retire_hit) begin
@@ -235,6 +243,12 @@ module context_file
           timeout_q[c] <= 1'b0;
         end else if (timeout_set && timeout_set_index == INDEX_BITS'(c)) begin
           timeout_q[c] <= 1'b1;
+        end
+
+        if (progress_hit) begin
+          stale_q[c] <= 1'b0;
+        end else if (stale_set && timeout_set_index == INDEX_BITS'(c)) begin
+          stale_q[c] <= 1'b1;
         end
 
         if (retire_hit) begin
@@ -387,7 +401,7 @@ module context_file
 
     clock_gate u_progress_gate (
       .clk         (clk),
-      .enable      (retire_hit || commit_retire_hit || (commit_hit && commit_progress)),
+      .enable      (retire_hit || progress_hit),
       .test_enable (scan_en),
       .gated_clk   (progress_clk)
     );
@@ -467,6 +481,14 @@ module context_file
       end
     end
 
+    // A stale context holds nothing, and its next commit clears the flag, so the scan never retires in it.
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!(retire_hit && stale_q[c] && store_progress != progress_r))
+        else $error("context %0d made progress in the retire scan while stale", c);
+      end
+    end
+
     // head_full mirrors the bitmap bit at the expected sequence
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
@@ -484,6 +506,7 @@ module context_file
   assign read_quota      = quota_q[read_index];
   assign read_count      = count_q[read_index];
   assign read_holds      = holds[read_index];
+  assign read_stale      = stale_q[read_index];
   assign read_slot_full  = bitmap_q[read_index][read_slot];
   assign read_bitmap     = bitmap_q[read_index];
   assign read_open       = open_q[read_index];
@@ -516,6 +539,7 @@ module context_file
   // timeout scan read port
   assign timeout_progress = progress_q[timeout_index];
   assign timeout_holds    = holds[timeout_index] && enable_q[timeout_index];
+  assign timeout_empty    = !holds[timeout_index] && enable_q[timeout_index];
 
   // the two pipelines never write one context in the same cycle
   always_ff @(posedge clk) begin

@@ -101,6 +101,7 @@ module reassembly_bank
   logic [QUOTA_BITS-1:0]      read_quota;
   logic [QUOTA_BITS-1:0]      read_count;
   logic                       read_holds;
+  logic                       read_stale;
   logic [5:0]                 read_slot;
   logic                       read_slot_full;
   logic [WINDOW-1:0]          read_bitmap;
@@ -179,7 +180,9 @@ module reassembly_bank
   logic [CONTEXT_BITS-1:0]    timeout_context;
   logic [23:0]                timeout_progress;
   logic                       timeout_holds;
+  logic                       timeout_empty;
   logic                       timeout_set;
+  logic                       stale_set;
   logic [CONTEXT_BITS-1:0]    timeout_set_context;
   logic [CONTEXTS-1:0]        skip_active;
   logic [CONTEXTS-1:0]        head_full;
@@ -199,6 +202,7 @@ module reassembly_bank
     .read_quota          (read_quota),
     .read_count          (read_count),
     .read_holds          (read_holds),
+    .read_stale          (read_stale),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -275,7 +279,9 @@ module reassembly_bank
     .timeout_context     (timeout_context),
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
+    .timeout_empty       (timeout_empty),
     .timeout_set         (timeout_set),
+    .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
     .skip_active         (skip_active),
     .head_full           (head_full),
@@ -347,6 +353,7 @@ module reassembly_bank
     .read_quota          (read_quota),
     .read_count          (read_count),
     .read_holds          (read_holds),
+    .read_stale          (read_stale),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -528,7 +535,9 @@ module reassembly_bank
     .timeout_context     (timeout_context),
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
+    .timeout_empty       (timeout_empty),
     .timeout_set         (timeout_set),
+    .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
     .event_timeout       (event_timeout),
     .event_lost          (event_lost),

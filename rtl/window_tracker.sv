@@ -36,6 +36,7 @@ module window_tracker
   input  logic [QUOTA_BITS-1:0]      read_quota,
   input  logic [QUOTA_BITS-1:0]      read_count,
   input  logic                       read_holds,
+  input  logic                       read_stale,
   input  logic                       read_slot_full,
   input  logic [WINDOW-1:0]          read_bitmap,
   input  logic                       read_open,
@@ -204,6 +205,7 @@ module window_tracker
   logic [QUOTA_BITS-1:0]      i2_quota;
   logic [QUOTA_BITS-1:0]      i2_count;
   logic                       i2_holds;
+  logic                       i2_stale;
   logic                       i2_slot_full;
   logic [WINDOW-1:0]          i2_bitmap;
   logic [WINDOW-1:0]          i2_from_slot;
@@ -394,6 +396,7 @@ module window_tracker
       i2_quota      <= read_quota;
       i2_count      <= read_count + QUOTA_BITS'(load_hit && count_increment) - QUOTA_BITS'(load_hit && count_decrement);
       i2_holds      <= read_holds || (load_hit && write_commit);
+      i2_stale      <= read_stale && !(load_hit && (write_retire || (write_commit && commit_progress)));
       i2_slot_full  <= read_slot_full || (load_hit && write_commit && commit_slot == i1_slot);
       i2_bitmap     <= read_bitmap | (load_hit && write_commit ? commit_mask : '0);
       i2_open       <= read_open;
@@ -412,6 +415,7 @@ module window_tracker
   logic [15:0]             seen_expected;
   logic [QUOTA_BITS-1:0]   seen_count;
   logic                    seen_holds;
+  logic                    seen_stale;
   logic                    seen_slot_full;
   logic [WINDOW-1:0]       seen_bitmap;
 
@@ -422,6 +426,7 @@ module window_tracker
   assign seen_anchor  = i2_anchor && !ahead_anchor;
   assign seen_count   = i2_count + QUOTA_BITS'(ahead && taking && free_valid) - QUOTA_BITS'(ahead && releasing);
   assign seen_holds   = i2_holds || ahead_commit;
+  assign seen_stale   = i2_stale && !(ahead && i3_commit && (i3_retire || i3_progress));
   assign seen_slot_full = i2_slot_full || (ahead_commit && commit_slot == i2_slot);
   assign seen_bitmap  = i2_bitmap | (ahead_commit ? commit_mask : '0);
 
@@ -494,7 +499,9 @@ module window_tracker
 
   // A context that holds nothing takes a far sequence as its new E, because such a jump comes from a
   // stream that moved on while unmapped. Waiting for a skip there would stall the write port for nothing.
-  assign reanchor        = !seen_holds && (beyond || far_behind);
+  // Far behind, it does so only once the context is stale, because a copy that arrives within the timeout
+  // must still drop as a duplicate.
+  assign reanchor        = !seen_holds && (beyond || (far_behind && seen_stale));
 
   // every slot from E up to the header's own full, with and without a wrap past slot 63
   assign from_expected = {WINDOW{1'b1}} << seen_expected[5:0];
