@@ -324,6 +324,7 @@ package seaspray_model_pkg;
     bit [8:0] tunnel = '0;
     int quota = 0;
     bit anchor = '0;
+    bit stale = '0;
     bit [15:0] expected = '0;
     bit full[WINDOW] = '{default: 1'b0};
     arrival slot[WINDOW];
@@ -400,6 +401,11 @@ package seaspray_model_pkg;
     longint packet_header_times[$];
     realtime status_slack;
 
+    // A tunnel whose records the bench only watches, for a case that may lose fragments. Each record is matched to
+    // the fragment that its payload's tag names, in any order, and a lost fragment stays undelivered.
+    int watched_tunnel;
+    fragment watched[int];
+
     // output statistics
     longint packet_records;
     longint status_records;
@@ -411,6 +417,7 @@ package seaspray_model_pkg;
       this.ptp_base = ptp_base;
       capture_slack = 500.0;
       status_slack = 20.0;
+      watched_tunnel = -1;
       quota_exact = 0;
       current_label = 0;
       current_completion_floor = 0;
@@ -665,8 +672,8 @@ package seaspray_model_pkg;
       end
 
       distance = item.sequence_number - state.expected;
-      // far behind or beyond the window, a context that holds nothing re-anchors
-      if (!state.holds() && (distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
+      // beyond the window a context that holds nothing re-anchors, far behind it only once it is stale
+      if (!state.holds() && (state.stale && distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
                              distance >= WINDOW && distance < 16'h8000)) begin
         state.expected = item.sequence_number;
         distance = 16'd0;
@@ -742,6 +749,7 @@ package seaspray_model_pkg;
         fail($sformatf("bench: uncertain fragment %0d on lane %0d is not a whole packet at the retire point",
                        item.sequence_number, item.lane));
       end
+      if (!state.holds()) state.stale = 0;
       state.full[item.sequence_number % WINDOW] = 1;
       state.slot[item.sequence_number % WINDOW] = item;
       set_fate(item, FATE_STORED);
@@ -767,6 +775,7 @@ package seaspray_model_pkg;
       item = state.slot[slot];
       state.full[slot] = 0;
       state.slot[slot] = null;
+      state.stale = 0;
       if (item.start_flag && state.open) complete(state, 1);
       if (item.start_flag) begin
         state.open = 1;
@@ -816,7 +825,8 @@ package seaspray_model_pkg;
     endfunction
 
     // The timeouts that follow once a context gets no more fragments; floor is the earliest ptp_time they can
-    // complete a packet at.
+    // complete a packet at. A timeout cancels nothing and leaves E where it is. A context that it leaves empty
+    // has made no progress for the timeout, so the timeout scan marks it stale.
     function int expire(int bank, int context_number, longint floor);
       context_state state;
       int fired;
@@ -828,8 +838,7 @@ package seaspray_model_pkg;
         bump(bank_counter(bank, BANK_TIMEOUT), 0);
         if (state.window_empty()) begin
           complete(state, 1);
-          cancel_in_flight(state);
-          state.anchor = 1;
+          state.stale = 1;
         end else begin
           while (!state.full[state.expected % WINDOW]) step(state, 1);
           retire_scan(state);
@@ -837,6 +846,15 @@ package seaspray_model_pkg;
       end
       current_completion_floor = 0;
       return fired;
+    endfunction
+
+    // A context that has held nothing and made no progress for one reassembly timeout.
+    function void go_stale(int bank, int context_number);
+      if (contexts[bank][context_number].holds()) begin
+        fail($sformatf("bench: bank %0d context %0d holds fragments, so it times out instead of going stale", bank,
+                       context_number));
+      end
+      contexts[bank][context_number].stale = 1;
     endfunction
 
     // A whole single-fragment packet that a race may also deliver through another context.
@@ -947,6 +965,7 @@ package seaspray_model_pkg;
                 state.tunnel = second[24:16];
                 state.quota = int'(second[8:0]);
                 state.anchor = 1;
+                state.stale = 0;
                 quota_sum[bank] += state.quota;
                 reply.data = {28'd0, state.generation};
               end
@@ -1202,6 +1221,11 @@ package seaspray_model_pkg;
       previous_completion = record_header[95:64];
       previous_bank = int'(record_header[125:124]);
 
+      if (tunnel == watched_tunnel) begin
+        watched_record(capture, completion, moment);
+        return;
+      end
+
       // the tunnel's next expected record; optional ones may be missing
       forever begin
         if (tunnel_queue[tunnel].size() == 0) begin
@@ -1258,6 +1282,35 @@ package seaspray_model_pkg;
         fail($sformatf("completion time %0d of tunnel %0d sequence %0d outside %0d to %0d", completion, tunnel,
                        record.parts[0].sequence_number, earliest, now_ptp));
       end
+    endfunction
+
+    // A record of the watched tunnel: one whole fragment, named by the sequence number in its payload's tag.
+    function void watched_record(longint capture, longint completion, realtime moment);
+      fragment item;
+      int key;
+      bit same;
+      if (record_payload.size() < 3) begin
+        fail($sformatf("watched tunnel %0d: record of %0d bytes", watched_tunnel, record_payload.size()));
+        return;
+      end
+      key = int'({record_payload[2], record_payload[1]});
+      if (!watched.exists(key)) begin
+        fail($sformatf("watched tunnel %0d: record of sequence %0d, which was never sent", watched_tunnel, key));
+        return;
+      end
+      item = watched[key];
+      same = !record_header[123] && record_payload.size() == item.payload.size();
+      for (int b = 0; same && b < record_payload.size(); b++) if (record_payload[b] != item.payload[b]) same = 0;
+      if (!same) begin
+        fail($sformatf("watched tunnel %0d: record of sequence %0d, loss %0d and %0d bytes, differs from the fragment",
+                       watched_tunnel, key, record_header[123], record_payload.size()));
+      end else if (item.deliveries != 0) begin
+        fail($sformatf("watched tunnel %0d: sequence %0d delivered twice", watched_tunnel, key));
+      end
+      item.deliveries++;
+      item.delivered_time = moment;
+      item.capture_time = capture;
+      item.completion_time = completion;
     endfunction
 
     function void status_done(realtime moment);

@@ -18,7 +18,7 @@ package seaspray_bench_pkg;
       "window+framing": return 100000.0;
       "time+remap": return 60000.0;
       "quota+one_bank": return 90000.0;
-      "rate": return 20000.0;
+      "rate": return 150000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -76,6 +76,7 @@ package seaspray_bench_pkg;
       test_mode_rise = 0.0;
       test_mode_fall = 0.0;
       ptp_hold = 0;
+      rate_setup = 0;
       keep_fragments = 1'b0;
       perturb_percent = 10;
       window_swaps = 0;
@@ -922,6 +923,30 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
+    // Packets of one fragment, S to S + 69, all delivered, then a good copy of S about 1.5 us after S was sent,
+    // well within the timeout. The context holds nothing and S is 70 behind E, but the context has made progress
+    // within the timeout, so the copy must drop as a duplicate and not be delivered again.
+    task window_late_copy();
+      fragment first;
+      fragment copy;
+      bit [31:0] duplicates;
+      model.current_label = 18;
+      open_tunnel(6, 43, 2, 9, 1, 60, 64);
+      first = make_fragment(6, 43, 3000, 1, 1, 8);
+      send(first);
+      for (int s = 1; s < 70; s++) begin
+        while (lane_queue[6].size() >= 3) @(posedge bus.core_clk);
+        send(make_fragment(6, 43, 3000 + s, 1, 1, 8));
+      end
+      wait_ns(first.first_time + 1500.0 - 8.0 - $realtime);
+      copy = first.copy();
+      send(copy);
+      drain();
+      read_counter(bank_counter(2, BANK_DUPLICATE), duplicates);
+      note($sformatf("late copy: sampled %0.0f ns after S", copy.first_time - first.first_time));
+      if (copy.deliveries != 0 || first.deliveries != 1) fail("late copy: S was delivered again");
+    endtask
+
     // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
     task rule_quota();
       fragment_queue list;
@@ -1758,6 +1783,8 @@ package seaspray_bench_pkg;
       reset_old_map();
       reset_sequence_jump();
       rule_lane_reset_anchor();
+      note("an anchoring close with a fragment of the context in flight");
+      reset_anchor_close();
     endtask
 
     // A fragment for every context of every bank, each mapped while disabled, is a generation drop.
@@ -1846,18 +1873,105 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
-    // A lane reset followed by a jump of 41,700 in the stream's sequence, then the same jump without a reset.
+    // A lane reset followed by a jump of 41,700 in the stream's sequence, which the anchor bit takes. Then the same
+    // jump while the stream is unmapped, which reads as more than 64 behind the window: its packet drops as
+    // duplicates, because the context made progress within the timeout (1,000 ns here), and the next packet,
+    // once the context has been stale for a while, re-anchors it. Last, the same jump with a flush when the
+    // stream is mapped again, which lets the next packet anchor at once.
     task reset_sequence_jump();
+      fragment_queue jumped;
+      fragment_queue dropped;
+      bit [15:0] next;
+      bit [31:0] value;
       model.current_label = 131;
+      set_timeout(1000);
       open_tunnel(4, 52, 2, 6, 1, 303, 16);
       send_list(make_packet(4, 52, 100, 300));
       drain();
       lane_reset(4, 8, 1.7);
       repeat (4) @(posedge bus.lane_clk[4]);
-      send_list(make_packet(4, 52, 100 + 41700, 300));
+      jumped = make_packet(4, 52, 100 + 41700, 300);
+      send_list(jumped);
       drain();
-      send_list(make_packet(4, 52, (100 + 2 * 41700) % 65536, 300));
+
+      // unmapped jump, dropped and then taken once stale
+      next = 16'((100 + 2 * 41700) % 65536);
+      map_stream(4, 52, 1'b0, 2, 6);
+      map_stream(4, 52, 1'b1, 2, 6);
+      dropped = make_packet(4, 52, next, 300);
+      send_list(dropped);
+      wait_lane(4);
+      if (dropped[2].first_time > jumped[2].last_time + 800.0) begin
+        fail("bench: sequence jump: the jumped packet left its lane too late to meet a context that is not stale");
+      end
+      wait_ns(jumped[2].last_time + 1150.0 - $realtime);
+      model.go_stale(2, 6);
+      send_list(make_packet(4, 52, next + 16'd3, 300));
       drain();
+      read_counter(bank_counter(2, BANK_DUPLICATE), value);
+      foreach (dropped[i]) if (dropped[i].deliveries != 0) fail("sequence jump: a fragment of the dropped packet was delivered");
+
+      // the same jump again, with a flush
+      map_stream(4, 52, 1'b0, 2, 6);
+      map_stream(4, 52, 1'b1, 2, 6);
+      context_command(OP_CTX_FLUSH, 2, 6);
+      send_list(make_packet(4, 52, next + 16'd6 + 16'd41700, 300));
+      drain();
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // Lane 6 opens a packet on a context that lane 5 feeds too, and lane 5 is reset. While lane 6's next fragment
+    // (S + 1, the packet's end) is between its header and its last beat, lane 5's first header after the reset
+    // reaches the bank, 20 ns after lane 6's, and closes the window, which completes lane 6's packet with loss 1.
+    // The close cancels S + 1, which is then a generation drop, and lane 5's packet stays open for its own next
+    // fragment. Lane 5 anchors first at S, where S + 1 would fit its window, and then far from it.
+    task reset_anchor_close();
+      fragment opening;
+      fragment closing;
+      fragment anchor;
+      fragment finish;
+      bit [31:0] drops;
+      bit [15:0] first;
+      model.current_label = 134;
+      open_tunnel(6, 30, 1, 10, 1, 320, 64);
+      map_stream(5, 30, 1'b1, 1, 10);
+      first = 16'd500;
+      for (int round = 0; round < 2; round++) begin
+        opening = make_fragment(6, 30, first, 1, 0, 128);
+        send(opening);
+        drain();
+        lane_reset(5, 8, 1.1);
+        lane_pause[5] = 1'b0;
+        repeat (4) @(posedge bus.lane_clk[5]);
+
+        // The lane words go out now. The model takes them in the order in which the bank takes them.
+        closing = make_fragment(6, 30, first + 16'd1, 0, 1, 128);
+        anchor = make_fragment(5, 30, (round == 0) ? first : first + 16'd1000, 1, 0, 128);
+        finish = make_fragment(5, 30, anchor.sequence_number + 16'd1, 0, 1, 40);
+        enqueue(closing);
+        enqueue_gap(5, 5);
+        enqueue(anchor);
+        for (int w = 0; w < closing.words.size() - 1; w++) model.lane_word(6, closing.words[w], closing, 1'b0);
+        for (int w = 0; w < anchor.words.size() - 1; w++) model.lane_word(5, anchor.words[w], anchor, 1'b0);
+        model.lane_word(6, closing.words[closing.words.size() - 1], closing, 1'b0);
+        model.lane_word(5, anchor.words[anchor.words.size() - 1], anchor, 1'b0);
+        send(finish);
+        drain();
+        read_counter(bank_counter(1, BANK_GENERATION), drops);
+
+        if (anchor.first_time < closing.first_time + 12.0 || anchor.first_time > closing.last_time - 24.0) begin
+          fail($sformatf("bench: anchoring close: lane 5's header sampled %0.1f ns after lane 6's, outside its flight",
+                         anchor.first_time - closing.first_time));
+        end
+        if (closing.deliveries != 0 || closing.fate != FATE_GENERATION) begin
+          fail($sformatf("anchoring close: lane 6's fragment in flight across the close delivered %0d times",
+                         closing.deliveries));
+        end
+        if (opening.deliveries != 1 || anchor.deliveries != 1 || finish.deliveries != 1) begin
+          fail("anchoring close: lane 6's lossy packet or lane 5's whole packet was not delivered once");
+        end
+        first = finish.sequence_number + 16'd1;
+      end
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2270,6 +2384,8 @@ package seaspray_bench_pkg;
       rule_in_order();
       rule_out_of_order();
       rule_duplicates();
+      note("a copy more than 64 behind, within the timeout");
+      window_late_copy();
       note("beyond the window");
       window_beyond();
       note("two lanes on one context, flush and disable");
@@ -2993,15 +3109,17 @@ package seaspray_bench_pkg;
     endtask
 
     // A context with an open packet and an empty bitmap times out while its next fragment is in flight: the
-    // header was taken, and its last beat is held back at the lane until well after the timeout. Setting the
-    // anchor flag must cancel that fragment, which is then a generation drop, and the next fragment re-anchors
-    // the context. The loss record's completion time shows that the timeout fired inside the fragment's flight.
+    // header was taken, and its last beat is held back at the lane until well after the timeout. The timeout
+    // completes the open packet and cancels nothing, so the fragment still commits at E. It then leaves in a record
+    // of its own with loss 1, because its packet's start went out with the timeout, and the next packet is whole.
+    // The loss record's completion time shows that the timeout fired inside the fragment's flight.
     task time_timeout_in_flight();
       fragment start;
       fragment flying;
       fragment after;
       lane_item word;
       longint completed;
+      bit [31:0] drops;
       model.current_label = 143;
       set_timeout(300);
       open_tunnel(6, 33, 3, 5, 0, 222, 16);
@@ -3030,11 +3148,12 @@ package seaspray_bench_pkg;
       after = make_fragment(6, 33, 2, 1, 1, 40);
       send(after);
       drain();
+      read_counter(bank_counter(3, BANK_GENERATION), drops);
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
       decode_delay = 0;
       learn_decode_delay(after);
       completed = start.completion_time;
-      if (start.deliveries != 1 || flying.deliveries != 0 || after.deliveries != 1) begin
+      if (start.deliveries != 1 || flying.deliveries != 1 || after.deliveries != 1) begin
         fail("timeout in flight: the open packet, the fragment in flight or the next fragment went wrong");
       end else if (completed < model.ptp_at(flying.first_time) + decode_delay ||
                    completed >= model.ptp_at(flying.last_time)) begin
@@ -3045,6 +3164,102 @@ package seaspray_bench_pkg;
                        completed - model.ptp_at(flying.first_time) - decode_delay,
                        model.ptp_at(flying.last_time) - completed));
       end
+    endtask
+
+    // A new packet whose header reaches the bank about when the timeout of the context's open packet falls due.
+    // Sixteen contexts at a quota of 32, two on each lane and four in each bank, each take fragment S (a start of
+    // 128 bytes with no end) and then, about one timeout of 1,000 ns later, S + 1 (a whole packet of 64 to 120
+    // bytes). The sixteen S + 1 headers are sampled 4 ns apart, from 50 ns before the timeout is due to 10 ns
+    // after. The timeout completes S with loss 1 and cancels nothing, so every S + 1 commits at E and leaves
+    // whole, also those in flight across the timeout, which are counted from the loss records' completion times.
+    // A missing S + 1 is reported with its header time, and the case then gives up on it, so that the run goes on.
+    task time_timeout_header_times();
+      fragment start [16];
+      fragment next [16];
+      int flying;
+      int lost;
+      longint offset;
+      longint earliest;
+      longint latest;
+      bit [31:0] drops;
+      realtime due;
+      realtime deadline;
+      bit sent [16];
+      int left;
+      string missing;
+      registers_reset();
+      model.current_label = 146;
+      set_timeout(1000);
+      for (int k = 0; k < 16; k++) begin
+        issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(k % 4, 8 + k / 4)),
+                setup_argument(1, 240 + k, 32)});
+        issue('{command_word(OP_MAP_WRITE, next_tag(), 16'((k % 8) * 64 + 56 + k / 8)), map_argument(1'b1, k % 4, 8 + k / 4)});
+      end
+      wait_issued();
+      for (int k = 0; k < 16; k++) begin
+        start[k] = make_fragment(k % 8, 56 + k / 8, 16'(source.next()), 1, 0, 128);
+        send(start[k]);
+      end
+      foreach (start[k]) while (!start[k].sent_last) @(posedge bus.core_clk);
+      for (int k = 0; k < 16; k++) begin
+        void'(model.expire(k % 4, 8 + k / 4, model.ptp_at(start[k].last_time) + 1000));
+        next[k] = make_fragment(k % 8, 56 + k / 8, start[k].sequence_number + 16'd1, 1, 1, 64 + 8 * (k % 8));
+        sent[k] = 1'b0;
+      end
+
+      // Each S + 1 is handed to its lane two lane cycles before its header is to be sampled.
+      left = 16;
+      while (left != 0) begin
+        @(posedge bus.core_clk);
+        for (int k = 0; k < 16; k++) begin
+          due = start[k].last_time + 1020.0 - 50.0 + 4.0 * real'(k);
+          if (!sent[k] && $realtime >= due - 8.0) begin
+            send(next[k]);
+            sent[k] = 1'b1;
+            left--;
+          end
+        end
+      end
+      wait_lanes();
+      deadline = $realtime + 3000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+
+      // header and last word at the bank against the timeout
+      decode_delay = 0;
+      foreach (start[k]) learn_decode_delay(start[k]);
+      flying = 0;
+      lost = 0;
+      missing = "";
+      earliest = 64'h7FFF_FFFF;
+      latest = -earliest;
+      foreach (start[k]) begin
+        if (start[k].deliveries != 1) begin
+          fail($sformatf("timeout header times: S of context %0d of bank %0d not delivered once", 8 + k / 4, k % 4));
+          continue;
+        end
+        offset = model.ptp_at(next[k].first_time) + decode_delay - start[k].completion_time;
+        if (offset < earliest) earliest = offset;
+        if (offset > latest) latest = offset;
+        if (offset < 0 && model.ptp_at(next[k].last_time) + decode_delay > start[k].completion_time) flying++;
+        if (next[k].deliveries != 1) begin
+          lost++;
+          missing = {missing, $sformatf(" %0d", offset)};
+        end
+      end
+      note($sformatf("timeout header times: headers from %0d to %0d ns after the timeout, %0d of 16 in flight across it",
+                     earliest, latest, flying));
+      if (lost != 0) begin
+        fail($sformatf("timeout header times: %0d of 16 S + 1 not delivered, with headers at%s ns after the timeout",
+                       lost, missing));
+        model.abandon();
+      end
+      if (flying < 4 || earliest > -30 || latest < 0) begin
+        fail("bench: timeout header times: the headers do not cover the timeout");
+      end
+      drain();
+      for (int b = 0; b < BANKS; b++) read_counter(bank_counter(b, BANK_GENERATION), drops);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      registers_reset();
     endtask
 
     // Every context of every bank holds one fragment ahead of its expected one and times out. Lanes 0, 4, 1 and 5
@@ -3164,6 +3379,8 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("contexts left idle by the other cases");
       spare_contexts();
+      note("new packets whose headers reach the bank around a timeout");
+      time_timeout_header_times();
       note("the same timeouts in every bank");
       time_timeout_banks();
     endtask
@@ -3183,24 +3400,117 @@ package seaspray_bench_pkg;
     endtask
 
     // ---------------------------------------------------------------------------------------------
-    // Bank ingress rate: short fragments from every lane into bank 0
+    // Bank ingress rate: short fragments from every lane into one bank
 
     // largest capture delay while the bank keeps up
     realtime capture_bound = 32.0;
 
-    // Fragments of one length, back to back on the given lanes into bank 0. Each lane feeds its own context on its
-    // first stream, or, when shared, the lanes take turns in sequence order on one stream of one context. In the
-    // swapped round of a shared case the first two lanes trade sequence numbers. A lane is kept at most two fragments
-    // ahead of its driver, so that the model's segment counts stay near the bank's.
+    // Lane clock arrangements of the rate run. Each gives every lane's period, the time from the start of the
+    // first burst to the lane's next rising edge, and the time from the last core edge to that start. The first is
+    // the arrangement of the write buffer report, in which lanes 0 to 7 first rise at 3.129, 2.938, 3.185, 0.595,
+    // 3.357, 0.438, 3.108 and 1.026 ns and the core at 0.220 ns, all at their nominal periods, and the burst
+    // starts at 5,001.234 ns. The others spread the lanes over the period with offsets of up to 100 ppm.
+    localparam int ARRANGEMENTS = 3;
+
+    function real wrap(real value, real period);
+      return value - period * $floor(value / period);
+    endfunction
+
+    function string arrangement_name(int index);
+      case (index)
+        0: return "report";
+        1: return "spread";
+        default: return "skewed";
+      endcase
+    endfunction
+
+    function void arrangement(int index, output real period [LANES], output real first_edge [LANES],
+                              output real core_offset);
+      real report_edge [LANES] = '{3.129, 2.938, 3.185, 0.595, 3.357, 0.438, 3.108, 1.026};
+      int spread_ppm [LANES] = '{100, -100, 60, -60, 30, -30, 80, -80};
+      real skewed_edge [LANES] = '{0.05, 0.30, 2.00, 2.20, 1.10, 3.05, 3.40, 0.70};
+      int skewed_ppm [LANES] = '{-90, 40, 100, -60, 10, -30, 70, -100};
+      for (int n = 0; n < LANES; n++) begin
+        case (index)
+          0: begin
+            period[n] = 4.0;
+            first_edge[n] = wrap(report_edge[n] - 5001.234, 4.0);
+          end
+          1: begin
+            period[n] = 4.0 * (1.0 + real'(spread_ppm[n]) * 1.0e-6);
+            first_edge[n] = 0.25 + 0.5 * real'((3 * n) % 8);
+          end
+          default: begin
+            period[n] = 4.0 * (1.0 + real'(skewed_ppm[n]) * 1.0e-6);
+            first_edge[n] = skewed_edge[n];
+          end
+        endcase
+      end
+      case (index)
+        0: core_offset = wrap(5001.234 - 0.220, core_period);
+        1: core_offset = 0.10;
+        default: core_offset = 0.45;
+      endcase
+    endfunction
+
+    // A clock stops only at the end of its period, so the clocks are started again only once every one has stopped.
+    task restart_lanes(real period [LANES], real first_edge [LANES], realtime burst, realtime start);
+      for (int n = 0; n < LANES; n++) begin
+        bus.lane_period[n] = period[n];
+        bus.lane_restart_delay[n] = wrap(burst + first_edge[n] - start - period[n] / 2.0, period[n]);
+      end
+      bus.lane_clock_run = '1;
+      repeat (8) @(posedge bus.lane_clk[0]);
+      bus.lane_rst_n = '1;
+      repeat (4) @(posedge bus.lane_clk[0]);
+      lane_pause = '0;
+    endtask
+
+    // Puts the lane clocks into an arrangement, with every lane reset, and gives the start of its first burst.
+    task arrange_lanes(int index, output realtime burst);
+      real period [LANES];
+      real first_edge [LANES];
+      real core_offset;
+      realtime start;
+      arrangement(index, period, first_edge, core_offset);
+      lanes_down();
+      wait_ns(10.0);
+      @(posedge bus.core_clk);
+      start = $realtime;
+      burst = start + core_period * $floor(120.0 / core_period) + core_offset;
+      restart_lanes(period, first_edge, burst, start);
+    endtask
+
+    // Every lane back on 4.000 ns and in step with the others.
+    task lanes_in_step();
+      real period [LANES];
+      real first_edge [LANES];
+      lanes_down();
+      wait_ns(10.0);
+      @(posedge bus.core_clk);
+      foreach (period[n]) begin
+        period[n] = 4.0;
+        first_edge[n] = 0.0;
+      end
+      restart_lanes(period, first_edge, $realtime + 2.0, $realtime);
+    endtask
+
+    // Fragments of one length, back to back on the given lanes. Each lane feeds its own context on its first
+    // stream, or, when shared, the lanes take turns in sequence order on one stream of one context. In the swapped
+    // round of a shared case the first two lanes trade sequence numbers. A lane is kept at most two fragments ahead
+    // of its driver, so that the model's segment counts stay near the bank's. A case with a start time hands its
+    // first fragments to the lanes then.
     fragment rate_sent [LANES][$];
 
     task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first,
-                   int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1);
+                   int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1,
+                   realtime start = 0.0, bit figures = 1'b0);
       int next [LANES];
       int words;
       int beats;
       int turn;
       bit busy;
+      longint overflows;
       words = 2 + (length + 7) / 8;
       beats = 1 + (length + 15) / 16;
       foreach (lanes[i]) begin
@@ -3220,6 +3530,7 @@ package seaspray_bench_pkg;
         next[lanes[i]] = 0;
       end
 
+      if (start > $realtime) #(start - $realtime);
       window_start = $realtime;
       window_end = 1.0e12;
       window_beats = 0;
@@ -3236,18 +3547,18 @@ package seaspray_bench_pkg;
         if (busy) @(posedge bus.core_clk);
       end while (busy);
 
-      rate_settle(name);
+      rate_settle(name, overflows);
       rate_judged = judged;
-      rate_report(name, lanes, words, beats);
+      rate_report(name, lanes, words, beats, figures ? overflows : -1);
       rate_judged = 1'b1;
     endtask
 
     // The overflow and drop counters are read once the output is quiet, and only then the rest is drained. A lane
     // that lost words leaves the model expecting records that never come, so the core is reset instead and the
     // next case starts from scratch.
-    bit rate_clean;
+    int rate_setup;
 
-    task rate_settle(string name);
+    task rate_settle(string name, output longint overflows);
       realtime deadline;
       int errors_before;
       wait_lanes();
@@ -3255,7 +3566,7 @@ package seaspray_bench_pkg;
       while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
       window_end = $realtime;
       errors_before = error_count;
-      rate_counters(name);
+      rate_counters(name, 0, 1'b1, overflows);
       if (!model.pending() && error_count == errors_before) begin
         drain();
         return;
@@ -3264,12 +3575,13 @@ package seaspray_bench_pkg;
                      model.required_records));
       model.abandon();
       registers_reset();
-      rate_clean = 1'b0;
+      rate_setup = 0;
     endtask
 
-    // Reads each lane's overflow counter and bank 0's drop counters, every one of which must stay 0 here. The model
-    // takes the value read, so the counters at the end of the run are checked against the same values.
-    task rate_counters(string name);
+    // Reads each lane's overflow counter and the bank's drop counters, every one of which must stay 0 in a judged
+    // case, and gives the overflows of all lanes. The model takes the value read, so the counters at the end of
+    // the run are checked against the same values.
+    task rate_counters(string name, int bank, bit judged, output longint overflows);
       expected_reply reply[$];
       int index[$];
       string what[$];
@@ -3278,41 +3590,47 @@ package seaspray_bench_pkg;
         index.push_back(lane_counter(n, LANE_OVERFLOW));
         what.push_back($sformatf("lane %0d overflowed its CDC RAM", n));
       end
-      index.push_back(bank_counter(0, BANK_LOSS));
-      what.push_back("bank 0 sent packet records with loss");
-      index.push_back(bank_counter(0, BANK_DUPLICATE));
-      what.push_back("bank 0 dropped fragments as duplicates");
-      index.push_back(bank_counter(0, BANK_GENERATION));
-      what.push_back("bank 0 dropped fragments by generation");
-      index.push_back(bank_counter(0, BANK_QUOTA));
-      what.push_back("bank 0 dropped fragments over quota");
-      index.push_back(bank_counter(0, BANK_NO_SEGMENT));
-      what.push_back("bank 0 found no free segment");
-      index.push_back(bank_counter(0, BANK_LOST));
-      what.push_back("bank 0 declared fragments lost");
+      index.push_back(bank_counter(bank, BANK_LOSS));
+      what.push_back($sformatf("bank %0d sent packet records with loss", bank));
+      index.push_back(bank_counter(bank, BANK_DUPLICATE));
+      what.push_back($sformatf("bank %0d dropped fragments as duplicates", bank));
+      index.push_back(bank_counter(bank, BANK_GENERATION));
+      what.push_back($sformatf("bank %0d dropped fragments by generation", bank));
+      index.push_back(bank_counter(bank, BANK_QUOTA));
+      what.push_back($sformatf("bank %0d dropped fragments over quota", bank));
+      index.push_back(bank_counter(bank, BANK_NO_SEGMENT));
+      what.push_back($sformatf("bank %0d found no free segment", bank));
+      index.push_back(bank_counter(bank, BANK_LOST));
+      what.push_back($sformatf("bank %0d declared fragments lost", bank));
       foreach (index[i]) begin
         model.widen(index[i], 32'h7FFF_FFFF);
         command('{command_word(OP_COUNTER_READ, next_tag(), 16'(index[i]))}, last);
         reply.push_back(last);
       end
       wait_reply(last);
+      overflows = 0;
       foreach (reply[i]) begin
         if (reply[i] == null) continue;
         model.set_counter(index[i], longint'(reply[i].actual));
+        if (i < LANES) overflows += longint'(reply[i].actual);
         if (reply[i].actual != 0) begin
-          fail($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
+          if (judged) fail($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
+          else note($sformatf("%s: %s (counter %0d reads %0d)", name, what[i], index[i], reply[i].actual));
         end
       end
     endtask
 
     // The rate is taken at the decoders, from the capture times: a decoder takes a header only as fast as the
-    // bank takes its lane's beats. Each lane gives its beats from its fifth delivered fragment to its last, over
-    // the time between their capture times, and the lanes add up. The capture delay of every fragment is held to
-    // the bound.
-    // A case run for what it provokes rather than for its rate is not held to the bound or the rate.
+    // bank takes its lane's beats. Each lane gives the beats of its delivered fragments after its fifth delivered
+    // one, over the time between their capture times, and the lanes add up. The capture delay of every fragment
+    // is held to the bound. A case run for what it provokes rather than for its rate is not held to the bound or
+    // the rate, and a watched case, which may lose fragments, not to delivery either. Given the lanes' overflows,
+    // the report prints them and the lost fragments too, each on a line of its own.
     bit rate_judged = 1'b1;
+    bit rate_watched = 1'b0;
 
-    task rate_report(string name, int lanes[$], int words, int beats);
+    task rate_report(string name, int lanes[$], int words, int beats, longint overflows = -1);
+      string verdict;
       real accepted;
       real offered;
       longint delay;
@@ -3327,13 +3645,16 @@ package seaspray_bench_pkg;
       idle = 0;
       count = 0;
       accepted = 0.0;
+      offered = 0.0;
       foreach (lanes[i]) begin
         fragment list[$];
         int first;
         int last;
+        int taken;
         list = rate_sent[lanes[i]];
         first = -1;
         last = -1;
+        taken = 0;
         count += list.size();
         foreach (list[k]) begin
           if (k != 0 && list[k].first_time - list[k - 1].last_time > 1.5 * bus.lane_period[lanes[i]]) idle++;
@@ -3343,32 +3664,41 @@ package seaspray_bench_pkg;
             delay = list[k].capture_time - model.ptp_at(list[k].first_time);
             if (delay > worst) worst = delay;
             if (real'(delay) > capture_bound) late++;
+            if (first >= 0) taken++;
             if (k >= (list.size() > 8 ? 4 : 1) && first < 0) first = k;
             last = k;
           end
         end
         if (first >= 0 && last > first && list[last].capture_time > list[first].capture_time) begin
-          accepted += real'((last - first) * beats) /
-                      (real'(list[last].capture_time - list[first].capture_time) / core_period);
+          accepted += real'(taken * beats) / (real'(list[last].capture_time - list[first].capture_time) / core_period);
         end
+        offered += real'(beats) / (real'(words) * bus.lane_period[lanes[i]] / core_period);
       end
-      offered = real'(lanes.size() * beats) / (real'(words) * bus.lane_period[0] / core_period);
 
-      note($sformatf("%s: %0d fragments, %0d not delivered, %0d late, %0.3f beats a cycle offered, %0.3f taken",
-                     name, count, missing, late, offered, accepted));
+      verdict = "";
+      if (rate_watched) verdict = ", not judged";
+      else if (!rate_judged) verdict = ", rate and delay not judged";
+      note($sformatf("%s: %0d fragments, %0d not delivered, %0d late, %0.3f beats a cycle offered, %0.3f taken%s",
+                     name, count, missing, late, offered, accepted, verdict));
       note($sformatf("%s: output %0.3f beats a cycle until the last record", name,
                      real'(window_beats) / real'(window_cycles)));
+      if (overflows >= 0) $display("FIGURE bank_ingress_offered_beats_per_cycle_%s %0.3f", name, offered);
       $display("FIGURE bank_ingress_beats_per_cycle_%s %0.3f", name, accepted);
       $display("FIGURE capture_delay_max_ns_%s %0d", name, worst);
+      if (overflows >= 0) begin
+        $display("FIGURE lane_overflows_%s %0d", name, overflows);
+        $display("FIGURE fragments_lost_%s %0d", name, missing);
+      end
       if (idle != 0) fail($sformatf("bench: %s: %0d fragments did not follow the one before on their lane", name,
                                     idle));
-      if (missing != 0) fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing,
-                                       count));
-      if (late != 0 && rate_judged) begin
+      if (missing != 0 && !rate_watched) begin
+        fail($sformatf("%s: %0d of %0d fragments were not delivered exactly once", name, missing, count));
+      end
+      if (late != 0 && rate_judged && !rate_watched) begin
         fail($sformatf("%s: %0d of %0d headers taken more than %0.0f ns after the lane sampled them, up to %0d ns",
                        name, late, count, capture_bound, worst));
       end
-      if (accepted < 0.96 * offered && rate_judged) begin
+      if (accepted < 0.96 * offered && rate_judged && !rate_watched) begin
         fail($sformatf("%s: the bank took %0.3f beats a cycle of the %0.3f offered", name, accepted, offered));
       end
     endtask
@@ -3378,14 +3708,99 @@ package seaspray_bench_pkg;
     // one, because the model frees a segment only when it sees the record, so fragments held back in a CDC RAM
     // count against the quota in the model but not in the bank.
     task rate_tunnels();
-      if (rate_clean) return;
+      if (rate_setup == 1) return;
       for (int n = 0; n < LANES; n++) begin
         lane_stream_a[n] = 5 + n;
         lane_next_a[n] = 16'(1000 * n);
         open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, n == 0 ? 64 : 27);
       end
       for (int n = 0; n < LANES; n++) map_stream(n, 20, 1'b1, 0, 0);
-      rate_clean = 1'b1;
+      rate_setup = 1;
+    endtask
+
+    // The contexts of the cases with the lane clocks apart: eight of bank 0 at a quota of 32, one for each lane,
+    // and context 0 of bank 1 at 64 for the shared case, from stream 21 of every lane.
+    task rate_apart_tunnels();
+      if (rate_setup == 2) return;
+      for (int n = 0; n < LANES; n++) begin
+        lane_stream_a[n] = 5 + n;
+        lane_next_a[n] = 16'(1000 * n);
+        open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, 32);
+      end
+      open_tunnel(0, 21, 1, 0, 1, 310, 64);
+      for (int n = 1; n < LANES; n++) map_stream(n, 21, 1'b1, 1, 0);
+      rate_setup = 2;
+    endtask
+
+    // Frees the contexts of the rate cases with a core reset. This is a task of its own, because in run_rate the
+    // simulator kept the value of the setup state from the task's start across the calls that changed it.
+    task rate_reset();
+      if (rate_setup == 0) return;
+      registers_reset();
+      rate_setup = 0;
+    endtask
+
+    // One context of bank 1 fed one-word fragments by eight lanes in turn, in sequence order, with the lane clocks
+    // apart. The fragments reach the bank out of order, so the retire scan is the limit, and the lanes can overflow.
+    // The bench only watches the records: each must be a fragment sent, whole and once. Once the output is quiet, a
+    // flush retires what waits behind lost fragments, and the core is reset, since the model does not follow the
+    // context.
+    task rate_one_context_apart(string name, int per_lane);
+      int every[$];
+      int next [LANES];
+      bit busy;
+      longint overflows;
+      realtime deadline;
+      int delivered;
+      int seen;
+      for (int n = 0; n < LANES; n++) every.push_back(n);
+      anchor_lanes(every, 21, 16'h9000);
+      model.watched_tunnel = 310;
+      foreach (every[n]) begin
+        rate_sent[n].delete();
+        for (int k = 0; k < per_lane; k++) begin
+          rate_sent[n].push_back(make_fragment(n, 21, 16'h9008 + 16'(8 * k + n), 1, 1, 8));
+          model.watched[int'(rate_sent[n][k].sequence_number)] = rate_sent[n][k];
+        end
+        next[n] = 0;
+      end
+
+      window_start = $realtime;
+      window_end = 1.0e12;
+      window_beats = 0;
+      window_cycles = 0;
+      do begin
+        busy = 1'b0;
+        foreach (every[n]) begin
+          if (next[n] < per_lane && lane_queue[n].size() < 3) begin
+            enqueue(rate_sent[n][next[n]]);
+            next[n]++;
+          end
+          if (next[n] < per_lane) busy = 1'b1;
+        end
+        if (busy) @(posedge bus.core_clk);
+      end while (busy);
+      wait_lanes();
+      window_end = $realtime;
+      delivered = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) context_command(OP_CTX_FLUSH, 1, 0);
+        deadline = $realtime + 4000.0;
+        do begin
+          seen = delivered;
+          wait_ns(200.0);
+          delivered = 0;
+          foreach (every[n]) foreach (rate_sent[n][k]) delivered += rate_sent[n][k].deliveries;
+        end while (delivered != seen && $realtime < deadline);
+      end
+
+      rate_counters(name, 1, 1'b0, overflows);
+      rate_watched = 1'b1;
+      rate_report(name, every, 3, 2, overflows);
+      rate_watched = 1'b0;
+      model.watched_tunnel = -1;
+      model.watched.delete();
+      rate_reset();
     endtask
 
     // The 8-byte case on contexts of bank 2. The capture bound holds only while the bank's crossbar port serves the
@@ -3433,6 +3848,7 @@ package seaspray_bench_pkg;
     bit output_held;
 
     task rate_held_output(string name, bit reversed, int percent);
+      longint overflows;
       fragment lane_list [LANES][$];
       fragment sent[$];
       int missing;
@@ -3490,7 +3906,7 @@ package seaspray_bench_pkg;
       while (model.required_records > 8 && $realtime < deadline) @(posedge bus.core_clk);
       output_held = 1'b0;
 
-      rate_settle(name);
+      rate_settle(name, overflows);
       missing = 0;
       foreach (sent[i]) if (sent[i].deliveries != 1) missing++;
       note($sformatf("%s: %0d fragments, %0d not delivered", name, sent.size(), missing));
@@ -3503,8 +3919,9 @@ package seaspray_bench_pkg;
     // so that the close steps through 63 empty slots. Only headers of context 1 wait for a close, so the other lanes
     // must keep the capture bound. Each payload beat carries 1 in the bits where a header beat holds its context,
     // and the lanes start a word apart, so that such a beat reaches the bank every few cycles. Lane 0's context
-    // holds nothing and is far behind, so it anchors again on the first fragment. The close counts 63 lost
-    // fragments, which the other rate cases would take for a fault, so this case runs last.
+    // holds nothing, since the shared cases took it to another E, and lane 0's stream jumps beyond its window, so
+    // that it anchors again on the first fragment. The close counts 63 lost fragments, which the other rate cases
+    // would take for a fault, so this case runs last.
     task rate_flush_under_traffic();
       fragment lane_list [LANES][$];
       fragment sent[$];
@@ -3516,6 +3933,7 @@ package seaspray_bench_pkg;
       bit flushing;
 
       rate_tunnels();
+      lane_next_a[0] = model.contexts[0][0].expected + 16'd100;
       send(make_fragment(1, lane_stream_a[1], lane_next_a[1] + 16'd63, 1, 1, 8));
       lane_next_a[1] += 16'd64;
       wait_lanes();
@@ -3573,35 +3991,59 @@ package seaspray_bench_pkg;
       end
     endtask
 
-    // The shared case runs on context 0 from all eight lanes, so that its headers and commits reach the bank in
-    // consecutive cycles.
+    // The rate cases run in each arrangement of the lane clocks, the first of them from the arrangement's burst.
+    // The cases that check the retire at commit and the wait for slot E follow with the lanes in step, because
+    // they are held to the rate only when the shared context's fragments reach the bank in sequence order.
+    //
+    // The long cases cost far more CPU than the six runs have to spare, so by default the arrangements run short
+    // bursts: eight lanes of 120 one-word fragments in every arrangement, and the other cases in the first one
+    // only. A bank that falls behind still misses the rate and the capture bound there. With +rate_long every case
+    // runs in every arrangement, with 600 one-word or shared fragments a lane and 360 of 24 bytes, so that such a
+    // bank also overflows its lanes.
     task run_rate();
       int every[$];
+      string name;
+      realtime burst;
+      bit long_run;
       for (int n = 0; n < LANES; n++) every.push_back(n);
-      rate_clean = 1'b0;
+      long_run = $test$plusargs("rate_long");
+      note($sformatf("rate cases with the lane clocks apart: %s", long_run ? "long" : "short"));
 
       // The model's own capture check is widened, so that a bank that falls behind gives one message a case
       // instead of one a record.
       model.capture_slack = 4000.0;
 
-      note("eight lanes of one-word fragments into bank 0");
-      model.current_label = 180;
-      rate_tunnels();
-      rate_case("8byte", every, 8, 26, 1'b0, 0, 16'd0);
+      for (int index = 0; index < ARRANGEMENTS; index++) begin
+        name = arrangement_name(index);
+        note($sformatf("lane clocks apart, arrangement %s: eight lanes of one-word fragments into bank 0", name));
+        model.current_label = 180;
+        rate_apart_tunnels();
+        arrange_lanes(index, burst);
+        rate_case({"8byte_", name}, every, 8, long_run ? 600 : 120, 1'b0, 0, 16'd0, -1, '0, 1'b1, burst, 1'b1);
+        if (long_run || index == 0) begin
+          note($sformatf("arrangement %s: eight lanes of 24-byte fragments into bank 0", name));
+          model.current_label = 181;
+          rate_apart_tunnels();
+          rate_case({"24byte_", name}, every, 24, long_run ? 360 : 40, 1'b0, 0, 16'd0, -1, '0, 1'b1, 0.0, 1'b1);
 
-      note("eight lanes of 24-byte fragments into bank 0");
-      model.current_label = 181;
-      rate_tunnels();
-      rate_case("24byte", every, 24, 26, 1'b0, 0, 16'd0);
+          // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
+          // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
+          // order at full lane rate the scan is the limit (plan, Data flow and rates), so the case checks delivery
+          // and the counters but not the rate or the capture bound.
+          note($sformatf("arrangement %s: eight lanes of one-word fragments, lanes 4 to 7 with each pair reversed",
+                         name));
+          model.current_label = 184;
+          rate_apart_tunnels();
+          rate_case({"8byte_pairs_reversed_", name}, every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0, 0.0, 1'b1);
 
-      // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
-      // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
-      // order at full lane rate the scan is the limit (plan, Data flow and rates), so the case checks delivery
-      // and the counters but not the rate or the capture bound.
-      note("eight lanes of one-word fragments, lanes 4 to 7 with each pair reversed");
-      model.current_label = 184;
-      rate_tunnels();
-      rate_case("8byte_pairs_reversed", every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0);
+          note($sformatf("arrangement %s: one context of bank 1 fed one-word fragments by eight lanes in turn", name));
+          model.current_label = 182;
+          rate_apart_tunnels();
+          rate_one_context_apart({"8byte_one_context_", name}, long_run ? 600 : 32);
+        end
+      end
+      rate_reset();
+      lanes_in_step();
 
       note("eight lanes of one-word fragments with the output held back, lanes 4 to 7 with each pair reversed");
       model.current_label = 185;
@@ -3616,7 +4058,7 @@ package seaspray_bench_pkg;
 
       // Eight lanes keep about 35 fragments of one context between the bench and the merger, so context 0 has the
       // largest quota.
-      note("one context fed one-word fragments by eight lanes in turn");
+      note("one context fed one-word fragments by eight lanes in turn, lanes in step");
       model.current_label = 182;
       rate_tunnels();
       anchor_lanes(every, 20, 16'h8000);
