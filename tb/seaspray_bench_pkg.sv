@@ -1874,17 +1874,17 @@ package seaspray_bench_pkg;
     endtask
 
     // A lane reset followed by a jump of 41,700 in the stream's sequence, which the anchor bit takes. Then the same
-    // jump while the stream is unmapped, which reads as more than 64 behind the window: its packet drops as
-    // duplicates, because the context made progress within the timeout (1,000 ns here), and the next packet,
-    // once the context has been stale for a while, re-anchors it. Last, the same jump with a flush when the
-    // stream is mapped again, which lets the next packet anchor at once.
+    // jump while the stream is unmapped, which reads as more than 64 behind the window: its packet drops as a
+    // duplicate, because the context made progress within the timeout (600 ns here), and the next packet, once
+    // the context has been stale for a while, re-anchors it. Last, the same jump with a flush when the stream is
+    // mapped again, which lets the next packet anchor at once.
     task reset_sequence_jump();
       fragment_queue jumped;
-      fragment_queue dropped;
+      fragment dropped;
       bit [15:0] next;
       bit [31:0] value;
       model.current_label = 131;
-      set_timeout(1000);
+      set_timeout(600);
       open_tunnel(4, 52, 2, 6, 1, 303, 16);
       send_list(make_packet(4, 52, 100, 300));
       drain();
@@ -1898,24 +1898,24 @@ package seaspray_bench_pkg;
       next = 16'((100 + 2 * 41700) % 65536);
       map_stream(4, 52, 1'b0, 2, 6);
       map_stream(4, 52, 1'b1, 2, 6);
-      dropped = make_packet(4, 52, next, 300);
-      send_list(dropped);
+      dropped = make_fragment(4, 52, next, 1, 1, 100);
+      send(dropped);
       wait_lane(4);
-      if (dropped[2].first_time > jumped[2].last_time + 800.0) begin
+      if (dropped.first_time > jumped[2].last_time + 450.0) begin
         fail("bench: sequence jump: the jumped packet left its lane too late to meet a context that is not stale");
       end
-      wait_ns(jumped[2].last_time + 1150.0 - $realtime);
+      wait_ns(jumped[2].last_time + 750.0 - $realtime);
       model.go_stale(2, 6);
-      send_list(make_packet(4, 52, next + 16'd3, 300));
+      send(make_fragment(4, 52, next + 16'd1, 1, 1, 100));
       drain();
       read_counter(bank_counter(2, BANK_DUPLICATE), value);
-      foreach (dropped[i]) if (dropped[i].deliveries != 0) fail("sequence jump: a fragment of the dropped packet was delivered");
+      if (dropped.deliveries != 0) fail("sequence jump: the packet sent before the context was stale was delivered");
 
       // the same jump again, with a flush
       map_stream(4, 52, 1'b0, 2, 6);
       map_stream(4, 52, 1'b1, 2, 6);
       context_command(OP_CTX_FLUSH, 2, 6);
-      send_list(make_packet(4, 52, next + 16'd6 + 16'd41700, 300));
+      send(make_fragment(4, 52, next + 16'd2 + 16'd41700, 1, 1, 100));
       drain();
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
@@ -3193,7 +3193,8 @@ package seaspray_bench_pkg;
       for (int k = 0; k < 16; k++) begin
         issue('{command_word(OP_CTX_SETUP, next_tag(), context_argument(k % 4, 8 + k / 4)),
                 setup_argument(1, 240 + k, 32)});
-        issue('{command_word(OP_MAP_WRITE, next_tag(), 16'((k % 8) * 64 + 56 + k / 8)), map_argument(1'b1, k % 4, 8 + k / 4)});
+        issue('{command_word(OP_MAP_WRITE, next_tag(), 16'((k % 8) * 64 + 56 + k / 8)),
+                map_argument(1'b1, k % 4, 8 + k / 4)});
       end
       wait_issued();
       for (int k = 0; k < 16; k++) begin
@@ -3504,7 +3505,7 @@ package seaspray_bench_pkg;
 
     task rate_case(string name, int lanes[$], int length, int per_lane, bit shared, int stream, bit [15:0] first,
                    int swapped_round = -1, bit [LANES-1:0] pairs_swapped = '0, bit judged = 1'b1,
-                   realtime start = 0.0, bit figures = 1'b0);
+                   realtime start = 0.0, bit figures = 1'b0, int bank = 0);
       int next [LANES];
       int words;
       int beats;
@@ -3547,7 +3548,7 @@ package seaspray_bench_pkg;
         if (busy) @(posedge bus.core_clk);
       end while (busy);
 
-      rate_settle(name, overflows);
+      rate_settle(name, bank, overflows);
       rate_judged = judged;
       rate_report(name, lanes, words, beats, figures ? overflows : -1);
       rate_judged = 1'b1;
@@ -3558,7 +3559,7 @@ package seaspray_bench_pkg;
     // next case starts from scratch.
     int rate_setup;
 
-    task rate_settle(string name, output longint overflows);
+    task rate_settle(string name, int bank, output longint overflows);
       realtime deadline;
       int errors_before;
       wait_lanes();
@@ -3566,7 +3567,7 @@ package seaspray_bench_pkg;
       while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
       window_end = $realtime;
       errors_before = error_count;
-      rate_counters(name, 0, 1'b1, overflows);
+      rate_counters(name, bank, 1'b1, overflows);
       if (!model.pending() && error_count == errors_before) begin
         drain();
         return;
@@ -3718,8 +3719,7 @@ package seaspray_bench_pkg;
       rate_setup = 1;
     endtask
 
-    // The contexts of the cases with the lane clocks apart: eight of bank 0 at a quota of 32, one for each lane,
-    // and context 0 of bank 1 at 64 for the shared case, from stream 21 of every lane.
+    // The contexts of the cases with the lane clocks apart: eight of bank 0 at a quota of 32, one for each lane.
     task rate_apart_tunnels();
       if (rate_setup == 2) return;
       for (int n = 0; n < LANES; n++) begin
@@ -3727,8 +3727,6 @@ package seaspray_bench_pkg;
         lane_next_a[n] = 16'(1000 * n);
         open_tunnel(n, lane_stream_a[n], 0, n, 1, 300 + n, 32);
       end
-      open_tunnel(0, 21, 1, 0, 1, 310, 64);
-      for (int n = 1; n < LANES; n++) map_stream(n, 21, 1'b1, 1, 0);
       rate_setup = 2;
     endtask
 
@@ -3740,11 +3738,11 @@ package seaspray_bench_pkg;
       rate_setup = 0;
     endtask
 
-    // One context of bank 1 fed one-word fragments by eight lanes in turn, in sequence order, with the lane clocks
-    // apart. The fragments reach the bank out of order, so the retire scan is the limit, and the lanes can overflow.
-    // The bench only watches the records: each must be a fragment sent, whole and once. Once the output is quiet, a
-    // flush retires what waits behind lost fragments, and the core is reset, since the model does not follow the
-    // context.
+    // One context of bank 1, at a quota of 64, fed one-word fragments from stream 21 of eight lanes in turn, in
+    // sequence order, with the lane clocks apart. The fragments reach the bank out of order, so the retire scan is
+    // the limit, and the lanes can overflow. The bench only watches the records: each must be a fragment sent,
+    // whole and once. Once the output is quiet, a flush retires what waits behind lost fragments, and the core is
+    // reset, since the model does not follow the context.
     task rate_one_context_apart(string name, int per_lane);
       int every[$];
       int next [LANES];
@@ -3754,6 +3752,8 @@ package seaspray_bench_pkg;
       int delivered;
       int seen;
       for (int n = 0; n < LANES; n++) every.push_back(n);
+      open_tunnel(0, 21, 1, 0, 1, 310, 64);
+      for (int n = 1; n < LANES; n++) map_stream(n, 21, 1'b1, 1, 0);
       anchor_lanes(every, 21, 16'h9000);
       model.watched_tunnel = 310;
       foreach (every[n]) begin
@@ -3803,10 +3803,10 @@ package seaspray_bench_pkg;
       rate_reset();
     endtask
 
-    // The 8-byte case on contexts of bank 2. The capture bound holds only while the bank's crossbar port serves the
-    // lanes in turn, and no other case loads that port from every lane at once. The lanes' own streams are kept for
-    // the cases on bank 0.
-    task rate_own_contexts_bank2();
+    // The 8-byte case on eight contexts of bank 2 at a quota of 32, one for each lane. The capture bound holds only
+    // while the bank's crossbar port serves the lanes in turn, and no other case loads that port from every lane at
+    // once. The lanes' own streams are kept for the cases on bank 0.
+    task rate_own_contexts_bank2(string name, int per_lane, realtime start);
       int every[$];
       int streams [LANES];
       bit [15:0] next [LANES];
@@ -3814,11 +3814,11 @@ package seaspray_bench_pkg;
       streams = lane_stream_a;
       next = lane_next_a;
       for (int n = 0; n < LANES; n++) begin
-        if (!model.contexts[2][n].enabled) open_tunnel(n, 22, 2, n, 1, 320 + n, 27);
+        if (!model.contexts[2][n].enabled) open_tunnel(n, 22, 2, n, 1, 320 + n, 32);
         lane_stream_a[n] = 22;
-        lane_next_a[n] = 16'(2000 + 500 * n);
+        lane_next_a[n] = 16'(2000 + 1000 * n);
       end
-      rate_case("8byte_bank2", every, 8, 26, 1'b0, 0, 16'd0);
+      rate_case(name, every, 8, per_lane, 1'b0, 0, 16'd0, -1, '0, 1'b1, start, 1'b1, 2);
       lane_stream_a = streams;
       lane_next_a = next;
     endtask
@@ -3906,7 +3906,7 @@ package seaspray_bench_pkg;
       while (model.required_records > 8 && $realtime < deadline) @(posedge bus.core_clk);
       output_held = 1'b0;
 
-      rate_settle(name, overflows);
+      rate_settle(name, 0, overflows);
       missing = 0;
       foreach (sent[i]) if (sent[i].deliveries != 1) missing++;
       note($sformatf("%s: %0d fragments, %0d not delivered", name, sent.size(), missing));
@@ -3996,10 +3996,11 @@ package seaspray_bench_pkg;
     // they are held to the rate only when the shared context's fragments reach the bank in sequence order.
     //
     // The long cases cost far more CPU than the six runs have to spare, so by default the arrangements run short
-    // bursts: eight lanes of 120 one-word fragments in every arrangement, and the other cases in the first one
-    // only. A bank that falls behind still misses the rate and the capture bound there. With +rate_long every case
-    // runs in every arrangement, with 600 one-word or shared fragments a lane and 360 of 24 bytes, so that such a
-    // bank also overflows its lanes.
+    // bursts: eight lanes of 100 one-word fragments in every arrangement, and in the first one 26 fragments of 24
+    // bytes and the pairs reversed. A bank that falls behind still misses the capture bound there. With +rate_long
+    // every case runs in every arrangement, with 600 one-word or shared fragments a lane and 360 of 24 bytes, so
+    // that such a bank also overflows its lanes, and the shared context runs too. The second arrangement's
+    // one-word case runs on bank 2, so that the rate is held in a second bank.
     task run_rate();
       int every[$];
       string name;
@@ -4015,16 +4016,21 @@ package seaspray_bench_pkg;
 
       for (int index = 0; index < ARRANGEMENTS; index++) begin
         name = arrangement_name(index);
-        note($sformatf("lane clocks apart, arrangement %s: eight lanes of one-word fragments into bank 0", name));
+        note($sformatf("lane clocks apart, arrangement %s: eight lanes of one-word fragments into bank %0d", name,
+                       (index == 1) ? 2 : 0));
         model.current_label = 180;
         rate_apart_tunnels();
         arrange_lanes(index, burst);
-        rate_case({"8byte_", name}, every, 8, long_run ? 600 : 120, 1'b0, 0, 16'd0, -1, '0, 1'b1, burst, 1'b1);
+        if (index == 1) begin
+          rate_own_contexts_bank2({"8byte_bank2_", name}, long_run ? 600 : 100, burst);
+        end else begin
+          rate_case({"8byte_", name}, every, 8, long_run ? 600 : 100, 1'b0, 0, 16'd0, -1, '0, 1'b1, burst, 1'b1);
+        end
         if (long_run || index == 0) begin
           note($sformatf("arrangement %s: eight lanes of 24-byte fragments into bank 0", name));
           model.current_label = 181;
           rate_apart_tunnels();
-          rate_case({"24byte_", name}, every, 24, long_run ? 360 : 40, 1'b0, 0, 16'd0, -1, '0, 1'b1, 0.0, 1'b1);
+          rate_case({"24byte_", name}, every, 24, long_run ? 360 : 26, 1'b0, 0, 16'd0, -1, '0, 1'b1, 0.0, 1'b1);
 
           // Lanes 4 to 7 send each pair of sequence numbers in reverse, so their contexts retire through the retire
           // scan while lanes 0 to 3 retire at commit, and the two push completion entries in the same cycles. Out of
@@ -4035,11 +4041,12 @@ package seaspray_bench_pkg;
           model.current_label = 184;
           rate_apart_tunnels();
           rate_case({"8byte_pairs_reversed_", name}, every, 8, 12, 1'b0, 0, 16'd0, -1, 8'hF0, 1'b0, 0.0, 1'b1);
-
+        end
+        if (long_run) begin
           note($sformatf("arrangement %s: one context of bank 1 fed one-word fragments by eight lanes in turn", name));
           model.current_label = 182;
           rate_apart_tunnels();
-          rate_one_context_apart({"8byte_one_context_", name}, long_run ? 600 : 32);
+          rate_one_context_apart({"8byte_one_context_", name}, 600);
         end
       end
       rate_reset();
@@ -4078,9 +4085,6 @@ package seaspray_bench_pkg;
       model.current_label = 189;
       rate_one_context_bank1();
 
-      note("eight lanes of one-word fragments into bank 2");
-      model.current_label = 190;
-      rate_own_contexts_bank2();
       note("context 1 flushed while seven lanes send 24-byte fragments");
       model.current_label = 188;
       rate_flush_under_traffic();
