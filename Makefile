@@ -19,7 +19,7 @@ BENCH := $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_RUNS = $(shell sed -n 's/^ *"\(+test=[^"]*\)",\?$$/\1/p' designs/seaspray_lfe.json)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help lint sim sim-output-case synth layout check-targets check-route early \
+.PHONY: help lint sim sim-output-case sim-rate-long synth layout check-targets check-route early \
 	signoff-quick signoff-quick-bank signoff-quick-top signoff-mutants signoff ci ci-simulation \
 	ci-flow clean
 
@@ -27,6 +27,7 @@ help:
 	@echo "make lint           lint the RTL"
 	@echo "make sim            build the testbench in Verilator and run every bench run"
 	@echo "make sim-output-case the workload's output check, seen to fail on a throttled output"
+	@echo "make sim-rate-long  the rate run at full length, 600 one-word packets a lane"
 	@echo "make four-state     four-state run of the top: no control output unknown after reset"
 	@echo "make synth          synthesize both levels"
 	@echo "make layout         both levels from synthesis to GDS, the bank's views and pictures"
@@ -63,6 +64,14 @@ sim: build/sim/bench
 	        && grep -qx "BENCH PASS" build/sim/$$name.log; then \
 	        echo "pass  $$run"; else echo "FAIL  $$run (build/sim/$$name.log)"; status=1; fi; \
 	done; exit $$status
+
+# The rate cases at full length: 600 one-word packets a lane in every arrangement of the lane clocks, so that
+# a bank that falls behind overflows its lanes. Too long for the sign-off's bench runs, which hold 120 a lane.
+sim-rate-long: build/sim/bench
+	@./build/sim/bench +test=rate +rate_long +period_ns=0.7407 > build/sim/rate_long.log 2>&1; \
+	if grep -qx "BENCH PASS" build/sim/rate_long.log; then \
+	    echo "pass  the long rate run (build/sim/rate_long.log)"; \
+	else echo "FAIL  the long rate run (build/sim/rate_long.log)"; exit 1; fi
 
 # The workload's output check on a storage side that takes too few beats: the run must fail on it.
 sim-output-case: build/sim/bench
@@ -117,7 +126,7 @@ signoff:
 	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe || status=1; \
 	for check in flat-timing flat-timing-case check-signoff-targets check-signoff-targets-case \
 	        scan-shift scan-shift-case four-state four-state-case check-targets check-route \
-	        equivalence sim-output-case; do \
+	        equivalence sim-output-case sim-rate-long; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  make $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -129,7 +138,7 @@ ci:
 	    signoff-quick-bank signoff-quick-top signoff-mutants ci-simulation ci-flow
 
 ci-simulation:
-	$(MAKE) -j 1 four-state four-state-case sim-output-case
+	$(MAKE) -j 1 four-state four-state-case sim-output-case sim-rate-long
 
 ci-flow:
 	$(MAKE) -j 1 layout
