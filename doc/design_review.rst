@@ -11,7 +11,10 @@ gated by synthesis (plan, Test), from the requirements and the changed plan, wit
 netlist queries and simulations of the new implementation (``bank-route-2``, ``top-route-4``). H1 to H7 come
 from a review of the plan after the bank's context pipeline was changed to forward its context writes and to
 retire at commit (plan, RTL freeze), from the requirements and the changed plan alone, with every case worked
-by hand. Each H row was then checked against the RTL. The plan was fixed for each finding that has a fix.
+by hand. Each H row was then checked against the RTL. W1 to W14 come from a review of the plan after the
+repairs of the bank's data faults (payload write buffer, fragments cancelled in flight, late copies), from
+the requirements and the changed plan alone, with a message-level model of one context and a search of the
+write buffer's states. The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -324,12 +327,14 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Protocol model: a timeout with an empty bitmap sets the anchor flag while a fragment is in flight. It
        commits, a later copy re-anchors the context, and the fragment is delivered twice.
      - Serious
-     - Setting the anchor flag cancels the context's fragments in flight, as a flush does (plan, Bank pipeline).
-     - ``make model-faults``, and a timeout case in ``+test=time+remap`` (commit 1468456): a context with an open packet
-       and an empty bitmap times out while its next fragment is in flight (header taken, trailer held at the
-       lane for 700 ns). The fragment must be dropped as a generation drop, and the loss record's completion
-       time must fall inside its flight. In the last bench run the timeout fired 308 ns into the flight. The
-       model gives the counterexample (F2).
+     - First, setting the anchor flag cancelled the context's fragments in flight, as a flush does. That lost
+       new packets in flight across a timeout, so now a timeout sets no anchor flag and cancels nothing. The
+       fragment commits, and a later copy reads as behind the window and drops as a duplicate unless the
+       context is stale (plan, Header check and Skipping; rows W1 to W14).
+     - The model gives the counterexample (F2) for the first rule. A timeout case in ``+test=time+remap``: a
+       context with an open packet and an empty bitmap times out while its next fragment is in flight, and the
+       fragment must now commit, with new packets whose headers reach the bank around the timeout delivered
+       with loss 0.
    * - P3
      - Protocol model: one retire that both ends an open packet and completes a start-and-end fragment pushes
        two entries into a completion queue with one free place.
@@ -493,3 +498,86 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The plan (Bank pipeline) gives the bounds again, with the queue wait tied to the output.
      - The rate run's overflow checks (``+test=rate``) and the reset run's ``m_axis_tready`` stalls, passing on
        commit 0e40937.
+   * - W1
+     - An anchor or re-anchor on a context that holds nothing ran no close and cancelled nothing. Lane 0's
+       header of 100 is taken on a context with E = 100 that holds nothing, and lane 1's first header after a
+       lane reset anchors the context on 98. Lane 0's 100 then commits into the new window and leaves joined
+       to lane 1's 98 and 99 as one packet with loss 0.
+     - Serious
+     - Every anchor and re-anchor, with or without a close, cancels the context's other fragments in flight
+       (plan, Bank pipeline), and a commit in I2 sees the cancel of an anchor in I3 by forwarding. The commit
+       also requires the fragment to lie in the window (d < 64), which the RTL already did.
+     - Open: no directed case yet. The six bench runs pass with the change (commit 8dc2978).
+   * - W2
+     - With the timeout no longer setting the anchor flag, a timeout that finds the bitmap empty left E on a
+       fragment lost for good. The first fragment committed after it counted as progress, so the context
+       waited a second whole timeout while its quota filled: with quota 8, a timeout of 10 us, 101 lost and a
+       12 us pause, 13 of the packets 102 to 121 dropped as over quota.
+     - Serious
+     - A timed-out mark, set when the timeout scan times the context out and cleared by a retire, an anchor or
+       setup. While it is set, a fragment committed away from E is no progress, so the next visit of the
+       timeout scan skips to it (plan, Skipping).
+     - Open: no directed case yet. The six bench runs pass with the change (commit 8dc2978).
+   * - W3
+     - A stream that restarts at 0 after fewer than 65 fragments reads as at most 64 behind, which never
+       re-anchors. Its first fragments drop as duplicates and the rest continue the old window.
+     - Serious as first written
+     - The limit stays, because it also keeps a recent copy off a stale context. The interface (Output stream)
+       states it, and that the management core issues a CTX_FLUSH when it maps a stream that restarted.
+     - None: a rule of the interface.
+   * - W4
+     - A skip that passes the slot of a fragment in flight counts it as lost and then as a duplicate, or the
+       fragment commits first and is delivered. A timeout that meets the fragment at E in flight gives one
+       record with loss 0, or two records with loss 1 and a timeout counted.
+     - Minor
+     - Both outcomes stand, and the interface lists them under Where requests meet.
+     - None beyond the timeout sweep of ``+test=time+remap``, which accepts both.
+   * - W5
+     - A copy sent within one timeout of the original can still be delivered twice when the output holds the
+       block long enough for the idle context to go stale, or when ``ptp_time`` jumps while idle.
+     - Serious as first written
+     - No change in the bank, which measures the timeout in ``ptp_time`` and cannot see the sender. The
+       interface (Output stream) states the copy rule in ``ptp_time``, counts a hold of the output against the
+       timeout and asks for a timeout well above the longest hold.
+     - None: outside the stated rules.
+   * - W6
+     - After a lane reset, CTX_SETUP, CTX_FLUSH or CTX_DISABLE the next fragment anchors whatever its number,
+       so a copy sent across these events is delivered again, which the interface's sentence on copies did not
+       allow for.
+     - Minor
+     - The interface (Output stream) says so.
+     - None: a rule of the interface.
+   * - W7
+     - A re-anchor on an empty context beyond its window drops a fragment within 63 below the anchoring one
+       that arrives later, and counts nothing as lost.
+     - Minor
+     - Kept, since it keeps a forward jump cheap. The interface (Output stream) states it.
+     - None: a rule of the interface.
+   * - W8
+     - Setup did not restart the time of last progress, so a context set up again could read as stale at once.
+     - Minor
+     - Setup records progress and clears the stale and timed-out marks, both of which have a reset. The scan
+       marks no disabled context stale.
+     - The four-state run (``make four-state``), with no control output unknown after reset.
+   * - W9
+     - A ``ptp_time`` jump while records wait for a held output can put a newer record ahead of an older one.
+     - Minor
+     - The interface (Ports) allows a jump only while no record waits for the output, and states that the
+       order holds while no record waits more than 2^31 ns.
+     - None: a rule of the interface.
+   * - W10
+     - The plan still said that a payload write waits at most one cycle and counted four buffer entries.
+     - Minor
+     - The plan (Merger read, Size) gives the bound of the eight-entry buffer and the completion queue's hold
+       while more than four writes wait.
+     - The rate run with the lane clocks apart, and the buffer's assertions (no write into a full buffer, no
+       read before its write has left the buffer).
+   * - W11 to W14
+     - Checks that held: a copy within the interface's rule never meets a stale context while the output
+       flows, and always reads as behind before its stream sends the number 2^15 above it; the ``ptp_time``
+       step limit leaves at least six visits of the timeout scan in every window that the 24-bit age can see;
+       the cancel marks of setup, flush and disable are made before any later operation reads them; a retire
+       at commit and the changed timeout never complete one packet twice.
+     - None
+     - None.
+     - As the rows above.

@@ -54,7 +54,9 @@ Ports
      - in
      - 64
      - ``core_clk``
-     - gPTP timebase in ns. It must increase, at least once every 8 ``core_clk`` cycles
+     - gPTP timebase, counting nanoseconds of real time. It must increase at least once every 8 ``core_clk``
+       cycles, by at most 65,536 in one cycle. While no context holds anything, no fragment is in flight and
+       no record waits for the output, it may jump forward by up to 2^30 in one cycle
    * - ``cfg_valid``
      - in
      - 1
@@ -173,13 +175,15 @@ synchronizers are bypassed and the port reset is used directly.
      - Lane N's write side, its CDC RAM's read side and its decoder
 
 A core reset takes effect at the ports on the second rising ``core_clk`` edge after ``core_rst_n`` falls.
-From that edge until two edges after it rises, ``cfg_ready`` and ``m_axis_tvalid`` are 0. A configuration
-command that had not been fully accepted is discarded without a reply, and an output record that had begun
+``cfg_ready`` and ``m_axis_tvalid`` fall just after that edge, so a transfer can still complete on it, and stay 0
+until two edges after ``core_rst_n`` rises. A command word taken on that edge is discarded with the rest. A
+configuration command that had not been fully accepted is discarded without a reply, and an output record that had begun
 ends without ``tlast``. The receiver must discard a partial record when it sees the core reset.
 
 The write side of lane N stays in reset for two ``laneN_clk`` edges after ``laneN_rst_n`` rises, through its
 synchronizer, so words sampled on those two edges are dropped. The first word that can be taken is the one
-sampled on the third edge.
+sampled on the third edge. The same holds after a core reset: the first word taken is the one sampled on the
+third ``laneN_clk`` edge after ``core_rst_n`` rises.
 
 A lane reset drops every word of lane N that has not yet been passed to the crossbar. A fragment that was
 partly passed reaches its bank as an aborted fragment and is dropped there. The decoder's output to the crossbar
@@ -304,12 +308,26 @@ The payload follows in ceil(length/16) beats, packed, with ``m_axis_tkeep`` set 
 ``m_axis_tlast`` on the last beat. A packet record with loss 1 holds the fragments that were stored, in
 sequence order, packed as received.
 
-A fragment, and every copy of it, must reach its bank within one reassembly timeout of its first transmission.
-The bank cannot tell a copy that arrives later from a new fragment, so such a copy can re-anchor the context and
-be delivered again.
+A copy of a fragment that the bank has already delivered drops as a duplicate. The bank re-anchors a context
+on a fragment more than 64 behind its window only when the context holds nothing and has made no progress for
+one reassembly timeout. A fragment, and every copy of it, must therefore reach its bank within one reassembly
+timeout of its first transmission, as ``ptp_time`` counts it, and before its stream first sends the sequence
+number 2^15 above it. Time in which the block holds a lane back, because the output is held, counts against
+that timeout, so the timeout must stay well above the longest hold. The bank cannot tell a copy that arrives
+later from a new fragment, because a 16-bit window reads a copy 2^15 or more behind as beyond the window, so
+such a copy can re-anchor the context and be delivered again. The first fragment of a stream after a lane
+reset, CTX_SETUP, CTX_FLUSH or CTX_DISABLE anchors the window whatever its number, so copies sent across these
+events can be delivered again too. A fragment older than the one that anchors or re-anchors a context, and
+within 63 of it, drops as a duplicate when it arrives later.
+
+A stream whose sequence numbers jump back by more than 64, or forward by 2^15 or more, while it is unmapped is
+dropped as duplicates until its context has made no progress for one reassembly timeout, and then re-anchors.
+One that jumps back by 64 or fewer drops until it passes its old E. The management core should issue a
+CTX_FLUSH when it maps a stream that restarted, so that the stream's next fragment anchors the window.
 
 Packet records appear in order of completion time. Completion times never decrease along the stream, with
-records of equal completion time in increasing bank order. Within one tunnel, packets appear in sequence
+records of equal completion time in increasing bank order, while no record waits more than 2^31 ns for the
+output. Within one tunnel, packets appear in sequence
 order between two closes of its window (a flush, disable, timeout or re-anchor). The full completion time can be rebuilt from the capture time, since a packet completes less than 2^31
 ns after its capture.
 
@@ -360,7 +378,9 @@ Bits of A and B outside the fields in the table below are ignored. Every command
 record. A command with an unknown opcode or the wrong number of words gets result 3, and so does a CTX_SETUP,
 CTX_FLUSH or CTX_DISABLE that names a context of ``CONTEXTS`` (19) or more. A refused command (result 1, 2
 or 3) changes nothing and replies with data 0. Commands are executed one at a time in order. ``cfg_ready``
-stays low while a command executes or while the reply queue (four records) is full.
+stays low while a command executes or while the reply queue (four records) is full. While the output is held, at
+most 13 commands are taken: four replies wait in the reply queue and up to nine in the merger's return buffer
+and output register.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +435,9 @@ stays low while a command executes or while the reply queue (four records) is fu
      - Counter value
 
 Map entry, as written and read: bit 31 valid, bits 11:8 generation, bits 7:6 bank, bits 5:0 context. The
-generation is not given by MAP_WRITE: the configuration port fills in the context's current generation. An
-entry whose valid bit is 0 reads as 0, and MAP_WRITE with valid 0 replies 0.
+generation is not given by MAP_WRITE: the configuration port fills in the context's current generation. A
+context number of ``CONTEXTS`` or more has generation 0. An entry whose valid bit is 0 reads as 0, and MAP_WRITE
+with valid 0 replies 0.
 
 CTX_SETUP is refused with result 2 if the context is enabled, and otherwise with result 1 if the bank's quotas
 would then add up to more than 256 segments or the quota is 0. Otherwise the context's generation advances by
@@ -433,6 +454,10 @@ its quota once the merger has read every segment that the context held; it retur
 context can therefore be set up again any number of times without an old map entry matching its new generation.
 Flush and disable of a disabled context are done at once. After reset every context is disabled with generation 0,
 every map entry is invalid, and the timeout is 8,388,608 ns.
+
+A context that holds fragments and has made no progress for the timeout skips its missing fragments (plan,
+Reassembly rules, Skipping). The timeout scan sees the age within ``CONTEXTS`` cycles, and the skip starts when
+the retire scan next takes the context.
 
 A CTX_DISABLE of an enabled context that holds nothing takes about 2,580 core cycles (1.9 us), nearly all of
 it in the scan of the map. The configuration port reads each of the 512 entries and waits for the answer
@@ -451,7 +476,8 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
    * - Index
      - Counter
    * - 8N + 0
-     - Lane N: fragments whose header was passed to the crossbar (aborted ones and CRC errors included)
+     - Lane N: fragments whose header was passed to the crossbar (aborted ones and CRC errors included, unmapped
+       ones, which the decoder drops, not)
    * - 8N + 1
      - Lane N: bad headers. One for each word that directly follows the trailer of a fragment with a good CRC
        and is not a good header. Words dropped while the decoder searches are not counted
@@ -468,7 +494,9 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
    * - 64 + 8b + 2
      - Bank b: duplicates (behind the window, slot already full, or full at commit)
    * - 64 + 8b + 3
-     - Bank b: fragments dropped by generation mismatch, a disabled context, or a flush
+     - Bank b: fragments dropped by generation mismatch or a disabled context, or cancelled in flight by a setup,
+       flush, disable or anchoring close. A cancelled fragment counts here even when its CRC failed (the lane
+       counts its CRC error as well)
    * - 64 + 8b + 4
      - Bank b: fragments over quota
    * - 64 + 8b + 5
@@ -518,5 +546,15 @@ Where requests meet
        the first. Their commit order follows their last beats.
    * - Two copies of one sequence number
      - The first to commit with a good CRC is stored; the other is counted as a duplicate.
+   * - An anchor or re-anchor and fragments in flight of its context
+     - The fragments whose header the bank took before the anchoring header are dropped at commit and counted
+       as generation drops, whether or not the anchor closed the window.
+   * - A skip and a fragment in flight whose slot it passes
+     - The fragment is either committed ahead of the skip and delivered, or counted as lost by the skip and
+       then as a duplicate at its commit. Which one is free.
+   * - A timeout and the fragment at E in flight
+     - If the commit comes first, the open packet completes with that fragment. If the timeout comes first,
+       the open packet completes with loss 1 and the fragment opens a packet of its own (loss 1 if it has no
+       start flag), and the timeout counter counts one. Which one is free.
    * - Heads of equal completion time in two banks
      - The lower bank number goes first.

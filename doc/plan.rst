@@ -364,7 +364,7 @@ generation of the entry it was looked up in. Each context has a 64-slot receive 
 expected sequence number E. Slot k of the window holds sequence number s where s mod 64 = k.
 
 A context holds, for the window: E, a 64-bit bitmap of full slots, a segment pointer for each slot, an anchor
-flag, and a count of the segments that it holds. For the packet at the retire point it holds whether a packet
+flag, a stale mark, a timed-out mark, and a count of the segments that it holds. For the packet at the retire point it holds whether a packet
 is open, whether it has lost fragments, its first and last segment, its length and segment count, and its
 capture time.
 
@@ -390,10 +390,13 @@ A fragment's header beat is checked against its context in this order. d = (sequ
 2. The context's anchor flag is set, or the header carries the anchor bit (the first header of each stream
    after a lane reset): if the context holds anything (bitmap not empty or a packet open), the window is
    closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag
-   is cleared, and the fragment is in the window.
-3. d >= 2^15: behind the window, a duplicate. When the context holds nothing and the fragment is more than 64
-   behind (d < 2^16 - 64), the context re-anchors on it instead, as in step 2, because such a sequence number
-   comes from a stream that jumped while it was unmapped, not from a retransmission.
+   and the stale mark are cleared, and the fragment is in the window. The anchor cancels the context's other
+   fragments in flight, which were checked against the old E.
+3. d >= 2^15: behind the window, a duplicate. When the context holds nothing, is stale (see Skipping) and the
+   fragment is more than 64 behind (d < 2^16 - 64), the context re-anchors on it instead, as in step 2. Such a
+   sequence number comes from a stream that jumped while it was unmapped. A copy of a delivered fragment
+   reaches the context within one reassembly timeout of its first transmission, while the context is not
+   stale, so it still drops as a duplicate.
 4. d < 64 and the slot is full: a duplicate.
 5. 64 <= d < 2^15: beyond the window. The header waits, and with it the bank's whole write port, until the
    retire scan has moved E to sequence - 63 (see Retire scan). The fragment is then in the window. A context
@@ -417,11 +420,15 @@ Commit
 ~~~~~~
 
 The last payload beat carries the CRC result. The fragment is committed if the CRC is good, the generation
-still equals the context's, the context was not set up, flushed, disabled or closed by an anchor since the
-header (the cancelling events of Bank pipeline), and its slot is still empty. The slot's bit and pointer are then set and the segment's flags are written. Otherwise the segment is freed
-and the fragment counted (a full slot as a duplicate, a flush or generation change as a generation drop, a bad
-CRC only at the lane). An aborted fragment (lane reset or overflow) frees its segment and is not counted at
-the bank.
+still equals the context's, the context was not set up, flushed, disabled, anchored or re-anchored since the
+header (the cancelling events of Bank pipeline), it still lies in the window (d < 64 against E as it stands
+at commit), and its slot is still empty. Each cancelling event marks the
+lane records of the context's fragments in flight when it acts, and the commit reads that mark, not the
+context's anchor flag. A timeout cancels nothing. The slot's bit and pointer are then set and the segment's
+flags are written. Otherwise the segment is freed and the fragment counted (a full slot as a duplicate, a
+cancelled fragment or a generation change as a generation drop, a bad CRC only at the lane). A cancelled
+fragment counts as a generation drop even when its CRC failed, and the lane counts its CRC error as well. An
+aborted fragment (lane reset or overflow) frees its segment and is not counted at the bank.
 
 Retire scan
 ~~~~~~~~~~~
@@ -463,10 +470,21 @@ A context skips in three cases.
 
 - Beyond the window: it skips until E = sequence - 63, retiring full slots on the way.
 - Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
-  next full slot. If its bitmap is empty it completes its open packet with loss 1 and sets its anchor flag.
-  Progress is a retire, and the first fragment committed into a context that held nothing. The timeout is 1 to
+  next full slot. If its bitmap is empty it completes its open packet with loss 1, and E and the anchor flag
+  stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
+  a timed-out mark. Progress is a retire, and the first fragment committed into a context that held nothing
+  while the timed-out mark is clear. A retire clears the mark. So when the fragment at E was lost for good,
+  the first fragment committed after the timeout is not progress, and the next visit of the timeout scan
+  skips to it. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
-  least 2^23 ns before the 24-bit age wraps.
+  least 2^23 ns before the 24-bit age wraps. The timeout scan sees the age within CONTEXTS cycles, and the skip
+  starts when the retire scan next takes the context. A context that holds nothing and has made no progress
+  for the timeout is marked stale when the scan visits it. Progress, an anchor and setup clear the mark, and
+  setup records progress. The scan leaves disabled contexts alone. The interface
+  lets ``ptp_time`` advance by up to 65,536 ns in one cycle, which leaves at least six visits of the scan in
+  every 2^23 ns, and jump by up to 2^30 ns while the block is idle. After such a jump the 24-bit age reads
+  the jump modulo 2^24, so an idle context is marked stale within 2^24 ns of it. The 32-bit completion
+  compare of the merger still orders records on both sides of a jump below 2^31 ns.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.
@@ -552,8 +570,10 @@ no work left or the ingress needs it. The timeout scan visits one context a cycl
 reader first, then the retire scan, then commits.
 
 A close (flush, disable, anchor or timeout) stops as soon as the bitmap is empty. Empty slots before the last
-full one count as lost, trailing empty slots do not. Setup, flush, disable and an anchoring close, and no other
-event, cancel the context's fragments in flight, which are counted as generation drops at commit. A fragment found behind the
+full one count as lost, trailing empty slots do not. Setup, flush, disable, and every anchor or re-anchor
+(Header check, steps 2, 3 and 5) whether or not it closes the window, and no other event, cancel the context's
+fragments in flight. Each marks the open-fragment records of those fragments when it acts, and they are
+counted as generation drops at commit. A fragment found behind the
 window at commit is a duplicate. The bank drops a header whose context number is ``CONTEXTS`` or more, as a
 generation drop; the configuration port never sends one.
 
@@ -647,11 +667,22 @@ carry only eight reads in nine cycles. So a return whose slot is the next to dra
 return register to the output register in the same edge, and the slot is left empty. A slot is then held for
 7 cycles, as before, and the output still moves one beat a cycle.
 
-A read never waits, so a payload write that meets a read on the same RAM waits in the bank's write buffer. The
-merger never sends reads to one payload RAM of a bank in two successive cycles (it knows each beat's RAM from the
-packet's length), so a write waits at most one cycle. This costs nothing in throughput, because a packet record
-needs a header beat as well as its payload. The bank asserts that no read meets a write still in its buffer to
-the same RAM and address.
+A read never waits, so a payload write that meets a read on the same RAM waits in the bank's write buffer of
+eight entries, which drains in order. The merger never sends reads to one payload RAM of a bank in two
+successive cycles (it knows each beat's RAM from the packet's length), so the oldest write waits at most one
+cycle, and a write reaches its RAM within two cycles for each write ahead of it and its own, 16 cycles at
+most. The buffer drains at least one write every two cycles, so it fills only while writes keep arriving
+faster than that and the reads keep landing on the oldest write's RAM. One-word packets from eight lanes are
+the worst case that the lanes can offer: the last beats of eight lanes are eight writes to RAM 0 in eight
+cycles while the merger reads one-beat records from RAM 0 every other cycle. The eighth waits 8 cycles and
+four or five entries are in use. In the rate run (see Verification) the buffer never held more than five
+entries. A beat that pushes into a full buffer stalls I3, and the in-order pipeline with it, which is what
+held the write port with the four entries of release 1.0.
+
+With eight entries a write can still be in the buffer when the first read of its packet reaches the RAMs,
+seven cycles after the completion queue sends the packet's entry. The completion queue therefore sends
+nothing while more than four writes wait, because four writes always drain within those seven cycles. The
+bank asserts that no read meets a write still in its buffer to the same RAM and address.
 
 Clocks, resets and modes
 ------------------------
@@ -765,6 +796,8 @@ Most of a bank is its context file. One context record holds these fields.
      - 64
    * - Anchor flag
      - 1
+   * - Stale and timed-out marks
+     - 2
    * - Slot segment pointers, 64 x 8
      - 512
    * - Skip state (active, to next full slot, 16-bit end sequence, close at end)
@@ -782,7 +815,7 @@ Most of a bank is its context file. One context record holds these fields.
    * - Packet capture time, low 32 bits
      - 32
    * - Total
-     - 743
+     - 745
 
 The bank's flops follow from the record.
 
@@ -794,8 +827,8 @@ The bank's flops follow from the record.
      - Arithmetic
      - Flops
    * - Context file
-     - 19 x 743
-     - 14,117
+     - 19 x 745
+     - 14,155
    * - Segment flags
      - 256 x (start, end, byte count less one in 7 bits)
      - 2,304
@@ -809,14 +842,14 @@ The bank's flops follow from the record.
      - 8 x 72
      - 576
    * - Write buffer
-     - 4 x 139
-     - 556
+     - 8 x 139
+     - 1,112
    * - Ports, read pipeline, counters, timeout
      -
      - about 1,000
    * - Total
      -
-     - about 21,000
+     - about 21,600
 
 The top's largest flop groups are the merger's head FIFOs (16 x 124 = 1,984), its return buffer (8 x 128 =
 1,024), the lane counters (40 x 32 = 1,280), the map's valid bits (512), the reply queue (4 x 128 = 512), and the
