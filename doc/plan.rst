@@ -25,9 +25,12 @@ header beat and 8 payload beats, the last of which carries the CRC result. Eight
 one bank need 8 x 9 = 72 beats in 97.2 cycles, 0.74 of the bank's one beat a cycle. The shortest fragment (one
 payload word) is 3 words and 2 beats, which gives 8 x 2 / 16.2 = 0.99 beats a cycle into one bank.
 
-The bank takes these rates for every fragment size. We measured it with a bench probe of eight lanes sending
+The bank takes these rates for every fragment size when every lane has a context of its own. Several lanes on
+one context take them only while the headers reach the bank in sequence order, which the lane clocks, being
+asynchronous, do not keep. We measured it with a bench probe of eight lanes sending
 back to back into bank 0, each fragment a whole packet, once with every lane on a context of its own and once
-with all eight lanes on one context (lane n sending sequence numbers 8i + n). The rate below is the beats that
+with all eight lanes on one context (lane n sending sequence numbers 8i + n), every lane clock at 4.000 ns in
+phase with the others. The rate below is the beats that
 the bank took a cycle while the lanes were sending, and the delay is the worst time from a lane sampling a
 header to the decoder taking it from the CDC RAM, which is 5 to 6 ns when nothing holds the lane back.
 
@@ -65,9 +68,13 @@ one operation into the context every three cycles against the one a cycle that t
 cycles of 511, with 93 more for the scan). The bank now retires such fragments at commit and forwards each
 context write to the operations behind it (see Bank pipeline). In these probes the scan never ran, no lane
 overflowed and every fragment was delivered. Full fragments, and the workload's mix over four banks, keep up as
-before. Out of order on one context the retire scan is still the limit. With every round of eight sequence
-numbers sent in reverse lane order, the bank took 0.59 beats a cycle of one-word fragments and headers were up
-to 251 ns late, though no lane overflowed. The rate run (see Verification) holds the design to these rates. On the frozen bank it measured 0.25 of
+before. Out of order on one context the retire scan is still the limit, because the commits then wait for
+it. With the lane clocks apart (offsets within 100 ppm, phases spread over the period), eight lanes that send
+in order on one context reach the bank out of order, and in the long rate run at 600 one-word packets a lane
+the bank took 0.43 to 0.53 of the 0.988 beats a cycle offered, in the three arrangements. Headers were up to
+578 ns late, every lane overflowed and 2,171 to 2,623 of the 4,800 packets were lost. Even with every lane
+clock at exactly 4 ns the result swings with the phases. So several lanes that feed one context at full lane
+rate, sustained, overflow the lanes: the block holds them to the out-of-order limit of the retire scan. The rate run (see Verification) holds the design to these rates. On the frozen bank it measured 0.25 of
 the 0.99 beats a cycle offered by one-word fragments and 0.35 of the 0.89 offered by 24-byte ones, with
 headers taken up to 934 and 614 ns late, and every lane's CDC RAM overflowed in the 24-byte case.
 
@@ -556,8 +563,9 @@ by one and the context records progress. The slot is never marked full and no li
 commit waits in I3, with the write port, while the completion queue is full or the retire scan pushes an
 entry in that cycle. While it waits the scan takes no step that completes a packet, so the two never push
 together. Every other commit marks its slot full for the retire scan. For example, eight lanes of one-word
-packets on one context, in sequence order, reach the context on consecutive cycles and are all retired at
-commit. A commit that arrives ahead of a missing fragment is left to the scan, which takes a context only in a
+packets on one context whose headers reach the bank in sequence order reach the context on consecutive cycles
+and are all retired at commit. With the lane clocks apart they reach it out of order, and most commits wait
+for the scan (see Data flow and rates). A commit that arrives ahead of a missing fragment is left to the scan, which takes a context only in a
 cycle in which none of its operations is at issue or in the pipeline. The wait for slot E gives it that
 cycle. For example, when lane 1's commit of sequence 1 reaches the bank before lane 0's commit of 0, commit 1
 marks slot 1 full and commit 0 retires at once, which leaves slot E (now 1) full. Lane 2's commit of 2 then
@@ -1608,7 +1616,8 @@ Every run checks the following.
   find the free list empty (counter 64 + 8b + 5 stays 0), and every needed packet must arrive exactly once.
 
 Every lane clock runs at 4.000 ns, in phase with the others, because each lane edge at a time of its own
-costs a time step of the whole design in simulation. The exceptions are two reset cases. In the transfer
+costs a time step of the whole design in simulation. The exceptions are the rate run's cases with the lane
+clocks apart (see the table above) and two reset cases. In the transfer
 case, lane 1 runs at 3.998 ns, 0.7 ns after lane 0, and lanes 2 to 7 wait in reset with their clocks stopped.
 In the stopped-clock case, lane 5's clock is stopped through a core reset and restarted at several phases.
 
@@ -1728,11 +1737,18 @@ The groups are these.
        ``CONTEXTS`` + 2 cycles (15.6 ns) of the same context's in the other bank of its pair, because the
        timeout scan visits one context a cycle
    * - Rate (``+test=rate``)
-     - Bank 0 alone, with one context for each lane, context 0 at a quota of 64 and the others at 27. Eight
-       lanes of one-word fragments at full lane rate (0.99 of the bank's beat a cycle, 26 fragments a lane),
-       then eight lanes of 24-byte fragments (0.89, 26 a lane), then context 0 fed one-word fragments by all
-       eight lanes in turn, in sequence order (0.99, 7 a lane), so that its headers and commits reach the
-       bank in consecutive cycles. Last, the same on context 0 with 12 a lane, except that lanes 0 and 1 swap
+     - First with the lane clocks apart, in three arrangements of offsets within 100 ppm of 4.000 ns and
+       phases over the period (``report``, the phases of a failing case of release 1.0, ``spread`` and
+       ``skewed``). In each, eight contexts at a quota of 32, one for each lane, take back-to-back one-word
+       packets with the output always ready, 100 a lane (0.988 of the bank's beat a cycle), on bank 0 and in
+       the ``spread`` arrangement on bank 2. In the ``report`` arrangement also 24-byte fragments (0.889, 26
+       a lane), and lanes 4 to 7 sending each pair of
+       sequence numbers in reverse (12 pairs a lane). ``make sim-rate-long`` (``+rate_long``) runs every case in
+       every arrangement at 600 one-word packets a lane and 360 of 24 bytes, where a bank that falls behind
+       overflows its lanes, and adds context 0 of bank 1 fed by all eight lanes in sequence order, which reach
+       it out of order. Then, with every lane clock at 4.000 ns in phase, context 0 of bank 0 fed one-word
+       fragments by all eight lanes in turn, in sequence order (0.99, 7 a lane), so that its headers and
+       commits reach the bank in consecutive cycles, and the same with 12 a lane, except that lanes 0 and 1 swap
        their sequence numbers in the second round, so that commit 8i + 1 reaches the bank before 8i and
        leaves slot E full. Between the 24-byte case and the shared ones, eight lanes of one-word fragments
        on their own contexts, with lanes 4 to 7 sending each pair of sequence numbers in reverse (12 a lane),
@@ -1747,21 +1763,24 @@ The groups are these.
        63 empty slots, while seven lanes send 24-byte fragments whose payload words carry 1 where a header
        carries its context number. A case that loses words ends with a core reset
      - No overflow in any lane's counter, nothing lost or dropped in bank 0's counters, every fragment
-       delivered once, every capture time within the bound below, and at least 96% of the offered rate taken.
-       ``FIGURE bank_ingress_beats_per_cycle_NAME`` and ``FIGURE capture_delay_max_ns_NAME`` for
-       ``8byte``, ``24byte``, ``8byte_one_context``, ``8byte_one_context_swapped``,
-       ``8byte_one_context_bank1`` and ``8byte_bank2``. Banks 1 and 2 have their counters checked against
-       the model at the end of the run. The held-output rounds are held to delivery and bank 0's counters
-       only, and the flush to delivery and the capture bound, since only headers of the closing context may
-       wait for its close (Bank pipeline). On the frozen bank
-       (commit 13cc417) the first three cases took 0.250, 0.348 and 0.396 beats a cycle, with headers up to
-       792, 614 and 103 ns late, and every lane overflowed in the 24-byte case. Without the wait for slot E
-       (Bank pipeline) the swapped case fails: the retire scan does not get the context until the lanes
-       stop, and 23 of its 96 fragments are not delivered once. With it the case takes 0.948 of the 0.988
-       beats a cycle offered, with headers up to 14 ns late. The reversed-pairs case is held to delivery and
-       the counters only, because out of order at full lane rate the retire scan is the limit: it takes
-       0.492 of the 0.988 beats a cycle offered, with headers up to 94 ns late (``FIGURE
-       bank_ingress_beats_per_cycle_8byte_pairs_reversed``)
+       delivered once, every capture time within the bound below, and at least 96% of the offered rate taken,
+       in every case on contexts of their own and in the in-phase shared cases. ``FIGURE
+       bank_ingress_beats_per_cycle_NAME``, ``FIGURE capture_delay_max_ns_NAME``, ``FIGURE
+       lane_overflows_NAME`` and ``FIGURE fragments_lost_NAME`` for each case and arrangement (``8byte_report``,
+       ``24byte_report``, ``8byte_bank2_spread``, ``8byte_one_context``, ``8byte_one_context_swapped``,
+       ``8byte_one_context_bank1`` and the rest). Banks 1 and 2 have their counters checked
+       against the model at the end of the run. The held-output rounds are held to delivery and bank 0's
+       counters only, and the flush to delivery and the capture bound, since only headers of the closing
+       context may wait for its close (Bank pipeline). Without the wait for slot E (Bank pipeline) the
+       swapped case fails: the retire scan does not get the context until the lanes stop, and 23 of its 96
+       fragments are not delivered once. Two cases go through the retire scan's out-of-order limit and are
+       printed, not judged, apart from delivery and the records: the reversed pairs (0.522 to 0.569 of the
+       0.988 offered, headers up to 83 ns late, nothing lost), and in the long run the shared context of bank
+       1 with the lane clocks apart, whose records are matched to their fragments so that a wrong or doubled
+       record still fails (0.426 to 0.526, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623
+       of 4,800 packets lost). On release 1.0 the ``report`` arrangement took 0.944 of 0.988 at 600 a lane,
+       with headers up to 268 ns late, 16 lane overflows and 1,039 of 4,800 packets not delivered, and at 100
+       a lane 218 of 800 headers were more than 32 ns late
 
 ``ingress_gbps`` counts the lane bits that the output accounts for, delivered or dropped by a rule, over the
 measuring window.

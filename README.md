@@ -38,7 +38,8 @@ the top times the banks by their Liberty views, so those figures are estimates. 
 | Bank port budgets | each side within its share | both sides within their share in all 48 group-and-bank items, the least margin 10.4 ps (the bank's side of `sts_valid`); budgets and parts in the integration notes (Partition budgets) | `flat-24` |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
-| One beat a cycle into a bank, shortest fragments | at least 96% of the 0.988 offered, headers within 32 ns | 0.972 on eight contexts of bank 0 and 0.969 of bank 2, 0.988 on one context fed by eight lanes (bank 0, and bank 1), 0.949 with one pair swapped; 24-byte fragments 0.887 of 0.889; headers at most 13 ns late | bench `+test=rate`, bank sign-off |
+| One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`+rate_long`) on its bench build (commit 217e0a3) |
+| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.426 to 0.526 of 0.988 with the lane clocks apart, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623 of 4,800 packets lost (`signoff/pending`); 0.988 only with every lane clock in phase | `+rate_long` on the bank sign-off's bench build (commit 217e0a3), bench `+test=rate` |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
 | Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-24` |
 | Size of the block | about 265,000 cells | 271,756 synthesized (4 x 56,384 + 46,220), 2.5% over; 319,940 placed with tree, repair and hold buffers (4 x 65,851 + 56,536) | both sign-offs |
@@ -71,9 +72,20 @@ floorplan note.
 
 Open, and stated as limits or weaknesses (none is on `signoff/pending`):
 
-- Fragments out of order on one context at full lane rate go through the retire scan, which takes 0.492 of
-  the 0.988 beats a cycle offered when four of eight lanes reverse every pair (bench `+test=rate`, printed
-  and not judged). The plan states it as a limit.
+- Several lanes feeding one context at full lane rate, sustained, overflow their lanes. With the lane clocks
+  apart, eight lanes that send in order on one context reach the bank out of order and go through the retire
+  scan's out-of-order limit: 0.426 to 0.526 of the 0.988 beats a cycle offered in three arrangements, every
+  lane overflowing and about half the packets lost (`+rate_long` on the bank sign-off's bench build, commit
+  217e0a3). It is a miss
+  against the rate target, listed in `signoff/pending`. The figures of 0.988 on one context hold only while
+  the headers reach the bank in sequence order, as with every lane clock in phase. With four of eight lanes
+  reversing every pair, on contexts of their own, the bank takes 0.522 to 0.569 (printed and not judged).
+- No directed bench case yet covers two of the repairs that the design review asked for (rows W1 and W2):
+  the cancel of fragments in flight by an anchor that closes nothing, and the timed-out mark that lets a
+  fragment lost at E be skipped after a timeout. The six bench runs pass with both.
+- The protocol models (`protocol/`) still follow the window rules of release 1.0 (a timeout that sets the
+  anchor flag, which cancels fragments in flight) and were neither changed nor run for release 1.1. The
+  checker they need is not installed on this machine.
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
