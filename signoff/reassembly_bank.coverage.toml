@@ -7,5 +7,5 @@ reason = "the configuration port answers a context command for a context of CONT
 
 [[coverage.exclude]]
 module = "payload_store"
-text = ["end else if (full_cycles != 2'd2) begin", "full_cycles <= full_cycles + 2'd1;"]
+text = ["end else if (full_cycles != 2'd2) begin"]
 reason = "the write buffer holds at most five of its eight entries (plan, Merger read), so it never fills, and the buffer's assertion reports one that stays full for two cycles"
