@@ -17,12 +17,29 @@ if {[info exists ::env(CHECK_SDC)]} {
     set sdc_file $::env(CHECK_SDC)
 }
 
+# A miss that signoff/pending lists as targets-LEVEL:CHECK stays open and does not fail the check.
+# The bad cases run with PENDING_FILE=/dev/null, so that they see every miss.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+    set pending_file $::env(PENDING_FILE)
+}
+set pending_rows {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        lappend pending_rows [lindex [split $line] 0]
+    }
+    close $handle
+}
+
 set failures 0
 set results {}
 proc verdict {name ok message} {
-    global failures results
+    global failures results pending_rows level
     if {$ok} {
         lappend results [format "  pass  %-13s %s" $name $message]
+    } elseif {"targets-$level:$name" in $pending_rows} {
+        lappend results [format "  open  %-13s %s, listed in signoff/pending" $name $message]
     } else {
         lappend results [format "  FAIL  %-13s %s" $name $message]
         incr failures
@@ -1206,5 +1223,10 @@ if {$failures > 0} {
     puts "check_targets: $failures of [llength $results] checks failed"
     exit 1
 }
-puts "check_targets: all [llength $results] checks passed"
+set opened [llength [lsearch -all $results "  open *"]]
+if {$opened > 0} {
+    puts "check_targets: [expr {[llength $results] - $opened}] of [llength $results] checks passed, $opened open and listed"
+} else {
+    puts "check_targets: all [llength $results] checks passed"
+}
 exit 0

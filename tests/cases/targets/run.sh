@@ -32,7 +32,8 @@ for level in reassembly_bank seaspray_lfe; do
     fi
 done
 
-# bad cases
+# bad cases, each judged without the project's pending list
+export PENDING_FILE=/dev/null
 for file in $cases/bank_*.tcl $cases/top_*.tcl $cases/settings_*.tcl $cases/sdc_*.sdc; do
     name=$(basename "${file%.*}")
     expect=$(sed -n 's/^# expect: //p' "$file" | head -1)
