@@ -1626,10 +1626,11 @@ one group of cases. Each of the other runs holds two groups, one after the other
 them, except that the one-bank cases run beside the quota group's generation wrap, whose sixteen map scans leave
 the lanes free. The window run starts with a third group, the register files, which ends with a core reset. The
 sign-off asks that all runs together take under 40 seconds of CPU. The figures below are the simulator's own
-CPU time in the top's whole sign-off run of commit d55ed7c, on the sign-off's build of the bench. They add up
-to 36.7 s, and the bank's sign-off run of the same commit gives 36.0 s on the same bench. The test-mode stretch
-of the workload run adds about 2 s to the six runs, because the reset synchronizers' outputs then depend on
-the reset ports in simulation.
+CPU time in the bank's whole sign-off run of release 1.1 (commit 777cec5), on the sign-off's build of the
+bench, while other runs loaded the machine. They add up to 55.3 s, over that aim. On release 1.0 the same
+kind of load gave 51 s against 36.0 s on a quiet machine, so most of the rise is the load, and the rest (about
+8%) is the cases of release 1.1, measured side by side with the bench of release 1.0. The rate run's long
+cases (``+rate_long``, about 31 s) run outside the sign-off, in ``make sim-rate-long``.
 
 .. list-table::
    :header-rows: 1
@@ -1637,17 +1638,17 @@ the reset ports in simulation.
    * - Run
      - CPU (s)
    * - ``+test=workload``
-     - 2.1
+     - 3.1
    * - ``+test=resets+order``
-     - 8.3
-   * - ``+test=window+framing``
      - 10.1
+   * - ``+test=window+framing``
+     - 15.2
    * - ``+test=quota+one_bank``
-     - 8.0
+     - 11.8
    * - ``+test=time+remap``
-     - 5.9
+     - 9.9
    * - ``+test=rate``
-     - 2.3
+     - 5.2
 
 The groups are these.
 
