@@ -227,16 +227,16 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Run
    * - Static IR drop at the top, each rail
      - 0.78% (VDD), 0.90% (VSS), against a 1.5% share
-     - Top sign-off, d55ed7c
+     - Top sign-off of release 1.1 (d8225f5)
    * - Static IR drop in a bank, each rail
-     - 0.87% (VDD), 0.97% (VSS), against a 1.5% share
-     - Bank sign-off, d55ed7c
+     - 0.94% (VDD), 0.93% (VSS), against a 1.5% share
+     - Bank sign-off of release 1.1 (777cec5)
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.65% (VDD), 1.87% (VSS), against 3%
-     - ``make check-signoff-targets`` on both sign-off runs of d55ed7c
+     - 1.72% (VDD), 1.83% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs of release 1.1
    * - Power in the workload, whole block
-     - 253.7 mW, of which each bank 54.2 mW
-     - Top sign-off, d55ed7c, with the banks from their own run of the same commit
+     - 253.0 mW, of which each bank 54.0 mW
+     - Top sign-off of release 1.1, with the banks from their own run
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -251,7 +251,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of d55ed7c.
+the top's sign-off run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +261,13 @@ the top's sign-off run of d55ed7c.
      - TT
      - FF
    * - ``core_clk``
-     - 421 ps
-     - 314 ps
-     - 254 ps
+     - 498 ps
+     - 369 ps
+     - 296 ps
    * - ``lane0_clk`` to ``lane7_clk``
-     - 83 to 229 ps
-     - 62 to 176 ps
-     - 50 to 146 ps
+     - 88 to 213 ps
+     - 65 to 160 ps
+     - 52 to 130 ps
 
 The Liberty models carry this delay in their arcs, so a chip that times the block by its models needs no
 latency of its own for it. A chip that balances its own registers against the block's port registers should
@@ -329,7 +329,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-24``
+   from ``flat-25``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -343,93 +343,94 @@ the whole flat path through the group's pins.
    * - ``wr_valid``
      - in
      - 240
-     - 211.1
-     - 437.3
-     - +71.3
-     - +73.2
+     - 269.0
+     - 351.8
+     - +98.0
+     - +87.9
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 339.1
-     - 265.4
-     - +153.1
-     - +48.0
+     - 364.2
+     - 239.8
+     - +156.5
+     - +55.2
    * - ``wr_ready``
      - out
      - 460
-     - 403.1
-     - 232.5
-     - +86.8
-     - +113.5
+     - 432.6
+     - 204.5
+     - +83.5
+     - +93.7
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 180.3
-     - 290.9
-     - +268.0
-     - +49.5
+     - 208.0
+     - 290.4
+     - +220.3
+     - +51.4
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 269.7
-     - 297.9
-     - +276.1
-     - +17.8
+     - 319.8
+     - 302.5
+     - +246.1
+     - +14.0
    * - ``cmd_valid``
      - in
      - 300
-     - 258.5
-     - 372.4
-     - +92.6
-     - +65.9
+     - 275.9
+     - 321.6
+     - +135.1
+     - +93.9
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 306.8
-     - 260.2
-     - +169.4
-     - +101.6
+     - 396.5
+     - 228.8
+     - +134.0
+     - +97.6
    * - ``sts_valid``
      - out
      - 500
-     - 432.2
-     - 208.3
-     - +88.8
-     - +65.1
+     - 420.4
+     - 166.8
+     - +141.5
+     - +29.5
    * - ``sts_data*``
      - out
      - 400
-     - 367.4
-     - 258.1
-     - +129.1
-     - +70.0
+     - 386.0
+     - 273.4
+     - +111.7
+     - +62.7
    * - ``cmd_ready``
      - out
      - 400
-     - 236.4
-     - 150.5
-     - +336.9
-     - +34.5
+     - 209.8
+     - 158.6
+     - +360.0
+     - +23.6
    * - ``ptp_time*``
      - in
      - 330
-     - 188.7
-     - 237.9
-     - +307.0
-     - +51.9
+     - 232.1
+     - 223.7
+     - +298.9
+     - +54.1
    * - ``rst_n``
      - in
      - 320
-     - 290.1
-     - 345.6
-     - +86.8
-     - +99.1
+     - 305.5
+     - 346.7
+     - +71.1
+     - +162.0
 
-The figures come from ``flat-24`` (``make flat-timing``), the flat timing of the two sign-off runs of commit
-d55ed7c on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
-can mix banks. The least margins are 10.4 ps on the bank's side of ``sts_valid`` (bank 0) and 28.9 ps on the
-top's side of ``wr_valid`` (bank 1). The scan ports (``scan_in*``,
+The figures come from ``flat-25`` (``make flat-timing``), the flat timing of the two sign-off runs of release
+1.1 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
+can mix banks. The top's part of ``wr_valid`` is over its share in banks 1 and 3 (254.5 and 269.0 ps against
+240), a miss listed in the pending list, while the bank's part keeps 127 ps there. Every other group keeps
+both shares, and every flat path meets. The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
 
@@ -437,7 +438,8 @@ Test
 ----
 
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
-inversions below are as ``make scan-shift`` traced them in the routed netlists of commit d55ed7c, where a
+inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.1 (layouts of
+commit 16aa8ea), where a
 pattern shifted through every chain came out intact.
 
 .. list-table::
@@ -449,8 +451,8 @@ pattern shifted through every chain came out intact.
      - Inverting
    * - ``scan_in[0]`` to ``scan_in[31]``, eight a bank
      - ``core_clk``
-     - 2,887 or 2,888
-     - 12 of the 32, those of 2,887 flops (chains 0, 2 and 5 of each bank)
+     - 2,962 or 2,963
+     - 20 of the 32, those of 2,963 flops (all but chains 0, 2 and 5 of each bank)
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``core_clk``
      - 3,315 or 3,316

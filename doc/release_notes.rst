@@ -1,14 +1,24 @@
-seaspray-lfe release 1.0
+seaspray-lfe release 1.1
 ========================
 
-Release 1.0 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
+Release 1.1 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-is signed off on the layouts ``top-route-20`` and ``bank-route-7``, both built from a clean checkout of commit
-d55ed7c and signed off there, bank first. The commits after d55ed7c change only the records and documents.
-Since the first signed-off layouts of this release (``top-route-19`` at 16687a1), the top's rows stop one row
-inside its north and south edges, so that nothing of the block stands past its outline, the workload run holds
-``test_mode`` high for a stretch of traffic, the GDS streams without timestamps, and CI runs its jobs side by
-side.
+repairs three faults of release 1.0 in the bank that lost, spliced or doubled data on legal input, and is
+signed off on the layouts ``bank-route-9`` and ``top-route-21`` built from the repaired RTL.
+
+- The payload write buffer has eight entries, so one-word packets from eight lanes no longer stall the bank's
+  write port (plan, Merger read).
+- Only setup, flush, disable and an anchor or re-anchor cancel a context's fragments in flight, each by a mark
+  in the lane's record. A timeout cancels nothing and sets no anchor flag, and a timed-out mark lets a fragment
+  lost at E be skipped at the next visit of the timeout scan (plan, Commit, Skipping and Bank pipeline).
+- A fragment more than 64 behind re-anchors an empty context only when the context is stale, so a late copy
+  within the timeout drops as a duplicate. The interface states the copy rule with its input constraint
+  (Interface, Output stream).
+- The routing check times each level's final database, after the ECO stage, in ``func`` and ``shift``.
+- The rate run drives the lane clocks apart in three arrangements, and ``make sim-rate-long`` runs it at 600
+  packets a lane, which shows one context fed by eight lanes missing the rate target (listed in
+  ``signoff/pending``).
+- The flow repairs the scan enable's slew, which the func constraints had hidden from it.
 
 Contents
 --------
@@ -55,32 +65,34 @@ The figures below come from these runs. The README's targets table gives every f
    * - Run
      - Commit
      - Result
-   * - ``make layout`` from a clean checkout and an empty build folder
-     - d55ed7c
-     - Both levels to GDS in 6 minutes at 8 threads. The bank's routed DEF is the same file as in every
-       earlier build of ``bank-route-7``, and the top's is the same file as the working tree's build of
-       d217ed7, the commit that moved its rows
-   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
-     - d55ed7c
-     - SIGNOFF PASS, 28 checks
-   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
-     - d55ed7c
+   * - ``make layout``, bank then top
+     - 16aa8ea
+     - Both levels to GDS in 10 minutes at 8 threads (``bank-route-9``, ``top-route-21``). The routing check
+       passes at both levels on the final databases: bank +21.7 ps setup and +11.6 ps hold in ``func``, top
+       +24.2 and +10.8 ps, hold in ``shift`` +11.6 and +10.8 ps (the flow's own timing)
+   * - Whole sign-off of ``reassembly_bank`` (``--record``, 14 jobs)
+     - 777cec5
+     - SIGNOFF PASS, 28 checks. An earlier whole run of 9eac6c9 failed the coverage check on an exclusion that
+       matched no point, and was stopped
+   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 14 jobs)
+     - d8225f5
      - SIGNOFF PASS, 29 checks, with the bank's run above in the same build folder for the levels check
-   * - The project's own checks of ``make signoff`` (flat timing, target, scan shift, four-state, routing
-       and equivalence checks, each with its bad case, and the workload's output check)
-     - d55ed7c
-     - All pass. Flat timing of the sign-off runs is ``flat-24``
-   * - ``signoff run --release`` at both levels, bank first (10 jobs), on the same build
-     - d55ed7c
-     - SIGNOFF PASS at both levels, with nothing pending: 29 checks passed at the bank and 30 at the top,
-       and the record check found all 35 and 36 figures within 2% of the recorded ones
-   * - ``make handoff``, and the views opened with KLayout's Python module
-     - d55ed7c
-     - See the integration notes, Hand-off views
-   * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
-     - 886e263
-     - Passed in 851 s, with the top laid out again, against the aim of 30 minutes. CI of the release commit
-       281ed66, with its jobs one after another, took 2,932 s
+   * - The project's own checks: flat timing, target, scan shift, four-state, routing and equivalence
+       checks with their bad cases, the workload's output check and the rate run at full length
+     - d8225f5
+     - All pass, with the misses that stay open: flat timing (``flat-25``) meets every path but fails two port-budget items on the top's side of ``wr_valid``, and the target check leaves the bank's utilization open; both are on the pending list. The rate run at full length passes
+   * - ``signoff run --release``
+     -
+     - Not run for release 1.1
+   * - ``make handoff``
+     - d8225f5
+     - Not run for release 1.1: the integration notes still give the views and sums of release 1.0
+   * - ``.ci/run`` on a clean clone, with an empty HOME
+     - 9a28585
+     - Stopped part way: its bank function run was ended by mistake with the first bank sign-off, and its
+       target check failed on the bank's utilization, which is now listed. Its top mutants run passed (27 of
+       30, 19 of 20 in control logic, 2,217 s on a loaded machine), and so did the simulations. CI was not
+       run again on the final commit
 
 What was not run
 ----------------
@@ -96,18 +108,19 @@ What was not run
 Known limits and open points
 ----------------------------
 
-- Out-of-order fragments on one context at full lane rate go through the retire scan, which takes 0.492 of
-  the 0.988 beats a cycle offered (bench ``+test=rate``, stated in the plan).
+The README lists every open point with its figures. In short:
+
+- Two misses on ``signoff/pending``: one context fed by eight lanes with the lane clocks apart takes 0.426
+  to 0.526 of the 0.988 beats a cycle offered and overflows every lane, and the placed bank fills 72.5% of its
+  free core against a band of 66 +- 6%.
+- No directed case yet for two repairs (design review, W1 and W2), and surviving mutants in the new logic.
+- The protocol models follow the window rules of release 1.0 and were not run for release 1.1.
+- The bench's six runs took 55.3 s of CPU in the bank's sign-off on a loaded machine, against an aim of 40 s.
+- The block's size: 279,074 synthesized cells, 5.3% over the 265,000 of the requirements.
 - Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
   lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
   is held and back-pressure reaches the decoders.
-- Mutant survivors without a test: bank 4 and 21, top 3, 23 and 91, each shown without effect at the ports
-  (run record Mutants). Both levels are above the bars.
 - No reset is asserted or released in simulation while ``test_mode`` is high, so a reset's path through the
   synchronizers' bypass is checked by static timing alone.
-- The block's size: 271,756 synthesized cells, 2.5% over the 265,000 of the requirements.
-- The port budgets are set from one placement, and the top's ends of ``wr_ready``, ``sts_valid`` and
-  ``head_valid`` move by up to 40 ps between placements. Flat timing judges both sides of every group in
-  every run. The least margin in the release run is given in the integration notes.
-- The kit's delay cells are freed only for the clock tree stage's hold repair, and later stages still use
-  buffers for hold.
+- The port budgets are set from one placement, and flat timing judges both sides of every group in every run.
+- The kit's delay cells are freed only for the clock tree stage's hold repair.

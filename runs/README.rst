@@ -330,6 +330,22 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 9,785 + RAMs and banks
+   * - ``bank-route-9`` (commit 16aa8ea), the repaired bank RTL (8dc2978), scan enable's slew repaired
+     - synthesis to GDS
+     - 0 (+21.7; sign-off +25.4)
+     - 0
+     - 11.6 (flow), 7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 14,439 + 11,587
+   * - ``top-route-21`` (commit 16aa8ea), on ``bank-route-9`` (the sign-off runs give ``flat-25``)
+     - synthesis to GDS
+     - 0 (+24.2; sign-off +10.7)
+     - 0
+     - 10.8 (flow), 10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 9,947 + RAMs and banks
 
 Records
 -------
@@ -356,3 +372,5 @@ Records
   (``bank-route-4``, ``top-route-10``).
 - ``top_outline.rst``: the top's rows inside its outline, and the routing check on the outline
   (``top-route-19``, ``top-route-20``).
+- ``bank_repairs.rst``: the bank's repairs of release 1.1 and the scan enable's slew (``bank-route-9``,
+  ``top-route-21``).

@@ -14,46 +14,47 @@ at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration 
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: release 1.0, signed off at both levels.** From a clean checkout of commit d55ed7c with an empty
-build folder, `make layout` built the bank (`bank-route-7`) and the top (`top-route-20`), and `make signoff`
-gave SIGNOFF PASS at both levels, bank first, with every project check passing on those runs (flat timing
-`flat-24`, the target, scan shift, four-state, routing and equivalence checks, each with its bad cases). The
-release bars (`signoff run --release`) then passed at both levels on the same build (SIGNOFF PASS, 29 checks at
-the bank and 30 at the top, every recorded figure within 2% of `runs/signoff.csv`). `signoff/pending` is empty.
-`doc/release_notes.rst` lists what the release holds, what was run for it and what was not, and
-`runs/signoff_excerpts.rst` quotes the sign-off reports.
+**Status: release 1.1, signed off at both levels, with four misses listed.** Release 1.1 repairs three faults
+of release 1.0 in the bank (the payload write buffer, the cancelling of fragments in flight, late copies). From
+commit 16aa8ea, `make layout` built the bank (`bank-route-9`) and the top (`top-route-21`), and the whole
+sign-off gave SIGNOFF PASS at both levels, bank first (28 checks at the bank, 29 at the top). Flat
+timing of those runs is `flat-25`. The project's own checks pass, but for misses that stay open and are listed:
+in `signoff/pending`, one context fed by eight lanes with the lane clocks apart misses the rate target, the
+placed bank's utilization is above its floorplan band, and the top's part of one port budget is over its
+share in flat timing; the bench's CPU time is over its aim (below). `doc/release_notes.rst` lists what the release holds,
+what was run for it and what was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
-FF, from the whole runs of commit d55ed7c above. Paths through the RAMs rest on their typical view only, and
+FF, from the whole runs above (the bank at commit 777cec5 and the top at d8225f5, which adds only the target check's use of the pending list), on the layouts of 16aa8ea. Paths through the RAMs rest on their typical view only, and
 the top times the banks by their Liberty views, so those figures are estimates. Flat timing
 (`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +20.2 ps (SS), hold +8.6 ps (FF), clock skew 18.9 ps, latency 282 ps | bank sign-off |
-| Core clock, top | setup and hold met at every corner | setup +13.2 ps (SS), hold +9.9 ps (FF), with the banks timed by their views; clock skew 33.9 ps, latency 421 ps | top sign-off |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +19.4 ps (SS), hold +8.5 ps (FF); `shift` met; read latency 6 in every bank | `flat-24` |
-| Bank port budgets | each side within its share | both sides within their share in all 48 group-and-bank items, the least margin 10.4 ps (the bank's side of `sts_valid`); budgets and parts in the integration notes (Partition budgets) | `flat-24` |
+| Core clock, bank | setup and hold met at every corner | setup +25.4 ps (SS), hold +7.9 ps (FF), clock skew 29.3 ps, latency 303 ps | bank sign-off |
+| Core clock, top | setup and hold met at every corner | setup +10.7 ps (SS), hold +10.2 ps (FF), with the banks timed by their views; clock skew 31.9 ps, latency 498 ps | top sign-off |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +33.9 ps (SS), hold +8.4 ps (FF); `shift` met; read latency 6 in every bank | `flat-25` |
+| Bank port budgets | each side within its share | **miss** in 2 of 48 group-and-bank items: the top's part of `wr_valid` in banks 1 and 3 is 254.5 and 269.0 ps against its 240 ps share, while the bank's part keeps 127 ps; every other item keeps both shares (`signoff/pending`) | `flat-25` |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
 | One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`+rate_long`) on its bench build (commit 217e0a3) |
 | The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.426 to 0.526 of 0.988 with the lane clocks apart, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623 of 4,800 packets lost (`signoff/pending`); 0.988 only with every lane clock in phase | `+rate_long` on the bank sign-off's bench build (commit 217e0a3), bench `+test=rate` |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-24` |
-| Size of the block | about 265,000 cells | 271,756 synthesized (4 x 56,384 + 46,220), 2.5% over; 319,940 placed with tree, repair and hold buffers (4 x 65,851 + 56,536) | both sign-offs |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-25` |
+| Size of the block | about 265,000 cells | 279,074 synthesized (4 x 58,238 + 46,122), 5.3% over; 328,632 placed with tree, repair and hold buffers (4 x 67,975 + 56,732) | both sign-offs |
 | Outline (frozen) | top at most 159,508 um2, bank at most 32,178.5 um2 | top 406.026 x 392.850 um, bank 186 x 173 um (`goals` passes at both levels); no shape of either GDS past its outline | both sign-offs, `make check-route` |
 | Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs |
 | DRC and LVS | clean | both pass at both levels | both sign-offs |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.97%, top 0.90%; from the straps to a bank's cells 1.65% (VDD) and 1.87% (VSS) (`make check-signoff-targets`) | both sign-offs |
-| Power of the workload | | 253.7 mW for the block, of which 54.2 mW in each bank | both sign-offs |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.94%, top 0.90% (VSS; 0.78% VDD); from the straps to a bank's cells 1.72% (VDD) and 1.83% (VSS) (`make check-signoff-targets`) | both sign-offs |
+| Power of the workload | | 253.0 mW for the block, of which 54.0 mW in each bank | both sign-offs |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence`, and the sign-off's `equiv` |
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass | `make scan-shift` |
-| Bench run time | all runs under 40 s | 36.0 s in the bank's sign-off (six runs, CPU), 36.7 s at the top | both sign-off benches |
+| Bench run time | all runs under 40 s | **miss**: 55.3 s in the bank's sign-off (six runs, CPU), 53.9 s at the top, on a machine loaded by other runs; release 1.0's bench read 51 s under the same kind of load and 36.0 s on a quiet machine | both sign-off benches |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | bank sign-off |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | top sign-off |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | bank sign-off |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | top sign-off |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record.
@@ -70,7 +71,7 @@ the target, scan shift, four-state, routing and equivalence checks, the bank's r
 shortest fragments, and the hand-off views with the integration notes, the partition budgets and the
 floorplan note.
 
-Open, and stated as limits or weaknesses (none is on `signoff/pending`):
+Open, and stated as misses (on `signoff/pending`), limits or weaknesses:
 
 - Several lanes feeding one context at full lane rate, sustained, overflow their lanes. With the lane clocks
   apart, eight lanes that send in order on one context reach the bank out of order and go through the retire
@@ -89,21 +90,27 @@ Open, and stated as limits or weaknesses (none is on `signoff/pending`):
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
-- Surviving mutants with no test: bank 4 and 21 and top 3, 23 and 91, each shown without effect at the ports
-  (`runs/mutants.rst`). Top 22, which shows only in test mode, is caught since the workload run holds
-  `test_mode` high for a stretch of its traffic. Bank 15 is caught by a case whose waits depend on the output
-  pattern, so a case added ahead of it in the rate run must be checked against it again.
+- The placed bank fills 72.5% of the core left free by its RAMs, against the floorplan's 66 +- 6%, after the
+  repairs added about 580 flops a bank inside the frozen outline (`make check-targets`, listed in
+  `signoff/pending`). It routes clean and meets timing.
+- Surviving mutants with no test. In the bank's sign-off of release 1.1: 0 (the forwarding of the stale mark
+  past a commit in I3), 4 (shown without effect at the ports in release 1.0), 22 (a write of the timeout flag
+  to a context number that does not exist) and 93 (the clearing of the timed-out mark), which have not been
+  analysed; 93 and 0 follow from the missing cases for review rows W1 and W2. At the top: 3 and 23 (shown without effect at the ports in release 1.0), 13 (the write buffer's entry 0 written on every push in bank 1, which the buffer's low occupancy hides) and 93 (the crossbar's high-half write on lane 0), not analysed.
+- The bench's six runs took 55.3 s of CPU in the bank's sign-off, against the project's aim of 40 s, on a
+  machine loaded by other runs. They were not measured on a quiet machine.
 - No reset is asserted or released in simulation while `test_mode` is high, because the simulator does not
   carry a reset that the bench changes through the synchronizers' bypass. The bypass is simulated only with
   every reset held released, and a reset's path through it is checked by static timing alone.
-- The top's worst setup path, from `cfg_valid` to a clock gate's enable in the configuration port, keeps
-  13.2 ps at SS in the sign-off, against 19.7 ps for the whole top before the rows moved in. Its slack moves
-  with the placement of the port's logic in the band.
-- The block's size: 271,756 synthesized cells, 2.5% over the 265,000 of the requirements, after the return
-  registers and timebase copies at the top.
-- The top's ends of `wr_ready`, `sts_valid` and `head_valid` are clock-gate enables and reply logic whose
-  parts move by up to 40 ps between placements, so the port budgets hold for the layouts that flat timing
-  judged. The least margin in `flat-24` is 10.4 ps.
+- The top's worst setup path in the sign-off keeps 10.7 ps at SS, from `scan_in[25]` to a bank's scan input in
+  `func`. Its slack moves with the placement of the scan ports' buffers.
+- The block's size: 279,074 synthesized cells, 5.3% over the 265,000 of the requirements, after the return
+  registers and timebase copies at the top and the bank's repairs of release 1.1.
+- The port budgets were set from the placements of release 1.0. In `flat-25` the top's part of `wr_valid`
+  exceeds its share in banks 1 and 3 by 14.5 and 29.0 ps, while the bank keeps 127 ps and every flat path
+  meets. It is listed in `signoff/pending`; moving the split needs the bank's constraints and both sign-offs
+  again. The top's ends of `wr_ready`, `sts_valid` and `head_valid` also move by up to 40 ps between
+  placements.
 - The kit's delay cells are freed only for the clock tree stage's hold repair. The later stages still use
   buffers for hold.
 - The bank's two register files are gated by synthesis from their write enables rather than by the
