@@ -9,7 +9,7 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-20`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-21`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
