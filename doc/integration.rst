@@ -13,14 +13,13 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-20`` and ``bank-route-7``, built from a clean checkout of commit
-d55ed7c with an empty build folder, where both levels were signed off. The bank's routed DEF is the same file
-as in the earlier layouts of ``bank-route-7``. The netlists and SPEF are the flow's export, which is not what
-``flat-24`` timed, because that run read the sign-off's own netlists and extraction. The bank's LEF is the
-same file as at commit 629e79c, so the bank's outline, pins and supply straps are as they were. The GDS is
-streamed without timestamps, so a rebuild of the same layout gives the same sums.
+The views below come from ``top-route-21`` and ``bank-route-9`` of release 1.1 (layouts of commit 16aa8ea),
+where both levels were signed off, gathered by ``make handoff`` after the sign-off runs. The netlists and
+SPEF are those of the sign-off runs, which ``flat-25`` timed. They were not opened in a layout viewer
+for release 1.1. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
+both levels. The GDS is streamed without timestamps, so a rebuild of the same layout gives the same sums.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-20`` at commit d55ed7c
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-21`` of release 1.1
    :header-rows: 1
    :widths: 30 52 18
 
@@ -30,36 +29,36 @@ streamed without timestamps, so a rebuild of the same layout gives the same sums
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - df5d620d51bb
+     - bc5115348010
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - 8edddf1f644d
+     - 1badcf20b6c5
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 16b985f2e275
+     - 422b99882577
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 34bdf016cd94
+     - bcaf96b74a71
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 4f20d34cae0a
+     - 1f4a3060f9f4
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - 2c2226d24c79
+     - ab3ae079bac8
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - 66b8da3e5874
+     - dd687d4f5aca
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - f0d811462ff8
+     - d64bc4bc4a8f
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - 4ceaefd1ef26
+     - 1f93d06cfb69
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-7`` at commit d55ed7c, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-9`` of release 1.1, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -69,31 +68,31 @@ streamed without timestamps, so a rebuild of the same layout gives the same sums
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - e67d8ea3eec4
+     - b9e2504df0c5
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
    * - ``reassembly_bank.ss.lib``
      - Timing model at SS
-     - 23083fdc3bb3
+     - 665416b9b3ad
    * - ``reassembly_bank.tt.lib``
      - Timing model at TT
-     - fa0902d93363
+     - 264fa2a85b13
    * - ``reassembly_bank.ff.lib``
      - Timing model at FF
-     - 83bb45880982
+     - 7486377b436e
    * - ``reassembly_bank.v``
      - Routed netlist
-     - 8a44c567e82d
+     - 4895169ba6f1
    * - ``reassembly_bank.spef``
      - Extracted parasitics
-     - d99db73a5031
+     - 6eaaab200915
    * - ``reassembly_bank.func.sdc``
      - Constraints of ``func``, with the port budgets of the bank (see Partition budgets)
-     - 20b7410de04e
+     - c7773f0d7544
    * - ``reassembly_bank.shift.sdc``
      - Constraints of ``shift``
-     - ea91da031299
+     - cd8a80100c22
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,

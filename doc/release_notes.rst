@@ -86,7 +86,7 @@ The figures below come from these runs. The README's targets table gives every f
      - Not run for release 1.1
    * - ``make handoff``
      - d8225f5
-     - Not run for release 1.1: the integration notes still give the views and sums of release 1.0
+     - Run after the sign-offs; the integration notes give the sums of its views. The views were not opened in a layout viewer
    * - ``.ci/run`` on a clean clone, with an empty HOME
      - 9a28585
      - Stopped part way: its bank function run was ended by mistake with the first bank sign-off, and its

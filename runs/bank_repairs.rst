@@ -85,3 +85,35 @@ The last three rows are bench cases of ``+test=time+remap``, ``+test=resets+orde
 from -46 to 4 ns after the timeout"; the close: "packet record of tunnel 320 does not match the model"; the
 copy re-anchors the context and is delivered again). No case yet covers the cancel of an anchor that closes
 nothing, or the timed-out mark (design review, W1 and W2). The six bench runs pass with both.
+
+Layout and sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0 (``bank-route-7``, ``top-route-20``)
+     - Release 1.1 (``bank-route-9``, ``top-route-21``)
+   * - Bank, synthesized and placed cells
+     - 56,384 and 65,851
+     - 58,238 and 67,975
+   * - Bank, sign-off setup (SS) and hold (FF)
+     - +20.2 and +8.6 ps
+     - +25.4 and +7.9 ps
+   * - Top, sign-off setup (SS) and hold (FF)
+     - +13.2 and +9.9 ps
+     - +10.7 and +10.2 ps
+   * - Flat timing, func setup (SS) and hold (FF)
+     - +19.4 and +8.5 ps (``flat-24``)
+     - +33.9 and +8.4 ps (``flat-25``)
+   * - Least port-budget margin
+     - 10.4 ps
+     - -29.0 ps, the top's part of ``wr_valid`` in bank 3 (listed as a miss)
+   * - Placed bank utilization of its free core
+     - within 66 +- 6%
+     - 72.5% (listed as a miss)
+
+Both levels passed the whole sign-off (bank at 777cec5, top at d8225f5). Not run for release 1.1: the
+release bars (``signoff run --release``) and the protocol models.

@@ -61,14 +61,14 @@ The run names are those of the run table in `runs/`, where each decisive run has
 
 ## What is closed and what is open
 
-Closed: the specification, the protocol models, the RTL of both levels at full size (frozen, with three
-changes since, each for a report or a failing case), the reference model and the self-checking testbench,
+Closed: the specification, the RTL of both levels at full size (frozen, with four changes since, each for a
+report or a failing case, the last the bank's repairs of release 1.1), the reference model and the self-checking testbench,
 coverage and the mutants bars at both levels, the constraints of both modes with the bank's port budgets set
 from measurement, synthesis, placement with the top's port registers at their banks' pins, clock trees with
 the scan chains ordered along them, routing, the ECO stage and GDS of both levels inside the frozen outline,
 the bank's views from its routed layout, flat timing across both levels with both sides of every port budget,
 the target, scan shift, four-state, routing and equivalence checks, the bank's rate of one beat a cycle at the
-shortest fragments, and the hand-off views with the integration notes, the partition budgets and the
+shortest fragments on contexts of their own, and the hand-off views with the integration notes, the partition budgets and the
 floorplan note.
 
 Open, and stated as misses (on `signoff/pending`), limits or weaknesses:
@@ -124,13 +124,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and coverage checks at both levels and its mutants check
-at the top, the four-state run with its bad case, the flow of both levels to GDS with the bank's views, the
-floorplan and scan target checks and the routing checks with their bad cases, the scan shift simulation of
+at the top, the four-state run with its bad case, the workload's output check, the rate run at full length
+(`make sim-rate-long`), the flow of both levels to GDS with the bank's views, the floorplan and scan target
+checks and the routing checks (on each level's final database, after its ECO stage) with their bad cases, the scan shift simulation of
 both levels with its bad cases, the early sign-off on each placed DEF and the equivalence of each routed
 netlist. These run as five jobs side by side: the two function runs, the mutants run, the simulations, and
 the flow followed by its checks. CI aims at 30 minutes. Run one job after another, as it was until then, CI
 took 2,932 s (49 min) on the release commit 281ed66. `.ci/run` on a clean clone of commit 886e263, with an
-empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, with the top laid out again. `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
+empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, with the top laid out again.
+CI_TIME_11 `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
 
 `make handoff` gathers the views that chip integration takes, for both routed levels, in `build/handoff`: GDS,
