@@ -132,7 +132,10 @@ netlist. These run as five jobs side by side: the two function runs, the mutants
 the flow followed by its checks. CI aims at 30 minutes. Run one job after another, as it was until then, CI
 took 2,932 s (49 min) on the release commit 281ed66. `.ci/run` on a clean clone of commit 886e263, with an
 empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, with the top laid out again.
-CI_TIME_11 `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
+For release 1.1, `.ci/run` on a clean clone of commit 1310b53, with an empty HOME and the CI's build cache
+(which held that commit's layouts), took 1,745 s (29 min 5 s) and passed; its top mutants run alone took
+1,589 s.
+`make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
 
 `make handoff` gathers the views that chip integration takes, for both routed levels, in `build/handoff`: GDS,
