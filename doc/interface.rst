@@ -495,7 +495,7 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
      - Bank b: duplicates (behind the window, slot already full, or full at commit)
    * - 64 + 8b + 3
      - Bank b: fragments dropped by generation mismatch or a disabled context, or cancelled in flight by a setup,
-       flush, disable or anchoring close. A cancelled fragment counts here even when its CRC failed (the lane
+       flush, disable, anchor or re-anchor. A cancelled fragment counts here even when its CRC failed (the lane
        counts its CRC error as well)
    * - 64 + 8b + 4
      - Bank b: fragments over quota

@@ -71,8 +71,11 @@ overflowed and every fragment was delivered. Full fragments, and the workload's 
 before. Out of order on one context the retire scan is still the limit, because the commits then wait for
 it. With the lane clocks apart (offsets within 100 ppm, phases spread over the period), eight lanes that send
 in order on one context reach the bank out of order, and in the long rate run at 600 one-word packets a lane
-the bank took 0.43 to 0.53 of the 0.988 beats a cycle offered, in the three arrangements. Headers were up to
-578 ns late, every lane overflowed and 2,171 to 2,623 of the 4,800 packets were lost. Even with every lane
+the bank took 0.43 to 0.53 of the 0.988 beats a cycle offered, in the rate run's three arrangements. Headers were up to
+578 ns late, every lane overflowed and 2,171 to 2,623 of the 4,800 packets were lost. In 24 other arrangements
+(200 packets a lane to one context of bank 0, lane clocks within 100 ppm of 250 MHz at random phases) it took
+0.42 to 0.80 of 0.987, headers were up to 710 ns late, and 757 to 1,402 of 1,600 packets were delivered, every
+loss an overflow's; release 1.0 gives much the same spread on those arrangements. Even with every lane
 clock at exactly 4 ns the result swings with the phases. So several lanes that feed one context at full lane
 rate, sustained, overflow the lanes: the block holds them to the out-of-order limit of the retire scan. The rate run (see Verification) holds the design to these rates. On the frozen bank it measured 0.25 of
 the 0.99 beats a cycle offered by one-word fragments and 0.35 of the 0.89 offered by 24-byte ones, with

@@ -40,7 +40,7 @@ the top times the banks by their Liberty views, so those figures are estimates. 
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
 | One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`+rate_long`) on its bench build (commit 217e0a3) |
-| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.426 to 0.526 of 0.988 with the lane clocks apart, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623 of 4,800 packets lost (`signoff/pending`); 0.988 only with every lane clock in phase | `+rate_long` on the bank sign-off's bench build (commit 217e0a3), bench `+test=rate` |
+| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.426 to 0.526 of 0.988 in the rate run's three arrangements of the lane clocks, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623 of 4,800 packets lost; down to 0.42 with headers up to 710 ns late in 24 other arrangements (`signoff/pending`); 0.988 only with every lane clock in phase | `+rate_long` on the bank sign-off's bench build (commit 217e0a3), bench `+test=rate` |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
 | Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-25` |
 | Size of the block | about 265,000 cells | 279,074 synthesized (4 x 58,238 + 46,122), 5.3% over; 328,632 placed with tree, repair and hold buffers (4 x 67,975 + 56,732) | both sign-offs |
@@ -75,8 +75,9 @@ Open, and stated as misses (on `signoff/pending`), limits or weaknesses:
 
 - Several lanes feeding one context at full lane rate, sustained, overflow their lanes. With the lane clocks
   apart, eight lanes that send in order on one context reach the bank out of order and go through the retire
-  scan's out-of-order limit: 0.426 to 0.526 of the 0.988 beats a cycle offered in three arrangements, every
-  lane overflowing and about half the packets lost (`+rate_long` on the bank sign-off's bench build, commit
+  scan's out-of-order limit: 0.426 to 0.526 of the 0.988 beats a cycle offered in the rate run's three
+  arrangements, every lane overflowing and about half the packets lost, and down to 0.42 with headers up to
+  710 ns late in 24 other arrangements (`+rate_long` on the bank sign-off's bench build, commit
   217e0a3). It is a miss
   against the rate target, listed in `signoff/pending`. The figures of 0.988 on one context hold only while
   the headers reach the bank in sequence order, as with every lane clock in phase. With four of eight lanes
