@@ -57,6 +57,7 @@ module bank_retire_scan
   output logic                       store_disable,
   output logic [15:0]                store_until,
   output logic [23:0]                store_progress,
+  output logic                       store_progressed,
   output logic                       store_open,
   output logic                       store_loss,
   output logic [SEGMENT_BITS-1:0]    store_first,
@@ -97,6 +98,7 @@ module bank_retire_scan
   input  logic [23:0]                timeout_progress,
   input  logic                       timeout_holds,
   input  logic                       timeout_empty,
+  input  logic                       timeout_timed_out,
   output logic                       timeout_set,
   output logic                       stale_set,
   output logic [CONTEXT_BITS-1:0]    timeout_set_context,
@@ -159,6 +161,7 @@ module bank_retire_scan
   logic                    disable_w;
   logic [15:0]             until_w;
   logic [23:0]             progress_w;
+  logic                    progressed_w;
   logic                    open_w;
   logic                    loss_w;
   logic [SEGMENT_BITS-1:0] first_w;
@@ -328,6 +331,7 @@ module bank_retire_scan
       disable_w    <= load_disable;
       until_w      <= load_until;
       progress_w   <= load_progress;
+      progressed_w <= 1'b0;
       open_w       <= load_open;
       loss_w       <= load_loss;
       first_w      <= load_first;
@@ -375,6 +379,7 @@ module bank_retire_scan
         expected_w          <= expected_w + 16'd1;
         bitmap_w[f3_slot]   <= 1'b0;
         progress_w          <= now[23:0];
+        progressed_w        <= 1'b1;
         full_mode_w         <= 1'b0;
         last_w              <= f3_segment;
         segments_w          <= segments_next;
@@ -485,6 +490,7 @@ module bank_retire_scan
   assign store_disable    = disable_w;
   assign store_until      = until_w;
   assign store_progress   = progress_w;
+  assign store_progressed = progressed_w;
   assign store_open       = open_w;
   assign store_loss       = loss_w;
   assign store_first      = first_w;
@@ -507,7 +513,9 @@ module bank_retire_scan
   logic [23:0]           t2_progress;
   logic                  t2_holds;
   logic                  t2_empty;
-  logic                  t2_due;
+  logic                  t2_timed_out;
+  logic                  t2_ready;
+  logic                  t2_aged;
   logic                  t2_conflict;
   logic                  t1_conflict;
 
@@ -529,15 +537,18 @@ module bank_retire_scan
     t2_progress <= timeout_progress;
     t2_holds    <= timeout_holds;
     t2_empty    <= timeout_empty;
+    t2_timed_out <= timeout_timed_out;
     t2_conflict <= t1_conflict;
   end
 
   // An enabled context that has made no progress for a timeout times out if it holds anything, and
-  // otherwise becomes stale.
-  assign t2_due      = t2_valid && !t2_conflict && !busy_contexts[t2_index] && !(busy && index == t2_index)
-                    && now[23:0] - t2_progress >= timeout;
-  assign timeout_set = t2_due && t2_holds;
-  assign stale_set   = t2_due && t2_empty;
+  // otherwise becomes stale. One that holds anything and has its timed-out mark has made no progress
+  // since its last timeout, so it times out at this visit, whatever the 24-bit age reads: a timeout
+  // records no progress, so that age can have wrapped below the timeout.
+  assign t2_ready    = t2_valid && !t2_conflict && !busy_contexts[t2_index] && !(busy && index == t2_index);
+  assign t2_aged     = now[23:0] - t2_progress >= timeout;
+  assign timeout_set = t2_ready && t2_holds && (t2_aged || t2_timed_out);
+  assign stale_set   = t2_ready && t2_empty && t2_aged;
   assign timeout_set_context = CONTEXT_BITS'(t2_index);
 
   // Checks start once the reset has been low on two edges in a row, since from a random start

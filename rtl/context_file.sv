@@ -97,6 +97,7 @@ module context_file
   input  logic                       store_disable,
   input  logic [15:0]                store_until,
   input  logic [23:0]                store_progress,
+  input  logic                       store_progressed,
   input  logic                       store_open,
   input  logic                       store_loss,
   input  logic [SEGMENT_BITS-1:0]    store_first,
@@ -110,6 +111,7 @@ module context_file
   output logic [23:0]                timeout_progress,
   output logic                       timeout_holds,
   output logic                       timeout_empty,
+  output logic                       timeout_timed_out,
   input  logic                       timeout_set,
   input  logic                       stale_set,
   input  logic [CONTEXT_BITS-1:0]    timeout_set_context,
@@ -195,6 +197,7 @@ module context_file
     logic commit_hit;
     logic commit_retire_hit;
     logic progress_hit;
+    logic retire_progress_hit;
     logic count_up;
     logic count_down;
     logic reader_down;
@@ -208,6 +211,8 @@ module context_file
     assign commit_retire_hit = ingress_hit && write_retire;
     // A setup restarts the progress time, so the stale flag that it clears stays clear for a timeout.
     assign progress_hit = commit_retire_hit || (commit_hit && commit_progress) || setup_hit;
+    // a write-back of the retire scan that retired at least one fragment
+    assign retire_progress_hit = retire_hit && store_progressed;
     assign count_up    = ingress_hit && count_increment;
     assign count_down  = ingress_hit && count_decrement;
     assign reader_down = reader_decrement && reader_index == INDEX_BITS'(c);
@@ -248,15 +253,15 @@ module context_file
           timeout_q[c] <= 1'b1;
         end
 
-        if (progress_hit || anchor_hit) begin
+        if (progress_hit || retire_progress_hit || anchor_hit) begin
           stale_q[c] <= 1'b0;
         end else if (stale_set && timeout_set_index == INDEX_BITS'(c)) begin
           stale_q[c] <= 1'b1;
         end
 
-        // Until a retire follows a timeout, a fragment committed away from E is no progress, so that a
+        // Until progress follows a timeout, a fragment committed away from E is no progress, so that a
         // fragment lost at E for good is skipped at the next visit of the timeout scan.
-        if (commit_retire_hit || setup_hit || anchor_hit || (retire_hit && store_progress != progress_q[c])) begin
+        if (progress_hit || retire_progress_hit || anchor_hit) begin
           timed_out_q[c] <= 1'b0;
         end else if (timeout_set && timeout_set_index == INDEX_BITS'(c)) begin
           timed_out_q[c] <= 1'b1;
@@ -492,11 +497,15 @@ module context_file
       end
     end
 
-    // A stale context holds nothing, and its next commit clears the flag, so the scan never retires in it.
+    // Progress, in the ingress or in the retire scan, clears both marks: a context is stale or timed out
+    // only while it has made no progress since the timeout scan set the mark.
+    logic progress_seen;
+
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen) begin
-        assert (!(retire_hit && stale_q[c] && store_progress != progress_r))
-        else $error("context %0d made progress in the retire scan while stale", c);
+      progress_seen <= progress_hit || retire_progress_hit;
+      if (rst_n && reset_seen && progress_seen) begin
+        assert (!stale_q[c] && !timed_out_q[c])
+        else $error("context %0d kept its stale or timed-out mark past progress", c);
       end
     end
 
@@ -552,6 +561,7 @@ module context_file
   assign timeout_progress = progress_q[timeout_index];
   assign timeout_holds    = holds[timeout_index] && enable_q[timeout_index];
   assign timeout_empty    = !holds[timeout_index] && enable_q[timeout_index];
+  assign timeout_timed_out = timed_out_q[timeout_index];
 
   // the two pipelines never write one context in the same cycle
   always_ff @(posedge clk) begin

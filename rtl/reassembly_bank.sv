@@ -171,6 +171,7 @@ module reassembly_bank
   logic                       store_disable;
   logic [15:0]                store_until;
   logic [23:0]                store_progress;
+  logic                       store_progressed;
   logic                       store_open;
   logic                       store_loss;
   logic [SEGMENT_BITS-1:0]    store_first;
@@ -182,6 +183,7 @@ module reassembly_bank
   logic [23:0]                timeout_progress;
   logic                       timeout_holds;
   logic                       timeout_empty;
+  logic                       timeout_timed_out;
   logic                       timeout_set;
   logic                       stale_set;
   logic [CONTEXT_BITS-1:0]    timeout_set_context;
@@ -271,6 +273,7 @@ module reassembly_bank
     .store_disable       (store_disable),
     .store_until         (store_until),
     .store_progress      (store_progress),
+    .store_progressed    (store_progressed),
     .store_open          (store_open),
     .store_loss          (store_loss),
     .store_first         (store_first),
@@ -282,6 +285,7 @@ module reassembly_bank
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
     .timeout_empty       (timeout_empty),
+    .timeout_timed_out   (timeout_timed_out),
     .timeout_set         (timeout_set),
     .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
@@ -507,6 +511,7 @@ module reassembly_bank
     .store_disable       (store_disable),
     .store_until         (store_until),
     .store_progress      (store_progress),
+    .store_progressed    (store_progressed),
     .store_open          (store_open),
     .store_loss          (store_loss),
     .store_first         (store_first),
@@ -539,6 +544,7 @@ module reassembly_bank
     .timeout_progress    (timeout_progress),
     .timeout_holds       (timeout_holds),
     .timeout_empty       (timeout_empty),
+    .timeout_timed_out   (timeout_timed_out),
     .timeout_set         (timeout_set),
     .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),
