@@ -482,15 +482,17 @@ A context skips in three cases.
 - Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
   next full slot. If its bitmap is empty it completes its open packet with loss 1, and E and the anchor flag
   stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
-  a timed-out mark. Progress is a retire, and the first fragment committed into a context that held nothing
-  while the timed-out mark is clear. A retire clears the mark. So when the fragment at E was lost for good,
-  the first fragment committed after the timeout is not progress, and the next visit of the timeout scan
-  skips to it. The timeout is 1 to
+  a timed-out mark. Progress is a retire, at commit or in the retire scan, and a fragment committed into a
+  context that held nothing, unless it lands away from E while the timed-out mark is set. Progress, an
+  anchor and setup clear the mark. So when the fragment at E was lost for good, the first fragment committed
+  after the timeout is not progress, and a context that holds anything and has the mark times out again at
+  the next visit of the timeout scan, whatever the age of its last progress, and skips to that fragment. A
+  timeout records no progress, so after a long idle that age can have wrapped below the timeout. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
   least 2^23 ns before the 24-bit age wraps. The timeout scan sees the age within CONTEXTS cycles, and the skip
   starts when the retire scan next takes the context. A context that holds nothing and has made no progress
-  for the timeout is marked stale when the scan visits it. Progress, an anchor and setup clear the mark, and
-  setup records progress. The scan leaves disabled contexts alone. The interface
+  for the timeout is marked stale when the scan visits it. Progress, an anchor and setup clear this mark too,
+  and setup records progress. The scan leaves disabled contexts alone. The interface
   lets ``ptp_time`` advance by up to 65,536 ns in one cycle, which leaves at least six visits of the scan in
   every 2^23 ns, and jump by up to 2^30 ns while the block is idle. After such a jump the 24-bit age reads
   the jump modulo 2^24, so an idle context is marked stale within 2^24 ns of it. The 32-bit completion
