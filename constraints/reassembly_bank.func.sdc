@@ -38,7 +38,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # crossbar write port
-set_input_delay {*}$outside -max 240 [get_ports wr_valid]
+set_input_delay {*}$outside -max 320 [get_ports wr_valid]
 set_input_delay {*}$outside -min 0 [get_ports wr_valid]
 set write_inputs [get_ports {wr_lane* wr_kind* wr_crc_ok wr_data*}]
 set_input_delay {*}$outside -max 410 $write_inputs

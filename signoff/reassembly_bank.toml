@@ -31,7 +31,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[timing.port]]
 name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.24]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = ["wr_lane*", "wr_kind*", "wr_crc_ok", "wr_data*"]
