@@ -30,8 +30,12 @@ set scan_enable scan_en
 set scan_exclude {*.first_stage *.stage */stage}
 
 # placement
+# The placer's own buffering keeps about 4% of area in buffers placed against early cell positions,
+# and a fanout of 24 buffers the scan enable and the register files' write enables well past what
+# slew and load need. Buffering after placement at a fanout of 48 meets both in less area.
 set place_density 0.72
-set max_fanout 24
+set place_keep_repairs 0
+set max_fanout 48
 
 # clock tree
 # Clock pins must see at most 60 ps of slew at TT, about 75 at SS. Registers on port paths must

@@ -58,6 +58,7 @@ set scan_exclude {*.first_stage *.stage */stage}
 
 # placement
 set place_density 0.60
+set place_keep_repairs 1
 set max_fanout 24
 # registers placed at the bank pins that they drive (flow/port_registers.tcl)
 set port_register_pins {rd_request head_credit cmd_op* cmd_context* cmd_argument* rst_n}
