@@ -43,7 +43,7 @@ set_input_delay {*}$outside -min 0 [get_ports wr_valid]
 set write_inputs [get_ports {wr_lane* wr_kind* wr_crc_ok wr_data*}]
 set_input_delay {*}$outside -max 410 $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
-set_output_delay {*}$outside -max 460 [get_ports wr_ready]
+set_output_delay {*}$outside -max 430 [get_ports wr_ready]
 set_output_delay {*}$outside -min 0 [get_ports wr_ready]
 
 # merger read port and completion head
@@ -61,7 +61,7 @@ set_input_delay {*}$outside -min 0 [get_ports cmd_valid]
 set command_inputs [get_ports {cmd_op* cmd_context* cmd_argument*}]
 set_input_delay {*}$outside -max 400 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
-set_output_delay {*}$outside -max 500 [get_ports sts_valid]
+set_output_delay {*}$outside -max 520 [get_ports sts_valid]
 set_output_delay {*}$outside -min 0 [get_ports sts_valid]
 set_output_delay {*}$outside -max 400 [get_ports sts_data*]
 set_output_delay {*}$outside -min 0 [get_ports sts_data*]

@@ -41,7 +41,7 @@ input_ns = [0.0, 0.41]
 [[timing.port]]
 name = ["wr_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.46]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["rd_request", "head_credit"]
@@ -66,7 +66,7 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["sts_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = ["sts_data*"]
