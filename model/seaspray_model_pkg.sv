@@ -325,6 +325,7 @@ package seaspray_model_pkg;
     int quota = 0;
     bit anchor = '0;
     bit stale = '0;
+    bit timed_out = '0;
     bit [15:0] expected = '0;
     bit full[WINDOW] = '{default: 1'b0};
     arrival slot[WINDOW];
@@ -669,6 +670,7 @@ package seaspray_model_pkg;
         end
         state.expected = item.sequence_number;
         state.anchor = 0;
+        state.stale = 0;
       end
 
       distance = item.sequence_number - state.expected;
@@ -676,6 +678,7 @@ package seaspray_model_pkg;
       if (!state.holds() && (state.stale && distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
                              distance >= WINDOW && distance < 16'h8000)) begin
         state.expected = item.sequence_number;
+        state.stale = 0;
         distance = 16'd0;
       end
       if (distance >= 16'h8000) begin
@@ -720,6 +723,7 @@ package seaspray_model_pkg;
     function void bank_commit(arrival item);
       context_state state;
       bit [15:0] distance;
+      bit held;
       if (!item.taken) begin
         if (item.owner != null && item.owner.fate == FATE_NONE && !item.crc_ok) set_fate(item, FATE_BAD_CRC);
         return;
@@ -749,11 +753,16 @@ package seaspray_model_pkg;
         fail($sformatf("bench: uncertain fragment %0d on lane %0d is not a whole packet at the retire point",
                        item.sequence_number, item.lane));
       end
-      if (!state.holds()) state.stale = 0;
+      held = state.holds();
+      if (!held && !state.timed_out) state.stale = 0;
       state.full[item.sequence_number % WINDOW] = 1;
       state.slot[item.sequence_number % WINDOW] = item;
       set_fate(item, FATE_STORED);
-      retire_scan(state);
+
+      // The first commit after a timeout that emptied the context is not progress. When it lands beyond an empty
+      // slot E, the next visit of the timeout scan skips to it, which comes before any later fragment can matter.
+      if (!held && state.timed_out && !state.full[state.expected % WINDOW]) time_out(state);
+      else retire_scan(state);
     endfunction
 
     function void retire_scan(context_state state);
@@ -776,6 +785,7 @@ package seaspray_model_pkg;
       state.full[slot] = 0;
       state.slot[slot] = null;
       state.stale = 0;
+      state.timed_out = 0;
       if (item.start_flag && state.open) complete(state, 1);
       if (item.start_flag) begin
         state.open = 1;
@@ -824,25 +834,34 @@ package seaspray_model_pkg;
       state.anchor = 1;
     endfunction
 
+    // One timeout. It skips to the next full slot and retires from there, or with an empty bitmap completes the
+    // open packet and leaves E where it is. Either way it sets the timed-out mark, which the next retire clears.
+    function void time_out(context_state state);
+      bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
+      state.timed_out = 1;
+      if (state.window_empty()) begin
+        complete(state, 1);
+        return;
+      end
+      while (!state.full[state.expected % WINDOW]) step(state, 1);
+      retire_scan(state);
+    endfunction
+
     // The timeouts that follow once a context gets no more fragments; floor is the earliest ptp_time they can
-    // complete a packet at. A timeout cancels nothing and leaves E where it is. A context that it leaves empty
-    // has made no progress for the timeout, so the timeout scan marks it stale.
+    // complete a packet at. A timeout cancels nothing. A context that it leaves empty has made no progress for
+    // the timeout, so the timeout scan marks it stale.
     function int expire(int bank, int context_number, longint floor);
       context_state state;
       int fired;
+      bit emptied;
       state = contexts[bank][context_number];
       fired = 0;
       current_completion_floor = floor;
       while (state.enabled && state.holds()) begin
         fired++;
-        bump(bank_counter(bank, BANK_TIMEOUT), 0);
-        if (state.window_empty()) begin
-          complete(state, 1);
-          state.stale = 1;
-        end else begin
-          while (!state.full[state.expected % WINDOW]) step(state, 1);
-          retire_scan(state);
-        end
+        emptied = state.window_empty();
+        time_out(state);
+        if (emptied) state.stale = 1;
       end
       current_completion_floor = 0;
       return fired;
@@ -966,6 +985,7 @@ package seaspray_model_pkg;
                 state.quota = int'(second[8:0]);
                 state.anchor = 1;
                 state.stale = 0;
+                state.timed_out = 0;
                 quota_sum[bank] += state.quota;
                 reply.data = {28'd0, state.generation};
               end
