@@ -386,6 +386,22 @@ package seaspray_bench_pkg;
       while ($realtime < deadline) @(posedge bus.core_clk);
     endtask
 
+    // Runs ptp_time 64 ns ahead of the core clock each cycle, so that a long timeout passes in a few hundred
+    // cycles. The timeout scan still visits each context several times per timeout at this rate.
+    task ptp_fast_forward(longint amount);
+      for (longint gained = 0; gained < amount; gained += 64) begin
+        @(posedge bus.core_clk);
+        model.jump($realtime, 64'd64);
+      end
+    endtask
+
+    // After a short timeout with the block quiet, every enabled context that holds nothing is stale.
+    function void stale_idle_contexts();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < CONTEXTS; c++) if (model.contexts[b][c].enabled) model.go_stale(b, c);
+      end
+    endfunction
+
     // Waits until every expected record and reply has been seen, or only every record while cases run beside a
     // long configuration sequence. Records that may or may not come get a quiet spell of 400 cycles before they
     // are given up. Without them a short spell will do, since a record that nothing expects fails the run
@@ -945,6 +961,78 @@ package seaspray_bench_pkg;
       read_counter(bank_counter(2, BANK_DUPLICATE), duplicates);
       note($sformatf("late copy: sampled %0.0f ns after S", copy.first_time - first.first_time));
       if (copy.deliveries != 0 || first.deliveries != 1) fail("late copy: S was delivered again");
+    endtask
+
+    // Two lanes anchor a context at S and S + 1, and a start X = S + 2 then times out alone under a timeout of
+    // 20 us, which leaves the context empty, timed out and stale. Forty packets of two fragments follow from X + 2,
+    // each start sent ahead of the end before it, so that every fragment retires in the retire scan. Those retires
+    // are progress and must clear the stale mark: copies of X + 12 and X + 13 sent about 4 us after the originals,
+    // 70 and 69 behind E, must drop as duplicates rather than re-anchor the context and leave a second time.
+    task window_copy_after_timeout();
+      localparam int TIMEOUT = 20000;
+      int lanes[$];
+      fragment opening;
+      fragment pieces[int];
+      fragment late[$];
+      bit [31:0] counted_before;
+      bit [31:0] counted_after;
+      longint records;
+      model.current_label = 19;
+      set_timeout(TIMEOUT);
+      open_tunnel(0, 44, 1, 12, 1, 61, 128);
+      map_stream(1, 44, 1'b1, 1, 12);
+      lanes = '{0, 1};
+      anchor_lanes(lanes, 44, 1000);
+
+      // X times out with X + 1 never sent
+      opening = make_fragment(0, 44, 1002, 1, 0, 128);
+      send(opening);
+      wait_lane(0);
+      wait_ns(100.0);
+      void'(model.expire(1, 12, model.ptp_at(opening.last_time) + TIMEOUT));
+      ptp_fast_forward(TIMEOUT + 2000);
+      drain();
+      stale_idle_contexts();
+
+      // forty packets from X + 2, each start ahead of the end before it
+      pieces[2] = make_fragment(0, 44, 1004, 1, 0, 128);
+      send(pieces[2]);
+      for (int k = 1; k < 40; k++) begin
+        pieces[2 + 2 * k] = make_fragment(0, 44, 1004 + 2 * k, 1, 0, 128);
+        pieces[1 + 2 * k] = make_fragment(0, 44, 1003 + 2 * k, 0, 1, source.range(1, 16));
+        send(pieces[2 + 2 * k]);
+        send(pieces[1 + 2 * k]);
+      end
+      pieces[81] = make_fragment(0, 44, 1083, 0, 1, source.range(1, 16));
+      send(pieces[81]);
+      drain();
+      wait_ns(1000.0);
+
+      // late copies of the sixth packet
+      read_counter(bank_counter(1, BANK_DUPLICATE), counted_before);
+      records = model.packet_records;
+      late.push_back(pieces[12].copy());
+      late.push_back(pieces[13].copy());
+      send_list(late);
+      drain();
+      read_counter(bank_counter(1, BANK_DUPLICATE), counted_after);
+      note($sformatf("copy after a timeout: sampled %0.0f ns after the original, %0d ns after the context's timeout",
+                     late[0].first_time - pieces[12].first_time,
+                     model.ptp_at(late[0].first_time) - opening.completion_time));
+      if (late[0].first_time - pieces[12].first_time > real'(TIMEOUT) / 2.0) begin
+        fail("bench: copy after a timeout: the copies came too late to be duplicates");
+      end
+      if (model.packet_records != records || late[0].deliveries != 0 || late[1].deliveries != 0 ||
+          pieces[12].deliveries != 1 || pieces[13].deliveries != 1) begin
+        fail($sformatf("copy after a timeout: %0d records after the copies of X + 12 and X + 13, which must drop",
+                       model.packet_records - records));
+      end
+      if (counted_after - counted_before != 2) begin
+        fail($sformatf("copy after a timeout: %0d duplicates counted for the two copies",
+                       counted_after - counted_before));
+      end
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+      context_command(OP_CTX_DISABLE, 1, 12);
     endtask
 
     // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
@@ -2386,6 +2474,8 @@ package seaspray_bench_pkg;
       rule_duplicates();
       note("a copy more than 64 behind, within the timeout");
       window_late_copy();
+      note("a copy more than 64 behind, after a timeout and forty packets retired by the scan");
+      window_copy_after_timeout();
       note("beyond the window");
       window_beyond();
       note("two lanes on one context, flush and disable");
