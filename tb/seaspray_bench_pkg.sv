@@ -3082,6 +3082,66 @@ package seaspray_bench_pkg;
       drain();
     endtask
 
+    // One context at a quota of 8 times out on a start S whose next fragment never comes, which leaves E at S + 1
+    // with the timed-out mark. ptp_time then jumps with the block idle to 2^24 + 1,000 ns after S, so the 24-bit age
+    // reads about 1,000 ns against a timeout of 2,000. Packets S + 2 to S + 81 follow back to back. The context
+    // must skip to S + 2 at the next visit of the timeout scan whatever the age reads, or S + 3 onwards wait
+    // behind the empty slot E and fill the quota.
+    task time_timeout_after_jump();
+      localparam int TIMEOUT = 2000;
+      fragment opening;
+      fragment packets[$];
+      bit [31:0] counted_before;
+      bit [31:0] counted_after;
+      int delivered;
+      realtime deadline;
+      model.current_label = 147;
+      set_timeout(TIMEOUT);
+      open_tunnel(3, 35, 3, 12, 1, 223, 8);
+      send(make_fragment(3, 35, 40000, 1, 1, 8));
+      drain();
+
+      // S times out, and the block goes quiet
+      opening = make_fragment(3, 35, 40001, 1, 0, 128);
+      send(opening);
+      wait_lane(3);
+      wait_ns(100.0);
+      void'(model.expire(3, 12, model.ptp_at(opening.last_time) + TIMEOUT));
+      ptp_fast_forward(TIMEOUT + 500);
+      drain();
+      stale_idle_contexts();
+      read_counter(bank_counter(3, BANK_QUOTA), counted_before);
+
+      // The model frees a segment only when its record is out, and it takes each packet as it is queued, so it
+      // would see the whole burst over a quota of 8 that the bank does not fill. It takes the burst with the
+      // bank's 256 segments as the quota, and the over-quota counter judges the bank.
+      model.jump($realtime, model.ptp_at(opening.last_time) + 64'h100_0000 + 1000 - model.ptp_at($realtime));
+      model.contexts[3][12].quota = SEGMENTS;
+      for (int s = 40003; s < 40083; s++) begin
+        packets.push_back(make_fragment(3, 35, s, 1, 1, 8));
+        send(packets[$]);
+      end
+
+      // Wait here rather than in drain, which would end the run at the first packet missing.
+      wait_lanes();
+      deadline = $realtime + 3000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+      delivered = 0;
+      foreach (packets[i]) if (packets[i].deliveries == 1) delivered++;
+      if (delivered != packets.size()) begin
+        fail($sformatf("timeout after a jump: %0d of %0d packets delivered", delivered, packets.size()));
+        model.abandon();
+      end
+      read_counter(bank_counter(3, BANK_QUOTA), counted_after);
+      if (counted_after != counted_before) begin
+        fail($sformatf("timeout after a jump: %0d fragments over quota", counted_after - counted_before));
+      end
+      note($sformatf("timeout after a jump: S + 2 completed %0d ns after its trailer was sent",
+                     packets[0].completion_time - model.ptp_at(packets[0].last_time)));
+      model.contexts[3][12].quota = 8;
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
     // A stored fragment whose predecessor comes after the timeout.
     task time_late_predecessor();
       fragment_queue late;
@@ -3464,6 +3524,8 @@ package seaspray_bench_pkg;
       time_wrap();
       note("the largest timeout with time running fast");
       time_long_hold();
+      note("a timed-out context after an idle jump of ptp_time");
+      time_timeout_after_jump();
       note("a predecessor after the timeout");
       time_late_predecessor();
       note("a timeout with a fragment in flight");
