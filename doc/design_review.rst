@@ -14,7 +14,11 @@ retire at commit (plan, RTL freeze), from the requirements and the changed plan 
 by hand. Each H row was then checked against the RTL. W1 to W14 come from a review of the plan after the
 repairs of the bank's data faults (payload write buffer, fragments cancelled in flight, late copies), from
 the requirements and the changed plan alone, with a message-level model of one context and a search of the
-write buffer's states. The plan was fixed for each finding that has a fix.
+write buffer's states. X1 to X7 and Y1 to Y7 come from a review of the plan after the stale and timed-out
+marks were changed to clear on every progress and a timed-out context to time out again at the next visit
+(plan, Skipping), from the requirements and the changed plan alone, with a fragment-level model of one context.
+Y1 to Y7 are gaps in the text. Each X row was then read against the RTL. The plan was fixed for each finding
+that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -581,3 +585,66 @@ and Faults found). Open means that the run named has not yet been made or has no
      - None
      - None.
      - As the rows above.
+   * - X1
+     - On a context fed by two lanes, lane 0's fragment at E (128 bytes) is in flight when a timeout completes
+       the open packet with loss 1. Lane 1's short fragment E + 1 commits first, away from E with the
+       timed-out mark set, so it is no progress, and the next visit times the context out again. The skip
+       passes E, and lane 0's fragment then counts as a duplicate: two records with loss 1, two timeouts.
+     - Serious, open
+     - No fix in this release. The same holds in release 1.1, where the age of the last progress was already
+       past the timeout. A fix must hold the second timeout while a fragment of the context that lies between
+       E and the committed one is in flight. The interface (Where requests meet) and the plan (Skipping)
+       state the behaviour.
+     - Open: no directed case.
+   * - X2
+     - The race of X1 with the fragment at E committing between the commit away from E and the next visit:
+       the context times out again with slot E full, so the skip passes nothing, and the timeout counter
+       counts two where the interface row counts one.
+     - Minor, open
+     - No fix. The records are right.
+     - Open: no directed case.
+   * - X3
+     - Read literally, the changed rule times a context out again at every visit while its skip is pending
+       or running, which would count many timeouts while the output is held and could overwrite a close.
+     - None in the RTL
+     - The retire scan takes a timeout, and counts it, only when the context has no skip active, and a visit
+       while a skip is pending only sets the pending flag again. The plan (Skipping) now says so.
+     - None: checked by reading the retire scan's take of a timeout.
+   * - X4
+     - A context whose quota is below 64 and whose fragment at E is lost for good fills its quota behind the
+       gap and drops every later fragment as over quota until the beyond-window skip or the timeout moves E,
+       and then fills again. In the model, one lost fragment of 400 back-to-back 128-byte packets at quota 8
+       leaves 135 delivered.
+     - Serious for the tunnel, open
+     - No fix in this release. It is the wait for a retransmission that the window and quota give, and it
+       was there before the marks changed. Ending the wait at the first over-quota drop is new work.
+     - Open: no directed case.
+   * - X5
+     - After a ``ptp_time`` jump of 2^30 ns while idle, a stream that jumped while unmapped drops as
+       duplicates for up to one more timeout, while the interface said that it re-anchors once its context
+       has made no progress for one timeout.
+     - Minor
+     - The interface (Output stream) states the delay after a jump.
+     - None: a rule of the interface.
+   * - X6
+     - If the retires of a timeout's skip recorded no progress, a packet with one gap would split into two
+       records and a copy could re-anchor a context that keeps timing out, and be delivered twice.
+     - None in the RTL
+     - Every retire of the retire scan, a skip's included, records progress. The plan (Skipping) now says so.
+     - The late-copy case after a timeout in ``+test=window+framing`` (Skipping).
+   * - X7
+     - On a context fed by two lanes, lane 1's first header after a lane reset anchors the context and cancels
+       lane 0's fragment in flight, while the interface said that lane resets never disturb other lanes.
+     - Minor
+     - The anchor bit of the first header after a lane reset is kept. The interface (Resets) states the
+       effect on a shared context.
+     - ``+test=resets+order`` (the anchoring close), passing in the sign-off bench of this release.
+   * - Y1 to Y7
+     - Gaps in the text: whether a skip's retires are progress (X6); the Bank pipeline calling a timeout a
+       close; step 2 of the header check not naming the timed-out mark; the interface not describing the
+       second timeout or its count; when a timeout is counted; what a visit does to a context whose skip is
+       active (X3); the stale mark after a jump coming within one timeout, not 2^24 ns.
+     - Minor
+     - The plan (Header check, Skipping, Bank pipeline) and the interface (Configuration port, Where requests
+       meet) now state each.
+     - None.

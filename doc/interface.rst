@@ -188,7 +188,9 @@ third ``laneN_clk`` edge after ``core_rst_n`` rises.
 A lane reset drops every word of lane N that has not yet been passed to the crossbar. A fragment that was
 partly passed reaches its bank as an aborted fragment and is dropped there. The decoder's output to the crossbar
 is not cleared by the lane reset, so the abort is delivered even when the crossbar is stalled at that moment. After a lane reset every stream
-of the lane re-anchors (see Reassembly rules). Lane resets never disturb other lanes or the output stream.
+of the lane re-anchors (see Reassembly rules). Lane resets never disturb other lanes or the output stream, but
+for one case: on a context that several lanes feed, the reset lane's first header anchors the context, which
+cancels the other lanes' fragments in flight (Where requests meet).
 
 The read side of a lane leaves reset only after its write side has been seen in reset and then out of it,
 through a two-flop synchronizer. A lane whose clock stopped during a core reset therefore stays flushed until
@@ -322,6 +324,8 @@ within 63 of it, drops as a duplicate when it arrives later.
 
 A stream whose sequence numbers jump back by more than 64, or forward by 2^15 or more, while it is unmapped is
 dropped as duplicates until its context has made no progress for one reassembly timeout, and then re-anchors.
+The bank keeps the time of last progress in 24 bits, so after a ``ptp_time`` jump while idle the re-anchor can
+come up to one timeout after the jump.
 One that jumps back by 64 or fewer drops until it passes its old E. The management core should issue a
 CTX_FLUSH when it maps a stream that restarted, so that the stream's next fragment anchors the window.
 
@@ -457,7 +461,8 @@ every map entry is invalid, and the timeout is 8,388,608 ns.
 
 A context that holds fragments and has made no progress for the timeout skips its missing fragments (plan,
 Reassembly rules, Skipping). The timeout scan sees the age within ``CONTEXTS`` cycles, and the skip starts when
-the retire scan next takes the context.
+the retire scan next takes the context. A context that holds fragments and has made no progress since its last
+timeout times out again at the next visit, whatever its age, and each timeout counts once.
 
 A CTX_DISABLE of an enabled context that holds nothing takes about 2,580 core cycles (1.9 us), nearly all of
 it in the scan of the map. The configuration port reads each of the 512 entries and waits for the answer
@@ -555,6 +560,9 @@ Where requests meet
    * - A timeout and the fragment at E in flight
      - If the commit comes first, the open packet completes with that fragment. If the timeout comes first,
        the open packet completes with loss 1 and the fragment opens a packet of its own (loss 1 if it has no
-       start flag), and the timeout counter counts one. Which one is free.
+       start flag), and the timeout counter counts one. Which one is free. On a context fed by several lanes, a
+       later fragment of another lane that commits first makes the context time out again at once: the skip
+       then passes E, the fragment at E counts as lost and then as a duplicate, and the timeout counter counts
+       two.
    * - Heads of equal completion time in two banks
      - The lower bank number goes first.

@@ -399,8 +399,8 @@ A fragment's header beat is checked against its context in this order. d = (sequ
 1. The context is disabled, or the generation differs: drop, counted as a generation drop.
 2. The context's anchor flag is set, or the header carries the anchor bit (the first header of each stream
    after a lane reset): if the context holds anything (bitmap not empty or a packet open), the window is
-   closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag
-   and the stale mark are cleared, and the fragment is in the window. The anchor cancels the context's other
+   closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag,
+   the stale mark and the timed-out mark are cleared, and the fragment is in the window. The anchor cancels the context's other
    fragments in flight, which were checked against the old E.
 3. d >= 2^15: behind the window, a duplicate. When the context holds nothing, is stale (see Skipping) and the
    fragment is more than 64 behind (d < 2^16 - 64), the context re-anchors on it instead, as in step 2. Such a
@@ -482,12 +482,16 @@ A context skips in three cases.
 - Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
   next full slot. If its bitmap is empty it completes its open packet with loss 1, and E and the anchor flag
   stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
-  a timed-out mark. Progress is a retire, at commit or in the retire scan, and a fragment committed into a
+  a timed-out mark. Progress is a retire, at commit or in the retire scan (a skip's retires too), and a fragment committed into a
   context that held nothing, unless it lands away from E while the timed-out mark is set. Progress, an
   anchor and setup clear the mark. So when the fragment at E was lost for good, the first fragment committed
   after the timeout is not progress, and a context that holds anything and has the mark times out again at
   the next visit of the timeout scan, whatever the age of its last progress, and skips to that fragment. A
-  timeout records no progress, so after a long idle that age can have wrapped below the timeout. The timeout is 1 to
+  timeout records no progress, so after a long idle that age can have wrapped below the timeout. A timeout is
+  taken, and counted, when the retire scan takes a context that has no skip active, so a visit of the timeout
+  scan while a skip is pending or running changes nothing. On a context fed by several lanes, a later
+  fragment that commits while the fragment at E is still in flight makes the context time out again, and
+  the skip passes E (Where requests meet, in the interface). The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
   least 2^23 ns before the 24-bit age wraps. The timeout scan sees the age within CONTEXTS cycles, and the skip
   starts when the retire scan next takes the context. A context that holds nothing and has made no progress
@@ -495,7 +499,7 @@ A context skips in three cases.
   and setup records progress. The scan leaves disabled contexts alone. The interface
   lets ``ptp_time`` advance by up to 65,536 ns in one cycle, which leaves at least six visits of the scan in
   every 2^23 ns, and jump by up to 2^30 ns while the block is idle. After such a jump the 24-bit age reads
-  the jump modulo 2^24, so an idle context is marked stale within 2^24 ns of it. The 32-bit completion
+  the jump modulo 2^24, so an idle context is marked stale within one timeout of it. The 32-bit completion
   compare of the merger still orders records on both sides of a jump below 2^31 ns.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
@@ -582,7 +586,7 @@ The retire scan picks a context round robin and keeps it for a run of slots, one
 no work left or the ingress needs it. The timeout scan visits one context a cycle. The link RAM serves the
 reader first, then the retire scan, then commits.
 
-A close (flush, disable, anchor or timeout) stops as soon as the bitmap is empty. Empty slots before the last
+A close (flush, disable or anchor) stops as soon as the bitmap is empty. Empty slots before the last
 full one count as lost, trailing empty slots do not. Setup, flush, disable, and every anchor or re-anchor
 (Header check, steps 2, 3 and 5) whether or not it closes the window, and no other event, cancel the context's
 fragments in flight. Each marks the open-fragment records of those fragments when it acts, and they are
