@@ -47,7 +47,7 @@ $(2)/scan.odb: $(2)/scan.stamp
 	$$(call run_pnr,$(1),$(2),flow/scan_swap.tcl,$(2)/scan.log)
 
 $(2)/place.stamp: $(2)/scan.odb $(CELL_SETTINGS) flow/$(3)/settings.tcl constraints/$(1).func.sdc \
-		flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
+		flow/place.tcl flow/port_registers.tcl flow/capture_registers.tcl flow/scan_stitch.tcl flow/report.tcl $(PLACE_HOOK_FILE) FORCE
 	$$(stamp)
 $(2)/place.odb: $(2)/place.stamp
 	$$(call run_pnr,$(1),$(2),flow/place.tcl,$(2)/place.log)

@@ -13,9 +13,17 @@ if {[info exists ::env(PLACE_HOOK)]} {
 # first pass, to give the chains their order
 global_placement -timing_driven -keep_resize_below_overflow $place_keep_repairs -density $place_density
 
+if {[info exists port_capture_pins]} {
+    source $::env(FLOW_DIR)/capture_registers.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -keep_resize_below_overflow $place_keep_repairs \
     -density $place_density
+if {[info exists port_capture_pins]} {
+    foreach inst $capture_held {
+        $inst setPlacementStatus PLACED
+    }
+}
 if {[info exists port_register_pins]} {
     source $::env(FLOW_DIR)/port_registers.tcl
 }

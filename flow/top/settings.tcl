@@ -62,6 +62,8 @@ set place_keep_repairs 1
 set max_fanout 24
 # registers placed at the bank pins that they drive (flow/port_registers.tcl)
 set port_register_pins {rd_request head_credit cmd_op* cmd_context* cmd_argument* rst_n}
+# registers placed at the centre of the bank pins that they read (flow/capture_registers.tcl)
+set port_capture_pins {sts_data*}
 set keep_port_buffers 1
 
 # clock tree
