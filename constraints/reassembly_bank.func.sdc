@@ -61,9 +61,9 @@ set_input_delay {*}$outside -min 0 [get_ports cmd_valid]
 set command_inputs [get_ports {cmd_op* cmd_context* cmd_argument*}]
 set_input_delay {*}$outside -max 400 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
-set_output_delay {*}$outside -max 520 [get_ports sts_valid]
+set_output_delay {*}$outside -max 540 [get_ports sts_valid]
 set_output_delay {*}$outside -min 0 [get_ports sts_valid]
-set_output_delay {*}$outside -max 400 [get_ports sts_data*]
+set_output_delay {*}$outside -max 420 [get_ports sts_data*]
 set_output_delay {*}$outside -min 0 [get_ports sts_data*]
 set_output_delay {*}$outside -max 400 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]

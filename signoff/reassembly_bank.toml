@@ -66,12 +66,12 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["sts_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = ["sts_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["cmd_ready"]
