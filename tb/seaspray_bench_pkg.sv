@@ -979,8 +979,8 @@ package seaspray_bench_pkg;
       longint records;
       model.current_label = 19;
       set_timeout(TIMEOUT);
-      open_tunnel(0, 44, 1, 12, 1, 61, 128);
-      map_stream(1, 44, 1'b1, 1, 12);
+      open_tunnel(0, 44, 1, 3, 1, 61, 128);
+      map_stream(1, 44, 1'b1, 1, 3);
       lanes = '{0, 1};
       anchor_lanes(lanes, 44, 1000);
 
@@ -989,7 +989,7 @@ package seaspray_bench_pkg;
       send(opening);
       wait_lane(0);
       wait_ns(100.0);
-      void'(model.expire(1, 12, model.ptp_at(opening.last_time) + TIMEOUT));
+      void'(model.expire(1, 3, model.ptp_at(opening.last_time) + TIMEOUT));
       ptp_fast_forward(TIMEOUT + 2000);
       drain();
       stale_idle_contexts();
@@ -1032,7 +1032,7 @@ package seaspray_bench_pkg;
                        counted_after - counted_before));
       end
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
-      context_command(OP_CTX_DISABLE, 1, 12);
+      context_command(OP_CTX_DISABLE, 1, 3);
     endtask
 
     // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
