@@ -346,6 +346,59 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 9,947 + RAMs and banks
+   * - ``bank-route-10`` (commit 526911e), the mended marks (1fc9aed), placement buffering left to repair at a
+       fanout of 48, ``wr_valid`` budget 320 ps; placed at 71.1%
+     - synthesis to GDS
+     - 0 (+4.6; sign-off slack run +13.8)
+     - 0
+     - 12.2 (flow), 9.2 (sign-off, FF)
+     - 0
+     - 0
+     - placed 13,305 + 11,587
+   * - ``top-route-22`` on ``bank-route-10``, timed flat as ``flat-routed-26``
+     - synthesis to GDS
+     - 0 (+23.2); flat -0.7 inside bank 3
+     - 0
+     - 11.1 (flow)
+     - 0
+     - 0
+     -
+   * - ``bank-route-11`` (commit 04e66ac), ``wr_ready`` 430 ps and ``sts_valid`` 520 ps; placed at 71.4%
+     - synthesis to GDS
+     - 0 (+18.6)
+     - 0
+     - 12.9 (flow)
+     - 0
+     - 0
+     - placed 13,358 + 11,587
+   * - ``top-route-23`` on ``bank-route-11`` (``flat-routed-27``), ``top-route-24`` with the reply register
+       held at the centre of the ``sts_data`` pins (``flat-routed-28``), ``top-route-25`` with the gates before it
+       held too (commit 003e622, ``flat-routed-29``)
+     - synthesis to GDS
+     - 0 (+12.9, +18.3 and +3.2 after routing, the last +21.8 after the ECO stage); flat +21.4, +21.4, +11.9
+     - 0
+     - 12.0, 10.2, 12.2 (flow)
+     - 0
+     - 0
+     -
+   * - ``bank-route-12`` (commit 052d645, layout of 0dee9ef), ``sts_valid`` 540 ps and ``sts_data`` 420 ps;
+       placed at 71.1%
+     - synthesis to GDS
+     - 0 (+21.6; sign-off +23.3)
+     - 0
+     - 12.3 (flow), 10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 14,190 + 11,587
+   * - ``top-route-26`` (commit 052d645) on ``bank-route-12`` (``flat-routed-30``; the sign-off runs give
+       ``flat-26``, func +29.2 ps and hold +11.9 ps, every budget met)
+     - synthesis to GDS
+     - 0 (+22.9; sign-off +22.2)
+     - 0
+     - 11.8 (flow), 10.9 (sign-off, FF)
+     - 0
+     - 0
+     - 10,144 + RAMs and banks
 
 Records
 -------
@@ -374,3 +427,6 @@ Records
   (``top-route-19``, ``top-route-20``).
 - ``bank_repairs.rst``: the bank's repairs of release 1.1 and the scan enable's slew (``bank-route-9``,
   ``top-route-21``).
+- ``release_1_2.rst``: the mend of the bank's stale and timed-out marks, the bank's placed utilization and the
+  port budgets set again (``bank-route-10`` to ``bank-route-12``, ``top-route-22`` to ``top-route-26``,
+  ``flat-routed-26`` to ``flat-routed-30``, ``flat-26``).
