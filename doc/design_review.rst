@@ -521,7 +521,9 @@ and Faults found). Open means that the run named has not yet been made or has no
      - A timed-out mark, set when the timeout scan times the context out and cleared by a retire, an anchor or
        setup. While it is set, a fragment committed away from E is no progress, so the next visit of the
        timeout scan skips to it (plan, Skipping).
-     - Open: no directed case yet. The six bench runs pass with the change (commit 8dc2978).
+     - ``time_timeout_after_jump`` in ``+test=time+remap``, the skip at the next visit after a timeout that left
+       E on a lost fragment. It fails on release 1.1, whose skip waited for the 24-bit age, and passes in the
+       sign-off bench of release 1.2.
    * - W3
      - A stream that restarts at 0 after fewer than 65 fragments reads as at most 64 behind, which never
        re-anchors. Its first fragments drop as duplicates and the rest continue the old window.
@@ -631,7 +633,8 @@ and Faults found). Open means that the run named has not yet been made or has no
        records and a copy could re-anchor a context that keeps timing out, and be delivered twice.
      - None in the RTL
      - Every retire of the retire scan, a skip's included, records progress. The plan (Skipping) now says so.
-     - The late-copy case after a timeout in ``+test=window+framing`` (Skipping).
+     - ``window_copy_after_timeout`` in ``+test=window+framing``, which fails on release 1.1 and passes in the
+       sign-off bench of release 1.2.
    * - X7
      - On a context fed by two lanes, lane 1's first header after a lane reset anchors the context and cancels
        lane 0's fragment in flight, while the interface said that lane resets never disturb other lanes.

@@ -31,13 +31,15 @@ the bank's keep-out covers the rest, so that no rail or via stack stands past th
 column and the east edge runs through the band.
 
 No unit has a placement region. The flow places the top's registers on the banks' command, read request,
-credit and reset pins at the centre of the pins that they drive, and the rest of the top's logic sits where
+credit and reset pins at the centre of the pins that they drive, and the reply register at the centre of the
+status pins that it reads, and the rest of the top's logic sits where
 its nets pulled it. The crossbar takes words from the decoders and feeds the four write ports, and it landed
 in the west half of the band, up to the west banks' write pins. The merger reads the four
 banks and drives the output stream, and it spans the channel, with each bank's return register beside that
 bank's read pins. The configuration port serves the east pins, the banks' command ports and the map. Its
-command registers for all four banks stand in the middle of the band, and most of its other cells stand east
-of the merger. The tunnel map's logic landed in the lane column and just east of it, between its two RAMs.
+command registers for all four banks stand in the middle of the band, and so does its reply register, which
+the flow holds at the centre of the banks' ``sts_data`` pins with the multiplexer before it. Most of its other
+cells stand east of the merger. The tunnel map's logic landed in the lane column and just east of it, between its two RAMs.
 
 .. list-table:: Placement in ``top-route-20``
    :header-rows: 1

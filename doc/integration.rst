@@ -13,13 +13,14 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-21`` and ``bank-route-9`` of release 1.1 (layouts of commit 16aa8ea),
-where both levels were signed off, gathered by ``make handoff`` after the sign-off runs. The netlists and
-SPEF are those of the sign-off runs, which ``flat-25`` timed. They were not opened in a layout viewer
-for release 1.1. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
+The views below come from ``top-route-26`` and ``bank-route-12`` of release 1.2 (layouts of commit 0dee9ef),
+where both levels passed the whole sign-off, gathered by ``make handoff`` after the sign-off runs. The
+netlists and SPEF are written from each level's routed DEF with the flow's own extraction, and ``flat-26``
+timed the sign-off runs' netlists and extraction of the same layouts. The views were not opened in a layout
+viewer for release 1.2. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
 both levels. The GDS is streamed without timestamps, so a rebuild of the same layout gives the same sums.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-21`` of release 1.1
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-26`` of release 1.2
    :header-rows: 1
    :widths: 30 52 18
 
@@ -29,36 +30,36 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - bc5115348010
+     - ed8db73aa64f
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - 1badcf20b6c5
+     - 9732f2120ea2
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 422b99882577
+     - 90b0f91126b5
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - bcaf96b74a71
+     - 76a1e8ea650a
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 1f4a3060f9f4
+     - 585dfd8f4843
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - ab3ae079bac8
+     - d89f43995fe8
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - dd687d4f5aca
+     - 10f3e22c2f1e
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - d64bc4bc4a8f
+     - 49829c4c9a54
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - 1f93d06cfb69
+     - b7d795925457
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-9`` of release 1.1, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-12`` of release 1.2, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -68,31 +69,31 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - b9e2504df0c5
+     - 195907984865
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
    * - ``reassembly_bank.ss.lib``
      - Timing model at SS
-     - 665416b9b3ad
+     - 2c9f1c377b0e
    * - ``reassembly_bank.tt.lib``
      - Timing model at TT
-     - 264fa2a85b13
+     - c8edd7204acb
    * - ``reassembly_bank.ff.lib``
      - Timing model at FF
-     - 7486377b436e
+     - 007c83484321
    * - ``reassembly_bank.v``
      - Routed netlist
-     - 4895169ba6f1
+     - 1f63b408616e
    * - ``reassembly_bank.spef``
      - Extracted parasitics
-     - 6eaaab200915
+     - a81ea2b1f704
    * - ``reassembly_bank.func.sdc``
      - Constraints of ``func``, with the port budgets of the bank (see Partition budgets)
-     - c7773f0d7544
+     - 7d0768dea5cb
    * - ``reassembly_bank.shift.sdc``
      - Constraints of ``shift``
-     - cd8a80100c22
+     - 4f4f5d13cbf6
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,
@@ -225,17 +226,17 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Value
      - Run
    * - Static IR drop at the top, each rail
-     - 0.78% (VDD), 0.90% (VSS), against a 1.5% share
-     - Top sign-off of release 1.1 (d8225f5)
+     - 0.77% (VDD), 0.88% (VSS), against a 1.5% share
+     - Top sign-off of release 1.2 (052d645)
    * - Static IR drop in a bank, each rail
-     - 0.94% (VDD), 0.93% (VSS), against a 1.5% share
-     - Bank sign-off of release 1.1 (777cec5)
+     - 0.86% (VDD), 0.75% (VSS), against a 1.5% share
+     - Bank sign-off of release 1.2 (052d645)
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.72% (VDD), 1.83% (VSS), against 3%
-     - ``make check-signoff-targets`` on both sign-off runs of release 1.1
+     - 1.63% (VDD), 1.64% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs of release 1.2
    * - Power in the workload, whole block
-     - 253.0 mW, of which each bank 54.0 mW
-     - Top sign-off of release 1.1, with the banks from their own run
+     - 250.8 mW, of which each bank 53.4 mW
+     - Top sign-off of release 1.2, with the banks from their own run
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -250,7 +251,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of release 1.1.
+the top's sign-off run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +261,13 @@ the top's sign-off run of release 1.1.
      - TT
      - FF
    * - ``core_clk``
-     - 498 ps
-     - 369 ps
-     - 296 ps
+     - 463 ps
+     - 350 ps
+     - 287 ps
    * - ``lane0_clk`` to ``lane7_clk``
-     - 88 to 213 ps
-     - 65 to 160 ps
-     - 52 to 130 ps
+     - 72 to 268 ps
+     - 53 to 208 ps
+     - 42 to 174 ps
 
 The Liberty models carry this delay in their arcs, so a chip that times the block by its models needs no
 latency of its own for it. A chip that balances its own registers against the block's port registers should
@@ -318,7 +319,8 @@ The bank was implemented against budgets on its own ports, which the chip needs 
 own. A budget is the top's share of the flat path through a bank port, counted from the mean clock arrival at
 the bank's registers, and it is the bank's input or output delay. The bank keeps the rest of 718.7 ps, which
 is the period less the setup uncertainty. The budgets were set by the plan's rule (Bank ports) from the parts
-measured in ``flat-18``, which gives the top and the bank the same margin in each group, except that no
+measured in ``flat-18``, and for four groups in release 1.2 from later flat timing, which gives the top and
+the bank the same margin in each group, except that no
 budget goes below its first budget from the floorplan (``cmd_valid`` and ``cmd_ready`` keep theirs). ``make
 handoff`` delivers them in ``reassembly_bank.func.sdc``, where each port's delay is bound to a bank register
 by ``-reference_pin``.
@@ -328,7 +330,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-25``
+   from ``flat-26``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -341,95 +343,95 @@ the whole flat path through the group's pins.
      - Hold slack, FF
    * - ``wr_valid``
      - in
-     - 240
-     - 269.0
-     - 351.8
-     - +98.0
-     - +87.9
+     - 320
+     - 268.7
+     - 343.5
+     - +107.6
+     - +80.0
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 364.2
-     - 239.8
-     - +156.5
-     - +55.2
+     - 361.5
+     - 243.7
+     - +151.7
+     - +51.6
    * - ``wr_ready``
      - out
-     - 460
-     - 432.6
-     - 204.5
-     - +83.5
-     - +93.7
+     - 430
+     - 397.8
+     - 261.9
+     - +61.1
+     - +116.9
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 208.0
-     - 290.4
-     - +220.3
-     - +51.4
+     - 176.0
+     - 329.7
+     - +239.1
+     - +46.9
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 319.8
-     - 302.5
-     - +246.1
-     - +14.0
+     - 315.5
+     - 298.8
+     - +194.4
+     - +18.2
    * - ``cmd_valid``
      - in
      - 300
-     - 275.9
-     - 321.6
-     - +135.1
-     - +93.9
+     - 273.2
+     - 369.7
+     - +87.9
+     - +69.1
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 396.5
-     - 228.8
-     - +134.0
-     - +97.6
+     - 345.8
+     - 251.6
+     - +162.9
+     - +99.1
    * - ``sts_valid``
      - out
-     - 500
-     - 420.4
-     - 166.8
-     - +141.5
-     - +29.5
+     - 540
+     - 484.9
+     - 152.0
+     - +82.8
+     - +40.1
    * - ``sts_data*``
      - out
-     - 400
-     - 386.0
-     - 273.4
-     - +111.7
-     - +62.7
+     - 420
+     - 316.5
+     - 270.6
+     - +175.9
+     - +70.5
    * - ``cmd_ready``
      - out
      - 400
-     - 209.8
-     - 158.6
-     - +360.0
-     - +23.6
+     - 251.2
+     - 187.9
+     - +297.0
+     - +51.4
    * - ``ptp_time*``
      - in
      - 330
-     - 232.1
-     - 223.7
-     - +298.9
-     - +54.1
+     - 196.1
+     - 224.1
+     - +315.2
+     - +44.7
    * - ``rst_n``
      - in
      - 320
-     - 305.5
-     - 346.7
-     - +71.1
-     - +162.0
+     - 282.9
+     - 355.0
+     - +87.3
+     - +145.4
 
-The figures come from ``flat-25`` (``make flat-timing``), the flat timing of the two sign-off runs of release
-1.1 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
-can mix banks. The top's part of ``wr_valid`` is over its share in banks 1 and 3 (254.5 and 269.0 ps against
-240), a miss listed in the pending list, while the bank's part keeps 127 ps there. Every other group keeps
-both shares, and every flat path meets. The scan ports (``scan_in*``,
+The figures come from ``flat-26`` (``make flat-timing``), the flat timing of the two sign-off runs of release
+1.2 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
+can mix banks. Every group keeps both shares in every bank, the least by 26.7 ps (the bank's side of
+``sts_valid``), and every flat path meets. The budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and
+``sts_data`` were set again for release 1.2 by the same rule. The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
 
@@ -437,8 +439,8 @@ Test
 ----
 
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
-inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.1 (layouts of
-commit 16aa8ea), where a
+inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.2 (layouts of
+commit 0dee9ef), where a
 pattern shifted through every chain came out intact.
 
 .. list-table::
@@ -451,7 +453,7 @@ pattern shifted through every chain came out intact.
    * - ``scan_in[0]`` to ``scan_in[31]``, eight a bank
      - ``core_clk``
      - 2,962 or 2,963
-     - 20 of the 32, those of 2,963 flops (all but chains 0, 2 and 5 of each bank)
+     - 28 of the 32, those of 2,963 flops (all but chain 0 of each bank)
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``core_clk``
      - 3,315 or 3,316

@@ -71,9 +71,9 @@ overflowed and every fragment was delivered. Full fragments, and the workload's 
 before. Out of order on one context the retire scan is still the limit, because the commits then wait for
 it. With the lane clocks apart (offsets within 100 ppm, phases spread over the period), eight lanes that send
 in order on one context reach the bank out of order, and in the long rate run at 600 one-word packets a lane
-the bank took 0.43 to 0.53 of the 0.988 beats a cycle offered, in the rate run's three arrangements. Headers were up to
-578 ns late, every lane overflowed and 2,171 to 2,623 of the 4,800 packets were lost. In 24 other arrangements
-(200 packets a lane to one context of bank 0, lane clocks within 100 ppm of 250 MHz at random phases) it took
+the bank took 0.43 to 0.47 of the 0.988 beats a cycle offered, in the rate run's three arrangements. Headers were up to
+655 ns late, every lane overflowed and 2,382 to 2,622 of the 4,800 packets were lost. In 24 other arrangements
+(200 packets a lane to one context of bank 0, lane clocks within 100 ppm of 250 MHz at random phases) release 1.1 took
 0.42 to 0.80 of 0.987, headers were up to 710 ns late, and 757 to 1,402 of 1,600 packets were delivered, every
 loss an overflow's; release 1.0 gives much the same spread on those arrangements. Even with every lane
 clock at exactly 4 ns the result swings with the phases. So several lanes that feed one context at full lane
@@ -1423,6 +1423,12 @@ banks'. The long wire now lies before the register, on a path inside the top tha
 Repair still rebuilds the core reset's branch to the banks inside the top's reset tree, so ``rst_n`` gains
 little from its own buffer (306 ps at the top in ``flat-21``, against 321 ps in ``flat-19``).
 
+The configuration port's reply register reads ``sts_data`` of all four banks, whose pins stand in two columns
+106 um apart. Left to the placer, it and its multiplexer stood beside the east column, and the top's part of
+``sts_data`` in a west bank reached 470 ps. The flow now holds the register, and every gate of more than one
+input between it and the pins, at the centre of the pins that reach it while the placement is refined, and
+then frees them for repair.
+
 We set every budget from measurement. Flat timing (``make flat-timing``) gives, for each port group at SS
 in ``func``, the top's part and the bank's part, each the worst over the group's pins and the four banks.
 For an input the top's part is the latest arrival at the bank's port buffer, and the bank's part is what its
@@ -1435,8 +1441,10 @@ logic before a register, or the top into its own, and with the worst of the othe
 less than nothing to share. The parts come from ``flat-18`` (``top-route-13`` on ``bank-route-6``, the
 flow's own extraction), and the bank was then implemented against the budgets (``bank-route-7``) and the
 top on its views (``top-route-16``, timed as ``flat-21``, ``top-route-19`` with its port nets kept, and
-``top-route-20`` with its rows inside the outline, the layout signed off). The table gives the parts of
-``flat-24``, the flat timing of the two sign-off runs.
+``top-route-20`` with its rows inside the outline, the layout signed off). For release 1.2 the budgets of
+``wr_valid`` (from ``flat-25``), ``wr_ready``, ``sts_valid`` and ``sts_data`` (from flat timing of the routed
+levels) were set again by the same rule, after each had missed on one side. The table gives the parts of
+``flat-26``, the flat timing of the two sign-off runs of release 1.2.
 
 .. list-table:: Budgets and the measured parts (ps)
    :header-rows: 1
@@ -1447,96 +1455,96 @@ top on its views (``top-route-16``, timed as ``flat-21``, ``top-route-19`` with 
      - Top, ``flat-18``
      - Bank, ``flat-18``
      - Budget
-     - Top, ``flat-24``
-     - Bank, ``flat-24``
+     - Top, ``flat-26``
+     - Bank, ``flat-26``
    * - ``wr_valid``
      - in
      - 201.1
      - 444.6
-     - 240
-     - 211.1
-     - 437.3
+     - 320
+     - 268.7
+     - 343.5
    * - ``wr_lane``, ``wr_kind``, ``wr_crc_ok``, ``wr_data``
      - in
      - 365.4
      - 267.9
      - 410
-     - 339.1
-     - 265.4
+     - 361.5
+     - 243.7
    * - ``wr_ready``
      - out
      - 433.7
      - 233.0
-     - 460
-     - 403.1
-     - 232.5
+     - 430
+     - 397.8
+     - 261.9
    * - ``rd_request``, ``head_credit``
      - in
      - 176.7
      - 284.1
      - 310
-     - 180.3
-     - 290.9
+     - 176.0
+     - 329.7
    * - ``rd_valid``, ``rd_data``, ``head_*``
      - out
      - 355.7
      - 319.9
      - 380
-     - 269.7
-     - 297.9
+     - 315.5
+     - 298.8
    * - ``cmd_valid``
      - in
      - 165.6
      - 343.2
      - 300
-     - 258.5
-     - 372.4
+     - 273.2
+     - 369.7
    * - ``cmd_op``, ``cmd_context``, ``cmd_argument``
      - in
      - 345.2
      - 266.6
      - 400
-     - 306.8
-     - 260.2
+     - 345.8
+     - 251.6
    * - ``sts_valid``
      - out
      - 461.7
      - 186.8
-     - 500
-     - 432.2
-     - 208.3
+     - 540
+     - 484.9
+     - 152.0
    * - ``sts_data``
      - out
      - 344.6
      - 268.7
-     - 400
-     - 367.4
-     - 258.1
+     - 420
+     - 316.5
+     - 270.6
    * - ``cmd_ready``
      - out
      - 114.0
      - 182.4
      - 400
-     - 236.4
-     - 150.5
+     - 251.2
+     - 187.9
    * - ``ptp_time``
      - in
      - 178.3
      - 244.6
      - 330
-     - 188.7
-     - 237.9
+     - 196.1
+     - 224.1
    * - ``rst_n``
      - in
      - 284.0
      - 358.1
      - 320
-     - 290.1
-     - 345.6
+     - 282.9
+     - 355.0
 
-In ``flat-24``, the flat timing of the sign-off runs (``top-route-20`` on ``bank-route-7``), both sides keep
-their share in every group and bank, with 10.4 ps the least (the bank's side of ``sts_valid``), and every
-flat path meets (``func`` +19.4 ps at SS, hold +8.5 ps at FF).
+In ``flat-26``, the flat timing of the sign-off runs (``top-route-26`` on ``bank-route-12``), both sides keep
+their share in every group and bank, with 26.7 ps the least (the bank's side of ``sts_valid``), and every
+flat path meets (``func`` +29.2 ps at SS, hold +11.9 ps at FF).
 
 The top ends of ``wr_ready``, ``sts_valid`` and the read group's ``head_valid`` are not registers but
 clock-gate enables and reply logic in the crossbar, the configuration port and the merger, whose clock
@@ -1787,7 +1795,7 @@ The groups are these.
        printed, not judged, apart from delivery and the records: the reversed pairs (0.522 to 0.569 of the
        0.988 offered, headers up to 83 ns late, nothing lost), and in the long run the shared context of bank
        1 with the lane clocks apart, whose records are matched to their fragments so that a wrong or doubled
-       record still fails (0.426 to 0.526, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623
+       record still fails (0.431 to 0.474, headers up to 655 ns late, every lane overflowing, 2,382 to 2,622
        of 4,800 packets lost). On release 1.0 the ``report`` arrangement took 0.944 of 0.988 at 600 a lane,
        with headers up to 268 ns late, 16 lane overflows and 1,039 of 4,800 packets not delivered, and at 100
        a lane 218 of 800 headers were more than 32 ns late
