@@ -1,24 +1,26 @@
-seaspray-lfe release 1.1
+seaspray-lfe release 1.2
 ========================
 
-Release 1.1 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
+Release 1.2 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-repairs three faults of release 1.0 in the bank that lost, spliced or doubled data on legal input, and is
-signed off on the layouts ``bank-route-9`` and ``top-route-21`` built from the repaired RTL.
+mends two faults of release 1.1 in the bank's stale and timed-out marks, and lays both levels out again on the
+layouts ``bank-route-12`` and ``top-route-26``, which pass the whole sign-off at both levels. It is not signed
+off, because one miss stays on ``signoff/pending`` (below).
 
-- The payload write buffer has eight entries, so one-word packets from eight lanes no longer stall the bank's
-  write port (plan, Merger read).
-- Only setup, flush, disable and an anchor or re-anchor cancel a context's fragments in flight, each by a mark
-  in the lane's record. A timeout cancels nothing and sets no anchor flag, and a timed-out mark lets a fragment
-  lost at E be skipped at the next visit of the timeout scan (plan, Commit, Skipping and Bank pipeline).
-- A fragment more than 64 behind re-anchors an empty context only when the context is stale, so a late copy
-  within the timeout drops as a duplicate. The interface states the copy rule with its input constraint
-  (Interface, Output stream).
-- The routing check times each level's final database, after the ECO stage, in ``func`` and ``shift``.
-- The rate run drives the lane clocks apart in three arrangements, and ``make sim-rate-long`` runs it at 600
-  packets a lane, which shows one context fed by eight lanes missing the rate target (listed in
-  ``signoff/pending``).
-- The flow repairs the scan enable's slew, which the func constraints had hidden from it.
+- Every progress clears a context's stale and timed-out marks, the retire scan's retires included, so a late
+  copy after a timeout drops as a duplicate instead of being delivered a second time (plan, Skipping).
+- A context that holds something and has its timed-out mark times out at the next visit of the timeout scan,
+  whatever the 24-bit age of its last progress, so a long idle no longer lets the quota fill behind a fragment
+  lost at E (plan, Skipping).
+- The testbench has a case for each of the two, and each fails on release 1.1.
+- The bank's placement leaves buffering to the repair after placement, at a fanout of 48, and the placed bank
+  fills 71.1% of its free core, inside the floorplan's 66 +- 6% again.
+- The port budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and ``sts_data`` are set again by the plan's
+  rule, and the flow holds the configuration port's reply register at the centre of the banks' status pins.
+  Every group keeps both shares in flat timing.
+- The documents give the figures of the one-context rate miss as those of the arrangements measured, name every
+  anchor among the events that cancel fragments in flight, and state what the design review of the mended
+  marks found (design review, X1 to X7, Y1 to Y7).
 
 Contents
 --------
@@ -66,31 +68,37 @@ The figures below come from these runs. The README's targets table gives every f
      - Commit
      - Result
    * - ``make layout``, bank then top
-     - 16aa8ea
-     - Both levels to GDS in 10 minutes at 8 threads (``bank-route-9``, ``top-route-21``). The routing check
-       passes at both levels on the final databases: bank +21.7 ps setup and +11.6 ps hold in ``func``, top
-       +24.2 and +10.8 ps, hold in ``shift`` +11.6 and +10.8 ps (the flow's own timing)
-   * - Whole sign-off of ``reassembly_bank`` (``--record``, 14 jobs)
-     - 777cec5
-     - SIGNOFF PASS, 28 checks. An earlier whole run of 9eac6c9 failed the coverage check on an exclusion that
-       matched no point, and was stopped
-   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 14 jobs)
-     - d8225f5
+     - 0dee9ef
+     - Both levels to GDS in 12 minutes at 8 threads (``bank-route-12``, ``top-route-26``). The routing check
+       passes at both levels on the final databases: bank +21.6 ps setup and +12.3 ps hold in ``func``, top
+       +22.9 and +11.8 ps, hold in ``shift`` +12.3 and +11.8 ps (the flow's own timing)
+   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
+     - 052d645
+     - SIGNOFF PASS, 28 checks
+   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
+     - 052d645
      - SIGNOFF PASS, 29 checks, with the bank's run above in the same build folder for the levels check
+   * - The sign-off's bench, coverage and mutants checks of ``reassembly_bank`` (``--only``), after the
+       copy-after-timeout case moved to the context of the bank's surviving mutant 106
+     - 6e86645
+     - PASS in all three: the six runs took 59 s of CPU, coverage stays at 100% of lines and branches, and
+       the mutants check catches 27 of 30 and 20 of 20 in control logic, mutant 106 among them
    * - The project's own checks: flat timing, target, scan shift, four-state, routing and equivalence
        checks with their bad cases, the workload's output check and the rate run at full length
-     - d8225f5
-     - All pass, with the misses that stay open: flat timing (``flat-25``) meets every path but fails two port-budget items on the top's side of ``wr_valid``, and the target check leaves the bank's utilization open; both are on the pending list. The rate run at full length passes
+     - 052d645 and 6e86645 (one design)
+     - All pass. Flat timing (``flat-26``) meets every path and every port budget on both sides, the target
+       check finds the bank at 71.1% of its free core, and the rate run at full length passes, with its
+       one-context case printed as the miss on the pending list
    * - ``signoff run --release``
      -
-     - Not run for release 1.1
+     - Not run for release 1.2
    * - ``make handoff``
-     - d8225f5
-     - Run after the sign-offs; the integration notes give the sums of its views. The views were not opened in a layout viewer
+     - ba78bf8
+     - Run after the sign-offs; the integration notes give the sums of its views. The views were not opened in a
+       layout viewer
    * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
-     - 1310b53
-     - Passed in 1,745 s, against the aim of 30 minutes. The cache held the layouts of the same flow inputs,
-       so the flow was not run again. An earlier run on 9a28585 was stopped part way
+     - CI_COMMIT
+     - CI_RESULT
 
 What was not run
 ----------------
@@ -108,17 +116,22 @@ Known limits and open points
 
 The README lists every open point with its figures. In short:
 
-- Two misses on ``signoff/pending``: one context fed by eight lanes with the lane clocks apart takes 0.426
-  to 0.526 of the 0.988 beats a cycle offered and overflows every lane, and the placed bank fills 72.5% of its
-  free core against a band of 66 +- 6%.
-- No directed case yet for two repairs (design review, W1 and W2), and surviving mutants in the new logic.
-- The protocol models follow the window rules of release 1.0 and were not run for release 1.1.
-- The bench's six runs took 55.3 s of CPU in the bank's sign-off on a loaded machine, against an aim of 40 s.
-- The block's size: 279,074 synthesized cells, 5.3% over the 265,000 of the requirements.
+- One miss on ``signoff/pending``, and the reason why the release is not signed off: one context fed by eight
+  lanes with the lane clocks apart takes 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's
+  three arrangements, and down to 0.42 in others, and overflows every lane.
+- Faults found by the design review of the mended marks that stay in the design, with no directed case: a
+  fragment at E in flight across a timeout on a context that several lanes feed can be skipped (X1), with a
+  timeout counted twice in one race (X2), and a context below a quota of 64 drops most of a busy stream behind
+  a fragment lost for good (X4).
+- No directed case for review row W1, and surviving mutants (README).
+- The protocol models follow the window rules of release 1.0 and were not run for releases 1.1 and 1.2.
+- The bench's six runs took 60.8 s of CPU in the bank's sign-off on a loaded machine, against an aim of 40 s.
+- The block's size: 278,852 synthesized cells, 5.2% over the 265,000 of the requirements.
 - Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
   lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
   is held and back-pressure reaches the decoders.
 - No reset is asserted or released in simulation while ``test_mode`` is high, so a reset's path through the
   synchronizers' bypass is checked by static timing alone.
-- The port budgets are set from one placement, and flat timing judges both sides of every group in every run.
+- The top's flow does not see the split of a port budget, so the top's parts move between placements, and flat
+  timing judges both sides of every group in every run.
 - The kit's delay cells are freed only for the clock tree stage's hold repair.

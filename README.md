@@ -9,109 +9,117 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-21`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-26`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: release 1.1, signed off at both levels, with four misses listed.** Release 1.1 repairs three faults
-of release 1.0 in the bank (the payload write buffer, the cancelling of fragments in flight, late copies). From
-commit 16aa8ea, `make layout` built the bank (`bank-route-9`) and the top (`top-route-21`), and the whole
-sign-off gave SIGNOFF PASS at both levels, bank first (28 checks at the bank, 29 at the top). Flat
-timing of those runs is `flat-25`. The project's own checks pass, but for misses that stay open and are listed:
-in `signoff/pending`, one context fed by eight lanes with the lane clocks apart misses the rate target, the
-placed bank's utilization is above its floorplan band, and the top's part of one port budget is over its
-share in flat timing; the bench's CPU time is over its aim (below). `doc/release_notes.rst` lists what the release holds,
-what was run for it and what was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
+**Status: release 1.2, not signed off, because one miss stands in `signoff/pending`.** Release 1.2 mends two
+faults of release 1.1's stale and timed-out marks in the bank (a late copy delivered twice, packets dropped
+after a long idle), meets the bank's placed utilization again, and sets four port budgets again from flat
+timing. From commit 052d645, `make layout` built the bank (`bank-route-12`) and the top (`top-route-26`), and
+the whole sign-off gave SIGNOFF PASS at both levels, bank first (28 checks at the bank, 29 at the top). Flat
+timing of those runs is `flat-26`, and every port budget holds on both sides. The one miss on the pending list
+is the rate of one context fed by eight lanes with the lane clocks apart, so the design is not signed off.
+The bench's CPU time is over its aim, and faults found by the design review of the mended marks stay open
+(below). `doc/release_notes.rst` lists what the release holds, what was run for it and what was not, and
+`runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
-FF, from the whole runs above (the bank at commit 777cec5 and the top at d8225f5, which adds only the target check's use of the pending list), on the layouts of 16aa8ea. Paths through the RAMs rest on their typical view only, and
+FF, from the whole runs above, both at commit 052d645, on its layouts. The testbench case that the bank's surviving
+mutant 106 asked for moved to another context after them (commit 6e86645). The sign-off's bench, coverage and
+mutants checks of the bank were run again on it (below). Paths through the RAMs rest on their typical view only, and
 the top times the banks by their Liberty views, so those figures are estimates. Flat timing
 (`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +25.4 ps (SS), hold +7.9 ps (FF), clock skew 29.3 ps, latency 303 ps | bank sign-off |
-| Core clock, top | setup and hold met at every corner | setup +10.7 ps (SS), hold +10.2 ps (FF), with the banks timed by their views; clock skew 31.9 ps, latency 498 ps | top sign-off |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +33.9 ps (SS), hold +8.4 ps (FF); `shift` met; read latency 6 in every bank | `flat-25` |
-| Bank port budgets | each side within its share | **miss** in 2 of 48 group-and-bank items: the top's part of `wr_valid` in banks 1 and 3 is 254.5 and 269.0 ps against its 240 ps share, while the bank's part keeps 127 ps; every other item keeps both shares (`signoff/pending`) | `flat-25` |
+| Core clock, bank | setup and hold met at every corner | setup +23.3 ps (SS), hold +10.3 ps (FF), clock skew 25.7 ps, latency 272 ps | bank sign-off |
+| Core clock, top | setup and hold met at every corner | setup +22.2 ps (SS), hold +10.9 ps (FF), with the banks timed by their views; clock skew 26.6 ps, latency 463 ps | top sign-off |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +29.2 ps (SS), hold +11.9 ps (FF); `shift` met; read latency 6 in every bank | `flat-26` |
+| Bank port budgets | each side within its share | all 48 group-and-bank items keep both shares, the least by 26.7 ps (the bank's side of `sts_valid`); four budgets set again by the plan's rule for release 1.2 | `flat-26` |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
-| One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`+rate_long`) on its bench build (commit 217e0a3) |
-| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.426 to 0.526 of 0.988 in the rate run's three arrangements of the lane clocks, headers up to 578 ns late, every lane overflowing, 2,171 to 2,623 of 4,800 packets lost; down to 0.42 with headers up to 710 ns late in 24 other arrangements (`signoff/pending`); 0.988 only with every lane clock in phase | `+rate_long` on the bank sign-off's bench build (commit 217e0a3), bench `+test=rate` |
+| One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`make sim-rate-long`) at commit 6e86645 |
+| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.431 to 0.474 of 0.988 in the rate run's three arrangements of the lane clocks, headers up to 655 ns late, every lane overflowing, 2,382 to 2,622 of 4,800 packets lost; down to 0.42 with headers up to 710 ns late in 24 other arrangements on release 1.1 (`signoff/pending`); 0.988 only with every lane clock in phase | `make sim-rate-long` at commit 6e86645, bench `+test=rate` |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-25` |
-| Size of the block | about 265,000 cells | 279,074 synthesized (4 x 58,238 + 46,122), 5.3% over; 328,632 placed with tree, repair and hold buffers (4 x 67,975 + 56,732) | both sign-offs |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-26` |
+| Size of the block | about 265,000 cells | 278,852 synthesized (4 x 57,562 + 48,604), 5.2% over; 324,150 placed with tree, repair and hold buffers (4 x 66,269 + 59,074) | both sign-offs |
 | Outline (frozen) | top at most 159,508 um2, bank at most 32,178.5 um2 | top 406.026 x 392.850 um, bank 186 x 173 um (`goals` passes at both levels); no shape of either GDS past its outline | both sign-offs, `make check-route` |
 | Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs |
 | DRC and LVS | clean | both pass at both levels | both sign-offs |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.94%, top 0.90% (VSS; 0.78% VDD); from the straps to a bank's cells 1.72% (VDD) and 1.83% (VSS) (`make check-signoff-targets`) | both sign-offs |
-| Power of the workload | | 253.0 mW for the block, of which 54.0 mW in each bank | both sign-offs |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.86%, top 0.88%; from the straps to a bank's cells 1.63% (VDD) and 1.64% (VSS) (`make check-signoff-targets`) | both sign-offs |
+| Power of the workload | | 250.8 mW for the block, of which 53.4 mW in each bank | both sign-offs |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence`, and the sign-off's `equiv` |
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass | `make scan-shift` |
-| Bench run time | all runs under 40 s | **miss**: 55.3 s in the bank's sign-off (six runs, CPU), 53.9 s at the top, on a machine loaded by other runs; release 1.0's bench read 51 s under the same kind of load and 36.0 s on a quiet machine | both sign-off benches |
+| Bench run time | all runs under 40 s | **miss**: 60.8 s in the bank's sign-off (six runs, CPU), 63.2 s at the top, 59 s in the bank's bench check at 6e86645, on a machine loaded by other runs; release 1.1's bench read 55.3 s under the same kind of load | both sign-off benches |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | bank sign-off |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | top sign-off |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 in the whole run; 27 of 30, 20 of 20 with the case on context 3 | bank sign-off; its bench, coverage and mutants checks at 6e86645 |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | top sign-off |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record.
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL of both levels at full size (frozen, with four changes since, each for a
-report or a failing case, the last the bank's repairs of release 1.1), the reference model and the self-checking testbench,
-coverage and the mutants bars at both levels, the constraints of both modes with the bank's port budgets set
-from measurement, synthesis, placement with the top's port registers at their banks' pins, clock trees with
-the scan chains ordered along them, routing, the ECO stage and GDS of both levels inside the frozen outline,
-the bank's views from its routed layout, flat timing across both levels with both sides of every port budget,
-the target, scan shift, four-state, routing and equivalence checks, the bank's rate of one beat a cycle at the
-shortest fragments on contexts of their own, and the hand-off views with the integration notes, the partition budgets and the
-floorplan note.
+Closed: the specification, the RTL of both levels at full size (frozen, with five changes since, each for a
+report or a failing case, the last the mend of the bank's stale and timed-out marks in release 1.2), the
+reference model and the self-checking testbench, coverage and the mutants bars at both levels, the constraints
+of both modes with the bank's port budgets set from measurement, synthesis, placement with the top's port
+registers at their banks' pins and the configuration port's reply register at the centre of the banks'
+status pins, clock trees with the scan chains ordered along them, routing, the ECO stage and GDS of both
+levels inside the frozen outline, the bank's placed utilization within its floorplan band, the bank's views
+from its routed layout, flat timing across both levels with both sides of every port budget, the target,
+scan shift, four-state, routing and equivalence checks, the bank's rate of one beat a cycle at the shortest
+fragments on contexts of their own, and the hand-off views with the integration notes, the partition budgets
+and the floorplan note.
 
-Open, and stated as misses (on `signoff/pending`), limits or weaknesses:
+Open, and stated as misses (on `signoff/pending`), faults, limits or weaknesses:
 
 - Several lanes feeding one context at full lane rate, sustained, overflow their lanes. With the lane clocks
   apart, eight lanes that send in order on one context reach the bank out of order and go through the retire
-  scan's out-of-order limit: 0.426 to 0.526 of the 0.988 beats a cycle offered in the rate run's three
-  arrangements, every lane overflowing and about half the packets lost, and down to 0.42 with headers up to
-  710 ns late in 24 other arrangements (`+rate_long` on the bank sign-off's bench build, commit
-  217e0a3). It is a miss
-  against the rate target, listed in `signoff/pending`. The figures of 0.988 on one context hold only while
-  the headers reach the bank in sequence order, as with every lane clock in phase. With four of eight lanes
-  reversing every pair, on contexts of their own, the bank takes 0.522 to 0.569 (printed and not judged).
-- No directed bench case yet covers two of the repairs that the design review asked for (rows W1 and W2):
-  the cancel of fragments in flight by an anchor that closes nothing, and the timed-out mark that lets a
-  fragment lost at E be skipped after a timeout. The six bench runs pass with both.
+  scan's out-of-order limit: 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's three
+  arrangements at full length (`make sim-rate-long` at commit 6e86645), every lane overflowing and about half
+  the packets lost, and down to 0.42 with headers up to 710 ns late in 24 other arrangements (release 1.1). It is a miss against the rate target, listed in `signoff/pending`, and the reason why the
+  design is not signed off. The figures of 0.988 on one context hold only while the headers reach the bank in
+  sequence order, as with every lane clock in phase. With four of eight lanes reversing every pair, on
+  contexts of their own, the bank takes 0.554 (printed and not judged).
+- Faults that the design review of the mended marks found and that stay in the design, with no directed case
+  (design review, X1, X2 and X4). On a context fed by several lanes, a short fragment that commits while the
+  fragment at E is still in flight after a timeout makes the context time out again, and the skip passes E:
+  the fragment at E then counts as a duplicate and the packet splits (X1, there since release 1.1), and in
+  one race the timeout counter counts a timeout that skips nothing (X2). A context whose quota is below 64 and
+  whose fragment at E is lost for good drops most of a busy stream as over quota until the skip or the
+  timeout moves E (X4, a limit of the window and quota rules).
+- No directed bench case covers review row W1 (the cancel of fragments in flight by an anchor that closes
+  nothing). The case for W2 is `time_timeout_after_jump`.
 - The protocol models (`protocol/`) still follow the window rules of release 1.0 (a timeout that sets the
-  anchor flag, which cancels fragments in flight) and were neither changed nor run for release 1.1. The
-  checker they need is not installed on this machine.
+  anchor flag, which cancels fragments in flight) and were neither changed nor run for releases 1.1 and 1.2.
+  The checker they need is not installed on this machine.
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
-- The placed bank fills 72.5% of the core left free by its RAMs, against the floorplan's 66 +- 6%, after the
-  repairs added about 580 flops a bank inside the frozen outline (`make check-targets`, listed in
-  `signoff/pending`). It routes clean and meets timing.
-- Surviving mutants with no test. In the bank's sign-off of release 1.1: 0 (the forwarding of the stale mark
-  past a commit in I3), 4 (shown without effect at the ports in release 1.0), 22 (a write of the timeout flag
-  to a context number that does not exist) and 93 (the clearing of the timed-out mark), which have not been
-  analysed; 93 and 0 follow from the missing cases for review rows W1 and W2. At the top: 3 and 23 (shown without effect at the ports in release 1.0), 13 (the write buffer's entry 0 written on every push in bank 1, which the buffer's low occupancy hides) and 93 (the crossbar's high-half write on lane 0), not analysed.
-- The bench's six runs took 55.3 s of CPU in the bank's sign-off, against the project's aim of 40 s, on a
+- Surviving mutants with no test. In the bank's sign-off of release 1.2: 0 (the forwarding of the stale mark
+  past a commit in I3), 4 (shown without effect at the ports in release 1.0) and 22 (a write of the timeout
+  flag to a context number that does not exist), not analysed further; 106 (the retire scan's progress bit
+  held at 0 in context 3) survived because the new case ran on another context; with the case on context 3
+  (commit 6e86645) the bank's mutants check catches it, 27 of 30 and 20 of 20 (`--only bench,coverage,mutants`). At the
+  top: 3 and 23 (shown without effect at the ports in release 1.0), 13 (the write buffer's entry 0 written on
+  every push in bank 1, which the buffer's low occupancy hides), 93 (the crossbar's high-half write on lane 0)
+  and 95 (a lane's reset held off the bank's clearing of that lane's cancel mark), not analysed.
+- The bench's six runs took 60.8 s of CPU in the bank's sign-off, against the project's aim of 40 s, on a
   machine loaded by other runs. They were not measured on a quiet machine.
 - No reset is asserted or released in simulation while `test_mode` is high, because the simulator does not
   carry a reset that the bench changes through the synchronizers' bypass. The bypass is simulated only with
   every reset held released, and a reset's path through it is checked by static timing alone.
-- The top's worst setup path in the sign-off keeps 10.7 ps at SS, from `scan_in[25]` to a bank's scan input in
-  `func`. Its slack moves with the placement of the scan ports' buffers.
-- The block's size: 279,074 synthesized cells, 5.3% over the 265,000 of the requirements, after the return
+- The block's size: 278,852 synthesized cells, 5.2% over the 265,000 of the requirements, after the return
   registers and timebase copies at the top and the bank's repairs of release 1.1.
-- The port budgets were set from the placements of release 1.0. In `flat-25` the top's part of `wr_valid`
-  exceeds its share in banks 1 and 3 by 14.5 and 29.0 ps, while the bank keeps 127 ps and every flat path
-  meets. It is listed in `signoff/pending`; moving the split needs the bank's constraints and both sign-offs
-  again. The top's ends of `wr_ready`, `sts_valid` and `head_valid` also move by up to 40 ps between
-  placements.
+- The top's flow does not see the split of a port budget, so the top's parts move by up to 70 ps between
+  placements of the same netlist (the top's `sts_data` part in bank 2 went from 348 to 470 ps). Flat timing
+  judges both sides of every group in every run, and four budgets were set again for release 1.2 (run record:
+  The bank's marks, its utilization and the port budgets).
 - The kit's delay cells are freed only for the clock tree stage's hold repair. The later stages still use
   buffers for hold.
 - The bank's two register files are gated by synthesis from their write enables rather than by the
