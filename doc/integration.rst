@@ -176,7 +176,7 @@ Some lines of what the checking scripts printed for the top::
 Placement and pins
 ------------------
 
-The block was placed and signed off in orientation R0 only. The lane ports are on the west edge, the core
+The block was placed and run through the sign-off in orientation R0 only. The lane ports are on the west edge, the core
 clock, core reset, timebase, configuration port and output stream on the east edge, and the scan ports on the
 north and south edges. The floorplan note gives the regions inside the block, the place of each bank and RAM,
 and the measured read latency of each bank.

@@ -97,8 +97,9 @@ The figures below come from these runs. The README's targets table gives every f
      - Run after the sign-offs; the integration notes give the sums of its views. The views were not opened in a
        layout viewer
    * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
-     - CI_COMMIT
-     - CI_RESULT
+     - 859e2a8
+     - Passed in 1,888 s, against the aim of 30 minutes. The cache held release 1.1's layouts, so both levels
+       were laid out again inside the run
 
 What was not run
 ----------------

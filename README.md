@@ -143,9 +143,13 @@ took 2,932 s (49 min) on the release commit 281ed66. `.ci/run` on a clean clone 
 empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, with the top laid out again.
 For release 1.1, `.ci/run` on a clean clone of commit 1310b53, with an empty HOME and the CI's build cache
 (which held that commit's layouts), took 1,745 s (29 min 5 s) and passed; its top mutants run alone took
-1,589 s.
+1,589 s. For release 1.2, `.ci/run` on a clean clone of commit 859e2a8, with an empty HOME and the CI's build
+cache, which held release 1.1's layouts, built both levels again and passed in 1,888 s (31 min 28 s).
 `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
+
+No ECO scripts or metal patches of earlier layouts exist to keep: every release's layouts are implemented
+again from synthesis by `make layout`, whose ECO stage is part of the flow.
 
 `make handoff` gathers the views that chip integration takes, for both routed levels, in `build/handoff`: GDS,
 LEF, Liberty at SS, TT and FF, the routed netlist, its SPEF, and the constraints of both modes with each port
