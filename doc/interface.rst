@@ -561,8 +561,12 @@ Where requests meet
      - If the commit comes first, the open packet completes with that fragment. If the timeout comes first,
        the open packet completes with loss 1 and the fragment opens a packet of its own (loss 1 if it has no
        start flag), and the timeout counter counts one. Which one is free. On a context fed by several lanes, a
-       later fragment of another lane that commits first makes the context time out again at once: the skip
-       then passes E, the fragment at E counts as lost and then as a duplicate, and the timeout counter counts
-       two.
+       later fragment of another lane may commit first: while the fragment at E is in flight, that commit
+       makes no second timeout, the fragment at E is still delivered in a packet of its own, and the timeout
+       counter counts one.
+   * - A fragment dropped as over quota and the wait at E
+     - The context does not wait for a fragment that it dropped itself. Once E has moved on from the slot it
+       waited at, it skips every empty slot up to the latest fragment dropped as over quota, which counts as
+       lost too, and the stream behind it is delivered again (plan, Skipping).
    * - Heads of equal completion time in two banks
      - The lower bank number goes first.

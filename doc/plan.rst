@@ -424,6 +424,12 @@ needed one. A packet whose fragment count equals the quota, sent over several la
 lose a fragment as over quota: the header that finds count = quota - 1 while a fragment before it is still in
 flight gets no segment. A retransmission of that fragment is taken, because by then it is the needed one.
 
+A fragment dropped as over quota sets the context's over-quota mark and keeps, in the skip target's
+register, the sequence after the latest fragment so dropped (D). The block only taps the links and asks for
+nothing, so a fragment that it dropped itself comes again only if the link's own receiver lost it too: E
+does not wait for it. Once E has moved on from the slot it waited at and comes to an empty slot before D, the
+context skips to D (see Skipping). The mark is cleared when E reaches D, and by an anchor, a close and setup.
+
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
 Commit
@@ -443,7 +449,7 @@ aborted fragment (lane reset or overflow) frees its segment and is not counted a
 Retire scan
 ~~~~~~~~~~~
 
-A commit that ends a packet at E, with no packet open and no skip running, is retired at once (see Bank
+A commit that ends a packet at E, with no packet open, no skip running and no over-quota mark, is retired at once (see Bank
 pipeline). Every other stored fragment is retired by the retire scan.
 
 The retire scan handles one slot of one context a cycle, round robin over the contexts that have work. A
@@ -476,22 +482,26 @@ a packet completes within 2^32 ns (4.29 s) of its capture, which the timeout gua
 Skipping
 ~~~~~~~~
 
-A context skips in three cases.
+A context skips in four cases.
 
 - Beyond the window: it skips until E = sequence - 63, retiring full slots on the way.
 - Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
   next full slot. If its bitmap is empty it completes its open packet with loss 1, and E and the anchor flag
   stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
   a timed-out mark. Progress is a retire, at commit or in the retire scan (a skip's retires too), and a fragment committed into a
-  context that held nothing, unless it lands away from E while the timed-out mark is set. Progress, an
-  anchor and setup clear the mark. So when the fragment at E was lost for good, the first fragment committed
-  after the timeout is not progress, and a context that holds anything and has the mark times out again at
-  the next visit of the timeout scan, whatever the age of its last progress, and skips to that fragment. A
-  timeout records no progress, so after a long idle that age can have wrapped below the timeout. A timeout is
-  taken, and counted, when the retire scan takes a context that has no skip active, so a visit of the timeout
-  scan while a skip is pending or running changes nothing. On a context fed by several lanes, a later
-  fragment that commits while the fragment at E is still in flight makes the context time out again, and
-  the skip passes E (Where requests meet, in the interface). The timeout is 1 to
+  context that held nothing, unless it lands away from E while the timed-out mark is set. While the mark is
+  set, three more events are progress, because each shows that the fragments that a skip would pass are
+  not lost for good: a fragment committed at E; a fragment committed away from E while another lane's
+  fragment of the context, lying between E and it, is in flight (its header taken, not cancelled, not yet
+  committed); and a header taken while no slot from E up to its own is full. Progress, an anchor and setup
+  clear the mark. So when the fragment at E was lost for good, the first fragment committed after the
+  timeout with nothing before it in flight is not progress, and a context that holds anything and has the
+  mark times out again at the next visit of the timeout scan, whatever the age of its last progress, and
+  skips to that fragment. On a context fed by several lanes, a fragment at E still in flight across the
+  timeout therefore commits at E, in a packet of its own, while a later fragment of another lane commits
+  first. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
+  timeout is taken, and counted, when the retire scan takes a context that has no skip active, so a visit of
+  the timeout scan while a skip is pending or running changes nothing. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
   least 2^23 ns before the 24-bit age wraps. The timeout scan sees the age within CONTEXTS cycles, and the skip
   starts when the retire scan next takes the context. A context that holds nothing and has made no progress
@@ -501,6 +511,15 @@ A context skips in three cases.
   every 2^23 ns, and jump by up to 2^30 ns while the block is idle. After such a jump the 24-bit age reads
   the jump modulo 2^24, so an idle context is marked stale within one timeout of it. The 32-bit completion
   compare of the merger still orders records on both sides of a jump below 2^31 ns.
+- Over quota: a context with the over-quota mark whose E has moved on to an empty slot before D (see
+  Header check) skips until E = D, retiring full slots on the way, and clears the mark. The retire scan
+  starts this skip where it would otherwise stop at the empty slot. A header beyond the window on a context
+  with the mark skips to the later of sequence - 63 and D. A fragment at E dropped as over quota makes the
+  scan take the context at once. Slots skipped so count as lost, like every skipped slot, also when they were
+  counted over quota before. An empty slot between the slot that E waited at and D whose fragment was lost
+  on the link is skipped too, even if a retransmission of it would still come: the mark does not tell the
+  slots that the bank dropped from those lost on the link, and waiting at them would drop the stream behind
+  them again.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.
