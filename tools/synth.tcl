@@ -63,8 +63,15 @@ if {$level eq "seaspray_lfe"} {
 }
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
+# The bank takes the best of four draws by period and area: one draw varies by about 2% of area,
+# more than the margin that its floorplan leaves.
+set synth_tries {}
+if {$level eq "reassembly_bank"} {
+    set synth_tries {-tries 4}
+}
+
 file mkdir $build_dir/synth_stages
-synthesize -effort high -stages $build_dir/synth_stages
+synthesize -effort high {*}$synth_tries -stages $build_dir/synth_stages
 
 report_results > $build_dir/synth_results.txt
 report_cell_usage > $build_dir/synth_cells.txt
