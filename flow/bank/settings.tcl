@@ -35,7 +35,7 @@ set scan_exclude {*.first_stage *.stage */stage}
 # slew and load need. Buffering after placement at a fanout of 48 meets both in less area.
 set place_density 0.72
 set place_keep_repairs 0
-set max_fanout 48
+set max_fanout 64
 
 # clock tree
 # Clock pins must see at most 60 ps of slew at TT, about 75 at SS. Registers on port paths must
