@@ -509,7 +509,8 @@ Counters are 32 bits, wrap, and are cleared only by the core reset.
    * - 64 + 8b + 6
      - Bank b: reassembly timeouts
    * - 64 + 8b + 7
-     - Bank b: fragments declared lost
+     - Bank b: fragments declared lost, by every skip. A fragment dropped as over quota whose slot a skip
+       passes counts here as well
    * - 96 + b
      - Bank b: largest merger read latency seen, in cycles
 
@@ -565,8 +566,8 @@ Where requests meet
        makes no second timeout, the fragment at E is still delivered in a packet of its own, and the timeout
        counter counts one.
    * - A fragment dropped as over quota and the wait at E
-     - The context does not wait for a fragment that it dropped itself. Once E has moved on from the slot it
-       waited at, it skips every empty slot up to the latest fragment dropped as over quota, which counts as
-       lost too, and the stream behind it is delivered again (plan, Skipping).
+     - The context does not wait for a fragment that it dropped itself. When E comes to an empty slot between
+       the first and the last fragment dropped as over quota, it skips to the slot after the last, stopping
+       at a fragment still in flight, and the stream behind it is delivered again (plan, Skipping).
    * - Heads of equal completion time in two banks
      - The lower bank number goes first.

@@ -422,13 +422,21 @@ The reserve has a known limit. A slot is marked full only at commit, so a fragme
 still between its header and its commit leaves its slot empty, and a later fragment that meets it is not the
 needed one. A packet whose fragment count equals the quota, sent over several lanes at once, can therefore
 lose a fragment as over quota: the header that finds count = quota - 1 while a fragment before it is still in
-flight gets no segment. A retransmission of that fragment is taken, because by then it is the needed one.
+flight gets no segment. A retransmission of that fragment comes only if the link's own receiver lost it
+too, and is then skipped as the over-quota range below says.
 
-A fragment dropped as over quota sets the context's over-quota mark and keeps, in the skip target's
-register, the sequence after the latest fragment so dropped (D). The block only taps the links and asks for
-nothing, so a fragment that it dropped itself comes again only if the link's own receiver lost it too: E
-does not wait for it. Once E has moved on from the slot it waited at and comes to an empty slot before D, the
-context skips to D (see Skipping). The mark is cleared when E reaches D, and by an anchor, a close and setup.
+The block only taps the links and asks for nothing, so a fragment that it dropped itself as over quota
+comes again only if the link's own receiver lost it too. E therefore does not wait for such fragments. A
+drop sets the context's over-quota mark, and the context keeps the range from the first to the last
+fragment so dropped, L to D - 1, as the low bytes of L and D in its skip target register, which no skip uses
+while the mark is set. Each drop widens the range, and L never lies before E. Every sequence of the range
+lies within a window of E, so eight bits tell before from after. When E comes to an empty slot of the range,
+the context skips to D (see Skipping). For example, at quota 8 with S + 5 lost on the link, E waits at S + 5,
+S + 6 to S + 12 are taken and S + 13 to S + 68 are dropped, so L = S + 13 and D = S + 69. A header at S + 69
+is beyond the window, and the skip that it starts runs to D, retiring S + 6 to S + 12 on the way, so the
+stream from S + 69 on is delivered. If S + 5 comes again after S + 25 instead, E moves from S + 5 to S + 13
+and skips to S + 26. The mark is cleared when E reaches or passes D, and by an anchor, a close, setup and a
+beyond-window skip whose target lies past D.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
@@ -490,16 +498,15 @@ A context skips in four cases.
   stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
   a timed-out mark. Progress is a retire, at commit or in the retire scan (a skip's retires too), and a fragment committed into a
   context that held nothing, unless it lands away from E while the timed-out mark is set. While the mark is
-  set, three more events are progress, because each shows that the fragments that a skip would pass are
-  not lost for good: a fragment committed at E; a fragment committed away from E while another lane's
-  fragment of the context, lying between E and it, is in flight (its header taken, not cancelled, not yet
-  committed); and a header taken while no slot from E up to its own is full. Progress, an anchor and setup
-  clear the mark. So when the fragment at E was lost for good, the first fragment committed after the
-  timeout with nothing before it in flight is not progress, and a context that holds anything and has the
-  mark times out again at the next visit of the timeout scan, whatever the age of its last progress, and
-  skips to that fragment. On a context fed by several lanes, a fragment at E still in flight across the
-  timeout therefore commits at E, in a packet of its own, while a later fragment of another lane commits
-  first. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
+  set, a fragment committed at E is progress too. Progress, an anchor and setup clear the mark. So when the
+  fragment at E was lost for good, the first fragment committed after the timeout is not progress, and a
+  context that holds anything and has the mark times out again at the next visit of the timeout scan,
+  whatever the age of its last progress, and skips to that fragment. That second timeout waits while a
+  fragment of the context whose header was taken while the context held no committed fragment is still in
+  flight (taken, not cancelled, not yet committed or aborted). Such a fragment may be the fragment at E, or
+  lie before the first full slot, and on a context fed by several lanes it can still be in flight when a
+  later fragment of another lane commits. It then commits in a packet of its own. A later commit before it
+  is not tracked, so the wait can last one fragment longer than needed. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
   timeout is taken, and counted, when the retire scan takes a context that has no skip active, so a visit of
   the timeout scan while a skip is pending or running changes nothing. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
@@ -511,15 +518,17 @@ A context skips in four cases.
   every 2^23 ns, and jump by up to 2^30 ns while the block is idle. After such a jump the 24-bit age reads
   the jump modulo 2^24, so an idle context is marked stale within one timeout of it. The 32-bit completion
   compare of the merger still orders records on both sides of a jump below 2^31 ns.
-- Over quota: a context with the over-quota mark whose E has moved on to an empty slot before D (see
-  Header check) skips until E = D, retiring full slots on the way, and clears the mark. The retire scan
-  starts this skip where it would otherwise stop at the empty slot. A header beyond the window on a context
-  with the mark skips to the later of sequence - 63 and D. A fragment at E dropped as over quota makes the
-  scan take the context at once. Slots skipped so count as lost, like every skipped slot, also when they were
-  counted over quota before. An empty slot between the slot that E waited at and D whose fragment was lost
-  on the link is skipped too, even if a retransmission of it would still come: the mark does not tell the
-  slots that the bank dropped from those lost on the link, and waiting at them would drop the stream behind
-  them again.
+- Over quota: a context with the over-quota mark whose E is at an empty slot of the range L to D - 1 (see
+  Header check) skips until E = D, one slot a cycle, retiring full slots on the way, and then clears the
+  mark. It stops early at a slot whose fragment is in flight on another lane, keeps the mark, and waits
+  there as for any fragment, so a fragment in flight inside the range is delivered. The retire scan starts
+  this skip where it would otherwise stop at the empty slot, and the ingress starts it when it drops the
+  fragment at E itself. A header beyond the window on a context with the mark skips to sequence - 63, or,
+  when D is not before that, runs this skip to D without stopping at fragments in flight, whose last beats
+  may wait in the ingress queue behind that header. Slots skipped so count as lost, like every skipped
+  slot, also when they were counted over quota before. Inside the range, an empty slot whose fragment was
+  lost on the link, or whose header reaches the bank only after E has passed, is skipped too, because the
+  mark does not tell it from the slots that the bank dropped.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.
@@ -532,8 +541,8 @@ and verdict (I3). Every write that the pipeline makes to the context, the lane's
 list, the payload RAMs and the link RAM happens in I3. Headers and commits of one context can follow each other
 in consecutive cycles, because the context write of I3 is forwarded twice. It is merged into the record that I1
 hands to I2, and into the verdict of the operation in I2 when that one is on the same context. The forwarded
-fields are E, the anchor flag, the bitmap (with the slot's full bit and whether the context holds anything) and
-the segment count, which are all that a header or commit changes. Progress, the skip state and the
+fields are E, the anchor flag, the bitmap (with the slot's full bit and whether the context holds anything),
+the segment count, and the over-quota mark with its range, which are all that a header or commit changes. Progress, the skip state and the
 generation are written with write enables of their own, never from a copy of the whole record, and every
 change of the segment count reaches the context file as an increment or a decrement. The count that a verdict
 reads can therefore be one high for a cycle after the merger frees a segment, which only makes a quota test
@@ -832,11 +841,11 @@ Most of a bank is its context file. One context record holds these fields.
      - 64
    * - Anchor flag
      - 1
-   * - Stale and timed-out marks
-     - 2
+   * - Stale, timed-out and over-quota marks
+     - 3
    * - Slot segment pointers, 64 x 8
      - 512
-   * - Skip state (active, to next full slot, 16-bit end sequence, close at end)
+   * - Skip state (active, to next full slot, 16-bit end sequence or over-quota range, close at end)
      - 19
    * - Time of last progress
      - 24
@@ -851,7 +860,7 @@ Most of a bank is its context file. One context record holds these fields.
    * - Packet capture time, low 32 bits
      - 32
    * - Total
-     - 745
+     - 746
 
 The bank's flops follow from the record.
 
@@ -863,8 +872,8 @@ The bank's flops follow from the record.
      - Arithmetic
      - Flops
    * - Context file
-     - 19 x 745
-     - 14,155
+     - 19 x 746
+     - 14,174
    * - Segment flags
      - 256 x (start, end, byte count less one in 7 bits)
      - 2,304
@@ -875,8 +884,8 @@ The bank's flops follow from the record.
      - 16 x 138
      - 2,208
    * - Open-fragment records
-     - 8 x 72
-     - 576
+     - 8 x 73
+     - 584
    * - Write buffer
      - 8 x 139
      - 1,112

@@ -28,6 +28,7 @@ module bank_retire_scan
   input  logic                       load_enable,
   input  logic                       load_anchor,
   input  logic                       load_timeout,
+  input  logic                       load_dropped,
   input  logic [15:0]                load_expected,
   input  logic [WINDOW-1:0]          load_bitmap,
   input  logic                       load_until_mode,
@@ -51,6 +52,7 @@ module bank_retire_scan
   output logic [15:0]                store_expected,
   output logic [WINDOW-1:0]          store_bitmap,
   output logic                       store_head_full,
+  output logic                       store_dropped,
   output logic                       store_until_mode,
   output logic                       store_full_mode,
   output logic                       store_close_mode,
@@ -65,6 +67,10 @@ module bank_retire_scan
   output logic [LENGTH_BITS-1:0]     store_length,
   output logic [6:0]                 store_segments,
   output logic [31:0]                store_capture,
+
+  // fragments in flight at a fetched slot of the held context
+  output logic [5:0]                 flight_slot,
+  input  logic                       slot_in_flight,
 
   // segment flags
   output logic [SEGMENT_BITS-1:0]    flag_segment,
@@ -99,6 +105,7 @@ module bank_retire_scan
   input  logic                       timeout_holds,
   input  logic                       timeout_empty,
   input  logic                       timeout_timed_out,
+  input  logic                       timeout_in_flight,
   output logic                       timeout_set,
   output logic                       stale_set,
   output logic [CONTEXT_BITS-1:0]    timeout_set_context,
@@ -159,6 +166,8 @@ module bank_retire_scan
   logic                    full_mode_w;
   logic                    close_mode_w;
   logic                    disable_w;
+  logic                    dropped_w;
+  logic                    yielded_w;
   logic [15:0]             until_w;
   logic [23:0]             progress_w;
   logic                    progressed_w;
@@ -182,12 +191,14 @@ module bank_retire_scan
   logic                    f3_valid;
   logic [5:0]              f3_slot;
   logic                    f3_full;
+  logic                    f3_in_flight;
   logic [SEGMENT_BITS-1:0] f3_segment;
   logic                    f3_start;
   logic                    f3_end;
   logic [7:0]              f3_bytes;
 
   assign slot         = f1_slot;
+  assign flight_slot  = f2_slot;
   assign flag_segment = f2_segment;
 
   // completion stage, one cycle behind the step
@@ -202,6 +213,11 @@ module bank_retire_scan
   logic                    running;
   logic                    bitmap_empty;
   logic                    at_until;
+  logic                    at_target;
+  logic [7:0]              to_until;
+  logic [7:0]              dropped_length;
+  logic                    in_dropped;
+  logic                    before_until;
   logic                    room;
   logic                    skipping;
   logic                    new_packet;
@@ -215,11 +231,21 @@ module bank_retire_scan
   logic                    do_complete_open;
   logic                    do_retire;
   logic                    do_skip;
+  logic                    do_dropped_skip;
+  logic                    do_dropped_stop;
   logic                    consume;
 
   assign running        = state == RUN;
   assign bitmap_empty   = bitmap_w == '0;
   assign at_until       = expected_w == until_w;
+
+  // The over-quota range keeps only low bytes in the skip target, the first dropped sequence above the
+  // one after the last. Its end never lies more than a window ahead of E.
+  assign to_until       = until_w[7:0] - expected_w[7:0];
+  assign dropped_length = until_w[7:0] - until_w[15:8];
+  assign in_dropped     = dropped_w && to_until != '0 && to_until <= dropped_length;
+  assign before_until   = to_until != '0 && to_until <= 8'(WINDOW);
+  assign at_target      = dropped_w ? to_until == '0 : at_until;
   assign room           = {1'b0, queue_occupancy} + 6'(e_valid && e_complete) < 6'(COMPLETION_DEPTH)
                        && !queue_reserved;
   assign skipping       = until_mode_w || full_mode_w || close_mode_w;
@@ -235,12 +261,14 @@ module bank_retire_scan
     do_complete_open = 1'b0;
     do_retire        = 1'b0;
     do_skip          = 1'b0;
+    do_dropped_skip  = 1'b0;
+    do_dropped_stop  = 1'b0;
     if (running) begin
       if (yield) begin
         do_end = 1'b1;
-      end else if (until_mode_w && at_until) begin
+      end else if (until_mode_w && at_target) begin
         do_until_clear = 1'b1;
-      end else if (until_mode_w && bitmap_empty) begin
+      end else if (until_mode_w && bitmap_empty && !dropped_w) begin
         do_jump = 1'b1;
       end else if ((close_mode_w || full_mode_w) && bitmap_empty) begin
         do_finalize = !open_w || room;
@@ -250,8 +278,12 @@ module bank_retire_scan
         end else begin
           do_retire = link_grant && (!step_completes || room);
         end
+      end else if (f3_valid && until_mode_w && dropped_w && !disable_w && f3_in_flight) begin
+        do_dropped_stop = 1'b1;
       end else if (f3_valid && skipping) begin
         do_skip = 1'b1;
+      end else if (f3_valid && in_dropped && !f3_in_flight) begin
+        do_dropped_skip = 1'b1;
       end else if (f3_valid) begin
         do_end = 1'b1;
       end
@@ -294,7 +326,7 @@ module bank_retire_scan
           end
         end
         RUN: begin
-          if (do_end || do_finalize || do_jump) begin
+          if (do_end || do_finalize || do_jump || do_dropped_stop) begin
             state <= DRAIN;
           end
         end
@@ -329,6 +361,8 @@ module bank_retire_scan
       full_mode_w  <= load_full_mode || timeout_taken;
       close_mode_w <= load_close_mode;
       disable_w    <= load_disable;
+      dropped_w    <= load_dropped;
+      yielded_w    <= 1'b0;
       until_w      <= load_until;
       progress_w   <= load_progress;
       progressed_w <= 1'b0;
@@ -344,6 +378,22 @@ module bank_retire_scan
     end else begin
       if (do_until_clear) begin
         until_mode_w <= 1'b0;
+        disable_w    <= 1'b0;
+      end
+
+      // The context dropped fragments of this range itself, so E skips them rather than wait for
+      // copies that will not come. It stops at a slot whose fragment is still on its way.
+      if (do_dropped_skip) begin
+        until_mode_w <= 1'b1;
+        disable_w    <= 1'b0;
+      end
+
+      if (do_dropped_stop) begin
+        until_mode_w <= 1'b0;
+      end
+
+      if (yield) begin
+        yielded_w <= 1'b1;
       end
 
       if (do_jump) begin
@@ -413,7 +463,7 @@ module bank_retire_scan
       f1_valid <= 1'b1;
       f2_valid <= 1'b0;
       f3_valid <= 1'b0;
-    end else if (!running || do_jump || do_end || do_finalize) begin
+    end else if (!running || do_jump || do_end || do_finalize || do_dropped_stop) begin
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
       f3_valid <= 1'b0;
@@ -433,6 +483,7 @@ module bank_retire_scan
       f2_segment <= pointer;
       f3_slot    <= f2_slot;
       f3_full    <= f2_full;
+      f3_in_flight <= slot_in_flight;
       f3_segment <= f2_segment;
       f3_start   <= flag_start;
       f3_end     <= flag_end;
@@ -484,7 +535,9 @@ module bank_retire_scan
   assign store_expected   = expected_w;
   assign store_bitmap     = bitmap_w;
   assign store_head_full  = bitmap_w[expected_w[5:0]];
-  assign store_until_mode = until_mode_w;
+  assign store_dropped    = dropped_w && before_until;
+  // a scan let go in the range starts the skip there, so that E does not wait for the next visit
+  assign store_until_mode = until_mode_w || (yielded_w && in_dropped && !bitmap_w[expected_w[5:0]]);
   assign store_full_mode  = full_mode_w;
   assign store_close_mode = close_mode_w;
   assign store_disable    = disable_w;
@@ -514,6 +567,7 @@ module bank_retire_scan
   logic                  t2_holds;
   logic                  t2_empty;
   logic                  t2_timed_out;
+  logic                  t2_in_flight;
   logic                  t2_ready;
   logic                  t2_aged;
   logic                  t2_conflict;
@@ -538,16 +592,18 @@ module bank_retire_scan
     t2_holds    <= timeout_holds;
     t2_empty    <= timeout_empty;
     t2_timed_out <= timeout_timed_out;
+    t2_in_flight <= timeout_in_flight;
     t2_conflict <= t1_conflict;
   end
 
   // An enabled context that has made no progress for a timeout times out if it holds anything, and
   // otherwise becomes stale. One that holds anything and has its timed-out mark has made no progress
   // since its last timeout, so it times out at this visit, whatever the 24-bit age reads: a timeout
-  // records no progress, so that age can have wrapped below the timeout.
+  // records no progress, so that age can have wrapped below the timeout. It waits while a fragment that
+  // lies ahead of its every full slot is in flight, because that one may be the fragment at E.
   assign t2_ready    = t2_valid && !t2_conflict && !busy_contexts[t2_index] && !(busy && index == t2_index);
   assign t2_aged     = now[23:0] - t2_progress >= timeout;
-  assign timeout_set = t2_ready && t2_holds && (t2_aged || t2_timed_out);
+  assign timeout_set = t2_ready && t2_holds && (t2_aged || (t2_timed_out && !t2_in_flight));
   assign stale_set   = t2_ready && t2_empty && t2_aged;
   assign timeout_set_context = CONTEXT_BITS'(t2_index);
 

@@ -23,6 +23,8 @@ module context_file
   output logic                       read_holds,
   output logic                       read_stale,
   output logic                       read_timed_out,
+  output logic                       read_dropped,
+  output logic [15:0]                read_until,
   output logic                       read_slot_full,
   output logic [WINDOW-1:0]          read_bitmap,
   output logic                       read_open,
@@ -42,6 +44,7 @@ module context_file
   input  logic                       skip_until_mode,
   input  logic                       skip_close_mode,
   input  logic                       skip_disable,
+  input  logic                       skip_keeps_mark,
   input  logic [15:0]                skip_until,
   input  logic                       write_commit,
   input  logic [5:0]                 commit_slot,
@@ -54,6 +57,7 @@ module context_file
   input  logic                       write_retire,
   input  logic [15:0]                retire_expected,
   input  logic                       retire_head_full,
+  input  logic                       write_dropped,
 
   // segment freed by the reader
   input  logic                       reader_decrement,
@@ -66,6 +70,7 @@ module context_file
   output logic                       load_enable,
   output logic                       load_anchor,
   output logic                       load_timeout,
+  output logic                       load_dropped,
   output logic [15:0]                load_expected,
   output logic [WINDOW-1:0]          load_bitmap,
   output logic                       load_until_mode,
@@ -91,6 +96,7 @@ module context_file
   input  logic [15:0]                store_expected,
   input  logic [WINDOW-1:0]          store_bitmap,
   input  logic                       store_head_full,
+  input  logic                       store_dropped,
   input  logic                       store_until_mode,
   input  logic                       store_full_mode,
   input  logic                       store_close_mode,
@@ -132,6 +138,7 @@ module context_file
   logic                       stale_q      [CONTEXTS];
   logic                       timed_out_q  [CONTEXTS];
   logic                       head_full_q  [CONTEXTS];
+  logic                       dropped_q    [CONTEXTS];
   logic [1:0]                 type_q       [CONTEXTS];
   logic [TUNNEL_BITS-1:0]     tunnel_q     [CONTEXTS];
   logic [GENERATION_BITS-1:0] generation_q [CONTEXTS];
@@ -196,6 +203,7 @@ module context_file
     logic skip_hit;
     logic commit_hit;
     logic commit_retire_hit;
+    logic dropped_hit;
     logic progress_hit;
     logic retire_progress_hit;
     logic count_up;
@@ -209,6 +217,7 @@ module context_file
     assign skip_hit    = ingress_hit && write_skip;
     assign commit_hit  = ingress_hit && write_commit;
     assign commit_retire_hit = ingress_hit && write_retire;
+    assign dropped_hit = ingress_hit && write_dropped;
     // A setup restarts the progress time, so the stale flag that it clears stays clear for a timeout.
     assign progress_hit = commit_retire_hit || (commit_hit && commit_progress) || setup_hit;
     // a write-back of the retire scan that retired at least one fragment
@@ -232,6 +241,7 @@ module context_file
         stale_q[c]     <= 1'b0;
         timed_out_q[c] <= 1'b0;
         head_full_q[c] <= 1'b0;
+        dropped_q[c]   <= 1'b0;
       end else begin
         if (retire_hit) begin
           enable_q[c] <= store_enable;
@@ -265,6 +275,15 @@ module context_file
           timed_out_q[c] <= 1'b0;
         end else if (timeout_set && timeout_set_index == INDEX_BITS'(c)) begin
           timed_out_q[c] <= 1'b1;
+        end
+
+        // A drop in the same cycle as the anchor or skip that it starts keeps the mark.
+        if (retire_hit) begin
+          dropped_q[c] <= store_dropped;
+        end else if (dropped_hit) begin
+          dropped_q[c] <= 1'b1;
+        end else if (setup_hit || anchor_hit || (skip_hit && !skip_keeps_mark)) begin
+          dropped_q[c] <= 1'b0;
         end
 
         if (retire_hit) begin
@@ -382,12 +401,13 @@ module context_file
       end
     end
 
-    // skip state
+    // Skip state. A drop for quota writes it with no skip running, so the modes stay clear, and the skip
+    // target then holds the low bytes of the first dropped sequence and of the one after the last.
     logic skip_clk;
 
     clock_gate u_skip_gate (
       .clk         (clk),
-      .enable      (retire_hit || skip_hit || !rst_n),
+      .enable      (retire_hit || skip_hit || dropped_hit || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (skip_clk)
     );
@@ -528,6 +548,8 @@ module context_file
   assign read_holds      = holds[read_index];
   assign read_stale      = stale_q[read_index];
   assign read_timed_out  = timed_out_q[read_index];
+  assign read_dropped    = dropped_q[read_index];
+  assign read_until      = until_q[read_index];
   assign read_slot_full  = bitmap_q[read_index][read_slot];
   assign read_bitmap     = bitmap_q[read_index];
   assign read_open       = open_q[read_index];
@@ -539,6 +561,7 @@ module context_file
   assign load_enable     = enable_q[retire_index];
   assign load_anchor     = anchor_q[retire_index];
   assign load_timeout    = timeout_q[retire_index];
+  assign load_dropped    = dropped_q[retire_index];
   assign load_expected   = expected_q[retire_index];
   assign load_bitmap     = bitmap_q[retire_index];
   assign load_until_mode = until_mode_q[retire_index];
@@ -566,7 +589,8 @@ module context_file
   // the two pipelines never write one context in the same cycle
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && retire_write) begin
-      assert (!(write_index == retire_index && (write_setup || write_anchor || write_skip || write_commit || write_retire)))
+      assert (!(write_index == retire_index && (write_setup || write_anchor || write_skip || write_commit || write_retire
+                                               || write_dropped)))
       else $error("ingress and retire scan wrote context %0d together", retire_index);
     end
   end

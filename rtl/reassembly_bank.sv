@@ -180,6 +180,15 @@ module reassembly_bank
   logic [6:0]                 store_segments;
   logic [31:0]                store_capture;
   logic [CONTEXT_BITS-1:0]    timeout_context;
+  logic                       timeout_in_flight;
+  logic                       read_dropped;
+  logic [15:0]                read_until;
+  logic                       skip_keeps_mark;
+  logic                       write_dropped;
+  logic                       load_dropped;
+  logic                       store_dropped;
+  logic [5:0]                 flight_slot;
+  logic                       slot_in_flight;
   logic [23:0]                timeout_progress;
   logic                       timeout_holds;
   logic                       timeout_empty;
@@ -207,6 +216,8 @@ module reassembly_bank
     .read_holds          (read_holds),
     .read_stale          (read_stale),
     .read_timed_out      (read_timed_out),
+    .read_dropped        (read_dropped),
+    .read_until          (read_until),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -224,6 +235,7 @@ module reassembly_bank
     .skip_until_mode     (skip_until_mode),
     .skip_close_mode     (skip_close_mode),
     .skip_disable        (skip_disable),
+    .skip_keeps_mark     (skip_keeps_mark),
     .skip_until          (skip_until),
     .write_commit        (write_commit),
     .commit_slot         (commit_slot),
@@ -236,6 +248,7 @@ module reassembly_bank
     .write_retire        (write_retire),
     .retire_expected     (retire_expected),
     .retire_head_full    (retire_head_full),
+    .write_dropped       (write_dropped),
     .reader_decrement    (reader_release),
     .reader_context      (reader_context),
     .retire_context      (retire_context),
@@ -244,6 +257,7 @@ module reassembly_bank
     .load_enable         (load_enable),
     .load_anchor         (load_anchor),
     .load_timeout        (load_timeout),
+    .load_dropped        (load_dropped),
     .load_expected       (load_expected),
     .load_bitmap         (load_bitmap),
     .load_until_mode     (load_until_mode),
@@ -267,6 +281,7 @@ module reassembly_bank
     .store_expected      (store_expected),
     .store_bitmap        (store_bitmap),
     .store_head_full     (store_head_full),
+    .store_dropped       (store_dropped),
     .store_until_mode    (store_until_mode),
     .store_full_mode     (store_full_mode),
     .store_close_mode    (store_close_mode),
@@ -361,6 +376,8 @@ module reassembly_bank
     .read_holds          (read_holds),
     .read_stale          (read_stale),
     .read_timed_out      (read_timed_out),
+    .read_dropped        (read_dropped),
+    .read_until          (read_until),
     .read_slot_full      (read_slot_full),
     .read_bitmap         (read_bitmap),
     .read_open           (read_open),
@@ -380,6 +397,7 @@ module reassembly_bank
     .skip_until_mode     (skip_until_mode),
     .skip_close_mode     (skip_close_mode),
     .skip_disable        (skip_disable),
+    .skip_keeps_mark     (skip_keeps_mark),
     .skip_until          (skip_until),
     .write_commit        (write_commit),
     .commit_slot         (commit_slot),
@@ -392,11 +410,16 @@ module reassembly_bank
     .write_retire        (write_retire),
     .retire_expected     (retire_expected),
     .retire_head_full    (retire_head_full),
+    .write_dropped       (write_dropped),
     .retire_busy         (retire_busy),
     .retire_context      (retire_context),
     .yield               (yield),
     .busy_contexts       (busy_contexts),
     .pipeline_contexts   (pipeline_contexts),
+    .flight_slot         (flight_slot),
+    .slot_in_flight      (slot_in_flight),
+    .timeout_context     (timeout_context),
+    .timeout_in_flight   (timeout_in_flight),
     .completion_busy     (scan_push),
     .queue_occupancy     (queue_occupancy),
     .completion_reserve  (queue_reserved),
@@ -474,6 +497,8 @@ module reassembly_bank
     .work                (work),
     .busy_contexts       (busy_contexts),
     .pipeline_contexts   (pipeline_contexts),
+    .flight_slot         (flight_slot),
+    .slot_in_flight      (slot_in_flight),
     .yield               (yield),
     .busy                (retire_busy),
     .held_context        (retire_context),
@@ -482,6 +507,7 @@ module reassembly_bank
     .load_enable         (load_enable),
     .load_anchor         (load_anchor),
     .load_timeout        (load_timeout),
+    .load_dropped        (load_dropped),
     .load_expected       (load_expected),
     .load_bitmap         (load_bitmap),
     .load_until_mode     (load_until_mode),
@@ -505,6 +531,7 @@ module reassembly_bank
     .store_expected      (store_expected),
     .store_bitmap        (store_bitmap),
     .store_head_full     (store_head_full),
+    .store_dropped       (store_dropped),
     .store_until_mode    (store_until_mode),
     .store_full_mode     (store_full_mode),
     .store_close_mode    (store_close_mode),
@@ -545,6 +572,7 @@ module reassembly_bank
     .timeout_holds       (timeout_holds),
     .timeout_empty       (timeout_empty),
     .timeout_timed_out   (timeout_timed_out),
+    .timeout_in_flight   (timeout_in_flight),
     .timeout_set         (timeout_set),
     .stale_set           (stale_set),
     .timeout_set_context (timeout_set_context),

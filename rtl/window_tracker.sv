@@ -38,6 +38,8 @@ module window_tracker
   input  logic                       read_holds,
   input  logic                       read_stale,
   input  logic                       read_timed_out,
+  input  logic                       read_dropped,
+  input  logic [15:0]                read_until,
   input  logic                       read_slot_full,
   input  logic [WINDOW-1:0]          read_bitmap,
   input  logic                       read_open,
@@ -59,6 +61,7 @@ module window_tracker
   output logic                       skip_until_mode,
   output logic                       skip_close_mode,
   output logic                       skip_disable,
+  output logic                       skip_keeps_mark,
   output logic [15:0]                skip_until,
   output logic                       write_commit,
   output logic [5:0]                 commit_slot,
@@ -71,6 +74,7 @@ module window_tracker
   output logic                       write_retire,
   output logic [15:0]                retire_expected,
   output logic                       retire_head_full,
+  output logic                       write_dropped,
 
   // retire scan
   input  logic                       retire_busy,
@@ -78,6 +82,12 @@ module window_tracker
   output logic                       yield,
   output logic [CONTEXTS-1:0]        busy_contexts,
   output logic [CONTEXTS-1:0]        pipeline_contexts,
+  input  logic [5:0]                 flight_slot,
+  output logic                       slot_in_flight,
+
+  // timeout scan
+  input  logic [CONTEXT_BITS-1:0]    timeout_context,
+  output logic                       timeout_in_flight,
 
   // completion of a packet retired at commit
   input  logic                       completion_busy,
@@ -128,6 +138,7 @@ module window_tracker
   // open-fragment record of each lane
   logic                       lane_taken      [LANES];
   logic                       lane_cancelled  [LANES];
+  logic                       lane_ahead      [LANES];
   logic [CONTEXT_BITS-1:0]    lane_context    [LANES];
   logic [SEGMENT_BITS-1:0]    lane_segment    [LANES];
   logic [15:0]                lane_sequence   [LANES];
@@ -208,6 +219,8 @@ module window_tracker
   logic                       i2_holds;
   logic                       i2_stale;
   logic                       i2_timed_out;
+  logic                       i2_dropped;
+  logic [15:0]                i2_until;
   logic                       i2_slot_full;
   logic [WINDOW-1:0]          i2_bitmap;
   logic [WINDOW-1:0]          i2_from_slot;
@@ -241,6 +254,10 @@ module window_tracker
   logic [TUNNEL_BITS-1:0]     i3_tunnel;
   logic [1:0]                 i3_type;
   logic                       i3_progress;
+  logic                       i3_empty;
+  logic                       i3_dropped_skip;
+  logic [15:0]                i3_until_value;
+  logic                       i3_dropped_target;
   logic                       i3_release;
   logic                       i3_payload;
   logic                       i3_abort;
@@ -400,6 +417,9 @@ module window_tracker
       i2_holds      <= read_holds || (load_hit && write_commit);
       i2_stale      <= read_stale && !(load_hit && (write_retire || (write_commit && commit_progress)));
       i2_timed_out  <= read_timed_out && !(load_hit && (write_retire || write_anchor));
+      i2_dropped    <= (read_dropped && !(load_hit && (write_anchor || (write_skip && !skip_keeps_mark) || write_setup)))
+                    || (load_hit && write_dropped);
+      i2_until      <= load_hit && (write_skip || write_dropped) ? skip_until : read_until;
       i2_slot_full  <= read_slot_full || (load_hit && write_commit && commit_slot == i1_slot);
       i2_bitmap     <= read_bitmap | (load_hit && write_commit ? commit_mask : '0);
       i2_open       <= read_open;
@@ -421,6 +441,9 @@ module window_tracker
   logic                    seen_holds;
   logic                    seen_stale;
   logic                    seen_timed_out;
+  logic                    ahead_dropped;
+  logic                    seen_dropped;
+  logic [15:0]             seen_until;
   logic                    seen_slot_full;
   logic [WINDOW-1:0]       seen_bitmap;
 
@@ -434,6 +457,10 @@ module window_tracker
   assign seen_holds   = i2_holds || ahead_commit;
   assign seen_timed_out = i2_timed_out && !ahead_anchor && !ahead_retire;
   assign seen_stale   = i2_stale && !ahead_anchor && !(ahead && i3_commit && (i3_retire || i3_progress));
+  assign ahead_dropped  = ahead && (i3_quota || (i3_reserve && !i3_run_full));
+  assign seen_dropped   = (i2_dropped && !(ahead && (i3_anchor || i3_close || (i3_until && !i3_dropped_target) || i3_setup)))
+                       || ahead_dropped;
+  assign seen_until     = ahead && (write_skip || write_dropped) ? skip_until : i2_until;
   assign seen_slot_full = i2_slot_full || (ahead_commit && commit_slot == i2_slot);
   assign seen_bitmap  = i2_bitmap | (ahead_commit ? commit_mask : '0);
 
@@ -525,6 +552,42 @@ module window_tracker
   assign quota_now     = below_quota && (seen_anchor || header_anchor || reanchor || below_reserve);
   assign quota_reserve = below_quota && !quota_now;
 
+  // Over-quota range, from the first to the last fragment dropped for quota. The skip target keeps the
+  // low bytes of its first sequence and of the one after its last, and both ends only widen. Every
+  // sequence here lies within a window of E, so eight bits tell before from after.
+  logic        anchoring;
+  logic [7:0]  drop_first;
+  logic [7:0]  drop_end;
+  logic [7:0]  drop_next;
+  logic [7:0]  end_gap;
+  logic [7:0]  first_gap;
+  logic        first_behind;
+  logic        keep_end;
+  logic        keep_first;
+  logic [7:0]  new_end;
+  logic [7:0]  new_first;
+  logic [7:0]  window_ahead;
+  logic [7:0]  end_ahead;
+  logic        end_target;
+
+  assign anchoring    = seen_anchor || header_anchor || reanchor;
+  assign drop_first   = seen_until[15:8];
+  assign drop_end     = seen_until[7:0];
+  assign drop_next    = header_sequence[7:0] + 8'd1;
+  assign end_gap      = drop_end - drop_next;
+  assign first_gap    = header_sequence[7:0] - drop_first;
+  assign first_behind = 8'(drop_first - seen_expected[7:0]) >= 8'd128;
+  assign keep_end     = seen_dropped && !anchoring && end_gap != '0 && !end_gap[7];
+  assign keep_first   = seen_dropped && !anchoring && first_gap != '0 && !first_gap[7];
+  assign new_end      = keep_end ? drop_end : drop_next;
+  assign new_first    = !keep_first ? header_sequence[7:0] : first_behind ? seen_expected[7:0] : drop_first;
+
+  // A beyond-window skip goes to sequence - 63, or runs as the over-quota skip when the range ends at
+  // or after that. Only a header less than two windows ahead can meet the range's end.
+  assign window_ahead = header_sequence[7:0] - 8'(WINDOW - 1) - seen_expected[7:0];
+  assign end_ahead    = drop_end - seen_expected[7:0];
+  assign end_target   = seen_dropped && distance[15:7] == '0 && end_ahead >= window_ahead;
+
   always_comb begin
     verdict_take       = 1'b0;
     verdict_reserve    = 1'b0;
@@ -612,8 +675,8 @@ module window_tracker
             end else begin
               verdict_commit   = 1'b1;
               verdict_head     = commit_distance == '0;
-              verdict_retire   = commit_distance == '0 && lane_end[i2_lane] && !i2_open && !i2_skipping;
-              verdict_progress = !seen_holds && !(seen_timed_out && commit_distance != '0);
+              verdict_retire   = commit_distance == '0 && lane_end[i2_lane] && !i2_open && !i2_skipping && !seen_dropped;
+              verdict_progress = seen_timed_out ? commit_distance == '0 : !seen_holds;
             end
           end
         end
@@ -661,6 +724,10 @@ module window_tracker
       i3_tunnel     <= i2_tunnel;
       i3_type       <= i2_type;
       i3_progress   <= verdict_progress;
+      i3_empty      <= seen_bitmap == '0;
+      i3_dropped_skip <= anchoring || header_sequence == seen_expected;
+      i3_until_value <= !verdict_until ? {new_first, new_end} : end_target ? seen_until : header_sequence - 16'(WINDOW - 1);
+      i3_dropped_target <= end_target;
       i3_release    <= verdict_release;
       i3_payload    <= verdict_payload;
       i3_abort      <= verdict_abort;
@@ -694,11 +761,15 @@ module window_tracker
   assign setup_quota      = i3_data[8:0];
   assign write_anchor     = act && i3_anchor;
   assign anchor_expected  = i3_sequence;
-  assign write_skip       = act && (i3_close || i3_until);
-  assign skip_until_mode  = i3_until;
+  // a fragment at E dropped for quota starts the over-quota skip at once
+  assign write_skip       = act && (i3_close || i3_until || (write_dropped && i3_dropped_skip));
+  assign skip_until_mode  = i3_until || (write_dropped && i3_dropped_skip);
   assign skip_close_mode  = i3_close;
-  assign skip_disable     = i3_disable;
-  assign skip_until       = i3_sequence - 16'(WINDOW - 1);
+  // Outside a close the disable bit marks the skip of a waiting header, which passes fragments in flight,
+  // because their last beats can queue behind that header.
+  assign skip_disable     = i3_close ? i3_disable : i3_until;
+  assign skip_keeps_mark  = i3_until && i3_dropped_target;
+  assign skip_until       = i3_until_value;
   assign write_commit     = act && i3_commit && !retiring;
   assign commit_slot      = lane_sequence[i3_lane][5:0];
   assign commit_segment   = lane_segment[i3_lane];
@@ -710,6 +781,7 @@ module window_tracker
   assign write_retire     = retiring;
   assign retire_expected  = lane_sequence[i3_lane] + 16'd1;
   assign retire_head_full = i3_next_full;
+  assign write_dropped    = event_quota;
 
   // completion entry of a retire at commit
   assign completion_push    = retiring;
@@ -757,6 +829,7 @@ module window_tracker
     logic lane_end_r;
     logic [6:0] lane_bytes_r;
     logic [31:0] lane_capture_r;
+    logic lane_ahead_r;
 
     assign lane_context[l] = lane_context_r;
     assign lane_segment[l] = lane_segment_r;
@@ -766,6 +839,7 @@ module window_tracker
     assign lane_end[l] = lane_end_r;
     assign lane_bytes[l] = lane_bytes_r;
     assign lane_capture[l] = lane_capture_r;
+    assign lane_ahead[l] = lane_ahead_r;
 
     logic record_clk;
 
@@ -809,8 +883,24 @@ module window_tracker
       lane_end_r        <= i3_data[HB_END];
       lane_bytes_r      <= 7'(i3_data[HB_LENGTH_LSB +: 8] - 8'd1);
       lane_capture_r    <= i3_data[HB_CAPTURE_LSB +: 32];
+      // Taken while its context held no committed fragment, so it may be the fragment at E. A later
+      // commit before it is not tracked, and a timeout that waits for it waits one fragment longer.
+      lane_ahead_r      <= i3_empty;
     end
   end
+
+  // queries of the retire scan and the timeout scan
+  logic [LANES-1:0] at_slot;
+  logic [LANES-1:0] ahead_of_full;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_query
+    assign at_slot[l]       = lane_taken[l] && !lane_cancelled[l] && lane_context[l] == CONTEXT_BITS'(retire_context)
+                           && lane_sequence[l][5:0] == flight_slot;
+    assign ahead_of_full[l] = lane_taken[l] && !lane_cancelled[l] && lane_ahead[l] && lane_context[l] == timeout_context;
+  end
+
+  assign slot_in_flight    = at_slot != '0;
+  assign timeout_in_flight = ahead_of_full != '0;
 
   // Checks start once the reset has been low on two edges in a row, since from a random start
   // the reset synchronizer can pulse low for one edge. A bit always starts at 0.
