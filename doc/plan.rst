@@ -400,7 +400,7 @@ A fragment's header beat is checked against its context in this order. d = (sequ
 2. The context's anchor flag is set, or the header carries the anchor bit (the first header of each stream
    after a lane reset): if the context holds anything (bitmap not empty or a packet open), the window is
    closed first (see Closing the window) and the header waits. Then E is set to the sequence, the anchor flag,
-   the stale mark and the timed-out mark are cleared, and the fragment is in the window. The anchor cancels the context's other
+   the stale, timed-out and over-quota marks are cleared, and the fragment is in the window. The anchor cancels the context's other
    fragments in flight, which were checked against the old E.
 3. d >= 2^15: behind the window, a duplicate. When the context holds nothing, is stale (see Skipping) and the
    fragment is more than 64 behind (d < 2^16 - 64), the context re-anchors on it instead, as in step 2. Such a
@@ -428,15 +428,17 @@ too, and is then skipped as the over-quota range below says.
 The block only taps the links and asks for nothing, so a fragment that it dropped itself as over quota
 comes again only if the link's own receiver lost it too. E therefore does not wait for such fragments. A
 drop sets the context's over-quota mark, and the context keeps the range from the first to the last
-fragment so dropped, L to D - 1, as the low bytes of L and D in its skip target register, which no skip uses
-while the mark is set. Each drop widens the range, and L never lies before E. Every sequence of the range
-lies within a window of E, so eight bits tell before from after. When E comes to an empty slot of the range,
-the context skips to D (see Skipping). For example, at quota 8 with S + 5 lost on the link, E waits at S + 5,
-S + 6 to S + 12 are taken and S + 13 to S + 68 are dropped, so L = S + 13 and D = S + 69. A header at S + 69
-is beyond the window, and the skip that it starts runs to D, retiring S + 6 to S + 12 on the way, so the
-stream from S + 69 on is delivered. If S + 5 comes again after S + 25 instead, E moves from S + 5 to S + 13
-and skips to S + 26. The mark is cleared when E reaches or passes D, and by an anchor, a close, setup and a
-beyond-window skip whose target lies past D.
+fragment so dropped, L to D - 1. The low bytes of L and D stand in the high and low byte of the skip target
+register, which holds a skip's end only while the mark is clear, and the mark and the register are forwarded
+in the bank pipeline like E. Each drop widens the range. D lies at most a window ahead of E, and L less than
+a window behind it, so eight bits tell before from after. When E comes to
+an empty slot of the range, the context skips to D (see Skipping). For example, at quota 8 with S + 5 lost
+on the link, E waits at S + 5, S + 6 to S + 12 are taken and S + 13 to S + 68 are dropped, so L = S + 13 and
+D = S + 69. A header at S + 69 is beyond the window, and its skip runs from S + 5 to S + 6 and on through
+the range to D, retiring S + 6 to S + 12 on the way, so the stream from S + 69 on is delivered. If S + 5
+comes again after S + 25 instead, E moves from S + 5 to S + 13 and skips to S + 26. The mark is cleared when
+E reaches or passes D, and by an anchor, a close, setup and a beyond-window skip whose end lies at or past
+D.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
@@ -478,7 +480,7 @@ Retiring slot E, which holds segment s:
 A full slot whose start flag completes an open packet takes the scan two cycles, one for each record's step.
 
 Skipping slot E (empty) while skipping marks the open packet lost, counts one lost fragment, and advances E.
-When the bitmap is empty, a skip moves E to its target in one step and counts every skipped slot as lost. A
+When the bitmap is empty, a skip other than the over-quota skip moves E to its target in one step and counts every skipped slot as lost. A
 skip therefore takes at most one cycle for each full slot, two for one that completes an open packet at its
 start, plus one, and never more than 128 cycles, which bounds
 every wait of the bank's write port.
@@ -502,11 +504,12 @@ A context skips in four cases.
   fragment at E was lost for good, the first fragment committed after the timeout is not progress, and a
   context that holds anything and has the mark times out again at the next visit of the timeout scan,
   whatever the age of its last progress, and skips to that fragment. That second timeout waits while a
-  fragment of the context whose header was taken while the context held no committed fragment is still in
-  flight (taken, not cancelled, not yet committed or aborted). Such a fragment may be the fragment at E, or
-  lie before the first full slot, and on a context fed by several lanes it can still be in flight when a
-  later fragment of another lane commits. It then commits in a packet of its own. A later commit before it
-  is not tracked, so the wait can last one fragment longer than needed. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
+  fragment of the context is in flight (header taken, not cancelled, last beat or abort not yet handled,
+  whether it then commits or not) whose header was taken while the context's bitmap was empty, or that was
+  in flight when a timeout found the bitmap empty. Such a fragment may be the fragment at E, or lie before
+  the first full slot, and on a context fed by several lanes, or on a lane that pauses inside a fragment,
+  it can still be in flight when a later fragment commits. It then commits in a packet of its own. A later
+  commit before it is not tracked, so the wait can last one fragment longer than needed. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
   timeout is taken, and counted, when the retire scan takes a context that has no skip active, so a visit of
   the timeout scan while a skip is pending or running changes nothing. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
@@ -519,16 +522,21 @@ A context skips in four cases.
   the jump modulo 2^24, so an idle context is marked stale within one timeout of it. The 32-bit completion
   compare of the merger still orders records on both sides of a jump below 2^31 ns.
 - Over quota: a context with the over-quota mark whose E is at an empty slot of the range L to D - 1 (see
-  Header check) skips until E = D, one slot a cycle, retiring full slots on the way, and then clears the
-  mark. It stops early at a slot whose fragment is in flight on another lane, keeps the mark, and waits
-  there as for any fragment, so a fragment in flight inside the range is delivered. The retire scan starts
-  this skip where it would otherwise stop at the empty slot, and the ingress starts it when it drops the
-  fragment at E itself. A header beyond the window on a context with the mark skips to sequence - 63, or,
-  when D is not before that, runs this skip to D without stopping at fragments in flight, whose last beats
-  may wait in the ingress queue behind that header. Slots skipped so count as lost, like every skipped
-  slot, also when they were counted over quota before. Inside the range, an empty slot whose fragment was
-  lost on the link, or whose header reaches the bank only after E has passed, is skipped too, because the
-  mark does not tell it from the slots that the bank dropped.
+  Header check) skips until E = D, one slot a cycle, never in one step, retiring full slots on the way, and
+  then clears the mark. Inside the range it stops at a slot whose fragment is in flight, which the retire
+  scan finds by comparing that slot with the open-fragment records of the context. The stopped skip is
+  over, so later headers do not wait for it, and E waits there as for any fragment. If that fragment then
+  ends without a commit (a bad CRC, a duplicate, a generation drop or an abort), the context asks for the
+  retire scan again and the skip goes on. The retire scan starts this skip where it would otherwise stop at
+  the empty slot, and the ingress starts it when it drops the fragment at E itself. A header beyond the
+  window on a context with the mark whose D lies after sequence - 63 keeps the mark, sets L to sequence -
+  63 and runs this skip to D: below the new window it passes fragments in flight as every beyond-window
+  skip does, because their last beats can wait in the ingress queue behind that header, and inside the
+  range it stops at them, where the header no longer waits. Slots skipped so count as lost, like every
+  skipped slot, also when they were counted over quota before. Inside the range, an empty slot whose
+  fragment was lost on the link, or whose header reaches the bank only after E has passed, is skipped too,
+  because the mark does not tell it from the slots that the bank dropped. A record matches by slot, so a
+  fragment 64 behind E at the same slot stops the skip until it ends.
 - Closing the window (flush, disable, or an anchoring fragment on a context that holds anything): it skips
   through all 64 slots, retiring what it holds, then completes its open packet with loss 1 and sets its
   anchor flag.

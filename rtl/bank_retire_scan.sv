@@ -71,6 +71,7 @@ module bank_retire_scan
   // fragments in flight at a fetched slot of the held context
   output logic [5:0]                 flight_slot,
   input  logic                       slot_in_flight,
+  output logic                       timeout_emptied,
 
   // segment flags
   output logic [SEGMENT_BITS-1:0]    flag_segment,
@@ -278,7 +279,7 @@ module bank_retire_scan
         end else begin
           do_retire = link_grant && (!step_completes || room);
         end
-      end else if (f3_valid && until_mode_w && dropped_w && !disable_w && f3_in_flight) begin
+      end else if (f3_valid && until_mode_w && in_dropped && f3_in_flight) begin
         do_dropped_stop = 1'b1;
       end else if (f3_valid && skipping) begin
         do_skip = 1'b1;
@@ -291,6 +292,9 @@ module bank_retire_scan
   end
 
   assign consume = do_retire || do_skip;
+
+  // a timeout that finds nothing to skip leaves the fragments in flight as candidates for E
+  assign timeout_emptied = do_finalize && full_mode_w && !close_mode_w;
 
   // link RAM for the step
   assign link_claim   = running && f3_valid && f3_full;
@@ -378,14 +382,12 @@ module bank_retire_scan
     end else begin
       if (do_until_clear) begin
         until_mode_w <= 1'b0;
-        disable_w    <= 1'b0;
       end
 
       // The context dropped fragments of this range itself, so E skips them rather than wait for
       // copies that will not come. It stops at a slot whose fragment is still on its way.
       if (do_dropped_skip) begin
         until_mode_w <= 1'b1;
-        disable_w    <= 1'b0;
       end
 
       if (do_dropped_stop) begin

@@ -58,6 +58,7 @@ module context_file
   input  logic [15:0]                retire_expected,
   input  logic                       retire_head_full,
   input  logic                       write_dropped,
+  input  logic                       fragment_dropped,
 
   // segment freed by the reader
   input  logic                       reader_decrement,
@@ -139,6 +140,7 @@ module context_file
   logic                       timed_out_q  [CONTEXTS];
   logic                       head_full_q  [CONTEXTS];
   logic                       dropped_q    [CONTEXTS];
+  logic                       due_q        [CONTEXTS];
   logic [1:0]                 type_q       [CONTEXTS];
   logic [TUNNEL_BITS-1:0]     tunnel_q     [CONTEXTS];
   logic [GENERATION_BITS-1:0] generation_q [CONTEXTS];
@@ -229,7 +231,7 @@ module context_file
     assign holds[c] = (bitmap_q[c] != '0) || open_q[c];
     assign skip_active[c] = until_mode_q[c] || full_mode_q[c] || close_mode_q[c];
     assign head_full[c] = head_full_q[c];
-    assign work[c] = skip_active[c] || timeout_q[c] || head_full_q[c];
+    assign work[c] = skip_active[c] || timeout_q[c] || head_full_q[c] || due_q[c];
     assign empty[c] = count_q[c] == '0;
 
     // single-bit flags
@@ -242,6 +244,7 @@ module context_file
         timed_out_q[c] <= 1'b0;
         head_full_q[c] <= 1'b0;
         dropped_q[c]   <= 1'b0;
+        due_q[c]       <= 1'b0;
       end else begin
         if (retire_hit) begin
           enable_q[c] <= store_enable;
@@ -284,6 +287,13 @@ module context_file
           dropped_q[c] <= 1'b1;
         end else if (setup_hit || anchor_hit || (skip_hit && !skip_keeps_mark)) begin
           dropped_q[c] <= 1'b0;
+        end
+
+        // A fragment of a marked context that ends without a commit may be the one that stopped its skip.
+        if (retire_hit || setup_hit || anchor_hit || skip_hit) begin
+          due_q[c] <= 1'b0;
+        end else if (ingress_hit && fragment_dropped && dropped_q[c]) begin
+          due_q[c] <= 1'b1;
         end
 
         if (retire_hit) begin

@@ -189,6 +189,8 @@ module reassembly_bank
   logic                       store_dropped;
   logic [5:0]                 flight_slot;
   logic                       slot_in_flight;
+  logic                       timeout_emptied;
+  logic                       ingress_release;
   logic [23:0]                timeout_progress;
   logic                       timeout_holds;
   logic                       timeout_empty;
@@ -249,6 +251,7 @@ module reassembly_bank
     .retire_expected     (retire_expected),
     .retire_head_full    (retire_head_full),
     .write_dropped       (write_dropped),
+    .fragment_dropped    (ingress_release),
     .reader_decrement    (reader_release),
     .reader_context      (reader_context),
     .retire_context      (retire_context),
@@ -318,7 +321,6 @@ module reassembly_bank
   logic                    free_valid;
   logic [SEGMENT_BITS-1:0] free_segment;
   logic                    allocate;
-  logic                    ingress_release;
   logic [SEGMENT_BITS-1:0] ingress_segment;
   logic                    flag_write;
   logic                    flag_start;
@@ -418,6 +420,7 @@ module reassembly_bank
     .pipeline_contexts   (pipeline_contexts),
     .flight_slot         (flight_slot),
     .slot_in_flight      (slot_in_flight),
+    .timeout_emptied     (timeout_emptied),
     .timeout_context     (timeout_context),
     .timeout_in_flight   (timeout_in_flight),
     .completion_busy     (scan_push),
@@ -499,6 +502,7 @@ module reassembly_bank
     .pipeline_contexts   (pipeline_contexts),
     .flight_slot         (flight_slot),
     .slot_in_flight      (slot_in_flight),
+    .timeout_emptied     (timeout_emptied),
     .yield               (yield),
     .busy                (retire_busy),
     .held_context        (retire_context),

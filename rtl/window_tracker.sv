@@ -84,6 +84,7 @@ module window_tracker
   output logic [CONTEXTS-1:0]        pipeline_contexts,
   input  logic [5:0]                 flight_slot,
   output logic                       slot_in_flight,
+  input  logic                       timeout_emptied,
 
   // timeout scan
   input  logic [CONTEXT_BITS-1:0]    timeout_context,
@@ -553,21 +554,20 @@ module window_tracker
   assign quota_reserve = below_quota && !quota_now;
 
   // Over-quota range, from the first to the last fragment dropped for quota. The skip target keeps the
-  // low bytes of its first sequence and of the one after its last, and both ends only widen. Every
-  // sequence here lies within a window of E, so eight bits tell before from after.
+  // low bytes of its first sequence and of the one after its last, and both ends only widen. Its end lies
+  // at most a window ahead of E and its start less than a window behind, so eight bits tell before from
+  // after.
   logic        anchoring;
   logic [7:0]  drop_first;
   logic [7:0]  drop_end;
   logic [7:0]  drop_next;
   logic [7:0]  end_gap;
   logic [7:0]  first_gap;
-  logic        first_behind;
   logic        keep_end;
   logic        keep_first;
   logic [7:0]  new_end;
   logic [7:0]  new_first;
-  logic [7:0]  window_ahead;
-  logic [7:0]  end_ahead;
+  logic [7:0]  target_gap;
   logic        end_target;
 
   assign anchoring    = seen_anchor || header_anchor || reanchor;
@@ -576,17 +576,16 @@ module window_tracker
   assign drop_next    = header_sequence[7:0] + 8'd1;
   assign end_gap      = drop_end - drop_next;
   assign first_gap    = header_sequence[7:0] - drop_first;
-  assign first_behind = 8'(drop_first - seen_expected[7:0]) >= 8'd128;
   assign keep_end     = seen_dropped && !anchoring && end_gap != '0 && !end_gap[7];
   assign keep_first   = seen_dropped && !anchoring && first_gap != '0 && !first_gap[7];
   assign new_end      = keep_end ? drop_end : drop_next;
-  assign new_first    = !keep_first ? header_sequence[7:0] : first_behind ? seen_expected[7:0] : drop_first;
+  assign new_first    = keep_first ? drop_first : header_sequence[7:0];
 
-  // A beyond-window skip goes to sequence - 63, or runs as the over-quota skip when the range ends at
-  // or after that. Only a header less than two windows ahead can meet the range's end.
-  assign window_ahead = header_sequence[7:0] - 8'(WINDOW - 1) - seen_expected[7:0];
-  assign end_ahead    = drop_end - seen_expected[7:0];
-  assign end_target   = seen_dropped && distance[15:7] == '0 && end_ahead >= window_ahead;
+  // A beyond-window skip goes to sequence - 63. When the range ends after that, the skip keeps the mark
+  // and starts the range at sequence - 63 instead, so that it passes fragments in flight only below the
+  // new window. Only a header less than two windows ahead can meet the range's end.
+  assign target_gap   = drop_end - (header_sequence[7:0] - 8'(WINDOW - 1));
+  assign end_target   = seen_dropped && distance[15:7] == '0 && target_gap != '0 && !target_gap[7];
 
   always_comb begin
     verdict_take       = 1'b0;
@@ -726,7 +725,8 @@ module window_tracker
       i3_progress   <= verdict_progress;
       i3_empty      <= seen_bitmap == '0;
       i3_dropped_skip <= anchoring || header_sequence == seen_expected;
-      i3_until_value <= !verdict_until ? {new_first, new_end} : end_target ? seen_until : header_sequence - 16'(WINDOW - 1);
+      i3_until_value <= !verdict_until ? {new_first, new_end}
+                      : end_target ? {header_sequence[7:0] - 8'(WINDOW - 1), drop_end} : header_sequence - 16'(WINDOW - 1);
       i3_dropped_target <= end_target;
       i3_release    <= verdict_release;
       i3_payload    <= verdict_payload;
@@ -765,9 +765,7 @@ module window_tracker
   assign write_skip       = act && (i3_close || i3_until || (write_dropped && i3_dropped_skip));
   assign skip_until_mode  = i3_until || (write_dropped && i3_dropped_skip);
   assign skip_close_mode  = i3_close;
-  // Outside a close the disable bit marks the skip of a waiting header, which passes fragments in flight,
-  // because their last beats can queue behind that header.
-  assign skip_disable     = i3_close ? i3_disable : i3_until;
+  assign skip_disable     = i3_disable;
   assign skip_keeps_mark  = i3_until && i3_dropped_target;
   assign skip_until       = i3_until_value;
   assign write_commit     = act && i3_commit && !retiring;
@@ -883,9 +881,17 @@ module window_tracker
       lane_end_r        <= i3_data[HB_END];
       lane_bytes_r      <= 7'(i3_data[HB_LENGTH_LSB +: 8] - 8'd1);
       lane_capture_r    <= i3_data[HB_CAPTURE_LSB +: 32];
-      // Taken while its context held no committed fragment, so it may be the fragment at E. A later
-      // commit before it is not tracked, and a timeout that waits for it waits one fragment longer.
-      lane_ahead_r      <= i3_empty;
+    end
+
+    // Taken while its context's bitmap was empty, or in flight when a timeout emptied the context, so it
+    // may be the fragment at E. A later commit before it is not tracked, and a second timeout that waits
+    // for it waits one fragment longer.
+    always_ff @(posedge clk) begin
+      if (header_hit) begin
+        lane_ahead_r <= i3_empty;
+      end else if (timeout_emptied && lane_context_r == retire_context) begin
+        lane_ahead_r <= 1'b1;
+      end
     end
   end
 
