@@ -192,6 +192,8 @@ package seaspray_model_pkg;
     realtime delivered_time = 0.0;
     longint capture_time = 0;
     longint completion_time = 0;
+    int record_length = 0;
+    bit record_loss = '0;
     int fate = 0;
 
     function new(int lane, int stream, bit [15:0] sequence_number, bit start_flag, bit end_flag);
@@ -278,6 +280,7 @@ package seaspray_model_pkg;
     bit uncertain = '0;
     bit mapped = '0;
     bit taken = '0;
+    bit taken_empty = '0;
     bit cancelled = '0;
     int bank = 0;
     int context_number = 0;
@@ -326,6 +329,10 @@ package seaspray_model_pkg;
     bit anchor = '0;
     bit stale = '0;
     bit timed_out = '0;
+    bit timeout_due = '0;
+    bit over_quota = '0;
+    bit [15:0] quota_first = '0;
+    bit [15:0] quota_end = '0;
     bit [15:0] expected = '0;
     bit full[WINDOW] = '{default: 1'b0};
     arrival slot[WINDOW];
@@ -350,6 +357,18 @@ package seaspray_model_pkg;
     function bit window_empty();
       foreach (full[i]) if (full[i]) return 0;
       return 1;
+    endfunction
+
+    function void record_progress();
+      stale = 0;
+      timed_out = 0;
+      timeout_due = 0;
+    endfunction
+
+    // anchor, re-anchor and setup
+    function void clear_marks();
+      record_progress();
+      over_quota = 0;
     endfunction
   endclass
 
@@ -597,6 +616,7 @@ package seaspray_model_pkg;
       item.taken = 0;
       contexts[item.bank][item.context_number].count--;
       forget_in_flight(item);
+      flight_ended(contexts[item.bank][item.context_number]);
     endfunction
 
     // map lookup and the lane counters
@@ -670,7 +690,7 @@ package seaspray_model_pkg;
         end
         state.expected = item.sequence_number;
         state.anchor = 0;
-        state.stale = 0;
+        state.clear_marks();
       end
 
       distance = item.sequence_number - state.expected;
@@ -678,7 +698,7 @@ package seaspray_model_pkg;
       if (!state.holds() && (state.stale && distance >= 16'h8000 && distance < 16'(65536 - WINDOW) ||
                              distance >= WINDOW && distance < 16'h8000)) begin
         state.expected = item.sequence_number;
-        state.stale = 0;
+        state.clear_marks();
         distance = 16'd0;
       end
       if (distance >= 16'h8000) begin
@@ -693,6 +713,7 @@ package seaspray_model_pkg;
       end
       if (distance >= WINDOW) begin
         target = item.sequence_number - 16'(WINDOW - 1);
+        if (state.over_quota && !later(target, state.quota_end)) target = state.quota_end;
         while (state.expected != target) step(state, 1);
         distance = item.sequence_number - state.expected;
       end
@@ -711,12 +732,43 @@ package seaspray_model_pkg;
         end
         bump(bank_counter(bank, BANK_QUOTA), item.uncertain);
         set_fate(item, FATE_QUOTA);
+
+        // The range of dropped slots that E does not wait at, and the skip at once for a drop at E.
+        if (!state.over_quota || later(state.quota_first, item.sequence_number)) begin
+          state.quota_first = item.sequence_number;
+        end
+        if (!state.over_quota || !later(state.quota_end, item.sequence_number)) begin
+          state.quota_end = item.sequence_number + 16'd1;
+        end
+        state.over_quota = 1;
+        if (distance == 0) retire_scan(state);
         return;
       end
       item.taken = 1;
+      item.taken_empty = state.window_empty();
       state.count++;
       if (state.count > state.peak_count) state.peak_count = state.count;
       state.in_flight.push_back(item);
+    endfunction
+
+    // b lies after a within half the sequence space
+    function bit later(bit [15:0] b, bit [15:0] a);
+      bit [15:0] gap;
+      gap = b - a;
+      return gap != 0 && gap < 16'h8000;
+    endfunction
+
+    function bit arriving(context_state state, bit [15:0] sequence_number);
+      foreach (state.in_flight[i]) begin
+        if (state.in_flight[i].sequence_number == sequence_number && !state.in_flight[i].cancelled) return 1;
+      end
+      return 0;
+    endfunction
+
+    // A second timeout waits for a fragment whose header was taken while the bitmap was empty.
+    function bit timeout_held(context_state state);
+      foreach (state.in_flight[i]) if (state.in_flight[i].taken_empty && !state.in_flight[i].cancelled) return 1;
+      return 0;
     endfunction
 
     // Commit at the last payload beat, then the retire scan.
@@ -741,12 +793,14 @@ package seaspray_model_pkg;
       if (!item.crc_ok) begin
         state.count--;
         set_fate(item, FATE_BAD_CRC);
+        flight_ended(state);
         return;
       end
       if (distance >= 16'h8000 || distance < WINDOW && state.full[item.sequence_number % WINDOW]) begin
         state.count--;
         bump(bank_counter(item.bank, BANK_DUPLICATE), item.uncertain);
         set_fate(item, FATE_DUPLICATE);
+        flight_ended(state);
         return;
       end
       if (item.uncertain && (!item.start_flag || !item.end_flag || distance != 0 || state.holds())) begin
@@ -759,14 +813,38 @@ package seaspray_model_pkg;
       state.slot[item.sequence_number % WINDOW] = item;
       set_fate(item, FATE_STORED);
 
-      // The first commit after a timeout that emptied the context is not progress. When it lands beyond an empty
-      // slot E, the next visit of the timeout scan skips to it, which comes before any later fragment can matter.
-      if (!held && state.timed_out && !state.full[state.expected % WINDOW]) time_out(state);
+      // With the timed-out mark set, only a commit at E is progress. A commit away from E lets the next visit of the
+      // timeout scan skip to it, which comes before any later fragment can matter, unless a fragment taken while
+      // the bitmap was empty is still on its way.
+      if (state.timed_out) begin
+        if (distance == 0) state.record_progress();
+        else state.timeout_due = 1;
+      end
+      scan_context(state);
+    endfunction
+
+    function void scan_context(context_state state);
+      if (state.timeout_due && !timeout_held(state)) time_out(state);
       else retire_scan(state);
     endfunction
 
+    // The fragment left without a commit, so a second timeout may no longer wait for it.
+    function void flight_ended(context_state state);
+      if (state.timeout_due) scan_context(state);
+    endfunction
+
+    // Retires the run of full slots at E. With the over-quota mark set, an empty slot E inside the range of dropped
+    // slots starts a skip to the slot after the range, which stops at a fragment still on its way.
     function void retire_scan(context_state state);
-      while (state.full[state.expected % WINDOW]) step(state, 0);
+      forever begin
+        while (state.full[state.expected % WINDOW]) step(state, 0);
+        if (!state.over_quota || later(state.quota_first, state.expected) ||
+            !later(state.quota_end, state.expected)) break;
+        while (state.over_quota && (state.full[state.expected % WINDOW] || !arriving(state, state.expected))) begin
+          step(state, 1);
+        end
+        if (state.over_quota) break;
+      end
     endfunction
 
     // One slot of the retire scan: retire a full slot, or skip an empty one while skipping.
@@ -778,14 +856,13 @@ package seaspray_model_pkg;
         if (!skipping) return;
         if (state.open) state.lost = 1;
         bump(bank_counter(state.bank, BANK_LOST), current_uncertain);
-        state.expected++;
+        advance(state);
         return;
       end
       item = state.slot[slot];
       state.full[slot] = 0;
       state.slot[slot] = null;
-      state.stale = 0;
-      state.timed_out = 0;
+      state.record_progress();
       if (item.start_flag && state.open) complete(state, 1);
       if (item.start_flag) begin
         state.open = 1;
@@ -802,7 +879,12 @@ package seaspray_model_pkg;
       end
       if (item.end_flag) complete(state, 0);
       else if (state.parts.size() == 64) complete(state, 1);
+      advance(state);
+    endfunction
+
+    function void advance(context_state state);
       state.expected++;
+      if (state.over_quota && state.expected == state.quota_end) state.over_quota = 0;
     endfunction
 
     virtual function void complete(context_state state, bit extra_loss);
@@ -832,6 +914,7 @@ package seaspray_model_pkg;
       while (!state.window_empty()) step(state, 1);
       if (state.open) complete(state, 1);
       state.anchor = 1;
+      state.over_quota = 0;
     endfunction
 
     // One timeout. It skips to the next full slot and retires from there, or with an empty bitmap completes the
@@ -839,6 +922,7 @@ package seaspray_model_pkg;
     function void time_out(context_state state);
       bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
       state.timed_out = 1;
+      state.timeout_due = 0;
       if (state.window_empty()) begin
         complete(state, 1);
         return;
@@ -984,8 +1068,7 @@ package seaspray_model_pkg;
                 state.tunnel = second[24:16];
                 state.quota = int'(second[8:0]);
                 state.anchor = 1;
-                state.stale = 0;
-                state.timed_out = 0;
+                state.clear_marks();
                 quota_sum[bank] += state.quota;
                 reply.data = {28'd0, state.generation};
               end
@@ -1101,6 +1184,14 @@ package seaspray_model_pkg;
 
     function void core_reset_seen();
       reset();
+    endfunction
+
+    // Give up on one tunnel's records after a failure was reported, while other cases go on at the port.
+    function void abandon_tunnel(int tunnel);
+      while (tunnel_queue[tunnel].size() != 0) begin
+        if (!tunnel_queue[tunnel][0].optional) required_records--;
+        release_segments(tunnel_queue[tunnel].pop_front());
+      end
     endfunction
 
     // Give up on what is still expected, after a failure was reported.
@@ -1279,6 +1370,8 @@ package seaspray_model_pkg;
       if (record.parts[0].owner != null) begin
         record.parts[0].owner.capture_time = capture;
         record.parts[0].owner.completion_time = completion;
+        record.parts[0].owner.record_length = record.length;
+        record.parts[0].owner.record_loss = record.loss;
       end
 
       // capture and completion times

@@ -366,6 +366,20 @@ package seaspray_bench_pkg;
       lane_queue[lane].push_back(word);
     endfunction
 
+    // Part of a fragment, from word first on, for a fragment that the lane holds back between header and trailer.
+    function void send_part(fragment item, int first, int count);
+      lane_item word;
+      for (int i = first; i < first + count; i++) begin
+        model.lane_word(item.lane, item.words[i], item, 1'b0);
+        word = new;
+        word.valid = 1'b1;
+        word.data = item.words[i];
+        word.owner = item;
+        word.index = i;
+        lane_queue[item.lane].push_back(word);
+      end
+    endfunction
+
     task wait_lanes();
       bit busy;
       do begin
@@ -1035,7 +1049,8 @@ package seaspray_bench_pkg;
       context_command(OP_CTX_DISABLE, 1, 3);
     endtask
 
-    // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota.
+    // Quota 8: fragment 0 lost, 1 to 8 sent, then 0 retransmitted; 0 to 7 are delivered and 8 is over quota. Once 0
+    // to 7 have retired, E comes to the dropped 8 and skips it, so a copy of 8 sent afterwards is a duplicate.
     task rule_quota();
       fragment_queue list;
       fragment single;
@@ -2379,7 +2394,8 @@ package seaspray_bench_pkg;
     // The header for slot E + 24 meets the last segment of the quota just after the commit that fills slot E, before
     // the retire scan has moved E. Slots E to E + 22 are full and E + 23 is empty, so it is not the needed fragment
     // and is dropped as over quota. Its header word goes out on lane 3 with the trailer of the fragment for slot E
-    // on lane 2, which brings it to the bank a few cycles after that commit.
+    // on lane 2, which brings it to the bank a few cycles after that commit. E + 23, sent last, is delivered, and
+    // E then skips the dropped E + 24.
     task window_reserve_unretired();
       int lanes[$];
       model.current_label = 15;
@@ -2597,6 +2613,97 @@ package seaspray_bench_pkg;
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
+    // Context 6 of bank 3 at a quota of 8, fed by lane 3 alone under a timeout of 20,000 ns. After S - 1 anchors it,
+    // the lane sends whole packets of 128 bytes back to back, S to S + 79 without S + 5. S + 6 to S + 12 fill the
+    // quota behind the gap at E, and S + 13 to S + 68 drop as over quota. S + 69 lies beyond the window, so the
+    // context skips past every slot it dropped, and S + 69 onwards are delivered: 23 of 79, with 56 over quota and
+    // 57 lost. In the second round, S to S + 39 with S + 5 sent once right after S + 25, E moves on from S + 5 and
+    // skips S + 13 to S + 25 at once. S + 26 reaches the bank while S + 5 to S + 12 still hold the whole quota, so
+    // it drops and is skipped too: 26 of 40 delivered, with 14 over quota and 14 lost. The second round's anchor
+    // lies beyond the window of a context that holds nothing, so it re-anchors there. The context stays set up for
+    // the segment probe, which spares a disable with its scan of the map while the wrap holds the port.
+    task quota_gap_in_stream();
+      int order[$];
+      model.current_label = 7;
+      set_timeout(20000);
+      open_tunnel(3, 52, 3, 6, 1, 158, 8);
+      for (int s = 0; s < 80; s++) if (s != 5) order.push_back(s);
+      quota_stream("gap in a stream", 16'd7000, order, 23, 56, 57);
+      order.delete();
+      for (int s = 0; s < 40; s++) begin
+        if (s != 5) order.push_back(s);
+        if (s == 25) order.push_back(5);
+      end
+      quota_stream("late fragment in a stream", 16'd8000, order, 26, 14, 14);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // One round of quota_gap_in_stream: the anchor first - 1, then first + order[i] back to back. The model takes
+    // each packet when its header leaves the lane and frees a segment when its record leaves the block, so its count
+    // follows the bank's closely enough for a quota of 8 at this rate.
+    task quota_stream(string name, bit [15:0] first, int order[$], int delivered_expected, int dropped_expected,
+                      int lost_expected);
+      fragment packets[$];
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      bit [31:0] lost_before;
+      bit [31:0] lost_after;
+      int queued;
+      int modelled;
+      int delivered;
+      string missing;
+      realtime deadline;
+      model.quota_exact = 1;
+      send(make_fragment(3, 52, first - 16'd1, 1, 1, 128));
+      drain();
+      read_counter(bank_counter(3, BANK_QUOTA), dropped_before);
+      read_counter(bank_counter(3, BANK_LOST), lost_before);
+      foreach (order[i]) packets.push_back(make_fragment(3, 52, first + 16'(order[i]), 1, 1, 128));
+
+      queued = 0;
+      modelled = 0;
+      while (modelled < packets.size()) begin
+        if (queued < packets.size() && lane_queue[3].size() < 3) begin
+          enqueue(packets[queued]);
+          queued++;
+        end
+        while (modelled < queued && packets[modelled].sent_first) begin
+          model.lane_send(packets[modelled], 1'b0);
+          modelled++;
+        end
+        @(posedge bus.core_clk);
+      end
+      wait_lanes();
+      deadline = $realtime + 1000.0;
+      while (model.required_records != 0 && $realtime < deadline) @(posedge bus.core_clk);
+
+      delivered = 0;
+      missing = "";
+      foreach (packets[i]) begin
+        if (packets[i].deliveries == 1) delivered++;
+        else if (packets[i].fate == FATE_STORED) missing = {missing, $sformatf(" %0d", order[i])};
+      end
+      read_counter(bank_counter(3, BANK_QUOTA), dropped_after);
+      read_counter(bank_counter(3, BANK_LOST), lost_after);
+      note($sformatf("%s: %0d of %0d packets delivered, %0d over quota, %0d lost", name, delivered, packets.size(),
+                     dropped_after - dropped_before, lost_after - lost_before));
+      if (dropped_after - dropped_before != 32'(dropped_expected) ||
+          lost_after - lost_before != 32'(lost_expected)) begin
+        fail($sformatf("%s: %0d over quota and %0d lost, expected %0d and %0d", name, dropped_after - dropped_before,
+                       lost_after - lost_before, dropped_expected, lost_expected));
+      end
+      model.quota_exact = 0;
+
+      // A context left holding fragments would spoil the next round, so it is flushed.
+      if (delivered != delivered_expected || missing != "") begin
+        fail($sformatf("%s: %0d of %0d packets delivered, expected %0d; stored and not delivered: S +%s", name,
+                       delivered, packets.size(), delivered_expected, (missing == "") ? " none" : missing));
+        model.abandon_tunnel(model.contexts[3][6].tunnel);
+        context_command(OP_CTX_FLUSH, 3, 6);
+        drain();
+      end
+    endtask
+
     // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the quota run's lane
     // cases and then the one-bank cases run beside it, and the lanes go down once they are done. The quota cases
     // use bank 3, because the one-bank cases need bank 0 to themselves.
@@ -2633,6 +2740,8 @@ package seaspray_bench_pkg;
           rule_quota();
           note("a lane held in reset mid-packet");
           quota_lane_down();
+          note("a stream that loses one fragment at a quota of 8");
+          quota_gap_in_stream();
           run_one_bank();
           beside_wrap = 1'b0;
           note("lane cases done, the lanes wait in reset for the rest of the wrap");
@@ -3470,6 +3579,95 @@ package seaspray_bench_pkg;
       registers_reset();
     endtask
 
+    // Lanes 2 and 3 feed context 5 of bank 1 at a quota of 64 under a timeout of 2,000 ns. In each round X, a start
+    // without an end, opens a packet at E. About when the context falls due, offset ns after X's trailer plus the
+    // timeout, lane 2 sends the header of X + 1 and four payload words, and the rest of X + 1 only 300 ns later.
+    // Meanwhile lane 3's X + 2, a whole packet, commits away from E with X + 1 still in flight. The timeout
+    // completes X with loss 1 and must not come again while X + 1 is on its way: X + 1 leaves in a record of its
+    // own, then X + 2, with one timeout counted, no fragment lost and no duplicate. The first round sends X + 1
+    // without a start flag and its header just ahead of the timeout, and the second a whole X + 1 whose header
+    // comes after it.
+    task time_timeout_overtaken();
+      int lanes[$];
+      model.current_label = 148;
+      set_timeout(2000);
+      open_tunnel(2, 36, 1, 5, 1, 224, 64);
+      map_stream(3, 36, 1'b1, 1, 5);
+      lanes = '{2, 3};
+      anchor_lanes(lanes, 36, 5000);
+      timeout_overtaken_round(16'd5002, 1'b0, 0.0);
+      model.current_label = 149;
+      timeout_overtaken_round(16'd5005, 1'b1, 40.0);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    task timeout_overtaken_round(bit [15:0] first, bit whole, real offset);
+      localparam int TIMEOUT = 2000;
+      fragment opening;
+      fragment flying;
+      fragment other;
+      bit [31:0] counted_before [5];
+      string name;
+      name = whole ? "timeout overtaken, whole X + 1" : "timeout overtaken";
+      read_timeout_counters(1, counted_before);
+      opening = make_fragment(2, 36, first, 1, 0, 128);
+      send(opening);
+      while (!opening.sent_last) @(posedge bus.core_clk);
+      void'(model.expire(1, 5, model.ptp_at(opening.last_time) + TIMEOUT));
+      flying = make_fragment(2, 36, first + 16'd1, whole, 1, 128);
+      wait_ns(opening.last_time + real'(TIMEOUT) + offset - 8.0 - $realtime);
+      send_part(flying, 0, 5);
+      while (!flying.sent_first) @(posedge bus.core_clk);
+
+      // the other lane's commit, then the rest of X + 1
+      wait_ns(flying.first_time + 150.0 - 8.0 - $realtime);
+      other = make_fragment(3, 36, first + 16'd2, 1, 1, 8);
+      send(other);
+      wait_ns(flying.first_time + 300.0 - 8.0 - $realtime);
+      send_part(flying, 5, flying.words.size() - 5);
+      timeout_case_checks(name, opening, flying, other, counted_before, whole ? 1 : 2, whole ? 2 : 1);
+      note($sformatf("%s: X's trailer sampled at %0.1f ns and its timeout record completed %0d ns later, X + 1's header sampled %0.1f ns and its trailer %0.1f ns after that trailer, X + 2's trailer %0.1f ns",
+                     name, opening.last_time, opening.completion_time - model.ptp_at(opening.last_time),
+                     flying.first_time - opening.last_time, flying.last_time - opening.last_time,
+                     other.last_time - opening.last_time));
+    endtask
+
+    // Duplicate, timeout, lost, loss and whole counters of one bank.
+    task read_timeout_counters(int bank, output bit [31:0] values [5]);
+      int items [5] = '{BANK_DUPLICATE, BANK_TIMEOUT, BANK_LOST, BANK_LOSS, BANK_WHOLE};
+      foreach (items[i]) read_counter(bank_counter(bank, items[i]), values[i]);
+    endtask
+
+    // The opening fragment leaves with loss 1 through the timeout, and the two after it in records of their own,
+    // each delivered once, with exactly one timeout and nothing lost or counted twice.
+    task timeout_case_checks(string name, fragment opening, fragment next, fragment other,
+                             bit [31:0] counted_before [5], int losses, int wholes);
+      bit [31:0] counted_after [5];
+      bit [31:0] counted [5];
+      realtime deadline;
+      wait_lanes();
+      deadline = $realtime + 1000.0;
+      while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
+      read_timeout_counters(1, counted_after);
+      foreach (counted[i]) counted[i] = counted_after[i] - counted_before[i];
+      if (opening.deliveries != 1 || next.deliveries != 1 || other.deliveries != 1) begin
+        fail($sformatf("%s: sequences %0d, %0d and %0d delivered %0d, %0d and %0d times", name,
+                       opening.sequence_number, next.sequence_number, other.sequence_number, opening.deliveries,
+                       next.deliveries, other.deliveries));
+        model.abandon_tunnel(model.contexts[1][5].tunnel);
+      end else if (!opening.record_loss || next.record_length != next.payload.size() ||
+                   next.record_loss != !next.start_flag || other.record_loss) begin
+        fail($sformatf("%s: records of %0d, %0d and %0d bytes with loss %0d, %0d and %0d", name,
+                       opening.record_length, next.record_length, other.record_length, opening.record_loss,
+                       next.record_loss, other.record_loss));
+      end
+      if (counted[0] != 0 || counted[1] != 1 || counted[2] != 0 || counted[3] != 32'(losses) ||
+          counted[4] != 32'(wholes)) begin
+        fail($sformatf("%s: %0d duplicates, %0d timeouts, %0d lost, %0d loss and %0d whole records, expected 0, 1, 0, %0d and %0d",
+                       name, counted[0], counted[1], counted[2], counted[3], counted[4], losses, wholes));
+      end
+    endtask
+
     // Contexts that the other cases leave alone, each with a slot or rule of its own. In bank 0, context 7 is
     // mapped but never set up, so its fragment is a generation drop. Context 16 carries slot 31 and context 9
     // slot 36. Context 11 takes slot 27 ahead of slot 26 and then times out. The quotas fill bank 0 to exactly
@@ -3530,6 +3728,8 @@ package seaspray_bench_pkg;
       time_late_predecessor();
       note("a timeout with a fragment in flight");
       time_timeout_in_flight();
+      note("a timeout with a fragment in flight, overtaken by another lane's commit");
+      time_timeout_overtaken();
       note("contexts left idle by the other cases");
       spare_contexts();
       note("new packets whose headers reach the bank around a timeout");
