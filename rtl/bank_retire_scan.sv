@@ -601,11 +601,11 @@ module bank_retire_scan
   // An enabled context that has made no progress for a timeout times out if it holds anything, and
   // otherwise becomes stale. One that holds anything and has its timed-out mark has made no progress
   // since its last timeout, so it times out at this visit, whatever the 24-bit age reads: a timeout
-  // records no progress, so that age can have wrapped below the timeout. It waits while a fragment that
-  // lies ahead of its every full slot is in flight, because that one may be the fragment at E.
+  // records no progress, so that age can have wrapped below the timeout. Aged or not, it waits while a
+  // fragment that may be the fragment at E is in flight, because the skip would pass it.
   assign t2_ready    = t2_valid && !t2_conflict && !busy_contexts[t2_index] && !(busy && index == t2_index);
   assign t2_aged     = now[23:0] - t2_progress >= timeout;
-  assign timeout_set = t2_ready && t2_holds && (t2_aged || (t2_timed_out && !t2_in_flight));
+  assign timeout_set = t2_ready && t2_holds && (t2_timed_out ? !t2_in_flight : t2_aged);
   assign stale_set   = t2_ready && t2_empty && t2_aged;
   assign timeout_set_context = CONTEXT_BITS'(t2_index);
 
