@@ -17,8 +17,10 @@ the requirements and the changed plan alone, with a message-level model of one c
 write buffer's states. X1 to X7 and Y1 to Y7 come from a review of the plan after the stale and timed-out
 marks were changed to clear on every progress and a timed-out context to time out again at the next visit
 (plan, Skipping), from the requirements and the changed plan alone, with a fragment-level model of one context.
-Y1 to Y7 are gaps in the text. Each X row was then read against the RTL. The plan was fixed for each finding
-that has a fix.
+Y1 to Y7 are gaps in the text. Each X row was then read against the RTL. Z1 to Z8 come from a review of a first
+draft of the mends of X1, X2 and X4, and ZZ1 to ZZ4 and GG1 to GG9 from a review of the revised plan, each from
+the requirements and the changed plan alone with a fragment-level model of one context, which ran every case
+under the rules as written and again with the fix. The plan was fixed for each finding that has a fix.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -592,19 +594,17 @@ and Faults found). Open means that the run named has not yet been made or has no
        the open packet with loss 1. Lane 1's short fragment E + 1 commits first, away from E with the
        timed-out mark set, so it is no progress, and the next visit times the context out again. The skip
        passes E, and lane 0's fragment then counts as a duplicate: two records with loss 1, two timeouts.
-     - Serious, open
-     - No fix in this release. The same holds in release 1.1, where the age of the last progress was already
-       past the timeout. A fix must hold the second timeout while a fragment of the context that lies between
-       E and the committed one is in flight. The interface (Where requests meet) and the plan (Skipping)
-       state the behaviour.
-     - Open: no directed case.
+     - Serious
+     - The second timeout waits while a fragment of the context is in flight whose header was taken with the
+       bitmap empty, or that was in flight when a timeout found the bitmap empty (plan, Skipping).
+     - ``time_timeout_overtaken`` in ``+test=time+remap``, which fails on release 1.2.
    * - X2
      - The race of X1 with the fragment at E committing between the commit away from E and the next visit:
        the context times out again with slot E full, so the skip passes nothing, and the timeout counter
        counts two where the interface row counts one.
-     - Minor, open
-     - No fix. The records are right.
-     - Open: no directed case.
+     - Minor
+     - A commit at E is progress while the timed-out mark is set, so it clears the mark.
+     - ``time_timeout_overtaken`` in ``+test=time+remap`` (one timeout counted in each round).
    * - X3
      - Read literally, the changed rule times a context out again at every visit while its skip is pending
        or running, which would count many timeouts while the output is held and could overwrite a close.
@@ -617,10 +617,10 @@ and Faults found). Open means that the run named has not yet been made or has no
        gap and drops every later fragment as over quota until the beyond-window skip or the timeout moves E,
        and then fills again. In the model, one lost fragment of 400 back-to-back 128-byte packets at quota 8
        leaves 135 delivered.
-     - Serious for the tunnel, open
-     - No fix in this release. It is the wait for a retransmission that the window and quota give, and it
-       was there before the marks changed. Ending the wait at the first over-quota drop is new work.
-     - Open: no directed case.
+     - Serious for the tunnel
+     - E no longer waits for fragments that the context dropped itself: the over-quota mark keeps the range
+       of such drops, and an empty slot of the range at E is skipped (plan, Header check and Skipping).
+     - ``quota_gap_in_stream`` in ``+test=quota+one_bank``, which fails on release 1.2.
    * - X5
      - After a ``ptp_time`` jump of 2^30 ns while idle, a stream that jumped while unmapped drops as
        duplicates for up to one more timeout, while the interface said that it re-anchors once its context
@@ -650,4 +650,91 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Minor
      - The plan (Header check, Skipping, Bank pipeline) and the interface (Configuration port, Where requests
        meet) now state each.
+     - None.
+   * - Z1
+     - First draft: a header taken after a timeout that emptied the context counted as progress. With the
+       fragment at E lost for good and one lane sending on every 100 ns at quota 8, E waited a second full
+       timeout and 43 fragments were dropped as over quota.
+     - Serious
+     - No header is progress. The second timeout waits only for fragments in flight that may be the one at E.
+     - ``time_lost_at_e_after_timeout`` in ``+test=time+remap``: one fragment lost, two timeouts, nothing
+       over quota.
+   * - Z2
+     - First draft: a commit away from E with another lane's later fragment in flight counted as progress, so
+       a fragment at E lost for good cost a second full timeout (45 fragments over quota at quota 8).
+     - Serious
+     - As Z1.
+     - ``time_early_fragment_in_flight`` in ``+test=time+remap``.
+   * - Z3
+     - First draft: the over-quota skip passed a fragment of another lane in flight inside the range, which
+       then counted as lost and as a duplicate.
+     - Serious
+     - The over-quota skip stops at a slot whose fragment is in flight.
+     - ``quota_skip_stops_in_flight`` in ``+test=quota+one_bank``.
+   * - Z4
+     - First draft: a copy of the fragment at E dropped as over quota started a skip that passed the original,
+       still in flight.
+     - Serious
+     - As Z3: the skip stops at once at the original.
+     - ``quota_copy_dropped_at_e`` in ``+test=quota+one_bank``.
+   * - Z5
+     - First draft: every empty slot before the last drop was skipped once E moved, so a fragment lost on the
+       link before the first drop lost its retransmission.
+     - Serious
+     - The mark keeps the range from the first drop, and only its slots are skipped. Inside the range a slot
+       lost on the link is still skipped (plan, Skipping), a limit that a mark for each slot would lift at
+       1,216 flops a bank.
+     - ``quota_loss_before_range`` in ``+test=quota+one_bank``.
+   * - Z6
+     - First draft: the mark was not forwarded, so a commit right behind a drop could retire at commit into
+       the range, where the context then had no work.
+     - Serious
+     - The mark and its range are forwarded like E (plan, Bank pipeline).
+     - None: checked by reading the forwarding in the window tracker.
+   * - Z7
+     - First draft: D followed the latest drop in time, so drops out of order on two lanes moved it back.
+     - Serious
+     - Each drop only widens the range.
+     - ``quota_drops_out_of_order`` in ``+test=quota+one_bank``.
+   * - Z8
+     - First draft: the mark could outlive a beyond-window jump past D, and read as ahead again after the
+       sequence wrapped.
+     - Minor
+     - A beyond-window skip whose end lies at or past D clears the mark.
+     - None: the wrap is out of the bench's reach. Checked by reading the context file.
+   * - ZZ1
+     - A beyond-window header on a context with the mark ran the skip to D past a fragment in flight that the
+       skip to sequence - 63 would have left alone.
+     - Serious
+     - The skip keeps the mark with the range starting at sequence - 63, so it passes fragments in flight
+       only below the new window.
+     - ``quota_window_skip_in_flight`` in ``+test=quota+one_bank``.
+   * - ZZ2
+     - The fragment that stopped the over-quota skip ended without a commit (bad CRC), and E then waited at an
+       empty slot of the range until the timeout.
+     - Serious
+     - A fragment of a marked context that ends without a commit asks for the retire scan again.
+     - ``quota_stop_then_bad_crc`` in ``+test=quota+one_bank``.
+   * - ZZ3
+     - A lane that pauses inside the fragment at E past the timeout, after its header was taken with slot E - 1
+       still full, lost that fragment to the second timeout.
+     - Serious
+     - A timeout that finds the bitmap empty marks the context's fragments in flight as candidates for E.
+     - ``time_pause_in_fragment_at_e`` in ``+test=time+remap``.
+   * - ZZ4
+     - The plan let every skip move E in one step on an empty bitmap, which would pass a fragment in flight
+       inside the over-quota range.
+     - None in the RTL
+     - The over-quota skip takes one slot a cycle. The plan (Retire scan, Skipping) says so.
+     - None: checked by reading the retire scan.
+   * - GG1 to GG9
+     - Gaps in the text: "held no committed fragment" for an empty bitmap; where L and D are kept and that
+       they are forwarded; the anchor clearing the over-quota mark; how a fragment in flight is matched (by
+       slot, so one 64 behind stops the skip until it ends); a stopped skip being over; L lying behind E once
+       E enters the range; a failed commit ending the wait of the second timeout; no directed case and the
+       protocol models not covering the new rules; and, older than this change, a retransmission of E after
+       the first timeout still skipped by the second.
+     - Minor
+     - The plan (Header check, Retire scan, Skipping, Bank pipeline) now states each. The protocol models were
+       not changed (release notes), and the older limit stands (plan, Skipping).
      - None.

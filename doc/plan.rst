@@ -509,7 +509,10 @@ A context skips in four cases.
   in flight when a timeout found the bitmap empty. Such a fragment may be the fragment at E, or lie before
   the first full slot, and on a context fed by several lanes, or on a lane that pauses inside a fragment,
   it can still be in flight when a later fragment commits. It then commits in a packet of its own. A later
-  commit before it is not tracked, so the wait can last one fragment longer than needed. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
+  commit before it is not tracked, so the wait can last one fragment longer than needed. A retransmission of
+  the fragment at E whose header reaches the bank only after a later fragment has committed, and after the
+  next visit of the timeout scan, is still skipped by the second timeout, because the timeout counts from the
+  last progress and not from the first transmission of that fragment. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
   timeout is taken, and counted, when the retire scan takes a context that has no skip active, so a visit of
   the timeout scan while a skip is pending or running changes nothing. The timeout is 1 to
   2^23 ns, and the time of last progress is kept in 24 bits, so every age at or above the timeout is seen for at
