@@ -280,7 +280,7 @@ package seaspray_model_pkg;
     bit uncertain = '0;
     bit mapped = '0;
     bit taken = '0;
-    bit taken_empty = '0;
+    bit awaited = '0;
     bit cancelled = '0;
     int bank = 0;
     int context_number = 0;
@@ -713,8 +713,14 @@ package seaspray_model_pkg;
       end
       if (distance >= WINDOW) begin
         target = item.sequence_number - 16'(WINDOW - 1);
-        if (state.over_quota && !later(target, state.quota_end)) target = state.quota_end;
         while (state.expected != target) step(state, 1);
+
+        // A range that reaches past the new window start keeps its mark and is skipped from there, stopping at
+        // a fragment on its way.
+        if (state.over_quota) begin
+          state.quota_first = target;
+          retire_scan(state);
+        end
         distance = item.sequence_number - state.expected;
       end
 
@@ -745,7 +751,7 @@ package seaspray_model_pkg;
         return;
       end
       item.taken = 1;
-      item.taken_empty = state.window_empty();
+      item.awaited = state.window_empty();
       state.count++;
       if (state.count > state.peak_count) state.peak_count = state.count;
       state.in_flight.push_back(item);
@@ -765,9 +771,10 @@ package seaspray_model_pkg;
       return 0;
     endfunction
 
-    // A second timeout waits for a fragment whose header was taken while the bitmap was empty.
+    // A second timeout waits for a fragment whose header was taken while the bitmap was empty, or that was on its
+    // way when a timeout found the bitmap empty.
     function bit timeout_held(context_state state);
-      foreach (state.in_flight[i]) if (state.in_flight[i].taken_empty && !state.in_flight[i].cancelled) return 1;
+      foreach (state.in_flight[i]) if (state.in_flight[i].awaited && !state.in_flight[i].cancelled) return 1;
       return 0;
     endfunction
 
@@ -828,9 +835,10 @@ package seaspray_model_pkg;
       else retire_scan(state);
     endfunction
 
-    // The fragment left without a commit, so a second timeout may no longer wait for it.
+    // The fragment left without a commit, so a second timeout may no longer wait for it, and an over-quota skip
+    // that stopped at it goes on.
     function void flight_ended(context_state state);
-      if (state.timeout_due) scan_context(state);
+      if (state.timeout_due || state.over_quota) scan_context(state);
     endfunction
 
     // Retires the run of full slots at E. With the over-quota mark set, an empty slot E inside the range of dropped
@@ -919,11 +927,13 @@ package seaspray_model_pkg;
 
     // One timeout. It skips to the next full slot and retires from there, or with an empty bitmap completes the
     // open packet and leaves E where it is. Either way it sets the timed-out mark, which the next retire clears.
+    // Every fragment on its way across a timeout that empties the context may be the one at E.
     function void time_out(context_state state);
       bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
       state.timed_out = 1;
       state.timeout_due = 0;
       if (state.window_empty()) begin
+        foreach (state.in_flight[i]) state.in_flight[i].awaited = 1;
         complete(state, 1);
         return;
       end

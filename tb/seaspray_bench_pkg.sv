@@ -299,6 +299,34 @@ package seaspray_bench_pkg;
       wait_issued();
     endtask
 
+    // Duplicate, over-quota, timeout and lost counters of one bank.
+    task read_bank_counters(int bank, output bit [31:0] values [4]);
+      int items [4] = '{BANK_DUPLICATE, BANK_QUOTA, BANK_TIMEOUT, BANK_LOST};
+      expected_reply replies [4];
+      foreach (items[i]) begin
+        command('{command_word(OP_COUNTER_READ, next_tag(), 16'(bank_counter(bank, items[i])))}, replies[i]);
+      end
+      wait_reply(replies[3]);
+      foreach (replies[i]) values[i] = (replies[i] != null) ? replies[i].actual : 32'd0;
+    endtask
+
+    task check_bank_counters(string name, int bank, bit [31:0] counted_before [4], int expected [4]);
+      bit [31:0] counted_after [4];
+      bit [31:0] counted [4];
+      bit differs;
+      read_bank_counters(bank, counted_after);
+      differs = 1'b0;
+      foreach (counted[i]) begin
+        counted[i] = counted_after[i] - counted_before[i];
+        if (counted[i] != 32'(expected[i])) differs = 1'b1;
+      end
+      if (differs) begin
+        fail($sformatf("%s: %0d duplicates, %0d over quota, %0d timeouts and %0d lost, expected %0d, %0d, %0d and %0d",
+                       name, counted[0], counted[1], counted[2], counted[3], expected[0], expected[1], expected[2],
+                       expected[3]));
+      end
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // Fragments
 
@@ -438,6 +466,42 @@ package seaspray_bench_pkg;
       repeat ((quiet || !settled && model.optional_waiting()) ? 400 : 24) @(posedge bus.core_clk);
       if (settle) model.settle_optional();
     endtask
+
+    // Waits for the expected records like drain, but leaves the verdict to the case.
+    task wait_records(realtime limit);
+      realtime deadline;
+      wait_lanes();
+      deadline = $realtime + limit;
+      while ((records_only ? model.required_records != 0 : model.pending()) && $realtime < deadline) begin
+        @(posedge bus.core_clk);
+      end
+    endtask
+
+    // After a failed case the context's records are given up and the context is flushed, so that the run goes on.
+    task give_up_context(int bank, int number);
+      model.abandon_tunnel(model.contexts[bank][number].tunnel);
+      context_command(OP_CTX_FLUSH, bank, number);
+      drain();
+    endtask
+
+    function bit delivered_as(string name, fragment_queue once, fragment_queue never);
+      bit good;
+      good = 1'b1;
+      foreach (once[i]) begin
+        if (once[i].deliveries != 1) begin
+          fail($sformatf("%s: sequence %0d delivered %0d times, expected once", name, once[i].sequence_number,
+                         once[i].deliveries));
+          good = 1'b0;
+        end
+      end
+      foreach (never[i]) begin
+        if (never[i].deliveries != 0) begin
+          fail($sformatf("%s: sequence %0d delivered, expected never", name, never[i].sequence_number));
+          good = 1'b0;
+        end
+      end
+      return good;
+    endfunction
 
     // ---------------------------------------------------------------------------------------------
     // Lane traffic
@@ -2704,9 +2768,311 @@ package seaspray_bench_pkg;
       end
     endtask
 
+    // Contexts of the over-quota cases: context 9 of bank 3 at a quota of 4 on lanes 0 to 2 (stream 44), context 16
+    // of bank 0 at a quota of 2 on lanes 0 and 1 and context 17 of bank 0 at a quota of 3 on lanes 2 and 3 (stream
+    // 46). Each case starts with one whole packet far beyond the window, on which the context, holding nothing,
+    // re-anchors, which clears its marks.
+    task open_quota_contexts();
+      int lanes[$];
+      model.current_label = 34;
+      open_tunnel(0, 44, 3, 9, 1, 190, 4);
+      map_stream(1, 44, 1'b1, 3, 9);
+      map_stream(2, 44, 1'b1, 3, 9);
+      lanes = '{0, 1, 2};
+      anchor_lanes(lanes, 44, 0);
+      open_tunnel(0, 46, 0, 16, 1, 191, 2);
+      map_stream(1, 46, 1'b1, 0, 16);
+      lanes = '{0, 1};
+      anchor_lanes(lanes, 46, 0);
+      open_tunnel(2, 46, 0, 17, 1, 192, 3);
+      map_stream(3, 46, 1'b1, 0, 17);
+      lanes = '{2, 3};
+      anchor_lanes(lanes, 46, 0);
+    endtask
+
+    task reanchor(int lane, int stream, bit [15:0] first);
+      send(make_fragment(lane, stream, first - 16'd1, 1, 1, 8));
+      drain();
+    endtask
+
+    // Context 9 of bank 3 at a quota of 4. From E = S, S is lost on the link, lane 0's S + 1 and S + 2 commit and wait,
+    // and lane 1 sends the header of S + 3 (128 bytes) and four payload words, then pauses. Lane 0's S + 4 to S + 63
+    // drop as over quota (L = S + 4, D = S + 64), and its S + 64 lies beyond the window. That skip passes S, keeps the
+    // mark with L = S + 1, retires S + 1 and S + 2 and must stop at S + 3. S + 64 then finds three segments held and
+    // drops too (D = S + 65). Once lane 1 ends S + 3, it retires and E skips to S + 65, which lane 0 sends last. S + 1
+    // to S + 3 and S + 65 are delivered once, with 61 over quota, 62 lost and no duplicate.
+    task quota_window_skip_in_flight();
+      localparam bit [15:0] FIRST = 16'd1000;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment flying;
+      bit [31:0] counted_before [4];
+      model.current_label = 35;
+      reanchor(0, 44, FIRST);
+      read_bank_counters(3, counted_before);
+      model.quota_exact = 1;
+
+      for (int k = 1; k <= 2; k++) begin
+        delivered.push_back(make_fragment(0, 44, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      wait_lane(0);
+      wait_ns(100.0);
+      flying = make_fragment(1, 44, FIRST + 16'd3, 1, 1, 128);
+      delivered.push_back(flying);
+      send_part(flying, 0, 5);
+      while (!flying.sent_first) @(posedge bus.core_clk);
+      wait_ns(100.0);
+
+      // drops, then the header beyond the window
+      for (int k = 4; k <= 64; k++) begin
+        dropped.push_back(make_fragment(0, 44, FIRST + 16'(k), 1, 1, 8));
+        send(dropped[$]);
+      end
+      wait_lane(0);
+      wait_ns(100.0);
+
+      send_part(flying, 5, flying.words.size() - 5);
+      wait_lane(1);
+      wait_ns(100.0);
+      delivered.push_back(make_fragment(0, 44, FIRST + 16'd65, 1, 1, 8));
+      send(delivered[$]);
+      wait_records(2000.0);
+      model.quota_exact = 0;
+      if (!delivered_as("window skip in flight", delivered, dropped)) give_up_context(3, 9);
+      check_bank_counters("window skip in flight", 3, counted_before, '{0, 61, 0, 62});
+    endtask
+
+    // Context 16 of bank 0 at a quota of 2 under a timeout of 5,000 ns. Lane 0's S, a start without an end, retires
+    // into an open packet and keeps one segment. Lane 0 then sends the header of a copy of S + 1 (the end, 128 bytes)
+    // with a bad CRC and four payload words, which take the last segment, and lane 1's good copy drops as over quota at
+    // E. The skip stops at lane 0's copy, which then fails its CRC, so the skip must go on to S + 2 at once. Lane 1
+    // then sends whole packets S + 2 to S + 11, one every 100 ns. S leaves with loss 1 and the stream is delivered,
+    // with one over quota, one lost and no timeout.
+    task quota_stop_then_bad_crc();
+      localparam bit [15:0] FIRST = 16'd1000;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment opening;
+      fragment good;
+      fragment bad;
+      bit [31:0] counted_before [4];
+      model.current_label = 36;
+      set_timeout(5000);
+      reanchor(0, 46, FIRST);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      opening = make_fragment(0, 46, FIRST, 1, 0, 128);
+      delivered.push_back(opening);
+      send(opening);
+      good = make_fragment(1, 46, FIRST + 16'd1, 0, 1, 128);
+      bad = good.copy();
+      bad.lane = 0;
+      bad.corrupt_payload(100);
+      dropped.push_back(good);
+      dropped.push_back(bad);
+      wait_lane(0);
+      wait_ns(100.0);
+      send_part(bad, 0, 5);
+      while (!bad.sent_first) @(posedge bus.core_clk);
+      wait_ns(100.0);
+      send(good);
+      wait_lane(1);
+      wait_ns(100.0);
+      send_part(bad, 5, bad.words.size() - 5);
+      wait_lane(0);
+      wait_ns(100.0);
+      model.quota_exact = 0;
+
+      for (int k = 2; k <= 11; k++) begin
+        delivered.push_back(make_fragment(1, 46, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+        wait_ns(100.0);
+      end
+      wait_records(2000.0);
+      if (!delivered_as("stop then bad CRC", delivered, dropped)) begin
+        give_up_context(0, 16);
+      end else if (!opening.record_loss) begin
+        fail("stop then bad CRC: S left without loss");
+      end
+      check_bank_counters("stop then bad CRC", 0, counted_before, '{0, 1, 0, 1});
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // Context 9 of bank 3 at a quota of 4. From E = S, lane 0 sends the header of S (128 bytes) and four payload words
+    // and lane 1 those of S + 2, and both pause. Lane 2 then sends whole one-word packets S + 3, S + 1 and S + 4: S + 3
+    // takes the third segment, and S + 1 and S + 4 drop as over quota (L = S + 1, D = S + 5). Lane 0 ends S, which
+    // retires and brings E into the range, so the skip passes S + 1 and must stop at S + 2. Once lane 1 ends S + 2, S +
+    // 2 and S + 3 retire and E skips S + 4. S, S + 2 and S + 3 are delivered once, with two over quota, two lost and no
+    // duplicate.
+    task quota_skip_stops_in_flight();
+      localparam bit [15:0] FIRST = 16'd2000;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment opening;
+      fragment flying;
+      fragment third;
+      bit [31:0] counted_before [4];
+      model.current_label = 37;
+      reanchor(0, 44, FIRST);
+      read_bank_counters(3, counted_before);
+      model.quota_exact = 1;
+
+      // Each lane starts 16 ns after the one before, so that the headers reach the bank in this order whatever the
+      // phases of the lane clocks.
+      opening = make_fragment(0, 44, FIRST, 1, 1, 128);
+      flying = make_fragment(1, 44, FIRST + 16'd2, 1, 1, 128);
+      third = make_fragment(2, 44, FIRST + 16'd3, 1, 1, 8);
+      delivered = '{opening, flying, third};
+      dropped.push_back(make_fragment(2, 44, FIRST + 16'd1, 1, 1, 8));
+      dropped.push_back(make_fragment(2, 44, FIRST + 16'd4, 1, 1, 8));
+      send_part(opening, 0, 5);
+      enqueue_gap(1, 4);
+      send_part(flying, 0, 5);
+      enqueue_gap(2, 8);
+      send(third);
+      send_list(dropped);
+      wait_lanes();
+      wait_ns(100.0);
+
+      send_part(opening, 5, opening.words.size() - 5);
+      wait_lane(0);
+      wait_ns(200.0);
+      send_part(flying, 5, flying.words.size() - 5);
+      wait_records(2000.0);
+      model.quota_exact = 0;
+      if (!delivered_as("skip stops in flight", delivered, dropped)) give_up_context(3, 9);
+      check_bank_counters("skip stops in flight", 3, counted_before, '{0, 2, 0, 2});
+    endtask
+
+    // Context 9 of bank 3 at a quota of 4, fed by lane 0 alone. From E = S, S and S + 1 are lost on the link, S + 2 to
+    // S + 4 take three segments and S + 5 drops as over quota (L = S + 5, D = S + 6). The retransmissions of S and then
+    // of S + 1 follow. S + 1 lies before the range, so E must wait for it: S to S + 4 are delivered once, with one over
+    // quota, one lost and no duplicate.
+    task quota_loss_before_range();
+      localparam bit [15:0] FIRST = 16'd3000;
+      fragment delivered[$];
+      fragment dropped[$];
+      bit [31:0] counted_before [4];
+      model.current_label = 38;
+      reanchor(0, 44, FIRST);
+      read_bank_counters(3, counted_before);
+      model.quota_exact = 1;
+
+      for (int k = 2; k <= 4; k++) begin
+        delivered.push_back(make_fragment(0, 44, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      dropped.push_back(make_fragment(0, 44, FIRST + 16'd5, 1, 1, 8));
+      send(dropped[$]);
+      wait_lane(0);
+      wait_ns(100.0);
+
+      // S leaves before S + 1 is sent, so that S + 1 finds a segment
+      for (int k = 0; k <= 1; k++) begin
+        delivered.push_back(make_fragment(0, 44, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+        wait_records(1000.0);
+      end
+      model.quota_exact = 0;
+      if (!delivered_as("loss before the range", delivered, dropped)) give_up_context(3, 9);
+      check_bank_counters("loss before the range", 3, counted_before, '{0, 1, 0, 1});
+    endtask
+
+    // Context 17 of bank 0 at a quota of 3, on lanes 2 and 3. From E = S, S is lost on the link and lane 2's S + 1 and
+    // S + 2 take two segments. Lane 3's S + 4 and then lane 2's S + 3 drop as over quota, which must leave the range at
+    // S + 3 to S + 4 (D = S + 5). The retransmission of S retires S to S + 2, and E skips both drops. Lane 2 then sends
+    // whole packets S + 5 to S + 14, one every 100 ns, all delivered, with two over quota, two lost and no timeout.
+    task quota_drops_out_of_order();
+      localparam bit [15:0] FIRST = 16'd1000;
+      fragment delivered[$];
+      fragment dropped[$];
+      bit [31:0] counted_before [4];
+      model.current_label = 39;
+      reanchor(2, 46, FIRST);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      for (int k = 1; k <= 2; k++) begin
+        delivered.push_back(make_fragment(2, 46, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      wait_lane(2);
+      wait_ns(100.0);
+      dropped.push_back(make_fragment(3, 46, FIRST + 16'd4, 1, 1, 8));
+      send(dropped[$]);
+      wait_lane(3);
+      wait_ns(100.0);
+      dropped.push_back(make_fragment(2, 46, FIRST + 16'd3, 1, 1, 8));
+      send(dropped[$]);
+      wait_lane(2);
+      wait_ns(100.0);
+      delivered.push_back(make_fragment(2, 46, FIRST, 1, 1, 8));
+      send(delivered[$]);
+      wait_records(1000.0);
+      model.quota_exact = 0;
+
+      for (int k = 5; k <= 14; k++) begin
+        delivered.push_back(make_fragment(2, 46, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+        wait_ns(100.0);
+      end
+      wait_records(2000.0);
+      if (!delivered_as("drops out of order", delivered, dropped)) give_up_context(0, 17);
+      check_bank_counters("drops out of order", 0, counted_before, '{0, 2, 0, 2});
+    endtask
+
+    // Context 16 of bank 0 at a quota of 2. Lane 0's S, a start without an end, retires into an open packet and keeps
+    // one segment. Lane 0 then sends the header of S + 1 (the end, 128 bytes) and four payload words, which take the
+    // last segment, and lane 1's copy of S + 1 drops as over quota at E while the original is on its way. The skip that
+    // this drop starts must stop at once, so S and S + 1 leave whole in one record, with one over quota and nothing
+    // lost or counted twice.
+    task quota_copy_dropped_at_e();
+      localparam bit [15:0] FIRST = 16'd2000;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment opening;
+      fragment original;
+      fragment copy;
+      bit [31:0] counted_before [4];
+      model.current_label = 41;
+      reanchor(0, 46, FIRST);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      opening = make_fragment(0, 46, FIRST, 1, 0, 128);
+      original = make_fragment(0, 46, FIRST + 16'd1, 0, 1, 128);
+      copy = original.copy();
+      copy.lane = 1;
+      delivered = '{opening, original};
+      dropped.push_back(copy);
+      send(opening);
+      wait_lane(0);
+      wait_ns(100.0);
+      send_part(original, 0, 5);
+      while (!original.sent_first) @(posedge bus.core_clk);
+      wait_ns(100.0);
+      send(copy);
+      wait_lane(1);
+      wait_ns(100.0);
+      send_part(original, 5, original.words.size() - 5);
+      wait_records(2000.0);
+      model.quota_exact = 0;
+      if (!delivered_as("copy dropped at E", delivered, dropped)) begin
+        give_up_context(0, 16);
+      end else if (opening.record_loss || opening.record_length != 256) begin
+        fail($sformatf("copy dropped at E: a record of %0d bytes with loss %0d, expected 256 bytes whole",
+                       opening.record_length, opening.record_loss));
+      end
+      check_bank_counters("copy dropped at E", 0, counted_before, '{0, 1, 0, 0});
+    endtask
+
     // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the quota run's lane
     // cases and then the one-bank cases run beside it, and the lanes go down once they are done. The quota cases
-    // use bank 3, because the one-bank cases need bank 0 to themselves.
+    // use bank 3, because the one-bank cases need bank 0 to themselves. The over-quota cases run before the wrap,
+    // since their counter reads would otherwise wait out its scans. Two of their contexts take 5 of the 8 segments
+    // that the one-bank cases leave spare in bank 0, and hold nothing once the cases are done.
     task run_quota();
       note("configuration commands and their results");
       config_results();
@@ -2729,6 +3095,19 @@ package seaspray_bench_pkg;
       end
       note("a disable behind a stalled output");
       config_generation_round(0);
+      open_quota_contexts();
+      note("a jump beyond the window over an over-quota range with a fragment on its way");
+      quota_window_skip_in_flight();
+      note("an over-quota skip stopped by a fragment that then fails its CRC");
+      quota_stop_then_bad_crc();
+      note("an over-quota skip that meets another lane's fragment on its way");
+      quota_skip_stops_in_flight();
+      note("a fragment lost on the link before the over-quota range");
+      quota_loss_before_range();
+      note("over-quota drops out of order on two lanes");
+      quota_drops_out_of_order();
+      note("a copy of the fragment at E dropped as over quota");
+      quota_copy_dropped_at_e();
       records_only = 1'b1;
       beside_wrap = 1'b1;
       fork
@@ -3625,7 +4004,7 @@ package seaspray_bench_pkg;
       send(other);
       wait_ns(flying.first_time + 300.0 - 8.0 - $realtime);
       send_part(flying, 5, flying.words.size() - 5);
-      timeout_case_checks(name, opening, flying, other, counted_before, whole ? 1 : 2, whole ? 2 : 1);
+      timeout_case_checks(name, 1, 5, opening, flying, other, counted_before, whole ? 1 : 2, whole ? 2 : 1);
       note($sformatf("%s: X's trailer sampled at %0.1f ns and its timeout record completed %0d ns later, X + 1's header sampled %0.1f ns and its trailer %0.1f ns after that trailer, X + 2's trailer %0.1f ns",
                      name, opening.last_time, opening.completion_time - model.ptp_at(opening.last_time),
                      flying.first_time - opening.last_time, flying.last_time - opening.last_time,
@@ -3640,7 +4019,7 @@ package seaspray_bench_pkg;
 
     // The opening fragment leaves with loss 1 through the timeout, and the two after it in records of their own,
     // each delivered once, with exactly one timeout and nothing lost or counted twice.
-    task timeout_case_checks(string name, fragment opening, fragment next, fragment other,
+    task timeout_case_checks(string name, int bank, int number, fragment opening, fragment next, fragment other,
                              bit [31:0] counted_before [5], int losses, int wholes);
       bit [31:0] counted_after [5];
       bit [31:0] counted [5];
@@ -3648,13 +4027,13 @@ package seaspray_bench_pkg;
       wait_lanes();
       deadline = $realtime + 1000.0;
       while (model.pending() && $realtime < deadline) @(posedge bus.core_clk);
-      read_timeout_counters(1, counted_after);
+      read_timeout_counters(bank, counted_after);
       foreach (counted[i]) counted[i] = counted_after[i] - counted_before[i];
       if (opening.deliveries != 1 || next.deliveries != 1 || other.deliveries != 1) begin
         fail($sformatf("%s: sequences %0d, %0d and %0d delivered %0d, %0d and %0d times", name,
                        opening.sequence_number, next.sequence_number, other.sequence_number, opening.deliveries,
                        next.deliveries, other.deliveries));
-        model.abandon_tunnel(model.contexts[1][5].tunnel);
+        model.abandon_tunnel(model.contexts[bank][number].tunnel);
       end else if (!opening.record_loss || next.record_length != next.payload.size() ||
                    next.record_loss != !next.start_flag || other.record_loss) begin
         fail($sformatf("%s: records of %0d, %0d and %0d bytes with loss %0d, %0d and %0d", name,
@@ -3666,6 +4045,105 @@ package seaspray_bench_pkg;
         fail($sformatf("%s: %0d duplicates, %0d timeouts, %0d lost, %0d loss and %0d whole records, expected 0, 1, 0, %0d and %0d",
                        name, counted[0], counted[1], counted[2], counted[3], counted[4], losses, wholes));
       end
+    endtask
+
+    // Lanes 4 and 5 feed context 10 of bank 2 at a quota of 16 under a timeout of 1,000 ns. X, a start without an
+    // end, commits behind the empty slot X - 1 at E, so that the bitmap still holds X when the bank takes the header
+    // of lane 5's X + 1, which then pauses after four payload words. Lane 4's X - 1 retires itself and X, and the
+    // timeout completes X with loss 1 while X + 1 is still paused. Lane 4's X + 2, a whole packet, commits away
+    // from E after the timeout, and only then does lane 5 send the rest of X + 1. X + 1 may be the fragment at E,
+    // so there must be no second timeout: X + 1 (no start flag) leaves in a record of its own with loss 1 and X + 2
+    // after it, with one timeout, no duplicate and nothing lost.
+    task time_pause_in_fragment_at_e();
+      localparam int TIMEOUT = 1000;
+      fragment earlier;
+      fragment opening;
+      fragment flying;
+      fragment other;
+      bit [31:0] counted_before [5];
+      int lanes[$];
+      model.current_label = 151;
+      set_timeout(TIMEOUT);
+      open_tunnel(4, 39, 2, 10, 1, 225, 16);
+      map_stream(5, 39, 1'b1, 2, 10);
+      lanes = '{4, 5};
+      anchor_lanes(lanes, 39, 6000);
+      read_timeout_counters(2, counted_before);
+
+      // X waits behind X - 1, and X + 1's header is taken
+      opening = make_fragment(4, 39, 6003, 1, 0, 128);
+      send(opening);
+      while (!opening.sent_last) @(posedge bus.core_clk);
+      wait_ns(100.0);
+      flying = make_fragment(5, 39, 6004, 0, 1, 128);
+      send_part(flying, 0, 5);
+      while (!flying.sent_first) @(posedge bus.core_clk);
+      wait_ns(100.0);
+
+      // X - 1 empties the bitmap, and the timeout follows
+      earlier = make_fragment(4, 39, 6002, 1, 1, 8);
+      send(earlier);
+      while (!earlier.sent_last) @(posedge bus.core_clk);
+      void'(model.expire(2, 10, model.ptp_at(earlier.last_time) + TIMEOUT));
+
+      // X + 2 commits, then X + 1 ends
+      wait_ns(earlier.last_time + real'(TIMEOUT) + 150.0 - $realtime);
+      other = make_fragment(4, 39, 6005, 1, 1, 8);
+      send(other);
+      wait_ns(earlier.last_time + real'(TIMEOUT) + 400.0 - $realtime);
+      send_part(flying, 5, flying.words.size() - 5);
+      timeout_case_checks("pause in the fragment at E", 2, 10, opening, flying, other, counted_before, 2, 2);
+      if (earlier.deliveries != 1 || earlier.record_loss) begin
+        fail($sformatf("pause in the fragment at E: sequence 6002 delivered %0d times, loss %0d", earlier.deliveries,
+                       earlier.record_loss));
+      end
+      note($sformatf("pause in the fragment at E: X's timeout record completed %0d ns after X - 1's trailer, X + 1's header sampled %0.1f ns before that trailer and its trailer %0.1f ns after it",
+                     opening.completion_time - model.ptp_at(earlier.last_time), earlier.last_time - flying.first_time,
+                     flying.last_time - earlier.last_time));
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    // Lane 6 alone feeds context 11 of bank 2 at a quota of 8 under a timeout of 1,000 ns. S, a start without an end,
+    // commits and S + 1 never comes. The lane stays idle past the timeout, which completes S with loss 1 and leaves E
+    // at S + 1, then sends whole packets S + 2 to S + 21, one every 100 ns. S + 2 commits away from E with the
+    // timed-out mark set, so the next visit of the timeout scan skips S + 1 and the stream is delivered: two
+    // timeouts, one fragment lost and none over quota.
+    task time_lost_at_e_after_timeout();
+      localparam int TIMEOUT = 1000;
+      fragment opening;
+      fragment packets[$];
+      bit [31:0] counted_before [4];
+      int delivered;
+      model.current_label = 152;
+      set_timeout(TIMEOUT);
+      open_tunnel(6, 39, 2, 11, 1, 226, 8);
+      send(make_fragment(6, 39, 7000, 1, 1, 8));
+      drain();
+      read_bank_counters(2, counted_before);
+
+      opening = make_fragment(6, 39, 7001, 1, 0, 128);
+      send(opening);
+      while (!opening.sent_last) @(posedge bus.core_clk);
+      void'(model.expire(2, 11, model.ptp_at(opening.last_time) + TIMEOUT));
+      wait_ns(opening.last_time + real'(TIMEOUT) + 200.0 - $realtime);
+      for (int s = 7003; s <= 7022; s++) begin
+        packets.push_back(make_fragment(6, 39, s, 1, 1, 8));
+        send(packets[$]);
+        wait_ns(100.0);
+      end
+      wait_records(2000.0);
+
+      delivered = 0;
+      foreach (packets[i]) if (packets[i].deliveries == 1) delivered++;
+      note($sformatf("lost at E after a timeout: %0d of %0d packets delivered, S + 2 completed %0d ns after its trailer",
+                     delivered, packets.size(), packets[0].completion_time - model.ptp_at(packets[0].last_time)));
+      if (delivered != packets.size() || opening.deliveries != 1 || !opening.record_loss) begin
+        fail($sformatf("lost at E after a timeout: %0d of %0d packets delivered, S delivered %0d times with loss %0d",
+                       delivered, packets.size(), opening.deliveries, opening.record_loss));
+        give_up_context(2, 11);
+      end
+      check_bank_counters("lost at E after a timeout", 2, counted_before, '{0, 0, 2, 1});
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
     // Contexts that the other cases leave alone, each with a slot or rule of its own. In bank 0, context 7 is
@@ -3730,6 +4208,10 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("a timeout with a fragment in flight, overtaken by another lane's commit");
       time_timeout_overtaken();
+      note("a timeout while the lane pauses inside the fragment at E");
+      time_pause_in_fragment_at_e();
+      note("a fragment at E lost for good, then a stream after the timeout");
+      time_lost_at_e_after_timeout();
       note("contexts left idle by the other cases");
       spare_contexts();
       note("new packets whose headers reach the bank around a timeout");
