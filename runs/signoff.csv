@@ -87,16 +87,16 @@ seaspray_lfe,bench_read_latency_bank0,6
 seaspray_lfe,bench_read_latency_bank1,6
 seaspray_lfe,bench_read_latency_bank2,6
 seaspray_lfe,bench_read_latency_bank3,6
-seaspray_lfe,cell_area_um2,10143.7
+seaspray_lfe,cell_area_um2,10057.4
 seaspray_lfe,core_area_um2,159288
 seaspray_lfe,die_area_um2,159507
 seaspray_lfe,excepted_endpoints,796
 seaspray_lfe,exceptions,16
-seaspray_lfe,hold_slack_ns,0.010859
+seaspray_lfe,hold_slack_ns,0.009368
 seaspray_lfe,max_delays_ns,10.7407
 seaspray_lfe,period_ns,0.7407
-seaspray_lfe,power_mw,250.751
-seaspray_lfe,setup_slack_ns,0.022169
-seaspray_lfe,synth_cells,48652
+seaspray_lfe,power_mw,252.233
+seaspray_lfe,setup_slack_ns,0.022781
+seaspray_lfe,synth_cells,46123
 seaspray_lfe,timed_endpoints,60533
-seaspray_lfe,wire_length_um,698039
+seaspray_lfe,wire_length_um,707227
