@@ -658,25 +658,29 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - No header is progress. The second timeout waits only for fragments in flight that may be the one at E.
      - ``time_lost_at_e_after_timeout`` in ``+test=time+remap``: one fragment lost, two timeouts, nothing
-       over quota.
+       over quota. It passes on release 1.2, and fails on a copy of the RTL in which every commit into an
+       empty context is progress (7 of 20 packets delivered).
    * - Z2
      - First draft: a commit away from E with another lane's later fragment in flight counted as progress, so
        a fragment at E lost for good cost a second full timeout (45 fragments over quota at quota 8).
      - Serious
      - As Z1.
-     - ``time_early_fragment_in_flight`` in ``+test=time+remap``.
+     - Open: no directed case. The review's model of the revised plan delivers 2 to 123 with the second
+       timeout waiting for the fragment in flight.
    * - Z3
      - First draft: the over-quota skip passed a fragment of another lane in flight inside the range, which
        then counted as lost and as a duplicate.
      - Serious
      - The over-quota skip stops at a slot whose fragment is in flight.
-     - ``quota_skip_stops_in_flight`` in ``+test=quota+one_bank``.
+     - ``quota_skip_stops_in_flight`` in ``+test=quota+one_bank``, which fails on release 1.2 (the fragment
+       in flight is never delivered).
    * - Z4
      - First draft: a copy of the fragment at E dropped as over quota started a skip that passed the original,
        still in flight.
      - Serious
      - As Z3: the skip stops at once at the original.
-     - ``quota_copy_dropped_at_e`` in ``+test=quota+one_bank``.
+     - ``quota_copy_dropped_at_e`` in ``+test=quota+one_bank``. It passes on release 1.2 and on cfc3919, and
+       fails on a copy of the RTL whose skip never stops at a fragment in flight.
    * - Z5
      - First draft: every empty slot before the last drop was skipped once E moved, so a fragment lost on the
        link before the first drop lost its retransmission.
@@ -684,7 +688,7 @@ and Faults found). Open means that the run named has not yet been made or has no
      - The mark keeps the range from the first drop, and only its slots are skipped. Inside the range a slot
        lost on the link is still skipped (plan, Skipping), a limit that a mark for each slot would lift at
        1,216 flops a bank.
-     - ``quota_loss_before_range`` in ``+test=quota+one_bank``.
+     - ``quota_loss_before_range`` in ``+test=quota+one_bank``, which fails on release 1.2 (the lost counter).
    * - Z6
      - First draft: the mark was not forwarded, so a commit right behind a drop could retire at commit into
        the range, where the context then had no work.
@@ -695,7 +699,8 @@ and Faults found). Open means that the run named has not yet been made or has no
      - First draft: D followed the latest drop in time, so drops out of order on two lanes moved it back.
      - Serious
      - Each drop only widens the range.
-     - ``quota_drops_out_of_order`` in ``+test=quota+one_bank``.
+     - ``quota_drops_out_of_order`` in ``+test=quota+one_bank``. It passes on release 1.2 and cfc3919, and
+       fails on a copy of the RTL whose range ends at the latest drop in time (10 packets not delivered).
    * - Z8
      - First draft: the mark could outlive a beyond-window jump past D, and read as ahead again after the
        sequence wrapped.
@@ -708,19 +713,22 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Serious
      - The skip keeps the mark with the range starting at sequence - 63, so it passes fragments in flight
        only below the new window.
-     - ``quota_window_skip_in_flight`` in ``+test=quota+one_bank``.
+     - ``quota_window_skip_in_flight`` in ``+test=quota+one_bank``, which fails on cfc3919 (the fragment in
+       flight is never delivered).
    * - ZZ2
      - The fragment that stopped the over-quota skip ended without a commit (bad CRC), and E then waited at an
        empty slot of the range until the timeout.
      - Serious
      - A fragment of a marked context that ends without a commit asks for the retire scan again.
-     - ``quota_stop_then_bad_crc`` in ``+test=quota+one_bank``.
+     - ``quota_stop_then_bad_crc`` in ``+test=quota+one_bank``, which fails on cfc3919 (the stream behind the
+       failed copy is not delivered).
    * - ZZ3
      - A lane that pauses inside the fragment at E past the timeout, after its header was taken with slot E - 1
        still full, lost that fragment to the second timeout.
      - Serious
      - A timeout that finds the bitmap empty marks the context's fragments in flight as candidates for E.
-     - ``time_pause_in_fragment_at_e`` in ``+test=time+remap``.
+     - ``time_pause_in_fragment_at_e`` in ``+test=time+remap``, which fails on cfc3919 and fde50e1 (the
+       fragment at E counted lost and then as a duplicate, two timeouts).
    * - ZZ4
      - The plan let every skip move E in one step on an empty bitmap, which would pass a fragment in flight
        inside the over-quota range.

@@ -13,14 +13,13 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-26`` and ``bank-route-12`` of release 1.2 (layouts of commit 0dee9ef),
-where both levels passed the whole sign-off, gathered by ``make handoff`` after the sign-off runs. The
-netlists and SPEF are written from each level's routed DEF with the flow's own extraction, and ``flat-26``
-timed the sign-off runs' netlists and extraction of the same layouts. The views were not opened in a layout
-viewer for release 1.2. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
+The views below come from ``top-route-27`` and ``bank-route-13`` of release 1.3 (layouts of commit c01788e),
+gathered by ``make handoff`` after the bank's whole sign-off run. The netlists and SPEF are written from each
+level's routed DEF with the flow's own extraction, and ``flat-27`` timed the sign-off runs' netlists and
+extraction of the same layouts. The views were not opened in a layout viewer for release 1.3. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
 both levels. The GDS is streamed without timestamps, so a rebuild of the same layout gives the same sums.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-26`` of release 1.2
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-27`` of release 1.3
    :header-rows: 1
    :widths: 30 52 18
 
@@ -30,36 +29,36 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - ed8db73aa64f
+     - d1486aea161f
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - 9732f2120ea2
+     - 87bc7cf18700
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 90b0f91126b5
+     - 6b3adcee9310
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 76a1e8ea650a
+     - f7aafdb036b0
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 585dfd8f4843
+     - 494dd5078509
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - d89f43995fe8
+     - df88042cd2a3
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - 10f3e22c2f1e
+     - e484bcbd42dc
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - 49829c4c9a54
+     - 3ad17352149f
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - b7d795925457
+     - 96542896de4d
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-12`` of release 1.2, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-13`` of release 1.3, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -69,31 +68,31 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - 195907984865
+     - 2c11b8712e38
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
    * - ``reassembly_bank.ss.lib``
      - Timing model at SS
-     - 2c9f1c377b0e
+     - f6c1d3b791e5
    * - ``reassembly_bank.tt.lib``
      - Timing model at TT
-     - c8edd7204acb
+     - 817d129e683b
    * - ``reassembly_bank.ff.lib``
      - Timing model at FF
-     - 007c83484321
+     - 909ed09d04ca
    * - ``reassembly_bank.v``
      - Routed netlist
-     - 1f63b408616e
+     - a20e5adc1df0
    * - ``reassembly_bank.spef``
      - Extracted parasitics
-     - a81ea2b1f704
+     - 46a6d46eb8a2
    * - ``reassembly_bank.func.sdc``
      - Constraints of ``func``, with the port budgets of the bank (see Partition budgets)
-     - 7d0768dea5cb
+     - bae2c700904a
    * - ``reassembly_bank.shift.sdc``
      - Constraints of ``shift``
-     - 4f4f5d13cbf6
+     - ac21b06a4107
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,
@@ -226,17 +225,17 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Value
      - Run
    * - Static IR drop at the top, each rail
-     - 0.77% (VDD), 0.88% (VSS), against a 1.5% share
-     - Top sign-off of release 1.2 (052d645)
+     - 0.77% (VDD), 0.89% (VSS), against a 1.5% share
+     - Top sign-off of release 1.3 (c01788e)
    * - Static IR drop in a bank, each rail
-     - 0.86% (VDD), 0.75% (VSS), against a 1.5% share
-     - Bank sign-off of release 1.2 (052d645)
+     - 0.64% (VDD), 0.68% (VSS), against a 1.5% share
+     - Bank sign-off of release 1.3 (c01788e)
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.63% (VDD), 1.64% (VSS), against 3%
-     - ``make check-signoff-targets`` on both sign-off runs of release 1.2
+     - 1.41% (VDD), 1.57% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs of release 1.3
    * - Power in the workload, whole block
-     - 250.8 mW, of which each bank 53.4 mW
-     - Top sign-off of release 1.2, with the banks from their own run
+     - 252.2 mW, of which each bank 53.6 mW
+     - Top sign-off of release 1.3, with the banks from their own run
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -251,7 +250,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of release 1.2.
+the top's sign-off run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +260,13 @@ the top's sign-off run of release 1.2.
      - TT
      - FF
    * - ``core_clk``
-     - 463 ps
-     - 350 ps
-     - 287 ps
+     - 434 ps
+     - 326 ps
+     - 264 ps
    * - ``lane0_clk`` to ``lane7_clk``
-     - 72 to 268 ps
-     - 53 to 208 ps
-     - 42 to 174 ps
+     - 86 to 209 ps
+     - 63 to 157 ps
+     - 51 to 129 ps
 
 The Liberty models carry this delay in their arcs, so a chip that times the block by its models needs no
 latency of its own for it. A chip that balances its own registers against the block's port registers should
@@ -330,7 +329,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-26``
+   from ``flat-27``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -344,93 +343,93 @@ the whole flat path through the group's pins.
    * - ``wr_valid``
      - in
      - 320
-     - 268.7
-     - 343.5
-     - +107.6
-     - +80.0
+     - 255.8
+     - 351.7
+     - +115.8
+     - +67.3
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 361.5
-     - 243.7
-     - +151.7
-     - +51.6
+     - 380.0
+     - 249.0
+     - +144.7
+     - +44.2
    * - ``wr_ready``
      - out
      - 430
-     - 397.8
-     - 261.9
-     - +61.1
-     - +116.9
+     - 372.3
+     - 254.9
+     - +113.2
+     - +118.4
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 176.0
-     - 329.7
-     - +239.1
-     - +46.9
+     - 180.1
+     - 310.3
+     - +233.5
+     - +63.6
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 315.5
-     - 298.8
-     - +194.4
-     - +18.2
+     - 350.9
+     - 295.8
+     - +137.8
+     - +21.7
    * - ``cmd_valid``
      - in
      - 300
-     - 273.2
-     - 369.7
-     - +87.9
-     - +69.1
+     - 276.8
+     - 337.6
+     - +108.3
+     - +71.3
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 345.8
-     - 251.6
-     - +162.9
-     - +99.1
+     - 364.6
+     - 240.1
+     - +178.3
+     - +95.2
    * - ``sts_valid``
      - out
      - 540
-     - 484.9
-     - 152.0
-     - +82.8
-     - +40.1
+     - 496.7
+     - 148.2
+     - +77.1
+     - +33.0
    * - ``sts_data*``
      - out
      - 420
-     - 316.5
-     - 270.6
-     - +175.9
-     - +70.5
+     - 234.2
+     - 262.6
+     - +267.5
+     - +89.7
    * - ``cmd_ready``
      - out
      - 400
-     - 251.2
-     - 187.9
-     - +297.0
-     - +51.4
+     - 229.5
+     - 156.7
+     - +343.7
+     - +35.4
    * - ``ptp_time*``
      - in
      - 330
-     - 196.1
-     - 224.1
-     - +315.2
-     - +44.7
+     - 201.2
+     - 210.6
+     - +332.3
+     - +46.9
    * - ``rst_n``
      - in
      - 320
-     - 282.9
-     - 355.0
-     - +87.3
-     - +145.4
+     - 305.3
+     - 349.3
+     - +65.6
+     - +127.6
 
-The figures come from ``flat-26`` (``make flat-timing``), the flat timing of the two sign-off runs of release
-1.2 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
-can mix banks. Every group keeps both shares in every bank, the least by 26.7 ps (the bank's side of
-``sts_valid``), and every flat path meets. The budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and
+The figures come from ``flat-27`` (``make flat-timing``), the flat timing of the two sign-off runs of release
+1.3 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
+can mix banks. Every group keeps both shares in every bank, the least by 14.7 ps (the top's side of
+``rst_n`` in bank 3), and every flat path meets. The budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and
 ``sts_data`` were set again for release 1.2 by the same rule. The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
@@ -439,8 +438,8 @@ Test
 ----
 
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
-inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.2 (layouts of
-commit 0dee9ef), where a
+inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.3 (layouts of
+commit c01788e), where a
 pattern shifted through every chain came out intact.
 
 .. list-table::
@@ -452,8 +451,8 @@ pattern shifted through every chain came out intact.
      - Inverting
    * - ``scan_in[0]`` to ``scan_in[31]``, eight a bank
      - ``core_clk``
-     - 2,962 or 2,963
-     - 28 of the 32, those of 2,963 flops (all but chain 0 of each bank)
+     - 2,973 or 2,974
+     - 12 of the 32, those of 2,973 flops (chains 0, 2 and 5 of each bank)
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``core_clk``
      - 3,315 or 3,316

@@ -557,7 +557,8 @@ Where requests meet
        as generation drops, whether or not the anchor closed the window.
    * - A skip and a fragment in flight whose slot it passes
      - The fragment is either committed ahead of the skip and delivered, or counted as lost by the skip and
-       then as a duplicate at its commit. Which one is free.
+       then as a duplicate at its commit. Which one is free. The over-quota skip stops at such a fragment
+       inside its range instead (plan, Skipping).
    * - A timeout and the fragment at E in flight
      - If the commit comes first, the open packet completes with that fragment. If the timeout comes first,
        the open packet completes with loss 1 and the fragment opens a packet of its own (loss 1 if it has no

@@ -1,26 +1,26 @@
-seaspray-lfe release 1.2
+seaspray-lfe release 1.3
 ========================
 
-Release 1.2 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
+Release 1.3 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-mends two faults of release 1.1 in the bank's stale and timed-out marks, and lays both levels out again on the
-layouts ``bank-route-12`` and ``top-route-26``, which pass the whole sign-off at both levels. It is not signed
-off, because one miss stays on ``signoff/pending`` (below).
+mends two faults of the bank's receive window that release 1.2 listed as open, and lays both levels out
+again (``bank-route-13``, ``top-route-27``). It is not signed off, because two misses stay on
+``signoff/pending``: the rate of one context fed by eight lanes, as in release 1.2, and the bank's mutants
+check, which catches 25 of 30 against 26 (below).
 
-- Every progress clears a context's stale and timed-out marks, the retire scan's retires included, so a late
-  copy after a timeout drops as a duplicate instead of being delivered a second time (plan, Skipping).
-- A context that holds something and has its timed-out mark times out at the next visit of the timeout scan,
-  whatever the 24-bit age of its last progress, so a long idle no longer lets the quota fill behind a fragment
-  lost at E (plan, Skipping).
-- The testbench has a case for each of the two, and each fails on release 1.1.
-- The bank's placement leaves buffering to the repair after placement, at a fanout of 48, and the placed bank
-  fills 71.1% of its free core, inside the floorplan's 66 +- 6% again.
-- The port budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and ``sts_data`` are set again by the plan's
-  rule, and the flow holds the configuration port's reply register at the centre of the banks' status pins.
-  Every group keeps both shares in flat timing.
-- The documents give the figures of the one-context rate miss as those of the arrangements measured, name every
-  anchor among the events that cancel fragments in flight, and state what the design review of the mended
-  marks found (design review, X1 to X7, Y1 to Y7).
+- A fragment at E still in flight after a timeout is no longer skipped when another lane's later fragment
+  commits first. The second timeout waits while a fragment that may be the one at E is in flight, and a
+  commit at E clears the timed-out mark, so the timeout is counted once (plan, Skipping).
+- A context no longer waits for fragments that it dropped itself as over quota. The over-quota mark keeps
+  the range of such drops, and an empty slot of the range at E is skipped, stopping at a fragment still in
+  flight, so one fragment lost on the link no longer costs most of a busy stream below quota 64 (plan,
+  Header check and Skipping).
+- Two reviews of the changed plan found twelve more faults in the drafts of these rules, each mended before
+  layout, and nine gaps in the text (design review, Z, ZZ and GG rows). The testbench has a case for each
+  of the two faults, and each fails on release 1.2. Eight of the review's rows have a directed case, each seen
+  to fail on an earlier draft's RTL, on release 1.2 or on a one-line mutation of the RTL.
+- The bank synthesizes as the best of four draws and buffers at a fanout of 64 after placement, and places
+  at 71.9% of its free core, inside the floorplan's 66 +- 6%.
 
 Contents
 --------
@@ -67,39 +67,43 @@ The figures below come from these runs. The README's targets table gives every f
    * - Run
      - Commit
      - Result
+   * - The six bench runs in our own Verilator build, after each RTL step
+     - cfc3919 to 155aac0, 07835b5
+     - All pass at 155aac0 with the two cases of X1 and X4, and at 07835b5 with the eight cases of the review
+       rows. Each case was seen to fail on release 1.2, on cfc3919 or fde50e1, or on a one-line mutation of
+       the RTL (design review)
    * - ``make layout``, bank then top
-     - 0dee9ef
-     - Both levels to GDS in 12 minutes at 8 threads (``bank-route-12``, ``top-route-26``). The routing check
-       passes at both levels on the final databases: bank +21.6 ps setup and +12.3 ps hold in ``func``, top
-       +22.9 and +11.8 ps, hold in ``shift`` +12.3 and +11.8 ps (the flow's own timing)
-   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs)
-     - 052d645
-     - SIGNOFF PASS, 28 checks
-   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 12 jobs)
-     - 052d645
-     - SIGNOFF PASS, 29 checks, with the bank's run above in the same build folder for the levels check
-   * - The sign-off's bench, coverage and mutants checks of ``reassembly_bank`` (``--only``), after the
-       copy-after-timeout case moved to the context of the bank's surviving mutant 106
-     - 6e86645
-     - PASS in all three: the six runs took 59 s of CPU, coverage stays at 100% of lines and branches, and
-       the mutants check catches 27 of 30 and 20 of 20 in control logic, mutant 106 among them
-   * - The project's own checks: flat timing, target, scan shift, four-state, routing and equivalence
-       checks with their bad cases, the workload's output check and the rate run at full length
-     - 052d645 and 6e86645 (one design)
-     - All pass. Flat timing (``flat-26``) meets every path and every port budget on both sides, the target
-       check finds the bank at 71.1% of its free core, and the rate run at full length passes, with its
-       one-context case printed as the miss on the pending list
+     - c01788e
+     - Both levels to GDS (``bank-route-13``, ``top-route-27``). The routing check passes at both levels:
+       bank +15.2 ps setup and +12.7 ps hold in ``func``, top +18.0 and +11.1 ps (the flow's own timing).
+       The target check finds the bank at 71.9% of its free core
+   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs, 32 min)
+     - c01788e
+     - SIGNOFF FAIL: 27 checks pass, and the mutants check catches 24 of 30 against 26 (19 of 20 in control
+       logic), on the bench before the review's cases
+   * - The bank's bench, coverage and mutants checks (``--only``, 4 jobs) with the review's cases
+     - 0d75eb5
+     - Bench and coverage pass; the mutants check catches 25 of 30 (19 of 20 in control logic)
+   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 14 jobs)
+     - c01788e and 07835b5 (one design; the bench of 07835b5)
+     - SIGNOFF FAIL: 28 checks pass, the mutants check among them (26 of 30, 18 of 20 in control logic);
+       the ``levels`` check fails because the bank's run failed its mutants check
+   * - The project's own checks: flat timing, target, scan shift, four-state, routing and equivalence checks
+       with their bad cases, the workload's output check and the rate run at full length
+     - c01788e
+     - All pass. Flat timing (``flat-27``) meets every path and every port budget on both sides, the least by
+       14.7 ps, and the rate run at full length passes, with its one-context case printed as the miss on the
+       pending list, at the figures of release 1.2
    * - ``signoff run --release``
      -
-     - Not run for release 1.2
+     - Not run for release 1.3
    * - ``make handoff``
-     - ba78bf8
-     - Run after the sign-offs; the integration notes give the sums of its views. The views were not opened in a
-       layout viewer
-   * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
-     - 859e2a8
-     - Passed in 1,888 s, against the aim of 30 minutes. The cache held release 1.1's layouts, so both levels
-       were laid out again inside the run
+     - c01788e
+     - Run after the bank's sign-off; the integration notes give the sums of its views. The views were not
+       opened in a layout viewer
+   * - ``.ci/run`` on a clean clone
+     -
+     - Not run by hand for release 1.3; the CI of the release commit runs it
 
 What was not run
 ----------------
@@ -117,17 +121,23 @@ Known limits and open points
 
 The README lists every open point with its figures. In short:
 
-- One miss on ``signoff/pending``, and the reason why the release is not signed off: one context fed by eight
+- Two misses on ``signoff/pending``, the reasons why the release is not signed off: the bank's mutants (below)
+  and the rate of one context. One context fed by eight
   lanes with the lane clocks apart takes 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's
-  three arrangements, and down to 0.42 in others, and overflows every lane.
-- Faults found by the design review of the mended marks that stay in the design, with no directed case: a
-  fragment at E in flight across a timeout on a context that several lanes feed can be skipped (X1), with a
-  timeout counted twice in one race (X2), and a context below a quota of 64 drops most of a busy stream behind
-  a fragment lost for good (X4).
+  three arrangements, and down to 0.42 in others, and overflows every lane. The figures of release 1.2 came
+  out again on the RTL of this release.
+- Limits of the new window rules, stated in the plan (Skipping): inside the over-quota range, a slot whose
+  fragment was lost on the link, or whose header reaches the bank after E has passed, is skipped too, and a
+  retransmission of the fragment at E that comes after a later fragment has committed is still skipped by the
+  second timeout.
+- The bank places within 19 um2 of the top of its utilization band, so further logic in the bank needs a
+  larger die or smaller register files.
 - No directed case for review row W1, and surviving mutants (README).
-- The protocol models follow the window rules of release 1.0 and were not run for releases 1.1 and 1.2.
-- The bench's six runs took 60.8 s of CPU in the bank's sign-off on a loaded machine, against an aim of 40 s.
-- The block's size: 278,852 synthesized cells, 5.2% over the 265,000 of the requirements.
+- The protocol models follow the window rules of release 1.0 and were not changed or run for releases 1.1 to
+  1.3.
+- The bench's six runs take more CPU than the aim of 40 s (README).
+- The block's size: 284,495 synthesized cells, 7.4% over the 265,000 of the requirements.
+- The bank's mutants check catches 25 of 30 against 26 (``signoff/pending``, README).
 - Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
   lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
   is held and back-pressure reaches the decoders.

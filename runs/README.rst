@@ -399,6 +399,23 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 10,144 + RAMs and banks
+   * - ``bank-route-13`` (commit c01788e, RTL of 155aac0), the mends of X1, X2 and X4; four synthesis draws,
+       fanout 64; placed at 71.9%
+     - synthesis to GDS
+     - 0 (+15.2; sign-off +21.2)
+     - 0
+     - 12.7 (flow), 10.5 (sign-off, FF)
+     - 0
+     - 0
+     - 14,333 + 11,587
+   * - ``top-route-27`` (commit c01788e) on ``bank-route-13`` (the sign-off runs give ``flat-27``, func +33.0 ps and hold +11.0 ps, every budget met)
+     - synthesis to GDS
+     - 0 (+18.0; sign-off +22.8)
+     - 0
+     - 11.1 (flow), 9.4 (sign-off, FF)
+     - 0
+     - 0
+     - 10,057 + RAMs and banks
 
 Records
 -------
@@ -430,3 +447,5 @@ Records
 - ``release_1_2.rst``: the mend of the bank's stale and timed-out marks, the bank's placed utilization and the
   port budgets set again (``bank-route-10`` to ``bank-route-12``, ``top-route-22`` to ``top-route-26``,
   ``flat-routed-26`` to ``flat-routed-30``, ``flat-26``).
+- ``release_1_3.rst``: the mends of the wait at E after a timeout and after over-quota drops, their reviews and
+  cases, and the bank's area (``bank-route-13``, ``top-route-27``, ``flat-27``).

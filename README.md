@@ -9,63 +9,66 @@ partition (`reassembly_bank`) placed four times, and holds 46 SRAMs.
 
 ![Routed top level](doc/images/seaspray_lfe_routed.png)
 
-The routed top (`top-route-26`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
+The routed top (`top-route-27`): the lane column with its CDC and tunnel-map RAMs on the west, the four banks
 at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration port in the band between
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: release 1.2, not signed off, because one miss stands in `signoff/pending`.** Release 1.2 mends two
-faults of release 1.1's stale and timed-out marks in the bank (a late copy delivered twice, packets dropped
-after a long idle), meets the bank's placed utilization again, and sets four port budgets again from flat
-timing. From commit 052d645, `make layout` built the bank (`bank-route-12`) and the top (`top-route-26`), and
-the whole sign-off gave SIGNOFF PASS at both levels, bank first (28 checks at the bank, 29 at the top). Flat
-timing of those runs is `flat-26`, and every port budget holds on both sides. The one miss on the pending list
-is the rate of one context fed by eight lanes with the lane clocks apart, so the design is not signed off.
-The bench's CPU time is over its aim, and faults found by the design review of the mended marks stay open
-(below). `doc/release_notes.rst` lists what the release holds, what was run for it and what was not, and
-`runs/signoff_excerpts.rst` quotes the sign-off reports.
+**Status: release 1.3, not signed off, because two misses stand in `signoff/pending`.** Release 1.3 mends
+two faults of the bank's receive window that release 1.2 listed as open: a fragment at E still in flight
+after a timeout was skipped when another lane's later fragment committed first, and a context below quota 64
+waited at slots of fragments that it had dropped itself as over quota, which cost most of a busy stream.
+Two reviews of the changed plan found twelve more faults in the drafts of the rules, each mended, eight of them
+with a directed case. From commit c01788e, `make layout` built the bank (`bank-route-13`) and the top
+(`top-route-27`), and the whole sign-off ran at both levels, bank first: every check passes but the bank's
+mutants check (24 of 30 against 26; 25 of 30 with the review's cases, in a later run of the bank's bench,
+coverage and mutants checks). The top's `levels` check fails for that reason alone, and its other 28 checks pass. Flat timing of those runs is `flat-27`, and every port budget holds on both sides. The pending list
+holds the bank's mutants and the rate of one context fed by eight lanes with the lane clocks apart, so the
+design is not signed off. `doc/release_notes.rst` lists what the release holds, what was run for it and what
+was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
-FF, from the whole runs above, both at commit 052d645, on its layouts. The testbench case that the bank's surviving
-mutant 106 asked for moved to another context after them (commit 6e86645). The sign-off's bench, coverage and
-mutants checks of the bank were run again on it (below). Paths through the RAMs rest on their typical view only, and
-the top times the banks by their Liberty views, so those figures are estimates. Flat timing
-(`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off runs.
+FF, from the whole runs above, both at commit c01788e, on its layouts. The testbench cases of the design
+review's Z and ZZ rows came after them (commit 07835b5). The bank's bench, coverage and mutants checks ran
+again with them (0d75eb5), and the top's whole run already holds them. Paths through the RAMs rest on their
+typical view only, and the top times the banks by their Liberty views, so those figures are estimates. Flat
+timing (`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off
+runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, bank | setup and hold met at every corner | setup +23.3 ps (SS), hold +10.3 ps (FF), clock skew 25.7 ps, latency 272 ps | bank sign-off |
-| Core clock, top | setup and hold met at every corner | setup +22.2 ps (SS), hold +10.9 ps (FF), with the banks timed by their views; clock skew 26.6 ps, latency 463 ps | top sign-off |
-| Core clock, flat across both levels | setup and hold met | `func`: setup +29.2 ps (SS), hold +11.9 ps (FF); `shift` met; read latency 6 in every bank | `flat-26` |
-| Bank port budgets | each side within its share | all 48 group-and-bank items keep both shares, the least by 26.7 ps (the bank's side of `sts_valid`); four budgets set again by the plan's rule for release 1.2 | `flat-26` |
+| Core clock, bank | setup and hold met at every corner | setup +21.2 ps (SS), hold +10.5 ps (FF), clock skew 32.5 ps, latency 280 ps | bank sign-off |
+| Core clock, top | setup and hold met at every corner | setup +22.8 ps (SS), hold +9.4 ps (FF), with the banks timed by their views; clock skew 50.8 ps, latency 434 ps | top sign-off |
+| Core clock, flat across both levels | setup and hold met | `func`: setup +33.0 ps (SS), hold +11.0 ps (FF); `shift` met; read latency 6 in every bank | `flat-27` |
+| Bank port budgets | each side within its share | all 48 group-and-bank items keep both shares, the least by 14.7 ps (the top's side of `rst_n` in bank 3) | `flat-27` |
 | Ingress accounted for, all lanes at full rate | 128.0 Gb/s | 128.0 Gb/s | bench `+test=workload` |
 | The same load with every tunnel on one bank | 128.0 Gb/s | 128.0 Gb/s | bench `+test=quota+one_bank` |
-| One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`make sim-rate-long`) at commit 6e86645 |
-| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.431 to 0.474 of 0.988 in the rate run's three arrangements of the lane clocks, headers up to 655 ns late, every lane overflowing, 2,382 to 2,622 of 4,800 packets lost; down to 0.42 with headers up to 710 ns late in 24 other arrangements on release 1.1 (`signoff/pending`); 0.988 only with every lane clock in phase | `make sim-rate-long` at commit 6e86645, bench `+test=rate` |
+| One beat a cycle into a bank, shortest fragments, lane clocks apart | at least 96% of the 0.988 offered, headers within 32 ns | eight contexts of one bank, one a lane, in three arrangements of the lane clocks: 0.987 to 0.988 at 100 packets a lane, 0.988 at 600, headers at most 7 ns late, no overflow; 24-byte fragments 0.889 of 0.889, 7 ns | bench `+test=rate` in the bank sign-off, and at full length (`make sim-rate-long`) at commit 155aac0 |
+| The same, one context fed by eight lanes in sequence order | as above | **miss**: 0.431 to 0.474 of 0.988 in the rate run's three arrangements of the lane clocks, headers up to 655 ns late, every lane overflowing, 2,382 to 2,622 of 4,800 packets lost; down to 0.42 with headers up to 710 ns late in 24 other arrangements on release 1.1 (`signoff/pending`); 0.988 only with every lane clock in phase | `make sim-rate-long` at commits 6e86645 and 155aac0, bench `+test=rate` |
 | Output beats per cycle in the workload | at least 0.60 (the mix needs 0.63: plan, Data flow and rates) | 0.64 | bench `+test=workload` |
-| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-26` |
-| Size of the block | about 265,000 cells | 278,852 synthesized (4 x 57,562 + 48,604), 5.2% over; 324,150 placed with tree, repair and hold buffers (4 x 66,269 + 59,074) | both sign-offs |
+| Merger read latency, each bank | at most 7 cycles | 6, 6, 6, 6 in simulation and in flat timing | bench `+test=workload`, `flat-27` |
+| Size of the block | about 265,000 cells | 284,495 synthesized (4 x 59,593 + 46,123), 7.4% over (283,447 as the sign-off counts the levels); 326,666 placed with tree, repair and hold buffers (4 x 67,194 + 57,890) | both sign-offs |
 | Outline (frozen) | top at most 159,508 um2, bank at most 32,178.5 um2 | top 406.026 x 392.850 um, bank 186 x 173 um (`goals` passes at both levels); no shape of either GDS past its outline | both sign-offs, `make check-route` |
 | Routing | clean, bank M2 to M6, top M2 to M7 | both levels: no overflow, no router violation, sign-off routing check passes | both sign-offs |
 | DRC and LVS | clean | both pass at both levels | both sign-offs |
-| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.86%, top 0.88%; from the straps to a bank's cells 1.63% (VDD) and 1.64% (VSS) (`make check-signoff-targets`) | both sign-offs |
-| Power of the workload | | 250.8 mW for the block, of which 53.4 mW in each bank | both sign-offs |
+| Static IR drop | 3% a rail, shared 1.5% bank and 1.5% top | bank 0.68%, top 0.89%; from the straps to a bank's cells 1.41% (VDD) and 1.57% (VSS) (`make check-signoff-targets`) | both sign-offs |
+| Power of the workload | | 252.2 mW for the block, of which 53.6 mW in each bank | both sign-offs |
 | Equivalence of the routed netlists with the RTL | proved | both levels proved | `make equivalence`, and the sign-off's `equiv` |
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass | `make scan-shift` |
-| Bench run time | all runs under 40 s | **miss**: 60.8 s in the bank's sign-off (six runs, CPU), 63.2 s at the top, 59 s in the bank's bench check at 6e86645, on a machine loaded by other runs; release 1.1's bench read 55.3 s under the same kind of load | both sign-off benches |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.7% | sign-off coverage |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 in the whole run; 27 of 30, 20 of 20 with the case on context 3 | bank sign-off; its bench, coverage and mutants checks at 6e86645 |
-| Mutants, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | top sign-off |
+| Bench run time | all runs under 40 s | **miss**: 43 s in the bank's whole run (six runs, CPU), 47 s in the bank's bench check with the review's cases, 48 s at the top, on a machine loaded by other runs | both sign-off benches |
+| Coverage | 90% of lines and branches | bank 99.3% and 99.2%, top 99.6% and 99.7% | sign-off coverage |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | **miss**: 24 of 30 and 19 of 20 in the whole run, on the bench before the review's cases; 25 of 30 with them (`--only bench,coverage,mutants` at 0d75eb5); survivors listed below | bank sign-off; its bench, coverage and mutants checks at 0d75eb5 |
+| Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | top sign-off |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
 
 The run names are those of the run table in `runs/`, where each decisive run has a short record.
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL of both levels at full size (frozen, with five changes since, each for a
-report or a failing case, the last the mend of the bank's stale and timed-out marks in release 1.2), the
+Closed: the specification, the RTL of both levels at full size (frozen, with six changes since, each for a
+report or a failing case, the last the mends of the bank's wait at E in release 1.3), the
 reference model and the self-checking testbench, coverage and the mutants bars at both levels, the constraints
 of both modes with the bank's port budgets set from measurement, synthesis, placement with the top's port
 registers at their banks' pins and the configuration port's reply register at the centre of the banks'
@@ -81,41 +84,48 @@ Open, and stated as misses (on `signoff/pending`), faults, limits or weaknesses:
 - Several lanes feeding one context at full lane rate, sustained, overflow their lanes. With the lane clocks
   apart, eight lanes that send in order on one context reach the bank out of order and go through the retire
   scan's out-of-order limit: 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's three
-  arrangements at full length (`make sim-rate-long` at commit 6e86645), every lane overflowing and about half
-  the packets lost, and down to 0.42 with headers up to 710 ns late in 24 other arrangements (release 1.1). It is a miss against the rate target, listed in `signoff/pending`, and the reason why the
+  arrangements at full length (`make sim-rate-long`, the same figures at commits 6e86645 and 155aac0), every
+  lane overflowing and about half the packets lost, and down to 0.42 with headers up to 710 ns late in 24
+  other arrangements (release 1.1). It is a miss against the rate target, listed in `signoff/pending`, and the reason why the
   design is not signed off. The figures of 0.988 on one context hold only while the headers reach the bank in
   sequence order, as with every lane clock in phase. With four of eight lanes reversing every pair, on
   contexts of their own, the bank takes 0.554 (printed and not judged).
-- Faults that the design review of the mended marks found and that stay in the design, with no directed case
-  (design review, X1, X2 and X4). On a context fed by several lanes, a short fragment that commits while the
-  fragment at E is still in flight after a timeout makes the context time out again, and the skip passes E:
-  the fragment at E then counts as a duplicate and the packet splits (X1, there since release 1.1), and in
-  one race the timeout counter counts a timeout that skips nothing (X2). A context whose quota is below 64 and
-  whose fragment at E is lost for good drops most of a busy stream as over quota until the skip or the
-  timeout moves E (X4, a limit of the window and quota rules).
-- No directed bench case covers review row W1 (the cancel of fragments in flight by an anchor that closes
-  nothing). The case for W2 is `time_timeout_after_jump`.
+- Limits of the window rules of release 1.3, stated in the plan (Skipping). Inside a context's over-quota
+  range, a slot whose fragment was lost on the link, or whose header reaches the bank only after E has
+  passed it, is skipped with the slots that the bank dropped, because one mark for the range does not tell
+  them apart (a mark for each slot would cost 1,216 flops a bank). A retransmission of the fragment at E that
+  comes after a later fragment has committed and after the next visit of the timeout scan is still skipped by
+  the second timeout, because the timeout counts from the last progress.
+- No directed bench case covers review rows W1 (the cancel of fragments in flight by an anchor that closes
+  nothing) and Z2 (a second timeout waiting for a fragment in flight that is not at E). The case for W2 is
+  `time_timeout_after_jump`.
 - The protocol models (`protocol/`) still follow the window rules of release 1.0 (a timeout that sets the
-  anchor flag, which cancels fragments in flight) and were neither changed nor run for releases 1.1 and 1.2.
+  anchor flag, which cancels fragments in flight) and were neither changed nor run for releases 1.1 to 1.3.
   The checker they need is not installed on this machine.
+- The bank places at 71.9% of its free core, 19 um2 below the top of the floorplan's band, so further logic in
+  the bank needs a larger die or smaller register files.
 - Two limits that the specification states: a packet exactly as long as its context's quota, sent over
   several lanes at once, can lose its last fragment as over quota, and capture times are taken late while
   the output is held and back-pressure reaches the decoders.
-- Surviving mutants with no test. In the bank's sign-off of release 1.2: 0 (the forwarding of the stale mark
-  past a commit in I3), 4 (shown without effect at the ports in release 1.0) and 22 (a write of the timeout
-  flag to a context number that does not exist), not analysed further; 106 (the retire scan's progress bit
-  held at 0 in context 3) survived because the new case ran on another context; with the case on context 3
-  (commit 6e86645) the bank's mutants check catches it, 27 of 30 and 20 of 20 (`--only bench,coverage,mutants`). At the
-  top: 3 and 23 (shown without effect at the ports in release 1.0), 13 (the write buffer's entry 0 written on
-  every push in bank 1, which the buffer's low occupancy hides), 93 (the crossbar's high-half write on lane 0)
-  and 95 (a lane's reset held off the bank's clearing of that lane's cancel mark), not analysed.
-- The bench's six runs took 60.8 s of CPU in the bank's sign-off, against the project's aim of 40 s, on a
-  machine loaded by other runs. They were not measured on a quiet machine.
+- Surviving mutants with no test. The bank's mutants check catches 25 of 30 with the bench of this release,
+  below the 26 that it needs, which is a miss on `signoff/pending`. Its survivors are 0 (the forwarding of the
+  stale mark past a commit in I3, a survivor of release 1.2), 5 (a bit of the ingress queue's occupancy held
+  at 0), 8 (a bit of the write buffer's occupancy inverted in its full test), 15 (a write of the over-quota
+  mark to another context), 23 (a write of the timeout flag to another context) and 92 (the over-quota mark
+  set again whenever it is not written). For 15 and 92 a case must hold a context for 256 sequences after its
+  over-quota range, because only the low bytes of the range are kept. At the top: 2 (a bit of one lane
+  record's context in the query of the timeout scan, in bank 2), 3 (shown without effect at the ports in
+  release 1.0), 13 (the write buffer's entry 0 written on every push in bank 1, which the buffer's low
+  occupancy hides), 23 (a lane RAM's read clock gate held open), 90 (the over-quota skip's start in the retire
+  scan's end decision, in bank 1) and 95 (the crossbar's high-half write on lane 0), not analysed further.
+- The bench's six runs took 43 to 48 s of CPU in the sign-off runs of this release, against the project's aim
+  of 40 s, on a machine loaded by other runs. They were not measured on a quiet machine.
 - No reset is asserted or released in simulation while `test_mode` is high, because the simulator does not
   carry a reset that the bench changes through the synchronizers' bypass. The bypass is simulated only with
   every reset held released, and a reset's path through it is checked by static timing alone.
-- The block's size: 278,852 synthesized cells, 5.2% over the 265,000 of the requirements, after the return
-  registers and timebase copies at the top and the bank's repairs of release 1.1.
+- The block's size: 284,495 synthesized cells, 7.4% over the 265,000 of the requirements, after the return
+  registers and timebase copies at the top, the bank's repairs of release 1.1 and the window's mends of
+  release 1.3.
 - The top's flow does not see the split of a port budget, so the top's parts move by up to 70 ps between
   placements of the same netlist (the top's `sts_data` part in bank 2 went from 348 to 470 ps). Flat timing
   judges both sides of every group in every run, and four budgets were set again for release 1.2 (run record:
