@@ -3068,6 +3068,83 @@ package seaspray_bench_pkg;
       check_bank_counters("copy dropped at E", 0, counted_before, '{0, 1, 0, 0});
     endtask
 
+    // Context 18 of bank 0 at a quota of 8, fed by lane 3 alone under a timeout of 20,000 ns. After S - 1 anchors it,
+    // S to S + 4 retire, S + 6 to S + 12 fill the quota and S + 13 to S + 20 drop as over quota (L = S + 13,
+    // D = S + 21). S + 5 then retires S + 5 to S + 12, E skips to D, and the mark clears with eight over quota and
+    // eight lost. Whole one-word packets S + 21 to S + 272 follow in order, with S + 270 sent before S + 269, so
+    // that E waits at S + 269, whose low byte is that of L. All of them are delivered once and in order, with
+    // nothing counted. The context is disabled afterwards, because bank 0 has no quota to spare for it once the
+    // one-bank cases open their tunnels.
+    task quota_range_long_after();
+      localparam bit [15:0] FIRST = 16'd4000;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment lap[$];
+      fragment none[$];
+      bit [31:0] counted_before [4];
+      int queued;
+      int modelled;
+      model.current_label = 42;
+      set_timeout(20000);
+      open_tunnel(3, 54, 0, CONTEXTS - 1, 1, 193, 8);
+      reanchor(3, 54, FIRST);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      // fill the quota behind S + 5
+      for (int k = 0; k <= 4; k++) begin
+        delivered.push_back(make_fragment(3, 54, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      wait_records(1000.0);
+      for (int k = 6; k <= 12; k++) begin
+        delivered.push_back(make_fragment(3, 54, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      for (int k = 13; k <= 20; k++) begin
+        dropped.push_back(make_fragment(3, 54, FIRST + 16'(k), 1, 1, 8));
+        send(dropped[$]);
+      end
+      wait_lane(3);
+      wait_ns(100.0);
+      delivered.push_back(make_fragment(3, 54, FIRST + 16'd5, 1, 1, 8));
+      send(delivered[$]);
+      wait_records(1000.0);
+      model.quota_exact = 0;
+      check_bank_counters("range long after, over quota", 0, counted_before, '{0, 8, 0, 8});
+
+      // on past the range's low bytes
+      read_bank_counters(0, counted_before);
+      for (int k = 21; k <= 272; k++) begin
+        int number;
+        number = (k == 269) ? 270 : (k == 270) ? 269 : k;
+        lap.push_back(make_fragment(3, 54, FIRST + 16'(number), 1, 1, 8));
+      end
+
+      // The model takes each packet only once its header leaves the lane, so that its segment count follows the
+      // bank's at this rate.
+      queued = 0;
+      modelled = 0;
+      while (modelled < lap.size()) begin
+        if (queued < lap.size() && lane_queue[3].size() < 2) begin
+          enqueue(lap[queued]);
+          queued++;
+        end
+        while (modelled < queued && lap[modelled].sent_first) begin
+          model.lane_send(lap[modelled], 1'b0);
+          modelled++;
+        end
+        @(posedge bus.core_clk);
+      end
+      wait_records(2000.0);
+      if (!delivered_as("range long after", delivered, dropped) | !delivered_as("range long after", lap, none)) begin
+        give_up_context(0, CONTEXTS - 1);
+      end
+      check_bank_counters("range long after, 256 later", 0, counted_before, '{0, 0, 0, 0});
+      context_command(OP_CTX_DISABLE, 0, CONTEXTS - 1);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
     // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the quota run's lane
     // cases and then the one-bank cases run beside it, and the lanes go down once they are done. The quota cases
     // use bank 3, because the one-bank cases need bank 0 to themselves. The over-quota cases run before the wrap,
@@ -3108,6 +3185,8 @@ package seaspray_bench_pkg;
       quota_drops_out_of_order();
       note("a copy of the fragment at E dropped as over quota");
       quota_copy_dropped_at_e();
+      note("an over-quota range met again a lap of the low bytes later");
+      quota_range_long_after();
       records_only = 1'b1;
       beside_wrap = 1'b1;
       fork
