@@ -81,9 +81,10 @@ The figures below come from these runs. The README's targets table gives every f
      - c01788e
      - SIGNOFF FAIL: 27 checks pass, and the mutants check catches 24 of 30 against 26 (19 of 20 in control
        logic), on the bench before the review's cases
-   * - The bank's bench, coverage and mutants checks (``--only``, 4 jobs) with the review's cases
-     - 0d75eb5
-     - Bench and coverage pass; the mutants check catches 25 of 30 (19 of 20 in control logic)
+   * - The bank's bench, coverage and mutants checks (``--only``, 4 and 12 jobs) with the review's cases, and
+       then with ``quota_range_long_after``
+     - 0d75eb5, b1ba369
+     - Bench and coverage pass; the mutants check catches 25 of 30 in both (19 and 18 of 20 in control logic)
    * - Whole sign-off of ``seaspray_lfe`` (``--record``, 14 jobs)
      - c01788e and 07835b5 (one design; the bench of 07835b5)
      - SIGNOFF FAIL: 28 checks pass, the mutants check among them (26 of 30, 18 of 20 in control logic);
@@ -101,9 +102,10 @@ The figures below come from these runs. The README's targets table gives every f
      - c01788e
      - Run after the bank's sign-off; the integration notes give the sums of its views. The views were not
        opened in a layout viewer
-   * - ``.ci/run`` on a clean clone
-     -
-     - Not run by hand for release 1.3; the CI of the release commit runs it
+   * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
+     - ccfa618
+     - Passed in 1,224 s. The cache held release 1.2's layouts, so both levels were laid out again inside the
+       run. The later commits change only the testbench and the documents
 
 What was not run
 ----------------

@@ -169,9 +169,9 @@ timing. The whole sign-off ran at both levels, bank first.
      - c01788e
      - SIGNOFF FAIL: 27 checks pass; mutants 24 of 30 against 26, 19 of 20 in control logic. Setup +21.2 ps,
        hold +10.5 ps, IR 0.68%, 53.6 mW, lines 99.3% and branches 99.2%, bench 43 s
-   * - Bank, ``--only bench,coverage,mutants`` (4 jobs)
-     - 0d75eb5
-     - Bench and coverage pass with the review's cases; mutants 25 of 30 (83.3%)
+   * - Bank, ``--only bench,coverage,mutants`` (4 and 12 jobs)
+     - 0d75eb5, b1ba369
+     - Bench and coverage pass with the review's cases; mutants 25 of 30 (83.3%) in both
    * - Top, whole (``--record``, 14 jobs, 45 min)
      - c01788e, bench of 07835b5
      - SIGNOFF FAIL: 28 checks pass; ``levels`` fails on the bank's report. Setup +22.8 ps, hold +9.4 ps,
@@ -183,10 +183,14 @@ timing. The whole sign-off ran at both levels, bank first.
 
 The bank's mutants check is the new miss. Two of its survivors touch the new mark: one writes the
 over-quota mark of another context, and one sets the mark again whenever it is not written. Both leave a
-context with a stale range, and only the low bytes of the range are kept, so they show only when a context
-runs 256 sequences past its range with a fragment out of order there. No case did that, and the bank's
-mutants check was not run again after this record. The other survivors lie in the ingress queue's and the
+context with a stale range, and only the low bytes of the range are kept, so they would show when a context
+runs 256 sequences past its range with a fragment out of order there. The case ``quota_range_long_after``
+does that, and fails on an RTL copy whose retire scan never clears the mark, but in the bank's bench,
+coverage and mutants checks at b1ba369 both survivors stand, and the count stays at 25 of 30 (18 of 20 in
+control logic, where a command taken for an out-of-range context's operation, caught at 0d75eb5, now
+survives). The other survivors lie in the ingress queue's and the
 write buffer's occupancy, the timeout flag's write and the stale mark's forwarding, as in release 1.2.
 
-Not run for this release: ``.ci/run`` by hand, ``signoff run --release``, the protocol models, and a check of
-the hand-off views in a layout viewer.
+``.ci/run`` on a clean clone of ccfa618, with an empty HOME and the CI's build cache, passed in 1,224 s with
+both levels laid out again. Not run for this release: ``signoff run --release``, the protocol models, and a
+check of the hand-off views in a layout viewer.

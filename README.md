@@ -31,8 +31,9 @@ was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
 FF, from the whole runs above, both at commit c01788e, on its layouts. The testbench cases of the design
-review's Z and ZZ rows came after them (commit 07835b5). The bank's bench, coverage and mutants checks ran
-again with them (0d75eb5), and the top's whole run already holds them. Paths through the RAMs rest on their
+review's Z and ZZ rows came after them (commit 07835b5), and the case `quota_range_long_after` after that
+(b1ba369). The bank's bench, coverage and mutants checks ran again at both, and the top's whole run holds
+the review's cases. Paths through the RAMs rest on their
 typical view only, and the top times the banks by their Liberty views, so those figures are estimates. Flat
 timing (`make flat-timing`) times both levels together on the netlists and parasitics of the two sign-off
 runs.
@@ -59,7 +60,7 @@ runs.
 | Scan shift through every chain | every chain | 8 bank chains and 44 top chains pass | `make scan-shift` |
 | Bench run time | all runs under 40 s | **miss**: 43 s in the bank's whole run (six runs, CPU), 47 s in the bank's bench check with the review's cases, 48 s at the top, on a machine loaded by other runs | both sign-off benches |
 | Coverage | 90% of lines and branches | bank 99.3% and 99.2%, top 99.6% and 99.7% | sign-off coverage |
-| Mutants, bank | 26 of 30, and 14 of 20 in control logic | **miss**: 24 of 30 and 19 of 20 in the whole run, on the bench before the review's cases; 25 of 30 with them (`--only bench,coverage,mutants` at 0d75eb5); survivors listed below | bank sign-off; its bench, coverage and mutants checks at 0d75eb5 |
+| Mutants, bank | 26 of 30, and 14 of 20 in control logic | **miss**: 24 of 30 and 19 of 20 in the whole run, on the bench before the review's cases; 25 of 30 and 19 of 20 with them (0d75eb5), 25 of 30 and 18 of 20 with the last case (b1ba369); survivors listed below | bank sign-off; its bench, coverage and mutants checks at 0d75eb5 and b1ba369 |
 | Mutants, top | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | top sign-off |
 | Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
 
@@ -112,8 +113,10 @@ Open, and stated as misses (on `signoff/pending`), faults, limits or weaknesses:
   stale mark past a commit in I3, a survivor of release 1.2), 5 (a bit of the ingress queue's occupancy held
   at 0), 8 (a bit of the write buffer's occupancy inverted in its full test), 15 (a write of the over-quota
   mark to another context), 23 (a write of the timeout flag to another context) and 92 (the over-quota mark
-  set again whenever it is not written). For 15 and 92 a case must hold a context for 256 sequences after its
-  over-quota range, because only the low bytes of the range are kept. At the top: 2 (a bit of one lane
+  set again whenever it is not written), and in control logic 92 and 93 (a command taken for an
+  out-of-range context's operation, caught at 0d75eb5 and not at b1ba369). The case `quota_range_long_after`
+  meets an over-quota range again 256 sequences later, where a stale mark would show, and fails on an RTL copy
+  whose retire scan never clears the mark, but the sign-off's mutants 15 and 92 survive it. At the top: 2 (a bit of one lane
   record's context in the query of the timeout scan, in bank 2), 3 (shown without effect at the ports in
   release 1.0), 13 (the write buffer's entry 0 written on every push in bank 1, which the buffer's low
   occupancy hides), 23 (a lane RAM's read clock gate held open), 90 (the over-quota skip's start in the retire
@@ -154,7 +157,9 @@ empty HOME and the CI's build cache, took 851 s (14 min 11 s) on this machine, w
 For release 1.1, `.ci/run` on a clean clone of commit 1310b53, with an empty HOME and the CI's build cache
 (which held that commit's layouts), took 1,745 s (29 min 5 s) and passed; its top mutants run alone took
 1,589 s. For release 1.2, `.ci/run` on a clean clone of commit 859e2a8, with an empty HOME and the CI's build
-cache, which held release 1.1's layouts, built both levels again and passed in 1,888 s (31 min 28 s).
+cache, which held release 1.1's layouts, built both levels again and passed in 1,888 s (31 min 28 s). For
+release 1.3, the same on a clean clone of commit ccfa618, with release 1.2's layouts in the cache, built both
+levels again and passed in 1,224 s (20 min 24 s).
 `make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
 whole sign-off of both levels followed by the project's own checks; both run outside CI.
 
