@@ -38,7 +38,7 @@ help:
 	@echo "make equivalence    equivalence of each level's last netlist with the RTL"
 	@echo "make model          the protocol models (outside CI)"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        the whole sign-off of both levels, then flat timing and the own checks (outside CI)"
+	@echo "make signoff        both levels laid out, their whole sign-off, then flat timing and the own checks (outside CI)"
 	@echo "make flat-timing    both routed levels linked, with their extracted parasitics, in each mode and corner"
 	@echo "make handoff        the hand-off views of both routed levels in build/handoff"
 
@@ -118,9 +118,10 @@ check-targets: check-targets-bank check-targets-top check-targets-cases
 
 check-route: check-route-bank check-route-top check-route-cases
 
-# The whole sign-off of both levels, then the project's own checks on its results. Every check runs,
-# and the target fails at the end if any of them failed.
-signoff:
+# The whole sign-off of both levels, then the project's own checks on its results. The sign-off command
+# builds nothing, so both levels are first laid out to GDS with the bank's views (make layout); from a clean
+# checkout that is the whole flow. Every check runs, and the target fails at the end if any of them failed.
+signoff: layout
 	@status=0; \
 	signoff run signoff/reassembly_bank.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/reassembly_bank || status=1; \
 	signoff run signoff/seaspray_lfe.toml -j $(FULL_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/seaspray_lfe || status=1; \
