@@ -471,6 +471,7 @@ the reset synchronizers are on no chain.
 Rebuilding
 ----------
 
-The views rebuild from a clean checkout with ``make layout`` and then ``make handoff``. ``make signoff`` runs
-the sign-off of both levels and the project's own checks on the result. The README gives the sign-off state of
+The views rebuild from a clean checkout with ``make layout`` and then ``make handoff``. ``make signoff`` lays
+both levels out first, as ``make layout`` does, then runs the sign-off of both levels and the project's own
+checks on the result. The README gives the sign-off state of
 each level and what is still open.

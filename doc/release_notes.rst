@@ -21,6 +21,10 @@ check, which catches 25 of 30 against 26 (below).
   to fail on an earlier draft's RTL, on release 1.2 or on a one-line mutation of the RTL.
 - The bank synthesizes as the best of four draws and buffers at a fanout of 64 after placement, and places
   at 71.9% of its free core, inside the floorplan's 66 +- 6%.
+- ``make signoff`` lays both levels out to GDS with the bank's views before its sign-off runs, since the
+  sign-off command builds nothing, so it runs from a clean checkout. On a clean clone of commit 46cf234 it
+  repeated both layouts in every recorded figure and ended with SIGNOFF OPEN at both levels and every own
+  check passing (run table, ``signoff-clean-1``).
 
 Contents
 --------
@@ -95,6 +99,14 @@ The figures below come from these runs. The README's targets table gives every f
      - All pass. Flat timing (``flat-27``) meets every path and every port budget on both sides, the least by
        14.7 ps, and the rate run at full length passes, with its one-context case printed as the miss on the
        pending list, at the figures of release 1.2
+   * - ``make signoff FULL_SIGNOFF_JOBS=12`` on a clean clone with an empty build folder (``signoff-clean-1``,
+       143 min)
+     - 46cf234
+     - Both levels laid out again, the same as ``bank-route-13`` and ``top-route-27`` in all 101 recorded
+       figures. Bank: SIGNOFF OPEN, 26 checks pass and the listed mutants miss (25 of 30) is open. Top:
+       SIGNOFF OPEN, 27 checks pass and ``levels`` is open because the bank's run is. ``lock`` found no locked
+       limits outside the workspace and ran apart there (``--only lock``, both levels pass). Every own check
+       passes, flat timing as in ``flat-27``
    * - ``signoff run --release``
      -
      - Not run for release 1.3

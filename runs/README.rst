@@ -416,6 +416,17 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - 10,057 + RAMs and banks
+   * - ``signoff-clean-1``: ``make signoff`` on a clean clone of commit 46cf234 with an empty build folder; both
+       levels laid out again, the same as ``bank-route-13`` and ``top-route-27`` in all 101 recorded figures,
+       then both whole runs (SIGNOFF OPEN at both levels: the bank's mutants, and with them the top's
+       ``levels``) and the project's own checks, all passing (flat timing as ``flat-27``)
+     - sign-off
+     - 0 (sign-off: bank +21.2, top +22.8, flat +33.0)
+     - 0
+     - bank 10.5, top 9.4, flat 11.0 (sign-off, FF)
+     - 0
+     - 0
+     - as ``bank-route-13`` and ``top-route-27``
 
 Records
 -------
@@ -432,7 +443,8 @@ Records
   bank port group.
 - ``views_and_eco.rst``: the bank's views written on extracted wires, the reset synchronizer's bypass and the
   ECO stage for hold in ``shift`` (``flat-routed-8``, ``top_xing8``, ``top_slack8``, ``top-route-3``).
-- ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels.
+- ``signoff_excerpts.rst``: short excerpts of the sign-off reports of both levels, newest first
+  (``signoff-clean-1`` at the head).
 - ``bank_rate.rst``: the bank's ingress rate at every fragment size, from the failing rate run to the forwarding
   context pipeline (``+test=rate``, ``bank-route-5``).
 - ``port_budgets.rst``: the read return and ``ptp_time`` at the top, the budgets from measurement, and the

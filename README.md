@@ -20,9 +20,12 @@ after a timeout was skipped when another lane's later fragment committed first, 
 waited at slots of fragments that it had dropped itself as over quota, which cost most of a busy stream.
 Two reviews of the changed plan found twelve more faults in the drafts of the rules, each mended, eight of them
 with a directed case. From commit c01788e, `make layout` built the bank (`bank-route-13`) and the top
-(`top-route-27`), and the whole sign-off ran at both levels, bank first: every check passes but the bank's
-mutants check (24 of 30 against 26; 25 of 30 with the review's cases, in a later run of the bank's bench,
-coverage and mutants checks). The top's `levels` check fails for that reason alone, and its other 28 checks pass. Flat timing of those runs is `flat-27`, and every port budget holds on both sides. The pending list
+(`top-route-27`). `make signoff` on a clean checkout of commit 46cf234 laid both levels out again, the same
+in every recorded figure, and ran the whole sign-off at both levels, bank first, then the project's own
+checks (`signoff-clean-1`): every check passes but the bank's mutants check, 25 of 30 against 26, which is
+listed, so the bank's verdict is SIGNOFF OPEN. The top's `levels` check is open for that reason alone, and
+the top's other checks pass. Flat timing of those runs is as in `flat-27`, and every port budget holds on
+both sides. The pending list
 holds the bank's mutants and the rate of one context fed by eight lanes with the lane clocks apart, so the
 design is not signed off. `doc/release_notes.rst` lists what the release holds, what was run for it and what
 was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
@@ -30,7 +33,8 @@ was not, and `runs/signoff_excerpts.rst` quotes the sign-off reports.
 ## Targets and results
 
 Sign-off figures are the sign-off command's, on extracted parasitics with 5% OCV, in both modes at SS, TT and
-FF, from the whole runs above, both at commit c01788e, on its layouts. The testbench cases of the design
+FF, from the whole runs at commit c01788e, on its layouts, which `signoff-clean-1` repeated at 46cf234 with the
+same figures. The testbench cases of the design
 review's Z and ZZ rows came after them (commit 07835b5), and the case `quota_range_long_after` after that
 (b1ba369). The bank's bench, coverage and mutants checks ran again at both, and the top's whole run holds
 the review's cases. Paths through the RAMs rest on their
@@ -160,8 +164,10 @@ For release 1.1, `.ci/run` on a clean clone of commit 1310b53, with an empty HOM
 cache, which held release 1.1's layouts, built both levels again and passed in 1,888 s (31 min 28 s). For
 release 1.3, the same on a clean clone of commit ccfa618, with release 1.2's layouts in the cache, built both
 levels again and passed in 1,224 s (20 min 24 s).
-`make help` lists the other targets. `make model` runs the protocol models, and `make signoff` the
-whole sign-off of both levels followed by the project's own checks; both run outside CI.
+`make help` lists the other targets. `make model` runs the protocol models outside CI. `make signoff`, also
+outside CI, first lays both levels out to GDS with the bank's views (`make layout`), since the sign-off
+command builds nothing, then runs the whole sign-off of the bank and of the top and the project's own checks
+on their results. From a clean checkout it runs the whole flow first.
 
 No ECO scripts or metal patches of earlier layouts exist to keep: every release's layouts are implemented
 again from synthesis by `make layout`, whose ECO stage is part of the flow.
