@@ -118,6 +118,10 @@ The figures below come from these runs. The README's targets table gives every f
      - ccfa618
      - Passed in 1,224 s. The cache held release 1.2's layouts, so both levels were laid out again inside the
        run. The later commits change only the testbench and the documents
+   * - ``.ci/run`` on a clean clone, with an empty HOME and an empty CI build cache
+     - 336fc54
+     - Passed in 1,765 s, with both levels laid out from synthesis inside the run. The later commits change
+       only the documents
 
 What was not run
 ----------------

@@ -163,7 +163,8 @@ For release 1.1, `.ci/run` on a clean clone of commit 1310b53, with an empty HOM
 1,589 s. For release 1.2, `.ci/run` on a clean clone of commit 859e2a8, with an empty HOME and the CI's build
 cache, which held release 1.1's layouts, built both levels again and passed in 1,888 s (31 min 28 s). For
 release 1.3, the same on a clean clone of commit ccfa618, with release 1.2's layouts in the cache, built both
-levels again and passed in 1,224 s (20 min 24 s).
+levels again and passed in 1,224 s (20 min 24 s). On a clean clone of commit 336fc54, with an empty HOME and
+an empty CI build cache, so that both levels were laid out from synthesis, it passed in 1,765 s (29 min 25 s).
 `make help` lists the other targets. `make model` runs the protocol models outside CI. `make signoff`, also
 outside CI, first lays both levels out to GDS with the bank's views (`make layout`), since the sign-off
 command builds nothing, then runs the whole sign-off of the bank and of the top and the project's own checks
