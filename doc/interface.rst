@@ -556,19 +556,24 @@ Where requests meet
      - The fragments whose header the bank took before the anchoring header are dropped at commit and counted
        as generation drops, whether or not the anchor closed the window.
    * - A skip and a fragment in flight whose slot it passes
-     - The fragment is either committed ahead of the skip and delivered, or counted as lost by the skip and
-       then as a duplicate at its commit. Which one is free. The over-quota skip stops at such a fragment
-       inside its range instead (plan, Skipping).
+     - For the skip of a header beyond the window and of a close, the fragment is either committed ahead of
+       the skip and delivered, or counted as lost by the skip and then as a duplicate at its commit. Which one
+       is free. The timeout's skip, and the over-quota skip inside its range, stop at such a fragment instead
+       (plan, Skipping).
    * - A timeout and the fragment at E in flight
      - If the commit comes first, the open packet completes with that fragment. If the timeout comes first,
        the open packet completes with loss 1 and the fragment opens a packet of its own (loss 1 if it has no
        start flag), and the timeout counter counts one. Which one is free. On a context fed by several lanes, a
-       later fragment of another lane may commit first: while the fragment at E is in flight, that commit
-       makes no second timeout, the fragment at E is still delivered in a packet of its own, and the timeout
-       counter counts one.
+       later fragment of another lane may commit first, before or after the header of the fragment at E is
+       taken. The timeout then still stops at the fragment at E, which is delivered in a packet of its own,
+       that later commit makes no second timeout, and the timeout counter counts one. A fragment whose
+       header reaches the bank only after the timeout's skip has passed its slot is counted lost and then as
+       a duplicate. If the fragment at which the timeout stopped ends without a commit (a bad CRC or an
+       abort), the context times out again and the counter counts two.
    * - A fragment dropped as over quota and the wait at E
      - The context does not wait for a fragment that it dropped itself. When E comes to an empty slot between
        the first and the last fragment dropped as over quota, it skips to the slot after the last, stopping
-       at a fragment still in flight, and the stream behind it is delivered again (plan, Skipping).
+       at a fragment still in flight, and the stream behind it is delivered again (plan, Skipping). The skip
+       never takes E past the slot after the last.
    * - Heads of equal completion time in two banks
      - The lower bank number goes first.

@@ -430,15 +430,18 @@ comes again only if the link's own receiver lost it too. E therefore does not wa
 drop sets the context's over-quota mark, and the context keeps the range from the first to the last
 fragment so dropped, L to D - 1. The low bytes of L and D stand in the high and low byte of the skip target
 register, which holds a skip's end only while the mark is clear, and the mark and the register are forwarded
-in the bank pipeline like E. Each drop widens the range. D lies at most a window ahead of E, and L less than
-a window behind it, so eight bits tell before from after. When E comes to
-an empty slot of the range, the context skips to D (see Skipping). For example, at quota 8 with S + 5 lost
+in the bank pipeline like E. Each drop widens the range. D lies at most a window ahead of E. E moves only in
+the retire scan while the mark is set, and once E has entered the range the scan writes E's low byte back as
+L, so L never falls behind E, and eight bits tell before from after. Without that, E could stop at fragments
+in flight inside the range while later drops widened D, until L lay more than 128 behind E and a new drop
+read as lying before L. When E comes to an empty slot of the range, the context skips to D (see Skipping). For example, at quota 8 with S + 5 lost
 on the link, E waits at S + 5, S + 6 to S + 12 are taken and S + 13 to S + 68 are dropped, so L = S + 13 and
 D = S + 69. A header at S + 69 is beyond the window, and its skip runs from S + 5 to S + 6 and on through
 the range to D, retiring S + 6 to S + 12 on the way, so the stream from S + 69 on is delivered. If S + 5
 comes again after S + 25 instead, E moves from S + 5 to S + 13 and skips to S + 26. The mark is cleared when
 E reaches or passes D, and by an anchor, a close, setup and a beyond-window skip whose end lies at or past
-D.
+D. The over-quota skip ends whenever the mark is cleared, also in a write-back of a scan that was let go in the
+cycle in which E reached D, because the skip target then reads as a 16-bit end.
 
 A dropped fragment's payload beats are discarded. A taken fragment's beats are written to its segment.
 
@@ -481,8 +484,8 @@ A full slot whose start flag completes an open packet takes the scan two cycles,
 
 Skipping slot E (empty) while skipping marks the open packet lost, counts one lost fragment, and advances E.
 When the bitmap is empty, a skip other than the over-quota skip moves E to its target in one step and counts every skipped slot as lost. A
-skip therefore takes at most one cycle for each full slot, two for one that completes an open packet at its
-start, plus one, and never more than 128 cycles, which bounds
+skip therefore takes one cycle for each slot up to its last full slot or its stop, two for a full slot that
+completes an open packet at its start, plus one, and never more than 128 cycles, which bounds
 every wait of the bank's write port.
 
 The context keeps only these 32 bits. The 64-bit capture time is rebuilt when the packet completes, as the
@@ -495,21 +498,30 @@ Skipping
 A context skips in four cases.
 
 - Beyond the window: it skips until E = sequence - 63, retiring full slots on the way.
-- Timeout: a context that holds anything and has made no progress for the reassembly timeout skips to its
-  next full slot. If its bitmap is empty it completes its open packet with loss 1, and E and the anchor flag
-  stay as they are, so a fragment in flight across the timeout still commits. Either way the timeout leaves
-  a timed-out mark. Progress is a retire, at commit or in the retire scan (a skip's retires too), and a fragment committed into a
+- Timeout: a context that holds anything and has made no progress for the reassembly timeout skips towards
+  its next full slot, one slot a cycle. It stops at an empty slot whose fragment is in flight, which the
+  retire scan finds as the over-quota skip does, and goes no further than E when its bitmap is empty. Where
+  it stops or ends, it completes its open packet with loss 1 and leaves E at that slot and the anchor flag as
+  it is, so a fragment in flight across the timeout still commits, at E in a packet of its own, also when a
+  later fragment of another lane has committed before it. The stopped skip is over, so later headers do not
+  wait for it. A fragment is in flight from the cycle its header takes a segment in I3 until its last beat
+  or abort is handled, unless an anchor, close or setup has cancelled it. One whose header is taken after the
+  skip has passed its slot is counted lost by the skip and as a duplicate at its commit. A record matches by
+  slot, so a fragment 64 behind E at the same slot, which a beyond-window skip passed, stops the timeout
+  too, and the context then times out a second time. Either way the timeout leaves a timed-out mark. Progress is a retire, at commit or in the retire scan (a skip's retires too), and a fragment committed into a
   context that held nothing, unless it lands away from E while the timed-out mark is set. While the mark is
   set, a fragment committed at E is progress too. Progress, an anchor and setup clear the mark. So when the
   fragment at E was lost for good, the first fragment committed after the timeout is not progress, and a
   context that holds anything and has the mark times out again at the next visit of the timeout scan,
-  whatever the age of its last progress, and skips to that fragment. That second timeout waits while a
+  whatever the age of its last progress, and skips towards that fragment. That second timeout waits while a
   fragment of the context is in flight (header taken, not cancelled, last beat or abort not yet handled,
   whether it then commits or not) whose header was taken while the context's bitmap was empty, or that was
-  in flight when a timeout found the bitmap empty. Such a fragment may be the fragment at E, or lie before
+  in flight when a timeout found the bitmap empty or stopped at a fragment in flight. Such a fragment may be the fragment at E, or lie before
   the first full slot, and on a context fed by several lanes, or on a lane that pauses inside a fragment,
   it can still be in flight when a later fragment commits. It then commits in a packet of its own. A later
-  commit before it is not tracked, so the wait can last one fragment longer than needed. A retransmission of
+  commit before it is not tracked, so the wait can last one fragment longer than needed. A fragment at a
+  stop that ends without a commit (a bad CRC or an abort) leaves the context timed out with no progress,
+  so it times out again at the next visit, and the timeout counter counts that timeout too. A retransmission of
   the fragment at E whose header reaches the bank only after a later fragment has committed, and after the
   next visit of the timeout scan, is still skipped by the second timeout, because the timeout counts from the
   last progress and not from the first transmission of that fragment. A timeout records no progress, so after a long idle that age can have wrapped below the timeout. A
@@ -533,7 +545,8 @@ A context skips in four cases.
   retire scan again and the skip goes on. The retire scan starts this skip where it would otherwise stop at
   the empty slot, and the ingress starts it when it drops the fragment at E itself. A header beyond the
   window on a context with the mark whose D lies after sequence - 63 keeps the mark, sets L to sequence -
-  63 and runs this skip to D: below the new window it passes fragments in flight as every beyond-window
+  63 and runs this skip to D. Only a header less than two windows ahead of E can meet D, and D is compared
+  with sequence - 63 only then, so eight bits still tell before from after: below the new window it passes fragments in flight as every beyond-window
   skip does, because their last beats can wait in the ingress queue behind that header, and inside the
   range it stops at them, where the header no longer waits. Slots skipped so count as lost, like every
   skipped slot, also when they were counted over quota before. Inside the range, an empty slot whose
@@ -605,7 +618,7 @@ that it starts retires the run itself. The scan's check in its load cycle (no op
 I1 to I3) always passes here, because nothing issues while the commit waits.
 
 A commit retires at once in I3 when its fragment is the one at E, carries the end flag, and finds no packet
-open and no skip running. It completes a packet of one segment, with loss 0 if the fragment has the start
+open, no skip running and no over-quota mark. It completes a packet of one segment, with loss 0 if the fragment has the start
 flag and 1 if not, and pushes the completion entry with the capture time from the lane's record. E advances
 by one and the context records progress. The slot is never marked full and no link entry is written. Such a
 commit waits in I3, with the write port, while the completion queue is full or the retire scan pushes an

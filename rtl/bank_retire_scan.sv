@@ -279,6 +279,10 @@ module bank_retire_scan
         end else begin
           do_retire = link_grant && (!step_completes || room);
         end
+      end else if (f3_valid && full_mode_w && !close_mode_w && f3_in_flight) begin
+        // a timeout's skip stops at an empty slot whose fragment is on its way: the open packet completes
+        // with loss 1 there, and that fragment commits at E in a packet of its own
+        do_finalize = !open_w || room;
       end else if (f3_valid && until_mode_w && in_dropped && f3_in_flight) begin
         do_dropped_stop = 1'b1;
       end else if (f3_valid && skipping) begin
@@ -293,7 +297,8 @@ module bank_retire_scan
 
   assign consume = do_retire || do_skip;
 
-  // a timeout that finds nothing to skip leaves the fragments in flight as candidates for E
+  // a timeout that finds nothing to skip, or stops at a fragment on its way, leaves the fragments in flight as
+  // candidates for E
   assign timeout_emptied = do_finalize && full_mode_w && !close_mode_w;
 
   // link RAM for the step
@@ -537,13 +542,17 @@ module bank_retire_scan
   assign store_expected   = expected_w;
   assign store_bitmap     = bitmap_w;
   assign store_head_full  = bitmap_w[expected_w[5:0]];
+  // The mark clears once E has reached the range's end, and the over-quota skip with it, since the skip target
+  // then reads as a 16-bit end. A scan let go in the range starts the skip there, so that E does not wait for
+  // the next visit. Once E has entered the range, the range's first byte follows E, so that it stays less than
+  // a window behind E.
   assign store_dropped    = dropped_w && before_until;
-  // a scan let go in the range starts the skip there, so that E does not wait for the next visit
-  assign store_until_mode = until_mode_w || (yielded_w && in_dropped && !bitmap_w[expected_w[5:0]]);
+  assign store_until_mode = (until_mode_w || (yielded_w && in_dropped && !bitmap_w[expected_w[5:0]]))
+                         && !(dropped_w && !before_until);
   assign store_full_mode  = full_mode_w;
   assign store_close_mode = close_mode_w;
   assign store_disable    = disable_w;
-  assign store_until      = until_w;
+  assign store_until      = {in_dropped ? expected_w[7:0] : until_w[15:8], until_w[7:0]};
   assign store_progress   = progress_w;
   assign store_progressed = progressed_w;
   assign store_open       = open_w;
