@@ -3145,6 +3145,77 @@ package seaspray_bench_pkg;
       set_timeout(int'(DEFAULT_TIMEOUT_NS));
     endtask
 
+    // Context CONTEXTS - 1 of bank 0 at a quota of 8 again, on lanes 0 to 2 (stream 55). Lanes 0 and 1 take turns
+    // holding the fragment at E between header and trailer, with the next held fragment 31 ahead of it. Each round,
+    // lane 2 sends whole one-word packets E + 2 to E + 6, which fill the quota, and then E + 7 to E + 30 and E + 32,
+    // which drop as over quota, as does S + 1 in the first round. The fragment at E then ends, and E retires it and
+    // skips through the range to the next held one. The one range (L = S + 1) so grows over five rounds while E
+    // stops only at fragments in flight. In the last round E stands 123 past S + 1 when the drops land 130 to 155
+    // past it, which eight bits read as after L only once L has followed E. Every packet that took a segment is
+    // delivered once, S + 157 to S + 160 after the range too, with 126 over quota and 126 lost.
+    task quota_range_long_walk();
+      localparam bit [15:0] FIRST = 16'd6000;
+      localparam int STRIDE = 31;
+      localparam int ROUNDS = 5;
+      fragment delivered[$];
+      fragment dropped[$];
+      fragment held;
+      fragment ahead;
+      bit [31:0] counted_before [4];
+      int lanes[$];
+      bit [15:0] base;
+      model.current_label = 45;
+      open_tunnel(0, 55, 0, CONTEXTS - 1, 1, 194, 8);
+      map_stream(1, 55, 1'b1, 0, CONTEXTS - 1);
+      map_stream(2, 55, 1'b1, 0, CONTEXTS - 1);
+      lanes = '{0, 1, 2};
+      anchor_lanes(lanes, 55, FIRST - 3);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      held = make_fragment(0, 55, FIRST, 1, 1, 16);
+      delivered.push_back(held);
+      send_part(held, 0, 2);
+      for (int round = 0; round < ROUNDS; round++) begin
+        base = FIRST + 16'(STRIDE * round);
+        ahead = make_fragment(1 - round % 2, 55, base + 16'(STRIDE), 1, 1, 16);
+        send_part(ahead, 0, 2);
+        while (!ahead.sent_first) @(posedge bus.core_clk);
+        wait_ns(100.0);
+
+        // fill the quota, then widen the range
+        for (int k = 2; k <= 6; k++) begin
+          delivered.push_back(make_fragment(2, 55, base + 16'(k), 1, 1, 8));
+          send(delivered[$]);
+        end
+        for (int k = (round == 0) ? 1 : 7; k <= STRIDE + 1; k++) begin
+          if (k >= 2 && k <= 6 || k == STRIDE) continue;
+          dropped.push_back(make_fragment(2, 55, base + 16'(k), 1, 1, 8));
+          send(dropped[$]);
+        end
+        wait_lane(2);
+        wait_ns(100.0);
+
+        send_part(held, 2, held.words.size() - 2);
+        wait_records(1000.0);
+        delivered.push_back(ahead);
+        held = ahead;
+      end
+
+      // the last held fragment, then packets past the range
+      send_part(held, 2, held.words.size() - 2);
+      wait_lane(held.lane);
+      for (int k = STRIDE * ROUNDS + 2; k <= STRIDE * ROUNDS + 5; k++) begin
+        delivered.push_back(make_fragment(2, 55, FIRST + 16'(k), 1, 1, 8));
+        send(delivered[$]);
+      end
+      wait_records(2000.0);
+      model.quota_exact = 0;
+      if (!delivered_as("range long walk", delivered, dropped)) give_up_context(0, CONTEXTS - 1);
+      check_bank_counters("range long walk", 0, counted_before, '{0, 126, 0, 126});
+      context_command(OP_CTX_DISABLE, 0, CONTEXTS - 1);
+    endtask
+
     // The generation's wrap takes sixteen disables, each with its scan of the whole map, so the quota run's lane
     // cases and then the one-bank cases run beside it, and the lanes go down once they are done. The quota cases
     // use bank 3, because the one-bank cases need bank 0 to themselves. The over-quota cases run before the wrap,
@@ -3187,6 +3258,8 @@ package seaspray_bench_pkg;
       quota_copy_dropped_at_e();
       note("an over-quota range met again a lap of the low bytes later");
       quota_range_long_after();
+      note("an over-quota range that E walks through for more than 128 sequence numbers");
+      quota_range_long_walk();
       records_only = 1'b1;
       beside_wrap = 1'b1;
       fork
