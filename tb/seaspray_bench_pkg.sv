@@ -3068,6 +3068,69 @@ package seaspray_bench_pkg;
       check_bank_counters("copy dropped at E", 0, counted_before, '{0, 1, 0, 0});
     endtask
 
+    // Context 15 of bank 0 at a quota of 8, fed by lane 4 alone. In each round E waits at a missing S, S + 1 to
+    // S + 7 fill the quota and S + 8 to S + 7 + R drop as over quota (L = S + 8, D = S + 8 + R). S then comes, the
+    // retire scan retires S to S + 7 and skips the range one slot a cycle, and a late copy of S - 1 follows five
+    // lane words after S's trailer, which makes the scan let go and drops as a duplicate. R grows by one a round
+    // from 13 to 19, so the end of the skip moves past the copy's arrival one cycle at a time, and in one round the
+    // scan is let go in the cycle in which E reaches D. Each round's S is the last round's D, and four whole packets
+    // follow the last round. Every fragment but the drops and the copies is delivered once and in order, with R
+    // over quota and R lost a round, one duplicate a round and no timeout.
+    task quota_header_at_skip_end();
+      localparam bit [15:0] FIRST = 16'h3020;
+      fragment delivered[$];
+      fragment dropped[$];
+      bit [31:0] counted_before [4];
+      int counted [4];
+      bit [15:0] first;
+      model.current_label = 43;
+      open_tunnel(4, 55, 0, 15, 1, 195, 8);
+      reanchor(4, 55, FIRST);
+      read_bank_counters(0, counted_before);
+      model.quota_exact = 1;
+
+      // At 0.7407 ns five lane words take 27.0015 core cycles, so the copy reaches the bank the same number of
+      // cycles after S's commit in every round, whatever the phase of the lane clock. In the middle rounds the low
+      // bytes of L and D, read as one number, lie 9,000 to 21,000 ahead of D.
+      first = FIRST;
+      counted = '{0, 0, 0, 0};
+      for (int range = 13; range <= 19; range++) begin
+        for (int k = 1; k <= 7 + range; k++) begin
+          if (k <= 7) delivered.push_back(make_fragment(4, 55, first + 16'(k), 1, 1, 8));
+          else dropped.push_back(make_fragment(4, 55, first + 16'(k), 1, 1, 8));
+          send((k <= 7) ? delivered[$] : dropped[$]);
+        end
+        delivered.push_back(make_fragment(4, 55, first, 1, 1, 8));
+        send(delivered[$]);
+        enqueue_gap(4, 4);
+        dropped.push_back(make_fragment(4, 55, first - 16'd1, 1, 1, 8));
+        send(dropped[$]);
+        wait_records(1000.0);
+        counted[0]++;
+        counted[1] += range;
+        counted[3] += range;
+        if (model.pending()) begin
+          fail($sformatf("header at the skip's end: records missing in the round with R = %0d", range));
+          break;
+        end
+        first += 16'(8 + range);
+      end
+
+      // after the last round
+      model.current_label = 44;
+      if (!model.pending()) begin
+        for (int k = 0; k < 4; k++) begin
+          delivered.push_back(make_fragment(4, 55, first + 16'(k), 1, 1, 8));
+          send(delivered[$]);
+        end
+        wait_records(1000.0);
+      end
+      model.quota_exact = 0;
+      if (!delivered_as("header at the skip's end", delivered, dropped)) give_up_context(0, 15);
+      check_bank_counters("header at the skip's end", 0, counted_before, counted);
+      context_command(OP_CTX_DISABLE, 0, 15);
+    endtask
+
     // Context 18 of bank 0 at a quota of 8, fed by lane 3 alone under a timeout of 20,000 ns. After S - 1 anchors it,
     // S to S + 4 retire, S + 6 to S + 12 fill the quota and S + 13 to S + 20 drop as over quota (L = S + 13,
     // D = S + 21). S + 5 then retires S + 5 to S + 12, E skips to D, and the mark clears with eight over quota and
@@ -3256,6 +3319,8 @@ package seaspray_bench_pkg;
       quota_drops_out_of_order();
       note("a copy of the fragment at E dropped as over quota");
       quota_copy_dropped_at_e();
+      note("a header of the context in the cycle in which an over-quota skip ends");
+      quota_header_at_skip_end();
       note("an over-quota range met again a lap of the low bytes later");
       quota_range_long_after();
       note("an over-quota range that E walks through for more than 128 sequence numbers");
