@@ -282,6 +282,7 @@ package seaspray_model_pkg;
     bit taken = '0;
     bit awaited = '0;
     bit cancelled = '0;
+    bit released = '0;
     int bank = 0;
     int context_number = 0;
     bit [3:0] generation = '0;
@@ -342,6 +343,9 @@ package seaspray_model_pkg;
     bit lost = '0;
     arrival parts[$];
     arrival in_flight[$];
+    arrival racing;
+    arrival racing_parts[$];
+    bit racing_lost = '0;
 
     function new(int bank, int number);
       this.bank = bank;
@@ -380,6 +384,7 @@ package seaspray_model_pkg;
     bit quota_exact;
     int current_label;
     bit current_uncertain;
+    bit either_order;
     longint current_completion_floor;
 
     // configuration state
@@ -440,6 +445,7 @@ package seaspray_model_pkg;
       watched_tunnel = -1;
       quota_exact = 0;
       current_label = 0;
+      either_order = 0;
       current_completion_floor = 0;
       quota_pressure = 0;
       last_driven = 0;
@@ -764,15 +770,21 @@ package seaspray_model_pkg;
       return gap != 0 && gap < 16'h8000;
     endfunction
 
-    function bit arriving(context_state state, bit [15:0] sequence_number);
+    // The open-fragment records match by slot, so a fragment 64 behind in the same slot counts too.
+    function arrival arriving_at(context_state state, bit [15:0] sequence_number);
       foreach (state.in_flight[i]) begin
-        if (state.in_flight[i].sequence_number == sequence_number && !state.in_flight[i].cancelled) return 1;
+        if (state.in_flight[i].sequence_number % WINDOW == sequence_number % WINDOW &&
+            !state.in_flight[i].cancelled) return state.in_flight[i];
       end
-      return 0;
+      return null;
+    endfunction
+
+    function bit arriving(context_state state, bit [15:0] sequence_number);
+      return arriving_at(state, sequence_number) != null;
     endfunction
 
     // A second timeout waits for a fragment whose header was taken while the bitmap was empty, or that was on its
-    // way when a timeout found the bitmap empty.
+    // way when a timeout found the bitmap empty or stopped at a fragment in flight.
     function bit timeout_held(context_state state);
       foreach (state.in_flight[i]) if (state.in_flight[i].awaited && !state.in_flight[i].cancelled) return 1;
       return 0;
@@ -827,7 +839,25 @@ package seaspray_model_pkg;
         if (distance == 0) state.record_progress();
         else state.timeout_due = 1;
       end
+      if (item == state.racing) commit_in_race(state, item);
       scan_context(state);
+    endfunction
+
+    // The fragment at which a timeout stopped commits, and the commit may have come first. The open packet's record
+    // with this fragment is offered beside the timeout's two records, all three optional.
+    function void commit_in_race(context_state state, arrival item);
+      bit uncertain;
+      uncertain = current_uncertain;
+      current_uncertain = 1;
+      state.parts = state.racing_parts;
+      state.parts.push_back(item);
+      state.lost = state.racing_lost;
+      state.open = 1;
+      complete(state, 0);
+      step(state, 0);
+      current_uncertain = uncertain;
+      state.racing = null;
+      state.racing_parts.delete();
     endfunction
 
     function void scan_context(context_state state);
@@ -928,35 +958,72 @@ package seaspray_model_pkg;
     // One timeout. It skips to the next full slot and retires from there, or with an empty bitmap completes the
     // open packet and leaves E where it is. Either way it sets the timed-out mark, which the next retire clears.
     // Every fragment on its way across a timeout that empties the context may be the one at E.
+    // The skip stops at an empty slot whose fragment is in flight and completes the open packet there. The
+    // context still holds a later fragment, so a second timeout is due, and it waits for the fragments in flight.
     function void time_out(context_state state);
-      bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
+      arrival flying;
+      bit uncertain;
       state.timed_out = 1;
       state.timeout_due = 0;
       if (state.window_empty()) begin
+        bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
         foreach (state.in_flight[i]) state.in_flight[i].awaited = 1;
         complete(state, 1);
         return;
       end
-      while (!state.full[state.expected % WINDOW]) step(state, 1);
-      retire_scan(state);
+      while (!state.full[state.expected % WINDOW] && !arriving(state, state.expected)) step(state, 1);
+      if (state.full[state.expected % WINDOW]) begin
+        bump(bank_counter(state.bank, BANK_TIMEOUT), 0);
+        retire_scan(state);
+        return;
+      end
+      flying = arriving_at(state, state.expected);
+      foreach (state.in_flight[i]) state.in_flight[i].awaited = 1;
+      state.timeout_due = 1;
+      bump(bank_counter(state.bank, BANK_TIMEOUT), either_order);
+      if (!state.open) return;
+      if (!either_order || flying.start_flag) begin
+        complete(state, 1);
+        return;
+      end
+
+      // Without a start flag the fragment would join the open packet if it committed first.
+      if (!flying.end_flag) fail("bench: a timeout in either order with a fragment in flight that has no end flag");
+      state.racing = flying;
+      state.racing_parts = state.parts;
+      state.racing_lost = state.lost;
+      uncertain = current_uncertain;
+      current_uncertain = 1;
+      complete(state, 1);
+      current_uncertain = uncertain;
     endfunction
 
     // The timeouts that follow once a context gets no more fragments; floor is the earliest ptp_time they can
     // complete a packet at. A timeout cancels nothing. A context that it leaves empty has made no progress for
-    // the timeout, so the timeout scan marks it stale.
-    function int expire(int bank, int context_number, longint floor);
+    // the timeout, so the timeout scan marks it stale. They stop while a second timeout waits for a fragment in
+    // flight. With either set, the fragment at which a timeout stops may commit before the timeout instead, and
+    // the timeout counter allows both.
+    function int expire(int bank, int context_number, longint floor, bit either = 0);
       context_state state;
       int fired;
       bit emptied;
+      bit due;
       state = contexts[bank][context_number];
       fired = 0;
       current_completion_floor = floor;
-      while (state.enabled && state.holds()) begin
+      either_order = either;
+
+      // The test is kept in a variable. With the calls in the loop's own condition, the simulator dropped the two
+      // settings above and returned 0.
+      due = state.enabled && state.holds() && !(state.timeout_due && timeout_held(state));
+      while (due) begin
         fired++;
         emptied = state.window_empty();
         time_out(state);
         if (emptied) state.stale = 1;
+        due = state.enabled && state.holds() && !(state.timeout_due && timeout_held(state));
       end
+      either_order = 0;
       current_completion_floor = 0;
       return fired;
     endfunction
@@ -1175,10 +1242,15 @@ package seaspray_model_pkg;
       end
     endfunction
 
+    // A fragment can stand in two records of which only one comes, so it gives its segment back once.
     function void release_segments(expected_record record);
       context_state state;
       state = contexts[record.bank][record.context_number];
-      state.count -= record.parts.size();
+      foreach (record.parts[i]) begin
+        if (record.parts[i].released) continue;
+        record.parts[i].released = 1;
+        state.count--;
+      end
       if (state.count < 0) begin
         fail($sformatf("bench: segment count of bank %0d context %0d below zero", record.bank, record.context_number));
         state.count = 0;
