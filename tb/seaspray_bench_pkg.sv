@@ -16,7 +16,7 @@ package seaspray_bench_pkg;
       "workload": return 25000.0;
       "resets+order": return 80000.0;
       "window+framing": return 100000.0;
-      "time+remap": return 60000.0;
+      "time+remap": return 80000.0;
       "quota+one_bank": return 90000.0;
       "rate": return 150000.0;
       default: return 100000.0;
@@ -4228,6 +4228,132 @@ package seaspray_bench_pkg;
                      other.last_time - opening.last_time));
     endtask
 
+    // The first timeout meets the fragment at E in flight after a later fragment of another lane has committed.
+    // Context 13 of every bank runs under a timeout of 2,000 ns, lane 2b carrying X and X + 1 and lane 2b + 1
+    // carrying X + 2. X, a start without an end, opens a packet. X + 1 sends its header and four payload words 600 ns
+    // before the context falls due, and the rest 250 ns after. X + 2, a whole packet of 8 bytes, commits away from E
+    // before the timeout, its trailer 387 to 177 ns before it in banks 0 and 1 (after X + 1's header) and 890 to
+    // 680 ns before it in banks 2 and 3 (ahead of that header). Banks 0 and 2 send X + 1 with the end flag only,
+    // banks 1 and 3 as a whole packet. The timeout must stop at X + 1 rather than skip to X + 2. Either order of
+    // the timeout and X + 1's commit is allowed, so X + 1 either completes X's packet or leaves in a record of its
+    // own after X's loss record, with at most one timeout, and nothing counted lost or twice. The four banks run
+    // side by side to keep the run short, three rounds each.
+    task time_timeout_after_later_commit();
+      set_timeout(2000);
+      for (int b = 0; b < BANKS; b++) begin
+        open_tunnel(2 * b, 37, b, 13, 1, 235 + b, 64);
+        map_stream(2 * b + 1, 37, 1'b1, b, 13);
+      end
+
+      // S and S + 1 anchor each context in order
+      model.current_label = 153;
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_fragment(2 * b, 37, 8000, 1, 1, 8));
+        enqueue_gap(2 * b + 1, 8);
+        send(make_fragment(2 * b + 1, 37, 8001, 1, 1, 8));
+      end
+      drain();
+
+      for (int round = 0; round < 3; round++) begin
+        model.current_label = 154 + round;
+        fork
+          later_commit_round(0, round);
+          later_commit_round(1, round);
+          later_commit_round(2, round);
+          later_commit_round(3, round);
+        join
+      end
+
+      // Bank 0 needs the quota back for the idle contexts' case. A disable scans the whole map, about 1.9 us, so the
+      // other banks keep their contexts.
+      context_command(OP_CTX_DISABLE, 0, 13);
+      set_timeout(int'(DEFAULT_TIMEOUT_NS));
+    endtask
+
+    task later_commit_round(int bank, int round);
+      localparam int TIMEOUT = 2000;
+      int lane;
+      int step;
+      bit early;
+      bit whole;
+      bit [15:0] first;
+      realtime lead;
+      realtime due;
+      realtime deadline;
+      fragment opening;
+      fragment flying;
+      fragment other;
+      bit [31:0] counted_before [4];
+      bit [31:0] counted_after [4];
+      bit [31:0] counted [4];
+      bit merged;
+      bit good;
+      string name;
+      lane = 2 * bank;
+      early = bank >= 2;
+      whole = bank % 2 == 1;
+      step = 2 * round + bank % 2;
+      lead = early ? 890.0 - 42.4 * real'(step) : 387.0 - 42.0 * real'(step);
+      first = 16'(8002 + 3 * round);
+      name = $sformatf("later commit, bank %0d, X + 2 %0.0f ns ahead", bank, lead);
+      if (whole) name = {name, ", whole X + 1"};
+      read_bank_counters(bank, counted_before);
+
+      opening = make_fragment(lane, 37, first, 1, 0, 128);
+      send(opening);
+      while (!opening.sent_last) @(posedge bus.core_clk);
+      due = opening.last_time + real'(TIMEOUT);
+      flying = make_fragment(lane, 37, first + 16'd1, whole, 1, 128);
+      other = make_fragment(lane + 1, 37, first + 16'd2, 1, 1, 8);
+
+      // X + 1's header and X + 2 in either order, then the rest of X + 1 after the timeout
+      if (early) begin
+        wait_ns(due - lead - 16.0 - $realtime);
+        send(other);
+      end
+      wait_ns(due - 600.0 - 8.0 - $realtime);
+      send_part(flying, 0, 5);
+      if (!early) begin
+        wait_ns(due - lead - 16.0 - $realtime);
+        send(other);
+      end
+      void'(model.expire(bank, 13, model.ptp_at(opening.last_time) + TIMEOUT, 1'b1));
+      wait_ns(due + 250.0 - 8.0 - $realtime);
+      send_part(flying, 5, flying.words.size() - 5);
+      while (!flying.sent_last) @(posedge bus.core_clk);
+      deadline = $realtime + 1000.0;
+      while ((flying.deliveries == 0 || other.deliveries == 0) && $realtime < deadline) @(posedge bus.core_clk);
+      read_bank_counters(bank, counted_after);
+      foreach (counted[i]) counted[i] = counted_after[i] - counted_before[i];
+
+      // X + 1 completes X's packet, or the timeout came first and X + 1 has a record of its own
+      merged = opening.record_length == opening.payload.size() + flying.payload.size();
+      good = opening.deliveries == 1 && flying.deliveries == 1 && other.deliveries == 1 && !other.record_loss;
+      if (merged) begin
+        good &= !opening.record_loss && counted[2] == 0;
+      end else begin
+        good &= opening.record_loss && flying.record_length == flying.payload.size() &&
+                flying.record_loss == !whole && (counted[2] == 1 || whole && counted[2] == 0);
+      end
+      good &= counted[0] == 0 && counted[1] == 0 && counted[3] == 0;
+      if (!good) begin
+        fail($sformatf("%s: X, X + 1 and X + 2 delivered %0d, %0d and %0d times, X's record %0d bytes with loss %0d, %0d duplicates, %0d over quota, %0d timeouts and %0d lost",
+                       name, opening.deliveries, flying.deliveries, other.deliveries, opening.record_length,
+                       opening.record_loss, counted[0], counted[1], counted[2], counted[3]));
+        model.abandon_tunnel(235 + bank);
+      end
+
+      // The model allowed one timeout or none; it takes the counts as read so that later reads stay exact.
+      foreach (counted_after[i]) begin
+        model.set_counter(bank_counter(bank, (i == 0) ? BANK_DUPLICATE : (i == 1) ? BANK_QUOTA :
+                                             (i == 2) ? BANK_TIMEOUT : BANK_LOST), longint'(counted_after[i]));
+      end
+      note($sformatf("%s: X + 2's trailer sampled %0.1f ns and X + 1's header %0.1f ns before X's trailer plus the timeout, X's record completed %0d ns after that trailer, %s",
+                     name, due - other.last_time, due - flying.first_time,
+                     opening.completion_time - model.ptp_at(opening.last_time),
+                     merged ? "with X + 1" : "X + 1 in a record of its own"));
+    endtask
+
     // Duplicate, timeout, lost, loss and whole counters of one bank.
     task read_timeout_counters(int bank, output bit [31:0] values [5]);
       int items [5] = '{BANK_DUPLICATE, BANK_TIMEOUT, BANK_LOST, BANK_LOSS, BANK_WHOLE};
@@ -4425,6 +4551,8 @@ package seaspray_bench_pkg;
       time_timeout_in_flight();
       note("a timeout with a fragment in flight, overtaken by another lane's commit");
       time_timeout_overtaken();
+      note("a first timeout with the fragment at E in flight after a later fragment has committed");
+      time_timeout_after_later_commit();
       note("a timeout while the lane pauses inside the fragment at E");
       time_pause_in_fragment_at_e();
       note("a fragment at E lost for good, then a stream after the timeout");
