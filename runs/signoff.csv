@@ -37,18 +37,18 @@ reassembly_bank,bench_read_latency_bank0,6
 reassembly_bank,bench_read_latency_bank1,6
 reassembly_bank,bench_read_latency_bank2,6
 reassembly_bank,bench_read_latency_bank3,6
-reassembly_bank,cell_area_um2,14333.2
+reassembly_bank,cell_area_um2,14339.3
 reassembly_bank,core_area_um2,31366.4
 reassembly_bank,die_area_um2,32178
 reassembly_bank,excepted_endpoints,0
 reassembly_bank,exceptions,4
-reassembly_bank,hold_slack_ns,0.010453
+reassembly_bank,hold_slack_ns,0.009054
 reassembly_bank,period_ns,0.7407
-reassembly_bank,power_mw,53.5608
-reassembly_bank,setup_slack_ns,0.02118
-reassembly_bank,synth_cells,59593
+reassembly_bank,power_mw,54.2117
+reassembly_bank,setup_slack_ns,0.010373
+reassembly_bank,synth_cells,58972
 reassembly_bank,timed_endpoints,101418
-reassembly_bank,wire_length_um,647635
+reassembly_bank,wire_length_um,675048
 seaspray_lfe,bench_bank_ingress_beats_per_cycle_24byte_report,0.889
 seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte_bank2_spread,0.987
 seaspray_lfe,bench_bank_ingress_beats_per_cycle_8byte_one_context,0.988
