@@ -20,7 +20,11 @@ marks were changed to clear on every progress and a timed-out context to time ou
 Y1 to Y7 are gaps in the text. Each X row was then read against the RTL. Z1 to Z8 come from a review of a first
 draft of the mends of X1, X2 and X4, and ZZ1 to ZZ4 and GG1 to GG9 from a review of the revised plan, each from
 the requirements and the changed plan alone with a fragment-level model of one context, which ran every case
-under the rules as written and again with the fix. The plan was fixed for each finding that has a fix.
+under the rules as written and again with the fix. U1 to U3 are faults of release 1.3 that simulation of its
+RTL showed, on one context fed by eight lanes at quota 8 and on two inputs of a timeout with the fragment at
+E in flight. K1 to K3 and KG1 to KG7 come from a review of the plan after their mends, from the requirements
+and the changed plan alone, with a fragment-level model of one context. The plan was fixed for each finding
+that has a fix, except where a row says that it stays open.
 
 The last column names the testbench run (plan, Verification) or the layout run that covers each finding, and
 its state. Testbench results are those of the sign-off bench, built by the sign-off command with Verilator.
@@ -595,8 +599,10 @@ and Faults found). Open means that the run named has not yet been made or has no
        timed-out mark set, so it is no progress, and the next visit times the context out again. The skip
        passes E, and lane 0's fragment then counts as a duplicate: two records with loss 1, two timeouts.
      - Serious
-     - The second timeout waits while a fragment of the context is in flight whose header was taken with the
-       bitmap empty, or that was in flight when a timeout found the bitmap empty (plan, Skipping).
+     - Every timeout's skip stops at an empty slot whose fragment is in flight and completes the open packet
+       with loss 1 there. The second timeout also waits while a fragment of the context is in flight whose
+       header was taken with the bitmap empty, or that was in flight when a timeout found the bitmap empty or
+       stopped at a fragment in flight (plan, Skipping). Row U2 is the same fault at the first timeout.
      - ``time_timeout_overtaken`` in ``+test=time+remap``, which fails on release 1.2.
    * - X2
      - The race of X1 with the fragment at E committing between the commit away from E and the next visit:
@@ -619,7 +625,9 @@ and Faults found). Open means that the run named has not yet been made or has no
        leaves 135 delivered.
      - Serious for the tunnel
      - E no longer waits for fragments that the context dropped itself: the over-quota mark keeps the range
-       of such drops, and an empty slot of the range at E is skipped (plan, Header check and Skipping).
+       L to D - 1 of such drops, L follows E once E is inside the range, and an empty slot of the range at E
+       starts a skip to D, one slot a cycle, which stops at a fragment in flight and ends when the mark
+       clears (plan, Header check and Skipping). Rows U1 and U3 are faults of release 1.3's form of this rule.
      - ``quota_gap_in_stream`` in ``+test=quota+one_bank``, which fails on release 1.2.
    * - X5
      - After a ``ptp_time`` jump of 2^30 ns while idle, a stream that jumped while unmapped drops as
@@ -739,10 +747,78 @@ and Faults found). Open means that the run named has not yet been made or has no
      - Gaps in the text: "held no committed fragment" for an empty bitmap; where L and D are kept and that
        they are forwarded; the anchor clearing the over-quota mark; how a fragment in flight is matched (by
        slot, so one 64 behind stops the skip until it ends); a stopped skip being over; L lying behind E once
-       E enters the range; a failed commit ending the wait of the second timeout; no directed case and the
+       E enters the range (since release 1.4, L follows E there: row U3); a failed commit ending the wait of the second timeout; no directed case and the
        protocol models not covering the new rules; and, older than this change, a retransmission of E after
        the first timeout still skipped by the second.
      - Minor
      - The plan (Header check, Retire scan, Skipping, Bank pipeline) now states each. The protocol models were
        not changed (release notes), and the older limit stands (plan, Skipping).
+     - None.
+   * - U1
+     - On one context at quota 8 fed by eight lanes in sequence order, a header, command or last word of the
+       same context made the retire scan let go in the cycle in which the over-quota skip brought E to D. The
+       write-back cleared the mark but kept the skip, and the next visit read the low bytes of L and D as a
+       16-bit end: E jumped thousands of sequence numbers ahead, and more slots were counted lost than were
+       sent.
+     - Serious
+     - The write-back that clears the mark ends the over-quota skip with it (plan, Skipping).
+     - ``quota_header_at_skip_end`` in ``+test=quota+one_bank``, which fails on release 1.3 (c01788e): E jumps
+       about 14,900 ahead in the round in which the scan is let go as E reaches D, and 14,906 slots count as lost.
+   * - U2
+     - X1 for the first timeout. With lane a's fragment X + 1 at E in flight, lane b's later X + 2 commits
+       before the context falls due. The first timeout skipped to X + 2, past X + 1, which was counted lost
+       and then as a duplicate and never delivered. It happens also when X + 2 commits before the header of
+       X + 1 is taken, so that X + 1 has no mark of a header taken on an empty bitmap.
+     - Serious
+     - Every timeout's skip stops at an empty slot whose fragment is in flight and completes the open packet
+       with loss 1 there, so that the fragment commits at E in a packet of its own (plan, Skipping).
+     - ``time_timeout_after_later_commit`` in ``+test=time+remap``, both inputs in every bank, which fails on
+       release 1.3 (c01788e) in every round: X + 1 counted lost and as a duplicate, never delivered.
+   * - U3
+     - L was set only by drops. While E moved through the over-quota range, stopping at fragments in flight,
+       later drops widened D and L stayed, so L fell more than a window behind E. A drop 129 past L then read
+       as lying before L, L was set to it, and E waited at slots that the context had dropped itself, about
+       550 ns each time, while every fragment that came was dropped as over quota.
+     - Serious
+     - Once E is inside the range, each write-back of the retire scan takes E's low byte as L, so L stays less
+       than a window behind E (plan, Header check).
+     - ``quota_range_long_walk`` in ``+test=quota+one_bank``, which fails on release 1.3 (c01788e): E waits at
+       a slot that the context dropped itself, and ten packets that took a segment are not delivered.
+   * - K1
+     - A header beyond the window on a context with the mark sets L to sequence - 63 even where L lay after it.
+       At quota 8 with S + 5 never sent again and S + 7 lost on the link, S + 14 to S + 68 dropped, and S + 69
+       then taken, the skip treats S + 7 as inside the range and counts it lost, and its retransmission drops
+       as a duplicate. The review's model of one context shows it.
+     - Serious
+     - None in this release. L would have to stay where it lies after sequence - 63, and the skip's end then
+       needs eight more bits of skip state a context, since the skip target register holds L and D while the
+       mark is set.
+     - Open: no case, no mend. The RTL follows the rule as written (window tracker).
+   * - K2
+     - A second copy of the fragment at E, whose first copy is in flight, finds the context at its quota and
+       is dropped as over quota. The drop widens the range back to E, so later fragments that were only
+       delayed on the link are skipped once the first copy retires, and counted as duplicates when they
+       come. The review's model shows four fragments lost at quota 4. The rule is older than this change.
+     - Serious
+     - None in this release. A header whose empty slot matches an open-fragment record of its context would
+       have to be dropped as a duplicate and leave the range alone.
+     - Open: no case, no mend.
+   * - K3
+     - A timeout that stops at the fragment at E itself, in flight for longer than the timeout (a lane that
+       pauses inside it), completes the open packet with loss 1, so a packet that lost nothing leaves as two
+       records with loss 1 and a timeout is counted.
+     - Minor
+     - None: the interface (Where requests meet) leaves either outcome free, and a fragment must reach its
+       bank within one timeout of its first transmission (Output stream).
+     - None.
+   * - KG1 to KG7
+     - Gaps in the text: the lane record's width in Size leaves out the lane's 16-bit sequence that the commit's
+       window test needs (the RTL keeps it in the window tracker); what the eight-bit compares of L and D are
+       made against; a header taken after a skip has passed its slot described as counted at a commit it never
+       has; the skip's cycle bound given twice with different figures; a stop that both the over-quota skip and
+       a timeout make, at a fragment that then ends without a commit; the header one stage behind a drop that
+       starts the over-quota skip; and no bound on how long a stop waits for a lane that pauses inside a
+       fragment.
+     - Minor
+     - Not changed in this release, and each stays open in the text. Only the first was read against the RTL.
      - None.
