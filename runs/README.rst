@@ -427,6 +427,36 @@ Areas are standard cells, then macros, in um2.
      - 0
      - 0
      - as ``bank-route-13`` and ``top-route-27``
+   * - ``bank-route-14`` (commit 3f94bcb, RTL of 947906a), the mends of U1 to U3; placement repair at most
+       10% of area for 1% of period; placed at 71.8%
+     - synthesis to GDS
+     - 0 (+0.9; sign-off +10.4)
+     - 0
+     - 12.2 (flow), 9.1 (sign-off, FF)
+     - 0
+     - 0
+     - 14,339 + 11,587
+   * - ``top-route-28`` (commit 3f94bcb) on ``bank-route-14`` (the sign-off runs give ``flat-28``, func +8.9 ps and hold +9.5 ps, four top-side
+       port budgets missed by 2.8 to 26.3 ps)
+     - synthesis to GDS
+     - 0 (+9.9; sign-off +13.8)
+     - 0
+     - 11.9 (flow), 11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 9,973 + RAMs and banks
+   * - ``signoff-1.4``: ``make signoff FULL_SIGNOFF_JOBS=12`` at commit e7769c2 on the layouts
+       ``bank-route-14`` and ``top-route-28`` (built by ``make layout`` at 3f94bcb, unchanged since), with the
+       cases of U1 to U3 in the bench; bank SIGNOFF OPEN (mutants, 25 of 30); the top's run
+       stopped after 3,590 s with 25 checks passed and ``drc``, ``mutants``, ``levels`` and ``goals`` not
+       finished; flat timing and the own checks run beside it on the same outputs
+     - sign-off
+     - 0 (sign-off: bank +10.4, top +13.8, flat +8.9)
+     - 0
+     - bank 9.1, top 11.9, flat 9.5 (sign-off, FF)
+     - 0
+     - 0
+     - as ``bank-route-14`` and ``top-route-28``
 
 Records
 -------
@@ -461,3 +491,5 @@ Records
   ``flat-routed-26`` to ``flat-routed-30``, ``flat-26``).
 - ``release_1_3.rst``: the mends of the wait at E after a timeout and after over-quota drops, their reviews and
   cases, and the bank's area (``bank-route-13``, ``top-route-27``, ``flat-27``).
+- ``release_1_4.rst``: the mends of the over-quota skip's end, the first timeout's stop at a fragment in flight
+  and L following E, their cases, and the new layouts (``bank-route-14``, ``top-route-28``, ``signoff-1.4``).
