@@ -11,7 +11,7 @@ DEFs and abstracts of ``top-route-20`` and ``bank-route-7``, the layouts signed 
    :alt: Routed top level with the lane column, the four banks and the band between them
    :width: 100%
 
-   The routed top of ``top-route-27``, with the banks drawn as abstracts. The positions and slacks below are
+   The routed top of ``top-route-28``, with the banks drawn as abstracts. The positions and slacks below are
    those of ``top-route-20`` and ``flat-24``, the flat timing of its sign-off runs.
 
 Regions

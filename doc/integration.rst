@@ -13,13 +13,13 @@ Hand-off views
 ``build/handoff/SHA256SUMS``. It rebuilds whatever layout stage is out of date first. Each file is generated
 from the routed database of its level.
 
-The views below come from ``top-route-27`` and ``bank-route-13`` of release 1.3 (layouts of commit c01788e),
-gathered by ``make handoff`` after the bank's whole sign-off run. The netlists and SPEF are written from each
-level's routed DEF with the flow's own extraction, and ``flat-27`` timed the sign-off runs' netlists and
-extraction of the same layouts. The views were not opened in a layout viewer for release 1.3. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed on
-both levels. The GDS is streamed without timestamps, so a rebuild of the same layout gives the same sums.
+The views below come from ``top-route-28`` and ``bank-route-14`` of release 1.4 (layouts of commit 3f94bcb),
+gathered by ``make handoff`` during the top's whole sign-off run. The netlists and SPEF are written from each
+level's routed DEF with the flow's own extraction, and ``flat-28`` timed the sign-off runs' netlists and
+extraction of the same layouts. The views were not opened in a layout viewer for release 1.4. The sign-off's DRC, LVS and routing checks and the routing check's outline item passed at the bank,
+and LVS, routing and the outline item at the top, whose DRC did not finish in release 1.4. The GDS is streamed without timestamps, so a rebuild of the same layout gives the same sums.
 
-.. list-table:: Views of ``seaspray_lfe``, from ``top-route-27`` of release 1.3
+.. list-table:: Views of ``seaspray_lfe``, from ``top-route-28`` of release 1.4
    :header-rows: 1
    :widths: 30 52 18
 
@@ -29,36 +29,36 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
    * - ``seaspray_lfe.gds``
      - The block's layout, with the four banks, standard cells and fillers merged in. The RAMs are the kit's
        fakeram abstracts, which have no layout of their own
-     - d1486aea161f
+     - 959a05116ed6
    * - ``seaspray_lfe.lef``
      - Abstract: outline, signal pins, the supply straps as pins, and obstructions on every layer it uses
-     - 87bc7cf18700
+     - 86f76fa914dd
    * - ``seaspray_lfe.ss.lib``
      - Timing model at SS, 0.63 V, 100 C. Each corner is written in a session of its own, with the clock
        insertion delay inside the arcs
-     - 6b3adcee9310
+     - 7519ab0a047a
    * - ``seaspray_lfe.tt.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - f7aafdb036b0
+     - 0817bd159d67
    * - ``seaspray_lfe.ff.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 494dd5078509
+     - f51fca9b85cc
    * - ``seaspray_lfe.v``
      - Routed netlist, which instantiates ``reassembly_bank`` four times. Taps and fillers are left out
-     - df88042cd2a3
+     - ca78d6700c20
    * - ``seaspray_lfe.spef``
      - Extracted parasitics of the top's own nets. The kit has one set of extraction rules, so the same file
        serves every corner
-     - e484bcbd42dc
+     - d02b72f36780
    * - ``seaspray_lfe.func.sdc``
      - Constraints of ``func`` as the sign-off reads them, with each port budget bound to the register whose
        clock arrival stands for the mean at the port registers (``-reference_pin``)
-     - 3ad17352149f
+     - 89983b661a5d
    * - ``seaspray_lfe.shift.sdc``
      - Constraints of ``shift``, written the same way
-     - 96542896de4d
+     - 7ac9607e5d38
 
-.. list-table:: Views of ``reassembly_bank``, from ``bank-route-13`` of release 1.3, for flat timing
+.. list-table:: Views of ``reassembly_bank``, from ``bank-route-14`` of release 1.4, for flat timing
    (netlist and SPEF) and for reference
    :header-rows: 1
    :widths: 30 52 18
@@ -68,31 +68,31 @@ both levels. The GDS is streamed without timestamps, so a rebuild of the same la
      - SHA-256 (first 12 digits)
    * - ``reassembly_bank.gds``
      - The partition's layout, the same as the bank cell in ``seaspray_lfe.gds``
-     - 2c11b8712e38
+     - e38b6533bb36
    * - ``reassembly_bank.lef``
      - Abstract, as read by the top's floorplan
      - 4309383722e9
    * - ``reassembly_bank.ss.lib``
      - Timing model at SS
-     - f6c1d3b791e5
+     - 5e63866df633
    * - ``reassembly_bank.tt.lib``
      - Timing model at TT
-     - 817d129e683b
+     - 3b1d60465c95
    * - ``reassembly_bank.ff.lib``
      - Timing model at FF
-     - 909ed09d04ca
+     - 0b9ecb01fff7
    * - ``reassembly_bank.v``
      - Routed netlist
-     - a20e5adc1df0
+     - 2e1126a38fa0
    * - ``reassembly_bank.spef``
      - Extracted parasitics
-     - 46a6d46eb8a2
+     - df7c91b6d471
    * - ``reassembly_bank.func.sdc``
      - Constraints of ``func``, with the port budgets of the bank (see Partition budgets)
-     - bae2c700904a
+     - 0538567be490
    * - ``reassembly_bank.shift.sdc``
      - Constraints of ``shift``
-     - ac21b06a4107
+     - bcd144871d53
 
 The models leave out path exceptions with ``-through`` or ``-to``, so they can be slightly pessimistic on the
 reset and crossing paths that those exceptions cover. Paths through the RAMs rest on their typical view only,
@@ -225,17 +225,18 @@ every strap, and its own drop to the straps comes on top of the block's.
      - Value
      - Run
    * - Static IR drop at the top, each rail
-     - 0.77% (VDD), 0.89% (VSS), against a 1.5% share
-     - Top sign-off of release 1.3 (c01788e)
+     - 0.78% (VDD), 0.90% (VSS), against a 1.5% share
+     - Top sign-off of release 1.4 (e7769c2), its ``ir`` check
    * - Static IR drop in a bank, each rail
-     - 0.64% (VDD), 0.68% (VSS), against a 1.5% share
-     - Bank sign-off of release 1.3 (c01788e)
+     - 0.78% (worst rail), against a 1.5% share
+     - Bank sign-off of release 1.4 (e7769c2)
    * - Static IR drop from the straps to a bank's cells, each rail
-     - 1.41% (VDD), 1.57% (VSS), against 3%
-     - ``make check-signoff-targets`` on both sign-off runs of release 1.3
+     - 1.55% (VDD), 1.65% (VSS), against 3%
+     - ``make check-signoff-targets`` on both sign-off runs of release 1.4
    * - Power in the workload, whole block
-     - 252.2 mW, of which each bank 53.6 mW
-     - Top sign-off of release 1.3, with the banks from their own run
+     - 252.2 mW in release 1.3; each bank 54.2 mW in release 1.4
+     - Top sign-off of release 1.3, and the bank sign-off of release 1.4 (the top's run of release 1.4
+       stopped before its power figure was written)
 
 The power figures are at the typical corner, with activity from the workload run of the testbench (all eight
 lanes at full rate) and without glitch power. The RAMs count at the figures that the plan gives them (Power)
@@ -250,7 +251,7 @@ clock runs at 100 MHz. The block's constraints give each clock 22 ps of setup an
 which the chip's clock must stay within.
 
 The mean insertion delay to the port registers, which is where the port budgets count from, was as follows in
-the top's sign-off run of release 1.3.
+the top's sign-off run of release 1.3. The top's run of release 1.4 stopped before it wrote these figures.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,7 @@ there to the bank's register, and for an output the other way round. The setup a
 the whole flat path through the group's pins.
 
 .. list-table:: Bank port budgets and flat timing in ``func`` (ps), each figure the worst over the four banks,
-   from ``flat-27``
+   from ``flat-28``
    :header-rows: 1
    :widths: 40 6 9 9 9 13 14
 
@@ -343,93 +344,96 @@ the whole flat path through the group's pins.
    * - ``wr_valid``
      - in
      - 320
-     - 255.8
-     - 351.7
-     - +115.8
-     - +67.3
+     - 263.1
+     - 361.0
+     - +97.6
+     - +105.8
    * - ``wr_lane*``, ``wr_kind*``, ``wr_crc_ok``, ``wr_data*``
      - in
      - 410
-     - 380.0
-     - 249.0
-     - +144.7
-     - +44.2
+     - 378.4
+     - 271.7
+     - +119.5
+     - +70.5
    * - ``wr_ready``
      - out
      - 430
-     - 372.3
-     - 254.9
-     - +113.2
-     - +118.4
+     - 395.5
+     - 255.1
+     - +68.1
+     - +100.4
    * - ``rd_request``, ``head_credit``
      - in
      - 310
-     - 180.1
-     - 310.3
-     - +233.5
-     - +63.6
+     - 213.1
+     - 309.9
+     - +195.6
+     - +88.5
    * - ``rd_valid``, ``rd_data*``, ``head_valid``, ``head_completion_time*``, ``head_capture_time*``,
        ``head_length*``, ``head_tunnel*``, ``head_type*``, ``head_loss``, ``head_watermark*``
      - out
      - 380
-     - 350.9
-     - 295.8
-     - +137.8
-     - +21.7
+     - 257.2
+     - 288.7
+     - +198.4
+     - +16.4
    * - ``cmd_valid``
      - in
      - 300
-     - 276.8
-     - 337.6
-     - +108.3
-     - +71.3
+     - 322.3
+     - 361.5
+     - +50.2
+     - +104.3
    * - ``cmd_op*``, ``cmd_context*``, ``cmd_argument*``
      - in
      - 400
-     - 364.6
-     - 240.1
-     - +178.3
-     - +95.2
+     - 402.8
+     - 260.6
+     - +95.7
+     - +123.8
    * - ``sts_valid``
      - out
      - 540
-     - 496.7
-     - 148.2
-     - +77.1
-     - +33.0
+     - 441.2
+     - 173.3
+     - +107.4
+     - +31.5
    * - ``sts_data*``
      - out
      - 420
-     - 234.2
-     - 262.6
-     - +267.5
-     - +89.7
+     - 231.9
+     - 234.8
+     - +307.6
+     - +39.2
    * - ``cmd_ready``
      - out
      - 400
-     - 229.5
-     - 156.7
-     - +343.7
-     - +35.4
+     - 179.2
+     - 231.8
+     - +307.7
+     - +57.2
    * - ``ptp_time*``
      - in
      - 330
-     - 201.2
-     - 210.6
-     - +332.3
-     - +46.9
+     - 239.8
+     - 247.8
+     - +265.2
+     - +60.1
    * - ``rst_n``
      - in
      - 320
-     - 305.3
-     - 349.3
-     - +65.6
-     - +127.6
+     - 346.3
+     - 344.6
+     - +28.8
+     - +123.9
 
-The figures come from ``flat-27`` (``make flat-timing``), the flat timing of the two sign-off runs of release
-1.3 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
-can mix banks. Every group keeps both shares in every bank, the least by 14.7 ps (the top's side of
-``rst_n`` in bank 3), and every flat path meets. The budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and
+The figures come from ``flat-28`` (``make flat-timing``), the flat timing of the two sign-off runs of release
+1.4 on the sign-off's own netlists and extraction. Each column takes its worst bank on its own, so one row
+can mix banks. Every flat path meets, and every bank part keeps its share, but four of the 48
+group-and-bank items miss on the top's side, which is a miss of release 1.4: ``rst_n`` in banks 1 and 3 by
+26.3 and 24.3 ps, ``cmd_valid`` in bank 0 by 22.3 ps and the command group in bank 3 by 2.8 ps. The bank's side
+of each of those paths keeps 54.7 to 63.0 ps of its own share, so each flat path meets. The top's parts moved
+when the top was placed again for this release. The budgets of ``wr_valid``, ``wr_ready``, ``sts_valid`` and
 ``sts_data`` were set again for release 1.2 by the same rule. The scan ports (``scan_in*``,
 ``scan_en``, ``test_mode`` and ``scan_out*``) have 40% of the period, 296.3 ps, on either side and form no
 group in flat timing. Every minimum input and output delay is 0.
@@ -440,7 +444,9 @@ Test
 The block has 44 scan chains (interface document, Scan chains), each on one clock. Their lengths and
 inversions below are as ``make scan-shift`` traced them in the routed netlists of release 1.3 (layouts of
 commit c01788e), where a
-pattern shifted through every chain came out intact.
+pattern shifted through every chain came out intact. On the routed netlists of release 1.4 ``make scan-shift``
+passed again on every chain, with bank chains of 2,973 and 2,974 flops; the other lengths were not entered
+here again.
 
 .. list-table::
    :header-rows: 1

@@ -1,30 +1,29 @@
-seaspray-lfe release 1.3
+seaspray-lfe release 1.4
 ========================
 
-Release 1.3 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
+Release 1.4 of ``seaspray_lfe`` is the eight-lane A-PHY logger front end as one hard block of
 406.026 x 392.850 um in ASAP7 at 1.35 GHz, with four copies of the hardened partition ``reassembly_bank``. It
-mends two faults of the bank's receive window that release 1.2 listed as open, and lays both levels out
-again (``bank-route-13``, ``top-route-27``). It is not signed off, because two misses stay on
-``signoff/pending``: the rate of one context fed by eight lanes, as in release 1.2, and the bank's mutants
-check, which catches 25 of 30 against 26 (below).
+mends three faults of the bank's receive window that lose data on legal input, found in simulation of release
+1.3, and lays both levels out again (``bank-route-14``, ``top-route-28``). It is not signed off: three misses stay on ``signoff/pending`` (the
+bank's mutants check, 25 of 30 against 26, the top's side of four bank port budgets in flat timing, and the rate
+of one context fed by eight lanes), and the top's whole sign-off run was stopped before its DRC and mutants checks
+had finished.
 
-- A fragment at E still in flight after a timeout is no longer skipped when another lane's later fragment
-  commits first. The second timeout waits while a fragment that may be the one at E is in flight, and a
-  commit at E clears the timed-out mark, so the timeout is counted once (plan, Skipping).
-- A context no longer waits for fragments that it dropped itself as over quota. The over-quota mark keeps
-  the range of such drops, and an empty slot of the range at E is skipped, stopping at a fragment still in
-  flight, so one fragment lost on the link no longer costs most of a busy stream below quota 64 (plan,
-  Header check and Skipping).
-- Two reviews of the changed plan found twelve more faults in the drafts of these rules, each mended before
-  layout, and nine gaps in the text (design review, Z, ZZ and GG rows). The testbench has a case for each
-  of the two faults, and each fails on release 1.2. Eight of the review's rows have a directed case, each seen
-  to fail on an earlier draft's RTL, on release 1.2 or on a one-line mutation of the RTL.
-- The bank synthesizes as the best of four draws and buffers at a fanout of 64 after placement, and places
-  at 71.9% of its free core, inside the floorplan's 66 +- 6%.
-- ``make signoff`` lays both levels out to GDS with the bank's views before its sign-off runs, since the
-  sign-off command builds nothing, so it runs from a clean checkout. On a clean clone of commit 46cf234 it
-  repeated both layouts in every recorded figure and ended with SIGNOFF OPEN at both levels and every own
-  check passing (run table, ``signoff-clean-1``).
+- The over-quota skip ends when the write-back of the retire scan clears the over-quota mark. A scan let go
+  in the cycle in which E reached D used to keep the skip and read the range's low bytes as a 16-bit end, and
+  E was thrown thousands of sequence numbers ahead (plan, Skipping).
+- Every timeout's skip stops at an empty slot whose fragment is in flight and completes the open packet with
+  loss 1 there, so the fragment at E on its way commits in a packet of its own also at the first timeout,
+  when another lane's later fragment has committed before the context falls due (plan, Skipping).
+- Once E is inside the over-quota range, L follows E, so L stays less than a window behind E and the 8-bit
+  compare of a new drop cannot misread it. A context no longer waits at slots that it dropped itself after
+  a long walk through one range (plan, Header check).
+- The testbench has a case for each fault, and each fails on release 1.3 (design review, U1 to U3). The
+  reference model's timeout stops at the fragment at E in flight too.
+- A review of the mended plan found two further faults that lose data (K1, K2) and one minor one (K3), with
+  seven gaps in the text. They are open in this release.
+- The bank's placement repair pays at most 10% of area for 1% of period, and the bank places at 71.8% of its
+  free core, inside the floorplan's 66 +- 6%.
 
 Contents
 --------
@@ -71,57 +70,36 @@ The figures below come from these runs. The README's targets table gives every f
    * - Run
      - Commit
      - Result
-   * - The six bench runs in our own Verilator build, after each RTL step
-     - cfc3919 to 155aac0, 07835b5
-     - All pass at 155aac0 with the two cases of X1 and X4, and at 07835b5 with the eight cases of the review
-       rows. Each case was seen to fail on release 1.2, on cfc3919 or fde50e1, or on a one-line mutation of
-       the RTL (design review)
-   * - ``make layout``, bank then top
-     - c01788e
-     - Both levels to GDS (``bank-route-13``, ``top-route-27``). The routing check passes at both levels:
-       bank +15.2 ps setup and +12.7 ps hold in ``func``, top +18.0 and +11.1 ps (the flow's own timing).
-       The target check finds the bank at 71.9% of its free core
-   * - Whole sign-off of ``reassembly_bank`` (``--record``, 12 jobs, 32 min)
-     - c01788e
-     - SIGNOFF FAIL: 27 checks pass, and the mutants check catches 24 of 30 against 26 (19 of 20 in control
-       logic), on the bench before the review's cases
-   * - The bank's bench, coverage and mutants checks (``--only``, 4 and 12 jobs) with the review's cases, and
-       then with ``quota_range_long_after``
-     - 0d75eb5, b1ba369
-     - Bench and coverage pass; the mutants check catches 25 of 30 in both (19 and 18 of 20 in control logic)
-   * - Whole sign-off of ``seaspray_lfe`` (``--record``, 14 jobs)
-     - c01788e and 07835b5 (one design; the bench of 07835b5)
-     - SIGNOFF FAIL: 28 checks pass, the mutants check among them (26 of 30, 18 of 20 in control logic);
-       the ``levels`` check fails because the bank's run failed its mutants check
-   * - The project's own checks: flat timing, target, scan shift, four-state, routing and equivalence checks
-       with their bad cases, the workload's output check and the rate run at full length
-     - c01788e
-     - All pass. Flat timing (``flat-27``) meets every path and every port budget on both sides, the least by
-       14.7 ps, and the rate run at full length passes, with its one-context case printed as the miss on the
-       pending list, at the figures of release 1.2
-   * - ``make signoff FULL_SIGNOFF_JOBS=12`` on a clean clone with an empty build folder (``signoff-clean-1``,
-       143 min)
-     - 46cf234
-     - Both levels laid out again, the same as ``bank-route-13`` and ``top-route-27`` in all 101 recorded
-       figures. Bank: SIGNOFF OPEN, 26 checks pass and the listed mutants miss (25 of 30) is open. Top:
-       SIGNOFF OPEN, 27 checks pass and ``levels`` is open because the bank's run is. ``lock`` found no locked
-       limits outside the workspace and ran apart there (``--only lock``, both levels pass). Every own check
-       passes, flat timing as in ``flat-27``
+   * - The bench runs in our own Verilator build, with each new case on the retire scan of release 1.3
+     - 00560ec to e7769c2
+     - Each case fails on the retire scan of c01788e and passes on the current RTL. The quota run with both
+       quota cases passes at 75ec557, and all six runs pass with the model's timeout change and the timeout
+       case, without the two quota cases
+   * - ``make layout``, bank then top, 8 threads, from synthesis
+     - 3f94bcb
+     - Both levels to GDS (``bank-route-14``, ``top-route-28``). The routing check passes at both levels: bank
+       +0.9 ps setup and +12.2 ps hold in ``func``, top +9.9 and +11.9 ps (the flow's own timing). The target
+       check finds the bank at 71.8% of its free core, and ``make equivalence`` proves both levels
+   * - ``make signoff FULL_SIGNOFF_JOBS=12`` (``signoff-1.4``), on the layouts above
+     - e7769c2
+     - Bank: SIGNOFF OPEN, 27 checks pass and the listed mutants miss (25 of 30, 19 of 20 in control logic)
+       is open. Top: stopped after 3,590 s with 25 checks
+       passed (among them ``slack``, ``lvs``, ``routing``, ``bench``, ``coverage`` and ``equiv``), and ``drc``,
+       ``mutants``, ``levels`` and ``goals`` not finished. The project's own checks, run on these sign-off
+       outputs beside the top's run (``flat-28``): flat timing meets every path (func +8.9 ps setup, +9.5 ps
+       hold) but fails on four top-side port budgets; the target check of the sign-off's figures, scan shift,
+       four-state and the workload's output check pass. The bad cases of the own checks and the rate run at
+       full length were not finished
    * - ``signoff run --release``
      -
-     - Not run for release 1.3
+     - Not run for release 1.4
    * - ``make handoff``
-     - c01788e
-     - Run after the bank's sign-off; the integration notes give the sums of its views. The views were not
-       opened in a layout viewer
-   * - ``.ci/run`` on a clean clone, with an empty HOME and the CI's build cache
-     - ccfa618
-     - Passed in 1,224 s. The cache held release 1.2's layouts, so both levels were laid out again inside the
-       run. The later commits change only the testbench and the documents
-   * - ``.ci/run`` on a clean clone, with an empty HOME and an empty CI build cache
-     - 336fc54
-     - Passed in 1,765 s, with both levels laid out from synthesis inside the run. The later commits change
-       only the documents
+     - e7769c2
+     - Run on ``bank-route-14`` and ``top-route-28``; the integration notes give the sums of its views. The
+       views were not opened in a layout viewer
+   * - ``.ci/run`` on a clean clone, with an empty HOME
+     - 3f94bcb
+     - Passed in 1,376 s. The later commits change the testbench, the reference model and the documents
 
 What was not run
 ----------------
@@ -144,17 +122,21 @@ The README lists every open point with its figures. In short:
   lanes with the lane clocks apart takes 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's
   three arrangements, and down to 0.42 in others, and overflows every lane. The figures of release 1.2 came
   out again on the RTL of this release.
-- Limits of the new window rules, stated in the plan (Skipping): inside the over-quota range, a slot whose
+- Two faults of the window rules found by the review of the mended plan, open with no case and no mend
+  (design review, K1 and K2): a beyond-window header on a context with the over-quota mark can set L back
+  over a slot lost on the link, and a dropped second copy of the fragment at E can widen the range back to
+  E.
+- Limits of the window rules, stated in the plan (Skipping): inside the over-quota range, a slot whose
   fragment was lost on the link, or whose header reaches the bank after E has passed, is skipped too, and a
   retransmission of the fragment at E that comes after a later fragment has committed is still skipped by the
   second timeout.
-- The bank places within 19 um2 of the top of its utilization band, so further logic in the bank needs a
+- The bank places within 34 um2 of the top of its utilization band, so further logic in the bank needs a
   larger die or smaller register files.
-- No directed case for review row W1, and surviving mutants (README).
+- No directed case for review rows W1 and Z2, and surviving mutants (README).
 - The protocol models follow the window rules of release 1.0 and were not changed or run for releases 1.1 to
-  1.3.
+  1.4.
 - The bench's six runs take more CPU than the aim of 40 s (README).
-- The block's size: 284,495 synthesized cells, 7.4% over the 265,000 of the requirements.
+- The block's size: 282,248 synthesized cells, 6.5% over the 265,000 of the requirements.
 - The bank's mutants check catches 25 of 30 against 26 (``signoff/pending``, README).
 - Two limits stated in the specification: a packet exactly as long as its context's quota, sent over several
   lanes at once, can lose its last fragment as over quota, and capture times are taken late while the output
