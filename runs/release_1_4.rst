@@ -144,7 +144,7 @@ either outline, and each level's equivalence with the RTL is proved (``make equi
      - none: stopped after 3,590 s, ``drc``, ``mutants``, ``levels`` and ``goals`` not finished
 
 The top's run took longer than release 1.3's on a machine shared with the own checks and the bench builds,
-and was stopped to land the release inside the session. The top-side budget misses come with the new
+and was stopped before its end. The top-side budget misses come with the new
 placement of the top, whose parts of a port group are not seen by its flow. No repair of them was tried.
 
 What was not run

@@ -14,7 +14,8 @@ at R0, MY, MX and R180 as abstracts, and the crossbar, merger and configuration 
 them. A routed bank is in `doc/images/reassembly_bank_routed.png`. Both pictures are drawn by `make layout`
 (`scripts/layout_picture.tcl`) and copied here.
 
-**Status: release 1.4, not signed off, because three misses stand in `signoff/pending` and the top's sign-off did not finish.** Release 1.4 mends
+**Status: release 1.4, not signed off, because three misses stand in `signoff/pending` and the top's sign-off
+did not finish.** Release 1.4 mends
 three faults of the bank's receive window that lose data on legal input, found in simulation of release 1.3:
 an over-quota skip let go in the cycle in which E reached D threw E thousands of sequence numbers ahead, a
 first timeout skipped the fragment at E in flight once another lane's later fragment had committed, and the
@@ -23,9 +24,15 @@ context had dropped itself. The testbench has a case for each, and each fails on
 mended plan found two more faults that lose data (design review, K1 and K2), which are open. From commit
 3f94bcb, `make layout` built the bank (`bank-route-14`) and the top (`top-route-28`), and `make signoff` at
 commit e7769c2, on those layouts and with the new cases in the bench, ran the whole sign-off at both levels,
-bank first, then the project's own checks (`signoff-1.4`). The bank's verdict is SIGNOFF OPEN: 27 checks pass and the listed mutants miss stands. The top's whole run was stopped after 3,590 s, before the end of the session's time, with 25 checks passed and its `drc`, `mutants`, `levels` and `goals` checks not finished, so the top has no verdict for this release. Flat timing (`flat-28`) meets every path in both modes, but four of the 48 port-budget items miss on the top's side, by 2.8 to 26.3 ps, a new miss listed in `signoff/pending`. Equivalence of both routed levels with the RTL is proved. The pending list holds the bank's
+bank first, then the project's own checks (`signoff-1.4`). The bank's verdict is SIGNOFF OPEN: 27 checks pass
+and the listed mutants miss stands. The top's whole run was stopped after 3,590 s with 25 checks passed and
+its `drc`, `mutants`, `levels` and `goals` checks not finished, so the top has no verdict for this release.
+Flat timing (`flat-28`) meets every path in both modes, but four of the 48 port-budget items miss on the top's
+side, by 2.8 to 26.3 ps, a new miss listed in `signoff/pending`. Equivalence of both routed levels with the
+RTL is proved. The pending list holds the bank's
 mutants, the top's side of four port budgets and the rate of one context fed by eight lanes with the lane
-clocks apart, so the design is not signed off. `doc/release_notes.rst` lists what the release holds, what was run for it and what was not, and
+clocks apart, so the design is not signed off. `doc/release_notes.rst` lists what the release holds, what was
+run for it and what was not, and
 `runs/signoff_excerpts.rst` quotes the sign-off reports.
 
 ## Targets and results
@@ -85,7 +92,8 @@ Open, and stated as misses (on `signoff/pending`), faults, limits or weaknesses:
   scan's out-of-order limit: 0.431 to 0.474 of the 0.988 beats a cycle offered in the rate run's three
   arrangements at full length (`make sim-rate-long`, the same figures at commits 6e86645 and 155aac0), every
   lane overflowing and about half the packets lost, and down to 0.42 with headers up to 710 ns late in 24
-  other arrangements (release 1.1). It is a miss against the rate target, listed in `signoff/pending`, and the reason why the
+  other arrangements (release 1.1). It is a miss against the rate target, listed in `signoff/pending`, and the
+reason why the
   design is not signed off. The figures of 0.988 on one context hold only while the headers reach the bank in
   sequence order, as with every lane clock in phase. With four of eight lanes reversing every pair, on
   contexts of their own, the bank takes 0.554 (printed and not judged).
@@ -119,7 +127,8 @@ Open, and stated as misses (on `signoff/pending`), faults, limits or weaknesses:
   mark to another context) and 23 (a write of the timeout flag to another context), and in control logic 92
   (the over-quota mark set again whenever it is not written). The cases `quota_range_long_after`,
   `quota_header_at_skip_end` and `quota_range_long_walk` each meet over-quota ranges, but none of them
-  catches 15 or 92. At the top, in release 1.3 (the top's check did not finish for release 1.4): 2 (a bit of one lane
+  catches 15 or 92. At the top, in release 1.3 (the top's check did not finish for release 1.4): 2 (a bit of
+one lane
   record's context in the query of the timeout scan, in bank 2), 3 (shown without effect at the ports in
   release 1.0), 13 (the write buffer's entry 0 written on every push in bank 1, which the buffer's low
   occupancy hides), 23 (a lane RAM's read clock gate held open), 90 (the over-quota skip's start in the retire
@@ -159,7 +168,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and coverage checks at both levels and its mutants check
 at the top, the four-state run with its bad case, the workload's output check, the rate run at full length
 (`make sim-rate-long`), the flow of both levels to GDS with the bank's views, the floorplan and scan target
-checks and the routing checks (on each level's final database, after its ECO stage) with their bad cases, the scan shift simulation of
+checks and the routing checks (on each level's final database, after its ECO stage) with their bad cases, the
+scan shift simulation of
 both levels with its bad cases, the early sign-off on each placed DEF and the equivalence of each routed
 netlist. These run as five jobs side by side: the two function runs, the mutants run, the simulations, and
 the flow followed by its checks. CI aims at 30 minutes. Run one job after another, as it was until then, CI
