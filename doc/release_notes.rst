@@ -88,8 +88,9 @@ The figures below come from these runs. The README's targets table gives every f
        ``mutants``, ``levels`` and ``goals`` not finished. The project's own checks, run on these sign-off
        outputs beside the top's run (``flat-28``): flat timing meets every path (func +8.9 ps setup, +9.5 ps
        hold) but fails on four top-side port budgets; the target check of the sign-off's figures, scan shift,
-       four-state and the workload's output check pass. The bad cases of the own checks and the rate run at
-       full length were not finished
+       four-state and the workload's output check pass. The bad cases of the target, scan shift and four-state
+       checks fail as they must, and the rate run at full length passes, its one-context case printed at 0.474
+       in the report arrangement as before. The bad cases of flat timing were stopped before they finished
    * - ``signoff run --release``
      -
      - Not run for release 1.4
